@@ -1,0 +1,570 @@
+Abelia-GDC interface
+====================
+
+Abelia-GDC is seen from three sides: the register ring (host), the AXI4
+master (SDRAM) and the panel. This note gives what is observable at each
+port and register, the display-list commands with their exact arithmetic,
+and the outcome wherever two requests can meet on one address or resource.
+The testbench and the reference model are written from it.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Use
+   * - core_clk
+     - in
+     - 1
+     -
+     - core clock, 117.5 MHz
+   * - core_rst_n
+     - in
+     - 1
+     - async
+     - core reset, active low
+   * - axi_aw{id,addr,len,size,burst,valid}, axi_awready
+     - out, in
+     - 4, 32, 8, 3, 2, 1, 1
+     - core
+     - AXI4 write address
+   * - axi_w{data,strb,last,valid}, axi_wready
+     - out, in
+     - 64, 8, 1, 1, 1
+     - core
+     - AXI4 write data
+   * - axi_b{id,resp,valid}, axi_bready
+     - in, out
+     - 4, 2, 1, 1
+     - core
+     - AXI4 write response
+   * - axi_ar{id,addr,len,size,burst,valid}, axi_arready
+     - out, in
+     - 4, 32, 8, 3, 2, 1, 1
+     - core
+     - AXI4 read address
+   * - axi_r{id,data,resp,last,valid}, axi_rready
+     - in, out
+     - 4, 64, 2, 1, 1, 1
+     - core
+     - AXI4 read data
+   * - pix_clk
+     - in
+     - 1
+     -
+     - panel clock, 51.2 MHz
+   * - pix_rst_n
+     - in
+     - 1
+     - async
+     - panel reset, active low
+   * - lcd_data
+     - out
+     - 24
+     - pix
+     - RGB888, red in bits 23:16
+   * - lcd_hsync, lcd_vsync
+     - out
+     - 1
+     - pix
+     - sync pulses, active low
+   * - lcd_de
+     - out
+     - 1
+     - pix
+     - data enable, active high
+   * - ring_clk
+     - in
+     - 1
+     -
+     - ring clock, 25 MHz
+   * - ring_rst_n
+     - in
+     - 1
+     - async
+     - ring reset, active low
+   * - ring_in_data, ring_in_valid
+     - in
+     - 16, 1
+     - ring
+     - ring words from the previous node
+   * - ring_out_data, ring_out_valid
+     - out
+     - 16, 1
+     - ring
+     - ring words to the next node
+   * - scan_clk
+     - in
+     - 1
+     -
+     - scan shift clock, 25 MHz
+   * - scan_mode, scan_en
+     - in
+     - 1
+     - static
+     - 0 in functional mode, 1 in scan shift
+   * - scan_in, scan_out
+     - in, out
+     - 8
+     - scan
+     - eight scan chains
+
+Every output is driven from a register. No path runs from an input port
+to an output port.
+
+Resets
+------
+
+Each domain has its own active-low reset. A reset is asserted
+asynchronously and released through a two-stage synchronizer in its own
+clock. In scan mode the synchronizers are bypassed. While a domain is in
+reset, none of its ports accepts a transfer: ``axi_arvalid``,
+``axi_awvalid`` and ``axi_wvalid`` are low and ``axi_rready`` and
+``axi_bready`` are low, ``ring_out_valid`` is low and ring words are
+dropped, and the panel outputs are idle (``lcd_de`` low, syncs high,
+``lcd_data`` zero).
+
+Every reset must be held for at least 200 ns, which is five ring clock
+periods. All three clocks must run during a reset. The length covers the
+two-stage synchronizer of the slowest clock that must see it, the
+synchronous clear of the registers that feed a crossing, and the receiver
+reset that every crossing's sending half takes from the other domain.
+
+The sending half of every crossing (holding register and request toggle)
+is cleared by the receiving domain's reset, so a reset of the sender alone
+can't tear a transfer or fake a request. Registers that feed a holding
+register are cleared synchronously to their own clock, so their clear is a
+timed path.
+
+.. list-table:: What a reset of one domain alone does
+   :header-rows: 1
+
+   * - Reset
+     - Own domain
+     - Other domains
+   * - core_rst_n
+     - Working copies and active layer set return to their reset values,
+       list head to 0, command FIFO and landing FIFOs empty, every AXI
+       transaction dropped (the AXI slave shares this reset)
+     - A commit in flight is dropped. The ring clears its pending bit and
+       sets flag 6 (core reset), so STATUS.busy falls and the host must
+       commit again. The pix side keeps the frame running and shows lines
+       that are not ready as underflow lines. Line requests restart at the
+       next frame start.
+   * - pix_rst_n
+     - Timing generator to line 0 of a new frame with the committed timing
+       lost (reset values), outputs idle, standby follows CONTROL again
+     - Core drops its line work at the next line boundary and waits for a
+       new frame start. A timing transfer in flight is dropped and the ring
+       sends the current shadow timing again at the next commit.
+   * - ring_rst_n
+     - Shadow registers, flags and pending bit return to reset values. The
+       node ignores ring words until it has seen one idle cycle.
+     - None. Core and pix keep their committed settings and go on.
+
+Register ring
+-------------
+
+The ring carries frames of three 16-bit words: a header, then the high and
+low halves of a 32-bit data word. Frames are separated by at least one idle
+cycle (``ring_in_valid`` low). The first valid word after an idle cycle is
+a header.
+
+.. list-table:: Header word
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 15
+     - 1 write, 0 read
+   * - 14
+     - reserved, forwarded unchanged
+   * - 13:8
+     - node address (this node: 0x01)
+   * - 7:0
+     - register word address
+
+Every word leaves ``ring_out`` exactly two ring cycles after it arrived on
+``ring_in``, with its valid bit. A frame for this node is answered in place:
+
+- a write is applied to the register when its third word arrives, and the
+  frame is forwarded unchanged;
+- a read has both data words replaced by the register's value (high half
+  first), and its header is forwarded unchanged.
+
+A frame of fewer than three words is forwarded as received and not acted
+on. Words after the third, up to the next idle cycle, are forwarded and
+ignored. Frames for other nodes are forwarded unchanged. After its reset
+the node acts on nothing until it has seen one idle cycle.
+
+Registers
+---------
+
+All registers are 32 bits wide. Unused bits read as 0. Shadow registers
+hold what the host wrote and take effect only through a commit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Contents
+   * - 0x00
+     - ID
+     - RO
+     - 0x47440001
+     - block identifier
+   * - 0x01
+     - CONTROL
+     - RW
+     - 0x00000001
+     - bit 0 standby; takes effect without a commit
+   * - 0x02
+     - STATUS
+     - RO
+     - 0x00000000
+     - bit 0 busy, bit 1 vertical blank, bit 2 panel in standby,
+       bits 25:16 panel line counter
+   * - 0x03
+     - FLAGS
+     - RW1C
+     - 0x00000000
+     - bit 0 command fetch error, 1 drawing error, 2 layer fetch error,
+       3 underflow, 4 frame start, 5 list done, 6 core reset
+   * - 0x04
+     - COMMIT
+     - WO
+     -
+     - any write commits every shadow register; reads 0
+   * - 0x05
+     - LIST_HEAD
+     - RO
+     - 0x00000000
+     - byte offset of the next list word to be fetched
+   * - 0x08
+     - LIST_BASE
+     - shadow
+     - 0x00000000
+     - display list base address, multiple of 64
+   * - 0x09
+     - LIST_SIZE
+     - shadow
+     - 0x00000000
+     - display list size in bytes, multiple of 64
+   * - 0x0A
+     - LIST_TAIL
+     - shadow
+     - 0x00000000
+     - byte offset after the last valid list word, multiple of 8
+   * - 0x10 + 4n
+     - LAYERn_CTRL
+     - shadow
+     - 0x00000000
+     - bit 0 enable, bits 2:1 format, bits 15:8 global alpha
+   * - 0x11 + 4n
+     - LAYERn_BASE
+     - shadow
+     - 0x00000000
+     - address of line 0, multiple of 64
+   * - 0x12 + 4n
+     - LAYERn_STRIDE
+     - shadow
+     - 0x00000000
+     - bytes from one line to the next, bits 15:0, multiple of 64
+   * - 0x20 to 0x23
+     - H_SYNC, H_BACK, H_ACTIVE, H_FRONT
+     - shadow
+     - 20, 140, 1024, 160
+     - pixel clocks of each part of a line, bits 10:0
+   * - 0x24 to 0x27
+     - V_SYNC, V_BACK, V_ACTIVE, V_FRONT
+     - shadow
+     - 3, 20, 600, 12
+     - lines of each part of a frame, bits 9:0
+
+H_ACTIVE must be at most 1,024 and V_ACTIVE at most 1,023, and every other
+timing field at least 1. Layer formats are 0 RGB565, 1 ARGB4444 and 2 YUV
+4:2:2. YUV is decoded on layer 0 alone, and formats 2 and 3 on layers 1 to
+3 (and 3 on layer 0) are read as RGB565.
+
+Commit and status
+~~~~~~~~~~~~~~~~~
+
+A write to COMMIT copies the shadow registers to core and pix. The list
+tail takes effect in core as soon as the copy lands. Layer settings take
+effect at the next frame start, before line 0 is fetched, so one frame
+never mixes old and new layer settings. Display timing takes effect in pix
+at the next frame start. A commit while another is pending is sent after
+the first is acknowledged, with the shadow values of that moment.
+
+STATUS.busy is 1 from the cycle after a COMMIT write until core has
+acknowledged that commit and reports itself idle, and while core is busy:
+list head differs from tail, the command FIFO holds words, the pixel
+processor runs a command, or a drawing transaction is outstanding. A read
+of STATUS in the first frame after a COMMIT returns busy 1.
+
+A flag is set by its event and cleared by writing 1 to it. An event and a
+clear in the same ring cycle leave the flag set. Events from core or pix
+that come faster than the ring can see them are merged, so one or more
+events always set the flag. A clear never brings back an event that was
+already counted, and a snapshot in flight never sets a cleared flag again.
+
+Display list
+------------
+
+The display list is a circular buffer of LIST_SIZE bytes at LIST_BASE in
+SDRAM. Core fetches 32-bit words from the head up to the tail. The head
+starts at 0 after a core reset, and wraps to 0 at LIST_SIZE. The list is
+empty when head equals tail, so the host keeps at most LIST_SIZE - 8 bytes
+in it. The host appends commands, pads to a multiple of 8 bytes with NOP
+words, and then writes LIST_TAIL and COMMIT. A command may straddle
+the tail only while the host is still writing it, and the pixel processor
+then waits for its remaining words.
+
+Word i of a command stands at byte 4i from its header. Word 0 is the
+header, with the opcode in bits 31:24. A coordinate pair is one word with
+x in bits 15:0 and y in bits 31:16, and a size is one word with the width
+in bits 15:0 and the height in bits 31:16.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Opcode
+     - Command
+     - Words
+     - Header bits 23:0, then words 1 to n
+   * - 0x00
+     - NOP
+     - 1
+     - ignored
+   * - 0x01
+     - TARGET
+     - 2
+     - stride in bytes (15:0), then the base address
+   * - 0x02
+     - COLOR
+     - 1
+     - alpha (23:16) and RGB565 color (15:0)
+   * - 0x03
+     - RECT
+     - 3
+     - ignored, then origin, size
+   * - 0x04
+     - LINE
+     - 3
+     - ignored, then start point, end point
+   * - 0x05
+     - POLY
+     - 1 + n
+     - vertex count n (3:0), then n vertices
+   * - 0x06
+     - RLE
+     - 4
+     - ignored, then origin, size, source address
+   * - 0x07
+     - COPY
+     - 5
+     - source stride (15:0), then source base, source point, destination
+       point, size
+   * - 0x08
+     - BLEND
+     - 5
+     - global alpha (23:16) and source stride (15:0), then source base,
+       source point, destination point, size
+
+Any other opcode is one word and is ignored. The target surface is RGB565
+at TARGET's base and stride, both multiples of 8, with pixel (x, y) at
+base + y * stride + 2x. Coordinates lie in 0 to 2,047 and inside the
+surface, because nothing is clipped. COLOR and TARGET hold until changed
+and reset to zero.
+
+Arithmetic
+~~~~~~~~~~
+
+Colors are blended in 8 bits a channel. RGB565 expands to RGB888 by
+repeating the top bits (r8 = {r5, r5[4:2]}, g8 = {g6, g6[5:4]}, b8 = {b5,
+b5[4:2]}), ARGB4444 by repeating each nibble (a8 = {a4, a4}), and RGB888
+packs back to RGB565 by truncation. ARGB4444 has alpha in bits 15:12, then
+red, green and blue. Two operations are used everywhere:
+
+- div255(t) = (u + (u >> 8)) >> 8 with u = t + 128, which rounds t / 255 for
+  t up to 65,025;
+- mix(s, d, a) = div255(s * a + d * (255 - a)) for each channel, with a in
+  0 to 255. mix(s, d, 255) = s and mix(s, d, 0) = d.
+
+A blend of color s into an RGB565 pixel d with alpha a writes
+pack565(mix(expand(s), expand(d), a)).
+
+Drawing
+~~~~~~~
+
+RECT writes the color, unblended, to every pixel (x + i, y + j) with i below
+the width and j below the height. COLOR's alpha is not used.
+
+LINE draws an antialiased line by Wu's method without endpoint
+correction. The major axis is x when abs(x1 - x0) >= abs(y1 - y0), else y.
+The endpoints are swapped when needed so that the major coordinate rises.
+With n = major length (end minus start, at least 0) and m = minor change
+(signed), the gradient is g = (m << 16) / n, a signed 32-bit division that
+truncates toward zero, and g = 0 when n = 0. For step i = 0 to n inclusive,
+the minor position is M = (minor0 << 16) + i * g, p = M >> 16 (floor) and
+f = (M >> 8) & 255. Pixel (major0 + i, p) is blended with coverage 255 - f
+and pixel (major0 + i, p + 1) with coverage f, and a coverage of 0 writes
+nothing. The blend alpha is div255(coverage * color alpha).
+
+POLY fills a convex polygon row by row. For each row y from the smallest
+vertex y up to but not including the largest, every edge from (xa, ya) to
+(xb, yb) with min(ya, yb) <= y < max(ya, yb) gives an x position in 16.16
+fixed point: with (xt, yt) its upper end and (xu, yu) its lower end,
+X = (xt << 16) + (y - yt) * ((xu - xt) << 16) / (yu - yt), with the
+division signed and truncating toward zero. xl and xr are the least and
+greatest X of the row. Then:
+
+- xs = (xl + 0xFFFF) >> 16 and xe = xr >> 16;
+- pixels xs to xe - 1 get the color, unblended;
+- when xl has a fraction and xs - 1 < xe, pixel xs - 1 is blended with
+  coverage ((xs << 16) - xl) >> 8;
+- when xr has a fraction and xs - 1 < xe, pixel xe is blended with
+  coverage (xr & 0xFFFF) >> 8;
+- when xs - 1 = xe, the single pixel xe is blended with coverage
+  (xr - xl) >> 8;
+- edge blends use alpha div255(coverage * color alpha), and coverage 0 writes
+  nothing.
+
+A vertex count below 3 or above 8 draws nothing, and the command still
+takes 1 + n words.
+
+RLE fills the box at origin with the given size in raster order from a
+stream of 32-bit words at the source address (a multiple of 8). Each word
+holds an RGB565 color in bits 15:0 and a run length minus one in bits
+27:16, so a run covers 1 to 4,096 pixels and may continue on the next row.
+Decoding ends when the box is full. The rest of the last run is dropped,
+and the unit may read the stream up to 64 bytes ahead.
+
+COPY writes source pixel (sx + i, sy + j) of the RGB565 surface at source
+base and stride to target pixel (dx + i, dy + j). BLEND reads the source
+as ARGB4444 and blends its color into each target pixel with alpha
+div255(a8 * global alpha). The source and target regions of one COPY or
+BLEND must not overlap. Where they do, each target pixel may hold a source
+pixel from before or after the command's own writes.
+
+Commands take effect in list order. Each pixel of one command is written
+at most once, so the order of writes within a command is free. A later
+command sees every write of an earlier one, because a drawing read waits
+for the write responses of every earlier drawing write that overlaps it.
+
+Layers and composition
+----------------------
+
+Every enabled layer covers the whole panel. Line n of a layer starts at
+LAYERn_BASE + n * LAYERn_STRIDE and holds 1,024 pixels of 16 bits, pixel x
+at byte 2x (little-endian). YUV 4:2:2 packs pixels 2k and 2k + 1 in one
+32-bit word as Y0 (bits 7:0), U (15:8), Y1 (23:16) and V (31:24).
+
+Pixel x of panel line n is composed as follows. The result starts black.
+Layers 0 to 3 are then blended over it in order, each enabled one with
+alpha div255(pixel alpha * global alpha). RGB565 and YUV pixels have pixel
+alpha 255. YUV converts by BT.601 with C = Y - 16, D = U - 128 and
+E = V - 128:
+
+- R = clamp((298C + 409E + 128) >> 8)
+- G = clamp((298C - 100D - 208E + 128) >> 8)
+- B = clamp((298C + 516D + 128) >> 8)
+
+where >> is arithmetic and clamp limits to 0 to 255. The composed pixel is
+shown on ``lcd_data`` as {R, G, B}.
+
+Display timing
+--------------
+
+A line is H_SYNC pixel clocks of ``lcd_hsync`` low, then H_BACK, H_ACTIVE
+and H_FRONT clocks. A frame is V_SYNC lines of ``lcd_vsync`` low, then
+V_BACK, V_ACTIVE and V_FRONT lines. ``lcd_de`` is high in the active part
+of active lines, and ``lcd_data`` is zero outside it. At the defaults a
+line takes 1,344 pixel clocks and a frame 635 lines. Line counter 0 is the
+first line of the vertical sync, and STATUS.vblank is 1 outside the active
+lines. Timing settings, when a commit brought new ones, take effect at the
+first line of the vertical sync.
+
+If a line's pixels are not in its output buffer when its active part
+begins, the line is shown black, the underflow flag is set, and the next
+line is shown normally if it is ready.
+
+Standby
+~~~~~~~
+
+CONTROL.standby is 1 after a ring reset. In standby the panel outputs are
+idle (``lcd_de`` low, syncs high, ``lcd_data`` zero) and no layer is
+fetched. When standby is cleared, the first frame starts at line 0 as soon
+as any timing transfer in flight has been applied, so it uses the committed
+timing. When standby is set, the frame in progress is completed and the
+outputs then go idle. STATUS bit 2 shows whether the panel is in standby.
+
+AXI4 master
+-----------
+
+Every burst is INCR with size 3 (8 bytes a beat), at most 8 beats, and
+never crosses a 4 KiB boundary. Writes come only from drawing, with
+``axi_wstrb`` marking the bytes written. IDs: 0 command fetch, 1 to 4 layer
+fetchers 0 to 3, 5 drawing reads, 6 drawing writes.
+
+- Read address arbitration: layer fetch first (the four layers round-robin),
+  then command fetch, then drawing reads.
+- Reads with one ID return in order. Data with different IDs may
+  interleave at burst boundaries or within bursts, and any order is
+  accepted.
+- A drawing read is not issued while an earlier drawing write that
+  overlaps the same 64-byte blocks has no write response.
+- A response of SLVERR or DECERR stops the unit that caused it and sets its
+  flag. The command fetcher and the pixel processor stay stopped until a
+  core reset, and accept the responses still due. A layer fetcher that
+  gets one shows that layer as disabled until the next frame start.
+- The master accepts ``axi_rvalid`` and ``axi_bvalid`` in any cycle with
+  ``axi_rready`` and ``axi_bready`` high. It may hold ``axi_rready`` low
+  while its landing buffers are full.
+
+Drawing into a surface that a layer displays is allowed, and the panel may
+show a frame with part of the change (tearing). Drawing must not write the
+display list.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+   * - A ring frame for this node and forwarding
+     - Every word is forwarded two cycles later, and a read's data words
+       carry the register value. No back-pressure.
+   * - Read address channel
+     - Layer fetch wins over command fetch, which wins over drawing. Layers
+       take turns.
+   * - Two writes to the same span-buffer word
+     - Byte masks keep the two pixels of a word apart. A read of a pixel
+       still in the five-cycle read, blend and write-back pipeline waits
+       for its write-back, so every blend sees the previous result.
+   * - Output buffer even/odd
+     - Core writes a buffer only after pix released it, and pix reads one
+       only after core filled it. A late buffer gives an underflow line.
+   * - Commit during a running command
+     - The command runs to its end. A new tail extends the list at once.
+       New layer settings wait for frame start. LIST_BASE and LIST_SIZE
+       must change only while STATUS.busy is 0.
+   * - STATUS read against a snapshot in flight
+     - A read in the first frame after a commit returns busy 1. A read
+       returns the last snapshot that arrived, which is never older than
+       the previous read's.
+   * - Flag clear against a flag event
+     - Same ring cycle: the flag stays set. An event merged before the
+       clear is not shown again.
+   * - Drawing read after an overlapping drawing write
+     - The read waits for the write response and returns the written data.
