@@ -1,0 +1,103 @@
+// Pixel side of the line requests and output buffer ownership.
+module buffer_handshake
+  import abelia_pkg::*;
+(
+  input  logic                clock,
+  input  logic                reset_n,
+  input  logic                core_reset_n,     // core reset, released in pix
+  input  logic                frame_begin,
+  input  logic                request_now,
+  input  logic [ROW_BITS-1:0] next_line,
+  input  logic                next_frame,
+  input  logic                active_end,
+  input  logic                pair,
+  input  logic [1:0]          fill_toggle,      // from core, one per pair
+  output logic [1:0]          line_ready,
+  output logic                busy,
+  output logic                request_toggle,
+  output logic [ROW_BITS-1:0] request_line,
+  output logic                request_frame,
+  output logic [1:0]          release_toggle
+);
+
+  logic [1:0] fill_seen;
+  logic [1:0] filled;
+  logic [1:0] wanted;          // a requested line still to be shown from the pair
+  logic [1:0] outstanding;     // requested and not yet released
+  logic [1:0] release_now;
+  logic       core_ready;
+  logic       request_pair;
+  logic       send;
+
+  // FILL RECEIVERS
+  synchronizer u_fill_even (
+    .clock,
+    .reset_n,
+    .d (fill_toggle[0]),
+    .q (fill_seen[0])
+  );
+
+  synchronizer u_fill_odd (
+    .clock,
+    .reset_n,
+    .d (fill_toggle[1]),
+    .q (fill_seen[1])
+  );
+
+  assign filled = fill_seen ^ release_toggle;
+  assign line_ready = wanted & filled;
+
+  // A filled pair that no line is waiting for goes straight back to core.
+  // This also drops late lines and realigns the pairs after a reset of either side.
+  assign release_now = filled & ~wanted;
+
+  assign request_pair = next_line[0];
+  assign send = request_now && core_ready && !outstanding[request_pair];
+  assign busy = |outstanding;
+
+  // SENDING HALVES
+  // Cleared by the core reset, so that a pix reset alone never fakes a request or a release.
+  always_ff @(posedge clock or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      core_ready <= 1'b0;
+      request_toggle <= 1'b0;
+      request_line <= '0;
+      request_frame <= 1'b0;
+      release_toggle <= '0;
+    end else begin
+      if (frame_begin) begin
+        core_ready <= 1'b1;
+      end
+      if (send) begin
+        request_toggle <= !request_toggle;
+        request_line <= next_line;
+        request_frame <= next_frame;
+      end
+      release_toggle <= release_toggle ^ release_now;
+    end
+  end
+
+  // PAIR STATE
+  // After a core reset no line is requested until the next frame start.
+  always_ff @(posedge clock) begin
+    if (!reset_n || !core_ready) begin
+      wanted <= '0;
+      outstanding <= '0;
+    end else begin
+      for (int p = 0; p < 2; p++) begin
+        if (send && request_pair == 1'(p)) begin
+          wanted[p] <= 1'b1;
+          outstanding[p] <= 1'b1;
+        end else begin
+          if (active_end && pair == 1'(p)) begin
+            wanted[p] <= 1'b0;
+          end
+          if (release_now[p]) begin
+            outstanding[p] <= 1'b0;
+          end
+        end
+      end
+    end
+  end
+
+endmodule

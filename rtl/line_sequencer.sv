@@ -1,0 +1,136 @@
+// Core side of the line requests and output buffer ownership.
+module line_sequencer
+  import abelia_pkg::*;
+(
+  input  logic                clock,
+  input  logic                reset_n,
+  input  logic                pix_reset_n,      // pix reset, released in core
+  input  logic                request_toggle,   // from pix
+  input  logic [ROW_BITS-1:0] request_line,     // pix holding register
+  input  logic                request_frame,    // pix holding register
+  input  logic [1:0]          release_toggle,   // from pix, one per pair
+  output logic [1:0]          fill_toggle,
+  output logic                frame_start,
+  output logic                line_start,
+  output logic [ROW_BITS-1:0] line_number,
+  output logic                line_odd,
+  input  logic                line_done,
+  output logic                line_pending
+);
+
+  logic                request_seen;
+  logic                request_taken;
+  logic                request_arrived;
+  logic [1:0]          release_seen;
+  logic [1:0]          owned;
+  logic                pix_alive;        // pix has started a frame since its reset
+  logic                waiting;
+  logic                waiting_frame;
+  logic [ROW_BITS-1:0] waiting_line;
+  logic                line_busy;
+  logic                line_stale;       // started before a pix reset
+  logic                ready;
+  logic                begin_frame;
+  logic                begin_line;
+  logic                fill_now;
+
+  // RECEIVERS
+  synchronizer u_request_sync (
+    .clock,
+    .reset_n,
+    .d (request_toggle),
+    .q (request_seen)
+  );
+
+  synchronizer u_release_even (
+    .clock,
+    .reset_n,
+    .d (release_toggle[0]),
+    .q (release_seen[0])
+  );
+
+  synchronizer u_release_odd (
+    .clock,
+    .reset_n,
+    .d (release_toggle[1]),
+    .q (release_seen[1])
+  );
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      request_taken <= 1'b0;
+    end else begin
+      request_taken <= request_seen;
+    end
+  end
+
+  // The holding registers have been stable for two cycles when the toggle arrives.
+  assign request_arrived = request_seen != request_taken;
+  assign owned = ~(fill_toggle ^ release_seen);
+
+  // SEQUENCING
+  // Only one line is in production at a time, and frame start waits for it to finish.
+  assign ready = waiting && pix_alive && !line_busy && !frame_start;
+  assign begin_frame = ready && waiting_frame;
+  assign begin_line = ready && !waiting_frame && owned[waiting_line[0]];
+  assign fill_now = line_done && line_busy && !line_stale && pix_alive;
+  assign line_odd = line_number[0];
+  assign line_pending = waiting || line_busy;
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      waiting <= 1'b0;
+      waiting_frame <= 1'b0;
+      waiting_line <= '0;
+      line_busy <= 1'b0;
+      line_stale <= 1'b0;
+      frame_start <= 1'b0;
+      line_start <= 1'b0;
+      line_number <= '0;
+    end else begin
+      frame_start <= begin_frame;
+      line_start <= begin_line;
+      if (request_arrived) begin
+        waiting <= 1'b1;
+        waiting_frame <= request_frame;
+        waiting_line <= request_line;
+      end else begin
+        if (begin_line || !pix_alive) begin
+          waiting <= 1'b0;
+        end
+        if (begin_frame) begin
+          waiting_frame <= 1'b0;
+        end
+      end
+      if (begin_line) begin
+        line_busy <= 1'b1;
+        line_stale <= 1'b0;
+        line_number <= waiting_line;
+      end else begin
+        if (line_done) begin
+          line_busy <= 1'b0;
+        end
+        if (line_busy && !pix_alive) begin
+          line_stale <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // SENDING HALF
+  // Cleared by the pix reset, which also drops the lines of the old frame.
+  always_ff @(posedge clock or negedge pix_reset_n) begin
+    if (!pix_reset_n) begin
+      pix_alive <= 1'b0;
+      fill_toggle <= '0;
+    end else begin
+      if (request_arrived && request_frame) begin
+        pix_alive <= 1'b1;
+      end
+      if (fill_now) begin
+        fill_toggle[line_odd] <= !fill_toggle[line_odd];
+      end
+    end
+  end
+
+endmodule
