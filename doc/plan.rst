@@ -1,0 +1,528 @@
+Abelia-GDC design plan
+======================
+
+Abelia-GDC is the 2D graphics and display controller of a TFT display chip in
+IHP SG13G2. It sits between a host MCU on the register ring, an external SDRAM
+behind one AXI4 64-bit master, and a 1024x600 panel driven through the pad
+ring. The core clock is 117.5 MHz. The block is about 33,000 standard cells
+and ten two-port RM_IHPSG13_2P_512x32_c2_bm_bist macros as placed. Its ports,
+registers, commands and arithmetic are specified in the Abelia-GDC interface
+note, which the testbench and the reference model follow.
+
+Units and data flow
+-------------------
+
+The host writes shadow registers over the ring and commits them. The commit
+carries the list tail to core, the command fetcher reads display-list words
+from SDRAM into the command FIFO, and the pixel processor executes them,
+reading and writing SDRAM through the memory port. In parallel, the display
+timing generator asks core for each panel line. The four layer fetchers fill
+their line buffers, the compositor blends the four layers into one output
+buffer pair, and the display side reads the other pair out to the panel.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Clock
+     - Work
+     - Macros
+     - Cells (estimate)
+   * - pixel processor
+     - core
+     - command decode, setup with a shared divider, antialiased lines,
+       convex polygons, rectangles, RLE decode, copy and blended copy,
+       LANES pixel lanes
+     - command FIFO (read), span buffer
+     - 12,000
+   * - compositor
+     - core
+     - YUV 4:2:2 to RGB on layer 0, blend of layers 0 to 3, RGB888 out, one
+       pixel a cycle
+     - layer buffers (read), output buffers (write)
+     - 10,000
+   * - memory port and fetchers
+     - core
+     - AXI4 master, read arbitration, two read landing FIFOs, command
+       fetcher, four layer fetchers
+     - command FIFO (write), layer buffers (write)
+     - 6,500
+   * - registers and timing
+     - ring, pix, core
+     - ring node, shadow registers, status copies, working copies, active
+       layer set, wake controller, display timing generator, panel outputs,
+       clock and reset control
+     - output buffers (read)
+     - 4,500
+
+LANES (1 to 4, 2 by default) is set once in the package. We fix it after the
+first synthesis at the value that comes nearest 33,000 cells as placed. Fills
+and plain copies run at one pixel per lane per core cycle, within what the AXI
+channels leave them.
+
+A blended copy reads the destination into the span buffer once and blends the
+source into it as the source arrives, on its way to AXI W. Every word then
+costs one write on port A and one read on port B, so the span buffer carries
+two pixels a cycle and the read channel is the bound. Antialiased lines and
+polygon edges revisit pixels and use the full loop instead: read address,
+read data, two blend stages and write-back, five cycles. A read of a pixel
+still in the loop stalls until its write-back, and the byte mask keeps the two
+pixels of a word apart.
+
+The memory port issues INCR bursts of at most 8 beats. A 64-bit beat is two
+words and a macro port takes one word a cycle, so read data lands in two FIFOs
+of 4 beats x 64 bits. The arbiter alternates destinations between consecutive
+bursts (the layer fetchers take turns), two macros drain at once, and the read
+channel can take a beat every cycle. The compositor trails the fetch within a
+line and reads pixel x once every enabled layer has written it.
+
+Memories
+--------
+
+Every macro is used as one write port (A) and one read port (B) behind the
+sram_2p_512x32 wrapper. The wrapper ties A_DLY and B_DLY to 1 and the BIST
+inputs off, and holds MEN low in scan mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Port A (write)
+     - Port B (read)
+     - Contents
+   * - command FIFO
+     - core, command fetcher
+     - core, pixel processor
+     - 512 list words
+   * - span buffer
+     - core, pixel processor
+     - core, pixel processor
+     - 1,024 RGB565 pixels, two a word: a tile of 16 rows of 64 pixels or
+       one span of up to 1,024
+   * - layer buffers 0 to 3
+     - core, layer fetcher n
+     - core, compositor
+     - one line of 1,024 16-bit pixels (YUV packs Y0 U Y1 V in a word)
+   * - output even 0 and 1, odd 0 and 1
+     - core, compositor
+     - pix, display timing
+     - one RGB888 line per pair, one pixel a word, pixel x in macro x[9] at
+       address x[8:0]
+
+Read data leaves a macro 6.6 to 6.8 ns after its clock at the slow corner, so
+every DOUT bit goes straight into a register in the macro's own channel. Every
+macro input is driven from a register in the same channel, with no logic
+between.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Period
+     - Setup / hold uncertainty
+     - Reaches
+   * - core
+     - core_clk
+     - 8.51 ns
+     - 0.25 / 0.05 ns
+     - all core logic, every A port, B ports of the command FIFO, span
+       buffer and layer buffers
+   * - pix
+     - pix_clk
+     - 19.531 ns
+     - 0.5 / 0.05 ns
+     - display timing generator, panel outputs, B ports of the output
+       buffers
+   * - ring
+     - ring_clk
+     - 40.0 ns
+     - 1.0 / 0.05 ns
+     - ring node, shadow registers, status copies
+   * - scan
+     - scan_clk
+     - 40.0 ns
+     - 1.0 / 0.05 ns
+     - all three trees through their root muxes, shift mode only
+
+There are two modes. In func, scan_mode and scan_en are 0 and core, pix and
+ring are asynchronous to each other. In shift, both are 1, a clock mux at the
+root of each domain selects scan_clk, and scan is the only clock. The
+constraints declare no clock groups. Every path between two of the functional
+clocks gets set_max_delay -ignore_clock_latency of one core period, so that a
+synchronized request never overtakes its data, and no hold check.
+
+Clock gating
+------------
+
+The core tree has three root gates beside the core root (sg13g2_slgcp_1
+behind the clock_gate wrapper, SCE on scan_en). They split the tree into the
+draw branch (pixel processor), the fetch branch (memory port and fetchers)
+and the compose branch (compositor). The rest of the core tree is ungated at
+the root. It carries the wake controller, the crossing receivers, the working
+copies and the active layer set, and the register banks there sit behind leaf
+gates that load only on a commit or a frame start.
+
+The pix tree has one root gate, closed while the panel is in standby, and a
+small ungated branch. That branch holds the pix reset synchronizer, the
+standby synchronizer, the gate-enable register and the receiver of the timing
+transfer, so that new timing and a standby change are seen while the gate is
+closed. Synthesis infers leaf gates for register banks with enables in every
+domain. The ring tree has no root gate.
+
+Each root gate opens on a pending commit (request differs from acknowledge)
+and for two cycles after a commit lands. The wake therefore follows the
+commit itself and can't run ahead of the new tail. Beyond that:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Also held open while
+   * - draw
+     - the list head differs from the tail, a command fetch is outstanding,
+       the command FIFO is not empty, or the pixel processor is busy or has
+       an AXI transaction outstanding
+   * - fetch
+     - the list head differs from the tail, a command fetch is outstanding,
+       a line request is pending, a fetcher is busy, or the pixel processor
+       is busy or has an AXI transaction outstanding
+   * - compose
+     - a line request is pending or the compositor is busy
+   * - pix
+     - the panel is out of standby, or a frame is still being completed
+       after standby was set
+
+The fetch gate follows the pixel processor because its AXI requests and
+responses pass through the memory port, even during setup with nothing
+outstanding and the panel in standby. The draw gate follows the command
+fetch and the FIFO so that it can't close before the last commands reach the
+FIFO.
+
+The wake controller is an ordinary balanced sink of the core tree. Its enable
+into a root gate is timed as a clock-gating check. A root gate sees the clock
+about 2 to 2.7 ns before the leaves, so the enable has the period less the
+leaf insertion and the uncertainty: 8.51 - 3.0 - 0.25 = 5.26 ns at worst,
+for one clock-to-output and one gate. The gated flops see their first edge in
+the cycle after the enable is set.
+
+With the panel in standby and no commands, every root gate is closed. Only
+the ungated core and pix branches, the ring domain and the trees up to the
+root gates still toggle, and the idle limit of 12% of the workload's
+standard-cell power rests on that.
+
+When standby is cleared, the pix gate opens at once and the first frame
+starts at line 0, with the even/odd handshake realigned, after any timing
+transfer in flight has been applied. When standby is set, the gate closes at
+the end of the frame, once the last output buffer is released.
+
+Resets
+------
+
+Each domain has its own active-low reset (core_rst_n, pix_rst_n, ring_rst_n),
+asserted asynchronously and released through a two-stage reset synchronizer
+in its own clock. In scan mode the synchronizers are bypassed. What a reset of
+one domain alone does at the ports and registers is given in the Abelia-GDC
+interface note, section Resets. Inside the block it works as follows.
+
+- The sending half of every crossing (holding register, request toggle,
+  sticky event bits) is cleared by the receiving domain's reset, brought into
+  the sending clock by a reset synchronizer of its own (core_reset_in_ring_n
+  and the other five such nets at the top). A reset of the sender alone then
+  can't tear a transfer in flight or fake a request, and a reset of the
+  receiver clears both halves together.
+- Registers that feed a holding register (the shadow registers, and the
+  status and event sources in core and pix) are cleared synchronously to
+  their own clock. Their clear is then a timed path and can't land inside the
+  capture window of the holding register.
+- The core reset is also brought into the ring domain. There it clears the
+  commit pending bit and sets the core-reset flag, so STATUS.busy falls and
+  the host sees why.
+- After a core or pix reset, line requests and output-buffer ownership
+  restart at the next frame start on both sides.
+- The SDRAM controller's AXI slave port shares core_rst_n, because a core
+  reset drops every transaction in flight.
+
+Every reset must be held for at least 200 ns. We count it in ring periods,
+because every reset reaches the ring domain: its own, or the sending halves
+that the core and pix resets clear there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step while the reset is asserted
+     - Ring periods
+   * - a ring edge certain to sample it (a reset that arrives inside the
+       setup window of one edge is only certain at the next)
+     - 2
+   * - two-stage synchronizer into the ring domain, which also carries the
+       receiver reset to the sending halves there
+     - 2
+   * - synchronous clear at the next edge: pending bit, core-reset flag and
+       the registers that feed holding registers
+     - 1
+   * - total, at 40 ns
+     - 5, so 200 ns
+
+The same five steps take 43 ns in core and 98 ns in pix. All three clocks must
+run during a reset.
+
+Crossings
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - What
+     - Scheme
+     - Sending half cleared by
+   * - ring
+     - core
+     - shadow register sets and list tail, on commit
+     - holding register, request toggle and acknowledge toggle. A pending
+       request also holds the root gates open.
+     - core_rst_n
+   * - ring
+     - pix
+     - display timing
+     - holding register and toggle, applied at frame start by the receiver
+       in the ungated pix branch
+     - pix_rst_n
+   * - ring
+     - pix
+     - CONTROL.standby
+     - two-stage synchronizer, one level
+     - ring_rst_n (a single level can't tear)
+   * - core
+     - ring
+     - status snapshot (busy, list head, commit acknowledge)
+     - holding register and toggle
+     - ring_rst_n
+   * - core
+     - ring
+     - flag events (errors, list done)
+     - sticky bit per event and event toggle
+     - ring_rst_n
+   * - pix
+     - core
+     - line request with line number, frame start
+     - holding register and toggle
+     - core_rst_n
+   * - core
+     - pix
+     - output buffer filled
+     - toggle synchronizer
+     - pix_rst_n
+   * - pix
+     - core
+     - output buffer released
+     - toggle synchronizer
+     - core_rst_n
+   * - pix
+     - ring
+     - line counter, vertical blank, standby status
+     - holding register and toggle
+     - ring_rst_n
+   * - pix
+     - ring
+     - flag events (underflow, frame start)
+     - sticky bit per event and event toggle
+     - ring_rst_n
+
+Status is read from ring-domain copies. A commit sets a ring-side pending bit
+that reads as busy until a snapshot carrying that commit's acknowledge
+arrives. An event sets its sticky bit in the sender, and the event toggle
+flips only after the previous flip was acknowledged, so events in
+consecutive cycles merge instead of cancelling. The toggles can only set the
+ring copy of a flag, and the host clears flags in the ring domain, so a
+snapshot in flight never brings back a cleared flag.
+
+Pixels cross from core to pix inside the output buffers. A buffer is written
+only after pix has released it and read only after core has filled it.
+
+A commit lands in the working copies at once, and only the list tail takes
+effect then. The active layer set in core is loaded from the committed copy
+at frame start, before line 0 is fetched, so a frame never mixes old and new
+layer settings and the compositor never waits for a layer whose fetcher did
+not start.
+
+Corners and libraries
+---------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Standard cells
+     - Macros
+   * - slow
+     - sg13g2_stdcell_slow_1p08V_125C
+     - RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C
+   * - fast
+     - sg13g2_stdcell_fast_1p32V_m40C
+     - RM_IHPSG13_2P_512x32_c2_bm_bist_fast_1p32V_m55C
+
+Setup and hold are checked in both modes at both corners, with 5% OCV
+(derates of 0.95 early and 1.05 late on cells and wires). The kit has no fast
+macro view at -40 C, so we pair its -55 C view with the cells' -40 C view.
+Macro figures at the fast corner are therefore estimates, and hold at macro
+pins is repaired with 0.1 ns of margin.
+
+Floorplan
+---------
+
+The outline is 1.25 times as wide as it is tall, at 53% utilization counted
+as standard cells (synthesized, scan flops in) plus macros over the core area:
+
+- standard cells: about 0.70 mm2 for 33,000 cells
+- macros: 10 x 685.49 x 219.77 um = 10 x 150,650 um2 = 1.507 mm2
+- core: (0.70 + 1.507) / 0.53 = 4.16 mm2, about 4.2 mm2
+- sides: width = sqrt(4.16 x 1.25) = 2.28 mm and height = 2.28 / 1.25 =
+  1.825 mm, so about 2,280 x 1,825 um
+
+The exact outline is fixed at RTL freeze from the measured cell area.
+
+::
+
+                      north: AXI, core_clk, core_rst_n
+   +------------------------------------------------------------+
+   | span buffer    | memory port, command fetcher | command    |
+   |................| pixel processor              |............|
+   | out even 0     |                              | layer 0    |
+   |................|               layer fetchers |............|
+   | out even 1     |                              | layer 1    |
+   |................| compositor                   |............|
+   | out odd 0      |                              | layer 2    |
+   |................|                              |............|
+   | out odd 1      |                              | layer 3    |
+   |................|                              |............|
+   | display timing |                              | ring node  |  east:
+   | (pix)          |                              | registers  |  ring
+   +------------------------------------------------------------+
+   west: scan       south: lcd, pix_clk, pix_rst_n (under the west column)
+
+Two columns of five macros sit flush with the west and east core edges, in
+R0 with their pins facing south. Below each macro is a 100 um channel: a
+10 um halo at each macro and 80 um between, which is 21 rows of 3.78 um. A
+column is 5 x (219.77 + 100) = 1,599 um tall, which leaves 226 um under it
+for the display timing generator (west) and the ring node (east).
+
+Each channel holds its macro's 118 input and output registers, their hold
+buffers and ties, about 10,500 um2 against 21 x 3.78 x 685.49 = 54,400 um2
+of rows. Keeping those registers in the channel keeps every DOUT wire short,
+within the macro's 64 fF output limit, and keeps the hold buffers of the
+macro inputs out of the spine.
+
+The logic spine between the columns is 2,280 - 2 x 685.5 = 909 um wide, less
+the two halos. It runs north to south in data-flow order: memory port at the
+AXI pins, pixel processor beside the span buffer and command FIFO, layer
+fetchers beside the layer buffers, compositor between the layer and output
+buffers.
+
+Macros block Metal1 to Metal4, so only Metal5 crosses them. Signals use
+Metal1 to Metal5. The power grid is Metal1 rails, Metal5 straps over the
+whole core that cross the macros' Metal4 supply pins, and TopMetal1 stripes
+that are the block's VDD and VSS pins. The macros' VDDARRAY! is joined to
+VDD. Nothing is drawn on TopMetal2.
+
+The core root and the root gates sit in the middle of the spine, the pix root
+at the display timing generator, and the ring root at the ring node. scan_clk
+runs from the west edge to all three root muxes.
+
+Timing budgets
+--------------
+
+All figures are for the slow corner with 5% OCV. They are derived from the
+kit's Liberty views and the constraints, not measured.
+
+- Core logic: 8.51 - 0.25 = 8.26 ns, and the 1.05 late derate leaves
+  8.26 / 1.05 = 7.87 ns, about 7.8 ns of cell and wire delay after register
+  setup. The trial placement, with scan flops and clock gates in, must come
+  within 0.43 ns (5%) of this.
+- Macro read: clock to DOUT is 6.62 ns at 0.19 ns clock slew, 6.95 ns
+  derated. With 0.25 ns uncertainty this leaves 1.31 ns, of which register
+  setup and the derate on the clock paths take about 0.3 ns, so about
+  1.0 ns is left for the DOUT wire. Clock slew at the macro clock pins is
+  held at 0.2 ns or less, and the macro clock pins are balanced up to 0.3 ns
+  ahead of the register mean, within the 0.6 ns skew limit.
+- Macro input hold: 1.03 ns (data and mask) and 0.85 ns (address) at slow,
+  0.40 and 0.34 ns at fast. About 860 macro inputs at one delay cell
+  (16.3 um2) each come to 14,000 um2, 2% of the cell area, which leaves most
+  of the 8% hold-buffer limit to scan shift and short core paths.
+- AXI: inputs arrive 3.4 ns and outputs are due 3.8 ns into the cycle,
+  counted from the clock at the block's registers. That leaves 8.51 - 3.4 -
+  0.25 = 4.86 ns for input wire and logic and 8.51 - 3.8 = 4.71 ns for
+  clock-to-output and the output wire. Every AXI output comes from a
+  register, and no path runs from port to port.
+- Ring: 18 ns in and 20 ns out of 40 ns, which is generous with the ring
+  node at the ring pins.
+- Panel: 9.0 ns out of 19.531 ns, counted from the pix_clk pin, so the pix
+  insertion delay (at most 3.0 ns) is spent inside the budget.
+- Trees: insertion at most 3.0 ns and skew at most 0.6 ns in each domain,
+  macro clock pins included.
+
+Line and bandwidth budgets
+--------------------------
+
+At the default timing a panel line is 1,344 pix clocks x 19.531 ns =
+26.25 us, which is 26.25 us x 117.5 MHz = 3,084 core cycles. A four-layer
+line fetch is 4 x 1,024 pixels x 2 bytes = 8 KiB, 1,024 read beats of
+8 bytes, so about 1,024 read cycles plus latency. The compositor needs about
+1,100 cycles and trails the fetch, so a line is ready well inside its 3,084
+cycles.
+
+The read channel carries 8 bytes x 117.5 MHz = 940 MB/s. The display takes
+8 KiB every 26.25 us, 312 MB/s, about a third, which leaves about 628 MB/s
+for command fetch and drawing reads. The write channel belongs to drawing
+alone.
+
+- A fill writes LANES x 16 bits a cycle, 470 MB/s at two lanes, half the
+  write channel. The specification's throughput goal is at least 0.9 pixels
+  per lane per core cycle on a large solid fill with the display running.
+- A plain copy also reads LANES x 16 bits a cycle. At two lanes that is
+  470 + 312 = 782 MB/s of reads, within the channel.
+- A blended copy reads 4 bytes a pixel. At two pixels a cycle that is the
+  whole read channel, so with the display running it is bound by the 628 MB/s
+  left, about 1.3 pixels a cycle. Copy and blend rates are recorded without a
+  bound for this reason.
+
+Scan
+----
+
+Every flop is a scan flop, swapped after the floorplan and stitched by
+location after global placement into eight chains: chains 0 to 5 in core, 6
+in pix and 7 in ring. No chain crosses a domain, so no lockup latch is
+needed. In shift, one clock runs through three trees of unequal insertion,
+but every shift path (from one flop's output to the next flop's scan input)
+starts and ends in one tree, so only the scan ports see the difference.
+With scan_en held at 1 every functional D input is deselected, and the
+crossing paths fall away. scan_en gets its own buffer tree, and no chain ends
+on the first stage of a synchronizer.
+
+Level and sign-off
+------------------
+
+abelia_gdc is laid out flat, with no hardened partition, because 33,000 cells
+and ten macros place and route in minutes. The project therefore has no
+flat-timing script across a hierarchy.
+
+Sign-off runs over the routed design in func and shift at the slow and fast
+corners above, with extracted parasitics and 5% OCV. The project's own checks
+cover what the sign-off command does not measure:
+
+- a scan shift simulation through every chain, toggling every functional
+  input during shift
+- a short four-state simulation in which no control output is unknown after
+  reset
+- insertion delay and skew per domain, macro clock pins included, and clock
+  slew at the macro clock pins
+- hold-buffer area against the standard-cell area
+- idle standard-cell power (panel in standby, no commands) against the
+  sustained workload, with the activity of those two testbench runs
+- utilization, halos, pin sides, macro orientation, scan chains and routing
+  layers of the placed design, checked in CI
