@@ -1,0 +1,187 @@
+Abelia-GDC design review
+========================
+
+The plan was reviewed before design work by working concrete cases through it:
+area and pins against the floorplan, budgets across boundaries and corners,
+the clock, reset and power plans, and the design's own hazards. Every row
+below is a fault shown by such a case. The plan was corrected for each, and
+the Abelia-GDC design plan describes the design with the fixes in.
+
+A serious fault breaks a function or a target. A minor one leaves a margin or
+a statement wrong. Bench runs are named test=NAME.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A blended copy passed each span-buffer word through both macro ports
+       twice (fill, read, write-back, drain), so it made one pixel a cycle,
+       0.5 per lane at two lanes.
+     - serious
+     - The destination is written into the span buffer once and the source
+       is blended into it on its way to AXI W. The full loop stays for lines
+       and polygon edges.
+     - test=workload: blend_rate_per_lane, and a blended copy with an
+       unthrottled AXI model and the panel in standby reaches two pixels a
+       cycle
+   * - R2
+     - 64-bit read beats went into 32-bit macro ports with no landing
+       storage, so the read channel took a beat every other cycle. A
+       four-layer line took 2,048 fetch cycles, and fetch plus compose
+       (3,148) overran the 3,084-cycle panel line.
+     - serious
+     - Two landing FIFOs of 4 beats x 64 bits, bursts of at most 8 beats,
+       destinations alternated so two macros drain at once, and the
+       compositor trails the fetch.
+     - test=workload: no underflow line with four full-size layers and
+       drawing at full rate, fetch cycles per line printed
+   * - R3
+     - The standby receiver and the frame-start logic sat behind the pix
+       root gate, which is closed in standby, so clearing standby was never
+       seen.
+     - serious
+     - An ungated pix branch holds the reset and standby synchronizers and
+       the gate-enable register. Leaving standby starts line 0 at once, and
+       entering it waits for the end of the frame.
+     - test=standby: standby left at random pix phases and entered
+       mid-frame, the next frame checked from its first line
+   * - R4
+     - Wake and commit crossed in separate synchronizers. When wake landed
+       first, the fetcher saw the old tail, reported idle, and the gates
+       closed before the new tail arrived, so the list never started.
+     - serious
+     - No separate wake. The gates stay open while a commit is pending, for
+       two cycles after it lands, and while head differs from tail.
+     - test=wake: a new tail committed into an idle, gated core at every
+       ring-to-core phase, and the list must start
+   * - R5
+     - A wake controller clocked early beside the root gates was 0.75 to
+       0.93 ns ahead of the other core sinks, over the 0.6 ns skew limit.
+     - serious
+     - The wake controller is an ordinary balanced sink, and its enable is
+       timed as a clock-gating check with over 5 ns available.
+     - skew measurement over every core sink, and gating checks in the
+       sign-off timing
+   * - R6
+     - A ring reset in the copy cycle cleared shadow flops inside the core's
+       capture window, and the partner-in-reset flag came a cycle or two
+       late. Core loaded a mix of old and reset bits, or a faked request
+       copied reset values.
+     - serious
+     - The sending half of every crossing is cleared by the receiver's
+       reset, never by the sender's own.
+     - test=resets: each reset in each cycle of every handshake (commit,
+       status, line request, buffer filled and released), old or new values
+       and never a mix
+   * - R7
+     - Frames were marked only by valid and a word count. After a ring
+       reset the node could take a data word as a header and stay two words
+       off, writing registers from data.
+     - serious
+     - At least one idle cycle between frames, the first word after an idle
+       cycle is the header, the node acts on nothing after reset until it
+       sees an idle cycle, and a short frame is forwarded and ignored.
+     - test=ring: back-to-back frames across a ring reset, and a header in
+       each of the first three cycles after release
+   * - R8
+     - Busy made a round trip to core as a snapshot and landed after the
+       data word of a read right behind a commit, so busy read 0. A snapshot
+       taken before a flag clear set the flag again.
+     - serious
+     - A ring-side pending bit is set on commit and cleared only by the
+       snapshot that carries its acknowledge. Flag events cross as set-only
+       toggles, and flags are cleared in the ring domain.
+     - test=flags: STATUS read in the first frame after a commit, and a
+       flag cleared while a snapshot is in flight
+   * - R9
+     - An 80 um gap with a 40 um halo on each macro left no placement row,
+       so the macro registers, hold cells and ties went to the spine, and
+       DOUT wires up to 723 um (125 fF) broke the macro's 64 fF limit.
+     - serious
+     - 100 um channels: a 10 um halo at each macro and 80 um (21 rows) of
+       cells for each macro's registers.
+     - floorplan check in CI (rows in every channel, each macro's registers
+       in its channel), and the electrical checks at placement and sign-off
+   * - R10
+     - The kit's fast macro view is at -55 C, while the cells' fast view is
+       at -40 C.
+     - minor
+     - The pairing is stated, fast-corner macro figures are marked as
+       estimates, and hold at macro pins is repaired with 0.1 ns of margin.
+     - corner table of the Abelia-GDC design plan, macro hold margin in the
+       flow settings, and hold at the fast corner in sign-off
+   * - R11
+     - With 6.62 ns clock to DOUT at 0.19 ns clock slew, 5% OCV, register
+       setup and uncertainty, 1.0 ns is left for the DOUT wire, not the
+       1.1 ns planned.
+     - minor
+     - The budget is restated, and clock slew at the macro clock pins is
+       held at 0.2 ns or less.
+     - worst DOUT path in the placed timing report, and the clock slew
+       measurement at macro clock pins
+   * - C1
+     - The fetch gate could close while the pixel processor was in setup
+       (list read, nothing outstanding on AXI, panel in standby), so its
+       later write request hung. The draw gate could close before the last
+       commands reached the FIFO.
+     - serious
+     - The fetch gate is held open while the pixel processor is busy or has
+       AXI outstanding. The draw gate is held open while a command fetch is
+       outstanding or the command FIFO is not empty.
+     - test=wake: commands with long setup and commands that straddle the
+       tail, with the panel in standby
+   * - C2
+     - A commit in mid-frame changed layer settings in core at once. The
+       compositor could wait for a layer whose fetcher never started, which
+       stopped the display, or one frame could show old and new base
+       addresses.
+     - serious
+     - An active layer set in core is loaded from the committed copy at
+       frame start, before line 0 is fetched. Only the list tail takes
+       effect on commit.
+     - test=layers: layer enables and bases committed at random points in
+       the frame, every frame checked against one layer set
+   * - C3
+     - A core reset alone lost what ring and pix waited on. The pending bit
+       was never cleared, so busy stayed 1, and a lost line request left pix
+       waiting for a buffer.
+     - serious
+     - The core reset is brought into the ring domain, where it clears the
+       pending bit and sets the core-reset flag. Line requests and buffer
+       ownership restart at the next frame start on both sides.
+     - test=resets: core reset with a commit pending and with a line in
+       flight, busy falls, flag 6 is set, and display resumes at the next
+       frame
+   * - C4
+     - New display timing could not reach pix in standby, because its
+       receiver sat behind the closed gate, so the first frame after standby
+       used the old timing.
+     - serious
+     - The timing receiver is in the ungated pix branch, and the first frame
+       starts only after a pending timing transfer has been applied.
+     - test=standby: new timing committed in standby and standby cleared at
+       once, the first frame checked against the new timing
+   * - C5
+     - An asynchronous reset of the sender cleared shadow registers inside
+       the capture window of the holding register, so core could take a mix
+       of old and zero bits.
+     - serious
+     - Registers that feed a holding register are cleared synchronously to
+       their own clock. The minimum reset length of 200 ns includes the
+       extra cycle.
+     - test=resets: each reset at 200 ns in each cycle of each transfer,
+       from a random start state
+   * - C6
+     - Two core events in consecutive cycles flipped an event toggle twice,
+       so ring saw no change and the flag was never set.
+     - serious
+     - A sticky bit per event in the sender, and the toggle flips only after
+       the previous flip was acknowledged. Events in between merge.
+     - test=flags: events in consecutive cycles and in every cycle, each
+       flag set at least once
