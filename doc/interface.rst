@@ -423,9 +423,10 @@ POLY fills a convex polygon row by row. For each row y from the smallest
 vertex y up to but not including the largest, every edge from (xa, ya) to
 (xb, yb) with min(ya, yb) <= y < max(ya, yb) gives an x position in 16.16
 fixed point: with (xt, yt) its upper end and (xu, yu) its lower end,
-X = (xt << 16) + (y - yt) * ((xu - xt) << 16) / (yu - yt), with the
-division signed and truncating toward zero. xl and xr are the least and
-greatest X of the row. Then:
+the edge slope is s = ((xu - xt) << 16) / (yu - yt), a signed 32-bit
+division that truncates toward zero, and X = (xt << 16) + (y - yt) * s.
+The slope is divided first, so each row adds s to the previous row's X.
+xl and xr are the least and greatest X of the row. Then:
 
 - xs = (xl + 0xFFFF) >> 16 and xe = xr >> 16;
 - pixels xs to xe - 1 get the color, unblended;

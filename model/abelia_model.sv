@@ -265,7 +265,6 @@ package abelia_model;
 
     // POLY
 
-    // The edge position multiplies before it divides, so it is computed in 64 bits.
     function void draw_polygon(logic [31:0] command[$]);
       int count;
       int vertex_x [8];
@@ -281,6 +280,7 @@ package abelia_model;
       int step;
       int dx;
       int dy;
+      int slope;
       longint position;
       longint xl;
       longint xr;
@@ -327,7 +327,8 @@ package abelia_model;
           step = y - yt;
           dx = xu - xt;
           dy = yu - yt;
-          position = (longint'(xt) <<< 16) + longint'(step) * (longint'(dx) <<< 16) / longint'(dy);
+          slope = (dx <<< 16) / dy;
+          position = longint'((xt <<< 16) + step * slope);
           if (!crossed || position < xl)
             xl = position;
           if (!crossed || position > xr)
