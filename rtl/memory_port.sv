@@ -1,0 +1,461 @@
+// AXI4 master of the fetch unit, with the read arbiter, the landing FIFOs and the drawing channels.
+module memory_port
+  import abelia_pkg::*;
+(
+  input  logic        clock,
+  input  logic        reset_n,
+
+  // AXI4 MASTER
+  output logic [3:0]  axi_awid,
+  output logic [31:0] axi_awaddr,
+  output logic [7:0]  axi_awlen,
+  output logic [2:0]  axi_awsize,
+  output logic [1:0]  axi_awburst,
+  output logic        axi_awvalid,
+  input  logic        axi_awready,
+  output logic [63:0] axi_wdata,
+  output logic [7:0]  axi_wstrb,
+  output logic        axi_wlast,
+  output logic        axi_wvalid,
+  input  logic        axi_wready,
+  input  logic [3:0]  axi_bid,
+  input  logic [1:0]  axi_bresp,
+  input  logic        axi_bvalid,
+  output logic        axi_bready,
+  output logic [3:0]  axi_arid,
+  output logic [31:0] axi_araddr,
+  output logic [7:0]  axi_arlen,
+  output logic [2:0]  axi_arsize,
+  output logic [1:0]  axi_arburst,
+  output logic        axi_arvalid,
+  input  logic        axi_arready,
+  input  logic [3:0]  axi_rid,
+  input  logic [63:0] axi_rdata,
+  input  logic [1:0]  axi_rresp,
+  input  logic        axi_rlast,
+  input  logic        axi_rvalid,
+  output logic        axi_rready,
+
+  // FETCHER REQUESTS
+  input  logic [3:0]  layer_request,
+  input  logic [3:0]  layer_pending,        // bursts of the line still to issue
+  input  logic [25:0] layer_block [4],      // address bits 31:6
+  output logic [3:0]  layer_grant,
+  input  logic        command_request,
+  input  logic [28:0] command_address,      // address bits 31:3
+  input  logic [2:0]  command_length,       // beats minus one
+  output logic        command_grant,
+
+  // LANDED WORDS
+  output logic [3:0]  layer_word,
+  output logic        command_word,
+  output logic [31:0] word_data [2],        // one bus per landing FIFO
+  output logic [1:0]  word_last,            // last word of a burst
+  output logic [1:0]  word_error,
+
+  // DRAWING
+  input  logic        draw_read_valid,
+  output logic        draw_read_ready,
+  input  logic [31:0] draw_read_address,
+  input  logic [2:0]  draw_read_length,
+  output logic        draw_data_valid,
+  input  logic        draw_data_ready,
+  output logic [31:0] draw_data,
+  input  logic        draw_write_valid,
+  output logic        draw_write_ready,
+  input  logic [31:0] draw_write_address,
+  input  logic [2:0]  draw_write_length,
+  input  logic        draw_wdata_valid,
+  output logic        draw_wdata_ready,
+  input  logic [63:0] draw_wdata,
+  input  logic [7:0]  draw_wstrb,
+  input  logic        draw_wlast,
+  output logic        draw_error,
+  output logic        draw_outstanding,
+  output logic        draw_reading,         // drawing reads in flight
+  output logic        draw_error_event
+);
+
+  localparam int DRAW_READS = 4;            // drawing read bursts in flight
+
+  assign axi_arsize = 3'd3;
+  assign axi_arburst = 2'b01;
+  assign axi_awsize = 3'd3;
+  assign axi_awburst = 2'b01;
+  assign axi_awid = ID_DRAW_WRITE;
+
+  // PENDING DRAWING READ
+  logic        read_pending;
+  logic [31:0] read_address;
+  logic [2:0]  read_length;
+  logic [5:0]  read_last;                   // bits 11:6 of the last block
+  logic        read_crosses;                // the burst runs into the next block
+  logic        read_take;
+  logic        read_blocked;
+  logic [2:0]  reads_in_flight;
+  logic        draw_candidate;
+  logic        draw_grant;
+  logic        draw_burst_done;
+  logic        write_take;
+  logic        tracker_full;
+  logic        tracker_empty;
+  logic        write_response;
+
+  assign draw_read_ready = ~read_pending;
+  assign read_take = draw_read_valid & ~read_pending;
+  assign read_crosses = ({1'b0, draw_read_address[5:3]} + {1'b0, draw_read_length}) > 4'd7;
+
+  always_ff @(posedge clock) begin
+    if (read_take) begin
+      read_address <= draw_read_address;
+      read_length <= draw_read_length;
+      read_last <= draw_read_address[11:6] + {5'b00000, read_crosses};
+    end
+  end
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      read_pending <= 1'b0;
+      reads_in_flight <= '0;
+    end else begin
+      read_pending <= read_take | (read_pending & ~draw_grant);
+      reads_in_flight <= reads_in_flight + {2'b00, draw_grant} - {2'b00, draw_burst_done};
+    end
+  end
+
+  assign draw_candidate = read_pending & ~read_blocked & (reads_in_flight != 3'(DRAW_READS));
+
+  write_tracker u_tracker (
+    .clock,
+    .reset_n,
+    .insert (write_take),
+    .insert_address (draw_write_address[31:3]),
+    .insert_length (draw_write_length),
+    .retire (write_response),
+    .full (tracker_full),
+    .empty (tracker_empty),
+    .capture (read_take),
+    .read_block (read_address[31:6]),
+    .read_last,
+    .blocked (read_blocked)
+  );
+
+  // READ ARBITER
+  // Layers 0 and 2 land in FIFO 0 and layers 1 and 3 in FIFO 1. A layer pair
+  // does not take two bursts in a row while the other pair still has bursts
+  // of the line to issue, so consecutive bursts land in different FIFOs and
+  // both drain at once. Without this rule an uneven order, once started,
+  // repeats for the whole line because each credit returns in issue order.
+  logic       last_fifo;                    // FIFO of the last burst granted
+  logic [1:0] pair_turn;                    // per pair, 1 when the upper layer is next
+  logic [1:0] pair_request;
+  logic [1:0] pair_pending;
+  logic [1:0] pair_ready;
+  logic [1:0] pair_pick;
+  logic       pair;
+  logic [1:0] layer_index;
+  logic       layer_any;
+  logic       command_wins;
+  logic       draw_wins;
+  logic       address_load;
+  logic       grant_any;
+
+  assign pair_request[0] = layer_request[0] | layer_request[2];
+  assign pair_request[1] = layer_request[1] | layer_request[3];
+  assign pair_pending[0] = layer_pending[0] | layer_pending[2];
+  assign pair_pending[1] = layer_pending[1] | layer_pending[3];
+  assign pair_ready[0] = pair_request[0] & (last_fifo | ~pair_pending[1]);
+  assign pair_ready[1] = pair_request[1] & (~last_fifo | ~pair_pending[0]);
+  assign pair_pick[0] = pair_turn[0] ? layer_request[2] : ~layer_request[0];
+  assign pair_pick[1] = pair_turn[1] ? layer_request[3] : ~layer_request[1];
+  assign pair = pair_ready[1];
+  assign layer_index = {pair_pick[pair], pair};
+  assign layer_any = |pair_ready;
+  assign command_wins = ~layer_any & command_request;
+  assign draw_wins = ~layer_any & ~command_request & draw_candidate;
+
+  assign address_load = ~axi_arvalid | axi_arready;
+  assign grant_any = address_load & (layer_any | command_request | draw_candidate);
+  assign layer_grant = (address_load & layer_any) ? (4'b0001 << layer_index) : 4'b0000;
+  assign command_grant = address_load & command_wins;
+  assign draw_grant = address_load & draw_wins;
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      axi_arvalid <= 1'b0;
+      last_fifo <= 1'b1;
+      pair_turn <= '0;
+    end else begin
+      if (address_load) begin
+        axi_arvalid <= grant_any;
+      end
+      if (address_load & layer_any) begin
+        last_fifo <= pair;
+        pair_turn[pair] <= ~pair_pick[pair];
+      end else if (command_grant) begin
+        last_fifo <= 1'b0;
+      end else if (draw_grant) begin
+        last_fifo <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (grant_any) begin
+      if (layer_any) begin
+        axi_arid <= {2'b00, layer_index} + ID_LAYER0;
+        axi_araddr <= {layer_block[layer_index], 6'b000000};
+        axi_arlen <= 8'd7;
+      end else if (command_request) begin
+        axi_arid <= ID_COMMAND;
+        axi_araddr <= {command_address, 3'b000};
+        axi_arlen <= {5'b00000, command_length};
+      end else begin
+        axi_arid <= ID_DRAW_READ;
+        axi_araddr <= read_address;
+        axi_arlen <= {5'b00000, read_length};
+      end
+    end
+  end
+
+  // READ BEAT REGISTER
+  // Every beat is registered at the port before it is pushed. The beat
+  // waits here while its FIFO is full, and rready falls in the same cycle,
+  // so a beat is never lost.
+  logic        beat_valid;
+  logic        beat_fifo;
+  logic        beat_layer;
+  logic        beat_select;
+  logic        beat_last;
+  logic        beat_error;
+  logic [63:0] beat_data;
+  logic        take;
+  logic        known;
+  logic        take_fifo;
+  logic        take_layer;
+  logic        take_select;
+  logic [1:0]  accept;
+  logic [1:0]  room_next;
+  logic [1:0]  offer;
+  logic        beat_moves;
+  logic        beat_valid_next;
+  logic        beat_fifo_next;
+
+  assign take = axi_rvalid & axi_rready;
+
+  always_comb begin
+    known = 1'b1;
+    take_fifo = 1'b0;
+    take_layer = 1'b0;
+    take_select = 1'b0;
+    case (axi_rid)
+      4'd0: take_fifo = 1'b0;
+      4'd1: take_layer = 1'b1;
+      4'd2: begin
+        take_fifo = 1'b1;
+        take_layer = 1'b1;
+      end
+      4'd3: begin
+        take_layer = 1'b1;
+        take_select = 1'b1;
+      end
+      4'd4: begin
+        take_fifo = 1'b1;
+        take_layer = 1'b1;
+        take_select = 1'b1;
+      end
+      4'd5: take_fifo = 1'b1;
+      default: known = 1'b0;
+    endcase
+  end
+
+  assign offer[0] = beat_valid & ~beat_fifo;
+  assign offer[1] = beat_valid & beat_fifo;
+  assign beat_moves = |accept;
+  assign beat_valid_next = take ? known : (beat_valid & ~beat_moves);
+  assign beat_fifo_next = take ? take_fifo : beat_fifo;
+
+  always_ff @(posedge clock) begin
+    if (take) begin
+      beat_fifo <= take_fifo;
+      beat_layer <= take_layer;
+      beat_select <= take_select;
+      beat_last <= axi_rlast;
+      beat_error <= (axi_rresp >= 2'b10);
+      beat_data <= axi_rdata;
+    end
+  end
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      beat_valid <= 1'b0;
+      axi_rready <= 1'b0;
+    end else begin
+      beat_valid <= beat_valid_next;
+      axi_rready <= ~beat_valid_next | room_next[beat_fifo_next];
+    end
+  end
+
+  // LANDING FIFOS
+  // FIFO 0 takes command words and layers 0 and 2, FIFO 1 drawing reads and
+  // layers 1 and 3. Only drawing words can wait at the head.
+  logic [1:0]  pop;
+  logic [1:0]  head_valid;
+  logic [31:0] head_data [2];
+  logic [1:0]  head_layer;
+  logic [1:0]  head_select;
+  logic [1:0]  head_last;
+  logic [1:0]  head_error;
+  logic        draw_free;
+  logic        draw_load;
+
+  for (genvar f = 0; f < 2; f++) begin : g_fifo
+    landing_fifo u_fifo (
+      .clock,
+      .reset_n,
+      .offer (offer[f]),
+      .push_data (beat_data),
+      .push_layer (beat_layer),
+      .push_select (beat_select),
+      .push_last (beat_last),
+      .push_error (beat_error),
+      .accept (accept[f]),
+      .room_next (room_next[f]),
+      .pop (pop[f]),
+      .head_valid (head_valid[f]),
+      .head_data (head_data[f]),
+      .head_layer (head_layer[f]),
+      .head_select (head_select[f]),
+      .head_last (head_last[f]),
+      .head_error (head_error[f])
+    );
+  end
+
+  assign draw_free = ~draw_data_valid | draw_data_ready;
+  assign pop[0] = head_valid[0];
+  assign pop[1] = head_valid[1] & (head_layer[1] | draw_free);
+  assign draw_load = pop[1] & ~head_layer[1];
+
+  assign layer_word[0] = pop[0] & head_layer[0] & ~head_select[0];
+  assign layer_word[1] = pop[1] & head_layer[1] & ~head_select[1];
+  assign layer_word[2] = pop[0] & head_layer[0] & head_select[0];
+  assign layer_word[3] = pop[1] & head_layer[1] & head_select[1];
+  assign command_word = pop[0] & ~head_layer[0];
+  assign word_data = head_data;
+  assign word_last = head_last;
+  assign word_error = head_error;
+
+  // DRAWING READ DATA
+  logic draw_data_last;
+
+  always_ff @(posedge clock) begin
+    if (draw_load) begin
+      draw_data <= head_data[1];
+      draw_data_last <= head_last[1];
+    end
+  end
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      draw_data_valid <= 1'b0;
+    end else if (draw_free) begin
+      draw_data_valid <= draw_load;
+    end
+  end
+
+  assign draw_burst_done = draw_data_valid & draw_data_ready & draw_data_last;
+
+  // DRAWING WRITE ADDRESS
+  assign draw_write_ready = ~axi_awvalid & ~tracker_full;
+  assign write_take = draw_write_valid & draw_write_ready;
+
+  always_ff @(posedge clock) begin
+    if (write_take) begin
+      axi_awaddr <= draw_write_address;
+      axi_awlen <= {5'b00000, draw_write_length};
+    end
+  end
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      axi_awvalid <= 1'b0;
+    end else begin
+      axi_awvalid <= write_take | (axi_awvalid & ~axi_awready);
+    end
+  end
+
+  // DRAWING WRITE DATA
+  // A one-beat skid register keeps draw_wdata_ready off the AXI inputs and
+  // still passes a beat every cycle.
+  logic        skid_valid;
+  logic [63:0] skid_data;
+  logic [7:0]  skid_strb;
+  logic        skid_last;
+  logic        wdata_take;
+  logic        w_free;
+
+  assign draw_wdata_ready = ~skid_valid;
+  assign wdata_take = draw_wdata_valid & ~skid_valid;
+  assign w_free = ~axi_wvalid | axi_wready;
+
+  always_ff @(posedge clock) begin
+    if (wdata_take & ~w_free) begin
+      skid_data <= draw_wdata;
+      skid_strb <= draw_wstrb;
+      skid_last <= draw_wlast;
+    end
+    if (w_free & skid_valid) begin
+      axi_wdata <= skid_data;
+      axi_wstrb <= skid_strb;
+      axi_wlast <= skid_last;
+    end else if (w_free & wdata_take) begin
+      axi_wdata <= draw_wdata;
+      axi_wstrb <= draw_wstrb;
+      axi_wlast <= draw_wlast;
+    end
+  end
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      skid_valid <= 1'b0;
+      axi_wvalid <= 1'b0;
+    end else begin
+      if (w_free) begin
+        axi_wvalid <= skid_valid | wdata_take;
+        skid_valid <= 1'b0;
+      end else if (wdata_take) begin
+        skid_valid <= 1'b1;
+      end
+    end
+  end
+
+  // WRITE RESPONSES
+  assign write_response = axi_bvalid & axi_bready & (axi_bid == ID_DRAW_WRITE);
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      axi_bready <= 1'b0;
+    end else begin
+      axi_bready <= 1'b1;
+    end
+  end
+
+  // DRAWING ERRORS
+  logic error_seen;
+
+  assign error_seen = (write_response & (axi_bresp >= 2'b10)) | (draw_load & head_error[1]);
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      draw_error <= 1'b0;
+      draw_error_event <= 1'b0;
+    end else begin
+      draw_error <= draw_error | error_seen;
+      draw_error_event <= error_seen & ~draw_error;
+    end
+  end
+
+  assign draw_reading = read_pending | (reads_in_flight != 3'd0);
+  assign draw_outstanding = draw_reading | ~tracker_empty;
+
+endmodule
