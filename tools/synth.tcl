@@ -1,0 +1,45 @@
+set out [lindex $argv 0]             ;# results folder
+set sdc [lindex $argv 1]             ;# functional constraints
+set sources [lrange $argv 2 end]     ;# RTL in compile order
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 6}]
+
+set_thread_count $threads
+
+# LIBRARIES
+# Slow cells first, since the first library sets the units; the SRAM view comes last.
+read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
+read_lef $kit/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
+
+# Scan flops are swapped in after the floorplan, and the layout owns delay cells and spare fanout.
+set_dont_use {sg13g2_sdf* sg13g2_dlygate* sg13g2_sighold sg13g2_dfrbp_2 sg13g2_lgcp_1 sg13g2_antennanp sg13g2_decap* sg13g2_fill*}
+# The root gates are sg13g2_slgcp_1 cells, which synthesis otherwise keeps off its own list.
+unset_dont_use sg13g2_slgcp_1
+set_tie_cells -high {sg13g2_tiehi L_HI} -low {sg13g2_tielo L_LO} -per_port
+
+# DESIGN
+# Registers keep their names and polarity, and none is joined or dropped as constant, so that the
+# equivalence and sign-off checks can pair them with the RTL.
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+# Logic is optimized across module borders and then grouped back into its modules, so that the flat
+# netlist names every cell after its unit.
+set_keep_hierarchy -all -across
+read_rtl -top abelia_gdc {*}$sources
+
+# Leaf clock gates with a test enable, which the scan step ties to scan_en.
+set_clock_gating -cells sg13g2_slgcp_1 -min_bits 8
+
+read_sdc -read_dir /opt/signoff $sdc
+
+# SYNTHESIS
+synthesize -stages $out/stages
+report_results > $out/synth_results.rpt
+report_cell_usage > $out/synth_cells.rpt
+report_checks -path_count 20 > $out/synth_paths.rpt
+write_netlist -flat -paths $out/synth.v
