@@ -1,0 +1,101 @@
+include tools/tools.mk
+
+THREADS ?= 6
+FLOW_DIR := build/flow
+CHECK_DIR := build/checks
+EARLY_DIR := build/signoff/early
+
+# RTL in compile order, from the design description when it is there.
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+ifeq ($(strip $(RTL_FILES)),)
+RTL_FILES := rtl/abelia_pkg.sv $(filter-out rtl/abelia_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+endif
+
+CONSTRAINTS := constraints/abelia_gdc.func.sdc constraints/abelia_gdc.shift.sdc
+FLOW_COMMON := flow/settings.tcl flow/load.tcl $(CONSTRAINTS) tools/tools.mk
+STAGES := floorplan scan_swap power_grid tie_cells global_place scan_stitch detail_place cts route fill
+
+.PHONY: all synth placed flow gds ci-flow ci-early check-floorplan equiv clean-flow FORCE
+all: gds
+
+# CONTENT STAMPS
+# A stage's stamp holds a hash of its inputs, the stamp of the stage before it among them. The stamp is
+# rewritten only when that hash changes, so a stage runs again when what it reads changes, never because
+# a file was touched.
+stamp = mkdir -p $(dir $(1)) && sha256sum $(2) | sed 's/ .*//' | sha256sum > $(1).new && \
+  if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+
+# SYNTHESIS
+$(FLOW_DIR)/synth.stamp: FORCE
+	@$(call stamp,$@,$(SYNTH_SCRIPT) tools/tools.mk constraints/abelia_gdc.func.sdc $(RTL_FILES))
+
+$(FLOW_DIR)/synth.v: $(FLOW_DIR)/synth.stamp
+	rm -rf $(FLOW_DIR)/stages
+	$(call synthesize,$(FLOW_DIR),constraints/abelia_gdc.func.sdc,$(RTL_FILES)) > $(FLOW_DIR)/synth.log 2>&1 \
+	  || { tail -20 $(FLOW_DIR)/synth.log; exit 1; }
+	python3 flow/unit_cells.py $(FLOW_DIR)/synth.v > $(FLOW_DIR)/synth_units.txt
+	cat $(FLOW_DIR)/synth_units.txt
+
+synth: $(FLOW_DIR)/synth.v
+
+# LAYOUT STAGES
+# Each stage reads the database of the one before it and writes its own database and a DEF.
+define layout_stage
+$(FLOW_DIR)/$(1).stamp: $(FLOW_DIR)/$(2).stamp FORCE
+	@$$(call stamp,$$@,flow/$(1).tcl $(FLOW_COMMON) $(FLOW_DIR)/$(2).stamp)
+
+$(FLOW_DIR)/$(1).odb: $(FLOW_DIR)/$(1).stamp $(3)
+	$$(call place_and_route,flow/$(1).tcl,$(FLOW_DIR)/$(1).log) > /dev/null 2>&1 \
+	  || { tail -20 $(FLOW_DIR)/$(1).log; exit 1; }
+	@grep -h -E '^(FLOORPLAN|SCAN|TIMING|CHECK)' $(FLOW_DIR)/$(1).log || true
+
+$(1): $(FLOW_DIR)/$(1).odb
+endef
+$(eval $(call layout_stage,floorplan,synth,$(FLOW_DIR)/synth.v))
+$(foreach index,$(wordlist 2,$(words $(STAGES)),$(shell seq $(words $(STAGES)))), \
+  $(eval $(call layout_stage,$(word $(index),$(STAGES)),$(word $(shell expr $(index) - 1),$(STAGES)), \
+    $(FLOW_DIR)/$(word $(shell expr $(index) - 1),$(STAGES)).odb)))
+
+placed: $(FLOW_DIR)/detail_place.odb
+flow: $(FLOW_DIR)/fill.odb
+
+# GDS
+$(FLOW_DIR)/abelia_gdc.gds: $(FLOW_DIR)/fill.odb flow/gds.py
+	$(PYTHON_EXE) flow/gds.py $(FLOW_DIR)/fill.def $@ > $(FLOW_DIR)/gds.log 2>&1 || { tail -20 $(FLOW_DIR)/gds.log; exit 1; }
+
+gds: $(FLOW_DIR)/abelia_gdc.gds
+
+# CI
+# The flow through placement, with the constraint, macro and supply checks and the floorplan check.
+ci-flow: $(FLOW_DIR)/detail_place.odb
+	mkdir -p $(CHECK_DIR)
+	$(call place_and_route,checks/placement.tcl,$(CHECK_DIR)/placement.log) > /dev/null 2>&1; \
+	  status=$$?; grep -h '^CHECK' $(CHECK_DIR)/placement.log; exit $$status
+	$(MAKE) --no-print-directory check-floorplan
+
+check-floorplan: $(FLOW_DIR)/detail_place.odb
+	mkdir -p $(CHECK_DIR)
+	$(call place_and_route,checks/floorplan.tcl,$(CHECK_DIR)/floorplan.log) > /dev/null 2>&1; \
+	  status=$$?; grep -h '^CHECK' $(CHECK_DIR)/floorplan.log; exit $$status
+
+ci-early: $(FLOW_DIR)/detail_place.odb
+	signoff run signoff/abelia_gdc.toml --early $(FLOW_DIR)/detail_place.def --out $(EARLY_DIR)
+
+# EQUIVALENCE
+# The check runs in the real folder behind the build link, with its inputs one folder below.
+EQUIV_DIR = $(realpath $(FLOW_DIR))/equiv
+KIT_LIBS := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib
+EQUIV_NETLIST ?= $(FLOW_DIR)/synth.v
+
+equiv: $(EQUIV_NETLIST)
+	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
+	cp $(KIT_LIBS) $(EQUIV_DIR)/in/
+	cp -r $(FLOW_DIR)/stages $(EQUIV_DIR)/in/stages
+	$(call reference,$(EQUIV_DIR)/in/ref.v,$(KIT_LIBS),$(RTL_FILES)) > $(EQUIV_DIR)/reference.log 2>&1
+	python3 flow/drop_port.py scan_out $(EQUIV_NETLIST) > $(EQUIV_DIR)/in/net.v
+	cp tools/equivalence.yaml $(EQUIV_DIR)/job.yaml
+	$(call equivalence,$(EQUIV_DIR),job.yaml)
+
+clean-flow:
+	rm -rf $(FLOW_DIR)

@@ -1,0 +1,73 @@
+# LIBRARIES
+# Cell views come from the kit's copy in the flow platform, which sign-off reads too; the SRAM views from
+# the kit itself.
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set macro_master RM_IHPSG13_2P_512x32_c2_bm_bist
+set tech_lef $platform/lef/sg13g2_tech.lef
+set lefs [list $platform/lef/sg13g2_stdcell.lef $kit/sg13g2_sram/lef/$macro_master.lef]
+set liberty(slow) [list $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                        $kit/sg13g2_sram/lib/${macro_master}_slow_1p08V_125C.lib]
+# The kit's fast SRAM view is at -55 C, paired here with the cells' -40 C view.
+set liberty(fast) [list $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                        $kit/sg13g2_sram/lib/${macro_master}_fast_1p32V_m55C.lib]
+set wire_rc $platform/setRC.tcl
+set extraction_rules $platform/IHP_rcx_patterns.rules
+set constraints(func) constraints/abelia_gdc.func.sdc
+set constraints(shift) constraints/abelia_gdc.shift.sdc
+set dont_use {sg13g2_sighold sg13g2_lgcp_1 sg13g2_dfrbp_2 sg13g2_sdfbbp_1}
+
+# FLOORPLAN
+set utilization 0.53                   ;# cells with scan flops, and macros, over the core
+set aspect_ratio 1.25                  ;# core width over height
+set core_margin {11.34 11.34 10.08 10.08}   ;# bottom top left right, on the row and site grid
+set macro_halo 10.0
+set channel_rows 21                    ;# rows between the halos below each macro
+# Wrapper instances of each column, north to south, in data-flow order.
+set west_column {u_span_buffer u_output_even0 u_output_even1 u_output_odd0 u_output_odd1}
+set east_column {u_command_fifo u_layer_buffer0 u_layer_buffer1 u_layer_buffer2 u_layer_buffer3}
+set track_pitch {0.48 0.42}            ;# x and y on Metal1 to Metal5, the cells' own grid
+
+# PINS
+set pin_layers {Metal3 Metal2}         ;# horizontal and vertical
+set pins(north) {axi_* core_clk core_rst_n}
+set pins(south) {lcd_* pix_clk pix_rst_n}
+set pins(east) {ring_*}
+set pins(west) {scan_*}
+
+# SCAN
+set scan_swap {
+  sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+}
+set scan_chains {core {0 1 2 3 4 5} pix {6} ring {7}}
+
+# POWER GRID
+set rail_width 0.44
+set strap_layer Metal5
+set strap_width 2.0
+set strap_pitch 37.8
+set stripe_layer TopMetal1
+set stripe_width 2.2
+set stripe_pitch 75.6
+
+# PLACEMENT
+set place_density 0.62
+set signal_layers Metal2-Metal5
+
+# CLOCK TREE
+set cts_cluster_size 8
+set cts_cluster_diameter 60
+set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+
+# TIMING REPAIR
+set setup_margin 0.0
+set hold_margin 0.05
+set macro_hold_margin 0.1
+
+# ROUTING
+set layer_adjustment {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set antenna_diode sg13g2_antennanp
+set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
