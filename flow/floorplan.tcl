@@ -61,7 +61,7 @@ if {$column_bottom < $core_y0 || 2 * $macro_width > $core_width} {
   error "FLOORPLAN the core is too small for two columns of five macros"
 }
 
-set channels {}
+set placed 0
 foreach side {west east} wrappers [list $west_column $east_column] {
   set x [expr {$side eq "west" ? $core_x0 : $core_x1 - $macro_width}]
   set row $first_row
@@ -76,43 +76,14 @@ foreach side {west east} wrappers [list $west_column $east_column] {
     $inst setOrient R0
     $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
     $inst setPlacementStatus FIRM
-    lappend channels $name [list $x [expr {$core_y0 + $row * $row_height}] \
-                               [expr {$x + $macro_width}] [expr {$core_y0 + ($row + $channel_rows) * $row_height}]]
+    incr placed
     incr row -$pitch_rows
   }
 }
-if {[llength $channels] != 2 * [llength $macros]} {
-  error "FLOORPLAN [llength $macros] macros found, [expr {[llength $channels] / 2}] placed"
+if {$placed != [llength $macros]} {
+  error "FLOORPLAN [llength $macros] macros found, $placed placed"
 }
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
-
-# CHANNEL REGISTERS
-# The registers that drive a macro input or take its read data are held to the channel below it, so that
-# no logic or long wire sits between them and the macro.
-set flops [concat {*}$scan_swap]
-foreach {name box} $channels {
-  set inst [$block findInst $name]
-  set region [odb::dbRegion_create $block "channel_$name"]
-  $region setRegionType INCLUSIVE
-  odb::dbBox_create $region {*}[lmap value $box {ord::microns_to_dbu $value}]
-  set count 0
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-    foreach other [$net getITerms] {
-      set register [$other getInst]
-      if {[[$register getMaster] getName] ni $flops} continue
-      set pin [[$other getMTerm] getName]
-      if {([$iterm isInputSignal] && $pin eq "Q") || ([$iterm isOutputSignal] && $pin eq "D")} {
-        if {[$register getRegion] eq "NULL"} {
-          $region addInst $register
-          incr count
-        }
-      }
-    }
-  }
-  puts "FLOORPLAN $name: $count registers in its channel"
-}
 
 # PINS
 set spine [list [expr {$core_x0 + $macro_width}] [expr {$core_x1 - $macro_width}]]

@@ -18,19 +18,24 @@ if {[file extension $input] eq ".v"} {
   read_db $input
 }
 
-if {[info exists clock_tree_built] && $clock_tree_built} {
-  set ::clock_tree_built 1
-}
-# A name in the constraints that matches nothing is an error, not a warning.
-foreach mode {func shift} {
-  with_output_to_variable messages {
-    read_sdc -mode $mode $constraints($mode)
+# Reads both modes' constraints. A name that matches nothing is an error, not a warning. Behind the clock
+# tree the port budgets count from the mean clock arrival, so the constraints are read again there.
+proc read_constraints {} {
+  global constraints
+  foreach mode {func shift} {
+    with_output_to_variable messages {
+      read_sdc -mode $mode $constraints($mode)
+    }
+    puts -nonewline $messages
+    if {[regexp -line {^\[WARNING .*not found.*$} $messages unmatched]} {
+      error "CONSTRAINTS $constraints($mode): $unmatched"
+    }
   }
-  puts -nonewline $messages
-  if {[regexp -line {^\[WARNING .*not found.*$} $messages unmatched]} {
-    error "CONSTRAINTS $constraints($mode): $unmatched"
-  }
 }
+if {[info exists clock_tree_built]} {
+  set ::clock_tree_built $clock_tree_built
+}
+read_constraints
 foreach mode {func shift} {
   foreach corner {slow fast} {
     define_scene ${mode}_$corner -mode $mode -liberty $liberty($corner)
@@ -39,6 +44,7 @@ foreach mode {func shift} {
 set_mode func
 
 source $wire_rc
+set_extraction_rules_file $extraction_rules
 set_dont_use $dont_use
 
 # Worst setup and hold slack and total negative setup slack of every mode and corner.

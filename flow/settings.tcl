@@ -58,13 +58,15 @@ set place_density 0.62
 set signal_layers Metal2-Metal5
 
 # CLOCK TREE
-set cts_cluster_size 8
+set cts_cluster_size 7                 ;# under the fanout limit of 8, leaving room for an SRAM clock pin
 set cts_cluster_diameter 60
 set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_max_skew 0.3                   ;# half the specification's skew, the rest for routing and corners
+set cts_max_sink_slew 0.2              ;# also the limit at the SRAM clock pins
 
 # TIMING REPAIR
 set setup_margin 0.0
-set hold_margin 0.05
+set hold_margin 0.03
 set macro_hold_margin 0.1
 
 # ROUTING
