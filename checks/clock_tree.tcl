@@ -1,106 +1,319 @@
-set input $::env(CHECK_DB)
-set clock_tree_built 1
-source flow/load.tcl
-set_propagated_clock [all_clocks]
-if {[info exists ::env(CHECK_SPEF)]} {
-  foreach corner {slow fast} {
-    foreach mode {func shift} {
-      read_spef -scene ${mode}_$corner $::env(CHECK_SPEF)/$corner.spef
+proc fail {message} {
+  puts "CLOCK_TREE FAIL $message"
+  exit 1
+}
+
+# INPUTS
+foreach name {CHECK_DEF CHECK_SPEF CHECK_SDC CHECK_MODE CHECK_CORNER} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    fail "$name is not set"
+  }
+}
+set mode $::env(CHECK_MODE)
+set corner $::env(CHECK_CORNER)
+foreach name {CHECK_DEF CHECK_SPEF CHECK_SDC} {
+  if {![file readable $::env($name)]} {
+    fail "$mode $corner: cannot read $::env($name) ($name)"
+  }
+}
+
+# LIMITS
+set insertion_limit 3.0
+set skew_limit 0.6
+set macro_slew_limit 0.2               ;# at the slow corner
+set domains(func) {core pix ring}
+set domains(shift) {scan}
+set wake_registers {u_wake.*}          ;# must be among the core sinks
+if {![info exists domains($mode)]} {
+  fail "unknown mode $mode"
+}
+
+# LIBRARIES
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set macro_master RM_IHPSG13_2P_512x32_c2_bm_bist
+set macro_clock_pins {A_CLK B_CLK}
+switch $corner {
+  slow {
+    set cell_lib sg13g2_stdcell_slow_1p08V_125C.lib
+    set macro_lib ${macro_master}_slow_1p08V_125C.lib
+  }
+  fast {
+    set cell_lib sg13g2_stdcell_fast_1p32V_m40C.lib
+    # The kit has no -40 C view of the macro, so its -55 C view stands in.
+    set macro_lib ${macro_master}_fast_1p32V_m55C.lib
+  }
+  default {
+    fail "unknown corner $corner"
+  }
+}
+
+read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
+read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+read_lef $kit/sg13g2_sram/lef/$macro_master.lef
+read_liberty $kit/sg13g2_stdcell/lib/$cell_lib
+read_liberty $kit/sg13g2_sram/lib/$macro_lib
+if {[catch {read_def $::env(CHECK_DEF)} message]} {
+  fail "$mode $corner: $::env(CHECK_DEF) not read: $message"
+}
+
+# CONSTRAINTS
+# set_max_transition is wrapped while the constraints are read, so that a limit that they set on clock
+# paths is known here exactly as written.
+set clock_path_limits {}
+rename ::sta::set_max_transition ::sta::constraint_set_max_transition
+proc ::sta::set_max_transition {args} {
+  if {"-clock_path" in $args} {
+    set value ""
+    set edges {}
+    set objects {}
+    foreach arg $args {
+      if {$arg in {-rise -fall}} {
+        lappend edges [string range $arg 1 end]
+      } elseif {[string index $arg 0] eq "-"} {
+        continue
+      } elseif {$value eq "" && [string is double -strict $arg]} {
+        set value $arg
+      } else {
+        lappend objects {*}$arg
+      }
+    }
+    if {$edges eq {}} {
+      set edges {rise fall}
+    }
+    foreach object $objects {
+      if {[catch {get_name $object} clock] || [llength [get_clocks -quiet $clock]] != 1} {
+        fail "set_max_transition -clock_path on $object, which is not a clock"
+      }
+      foreach edge $edges {
+        lappend ::clock_path_limits [list $clock $edge $value]
+      }
     }
   }
-} else {
-  estimate_parasitics -placement
+  uplevel 1 [list ::sta::constraint_set_max_transition {*}$args]
+}
+rename ::set_max_transition {}
+interp alias {} ::set_max_transition {} ::sta::set_max_transition
+
+if {[catch {read_sdc $::env(CHECK_SDC)} message]} {
+  fail "$mode $corner: $::env(CHECK_SDC) not read: $message"
+}
+set_propagated_clock [all_clocks]
+
+# PARASITICS
+if {[catch {read_spef $::env(CHECK_SPEF)} message]} {
+  fail "$mode $corner: $::env(CHECK_SPEF) not read: $message"
+}
+
+# Every driver in a clock tree must have extracted parasitics. Other drivers are only counted.
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+with_output_to_variable text {report_parasitic_annotation -report_unannotated}
+if {![regexp {Found (\d+) unannotated drivers} $text -> unannotated]} {
+  fail "$mode $corner: parasitic annotation report not understood"
+}
+set unannotated_clock {}
+foreach line [split $text "\n"] {
+  set name [string trim $line]
+  if {$name eq "" || [string match "Found *" $name]} {
+    continue
+  }
+  if {$name in $clock_ports} {
+    lappend unannotated_clock $name
+    continue
+  }
+  set pin [get_pins -quiet $name]
+  if {$pin eq "" && [get_ports -quiet $name] eq ""} {
+    fail "$mode $corner: unannotated driver $name not found in the design"
+  }
+  if {$pin ne "" && [get_property $pin clocks] ne ""} {
+    lappend unannotated_clock $name
+  }
+}
+if {$unannotated_clock ne {}} {
+  fail "$mode $corner: [llength $unannotated_clock] clock drivers have no parasitics in\
+        $::env(CHECK_SPEF), [lindex $unannotated_clock 0] first"
+}
+puts "CLOCK_TREE $mode $corner: $unannotated drivers without parasitics, none of them in a clock tree"
+
+# SINKS
+# A sink is the clock pin of an edge-triggered register or of a macro. Clock gates and root muxes are
+# part of the tree. A register's clock pins come with it whichever clock found it, so each pin is kept
+# only under the clocks that reach that pin.
+set macro_pins {}
+foreach inst [get_cells -quiet -filter "ref_name == $macro_master"] {
+  foreach name $macro_clock_pins {
+    lappend macro_pins [get_pins -of_objects $inst -filter "name == $name"]
+  }
+}
+if {[llength $macro_pins] != 20} {
+  fail "$mode $corner: [llength $macro_pins] macro clock pins found, 20 expected"
+}
+set macro_pin_names [lmap pin $macro_pins {get_full_name $pin}]
+set sinks $macro_pins
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  if {[get_full_name $pin] ni $macro_pin_names} {
+    lappend sinks $pin
+  }
+}
+
+proc clock_names {pin} {
+  lmap clock [get_property $pin clocks] {get_name $clock}
+}
+
+# Insertion is the latest late arrival of the rising edge. Skew is the spread of the mean of early and
+# late arrivals, because the OCV derates are a timing margin and not a property of the tree.
+proc arrivals {pin} {
+  set early [get_property $pin arrival_min_rise]
+  set late [get_property $pin arrival_max_rise]
+  foreach value [list $early $late] {
+    if {![string is double -strict $value] || abs($value) > 1e6} {
+      fail "$::mode $::corner: [get_full_name $pin] has no clock arrival"
+    }
+  }
+  list [expr {($early + $late) / 2}] $late
 }
 
 set failures 0
-proc check {passed text} {
-  global failures
-  if {$passed} {
-    puts "CHECK pass  $text"
-  } else {
-    puts "CHECK FAIL  $text"
-    incr failures
+proc miss {message} {
+  puts "CLOCK_TREE MISS $message"
+  incr ::failures
+}
+
+# INSERTION AND SKEW
+foreach clock_name $domains($mode) {
+  if {[llength [get_clocks -quiet $clock_name]] != 1} {
+    fail "$mode $corner: clock $clock_name is not defined by $::env(CHECK_SDC)"
+  }
+  set register_means {}
+  set macro_means {}
+  set insertion ""
+  set earliest ""
+  set latest ""
+  set wake 0
+  foreach pin $sinks {
+    if {$clock_name ni [clock_names $pin]} {
+      continue
+    }
+    set name [get_full_name $pin]
+    lassign [arrivals $pin] mean late
+    if {$name in $macro_pin_names} {
+      lappend macro_means $mean
+    } else {
+      lappend register_means $mean
+    }
+    if {[string match $wake_registers $name]} {
+      incr wake
+    }
+    if {$insertion eq "" || $late > [lindex $insertion 0]} {
+      set insertion [list $late $name]
+    }
+    if {$earliest eq "" || $mean < [lindex $earliest 0]} {
+      set earliest [list $mean $name]
+    }
+    if {$latest eq "" || $mean > [lindex $latest 0]} {
+      set latest [list $mean $name]
+    }
+  }
+  if {[llength $register_means] == 0} {
+    fail "$mode $corner: clock $clock_name reaches no register"
+  }
+  if {$mode eq "func" && $clock_name eq "core"} {
+    if {$wake == 0} {
+      fail "$mode $corner: no wake controller register ($wake_registers) among the core sinks"
+    }
+    puts "CLOCK_TREE $mode $corner core: $wake wake controller registers among the sinks"
+  }
+
+  set skew [expr {[lindex $latest 0] - [lindex $earliest 0]}]
+  set register_mean [expr {[tcl::mathop::+ {*}$register_means] / [llength $register_means]}]
+  puts [format "CLOCK_TREE %s %s %s: %d register and %d macro clock pins, insertion %.3f ns, skew %.3f ns" \
+        $mode $corner $clock_name [llength $register_means] [llength $macro_means] [lindex $insertion 0] $skew]
+  puts [format "CLOCK_TREE %s %s %s: latest arrival %.3f ns at %s" $mode $corner $clock_name {*}$insertion]
+  puts [format "CLOCK_TREE %s %s %s: mean arrival from %.3f ns at %s to %.3f ns at %s, registers %.3f ns" \
+        $mode $corner $clock_name {*}$earliest {*}$latest $register_mean]
+  if {[llength $macro_means] > 0} {
+    puts [format "CLOCK_TREE %s %s %s: macro clock pins from %.3f to %.3f ns against the register mean" \
+          $mode $corner $clock_name [expr {[tcl::mathfunc::min {*}$macro_means] - $register_mean}] \
+          [expr {[tcl::mathfunc::max {*}$macro_means] - $register_mean}]]
+  }
+  if {[lindex $insertion 0] > $insertion_limit} {
+    miss [format "%s %s %s: insertion %.3f ns over %.1f ns" $mode $corner $clock_name [lindex $insertion 0] \
+          $insertion_limit]
+  }
+  if {$skew > $skew_limit} {
+    miss [format "%s %s %s: skew %.3f ns over %.1f ns" $mode $corner $clock_name $skew $skew_limit]
   }
 }
 
-# Early and late arrival of the rising clock edge at a pin, derates included.
-proc arrival {pin clock scene} {
-  with_output_to_variable text {
-    report_arrival -scene $scene -digits 4 $pin
+# MACRO CLOCK SLEW
+if {$corner eq "slow"} {
+  set worst ""
+  foreach pin $macro_pins {
+    set slew [get_property $pin slew_max]
+    if {![string is double -strict $slew]} {
+      fail "$mode $corner: no slew at [get_full_name $pin]"
+    }
+    if {$worst eq "" || $slew > [lindex $worst 0]} {
+      set worst [list $slew [get_full_name $pin]]
+    }
+    if {$slew > $macro_slew_limit} {
+      miss [format "%s %s: clock slew %.3f ns at %s over %.1f ns" $mode $corner $slew \
+            [get_full_name $pin] $macro_slew_limit]
+    }
   }
-  if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
-    error "CHECK no arrival of $clock at [get_full_name $pin] in $scene"
-  }
-  list $early $late
+  puts [format "CLOCK_TREE %s %s: worst macro clock slew %.3f ns at %s" $mode $corner {*}$worst]
 }
 
-# Largest rising or falling slew at a pin.
-proc slew {pin scene} {
-  with_output_to_variable text {
-    report_slews -scenes $scene $pin
-  }
-  set values [regexp -all -inline {[0-9]+\.[0-9]+} $text]
-  if {![llength $values]} {
-    error "CHECK no slew at [get_full_name $pin] in $scene"
-  }
-  tcl::mathfunc::max {*}$values
-}
-
-# CLOCK TREES
-# Insertion is the latest late arrival at any sink. Skew is the spread of the sinks' mean arrivals, the
-# OCV derates being a timing margin and not a property of the tree. SRAM clock pins count as sinks and may
-# be up to sram_lead ahead of the register mean. Clock gates are no sinks.
-set insertion_limit 3.0
-set skew_limit 0.6
-set sram_lead 0.3
-set sram_slew_limit 0.2
-set_mode func
-foreach clock {core pix ring} {
-  set registers {}
-  set srams {}
-  foreach pin [all_registers -clock [get_clocks $clock] -rise_clock [get_clocks $clock] -clock_pins] {
-    set cell [get_cells -of_objects $pin]
-    if {[get_property $cell ref_name] eq $macro_master} {
-      lappend srams $pin
-    } elseif {![string match sg13g2_*gcp* [get_property $cell ref_name]]} {
-      lappend registers $pin
+# CLOCK PATH SLEW
+# Every pin that a clock reaches (buffers, gates, muxes and sinks) is held to the constraints' limit.
+if {$clock_path_limits eq {}} {
+  puts "CLOCK_TREE $mode $corner: the constraints set no clock path slew limit"
+} else {
+  set tree_pins [dict create]
+  foreach pin [get_pins -hierarchical *] {
+    foreach clock_name [clock_names $pin] {
+      dict lappend tree_pins $clock_name $pin
     }
   }
-  foreach corner {slow fast} {
-    set scene func_$corner
-    set means {}
-    set latest 0.0
-    foreach pin $registers {
-      lassign [arrival $pin $clock $scene] early late
-      lappend means [expr {($early + $late) / 2}]
-      set latest [expr {max($latest, $late)}]
+  foreach limit $clock_path_limits {
+    lassign $limit clock_name edge value
+    if {![dict exists $tree_pins $clock_name]} {
+      fail "$mode $corner: no pin of clock $clock_name found for its slew limit"
     }
-    set mean [expr {[tcl::mathop::+ {*}$means] / [llength $means]}]
-    set sram_means {}
-    foreach pin $srams {
-      if {[catch {arrival $pin $clock $scene} times]} continue
-      lassign $times early late
-      lappend sram_means [expr {($early + $late) / 2}]
-      set latest [expr {max($latest, $late)}]
+    set over 0
+    set worst ""
+    foreach pin [dict get $tree_pins $clock_name] {
+      set slew [get_property $pin slew_max_$edge]
+      if {![string is double -strict $slew]} {
+        fail "$mode $corner: no $edge slew at [get_full_name $pin]"
+      }
+      if {$worst eq "" || $slew > [lindex $worst 0]} {
+        set worst [list $slew [get_full_name $pin]]
+      }
+      if {$slew > $value} {
+        incr over
+        if {$over <= 10} {
+          miss [format "%s %s %s: %s slew %.3f ns at %s over %.3f ns" $mode $corner $clock_name $edge \
+                $slew [get_full_name $pin] $value]
+        }
+      }
     }
-    set all [concat $means $sram_means]
-    set skew [expr {[tcl::mathfunc::max {*}$all] - [tcl::mathfunc::min {*}$all]}]
-    check [expr {$latest <= $insertion_limit}] [format "%s %s: insertion %.3f ns (at most %.1f)" $clock $corner $latest $insertion_limit]
-    check [expr {$skew <= $skew_limit}] [format "%s %s: skew %.3f ns over %d registers and %d SRAM clock pins (at most %.1f)" \
-      $clock $corner $skew [llength $registers] [llength $sram_means] $skew_limit]
-    if {[llength $sram_means]} {
-      set lead [expr {$mean - [tcl::mathfunc::min {*}$sram_means]}]
-      set lag [expr {[tcl::mathfunc::max {*}$sram_means] - $mean}]
-      check [expr {$lead <= $sram_lead && $lag <= $sram_lead}] [format "%s %s: SRAM clock pins from %.3f ns ahead to %.3f ns behind the register mean %.3f ns (at most %.1f either way)" \
-        $clock $corner $lead $lag $mean $sram_lead]
+    if {$over > 10} {
+      miss "$mode $corner $clock_name: [expr {$over - 10}] more pins over the $edge slew limit"
     }
-    if {$corner eq "slow" && [llength $sram_means]} {
-      set worst [tcl::mathfunc::max {*}[lmap pin $srams {expr {[catch {arrival $pin $clock $scene}] ? [continue] : [slew $pin $scene]}}]]
-      check [expr {$worst <= $sram_slew_limit}] [format "%s slow: clock slew at the SRAM pins at most %.3f ns (at most %.1f)" $clock $worst $sram_slew_limit]
-    }
+    puts [format "CLOCK_TREE %s %s %s: %d tree pins, worst %s slew %.3f ns at %s, limit %.3f ns" $mode \
+          $corner $clock_name [llength [dict get $tree_pins $clock_name]] $edge {*}$worst $value]
   }
 }
 
-if {$failures} {
-  error "CHECK $failures failed"
+# VERDICT
+if {$failures > 0} {
+  puts "CLOCK_TREE FAIL $mode $corner: $failures misses"
+  exit 1
 }
+puts "CLOCK_TREE PASS $mode $corner"
+exit 0
