@@ -1,0 +1,729 @@
+// Drawing planner that cuts every command into chunks and issues their reads and write requests.
+module pixel_planner
+  import abelia_pkg::*;
+  import pixel_pkg::*;
+(
+  input  logic               clock,
+  input  logic               reset_n,
+  input  logic               abort,
+
+  // COMMAND
+  input  logic               start,
+  input  logic [7:0]         opcode,
+  input  logic [10:0]        origin_x,
+  input  logic [10:0]        origin_y,
+  input  logic [10:0]        point_x,
+  input  logic [10:0]        point_y,
+  input  logic [11:0]        width,
+  input  logic [11:0]        height,
+  input  logic [31:0]        source_address,
+  input  logic [15:0]        source_stride,
+  input  logic [31:0]        target_base,
+  input  logic [15:0]        target_stride,
+  output logic               idle,
+
+  // MULTIPLIER
+  output logic               multiply_start,
+  output logic [31:0]        multiply_base,
+  output logic [15:0]        multiply_stride,
+  output logic [10:0]        multiply_x,
+  output logic [10:0]        multiply_y,
+  input  logic               multiply_done,
+  input  logic [31:0]        multiply_address,
+
+  // DIVIDER
+  output logic               divide_start,
+  output logic [10:0]        divide_numerator,
+  output logic               divide_negative,
+  output logic [10:0]        divide_divisor,
+  input  logic               divide_done,
+  input  logic signed [28:0] divide_quotient,
+
+  // LINE
+  output logic               line_start,
+  output logic               line_x_major,
+  output logic [10:0]        line_length,
+  output logic signed [17:0] line_gradient,
+  output logic [10:0]        line_minor_start,
+  output logic [31:0]        line_address,
+  input  logic               scout_valid,
+  input  logic [31:0]        scout_address,
+  input  logic               scout_finished,
+  output logic               scout_advance,
+
+  // POLYGON
+  output logic               polygon_start,
+  input  logic               polygon_top_valid,
+  input  logic [10:0]        polygon_top_row,
+  input  logic               polygon_row_valid,
+  output logic               polygon_row_ready,
+  input  logic               polygon_left_valid,
+  input  logic [10:0]        polygon_left_x,
+  input  logic [7:0]         polygon_left_coverage,
+  input  logic               polygon_right_valid,
+  input  logic [10:0]        polygon_right_x,
+  input  logic [7:0]         polygon_right_coverage,
+  input  logic [10:0]        polygon_fill_x,
+  input  logic [11:0]        polygon_fill_count,
+  input  logic               polygon_finished,
+
+  // RLE STREAM
+  input  logic               stream_loaded,     // the decoder took a stream word
+  input  logic [11:0]        stream_extra,      // its run length minus one
+
+  // READS
+  output logic               draw_read_valid,
+  input  logic               draw_read_ready,
+  output logic [31:0]        draw_read_address,
+  output logic [2:0]         draw_read_length,
+  output logic               tag_push,
+  output read_tag_t          tag,
+  input  logic               tag_room,          // three more read tags fit
+
+  // WRITE REQUESTS
+  output logic               draw_write_valid,
+  input  logic               draw_write_ready,
+  output logic [31:0]        draw_write_address,
+  output logic [2:0]         draw_write_length,
+  input  logic               burst_room,
+
+  // CHUNKS
+  output logic               chunk_push,
+  output chunk_t             chunk,
+  input  logic               chunk_full,
+  input  logic [3:0]         slots_used_count,  // slots released by the datapath
+  output logic [3:0]         slots_taken_count
+);
+
+  typedef enum logic [4:0] {
+    IDLE,
+    BOX_DEST,
+    BOX_SOURCE,
+    ROW,
+    SIZE,
+    SPLIT,
+    READ_DEST,
+    READ_SOURCE,
+    READ_SOURCE_NEXT,
+    WRITE,
+    PUSH,
+    LINE_PREPARE,
+    LINE_DIVIDE,
+    LINE_ADDRESS,
+    LINE_RUN,
+    LINE_CHUNK,
+    POLY_TOP,
+    POLY_ADDRESS,
+    POLY_ROW,
+    POLY_EDGES,
+    FINISH
+  } state_t;
+
+  typedef enum logic [1:0] {
+    AFTER_BOX,
+    AFTER_LINE,
+    AFTER_EDGE,
+    AFTER_POLY_FILL
+  } after_t;
+
+  state_t      state;
+  after_t      after;
+  logic [7:0]  command;
+
+  // BOX WALK
+  logic [31:0] row_address;               // first pixel of the current row
+  logic [31:0] source_row;
+  logic [11:0] rows;
+  logic [31:0] address;                   // next pixel of the row
+  logic [31:0] source;
+  logic [11:0] remaining;
+
+  // CHUNK UNDER CONSTRUCTION
+  chunk_kind_t kind;
+  logic [5:0]  count;
+  logic [1:0]  skip;
+  logic [2:0]  first_beat;
+  logic [2:0]  beats;
+  logic [3:0]  source_beats;
+  logic [31:0] source_last;
+  logic        source_crosses;
+  logic [2:0]  source_first_beats;
+  logic [4:0]  position [2];
+  logic [7:0]  coverage [2];
+  logic [25:0] block;
+  logic        needs_dest;
+  logic        needs_source;
+
+  // SLOTS
+  logic [3:0]  slots_taken;
+  logic        slot_free;
+
+  assign slots_taken_count = slots_taken;
+  assign slot_free = (4'(slots_taken - slots_used_count) < 4'(SLOTS));
+
+  // RLE STREAM
+  // Stream words are read at most 64 bytes ahead of the decoder. A chunk of
+  // an RLE box is planned only for pixels that the words already asked for
+  // must cover (every word holds at least one pixel), so that its write
+  // request never waits on a read issued after it.
+  logic [31:0] stream_address;
+  logic [4:0]  stream_words;              // asked for and not yet decoded
+  logic [17:0] slack;                     // pixels covered and not yet planned
+  logic        stream_active;
+  logic [2:0]  stream_beats;
+  logic        stream_issue;
+  logic [5:0]  planned;
+
+  assign stream_beats = 3'd4 - {1'b0, stream_address[4:3]};
+  assign stream_active = (command == CMD_RLE) & (state != IDLE) & (state != FINISH) & (state != BOX_DEST);
+  assign stream_issue = stream_active & ~draw_read_valid & tag_room & (6'(stream_words) + {2'b00, stream_beats, 1'b0} <= 6'd16);
+  assign planned = ((state == PUSH) && (command == CMD_RLE)) ? count : 6'd0;
+
+  // CHUNK SIZE
+  logic [5:0]  room;
+  logic [5:0]  size;
+  logic [5:0]  last_pixel;
+
+  always_comb begin
+    room = 6'd32 - {1'b0, address[5:1]};
+    size = (remaining < {6'd0, room}) ? remaining[5:0] : room;
+    if (command == CMD_RLE && slack < 18'(size)) begin
+      size = slack[5:0];
+    end
+    last_pixel = {1'b0, address[5:1]} + size - 6'd1;
+  end
+
+  logic chunk_ready;
+  logic size_ready;
+
+  assign chunk_ready = ~chunk_full & burst_room & tag_room;
+  assign size_ready = chunk_ready & (~needs_dest | slot_free) & ((command != CMD_RLE) | (slack != 18'd0));
+
+  // LINE SETUP
+  logic signed [11:0] delta_x;
+  logic signed [11:0] delta_y;
+  logic [10:0] span_x;
+  logic [10:0] span_y;
+  logic        x_major;
+  logic [10:0] major_start;
+  logic [10:0] major_end;
+  logic [10:0] minor_start;
+  logic [10:0] minor_end;
+  logic        swap;
+
+  assign delta_x = $signed({1'b0, point_x}) - $signed({1'b0, origin_x});
+  assign delta_y = $signed({1'b0, point_y}) - $signed({1'b0, origin_y});
+  assign span_x = delta_x[11] ? 11'(-delta_x) : delta_x[10:0];
+  assign span_y = delta_y[11] ? 11'(-delta_y) : delta_y[10:0];
+  assign x_major = span_x >= span_y;
+  assign major_start = x_major ? origin_x : origin_y;
+  assign major_end = x_major ? point_x : point_y;
+  assign minor_start = x_major ? origin_y : origin_x;
+  assign minor_end = x_major ? point_y : point_x;
+  assign swap = major_end < major_start;
+
+  // LINE CHUNKS
+  logic        chunk_open;
+  logic [4:0]  chunk_last;                // pixel of the last taken address within the block
+  logic        scout_fits;
+
+  assign scout_fits = chunk_open & (scout_address[31:6] == block) & (scout_address[5:1] > chunk_last);
+  assign scout_advance = (state == LINE_RUN) & scout_valid & (~chunk_open | scout_fits);
+
+  // POLYGON EDGES
+  logic [31:0] left_address;
+  logic [31:0] right_address;
+  logic        left_pending;
+  logic        right_pending;
+  logic        fill_pending;
+  logic [10:0] fill_x;
+  logic [11:0] fill_count;
+  logic [7:0]  left_coverage;
+  logic [7:0]  right_coverage;
+  logic [2:0]  edge_first;
+  logic [2:0]  edge_last;
+
+  assign polygon_row_ready = (state == POLY_ROW) & polygon_row_valid;
+  assign edge_first = left_pending ? left_address[5:3] : right_address[5:3];
+  assign edge_last = (left_pending & ~(right_pending & (right_address[31:6] == left_address[31:6])))
+                   ? left_address[5:3] : right_address[5:3];
+
+  // DESCRIPTOR
+  assign chunk.kind = kind;
+  assign chunk.start = address[2:1];
+  assign chunk.count = count;
+  assign chunk.beats = beats;
+  assign chunk.first = first_beat;
+  assign chunk.skip = skip;
+  assign chunk.source_beats = source_beats;
+  assign chunk.position0 = position[0];
+  assign chunk.coverage0 = coverage[0];
+  assign chunk.position1 = position[1];
+  assign chunk.coverage1 = coverage[1];
+  assign chunk_push = (state == PUSH);
+  assign idle = (state == IDLE);
+  assign tag_push = draw_read_valid & draw_read_ready;
+
+  // SEQUENCE
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      state <= IDLE;
+      after <= AFTER_BOX;
+      command <= '0;
+      row_address <= '0;
+      source_row <= '0;
+      rows <= '0;
+      address <= '0;
+      source <= '0;
+      remaining <= '0;
+      kind <= CHUNK_FILL;
+      count <= '0;
+      skip <= '0;
+      first_beat <= '0;
+      beats <= '0;
+      source_beats <= '0;
+      source_last <= '0;
+      source_crosses <= 1'b0;
+      source_first_beats <= '0;
+      position[0] <= '0;
+      position[1] <= '0;
+      coverage[0] <= '0;
+      coverage[1] <= '0;
+      block <= '0;
+      needs_dest <= 1'b0;
+      needs_source <= 1'b0;
+      slots_taken <= '0;
+      stream_address <= '0;
+      stream_words <= '0;
+      slack <= '0;
+      chunk_open <= 1'b0;
+      chunk_last <= '0;
+      left_address <= '0;
+      right_address <= '0;
+      left_pending <= 1'b0;
+      right_pending <= 1'b0;
+      fill_pending <= 1'b0;
+      fill_x <= '0;
+      fill_count <= '0;
+      left_coverage <= '0;
+      right_coverage <= '0;
+      multiply_start <= 1'b0;
+      multiply_base <= '0;
+      multiply_stride <= '0;
+      multiply_x <= '0;
+      multiply_y <= '0;
+      divide_start <= 1'b0;
+      divide_numerator <= '0;
+      divide_negative <= 1'b0;
+      divide_divisor <= '0;
+      line_start <= 1'b0;
+      line_x_major <= 1'b0;
+      line_length <= '0;
+      line_gradient <= '0;
+      line_minor_start <= '0;
+      line_address <= '0;
+      polygon_start <= 1'b0;
+      draw_read_valid <= 1'b0;
+      draw_read_address <= '0;
+      draw_read_length <= '0;
+      tag <= '{kind: TAG_DEST, beats: 3'd0};
+      draw_write_valid <= 1'b0;
+      draw_write_address <= '0;
+      draw_write_length <= '0;
+    end else if (abort) begin
+      state <= IDLE;
+      command <= '0;
+      chunk_open <= 1'b0;
+      multiply_start <= 1'b0;
+      divide_start <= 1'b0;
+      line_start <= 1'b0;
+      polygon_start <= 1'b0;
+      draw_read_valid <= 1'b0;
+      draw_write_valid <= 1'b0;
+    end else begin
+      multiply_start <= 1'b0;
+      divide_start <= 1'b0;
+      line_start <= 1'b0;
+      polygon_start <= 1'b0;
+
+      // READ AND WRITE HANDSHAKES
+      if (draw_read_valid && draw_read_ready) begin
+        draw_read_valid <= 1'b0;
+        if (tag.kind == TAG_DEST) begin
+          slots_taken <= slots_taken + 1'b1;
+        end
+      end
+      if (draw_write_valid && draw_write_ready) begin
+        draw_write_valid <= 1'b0;
+      end
+
+      // STREAM READS
+      if (stream_issue) begin
+        draw_read_valid <= 1'b1;
+        draw_read_address <= {stream_address[31:3], 3'b000};
+        draw_read_length <= stream_beats - 3'd1;
+        tag <= '{kind: TAG_STREAM, beats: stream_beats - 3'd1};
+        stream_address <= {stream_address[31:3] + 29'(stream_beats), 3'b000};
+      end
+      stream_words <= stream_words + (stream_issue ? {1'b0, stream_beats, 1'b0} : 5'd0) - {4'd0, stream_loaded};
+      slack <= slack + (stream_issue ? {14'd0, stream_beats, 1'b0} : 18'd0)
+             + (stream_loaded ? {6'd0, stream_extra} : 18'd0) - {12'd0, planned};
+
+      case (state)
+        IDLE: begin
+          if (start) begin
+            command <= opcode;
+            stream_address <= source_address;
+            stream_words <= '0;
+            slack <= '0;
+            case (opcode)
+              CMD_LINE: begin
+                state <= LINE_PREPARE;
+              end
+              CMD_POLY: begin
+                polygon_start <= 1'b1;
+                state <= POLY_TOP;
+              end
+              default: begin
+                multiply_start <= 1'b1;
+                multiply_base <= target_base;
+                multiply_stride <= target_stride;
+                multiply_x <= origin_x;
+                multiply_y <= origin_y;
+                state <= BOX_DEST;
+              end
+            endcase
+            case (opcode)
+              CMD_RLE:   kind <= CHUNK_RLE;
+              CMD_COPY:  kind <= CHUNK_COPY;
+              CMD_BLEND: kind <= CHUNK_BLEND;
+              CMD_LINE:  kind <= CHUNK_LINE;
+              default:   kind <= CHUNK_FILL;
+            endcase
+            needs_dest <= (opcode == CMD_BLEND) | (opcode == CMD_LINE);
+            needs_source <= (opcode == CMD_COPY) | (opcode == CMD_BLEND);
+            after <= (opcode == CMD_LINE) ? AFTER_LINE : AFTER_BOX;
+            rows <= height;
+          end
+        end
+
+        // BOX COMMANDS
+        BOX_DEST: begin
+          if (multiply_done) begin
+            row_address <= multiply_address;
+            if (width == 12'd0 || height == 12'd0) begin
+              state <= FINISH;
+            end else if (needs_source) begin
+              multiply_start <= 1'b1;
+              multiply_base <= source_address;
+              multiply_stride <= source_stride;
+              multiply_x <= point_x;
+              multiply_y <= point_y;
+              state <= BOX_SOURCE;
+            end else begin
+              state <= ROW;
+            end
+          end
+        end
+
+        BOX_SOURCE: begin
+          if (multiply_done) begin
+            source_row <= multiply_address;
+            state <= ROW;
+          end
+        end
+
+        ROW: begin
+          address <= row_address;
+          source <= source_row;
+          remaining <= width;
+          state <= SIZE;
+        end
+
+        SIZE: begin
+          if (size_ready) begin
+            count <= size;
+            first_beat <= address[5:3];
+            beats <= last_pixel[4:2] - address[5:3];
+            skip <= source[2:1];
+            source_last <= source + {25'd0, size - 6'd1, 1'b0};
+            state <= needs_source ? SPLIT : (needs_dest ? READ_DEST : WRITE);
+            if (!needs_source && needs_dest) begin
+              draw_read_valid <= 1'b1;
+              draw_read_address <= {address[31:3], 3'b000};
+              draw_read_length <= last_pixel[4:2] - address[5:3];
+              tag <= '{kind: TAG_DEST, beats: last_pixel[4:2] - address[5:3]};
+            end
+            if (!needs_source && !needs_dest) begin
+              draw_write_valid <= 1'b1;
+              draw_write_address <= {address[31:3], 3'b000};
+              draw_write_length <= last_pixel[4:2] - address[5:3];
+            end
+          end
+        end
+
+        SPLIT: begin
+          source_crosses <= source_last[31:6] != source[31:6];
+          source_first_beats <= (source_last[31:6] != source[31:6]) ? 3'd7 - source[5:3] : source_last[5:3] - source[5:3];
+          source_beats <= (source_last[31:6] != source[31:6])
+                        ? 4'd9 - {1'b0, source[5:3]} + {1'b0, source_last[5:3]}
+                        : 4'd1 + {1'b0, source_last[5:3]} - {1'b0, source[5:3]};
+          draw_read_valid <= 1'b1;
+          if (needs_dest) begin
+            draw_read_address <= {address[31:3], 3'b000};
+            draw_read_length <= beats;
+            tag <= '{kind: TAG_DEST, beats: beats};
+            state <= READ_DEST;
+          end else begin
+            draw_read_address <= {source[31:3], 3'b000};
+            draw_read_length <= (source_last[31:6] != source[31:6]) ? 3'd7 - source[5:3] : source_last[5:3] - source[5:3];
+            tag <= '{kind: TAG_SOURCE, beats: (source_last[31:6] != source[31:6]) ? 3'd7 - source[5:3] : source_last[5:3] - source[5:3]};
+            state <= READ_SOURCE;
+          end
+        end
+
+        READ_DEST: begin
+          if (draw_read_ready) begin
+            if (needs_source) begin
+              draw_read_valid <= 1'b1;
+              draw_read_address <= {source[31:3], 3'b000};
+              draw_read_length <= source_first_beats;
+              tag <= '{kind: TAG_SOURCE, beats: source_first_beats};
+              state <= READ_SOURCE;
+            end else begin
+              draw_write_valid <= 1'b1;
+              draw_write_address <= {address[31:3], 3'b000};
+              draw_write_length <= beats;
+              state <= WRITE;
+            end
+          end
+        end
+
+        READ_SOURCE: begin
+          if (draw_read_ready) begin
+            if (source_crosses) begin
+              draw_read_valid <= 1'b1;
+              draw_read_address <= {source_last[31:6], 6'd0};
+              draw_read_length <= source_last[5:3];
+              tag <= '{kind: TAG_SOURCE, beats: source_last[5:3]};
+              state <= READ_SOURCE_NEXT;
+            end else begin
+              draw_write_valid <= 1'b1;
+              draw_write_address <= {address[31:3], 3'b000};
+              draw_write_length <= beats;
+              state <= WRITE;
+            end
+          end
+        end
+
+        READ_SOURCE_NEXT: begin
+          if (draw_read_ready) begin
+            draw_write_valid <= 1'b1;
+            draw_write_address <= {address[31:3], 3'b000};
+            draw_write_length <= beats;
+            state <= WRITE;
+          end
+        end
+
+        WRITE: begin
+          if (draw_write_ready) begin
+            state <= PUSH;
+          end
+        end
+
+        PUSH: begin
+          case (after)
+            AFTER_LINE: begin
+              state <= LINE_RUN;
+            end
+            AFTER_EDGE: begin
+              state <= POLY_EDGES;
+            end
+            default: begin
+              address <= address + {25'd0, count, 1'b0};
+              source <= source + {25'd0, count, 1'b0};
+              remaining <= remaining - {6'd0, count};
+              if (remaining != {6'd0, count}) begin
+                state <= SIZE;
+              end else if (after == AFTER_POLY_FILL) begin
+                state <= POLY_EDGES;
+              end else if (rows == 12'd1) begin
+                state <= FINISH;
+              end else begin
+                rows <= rows - 1'b1;
+                row_address <= row_address + {16'd0, target_stride};
+                source_row <= source_row + {16'd0, source_stride};
+                state <= ROW;
+              end
+            end
+          endcase
+        end
+
+        // LINE
+        LINE_PREPARE: begin
+          line_x_major <= x_major;
+          line_length <= swap ? major_start - major_end : major_end - major_start;
+          line_minor_start <= swap ? minor_end : minor_start;
+          divide_numerator <= x_major ? span_y : span_x;
+          divide_negative <= swap ? (minor_start < minor_end) : (minor_end < minor_start);
+          divide_divisor <= swap ? major_start - major_end : major_end - major_start;
+          multiply_base <= target_base;
+          multiply_stride <= target_stride;
+          multiply_x <= x_major ? (swap ? major_end : major_start) : (swap ? minor_end : minor_start);
+          multiply_y <= x_major ? (swap ? minor_end : minor_start) : (swap ? major_end : major_start);
+          state <= LINE_DIVIDE;
+          if (major_start != major_end) begin
+            divide_start <= 1'b1;
+          end
+        end
+
+        LINE_DIVIDE: begin
+          if (line_length == 11'd0) begin
+            line_gradient <= '0;
+            multiply_start <= 1'b1;
+            state <= LINE_ADDRESS;
+          end else if (divide_done) begin
+            line_gradient <= divide_quotient[17:0];
+            multiply_start <= 1'b1;
+            state <= LINE_ADDRESS;
+          end
+        end
+
+        LINE_ADDRESS: begin
+          if (multiply_done) begin
+            line_address <= multiply_address;
+            line_start <= 1'b1;
+            chunk_open <= 1'b0;
+            state <= LINE_RUN;
+          end
+        end
+
+        LINE_RUN: begin
+          if (line_start) begin
+            state <= LINE_RUN;
+          end else if (scout_valid && !scout_fits && chunk_open) begin
+            state <= LINE_CHUNK;
+          end else if (scout_valid) begin
+            chunk_open <= 1'b1;
+            chunk_last <= scout_address[5:1];
+            if (!chunk_open) begin
+              block <= scout_address[31:6];
+              first_beat <= scout_address[5:3];
+              count <= 6'd1;
+            end else begin
+              count <= count + 1'b1;
+            end
+          end else if (scout_finished) begin
+            state <= chunk_open ? LINE_CHUNK : FINISH;
+          end
+        end
+
+        LINE_CHUNK: begin
+          if (chunk_ready && slot_free) begin
+            chunk_open <= 1'b0;
+            beats <= chunk_last[4:2] - first_beat;
+            address <= {block, first_beat, 3'b000};
+            draw_read_valid <= 1'b1;
+            draw_read_address <= {block, first_beat, 3'b000};
+            draw_read_length <= chunk_last[4:2] - first_beat;
+            tag <= '{kind: TAG_DEST, beats: chunk_last[4:2] - first_beat};
+            state <= READ_DEST;
+          end
+        end
+
+        // POLYGON
+        POLY_TOP: begin
+          if (polygon_top_valid) begin
+            multiply_start <= 1'b1;
+            multiply_base <= target_base;
+            multiply_stride <= target_stride;
+            multiply_x <= '0;
+            multiply_y <= polygon_top_row;
+            state <= POLY_ADDRESS;
+          end
+        end
+
+        POLY_ADDRESS: begin
+          if (multiply_done) begin
+            row_address <= multiply_address;
+            state <= POLY_ROW;
+          end
+        end
+
+        POLY_ROW: begin
+          if (polygon_row_valid) begin
+            left_address <= row_address + {20'd0, polygon_left_x, 1'b0};
+            right_address <= row_address + {20'd0, polygon_right_x, 1'b0};
+            left_pending <= polygon_left_valid;
+            right_pending <= polygon_right_valid;
+            left_coverage <= polygon_left_coverage;
+            right_coverage <= polygon_right_coverage;
+            fill_pending <= polygon_fill_count != 12'd0;
+            fill_x <= polygon_fill_x;
+            fill_count <= polygon_fill_count;
+            state <= POLY_EDGES;
+          end else if (polygon_finished && !polygon_start) begin
+            state <= FINISH;
+          end
+        end
+
+        POLY_EDGES: begin
+          if (left_pending || right_pending) begin
+            if (chunk_ready && slot_free) begin
+              kind <= CHUNK_EDGE;
+              after <= AFTER_EDGE;
+              first_beat <= edge_first;
+              beats <= edge_last - edge_first;
+              address <= {left_pending ? left_address[31:6] : right_address[31:6], edge_first, 3'b000};
+              if (left_pending) begin
+                position[0] <= {3'b000, left_address[2:1]};
+                coverage[0] <= left_coverage;
+                left_pending <= 1'b0;
+                if (right_pending && right_address[31:6] == left_address[31:6]) begin
+                  position[1] <= {right_address[5:3] - left_address[5:3], right_address[2:1]};
+                  coverage[1] <= right_coverage;
+                  right_pending <= 1'b0;
+                  count <= 6'd2;
+                end else begin
+                  count <= 6'd1;
+                end
+              end else begin
+                position[0] <= {3'b000, right_address[2:1]};
+                coverage[0] <= right_coverage;
+                right_pending <= 1'b0;
+                count <= 6'd1;
+              end
+              draw_read_valid <= 1'b1;
+              draw_read_address <= {left_pending ? left_address[31:6] : right_address[31:6], edge_first, 3'b000};
+              draw_read_length <= edge_last - edge_first;
+              tag <= '{kind: TAG_DEST, beats: edge_last - edge_first};
+              needs_dest <= 1'b1;
+              state <= READ_DEST;
+            end
+          end else if (fill_pending) begin
+            fill_pending <= 1'b0;
+            kind <= CHUNK_FILL;
+            after <= AFTER_POLY_FILL;
+            needs_dest <= 1'b0;
+            address <= row_address + {20'd0, fill_x, 1'b0};
+            remaining <= fill_count;
+            state <= SIZE;
+          end else begin
+            row_address <= row_address + {16'd0, target_stride};
+            state <= POLY_ROW;
+          end
+        end
+
+        FINISH: begin
+          state <= IDLE;
+          command <= '0;
+        end
+
+        default: begin
+          state <= IDLE;
+        end
+      endcase
+    end
+  end
+
+endmodule
