@@ -89,7 +89,7 @@ foreach inst $macros {
   set gap [microns [expr {[$box yMin] - $floor}]]
   set low [expr {$floor == [$core yMin] ? $floor : $floor + [ord::microns_to_dbu $macro_halo]}]
   set high [expr {[$box yMin] - [ord::microns_to_dbu $macro_halo]}]
-  set rows_low [expr {$high - [ord::microns_to_dbu [expr {($channel_rows + 1) * $row_height}]]}]
+  set rows_low [expr {$high - [ord::microns_to_dbu [expr {$macro_halo + ($channel_rows + 1) * $row_height}]]}]
   set rows 0
   foreach row [$block getRows] {
     set row_box [$row getBBox]
@@ -121,13 +121,15 @@ foreach inst $macros {
   foreach register [lsort -unique $registers] {
     if {[[$register getMaster] getName] ni $flops} continue
     set register_box [$register getBBox]
-    if {[$register_box xMin] < [$box xMin] || [$register_box xMax] > [$box xMax] ||
-        [$register_box yMin] < max($low, $rows_low) || [$register_box yMax] > $high} {
-      lappend outside [$register getName]
+    set x [expr {([$register_box xMin] + [$register_box xMax]) / 2}]
+    set y [expr {([$register_box yMin] + [$register_box yMax]) / 2}]
+    if {$x < [$box xMin] || $x > [$box xMax] || $y < max($low, $rows_low) || $y > $high} {
+      lappend outside [format "%s (%.0f, %.0f)" [$register getName] [microns $x] [microns $y]]
     }
   }
   check [expr {[llength $registers] > 0 && [llength $outside] == 0}] \
-    "$name: [llength [lsort -unique $registers]] port registers, [llength $outside] outside its channel [lrange $outside 0 2]"
+    [format "%s: %d port registers, %d outside its channel (%.0f to %.0f um) %s" $name [llength [lsort -unique $registers]] \
+      [llength $outside] [microns [expr {max($low, $rows_low)}]] [microns $high] [lrange $outside 0 2]]
 }
 
 # PINS

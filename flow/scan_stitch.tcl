@@ -130,8 +130,8 @@ dict for {chain flops} $chain_flops {
 
 # TEST ENABLES
 # Clock gates that synthesis inferred have their test enable tied low: scan_en takes it over.
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
+set gates [lmap inst [$block getInsts] {expr {[[$inst getMaster] getName] eq "sg13g2_slgcp_1" ? $inst : [continue]}}]
+foreach inst $gates {
   set enable [$inst findITerm SCE]
   set held [$enable getNet]
   if {$held eq $scan_en} continue

@@ -1,0 +1,110 @@
+{
+  "top": "abelia_gdc",
+  "files": [
+    "rtl/abelia_pkg.sv",
+    "rtl/pixel_pkg.sv",
+    "rtl/clock_gate.sv",
+    "rtl/clock_mux.sv",
+    "rtl/synchronizer.sv",
+    "rtl/reset_synchronizer.sv",
+    "rtl/sram_2p_512x32.sv",
+    "rtl/buffer_handshake.sv",
+    "rtl/clock_reset.sv",
+    "rtl/command_fetcher.sv",
+    "rtl/commit_crossing.sv",
+    "rtl/compositor.sv",
+    "rtl/compositor_blend.sv",
+    "rtl/compositor_layer.sv",
+    "rtl/compositor_yuv.sv",
+    "rtl/display_controller.sv",
+    "rtl/display_timing.sv",
+    "rtl/event_crossing.sv",
+    "rtl/fetch_unit.sv",
+    "rtl/landing_fifo.sv",
+    "rtl/layer_fetcher.sv",
+    "rtl/line_address.sv",
+    "rtl/line_sequencer.sv",
+    "rtl/memory_port.sv",
+    "rtl/panel_output.sv",
+    "rtl/pixel_blend.sv",
+    "rtl/pixel_command.sv",
+    "rtl/pixel_datapath.sv",
+    "rtl/pixel_divider.sv",
+    "rtl/pixel_fifo.sv",
+    "rtl/pixel_line.sv",
+    "rtl/pixel_multiplier.sv",
+    "rtl/pixel_packer.sv",
+    "rtl/pixel_planner.sv",
+    "rtl/pixel_polygon.sv",
+    "rtl/pixel_processor.sv",
+    "rtl/pixel_span.sv",
+    "rtl/pixel_writer.sv",
+    "rtl/register_block.sv",
+    "rtl/ring_node.sv",
+    "rtl/shadow_registers.sv",
+    "rtl/snapshot_crossing.sv",
+    "rtl/standby_control.sv",
+    "rtl/timing_crossing.sv",
+    "rtl/wake_control.sv",
+    "rtl/write_tracker.sv",
+    "rtl/abelia_gdc.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 8.51,
+      "target_ns": 8.51
+    },
+    {
+      "port": "pix_clk",
+      "period_ns": 19.531,
+      "target_ns": 19.531
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 40.0,
+      "target_ns": 40.0
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": 40.0,
+      "target_ns": 40.0
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "pix_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": null,
+  "spec": "doc/plan.rst",
+  "model": "model/abelia_model.sv",
+  "macros": [
+    "RM_IHPSG13_2P_512x32_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/abelia_gdc.func.sdc"
+    ]
+  },
+  "goal": null,
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
