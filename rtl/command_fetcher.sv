@@ -37,39 +37,21 @@ module command_fetcher
   // size is a multiple of 64, so the head wraps only at a block end.
   logic [28:0] head;
   logic [28:0] tail;
-  logic [25:0] block_next;
   logic        same_block;
   logic        to_tail;
-  logic [2:0]  length;
-  logic [3:0]  beats;
-  logic [28:0] head_after;
   logic        differs;
+  logic [2:0]  length;
   logic [9:0]  used;
   logic [9:0]  reserve;                    // words written or in flight
   logic [1:0]  in_flight;
   logic        stopped;
   logic        start;
-  logic [28:0] request_head;
-  logic [4:0]  request_words;
 
   assign tail = list_settings.tail[31:3];
   assign same_block = (tail[28:3] == head[28:3]);
   assign to_tail = same_block & (tail[2:0] > head[2:0]);
+  assign differs = ~same_block | (tail[2:0] != head[2:0]);
   assign length = to_tail ? (tail[2:0] - head[2:0] - 3'd1) : ~head[2:0];
-  assign beats = {1'b0, length} + 4'd1;
-  assign block_next = head[28:3] + 26'd1;
-
-  always_comb begin
-    if (to_tail) begin
-      head_after = tail;
-    end else if (block_next == list_settings.size[31:6]) begin
-      head_after = '0;
-    end else begin
-      head_after = {block_next, 3'b000};
-    end
-  end
-
-  assign differs = (head != tail);
   assign used = reserve - read_pointer;
   assign start = ~request & ~stopped & differs & (used <= ROOM_LIMIT) & (in_flight != 2'(BURSTS_IN_FLIGHT));
 
@@ -77,8 +59,28 @@ module command_fetcher
     if (start) begin
       request_address <= {list_settings.base[31:6] + head[28:3], head[2:0]};
       request_length <= length;
-      request_head <= head_after;
-      request_words <= {beats, 1'b0};
+    end
+  end
+
+  // HEAD ADVANCE
+  // The head moves when the burst is granted. Its new value comes from the
+  // stored length, since the tail may have moved since the request was made.
+  logic [3:0]  request_end;
+  logic [25:0] block_next;
+  logic [28:0] head_after;
+  logic [3:0]  request_beats;
+
+  assign request_end = {1'b0, head[2:0]} + {1'b0, request_length} + 4'd1;
+  assign block_next = head[28:3] + 26'd1;
+  assign request_beats = {1'b0, request_length} + 4'd1;
+
+  always_comb begin
+    if (!request_end[3]) begin
+      head_after = {head[28:3], request_end[2:0]};
+    end else if (block_next == list_settings.size[31:6]) begin
+      head_after = '0;
+    end else begin
+      head_after = {block_next, 3'b000};
     end
   end
 
@@ -92,8 +94,8 @@ module command_fetcher
       request <= start | (request & ~grant);
       head_differs <= differs;
       if (grant) begin
-        head <= request_head;
-        reserve <= reserve + {5'd0, request_words};
+        head <= head_after;
+        reserve <= reserve + {5'd0, request_beats, 1'b0};
       end
     end
   end

@@ -84,7 +84,7 @@ module landing_fifo (
   assign head_data = empty ? push_data[31:0] : (read_word[0] ? data[read_slot][63:32] : data[read_slot][31:0]);
   assign head_layer = empty ? push_layer : layer[read_slot];
   assign head_select = empty ? push_select : select[read_slot];
-  assign head_last = ~empty & last[read_slot] & read_word[0];
+  assign head_last = last[read_slot] & read_word[0];
   assign head_error = empty ? push_error : error[read_slot];
 
 endmodule

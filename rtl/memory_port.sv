@@ -171,11 +171,20 @@ module memory_port
   assign pair = pair_ready[1];
   assign layer_index = {pair_pick[pair], pair};
   assign layer_any = |pair_ready;
-  assign command_wins = ~layer_any & command_request;
-  assign draw_wins = ~layer_any & ~command_request & draw_candidate;
+
+  // Command and drawing reads share FIFO 0 and FIFO 1 with the layer
+  // pairs. Each waits while its pair still has bursts of the line to issue,
+  // so that it cannot take a share of the drain and stretch the line fetch.
+  logic command_ready;
+  logic draw_ready;
+
+  assign command_ready = command_request & ~pair_pending[0];
+  assign draw_ready = draw_candidate & ~pair_pending[1];
+  assign command_wins = ~layer_any & command_ready;
+  assign draw_wins = ~layer_any & ~command_ready & draw_ready;
 
   assign address_load = ~axi_arvalid | axi_arready;
-  assign grant_any = address_load & (layer_any | command_request | draw_candidate);
+  assign grant_any = address_load & (layer_any | command_ready | draw_ready);
   assign layer_grant = (address_load & layer_any) ? (4'b0001 << layer_index) : 4'b0000;
   assign command_grant = address_load & command_wins;
   assign draw_grant = address_load & draw_wins;
@@ -206,7 +215,7 @@ module memory_port
         axi_arid <= {2'b00, layer_index} + ID_LAYER0;
         axi_araddr <= {layer_block[layer_index], 6'b000000};
         axi_arlen <= 8'd7;
-      end else if (command_request) begin
+      end else if (command_ready) begin
         axi_arid <= ID_COMMAND;
         axi_araddr <= {command_address, 3'b000};
         axi_arlen <= {5'b00000, command_length};
