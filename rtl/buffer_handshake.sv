@@ -8,7 +8,6 @@ module buffer_handshake
   input  logic                frame_begin,
   input  logic                request_now,
   input  logic [ROW_BITS-1:0] next_line,
-  input  logic                next_frame,
   input  logic                active_end,
   input  logic                pair,
   input  logic [1:0]          fill_toggle,      // from core, one per pair
@@ -26,6 +25,7 @@ module buffer_handshake
   logic [1:0] outstanding;     // requested and not yet released
   logic [1:0] release_now;
   logic       core_ready;
+  logic       frame_due;       // no line of this frame requested yet
   logic       request_pair;
   logic       send;
 
@@ -71,9 +71,22 @@ module buffer_handshake
       if (send) begin
         request_toggle <= !request_toggle;
         request_line <= next_line;
-        request_frame <= next_frame;
+        request_frame <= frame_due;
       end
       release_toggle <= release_toggle ^ release_now;
+    end
+  end
+
+  // FRAME MARK
+  // The first request of a frame carries the frame start, even when a late line
+  // holds the even pair and line 0 is not asked for.
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      frame_due <= 1'b0;
+    end else if (frame_begin) begin
+      frame_due <= 1'b1;
+    end else if (send) begin
+      frame_due <= 1'b0;
     end
   end
 

@@ -40,7 +40,6 @@ module display_controller
   logic                 frame_begin;
   logic                 request_now;
   logic [ROW_BITS-1:0]  next_line;
-  logic                 next_frame;
   logic                 active_end;
   logic                 pair;
   logic [1:0]           line_ready;
@@ -86,7 +85,6 @@ module display_controller
     .frame_begin,
     .request_now,
     .next_line,
-    .next_frame,
     .active_end,
     .pair,
     .fill_toggle,
@@ -109,7 +107,6 @@ module display_controller
     .frame_begin,
     .request_now,
     .request_line (next_line),
-    .request_frame (next_frame),
     .active_end,
     .pair,
     .hsync_on,

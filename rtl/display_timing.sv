@@ -11,7 +11,6 @@ module display_timing
   output logic                 frame_begin,
   output logic                 request_now,
   output logic [ROW_BITS-1:0]  request_line,
-  output logic                 request_frame,
   output logic                 active_end,
   output logic                 pair,
   output logic                 hsync_on,
@@ -49,6 +48,7 @@ module display_timing
   logic             active_line;
   logic             active_start;
   logic             show_line;
+  logic             line_zero_next;
 
   // PHASE LENGTHS
   always_comb begin
@@ -128,9 +128,9 @@ module display_timing
 
   // LINE REQUESTS
   // Line n is asked for at the end of the sync of the panel line before the one that shows it.
-  assign request_frame = v_phase == BACK;
-  assign request_line = request_frame ? '0 : v_following;
-  assign request_now = running && h_phase == SYNC && h_last && (request_frame ? v_last : (v_phase == ACTIVE && !v_last));
+  assign line_zero_next = v_phase == BACK;
+  assign request_line = line_zero_next ? '0 : v_following;
+  assign request_now = running && h_phase == SYNC && h_last && (line_zero_next ? v_last : (v_phase == ACTIVE && !v_last));
 
   // BUFFER CHECK
   assign pair = v_count[0];

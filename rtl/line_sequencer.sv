@@ -7,7 +7,7 @@ module line_sequencer
   input  logic                pix_reset_n,      // pix reset, released in core
   input  logic                request_toggle,   // from pix
   input  logic [ROW_BITS-1:0] request_line,     // pix holding register
-  input  logic                request_frame,    // pix holding register
+  input  logic                request_frame,    // pix holding register, first request of a frame
   input  logic [1:0]          release_toggle,   // from pix, one per pair
   output logic [1:0]          fill_toggle,
   output logic                frame_start,
@@ -24,9 +24,12 @@ module line_sequencer
   logic [1:0]          release_seen;
   logic [1:0]          owned;
   logic                pix_alive;        // pix has started a frame since its reset
-  logic                waiting;
-  logic                waiting_frame;
-  logic [ROW_BITS-1:0] waiting_line;
+  logic [1:0]          waiting;          // one request slot per pair
+  logic [1:0]          waiting_frame;
+  logic [ROW_BITS-1:1] waiting_line [2];
+  logic                older;            // slot that was filled first
+  logic                serve;
+  logic                arrival_pair;
   logic                line_busy;
   logic                line_stale;       // started before a pix reset
   logic                ready;
@@ -69,19 +72,25 @@ module line_sequencer
   assign owned = ~(fill_toggle ^ release_seen);
 
   // SEQUENCING
-  // Only one line is in production at a time, and frame start waits for it to finish.
-  assign ready = waiting && pix_alive && !line_busy && !frame_start;
-  assign begin_frame = ready && waiting_frame;
-  assign begin_line = ready && !waiting_frame && owned[waiting_line[0]];
+  // Pix has at most one request out per pair, so a slot per pair never overflows.
+  // Requests are served in arrival order, one line at a time, and frame start waits
+  // for the line in production to finish.
+  assign arrival_pair = request_line[0];
+  assign serve = (waiting[0] && waiting[1]) ? older : waiting[1];
+  assign ready = waiting[serve] && pix_alive && !line_busy && !frame_start;
+  assign begin_frame = ready && waiting_frame[serve];
+  assign begin_line = ready && !waiting_frame[serve] && owned[serve];
   assign fill_now = line_done && line_busy && !line_stale && pix_alive;
   assign line_odd = line_number[0];
-  assign line_pending = waiting || line_busy;
+  assign line_pending = |waiting || line_busy;
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
-      waiting <= 1'b0;
-      waiting_frame <= 1'b0;
-      waiting_line <= '0;
+      waiting <= '0;
+      waiting_frame <= '0;
+      waiting_line[0] <= '0;
+      waiting_line[1] <= '0;
+      older <= 1'b0;
       line_busy <= 1'b0;
       line_stale <= 1'b0;
       frame_start <= 1'b0;
@@ -90,22 +99,30 @@ module line_sequencer
     end else begin
       frame_start <= begin_frame;
       line_start <= begin_line;
-      if (request_arrived) begin
-        waiting <= 1'b1;
-        waiting_frame <= request_frame;
-        waiting_line <= request_line;
-      end else begin
-        if (begin_line || !pix_alive) begin
-          waiting <= 1'b0;
-        end
-        if (begin_frame) begin
-          waiting_frame <= 1'b0;
+
+      // A request seen before pix came out of reset belongs to its old frame.
+      for (int p = 0; p < 2; p++) begin
+        if (request_arrived && arrival_pair == 1'(p)) begin
+          waiting[p] <= 1'b1;
+          waiting_frame[p] <= request_frame;
+          waiting_line[p] <= request_line[ROW_BITS-1:1];
+        end else begin
+          if (!pix_alive || (begin_line && serve == 1'(p))) begin
+            waiting[p] <= 1'b0;
+          end
+          if (begin_frame && serve == 1'(p)) begin
+            waiting_frame[p] <= 1'b0;
+          end
         end
       end
+      if (request_arrived) begin
+        older <= waiting[!arrival_pair] ? !arrival_pair : arrival_pair;
+      end
+
       if (begin_line) begin
         line_busy <= 1'b1;
         line_stale <= 1'b0;
-        line_number <= waiting_line;
+        line_number <= {waiting_line[serve], serve};
       end else begin
         if (line_done) begin
           line_busy <= 1'b0;
