@@ -1,0 +1,110 @@
+proc fail {message} {
+  puts "IDLE_POWER FAIL $message"
+  exit 1
+}
+
+# INPUTS
+foreach name {CHECK_DEF CHECK_SPEF CHECK_SDC IDLE_VCD WORKLOAD_VCD VCD_SCOPE} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    fail "$name is not set"
+  }
+}
+foreach name {CHECK_DEF CHECK_SPEF CHECK_SDC IDLE_VCD WORKLOAD_VCD} {
+  if {![file readable $::env($name)]} {
+    fail "cannot read $::env($name) ($name)"
+  }
+}
+
+# LIMITS
+set idle_limit_pct 12.0
+set annotated_min_pct 95.0             ;# pins whose activity comes from the trace
+
+# TYPICAL CORNER
+package require json
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set macro_master RM_IHPSG13_2P_512x32_c2_bm_bist
+read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
+read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+read_lef $kit/sg13g2_sram/lef/$macro_master.lef
+read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+read_liberty $kit/sg13g2_sram/lib/${macro_master}_typ_1p20V_25C.lib
+if {[catch {read_def $::env(CHECK_DEF)} message]} {
+  fail "$::env(CHECK_DEF) not read: $message"
+}
+if {[catch {read_sdc $::env(CHECK_SDC)} message]} {
+  fail "$::env(CHECK_SDC) not read: $message"
+}
+set_propagated_clock [all_clocks]
+if {[catch {read_spef $::env(CHECK_SPEF)} message]} {
+  fail "$::env(CHECK_SPEF) not read: $message"
+}
+
+# POWER OF ONE RUN
+# Standard-cell power is the design's total less its macros and pads. Activities of the run before are
+# cleared first, so that every annotated pin is known to come from this run's trace.
+proc annotated_share {run} {
+  with_output_to_variable text {report_activity_annotation}
+  if {![regexp -line {^vcd\s+(\d+)} $text -> annotated]} {
+    set annotated 0
+  }
+  if {![regexp -line {^unannotated\s+(\d+)} $text -> unannotated]} {
+    fail "$run: activity annotation report not understood"
+  }
+  expr {100.0 * $annotated / max(1, $annotated + $unannotated)}
+}
+
+proc cell_power {run trace} {
+  foreach pin [get_pins -hierarchical *] {
+    sta::unset_power_pin_activity $pin
+  }
+  set stale [annotated_share $run]
+  if {$stale > 1.0} {
+    fail [format "%s: %.1f%% of the pins keep an activity from before" $run $stale]
+  }
+  if {[catch {read_vcd -scope $::env(VCD_SCOPE) $trace} message]} {
+    fail "$run: $trace not read: $message"
+  }
+  set share [annotated_share $run]
+  if {$share < $::annotated_min_pct} {
+    fail [format "%s: only %.1f%% of the pins have activity from %s under %s" $run $share $trace \
+          $::env(VCD_SCOPE)]
+  }
+
+  with_output_to_variable text {report_power -format json -digits 6}
+  if {[catch {json::json2dict $text} groups]} {
+    fail "$run: power report not understood"
+  }
+  foreach group {Total Macro Pad} {
+    if {![dict exists $groups $group total]} {
+      fail "$run: power report has no $group group"
+    }
+  }
+  set total [dict get $groups Total total]
+  set cells [expr {$total - [dict get $groups Macro total] - [dict get $groups Pad total]}]
+  puts [format "IDLE_POWER %s: %.3f mW in standard cells, %.3f mW in macros, %.1f%% of pins annotated" $run \
+        [expr {1e3 * $cells}] [expr {1e3 * [dict get $groups Macro total]}] $share]
+  foreach group {Sequential Combinational Clock} {
+    if {[dict exists $groups $group total]} {
+      puts [format "IDLE_POWER %s: %-13s %.3f mW" $run $group [expr {1e3 * [dict get $groups $group total]}]]
+    }
+  }
+  return $cells
+}
+
+set idle [cell_power idle $::env(IDLE_VCD)]
+set workload [cell_power workload $::env(WORKLOAD_VCD)]
+if {$workload <= 0.0} {
+  fail "the workload shows no standard-cell power"
+}
+
+# VERDICT
+set ratio [expr {100.0 * $idle / $workload}]
+puts [format "IDLE_POWER idle %.3f mW is %.2f%% of the workload's %.3f mW (limit %.1f%%)" [expr {1e3 * $idle}] \
+      $ratio [expr {1e3 * $workload}] $idle_limit_pct]
+if {$ratio > $idle_limit_pct} {
+  puts [format "IDLE_POWER FAIL idle standard-cell power is %.2f%% of the workload's, over %.1f%%" $ratio \
+        $idle_limit_pct]
+  exit 1
+}
+puts "IDLE_POWER PASS"
+exit 0
