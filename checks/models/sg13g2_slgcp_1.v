@@ -1,0 +1,16 @@
+// Clock gate with a test enable: a latch that is open while CLK is low, then an AND with CLK.
+module sg13g2_slgcp_1 (GCLK, GATE, CLK, SCE);
+  output GCLK;
+  input GATE;
+  input CLK;
+  input SCE;
+
+  reg enable;
+
+  always @(CLK or GATE or SCE)
+    if (!CLK)
+      enable <= GATE | SCE;
+
+  assign GCLK = CLK & enable;
+
+endmodule

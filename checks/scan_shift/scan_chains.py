@@ -1,0 +1,160 @@
+#!/usr/bin/env python3
+import argparse
+import json
+import re
+import sys
+
+
+def fail(message):
+    print(f"SCAN_SHIFT FAIL {message}")
+    sys.exit(1)
+
+
+# LIBERTY
+def read_cells(path):
+    """Returns, for each cell, its input pins, output functions and whether it is a scan flop."""
+    text = open(path).read()
+    cells = {}
+    starts = [match for match in re.finditer(r'^\s*cell\s*\(\s*"?([\w]+)"?\s*\)\s*\{', text, re.M)]
+    if not starts:
+        fail(f"no cell found in {path}")
+    for index, match in enumerate(starts):
+        end = starts[index + 1].start() if index + 1 < len(starts) else len(text)
+        body = text[match.end():end]
+        inputs = []
+        functions = {}
+        for pin in re.finditer(r'\bpin\s*\(\s*"?(\w+)"?\s*\)\s*\{', body):
+            block = body[pin.end():pin.end() + 4000]
+            direction = re.search(r'direction\s*:\s*"?(\w+)"?', block)
+            if direction is None:
+                continue
+            if direction.group(1) == "input":
+                inputs.append(pin.group(1))
+            elif direction.group(1) == "output":
+                function = re.search(r'function\s*:\s*"([^"]*)"', block)
+                functions[pin.group(1)] = function.group(1).replace(" ", "") if function else None
+        sequential = re.search(r'\bff\s*\(', body) is not None
+        cells[match.group(1)] = {
+            "inputs": inputs,
+            "functions": functions,
+            "scan": sequential and "SCD" in inputs and "SCE" in inputs,
+        }
+    return cells
+
+
+def pass_through(cell):
+    """Returns (input pin, inverts) for a one-input buffer or inverter, else None."""
+    if cell is None or len(cell["inputs"]) != 1 or len(cell["functions"]) != 1:
+        return None
+    pin = cell["inputs"][0]
+    function = next(iter(cell["functions"].values()))
+    if function in (pin, f"({pin})"):
+        return pin, False
+    if function in (f"!{pin}", f"(!{pin})", f"!({pin})", f"{pin}'"):
+        return pin, True
+    return None
+
+
+# NETLIST
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--netlist", required=True, help="flat netlist as Yosys JSON")
+    parser.add_argument("--liberty", required=True, help="standard-cell Liberty")
+    parser.add_argument("--top", default="abelia_gdc")
+    parser.add_argument("--chains", type=int, default=8)
+    parser.add_argument("--package", required=True, help="SystemVerilog package to write")
+    arguments = parser.parse_args()
+
+    cells = read_cells(arguments.liberty)
+    modules = json.load(open(arguments.netlist))["modules"]
+    if arguments.top not in modules:
+        fail(f"no module {arguments.top} in {arguments.netlist}")
+    top = modules[arguments.top]
+
+    drivers = {}
+    for name, port in top["ports"].items():
+        if port["direction"] == "input":
+            for position, bit in enumerate(port["bits"]):
+                drivers[bit] = ("port", name, position)
+    for name, instance in top["cells"].items():
+        for pin, direction in instance["port_directions"].items():
+            if direction != "output":
+                continue
+            for bit in instance["connections"][pin]:
+                if bit in drivers:
+                    fail(f"net bit {bit} has two drivers, {drivers[bit]} and {name}/{pin}")
+                drivers[bit] = ("cell", name, pin)
+
+    for port in ("scan_in", "scan_out"):
+        if port not in top["ports"] or len(top["ports"][port]["bits"]) != arguments.chains:
+            fail(f"{arguments.top} has no {arguments.chains}-bit port {port}")
+    scan_in = top["ports"]["scan_in"]["bits"]
+    scan_out = top["ports"]["scan_out"]["bits"]
+
+    # CHAINS
+    # Each chain is walked backwards, since every net has one driver: from scan_out through buffers,
+    # inverters and delay cells to a flop's output, then from that flop's SCD, until scan_in.
+    owner = {}
+    lengths = []
+    inversions = []
+    for chain in range(arguments.chains):
+        bit = scan_out[chain]
+        flops = 0
+        inverts = False
+        steps = 0
+        while True:
+            steps += 1
+            if steps > 10 * len(top["cells"]) + 10:
+                fail(f"chain {chain} does not end")
+            if isinstance(bit, str):
+                fail(f"chain {chain} is held at constant {bit} after {flops} flops")
+            driver = drivers.get(bit)
+            if driver is None:
+                fail(f"chain {chain} has an undriven net after {flops} flops")
+            kind, name, pin = driver
+            if kind == "port":
+                if name == "scan_in" and pin == chain:
+                    break
+                fail(f"chain {chain} reaches port {name}[{pin}] instead of scan_in[{chain}]")
+            instance = top["cells"][name]
+            cell = cells.get(instance["type"])
+            if cell is not None and cell["scan"]:
+                function = cell["functions"].get(pin) or ""
+                if function.startswith("!") or function.endswith("N"):
+                    inverts = not inverts
+                if name in owner:
+                    fail(f"flop {name} is on chain {owner[name]} and chain {chain}")
+                owner[name] = chain
+                flops += 1
+                bit = instance["connections"]["SCD"][0]
+                continue
+            through = pass_through(cell)
+            if through is None:
+                fail(f"chain {chain} passes through {instance['type']} {name} after {flops} flops")
+            input_pin, inverting = through
+            inverts ^= inverting
+            bit = instance["connections"][input_pin][0]
+        if flops == 0:
+            fail(f"chain {chain} holds no flop")
+        lengths.append(flops)
+        inversions.append(int(inverts))
+        print(f"SCAN_SHIFT chain {chain}: {flops} flops{', inverted' if inverts else ''}")
+
+    # EVERY SCAN FLOP ON A CHAIN
+    stray = [name for name, instance in top["cells"].items()
+             if cells.get(instance["type"], {}).get("scan") and name not in owner]
+    if stray:
+        fail(f"{len(stray)} scan flops lie on no chain, {stray[0]} first")
+
+    with open(arguments.package, "w") as package:
+        package.write("package scan_chains;\n")
+        package.write("  timeunit 1ns;\n  timeprecision 1ps;\n")
+        package.write(f"  localparam int Chains = {arguments.chains};\n")
+        package.write(f"  localparam int Length [Chains] = '{{{', '.join(map(str, lengths))}}};\n")
+        package.write(f"  localparam bit Inverts [Chains] = '{{{', '.join(map(str, inversions))}}};\n")
+        package.write("endpackage\n")
+    print(f"SCAN_SHIFT {len(owner)} flops on {arguments.chains} chains")
+
+
+if __name__ == "__main__":
+    main()
