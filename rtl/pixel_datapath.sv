@@ -28,7 +28,7 @@ module pixel_datapath
 
   // LINE REPLAY
   input  logic        replay_valid,
-  input  logic [31:0] replay_address,
+  input  logic [5:0]  replay_address,
   input  logic [7:0]  replay_coverage,
   output logic        replay_advance,
 
@@ -244,12 +244,18 @@ module pixel_datapath
   assign replay_advance = (state == OPS) & (current.kind == CHUNK_LINE) & issue_take;
 
   // CHUNK SEQUENCE
+  // The next chunk is taken in the cycle that ends the current one, so fills
+  // and copies stream from chunk to chunk without a gap.
   logic path_ready;
   logic pack_take;
+  logic ending;
 
   assign path_ready = ((chunk.kind == CHUNK_LINE) | (chunk.kind == CHUNK_EDGE) | (chunk.kind == CHUNK_BLEND)) | span_idle;
-  assign chunk_pop = (state == IDLE) & chunk_valid & path_ready & ~abort;
   assign pack_take = pack_valid & pack_ready;
+  assign ending = (state == IDLE)
+                | ((state == FILL) & pack_take & pack_last)
+                | ((state == COPY) & source_word & draw_data_ready & (words == 5'd1));
+  assign chunk_pop = ending & chunk_valid & path_ready & ~abort;
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
@@ -305,23 +311,6 @@ module pixel_datapath
       end
 
       case (state)
-        IDLE: begin
-          started <= 1'b0;
-          operation <= 1'b0;
-          drain_word <= '0;
-          if (chunk_pop) begin
-            current <= chunk;
-            remaining <= chunk.count;
-            words <= {chunk.source_beats, 1'b0};
-            skip <= chunk.skip;
-            case (chunk.kind)
-              CHUNK_FILL, CHUNK_RLE: state <= FILL;
-              CHUNK_COPY, CHUNK_BLEND: state <= COPY;
-              default: state <= OPS;
-            endcase
-          end
-        end
-
         FILL: begin
           if (pack_take) begin
             started <= 1'b1;
@@ -372,6 +361,22 @@ module pixel_datapath
           state <= IDLE;
         end
       endcase
+
+      // NEXT CHUNK
+      if (chunk_pop) begin
+        current <= chunk;
+        remaining <= chunk.count;
+        words <= {chunk.source_beats, 1'b0};
+        skip <= chunk.skip;
+        started <= 1'b0;
+        operation <= 1'b0;
+        drain_word <= '0;
+        case (chunk.kind)
+          CHUNK_FILL, CHUNK_RLE: state <= FILL;
+          CHUNK_COPY, CHUNK_BLEND: state <= COPY;
+          default: state <= OPS;
+        endcase
+      end
     end
   end
 

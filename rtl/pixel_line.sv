@@ -1,5 +1,7 @@
 // Wu line stepper that lists the covered pixels of an antialiased line in drawing order.
-module pixel_line (
+module pixel_line #(
+  parameter int BITS = 32                   // low address bits kept
+) (
   input  logic               clock,
   input  logic               reset_n,
   input  logic               abort,
@@ -8,11 +10,11 @@ module pixel_line (
   input  logic [10:0]        length,        // major steps after the first pixel
   input  logic signed [17:0] gradient,      // minor change per step, 16 fraction bits
   input  logic [10:0]        minor_start,
-  input  logic [31:0]        address,       // byte address of the first pixel
+  input  logic [BITS-1:0]    address,       // byte address of the first pixel
   input  logic [15:0]        stride,
   input  logic               advance,       // the current pixel is taken
   output logic               pixel_valid,
-  output logic [31:0]        pixel_address,
+  output logic [BITS-1:0]    pixel_address,
   output logic [7:0]         pixel_coverage,
   output logic               finished
 );
@@ -25,19 +27,19 @@ module pixel_line (
   logic               lower;                // second pixel of the step
   logic [10:0]        step;
   logic [27:0]        position;             // minor position, 16 fraction bits
-  logic [31:0]        base;                 // byte address of the upper pixel
+  logic [BITS-1:0]    base;                 // byte address of the upper pixel
   logic [27:0]        next_position;
   logic               minor_moves;
-  logic [31:0]        major_step;
-  logic [31:0]        minor_step;
-  logic [31:0]        minor_delta;
-  logic [31:0]        next_base;
+  logic [BITS-1:0]    major_step;
+  logic [BITS-1:0]    minor_step;
+  logic [BITS-1:0]    minor_delta;
+  logic [BITS-1:0]    next_base;
   logic               last_step;
   logic               move;
 
   // CURRENT PIXEL
-  assign minor_step = x_major ? {16'd0, stride} : 32'd2;
-  assign major_step = x_major ? 32'd2 : {16'd0, stride};
+  assign minor_step = x_major ? BITS'({16'd0, stride}) : BITS'(2);
+  assign major_step = x_major ? BITS'(2) : BITS'({16'd0, stride});
   assign pixel_address = lower ? base + minor_step : base;
   assign pixel_coverage = lower ? position[15:8] : ~position[15:8];
   assign pixel_valid = running & (pixel_coverage != 8'd0);

@@ -29,7 +29,7 @@ module pixel_planner
   output logic [10:0]        multiply_x,
   output logic [10:0]        multiply_y,
   input  logic               multiply_done,
-  input  logic [31:0]        multiply_address,
+  input  logic [31:0]        multiply_address,  // also the first pixel of a line
 
   // DIVIDER
   output logic               divide_start,
@@ -45,7 +45,6 @@ module pixel_planner
   output logic [10:0]        line_length,
   output logic signed [17:0] line_gradient,
   output logic [10:0]        line_minor_start,
-  output logic [31:0]        line_address,
   input  logic               scout_valid,
   input  logic [31:0]        scout_address,
   input  logic               scout_finished,
@@ -91,8 +90,7 @@ module pixel_planner
   output logic               chunk_push,
   output chunk_t             chunk,
   input  logic               chunk_full,
-  input  logic [3:0]         slots_used_count,  // slots released by the datapath
-  output logic [3:0]         slots_taken_count
+  input  logic [3:0]         slots_used_count   // slots released by the datapath
 );
 
   typedef enum logic [4:0] {
@@ -101,13 +99,11 @@ module pixel_planner
     BOX_SOURCE,
     ROW,
     SIZE,
-    SPLIT,
     READ_DEST,
     READ_SOURCE,
     READ_SOURCE_NEXT,
     WRITE,
     PUSH,
-    LINE_PREPARE,
     LINE_DIVIDE,
     LINE_ADDRESS,
     LINE_RUN,
@@ -126,31 +122,34 @@ module pixel_planner
     AFTER_POLY_FILL
   } after_t;
 
+  typedef enum logic [1:0] {
+    SELECT_DEST,
+    SELECT_SOURCE,
+    SELECT_SOURCE_NEXT,
+    SELECT_STREAM
+  } select_t;
+
   state_t      state;
   after_t      after;
+  select_t     select;
   logic [7:0]  command;
 
   // BOX WALK
   logic [31:0] row_address;               // first pixel of the current row
   logic [31:0] source_row;
   logic [11:0] rows;
-  logic [31:0] address;                   // next pixel of the row
+  logic [31:0] address;                   // next pixel of the row, or first pixel of a chunk
   logic [31:0] source;
   logic [11:0] remaining;
 
   // CHUNK UNDER CONSTRUCTION
   chunk_kind_t kind;
   logic [5:0]  count;
-  logic [1:0]  skip;
-  logic [2:0]  first_beat;
   logic [2:0]  beats;
   logic [3:0]  source_beats;
-  logic [31:0] source_last;
-  logic        source_crosses;
-  logic [2:0]  source_first_beats;
+  logic [5:0]  source_end;                // last source pixel, counted from the source block
   logic [4:0]  position [2];
   logic [7:0]  coverage [2];
-  logic [25:0] block;
   logic        needs_dest;
   logic        needs_source;
 
@@ -158,7 +157,6 @@ module pixel_planner
   logic [3:0]  slots_taken;
   logic        slot_free;
 
-  assign slots_taken_count = slots_taken;
   assign slot_free = (4'(slots_taken - slots_used_count) < 4'(SLOTS));
 
   // RLE STREAM
@@ -172,17 +170,20 @@ module pixel_planner
   logic        stream_active;
   logic [2:0]  stream_beats;
   logic        stream_issue;
+  logic        stream_taken;
   logic [5:0]  planned;
 
   assign stream_beats = 3'd4 - {1'b0, stream_address[4:3]};
   assign stream_active = (command == CMD_RLE) & (state != IDLE) & (state != FINISH) & (state != BOX_DEST);
   assign stream_issue = stream_active & ~draw_read_valid & tag_room & (6'(stream_words) + {2'b00, stream_beats, 1'b0} <= 6'd16);
+  assign stream_taken = draw_read_valid & draw_read_ready & (select == SELECT_STREAM);
   assign planned = ((state == PUSH) && (command == CMD_RLE)) ? count : 6'd0;
 
   // CHUNK SIZE
-  logic [5:0]  room;
-  logic [5:0]  size;
-  logic [5:0]  last_pixel;
+  logic [5:0] room;
+  logic [5:0] size;
+  logic [5:0] last_pixel;
+  logic [5:0] size_source_end;
 
   always_comb begin
     room = 6'd32 - {1'b0, address[5:1]};
@@ -191,6 +192,7 @@ module pixel_planner
       size = slack[5:0];
     end
     last_pixel = {1'b0, address[5:1]} + size - 6'd1;
+    size_source_end = {1'b0, source[5:1]} + size - 6'd1;
   end
 
   logic chunk_ready;
@@ -199,7 +201,39 @@ module pixel_planner
   assign chunk_ready = ~chunk_full & burst_room & tag_room;
   assign size_ready = chunk_ready & (~needs_dest | slot_free) & ((command != CMD_RLE) | (slack != 18'd0));
 
-  // LINE SETUP
+  // READ REQUEST
+  logic [2:0] source_first_length;
+
+  assign source_first_length = source_end[5] ? 3'd7 - source[5:3] : source_end[4:2] - source[5:3];
+
+  always_comb begin
+    case (select)
+      SELECT_DEST: begin
+        draw_read_address = {address[31:3], 3'b000};
+        tag = '{kind: TAG_DEST, beats: beats};
+      end
+      SELECT_SOURCE: begin
+        draw_read_address = {source[31:3], 3'b000};
+        tag = '{kind: TAG_SOURCE, beats: source_first_length};
+      end
+      SELECT_SOURCE_NEXT: begin
+        draw_read_address = {source[31:6] + 26'd1, 6'd0};
+        tag = '{kind: TAG_SOURCE, beats: source_end[4:2]};
+      end
+      default: begin
+        draw_read_address = {stream_address[31:3], 3'b000};
+        tag = '{kind: TAG_STREAM, beats: stream_beats - 3'd1};
+      end
+    endcase
+  end
+
+  assign draw_read_length = tag.beats;
+  assign tag_push = draw_read_valid & draw_read_ready;
+  assign draw_write_address = {address[31:3], 3'b000};
+  assign draw_write_length = beats;
+
+  // MULTIPLIER OPERANDS
+  // The multiplier takes its operands in the first cycle of each waiting state.
   logic signed [11:0] delta_x;
   logic signed [11:0] delta_y;
   logic [10:0] span_x;
@@ -210,6 +244,8 @@ module pixel_planner
   logic [10:0] minor_start;
   logic [10:0] minor_end;
   logic        swap;
+  logic [10:0] first_major;
+  logic [10:0] first_minor;
 
   assign delta_x = $signed({1'b0, point_x}) - $signed({1'b0, origin_x});
   assign delta_y = $signed({1'b0, point_y}) - $signed({1'b0, origin_y});
@@ -221,40 +257,80 @@ module pixel_planner
   assign minor_start = x_major ? origin_y : origin_x;
   assign minor_end = x_major ? point_y : point_x;
   assign swap = major_end < major_start;
+  assign first_major = swap ? major_end : major_start;
+  assign first_minor = swap ? minor_end : minor_start;
+
+  always_comb begin
+    multiply_base = target_base;
+    multiply_stride = target_stride;
+    multiply_x = origin_x;
+    multiply_y = origin_y;
+    case (state)
+      BOX_SOURCE: begin
+        multiply_base = source_address;
+        multiply_stride = source_stride;
+        multiply_x = point_x;
+        multiply_y = point_y;
+      end
+      LINE_ADDRESS: begin
+        multiply_x = line_x_major ? first_major : first_minor;
+        multiply_y = line_x_major ? first_minor : first_major;
+      end
+      POLY_ADDRESS: begin
+        multiply_x = '0;
+        multiply_y = polygon_top_row;
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  // DIVIDER OPERANDS
+  assign divide_numerator = x_major ? span_y : span_x;
+  assign divide_negative = swap ? (minor_start < minor_end) : (minor_end < minor_start);
+  assign divide_divisor = line_length;
 
   // LINE CHUNKS
   logic        chunk_open;
-  logic [4:0]  chunk_last;                // pixel of the last taken address within the block
+  logic [4:0]  chunk_last;                // last pixel taken, counted from the block
+
   logic        scout_fits;
 
-  assign scout_fits = chunk_open & (scout_address[31:6] == block) & (scout_address[5:1] > chunk_last);
-  assign scout_advance = (state == LINE_RUN) & scout_valid & (~chunk_open | scout_fits);
+  assign scout_fits = chunk_open & (scout_address[31:6] == address[31:6]) & (scout_address[5:1] > chunk_last);
+  assign scout_advance = (state == LINE_RUN) & ~line_start & scout_valid & (~chunk_open | scout_fits);
 
   // POLYGON EDGES
-  logic [31:0] left_address;
-  logic [31:0] right_address;
   logic        left_pending;
   logic        right_pending;
   logic        fill_pending;
+  logic [10:0] left_x;
+  logic [10:0] right_x;
   logic [10:0] fill_x;
   logic [11:0] fill_count;
   logic [7:0]  left_coverage;
   logic [7:0]  right_coverage;
+  logic [12:0] left_offset;               // from the block of the row start
+  logic [12:0] right_offset;
+  logic        same_block;
   logic [2:0]  edge_first;
   logic [2:0]  edge_last;
+  logic [10:0] row_pixel;
 
   assign polygon_row_ready = (state == POLY_ROW) & polygon_row_valid;
-  assign edge_first = left_pending ? left_address[5:3] : right_address[5:3];
-  assign edge_last = (left_pending & ~(right_pending & (right_address[31:6] == left_address[31:6])))
-                   ? left_address[5:3] : right_address[5:3];
+  assign left_offset = {7'd0, row_address[5:0]} + {1'b0, left_x, 1'b0};
+  assign right_offset = {7'd0, row_address[5:0]} + {1'b0, right_x, 1'b0};
+  assign same_block = (left_offset[12:6] == right_offset[12:6]);
+  assign edge_first = left_pending ? left_offset[5:3] : right_offset[5:3];
+  assign edge_last = (left_pending & ~(right_pending & same_block)) ? left_offset[5:3] : right_offset[5:3];
+  assign row_pixel = left_pending ? left_x : (right_pending ? right_x : fill_x);
 
   // DESCRIPTOR
   assign chunk.kind = kind;
   assign chunk.start = address[2:1];
   assign chunk.count = count;
   assign chunk.beats = beats;
-  assign chunk.first = first_beat;
-  assign chunk.skip = skip;
+  assign chunk.first = address[5:3];
+  assign chunk.skip = source[2:1];
   assign chunk.source_beats = source_beats;
   assign chunk.position0 = position[0];
   assign chunk.coverage0 = coverage[0];
@@ -262,13 +338,13 @@ module pixel_planner
   assign chunk.coverage1 = coverage[1];
   assign chunk_push = (state == PUSH);
   assign idle = (state == IDLE);
-  assign tag_push = draw_read_valid & draw_read_ready;
 
   // SEQUENCE
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       state <= IDLE;
       after <= AFTER_BOX;
+      select <= SELECT_DEST;
       command <= '0;
       row_address <= '0;
       source_row <= '0;
@@ -278,18 +354,13 @@ module pixel_planner
       remaining <= '0;
       kind <= CHUNK_FILL;
       count <= '0;
-      skip <= '0;
-      first_beat <= '0;
       beats <= '0;
       source_beats <= '0;
-      source_last <= '0;
-      source_crosses <= 1'b0;
-      source_first_beats <= '0;
+      source_end <= '0;
       position[0] <= '0;
       position[1] <= '0;
       coverage[0] <= '0;
       coverage[1] <= '0;
-      block <= '0;
       needs_dest <= 1'b0;
       needs_source <= 1'b0;
       slots_taken <= '0;
@@ -298,38 +369,25 @@ module pixel_planner
       slack <= '0;
       chunk_open <= 1'b0;
       chunk_last <= '0;
-      left_address <= '0;
-      right_address <= '0;
       left_pending <= 1'b0;
       right_pending <= 1'b0;
       fill_pending <= 1'b0;
+      left_x <= '0;
+      right_x <= '0;
       fill_x <= '0;
       fill_count <= '0;
       left_coverage <= '0;
       right_coverage <= '0;
       multiply_start <= 1'b0;
-      multiply_base <= '0;
-      multiply_stride <= '0;
-      multiply_x <= '0;
-      multiply_y <= '0;
       divide_start <= 1'b0;
-      divide_numerator <= '0;
-      divide_negative <= 1'b0;
-      divide_divisor <= '0;
       line_start <= 1'b0;
       line_x_major <= 1'b0;
       line_length <= '0;
       line_gradient <= '0;
       line_minor_start <= '0;
-      line_address <= '0;
       polygon_start <= 1'b0;
       draw_read_valid <= 1'b0;
-      draw_read_address <= '0;
-      draw_read_length <= '0;
-      tag <= '{kind: TAG_DEST, beats: 3'd0};
       draw_write_valid <= 1'b0;
-      draw_write_address <= '0;
-      draw_write_length <= '0;
     end else if (abort) begin
       state <= IDLE;
       command <= '0;
@@ -346,10 +404,10 @@ module pixel_planner
       line_start <= 1'b0;
       polygon_start <= 1'b0;
 
-      // READ AND WRITE HANDSHAKES
+      // HANDSHAKES
       if (draw_read_valid && draw_read_ready) begin
         draw_read_valid <= 1'b0;
-        if (tag.kind == TAG_DEST) begin
+        if (select == SELECT_DEST) begin
           slots_taken <= slots_taken + 1'b1;
         end
       end
@@ -360,13 +418,13 @@ module pixel_planner
       // STREAM READS
       if (stream_issue) begin
         draw_read_valid <= 1'b1;
-        draw_read_address <= {stream_address[31:3], 3'b000};
-        draw_read_length <= stream_beats - 3'd1;
-        tag <= '{kind: TAG_STREAM, beats: stream_beats - 3'd1};
+        select <= SELECT_STREAM;
+      end
+      if (stream_taken) begin
         stream_address <= {stream_address[31:3] + 29'(stream_beats), 3'b000};
       end
-      stream_words <= stream_words + (stream_issue ? {1'b0, stream_beats, 1'b0} : 5'd0) - {4'd0, stream_loaded};
-      slack <= slack + (stream_issue ? {14'd0, stream_beats, 1'b0} : 18'd0)
+      stream_words <= stream_words + (stream_taken ? {1'b0, stream_beats, 1'b0} : 5'd0) - {4'd0, stream_loaded};
+      slack <= slack + (stream_taken ? {14'd0, stream_beats, 1'b0} : 18'd0)
              + (stream_loaded ? {6'd0, stream_extra} : 18'd0) - {12'd0, planned};
 
       case (state)
@@ -376,23 +434,10 @@ module pixel_planner
             stream_address <= source_address;
             stream_words <= '0;
             slack <= '0;
-            case (opcode)
-              CMD_LINE: begin
-                state <= LINE_PREPARE;
-              end
-              CMD_POLY: begin
-                polygon_start <= 1'b1;
-                state <= POLY_TOP;
-              end
-              default: begin
-                multiply_start <= 1'b1;
-                multiply_base <= target_base;
-                multiply_stride <= target_stride;
-                multiply_x <= origin_x;
-                multiply_y <= origin_y;
-                state <= BOX_DEST;
-              end
-            endcase
+            rows <= height;
+            needs_dest <= (opcode == CMD_BLEND) | (opcode == CMD_LINE);
+            needs_source <= (opcode == CMD_COPY) | (opcode == CMD_BLEND);
+            after <= (opcode == CMD_LINE) ? AFTER_LINE : AFTER_BOX;
             case (opcode)
               CMD_RLE:   kind <= CHUNK_RLE;
               CMD_COPY:  kind <= CHUNK_COPY;
@@ -400,10 +445,23 @@ module pixel_planner
               CMD_LINE:  kind <= CHUNK_LINE;
               default:   kind <= CHUNK_FILL;
             endcase
-            needs_dest <= (opcode == CMD_BLEND) | (opcode == CMD_LINE);
-            needs_source <= (opcode == CMD_COPY) | (opcode == CMD_BLEND);
-            after <= (opcode == CMD_LINE) ? AFTER_LINE : AFTER_BOX;
-            rows <= height;
+            case (opcode)
+              CMD_LINE: begin
+                line_x_major <= x_major;
+                line_length <= swap ? major_start - major_end : major_end - major_start;
+                line_minor_start <= first_minor;
+                divide_start <= (major_start != major_end);
+                state <= LINE_DIVIDE;
+              end
+              CMD_POLY: begin
+                polygon_start <= 1'b1;
+                state <= POLY_TOP;
+              end
+              default: begin
+                multiply_start <= 1'b1;
+                state <= BOX_DEST;
+              end
+            endcase
           end
         end
 
@@ -415,10 +473,6 @@ module pixel_planner
               state <= FINISH;
             end else if (needs_source) begin
               multiply_start <= 1'b1;
-              multiply_base <= source_address;
-              multiply_stride <= source_stride;
-              multiply_x <= point_x;
-              multiply_y <= point_y;
               state <= BOX_SOURCE;
             end else begin
               state <= ROW;
@@ -443,42 +497,23 @@ module pixel_planner
         SIZE: begin
           if (size_ready) begin
             count <= size;
-            first_beat <= address[5:3];
             beats <= last_pixel[4:2] - address[5:3];
-            skip <= source[2:1];
-            source_last <= source + {25'd0, size - 6'd1, 1'b0};
-            state <= needs_source ? SPLIT : (needs_dest ? READ_DEST : WRITE);
-            if (!needs_source && needs_dest) begin
+            source_end <= size_source_end;
+            source_beats <= size_source_end[5]
+                          ? 4'd9 - {1'b0, source[5:3]} + {1'b0, size_source_end[4:2]}
+                          : 4'd1 + {1'b0, size_source_end[4:2]} - {1'b0, source[5:3]};
+            if (needs_dest) begin
               draw_read_valid <= 1'b1;
-              draw_read_address <= {address[31:3], 3'b000};
-              draw_read_length <= last_pixel[4:2] - address[5:3];
-              tag <= '{kind: TAG_DEST, beats: last_pixel[4:2] - address[5:3]};
-            end
-            if (!needs_source && !needs_dest) begin
+              select <= SELECT_DEST;
+              state <= READ_DEST;
+            end else if (needs_source) begin
+              draw_read_valid <= 1'b1;
+              select <= SELECT_SOURCE;
+              state <= READ_SOURCE;
+            end else begin
               draw_write_valid <= 1'b1;
-              draw_write_address <= {address[31:3], 3'b000};
-              draw_write_length <= last_pixel[4:2] - address[5:3];
+              state <= WRITE;
             end
-          end
-        end
-
-        SPLIT: begin
-          source_crosses <= source_last[31:6] != source[31:6];
-          source_first_beats <= (source_last[31:6] != source[31:6]) ? 3'd7 - source[5:3] : source_last[5:3] - source[5:3];
-          source_beats <= (source_last[31:6] != source[31:6])
-                        ? 4'd9 - {1'b0, source[5:3]} + {1'b0, source_last[5:3]}
-                        : 4'd1 + {1'b0, source_last[5:3]} - {1'b0, source[5:3]};
-          draw_read_valid <= 1'b1;
-          if (needs_dest) begin
-            draw_read_address <= {address[31:3], 3'b000};
-            draw_read_length <= beats;
-            tag <= '{kind: TAG_DEST, beats: beats};
-            state <= READ_DEST;
-          end else begin
-            draw_read_address <= {source[31:3], 3'b000};
-            draw_read_length <= (source_last[31:6] != source[31:6]) ? 3'd7 - source[5:3] : source_last[5:3] - source[5:3];
-            tag <= '{kind: TAG_SOURCE, beats: (source_last[31:6] != source[31:6]) ? 3'd7 - source[5:3] : source_last[5:3] - source[5:3]};
-            state <= READ_SOURCE;
           end
         end
 
@@ -486,14 +521,10 @@ module pixel_planner
           if (draw_read_ready) begin
             if (needs_source) begin
               draw_read_valid <= 1'b1;
-              draw_read_address <= {source[31:3], 3'b000};
-              draw_read_length <= source_first_beats;
-              tag <= '{kind: TAG_SOURCE, beats: source_first_beats};
+              select <= SELECT_SOURCE;
               state <= READ_SOURCE;
             end else begin
               draw_write_valid <= 1'b1;
-              draw_write_address <= {address[31:3], 3'b000};
-              draw_write_length <= beats;
               state <= WRITE;
             end
           end
@@ -501,16 +532,12 @@ module pixel_planner
 
         READ_SOURCE: begin
           if (draw_read_ready) begin
-            if (source_crosses) begin
+            if (source_end[5]) begin
               draw_read_valid <= 1'b1;
-              draw_read_address <= {source_last[31:6], 6'd0};
-              draw_read_length <= source_last[5:3];
-              tag <= '{kind: TAG_SOURCE, beats: source_last[5:3]};
+              select <= SELECT_SOURCE_NEXT;
               state <= READ_SOURCE_NEXT;
             end else begin
               draw_write_valid <= 1'b1;
-              draw_write_address <= {address[31:3], 3'b000};
-              draw_write_length <= beats;
               state <= WRITE;
             end
           end
@@ -519,8 +546,6 @@ module pixel_planner
         READ_SOURCE_NEXT: begin
           if (draw_read_ready) begin
             draw_write_valid <= 1'b1;
-            draw_write_address <= {address[31:3], 3'b000};
-            draw_write_length <= beats;
             state <= WRITE;
           end
         end
@@ -560,23 +585,6 @@ module pixel_planner
         end
 
         // LINE
-        LINE_PREPARE: begin
-          line_x_major <= x_major;
-          line_length <= swap ? major_start - major_end : major_end - major_start;
-          line_minor_start <= swap ? minor_end : minor_start;
-          divide_numerator <= x_major ? span_y : span_x;
-          divide_negative <= swap ? (minor_start < minor_end) : (minor_end < minor_start);
-          divide_divisor <= swap ? major_start - major_end : major_end - major_start;
-          multiply_base <= target_base;
-          multiply_stride <= target_stride;
-          multiply_x <= x_major ? (swap ? major_end : major_start) : (swap ? minor_end : minor_start);
-          multiply_y <= x_major ? (swap ? minor_end : minor_start) : (swap ? major_end : major_start);
-          state <= LINE_DIVIDE;
-          if (major_start != major_end) begin
-            divide_start <= 1'b1;
-          end
-        end
-
         LINE_DIVIDE: begin
           if (line_length == 11'd0) begin
             line_gradient <= '0;
@@ -591,7 +599,6 @@ module pixel_planner
 
         LINE_ADDRESS: begin
           if (multiply_done) begin
-            line_address <= multiply_address;
             line_start <= 1'b1;
             chunk_open <= 1'b0;
             state <= LINE_RUN;
@@ -607,8 +614,7 @@ module pixel_planner
             chunk_open <= 1'b1;
             chunk_last <= scout_address[5:1];
             if (!chunk_open) begin
-              block <= scout_address[31:6];
-              first_beat <= scout_address[5:3];
+              address <= {scout_address[31:3], 3'b000};
               count <= 6'd1;
             end else begin
               count <= count + 1'b1;
@@ -621,12 +627,9 @@ module pixel_planner
         LINE_CHUNK: begin
           if (chunk_ready && slot_free) begin
             chunk_open <= 1'b0;
-            beats <= chunk_last[4:2] - first_beat;
-            address <= {block, first_beat, 3'b000};
+            beats <= chunk_last[4:2] - address[5:3];
             draw_read_valid <= 1'b1;
-            draw_read_address <= {block, first_beat, 3'b000};
-            draw_read_length <= chunk_last[4:2] - first_beat;
-            tag <= '{kind: TAG_DEST, beats: chunk_last[4:2] - first_beat};
+            select <= SELECT_DEST;
             state <= READ_DEST;
           end
         end
@@ -635,10 +638,6 @@ module pixel_planner
         POLY_TOP: begin
           if (polygon_top_valid) begin
             multiply_start <= 1'b1;
-            multiply_base <= target_base;
-            multiply_stride <= target_stride;
-            multiply_x <= '0;
-            multiply_y <= polygon_top_row;
             state <= POLY_ADDRESS;
           end
         end
@@ -652,10 +651,10 @@ module pixel_planner
 
         POLY_ROW: begin
           if (polygon_row_valid) begin
-            left_address <= row_address + {20'd0, polygon_left_x, 1'b0};
-            right_address <= row_address + {20'd0, polygon_right_x, 1'b0};
             left_pending <= polygon_left_valid;
             right_pending <= polygon_right_valid;
+            left_x <= polygon_left_x;
+            right_x <= polygon_right_x;
             left_coverage <= polygon_left_coverage;
             right_coverage <= polygon_right_coverage;
             fill_pending <= polygon_fill_count != 12'd0;
@@ -668,19 +667,19 @@ module pixel_planner
         end
 
         POLY_EDGES: begin
+          address <= row_address + {20'd0, row_pixel, 1'b0};
           if (left_pending || right_pending) begin
             if (chunk_ready && slot_free) begin
               kind <= CHUNK_EDGE;
               after <= AFTER_EDGE;
-              first_beat <= edge_first;
+              needs_dest <= 1'b1;
               beats <= edge_last - edge_first;
-              address <= {left_pending ? left_address[31:6] : right_address[31:6], edge_first, 3'b000};
               if (left_pending) begin
-                position[0] <= {3'b000, left_address[2:1]};
+                position[0] <= {3'b000, left_offset[2:1]};
                 coverage[0] <= left_coverage;
                 left_pending <= 1'b0;
-                if (right_pending && right_address[31:6] == left_address[31:6]) begin
-                  position[1] <= {right_address[5:3] - left_address[5:3], right_address[2:1]};
+                if (right_pending && same_block) begin
+                  position[1] <= {right_offset[5:3] - left_offset[5:3], right_offset[2:1]};
                   coverage[1] <= right_coverage;
                   right_pending <= 1'b0;
                   count <= 6'd2;
@@ -688,16 +687,13 @@ module pixel_planner
                   count <= 6'd1;
                 end
               end else begin
-                position[0] <= {3'b000, right_address[2:1]};
+                position[0] <= {3'b000, right_offset[2:1]};
                 coverage[0] <= right_coverage;
                 right_pending <= 1'b0;
                 count <= 6'd1;
               end
               draw_read_valid <= 1'b1;
-              draw_read_address <= {left_pending ? left_address[31:6] : right_address[31:6], edge_first, 3'b000};
-              draw_read_length <= edge_last - edge_first;
-              tag <= '{kind: TAG_DEST, beats: edge_last - edge_first};
-              needs_dest <= 1'b1;
+              select <= SELECT_DEST;
               state <= READ_DEST;
             end
           end else if (fill_pending) begin
@@ -705,7 +701,6 @@ module pixel_planner
             kind <= CHUNK_FILL;
             after <= AFTER_POLY_FILL;
             needs_dest <= 1'b0;
-            address <= row_address + {20'd0, fill_x, 1'b0};
             remaining <= fill_count;
             state <= SIZE;
           end else begin

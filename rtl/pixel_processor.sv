@@ -157,13 +157,12 @@ module pixel_processor
   logic [10:0]        line_length;
   logic signed [17:0] line_gradient;
   logic [10:0]        line_minor_start;
-  logic [31:0]        line_address;
   logic               scout_valid;
   logic [31:0]        scout_address;
   logic               scout_finished;
   logic               scout_advance;
   logic               replay_valid;
-  logic [31:0]        replay_address;
+  logic [5:0]         replay_address;
   logic [7:0]         replay_coverage;
   logic               replay_advance;
 
@@ -176,7 +175,7 @@ module pixel_processor
     .length (line_length),
     .gradient (line_gradient),
     .minor_start (line_minor_start),
-    .address (line_address),
+    .address (multiply_address),
     .stride (target_stride),
     .advance (scout_advance),
     .pixel_valid (scout_valid),
@@ -185,7 +184,9 @@ module pixel_processor
     .finished (scout_finished)
   );
 
-  pixel_line u_replay (
+  pixel_line #(
+    .BITS (6)
+  ) u_replay (
     .clock,
     .reset_n,
     .abort (draw_error),
@@ -194,7 +195,7 @@ module pixel_processor
     .length (line_length),
     .gradient (line_gradient),
     .minor_start (line_minor_start),
-    .address (line_address),
+    .address (multiply_address[5:0]),
     .stride (target_stride),
     .advance (replay_advance),
     .pixel_valid (replay_valid),
@@ -298,7 +299,6 @@ module pixel_processor
     .line_length,
     .line_gradient,
     .line_minor_start,
-    .line_address,
     .scout_valid,
     .scout_address,
     .scout_finished,
@@ -334,8 +334,7 @@ module pixel_processor
     .chunk_push,
     .chunk (chunk_in),
     .chunk_full,
-    .slots_used_count,
-    .slots_taken_count ()
+    .slots_used_count
   );
 
   // QUEUES

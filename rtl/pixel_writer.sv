@@ -32,10 +32,7 @@ module pixel_writer (
   logic       burst_full;
   logic [2:0] head_length;
   logic [2:0] beat;
-  logic       free;
-  logic       source_valid;
-  logic       load;
-  logic       load_last;
+  logic       take;
   logic [3:0] strobe;
 
   pixel_fifo #(
@@ -47,43 +44,32 @@ module pixel_writer (
     .clear (1'b0),
     .push (burst_push),
     .push_data (burst_length),
-    .pop (load & load_last),
+    .pop (take & draw_wlast),
     .head (head_length),
     .empty (burst_empty),
     .full (burst_full),
     .level ()
   );
 
-  // After a drawing error the beats still due go out with no byte enabled.
-  assign free = ~draw_wdata_valid | draw_wdata_ready;
-  assign source_valid = packer_valid | span_valid | draw_error;
-  assign load = free & ~burst_empty & source_valid;
-  assign load_last = (beat == head_length);
-  assign packer_ready = free & ~burst_empty;
-  assign span_ready = free & ~burst_empty & ~packer_valid;
+  // The packer and the span queue hold their beats in registers, so the
+  // write data is taken from them directly. After a drawing error the beats
+  // still due go out with no byte enabled.
+  assign draw_wdata_valid = ~burst_empty & (packer_valid | span_valid | draw_error);
+  assign draw_wdata = packer_valid ? packer_data : span_data;
   assign strobe = packer_valid ? packer_strobe : span_strobe;
+  assign draw_wstrb = draw_error ? 8'h00 : {{2{strobe[3]}}, {2{strobe[2]}}, {2{strobe[1]}}, {2{strobe[0]}}};
+  assign draw_wlast = (beat == head_length);
+  assign take = draw_wdata_valid & draw_wdata_ready;
+  assign packer_ready = draw_wdata_ready & ~burst_empty;
+  assign span_ready = draw_wdata_ready & ~burst_empty & ~packer_valid;
   assign burst_room = ~burst_full;
-  assign owed = ~burst_empty | draw_wdata_valid;
-
-  always_ff @(posedge clock) begin
-    if (load) begin
-      draw_wdata <= packer_valid ? packer_data : span_data;
-      draw_wstrb <= draw_error ? 8'h00 : {{2{strobe[3]}}, {2{strobe[2]}}, {2{strobe[1]}}, {2{strobe[0]}}};
-      draw_wlast <= load_last;
-    end
-  end
+  assign owed = ~burst_empty;
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
-      draw_wdata_valid <= 1'b0;
       beat <= '0;
-    end else begin
-      if (load) begin
-        draw_wdata_valid <= 1'b1;
-        beat <= load_last ? 3'd0 : beat + 1'b1;
-      end else if (draw_wdata_ready) begin
-        draw_wdata_valid <= 1'b0;
-      end
+    end else if (take) begin
+      beat <= draw_wlast ? 3'd0 : beat + 1'b1;
     end
   end
 
