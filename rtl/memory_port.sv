@@ -407,8 +407,10 @@ module memory_port
   assign wdata_take = draw_wdata_valid & ~skid_valid;
   assign w_free = ~axi_wvalid | axi_wready;
 
+  // The skid register loads on every accepted beat and counts only when
+  // skid_valid is set, which keeps axi_wready off its enables.
   always_ff @(posedge clock) begin
-    if (wdata_take & ~w_free) begin
+    if (wdata_take) begin
       skid_data <= draw_wdata;
       skid_strb <= draw_wstrb;
       skid_last <= draw_wlast;
