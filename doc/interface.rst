@@ -526,7 +526,8 @@ fetchers 0 to 3, 5 drawing reads, 6 drawing writes.
 - A response of SLVERR or DECERR stops the unit that caused it and sets its
   flag. The command fetcher and the pixel processor stay stopped until a
   core reset, and accept the responses still due. A layer fetcher that
-  gets one shows that layer as disabled until the next frame start.
+  gets one shows that layer as disabled from that point until the next
+  frame start, so the line in which the error came may show part of it.
 - The master accepts ``axi_rvalid`` and ``axi_bvalid`` in any cycle with
   ``axi_rready`` and ``axi_bready`` high. It may hold ``axi_rready`` low
   while its landing buffers are full.

@@ -220,6 +220,7 @@ module abelia_gdc
   logic [8:0]       layer_write_address [4];
   logic [31:0]      layer_write_data [4];
   logic [9:0]       layer_words [4];         // words of the current line in each layer buffer
+  logic [3:0]       layer_stopped;           // layer fetch stopped by an error until frame start
   logic             fetch_busy;
   logic             command_outstanding;
   logic             head_differs;
@@ -291,6 +292,7 @@ module abelia_gdc
     .layer_write_address,
     .layer_write_data,
     .layer_words,
+    .layer_stopped,
     .draw_read_valid,
     .draw_read_ready,
     .draw_read_address,
@@ -321,11 +323,20 @@ module abelia_gdc
   logic [8:0]       out_write_address [4];
   logic [31:0]      out_write_data [4];
   logic             compose_busy;
+  layer_settings_t  compose_settings [4];
+
+  // A layer whose fetch was stopped by an error is composed as disabled.
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      compose_settings[i] = layer_settings[i];
+      compose_settings[i].enable = layer_settings[i].enable & ~layer_stopped[i];
+    end
+  end
 
   compositor u_compositor (
     .clock (compose_clock),
     .reset_n (core_reset_n),
-    .layer_settings,
+    .layer_settings (compose_settings),
     .line_start,
     .line_odd,
     .line_done,

@@ -55,6 +55,7 @@ module fetch_unit
   output logic [8:0]      layer_write_address [4],
   output logic [31:0]     layer_write_data [4],
   output logic [9:0]      layer_words [4],
+  output logic [3:0]      layer_stopped,
 
   // DRAWING
   input  logic            draw_read_valid,
@@ -233,6 +234,7 @@ module fetch_unit
       .write_data (layer_write_data[i]),
       .words (layer_words[i]),
       .busy (layer_busy[i]),
+      .stopped (layer_stopped[i]),
       .error_event (layer_error_event[i])
     );
   end

@@ -26,13 +26,13 @@ module layer_fetcher (
   output logic [31:0] write_data,
   output logic [9:0]  words,              // 512 when the line is complete or not fetched
   output logic        busy,
+  output logic        stopped,            // error seen, held until frame start
   output logic        error_event
 );
 
   localparam int BURSTS_IN_FLIGHT = 4;
   localparam logic [9:0] LINE_WORDS = 10'd512;
 
-  logic       stopped;                    // error seen, held until frame start
   logic       stopped_next;
   logic       address_ready;
   logic [5:0] bursts;                     // bursts issued, 32 when the line is issued
