@@ -41,15 +41,34 @@ module pixel_polygon (
     SETUP_REQUEST,
     SETUP_WAIT,
     SETUP_DIVIDE,
+    SPIN,
     ROW_PASS,
     ROW_OUTPUT
   } state_t;
 
   state_t state;
 
-  // EDGES
-  logic signed [28:0] edge_slope [8];
-  logic [26:0]        edge_position [8];
+  // EDGE RING
+  // The slope and position of the edges sit in a ring of eight that turns
+  // once per edge. Edge 0 is at the head when a row pass starts, so every
+  // pass and the setup visit the edges in order without an index.
+  logic [55:0]        ring [8];               // slope 28:0 above position 26:0
+  logic               ring_turn;
+  logic [55:0]        ring_input;
+  logic signed [28:0] head_slope;
+  logic [26:0]        head_position;
+
+  assign head_slope = ring[0][55:27];
+  assign head_position = ring[0][26:0];
+
+  always_ff @(posedge clock) begin
+    if (ring_turn) begin
+      for (int i = 0; i < 7; i++) begin
+        ring[i] <= ring[i + 1];
+      end
+      ring[7] <= ring_input;
+    end
+  end
 
   logic [3:0]  count;                         // vertices
   logic [3:0]  requested;                     // vertex words asked for in this pass
@@ -60,32 +79,60 @@ module pixel_polygon (
   logic        found;                         // some edge crosses the row
   logic [26:0] left_position;
   logic [26:0] right_position;
+  logic [10:0] upper_start;                   // upper x of the edge being divided
+  logic [3:0]  spin;                          // turns left to bring edge 0 back
+  logic        spin_to_rows;                  // the spin ends the setup
 
   logic [10:0] previous_x;
   logic [10:0] previous_y;
   logic [10:0] current_x;
   logic [10:0] current_y;
-  logic [2:0]  edge_index;
   logic        descending;                    // the current vertex is the lower end
   logic [10:0] upper_x;
   logic [10:0] lower_x;
   logic [10:0] upper_y;
   logic [10:0] lower_y;
   logic        edge_active;
-  logic [26:0] crossing;
+  logic        edge_arrives;
 
   assign previous_x = previous[10:0];
   assign previous_y = previous[21:11];
   assign current_x = vertex_word[10:0];
   assign current_y = vertex_word[26:16];
-  assign edge_index = 3'(arrived - 1'b1);
   assign descending = current_y > previous_y;
   assign upper_x = descending ? previous_x : current_x;
   assign lower_x = descending ? current_x : previous_x;
   assign upper_y = descending ? previous_y : current_y;
   assign lower_y = descending ? current_y : previous_y;
   assign edge_active = (upper_y <= row) & (row < lower_y);
-  assign crossing = edge_position[edge_index];
+  assign edge_arrives = vertex_valid & (arrived != 4'd0);
+
+  // RING INPUT
+  always_comb begin
+    ring_turn = 1'b0;
+    ring_input = ring[0];
+    case (state)
+      SETUP_WAIT: begin
+        ring_turn = edge_arrives & (current_y == previous_y);
+        ring_input = {29'd0, upper_x, 16'd0};
+      end
+      SETUP_DIVIDE: begin
+        ring_turn = divide_done;
+        ring_input = {divide_quotient, upper_start, 16'd0};
+      end
+      SPIN: begin
+        ring_turn = (spin != 4'd0);
+      end
+      ROW_PASS: begin
+        ring_turn = edge_arrives;
+        if (edge_active) begin
+          ring_input[26:0] = 27'($signed({1'b0, head_position}) + head_slope);
+        end
+      end
+      default: begin
+      end
+    endcase
+  end
 
   // VERTEX REQUESTS
   // Vertex n is vertex 0 again, which closes the last edge.
@@ -98,6 +145,7 @@ module pixel_polygon (
       divide_numerator <= lower_x > upper_x ? lower_x - upper_x : upper_x - lower_x;
       divide_negative <= lower_x < upper_x;
       divide_divisor <= lower_y - upper_y;
+      upper_start <= upper_x;
     end
   end
 
@@ -149,6 +197,8 @@ module pixel_polygon (
       found <= 1'b0;
       left_position <= '0;
       right_position <= '0;
+      spin <= '0;
+      spin_to_rows <= 1'b0;
       top_valid <= 1'b0;
       divide_start <= 1'b0;
     end else if (abort) begin
@@ -160,6 +210,11 @@ module pixel_polygon (
       if (vertex_request) begin
         requested <= requested + 1'b1;
       end
+      if (vertex_valid) begin
+        arrived <= arrived + 1'b1;
+        previous <= {current_y, current_x};
+      end
+
       case (state)
         IDLE: begin
           top_valid <= 1'b0;
@@ -179,26 +234,19 @@ module pixel_polygon (
 
         SETUP_WAIT: begin
           if (vertex_valid) begin
-            arrived <= arrived + 1'b1;
-            previous <= {current_y, current_x};
             if (current_y < row) begin
               row <= current_y;
             end
             if (current_y > bottom_row) begin
               bottom_row <= current_y;
             end
-            if (arrived != 4'd0) begin
-              edge_position[edge_index] <= {upper_x, 16'd0};
-            end
             if (arrived != 4'd0 && current_y != previous_y) begin
               divide_start <= 1'b1;
               state <= SETUP_DIVIDE;
             end else if (arrived == count) begin
-              state <= ROW_PASS;
-              top_valid <= 1'b1;
-              requested <= '0;
-              arrived <= '0;
-              found <= 1'b0;
+              spin <= 4'd8 - count;
+              spin_to_rows <= 1'b1;
+              state <= SPIN;
             end else begin
               state <= SETUP_REQUEST;
             end
@@ -207,16 +255,28 @@ module pixel_polygon (
 
         SETUP_DIVIDE: begin
           if (divide_done) begin
-            edge_slope[3'(arrived - 4'd2)] <= divide_quotient;
             if (arrived == count + 1'b1) begin
-              state <= ROW_PASS;
-              top_valid <= 1'b1;
-              requested <= '0;
-              arrived <= '0;
-              found <= 1'b0;
+              spin <= 4'd8 - count;
+              spin_to_rows <= 1'b1;
+              state <= SPIN;
             end else begin
               state <= SETUP_REQUEST;
             end
+          end
+        end
+
+        SPIN: begin
+          if (spin != 4'd0) begin
+            spin <= spin - 1'b1;
+          end else if (spin_to_rows) begin
+            spin_to_rows <= 1'b0;
+            top_valid <= 1'b1;
+            requested <= '0;
+            arrived <= '0;
+            found <= 1'b0;
+            state <= ROW_PASS;
+          end else begin
+            state <= ROW_OUTPUT;
           end
         end
 
@@ -224,20 +284,18 @@ module pixel_polygon (
           if (row >= bottom_row) begin
             state <= IDLE;
           end else if (vertex_valid) begin
-            arrived <= arrived + 1'b1;
-            previous <= {current_y, current_x};
             if (arrived != 4'd0 && edge_active) begin
-              edge_position[edge_index] <= 27'($signed({1'b0, crossing}) + edge_slope[edge_index]);
               found <= 1'b1;
-              if (!found || crossing < left_position) begin
-                left_position <= crossing;
+              if (!found || head_position < left_position) begin
+                left_position <= head_position;
               end
-              if (!found || crossing > right_position) begin
-                right_position <= crossing;
+              if (!found || head_position > right_position) begin
+                right_position <= head_position;
               end
             end
             if (arrived == count) begin
-              state <= ROW_OUTPUT;
+              spin <= 4'd8 - count;
+              state <= SPIN;
             end
           end
         end
