@@ -1,0 +1,134 @@
+include tools/sim.mk
+
+# FINAL LAYOUT
+# The flow's results. Its Makefile sets these where its names differ.
+FINAL_DEF ?= $(FLOW_DIR)/fill.def
+FINAL_GDS ?= $(FLOW_DIR)/abelia_gdc.gds
+FINAL_NETLIST ?= $(FLOW_DIR)/fill.v
+FINAL_SPEF_SLOW ?= $(FLOW_DIR)/fill_slow.spef
+FINAL_SPEF_FAST ?= $(FLOW_DIR)/fill_fast.spef
+FINAL_SPEF_TYPICAL ?= $(FLOW_DIR)/fill_typical.spef
+SDC_FUNC ?= constraints/abelia_gdc.func.sdc
+SDC_SHIFT ?= constraints/abelia_gdc.shift.sdc
+HOLD_LOGS ?= $(FLOW_DIR)/cts.log
+SIGNOFF_CONFIG ?= signoff/abelia_gdc.toml
+
+# TOOLS AND MODELS
+CHECK_DIR ?= build/checks
+CHECK_TIMEOUT ?= 3600
+TIMER = openroad -no_splash -threads 3 -exit
+KIT_REF = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+KIT_CELL_LIB = $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+KIT_MACRO_LIB = $(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_typ_1p20V_25C.lib
+KIT_CELL_MODELS = $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v
+MACRO_MODELS = $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
+  $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+LIBERTY_MODELS = $(CHECK_DIR)/models/cells.v checks/models/sg13g2_slgcp_1.v
+
+.PHONY: signoff checks check-clock-tree check-hold-buffers check-idle-power check-topmetal2 check-scan-shift \
+  check-reset-x
+
+# Runs a command into a log under a time limit, prints the lines of its check, and passes only on exit 0
+# with a PASS line, so that a crash, a time-out or a missing report never passes.
+# Arguments: check name (the lines' first word), log, command.
+run_check = mkdir -p $(dir $(2)) && { timeout $(CHECK_TIMEOUT) $(3); } > $(2) 2>&1; status=$$?; \
+  grep -h '^$(1) ' $(2); \
+  if [ $$status -eq 124 ]; then echo "$(1) FAIL timed out after $(CHECK_TIMEOUT) s, see $(2)"; exit 1; fi; \
+  if [ $$status -ne 0 ] || ! grep -q '^$(1) PASS' $(2); then \
+    grep -q '^$(1) FAIL' $(2) || tail -20 $(2); echo "$(1) FAIL exit $$status, see $(2)"; exit 1; fi
+
+# Fails unless every file named can be read. Arguments: check name, files.
+require = for file in $(2); do test -r "$$file" || { echo "$(1) FAIL cannot read $$file"; exit 1; }; done
+
+# SIGN-OFF
+# The command runs first on the finished layout, then every check below, even when the command fails,
+# so that each miss is seen.
+signoff: gds
+	signoff run $(SIGNOFF_CONFIG); status=$$?; $(MAKE) --no-print-directory -k checks || status=1; exit $$status
+
+checks: check-clock-tree check-hold-buffers check-idle-power check-topmetal2 check-scan-shift check-reset-x
+
+# CLOCK TREES
+# One session for each mode and corner.
+define clock_tree_check
+check-clock-tree: check-clock-tree-$(1)-$(2)
+.PHONY: check-clock-tree-$(1)-$(2)
+check-clock-tree-$(1)-$(2):
+	@$$(call run_check,CLOCK_TREE,$$(CHECK_DIR)/clock_tree_$(1)_$(2).log,env CHECK_DEF=$$(FINAL_DEF) \
+	  CHECK_SPEF=$$($(3)) CHECK_SDC=$$($(4)) CHECK_MODE=$(1) CHECK_CORNER=$(2) \
+	  $$(TIMER) checks/clock_tree.tcl)
+endef
+$(eval $(call clock_tree_check,func,slow,FINAL_SPEF_SLOW,SDC_FUNC))
+$(eval $(call clock_tree_check,func,fast,FINAL_SPEF_FAST,SDC_FUNC))
+$(eval $(call clock_tree_check,shift,slow,FINAL_SPEF_SLOW,SDC_SHIFT))
+$(eval $(call clock_tree_check,shift,fast,FINAL_SPEF_FAST,SDC_SHIFT))
+
+# HOLD BUFFERS
+check-hold-buffers:
+	@$(call run_check,HOLD_BUFFERS,$(CHECK_DIR)/hold_buffers.log,env CHECK_DEF=$(FINAL_DEF) \
+	  HOLD_LOGS="$(HOLD_LOGS)" $(TIMER) checks/hold_buffers.tcl)
+
+# TOPMETAL2
+check-topmetal2:
+	@$(call run_check,TOPMETAL2,$(CHECK_DIR)/topmetal2.log,$(PYTHON_EXE) checks/no_topmetal2.py $(FINAL_GDS))
+
+# CELL MODELS FROM LIBERTY
+# Functional models without delays. Liberty leaves the clock gate's function out, so that model is written
+# by hand in checks/models.
+$(CHECK_DIR)/models/cells.v: $(KIT_CELL_LIB)
+	mkdir -p $(dir $@)
+	yosys -q -p "read_liberty -ignore_miss_func $<; write_verilog -noattr $@.new" > $@.log 2>&1 \
+	  || { tail -20 $@.log; exit 1; }
+	mv $@.new $@
+
+# SCAN SHIFT
+# The chains are traced in the final netlist and each is flushed with random bits, cells from Liberty.
+SCAN_OUT = $(CHECK_DIR)/scan_shift
+check-scan-shift: $(CHECK_DIR)/models/cells.v
+	@$(call require,SCAN_SHIFT,$(FINAL_NETLIST))
+	@mkdir -p $(SCAN_OUT)
+	@yosys -q -p "read_liberty -lib $(KIT_CELL_LIB); read_liberty -lib $(KIT_MACRO_LIB); \
+	  read_verilog $(FINAL_NETLIST); hierarchy -top abelia_gdc; write_json $(SCAN_OUT)/netlist.json" \
+	  > $(SCAN_OUT)/netlist.log 2>&1 || { tail -20 $(SCAN_OUT)/netlist.log; echo "SCAN_SHIFT FAIL netlist not read"; exit 1; }
+	@python3 checks/scan_shift/scan_chains.py --netlist $(SCAN_OUT)/netlist.json --liberty $(KIT_CELL_LIB) \
+	  --package $(SCAN_OUT)/scan_chains.sv
+	@$(call run_check,SCAN_SHIFT,$(SCAN_OUT)/sim.log,$(call simulate_gates,scan_shift_tb, \
+	  $(SCAN_OUT)/scan_chains.sv checks/scan_shift/scan_shift_tb.sv $(FINAL_NETLIST) $(LIBERTY_MODELS) \
+	  $(MACRO_MODELS)))
+
+# RESET X
+# The kit's own cell models, from an unknown start.
+check-reset-x:
+	@$(call require,RESET_X,$(FINAL_NETLIST))
+	@$(call run_check,RESET_X,$(CHECK_DIR)/reset_x/sim.log,$(call simulate_gates,reset_x_tb, \
+	  checks/reset_x/reset_x_tb.sv $(FINAL_NETLIST) $(KIT_CELL_MODELS) $(MACRO_MODELS)))
+
+# IDLE POWER
+# The bench runs idle and workload on the final netlist, cells from Liberty as in the sign-off's own gate
+# runs, while a second top dumps the activity. Bench files, the RTL packages it imports and the core
+# period come from the design description.
+POWER_OUT = $(CHECK_DIR)/power
+IDLE_RUN ?= +test=idle
+WORKLOAD_RUN ?= +test=workload
+design_field = $(shell python3 -c 'import json, sys; d = json.load(open("design.json")); $(1)' 2>/dev/null)
+BENCH_TOP = $(call design_field,print((d.get("bench") or {}).get("top") or ""))
+BENCH_FILES = $(call design_field,print(" ".join((d.get("bench") or {}).get("files") or [])))
+BENCH_DIRS = $(call design_field,print(" ".join("+incdir+" + i for i in (d.get("bench") or {}).get("inc") or [])))
+CORE_PERIOD = $(call design_field,print(d["clocks"][0]["period_ns"]))
+RTL_PACKAGES = $(filter %_pkg.sv,$(RTL_FILES))
+BENCH_SOURCES = $(BENCH_DIRS) $(RTL_PACKAGES) $(BENCH_FILES) $(FINAL_NETLIST) $(LIBERTY_MODELS) $(MACRO_MODELS) \
+  checks/power/trace_dump.sv
+
+define power_run
+	@$(call run_check,BENCH,$(POWER_OUT)/$(1).log,$(call trace_gates,$(BENCH_TOP),$(POWER_OUT)/$(1).vcd, \
+	  $(BENCH_SOURCES) $(2) +period_ns=$(CORE_PERIOD)))
+endef
+
+check-idle-power: $(CHECK_DIR)/models/cells.v
+	@test -n "$(BENCH_TOP)" || { echo "IDLE_POWER FAIL design.json names no bench"; exit 1; }
+	@$(call require,IDLE_POWER,$(FINAL_NETLIST) $(FINAL_DEF) $(FINAL_SPEF_TYPICAL) $(BENCH_FILES))
+	$(call power_run,idle,$(IDLE_RUN))
+	$(call power_run,workload,$(WORKLOAD_RUN))
+	@$(call run_check,IDLE_POWER,$(POWER_OUT)/idle_power.log,env CHECK_DEF=$(FINAL_DEF) \
+	  CHECK_SPEF=$(FINAL_SPEF_TYPICAL) CHECK_SDC=$(SDC_FUNC) IDLE_VCD=$(POWER_OUT)/idle.vcd \
+	  WORKLOAD_VCD=$(POWER_OUT)/workload.vcd VCD_SCOPE=$(BENCH_TOP)/dut $(TIMER) checks/idle_power.tcl)
