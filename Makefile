@@ -99,3 +99,6 @@ equiv: $(EQUIV_NETLIST)
 
 clean-flow:
 	rm -rf $(FLOW_DIR)
+
+# PROJECT CHECKS
+include checks/checks.mk
