@@ -135,12 +135,29 @@ module pixel_planner
   logic [7:0]  command;
 
   // BOX WALK
-  logic [31:0] row_address;               // first pixel of the current row
-  logic [31:0] source_row;
   logic [11:0] rows;
   logic [31:0] address;                   // next pixel of the row, or first pixel of a chunk
-  logic [31:0] source;
+  logic [31:0] source;                    // next source pixel, or first pixel of a polygon row
   logic [11:0] remaining;
+
+  // ADDRESS STEPS
+  // At the end of a row both addresses move on by the stride less the row.
+  // Polygon rows keep their first pixel in the source register.
+  logic [31:0] chunk_step;
+  logic [31:0] dest_skip;
+  logic [31:0] source_skip;
+  logic        row_end;
+  logic [31:0] address_step;
+  logic [31:0] source_step;
+  logic [31:0] address_sum;
+  logic [31:0] source_sum;
+
+  assign chunk_step = {25'd0, count, 1'b0};
+  assign dest_skip = {16'd0, target_stride} - {19'd0, width, 1'b0};
+  assign source_skip = {16'd0, source_stride} - {19'd0, width, 1'b0};
+  assign address_step = row_end ? dest_skip : chunk_step;
+  assign address_sum = address + address_step;
+  assign source_sum = source + source_step;
 
   // CHUNK UNDER CONSTRUCTION
   chunk_kind_t kind;
@@ -317,12 +334,22 @@ module pixel_planner
   logic [10:0] row_pixel;
 
   assign polygon_row_ready = (state == POLY_ROW) & polygon_row_valid;
-  assign left_offset = {7'd0, row_address[5:0]} + {1'b0, left_x, 1'b0};
-  assign right_offset = {7'd0, row_address[5:0]} + {1'b0, right_x, 1'b0};
+  assign left_offset = {7'd0, source[5:0]} + {1'b0, left_x, 1'b0};
+  assign right_offset = {7'd0, source[5:0]} + {1'b0, right_x, 1'b0};
   assign same_block = (left_offset[12:6] == right_offset[12:6]);
   assign edge_first = left_pending ? left_offset[5:3] : right_offset[5:3];
   assign edge_last = (left_pending & ~(right_pending & same_block)) ? left_offset[5:3] : right_offset[5:3];
   assign row_pixel = left_pending ? left_x : (right_pending ? right_x : fill_x);
+  assign row_end = (state == ROW);
+
+  always_comb begin
+    source_step = chunk_step;
+    if (state == ROW) begin
+      source_step = source_skip;
+    end else if (state == POLY_EDGES) begin
+      source_step = (left_pending | right_pending | fill_pending) ? {20'd0, row_pixel, 1'b0} : {16'd0, target_stride};
+    end
+  end
 
   // DESCRIPTOR
   assign chunk.kind = kind;
@@ -346,8 +373,6 @@ module pixel_planner
       after <= AFTER_BOX;
       select <= SELECT_DEST;
       command <= '0;
-      row_address <= '0;
-      source_row <= '0;
       rows <= '0;
       address <= '0;
       source <= '0;
@@ -468,28 +493,29 @@ module pixel_planner
         // BOX COMMANDS
         BOX_DEST: begin
           if (multiply_done) begin
-            row_address <= multiply_address;
+            address <= multiply_address;
+            remaining <= width;
             if (width == 12'd0 || height == 12'd0) begin
               state <= FINISH;
             end else if (needs_source) begin
               multiply_start <= 1'b1;
               state <= BOX_SOURCE;
             end else begin
-              state <= ROW;
+              state <= SIZE;
             end
           end
         end
 
         BOX_SOURCE: begin
           if (multiply_done) begin
-            source_row <= multiply_address;
-            state <= ROW;
+            source <= multiply_address;
+            state <= SIZE;
           end
         end
 
         ROW: begin
-          address <= row_address;
-          source <= source_row;
+          address <= address_sum;
+          source <= source_sum;
           remaining <= width;
           state <= SIZE;
         end
@@ -565,8 +591,10 @@ module pixel_planner
               state <= POLY_EDGES;
             end
             default: begin
-              address <= address + {25'd0, count, 1'b0};
-              source <= source + {25'd0, count, 1'b0};
+              address <= address_sum;
+              if (after != AFTER_POLY_FILL) begin
+                source <= source_sum;
+              end
               remaining <= remaining - {6'd0, count};
               if (remaining != {6'd0, count}) begin
                 state <= SIZE;
@@ -576,8 +604,6 @@ module pixel_planner
                 state <= FINISH;
               end else begin
                 rows <= rows - 1'b1;
-                row_address <= row_address + {16'd0, target_stride};
-                source_row <= source_row + {16'd0, source_stride};
                 state <= ROW;
               end
             end
@@ -644,7 +670,7 @@ module pixel_planner
 
         POLY_ADDRESS: begin
           if (multiply_done) begin
-            row_address <= multiply_address;
+            source <= multiply_address;
             state <= POLY_ROW;
           end
         end
@@ -667,7 +693,7 @@ module pixel_planner
         end
 
         POLY_EDGES: begin
-          address <= row_address + {20'd0, row_pixel, 1'b0};
+          address <= source_sum;
           if (left_pending || right_pending) begin
             if (chunk_ready && slot_free) begin
               kind <= CHUNK_EDGE;
@@ -704,7 +730,7 @@ module pixel_planner
             remaining <= fill_count;
             state <= SIZE;
           end else begin
-            row_address <= row_address + {16'd0, target_stride};
+            source <= source_sum;
             state <= POLY_ROW;
           end
         end

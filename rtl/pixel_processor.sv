@@ -348,7 +348,7 @@ module pixel_processor
 
   pixel_fifo #(
     .WIDTH ($bits(chunk_t)),
-    .DEPTH (4)
+    .DEPTH (2)
   ) u_chunks (
     .clock,
     .reset_n,

@@ -230,9 +230,12 @@ module pixel_span (
   end
 
   // WRITE-BACK AND FILL
-  logic write_back;
+  // One mask register drives each half of the macro's bit mask.
+  logic       write_back;
+  logic [1:0] write_mask;
 
   assign write_back = d_valid & d_write_back;
+  assign span_write_mask = {{16{write_mask[1]}}, {16{write_mask[0]}}};
   assign fill_ready = ~write_back;
 
   always_ff @(posedge clock or negedge reset_n) begin
@@ -240,17 +243,17 @@ module pixel_span (
       span_write_enable <= 1'b0;
       span_write_address <= '0;
       span_write_data <= '0;
-      span_write_mask <= '0;
+      write_mask <= '0;
     end else begin
       span_write_enable <= write_back | fill_valid;
       if (write_back) begin
         span_write_address <= d_address;
         span_write_data <= {lane_result, lane_result};
-        span_write_mask <= d_mask[1] ? 32'hFFFF_0000 : 32'h0000_FFFF;
+        write_mask <= d_mask;
       end else if (fill_valid) begin
         span_write_address <= fill_address;
         span_write_data <= fill_data;
-        span_write_mask <= '1;
+        write_mask <= 2'b11;
       end
     end
   end
