@@ -140,6 +140,17 @@ module pixel_planner
   logic [31:0] source;                    // next source pixel, or first pixel of a polygon row
   logic [11:0] remaining;
 
+  // CHUNK UNDER CONSTRUCTION
+  chunk_kind_t kind;
+  logic [5:0]  count;
+  logic [2:0]  beats;
+  logic [3:0]  source_beats;
+  logic [5:0]  source_end;                // last source pixel, counted from the source block
+  logic [4:0]  position [2];
+  logic [7:0]  coverage [2];
+  logic        needs_dest;
+  logic        needs_source;
+
   // ADDRESS STEPS
   // At the end of a row both addresses move on by the stride less the row.
   // Polygon rows keep their first pixel in the source register.
@@ -158,17 +169,6 @@ module pixel_planner
   assign address_step = row_end ? dest_skip : chunk_step;
   assign address_sum = address + address_step;
   assign source_sum = source + source_step;
-
-  // CHUNK UNDER CONSTRUCTION
-  chunk_kind_t kind;
-  logic [5:0]  count;
-  logic [2:0]  beats;
-  logic [3:0]  source_beats;
-  logic [5:0]  source_end;                // last source pixel, counted from the source block
-  logic [4:0]  position [2];
-  logic [7:0]  coverage [2];
-  logic        needs_dest;
-  logic        needs_source;
 
   // SLOTS
   logic [3:0]  slots_taken;
