@@ -177,11 +177,11 @@ module pixel_planner
   assign slot_free = (4'(slots_taken - slots_used_count) < 4'(SLOTS));
 
   // RLE STREAM
-  // Stream words are read at most 64 bytes ahead of the decoder. A chunk of
+  // The source register walks the stream. Stream words are read at most 64
+  // bytes ahead of the decoder. A chunk of
   // an RLE box is planned only for pixels that the words already asked for
   // must cover (every word holds at least one pixel), so that its write
   // request never waits on a read issued after it.
-  logic [31:0] stream_address;
   logic [4:0]  stream_words;              // asked for and not yet decoded
   logic [17:0] slack;                     // pixels covered and not yet planned
   logic        stream_active;
@@ -190,7 +190,7 @@ module pixel_planner
   logic        stream_taken;
   logic [5:0]  planned;
 
-  assign stream_beats = 3'd4 - {1'b0, stream_address[4:3]};
+  assign stream_beats = 3'd4 - {1'b0, source[4:3]};
   assign stream_active = (command == CMD_RLE) & (state != IDLE) & (state != FINISH) & (state != BOX_DEST);
   assign stream_issue = stream_active & ~draw_read_valid & tag_room & (6'(stream_words) + {2'b00, stream_beats, 1'b0} <= 6'd16);
   assign stream_taken = draw_read_valid & draw_read_ready & (select == SELECT_STREAM);
@@ -238,7 +238,7 @@ module pixel_planner
         tag = '{kind: TAG_SOURCE, beats: source_end[4:2]};
       end
       default: begin
-        draw_read_address = {stream_address[31:3], 3'b000};
+        draw_read_address = {source[31:3], 3'b000};
         tag = '{kind: TAG_STREAM, beats: stream_beats - 3'd1};
       end
     endcase
@@ -344,7 +344,9 @@ module pixel_planner
 
   always_comb begin
     source_step = chunk_step;
-    if (state == ROW) begin
+    if (command == CMD_RLE) begin
+      source_step = {26'd0, stream_beats, 3'b000};
+    end else if (state == ROW) begin
       source_step = source_skip;
     end else if (state == POLY_EDGES) begin
       source_step = (left_pending | right_pending | fill_pending) ? {20'd0, row_pixel, 1'b0} : {16'd0, target_stride};
@@ -389,7 +391,6 @@ module pixel_planner
       needs_dest <= 1'b0;
       needs_source <= 1'b0;
       slots_taken <= '0;
-      stream_address <= '0;
       stream_words <= '0;
       slack <= '0;
       chunk_open <= 1'b0;
@@ -446,7 +447,7 @@ module pixel_planner
         select <= SELECT_STREAM;
       end
       if (stream_taken) begin
-        stream_address <= {stream_address[31:3] + 29'(stream_beats), 3'b000};
+        source <= source_sum;
       end
       stream_words <= stream_words + (stream_taken ? {1'b0, stream_beats, 1'b0} : 5'd0) - {4'd0, stream_loaded};
       slack <= slack + (stream_taken ? {14'd0, stream_beats, 1'b0} : 18'd0)
@@ -456,7 +457,7 @@ module pixel_planner
         IDLE: begin
           if (start) begin
             command <= opcode;
-            stream_address <= source_address;
+            source <= source_address;
             stream_words <= '0;
             slack <= '0;
             rows <= height;
@@ -515,7 +516,9 @@ module pixel_planner
 
         ROW: begin
           address <= address_sum;
-          source <= source_sum;
+          if (command != CMD_RLE) begin
+            source <= source_sum;
+          end
           remaining <= width;
           state <= SIZE;
         end
@@ -592,7 +595,7 @@ module pixel_planner
             end
             default: begin
               address <= address_sum;
-              if (after != AFTER_POLY_FILL) begin
+              if (after != AFTER_POLY_FILL && command != CMD_RLE) begin
                 source <= source_sum;
               end
               remaining <= remaining - {6'd0, count};

@@ -37,7 +37,7 @@ module pixel_writer (
 
   pixel_fifo #(
     .WIDTH (3),
-    .DEPTH (8)
+    .DEPTH (4)
   ) u_bursts (
     .clock,
     .reset_n,
