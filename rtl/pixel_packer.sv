@@ -24,7 +24,7 @@ module pixel_packer #(
   output logic        idle
 );
 
-  logic [15:0] held [4];                  // pixels of the beat being built
+  logic [15:0] held [3];                  // pixels of the beat being built, the last one never waits
   logic [3:0]  held_strobe;
   logic [1:0]  position;                  // next free pixel of the beat
   logic        flush;                     // a closing beat still waits in held
@@ -54,9 +54,9 @@ module pixel_packer #(
   // PLACEMENT
   always_comb begin
     for (int s = 0; s < 4; s++) begin
-      slot[s] = held[s];
+      slot[s] = (s < 3) ? held[s] : in_pixels[0];
       slot_strobe[s] = base_strobe[s];
-      spill[s] = held[s];
+      spill[s] = slot[s];
       spill_strobe[s] = 1'b0;
       for (int i = 0; i < WIDTH; i++) begin
         if (3'(i) < in_count && {1'b0, base} + 4'(i) == 4'(s)) begin
@@ -74,7 +74,7 @@ module pixel_packer #(
   // STATE
   always_ff @(posedge clock) begin
     if (take) begin
-      for (int s = 0; s < 4; s++) begin
+      for (int s = 0; s < 3; s++) begin
         held[s] <= complete ? spill[s] : slot[s];
       end
     end
@@ -83,7 +83,7 @@ module pixel_packer #(
       out_strobe <= slot_strobe;
       out_last <= in_last & (spill_count == 3'd0);
     end else if (flush && (!out_valid || out_ready)) begin
-      out_data <= {held[3], held[2], held[1], held[0]};
+      out_data <= {in_pixels[0], held[2], held[1], held[0]};
       out_strobe <= held_strobe;
       out_last <= 1'b1;
     end
