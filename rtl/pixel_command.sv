@@ -65,7 +65,6 @@ module pixel_command
   logic        last_arrives;
   logic [7:0]  arriving_opcode;
   logic [4:0]  arriving_total;
-  logic        act;
   logic        drawing;
 
   // WORD COUNTS
@@ -124,10 +123,13 @@ module pixel_command
   end
 
   // DECODE
-  assign drawing = (arriving_opcode == CMD_RECT) | (arriving_opcode == CMD_LINE) | (arriving_opcode == CMD_RLE)
-                 | (arriving_opcode == CMD_COPY) | (arriving_opcode == CMD_BLEND)
-                 | ((arriving_opcode == CMD_POLY) & (data[3:0] >= 4'd3) & (data[3:0] <= 4'd8));
-  assign act = last_arrives;
+  // A polygon with fewer than three or more than eight vertices draws nothing.
+  function automatic logic drawing_opcode(input logic [7:0] code, input logic [3:0] count);
+    return (code == CMD_RECT) | (code == CMD_LINE) | (code == CMD_RLE) | (code == CMD_COPY)
+         | (code == CMD_BLEND) | ((code == CMD_POLY) & (count >= 4'd3) & (count <= 4'd8));
+  endfunction
+
+  assign drawing = (received == 5'd0) ? drawing_opcode(arriving_opcode, data[3:0]) : drawing_opcode(opcode, header[3:0]);
   assign vertices = header[3:0];
   assign source_stride = header[15:0];
   assign global_alpha = header[23:16];
@@ -233,8 +235,8 @@ module pixel_command
           // DISPATCH
           if (draw_error) begin
             state <= IDLE;
-          end else if (act) begin
-            if ((received == 5'd0) ? drawing : (drawing_opcode(opcode, header[3:0]))) begin
+          end else if (last_arrives) begin
+            if (drawing) begin
               start <= 1'b1;
               state <= EXECUTE;
             end else begin
@@ -259,11 +261,6 @@ module pixel_command
       endcase
     end
   end
-
-  function automatic logic drawing_opcode(input logic [7:0] code, input logic [3:0] count);
-    return (code == CMD_RECT) | (code == CMD_LINE) | (code == CMD_RLE) | (code == CMD_COPY)
-         | (code == CMD_BLEND) | ((code == CMD_POLY) & (count >= 4'd3) & (count <= 4'd8));
-  endfunction
 
   assign busy = (state != IDLE) | command_read_enable | read_pending | data_valid;
 

@@ -177,11 +177,10 @@ module pixel_planner
   assign slot_free = (4'(slots_taken - slots_used_count) < 4'(SLOTS));
 
   // RLE STREAM
-  // The source register walks the stream. Stream words are read at most 64
-  // bytes ahead of the decoder. A chunk of
-  // an RLE box is planned only for pixels that the words already asked for
-  // must cover (every word holds at least one pixel), so that its write
-  // request never waits on a read issued after it.
+  // The source register walks the stream, read at most 64 bytes ahead of the
+  // decoder. A chunk of an RLE box is planned only for pixels that the words
+  // already asked for must cover (every word holds at least one pixel), so
+  // that its write request never waits on a read issued after it.
   logic [4:0]  stream_words;              // asked for and not yet decoded
   logic [17:0] slack;                     // pixels covered and not yet planned
   logic        stream_active;
