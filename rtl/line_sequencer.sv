@@ -80,7 +80,7 @@ module line_sequencer
   assign ready = waiting[serve] && pix_alive && !line_busy && !frame_start;
   assign begin_frame = ready && waiting_frame[serve];
   assign begin_line = ready && !waiting_frame[serve] && owned[serve];
-  assign fill_now = line_done && line_busy && !line_stale && pix_alive;
+  assign fill_now = line_done && line_busy && !line_stale;
   assign line_odd = line_number[0];
   assign line_pending = |waiting || line_busy;
 

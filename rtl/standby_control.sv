@@ -40,11 +40,13 @@ module standby_control (
 
   // GATE ENABLE
   // The gate is open during reset so that the gated branch sees its synchronous clear.
+  // A frame start keeps it open even when standby returns in the same cycle, because the
+  // generator is already on its way and must not lose an edge.
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       pix_enable <= 1'b1;
     end else begin
-      pix_enable <= run_next || display_busy;
+      pix_enable <= run_next || frame_begin || display_busy;
     end
   end
 
