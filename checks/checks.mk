@@ -105,11 +105,14 @@ check-reset-x:
 
 # IDLE POWER
 # The bench runs idle and workload on the final netlist, cells from Liberty as in the sign-off's own gate
-# runs, while a second top dumps the activity. Bench files, the RTL packages it imports and the core
-# period come from the design description.
+# runs, while a second top dumps the activity. Each trace is cut to the window that the run reports by
+# its FIGURE lines. Bench files, the RTL packages that it imports and the core period come from the
+# design description.
 POWER_OUT = $(CHECK_DIR)/power
 IDLE_RUN ?= +test=idle
 WORKLOAD_RUN ?= +test=workload
+IDLE_WINDOW ?= idle_start_ns idle_end_ns
+WORKLOAD_WINDOW ?= workload_start_ns workload_end_ns
 design_field = $(shell python3 -c 'import json, sys; d = json.load(open("design.json")); $(1)' 2>/dev/null)
 BENCH_TOP = $(call design_field,print((d.get("bench") or {}).get("top") or ""))
 BENCH_FILES = $(call design_field,print(" ".join((d.get("bench") or {}).get("files") or [])))
@@ -119,16 +122,20 @@ RTL_PACKAGES = $(filter %_pkg.sv,$(RTL_FILES))
 BENCH_SOURCES = $(BENCH_DIRS) $(RTL_PACKAGES) $(BENCH_FILES) $(FINAL_NETLIST) $(LIBERTY_MODELS) $(MACRO_MODELS) \
   checks/power/trace_dump.sv
 
+# Arguments: run name, plusargs, window figures.
 define power_run
 	@$(call run_check,BENCH,$(POWER_OUT)/$(1).log,$(call trace_gates,$(BENCH_TOP),$(POWER_OUT)/$(1).vcd, \
 	  $(BENCH_SOURCES) $(2) +period_ns=$(CORE_PERIOD)))
+	@python3 checks/power/vcd_window.py --log $(POWER_OUT)/$(1).log --start $(word 1,$(3)) --end $(word 2,$(3)) \
+	  $(POWER_OUT)/$(1).vcd $(POWER_OUT)/$(1)_window.vcd
+	@rm $(POWER_OUT)/$(1).vcd
 endef
 
 check-idle-power: $(CHECK_DIR)/models/cells.v
 	@test -n "$(BENCH_TOP)" || { echo "IDLE_POWER FAIL design.json names no bench"; exit 1; }
 	@$(call require,IDLE_POWER,$(FINAL_NETLIST) $(FINAL_DEF) $(FINAL_SPEF_TYPICAL) $(BENCH_FILES))
-	$(call power_run,idle,$(IDLE_RUN))
-	$(call power_run,workload,$(WORKLOAD_RUN))
+	$(call power_run,idle,$(IDLE_RUN),$(IDLE_WINDOW))
+	$(call power_run,workload,$(WORKLOAD_RUN),$(WORKLOAD_WINDOW))
 	@$(call run_check,IDLE_POWER,$(POWER_OUT)/idle_power.log,env CHECK_DEF=$(FINAL_DEF) \
-	  CHECK_SPEF=$(FINAL_SPEF_TYPICAL) CHECK_SDC=$(SDC_FUNC) IDLE_VCD=$(POWER_OUT)/idle.vcd \
-	  WORKLOAD_VCD=$(POWER_OUT)/workload.vcd VCD_SCOPE=$(BENCH_TOP)/dut $(TIMER) checks/idle_power.tcl)
+	  CHECK_SPEF=$(FINAL_SPEF_TYPICAL) CHECK_SDC=$(SDC_FUNC) IDLE_VCD=$(POWER_OUT)/idle_window.vcd \
+	  WORKLOAD_VCD=$(POWER_OUT)/workload_window.vcd VCD_SCOPE=$(BENCH_TOP)/dut $(TIMER) checks/idle_power.tcl)

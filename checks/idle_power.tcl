@@ -71,6 +71,9 @@ proc cell_power {run trace} {
   }
 
   with_output_to_variable text {report_power -format json -digits 6}
+  if {[regexp -nocase {[-+]?\m(nan|inf)} $text]} {
+    fail "$run: the power report holds a value that is not a number"
+  }
   if {[catch {json::json2dict $text} groups]} {
     fail "$run: power report not understood"
   }
