@@ -13,7 +13,7 @@ endif
 
 CONSTRAINTS := constraints/abelia_gdc.func.sdc constraints/abelia_gdc.shift.sdc
 FLOW_COMMON := flow/settings.tcl flow/load.tcl $(CONSTRAINTS) tools/tools.mk
-STAGES := floorplan scan_swap power_grid tie_cells global_place scan_stitch detail_place cts route fill
+STAGES := floorplan scan_swap power_grid tie_cells global_place scan_stitch detail_place cts global_route detail_route fill
 
 .PHONY: all synth placed flow gds ci-flow ci-early check-floorplan equiv clean-flow FORCE
 all: gds
@@ -91,7 +91,7 @@ EQUIV_NETLIST ?= $(FLOW_DIR)/synth.v
 equiv: $(EQUIV_NETLIST)
 	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
 	cp $(KIT_LIBS) $(EQUIV_DIR)/in/
-	cp -r $(FLOW_DIR)/stages $(EQUIV_DIR)/in/stages
+	cp -r $(FLOW_DIR)/stages $(FLOW_DIR)/hints $(EQUIV_DIR)/in/
 	$(call reference,$(EQUIV_DIR)/in/ref.v,$(KIT_LIBS),$(RTL_FILES)) > $(EQUIV_DIR)/reference.log 2>&1
 	python3 flow/drop_port.py scan_out $(EQUIV_NETLIST) > $(EQUIV_DIR)/in/net.v
 	cp tools/equivalence.yaml $(EQUIV_DIR)/job.yaml

@@ -5,7 +5,7 @@ set block [ord::get_db_block]
 
 # SRAM CLOCK PINS
 # The tree builder would leave the SRAM clock pins right behind the root gates, over a nanosecond ahead of
-# the registers. They are taken off before the tree is built and hung on a leaf of their own branch after.
+# the registers. They are taken off before the tree is built and given leaves of their own after.
 set sram_clocks {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $macro_master} continue
@@ -24,8 +24,9 @@ clock_tree_synthesis -buf_list $cts_buffers -root_buf [lindex $cts_buffers end] 
   -max_skew $cts_max_skew -max_sink_slew $cts_max_sink_slew
 set_propagated_clock [all_clocks]
 
-# Each SRAM clock pin joins the nearest leaf net below its old net that has room for one more load.
-proc leaf_nets {net} {
+# Each SRAM clock pin gets a leaf buffer of its own beside it, a twin of the nearest leaf buffer of its
+# branch, driven from the same net, so that it sees the clock when the registers do.
+proc leaf_drivers {net} {
   set leaves {}
   set queue [list $net]
   while {[llength $queue]} {
@@ -33,45 +34,58 @@ proc leaf_nets {net} {
     set registers 0
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} continue
-      set master [[$iterm getInst] getMaster]
-      if {[string match sg13g2_buf_* [$master getName]] || [string match sg13g2_inv_* [$master getName]]} {
-        foreach output [[$iterm getInst] getITerms] {
-          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-            lappend queue [$output getNet]
-          }
+      set inst [$iterm getInst]
+      if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        set output [$inst findITerm X]
+        if {[$output getNet] ne "NULL"} {
+          lappend queue [$output getNet]
         }
-      } elseif {[$master isSequential] || [[$iterm getMTerm] getName] eq "CLK"} {
+      } elseif {[[$inst getMaster] isSequential]} {
         incr registers
       }
     }
     if {$registers} {
-      lappend leaves $net
-    }
-  }
-  return $leaves
-}
-foreach {iterm root} $sram_clocks {
-  lassign [$iterm getAvgXY] found x y
-  set best {}
-  foreach net [leaf_nets $root] {
-    if {[llength [$net getITerms]] > $cts_cluster_size + 1} continue
-    foreach driver [$net getITerms] {
-      if {[$driver isOutputSignal]} {
-        lassign [$driver getAvgXY] found dx dy
-        set distance [expr {abs($dx - $x) + abs($dy - $y)}]
-        if {$best eq {} || $distance < [lindex $best 0]} {
-          set best [list $distance $net]
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]] &&
+            ![string match clkbuf_sram_* [[$iterm getInst] getName]]} {
+          lappend leaves [$iterm getInst]
         }
       }
     }
   }
-  if {$best eq {}} {
-    error "CTS no leaf of [$root getName] has room for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-  }
-  $iterm connect [lindex $best 1]
-  puts [format "CTS %s/%s on %s, %.0f um from its driver" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
-        [[lindex $best 1] getName] [ord::dbu_to_microns [lindex $best 0]]]
+  return $leaves
 }
+set twins 0
+foreach {iterm root} $sram_clocks {
+  lassign [$iterm getAvgXY] found x y
+  set ranked {}
+  foreach leaf [leaf_drivers $root] {
+    lassign [$leaf getLocation] lx ly
+    lappend ranked [list [expr {abs($lx - $x) + abs($ly - $y)}] $leaf]
+  }
+  set twin {}
+  foreach item [lsort -integer -index 0 $ranked] {
+    set leaf [lindex $item 1]
+    set feed [[$leaf findITerm A] getNet]
+    if {[llength [$feed getITerms]] > $cts_cluster_size} continue
+    set twin [odb::dbInst_create $block [$leaf getMaster] "clkbuf_sram_[incr twins]"]
+    set net [odb::dbNet_create $block "clknet_sram_$twins"]
+    $net setSigType CLOCK
+    [$twin findITerm A] connect $feed
+    [$twin findITerm X] connect $net
+    $iterm connect $net
+    $twin setLocation $x [expr {$y - 2 * [[$leaf getMaster] getHeight]}]
+    $twin setPlacementStatus PLACED
+    puts [format "CTS %s/%s on a twin of %s, %.0f um away" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
+          [$leaf getName] [ord::dbu_to_microns [lindex $item 0]]]
+    break
+  }
+  if {$twin eq {}} {
+    error "CTS no leaf of [$root getName] can feed [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+}
+detailed_placement
+global_connect
 
 # Port budgets follow the tree from here on.
 set ::clock_tree_built 1
@@ -83,14 +97,7 @@ report_clock_latency
 report_scene_slack
 
 # TIMING REPAIR
-# Hold at the SRAM pins is repaired with extra margin, as their fast view is at -55 C and its hold
-# figures are estimates. The margin sits on the macro clock pins for this session only.
-set macro_clocks [get_pins -of_objects [get_cells -filter "ref_name == $macro_master" *] -filter "is_clock"]
-foreach mode {func shift} {
-  set_mode $mode
-  set_clock_uncertainty -hold [expr {0.05 + $macro_hold_margin}] $macro_clocks
-}
-set_mode func
+add_sram_hold_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -54,3 +54,15 @@ proc report_scene_slack {} {
           [worst_slack -max -scene $scene] [total_negative_slack -max -scene $scene] [worst_slack -min -scene $scene]]
   }
 }
+
+# Hold at the SRAM pins is repaired with extra margin, as the fast SRAM view is at -55 C and its hold
+# figures are estimates. The margin sits on the macro clock pins, in this session only.
+proc add_sram_hold_margin {} {
+  global macro_master macro_hold_margin
+  set pins [get_pins -of_objects [get_cells -filter "ref_name == $macro_master" *] -filter "is_clock"]
+  foreach mode {func shift} {
+    set_mode $mode
+    set_clock_uncertainty -hold [expr {0.05 + $macro_hold_margin}] $pins
+  }
+  set_mode func
+}

@@ -58,7 +58,7 @@ set place_density 0.62
 set signal_layers Metal2-Metal5
 
 # CLOCK TREE
-set cts_cluster_size 7                 ;# under the fanout limit of 8, leaving room for an SRAM clock pin
+set cts_cluster_size 8                 ;# the fanout limit of the kit
 set cts_cluster_diameter 60
 set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_max_skew 0.3                   ;# half the specification's skew, the rest for routing and corners
@@ -72,4 +72,5 @@ set macro_hold_margin 0.1
 # ROUTING
 set layer_adjustment {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set antenna_diode sg13g2_antennanp
+set antenna_margin 20
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}

@@ -1,0 +1,37 @@
+set input $::env(FLOW_DIR)/cts.odb
+set clock_tree_built 1
+source flow/load.tcl
+set_propagated_clock [all_clocks]
+
+# GLOBAL ROUTING
+set_routing_layers -signal $signal_layers -clock $signal_layers
+foreach {layer adjustment} $layer_adjustment {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_iterations 50 -congestion_report_file $results/global_route_congestion.rpt
+estimate_parasitics -global_routing
+report_scene_slack
+
+# TIMING REPAIR
+add_sram_hold_margin
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+global_route -congestion_iterations 50
+
+# ANTENNAS
+repair_antennas $antenna_diode -iterations 5 -ratio_margin $antenna_margin
+detailed_placement
+check_placement -verbose
+global_connect
+global_route -congestion_iterations 50 -congestion_report_file $results/global_route_congestion.rpt
+check_antennas
+
+estimate_parasitics -global_routing
+report_scene_slack
+report_design_area
+
+write_db $results/global_route.odb
+write_def $results/global_route.def
+write_guides $results/global_route.guide
