@@ -9,6 +9,25 @@ set row_height [ord::dbu_to_microns [[[lindex [$block getRows] 0] getSite] getHe
 # channel below it while the cells are spread, so that no logic or long wire sits between them and the
 # macro. The regions go again afterwards, as they would keep clock and repair cells out of the channels.
 set flops [concat {*}$scan_swap]
+
+# The pins that a net reaches in the given direction, through buffers.
+proc through_buffers {net direction} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {($direction eq "back") != [$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      lappend found $iterm
+      continue
+    }
+    set next [[$inst findITerm [expr {$direction eq "back" ? "A" : "X"}]] getNet]
+    if {$next ne "NULL"} {
+      lappend found {*}[through_buffers $next $direction]
+    }
+  }
+  return $found
+}
+
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $macro_master} continue
   set box [$inst getBBox]
@@ -21,12 +40,12 @@ foreach inst [$block getInsts] {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-    foreach other [$net getITerms] {
+    set ends [through_buffers $net [expr {[$iterm isInputSignal] ? "back" : "forward"}]]
+    foreach other $ends {
       set member [$other getInst]
       set master [[$member getMaster] getName]
       set pin [[$other getMTerm] getName]
-      if {($master in $flops && (([$iterm isInputSignal] && $pin eq "Q") || ([$iterm isOutputSignal] && $pin eq "D"))) ||
-          $master in {sg13g2_tiehi sg13g2_tielo}} {
+      if {($master in $flops && $pin in {Q D}) || $master in {sg13g2_tiehi sg13g2_tielo}} {
         if {[$member getRegion] eq "NULL"} {
           $region addInst $member
           incr count
