@@ -88,16 +88,20 @@ module reset_x_tb;
   int unknown_samples = 0;
   int samples = 0;
 
+  int unknown_count [10];
+  string first_unknown [10];
+
   task automatic sample();
     samples++;
     if (!$isunknown(control))
       return;
     unknown_samples++;
-    if (unknown_samples > 20)
-      return;
     for (int i = 0; i < 10; i++)
-      if ($isunknown(control[9 - i]))
-        $display("RESET_X unknown %s = %b at %0.3f ns, %s", ControlNames[i], control[9 - i], $realtime, phase);
+      if ($isunknown(control[9 - i])) begin
+        if (unknown_count[i] == 0)
+          first_unknown[i] = $sformatf("%0.3f ns, %s", $realtime, phase);
+        unknown_count[i]++;
+      end
   endtask
 
   // Outputs are sampled on both edges of every clock.
@@ -125,16 +129,24 @@ module reset_x_tb;
   initial begin
     {core_rst_n, pix_rst_n, ring_rst_n} = 3'bxxx;
     #(CoreHalf / 2);
-    if (!$isunknown(control))
-      $error("RESET_X FAIL control outputs %b are known before any reset", control);
+    if (!$isunknown(control)) begin
+      $display("RESET_X FAIL control outputs %b are known before any reset", control);
+      $error("the run did not start from an unknown state");
+    end
     apply("all", 1, 1, 1);
     apply("core", 1, 0, 0);
     apply("pix", 0, 1, 0);
     apply("ring", 0, 0, 1);
+    for (int i = 0; i < 10; i++)
+      if (unknown_count[i] > 0)
+        $display("RESET_X %s unknown in %0d samples, first at %s", ControlNames[i], unknown_count[i],
+                 first_unknown[i]);
     if (unknown_samples == 0 && samples > 0)
       $display("RESET_X PASS %0d samples of the %0d control outputs, none unknown", samples, $bits(control));
-    else
-      $error("RESET_X FAIL %0d of %0d samples had an unknown control output", unknown_samples, samples);
+    else begin
+      $display("RESET_X FAIL %0d of %0d samples had an unknown control output", unknown_samples, samples);
+      $error("control outputs unknown after reset");
+    end
     $finish;
   end
 

@@ -137,8 +137,11 @@ module scan_shift_tb;
     if (errors == 0 && early == 0 && input_changes > 4 * cycle)
       $display("SCAN_SHIFT PASS %0d chains, %0d shift cycles, %0d changes of the functional inputs",
                Chains, cycle, input_changes);
-    else
-      $error("SCAN_SHIFT FAIL %0d wrong bits, %0d chains shorter than traced", errors, early);
+    else begin
+      $display("SCAN_SHIFT FAIL %0d wrong bits, %0d chains shorter than traced, %0d functional input changes",
+               errors, early, input_changes);
+      $error("scan shift failed");
+    end
     $finish;
   end
 
