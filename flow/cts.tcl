@@ -25,7 +25,8 @@ clock_tree_synthesis -buf_list $cts_buffers -root_buf [lindex $cts_buffers end] 
 set_propagated_clock [all_clocks]
 
 # Each SRAM clock pin gets a leaf buffer of its own beside it, a twin of the nearest leaf buffer of its
-# branch, driven from the same net, so that it sees the clock when the registers do.
+# branch. The twin is fed sram_clock_lead levels above that leaf, so that the SRAM sees the clock about
+# one buffer ahead of its registers, which the read path and the hold at its inputs both gain from.
 proc leaf_drivers {net} {
   set leaves {}
   set queue [list $net]
@@ -67,6 +68,17 @@ foreach {iterm root} $sram_clocks {
   foreach item [lsort -integer -index 0 $ranked] {
     set leaf [lindex $item 1]
     set feed [[$leaf findITerm A] getNet]
+    for {set level 0} {$level < $sram_clock_lead} {incr level} {
+      set above {}
+      foreach driver [$feed getITerms] {
+        if {[$driver isOutputSignal] && [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+          set above [[[$driver getInst] findITerm A] getNet]
+        }
+      }
+      if {$above ne {}} {
+        set feed $above
+      }
+    }
     if {[llength [$feed getITerms]] > $cts_cluster_size} continue
     set twin [odb::dbInst_create $block [$leaf getMaster] "clkbuf_sram_[incr twins]"]
     set net [odb::dbNet_create $block "clknet_sram_$twins"]
