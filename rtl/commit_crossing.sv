@@ -21,20 +21,41 @@ module commit_crossing
   output layer_settings_t  layer_settings [4],
   output logic             commit_pending,
   output logic             commit_landed,
-  output logic             acknowledge
+  output logic             settled_acknowledge   // acknowledge once core_busy shows the commit
 );
 
-  logic            request;
-  logic            acknowledge_seen;
-  logic            queued;
-  logic            idle;
-  logic            send;
-  logic            armed;
-  list_settings_t  list_hold;
-  layer_settings_t layer_hold [4];
-  logic            request_seen;
-  logic            take;
-  layer_settings_t layer_committed [4];
+  // STORED FIELDS
+  // The addresses and strides are multiples of 64 and the tail of 8, so their
+  // low bits are not carried.
+  typedef struct packed {
+    logic [31:6] base;
+    logic [31:6] size;
+    logic [31:3] tail;
+  } list_bits_t;
+
+  typedef struct packed {
+    logic        enable;
+    logic [1:0]  format;
+    logic [7:0]  alpha;
+    logic [31:6] base;
+    logic [15:6] stride;
+  } layer_bits_t;
+
+  logic        request;
+  logic        acknowledge;
+  logic [2:0]  acknowledge_delay;
+  logic        acknowledge_seen;
+  logic        queued;
+  logic        idle;
+  logic        send;
+  logic        armed;
+  list_bits_t  list_hold;
+  layer_bits_t layer_hold [4];
+  logic        request_seen;
+  logic        take;
+  list_bits_t  list_working;
+  layer_bits_t layer_committed [4];
+  layer_bits_t layer_active [4];
 
   // RING QUEUE
   // A commit waits here while the previous one is unacknowledged and then
@@ -53,6 +74,8 @@ module commit_crossing
   end
 
   // RING SENDING HALF
+  // The holding registers and the request take the core's reset, never the
+  // ring's, so that a ring reset alone can't tear a transfer or fake a request.
   always_ff @(posedge ring_clock or negedge core_reset_in_ring_n) begin
     if (!core_reset_in_ring_n) begin
       request <= 1'b0;
@@ -62,8 +85,16 @@ module commit_crossing
       end
     end else if (send) begin
       request <= !request;
-      list_hold <= list_shadow;
-      layer_hold <= layer_shadow;
+      list_hold.base <= list_shadow.base[31:6];
+      list_hold.size <= list_shadow.size[31:6];
+      list_hold.tail <= list_shadow.tail[31:3];
+      for (int n = 0; n < 4; n++) begin
+        layer_hold[n].enable <= layer_shadow[n].enable;
+        layer_hold[n].format <= layer_shadow[n].format;
+        layer_hold[n].alpha <= layer_shadow[n].alpha;
+        layer_hold[n].base <= layer_shadow[n].base[31:6];
+        layer_hold[n].stride <= layer_shadow[n].stride[15:6];
+      end
     end
   end
 
@@ -75,8 +106,8 @@ module commit_crossing
   );
 
   // RING PENDING BIT
-  // A snapshot that arrives just after the acknowledge may have been taken
-  // before the commit landed. The second snapshot after the acknowledge was
+  // The token is one bit, so a snapshot taken before the previous commit
+  // landed can still match. The second snapshot after the acknowledge was
   // taken after the first one was received, so only that one clears the bit.
   always_ff @(posedge ring_clock or negedge core_reset_in_ring_n) begin
     if (!core_reset_in_ring_n) begin
@@ -110,7 +141,7 @@ module commit_crossing
     if (!core_reset_n) begin
       acknowledge <= 1'b0;
       commit_landed <= 1'b0;
-      list_settings <= '0;
+      list_working <= '0;
       for (int n = 0; n < 4; n++) begin
         layer_committed[n] <= '0;
       end
@@ -118,21 +149,48 @@ module commit_crossing
       commit_landed <= take;
       if (take) begin
         acknowledge <= request_seen;
-        list_settings <= list_hold;
+        list_working <= list_hold;
         layer_committed <= layer_hold;
       end
     end
   end
 
+  // STATUS TOKEN
+  // The status snapshot carries the acknowledge three cycles late, by when
+  // core_busy has taken in the new tail (fetch unit and wake controller
+  // register it one cycle each), so no snapshot pairs it with an old busy bit.
+  always_ff @(posedge core_clock or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      acknowledge_delay <= '0;
+    end else begin
+      acknowledge_delay <= {acknowledge_delay[1:0], acknowledge};
+    end
+  end
+
+  assign settled_acknowledge = acknowledge_delay[2];
+
   // ACTIVE LAYER SET
   always_ff @(posedge core_clock or negedge core_reset_n) begin
     if (!core_reset_n) begin
       for (int n = 0; n < 4; n++) begin
-        layer_settings[n] <= '0;
+        layer_active[n] <= '0;
       end
     end else if (frame_start) begin
-      layer_settings <= layer_committed;
+      layer_active <= layer_committed;
     end
+  end
+
+  // CORE OUTPUTS
+  assign list_settings.base = {list_working.base, 6'd0};
+  assign list_settings.size = {list_working.size, 6'd0};
+  assign list_settings.tail = {list_working.tail, 3'd0};
+
+  for (genvar n = 0; n < 4; n++) begin : g_layer_settings
+    assign layer_settings[n].enable = layer_active[n].enable;
+    assign layer_settings[n].format = layer_active[n].format;
+    assign layer_settings[n].alpha = layer_active[n].alpha;
+    assign layer_settings[n].base = {layer_active[n].base, 6'd0};
+    assign layer_settings[n].stride = {layer_active[n].stride, 6'd0};
   end
 
 endmodule

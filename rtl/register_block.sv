@@ -72,7 +72,8 @@ module register_block
   logic [6:0]        flag_events;
   logic              unused_inputs;
 
-  // The top connects these for other units; this block needs neither.
+  // The top wires scan_mode and timing_taken for other units, and nothing
+  // here waits for a new line status.
   assign unused_inputs = scan_mode ^ timing_taken ^ line_updated;
 
   // SYNCHRONOUS RING CLEAR
@@ -153,7 +154,7 @@ module register_block
     .layer_settings,
     .commit_pending,
     .commit_landed,
-    .acknowledge (core_acknowledge)
+    .settled_acknowledge (core_acknowledge)
   );
 
   // TIMING AND STANDBY TO PIX

@@ -23,8 +23,16 @@ module shadow_registers
   input  logic [6:0]        flag_events
 );
 
-  logic [6:0] flags;
-  logic [7:0] layer_address [4];
+  logic [6:0]  flags;
+  logic [7:0]  layer_address [4];
+  logic [31:6] list_base;            // low bits of the addresses are zero and not stored
+  logic [31:6] list_size;
+  logic [31:3] list_tail;
+  logic [3:0]  layer_enable;
+  logic [1:0]  layer_format [4];
+  logic [7:0]  layer_alpha [4];
+  logic [31:6] layer_base [4];
+  logic [15:6] layer_stride [4];
 
   // WRITE DECODE
   assign commit_write = write && address == REG_COMMIT;
@@ -35,21 +43,26 @@ module shadow_registers
   end
 
   // SHADOW SETTINGS
-  // The low address bits that must be zero are not stored and read as 0.
   always_ff @(posedge clock) begin
     if (clear) begin
       control_standby <= 1'b1;
-      list_shadow <= '0;
+      list_base <= '0;
+      list_size <= '0;
+      list_tail <= '0;
       timing_shadow <= TIMING_DEFAULT;
+      layer_enable <= '0;
       for (int n = 0; n < 4; n++) begin
-        layer_shadow[n] <= '0;
+        layer_format[n] <= '0;
+        layer_alpha[n] <= '0;
+        layer_base[n] <= '0;
+        layer_stride[n] <= '0;
       end
     end else if (write) begin
       case (address)
         REG_CONTROL: control_standby <= write_data[0];
-        REG_LIST_BASE: list_shadow.base <= {write_data[31:6], 6'd0};
-        REG_LIST_SIZE: list_shadow.size <= {write_data[31:6], 6'd0};
-        REG_LIST_TAIL: list_shadow.tail <= {write_data[31:3], 3'd0};
+        REG_LIST_BASE: list_base <= write_data[31:6];
+        REG_LIST_SIZE: list_size <= write_data[31:6];
+        REG_LIST_TAIL: list_tail <= write_data[31:3];
         REG_H_SYNC: timing_shadow.h_sync <= write_data[10:0];
         REG_H_BACK: timing_shadow.h_back <= write_data[10:0];
         REG_H_ACTIVE: timing_shadow.h_active <= write_data[10:0];
@@ -62,18 +75,30 @@ module shadow_registers
       endcase
       for (int n = 0; n < 4; n++) begin
         if (address == REG_LAYER_CTRL + layer_address[n]) begin
-          layer_shadow[n].enable <= write_data[0];
-          layer_shadow[n].format <= write_data[2:1];
-          layer_shadow[n].alpha <= write_data[15:8];
+          layer_enable[n] <= write_data[0];
+          layer_format[n] <= write_data[2:1];
+          layer_alpha[n] <= write_data[15:8];
         end
         if (address == REG_LAYER_BASE + layer_address[n]) begin
-          layer_shadow[n].base <= {write_data[31:6], 6'd0};
+          layer_base[n] <= write_data[31:6];
         end
         if (address == REG_LAYER_STRIDE + layer_address[n]) begin
-          layer_shadow[n].stride <= {write_data[15:6], 6'd0};
+          layer_stride[n] <= write_data[15:6];
         end
       end
     end
+  end
+
+  assign list_shadow.base = {list_base, 6'd0};
+  assign list_shadow.size = {list_size, 6'd0};
+  assign list_shadow.tail = {list_tail, 3'd0};
+
+  for (genvar n = 0; n < 4; n++) begin : g_layer_shadow
+    assign layer_shadow[n].enable = layer_enable[n];
+    assign layer_shadow[n].format = layer_format[n];
+    assign layer_shadow[n].alpha = layer_alpha[n];
+    assign layer_shadow[n].base = {layer_base[n], 6'd0};
+    assign layer_shadow[n].stride = {layer_stride[n], 6'd0};
   end
 
   // FLAGS

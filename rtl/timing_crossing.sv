@@ -45,6 +45,7 @@ module timing_crossing
   end
 
   // RING SENDING HALF
+  // Reset by the pix reset alone, so that a ring reset can't tear a transfer.
   always_ff @(posedge ring_clock or negedge pix_reset_in_ring_n) begin
     if (!pix_reset_in_ring_n) begin
       request <= 1'b0;
