@@ -46,7 +46,7 @@ module wake_control (
       landed_delay <= {landed_delay[0], commit_landed};
       draw_enable <= commit_recent || list_running;
       fetch_enable <= commit_recent || list_running || fetch_busy || line_pending;
-      compose_enable <= line_pending || compose_busy || fetch_busy;
+      compose_enable <= commit_recent || line_pending || compose_busy || fetch_busy;
       core_busy <= list_running;
       list_done <= core_busy && !list_running;
     end
