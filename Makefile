@@ -102,3 +102,4 @@ clean-flow:
 
 # PROJECT CHECKS
 include checks/checks.mk
+include tests/bench.mk

@@ -89,8 +89,41 @@
       "sync": false
     }
   ],
-  "bench": null,
-  "spec": "doc/plan.rst",
+  "bench": {
+    "top": "abelia_gdc_tb",
+    "files": [
+      "model/abelia_model.sv",
+      "tb/bench_signals.sv",
+      "tb/bench_pkg.sv",
+      "tb/scoreboard.sv",
+      "tb/ring_master.sv",
+      "tb/reset_driver.sv",
+      "tb/host.sv",
+      "tb/axi_memory.sv",
+      "tb/panel_monitor.sv",
+      "tb/abelia_gdc_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [],
+    "seconds": 25,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=idle",
+      "+test=ring",
+      "+test=standby",
+      "+test=commit",
+      "+test=draw +seed=1",
+      "+test=draw +seed=2",
+      "+test=errors",
+      "+test=resets +seed=3 +verilator+rand+reset+2 +verilator+seed+3",
+      "+test=reset_commit",
+      "+test=reset_lines"
+    ]
+  },
+  "spec": "doc/interface.rst",
   "model": "model/abelia_model.sv",
   "macros": [
     "RM_IHPSG13_2P_512x32_c2_bm_bist"
@@ -99,10 +132,14 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/abelia_gdc.func.sdc"
+      "constraints/abelia_gdc.func.sdc",
+      "constraints/abelia_gdc.shift.sdc"
     ]
   },
-  "goal": null,
+  "goal": {
+    "figure": "fill_rate_per_lane",
+    "claimed": null
+  },
   "lineage": {
     "kind": "own",
     "documents": []

@@ -1,0 +1,390 @@
+    // COMMAND MIXES
+    function words_t random_polygon(int cx, int cy, int radius, int count);
+      int xs[$];
+      int ys[$];
+      real angles[$];
+      for (int i = 0; i < count; i++)
+        angles.push_back($urandom_range(0, 62831) / 10000.0);
+      angles.sort();
+      foreach (angles[i]) begin
+        xs.push_back(cx + int'(radius * $cos(angles[i])));
+        ys.push_back(cy + int'(radius * $sin(angles[i])));
+      end
+      return command_poly(xs, ys);
+    endfunction
+
+    // Every command of the display list, on a surface of the given size
+    function words_t every_command(bit [31:0] base, int stride, int width, int height,
+                                             bit [31:0] rle_source);
+      words_t w;
+      int xs[$];
+      int ys[$];
+      append(w, command_target(base, stride));
+      append(w, command_color(255, 16'($urandom)));
+      append(w, command_rect(3, 2, width / 3, height / 4));
+      append(w, command_color(200, 16'($urandom)));
+      append(w, command_line(5, 5, width - 9, height / 2));
+      append(w, command_line(width - 20, 4, 30, height - 6));
+      append(w, command_line(10, height - 4, 14, 3));
+      append(w, command_line(40, 20, 40, 60));
+      append(w, command_line(60, 30, 160, 30));
+      append(w, command_line(77, 41, 77, 41));
+      append(w, command_color(90, 16'($urandom)));
+      append(w, random_polygon(width / 2, height / 2, height / 3, 6));
+      append(w, random_polygon(width / 4, height / 2, height / 4, 3));
+      append(w, command_color(255, 16'($urandom)));
+      append(w, random_polygon(3 * width / 4, height / 3, height / 5, 8));
+      xs = '{10, 20, 30};
+      ys = '{10, 20, 15};
+      append(w, command_poly(xs, ys, 2));
+      xs = '{10, 20, 30, 40, 50, 60, 70, 80, 90};
+      ys = '{10, 12, 14, 16, 18, 20, 22, 24, 26};
+      append(w, command_poly(xs, ys, 9));
+      append(w, command_nop());
+      append(w, '{{8'h3C, 24'h123456}});
+      append(w, command_rle(width / 2, 4, width / 3, height / 5, rle_source));
+      append(w, command_copy(SOURCE_AREA, STRIDE, 17, 3, width / 8, height / 2, width / 5, height / 6));
+      append(w, command_blend(170, ALPHA_AREA, STRIDE, 9, 1, width / 2, height / 2 + 2, width / 6, height / 7));
+      append(w, command_color(0, 16'($urandom)));
+      append(w, command_line(8, 9, width - 12, height - 10));
+      return w;
+    endfunction
+
+    // The drawing window of the AXI model, from its first drawing request to its last write beat
+    function real window_rate(int pixels);
+      int cycles = axi.window_last_write - axi.window_first + 1;
+      if (axi.window_first < 0 || axi.window_last_write < axi.window_first)
+        return 0.0;
+      return real'(pixels) / real'(cycles);
+    endfunction
+
+    // WORKLOAD
+    // Full panel timing with four layers while every command draws; the big fill, copy and blend
+    // are measured on their own while active lines are shown.
+    task run_workload();
+      timing_settings_t t = TIMING_DEFAULT;
+      int first_active = t.v_sync + t.v_back;
+      int shown_lines = 24;
+      int fetch_lines = 0;
+      real fetch_total = 0;
+      int fetch_worst = 0;
+      real fill_rate;
+      real copy_rate;
+      real blend_rate;
+      bit [31:0] flags;
+      words_t w;
+      realtime start_at;
+
+      axi.configure(100, 8, 16, 0, 0);
+      for (int k = 0; k < 4; k++) begin
+        fill_layer_lines(k, shown_lines + 8);
+        axi.fetch_base[k] = layer_area(k);
+        axi.fetch_stride[k] = STRIDE;
+      end
+      memory_fill_random(TARGET_AREA, 200 * STRIDE);
+      memory_fill_random(SECOND_TARGET, 128 * 1024);
+      memory_fill_random(SOURCE_AREA, 64 * STRIDE);
+      memory_fill_random(ALPHA_AREA, 64 * STRIDE);
+
+      set_layer(0, 1, FORMAT_YUV422, 255, layer_area(0));
+      set_layer(1, 1, FORMAT_RGB565, 96, layer_area(1));
+      set_layer(2, 1, FORMAT_ARGB4444, 255, layer_area(2));
+      set_layer(3, 1, FORMAT_ARGB4444, 160, layer_area(3));
+      list_setup(LIST_AREA, LIST_BYTES);
+      commit("workload layers");
+      wait_idle(20000, "layer commit");
+      set_standby(0);
+
+      // drawing starts with the first active line
+      wait_line(first_active, 1.0e6);
+      start_at = $realtime;
+      $display("FIGURE workload_start_ns %0.1f", start_at);
+
+      axi.open_window();
+      w.delete();
+      append(w, command_target(TARGET_AREA, STRIDE));
+      append(w, command_color(255, 16'hA51C));
+      append(w, command_rect(0, 0, 512, 64));
+      draw(w, "fill");
+      fill_rate = window_rate(512 * 64) / LANES;
+
+      axi.open_window();
+      draw(command_copy(SOURCE_AREA, STRIDE, 0, 0, 512, 0, 256, 64), "copy");
+      copy_rate = window_rate(256 * 64) / LANES;
+
+      axi.open_window();
+      draw(command_blend(200, ALPHA_AREA, STRIDE, 0, 0, 768, 0, 256, 64), "blend");
+      blend_rate = window_rate(256 * 64) / LANES;
+
+      w = every_command(TARGET_AREA + 64 * STRIDE, STRIDE, 1024, 136, RLE_AREA);
+      void'(rle_stream(RLE_AREA, 1024 * 136 / 15));
+      append(w, every_command(SECOND_TARGET, 1024, 512, 128, RLE_AREA + 32'h1_0000));
+      void'(rle_stream(RLE_AREA + 32'h1_0000, 512 * 128 / 15));
+      draw(w, "every command");
+
+      void'(board.check_surface("workload target", TARGET_AREA, STRIDE, 1024, 200));
+      void'(board.check_surface("workload second target", SECOND_TARGET, 1024, 512, 128));
+
+      while (panel.frames == 1 && panel.line_in_frame < first_active + shown_lines)
+        @(posedge pins.pix_clk);
+      $display("FIGURE workload_end_ns %0.1f", $realtime);
+      read_register(REG_FLAGS, flags);
+      expect_equal("FLAGS underflow bit after the workload", flags[FLAG_UNDERFLOW], 0);
+      expect_equal("FLAGS error bits after the workload", flags & 32'h7, 0);
+      expect_true($sformatf("panel showed %0d active lines, %0d expected", board.active_lines, shown_lines),
+                  board.active_lines >= shown_lines);
+      expect_true("no black panel line in the workload", board.black_lines == 0);
+
+      foreach (axi.fetch_first[line])
+        if (axi.fetch_last.exists(line) && line >= 1 && line < shown_lines) begin
+          int span = axi.fetch_last[line] - axi.fetch_first[line] + 1;
+          fetch_lines++;
+          fetch_total += span;
+          if (span > fetch_worst)
+            fetch_worst = span;
+        end
+
+      $display("FIGURE fill_rate_per_lane %0.3f", fill_rate);
+      $display("FIGURE copy_rate_per_lane %0.3f", copy_rate);
+      $display("FIGURE blend_rate_per_lane %0.3f", blend_rate);
+      if (fetch_lines > 0) begin
+        $display("FIGURE fetch_cycles_per_line %0.1f", fetch_total / fetch_lines);
+        $display("FIGURE fetch_cycles_per_line_max %0d", fetch_worst);
+      end
+      else
+        fail("no layer line fetch was measured");
+      expect_true($sformatf("fill rate %0.3f pixels per lane per cycle is below 0.9", fill_rate),
+                  fill_rate >= 0.9);
+    endtask
+
+    // IDLE
+    // Panel in standby and no commands: the window must show no AXI request and idle outputs.
+    task run_idle();
+      int requests;
+      realtime start_at;
+      bit busy;
+      bit vblank;
+      bit standby;
+      int line;
+
+      read_status(busy, vblank, standby, line);
+      wait_core(200);
+      start_at = $realtime;
+      requests = axi.requests_seen;
+      $display("FIGURE idle_start_ns %0.1f", start_at);
+      #(20000);
+      $display("FIGURE idle_end_ns %0.1f", $realtime);
+      expect_equal("AXI requests while idle", axi.requests_seen - requests, 0);
+      expect_true("panel outputs idle through the idle window", panel.idle_since >= 0
+                  && panel.idle_since <= start_at && panel.lines == 0);
+      read_status(busy, vblank, standby, line);
+      expect_equal("STATUS.busy while idle", busy, 0);
+      expect_equal("STATUS standby bit while idle", standby, 1);
+    endtask
+
+    // The line counter and vertical blank bit cross from pix, so they may trail the panel by a line.
+    task check_line_counter();
+      bit busy;
+      bit vblank;
+      bit standby;
+      int line;
+      int seen;
+      timing_settings_t t = shadow_timing();
+      read_status(busy, vblank, standby, line);
+      seen = panel.line_in_frame;
+      expect_true($sformatf("STATUS line counter %0d against panel line %0d", line, seen),
+                  line == seen || line + 1 == seen || (seen == 0 && line == frame_lines(t) - 1));
+      if (line == seen)
+        expect_equal($sformatf("STATUS vertical blank bit in line %0d", line), vblank,
+                     line < t.v_sync + t.v_back || line >= t.v_sync + t.v_back + t.v_active);
+    endtask
+
+    // STANDBY
+    task run_standby();
+      words_t w;
+      int xs[$];
+      int ys[$];
+      int frames_seen;
+      realtime cleared_at;
+      bit busy;
+      bit vblank;
+      bit standby;
+      int line;
+
+      axi.configure(90, 4, 12, 5, 1);
+      // layer 1 lines cross 4 KiB boundaries at a different offset each line
+      for (int k = 0; k < 3; k++)
+        fill_layer_lines(k, 8);
+      memory_fill_random(layer_area(1) + 32'hFC0, 8 * 2112);
+      set_layer(0, 1, FORMAT_RGB565, 255, layer_area(0));
+      set_layer(1, 1, FORMAT_ARGB4444, 200, layer_area(1) + 32'hFC0, 2112);
+      set_layer(2, 0, FORMAT_ARGB4444, 140, layer_area(2));
+      set_timing(TIMING_SMALL);
+
+      // timing committed in standby, standby cleared in the next ring frame
+      commit("small timing");
+      set_standby(0);
+      cleared_at = last_write_at;
+      wait_frames(1);
+      expect_true($sformatf("first frame %0.0f ns after standby was cleared", panel.frame_started - cleared_at),
+                  panel.frame_started - cleared_at < 2000);
+      wait_frames(1);
+
+      // layer enabled in mid-frame: this frame stays as it was, the next one has it whole
+      wait_line(3);
+      #($urandom_range(1000, 9000));
+      write_register(REG_LAYER_CTRL + 8, {16'd0, 8'd140, 5'd0, FORMAT_ARGB4444, 1'b1});
+      commit("layer 2 on");
+      wait_frames(2);
+
+      // a commit after the frame start but before the first active line waits for the next frame
+      wait_line(1);
+      write_register(REG_LAYER_CTRL + 8, {16'd0, 8'd140, 5'd0, FORMAT_ARGB4444, 1'b0});
+      commit("layer 2 off in the vertical blank");
+      expect_true("commit landed between the frame start and the first active line",
+                  panel.line_in_frame >= 1 && panel.line_in_frame < TIMING_SMALL.v_sync + TIMING_SMALL.v_back);
+      wait_frames(2);
+      write_register(REG_LAYER_CTRL + 8, {16'd0, 8'd140, 5'd0, FORMAT_ARGB4444, 1'b1});
+      commit("layer 2 on again");
+      wait_frames(2);
+
+      // standby entered mid-frame and left at random pixel-clock phases
+      for (int i = 0; i < 5; i++) begin
+        int fetched;
+        #($urandom_range(2000, 60000) + $urandom_range(0, 999) / 1000.0);
+        set_standby(1);
+        wait_panel_idle(200000);
+        wait_core(400);
+        read_status(busy, vblank, standby, line);
+        expect_equal("STATUS standby bit in standby", standby, 1);
+        fetched = axi.beats_read[1] + axi.beats_read[2] + axi.beats_read[3] + axi.beats_read[4];
+        #($urandom_range(1000, 15000) + $urandom_range(0, 999) / 1000.0);
+        expect_equal("layer beats fetched in standby",
+                     axi.beats_read[1] + axi.beats_read[2] + axi.beats_read[3] + axi.beats_read[4],
+                     fetched);
+        if (i == 1) begin
+          set_timing(TIMING_OTHER);
+          commit("other timing in standby");
+        end
+        if (i == 3) begin
+          set_timing(TIMING_SMALL);
+          commit("small timing in standby");
+        end
+        frames_seen = panel.frames;
+        set_standby(0);
+        cleared_at = last_write_at;
+        wait_frames(1);
+        expect_true($sformatf("frame started %0.0f ns after standby was cleared", panel.frame_started - cleared_at),
+                    panel.frame_started - cleared_at < 2000);
+        wait_frames(1);
+        read_status(busy, vblank, standby, line);
+        expect_equal("STATUS standby bit while running", standby, 0);
+        check_line_counter();
+      end
+
+      // a list that ends in a polygon, with the panel in standby
+      set_standby(1);
+      wait_panel_idle(200000);
+      list_setup(LIST_AREA, 4096);
+      memory_fill_random(TARGET_AREA, 64 * STRIDE);
+      w.delete();
+      append(w, command_target(TARGET_AREA, STRIDE));
+      append(w, command_color(255, 16'h07E0));
+      append(w, command_rect(4, 4, 40, 20));
+      append(w, command_color(180, 16'hF81F));
+      xs = '{60, 120, 110, 70, 50};
+      ys = '{5, 12, 50, 60, 30};
+      append(w, command_poly(xs, ys));
+      draw(w, "list ending in a polygon", 200000);
+      void'(board.check_surface("polygon in standby", TARGET_AREA, STRIDE, 160, 64));
+      expect_register(REG_LIST_HEAD, list_tail, '1, " (LIST_HEAD after the polygon list)");
+    endtask
+
+    // RANDOM DRAWING
+    // Random commands on surfaces whose rows cross 4 KiB boundaries, with a slow, reordering
+    // memory; the list is small, so that the head wraps.
+    task run_draw();
+      bit [31:0] targets[2] = '{32'h0400_0F00, 32'h0440_0FC8};
+      int strides[2] = '{1000, 1304};
+      int widths[2] = '{480, 600};
+      int heights[2] = '{96, 64};
+      bit [31:0] rle_at = 32'h0500_0FF8;
+      int lists = 10;
+      int list_words = 60;
+      void'($value$plusargs("lists=%d", lists));
+      void'($value$plusargs("list_words=%d", list_words));
+
+      if (seed % 2 == 1)
+        axi.configure(60, 2, 30, 20, 1);
+      else
+        axi.configure(85, 1, 6, 5, 0);
+      memory_fill_random(targets[0], heights[0] * strides[0]);
+      memory_fill_random(targets[1], heights[1] * strides[1]);
+      memory_fill_random(32'h0480_0FF8, 64 * 1016);
+      memory_fill_random(32'h04C0_0FF0, 64 * 1032);
+      list_setup(LIST_AREA, 1024);
+
+      for (int n = 0; n < lists; n++) begin
+        words_t w;
+        int s = $urandom_range(1);
+        int width = widths[s];
+        int height = heights[s];
+        append(w, command_target(targets[s], strides[s]));
+        while (w.size() < list_words) begin
+          int x = $urandom_range(2, width - 3);
+          int y = $urandom_range(2, height - 3);
+          int x1 = $urandom_range(2, width - 3);
+          int y1 = $urandom_range(2, height - 3);
+          int cw = $urandom_range(1, 60);
+          int ch = $urandom_range(1, 20);
+          case ($urandom_range(11))
+            0: append(w, command_color($urandom_range(3) == 0 ? 255 : $urandom_range(255), 16'($urandom)));
+            1: append(w, command_rect(x, y, x + cw > width ? width - x : cw, y + ch > height ? height - y : ch));
+            2, 3: append(w, command_line(x, y, x1, y1));
+            4: append(w, command_line(x, y, x, y1));
+            5: append(w, random_polygon(width / 2, height / 2, $urandom_range(3, height / 2 - 3),
+                                        $urandom_range(3, 8)));
+            6: begin
+              int rw = x + cw > width ? width - x : cw;
+              int rh = y + ch > height ? height - y : ch;
+              void'(rle_stream(rle_at, rw * rh));
+              append(w, command_rle(x, y, rw, rh, rle_at));
+              rle_at += 32'h1000;
+            end
+            7: append(w, command_copy(32'h0480_0FF8, 1016, $urandom_range(0, 400), $urandom_range(0, 40),
+                                      x, y, x + cw > width ? width - x : cw, y + ch > height ? height - y : ch));
+            8: append(w, command_blend($urandom_range(255), 32'h04C0_0FF0, 1032, $urandom_range(0, 400),
+                                       $urandom_range(0, 40), x, y, x + cw > width ? width - x : cw,
+                                       y + ch > height ? height - y : ch));
+            9: append(w, command_nop());
+            10: append(w, '{{8'($urandom_range(9, 255)), 24'($urandom)}});
+            11: append(w, command_copy(targets[s], strides[s], $urandom_range(2, width / 2 - 10),
+                                       $urandom_range(2, height / 2 - 6), $urandom_range(width / 2, width - 10),
+                                       $urandom_range(height / 2, height - 6), 8, 4));
+          endcase
+        end
+
+        // one command straddles the tail until the host writes the rest of it
+        if (n == 3) begin
+          words_t copy_words = command_copy(32'h0480_0FF8, 1016, 5, 5, 20, 20, 30, 10);
+          words_t head_words;
+          if ((list_tail / 4 + w.size()) % 2 != 0)
+            append(w, command_nop());
+          head_words = w;
+          append(head_words, copy_words[0:1]);
+          list_put(head_words, 0);
+          list_start("straddling head");
+          wait_core(3000);
+          list_put(copy_words[2:4], 0);
+          append(w, copy_words);
+          model.run_list(w);
+          list_start("straddling rest");
+          wait_idle(2.0e6, "straddling command");
+        end
+        else
+          draw(w, $sformatf("random list %0d", n), 4.0e6);
+        void'(board.check_surface($sformatf("random list %0d, surface %0d", n, s), targets[s], strides[s],
+                                  width, height));
+      end
+      expect_register(REG_LIST_HEAD, list_tail, '1, " (LIST_HEAD after the random lists)");
+    endtask

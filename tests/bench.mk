@@ -1,0 +1,42 @@
+# TESTBENCH
+# Every run that design.json lists, built as the sign-off builds the bench, and the same runs in the
+# four-state simulator. The kit's SRAM and cell models are read from the PDK, the SRAM in its functional
+# view.
+TB_DIR := build/bench
+TB_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+TB_MODELS := $(TB_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+  $(TB_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
+  $(TB_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+  $(TB_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+tb_field = $(shell python3 -c 'import json; d = json.load(open("design.json")); print($(1))')
+TB_TOP := $(call tb_field,d["bench"]["top"])
+TB_FILES := $(call tb_field," ".join(d["bench"]["files"]))
+TB_INC := $(addprefix -I,$(call tb_field," ".join(d["bench"]["inc"])))
+TB_PERIOD := $(call tb_field,d["clocks"][0]["period_ns"])
+
+include tools/bench.mk
+
+.PHONY: bench bench-four-state
+
+$(TB_DIR)/runs.txt: design.json
+	mkdir -p $(TB_DIR)
+	python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' > $@
+
+$(TB_DIR)/files.f: design.json
+	mkdir -p $(TB_DIR)
+	printf '%s\n' $(RTL_FILES) $(TB_MODELS) $(TB_FILES) > $@
+
+$(TB_DIR)/obj/Vbench: $(RTL_FILES) $(TB_FILES) $(wildcard tb/*.svh) design.json
+	mkdir -p $(TB_DIR)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
+	  -DFUNCTIONAL -j $(THREADS) --top-module $(TB_TOP) $(TB_INC) --Mdir $(TB_DIR)/obj -o Vbench \
+	  $(RTL_FILES) $(TB_MODELS) $(TB_FILES) > $(TB_DIR)/build.log 2>&1 || { tail -20 $(TB_DIR)/build.log; exit 1; }
+
+bench: $(TB_DIR)/obj/Vbench $(TB_DIR)/runs.txt
+	sh tests/run_bench.sh $(TB_DIR)/logs $(TB_PERIOD) $(TB_DIR)/runs.txt $(TB_DIR)/obj/Vbench
+
+bench-four-state: $(TB_DIR)/runs.txt $(TB_DIR)/files.f
+	sh tests/run_bench.sh $(TB_DIR)/four_state $(TB_PERIOD) $(TB_DIR)/runs.txt \
+	  $(call bench_four_state,$(TB_TOP),$(TB_DIR)/files.f,$(TB_DIR)/cache) $(TB_INC)
+	sh tests/run_bench.sh $(TB_DIR)/random_start $(TB_PERIOD) tests/cases/random_start_runs.txt \
+	  $(call bench_random_start,$(TB_TOP),$(TB_DIR)/files.f,$(TB_DIR)/cache,7) $(TB_INC)
