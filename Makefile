@@ -12,18 +12,33 @@ RTL_FILES := rtl/abelia_pkg.sv $(filter-out rtl/abelia_pkg.sv,$(sort $(wildcard 
 endif
 
 CONSTRAINTS := constraints/abelia_gdc.func.sdc constraints/abelia_gdc.shift.sdc
-FLOW_COMMON := flow/settings.tcl flow/load.tcl $(CONSTRAINTS) tools/tools.mk
+FLOW_COMMON := flow/load.tcl $(CONSTRAINTS) tools/tools.mk
 STAGES := floorplan scan_swap power_grid tie_cells global_place scan_stitch detail_place cts global_route detail_route fill
 
 .PHONY: all synth placed flow gds ci-flow ci-early check-floorplan equiv clean-flow FORCE
 all: gds
 
 # CONTENT STAMPS
-# A stage's stamp holds a hash of its inputs, the stamp of the stage before it among them. The stamp is
-# rewritten only when that hash changes, so a stage runs again when what it reads changes, never because
-# a file was touched.
-stamp = mkdir -p $(dir $(1)) && sha256sum $(2) | sed 's/ .*//' | sha256sum > $(1).new && \
-  if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+# A stage's stamp holds a hash of its inputs: its script, the common scripts and constraints, the parts of
+# flow/settings.tcl that it reads, and the stamp of the stage before it. The stamp is rewritten only when
+# that hash changes, so a stage runs again when what it reads changes, never because a file was touched,
+# and a changed setting restarts the flow at the first stage that reads it.
+settings_part = sed -n '/^\# $(subst _, ,$(1))$$/,/^\# [A-Z][A-Z ]*$$/p' flow/settings.tcl;
+stamp = mkdir -p $(dir $(1)) && { sha256sum $(2) | sed 's/ .*//'; $(foreach part,$(3),$(call settings_part,$(part))) } \
+  | sha256sum > $(1).new && if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+
+# Settings that each stage reads, by the section headings of flow/settings.tcl.
+SETTINGS_floorplan := LIBRARIES FLOORPLAN PINS SCAN
+SETTINGS_scan_swap := SCAN
+SETTINGS_power_grid := POWER_GRID
+SETTINGS_tie_cells :=
+SETTINGS_global_place := FLOORPLAN SCAN PLACEMENT ROUTING
+SETTINGS_scan_stitch := FLOORPLAN SCAN
+SETTINGS_detail_place := PLACEMENT
+SETTINGS_cts := CLOCK_TREE TIMING_REPAIR
+SETTINGS_global_route := PLACEMENT TIMING_REPAIR ROUTING
+SETTINGS_detail_route := PLACEMENT
+SETTINGS_fill := ROUTING
 
 # SYNTHESIS
 $(FLOW_DIR)/synth.stamp: FORCE
@@ -42,7 +57,7 @@ synth: $(FLOW_DIR)/synth.v
 # Each stage reads the database of the one before it and writes its own database and a DEF.
 define layout_stage
 $(FLOW_DIR)/$(1).stamp: $(FLOW_DIR)/$(2).stamp FORCE
-	@$$(call stamp,$$@,flow/$(1).tcl $(FLOW_COMMON) $(FLOW_DIR)/$(2).stamp)
+	@$$(call stamp,$$@,flow/$(1).tcl $(FLOW_COMMON) $(FLOW_DIR)/$(2).stamp,$(SETTINGS_$(1)))
 
 $(FLOW_DIR)/$(1).odb: $(FLOW_DIR)/$(1).stamp $(3)
 	$$(call place_and_route,flow/$(1).tcl,$(FLOW_DIR)/$(1).log) > /dev/null 2>&1 \

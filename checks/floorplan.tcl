@@ -171,14 +171,18 @@ foreach {clock chains} $scan_chains {
     set head [expr {$tail ne {} && [string match *dbBTerm $tail] ? [$tail getName] : "?"}]
     set strangers [lmap flop $members {expr {[dict exists $domain $flop] && [dict get $domain $flop] eq $clock ? [continue] : [$flop getName]}}]
     set unshifted [lmap flop $members {expr {[driver [[$flop findITerm SCE] getNet]] eq [$block findBTerm scan_en] ? [continue] : [$flop getName]}}]
+    # A synchronizer's first stage takes a port, a tie or another clock's register and feeds only the
+    # next stage's D pin.
     set last [lindex $members 0]
     set first_stage 0
     if {$last ne {}} {
       set source [driver [[$last findITerm D] getNet]]
-      if {$source ne {} && [string match *dbITerm $source] && [dict exists $domain [$source getInst]] &&
-          [dict get $domain [$source getInst]] ne $clock} {
-        set first_stage 1
-      }
+      set foreign [expr {$source eq {} || [string match *dbBTerm $source] ||
+                         [[[$source getInst] getMaster] getName] in {sg13g2_tiehi sg13g2_tielo} ||
+                         ([dict exists $domain [$source getInst]] && [dict get $domain [$source getInst]] ne $clock)}]
+      set readers [lmap load [loads [[$last findITerm Q] getNet]] {expr {[[$load getMTerm] getName] eq "SCD" ? [continue] : $load}}]
+      set staged [expr {[llength $readers] == 1 && [[[lindex $readers 0] getMTerm] getName] eq "D"}]
+      set first_stage [expr {$foreign && $staged}]
     }
     check [expr {$head eq "scan_in\[$chain\]" && [llength $members] > 0 && [llength $strangers] == 0 &&
                  [llength $unshifted] == 0 && !$first_stage}] \

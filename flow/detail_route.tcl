@@ -5,7 +5,6 @@ set_propagated_clock [all_clocks]
 
 # DETAILED ROUTING
 lassign [split $signal_layers -] bottom top
-read_guides $results/global_route.guide
 detailed_route -bottom_routing_layer $bottom -top_routing_layer $top \
   -output_drc $results/detail_route_drc.rpt -verbose 1
 check_antennas -report_file $results/detail_route_antenna.rpt

@@ -21,7 +21,7 @@ check_placement -verbose
 global_route -congestion_iterations 50
 
 # ANTENNAS
-repair_antennas $antenna_diode -iterations 5 -ratio_margin $antenna_margin
+repair_antennas $antenna_diode -ratio_margin $antenna_margin
 detailed_placement
 check_placement -verbose
 global_connect
@@ -34,4 +34,3 @@ report_design_area
 
 write_db $results/global_route.odb
 write_def $results/global_route.def
-write_guides $results/global_route.guide
