@@ -1,0 +1,5 @@
+run,date,commit,stage,wns_ns,tns_ns,worst_hold_ns,overflow,drc,std_cell_area_um2,utilization_pct
+synth-1,2026-12-25,e054759,synthesis,0.09,,,,,696693,
+place-1,2026-12-25,49f05d3,detailed placement,0.490,0.000,-0.632,,,853939,54
+route-1,2026-12-25,72816ce,fill,0.932,0.000,0.078,0,0,816549,55
+route-2,2026-12-25,3dc08fe,fill,1.062,0.000,0.064,0,0,813539,55
