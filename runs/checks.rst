@@ -2,8 +2,8 @@ The flow's own checks on bad inputs
 ===================================
 
 Each check that the flow adds was run once on an input broken on purpose, to see it fail. The broken
-inputs were scratch copies of a placed database of 2026-12-25, changed
-by a short laypnr script, or scratch copies of a constraint or settings file. None of them is kept.
+inputs were scratch copies of a placed database of 2026-12-25, changed by a short script of OpenROAD
+commands, or scratch copies of a constraint or settings file. None of them is kept.
 
 Constraints and placement (``checks/placement.tcl``, and the constraint reader in ``flow/load.tcl``)
 ------------------------------------------------------------------------------------------------------
@@ -22,9 +22,8 @@ one NAND gate disconnected::
 test is what caught it.
 
 A copy of the functional constraints that names a port ``lcd_blank``, which the design lacks, stopped the
-first read of the constraints::
-
-   Error: placement.tcl, 2 CONSTRAINTS constraints/abelia_gdc.func.sdc: [WARNING STA-0366] port 'lcd_blank' not found. Near it: lcd_de lcd_hsync lcd_vsync.
+first read of the constraints, with the line ``CONSTRAINTS constraints/abelia_gdc.func.sdc:`` followed by
+the timer's warning that port ``lcd_blank`` was not found.
 
 Floorplan and scan (``checks/floorplan.tcl``)
 ---------------------------------------------

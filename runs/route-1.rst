@@ -25,9 +25,8 @@ standard-cell area              816,549 um2     813,539 um2
 utilization                     55%             55%
 ==============================  ==============  ==============
 
-Global routing reported one gcell edge over its adjusted capacity, by one track, with free tracks left::
-
-   [INFO GRT-9010] 1 gcell edges exceed the adjusted capacity by 1 tracks; all have free tracks.
+Global routing reported one gcell edge over its adjusted capacity, by one track, with free tracks still
+left on it, which we count as no overflow.
 
 Route-2 used 0.63, 0.84, 0.68 and 0.52 m of wire on Metal2 to Metal5, and none above.
 
@@ -38,7 +37,7 @@ Faults found on the way
   They are empty in the kit's own GDS. The merge now requires a layout only for the cells that the DEF
   took from LEF.
 - Detailed routing read the global route's guide file back and warned that it differed from the routes in
-  8,785 places (``GRT-1282``). Without the file the router gave the same wire lengths on every layer, no
+  8,785 places. Without the file the router gave the same wire lengths on every layer, no
   violation and no warning, so the flow no longer writes or reads it.
 - The project's clock-tree measurement could not read the routed DEF (``ODB-0421`` on the via rule
   ``viagen56``): it reads the kit's technology LEF, while the flow and sign-off read the flow platform's

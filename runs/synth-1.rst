@@ -26,12 +26,10 @@ total               42,711   10
 
 The wrappers' cells are the tie cells on the unused SRAM pins.
 
-Synthesis report::
-
-   Note: [FLOW-040] 42721 cells, 7603 of them registers, area 2203194.4; the clock of 8.51 ns is met with
-   0.09 ns to spare, by an estimate of the layout
-   Note: [SEQ-011] module abelia_gdc: 13 clock gates for 100 bits, of which 0 keep a multiplexer; no gate
-   for 0 bits in small sets and 736 with a late or untimed enable
+Synthesis reported 42,721 cells (with its buffers), 7,603 of them registers, 2,203,194 um2 in all, and
+the 8.51 ns clock met with 0.09 ns to spare by its own estimate of the layout. It inferred 13 leaf clock
+gates for 100 register bits and left 736 bits ungated for a late or untimed enable. The lines themselves
+stand in the tools folder's log excerpts.
 
 The standard cells take 696,693 um2 (the total less the ten macros' 1,506,501 um2), close to the plan's
 0.70 mm2, but the pixel processor came out 66% over its estimate of 12,000 cells and the total 29% over the
