@@ -178,16 +178,19 @@ module abelia_gdc_tb;
     .lcd_de (lcd_de)
   );
 
+  // RUN
+  string test = "workload";
+  int seed = 1;
+  bench_host host;
+
   initial begin
-    string test = "workload";
-    int seed = 1;
-    bench_host host;
     void'($value$plusargs("test=%s", test));
     void'($value$plusargs("seed=%d", seed));
     if (!$value$plusargs("period_ns=%f", core_period))
       core_period = 8.51;
     begin
-      process self = process::self();
+      process self;
+      self = process::self();
       self.srandom(seed);
     end
     model = new();

@@ -104,12 +104,17 @@ module axi_memory
 
   function automatic void log_error(bit write, bit [3:0] id, bit [31:0] address, bit [1:0] response);
     axi_error_event_t e;
+    if (trace)
+      $display("%0.1f AXI error response %0d on %s ID %0d at %08h", $realtime, response, write ? "B" : "R", id, address);
     e.at = $realtime;
     e.write = write;
     e.id = id;
     e.address = address;
     e.response = response;
     axi_error_events.push_back(e);
+    if (int'(cycle) == axi.last_error_cycle + 1)
+      axi.consecutive_errors++;
+    axi.last_error_cycle = cycle;
   endfunction
 
   // PROTOCOL CHECKS
@@ -191,11 +196,12 @@ module axi_memory
     foreach (reads[i])
       if (reads[i].hold && head_of_id(i))
         held++;
-    if (held >= 2 || held_waiting > 400)
+    if (held >= 2 || held_waiting > axi.hold_limit)
       foreach (reads[i])
         if (reads[i].hold) begin
           reads[i].hold = 0;
           reads[i].paired = 1;
+          reads[i].ready_cycle = cycle;
         end
 
     if (presented != null)
@@ -410,13 +416,16 @@ module axi_memory
 
       // write response choice; a held error waits for a second one
       if (!b_valid_q) begin
-        int held = 0;
+        automatic int held = 0;
         foreach (responses[i])
           if (responses[i].hold)
             held++;
-        if (held >= 2 || held_waiting > 400)
+        if (held >= 2 || held_waiting > axi.hold_limit)
           foreach (responses[i])
-            responses[i].hold = 0;
+            if (responses[i].hold) begin
+              responses[i].hold = 0;
+              responses[i].ready_cycle = cycle;
+            end
         if (responses.size() > 0 && !responses[0].hold && responses[0].ready_cycle <= int'(cycle)) begin
           b_presented = responses.pop_front();
           b_valid_q = 1;
@@ -432,7 +441,7 @@ module axi_memory
         bresp <= 2'b00;
       end
 
-      // a held error waits at most 400 cycles for its partner
+      // a held error waits a limited time for its partner
       begin
         automatic bit waiting = 0;
         foreach (reads[i])

@@ -113,6 +113,7 @@ package abelia_bench;
     int write_latency_max = 3;
     int max_reads = 24;            // outstanding read bursts before arready falls
     bit interleave = 0;            // mix beats of different IDs within bursts
+    int hold_limit = 400;          // cycles that a held error waits for its partner
     error_rule_t error_rules[$];
 
     // address ranges that each read ID may use
@@ -127,6 +128,8 @@ package abelia_bench;
     int beats_read[16];
     int requests_seen = 0;
     int raw_checks = 0;
+    int consecutive_errors = 0;    // error responses given in the cycle after another one
+    int last_error_cycle = -10;
     realtime last_response_at = 0;
     realtime last_command_beat_at = 0;
     bit [31:0] fetch_base[4];

@@ -226,6 +226,8 @@
 
     task run_commit();
       localparam int BINS = 17;
+      int clears_before = 0;
+      int clears_after = 0;
       bit covered[BINS];
       int trials = 0;
       realtime commit_at;
@@ -330,7 +332,7 @@
         wait_core(100);
         list_put(command_rect(100 + j, 20, 64, 4));
         list_pad();
-        slots = int'((low_delay - 6 * RING_PERIOD + j * (high_delay - low_delay + 20 * RING_PERIOD) / 20)
+        slots = int'((low_delay - 6 * RING_PERIOD + j * (high_delay - low_delay + 26 * RING_PERIOD) / 19)
                      / RING_PERIOD) - 4;
         if (slots < 0)
           slots = 0;
@@ -349,16 +351,24 @@
         read_register(REG_FLAGS, flags);
         #(1000);
         read_register(REG_FLAGS, flags_later);
-        if (clear_at < axi.last_command_beat_at)
+        if (clear_at < axi.last_command_beat_at) begin
+          clears_before++;
           expect_equal($sformatf("list-done flag after a clear %0.0f ns before the list was fetched",
                                  axi.last_command_beat_at - clear_at), flags[FLAG_LIST_DONE], 1);
-        if (clear_at > axi.last_response_at + 12 * RING_PERIOD)
+        end
+        if (clear_at > axi.last_response_at + 12 * RING_PERIOD) begin
+          clears_after++;
           expect_equal($sformatf("list-done flag after a clear %0.0f ns after the last write response",
                                  clear_at - axi.last_response_at), flags[FLAG_LIST_DONE], 0);
+        end
         if (!flags[FLAG_LIST_DONE])
           expect_equal("list-done flag set again by a later snapshot", flags_later[FLAG_LIST_DONE], 0);
       end
+      expect_true($sformatf("list-done clears before (%0d) and after (%0d) the event", clears_before, clears_after),
+                  clears_before > 0 && clears_after > 0);
       void'(board.check_surface("flag race lists", TARGET_AREA, STRIDE, 200, 32));
+      clears_before = 0;
+      clears_after = 0;
 
       // frame-start flag cleared around its event
       begin
@@ -392,16 +402,22 @@
           read_register(REG_FLAGS, flags);
           #(1000);
           read_register(REG_FLAGS, flags_later);
-          if (clear_at < panel.frame_started - 100 && panel.frames > frames_before)
+          if (clear_at < panel.frame_started - 100 && panel.frames > frames_before) begin
+            clears_before++;
             expect_equal($sformatf("frame-start flag after a clear %0.0f ns before the frame start",
                                    panel.frame_started - clear_at), flags[FLAG_FRAME_START], 1);
-          if (clear_at > panel.frame_started + 12 * RING_PERIOD)
+          end
+          if (clear_at > panel.frame_started + 12 * RING_PERIOD) begin
+            clears_after++;
             expect_equal($sformatf("frame-start flag after a clear %0.0f ns after the frame start",
                                    clear_at - panel.frame_started), flags[FLAG_FRAME_START], 0);
+          end
           if (!flags[FLAG_FRAME_START])
             expect_equal("frame-start flag set again by a later snapshot", flags_later[FLAG_FRAME_START], 0);
           wait_frames(1);
         end
+        expect_true($sformatf("frame-start clears before (%0d) and after (%0d) the event", clears_before, clears_after),
+                    clears_before > 0 && clears_after > 0);
         set_standby(1);
         wait_panel_idle(200000);
       end
@@ -442,6 +458,7 @@
     endtask
 
     task run_errors();
+      int errors_before;
       bit [31:0] flags;
       bit busy;
       bit vblank;
@@ -518,6 +535,8 @@
 
       // two error responses in consecutive cycles: command fetch and layer fetch
       clear_flags();
+      errors_before = axi.consecutive_errors;
+      axi.hold_limit = 20000;
       axi.add_error(0, ID_COMMAND, list_base, list_base + 64, 2'b10, 1, 1);
       axi.add_error(0, ID_LAYER0, layer_area(0) + 2 * STRIDE, layer_area(0) + 3 * STRIDE, 2'b10, 1, 1);
       list_put(w);
@@ -526,10 +545,12 @@
       read_register(REG_FLAGS, flags);
       expect_equal("command fetch flag after errors in consecutive cycles", flags[FLAG_FETCH_ERROR], 1);
       expect_equal("layer fetch flag after errors in consecutive cycles", flags[FLAG_LAYER_ERROR], 1);
+      expect_true("the memory gave two read errors in consecutive cycles", axi.consecutive_errors > errors_before);
       recover_core("two read errors at once");
 
       // two write responses with errors in consecutive cycles
       clear_flags();
+      errors_before = axi.consecutive_errors;
       w.delete();
       append(w, command_target(TARGET_AREA, STRIDE));
       append(w, command_color(255, 16'h07FF));
@@ -540,6 +561,7 @@
       #(8000);
       read_register(REG_FLAGS, flags);
       expect_equal("drawing error flag after two write errors in consecutive cycles", flags[FLAG_DRAW_ERROR], 1);
+      expect_true("the memory gave two write errors in consecutive cycles", axi.consecutive_errors > errors_before);
       recover_core("two write errors at once");
 
       // normal drawing again
