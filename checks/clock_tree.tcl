@@ -47,8 +47,11 @@ switch $corner {
   }
 }
 
-read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
-read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+# The layout was made with the flow platform's copy of the technology and cell LEF, whose generated via
+# rules the DEF names.
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
 read_lef $kit/sg13g2_sram/lef/$macro_master.lef
 read_liberty $kit/sg13g2_stdcell/lib/$cell_lib
 read_liberty $kit/sg13g2_sram/lib/$macro_lib

@@ -23,8 +23,11 @@ set annotated_min_pct 95.0             ;# pins whose activity comes from the tra
 package require json
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set macro_master RM_IHPSG13_2P_512x32_c2_bm_bist
-read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
-read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+# The layout was made with the flow platform's copy of the technology and cell LEF, whose generated via
+# rules the DEF names.
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
 read_lef $kit/sg13g2_sram/lef/$macro_master.lef
 read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 read_liberty $kit/sg13g2_sram/lib/${macro_master}_typ_1p20V_25C.lib
