@@ -375,7 +375,22 @@ module memory_port
   assign draw_burst_done = draw_data_valid & draw_data_ready & draw_data_last;
 
   // DRAWING WRITE ADDRESS
-  assign draw_write_ready = ~axi_awvalid & ~tracker_full;
+  // A write that overlaps the drawing read still held here comes after that
+  // read (it writes back the span the read fetches), so it waits until the
+  // read is issued. Its address would otherwise reach AXI first, and the read
+  // could then neither go out nor wait for a response that needs its data.
+  logic [5:0] write_final;
+  logic       write_crosses;
+  logic       write_behind_read;
+
+  assign write_crosses = ({1'b0, draw_write_address[5:3]} + {1'b0, draw_write_length}) > 4'd7;
+  assign write_final = draw_write_address[11:6] + {5'b00000, write_crosses};
+  assign write_behind_read = read_pending
+                           & (draw_write_address[31:12] == read_address[31:12])
+                           & ((draw_write_address[11:6] == read_address[11:6])
+                            | (write_final == read_address[11:6])
+                            | (draw_write_address[11:6] == read_last));
+  assign draw_write_ready = ~axi_awvalid & ~tracker_full & ~write_behind_read;
   assign write_take = draw_write_valid & draw_write_ready;
 
   always_ff @(posedge clock) begin
