@@ -272,6 +272,16 @@ package abelia_host;
         fail($sformatf("panel never reached line %0d", line));
     endtask
 
+    // Frame starts are compared to within a pixel clock, since they come from the monitor's own record.
+    task expect_frame_layers(realtime start, string name, string what);
+      string seen = "";
+      foreach (board.shown[i])
+        if (board.shown[i].start > start - PIX_PERIOD && board.shown[i].start < start + PIX_PERIOD)
+          seen = board.layers_shown(board.shown[i].start);
+      expect_true($sformatf("%s: frame from %0.1f ns showed layer settings '%s', expected '%s'", what, start,
+                            seen, name), seen == name);
+    endtask
+
     task wait_panel_idle(realtime timeout);
       realtime limit = $realtime + timeout;
       while (panel.idle_since < 0 && $realtime < limit)

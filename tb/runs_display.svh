@@ -206,6 +206,11 @@
       int ys[$];
       int frames_seen;
       realtime cleared_at;
+      realtime frame_at;
+      realtime frame_time = line_clocks(TIMING_SMALL) * frame_lines(TIMING_SMALL) * PIX_PERIOD;
+      int request_line = TIMING_SMALL.v_sync + TIMING_SMALL.v_back - 1;
+      bit [31:0] layer_two_on = {16'd0, 8'd140, 5'd0, FORMAT_ARGB4444, 1'b1};
+      bit [31:0] layer_two_off = {16'd0, 8'd140, 5'd0, FORMAT_ARGB4444, 1'b0};
       bit busy;
       bit vblank;
       bit standby;
@@ -231,20 +236,53 @@
       wait_frames(1);
 
       // layer enabled in mid-frame: this frame stays as it was, the next one has it whole
+      write_register(REG_LAYER_CTRL + 8, layer_two_on);
       wait_line(3);
       #($urandom_range(1000, 9000));
-      write_register(REG_LAYER_CTRL + 8, {16'd0, 8'd140, 5'd0, FORMAT_ARGB4444, 1'b1});
-      commit("layer 2 on");
+      commit("layer 2 on in mid-frame");
+      frame_at = panel.frame_started;
       wait_frames(2);
+      expect_frame_layers(frame_at, "small timing", "commit in mid-frame");
+      expect_frame_layers(frame_at + frame_time, "layer 2 on in mid-frame", "frame after a commit in mid-frame");
 
-      // a commit after the frame start but before the first active line waits for the next frame
-      wait_line(1);
-      write_register(REG_LAYER_CTRL + 8, {16'd0, 8'd140, 5'd0, FORMAT_ARGB4444, 1'b0});
-      commit("layer 2 off in the vertical blank");
-      expect_true("commit landed between the frame start and the first active line",
-                  panel.line_in_frame >= 1 && panel.line_in_frame < TIMING_SMALL.v_sync + TIMING_SMALL.v_back);
+      // commits in the vertical sync and back porch, before the line-0 request, apply to the coming frame
+      write_register(REG_LAYER_CTRL + 8, layer_two_off);
+      wait_frames(1);
+      commit("layer 2 off in the vertical sync");
+      frame_at = panel.frame_started;
+      expect_true($sformatf("commit in the vertical sync landed %0.0f ns before the line-0 request",
+                            board.line_zero_request(TIMING_SMALL) - last_commit_at),
+                  last_commit_at < board.line_zero_request(TIMING_SMALL) - board.margin);
+      wait_frames(1);
+      expect_frame_layers(frame_at, "layer 2 off in the vertical sync", "commit in the vertical sync");
+
+      write_register(REG_LAYER_CTRL + 8, layer_two_on);
+      wait_line(request_line - 1);
+      #($urandom_range(0, 8000));
+      commit("layer 2 on in the back porch");
+      frame_at = panel.frame_started;
+      expect_true($sformatf("commit in the back porch landed %0.0f ns before the line-0 request",
+                            board.line_zero_request(TIMING_SMALL) - last_commit_at),
+                  last_commit_at < board.line_zero_request(TIMING_SMALL) - board.margin);
+      wait_frames(1);
+      expect_frame_layers(frame_at, "layer 2 on in the back porch", "commit in the back porch");
+
+      // a commit after the line-0 request and before the first active line waits for the next frame
+      write_register(REG_LAYER_CTRL + 8, layer_two_off);
+      wait_line(request_line);
+      #(board.margin + $urandom_range(500, 8000));
+      commit("layer 2 off after the line-0 request");
+      frame_at = panel.frame_started;
+      expect_true($sformatf("commit landed %0.0f ns after the line-0 request and before the first active line",
+                            last_commit_at - board.line_zero_request(TIMING_SMALL)),
+                  last_commit_at > board.line_zero_request(TIMING_SMALL) + board.margin
+                  && panel.line_in_frame == request_line);
       wait_frames(2);
-      write_register(REG_LAYER_CTRL + 8, {16'd0, 8'd140, 5'd0, FORMAT_ARGB4444, 1'b1});
+      expect_frame_layers(frame_at, "layer 2 on in the back porch", "commit after the line-0 request");
+      expect_frame_layers(frame_at + frame_time, "layer 2 off after the line-0 request",
+                          "frame after a commit after the line-0 request");
+
+      write_register(REG_LAYER_CTRL + 8, layer_two_on);
       commit("layer 2 on again");
       wait_frames(2);
 

@@ -21,6 +21,13 @@ package abelia_scoreboard;
 
   typedef bit [23:0] pixels_t[$];
 
+  typedef struct {
+    realtime start;
+    string   layers;               // name of the commit whose layer settings matched
+    int      choices;              // layer settings still possible at the frame end
+    int      lines;                // active lines compared
+  } frame_record_t;
+
   class layer_choice;
     realtime at;
     bit immediate;                 // takes effect at once, not at a frame start
@@ -38,7 +45,7 @@ package abelia_scoreboard;
   endclass
 
   class scoreboard;
-    realtime margin = 1500;        // crossing and acknowledge time allowed around a frame start
+    realtime margin = 1500;        // crossing time allowed around a frame start or line-0 request
 
     layer_choice layer_history[$];
     timing_choice timing_history[$];
@@ -57,6 +64,8 @@ package abelia_scoreboard;
     int line_index;
     timing_choice frame_timings[$];
     layer_choice frame_layers[$];
+    bit layers_chosen;
+    int frame_active_lines;
     int layer_error_line[4];
     int events_seen = 0;
     bit frame_failed;
@@ -68,6 +77,7 @@ package abelia_scoreboard;
     int black_lines = 0;
     int pixels_compared = 0;
     int line_failures = 0;
+    frame_record_t shown[$];
 
     function new();
       layer_choice l = new();
@@ -144,7 +154,6 @@ package abelia_scoreboard;
     function void frame_begin(realtime at, bit first_after_idle);
       realtime limit;
       timing_choice definite_timing;
-      layer_choice definite_layers;
 
       if (in_frame)
         frame_end(0, at);
@@ -176,19 +185,54 @@ package abelia_scoreboard;
           frame_timings.push_back(t);
       end
 
+      layers_chosen = 0;
+      frame_active_lines = 0;
+      frames_checked++;
+    endfunction
+
+    // Core loads the layer set when pix requests line 0, at the end of the hsync of the last
+    // back-porch line. A commit that lands before that request belongs to this frame, so the
+    // choice waits for the first active line, when every such commit is known.
+    function realtime line_zero_request(timing_settings_t t);
+      int clocks = (int'(t.v_sync) + int'(t.v_back) - 1) * line_clocks(t) + int'(t.h_sync);
+      return frame_start + clocks * PIX_PERIOD;
+    endfunction
+
+    function void choose_layers();
+      realtime earliest = line_zero_request(frame_timings[0].timing);
+      realtime latest = earliest;
+      layer_choice definite_layers;
+
+      foreach (frame_timings[i]) begin
+        realtime request = line_zero_request(frame_timings[i].timing);
+        if (request < earliest)
+          earliest = request;
+        if (request > latest)
+          latest = request;
+      end
+
+      frame_layers.delete();
       foreach (layer_history[i]) begin
         layer_choice l = layer_history[i];
-        if (!l.maybe && (l.immediate ? l.at <= at : l.at < at - margin))
+        if (!l.maybe && (l.immediate ? l.at <= frame_start : l.at < earliest - margin))
           definite_layers = l;
       end
       frame_layers.push_back(definite_layers);
       foreach (layer_history[i]) begin
         layer_choice l = layer_history[i];
-        if (!l.immediate && l.at <= at + margin && l.at > definite_layers.at
-            && (l.maybe || l.at >= at - margin))
+        if (!l.immediate && l.at <= latest + margin && l.at > definite_layers.at
+            && (l.maybe || l.at >= earliest - margin))
           frame_layers.push_back(l);
       end
-      frames_checked++;
+      layers_chosen = 1;
+    endfunction
+
+    // Layer settings that a frame showed, or "" when none was told apart from the others
+    function string layers_shown(realtime start);
+      foreach (shown[i])
+        if (shown[i].start == start)
+          return shown[i].choices == 1 && shown[i].lines > 0 ? shown[i].layers : "";
+      return "";
     endfunction
 
     // The frame ends at the next frame start, when the outputs go idle, or when pix reset cuts it.
@@ -197,6 +241,14 @@ package abelia_scoreboard;
       if (!in_frame)
         return;
       in_frame = 0;
+      if (layers_chosen) begin
+        frame_record_t record;
+        record.start = frame_start;
+        record.layers = frame_layers[0].name;
+        record.choices = frame_layers.size();
+        record.lines = frame_active_lines;
+        shown.push_back(record);
+      end
       foreach (frame_timings[i])
         if (line_index == frame_lines(frame_timings[i].timing))
           complete = 1;
@@ -291,6 +343,9 @@ package abelia_scoreboard;
       int first_bad = -1;
       bit [23:0] first_expected;
 
+      if (!layers_chosen)
+        choose_layers();
+      frame_active_lines++;
       note_errors();
       foreach (pixels[x])
         if (pixels[x] != 0)
