@@ -1,6 +1,11 @@
 include = "signoff/abelia_gdc.limits.toml"
 design = "design.json"
 
+# The locked planned size is 66,000 cells, twice the specification's 33,000. This
+# ratio holds the synthesized netlist to 1.5 times the specification's figure.
+[limits]
+size_ratio = 0.75
+
 [files]
 synth = "build/flow/synth.v"
 def = "build/flow/fill.def"
