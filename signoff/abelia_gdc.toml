@@ -27,3 +27,46 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan flops replace the plain ones after the floorplan and the chains are stitched after placement"
+
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["axi_arburst", "axi_arsize", "axi_awburst", "axi_awsize", "axi_awid"]
+reason = "every burst is INCR of 8-byte beats, and every write is a drawing write with ID 6, as the interface note's AXI4 master section states"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_bresp", "axi_rresp"]
+reason = "SLVERR and DECERR both stop the unit, so only bit 1 of a response is read"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["core_rst_n", "pix_rst_n", "ring_rst_n"]
+reason = "each raw reset is asserted asynchronously and released through a two-stage synchronizer in every clock that takes it"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_display.u_handshake.release_toggle", "u_display.u_handshake.request_toggle", "u_display.u_sequencer.fill_toggle", "u_registers.u_commit.acknowledge", "u_registers.u_commit.request", "u_registers.u_core_events.acknowledge", "u_registers.u_core_events.request", "u_registers.u_line.acknowledge", "u_registers.u_line.request", "u_registers.u_pix_events.acknowledge", "u_registers.u_pix_events.request", "u_registers.u_status.acknowledge", "u_registers.u_status.request", "u_registers.u_timing.acknowledge", "u_registers.u_timing.request", "u_registers.u_timing.standby_sent"]
+reason = "request and acknowledge toggles of the handshakes, and the standby level, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_registers.u_commit.list_hold", "u_registers.u_commit.layer_hold"]
+reason = "settings held in ring from the request toggle until its acknowledge, taken in core when the synchronized request changes"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_registers.u_timing.timing_hold"]
+reason = "display timing held in ring until acknowledged, taken in pix when the synchronized request changes"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_registers.u_status.hold", "u_registers.u_line.hold"]
+reason = "status and line snapshots held in the sending domain until acknowledged, taken in ring when the synchronized request changes"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_display.u_handshake.request_frame", "u_display.u_handshake.request_line"]
+reason = "line number and frame mark held in pix with the request toggle, taken in core when the synchronized toggle changes"
