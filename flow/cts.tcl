@@ -4,8 +4,9 @@ source flow/load.tcl
 set block [ord::get_db_block]
 
 # SRAM CLOCK PINS
-# The tree builder would leave the SRAM clock pins right behind the root gates, over a nanosecond ahead of
-# the registers. They are taken off before the tree is built and given leaves of their own after.
+# The tree builder takes no SRAM clock pin for a sink and leaves it behind its root gate, where its arrival
+# depends on the wire alone. The pins are taken off before the tree is built and given leaves of their own
+# after.
 set sram_clocks {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $macro_master} continue

@@ -12,7 +12,8 @@ global_route -congestion_iterations 50 -congestion_report_file $results/global_r
 estimate_parasitics -global_routing
 report_scene_slack
 
-# TIMING REPAIR
+# DESIGN AND TIMING REPAIR
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 add_sram_hold_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin

@@ -55,6 +55,7 @@ set stripe_pitch 75.6
 
 # PLACEMENT
 set place_density 0.62
+set port_buffer sg13g2_buf_4
 set signal_layers Metal2-Metal5
 
 # CLOCK TREE
@@ -66,6 +67,8 @@ set cts_max_sink_slew 0.2              ;# also the limit at the SRAM clock pins
 set sram_clock_lead 1                  ;# tree levels by which the SRAM clock pins lead their registers
 
 # TIMING REPAIR
+set slew_margin 10                     ;# percent of the slew limits kept in hand
+set cap_margin 20                      ;# percent of the capacitance limits kept in hand
 set setup_margin 0.0
 set hold_margin 0.03
 set macro_hold_margin 0.1
