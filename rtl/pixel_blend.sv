@@ -8,13 +8,11 @@ module pixel_blend (
 );
 
   // STAGE 1
-  // s * a + d * (255 - a) is formed as 255 * d + (s - d) * a, one multiply a channel.
+  // s * a + d * (255 - a) plus the rounding term of div255, at most 65,153.
   logic [7:0]  destination_channel [3];
   logic [7:0]  source_channel [3];
-  logic signed [17:0] scaled [3];
-  logic signed [17:0] difference [3];
-  logic signed [17:0] product [3];
-  logic [15:0] product_sum [3];
+  logic [7:0]  inverse;
+  logic [15:0] rounded [3];
 
   assign destination_channel[0] = {destination[15:11], destination[15:13]};
   assign destination_channel[1] = {destination[10:5], destination[10:9]};
@@ -22,30 +20,21 @@ module pixel_blend (
   assign source_channel[0] = source[23:16];
   assign source_channel[1] = source[15:8];
   assign source_channel[2] = source[7:0];
-
-  always_comb begin
-    for (int c = 0; c < 3; c++) begin
-      scaled[c] = $signed({2'b00, destination_channel[c], 8'd0}) - $signed({10'd0, destination_channel[c]});
-      difference[c] = $signed({10'd0, source_channel[c]}) - $signed({10'd0, destination_channel[c]});
-      product[c] = difference[c] * $signed({10'd0, alpha});
-    end
-  end
+  assign inverse = ~alpha;
 
   always_ff @(posedge clock) begin
     for (int c = 0; c < 3; c++) begin
-      product_sum[c] <= 16'(scaled[c] + product[c]);
+      rounded[c] <= source_channel[c] * alpha + destination_channel[c] * inverse + 16'd128;
     end
   end
 
   // STAGE 2
-  logic [16:0] rounded [3];
   logic [16:0] folded [3];
   logic [7:0]  channel [3];
 
   always_comb begin
     for (int c = 0; c < 3; c++) begin
-      rounded[c] = {1'b0, product_sum[c]} + 17'd128;
-      folded[c] = rounded[c] + {8'd0, rounded[c][16:8]};
+      folded[c] = {1'b0, rounded[c]} + {9'd0, rounded[c][15:8]};
       channel[c] = folded[c][15:8];
     end
   end
