@@ -282,6 +282,19 @@ package abelia_host;
                             seen, name), seen == name);
     endtask
 
+    // The first frame that started after a time must show all its active lines from one commit, none black.
+    task expect_frame_whole_after(realtime at, timing_settings_t t, string what);
+      foreach (board.shown[i])
+        if (board.shown[i].start > at) begin
+          frame_record_t f = board.shown[i];
+          expect_true($sformatf("%s: frame from %0.1f ns showed %0d of %0d active lines, %0d of them black, %0s with layer settings '%s'",
+                                what, f.start, f.lines, t.v_active, f.black, f.failed ? "not" : "all", f.layers),
+                      f.lines == t.v_active && f.black == 0 && !f.failed && f.choices == 1 && f.layers != "core reset");
+          return;
+        end
+      fail($sformatf("%s: no frame was shown after %0.1f ns", what, at));
+    endtask
+
     task wait_panel_idle(realtime timeout);
       realtime limit = $realtime + timeout;
       while (panel.idle_since < 0 && $realtime < limit)

@@ -323,6 +323,9 @@
       // a list that ends in a polygon, with the panel in standby
       set_standby(1);
       wait_panel_idle(200000);
+      wait_core(400);
+      read_status(busy, vblank, standby, line);
+      expect_equal("STATUS standby bit before the polygon list", standby, 1);
       list_setup(LIST_AREA, 4096);
       memory_fill_random(TARGET_AREA, 64 * STRIDE);
       w.delete();
@@ -334,6 +337,9 @@
       ys = '{5, 12, 50, 60, 30};
       append(w, command_poly(xs, ys));
       draw(w, "list ending in a polygon", 200000);
+      read_status(busy, vblank, standby, line);
+      expect_equal("STATUS.busy after the polygon list in standby", busy, 0);
+      expect_equal("STATUS standby bit after the polygon list", standby, 1);
       void'(board.check_surface("polygon in standby", TARGET_AREA, STRIDE, 160, 64));
       expect_register(REG_LIST_HEAD, list_tail, '1, " (LIST_HEAD after the polygon list)");
     endtask

@@ -166,6 +166,7 @@
       wait_idle(200000, "drawing after a core reset");
       void'(board.check_surface("drawing after a core reset", TARGET_AREA, STRIDE, 1024, 64));
       wait_frames(2);
+      expect_frame_whole_after(release_at, TIMING_SMALL, "first frame after a core reset alone");
 
       // pix reset alone, with a commit landing in the first ring edge after it
       memory_fill_random(TARGET_AREA, 64 * STRIDE);
@@ -251,7 +252,9 @@
     endtask
 
     // RESETS ACROSS THE COMMIT AND STATUS TRANSFERS
-    // The reset is asserted in each core cycle around the edge at which the commit is taken.
+    // The reset is asserted in each core cycle around the edge at which the commit is taken. A ring
+    // reset is also asserted in each ring cycle before that edge and after it, up to the end of the
+    // synchronous clear two ring cycles after the reset.
     task run_reset_commit();
       int count = 24;
       int panel_count = 12;
@@ -265,9 +268,16 @@
       realtime at;
       realtime edge_time;
       int tag;
+      int ring_cycles[7] = '{-3, -2, -1, 2, 3, 4, 5};
+      int ring_resets;
+      realtime ring_offsets[$];
 
       void'($value$plusargs("trials=%d", count));
       void'($value$plusargs("panel_trials=%d", panel_count));
+      for (int i = 0; i < panel_count; i++)
+        ring_offsets.push_back((i - 2) * core_period);
+      foreach (ring_cycles[r])
+        ring_offsets.push_back(ring_cycles[r] * RING_PERIOD);
       axi.configure(100, 3, 8, 0, 0);
       memory_fill_random(TARGET_AREA, 16 * STRIDE);
       for (int k = 0; k < 2; k++)
@@ -285,7 +295,7 @@
       working_tail = list_tail;
       set_standby(0);
       wait_frames(1);
-      for (int i = 0; i < panel_count; i++) begin
+      foreach (ring_offsets[i]) begin
         bit [31:0] saved[256];
         words_t w;
         int old_tail = working_tail;
@@ -301,14 +311,17 @@
         wait_line(3);
         edge_time = ring_edge_after($realtime + 8 * RING_PERIOD);
         write_at_edge(REG_COMMIT, 0, edge_time, tag);
+        ring_resets = resets.count[2];
         fork
           begin
-            #(edge_time - $realtime - 2 * core_period + i * core_period + 0.25);
+            #(edge_time - $realtime + ring_offsets[i] + 0.25);
             resets.pulse(0, 0, 1);
           end
         join_none
         wait_tag_outcome(tag, at, 1);
         commit_to_board(at > 0 ? at : edge_time, $sformatf("commit under ring reset %0d", i), 1);
+        while (resets.count[2] == ring_resets)
+          @(posedge pins.ring_clk);
         after_ring_reset();
         shadow_reset();
         set_standby(0);
@@ -322,7 +335,7 @@
           model.run_list(chunks[run_chunks]);
           run_chunks++;
         end
-        void'(board.check_surface($sformatf("after ring reset %0d", i), TARGET_AREA, STRIDE, 4 * panel_count, 3));
+        void'(board.check_surface($sformatf("after ring reset %0d", i), TARGET_AREA, STRIDE, 4 * ring_offsets.size(), 3));
         rewrite_shadows(saved);
       end
       commit("after the ring reset trials");
@@ -331,7 +344,7 @@
         model.run_list(chunks[run_chunks]);
         run_chunks++;
       end
-      void'(board.check_surface("after the ring reset trials", TARGET_AREA, STRIDE, 4 * panel_count, 3));
+      void'(board.check_surface("after the ring reset trials", TARGET_AREA, STRIDE, 4 * ring_offsets.size(), 3));
 
       // pix reset across a commit of new timing: after it the panel has lost every timing
       for (int i = 0; i < panel_count; i++) begin
@@ -466,11 +479,13 @@
         #(mark - $realtime - 3 * core_period + offset * core_period + 0.25);
         resets.pulse(core, !core, 0);
         if (core) begin
+          realtime release_at = $realtime;
           wait_core(50);
           wait_idle(3000, $sformatf("STATUS.busy after core reset %0d against a line", i));
           commit($sformatf("layers again after core reset %0d", i));
           clear_flags();
-          wait_frames(3);
+          wait_frames(2);
+          expect_frame_whole_after(release_at, TIMING_A, $sformatf("frame after core reset %0d against a line", i));
         end
         else begin
           wait_core(300);

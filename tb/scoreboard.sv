@@ -26,6 +26,8 @@ package abelia_scoreboard;
     string   layers;               // name of the commit whose layer settings matched
     int      choices;              // layer settings still possible at the frame end
     int      lines;                // active lines compared
+    int      black;                // black lines let through after a core reset
+    bit      failed;
   } frame_record_t;
 
   class layer_choice;
@@ -66,6 +68,7 @@ package abelia_scoreboard;
     layer_choice frame_layers[$];
     bit layers_chosen;
     int frame_active_lines;
+    int frame_black_lines;
     int layer_error_line[4];
     int events_seen = 0;
     bit frame_failed;
@@ -187,6 +190,7 @@ package abelia_scoreboard;
 
       layers_chosen = 0;
       frame_active_lines = 0;
+      frame_black_lines = 0;
       frames_checked++;
     endfunction
 
@@ -247,6 +251,8 @@ package abelia_scoreboard;
         record.layers = frame_layers[0].name;
         record.choices = frame_layers.size();
         record.lines = frame_active_lines;
+        record.black = frame_black_lines;
+        record.failed = frame_failed;
         shown.push_back(record);
       end
       foreach (frame_timings[i])
@@ -382,6 +388,7 @@ package abelia_scoreboard;
       end
       if (black && black_from >= 0 && start >= black_from && frame_start < black_frame_limit) begin
         black_lines++;
+        frame_black_lines++;
         return;
       end
       line_failures++;
