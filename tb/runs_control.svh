@@ -192,6 +192,38 @@
         expect_register(REG_LAYER3_STRIDE, 0, '1, " after back-to-back frames across a ring reset");
         expect_register(REG_ID, BLOCK_ID, '1, " after back-to-back frames across a ring reset");
       end
+
+      // line counter through a frame of 532 short lines, so that every bit of it is seen set and clear
+      begin
+        timing_settings_t tall = '{h_sync: 11'd4, h_back: 11'd4, h_active: 11'd16, h_front: 11'd16,
+                                   v_sync: 10'd2, v_back: 10'd3, v_active: 10'd520, v_front: 10'd7};
+        bit [9:0] ones = 0;
+        bit [9:0] zeros = 0;
+        int reads = 0;
+        int frames_before;
+        set_timing(tall);
+        commit("tall frame");
+        set_standby(0);
+        wait_frames(1);
+        frames_before = panel.frames;
+        while (panel.frames == frames_before) begin
+          int seen;
+          read_status(busy, vblank, standby, line);
+          seen = panel.line_in_frame;
+          reads++;
+          ones |= 10'(line);
+          zeros |= ~10'(line);
+          expect_true($sformatf("STATUS line counter %0d against panel line %0d", line, seen),
+                      line == seen || line + 1 == seen || (seen == 0 && line == frame_lines(tall) - 1));
+          if (line == seen)
+            expect_equal($sformatf("STATUS vertical blank bit in line %0d", line), vblank,
+                         line < tall.v_sync + tall.v_back || line >= tall.v_sync + tall.v_back + tall.v_active);
+          ring.idle($urandom_range(0, 12));
+        end
+        expect_equal($sformatf("line counter bits seen set in %0d reads", reads), ones, 10'h3FF);
+        expect_equal($sformatf("line counter bits seen clear in %0d reads", reads), zeros, 10'h3FF);
+        set_standby(1);
+      end
     endtask
 
     // COMMIT

@@ -368,6 +368,44 @@
       memory_fill_random(32'h04C0_0FF0, 64 * 1032);
       list_setup(LIST_AREA, 1024);
 
+      // spans of two 64-byte blocks read again while their write has no response
+      begin
+        words_t w;
+        int saved_min = axi.write_latency_min;
+        int saved_max = axi.write_latency_max;
+        axi.write_latency_min = 40;
+        axi.write_latency_max = 80;
+        append(w, command_target(targets[0], strides[0]));
+        append(w, command_color(150, 16'($urandom)));
+        for (int y = 2; y < 10; y++) begin
+          int row = int'((targets[0] + y * strides[0]) % 64);
+          int x = ((104 - row) % 64) / 2 + 32 * (y % 3);
+          int width = 16 + y;
+          append(w, command_blend($urandom_range(60, 255), 32'h04C0_0FF0, 1032, y, y, x, y, width, 1));
+          append(w, command_blend($urandom_range(60, 255), 32'h04C0_0FF0, 1032, 2 * y, y, x, y, width, 1));
+          append(w, command_line(x, y, x + width - 1, y));
+          append(w, command_copy(targets[0], strides[0], x, y, x + 200, y, width, 1));
+          append(w, command_blend($urandom_range(60, 255), 32'h04C0_0FF0, 1032, 3 * y, y, x + 200, y, width, 1));
+        end
+
+        // empty boxes, and a polygon whose last edge is horizontal
+        append(w, command_color(255, 16'($urandom)));
+        append(w, command_rect(5, 12, 0, 4));
+        append(w, command_rect(5, 12, 7, 0));
+        append(w, command_copy(32'h0480_0FF8, 1016, 3, 3, 40, 14, 0, 6));
+        append(w, command_blend(200, 32'h04C0_0FF0, 1032, 3, 3, 40, 14, 9, 0));
+        append(w, command_color(120, 16'($urandom)));
+        begin
+          int xs[$] = '{380, 470, 400};
+          int ys[$] = '{20, 60, 60};
+          append(w, command_poly(xs, ys));
+        end
+        draw(w, "directed spans, empty boxes and a polygon", 4.0e6);
+        void'(board.check_surface("directed spans, empty boxes and a polygon", targets[0], strides[0], widths[0], 64));
+        axi.write_latency_min = saved_min;
+        axi.write_latency_max = saved_max;
+      end
+
       for (int n = 0; n < lists; n++) begin
         words_t w;
         int s = $urandom_range(1);
