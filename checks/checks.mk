@@ -10,7 +10,7 @@ FINAL_SPEF_FAST ?= $(FLOW_DIR)/fill_fast.spef
 FINAL_SPEF_TYPICAL ?= $(FLOW_DIR)/fill_typical.spef
 SDC_FUNC ?= constraints/abelia_gdc.func.sdc
 SDC_SHIFT ?= constraints/abelia_gdc.shift.sdc
-HOLD_LOGS ?= $(FLOW_DIR)/cts.log
+HOLD_LOGS ?= $(FLOW_DIR)/cts.log $(FLOW_DIR)/global_route.log $(FLOW_DIR)/detail_route.log
 SIGNOFF_CONFIG ?= signoff/abelia_gdc.toml
 
 # TOOLS AND MODELS

@@ -264,11 +264,12 @@ if {$corner eq "slow"} {
       set worst [list $slew [get_full_name $pin]]
     }
     if {$slew > $macro_slew_limit} {
-      miss [format "%s %s: clock slew %.3f ns at %s over %.1f ns" $mode $corner $slew \
+      miss [format "%s %s: clock slew %.3f ns at %s over %.3f ns" $mode $corner $slew \
             [get_full_name $pin] $macro_slew_limit]
     }
   }
-  puts [format "CLOCK_TREE %s %s: worst macro clock slew %.3f ns at %s" $mode $corner {*}$worst]
+  puts [format "CLOCK_TREE %s %s: worst macro clock slew %.3f ns at %s, limit %.3f ns" $mode $corner {*}$worst \
+        $macro_slew_limit]
 }
 
 # CLOCK PATH SLEW
