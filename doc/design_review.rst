@@ -27,9 +27,9 @@ a statement wrong. Bench runs are named test=NAME.
      - The destination is written into the span buffer once and the source
        is blended into it on its way to AXI W. The full loop stays for lines
        and polygon edges.
-     - test=workload: blend_rate_per_lane, and a blended copy with an
-       unthrottled AXI model and the panel in standby reaches two pixels a
-       cycle
+     - test=workload: blend_rate_per_lane. test=commit: a blended copy
+       with an unthrottled AXI model and the panel in standby reaches two
+       pixels a cycle
    * - R2
      - 64-bit read beats went into 32-bit macro ports with no landing
        storage, so the read channel took a beat every other cycle. A
@@ -58,7 +58,7 @@ a statement wrong. Bench runs are named test=NAME.
      - serious
      - No separate wake. The gates stay open while a commit is pending, for
        two cycles after it lands, and while head differs from tail.
-     - test=wake: a new tail committed into an idle, gated core at every
+     - test=commit: a new tail committed into an idle, gated core at every
        ring-to-core phase, and the list must start
    * - R5
      - A wake controller clocked early beside the root gates was 0.75 to
@@ -76,9 +76,10 @@ a statement wrong. Bench runs are named test=NAME.
      - serious
      - The sending half of every crossing is cleared by the receiver's
        reset, never by the sender's own.
-     - test=resets: each reset in each cycle of every handshake (commit,
-       status, line request, buffer filled and released), old or new values
-       and never a mix
+     - test=reset_commit (commit and status) and test=reset_lines (line
+       request, buffer filled and released): each reset in each cycle of the
+       handshake, old or new values and never a mix. test=resets: each reset
+       alone in mid-traffic
    * - R7
      - Frames were marked only by valid and a word count. After a ring
        reset the node could take a data word as a header and stay two words
@@ -97,7 +98,7 @@ a statement wrong. Bench runs are named test=NAME.
      - A ring-side pending bit is set on commit and cleared only by the
        snapshot that carries its acknowledge. Flag events cross as set-only
        toggles, and flags are cleared in the ring domain.
-     - test=flags: STATUS read in the first frame after a commit, and a
+     - test=commit: STATUS read in the first frame after a commit, and a
        flag cleared while a snapshot is in flight
    * - R9
      - An 80 um gap with a 40 um halo on each macro left no placement row,
@@ -134,8 +135,9 @@ a statement wrong. Bench runs are named test=NAME.
      - The fetch gate is held open while the pixel processor is busy or has
        AXI outstanding. The draw gate is held open while a command fetch is
        outstanding or the command FIFO is not empty.
-     - test=wake: commands with long setup and commands that straddle the
-       tail, with the panel in standby
+     - test=standby: a list ending in a polygon with the panel in standby,
+       busy falls. test=draw: a command that straddles the tail, with the
+       panel in standby
    * - C2
      - A commit in mid-frame changed layer settings in core at once. The
        compositor could wait for a layer whose fetcher never started, which
@@ -145,8 +147,10 @@ a statement wrong. Bench runs are named test=NAME.
      - An active layer set in core is loaded from the committed copy at
        frame start, before line 0 is fetched. Only the list tail takes
        effect on commit.
-     - test=layers: layer enables and bases committed at random points in
-       the frame, every frame checked against one layer set
+     - test=standby: layers committed in mid-frame, in the vertical sync,
+       in the back porch and after the line-0 request, each frame checked
+       against one layer set. test=reset_commit: layer enables and bases
+       committed under ring resets
    * - C3
      - A core reset alone lost what ring and pix waited on. The pending bit
        was never cleared, so busy stayed 1, and a lost line request left pix
@@ -155,9 +159,10 @@ a statement wrong. Bench runs are named test=NAME.
      - The core reset is brought into the ring domain, where it clears the
        pending bit and sets the core-reset flag. Line requests and buffer
        ownership restart at the next frame start on both sides.
-     - test=resets: core reset with a commit pending and with a line in
-       flight, busy falls, flag 6 is set, and display resumes at the next
-       frame
+     - test=resets: core reset in mid-traffic with a commit landing as it
+       ends, busy falls, flag 6 is set, and the next frame is whole.
+       test=reset_commit: core reset in each cycle around a commit.
+       test=reset_lines: core reset with a line in flight, next frame whole
    * - C4
      - New display timing could not reach pix in standby, because its
        receiver sat behind the closed gate, so the first frame after standby
@@ -175,13 +180,15 @@ a statement wrong. Bench runs are named test=NAME.
      - Registers that feed a holding register are cleared synchronously to
        their own clock. The minimum reset length of 200 ns includes the
        extra cycle.
-     - test=resets: each reset at 200 ns in each cycle of each transfer,
-       from a random start state
+     - test=reset_commit: each reset at 200 ns in each core cycle around
+       the commit, and a ring reset in each ring cycle of it. test=resets:
+       each reset from a random start state
    * - C6
      - Two core events in consecutive cycles flipped an event toggle twice,
        so ring saw no change and the flag was never set.
      - serious
      - A sticky bit per event in the sender, and the toggle flips only after
        the previous flip was acknowledged. Events in between merge.
-     - test=flags: events in consecutive cycles and in every cycle, each
-       flag set at least once
+     - test=errors: two error responses in consecutive cycles, on R and
+       on B, each flag set. test=commit: flag clears raced against their
+       events
