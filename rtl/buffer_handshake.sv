@@ -20,6 +20,7 @@ module buffer_handshake
 );
 
   logic [1:0] fill_seen;
+  logic [1:0] released;        // pairs given back, counted under the pix reset
   logic [1:0] filled;
   logic [1:0] wanted;          // a requested line still to be shown from the pair
   logic [1:0] outstanding;     // requested and not yet released
@@ -44,7 +45,8 @@ module buffer_handshake
     .q (fill_seen[1])
   );
 
-  assign filled = fill_seen ^ release_toggle;
+  // Ownership is kept in pix registers, because the release toggle is cleared by a core reset.
+  assign filled = fill_seen ^ released;
   assign line_ready = wanted & filled;
 
   // A filled pair that no line is waiting for goes straight back to core.
@@ -57,6 +59,8 @@ module buffer_handshake
 
   // SENDING HALVES
   // Cleared by the core reset, so that a pix reset alone never fakes a request or a release.
+  // The release toggle is a copy of the pix release count. It takes the copy again when a core
+  // reset ends, which tells core which pairs pix still holds.
   always_ff @(posedge clock or negedge core_reset_n) begin
     if (!core_reset_n) begin
       core_ready <= 1'b0;
@@ -73,7 +77,7 @@ module buffer_handshake
         request_line <= next_line;
         request_frame <= frame_due;
       end
-      release_toggle <= release_toggle ^ release_now;
+      release_toggle <= released ^ release_now;
     end
   end
 
@@ -91,21 +95,24 @@ module buffer_handshake
   end
 
   // PAIR STATE
-  // After a core reset no line is requested until the next frame start.
+  // After a core reset no line is requested until the next frame start. A request that core
+  // has not filled is dropped with the reset, while a filled line is still shown.
   always_ff @(posedge clock) begin
-    if (!reset_n || !core_ready) begin
+    if (!reset_n) begin
+      released <= '0;
       wanted <= '0;
       outstanding <= '0;
     end else begin
+      released <= released ^ release_now;
       for (int p = 0; p < 2; p++) begin
         if (send && request_pair == 1'(p)) begin
           wanted[p] <= 1'b1;
           outstanding[p] <= 1'b1;
         end else begin
-          if (active_end && pair == 1'(p)) begin
+          if ((active_end && pair == 1'(p)) || (!core_ready && !filled[p])) begin
             wanted[p] <= 1'b0;
           end
-          if (release_now[p]) begin
+          if (release_now[p] || (!core_ready && !filled[p])) begin
             outstanding[p] <= 1'b0;
           end
         end
