@@ -229,9 +229,10 @@ module abelia_gdc
   logic             draw_read_ready;
   logic [31:0]      draw_read_address;
   logic [2:0]       draw_read_length;        // beats minus one
-  logic             draw_data_valid;
-  logic             draw_data_ready;
-  logic [31:0]      draw_data;
+  logic             draw_read_source;        // lands on the source stream
+  logic [1:0]       draw_data_valid;         // destination and source streams
+  logic [1:0]       draw_data_ready;
+  logic [63:0]      draw_data;               // source word in the upper half
   logic             draw_write_valid;
   logic             draw_write_ready;
   logic [31:0]      draw_write_address;
@@ -297,6 +298,7 @@ module abelia_gdc
     .draw_read_ready,
     .draw_read_address,
     .draw_read_length,
+    .draw_read_source,
     .draw_data_valid,
     .draw_data_ready,
     .draw_data,
@@ -382,6 +384,7 @@ module abelia_gdc
     .draw_read_ready,
     .draw_read_address,
     .draw_read_length,
+    .draw_read_source,
     .draw_data_valid,
     .draw_data_ready,
     .draw_data,

@@ -12,6 +12,7 @@ module landing_fifo (
   input  logic        push_error,
   output logic        accept,         // the offered beat is pushed in this cycle
   output logic        room_next,      // a beat offered in the next cycle will be pushed
+  input  logic        draw_leaves,    // a drawing word at the head in the next cycle is taken
 
   // DRAIN
   input  logic        pop,
@@ -69,11 +70,15 @@ module landing_fifo (
 
   // SPACE
   // A beat needs a whole slot, and the slot of a half-read beat frees only
-  // when its high word leaves. Words of a layer always drain in the next
-  // cycle, so such a head counts as leaving when room is predicted.
+  // when its high word leaves. Layer and command words always drain in the
+  // next cycle, and a drawing word does when the memory port says so, so
+  // such a head counts as leaving when room is predicted.
+  logic head_leaves;
+
+  assign head_leaves = layer[read_slot_next] | ~select[read_slot_next] | draw_leaves;
   assign accept = offer & ((words < 4'd7) | ((words == 4'd7) & pop));
   assign push = accept;
-  assign room_next = (words_next < 4'd7) | ((words_next == 4'd7) & layer[read_slot_next]);
+  assign room_next = (words_next < 4'd7) | ((words_next == 4'd7) & head_leaves);
 
   // HEAD WORD
   // An empty FIFO hands the low word of the offered beat straight to the

@@ -58,9 +58,10 @@ module memory_port
   output logic        draw_read_ready,
   input  logic [31:0] draw_read_address,
   input  logic [2:0]  draw_read_length,
-  output logic        draw_data_valid,
-  input  logic        draw_data_ready,
-  output logic [31:0] draw_data,
+  input  logic        draw_read_source,     // lands on the source stream
+  output logic [1:0]  draw_data_valid,      // destination and source streams
+  input  logic [1:0]  draw_data_ready,
+  output logic [63:0] draw_data,            // source word in the upper half
   input  logic        draw_write_valid,
   output logic        draw_write_ready,
   input  logic [31:0] draw_write_address,
@@ -76,7 +77,7 @@ module memory_port
   output logic        draw_error_event
 );
 
-  localparam int DRAW_READS = 4;            // drawing read bursts in flight
+  localparam int DRAW_READS = 6;            // drawing read bursts in flight
 
   assign axi_arsize = 3'd3;
   assign axi_arburst = 2'b01;
@@ -88,6 +89,7 @@ module memory_port
   logic        read_pending;
   logic [31:0] read_address;
   logic [2:0]  read_length;
+  logic        read_source;
   logic [5:0]  read_last;                   // bits 11:6 of the last block
   logic        read_crosses;                // the burst runs into the next block
   logic        read_take;
@@ -95,7 +97,7 @@ module memory_port
   logic [2:0]  reads_in_flight;
   logic        draw_candidate;
   logic        draw_grant;
-  logic        draw_burst_done;
+  logic [1:0]  draw_burst_done;
   logic        write_take;
   logic        tracker_full;
   logic        tracker_empty;
@@ -109,6 +111,7 @@ module memory_port
     if (read_take) begin
       read_address <= draw_read_address;
       read_length <= draw_read_length;
+      read_source <= draw_read_source;
       read_last <= draw_read_address[11:6] + {5'b00000, read_crosses};
     end
   end
@@ -119,7 +122,7 @@ module memory_port
       reads_in_flight <= '0;
     end else begin
       read_pending <= read_take | (read_pending & ~draw_grant);
-      reads_in_flight <= reads_in_flight + {2'b00, draw_grant} - {2'b00, draw_burst_done};
+      reads_in_flight <= reads_in_flight + {2'b00, draw_grant} - {2'b00, draw_burst_done[0]} - {2'b00, draw_burst_done[1]};
     end
   end
 
@@ -172,14 +175,15 @@ module memory_port
   assign layer_index = {pair_pick[pair], pair};
   assign layer_any = |pair_ready;
 
-  // Command and drawing reads share FIFO 0 and FIFO 1 with the layer
-  // pairs. Each waits while its pair still has bursts of the line to issue,
-  // so that it cannot take a share of the drain and stretch the line fetch.
+  // Command reads and drawing destinations share FIFO 0 with layers 0 and
+  // 2, drawing sources FIFO 1 with layers 1 and 3. Each waits while its
+  // pair still has bursts of the line to issue, so that it cannot take a
+  // share of the drain and stretch the line fetch.
   logic command_ready;
   logic draw_ready;
 
   assign command_ready = command_request & ~pair_pending[0];
-  assign draw_ready = draw_candidate & ~pair_pending[1];
+  assign draw_ready = draw_candidate & ~pair_pending[read_source];
   assign command_wins = ~layer_any & command_ready;
   assign draw_wins = ~layer_any & ~command_ready & draw_ready;
 
@@ -204,7 +208,7 @@ module memory_port
       end else if (command_grant) begin
         last_fifo <= 1'b0;
       end else if (draw_grant) begin
-        last_fifo <= 1'b1;
+        last_fifo <= read_source;
       end
     end
   end
@@ -224,6 +228,33 @@ module memory_port
         axi_araddr <= read_address;
         axi_arlen <= {5'b00000, read_length};
       end
+    end
+  end
+
+  // DRAWING ROUTES
+  // Drawing reads share one ID and return in order, so the FIFO of each
+  // granted burst is queued until its last beat arrives.
+  logic [7:0] route;
+  logic [2:0] route_write;
+  logic [2:0] route_read;
+  logic       route_fifo;
+  logic       route_done;
+
+  assign route_fifo = route[route_read];
+
+  always_ff @(posedge clock) begin
+    if (draw_grant) begin
+      route[route_write] <= read_source;
+    end
+  end
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      route_write <= '0;
+      route_read <= '0;
+    end else begin
+      route_write <= route_write + {2'b00, draw_grant};
+      route_read <= route_read + {2'b00, route_done};
     end
   end
 
@@ -251,6 +282,7 @@ module memory_port
   logic        beat_fifo_next;
 
   assign take = axi_rvalid & axi_rready;
+  assign route_done = take & axi_rlast & (axi_rid == ID_DRAW_READ);
 
   always_comb begin
     known = 1'b1;
@@ -273,7 +305,10 @@ module memory_port
         take_layer = 1'b1;
         take_select = 1'b1;
       end
-      4'd5: take_fifo = 1'b1;
+      4'd5: begin
+        take_fifo = route_fifo;
+        take_select = 1'b1;
+      end
       default: known = 1'b0;
     endcase
   end
@@ -306,8 +341,10 @@ module memory_port
   end
 
   // LANDING FIFOS
-  // FIFO 0 takes command words and layers 0 and 2, FIFO 1 drawing reads and
-  // layers 1 and 3. Only drawing words can wait at the head.
+  // FIFO 0 takes command words, drawing destinations and layers 0 and 2,
+  // FIFO 1 drawing sources and layers 1 and 3. A word that is not a layer's
+  // is a drawing word when its select bit is set. Only drawing words can
+  // wait at the head.
   logic [1:0]  pop;
   logic [1:0]  head_valid;
   logic [31:0] head_data [2];
@@ -315,8 +352,10 @@ module memory_port
   logic [1:0]  head_select;
   logic [1:0]  head_last;
   logic [1:0]  head_error;
-  logic        draw_free;
-  logic        draw_load;
+  logic [1:0]  head_draw;
+  logic [1:0]  draw_free;
+  logic [1:0]  draw_load;
+  logic [1:0]  draw_leaves;
 
   for (genvar f = 0; f < 2; f++) begin : g_fifo
     landing_fifo u_fifo (
@@ -330,6 +369,7 @@ module memory_port
       .push_error (beat_error),
       .accept (accept[f]),
       .room_next (room_next[f]),
+      .draw_leaves (draw_leaves[f]),
       .pop (pop[f]),
       .head_valid (head_valid[f]),
       .head_data (head_data[f]),
@@ -340,35 +380,59 @@ module memory_port
     );
   end
 
-  assign draw_free = ~draw_data_valid | draw_data_ready;
-  assign pop[0] = head_valid[0];
-  assign pop[1] = head_valid[1] & (head_layer[1] | draw_free);
-  assign draw_load = pop[1] & ~head_layer[1];
+  assign head_draw = ~head_layer & head_select;
+  assign pop = head_valid & (~head_draw | draw_free);
+  assign draw_load = pop & head_draw;
 
   assign layer_word[0] = pop[0] & head_layer[0] & ~head_select[0];
   assign layer_word[1] = pop[1] & head_layer[1] & ~head_select[1];
   assign layer_word[2] = pop[0] & head_layer[0] & head_select[0];
   assign layer_word[3] = pop[1] & head_layer[1] & head_select[1];
-  assign command_word = pop[0] & ~head_layer[0];
+  assign command_word = pop[0] & ~head_layer[0] & ~head_select[0];
   assign word_data = head_data;
   assign word_last = head_last;
   assign word_error = head_error;
 
   // DRAWING READ DATA
-  logic draw_data_last;
+  // Each stream holds two words: the one offered and a spare. A word leaves
+  // its landing FIFO whenever the spare is free, so a FIFO holding seven
+  // words still has room for the next beat, and the read channel does not
+  // pause at every change of stream.
+  logic [1:0]  draw_data_last;
+  logic [31:0] spare_data [2];
+  logic [1:0]  spare_last;
+  logic [1:0]  spare_valid;
+  logic [1:0]  spare_valid_next;
+  logic [1:0]  offer_free;
 
-  always_ff @(posedge clock) begin
-    if (draw_load) begin
-      draw_data <= head_data[1];
-      draw_data_last <= head_last[1];
+  assign offer_free = ~draw_data_valid | draw_data_ready;
+  assign draw_free = ~spare_valid;
+  assign spare_valid_next = ~offer_free & (spare_valid | draw_load);
+  assign draw_leaves = ~spare_valid_next;
+
+  for (genvar f = 0; f < 2; f++) begin : g_draw
+    always_ff @(posedge clock) begin
+      if (offer_free[f] && spare_valid[f]) begin
+        draw_data[32*f +: 32] <= spare_data[f];
+        draw_data_last[f] <= spare_last[f];
+      end else if (offer_free[f] && draw_load[f]) begin
+        draw_data[32*f +: 32] <= head_data[f];
+        draw_data_last[f] <= head_last[f];
+      end
+      if (!offer_free[f] && draw_load[f]) begin
+        spare_data[f] <= head_data[f];
+        spare_last[f] <= head_last[f];
+      end
     end
-  end
 
-  always_ff @(posedge clock or negedge reset_n) begin
-    if (!reset_n) begin
-      draw_data_valid <= 1'b0;
-    end else if (draw_free) begin
-      draw_data_valid <= draw_load;
+    always_ff @(posedge clock or negedge reset_n) begin
+      if (!reset_n) begin
+        draw_data_valid[f] <= 1'b0;
+        spare_valid[f] <= 1'b0;
+      end else begin
+        draw_data_valid[f] <= ~offer_free[f] | spare_valid[f] | draw_load[f];
+        spare_valid[f] <= spare_valid_next[f];
+      end
     end
   end
 
@@ -469,7 +533,7 @@ module memory_port
   // DRAWING ERRORS
   logic error_seen;
 
-  assign error_seen = (write_response & (axi_bresp >= 2'b10)) | (draw_load & head_error[1]);
+  assign error_seen = (write_response & (axi_bresp >= 2'b10)) | |(draw_load & head_error);
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin

@@ -19,10 +19,13 @@ module pixel_datapath
   input  chunk_t      chunk,
 
   // READ DATA
-  input  logic        draw_data_valid,
-  output logic        draw_data_ready,
-  input  logic [31:0] draw_data,
-  input  logic        tag_valid,
+  input  logic [1:0]  draw_data_valid,    // destination and source streams
+  output logic [1:0]  draw_data_ready,
+  input  logic [63:0] draw_data,
+  input  logic        dest_tag_valid,
+  input  logic [2:0]  dest_tag_beats,     // beats minus one
+  output logic        dest_tag_pop,
+  input  logic        tag_valid,          // source stream
   input  read_tag_t   tag,
   output logic        tag_pop,
 
@@ -42,7 +45,7 @@ module pixel_datapath
   output logic [15:0] pack_pixels [WIDTH],
   input  logic        packer_idle,
   input  logic        beat_valid,         // packed source beats of a blended copy
-  output logic        beat_ready,
+  output logic        beat_ready,         // the beat's second word is issued
   input  logic [63:0] beat_data,
   input  logic [3:0]  beat_strobe,
   input  logic        beat_last,
@@ -94,37 +97,52 @@ module pixel_datapath
   assign slot_ready = (slots_filled != slots_used);
 
   // READ DATA ROUTING
-  logic [3:0] word;
-  logic       route_dest;
-  logic       route_source;
-  logic       route_stream;
-  logic       word_take;
-  logic       source_ready;
-  logic       stream_ready;
+  // Destination words fill span-buffer slots. The source stream carries
+  // copy sources and RLE stream words, told apart by their tags.
+  logic [31:0] dest_data;
+  logic [31:0] source_data;
+  logic [3:0]  dest_word;
+  logic [3:0]  word;
+  logic        route_source;
+  logic        route_stream;
+  logic        dest_take;
+  logic        word_take;
+  logic        source_ready;
+  logic        stream_ready;
 
-  assign route_dest = tag_valid & (tag.kind == TAG_DEST);
+  assign dest_data = draw_data[31:0];
+  assign source_data = draw_data[63:32];
   assign route_source = tag_valid & (tag.kind == TAG_SOURCE);
   assign route_stream = tag_valid & (tag.kind == TAG_STREAM);
-  assign fill_valid = draw_data_valid & route_dest & ~abort;
-  assign fill_address = {2'b00, slots_filled[SLOT_BITS-1:0], word};
-  assign fill_data = draw_data;
-  assign draw_data_ready = abort
-                         | (route_dest & fill_ready)
-                         | (route_source & source_ready)
-                         | (route_stream & stream_ready);
-  assign word_take = draw_data_valid & draw_data_ready;
+  assign fill_valid = draw_data_valid[0] & dest_tag_valid & ~abort;
+  assign fill_address = {2'b00, slots_filled[SLOT_BITS-1:0], dest_word};
+  assign fill_data = dest_data;
+  assign draw_data_ready[0] = abort | (dest_tag_valid & fill_ready);
+  assign draw_data_ready[1] = abort
+                            | (route_source & source_ready)
+                            | (route_stream & stream_ready);
+  assign dest_take = draw_data_valid[0] & draw_data_ready[0];
+  assign word_take = draw_data_valid[1] & draw_data_ready[1];
+  assign dest_tag_pop = dest_take & dest_tag_valid & (dest_word == {dest_tag_beats, 1'b1});
   assign tag_pop = word_take & tag_valid & (word == {tag.beats, 1'b1});
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
+      dest_word <= '0;
       word <= '0;
       slots_filled <= '0;
     end else if (abort) begin
+      dest_word <= '0;
       word <= '0;
-    end else if (word_take && tag_valid) begin
-      word <= tag_pop ? 4'd0 : word + 1'b1;
-      if (tag_pop && route_dest) begin
+    end else begin
+      if (dest_take && dest_tag_valid) begin
+        dest_word <= dest_tag_pop ? 4'd0 : dest_word + 1'b1;
+      end
+      if (dest_tag_pop) begin
         slots_filled <= slots_filled + 1'b1;
+      end
+      if (word_take && tag_valid) begin
+        word <= tag_pop ? 4'd0 : word + 1'b1;
       end
     end
   end
@@ -134,8 +152,8 @@ module pixel_datapath
   logic [15:0] run_color;
 
   assign stream_ready = stream_discard | (run == 13'd0);
-  assign stream_loaded = draw_data_valid & route_stream & ~stream_discard & (run == 13'd0);
-  assign stream_extra = draw_data[27:16];
+  assign stream_loaded = draw_data_valid[1] & route_stream & ~stream_discard & (run == 13'd0);
+  assign stream_extra = source_data[27:16];
 
   // FILL GROUPS
   logic [12:0] fill_limit;
@@ -157,7 +175,7 @@ module pixel_datapath
   logic [1:0] source_offer;               // pixels of the word after the skip
   logic [1:0] source_group;
 
-  assign source_word = (state == COPY) & draw_data_valid & route_source;
+  assign source_word = (state == COPY) & draw_data_valid[1] & route_source;
   assign source_offer = (skip >= 2'd2) ? 2'd0 : ((skip == 2'd1) ? 2'd1 : 2'd2);
   assign source_group = (remaining < {4'd0, source_offer}) ? remaining[1:0] : source_offer;
   assign source_ready = (state == COPY) & ((source_group == 2'd0) | pack_ready);
@@ -178,8 +196,8 @@ module pixel_datapath
       pack_valid = source_word & (source_group != 2'd0);
       pack_count = {1'b0, source_group};
       pack_last = ({4'd0, source_group} == remaining);
-      pack_pixels[0] = (skip == 2'd1) ? draw_data[31:16] : draw_data[15:0];
-      pack_pixels[1] = draw_data[31:16];
+      pack_pixels[0] = (skip == 2'd1) ? source_data[31:16] : source_data[15:0];
+      pack_pixels[1] = source_data[31:16];
     end
   end
 
@@ -187,18 +205,19 @@ module pixel_datapath
   assign pack_start = current.start;
 
   // SPLITTER
-  // A packed beat of a blended copy meets its destination word by word.
-  logic        split_valid;
+  // A packed beat of a blended copy meets its destination word by word,
+  // straight from the packer's output register. A word may go as soon as
+  // its destination word has been written into the slot, so the source
+  // blends while the rest of the destination still arrives.
   logic        split_half;
   logic [2:0]  split_beat;
-  logic [63:0] split_data;
-  logic [3:0]  split_strobe;
-  logic        split_last;
+  logic        split_written;
   logic        split_issue;
 
-  assign beat_ready = ~split_valid;
-  assign idle = (state == IDLE) & ~split_valid;
-  assign split_issue = blend_mode & split_valid & slot_ready;
+  assign split_written = slot_ready | (dest_word > {split_beat, split_half});
+  assign split_issue = blend_mode & beat_valid & split_written;
+  assign beat_ready = split_half & split_issue & issue_ready;
+  assign idle = (state == IDLE);
 
   // SPAN REQUESTS
   logic [4:0] operation_position;
@@ -219,7 +238,7 @@ module pixel_datapath
     issue_address = {2'b00, slots_used[SLOT_BITS-1:0], 4'd0};
     issue_mask = 2'b11;
     issue_coverage = operation_coverage;
-    issue_source = split_half ? split_data[63:32] : split_data[31:0];
+    issue_source = split_half ? beat_data[63:32] : beat_data[31:0];
     issue_pass = 1'b0;
     if (state == OPS) begin
       issue_valid = slot_ready & operation_valid;
@@ -234,7 +253,7 @@ module pixel_datapath
     end else begin
       issue_valid = split_issue;
       issue_address[3:0] = {split_beat, split_half};
-      issue_mask = split_half ? split_strobe[3:2] : split_strobe[1:0];
+      issue_mask = split_half ? beat_strobe[3:2] : beat_strobe[1:0];
     end
   end
 
@@ -254,7 +273,7 @@ module pixel_datapath
   assign pack_take = pack_valid & pack_ready;
   assign ending = (state == IDLE)
                 | ((state == FILL) & pack_take & pack_last)
-                | ((state == COPY) & source_word & draw_data_ready & (words == 5'd1));
+                | ((state == COPY) & source_word & draw_data_ready[1] & (words == 5'd1));
   assign chunk_pop = ending & chunk_valid & path_ready & ~abort;
 
   always_ff @(posedge clock or negedge reset_n) begin
@@ -271,40 +290,30 @@ module pixel_datapath
       slots_used <= '0;
       run <= '0;
       run_color <= '0;
-      split_valid <= 1'b0;
       split_half <= 1'b0;
       split_beat <= '0;
-      split_data <= '0;
-      split_strobe <= '0;
-      split_last <= 1'b0;
     end else if (abort) begin
       state <= IDLE;
-      split_valid <= 1'b0;
+      split_half <= 1'b0;
+      split_beat <= '0;
       touched <= '0;
     end else begin
       // DECODER
       if (stream_begin) begin
         run <= '0;
       end else if (stream_loaded) begin
-        run <= {1'b0, draw_data[27:16]} + 13'd1;
-        run_color <= draw_data[15:0];
+        run <= {1'b0, source_data[27:16]} + 13'd1;
+        run_color <= source_data[15:0];
       end else if (state == FILL && current.kind == CHUNK_RLE && pack_take) begin
         run <= run - {10'd0, fill_group};
       end
 
       // SPLITTER
-      if (beat_valid && beat_ready) begin
-        split_valid <= 1'b1;
-        split_half <= 1'b0;
-        split_data <= beat_data;
-        split_strobe <= beat_strobe;
-        split_last <= beat_last;
-      end else if (split_issue && issue_take) begin
+      if (split_issue && issue_take) begin
         split_half <= ~split_half;
         if (split_half) begin
-          split_valid <= 1'b0;
-          split_beat <= split_last ? 3'd0 : split_beat + 1'b1;
-          if (split_last) begin
+          split_beat <= beat_last ? 3'd0 : split_beat + 1'b1;
+          if (beat_last) begin
             slots_used <= slots_used + 1'b1;
           end
         end
@@ -322,7 +331,7 @@ module pixel_datapath
         end
 
         COPY: begin
-          if (source_word && draw_data_ready) begin
+          if (source_word && draw_data_ready[1]) begin
             skip <= (skip >= 2'd2) ? skip - 2'd2 : 2'd0;
             remaining <= remaining - {4'd0, source_group};
             if (source_group != 2'd0) begin

@@ -46,7 +46,9 @@ module pixel_packer #(
   assign reach = {1'b0, base} + {1'b0, in_count};
   assign complete = reach >= 4'd4;
   assign spill_count = complete ? 3'(reach - 4'd4) : 3'd0;
-  assign in_ready = ~flush & (~out_valid | out_ready);
+  // A group that leaves its beat open only fills held, so it is taken even
+  // while the previous beat still waits at the output.
+  assign in_ready = ~flush & (~out_valid | out_ready | ~(complete | in_last));
   assign take = in_valid & in_ready;
   assign emit = take & (complete | in_last);
   assign idle = ~flush & ~out_valid & (held_strobe == 4'b0000);
@@ -78,7 +80,17 @@ module pixel_packer #(
         held[s] <= complete ? spill[s] : slot[s];
       end
     end
-    if (emit) begin
+  end
+
+  // Reset clears the output beat because the span pipeline also takes it as
+  // the source of words passed on unchanged. Their alpha is 0, but an
+  // unknown source would still make an unknown result in simulation.
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      out_data <= '0;
+      out_strobe <= '0;
+      out_last <= 1'b0;
+    end else if (emit) begin
       out_data <= {slot[3], slot[2], slot[1], slot[0]};
       out_strobe <= slot_strobe;
       out_last <= in_last & (spill_count == 3'd0);

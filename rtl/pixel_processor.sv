@@ -27,9 +27,10 @@ module pixel_processor
   input  logic        draw_read_ready,
   output logic [31:0] draw_read_address,
   output logic [2:0]  draw_read_length,
-  input  logic        draw_data_valid,
-  output logic        draw_data_ready,
-  input  logic [31:0] draw_data,
+  output logic        draw_read_source,   // the burst lands on the source stream
+  input  logic [1:0]  draw_data_valid,    // destination and source streams
+  output logic [1:0]  draw_data_ready,
+  input  logic [63:0] draw_data,          // source word in the upper half
 
   // DRAWING WRITES
   output logic        draw_write_valid,
@@ -257,7 +258,8 @@ module pixel_processor
   logic [11:0] stream_extra;
   logic        tag_push;
   read_tag_t   tag_in;
-  logic [3:0]  tag_level;
+  logic [2:0]  dest_tag_level;
+  logic [2:0]  tag_level;
   logic        burst_room;
   logic        chunk_push;
   chunk_t      chunk_in;
@@ -325,7 +327,7 @@ module pixel_processor
     .draw_read_length,
     .tag_push,
     .tag (tag_in),
-    .tag_room (tag_level <= 4'd5),
+    .tag_room ((dest_tag_level <= 3'd3) & (tag_level <= 3'd2)),
     .draw_write_valid,
     .draw_write_ready,
     .draw_write_address,
@@ -338,13 +340,19 @@ module pixel_processor
   );
 
   // QUEUES
-  logic      chunk_valid;
-  logic      chunk_empty;
-  logic      chunk_pop;
-  chunk_t    chunk_out;
-  logic      tag_empty;
-  logic      tag_pop;
-  read_tag_t tag_out;
+  // Each read stream keeps the tags of its own bursts.
+  logic       chunk_valid;
+  logic       chunk_empty;
+  logic       chunk_pop;
+  chunk_t     chunk_out;
+  logic       dest_tag_empty;
+  logic       dest_tag_pop;
+  logic [2:0] dest_tag_beats;
+  logic       tag_empty;
+  logic       tag_pop;
+  read_tag_t  tag_out;
+
+  assign draw_read_source = (tag_in.kind != TAG_DEST);
 
   pixel_fifo #(
     .WIDTH ($bits(chunk_t)),
@@ -363,13 +371,29 @@ module pixel_processor
   );
 
   pixel_fifo #(
+    .WIDTH (3),
+    .DEPTH (4)
+  ) u_dest_tags (
+    .clock,
+    .reset_n,
+    .clear (draw_error),
+    .push (tag_push & ~draw_read_source),
+    .push_data (tag_in.beats),
+    .pop (dest_tag_pop),
+    .head (dest_tag_beats),
+    .empty (dest_tag_empty),
+    .full (),
+    .level (dest_tag_level)
+  );
+
+  pixel_fifo #(
     .WIDTH ($bits(read_tag_t)),
-    .DEPTH (8)
+    .DEPTH (4)
   ) u_tags (
     .clock,
     .reset_n,
     .clear (draw_error),
-    .push (tag_push),
+    .push (tag_push & draw_read_source),
     .push_data (tag_in),
     .pop (tag_pop),
     .head (tag_out),
@@ -431,6 +455,9 @@ module pixel_processor
     .draw_data_valid,
     .draw_data_ready,
     .draw_data,
+    .dest_tag_valid (~dest_tag_empty),
+    .dest_tag_beats,
+    .dest_tag_pop,
     .tag_valid (~tag_empty),
     .tag (tag_out),
     .tag_pop,
@@ -562,7 +589,7 @@ module pixel_processor
   );
 
   // COMPLETION
-  assign done = planner_idle & chunk_empty & tag_empty & datapath_idle & packer_idle & span_idle;
+  assign done = planner_idle & chunk_empty & dest_tag_empty & tag_empty & datapath_idle & packer_idle & span_idle;
   assign busy = command_busy | owed;
 
 endmodule

@@ -1,4 +1,4 @@
-// Span-buffer pipeline: read, two blend stages and write-back, with the output word queue.
+// Span-buffer pipeline: read, two blend stages and write-back, with the output beat queue.
 module pixel_span (
   input  logic        clock,
   input  logic        reset_n,
@@ -42,48 +42,42 @@ module pixel_span (
   output logic        idle
 );
 
-  localparam int QUEUE = 4;
+  localparam int ENTRIES = 3;             // queued beats
+  localparam int ROOM = 2 * ENTRIES + 1;  // words, the low word of an open beat included
 
   // STAGES
   // Stage a holds the read address, b the macro read, c the read data and d
-  // the first blend stage. Write-back registers follow d. One blend lane
-  // serves both pixels of an output word in two cycles: the word is read
-  // once, and its second pixel follows it down the pipeline without a read.
+  // the first blend stage. Write-back registers follow d. A word bound for
+  // AXI has both pixels blended at once, one in each lane. A write-back
+  // blends one pixel in the low lane.
   logic        a_valid;
   logic        a_write_back;
-  logic        a_second;                  // second pixel of an output word
   logic [1:0]  a_mask;
-  logic [15:0] a_source;
+  logic [31:0] a_source;
   logic [7:0]  a_factor;
+  logic [7:0]  a_scale;
+  logic [3:0]  a_high_alpha;
   logic        a_pass;
   logic        b_valid;
   logic        b_write_back;
-  logic        b_second;
   logic [8:0]  b_address;
   logic [1:0]  b_mask;
-  logic [15:0] b_source;
+  logic [31:0] b_source;
   logic [15:0] b_product;
+  logic [11:0] b_high_product;
   logic        b_pass;
   logic        c_valid;
   logic        c_write_back;
-  logic        c_second;
   logic [8:0]  c_address;
   logic [1:0]  c_mask;
-  logic [15:0] c_source;
+  logic [31:0] c_source;
   logic [7:0]  c_alpha;
+  logic [7:0]  c_high_alpha;
   logic [31:0] c_data;
-  logic [15:0] c_high;                    // upper pixel of the word read a cycle earlier
   logic        d_valid;
   logic        d_write_back;
-  logic        d_second;
   logic [8:0]  d_address;
   logic [1:0]  d_mask;
-  logic [15:0] d_low;                     // first result of an output word
-
-  // SECOND PIXEL
-  logic        second_pending;
-  logic [15:0] second_source;
-  logic        second_pass;
 
   // HAZARD
   // A read of a pixel that an earlier request will still write back waits
@@ -109,10 +103,12 @@ module pixel_span (
     end
   end
 
-  assign outbound = {2'b00, second_pending} + {2'b00, a_valid & a_second} + {2'b00, b_valid & b_second}
-                  + {2'b00, c_valid & c_second} + {2'b00, d_valid & d_second};
-  assign credit = (outbound + queued) < 3'(QUEUE);
-  assign issue_ready = ~second_pending & ~hazard & (issue_write_back | credit);
+  // Every word on its way to the queue holds a place there, so that a beat
+  // stalled on AXI W never loses one.
+  assign outbound = {2'b00, a_valid & ~a_write_back} + {2'b00, b_valid & ~b_write_back}
+                  + {2'b00, c_valid & ~c_write_back} + {2'b00, d_valid & ~d_write_back};
+  assign credit = ({1'b0, outbound} + {1'b0, queued}) < 4'(ROOM);
+  assign issue_ready = ~hazard & (issue_write_back | credit);
 
   // STAGE A
   logic issue_take;
@@ -120,35 +116,22 @@ module pixel_span (
   assign issue_take = issue_valid & issue_ready;
 
   always_ff @(posedge clock) begin
-    if (second_pending) begin
-      a_write_back <= 1'b0;
-      a_second <= 1'b1;
-      a_source <= second_source;
-      a_pass <= second_pass;
-      a_factor <= {second_source[15:12], second_source[15:12]};
-    end else begin
-      a_write_back <= issue_write_back;
-      a_second <= 1'b0;
-      a_mask <= issue_mask;
-      a_source <= issue_source[15:0];
-      a_pass <= issue_pass;
-      a_factor <= issue_write_back ? issue_coverage : {issue_source[15:12], issue_source[15:12]};
-    end
-    if (issue_take) begin
-      second_source <= issue_source[31:16];
-      second_pass <= issue_pass;
-    end
+    a_write_back <= issue_write_back;
+    a_mask <= issue_mask;
+    a_source <= issue_source;
+    a_pass <= issue_pass;
+    a_factor <= issue_write_back ? issue_coverage : {issue_source[15:12], issue_source[15:12]};
+    a_scale <= issue_write_back ? color_alpha : global_alpha;
+    a_high_alpha <= issue_source[31:28];
   end
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       a_valid <= 1'b0;
-      second_pending <= 1'b0;
       span_read_enable <= 1'b0;
       span_read_address <= '0;
     end else begin
-      a_valid <= (issue_take | second_pending) & ~abort;
-      second_pending <= issue_take & ~issue_write_back & ~abort;
+      a_valid <= issue_take & ~abort;
       span_read_enable <= issue_take & ~abort;
       if (issue_take) begin
         span_read_address <= issue_address;
@@ -157,64 +140,72 @@ module pixel_span (
   end
 
   // STAGE B
-  logic [7:0] scale;
-
-  assign scale = a_write_back ? color_alpha : global_alpha;
-
+  // The high lane only serves source pixels, whose alpha {a, a} is 17 * a,
+  // so it multiplies the four alpha bits alone and scales by 17 in stage c.
   always_ff @(posedge clock) begin
     b_write_back <= a_write_back;
-    b_second <= a_second;
     b_address <= span_read_address;
     b_mask <= a_mask;
     b_source <= a_source;
     b_pass <= a_pass;
-    b_product <= a_factor * scale;
+    b_product <= a_factor * a_scale;
+    b_high_product <= a_high_alpha * global_alpha;
   end
 
   // STAGE C
   // The read data goes straight into c_data with no logic ahead of it.
   logic [16:0] alpha_rounded;
   logic [16:0] alpha_folded;
+  logic [15:0] high_rounded;
+  logic [16:0] high_folded;
 
   assign alpha_rounded = {1'b0, b_product} + 17'd128;
   assign alpha_folded = alpha_rounded + {8'd0, alpha_rounded[16:8]};
+  assign high_rounded = {b_high_product, 4'd0} + {4'd0, b_high_product} + 16'd128;
+  assign high_folded = {1'b0, high_rounded} + {9'd0, high_rounded[15:8]};
 
   always_ff @(posedge clock) begin
     c_data <= span_read_data;
-    c_high <= c_data[31:16];
     c_write_back <= b_write_back;
-    c_second <= b_second;
     c_address <= b_address;
     c_mask <= b_mask;
     c_source <= b_source;
     c_alpha <= b_pass ? 8'd0 : alpha_folded[15:8];
+    c_high_alpha <= b_pass ? 8'd0 : high_folded[15:8];
   end
 
   // STAGE D
-  logic [23:0] lane_source;
-  logic [15:0] lane_destination;
-  logic [15:0] lane_result;
+  logic [23:0] low_source;
+  logic [15:0] low_destination;
+  logic [15:0] low_result;
+  logic [23:0] high_source;
+  logic [15:0] high_result;
 
-  assign lane_source = c_write_back ? {color[15:11], color[15:13], color[10:5], color[10:9], color[4:0], color[4:2]}
-                                    : {{2{c_source[11:8]}}, {2{c_source[7:4]}}, {2{c_source[3:0]}}};
-  assign lane_destination = c_second ? c_high : ((c_write_back & c_mask[1]) ? c_data[31:16] : c_data[15:0]);
+  assign low_source = c_write_back ? {color[15:11], color[15:13], color[10:5], color[10:9], color[4:0], color[4:2]}
+                                   : {{2{c_source[11:8]}}, {2{c_source[7:4]}}, {2{c_source[3:0]}}};
+  assign low_destination = (c_write_back & c_mask[1]) ? c_data[31:16] : c_data[15:0];
+  assign high_source = {{2{c_source[27:24]}}, {2{c_source[23:20]}}, {2{c_source[19:16]}}};
 
   pixel_blend u_blend (
     .clock,
-    .source (lane_source),
-    .destination (lane_destination),
+    .source (low_source),
+    .destination (low_destination),
     .alpha (c_alpha),
-    .result (lane_result)
+    .result (low_result)
+  );
+
+  pixel_blend u_high_blend (
+    .clock,
+    .source (high_source),
+    .destination (c_data[31:16]),
+    .alpha (c_high_alpha),
+    .result (high_result)
   );
 
   always_ff @(posedge clock) begin
     d_write_back <= c_write_back;
-    d_second <= c_second;
     d_address <= c_address;
     d_mask <= c_mask;
-    if (d_valid && !d_write_back && !d_second) begin
-      d_low <= lane_result;
-    end
   end
 
   always_ff @(posedge clock or negedge reset_n) begin
@@ -248,7 +239,7 @@ module pixel_span (
       span_write_enable <= write_back | fill_valid;
       if (write_back) begin
         span_write_address <= d_address;
-        span_write_data <= {lane_result, lane_result};
+        span_write_data <= {low_result, low_result};
         write_mask <= d_mask;
       end else if (fill_valid) begin
         span_write_address <= fill_address;
@@ -259,43 +250,58 @@ module pixel_span (
   end
 
   // OUTPUT QUEUE
-  // Words leave in pairs, one beat at a time.
-  logic [33:0] queue [QUEUE];
-  logic [1:0]  queue_write;
-  logic [1:0]  queue_read;
-  logic        queue_push;
-  logic        queue_pop;
+  // Words come in beat order, low word first. The low word waits in its own
+  // register until the high word closes the beat.
+  logic [33:0] open_word;
+  logic        open_valid;
+  logic [67:0] entry [ENTRIES];
+  logic [1:0]  entry_write;
+  logic [1:0]  entry_read;
+  logic [1:0]  entries_used;
+  logic        word_push;
+  logic        beat_push;
+  logic        beat_pop;
 
-  assign queue_push = d_valid & d_second;
-  assign queue_pop = beat_valid & beat_ready;
-  assign beat_valid = (queued >= 3'd2);
-  assign beat_data = {queue[queue_read + 2'd1][31:0], queue[queue_read][31:0]};
-  assign beat_strobe = {queue[queue_read + 2'd1][33:32], queue[queue_read][33:32]};
-  assign idle = ~second_pending & ~a_valid & ~b_valid & ~c_valid & ~d_valid & (queued == 3'd0);
+  assign word_push = d_valid & ~d_write_back;
+  assign beat_push = word_push & open_valid;
+  assign beat_pop = beat_valid & beat_ready;
+  assign beat_valid = (entries_used != 2'd0);
+  assign beat_data = {entry[entry_read][65:34], entry[entry_read][31:0]};
+  assign beat_strobe = {entry[entry_read][67:66], entry[entry_read][33:32]};
+  assign queued = {entries_used, open_valid};
+  assign idle = ~a_valid & ~b_valid & ~c_valid & ~d_valid & ~open_valid & (entries_used == 2'd0);
 
   always_ff @(posedge clock) begin
-    if (queue_push) begin
-      queue[queue_write] <= {d_mask, lane_result, d_low};
+    if (word_push && !open_valid) begin
+      open_word <= {d_mask, high_result, low_result};
+    end
+    if (beat_push) begin
+      entry[entry_write] <= {d_mask, high_result, low_result, open_word};
     end
   end
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
-      queue_write <= '0;
-      queue_read <= '0;
-      queued <= '0;
+      open_valid <= 1'b0;
+      entry_write <= '0;
+      entry_read <= '0;
+      entries_used <= '0;
     end else if (abort) begin
-      queue_write <= '0;
-      queue_read <= '0;
-      queued <= '0;
+      open_valid <= 1'b0;
+      entry_write <= '0;
+      entry_read <= '0;
+      entries_used <= '0;
     end else begin
-      if (queue_push) begin
-        queue_write <= queue_write + 1'b1;
+      if (word_push) begin
+        open_valid <= ~open_valid;
       end
-      if (queue_pop) begin
-        queue_read <= queue_read + 2'd2;
+      if (beat_push) begin
+        entry_write <= (entry_write == 2'(ENTRIES - 1)) ? 2'd0 : entry_write + 2'd1;
       end
-      queued <= queued + 3'(queue_push) - (queue_pop ? 3'd2 : 3'd0);
+      if (beat_pop) begin
+        entry_read <= (entry_read == 2'(ENTRIES - 1)) ? 2'd0 : entry_read + 2'd1;
+      end
+      entries_used <= entries_used + {1'b0, beat_push} - {1'b0, beat_pop};
     end
   end
 
