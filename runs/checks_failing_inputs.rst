@@ -1,0 +1,128 @@
+Project checks on bad inputs
+============================
+
+The project's own checks (``checks/checks.mk``) measure what the sign-off command leaves out: the clock
+trees, the hold-buffer area, idle power, TopMetal2, scan shift and the reset X run. We ran each of them
+once on an input broken on purpose and once on a missing input, in scratch folders under
+``build/checks``. None of the broken inputs is kept. The layouts used were scratch copies of the flow's
+results of 2026-12-25: a placed database with a plain clock tree built in scratch, and the routed
+route-1 and route-2 layouts.
+
+Clock trees (``check-clock-tree``)
+----------------------------------
+
+A plain tree, built on the placed database without the flow's handling of the SRAM clock pins, leaves the
+macro pins early::
+
+   CLOCK_TREE func slow core: 5657 register and 16 macro clock pins, insertion 2.420 ns, skew 0.780 ns
+   CLOCK_TREE MISS func slow core: skew 0.780 ns over 0.6 ns
+   CLOCK_TREE MISS shift slow scan: skew 0.780 ns over 0.6 ns
+
+A copy of the functional constraints with ``set_max_transition -clock_path 0.15`` on the three clocks
+gave 24 misses on the same layout, the worst at a tree buffer::
+
+   CLOCK_TREE func slow core: 8425 tree pins, worst rise slew 0.173 ns at clkbuf_4_7_0__1759_/A, limit 0.150 ns
+   CLOCK_TREE FAIL func slow: 24 misses
+
+On route-2, a copy of the script with the macro clock slew limit lowered to 0.05 ns, and another that
+looks for the wake controller under a wrong name, printed::
+
+   CLOCK_TREE MISS func slow: clock slew 0.052 ns at u_command_fifo.u_macro/A_CLK over 0.050 ns
+   CLOCK_TREE FAIL func slow: 18 misses
+   CLOCK_TREE FAIL func slow: no wake controller register (u_wakeup.*) among the core sinks
+
+Inputs that could not be read::
+
+   CLOCK_TREE FAIL func fast: cannot read build/checks/snap/none.spef (CHECK_SPEF)
+   CLOCK_TREE FAIL func slow: build/checks/final/fill.def not read: ODB-0421
+
+The second was the route-1 DEF read with the kit's technology LEF, which lacks the via rule that the
+flow's copy generates. The checks now read the flow platform's LEF, as the flow does.
+
+Hold buffers (``check-hold-buffers``)
+-------------------------------------
+
+Hold buffers are the instances whose names carry the repair's prefix ``hold``, and every delay cell. A
+copy of the placed-and-tree DEF with nine copies of each of its 729 hold buffers added, and a copy in
+which they were renamed ``keep`` and made plain buffers, printed::
+
+   HOLD_BUFFERS FAIL 10.99% of the standard-cell area is hold buffers, over 8.0%
+   HOLD_BUFFERS FAIL hold repair inserted 729 buffers, but none is recognised in build/checks/bad/hold_renamed.def
+   HOLD_BUFFERS FAIL cannot read build/checks/snap/missing.log
+
+Idle power (``check-idle-power``)
+---------------------------------
+
+The placed database, with no clock tree, gives slews outside the Liberty tables, and the power report
+then holds NaN. A wrong scope for the traces leaves the pins without activity::
+
+   IDLE_POWER FAIL idle: the power report holds a value that is not a number
+   IDLE_POWER FAIL idle: only 0.0% of the pins have activity from build/checks/snap/idle_window.vcd under abelia_gdc_tb/u_dut
+
+On route-2 the workload run fails its own checks on the netlist (``drawing read ... issued while the
+write ... has no response``), so the check stops with ``BENCH FAIL exit 1``. Taken by hand from that
+failing run, the figures are 6.524 mW idle against 43.498 mW under the workload::
+
+   IDLE_POWER FAIL idle standard-cell power is 15.00% of the workload's, over 12.0%
+
+TopMetal2 (``check-topmetal2``)
+-------------------------------
+
+Scratch GDS files with a Metal5 square and two TopMetal2 lines (6 um and 2 um wide, 100 um long):
+
+========================================  =================  ============
+TopMetal2 drawn                           TM2.bR violations  verdict
+========================================  =================  ============
+none                                      not measured       pass
+lines 4 um apart, 100 um run              1                  fail
+lines 6 um apart, 100 um run              0                  fail
+lines 4 um apart, 40 um run               0                  fail
+one 4 um square on 134/22 (fill)          not measured       fail
+========================================  =================  ============
+
+::
+
+   TOPMETAL2 TM2.bR at (6.00, 0.00) to (10.00, 100.00) um
+   TOPMETAL2 FAIL 2 shapes on TopMetal2, which belongs to the chip
+   TOPMETAL2 FAIL cannot read build/flow/abelia_gdc.gds
+
+Scan shift (``check-scan-shift``)
+---------------------------------
+
+In one copy of the tree netlist, the SCE pin of ``u_fetch.g_layer[1].u_layer.request_block[20]`` was tied
+low; in another, the SCD pin of a landing FIFO flop was tied high::
+
+   SCAN_SHIFT chain 1 bit 18: scan_out x, expected 0 at 38499.0 ns
+   SCAN_SHIFT FAIL 1008 wrong bits, 0 chains shorter than traced, 21102 functional input changes
+   SCAN_SHIFT FAIL chain 3 is held at constant 1 after 5 flops
+
+Reset X (``check-reset-x``)
+---------------------------
+
+In a copy of the route-2 netlist, the input of the buffer that drives ``ring_out_valid`` was left
+floating::
+
+   RESET_X ring_out_valid unknown in 3335 samples, first at 202.128 ns, all reset
+   RESET_X FAIL 3335 of 3335 samples had an unknown control output
+
+The unbroken route-2 netlist fails too, on ``axi_wlast``, which the RTL loads without a reset.
+
+Routed layout
+-------------
+
+The same checks on route-2, unchanged:
+
+=============  ==========================================================  =========
+Check          Figure                                                      Verdict
+=============  ==========================================================  =========
+clock trees    core 2.288 ns and 0.354 ns, scan 2.361 ns and 0.442 ns      pass
+               (slow insertion and skew); macro clock slew 0.058 ns
+hold buffers   1,156 buffers, 1.84% of 813,539 um2                         pass
+idle power     workload run fails its own checks                           fail
+TopMetal2      no shape                                                    pass
+scan shift     8 chains, 6,936 flops, 1,931 cycles                         pass
+reset X        axi_wlast unknown after every reset                         fail
+=============  ==========================================================  =========
+
+Not tried on purpose: a clock tree pin that no clock reaches, and a netlist whose chain passes through
+a logic gate.
