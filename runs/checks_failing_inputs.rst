@@ -107,6 +107,15 @@ floating::
 
 The unbroken route-2 netlist fails too, on ``axi_wlast``, which the RTL loads without a reset.
 
+Missing inputs
+--------------
+
+Every check stops on an input that it cannot read, for example::
+
+   SCAN_SHIFT FAIL cannot read build/checks/none.v
+   RESET_X FAIL cannot read build/checks/none.v
+   IDLE_POWER FAIL cannot read build/checks/none.spef
+
 Routed layout
 -------------
 
