@@ -3,3 +3,4 @@ synth-1,2026-12-25,e054759,synthesis,0.09,,,,,696693,
 place-1,2026-12-25,49f05d3,detailed placement,0.490,0.000,-0.632,,,853939,54
 route-1,2026-12-25,72816ce,fill,0.932,0.000,0.078,0,0,816549,55
 route-2,2026-12-25,3dc08fe,fill,1.062,0.000,0.064,0,0,813539,55
+route-3,2026-12-25,45a9ebc,fill,0.959,0.000,0.047,0,0,849640,55
