@@ -72,6 +72,7 @@ module scan_shift_tb;
   // random value several times a scan cycle, none of which may reach the chains.
   always #(8.51 / 2) core_clk = ~core_clk;
   always #(19.531 / 2) pix_clk = ~pix_clk;
+  // ring_clk runs 7% fast so that its edges drift across those of scan_clk, which has its period.
   always #(40.0 / 2 * 0.93) ring_clk = ~ring_clk;
 
   int input_changes = 0;
