@@ -144,6 +144,7 @@ module abelia_gdc
     .ring_reset_in_core_n,
     .ring_reset_in_pix_n,
     .scan_mode,
+    .scan_en,
     .ring_in_data,
     .ring_in_valid,
     .ring_out_data,

@@ -2,6 +2,8 @@
 module commit_crossing
   import abelia_pkg::*;
 (
+  input  logic             scan_en,
+
   // RING SIDE
   input  logic             ring_clock,
   input  logic             core_reset_in_ring_n,
@@ -56,6 +58,9 @@ module commit_crossing
   list_bits_t  list_working;
   layer_bits_t layer_committed [4];
   layer_bits_t layer_active [4];
+  logic        send_clock;
+  logic        take_clock;
+  logic        frame_clock;
 
   // RING QUEUE
   // A commit waits here while the previous one is unacknowledged and then
@@ -76,7 +81,14 @@ module commit_crossing
   // RING SENDING HALF
   // The holding registers and the request take the core's reset, never the
   // ring's, so that a ring reset alone can't tear a transfer or fake a request.
-  always_ff @(posedge ring_clock or negedge core_reset_in_ring_n) begin
+  clock_gate u_send_gate (
+    .clock (ring_clock),
+    .enable (send),
+    .scan_enable (scan_en),
+    .gated_clock (send_clock)
+  );
+
+  always_ff @(posedge send_clock or negedge core_reset_in_ring_n) begin
     if (!core_reset_in_ring_n) begin
       request <= 1'b0;
       list_hold <= '0;
@@ -141,17 +153,32 @@ module commit_crossing
     if (!core_reset_n) begin
       acknowledge <= 1'b0;
       commit_landed <= 1'b0;
-      list_working <= '0;
-      for (int n = 0; n < 4; n++) begin
-        layer_committed[n] <= '0;
-      end
     end else begin
       commit_landed <= take;
       if (take) begin
         acknowledge <= request_seen;
-        list_working <= list_hold;
-        layer_committed <= layer_hold;
       end
+    end
+  end
+
+  // Working copies sit behind leaf gates, because the core tree above them
+  // runs while the panel is in standby and the list is idle.
+  clock_gate u_take_gate (
+    .clock (core_clock),
+    .enable (take),
+    .scan_enable (scan_en),
+    .gated_clock (take_clock)
+  );
+
+  always_ff @(posedge take_clock or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      list_working <= '0;
+      for (int n = 0; n < 4; n++) begin
+        layer_committed[n] <= '0;
+      end
+    end else if (take) begin
+      list_working <= list_hold;
+      layer_committed <= layer_hold;
     end
   end
 
@@ -170,7 +197,14 @@ module commit_crossing
   assign settled_acknowledge = acknowledge_delay[2];
 
   // ACTIVE LAYER SET
-  always_ff @(posedge core_clock or negedge core_reset_n) begin
+  clock_gate u_frame_gate (
+    .clock (core_clock),
+    .enable (frame_start),
+    .scan_enable (scan_en),
+    .gated_clock (frame_clock)
+  );
+
+  always_ff @(posedge frame_clock or negedge core_reset_n) begin
     if (!core_reset_n) begin
       for (int n = 0; n < 4; n++) begin
         layer_active[n] <= '0;

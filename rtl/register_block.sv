@@ -14,6 +14,7 @@ module register_block
   input  logic              ring_reset_in_core_n,
   input  logic              ring_reset_in_pix_n,
   input  logic              scan_mode,
+  input  logic              scan_en,
 
   // RING
   input  logic [15:0]       ring_in_data,
@@ -138,6 +139,7 @@ module register_block
 
   // COMMIT TO CORE
   commit_crossing u_commit (
+    .scan_en,
     .ring_clock,
     .core_reset_in_ring_n,
     .ring_clear,
