@@ -118,6 +118,7 @@ module register_block
   shadow_registers u_shadow (
     .clock (ring_clock),
     .reset_n (ring_reset_n),
+    .scan_en,
     .clear (ring_clear),
     .write,
     .address,

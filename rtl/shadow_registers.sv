@@ -4,6 +4,7 @@ module shadow_registers
 (
   input  logic              clock,
   input  logic              reset_n,
+  input  logic              scan_en,
   input  logic              clear,              // synchronous ring reset
   input  logic              write,
   input  logic [7:0]        address,
@@ -33,6 +34,7 @@ module shadow_registers
   logic [7:0]  layer_alpha [4];
   logic [31:6] layer_base [4];
   logic [15:6] layer_stride [4];
+  logic        shadow_clock;
 
   // WRITE DECODE
   assign commit_write = write && address == REG_COMMIT;
@@ -43,7 +45,14 @@ module shadow_registers
   end
 
   // SHADOW SETTINGS
-  always_ff @(posedge clock) begin
+  clock_gate u_shadow_gate (
+    .clock,
+    .enable (clear | write),
+    .scan_enable (scan_en),
+    .gated_clock (shadow_clock)
+  );
+
+  always_ff @(posedge shadow_clock) begin
     if (clear) begin
       control_standby <= 1'b1;
       list_base <= '0;
