@@ -497,19 +497,24 @@ module memory_port
     if (w_free & skid_valid) begin
       axi_wdata <= skid_data;
       axi_wstrb <= skid_strb;
-      axi_wlast <= skid_last;
     end else if (w_free & wdata_take) begin
       axi_wdata <= draw_wdata;
       axi_wstrb <= draw_wstrb;
-      axi_wlast <= draw_wlast;
     end
   end
 
+  // WLAST is a control output, so it is reset and never unknown while WVALID is low.
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       skid_valid <= 1'b0;
       axi_wvalid <= 1'b0;
+      axi_wlast <= 1'b0;
     end else begin
+      if (w_free & skid_valid) begin
+        axi_wlast <= skid_last;
+      end else if (w_free & wdata_take) begin
+        axi_wlast <= draw_wlast;
+      end
       if (w_free) begin
         axi_wvalid <= skid_valid | wdata_take;
         skid_valid <= 1'b0;
