@@ -15,7 +15,7 @@ CONSTRAINTS := constraints/abelia_gdc.func.sdc constraints/abelia_gdc.shift.sdc
 FLOW_COMMON := flow/load.tcl $(CONSTRAINTS) tools/tools.mk
 STAGES := floorplan scan_swap power_grid tie_cells global_place scan_stitch detail_place cts global_route detail_route fill
 
-.PHONY: all synth placed flow gds ci-flow ci-early check-floorplan equiv clean-flow FORCE
+.PHONY: all synth placed flow gds ci ci-flow ci-early check-floorplan equiv clean-flow FORCE
 all: gds
 
 # CONTENT STAMPS
@@ -114,6 +114,17 @@ equiv: $(EQUIV_NETLIST)
 
 clean-flow:
 	rm -rf $(FLOW_DIR)
+
+# LANDING CHECKS
+# Lock, design, bench, mutants and coverage by the sign-off command, then the flow through
+# placement with its checks, equivalence of the placed netlist and the early sign-off.
+CI_DIR := build/signoff/ci
+
+ci:
+	signoff run signoff/abelia_gdc.toml --only lock,design,bench,mutants,coverage --out $(CI_DIR)
+	$(MAKE) --no-print-directory ci-flow
+	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(FLOW_DIR)/detail_place.v
+	$(MAKE) --no-print-directory ci-early
 
 # PROJECT CHECKS
 include checks/checks.mk

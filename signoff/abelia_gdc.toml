@@ -6,10 +6,13 @@ design = "design.json"
 [limits]
 size_ratio = 0.75
 
+[vars]
+flow = "build/flow"               # the flow's build folder, as make's FLOW_DIR
+
 [files]
-synth = "build/flow/synth.v"
-def = "build/flow/fill.def"
-gds = "build/flow/abelia_gdc.gds"
+synth = "$flow/synth.v"
+def = "$flow/fill.def"
+gds = "$flow/abelia_gdc.gds"
 
 [[mode]]
 name = "func"
