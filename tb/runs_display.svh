@@ -388,7 +388,7 @@
           append(w, command_blend($urandom_range(60, 255), 32'h04C0_0FF0, 1032, 3 * y, y, x + 200, y, width, 1));
         end
 
-        // empty boxes, and a polygon whose last edge is horizontal
+        // empty boxes, and a polygon whose closing edge is horizontal
         append(w, command_color(255, 16'($urandom)));
         append(w, command_rect(5, 12, 0, 4));
         append(w, command_rect(5, 12, 7, 0));
@@ -396,8 +396,8 @@
         append(w, command_blend(200, 32'h04C0_0FF0, 1032, 3, 3, 40, 14, 9, 0));
         append(w, command_color(120, 16'($urandom)));
         begin
-          int xs[$] = '{380, 470, 400};
-          int ys[$] = '{20, 60, 60};
+          int xs[$] = '{380, 470, 420};
+          int ys[$] = '{20, 60, 20};
           append(w, command_poly(xs, ys));
         end
         draw(w, "directed spans, empty boxes and a polygon", 4.0e6);
