@@ -33,10 +33,14 @@ sdc, constrained, exceptions    not run                     all passed
 corners, parasitics             not run                     all passed
 placement, macros, grid         not run                     all passed
 routing, antenna                not run                     all passed
+drc (35 minutes), lvs           not run                     all passed
 ==============================  ==========================  ==========================
+
+DRC left the SRAMs' insides to their own views and did not check density; LVS took the SRAMs as black
+boxes.
 
 Route-3 took 40,079 cells from synthesis and 1,107 hold buffers (879 after the clock tree, 228 after
 global routing). Its standard cells cover 849,640 um2, 55% of the core with the macros.
 
-Not run yet: DRC and LVS, power and IR drop, equivalence, and the function and logic groups, which rest on
-the testbench and the crossing list.
+Not run yet: power and IR drop, equivalence, and the function and logic groups, which rest on the
+testbench and the crossing list.
