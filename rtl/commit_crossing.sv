@@ -52,12 +52,13 @@ module commit_crossing
   logic        send;
   logic        armed;
   list_bits_t  list_hold;
-  layer_bits_t layer_hold [4];
+  logic [$bits(layer_bits_t)-1:0] layer_hold [4];        // layer_bits_t, kept as plain vectors
   logic        request_seen;
   logic        take;
   list_bits_t  list_working;
-  layer_bits_t layer_committed [4];
-  layer_bits_t layer_active [4];
+  logic [$bits(layer_bits_t)-1:0] layer_committed [4];
+  logic [$bits(layer_bits_t)-1:0] layer_active [4];
+  layer_bits_t active_fields [4];
   logic        send_clock;
   logic        take_clock;
   logic        frame_clock;
@@ -101,11 +102,8 @@ module commit_crossing
       list_hold.size <= list_shadow.size[31:6];
       list_hold.tail <= list_shadow.tail[31:3];
       for (int n = 0; n < 4; n++) begin
-        layer_hold[n].enable <= layer_shadow[n].enable;
-        layer_hold[n].format <= layer_shadow[n].format;
-        layer_hold[n].alpha <= layer_shadow[n].alpha;
-        layer_hold[n].base <= layer_shadow[n].base[31:6];
-        layer_hold[n].stride <= layer_shadow[n].stride[15:6];
+        layer_hold[n] <= {layer_shadow[n].enable, layer_shadow[n].format, layer_shadow[n].alpha,
+                          layer_shadow[n].base[31:6], layer_shadow[n].stride[15:6]};
       end
     end
   end
@@ -220,11 +218,12 @@ module commit_crossing
   assign list_settings.tail = {list_working.tail, 3'd0};
 
   for (genvar n = 0; n < 4; n++) begin : g_layer_settings
-    assign layer_settings[n].enable = layer_active[n].enable;
-    assign layer_settings[n].format = layer_active[n].format;
-    assign layer_settings[n].alpha = layer_active[n].alpha;
-    assign layer_settings[n].base = {layer_active[n].base, 6'd0};
-    assign layer_settings[n].stride = {layer_active[n].stride, 6'd0};
+    assign active_fields[n] = layer_active[n];
+    assign layer_settings[n].enable = active_fields[n].enable;
+    assign layer_settings[n].format = active_fields[n].format;
+    assign layer_settings[n].alpha = active_fields[n].alpha;
+    assign layer_settings[n].base = {active_fields[n].base, 6'd0};
+    assign layer_settings[n].stride = {active_fields[n].stride, 6'd0};
   end
 
 endmodule

@@ -32,8 +32,8 @@ module shadow_registers
   logic [3:0]  layer_enable;
   logic [1:0]  layer_format [4];
   logic [7:0]  layer_alpha [4];
-  logic [31:6] layer_base [4];
-  logic [15:6] layer_stride [4];
+  logic [25:0] layer_base [4];       // address bits 31:6
+  logic [9:0]  layer_stride [4];     // stride bits 15:6
   logic        shadow_clock;
 
   // WRITE DECODE

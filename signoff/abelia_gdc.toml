@@ -73,3 +73,8 @@ reason = "status and line snapshots held in the sending domain until acknowledge
 scheme = "qualified"
 from = ["u_display.u_handshake.request_frame", "u_display.u_handshake.request_line"]
 reason = "line number and frame mark held in pix with the request toggle, taken in core when the synchronized toggle changes"
+
+# RTL COMPARISON
+[[retimed]]
+registers = ["u_pixel.u_scout.position"]
+reason = "bit 16 of the line's minor position reaches the step decision only through its own sum, where it cancels, so synthesis drops it with the unread top bits"
