@@ -15,7 +15,7 @@ CONSTRAINTS := constraints/abelia_gdc.func.sdc constraints/abelia_gdc.shift.sdc
 FLOW_COMMON := flow/load.tcl $(CONSTRAINTS) tools/tools.mk
 STAGES := floorplan scan_swap power_grid tie_cells global_place scan_stitch detail_place cts global_route detail_route fill
 
-.PHONY: all synth placed flow gds ci ci-flow ci-early check-floorplan equiv clean-flow FORCE
+.PHONY: all synth placed flow gds handoff ci ci-flow ci-early check-floorplan equiv clean-flow FORCE
 all: gds
 
 # CONTENT STAMPS
@@ -114,6 +114,26 @@ equiv: $(EQUIV_NETLIST)
 
 clean-flow:
 	rm -rf $(FLOW_DIR)
+
+# HAND-OFF VIEWS
+# The timing views are written one corner a session from the routed database, with the constraints
+# read without their port driving cells.
+HANDOFF_DIR := build/handoff
+
+handoff: $(FLOW_DIR)/abelia_gdc.gds flow/handoff.tcl
+	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
+	grep -v '^set_driving_cell' constraints/abelia_gdc.func.sdc > $(HANDOFF_DIR)/driverless.func.sdc
+	for corner in slow fast typical; do \
+	  HANDOFF_DIR=$(HANDOFF_DIR) VIEW_CORNER=$$corner \
+	    $(call place_and_route,flow/handoff.tcl,$(HANDOFF_DIR)/$$corner.log) > /dev/null 2>&1 \
+	    || { tail -20 $(HANDOFF_DIR)/$$corner.log; exit 1; }; \
+	done
+	rm $(HANDOFF_DIR)/driverless.func.sdc
+	cp $(FLOW_DIR)/abelia_gdc.gds $(HANDOFF_DIR)/abelia_gdc.gds
+	cp $(FLOW_DIR)/fill.v $(HANDOFF_DIR)/abelia_gdc.v
+	cp $(FLOW_DIR)/fill_typical.spef $(HANDOFF_DIR)/abelia_gdc.spef
+	cp constraints/abelia_gdc.func.sdc constraints/abelia_gdc.shift.sdc $(HANDOFF_DIR)/
+	ls $(HANDOFF_DIR)
 
 # LANDING CHECKS
 # Lock, design, bench, mutants and coverage by the sign-off command, then the flow through

@@ -44,7 +44,7 @@ require = for file in $(2); do test -r "$$file" || { echo "$(1) FAIL cannot read
 # The command runs first on the finished layout, then every check below, even when the command fails,
 # so that each miss is seen.
 signoff: gds
-	signoff run $(SIGNOFF_CONFIG); status=$$?; $(MAKE) --no-print-directory -k checks || status=1; exit $$status
+	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_DIR); status=$$?; $(MAKE) --no-print-directory -k checks || status=1; exit $$status
 
 checks: check-clock-tree check-hold-buffers check-idle-power check-topmetal2 check-scan-shift check-reset-x
 

@@ -182,11 +182,11 @@ in build/handoff/.
      - abelia_gdc.gds
    * - abstract
      - abelia_gdc.lef
-   * - timing model, slow and fast corners
-     - abelia_gdc_slow.lib, abelia_gdc_fast.lib
+   * - timing model, slow, fast and typical corners
+     - abelia_gdc_slow.lib, abelia_gdc_fast.lib, abelia_gdc_typical.lib
    * - netlist (scan stitched)
      - abelia_gdc.v
-   * - parasitics
+   * - parasitics (the flow's nominal extraction)
      - abelia_gdc.spef
    * - constraints by mode
      - abelia_gdc.func.sdc, abelia_gdc.shift.sdc
