@@ -7,6 +7,10 @@ the clock, reset and power plans, and the design's own hazards. Every row
 below is a fault shown by such a case. The plan was corrected for each, and
 the Abelia-GDC design plan describes the design with the fixes in.
 
+Rows R1 to R11 come from that review. Rows C1 to C6 come from a second
+reading of the plan, in which nothing was run. Each of those held for the
+plan as written, and the design was built with its fix from the start.
+
 A serious fault breaks a function or a target. A minor one leaves a margin or
 a statement wrong. Bench runs are named test=NAME.
 
@@ -179,7 +183,10 @@ a statement wrong. Bench runs are named test=NAME.
      - serious
      - Registers that feed a holding register are cleared synchronously to
        their own clock. The minimum reset length of 200 ns includes the
-       extra cycle.
+       extra cycle. This is built for the ring senders. In the line
+       handshakes, the core registers that feed the fill toggle and the pix
+       synchronizers that feed the release toggle still take asynchronous
+       clears, which stays open.
      - test=reset_commit: each reset at 200 ns in each core cycle around
        the commit, and a ring reset in each ring cycle of it. test=resets:
        each reset from a random start state
