@@ -55,10 +55,12 @@ buffer pair, and the display side reads the other pair out to the panel.
      - output buffers (read)
      - 4,500
 
-LANES (1 to 4, 2 by default) is set once in the package. We fix it after the
-first synthesis at the value that comes nearest 33,000 cells as placed. Fills
-and plain copies run at one pixel per lane per core cycle, within what the AXI
-channels leave them.
+LANES (1 to 4) is set once in the package. We set it to 1 after the first
+synthesis, as the value nearest 33,000 cells. The four counts lay within 0.3%
+of each other (38,333 to 38,443 cells), because the lanes only widen the
+packer that assembles write beats (record in runs/). Fills and plain copies
+run at one pixel per lane per core cycle, within what the AXI channels leave
+them.
 
 A blended copy reads the destination into the span buffer once and blends the
 source into it as the source arrives, on its way to AXI W. Every word then
@@ -170,8 +172,15 @@ The pix tree has one root gate, closed while the panel is in standby, and a
 small ungated branch. That branch holds the pix reset synchronizer, the
 standby synchronizer, the gate-enable register and the receiver of the timing
 transfer, so that new timing and a standby change are seen while the gate is
-closed. Synthesis infers leaf gates for register banks with enables in every
-domain. The ring tree has no root gate.
+closed. The ring tree has no root gate.
+
+The large register banks of the ungated branches sit behind leaf gates
+written into the RTL: the core working copies (opened when a commit lands),
+the active layer set (frame start), the ring holding registers (a commit
+being sent) and the ring shadow registers (a register write or the
+synchronous clear). Synthesis adds few gates of its own, because it keeps
+every register with its enable multiplexer for the equivalence and sign-off
+comparisons.
 
 Each root gate opens on a pending commit (request differs from acknowledge)
 and for two cycles after a commit lands. The wake therefore follows the
@@ -385,7 +394,12 @@ as standard cells (synthesized, scan flops in) plus macros over the core area:
 - sides: width = sqrt(4.16 x 1.25) = 2.28 mm and height = 2.28 / 1.25 =
   1.825 mm, so about 2,280 x 1,825 um
 
-The exact outline is fixed at RTL freeze from the measured cell area.
+The exact outline is fixed at RTL freeze from the measured cell area. The
+frozen netlist has 0.759 mm2 of standard cells with scan flops in, so the
+floorplan step sets a core of (0.759 + 1.507) / 0.53 = 4.28 mm2, that is
+2,311.68 x 1,852.20 um, and a die of
+2,331.84 x 1,874.88 um (4,371,920 um2), with the core margins on the row and
+site grid. Repair and the clock tree bring the routed utilization to 55%.
 
 ::
 
@@ -481,11 +495,11 @@ The read channel carries 8 bytes x 117.5 MHz = 940 MB/s. The display takes
 for command fetch and drawing reads. The write channel belongs to drawing
 alone.
 
-- A fill writes LANES x 16 bits a cycle, 470 MB/s at two lanes, half the
-  write channel. The specification's throughput goal is at least 0.9 pixels
+- A fill writes LANES x 16 bits a cycle, 235 MB/s at one lane, a quarter of
+  the write channel. The specification's throughput goal is at least 0.9 pixels
   per lane per core cycle on a large solid fill with the display running.
-- A plain copy also reads LANES x 16 bits a cycle. At two lanes that is
-  470 + 312 = 782 MB/s of reads, within the channel.
+- A plain copy also reads LANES x 16 bits a cycle. At one lane that is
+  235 + 312 = 547 MB/s of reads, within the channel.
 - A blended copy reads 4 bytes a pixel. At two pixels a cycle that is the
   whole read channel, so with the display running it is bound by the 628 MB/s
   left, about 1.3 pixels a cycle. Copy and blend rates are recorded without a
@@ -507,7 +521,7 @@ on the first stage of a synchronizer.
 Level and sign-off
 ------------------
 
-abelia_gdc is laid out flat, with no hardened partition, because 33,000 cells
+abelia_gdc is laid out flat, with no hardened partition, because its cells
 and ten macros place and route in minutes. The project therefore has no
 flat-timing script across a hierarchy.
 
