@@ -39,6 +39,7 @@ read_sdc -read_dir /opt/signoff $sdc
 
 # SYNTHESIS
 synthesize -stages $out/stages
+write_hints $out/hints
 report_results > $out/synth_results.rpt
 report_cell_usage > $out/synth_cells.rpt
 report_checks -path_count 20 > $out/synth_paths.rpt
