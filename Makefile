@@ -45,7 +45,7 @@ $(FLOW_DIR)/synth.stamp: FORCE
 	@$(call stamp,$@,$(SYNTH_SCRIPT) tools/tools.mk constraints/abelia_gdc.func.sdc $(RTL_FILES))
 
 $(FLOW_DIR)/synth.v: $(FLOW_DIR)/synth.stamp
-	rm -rf $(FLOW_DIR)/stages
+	rm -rf $(FLOW_DIR)/stages $(FLOW_DIR)/hints
 	$(call synthesize,$(FLOW_DIR),constraints/abelia_gdc.func.sdc,$(RTL_FILES)) > $(FLOW_DIR)/synth.log 2>&1 \
 	  || { tail -20 $(FLOW_DIR)/synth.log; exit 1; }
 	python3 flow/unit_cells.py $(FLOW_DIR)/synth.v > $(FLOW_DIR)/synth_units.txt
