@@ -41,8 +41,8 @@ Faults found on the way
   violation and no warning, so the flow no longer writes or reads it.
 - The project's clock-tree measurement could not read the routed DEF (``ODB-0421`` on the via rule
   ``viagen56``): it reads the kit's technology LEF, while the flow and sign-off read the flow platform's
-  copy of it, whose generated via rules have other names. Until the measurement reads the same LEF, the
-  clock trees are measured on the placement only (see the sram-clock record).
+  copy of it, whose generated via rules have other names. The measurement has since been changed to read
+  the platform's LEF, and passes on route-3 (see the sram-clock record).
 
 Not checked yet: equivalence of the routed netlist, sign-off's timing on its own extraction, DRC and LVS,
 and static IR drop.

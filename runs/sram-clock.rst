@@ -27,5 +27,15 @@ above that leaf (``sram_clock_lead``), or at the leaf level where no buffer driv
 core pin still lagged by 0.03 ns, and we have not traced which of the two it took. The lead then comes from
 the flow, and costs 63 hold buffers against the tree as built. Clock slew at the SRAM pins was 0.06 ns or less at slow in all three.
 
-Not checked here: the same figures on the routed and extracted layout, which the project's clock-tree
-measurement gives at sign-off.
+On the routed layout of route-3, the project's clock-tree measurement (``make check-clock-tree``, on the
+flow's extraction) gave:
+
+===========  ==========  ==========  ==============================  ====================
+Domain       Insertion   Skew        SRAM pins against register mean  SRAM clock slew
+===========  ==========  ==========  ==============================  ====================
+core, slow   2.173 ns    0.247 ns    0.107 to 0.175 ns ahead         0.062 ns at most
+pix, slow    1.708 ns    0.339 ns    0.142 ahead to 0.054 behind
+ring, slow   1.639 ns    0.041 ns    no SRAM
+core, fast   1.015 ns    0.147 ns    0.015 to 0.090 ns ahead
+pix, fast    0.743 ns    0.151 ns    0.059 ahead to 0.039 behind
+===========  ==========  ==========  ==============================  ====================
