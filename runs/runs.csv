@@ -4,5 +4,5 @@ place-1,2026-12-25,49f05d3,detailed placement,0.490,0.000,-0.632,,,853939,54
 route-1,2026-12-25,72816ce,fill,0.932,0.000,0.078,0,0,816549,55
 route-2,2026-12-25,3dc08fe,fill,1.062,0.000,0.064,0,0,813539,55
 route-3,2026-12-25,45a9ebc,fill,0.959,0.000,0.047,0,0,849640,55
-final,2026-12-25,09d3ad0,signed-off layout (signoff-full1),0.942,0.000,0.059,0,0,850181,55.0
-final2,2026-12-25,7389c53,signed-off layout (signoff-full2),1.036,0.000,0.048,0,0,848393,55.0
+final,2026-12-25,09d3ad0,GDS and whole sign-off run signoff-full1,0.942,0.000,0.059,0,0,850181,55.0
+final2,2026-12-25,7389c53,GDS and whole sign-off run signoff-full2,1.036,0.000,0.048,0,0,848393,55.0
