@@ -4,7 +4,7 @@ Second whole sign-off
 Run signoff-full2: the whole sign-off command with ``--record`` on the
 layout built by ``make gds FLOW_DIR=build/final2`` from commit 7389c53, the
 RTL freeze. The verdict was SIGNOFF OPEN, with 28 checks passed and one open
-item, the mutant bar over all modules listed in ``tb/pending``::
+item, the mutant bar over all modules listed at the time in ``tb/pending``, now in ``signoff/pending``::
 
     OPEN  mutants      1 of 2 items passed, 509 s
             fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent)

@@ -20,7 +20,7 @@ review table (`doc/design_review.rst`).
 
 The design is **not signed off**. The last whole run of the sign-off command
 (run signoff-full2, layout built from commit 7389c53) ends SIGNOFF OPEN:
-every check passes but one, which stands in `tb/pending`:
+every check passes but one, which stands in `signoff/pending`:
 
 - mutants over all modules: the testbench catches 25 of 30 against a bar
   of 26. The five survivors change AXI write data under a zero strobe, an
