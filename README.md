@@ -35,8 +35,24 @@ CI runs, ends undecided and is listed in `signoff/pending`. The sign-off
 command's own `equiv` and `rtl` checks of the routed netlist pass.
 
 RTL freeze: commit 7389c53. Later RTL changes need a reason from a report,
-a review finding or a failing test. Known weaknesses that no test shows are
-listed in `doc/design_review.rst` (review case C5).
+a review finding or a failing test.
+
+Known weaknesses that no test shows, found by reading the RTL:
+
+- In the line handshakes between core and pix, the registers that feed the
+  fill and release toggles are cleared asynchronously, so a reset of the
+  sending domain can meet a toggle's capture window (review case C5 in
+  `doc/design_review.rst`). The ring senders are cleared synchronously.
+- A status snapshot taken as core_rst_n asserts can carry a mix of old and
+  cleared list head bits to the ring until the next snapshot, about half a
+  microsecond later. The same holds for the line counter at a pix reset.
+- The kit's fast SRAM view is at -55 C against the cells' -40 C, so the
+  SRAM figures at the fast corner are estimates. Hold at the SRAM pins is
+  repaired with 0.1 ns of margin for that reason.
+
+The locked planned size (`cells = 66000`) is twice the specification's
+33,000 cells. The configuration tightens the size ratio to 0.75, so that
+synthesis is held to 1.5 times 33,000.
 
 ## Targets and results
 
@@ -68,6 +84,8 @@ are in. The blended copy's second blend lane and its two drawing streams
 (review finding R1) cost about 1,700 of those cells.
 
 ## Running it
+
+The test command is `make ci`.
 
 | Command | What it does |
 |---|---|
