@@ -44,8 +44,8 @@ Known weaknesses that no test shows, found by reading the RTL:
   sending domain can meet a toggle's capture window (review case C5 in
   `doc/design_review.rst`). The ring senders are cleared synchronously.
 - A status snapshot taken as core_rst_n asserts can carry a mix of old and
-  cleared list head bits to the ring until the next snapshot, about half a
-  microsecond later. The same holds for the line counter at a pix reset.
+  cleared list head bits to the ring until the next snapshot replaces it.
+  The same holds for the line counter at a pix reset.
 - The kit's fast SRAM view is at -55 C against the cells' -40 C, so the
   SRAM figures at the fast corner are estimates. Hold at the SRAM pins is
   repaired with 0.1 ns of margin for that reason.
