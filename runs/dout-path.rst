@@ -17,8 +17,9 @@ The worst such path is also the worst setup path of the block::
      1.0356   slack (MET)
 
 The DOUT wire takes 0.3 ps, because the register sits in the macro's
-channel, and the macro clock pin reaches its edge 0.13 ns before the
-register's mean arrival, which the budget counted on. The slew at that
+channel. The core macros' clock pins see their edge 0.11 to 0.18 ns
+before the mean arrival at the core registers (the project's clock tree
+check on the same layout), which the budget counted on. The slew at that
 clock pin is 0.059 ns, within the 0.2 ns that R11 sets. The worst pix path
 through an output buffer (u_output_even1 to the panel's pixel register)
 has about 10 ns of slack in its 19.531 ns period.
