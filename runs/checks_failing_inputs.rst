@@ -135,3 +135,15 @@ reset X        axi_wlast unknown after every reset                         fail
 
 Not tried on purpose: a clock tree pin that no clock reaches, and a netlist whose chain passes through
 a logic gate.
+
+Open items in CI
+----------------
+
+``checks/listed.sh`` lets a failed project check through CI only when its key stands in
+``signoff/pending``. Run with a key that the file does not list, before any row existed, it printed and
+exited 1::
+
+   equivalence FAIL not listed in signoff/pending
+
+The first CI rehearsal on a clean checkout then stopped at that line, because the equivalence job could
+not find the synthesis hints that the committed scripts did not yet write.
