@@ -50,8 +50,12 @@ clock muxes otherwise leave every register behind a live mux.
 Open
 ----
 
-- A run of the whole-block job with a budget of three hours was started on the same netlist. Its outcome
-  is not in this record.
+- The same whole-block job with three times the budget (10,800 s) ran 112 minutes and ended the same way,
+  with the same 2,746 unknown registers and the same 144 flagged points, so more time alone does not help.
+  The flagged points are the AXI write-data register of the memory port, which has no reset and whose
+  data comes from the pixel processor in the whole block but from a port when the fetch unit is proved
+  alone. A job that proves the block unit by unit, or that settles the unreset registers, is the next
+  thing to try.
 - The placed netlist, with the scan chains stitched, was not checked.
 - Holding scan_mode at 0 narrows the claim to the functional mode. The scan mode is covered by the scan
   shift simulation, not by this check.
