@@ -98,3 +98,9 @@ load_ff = 20
 [[goal]]
 figure = "bench_fill_rate_per_lane"
 min = 0.9
+
+# OUTLINE
+# Fixed at RTL freeze: core 2,311.68 x 1,852.20 um at 53% utilization and aspect 1.25, die 2,331.84 x 1,874.88 um.
+[[goal]]
+figure = "die_area_um2"
+max = 4372000
