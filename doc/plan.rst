@@ -415,16 +415,24 @@ site grid. Repair and the clock tree bring the routed utilization to 55%.
    |................|                              |............|
    | out odd 1      |                              | layer 3    |
    |................|                              |............|
-   | display timing |                              | ring node  |  east:
-   | (pix)          |                              | registers  |  ring
+   | south pins,    | display timing, registers,   | ring pins, |  east:
+   | port buffers   | ring node                    | buffers    |  ring
    +------------------------------------------------------------+
    west: scan       south: lcd, pix_clk, pix_rst_n (under the west column)
 
 Two columns of five macros sit flush with the west and east core edges, in
 R0 with their pins facing south. Below each macro is a 100 um channel: a
 10 um halo at each macro and 80 um between, which is 21 rows of 3.78 um. A
-column is 5 x (219.77 + 100) = 1,599 um tall, which leaves 226 um under it
-for the display timing generator (west) and the ring node (east).
+column is 5 x (219.77 + 100) = 1,599 um tall, which leaves 226 um under it.
+
+We first meant that band for the display timing generator and panel output
+(west) and the ring node (east), beside their pins. Held there at global
+placement (run place-2), they lengthened the wire by 3.6% (west alone) and
+8.8% (both), brought Metal2 and Metal3 congestion to the ring node, and gained
+no slack. Their ports have wide budgets (9.0 ns at the panel, 18 and 20 ns at
+the ring), while their logic talks mostly to the output buffers and to the
+register block in the spine. So the placer leaves them at the spine's south
+end, and the band holds little more than the pins and their port buffers.
 
 Each channel holds its macro's 118 input and output registers, their hold
 buffers and ties, about 10,500 um2 against 21 x 3.78 x 685.49 = 54,400 um2
@@ -445,7 +453,7 @@ that are the block's VDD and VSS pins. The macros' VDDARRAY! is joined to
 VDD. Nothing is drawn on TopMetal2.
 
 The core root and the root gates sit in the middle of the spine, the pix root
-at the display timing generator, and the ring root at the ring node. scan_clk
+near the display timing generator, and the ring root near the ring node. scan_clk
 runs from the west edge to all three root muxes.
 
 Timing budgets
