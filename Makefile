@@ -1,6 +1,7 @@
 include tools/tools.mk
 
 THREADS ?= 6
+comma := ,
 FLOW_DIR := build/flow
 CHECK_DIR := build/checks
 EARLY_DIR := build/signoff/early
@@ -142,15 +143,25 @@ picture: $(FLOW_DIR)/abelia_gdc.gds flow/picture.py
 	  LAYER_PROPERTIES=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp klayout -zz -r flow/picture.py
 
 # LANDING CHECKS
-# Lock, design, bench, mutants and coverage by the sign-off command, then the flow through
-# placement with its checks, equivalence of the placed netlist and the early sign-off.
+# Two independent halves run side by side, each step timed into $(CI_TIMES): lock, design, bench, mutants
+# and coverage by the sign-off command, and the flow through placement with its checks, equivalence of
+# the placed netlist and the early sign-off.
 CI_DIR := build/signoff/ci
+CI_TIMES := build/ci_times.txt
+timed = start=$$(date +%s); $(2); status=$$?; echo "$(1) $$(( $$(date +%s) - start )) s exit $$status" >> $(CI_TIMES); exit $$status
 
+.PHONY: ci-function ci-layout
 ci:
-	signoff run signoff/abelia_gdc.toml --only lock,design,bench,mutants,coverage --out $(CI_DIR)
-	$(MAKE) --no-print-directory ci-flow
-	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(FLOW_DIR)/detail_place.v || sh checks/listed.sh equivalence
-	$(MAKE) --no-print-directory ci-early
+	mkdir -p build && rm -f $(CI_TIMES)
+	$(MAKE) --no-print-directory -j2 ci-function ci-layout; status=$$?; cat $(CI_TIMES); exit $$status
+
+ci-function:
+	@$(call timed,function,signoff run signoff/abelia_gdc.toml --only lock$(comma)design$(comma)bench$(comma)mutants$(comma)coverage --out $(CI_DIR))
+
+ci-layout:
+	@$(call timed,flow,$(MAKE) --no-print-directory ci-flow)
+	@$(call timed,equivalence,$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(FLOW_DIR)/detail_place.v || sh checks/listed.sh equivalence)
+	@$(call timed,early,$(MAKE) --no-print-directory ci-early)
 
 # PROJECT CHECKS
 include checks/checks.mk
