@@ -27,16 +27,17 @@ foreach inst [$block getInsts] {
 }
 
 # OUTLINE
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_height [expr {sqrt($core_area / $aspect_ratio)}]
-set core_width [expr {$aspect_ratio * $core_height}]
-set core_width [expr {ceil($core_width / $site_width) * $site_width}]
-set core_height [expr {ceil($core_height / $row_height) * $row_height}]
+lassign $core_size core_width core_height
+if {abs($core_width / $site_width - round($core_width / $site_width)) > 1e-6
+    || abs($core_height / $row_height - round($core_height / $row_height)) > 1e-6} {
+  error "FLOORPLAN core $core_width x $core_height um is off the site and row grid"
+}
 lassign $core_margin bottom top left right
 set core_box [list $left $bottom [expr {$left + $core_width}] [expr {$bottom + $core_height}]]
 set die_box [list 0 0 [expr {$left + $core_width + $right}] [expr {$bottom + $core_height + $top}]]
 initialize_floorplan -site CoreSite -die_area $die_box -core_area $core_box
-puts [format "FLOORPLAN cells %.0f um2, macros %.0f um2, core %.2f x %.2f um" $cell_area $macro_area $core_width $core_height]
+puts [format "FLOORPLAN cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, utilization %.1f %%" \
+  $cell_area $macro_area $core_width $core_height [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
   make_tracks $layer -x_offset 0 -x_pitch [lindex $track_pitch 0] -y_offset 0 -y_pitch [lindex $track_pitch 1]

@@ -20,6 +20,8 @@ set dont_use {sg13g2_sighold sg13g2_lgcp_1 sg13g2_dfrbp_2 sg13g2_sdfbbp_1}
 # FLOORPLAN
 set utilization 0.53                   ;# cells with scan flops, and macros, over the core
 set aspect_ratio 1.25                  ;# core width over height
+# The outline was fixed at RTL freeze from that netlist's area, at the utilization and aspect ratio above.
+set core_size {2311.68 1852.20}
 set core_margin {11.34 11.34 10.08 10.08}   ;# bottom top left right, on the row and site grid
 set macro_halo 10.0
 set channel_rows 21                    ;# rows between the halos below each macro
