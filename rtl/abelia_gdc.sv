@@ -70,6 +70,8 @@ module abelia_gdc
   logic core_reset_n;
   logic pix_reset_n;
   logic ring_reset_n;
+  logic core_clear;             // core reset, synchronous and two cycles late
+  logic pix_clear;              // pix reset, synchronous and two cycles late
   logic core_reset_in_ring_n;   // senders in ring towards core
   logic core_reset_in_pix_n;    // senders in pix towards core
   logic pix_reset_in_ring_n;    // senders in ring towards pix
@@ -105,6 +107,8 @@ module abelia_gdc
     .core_reset_n,
     .pix_reset_n,
     .ring_reset_n,
+    .core_clear,
+    .pix_clear,
     .core_reset_in_ring_n,
     .core_reset_in_pix_n,
     .pix_reset_in_ring_n,
@@ -181,9 +185,11 @@ module abelia_gdc
   display_controller u_display (
     .core_clock,
     .core_reset_n,
+    .core_clear,
     .pix_clock,
     .pix_free_clock,
     .pix_reset_n,
+    .pix_clear,
     .core_reset_in_pix_n,
     .pix_reset_in_core_n,
     .scan_mode,
@@ -339,6 +345,7 @@ module abelia_gdc
   compositor u_compositor (
     .clock (compose_clock),
     .reset_n (core_reset_n),
+    .clear (core_clear),
     .layer_settings (compose_settings),
     .line_start,
     .line_odd,

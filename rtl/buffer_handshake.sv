@@ -3,7 +3,7 @@ module buffer_handshake
   import abelia_pkg::*;
 (
   input  logic                clock,
-  input  logic                reset_n,
+  input  logic                clear,            // synchronous pix reset
   input  logic                core_reset_n,     // core reset, released in pix
   input  logic                frame_begin,
   input  logic                request_now,
@@ -31,16 +31,18 @@ module buffer_handshake
   logic       send;
 
   // FILL RECEIVERS
+  // These feed the release toggle and have no reset. A pix reset clears the fill toggles in
+  // core, and the receivers follow them to 0 within two cycles, long before the clear ends.
   synchronizer u_fill_even (
     .clock,
-    .reset_n,
+    .reset_n (1'b1),
     .d (fill_toggle[0]),
     .q (fill_seen[0])
   );
 
   synchronizer u_fill_odd (
     .clock,
-    .reset_n,
+    .reset_n (1'b1),
     .d (fill_toggle[1]),
     .q (fill_seen[1])
   );
@@ -85,7 +87,7 @@ module buffer_handshake
   // The first request of a frame carries the frame start, even when a late line
   // holds the even pair and line 0 is not asked for.
   always_ff @(posedge clock) begin
-    if (!reset_n) begin
+    if (clear) begin
       frame_due <= 1'b0;
     end else if (frame_begin) begin
       frame_due <= 1'b1;
@@ -98,7 +100,7 @@ module buffer_handshake
   // After a core reset no line is requested until the next frame start. A request that core
   // has not filled is dropped with the reset, while a filled line is still shown.
   always_ff @(posedge clock) begin
-    if (!reset_n) begin
+    if (clear) begin
       released <= '0;
       wanted <= '0;
       outstanding <= '0;

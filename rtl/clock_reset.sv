@@ -23,6 +23,8 @@ module clock_reset (
   output logic core_reset_n,
   output logic pix_reset_n,
   output logic ring_reset_n,
+  output logic core_clear,             // synchronous core reset
+  output logic pix_clear,              // synchronous pix reset
   output logic core_reset_in_ring_n,
   output logic core_reset_in_pix_n,
   output logic pix_reset_in_ring_n,
@@ -30,6 +32,11 @@ module clock_reset (
   output logic ring_reset_in_core_n,
   output logic ring_reset_in_pix_n
 );
+
+  logic core_running;
+  logic core_running_seen;
+  logic pix_running;
+  logic pix_running_seen;
 
   // ROOT MUXES
   clock_mux u_core_mux (
@@ -105,6 +112,44 @@ module clock_reset (
     .scan_mode,
     .reset_n (ring_reset_n)
   );
+
+  // SYNCHRONOUS CLEARS
+  // The registers that feed a line handshake take these clears instead of the asynchronous reset.
+  // A clear asserts two cycles after its domain reset, so an asynchronous assertion never reaches
+  // a toggle or holding register, and it ends one cycle after the reset is released.
+  always_ff @(posedge core_clock or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      core_running <= 1'b0;
+    end else begin
+      core_running <= 1'b1;
+    end
+  end
+
+  synchronizer u_core_clear_sync (
+    .clock (core_clock),
+    .reset_n (1'b1),
+    .d (core_running),
+    .q (core_running_seen)
+  );
+
+  assign core_clear = !core_running_seen && !core_running;
+
+  always_ff @(posedge pix_free_clock or negedge pix_reset_n) begin
+    if (!pix_reset_n) begin
+      pix_running <= 1'b0;
+    end else begin
+      pix_running <= 1'b1;
+    end
+  end
+
+  synchronizer u_pix_clear_sync (
+    .clock (pix_free_clock),
+    .reset_n (1'b1),
+    .d (pix_running),
+    .q (pix_running_seen)
+  );
+
+  assign pix_clear = !pix_running_seen && !pix_running;
 
   // CROSS RESETS
   // A receiver's pad reset clears the sending halves in the other domains, released in the sender's clock.

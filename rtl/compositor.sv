@@ -4,6 +4,7 @@ module compositor
 (
   input  logic            clock,
   input  logic            reset_n,
+  input  logic            clear,                 // synchronous core reset
   input  layer_settings_t layer_settings [4],
   input  logic            line_start,
   input  logic            line_odd,
@@ -207,18 +208,25 @@ module compositor
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       pair <= 1'b0;
-      line_done <= 1'b0;
       busy <= 1'b0;
     end else begin
       if (line_start) begin
         pair <= line_odd;
       end
-      line_done <= last_write;
       if (line_start) begin
         busy <= 1'b1;
       end else if (line_done) begin
         busy <= 1'b0;
       end
+    end
+  end
+
+  // line_done feeds the fill toggle towards pix, so it clears synchronously.
+  always_ff @(posedge clock) begin
+    if (clear) begin
+      line_done <= 1'b0;
+    end else begin
+      line_done <= last_write;
     end
   end
 

@@ -4,9 +4,11 @@ module display_controller
 (
   input  logic                core_clock,
   input  logic                core_reset_n,
+  input  logic                core_clear,       // synchronous core reset
   input  logic                pix_clock,
   input  logic                pix_free_clock,
   input  logic                pix_reset_n,
+  input  logic                pix_clear,        // synchronous pix reset
   input  logic                core_reset_in_pix_n,
   input  logic                pix_reset_in_core_n,
   input  logic                scan_mode,
@@ -80,7 +82,7 @@ module display_controller
   // BUFFER HANDSHAKE (UNGATED PIX)
   buffer_handshake u_handshake (
     .clock (pix_free_clock),
-    .reset_n (pix_reset_n),
+    .clear (pix_clear),
     .core_reset_n (core_reset_in_pix_n),
     .frame_begin,
     .request_now,
@@ -100,6 +102,7 @@ module display_controller
   display_timing u_timing (
     .clock (pix_clock),
     .reset_n (pix_reset_n),
+    .clear (pix_clear),
     .timing_settings,
     .run,
     .line_ready,
@@ -145,6 +148,7 @@ module display_controller
   line_sequencer u_sequencer (
     .clock (core_clock),
     .reset_n (core_reset_n),
+    .clear (core_clear),
     .pix_reset_n (pix_reset_in_core_n),
     .request_toggle,
     .request_line,

@@ -4,6 +4,7 @@ module display_timing
 (
   input  logic                 clock,
   input  logic                 reset_n,
+  input  logic                 clear,           // synchronous pix reset
   input  timing_settings_t     timing_settings,
   input  logic                 run,
   input  logic [1:0]           line_ready,      // per pair: requested and filled
@@ -88,9 +89,9 @@ module display_timing
   end
 
   // COUNTERS
-  // These registers feed holding registers of crossings, so they clear synchronously.
+  // These registers feed holding registers of crossings, so they take the synchronous clear.
   always_ff @(posedge clock) begin
-    if (!reset_n) begin
+    if (clear) begin
       running <= 1'b0;
       h_phase <= SYNC;
       h_count <= '0;

@@ -4,6 +4,7 @@ module line_sequencer
 (
   input  logic                clock,
   input  logic                reset_n,
+  input  logic                clear,            // synchronous core reset
   input  logic                pix_reset_n,      // pix reset, released in core
   input  logic                request_toggle,   // from pix
   input  logic [ROW_BITS-1:0] request_line,     // pix holding register
@@ -84,8 +85,9 @@ module line_sequencer
   assign line_odd = line_number[0];
   assign line_pending = |waiting || line_busy;
 
-  always_ff @(posedge clock or negedge reset_n) begin
-    if (!reset_n) begin
+  // The line registers feed the fill toggle, so they clear synchronously.
+  always_ff @(posedge clock) begin
+    if (clear) begin
       waiting <= '0;
       waiting_frame <= '0;
       waiting_line[0] <= '0;
