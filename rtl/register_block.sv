@@ -70,6 +70,7 @@ module register_block
   logic [1:0]        pix_flag_events;
   logic              core_in_reset;
   logic              core_was_in_reset;
+  logic              pix_in_reset;
   logic [6:0]        flag_events;
   logic              unused_inputs;
 
@@ -178,27 +179,40 @@ module register_block
   );
 
   // STATUS FROM CORE
+  // While the ring sees a core or pix reset, the status reads as the reset state of that domain.
   snapshot_crossing #(
     .WIDTH (34)
   ) u_status (
     .source_clock (core_clock),
     .source_reset_n (ring_reset_in_core_n),
+    .source_own_reset_n (core_reset_n),
     .source_data ({list_head, core_busy, core_acknowledge}),
     .target_clock (ring_clock),
     .target_reset_n (ring_reset_n),
+    .target_clear (core_in_reset),
     .target_data (status_seen),
     .target_updated (status_updated)
   );
 
   // LINE STATUS FROM PIX
+  synchronizer u_pix_reset_sync (
+    .clock (ring_clock),
+    .reset_n (ring_reset_n),
+    .d (!pix_reset_in_ring_n),
+    .q (pix_in_reset)
+  );
+
   snapshot_crossing #(
-    .WIDTH (ROW_BITS + 1)
+    .WIDTH (ROW_BITS + 1),
+    .CLEAR_VALUE ({ROW_BITS'(0), 1'b1})
   ) u_line (
     .source_clock (pix_clock),
     .source_reset_n (ring_reset_in_pix_n),
+    .source_own_reset_n (pix_reset_n),
     .source_data ({pix_line, pix_vblank}),
     .target_clock (ring_clock),
     .target_reset_n (ring_reset_n),
+    .target_clear (pix_in_reset),
     .target_data (line_seen),
     .target_updated (line_updated)
   );
