@@ -181,15 +181,22 @@ a statement wrong. Bench runs are named test=NAME.
        the capture window of the holding register, so core could take a mix
        of old and zero bits.
      - serious
-     - Registers that feed a holding register are cleared synchronously to
-       their own clock. The minimum reset length of 200 ns includes the
-       extra cycle. This is built for the ring senders. In the line
-       handshakes, the core registers that feed the fill toggle and the pix
-       synchronizers that feed the release toggle still take asynchronous
-       clears, which stays open.
+     - Registers that feed a holding register or a toggle are cleared
+       synchronously to their own clock, two cycles after the domain reset.
+       The minimum reset length of 200 ns includes the extra cycles. This is
+       built for every sender: the ring's commit and timing transfers, the
+       line registers of the core sequencer and compositor, and the pix
+       timing counters, pair state and fill receivers. A status snapshot
+       sender loads its hold one cycle before the request and sends nothing
+       while its own domain is in reset, and the ring shows the reset state
+       of core or pix while it sees that reset, so no snapshot is torn.
      - test=reset_commit: each reset at 200 ns in each core cycle around
        the commit, and a ring reset in each ring cycle of it. test=resets:
-       each reset from a random start state
+       each reset from a random start state. test=reset_lines: core and pix
+       resets in each core cycle around a line start and around the end of
+       an active part. test=reset_status: STATUS and LIST_HEAD read in every
+       ring cycle around core and pix resets, against the status table of
+       the interface's Resets section
    * - C6
      - Two core events in consecutive cycles flipped an event toggle twice,
        so ring saw no change and the flag was never set.

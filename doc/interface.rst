@@ -133,13 +133,25 @@ Every reset must be held for at least 200 ns, which is five ring clock
 periods. All three clocks must run during a reset. The length covers the
 two-stage synchronizer of the slowest clock that must see it, the
 synchronous clear of the registers that feed a crossing, and the receiver
-reset that every crossing's sending half takes from the other domain.
+reset that every crossing's sending half takes from the other domain. The
+synchronous clears assert at most three cycles of their own clock after
+the reset (59 ns in pix), and the ring's view of a core or pix reset
+outlasts the reset itself, so 200 ns still covers every step below.
 
 The sending half of every crossing (holding register and request toggle)
 is cleared by the receiving domain's reset, so a reset of the sender alone
-can't tear a transfer or fake a request. Registers that feed a holding
-register are cleared synchronously to their own clock, so their clear is a
+can't tear a transfer or fake a request. In the commit and timing
+transfers from the ring and in the line handshakes between core and pix,
+the registers that feed a holding register or a request, fill or release
+toggle are never cleared by the asynchronous reset of their own domain.
+They take a synchronous clear that asserts two cycles after the domain
+reset and ends one cycle after the reset is released, so their clear is a
 timed path.
+
+A status snapshot sender loads its holding register one cycle before it
+flips the request, and it flips the request only while its own domain is
+out of reset. A snapshot loaded as the reset asserts is therefore never
+sent, and no reset makes the ring take a torn list head or line counter.
 
 .. list-table:: What a reset of one domain alone does
    :header-rows: 1
@@ -166,6 +178,45 @@ timed path.
      - Shadow registers, flags and pending bit return to reset values. The
        node ignores ring words until it has seen one idle cycle.
      - None. Core and pix keep their committed settings and go on.
+
+Status during a reset
+~~~~~~~~~~~~~~~~~~~~~
+
+A read returns what the register holds just before the ring clock edge
+that takes in the third word of its frame. The ring sees a core or pix
+reset through a second two-stage synchronizer behind the cross reset. In
+the table below, edge n is the nth ring clock edge after the reset pin
+falls, and edge n' the nth after it rises. When the pin changes within a
+setup or recovery time of a ring edge, the numbers counted from that
+change can each be one higher.
+
+.. list-table:: STATUS and LIST_HEAD around a reset of one domain alone
+   :header-rows: 1
+
+   * - Reads taken in at
+     - core_rst_n
+     - pix_rst_n
+   * - Edges 1 to 3
+     - LIST_HEAD and STATUS.busy come from snapshots that core sent before
+       the reset. The pending bit is cleared when the pin falls, so busy
+       is the snapshot's busy bit.
+     - STATUS.line and STATUS.vblank come from snapshots that pix sent
+       before the reset.
+   * - Edge 4 to edge 5'
+     - LIST_HEAD 0, STATUS.busy 0 unless a COMMIT sets the pending bit.
+       FLAGS bit 6 reads 1 from edge 4.
+     - STATUS.line 0, STATUS.vblank 1
+   * - Edge 6' on
+     - Snapshots from core, starting from its reset state (list head 0,
+       busy 0)
+     - Snapshots from pix, starting from line 0 in vertical blank
+
+A core reset doesn't change what the host reads as line, vblank and
+standby, and a pix reset doesn't change busy and the list head, beyond the
+normal progress of the other domain. A COMMIT that the ring applies up to edge 2' of a core
+reset is dropped and does not set the pending bit. STATUS bit 2 (panel in
+standby) reads 1 from the fall of pix_rst_n, and from edge 4' it shows
+CONTROL.standby again, as after a write to CONTROL.
 
 Register ring
 -------------
