@@ -134,9 +134,10 @@ periods. All three clocks must run during a reset. The length covers the
 two-stage synchronizer of the slowest clock that must see it, the
 synchronous clear of the registers that feed a crossing, and the receiver
 reset that every crossing's sending half takes from the other domain. The
-synchronous clears assert at most three cycles of their own clock after
-the reset (59 ns in pix), and the ring's view of a core or pix reset
-outlasts the reset itself, so 200 ns still covers every step below.
+synchronous clears in core and pix take effect at most four cycles of their
+own clock after the reset asserts (78 ns in pix), and the ring's view of a
+core or pix reset outlasts the reset itself, so 200 ns still covers every
+step below.
 
 The sending half of every crossing (holding register and request toggle)
 is cleared by the receiving domain's reset, so a reset of the sender alone
