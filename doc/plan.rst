@@ -243,10 +243,18 @@ interface note, section Resets. Inside the block it works as follows.
   and the other five such nets at the top). A reset of the sender alone then
   can't tear a transfer in flight or fake a request, and a reset of the
   receiver clears both halves together.
-- Registers that feed a holding register (the shadow registers, and the
-  status and event sources in core and pix) are cleared synchronously to
-  their own clock. Their clear is then a timed path and can't land inside the
-  capture window of the holding register.
+- Registers that feed a holding register or a handshake toggle (the shadow
+  and timing registers in ring, the line sequencer and line-done registers in
+  core, the timing counters and buffer ownership in pix) are cleared
+  synchronously to their own clock, two cycles after their domain's reset.
+  Their clear is then a timed path and can't land inside the capture window
+  of the holding register.
+- A status snapshot sender (list head and busy in core, line and vblank in
+  pix) loads its holding register one cycle before it flips the request, and
+  flips only while its own domain is out of reset, so a snapshot loaded as
+  the reset asserts is never sent. While the ring sees that reset, it reads
+  the sender's reset state instead. The event sources are single sticky bits
+  and keep their asynchronous clear, since a bit can't tear.
 - The core reset is also brought into the ring domain. There it clears the
   commit pending bit and sets the core-reset flag, so STATUS.busy falls and
   the host sees why.
