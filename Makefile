@@ -13,7 +13,7 @@ endif
 
 CONSTRAINTS := constraints/abelia_gdc.func.sdc constraints/abelia_gdc.shift.sdc
 FLOW_COMMON := flow/load.tcl $(CONSTRAINTS) tools/tools.mk
-STAGES := floorplan scan_swap power_grid tie_cells global_place scan_stitch detail_place cts global_route detail_route fill
+STAGES := floorplan scan_swap power_grid tie_cells global_place scan_stitch detail_place cts global_route detail_route eco fill
 
 .PHONY: all synth placed flow gds handoff picture ci ci-flow ci-early check-floorplan equiv clean-flow FORCE
 all: gds
@@ -38,6 +38,7 @@ SETTINGS_detail_place := PLACEMENT TIMING_REPAIR
 SETTINGS_cts := CLOCK_TREE TIMING_REPAIR
 SETTINGS_global_route := PLACEMENT TIMING_REPAIR ROUTING
 SETTINGS_detail_route := PLACEMENT
+SETTINGS_eco := PLACEMENT TIMING_REPAIR ROUTING ECO
 SETTINGS_fill := ROUTING
 
 # SYNTHESIS
@@ -62,7 +63,7 @@ $(FLOW_DIR)/$(1).stamp: $(FLOW_DIR)/$(2).stamp FORCE
 $(FLOW_DIR)/$(1).odb: $(FLOW_DIR)/$(1).stamp $(3)
 	$$(call place_and_route,flow/$(1).tcl,$(FLOW_DIR)/$(1).log) > /dev/null 2>&1 \
 	  || { tail -20 $(FLOW_DIR)/$(1).log; exit 1; }
-	@grep -h -E '^(FLOORPLAN|SCAN|TIMING|CHECK)' $(FLOW_DIR)/$(1).log || true
+	@grep -h -E '^(FLOORPLAN|SCAN|TIMING|CHECK|ECO)' $(FLOW_DIR)/$(1).log || true
 
 $(1): $(FLOW_DIR)/$(1).odb
 endef

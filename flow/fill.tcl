@@ -1,4 +1,4 @@
-set input $::env(FLOW_DIR)/detail_route.odb
+set input $::env(FLOW_DIR)/eco.odb
 set clock_tree_built 1
 source flow/load.tcl
 set_propagated_clock [all_clocks]

@@ -78,3 +78,6 @@ set layer_adjustment {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set antenna_diode sg13g2_antennanp
 set antenna_margin 20
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
+
+# ECO
+set rc_spread {slow 1.12 fast 0.88}    ;# capacitance of the kit's rules at maximum and minimum RC, as sign-off reads it
