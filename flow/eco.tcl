@@ -48,10 +48,11 @@ proc limit_violations {scene} {
   return $counts
 }
 
-# One line for each mode and corner, and the total of misses that the repair takes on. Slack is counted as
-# a miss below zero, and the repair then aims at the flow's margins.
+# One line for each mode and corner, and the total of misses that the repair takes on. Hold counts as a
+# miss below the hold margin rather than below zero, because this extraction reads hold at the fast corner
+# about 30 ps better than sign-off does.
 proc report_eco {when} {
-  global scenes block
+  global scenes block setup_margin hold_margin
   set misses 0
   foreach scene $scenes {
     set setup [worst_slack -max -scene $scene]
@@ -60,7 +61,7 @@ proc report_eco {when} {
     puts [format "ECO %-6s %-10s wns %7.3f  tns %8.3f  hold %7.3f  slew %d  cap %d  fanout %d" $when $scene \
           $setup [total_negative_slack -max -scene $scene] $hold \
           [dict get $limits slew] [dict get $limits capacitance] [dict get $limits fanout]]
-    incr misses [expr {($setup < 0) + ($hold < 0) + [tcl::mathop::+ {*}[dict values $limits]]}]
+    incr misses [expr {($setup < $setup_margin) + ($hold < $hold_margin) + [tcl::mathop::+ {*}[dict values $limits]]}]
   }
   puts [format "ECO %-6s instances %d  nets %d" $when [llength [$block getInsts]] [llength [$block getNets]]]
   return $misses
