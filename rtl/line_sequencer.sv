@@ -27,7 +27,7 @@ module line_sequencer
   logic                pix_alive;        // pix has started a frame since its reset
   logic [1:0]          waiting;          // one request slot per pair
   logic [1:0]          waiting_frame;
-  logic [ROW_BITS-1:1] waiting_line [2];
+  logic [ROW_BITS-2:0] waiting_line [2];
   logic                older;            // slot that was filled first
   logic                serve;
   logic                arrival_pair;
