@@ -1,10 +1,11 @@
 source flow/settings.tcl
 set results $::env(FLOW_DIR)
 set handoff $::env(HANDOFF_DIR)
+set work $::env(HANDOFF_WORK)
+set mode $::env(VIEW_MODE)
 set corner $::env(VIEW_CORNER)
-file mkdir $handoff
 
-# One corner a session, so that the view holds that corner's delays alone.
+# One corner a session. With two corners loaded the fast model took the slow corner's clock-to-output.
 set liberty(typical) [list $platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
                            $kit/sg13g2_sram/lib/${macro_master}_typ_1p20V_25C.lib]
 
@@ -18,15 +19,10 @@ foreach lib $liberty($corner) {
 read_db $results/fill.odb
 
 # TIMING VIEW
-# The constraints come from a copy without the port driving cells, which would otherwise be counted
-# into every arc of the model.
+# The constraints are a copy without the port driving cells, which would otherwise be counted into every
+# arc of the model.
 set ::clock_tree_built 1
-read_sdc $handoff/driverless.func.sdc
+read_sdc $work/driverless.$mode.sdc
 set_propagated_clock [all_clocks]
 read_spef $results/fill_$corner.spef
-write_timing_model -library_name abelia_gdc_$corner $handoff/abelia_gdc_$corner.lib
-
-# ABSTRACT
-if {$corner eq "typical"} {
-  write_abstract_lef -bloat_occupied_layers $handoff/abelia_gdc.lef
-}
+write_timing_model -library_name abelia_gdc_${mode}_$corner $handoff/abelia_gdc_${mode}_$corner.lib
