@@ -116,24 +116,85 @@ clean-flow:
 	rm -rf $(FLOW_DIR)
 
 # HAND-OFF VIEWS
-# The timing views are written one corner a session from the routed database, with the constraints
-# read without their port driving cells.
+# Built from the routed database into HANDOFF_DIR, with their logs and scratch files in HANDOFF_WORK. Each
+# timing model is written in a session of its own, one mode and one corner, from constraints without the
+# port driving cells. The abstract closes every routing layer but at the pins (flow/abstract_lef.py).
 HANDOFF_DIR := build/handoff
+HANDOFF_WORK := build/handoff_work
+VIEW_MODES := func shift
+VIEW_CORNERS := slow fast typical
+FLOW_TECH_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+KIT_TECH_LEF := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef
 
-handoff: $(FLOW_DIR)/abelia_gdc.gds flow/handoff.tcl
-	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
-	grep -v '^set_driving_cell' constraints/abelia_gdc.func.sdc > $(HANDOFF_DIR)/driverless.func.sdc
-	for corner in slow fast typical; do \
-	  HANDOFF_DIR=$(HANDOFF_DIR) VIEW_CORNER=$$corner \
-	    $(call place_and_route,flow/handoff.tcl,$(HANDOFF_DIR)/$$corner.log) > /dev/null 2>&1 \
-	    || { tail -20 $(HANDOFF_DIR)/$$corner.log; exit 1; }; \
+.PHONY: check-handoff check-handoff-views
+
+handoff: $(FLOW_DIR)/abelia_gdc.gds flow/handoff.tcl flow/abstract.tcl flow/abstract_lef.py
+	rm -rf $(HANDOFF_DIR) $(HANDOFF_WORK) && mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK)
+	for mode in $(VIEW_MODES); do \
+	  grep -v '^set_driving_cell' constraints/abelia_gdc.$$mode.sdc > $(HANDOFF_WORK)/driverless.$$mode.sdc; \
+	  for corner in $(VIEW_CORNERS); do \
+	    HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_WORK=$(HANDOFF_WORK) VIEW_MODE=$$mode VIEW_CORNER=$$corner \
+	      $(call place_and_route,flow/handoff.tcl,$(HANDOFF_WORK)/$${mode}_$$corner.log) > /dev/null 2>&1 \
+	      || { tail -20 $(HANDOFF_WORK)/$${mode}_$$corner.log; exit 1; }; \
+	  done; \
 	done
-	rm $(HANDOFF_DIR)/driverless.func.sdc
+	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_WORK=$(HANDOFF_WORK) \
+	  $(call place_and_route,flow/abstract.tcl,$(HANDOFF_WORK)/abstract.log) > /dev/null 2>&1 \
+	  || { tail -20 $(HANDOFF_WORK)/abstract.log; exit 1; }
+	$(PYTHON_EXE) flow/abstract_lef.py $(FLOW_TECH_LEF) $(HANDOFF_WORK)/abelia_gdc.raw.lef $(HANDOFF_DIR)/abelia_gdc.lef
 	cp $(FLOW_DIR)/abelia_gdc.gds $(HANDOFF_DIR)/abelia_gdc.gds
 	cp $(FLOW_DIR)/fill.v $(HANDOFF_DIR)/abelia_gdc.v
-	cp $(FLOW_DIR)/fill_typical.spef $(HANDOFF_DIR)/abelia_gdc.spef
-	cp constraints/abelia_gdc.func.sdc constraints/abelia_gdc.shift.sdc $(HANDOFF_DIR)/
+	for corner in $(VIEW_CORNERS); do cp $(FLOW_DIR)/fill_$$corner.spef $(HANDOFF_DIR)/abelia_gdc_$$corner.spef; done
+	$(MAKE) --no-print-directory check-handoff
 	ls $(HANDOFF_DIR)
+
+# HAND-OFF CHECKS
+# Each view is read back by a tool that uses it. The layout must hold the abstract's outline and pins and
+# nothing on TopMetal2. The abstract is read into an empty database with the kit's technology LEF. The
+# netlist, its parasitics and the written constraints must give the flow's final slack. Each timing model
+# is timed as the one cell of a top and must give the block's own port figures at its mode and corner.
+HANDOFF_CHECK_DIR := $(HANDOFF_WORK)/checks
+HANDOFF_TIMER = sta -no_splash -threads $(THREADS) -exit
+
+check-handoff: check-handoff-views
+
+check-handoff-views:
+	@$(call run_check,HANDOFF,$(HANDOFF_CHECK_DIR)/gds.log,$(PYTHON_EXE) checks/handoff/gds_view.py \
+	  $(HANDOFF_DIR)/abelia_gdc.gds $(HANDOFF_DIR)/abelia_gdc.lef)
+	@$(call run_check,TOPMETAL2,$(HANDOFF_CHECK_DIR)/topmetal2.log,$(PYTHON_EXE) checks/no_topmetal2.py \
+	  $(HANDOFF_DIR)/abelia_gdc.gds)
+	@$(call run_check,HANDOFF,$(HANDOFF_CHECK_DIR)/abstract.log,env CHECK_LEF=$(HANDOFF_DIR)/abelia_gdc.lef \
+	  CHECK_TECH_LEF=$(KIT_TECH_LEF) CHECK_NETLIST=$(HANDOFF_DIR)/abelia_gdc.v CHECK_DEF=$(FLOW_DIR)/fill.def \
+	  openroad -no_splash -threads $(THREADS) -exit checks/handoff/abstract.tcl)
+	@$(call run_check,HANDOFF,$(HANDOFF_CHECK_DIR)/netlist.log,env CHECK_NETLIST=$(HANDOFF_DIR)/abelia_gdc.v \
+	  CHECK_SPEF=$(HANDOFF_DIR)/abelia_gdc_slow.spef CHECK_SDC_FUNC=$(HANDOFF_DIR)/abelia_gdc.func.sdc \
+	  CHECK_SDC_SHIFT=$(HANDOFF_DIR)/abelia_gdc.shift.sdc CHECK_FLOW_LOG=$(FLOW_DIR)/fill.log \
+	  $(HANDOFF_TIMER) checks/handoff/netlist_timing.tcl)
+
+# One target for each timing model. The block's figures come from the netlist, the parasitics of the corner
+# and constraints without port budgets, driving cells or the resets' latency-free bound, which the model
+# can't carry; the model is timed under the same constraints.
+define liberty_check
+check-handoff: check-handoff-liberty-$(1)-$(2)
+.PHONY: check-handoff-liberty-$(1)-$(2)
+check-handoff-liberty-$(1)-$(2):
+	@mkdir -p $$(HANDOFF_CHECK_DIR)
+	@grep -v -E '^set_(driving_cell|input_delay|output_delay)|^set_max_delay .*-from \[get_ports' \
+	  constraints/abelia_gdc.$(1).sdc > $$(HANDOFF_CHECK_DIR)/measure.$(1).sdc
+	@$$(call run_check,HANDOFF,$$(HANDOFF_CHECK_DIR)/block_$(1)_$(2).log,env FIGURE_CORNER=$(2) \
+	  FIGURE_SDC=$$(HANDOFF_CHECK_DIR)/measure.$(1).sdc FIGURE_PORTS=$$(HANDOFF_DIR)/abelia_gdc.v \
+	  FIGURE_NETLIST=$$(HANDOFF_DIR)/abelia_gdc.v FIGURE_SPEF=$$(HANDOFF_DIR)/abelia_gdc_$(2).spef \
+	  FIGURE_OUT=$$(HANDOFF_CHECK_DIR)/block_$(1)_$(2).txt $$(HANDOFF_TIMER) checks/handoff/port_figures.tcl)
+	@$$(call run_check,HANDOFF,$$(HANDOFF_CHECK_DIR)/model_$(1)_$(2).log,env FIGURE_CORNER=$(2) \
+	  FIGURE_SDC=$$(HANDOFF_CHECK_DIR)/measure.$(1).sdc FIGURE_PORTS=$$(HANDOFF_DIR)/abelia_gdc.v \
+	  FIGURE_MODEL=$$(HANDOFF_DIR)/abelia_gdc_$(1)_$(2).lib \
+	  FIGURE_OUT=$$(HANDOFF_CHECK_DIR)/model_$(1)_$(2).txt $$(HANDOFF_TIMER) checks/handoff/port_figures.tcl)
+	@$$(call run_check,HANDOFF,$$(HANDOFF_CHECK_DIR)/compare_$(1)_$(2).log,python3 checks/handoff/compare_figures.py \
+	  --mode $(1) --corner $(2) --ports $$(HANDOFF_CHECK_DIR)/block_$(1)_$(2).ports \
+	  --summary $$(HANDOFF_CHECK_DIR)/summary_$(1)_$(2).txt \
+	  $$(HANDOFF_CHECK_DIR)/block_$(1)_$(2).txt $$(HANDOFF_CHECK_DIR)/model_$(1)_$(2).txt)
+endef
+$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call liberty_check,$(mode),$(corner)))))
 
 # LAYOUT PICTURE
 # doc/layout.png is generated from the routed GDS by flow/picture.py.
