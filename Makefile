@@ -126,7 +126,7 @@ VIEW_CORNERS := slow fast typical
 FLOW_TECH_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 KIT_TECH_LEF := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef
 
-.PHONY: check-handoff check-handoff-views
+.PHONY: check-handoff check-handoff-views handoff-pins
 
 handoff: $(FLOW_DIR)/abelia_gdc.gds flow/handoff.tcl flow/abstract.tcl flow/abstract_lef.py
 	rm -rf $(HANDOFF_DIR) $(HANDOFF_WORK) && mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK)
@@ -147,6 +147,10 @@ handoff: $(FLOW_DIR)/abelia_gdc.gds flow/handoff.tcl flow/abstract.tcl flow/abst
 	for corner in $(VIEW_CORNERS); do cp $(FLOW_DIR)/fill_$$corner.spef $(HANDOFF_DIR)/abelia_gdc_$$corner.spef; done
 	$(MAKE) --no-print-directory check-handoff
 	ls $(HANDOFF_DIR)
+
+# The pin table of the integration notes, from the abstract.
+handoff-pins:
+	@python3 flow/pin_table.py $(HANDOFF_DIR)/abelia_gdc.lef
 
 # HAND-OFF CHECKS
 # Each view is read back by a tool that uses it. The layout must hold the abstract's outline and pins and

@@ -5,7 +5,7 @@ set work $::env(HANDOFF_WORK)
 set mode $::env(VIEW_MODE)
 set corner $::env(VIEW_CORNER)
 
-# One corner a session. With two corners loaded the fast model took the slow corner's clock-to-output.
+# One corner a session, since with several loaded a fast model takes the slow corner's clock-to-output.
 set liberty(typical) [list $platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
                            $kit/sg13g2_sram/lib/${macro_master}_typ_1p20V_25C.lib]
 
