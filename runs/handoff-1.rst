@@ -4,8 +4,8 @@ Hand-off views of final2
 Run handoff-1: ``make handoff FLOW_DIR=build/final2 THREADS=2 -o build/final2/abelia_gdc.gds`` on a
 folder of links to the files of final2, so that make took the routed database and GDS as they were. It
 wrote the six timing models, the abstract and the constraints in 20 s and passed every read-back check
-of ``make check-handoff`` in another 4 min (4 min 20 s in all, two threads). Most of that is the six
-sessions that time the block itself, about 45 s each. ::
+of ``make check-handoff`` in another 4 min, 4 min 20 s in all on two threads (4 min 41 s when repeated).
+Most of that is the six sessions that time the block itself, about 45 s each. ::
 
    HANDOFF PASS gds build/handoff/abelia_gdc.gds matches the abstract
    TOPMETAL2 PASS no shape on TopMetal2

@@ -65,9 +65,9 @@ def main():
     # ARCS
     only_block = sorted(set(block) - set(model))
     only_model = sorted(set(model) - set(block))
-    for key in only_block[:10]:
+    for key in only_block:
         failed.append(f"{' '.join(key)}: in the block, not in the model")
-    for key in only_model[:10]:
+    for key in only_model:
         failed.append(f"{' '.join(key)}: in the model, not in the block")
 
     ports = [line.split() for line in open(options.ports) if line.strip()]

@@ -55,8 +55,8 @@ read_spef $::env(CHECK_SPEF)
 # COMPARISON
 # The worst setup and hold slack over all modes and corners must equal the flow's within a picosecond,
 # beside the rounding of its log, since both read the same parasitics. The figures of each scene are
-# listed too. The flow times both corners in one session, and its fast-corner setup reads up to 0.1 ns
-# apart from a session of this timer, far from the worst.
+# listed too. The flow times both corners in one session, and its fast-corner setup read up to 0.09 ns
+# from this session's on final2, far from the worst.
 set tolerance [expr {0.001 + 0.0005}]
 set worst {}
 foreach scene $scenes {

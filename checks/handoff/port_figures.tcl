@@ -13,7 +13,12 @@ set corner $::env(FIGURE_CORNER)
 set model [expr {[info exists ::env(FIGURE_MODEL)] ? $::env(FIGURE_MODEL) : ""}]
 set required [list $::env(FIGURE_SDC) $::env(FIGURE_PORTS)]
 if {$model eq ""} {
-  lappend required $::env(FIGURE_SPEF)
+  foreach name {FIGURE_NETLIST FIGURE_SPEF} {
+    if {![info exists ::env($name)]} {
+      fail "$name is not set"
+    }
+    lappend required $::env($name)
+  }
 } else {
   lappend required $model
 }
