@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-import re
 import sys
 
 import klayout.db as db
