@@ -190,7 +190,10 @@ a header.
      - register word address
 
 Every word leaves ``ring_out`` exactly two ring cycles after it arrived on
-``ring_in``, with its valid bit. A frame for this node is answered in place:
+``ring_in``, with its valid bit. Idle cycles pass the same way, so
+``ring_out_data`` carries the ``ring_in_data`` of two cycles before whether
+or not it was valid. In a ring reset ``ring_out_data`` is 0. A frame for
+this node is answered in place:
 
 - a write is applied to the register when its third word arrives, and the
   frame is forwarded unchanged;
@@ -534,6 +537,32 @@ fetchers 0 to 3, 5 drawing reads, 6 drawing writes.
 - The master accepts ``axi_rvalid`` and ``axi_bvalid`` in any cycle with
   ``axi_rready`` and ``axi_bready`` high. It may hold ``axi_rready`` low
   while its landing buffers are full.
+
+Outside its valid cycles each channel holds the ID, address, length, data
+and strobes of its last transfer, so these outputs change only in a cycle in
+which the channel's valid is high. ``axi_wlast`` is 0 after a core reset.
+Before a channel's first transfer after power-up its outputs are not
+defined.
+
+Byte lanes whose strobe is 0 are not written, but in beats of RECT and COPY
+they still carry defined pixels. The 16-bit lane k holds bytes 2k and
+2k + 1 of a beat, and the pixels are packed as follows:
+
+- Each row is cut into chunks that end at the 64-byte blocks of the target.
+  A chunk is packed in groups, one pixel at a time for RECT, and for COPY
+  the pixels of the chunk that share one 32-bit source word.
+- Lanes 0 to 2 each hold the last pixel placed in them by a group that
+  ended below lane 3, or carried into lane 0 from the group before.
+- A lane below 3 with strobe 0 shows its held pixel. Lane 3 with strobe 0
+  shows the first pixel of the beat's last group.
+- When the last group of a chunk runs past lane 3, the carried pixel goes
+  out in a beat of its own, whose lane 3 is not defined.
+
+The pixels that LINE, POLY, RLE and BLEND leave in the lanes are not
+defined, so after them, after a drawing error and after power-up a lane is
+defined again once RECT or COPY has placed a pixel in it. Lanes with strobe
+0 in beats of those four commands and after a drawing error are not
+defined.
 
 Drawing into a surface that a layer displays is allowed, and the panel may
 show a frame with part of the change (tearing). Drawing must not write the

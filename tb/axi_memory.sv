@@ -94,6 +94,12 @@ module axi_memory
   bit [31:0] aw_held_address;
   bit [7:0] aw_held_length;
 
+  // previous cycle, for the hold checks while a valid is low
+  bit quiet_known = 0;
+  bit [48:0] ar_before;
+  bit [48:0] aw_before;
+  bit [72:0] w_before;
+
   function automatic int random_between(int low, int high);
     return high <= low ? low : low + int'($urandom_range(high - low));
   endfunction
@@ -276,6 +282,7 @@ module axi_memory
       ar_wait = 0;
       aw_wait = 0;
       w_wait = 0;
+      quiet_known = 0;
       arready <= 0;
       awready <= 0;
       wready <= 0;
@@ -296,6 +303,22 @@ module axi_memory
         fail($sformatf("AW changed while waiting for awready (was 0x%08h)", aw_held_address));
       if (w_wait && (!wvalid || {wdata, wstrb, wlast} != w_held))
         fail("W changed while waiting for wready");
+
+      // hold while valid is low
+      if (quiet_known) begin
+        checks++;
+        if (!arvalid && {araddr, arid, arlen, arsize, arburst} != ar_before)
+          fail($sformatf("AR outputs changed with arvalid low (0x%08h to 0x%08h)", ar_before[48:17], araddr));
+        if (!awvalid && {awaddr, awid, awlen, awsize, awburst} != aw_before)
+          fail($sformatf("AW outputs changed with awvalid low (0x%08h to 0x%08h)", aw_before[48:17], awaddr));
+        if (!wvalid && {wdata, wstrb, wlast} != w_before)
+          fail($sformatf("W outputs changed with wvalid low (%016h/%02h/%0d to %016h/%02h/%0d)", w_before[72:9],
+                         w_before[8:1], w_before[0], wdata, wstrb, wlast));
+      end
+      quiet_known = 1;
+      ar_before = {araddr, arid, arlen, arsize, arburst};
+      aw_before = {awaddr, awid, awlen, awsize, awburst};
+      w_before = {wdata, wstrb, wlast};
 
       ar_take = arvalid && ar_ready_q;
       aw_take = awvalid && aw_ready_q;
@@ -350,6 +373,24 @@ module axi_memory
         beat.strobe = wstrb;
         beat.last = wlast;
         axi.window_last_write = cycle;
+        if (trace)
+          $display("%0.1f AXI W %016h strobe %02h last %0d", $realtime, wdata, wstrb, wlast);
+        if (axi.lanes_follow) begin
+          memory_settings::lane_beat_t expected;
+          if (axi.lane_beats.size() == 0)
+            fail($sformatf("W beat %016h/%02h beyond the beats of the fills and copies", wdata, wstrb));
+          else begin
+            expected = axi.lane_beats.pop_front();
+            axi.lane_checks++;
+            for (int lane = 0; lane < 4; lane++)
+              if (wstrb[2*lane +: 2] != {2{expected.strobe[lane]}}
+                  || (expected.known[lane] && wdata[16*lane +: 16] != expected.data[16*lane +: 16]))
+                fail($sformatf("W lane %0d carries %04h with strobe %b, expected %s with strobe %0d", lane,
+                               wdata[16*lane +: 16], wstrb[2*lane +: 2],
+                               expected.known[lane] ? $sformatf("%04h", expected.data[16*lane +: 16]) : "any",
+                               expected.strobe[lane]));
+          end
+        end
         if (writes.size() > 0)
           take_beat(writes[0], beat);
         else

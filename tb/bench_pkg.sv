@@ -114,6 +114,7 @@ package abelia_bench;
     int max_reads = 24;            // outstanding read bursts before arready falls
     bit interleave = 0;            // mix beats of different IDs within bursts
     int hold_limit = 400;          // cycles that a held error waits for its partner
+    bit lanes_follow = 0;          // only RECT and COPY draw, so W lanes with strobe 0 are defined
     error_rule_t error_rules[$];
 
     // address ranges that each read ID may use
@@ -128,6 +129,7 @@ package abelia_bench;
     int beats_read[16];
     int requests_seen = 0;
     int raw_checks = 0;
+    int lane_checks = 0;
     int consecutive_errors = 0;    // error responses given in the cycle after another one
     int last_error_cycle = -10;
     realtime last_response_at = 0;
@@ -185,6 +187,104 @@ package abelia_bench;
           return error_rules[i].response;
         end
       return 2'b00;
+    endfunction
+
+    // W BEATS OF RECT AND COPY
+    // The pixel groups of each chunk are run through the packing rules of the interface note, so
+    // that every lane of every beat is known except where the note leaves it open.
+    typedef struct {
+      bit [63:0] data;
+      bit [3:0]  known;
+      bit [3:0]  strobe;
+    } lane_beat_t;
+
+    lane_beat_t lane_beats[$];
+    bit [15:0] held[3];
+    bit [2:0]  held_known = 0;
+    bit [3:0]  held_strobe = 0;
+    int        position = 0;
+    bit        closing = 0;        // a carried pixel still closes its chunk
+    int        closing_beats = 0;
+
+    function void lanes_begin();
+      lane_beats.delete();
+      held_known = 0;
+      held_strobe = 0;
+      position = 0;
+      closing = 0;
+      lanes_follow = 1;
+    endfunction
+
+    function void lanes_close();
+      lane_beat_t beat;
+      if (!closing)
+        return;
+      beat.data = {16'd0, held[2], held[1], held[0]};
+      beat.known = {1'b0, held_known};
+      beat.strobe = held_strobe;
+      lane_beats.push_back(beat);
+      closing_beats++;
+      held_strobe = 0;
+      position = 0;
+      closing = 0;
+    endfunction
+
+    function void lanes_take(bit first, int start, bit last, bit [15:0] pixels[$]);
+      int base;
+      int reach;
+      bit [15:0] slot[4];
+      bit [3:0]  slot_known;
+      bit [3:0]  slot_strobe;
+      bit [15:0] carried[3];
+      bit [2:0]  carried_known;
+      bit [3:0]  carried_strobe = 0;
+
+      lanes_close();
+      base = first ? start : position;
+      reach = base + pixels.size();
+      for (int s = 0; s < 3; s++) begin
+        slot[s] = held[s];
+        slot_known[s] = held_known[s];
+      end
+      slot[3] = pixels[0];
+      slot_known[3] = 1;
+      slot_strobe = first ? 4'b0000 : held_strobe;
+      carried = held;
+      carried_known = held_known;
+      foreach (pixels[i])
+        if (base + i < 4) begin
+          slot[base + i] = pixels[i];
+          slot_known[base + i] = 1;
+          slot_strobe[base + i] = 1;
+        end
+        else begin
+          carried[base + i - 4] = pixels[i];
+          carried_known[base + i - 4] = 1;
+          carried_strobe[base + i - 4] = 1;
+        end
+
+      if (reach >= 4 || last) begin
+        lane_beat_t beat;
+        beat.data = {slot[3], slot[2], slot[1], slot[0]};
+        beat.known = slot_known;
+        beat.strobe = slot_strobe;
+        lane_beats.push_back(beat);
+      end
+      if (reach >= 4) begin
+        held = carried;
+        held_known = carried_known;
+        held_strobe = carried_strobe;
+        position = reach - 4;
+        closing = last && reach > 4;
+      end
+      else begin
+        for (int s = 0; s < 3; s++) begin
+          held[s] = slot[s];
+          held_known[s] = slot_known[s];
+        end
+        held_strobe = last ? 4'b0000 : slot_strobe;
+        position = last ? 0 : reach;
+      end
     endfunction
 
     function void allow_layer(int k, bit [31:0] base, int stride);

@@ -310,9 +310,9 @@ package abelia_host;
 
     // RESULT
     task finish_run();
-      $display("BENCH SUMMARY test=%s checks=%0d frames=%0d active_lines=%0d pixels=%0d ring_words=%0d raw_checks=%0d",
+      $display("BENCH SUMMARY test=%s checks=%0d frames=%0d active_lines=%0d pixels=%0d ring_words=%0d raw_checks=%0d lane_checks=%0d",
                test, checks, board.frames_checked, board.active_lines, board.pixels_compared,
-               ring.forwarded, axi.raw_checks);
+               ring.forwarded, axi.raw_checks, axi.lane_checks);
       if (failures == 0)
         $display("BENCH PASS");
       else begin

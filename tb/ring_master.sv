@@ -164,6 +164,8 @@ package abelia_ring;
       // what leaves ring_out now was taken two edges ago
       if (enabled && !pins.ring_rst_n && pins.ring_out_valid !== 1'b0)
         fail("ring_out_valid high in ring reset");
+      if (enabled && !pins.ring_rst_n && pins.ring_out_data !== 16'd0)
+        fail($sformatf("ring_out_data %04h in ring reset", pins.ring_out_data));
       if (enabled && pins.ring_rst_n && $isunknown(pins.ring_out_valid))
         fail("ring_out_valid unknown");
       if (edge_count > 2 && taken.exists(edge_count - 2)) begin
@@ -188,6 +190,9 @@ package abelia_ring;
           else if (sent.valid && !replaced && out_data != sent.data) begin
             fail($sformatf("ring word %04h (frame word %0d) forwarded as %04h", sent.data, sent.position,
                            out_data));
+          end
+          else if (!sent.valid && out_data != sent.data) begin
+            fail($sformatf("idle ring data %04h forwarded as %04h", sent.data, out_data));
           end
         end
         if (sent.valid && out_valid)

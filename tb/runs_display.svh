@@ -344,6 +344,44 @@
       expect_register(REG_LIST_HEAD, list_tail, '1, " (LIST_HEAD after the polygon list)");
     endtask
 
+    // W LANES
+    // Rows are cut into chunks at 64-byte blocks. A fill takes one pixel at a time, a copy the
+    // pixels of one 32-bit source word.
+    function void plan_rect_lanes(bit [31:0] base, int stride, int x, int y, int width, int height,
+                                  bit [15:0] color);
+      for (int j = 0; j < height; j++)
+        for (int i = 0; i < width; ) begin
+          bit [31:0] address = base + (y + j) * stride + 2 * (x + i);
+          int size = 32 - int'(address[5:1]);
+          if (size > width - i)
+            size = width - i;
+          for (int k = 0; k < size; k++)
+            axi.lanes_take(k == 0, address[2:1], k == size - 1, '{color});
+          i += size;
+        end
+    endfunction
+
+    function void plan_copy_lanes(bit [31:0] base, int stride, bit [31:0] source, int source_stride, int sx,
+                                  int sy, int dx, int dy, int width, int height);
+      for (int j = 0; j < height; j++)
+        for (int i = 0; i < width; ) begin
+          bit [31:0] address = base + (dy + j) * stride + 2 * (dx + i);
+          int size = 32 - int'(address[5:1]);
+          if (size > width - i)
+            size = width - i;
+          for (int k = 0; k < size; ) begin
+            bit [31:0] from = source + (sy + j) * source_stride + 2 * (sx + i + k);
+            bit [15:0] pixels[$];
+            pixels.push_back(pixel_of(sdram_read(from), from));
+            if (!from[1] && k + 1 < size)
+              pixels.push_back(pixel_of(sdram_read(from + 2), from + 2));
+            axi.lanes_take(k == 0, address[2:1], k + pixels.size() == size, pixels);
+            k += pixels.size();
+          end
+          i += size;
+        end
+    endfunction
+
     // RANDOM DRAWING
     // Random commands on surfaces whose rows cross 4 KiB boundaries, with a slow, reordering
     // memory; the list is small, so that the head wraps.
@@ -469,4 +507,45 @@
                                   width, height));
       end
       expect_register(REG_LIST_HEAD, list_tail, '1, " (LIST_HEAD after the random lists)");
+
+      // Fills and copies alone, with every lane of every W beat predicted. Copies of odd widths
+      // end rows on every lane, so closing beats with a carried pixel come up.
+      axi.lanes_begin();
+      for (int n = 0; n < 2; n++) begin
+        words_t w;
+        int s = n % 2;
+        bit [15:0] color = 16'($urandom);
+        append(w, command_target(targets[s], strides[s]));
+        append(w, command_color(255, color));
+        while (w.size() < list_words) begin
+          int x = $urandom_range(2, widths[s] - 70);
+          int y = $urandom_range(2, heights[s] - 12);
+          int cw = $urandom_range(1, 64);
+          int ch = $urandom_range(1, 8);
+          case ($urandom_range(4))
+            0: begin
+              color = 16'($urandom);
+              append(w, command_color($urandom_range(255), color));
+            end
+            1: begin
+              append(w, command_rect(x, y, cw, ch));
+              plan_rect_lanes(targets[s], strides[s], x, y, cw, ch, color);
+            end
+            default: begin
+              int sx = $urandom_range(0, 400);
+              int sy = $urandom_range(0, 40);
+              append(w, command_copy(32'h0480_0FF8, 1016, sx, sy, x, y, cw, ch));
+              plan_copy_lanes(targets[s], strides[s], 32'h0480_0FF8, 1016, sx, sy, x, y, cw, ch);
+            end
+          endcase
+        end
+        axi.lanes_close();
+        draw(w, $sformatf("fills and copies %0d", n), 4.0e6);
+        void'(board.check_surface($sformatf("fills and copies %0d, surface %0d", n, s), targets[s], strides[s],
+                                  widths[s], heights[s]));
+      end
+      axi.lanes_follow = 0;
+      expect_true($sformatf("every predicted W beat of the fills and copies came (%0d checked, %0d closing, %0d left)",
+                            axi.lane_checks, axi.closing_beats, axi.lane_beats.size()),
+                  axi.closing_beats > 0 && axi.lane_beats.size() == 0);
     endtask
