@@ -120,7 +120,8 @@
       "+test=errors",
       "+test=resets +seed=3 +verilator+rand+reset+2 +verilator+seed+3",
       "+test=reset_commit",
-      "+test=reset_lines"
+      "+test=reset_lines +seed=4 +verilator+rand+reset+2 +verilator+seed+4",
+      "+test=reset_status +seed=5 +verilator+rand+reset+2 +verilator+seed+5"
     ]
   },
   "spec": "doc/interface.rst",

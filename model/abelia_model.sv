@@ -84,6 +84,26 @@ package abelia_model;
       pending.delete();
     endfunction
 
+    // STATUS AFTER A RESET OF ONE DOMAIN
+    // What a STATUS read returns when its header comes in the first ring cycle after the reset ends,
+    // so that its third word is taken at the third ring edge after the release, with a mask of the
+    // bits that the reset decides. After a core reset core is idle and the pending bit is clear.
+    // After a pix reset the panel is on line 0 in the vertical blank, and shows standby until the
+    // fourth edge after the release.
+    function void status_after_reset(bit core, output logic [31:0] status, output logic [31:0] mask);
+      status = '0;
+      mask = '0;
+      if (core) begin
+        mask[0] = 1'b1;
+      end
+      else begin
+        status[1] = 1'b1;
+        status[2] = 1'b1;
+        mask[2:1] = 2'b11;
+        mask[25:16] = '1;
+      end
+    endfunction
+
     // MEMORY ACCESS
 
     // Addresses are byte addresses, and bits 1:0 are ignored.

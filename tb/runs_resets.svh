@@ -32,7 +32,7 @@
     endtask
 
     // A long list that keeps the drawing side busy
-    task start_traffic(int rectangles);
+    function words_t traffic(int rectangles);
       words_t w;
       append(w, command_target(TARGET_AREA, STRIDE));
       for (int i = 0; i < rectangles; i++) begin
@@ -41,8 +41,23 @@
         append(w, command_copy(SOURCE_AREA, STRIDE, $urandom_range(0, 100), 0, $urandom_range(500, 800),
                                $urandom_range(0, 40), 128, 16));
       end
-      list_put(w);
+      return w;
+    endfunction
+
+    task start_traffic(int rectangles);
+      list_put(traffic(rectangles));
       list_start("traffic");
+    endtask
+
+    // After a core reset the head is 0, so the interrupted list is written again from there. Its
+    // commands only fill and copy, so running them twice leaves the model's image.
+    task replay_after_core_reset(words_t w, string why);
+      wait_core(50);
+      wait_idle(3000, why);
+      clear_flags();
+      list_tail = 0;
+      list_put(w, 0);
+      list_start(why);
     endtask
 
     // Edge of the ring clock at or after a time, predicted from the last edge
@@ -454,11 +469,15 @@
     endtask
 
     // RESETS ACROSS LINE REQUESTS AND OUTPUT BUFFER HANDSHAKES
-    // The reset is placed in each core cycle around a line start and around the end of an active part.
+    // A core or pix reset of the minimum length is placed in each core cycle around a line start and
+    // around the end of an active part, with a fill and a copy running, and every line and the drawn
+    // surface are compared with the model.
     task run_reset_lines();
       int count = 12;
       void'($value$plusargs("trials=%d", count));
       axi.configure(100, 3, 8, 0, 0);
+      memory_fill_random(TARGET_AREA, 64 * STRIDE);
+      memory_fill_random(SOURCE_AREA, 64 * STRIDE);
       bring_up_display(TIMING_A);
 
       for (int i = 0; i < 4 * count; i++) begin
@@ -466,24 +485,23 @@
         bit at_de = i / (2 * count);
         int offset = i % count;
         realtime mark;
+        words_t w = traffic(1);
+        wait_idle(200000, "drawing before a line trial");
+        list_put(w);
         if (!core)
           set_standby(1);
         wait_line(2);
+        list_start($sformatf("drawing under line trial %0d", i));
         if (at_de)
           while (!pins.lcd_de)
             @(posedge pins.pix_clk);
-        else
-          #(10 * PIX_PERIOD);
         mark = panel.last_line_start + (at_de ? (TIMING_A.h_sync + TIMING_A.h_back + TIMING_A.h_active) * PIX_PERIOD
                                               : line_clocks(TIMING_A) * PIX_PERIOD);
         #(mark - $realtime - 3 * core_period + offset * core_period + 0.25);
         resets.pulse(core, !core, 0);
         if (core) begin
           realtime release_at = $realtime;
-          wait_core(50);
-          wait_idle(3000, $sformatf("STATUS.busy after core reset %0d against a line", i));
-          commit($sformatf("layers again after core reset %0d", i));
-          clear_flags();
+          replay_after_core_reset(w, $sformatf("list and layers again after core reset %0d", i));
           wait_frames(2);
           expect_frame_whole_after(release_at, TIMING_A, $sformatf("frame after core reset %0d against a line", i));
         end
@@ -494,5 +512,77 @@
           set_standby(0);
           wait_frames(2);
         end
+        wait_idle(200000, "drawing after a line trial");
+        void'(board.check_surface($sformatf("after line trial %0d", i), TARGET_AREA, STRIDE, 1024, 64));
+      end
+    endtask
+
+    // STATUS AS EACH RESET ENDS
+    // A STATUS read whose header comes in the first ring cycle after a core or pix reset alone, with
+    // the panel and the drawing running.
+    task read_at_edge(bit [7:0] address, realtime edge_time, output int tag);
+      int last;
+      while (ring.queue.size() > 0 || ring.last_edge + 4 * RING_PERIOD < edge_time - 1) begin
+        @(posedge pins.ring_clk);
+        #1;
+      end
+      ring.idle(int'((edge_time - ring.last_edge) / RING_PERIOD) - 2);
+      ring.send('{ring.header(0, NODE_ID, address), 16'hD1A5, 16'h5A1D}, 1, tag, last);
+    endtask
+
+    task run_reset_status();
+      int count = 6;
+      void'($value$plusargs("trials=%d", count));
+      axi.configure(90, 3, 12, 5, 1);
+      memory_fill_random(TARGET_AREA, 64 * STRIDE);
+      memory_fill_random(SOURCE_AREA, 64 * STRIDE);
+      bring_up_display(TIMING_SMALL);
+
+      for (int i = 0; i < 2 * count; i++) begin
+        bit core = i % 2;
+        string domain = "pix reset";
+        realtime release_at;
+        realtime edge_time;
+        realtime at;
+        bit acted;
+        bit [31:0] reply;
+        logic [31:0] expected;
+        logic [31:0] mask;
+        int tag;
+
+        words_t w = traffic(1);
+        wait_idle(200000, "drawing before a status trial");
+        list_put(w);
+        wait_line(1);
+        list_start("status trial traffic");
+        if (!core)
+          set_standby(1);
+        #($urandom_range(500, 6000) + $urandom_range(0, 999) / 1000.0);
+        if (core)
+          domain = "core reset";
+        fork
+          resets.pulse(core, !core, 0);
+        join_none
+        #0;
+        release_at = resets.asserted_at[core ? 0 : 1] + MINIMUM;
+        edge_time = ring_edge_after(release_at);
+        read_at_edge(REG_STATUS, edge_time, tag);
+        ring.wait_tag(tag + 4);
+        ring.outcome(tag, acted, at, reply);
+        model.status_after_reset(core, expected, mask);
+        expect_true($sformatf("STATUS read %0d with its header in the first ring edge after the reset", i), acted);
+        expect_equal($sformatf("STATUS in the first ring cycle after %s %0d", domain, i), reply & mask,
+                     expected & mask);
+
+        if (core)
+          replay_after_core_reset(w, $sformatf("list again after core reset %0d", i));
+        else begin
+          wait_core(300);
+          commit($sformatf("timing again after pix reset %0d", i));
+          set_standby(0);
+          wait_frames(1);
+        end
+        wait_idle(200000, "drawing after a status trial");
+        void'(board.check_surface($sformatf("after status trial %0d", i), TARGET_AREA, STRIDE, 1024, 64));
       end
     endtask
