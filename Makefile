@@ -1,6 +1,7 @@
 include tools/tools.mk
 
 THREADS ?= 6
+comma := ,
 FLOW_DIR := build/flow
 CHECK_DIR := build/checks
 EARLY_DIR := build/signoff/early
@@ -13,7 +14,7 @@ endif
 
 CONSTRAINTS := constraints/abelia_gdc.func.sdc constraints/abelia_gdc.shift.sdc
 FLOW_COMMON := flow/load.tcl $(CONSTRAINTS) tools/tools.mk
-STAGES := floorplan scan_swap power_grid tie_cells global_place scan_stitch detail_place cts global_route detail_route fill
+STAGES := floorplan scan_swap power_grid tie_cells global_place scan_stitch detail_place cts global_route detail_route eco fill
 
 .PHONY: all synth placed flow gds handoff picture ci ci-flow ci-early check-floorplan equiv clean-flow FORCE
 all: gds
@@ -38,6 +39,7 @@ SETTINGS_detail_place := PLACEMENT TIMING_REPAIR
 SETTINGS_cts := CLOCK_TREE TIMING_REPAIR
 SETTINGS_global_route := PLACEMENT TIMING_REPAIR ROUTING
 SETTINGS_detail_route := PLACEMENT
+SETTINGS_eco := PLACEMENT TIMING_REPAIR ROUTING ECO
 SETTINGS_fill := ROUTING
 
 # SYNTHESIS
@@ -62,7 +64,7 @@ $(FLOW_DIR)/$(1).stamp: $(FLOW_DIR)/$(2).stamp FORCE
 $(FLOW_DIR)/$(1).odb: $(FLOW_DIR)/$(1).stamp $(3)
 	$$(call place_and_route,flow/$(1).tcl,$(FLOW_DIR)/$(1).log) > /dev/null 2>&1 \
 	  || { tail -20 $(FLOW_DIR)/$(1).log; exit 1; }
-	@grep -h -E '^(FLOORPLAN|SCAN|TIMING|CHECK)' $(FLOW_DIR)/$(1).log || true
+	@grep -h -E '^(FLOORPLAN|SCAN|TIMING|CHECK|ECO)' $(FLOW_DIR)/$(1).log || true
 
 $(1): $(FLOW_DIR)/$(1).odb
 endef
@@ -142,15 +144,25 @@ picture: $(FLOW_DIR)/abelia_gdc.gds flow/picture.py
 	  LAYER_PROPERTIES=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp klayout -zz -r flow/picture.py
 
 # LANDING CHECKS
-# Lock, design, bench, mutants and coverage by the sign-off command, then the flow through
-# placement with its checks, equivalence of the placed netlist and the early sign-off.
+# Two independent halves run side by side, each step timed into $(CI_TIMES): lock, design, bench, mutants
+# and coverage by the sign-off command, and the flow through placement with its checks, equivalence of
+# the placed netlist and the early sign-off.
 CI_DIR := build/signoff/ci
+CI_TIMES := build/ci_times.txt
+timed = start=$$(date +%s); $(2); status=$$?; echo "$(1) $$(( $$(date +%s) - start )) s exit $$status" >> $(CI_TIMES); exit $$status
 
+.PHONY: ci-function ci-layout
 ci:
-	signoff run signoff/abelia_gdc.toml --only lock,design,bench,mutants,coverage --out $(CI_DIR)
-	$(MAKE) --no-print-directory ci-flow
-	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(FLOW_DIR)/detail_place.v || sh checks/listed.sh equivalence
-	$(MAKE) --no-print-directory ci-early
+	mkdir -p build && rm -f $(CI_TIMES)
+	$(MAKE) --no-print-directory -j2 ci-function ci-layout; status=$$?; cat $(CI_TIMES); exit $$status
+
+ci-function:
+	@$(call timed,function,signoff run signoff/abelia_gdc.toml --only lock$(comma)design$(comma)bench$(comma)mutants$(comma)coverage --out $(CI_DIR))
+
+ci-layout:
+	@$(call timed,flow,$(MAKE) --no-print-directory ci-flow)
+	@$(call timed,equivalence,$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(FLOW_DIR)/detail_place.v || sh checks/listed.sh equivalence)
+	@$(call timed,early,$(MAKE) --no-print-directory ci-early)
 
 # PROJECT CHECKS
 include checks/checks.mk

@@ -243,10 +243,18 @@ interface note, section Resets. Inside the block it works as follows.
   and the other five such nets at the top). A reset of the sender alone then
   can't tear a transfer in flight or fake a request, and a reset of the
   receiver clears both halves together.
-- Registers that feed a holding register (the shadow registers, and the
-  status and event sources in core and pix) are cleared synchronously to
-  their own clock. Their clear is then a timed path and can't land inside the
-  capture window of the holding register.
+- Registers that feed a holding register or a handshake toggle (the shadow
+  and timing registers in ring, the line sequencer and line-done registers in
+  core, the timing counters and buffer ownership in pix) are cleared
+  synchronously to their own clock, two cycles after their domain's reset.
+  Their clear is then a timed path and can't land inside the capture window
+  of the holding register.
+- A status snapshot sender (list head and busy in core, line and vblank in
+  pix) loads its holding register one cycle before it flips the request, and
+  flips only while its own domain is out of reset, so a snapshot loaded as
+  the reset asserts is never sent. While the ring sees that reset, it reads
+  the sender's reset state instead. The event sources are single sticky bits
+  and keep their asynchronous clear, since a bit can't tear.
 - The core reset is also brought into the ring domain. There it clears the
   commit pending bit and sets the core-reset flag, so STATUS.busy falls and
   the host sees why.
@@ -415,16 +423,24 @@ site grid. Repair and the clock tree bring the routed utilization to 55%.
    |................|                              |............|
    | out odd 1      |                              | layer 3    |
    |................|                              |............|
-   | display timing |                              | ring node  |  east:
-   | (pix)          |                              | registers  |  ring
+   | south pins,    | display timing, registers,   | ring pins, |  east:
+   | port buffers   | ring node                    | buffers    |  ring
    +------------------------------------------------------------+
    west: scan       south: lcd, pix_clk, pix_rst_n (under the west column)
 
 Two columns of five macros sit flush with the west and east core edges, in
 R0 with their pins facing south. Below each macro is a 100 um channel: a
 10 um halo at each macro and 80 um between, which is 21 rows of 3.78 um. A
-column is 5 x (219.77 + 100) = 1,599 um tall, which leaves 226 um under it
-for the display timing generator (west) and the ring node (east).
+column is 5 x (219.77 + 100) = 1,599 um tall, which leaves 226 um under it.
+
+We first meant that band for the display timing generator and panel output
+(west) and the ring node (east), beside their pins. Held there at global
+placement (run place-2), they lengthened the wire by 3.6% (west alone) and
+8.8% (both), brought Metal2 and Metal3 congestion to the ring node, and gained
+no slack. Their ports have wide budgets (9.0 ns at the panel, 18 and 20 ns at
+the ring), while their logic talks mostly to the output buffers and to the
+register block in the spine. So the placer leaves them at the spine's south
+end, and the band holds little more than the pins and their port buffers.
 
 Each channel holds its macro's 118 input and output registers, their hold
 buffers and ties, about 10,500 um2 against 21 x 3.78 x 685.49 = 54,400 um2
@@ -445,7 +461,7 @@ that are the block's VDD and VSS pins. The macros' VDDARRAY! is joined to
 VDD. Nothing is drawn on TopMetal2.
 
 The core root and the root gates sit in the middle of the spine, the pix root
-at the display timing generator, and the ring root at the ring node. scan_clk
+near the display timing generator, and the ring root near the ring node. scan_clk
 runs from the west edge to all three root muxes.
 
 Timing budgets
