@@ -365,6 +365,7 @@ package abelia_host;
         "resets": run_resets();
         "reset_commit": run_reset_commit();
         "reset_lines": run_reset_lines();
+        "reset_status": run_reset_status();
         default: fail($sformatf("no run named %s", test));
       endcase
       finish_run();
