@@ -604,7 +604,8 @@ they still carry defined pixels. The 16-bit lane k holds bytes 2k and
   A chunk is packed in groups, one pixel at a time for RECT, and for COPY
   the pixels of the chunk that share one 32-bit source word.
 - Lanes 0 to 2 each hold the last pixel placed in them by a group that
-  ended below lane 3, or carried into lane 0 from the group before.
+  ended below lane 3 of its beat, or carried into lane 0 of the next beat
+  by a group that ran past lane 3.
 - A lane below 3 with strobe 0 shows its held pixel. Lane 3 with strobe 0
   shows the first pixel of the beat's last group.
 - When the last group of a chunk runs past lane 3, the carried pixel goes
