@@ -104,6 +104,24 @@ package abelia_model;
       end
     endfunction
 
+    // A read whose third word is taken in the first three ring edges after the reset asserts still
+    // returns the snapshots sent before it: core's busy bit, or pix's line and vertical blank.
+    function void status_as_reset_begins(bit core, bit busy, int line, bit vblank, output logic [31:0] status,
+                                         output logic [31:0] mask);
+      status = '0;
+      mask = '0;
+      if (core) begin
+        status[0] = busy;
+        mask[0] = 1'b1;
+      end
+      else begin
+        status[1] = vblank;
+        status[25:16] = line[9:0];
+        mask[1] = 1'b1;
+        mask[25:16] = '1;
+      end
+    endfunction
+
     // MEMORY ACCESS
 
     // Addresses are byte addresses, and bits 1:0 are ignored.

@@ -557,17 +557,29 @@
         list_start("status trial traffic");
         if (!core)
           set_standby(1);
-        #($urandom_range(500, 6000) + $urandom_range(0, 999) / 1000.0);
         if (core)
           domain = "core reset";
-        fork
-          resets.pulse(core, !core, 0);
-        join_none
-        #0;
-        release_at = resets.asserted_at[core ? 0 : 1] + MINIMUM;
-        edge_time = ring_edge_after(release_at);
-        read_at_edge(REG_STATUS, edge_time, tag);
-        ring.wait_tag(tag + 4);
+
+        // one read taken in just as the reset begins, and one as it ends
+        begin
+          realtime assert_at = $realtime + $urandom_range(500, 6000) + $urandom_range(0, 999) / 1000.0;
+          int early_tag;
+          read_at_edge(REG_STATUS, ring_edge_after(assert_at), early_tag);
+          #(assert_at - $realtime);
+          fork
+            resets.pulse(core, !core, 0);
+          join_none
+          #0;
+          release_at = resets.asserted_at[core ? 0 : 1] + MINIMUM;
+          edge_time = ring_edge_after(release_at);
+          read_at_edge(REG_STATUS, edge_time, tag);
+          ring.wait_tag(tag + 4);
+          ring.outcome(early_tag, acted, at, reply);
+          model.status_as_reset_begins(core, 1, 1, 1, expected, mask);
+          expect_true($sformatf("STATUS read %0d with its header in the first ring edge of the reset", i), acted);
+          expect_equal($sformatf("STATUS in the third ring edge of %s %0d", domain, i), reply & mask,
+                       expected & mask);
+        end
         ring.outcome(tag, acted, at, reply);
         model.status_after_reset(core, expected, mask);
         expect_true($sformatf("STATUS read %0d with its header in the first ring edge after the reset", i), acted);
