@@ -180,6 +180,13 @@ sent, and no reset makes the ring take a torn list head or line counter.
        node ignores ring words until it has seen one idle cycle.
      - None. Core and pix keep their committed settings and go on.
 
+After a core reset, pix starts asking for lines again at a frame start that
+comes after the release has reached it. Counted in rising ``pix_clk`` edges
+after ``core_rst_n`` rises, a frame whose start (``lcd_vsync`` driven low)
+comes at edge 6 or earlier shows its active lines as underflow lines, and a
+frame that starts at edge 8 or later is shown normally. A frame at edge 7
+can go either way, because the release passes a synchronizer.
+
 Status during a reset
 ~~~~~~~~~~~~~~~~~~~~~
 

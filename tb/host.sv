@@ -341,7 +341,7 @@ package abelia_host;
       resets.start();
       case (test)
         "workload": watchdog = 3.0e6;
-        "reset_lines": watchdog = 8.0e6;
+        "reset_lines": watchdog = 10.0e6;
         "reset_commit": watchdog = 8.0e6;
         default: watchdog = 4.0e6;
       endcase

@@ -515,6 +515,33 @@
         wait_idle(200000, "drawing after a line trial");
         void'(board.check_surface($sformatf("after line trial %0d", i), TARGET_AREA, STRIDE, 1024, 64));
       end
+
+      // Core reset released against a frame start: the frame driven at the sixth pix edge after
+      // the release shows underflow lines, the one at the eighth is shown whole.
+      for (int n = 0; n < 4; n++) begin
+        int edges = (n % 2) ? 8 : 6;
+        realtime frame_time = line_clocks(TIMING_A) * frame_lines(TIMING_A) * PIX_PERIOD;
+        realtime start;
+        realtime release_at;
+        bit found = 0;
+        frame_record_t f;
+        wait_frames(1);
+        start = panel.frame_started + 2 * frame_time;
+        release_at = start - PIX_PERIOD - (edges - 1 + $urandom_range(200, 800) / 1000.0) * PIX_PERIOD;
+        #(release_at - MINIMUM - $realtime);
+        resets.pulse(1, 0, 0);
+        commit($sformatf("layers again after a core reset %0d pix edges before a frame", edges));
+        wait_frames(2);
+        foreach (board.shown[i])
+          if (board.shown[i].start > start - PIX_PERIOD / 2 && board.shown[i].start < start + PIX_PERIOD / 2) begin
+            f = board.shown[i];
+            found = 1;
+          end
+        expect_true($sformatf("frame %0d pix edges after a core reset: %0d of %0d active lines shown, %0d black",
+                              edges, f.lines, TIMING_A.v_active, f.black),
+                    found && f.lines == TIMING_A.v_active && !f.failed
+                    && f.black == (edges == 6 ? TIMING_A.v_active : 0));
+      end
     endtask
 
     // STATUS AS EACH RESET ENDS
