@@ -517,6 +517,19 @@
         bit [15:0] color = 16'($urandom);
         append(w, command_target(targets[s], strides[s]));
         append(w, command_color(255, color));
+
+        // two-pixel copies from one source word that start on lane 3 inside a block, so that each
+        // closes on a carried pixel
+        for (int k = 0; k < 4; k++) begin
+          int x = 20 + 40 * k;
+          bit [31:0] address = targets[s] + (2 + k) * strides[s] + 2 * x;
+          while (address[2:1] != 2'd3 || address[5:1] == 5'd31) begin
+            x++;
+            address += 2;
+          end
+          append(w, command_copy(32'h0480_0FF8, 1016, 2 * k, 0, x, 2 + k, 2, 1));
+          plan_copy_lanes(targets[s], strides[s], 32'h0480_0FF8, 1016, 2 * k, 0, x, 2 + k, 2, 1);
+        end
         while (w.size() < list_words) begin
           int x = $urandom_range(2, widths[s] - 70);
           int y = $urandom_range(2, heights[s] - 12);
@@ -548,4 +561,23 @@
       expect_true($sformatf("every predicted W beat of the fills and copies came (%0d checked, %0d closing, %0d left)",
                             axi.lane_checks, axi.closing_beats, axi.lane_beats.size()),
                   axi.closing_beats > 0 && axi.lane_beats.size() == 0);
+
+      // A slow copy ahead of more small boxes than the command FIFO holds, so that the fetcher
+      // waits on a full FIFO. The list grows to 8 KiB while the unit is idle.
+      begin
+        words_t w;
+        write_register(REG_LIST_SIZE, 8192);
+        list_size = 8192;
+        axi.list_high = list_base + 8192;
+        append(w, command_target(targets[0], strides[0]));
+        append(w, command_copy(32'h0480_0FF8, 1016, 0, 0, 2, 2, 200, 40));
+        for (int i = 0; i < 200; i++) begin
+          append(w, command_color(255, 16'($urandom)));
+          append(w, command_rect($urandom_range(2, widths[0] - 6), $urandom_range(2, heights[0] - 6), 3, 2));
+        end
+        draw(w, "a slow copy ahead of a full command FIFO", 4.0e6);
+        void'(board.check_surface("a slow copy ahead of a full command FIFO", targets[0], strides[0], widths[0],
+                                  heights[0]));
+        expect_register(REG_LIST_HEAD, list_tail, '1, " (LIST_HEAD after the full command FIFO)");
+      end
     endtask
