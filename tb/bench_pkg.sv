@@ -190,8 +190,8 @@ package abelia_bench;
     endfunction
 
     // W BEATS OF RECT AND COPY
-    // The pixel groups of each chunk are run through the packing rules of the interface note, so
-    // that every lane of every beat is known except where the note leaves it open.
+    // The pixel groups of each chunk are packed here as the packer does it, so that every lane of
+    // every beat is known except lane 3 of a beat that only closes a chunk, and lanes not yet placed.
     typedef struct {
       bit [63:0] data;
       bit [3:0]  known;
