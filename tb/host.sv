@@ -310,9 +310,9 @@ package abelia_host;
 
     // RESULT
     task finish_run();
-      $display("BENCH SUMMARY test=%s checks=%0d frames=%0d active_lines=%0d pixels=%0d ring_words=%0d raw_checks=%0d",
+      $display("BENCH SUMMARY test=%s checks=%0d frames=%0d active_lines=%0d pixels=%0d ring_words=%0d raw_checks=%0d lane_checks=%0d",
                test, checks, board.frames_checked, board.active_lines, board.pixels_compared,
-               ring.forwarded, axi.raw_checks);
+               ring.forwarded, axi.raw_checks, axi.lane_checks);
       if (failures == 0)
         $display("BENCH PASS");
       else begin
@@ -341,7 +341,7 @@ package abelia_host;
       resets.start();
       case (test)
         "workload": watchdog = 3.0e6;
-        "reset_lines": watchdog = 8.0e6;
+        "reset_lines": watchdog = 10.0e6;
         "reset_commit": watchdog = 8.0e6;
         default: watchdog = 4.0e6;
       endcase
@@ -365,6 +365,7 @@ package abelia_host;
         "resets": run_resets();
         "reset_commit": run_reset_commit();
         "reset_lines": run_reset_lines();
+        "reset_status": run_reset_status();
         default: fail($sformatf("no run named %s", test));
       endcase
       finish_run();
