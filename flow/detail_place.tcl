@@ -1,20 +1,257 @@
 set input $::env(FLOW_DIR)/scan_stitch.odb
 source flow/load.tcl
 
+set block [ord::get_db_block]
+set db [ord::get_db]
+set scan_masters [dict values $scan_swap]
+
 # PORT BUFFERS
 # Every port gets a buffer of its own between it and the logic. buffer_ports leaves out the ports under case
-# analysis, so scan_en and scan_mode get theirs one by one, ahead of the scan_en tree.
+# analysis, so scan_en and scan_mode get theirs with their trees below.
 buffer_ports -inputs -outputs
+
+# SCAN TREES
+# scan_en and scan_mode are constant in both modes, so no timing repair sees them. Each gets a tree of its
+# own instead: the sinks are cut into groups of at most scan_tree_fanout by location, each group gets a
+# buffer at its centroid, and the buffers are grouped the same way until the port buffer can drive them.
+# The tree is then marked dont_touch, so that later repairs neither rebuild nor resize it.
+proc centroid {items} {
+  set x 0.0
+  set y 0.0
+  foreach item $items {
+    set x [expr {$x + [lindex $item 0]}]
+    set y [expr {$y + [lindex $item 1]}]
+  }
+  list [expr {$x / [llength $items]}] [expr {$y / [llength $items]}]
+}
+
+# Cuts the items (x y pin) into the given number of groups of nearly equal size, each cut across the
+# longer side of the group's box.
+proc split_groups {items count} {
+  if {$count <= 1} {
+    return [list $items]
+  }
+  set xs [lmap item $items {lindex $item 0}]
+  set ys [lmap item $items {lindex $item 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -real -index [expr {$width >= $height ? 0 : 1}] $items]
+  set first [expr {$count / 2}]
+  set cut [expr {int(round([llength $items] * double($first) / $count))}]
+  concat [split_groups [lrange $sorted 0 $cut-1] $first] \
+         [split_groups [lrange $sorted $cut end] [expr {$count - $first}]]
+}
+
+proc fanout_groups {items} {
+  global scan_tree_fanout
+  if {![llength $items]} {
+    return {}
+  }
+  split_groups $items [expr {int(ceil([llength $items] / double($scan_tree_fanout)))}]
+}
+
+# The buffer for a net of the given span in microns, from the sinks' box and the buffer at its centre.
+proc tree_buffer {span} {
+  global scan_tree_buffers
+  foreach {limit cell} $scan_tree_buffers {
+    if {$span <= $limit} {
+      return $cell
+    }
+  }
+  return [lindex $scan_tree_buffers end]
+}
+
+proc span {items} {
+  set xs [lmap item $items {lindex $item 0}]
+  set ys [lmap item $items {lindex $item 1}]
+  expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}
+}
+
+proc pin_location {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    lassign [[$iterm getInst] getLocation] x y
+  }
+  list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]
+}
+
 foreach port {scan_en scan_mode} {
-  insert_buffer -buffer_cell $port_buffer -net [get_nets -of_objects [get_ports $port]] \
-    -buffer_name ${port}_buffer -net_name ${port}_buffered
+  set bterm [$block findBTerm $port]
+  set root [$bterm getNet]
+
+  # Sinks, through the repeaters that placement put on the net, which go.
+  set sinks {}
+  set queue [list $root]
+  set repeaters {}
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match sg13g2_inv_* $master]} {
+        error "SCAN $port reaches [$inst getName], an inverter"
+      }
+      if {[string match sg13g2_buf_* $master]} {
+        if {[$iterm isInputSignal]} {
+          lappend repeaters $inst
+          lappend queue [[$inst findITerm X] getNet]
+        }
+        continue
+      }
+      lappend sinks [concat [pin_location $iterm] [list $iterm]]
+    }
+  }
+  foreach inst $repeaters {
+    set net [[$inst findITerm X] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+  }
+  foreach item $sinks {
+    set iterm [lindex $item 2]
+    $iterm disconnect
+  }
+
+  # Port buffer, beside the pin
+  foreach pin [$bterm getBPins] {
+    set box [$pin getBBox]
+    set px [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set py [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+
+  # Levels
+  # The clock tree moves the clock gates and root muxes, so every sink that is no scan flop is grouped
+  # apart from the flops and gets the strongest buffer, whatever its span now.
+  set flops {}
+  set gates {}
+  foreach item $sinks {
+    if {[[[[lindex $item 2] getInst] getMaster] getName] in $scan_masters} {
+      lappend flops $item
+    } else {
+      lappend gates $item
+    }
+  }
+  set items $sinks
+  set level 0
+  set buffers 0
+  set nets [list $root]
+  set instances {}
+  while {[llength $items] > $scan_tree_fanout} {
+    if {$level == 0} {
+      set groups [fanout_groups $flops]
+      set strong [llength $groups]
+      lappend groups {*}[fanout_groups $gates]
+    } else {
+      set groups [fanout_groups $items]
+      set strong [llength $groups]
+    }
+    set items {}
+    set index 0
+    foreach group $groups {
+      lassign [centroid $group] cx cy
+      set name ${port}_tree_${level}_[incr index]
+      set master [$db findMaster [tree_buffer [span [concat $group [list [list $cx $cy]]]]]]
+      if {$index > $strong} {
+        set master [$db findMaster [lindex $scan_tree_buffers end]]
+      }
+      set inst [odb::dbInst_create $block $master $name]
+      set net [odb::dbNet_create $block $name]
+      [$inst findITerm X] connect $net
+      foreach item $group {
+        [lindex $item 2] connect $net
+      }
+      set width [$master getWidth]
+      set height [$master getHeight]
+      $inst setLocation [expr {[ord::microns_to_dbu $cx] - $width / 2}] [expr {[ord::microns_to_dbu $cy] - $height / 2}]
+      $inst setPlacementStatus PLACED
+      lappend items [list $cx $cy [$inst findITerm A]]
+      lappend nets $net
+      lappend instances $inst
+    }
+    incr buffers [llength $groups]
+    incr level
+  }
+  set span [span [concat $items [list [list $px $py]]]]
+  set master [$db findMaster [tree_buffer $span]]
+  set inst [odb::dbInst_create $block $master ${port}_buffer]
+  set net [odb::dbNet_create $block ${port}_buffered]
+  [$inst findITerm A] connect $root
+  [$inst findITerm X] connect $net
+  foreach item $items {
+    [lindex $item 2] connect $net
+  }
+  $inst setLocation [ord::microns_to_dbu $px] [expr {[ord::microns_to_dbu $py] - [$master getHeight] / 2}]
+  $inst setPlacementStatus PLACED
+  lappend nets $net
+  lappend instances $inst
+  foreach net $nets {
+    $net setDoNotTouch 1
+  }
+  foreach inst $instances {
+    $inst setDoNotTouch 1
+  }
+  puts [format "SCAN %s tree: %d sinks, %d buffers in %d levels below the port buffer, %d repeaters removed" \
+        $port [llength $sinks] $buffers $level [llength $repeaters]]
 }
 
 # DESIGN REPAIR
-# Slew, capacitance and the fanout limit of 8, which also builds the scan_en tree. The margins cover the
-# extracted wires at maximum RC.
+# Slew, capacitance and the fanout limit of 8. The margins cover the extracted wires at maximum RC. The
+# layout tool's own repair settings come from tools/, and stay with the database.
+source tools/repair.tcl
 estimate_parasitics -placement
 repair_design -case_ports -slew_margin $slew_margin -cap_margin $cap_margin
+
+# SRAM TIES
+# Repair gives every tied SRAM pin a tie cell of its own, about 250 for each macro. Pins of one value that
+# lie within sram_tie_span of each other along the macro edge share one tie cell again, up to the fanout
+# limit. The shared tie nets are marked dont_touch, so that later repairs do not part them.
+set shared 0
+set removed 0
+set macros [lmap inst [$block getInsts] {expr {[[$inst getMaster] getName] eq $macro_master ? $inst : [continue]}}]
+foreach inst $macros {
+  set tied [dict create sg13g2_tiehi {} sg13g2_tielo {}]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] != 2} continue
+    foreach other [$net getITerms] {
+      set tie [$other getInst]
+      set master [[$tie getMaster] getName]
+      if {[dict exists $tied $master] && [$other isOutputSignal]} {
+        lassign [pin_location $iterm] x
+        dict lappend tied $master [list $x $iterm $tie $net]
+      }
+    }
+  }
+  dict for {master ends} $tied {
+    set groups {}
+    set group {}
+    foreach end [lsort -real -index 0 $ends] {
+      if {[llength $group] == $scan_tree_fanout ||
+          ([llength $group] && [lindex $end 0] - [lindex $group 0 0] > $sram_tie_span)} {
+        lappend groups $group
+        set group {}
+      }
+      lappend group $end
+    }
+    if {[llength $group]} {
+      lappend groups $group
+    }
+    foreach group $groups {
+      lassign [lindex $group [expr {[llength $group] / 2}]] x kept_pin kept_tie kept_net
+      foreach end $group {
+        lassign $end x iterm tie net
+        if {$tie eq $kept_tie} continue
+        $iterm disconnect
+        odb::dbInst_destroy $tie
+        odb::dbNet_destroy $net
+        $iterm connect $kept_net
+        incr removed
+      }
+      $kept_net setDoNotTouch 1
+      incr shared
+    }
+  }
+}
+puts "TIES $removed SRAM tie cells removed, $shared shared ones left"
 global_connect
 
 # DETAILED PLACEMENT

@@ -68,10 +68,16 @@ set sram_clock_lead 1                  ;# tree levels by which the SRAM clock pi
 
 # TIMING REPAIR
 set slew_margin 10                     ;# percent of the slew limits kept in hand
-set cap_margin 20                      ;# percent of the capacitance limits kept in hand
+set cap_margin 12                      ;# percent of the capacitance limits kept in hand; sign-off reads 1.12 times the capacitance
 set setup_margin 0.0
 set hold_margin 0.03
 set macro_hold_margin 0.1
+set sram_tie_span 20                   ;# microns of macro edge that one tie cell serves
+
+# SCAN TREE
+set scan_tree_fanout 8                 ;# the fanout limit of the kit
+# Buffer for each span of a tree net in microns, sinks and driver.
+set scan_tree_buffers {150 sg13g2_buf_2 400 sg13g2_buf_4 900 sg13g2_buf_8 100000 sg13g2_buf_16}
 
 # ROUTING
 set layer_adjustment {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
