@@ -12,20 +12,29 @@ check_antennas -report_file $results/detail_route_antenna.rpt
 write_db $results/detail_route.odb
 write_def $results/detail_route.def
 
-# SCAN ENABLE IN SHIFT
-# Shift holds scan_en at 1, so its tree is timed here with the case analysis lifted, on the routed wires at
-# the slow corner: from the port budget at the mean scan clock arrival to the scan flops and clock gates.
+# SCAN TREES
+# Both scan ports are held by case analysis in each mode, so sign-off sees neither their paths nor their
+# slews. scan_en is timed here in shift with the case analysis lifted, on the routed wires at the slow
+# corner, from the port budget at the mean scan clock arrival to the scan flops and clock gates. The worst
+# slew of each tree is taken with both ports free.
 extract_parasitics -ext_model_file $extraction_rules
 write_spef $results/detail_route.spef
 read_spef $results/detail_route.spef
 set_mode shift
-unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports {scan_en scan_mode}]
 report_checks -from [get_ports scan_en] -scenes shift_slow -path_delay max -fields {slew cap fanout} \
   > $results/scan_en_shift.rpt
 set worst [lindex [find_timing_paths -from [get_ports scan_en] -scenes shift_slow -path_delay max] 0]
-set worst_slew 0.0
-foreach load [get_pins -of_objects [get_nets {scan_en scan_en_buffered scan_en_tree_*}] -filter "direction == input"] {
-  set worst_slew [expr {max($worst_slew, [get_property $load slew_max])}]
+puts [format "SCAN scan_en in shift, slow: arrival %.3f ns at %s, slack %.3f ns" \
+      [get_property $worst arrival] [get_full_name [get_property $worst endpoint]] [get_property $worst slack]]
+foreach port {scan_en scan_mode} {
+  set worst_slew 0.0
+  set worst_pin {}
+  foreach load [get_pins -of_objects [get_nets "$port ${port}_buffered ${port}_tree_*"] -filter "direction == input"] {
+    if {[get_property $load slew_max] > $worst_slew} {
+      set worst_slew [get_property $load slew_max]
+      set worst_pin [get_full_name $load]
+    }
+  }
+  puts [format "SCAN %s tree, slow: worst slew %.3f ns at %s" $port $worst_slew $worst_pin]
 }
-puts [format "SCAN scan_en in shift, slow: arrival %.3f ns at %s, slack %.3f ns, worst slew %.3f ns" \
-      [get_property $worst arrival] [get_full_name [get_property $worst endpoint]] [get_property $worst slack] $worst_slew]

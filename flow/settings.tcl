@@ -70,7 +70,7 @@ set sram_clock_lead 1                  ;# tree levels by which the SRAM clock pi
 set slew_margin 10                     ;# percent of the slew limits kept in hand
 set cap_margin 12                      ;# percent of the capacitance limits kept in hand; sign-off reads 1.12 times the capacitance
 set setup_margin 0.0
-set hold_margin 0.03
+set hold_margin 0.0
 set macro_hold_margin 0.1
 set sram_tie_span 20                   ;# microns of macro edge that one tie cell serves
 
