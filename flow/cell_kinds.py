@@ -117,7 +117,6 @@ def port_nets(nets, port):
 
 
 def main():
-    # A cell's stage is the first stage DEF that holds its name.
     if len(sys.argv) not in (2, 3):
         raise SystemExit("usage: cell_kinds.py FLOW_DIR [STAGE]")
     folder = sys.argv[1]
@@ -127,6 +126,7 @@ def main():
     outputs = read_outputs(lef)
 
     # STAGE OF EACH CELL
+    # A cell's stage is the first stage whose DEF holds its name.
     origin = {}
     masters_by_stage = {}
     for stage in stages:
