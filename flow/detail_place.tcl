@@ -148,13 +148,14 @@ foreach port {scan_en scan_mode} {
     set index 0
     foreach group $groups {
       lassign [centroid $group] cx cy
-      set name ${port}_tree_${level}_[incr index]
+      incr index
       set master [$db findMaster [tree_buffer [span [concat $group [list [list $cx $cy]]]]]]
       if {$index > $strong} {
         set master [$db findMaster [lindex $scan_tree_buffers end]]
       }
-      set inst [odb::dbInst_create $block $master $name]
-      set net [odb::dbNet_create $block $name]
+      # A net never takes the name of a cell, which Verilog readers refuse.
+      set inst [odb::dbInst_create $block $master ${port}_tree_${level}_$index]
+      set net [odb::dbNet_create $block ${port}_net_${level}_$index]
       [$inst findITerm X] connect $net
       foreach item $group {
         [lindex $item 2] connect $net
