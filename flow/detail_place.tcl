@@ -64,7 +64,8 @@ proc tree_buffer {span} {
 proc span {items} {
   set xs [lmap item $items {lindex $item 0}]
   set ys [lmap item $items {lindex $item 1}]
-  expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  expr {$width + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}
 }
 
 proc pin_location {iterm} {
@@ -160,9 +161,9 @@ foreach port {scan_en scan_mode} {
       foreach item $group {
         [lindex $item 2] connect $net
       }
-      set width [$master getWidth]
-      set height [$master getHeight]
-      $inst setLocation [expr {[ord::microns_to_dbu $cx] - $width / 2}] [expr {[ord::microns_to_dbu $cy] - $height / 2}]
+      set x [expr {[ord::microns_to_dbu $cx] - [$master getWidth] / 2}]
+      set y [expr {[ord::microns_to_dbu $cy] - [$master getHeight] / 2}]
+      $inst setLocation $x $y
       $inst setPlacementStatus PLACED
       lappend items [list $cx $cy [$inst findITerm A]]
       lappend nets $net

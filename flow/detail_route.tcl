@@ -30,7 +30,8 @@ puts [format "SCAN scan_en in shift, slow: arrival %.3f ns at %s, slack %.3f ns"
 foreach port {scan_en scan_mode} {
   set worst_slew 0.0
   set worst_pin {}
-  foreach load [get_pins -of_objects [get_nets "$port ${port}_buffered ${port}_net_*"] -filter "direction == input"] {
+  set nets [get_nets "$port ${port}_buffered ${port}_net_*"]
+  foreach load [get_pins -of_objects $nets -filter "direction == input"] {
     if {[get_property $load slew_max] > $worst_slew} {
       set worst_slew [get_property $load slew_max]
       set worst_pin [get_full_name $load]
