@@ -4,8 +4,9 @@ Cells added after synthesis
 Synthesis gives 40,113 standard cells and the ten SRAM macros. The signed layout final2 (commit 7389c53)
 placed 49,567 standard cells beside fill, 24% more, and no record said what the extra cells were. We now
 count them with ``flow/cell_kinds.py``, and run cells-1 removes the ones that neither the function nor a
-sign-off limit needs. Cells-1 is ``make gds FLOW_DIR=build/flow`` at commit 09a71c0, judged with
-``signoff run ... --only slack,electrical`` into its own folder.
+sign-off limit needs. Cells-1 is ``make gds FLOW_DIR=build/flow`` at commit 610a4a6, judged with
+``signoff run ... --only slack,electrical`` into its own folder. The flow at the commit after it, which
+only shortens lines, gave the same DEF, netlist and SPEF byte for byte.
 
 Counting
 --------
@@ -57,13 +58,13 @@ fill cells                     fill          147,212   147,787
 
 Beside these, 7,367 of the synthesized cells of final2 and 7,454 of cells-1 were resized. The 3,199
 setup rebuffering cells of global placement come from its timing-driven mode, which also removed most of
-the synthesized buffers in the removed row.
+the synthesized cells in the removed row, all of them buffers and inverters.
 
 What was removed
 ----------------
 
 - **SRAM ties.** Repair after placement gave every tied SRAM pin its own tie cell (the BIST inputs, the
-  write masks and the data inputs of the read ports), 2,486 for the ten macros. The layout tool's own
+  write masks and the unused data inputs), 2,486 for the ten macros. The layout tool's own
   tie sharing left them apart, so the detailed placement stage now lets pins of one value that lie within
   ``sram_tie_span`` (20 um) of each other share one tie, up to the fanout limit of 8, and marks those nets
   dont_touch. 434 ties remain.
@@ -79,7 +80,7 @@ What was removed
   capacitance at maximum RC, and one buffer failed its limit without them. The capacitance margin is now
   12%, just over the 10.7% that the factor needs, and the slew margin stays at 10%.
 - **Hold margin.** The general hold margin went from 0.03 ns to 0. Commit f6b6b46 (0.03 ns) took 954 hold
-  buffers and sign-off read +0.064 ns of hold slack; commit 09a71c0 (0) took 920 and sign-off read
+  buffers and sign-off read +0.064 ns of hold slack. Commit 610a4a6 (0) took 920, and sign-off read
   +0.052 ns. The repair still keeps some hold in hand at narrowly met ends of its own accord. The SRAM
   hold margin of 0.1 ns stays, for the fast SRAM view at -55 C, and most hold buffers (565 on A_DIN and
   186 on the address pins in one trial run) stand before SRAM inputs.
@@ -98,8 +99,8 @@ the SCE pins of the 7,151 scan flops and the 21 clock gates. They are cut by loc
 most 8 (``scan_tree_fanout``, the kit's fanout limit, which sign-off checks), each cut across the longer
 side of the group's box. Each group gets a buffer at its centroid, sized by the group's span
 (``scan_tree_buffers``), and the buffers are grouped the same way until the port buffer can drive them.
-The clock tree moves the clock gates, so their pins form groups of their own with the strongest buffer. In a
-first trial two root gates shared a ``sg13g2_buf_2`` with six flops. The tree builder then moved them
+The clock tree moves the clock gates, so their pins form groups of their own with the strongest buffer.
+In a first trial two root gates shared a ``sg13g2_buf_2`` with six flops. The clock tree then moved them
 several hundred microns away, and that leaf reached 0.59 ns of slew. Every tree net and buffer is marked
 dont_touch, so that later repairs leave them. Placement legalizes the buffers with the other cells.
 
@@ -107,8 +108,8 @@ Both scan ports are held by case analysis in each mode, so sign-off sees neither
 slews. The detailed routing stage therefore times the scan_en tree in shift with the case analysis
 lifted, on the routed wires at the slow corner, and reports the worst slew of both trees. The shift
 constraints set scan_en's input delay at 10.0 ns (a quarter of the 40 ns period) after the mean scan
-clock arrival. The final2 figures come from the same commands on final2's routed database and SPEF, with the worst
-slew taken over its whole repeater cone.
+clock arrival. The final2 figures come from the same commands on final2's routed database and SPEF,
+with the worst slew taken over its whole repeater cone.
 
 =======================================  =====================  =====================
 scan_en, shift, slow corner              final2                 cells-1
@@ -123,7 +124,7 @@ worst slew in the tree (limit 0.595 ns)  0.740 ns               0.343 ns
 
 Final2's worst slew (at ``load_slew13611/A``) was over the library limit, which sign-off did not see for
 the case analysis. The scan_mode tree of cells-1 has four buffers below its port buffer for its 32 sinks
-(clock root muxes and reset bypass gates), with a worst slew of 0.386 ns, where placement had left 16
+(12 clock mux selects and 20 gates), with a worst slew of 0.386 ns, where placement had left 16
 repeaters in 9 levels.
 
 Timing
@@ -150,7 +151,30 @@ slack and electrical run::
    PASS  slack        42 of 42 items passed, 131 s
    figures: period_ns=8.51 setup_slack_ns=1.038 hold_slack_ns=0.052259
 
-The clocks group, run alone on cells-1, passed 16 of 16 items.
+Faults found on the way
+-----------------------
+
+- At commit 09a71c0 each tree buffer and the net it drives had the same name. The layout and every
+  figure above were the same, but the netlist reader of the project's scan shift check refused
+  ``fill.v`` (a cell ``scan_en_tree_0_1`` where a signal of that name already stood), and the check
+  failed. The nets are now named ``scan_en_net_*`` and ``scan_mode_net_*``.
+- In the first tree trial the leaf of two root clock gates reached 0.59 ns of slew, as described above.
+
+Project checks on cells-1
+-------------------------
+
+==================================  ===========================================================
+Check                               Result
+==================================  ===========================================================
+placement and floorplan (placed)    passed, every chain on scan_en and every scan flop chained
+hold buffers                        passed, 920 buffers, 1.53% of the standard-cell area (limit 8%)
+scan shift (routed netlist)         passed, 8 chains, 2,003 shift cycles
+clock trees, four scenes            passed
+no TopMetal2                        passed
+reset X                             passed
+idle power                          passed, 2.690 mW idle, 6.42% of the workload's 41.926 mW
+sign-off clocks group               16 of 16
+==================================  ===========================================================
 
 Open
 ----
@@ -167,8 +191,7 @@ Open
   into the SRAMs, and 124 into or over the SRAMs) are no longer buffered for it, and no check of the
   project or of sign-off covers noise.
 - The scan tree figures come from the flow's report and gate nothing. Equivalence of the routed netlist,
-  the gate-level scan shift, DRC, LVS and the rest of sign-off were not run on cells-1. The shared SRAM
-  ties change only which tie drives a constant pin, and the scan trees only buffer the two ports, but no
-  check has confirmed either on this netlist.
+  DRC, LVS and the rest of sign-off were not run on cells-1. The shared SRAM ties change only which tie
+  cell drives a constant pin, but no equivalence run has confirmed that on this netlist.
 - ``tools/repair.tcl`` is not among the stamp inputs of the detailed placement stage, so a change to it
   alone does not rerun the flow.

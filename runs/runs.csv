@@ -6,4 +6,4 @@ route-2,2026-12-25,3dc08fe,fill,1.062,0.000,0.064,0,0,813539,55
 route-3,2026-12-25,45a9ebc,fill,0.959,0.000,0.047,0,0,849640,55
 final,2026-12-25,09d3ad0,GDS and whole sign-off run signoff-full1,0.942,0.000,0.059,0,0,850181,55.0
 final2,2026-12-25,7389c53,GDS and whole sign-off run signoff-full2,1.036,0.000,0.048,0,0,848393,55.0
-cells-1,2026-12-25,09a71c0,fill,1.038,0.000,0.052,0,0,836302,54.7
+cells-1,2026-12-25,610a4a6,fill,1.038,0.000,0.052,0,0,836302,54.7
