@@ -3,8 +3,6 @@ import os
 import re
 import sys
 
-STAGES = ["floorplan", "scan_swap", "power_grid", "tie_cells", "global_place", "scan_stitch",
-          "detail_place", "cts", "global_route", "detail_route", "fill"]
 CLOCK_PORTS = ["core_clk", "pix_clk", "ring_clk", "scan_clk"]
 SCAN_PORTS = ["scan_en", "scan_mode"]
 
@@ -116,12 +114,23 @@ def port_nets(nets, port):
     return [net for net, pins in nets.items() if ("PIN", port) in pins]
 
 
+def flow_stages():
+    """The layout stages in order, as the Makefile runs them."""
+    with open("Makefile") as handle:
+        for line in handle:
+            match = re.match(r"STAGES\s*:=\s*(.+)", line)
+            if match:
+                return match.group(1).split()
+    raise SystemExit("Makefile: no STAGES line")
+
+
 def main():
     if len(sys.argv) not in (2, 3):
         raise SystemExit("usage: cell_kinds.py FLOW_DIR [STAGE]")
     folder = sys.argv[1]
-    last = sys.argv[2] if len(sys.argv) == 3 else "fill"
-    stages = STAGES[:STAGES.index(last) + 1]
+    every_stage = flow_stages()
+    last = sys.argv[2] if len(sys.argv) == 3 else every_stage[-1]
+    stages = every_stage[:every_stage.index(last) + 1]
     lef = os.path.join(os.environ["FLOW_HOME"], "platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef")
     outputs = read_outputs(lef)
 

@@ -11,8 +11,9 @@ only shortens lines, gave the same DEF, netlist and SPEF byte for byte.
 Counting
 --------
 
-``python3 flow/cell_kinds.py FLOW_DIR`` reads the DEF of every stage in a flow folder. A cell's stage is
-the first stage whose DEF holds its name. Its kind comes from the name prefix that each step gives
+``python3 flow/cell_kinds.py FLOW_DIR``, run from the top of the repository, reads the DEF of every stage
+in a flow folder, in the order of the Makefile's ``STAGES``. A cell's stage is the first stage whose DEF
+holds its name. Its kind comes from the name prefix that each step gives
 (``clkbuf_``, ``hold``, ``load_slew``, ``max_cap``, ``fanout``, ``rebuffer``, ``remap``, ``input`` and
 ``output``, ``ANTENNA_``, ``FILLER_``), from the library cell (ties, diodes, fill), and from the fanout
 cones of the clock and scan ports. Clock buffers are counted by the clock port whose tree reaches them,
