@@ -13,13 +13,13 @@ Counting
 
 ``python3 flow/cell_kinds.py FLOW_DIR``, run from the top of the repository, reads the DEF of every stage
 in a flow folder, in the order of the Makefile's ``STAGES``. A cell's stage is the first stage whose DEF
-holds its name. Its kind comes from the name prefix that each step gives
-(``clkbuf_``, ``hold``, ``load_slew``, ``max_cap``, ``fanout``, ``rebuffer``, ``remap``, ``input`` and
-``output``, ``ANTENNA_``, ``FILLER_``), from the library cell (ties, diodes, fill), and from the fanout
-cones of the clock and scan ports. Clock buffers are counted by the clock port whose tree reaches them,
+holds its name. Its kind comes from the name prefix that each step gives (``clkbuf_``, ``hold``,
+``load_slew``, ``max_cap``, ``fanout``, ``rebuffer``, ``remap``, ``input`` and ``output``, ``ANTENNA_``,
+``FILLER_``), from the library cell (ties, diodes, fill), and from the fanout cones of the clock and scan
+ports. Clock buffers are counted by the clock port whose tree reaches them,
 and every buffer in the repeater cone of ``scan_en`` or ``scan_mode`` counts as that port's distribution,
 whatever step made it. The script fails when an added cell fits no kind. We saw it fail once on a copy
-of the cells-1 DEFs with one hold buffer renamed to ``mystery13858``: it printed the cell as unknown and
+of a trial run's DEFs with one hold buffer renamed to ``mystery13858``: it printed the cell as unknown and
 exited with 1 and ``1 added cells fit no kind``.
 
 The kit has no tap cells, so no tap row appears.
@@ -65,8 +65,8 @@ What was removed
 ----------------
 
 - **SRAM ties.** Repair after placement gave every tied SRAM pin its own tie cell (the BIST inputs, the
-  write masks and the unused data inputs), 2,486 for the ten macros. The layout tool's own
-  tie sharing left them apart, so the detailed placement stage now lets pins of one value that lie within
+  write masks and the unused data inputs), 2,486 for the ten macros. The layout tool's own tie sharing
+  left them apart, so the detailed placement stage now lets pins of one value that lie within
   ``sram_tie_span`` (20 um) of each other share one tie, up to the fanout limit of 8, and marks those nets
   dont_touch. 434 ties remain.
 - **Crosstalk buffering.** The layout tool's repair also buffers and sizes nets that it expects switching
