@@ -13,7 +13,7 @@ RTL_FILES := rtl/abelia_pkg.sv $(filter-out rtl/abelia_pkg.sv,$(sort $(wildcard 
 endif
 
 CONSTRAINTS := constraints/abelia_gdc.func.sdc constraints/abelia_gdc.shift.sdc
-FLOW_COMMON := flow/load.tcl $(CONSTRAINTS) tools/tools.mk
+FLOW_COMMON := flow/load.tcl $(CONSTRAINTS) tools/tools.mk tools/repair.tcl
 STAGES := floorplan scan_swap power_grid tie_cells global_place scan_stitch detail_place cts global_route detail_route eco fill
 
 .PHONY: all synth placed flow gds handoff picture ci ci-flow ci-early check-floorplan equiv clean-flow FORCE
