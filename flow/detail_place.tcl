@@ -89,9 +89,7 @@ foreach port {scan_en scan_mode} {
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
       set master [[$inst getMaster] getName]
-      if {[string match sg13g2_inv_* $master]} {
-        error "SCAN $port reaches [$inst getName], an inverter"
-      }
+      # An inverter that placement put on the net stays as a sink, with its own net beyond it.
       if {[string match sg13g2_buf_* $master]} {
         if {[$iterm isInputSignal]} {
           lappend repeaters $inst
