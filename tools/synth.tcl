@@ -30,6 +30,9 @@ set_design_rules -same_polarity
 # Logic is optimized across module borders and then grouped back into its modules, so that the flat
 # netlist names every cell after its unit.
 set_keep_hierarchy -all -across
+# The five large units keep the ports of their RTL, so that the placed netlist can be cut at their borders
+# and each unit proved against its own RTL.
+set_keep_hierarchy -in_place {pixel_processor fetch_unit compositor register_block display_controller}
 read_rtl -top abelia_gdc {*}$sources
 
 # Leaf clock gates with a test enable, which the scan step ties to scan_en.
@@ -44,3 +47,5 @@ report_results > $out/synth_results.rpt
 report_cell_usage > $out/synth_cells.rpt
 report_checks -path_count 20 > $out/synth_paths.rpt
 write_netlist -flat -paths $out/synth.v
+# The same netlist with its modules, which gives the ports of the units to the equivalence cut.
+write_netlist $out/synth_hier.v
