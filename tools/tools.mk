@@ -11,7 +11,8 @@ place_and_route = FLOW_DIR=$(FLOW_DIR) $(PNR) -threads $(THREADS) -no_splash -ex
 SIM := poppy
 
 # EQUIVALENCE
+# One job for the top and one for each unit, run side by side by tools/equivalence.sh, each with its
+# job file tools/equivalence_PART.yaml.
 EQUIV := eqcheck
-EQUIV_BUDGET_S := 3600
-reference = $(SYNTH) ref --top abelia_gdc --threads $(THREADS) --remove-port scan_out $(foreach lib,$(2),--lib $(lib)) -o $(1) $(3)
-equivalence = cd $(1) && $(EQUIV) --config $(2)
+equivalence = EQUIV_DIR=$(1) EQUIV_PARTS="$(2)" KIT_LIBS="$(3)" RTL_FILES="$(4)" SYNTH=$(SYNTH) EQUIV=$(EQUIV) \
+  bash tools/equivalence.sh
