@@ -97,20 +97,22 @@ ci-early: $(FLOW_DIR)/detail_place.odb
 	signoff run signoff/abelia_gdc.toml --early $(FLOW_DIR)/detail_place.def --out $(EARLY_DIR)
 
 # EQUIVALENCE
-# The check runs in the real folder behind the build link, with its inputs one folder below.
+# The netlist is cut into the five units that synthesis keeps with the ports of their RTL and the top with
+# those units as boxes, and each part is proved against its own RTL, all jobs side by side. The check
+# runs in the real folder behind the build link, with its inputs one folder below.
 EQUIV_DIR = $(realpath $(FLOW_DIR))/equiv
 KIT_LIBS := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib
 EQUIV_NETLIST ?= $(FLOW_DIR)/synth.v
+EQUIV_UNITS := u_pixel u_fetch u_compositor u_registers u_display
 
-equiv: $(EQUIV_NETLIST)
-	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
-	cp $(KIT_LIBS) $(EQUIV_DIR)/in/
-	cp -r $(FLOW_DIR)/stages $(FLOW_DIR)/hints $(EQUIV_DIR)/in/
-	$(call reference,$(EQUIV_DIR)/in/ref.v,$(KIT_LIBS),$(RTL_FILES)) > $(EQUIV_DIR)/reference.log 2>&1
-	python3 flow/drop_port.py scan_out $(EQUIV_NETLIST) > $(EQUIV_DIR)/in/net.v
-	cp tools/equivalence.yaml $(EQUIV_DIR)/job.yaml
-	$(call equivalence,$(EQUIV_DIR),job.yaml)
+$(FLOW_DIR)/synth_hier.v: $(FLOW_DIR)/synth.v
+
+equiv: $(EQUIV_NETLIST) $(FLOW_DIR)/synth_hier.v
+	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)
+	python3 flow/cut_units.py --placed $(EQUIV_NETLIST) --hierarchy $(FLOW_DIR)/synth_hier.v \
+	  $(addprefix --lib ,$(KIT_LIBS)) $(addprefix --unit ,$(EQUIV_UNITS)) --drop scan_out --out $(EQUIV_DIR)/cut
+	$(call equivalence,$(EQUIV_DIR),top $(EQUIV_UNITS),$(KIT_LIBS),$(RTL_FILES))
 
 clean-flow:
 	rm -rf $(FLOW_DIR)
