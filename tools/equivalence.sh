@@ -84,7 +84,7 @@ wait
 printf "EQUIV %-14s %-20s %6s %9s  %s\n" part module exit seconds verdict
 for part in $EQUIV_PARTS; do
   code=$(cat "$part/exit" 2>/dev/null || echo none)
-  verdict=$(grep -o "Verdict: [A-Z]*" "$part/run.log" 2>/dev/null | tail -1 | cut -d' ' -f2)
+  verdict=$(grep -o "Verdict: [A-Z-]*" "$part/run.log" 2>/dev/null | tail -1 | cut -d' ' -f2)
   printf "EQUIV %-14s %-20s %6s %9s  %s\n" "$part" "$(job_top "$part")" "$code" \
     "$(cat "$part/seconds" 2>/dev/null || echo -)" "${verdict:-none}"
   if [ "$code" != 0 ] || [ "$verdict" != EQUIVALENT ]; then
