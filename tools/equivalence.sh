@@ -1,10 +1,4 @@
 #!/bin/bash
-# Runs one eqcheck job for each part of the cut netlist, side by side, and passes only if every job
-# ends equivalent (exit 0).
-#   EQUIV_DIR   real folder that holds cut/PART.v from flow/cut_units.py
-#   EQUIV_PARTS top and the unit instances, each with its job file tools/equivalence_PART.yaml
-#   KIT_LIBS    cell and SRAM libraries
-#   RTL_FILES   RTL in compile order
 set -u
 root=$PWD
 tools=$root/tools
