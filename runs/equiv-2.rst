@@ -120,8 +120,8 @@ Open
 ----
 
 - The die-area goal fails with the kept borders as long as the floorplan sizes the core from the cell
-  area. Either the outline is fixed at its frozen size (the kept-border cells and macros then fill 53.0% of its core), or the pixel
-  processor is brought back to its flat size.
+  area. Either the outline is fixed at its frozen size, which the kept-border cells and macros fill to
+  53.0%, or the pixel processor is brought back to its flat size.
 - The parts are proved apart. The top job compares every box pin, and each unit job covers every input
   sequence after its reset, but the unit jobs hold the unit resets for four ticks of the unit clocks, which
   the reset synchronizers give in the assembled design and no job checks.
