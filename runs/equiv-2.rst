@@ -121,7 +121,10 @@ Open
 
 - The die-area goal fails with the kept borders as long as the floorplan sizes the core from the cell
   area. Either the outline is fixed at its frozen size, which the kept-border cells and macros fill to
-  53.0%, or the pixel processor is brought back to its flat size.
+  53.0%, or the units give back their area. Keeping the units by name alone, so that constants still
+  enter them and unread outputs go, placed at the flat outline (core 2,311.68 um wide, 120 um2 more cells,
+  WNS +0.518 ns). That netlist loses 38 to 224 port bits of each unit and adds one to seven made-up ports,
+  which the cut does not handle.
 - The parts are proved apart. The top job compares every box pin, and each unit job covers every input
   sequence after its reset, but the unit jobs hold the unit resets for four ticks of the unit clocks, which
   the reset synchronizers give in the assembled design and no job checks.
