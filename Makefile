@@ -228,7 +228,7 @@ ci-function:
 
 ci-layout:
 	@$(call timed,flow,$(MAKE) --no-print-directory ci-flow)
-	@$(call timed,equivalence,$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(FLOW_DIR)/detail_place.v || sh checks/listed.sh equivalence)
+	@$(call timed,equivalence,$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(FLOW_DIR)/detail_place.v)
 	@$(call timed,early,$(MAKE) --no-print-directory ci-early)
 
 # PROJECT CHECKS
