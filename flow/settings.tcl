@@ -70,8 +70,9 @@ set sram_clock_lead 1                  ;# tree levels by which the SRAM clock pi
 
 # TIMING REPAIR
 set slew_margin 10                     ;# percent of the slew limits kept in hand
-# Sign-off reads 1.12 times the flow's capacitance at maximum RC, which 12% of each limit covers.
-set cap_margin 12                      ;# percent of the capacitance limits kept in hand
+# Sign-off reads 1.12 times the flow's capacitance at maximum RC. A margin of 12% left one net 0.6 fF over
+# its limit there, since repair works from estimated wires, so 3 points more are kept for the estimate.
+set cap_margin 15                      ;# percent of the capacitance limits kept in hand
 set setup_margin 0.0
 set hold_margin 0.0
 set macro_hold_margin 0.1
