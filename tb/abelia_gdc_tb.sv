@@ -26,6 +26,18 @@ module abelia_gdc_tb;
     forever #(PIX_PERIOD / 2) pix_clk = ~pix_clk;
   end
 
+  // The runs place resets against frame starts that they extrapolate from PIX_PERIOD.
+  initial begin
+    realtime first_edge;
+    realtime error;
+    repeat (2) @(posedge pix_clk);
+    first_edge = $realtime;
+    repeat (1000) @(posedge pix_clk);
+    error = $realtime - first_edge - 1000 * PIX_PERIOD;
+    expect_true($sformatf("pix clock ran %0.3f ns off PIX_PERIOD in 1000 cycles", error),
+                error < 0.0005 && error > -0.0005);
+  end
+
   initial begin
     #3.7;
     forever #(RING_PERIOD / 2) ring_clk = ~ring_clk;

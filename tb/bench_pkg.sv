@@ -74,7 +74,9 @@ package abelia_bench;
   endfunction
 
   // CLOCKS
-  localparam realtime PIX_PERIOD = 19.531;
+  // A whole number of picoseconds per half cycle, because the generator rounds each half to the
+  // time precision and the runs extrapolate frame starts over thousands of cycles from this value.
+  localparam realtime PIX_PERIOD = 19.532;
   localparam realtime RING_PERIOD = 40.0;
   localparam realtime SCAN_PERIOD = 40.0;
 
