@@ -166,7 +166,9 @@ a statement wrong. Bench runs are named test=NAME.
      - test=resets: core reset in mid-traffic with a commit landing as it
        ends, busy falls, flag 6 is set, and the next frame is whole.
        test=reset_commit: core reset in each cycle around a commit.
-       test=reset_lines: core reset with a line in flight, next frame whole
+       test=reset_lines: core reset with a line in flight, next frame
+       whole, and core resets released 6 and 8 pix edges before a frame
+       start, the first frame black and the second shown
    * - C4
      - New display timing could not reach pix in standby, because its
        receiver sat behind the closed gate, so the first frame after standby
