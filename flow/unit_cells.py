@@ -11,6 +11,8 @@ for line in open(sys.argv[1]):
     if not match:
         continue
     cell, name = match.groups()
+    if cell.startswith("sg13g2_fill_"):
+        continue
     name = name.lstrip("\\")
     unit = name.split(".")[0] if "." in name else "top"
     if cell.startswith("RM_"):

@@ -46,6 +46,17 @@ def main():
             break
     else:
         fail(f"{arguments.trace} has no end of definitions")
+    # Real variables, such as the access times inside the SRAM models, are no signals of the netlist, and
+    # the timer's trace reader stops on their values, so they leave the window.
+    reals = set()
+    kept = []
+    for line in header:
+        words = line.split()
+        if len(words) >= 4 and words[0] == "$var" and words[1] == "real":
+            reals.add(words[3])
+        else:
+            kept.append(line)
+    header = kept
     scale = re.search(r"\$timescale\s+(\d+)\s*([munpf]?s)\s+\$end", " ".join(header))
     if scale is None:
         fail(f"{arguments.trace} has no timescale")
@@ -83,6 +94,8 @@ def main():
             code = text.split()[1]
         else:
             code = text[1:]
+        if code in reals:
+            continue
         if opened:
             window.write(line)
         else:
