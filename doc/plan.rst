@@ -4,8 +4,9 @@ Abelia-GDC design plan
 Abelia-GDC is the 2D graphics and display controller of a TFT display chip in
 IHP SG13G2. It sits between a host MCU on the register ring, an external SDRAM
 behind one AXI4 64-bit master, and a 1024x600 panel driven through the pad
-ring. The core clock is 117.5 MHz. The block is about 33,000 standard cells
-and ten two-port RM_IHPSG13_2P_512x32_c2_bm_bist macros as placed. Its ports,
+ring. The core clock is 117.5 MHz. The block was planned at about 33,000
+standard cells and has about 47,000 as placed (section Size as built), with
+ten two-port RM_IHPSG13_2P_512x32_c2_bm_bist macros. Its ports,
 registers, commands and arithmetic are specified in the Abelia-GDC interface
 note, which the testbench and the reference model follow.
 
@@ -54,6 +55,79 @@ buffer pair, and the display side reads the other pair out to the panel.
        clock and reset control
      - output buffers (read)
      - 4,500
+
+Size as built
+~~~~~~~~~~~~~
+
+The estimates above were made before the RTL. The block as built has about
+40,000 synthesized cells and 47,000 placed, against the planned 33,000. The
+table gives each unit's cells in the synthesized netlist and in the routed
+one. Layout removes 3,508 synthesized cells and keeps the names of the 7,522
+that it resizes, so a unit's placed count is what is left of its synthesized
+logic. The cells that layout adds (clock trees, repair and hold buffers, the
+scan trees, port buffers, tie cells) carry no unit's name and have a row of
+their own. ``flow/cell_kinds.py`` counts them by kind (record cells-1).
+
+.. list-table:: Cells by unit, run closing-1 (figures from ``flow/unit_cells.py``)
+   :header-rows: 1
+
+   * - Unit
+     - Estimate
+     - Synthesized
+     - Placed and routed
+   * - pixel processor (u_pixel)
+     - 12,000
+     - 17,148
+     - 15,828
+   * - compositor (u_compositor)
+     - 10,000
+     - 7,881
+     - 7,523
+   * - memory port and fetchers (u_fetch)
+     - 6,500
+     - 8,547
+     - 7,911
+   * - registers and timing (u_registers, u_display, u_clock_reset, u_wake,
+       top)
+     - 4,500
+     - 6,284
+     - 5,788
+   * - SRAM wrappers (macro ties)
+     - 0
+     - 40
+     - 488
+   * - added by layout
+     - 0
+     - 0
+     - 9,549
+   * - total
+     - 33,000
+     - 39,900
+     - 47,087
+
+Every unit but the compositor came out larger than its estimate. The
+sub-unit counts below are from the same synthesized netlist.
+
+- Pixel processor. Five parts hold most of it: the span-buffer pipeline with
+  its output beat queue (u_span, 4,644), the planner that cuts each command
+  into chunks and issues their reads and writes, with its scout (u_planner
+  and u_scout, 4,236), the polygon rasterizer (u_polygon, 2,961), the
+  datapath (1,153) and the command decoder (1,074). The blended
+  copy's second blend lane and its two drawing streams (review finding R1)
+  came after the estimate.
+- Memory port and fetchers. The memory port alone (u_port, 5,559) holds the
+  AXI master, the read arbiter, two landing FIFOs of four 64-bit beats, the
+  table of drawing writes that wait for their response, and the skid buffer
+  of the drawing channels, all in flip-flops.
+- Registers and timing. The shadow registers in ring and the commit
+  crossing with the working copies in core (u_shadow and u_commit, 3,680)
+  hold the layer and list settings twice over, and the active layer set a
+  third time.
+- Compositor. Each layer blend forms s x a + d x (255 - a) with one 8x8
+  array per channel, and the YUV conversion multiplies by constants, so the
+  unit stays below its estimate.
+- Synthesis keeps every register of the RTL, equal or constant ones too, so
+  that sign-off and the equivalence check can pair registers by name.
 
 LANES (1 to 4) is set once in the package. We set it to 1 after the first
 synthesis, as the value nearest 33,000 cells. The four counts lay within 0.3%
