@@ -8,3 +8,4 @@ final,2026-12-25,09d3ad0,GDS and whole sign-off run signoff-full1,0.942,0.000,0.
 final2,2026-12-25,7389c53,GDS and whole sign-off run signoff-full2,1.036,0.000,0.048,0,0,848393,55.0
 place-2,2026-12-25,4d0b761,global route (regions trial west and east),0.972,0.000,0.244,congested,,,
 cells-1,2026-12-25,610a4a6,fill,1.038,0.000,0.052,0,0,836302,54.7
+closing-1,2026-12-25,3f6a877,GDS and whole sign-off (make signoff from a clean clone),0.994,0.000,0.055,0,0,841034,54.8
