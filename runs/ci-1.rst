@@ -53,3 +53,6 @@ The b804814 rehearsal timed only the whole run, and its log puts most of
 it in the equivalence job. Mutants passed both bars in the new run, where
 they had been open before. The layout half is now the longer one, and the
 pixel processor's equivalence job (264 to 294 s in five runs) is most of it.
+
+A second rehearsal on a clean clone of commit 6016352, after the release,
+passed in 342 s (function 155 s, flow 34 s, equivalence 273 s, early 34 s).
