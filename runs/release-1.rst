@@ -46,4 +46,5 @@ The hand-off step ended with 40 read-back lines, all passing, among them::
 Record handoff-2 gives the views' figures against the block's, and
 closing-1 the sign-off figures. ``runs/signoff.csv`` was then written by a
 fourth run on the same clone, ``signoff run ... --record``, since a release
-run may not record.
+run may not record. It took 1,405 s and ended ``SIGNOFF PASS abelia_gdc: 29
+passed; not applicable: frozen, rebuilt, levels, faults, record``.
