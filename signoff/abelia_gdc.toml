@@ -25,6 +25,11 @@ sdc = ["constraints/abelia_gdc.shift.sdc"]
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
+# Release 1.1 holds the synthesized netlist near the planned size.
+[[goal]]
+figure = "synth_cells"
+max = 35000
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
