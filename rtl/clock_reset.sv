@@ -95,21 +95,18 @@ module clock_reset (
   reset_synchronizer u_core_reset (
     .clock (core_clock),
     .raw_reset_n (core_rst_n),
-    .scan_mode,
     .reset_n (core_reset_n)
   );
 
   reset_synchronizer u_pix_reset (
     .clock (pix_free_clock),
     .raw_reset_n (pix_rst_n),
-    .scan_mode,
     .reset_n (pix_reset_n)
   );
 
   reset_synchronizer u_ring_reset (
     .clock (ring_clock),
     .raw_reset_n (ring_rst_n),
-    .scan_mode,
     .reset_n (ring_reset_n)
   );
 
@@ -156,42 +153,36 @@ module clock_reset (
   reset_synchronizer u_core_reset_in_ring (
     .clock (ring_clock),
     .raw_reset_n (core_rst_n),
-    .scan_mode,
     .reset_n (core_reset_in_ring_n)
   );
 
   reset_synchronizer u_core_reset_in_pix (
     .clock (pix_free_clock),
     .raw_reset_n (core_rst_n),
-    .scan_mode,
     .reset_n (core_reset_in_pix_n)
   );
 
   reset_synchronizer u_pix_reset_in_ring (
     .clock (ring_clock),
     .raw_reset_n (pix_rst_n),
-    .scan_mode,
     .reset_n (pix_reset_in_ring_n)
   );
 
   reset_synchronizer u_pix_reset_in_core (
     .clock (core_clock),
     .raw_reset_n (pix_rst_n),
-    .scan_mode,
     .reset_n (pix_reset_in_core_n)
   );
 
   reset_synchronizer u_ring_reset_in_core (
     .clock (core_clock),
     .raw_reset_n (ring_rst_n),
-    .scan_mode,
     .reset_n (ring_reset_in_core_n)
   );
 
   reset_synchronizer u_ring_reset_in_pix (
     .clock (pix_free_clock),
     .raw_reset_n (ring_rst_n),
-    .scan_mode,
     .reset_n (ring_reset_in_pix_n)
   );
 

@@ -1,8 +1,7 @@
-// Reset synchronizer with asynchronous assertion and a scan bypass.
+// Reset synchronizer with asynchronous assertion and synchronous release.
 module reset_synchronizer (
   input  logic clock,
   input  logic raw_reset_n,
-  input  logic scan_mode,
   output logic reset_n
 );
 
@@ -19,7 +18,8 @@ module reset_synchronizer (
     end
   end
 
-  // Scan drives the reset straight from the pin so that test can control it.
-  assign reset_n = scan_mode ? raw_reset_n : second_stage;
+  // The scan bypass is added with the scan chains, so that synthesis sees a timed reset behind every
+  // register and can turn their enables into clock gates.
+  assign reset_n = second_stage;
 
 endmodule
