@@ -31,10 +31,10 @@ figure = "synth_cells"
 max = 35000
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the scan flops replace the plain ones after the floorplan and the chains are stitched after placement"
+reason = "the scan flops replace the plain ones after the floorplan, together with the scan-mode bypass of each reset synchronizer, and the chains are stitched after placement"
 
 # STRUCTURE
 [[allow]]
