@@ -175,6 +175,8 @@ def main():
             return f"{scan_of[name]} distribution"
         if name.startswith("hold"):
             return "hold buffer"
+        if name.endswith(".scan_bypass"):
+            return "reset scan bypass"
         for prefix, label in (("load_slew", "slew repair"), ("max_cap", "capacitance repair"),
                               ("fanout", "fanout repair"), ("rebuffer", "setup rebuffering"),
                               ("remap", "setup logic rebuilt"), ("split", "setup rebuffering"),
