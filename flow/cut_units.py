@@ -10,6 +10,7 @@ SCAN_FLOP = re.compile(r"sg13g2_sdf")
 PASS = re.compile(r"sg13g2_(buf_\d+|inv_\d+|dlygate\w+)$")
 TIE_VALUE = {"sg13g2_tiehi": 1, "sg13g2_tielo": 0}
 SCAN_PINS = ("SCD", "SCE")
+BYPASS = re.compile(r".*\.scan_bypass$")
 INVERTER = "sg13g2_inv_1"
 
 
@@ -337,6 +338,12 @@ class Placed:
             master, pins = self.cells[driver[0]]
             if master in TIE_VALUE:
                 result = ("const", TIE_VALUE[master]), 0
+            elif BYPASS.match(driver[0]):
+                # The reset synchronizers' scan bypass that the layout adds: with scan_mode at 0, as the
+                # equivalence jobs hold it, the mux passes the synchronizer's own output on A0.
+                if not master.startswith("sg13g2_mux2_") or self.trace(pins["S"]) != (("port", "scan_mode"), 0):
+                    raise CutError(f"placed cell {driver[0]} ({master}) is no scan-mode bypass mux")
+                result = self.trace(pins["A0"])
             elif PASS.match(master):
                 found, parity = self.trace(pins["A"])
                 parity ^= master.startswith("sg13g2_inv")
@@ -391,7 +398,7 @@ def main():
     if lost:
         raise CutError(f"{len(lost)} synthesized cells are missing from the placed netlist, first {lost[0]}")
     for name, (master, pins) in placed.cells.items():
-        if name not in owner and not (PASS.match(master) or master in TIE_VALUE):
+        if name not in owner and not (PASS.match(master) or master in TIE_VALUE or BYPASS.match(name)):
             raise CutError(f"placed cell {name} ({master}) is not in the synthesized netlist")
 
     def origin(part, source, parity=0):
