@@ -60,8 +60,13 @@ What stays open or unchecked:
 - The equivalence proof covers the functional mode (scan_en and scan_mode
   held at 0) with glitches and clock crossings unchecked, and each unit is
   proved with its resets held for four clock ticks, which nothing checks in
-  the assembled design. The routed netlist is proved by sign-off's own equiv
-  and rtl checks, not unit by unit.
+  the assembled design. The routed netlist is compared with the synthesized
+  one by sign-off's equiv check, which proved every compare point at
+  closing-1. The synthesized netlist is compared with the RTL by its rtl
+  check, which is not a full proof: at closing-1, 177 of its 24,827 compare
+  points (biased bits of the compositor's second blend lane,
+  u_compositor.g_blend[1]) rest on 64 random runs of 20,000 cycles and not
+  on a proof.
 - Three mutants survive the testbench. Each changes nothing that the
   interface specification defines (a buffer word rewritten with the value
   it holds, the pending bit's arming snapshot, a line snapshot sent during a
