@@ -49,11 +49,12 @@ proc limit_violations {scene} {
 }
 
 # One line for each mode and corner, and the total of misses that the repair takes on. Hold counts as a
-# miss below the hold margin rather than below zero, because this extraction reads hold at the fast corner
-# about 30 ps better than sign-off does.
+# miss below eco_hold_margin rather than below zero, because this extraction reads hold at the fast corner
+# up to 36 ps better than sign-off does.
 proc report_eco {when} {
-  global scenes block setup_margin hold_margin
+  global scenes block setup_margin eco_hold_margin hold_misses
   set misses 0
+  set hold_misses 0
   foreach scene $scenes {
     set setup [worst_slack -max -scene $scene]
     set hold [worst_slack -min -scene $scene]
@@ -61,7 +62,8 @@ proc report_eco {when} {
     puts [format "ECO %-6s %-10s wns %7.3f  tns %8.3f  hold %7.3f  slew %d  cap %d  fanout %d" $when $scene \
           $setup [total_negative_slack -max -scene $scene] $hold \
           [dict get $limits slew] [dict get $limits capacitance] [dict get $limits fanout]]
-    incr misses [expr {($setup < $setup_margin) + ($hold < $hold_margin) + [tcl::mathop::+ {*}[dict values $limits]]}]
+    incr hold_misses [expr {$hold < $eco_hold_margin}]
+    incr misses [expr {($setup < $setup_margin) + ($hold < $eco_hold_margin) + [tcl::mathop::+ {*}[dict values $limits]]}]
   }
   puts [format "ECO %-6s instances %d  nets %d" $when [llength [$block getInsts]] [llength [$block getNets]]]
   return $misses
@@ -112,10 +114,14 @@ if {$misses == 0} {
   # capacitance come first because they move delays, setup next, and hold last, since its buffers are
   # checked against setup in every scene. The constraints create no generated clock, so loading both
   # corners mixes no clock latencies.
+  # Hold is repaired only where it was missed: with a margin above zero the repair also pads every
+  # endpoint that meets hold narrowly, which here would add some 200 buffers to a layout that passes.
   repair_design -slew_margin $slew_margin -cap_margin $cap_margin
   add_sram_hold_margin
   repair_timing -setup -setup_margin $setup_margin
-  repair_timing -hold -hold_margin $hold_margin
+  if {$hold_misses} {
+    repair_timing -hold -hold_margin $eco_hold_margin
+  }
 
   # The SRAM hold margin is for the repair only. It comes off again, so that the figures after the repair
   # compare with those before it.

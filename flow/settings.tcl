@@ -91,3 +91,6 @@ set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
 
 # ECO
 set rc_spread {slow 1.12 fast 0.88}    ;# capacitance of the kit's rules at maximum and minimum RC, as sign-off reads it
+# On the 1.0 layout this extraction read fast-corner hold 8 to 36 ps better than sign-off did, so the
+# stage repairs and counts hold below 0.04 ns.
+set eco_hold_margin 0.04
