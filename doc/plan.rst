@@ -108,6 +108,15 @@ their own. ``flow/cell_kinds.py`` counts them by kind (record cells-1).
 Every unit but the compositor came out larger than its estimate. The
 sub-unit counts below are from the same synthesized netlist.
 
+Release 1.1 moves most enables into leaf clock gates (section Clock gating)
+and builds the reset nets as trees (section Resets). We expect the enable
+multiplexers, about 6,500 cells, and with them a third of the sequential and
+clock power to go. The first layout of release 1.1 (run gating-1) had
+31,474 synthesized and 39,789 placed and routed standard cells, and its
+workload drew 25.1 mW in standard cells at typical, of which 7.8% stays at
+idle. The release aims at 35,000 synthesized and 42,000 placed cells and at
+35.0 mW at most.
+
 - Pixel processor. Five parts hold most of it: the span-buffer pipeline with
   its output beat queue (u_span, 4,644), the planner that cuts each command
   into chunks and issues their reads and writes, with its scout (u_planner
@@ -248,13 +257,52 @@ standby synchronizer, the gate-enable register and the receiver of the timing
 transfer, so that new timing and a standby change are seen while the gate is
 closed. The ring tree has no root gate.
 
-The large register banks of the ungated branches sit behind leaf gates
-written into the RTL: the core working copies (opened when a commit lands),
-the active layer set (frame start), the ring holding registers (a commit
-being sent) and the ring shadow registers (a register write or the
-synchronous clear). Synthesis adds few gates of its own, because it keeps
-every register with its enable multiplexer for the equivalence and sign-off
-comparisons.
+Below the root gates, every register bank of 8 bits or more that loads
+under one enable is clocked through a leaf gate of its own (sg13g2_slgcp_1,
+SCE on scan_en). Most leaf gates come from synthesis, which turns each
+enable shared by at least 8 register bits into a gate where the enable's
+timing allows. The rest are written into the RTL behind the clock_gate
+wrapper: the core working copies (opened when a commit lands), the active
+layer set (frame start), the ring holding registers (a commit being sent),
+the ring shadow registers (a register write or the synchronous clear), and
+the banks whose enable synthesis refuses but whose timing allows a gate.
+Registers keep their names, and the equivalence and sign-off comparisons
+take each gate for the enable that it replaces.
+
+A bank keeps its enable multiplexer when its bits load under different
+conditions (per entry or per field, fewer than 8 bits each) or when its
+enable settles too late for a gate. ``flow/ungated_banks.py`` lists these
+banks from the synthesized netlist, and the section Size as built gives
+their bits.
+
+Synthesis gates an enable only where each register behind it has a plain
+or timed clear. In release 1.0 every domain reset came through the scan
+bypass mux of its synchronizer, which synthesis takes for an untimed clear,
+so it gated 334 bits and left about 4,400 enable bits in logic. The bypass
+is now added with the scan flops (section Resets), and the first synthesis
+of release 1.1 gated 4,848 bits with 668 gates.
+
+A leaf gate sees the clock one gate and its leaf buffers (d_leaf) before its
+registers. On the first layout of release 1.1, d_leaf was 0.32 to 0.87 ns
+at slow, median 0.40 ns, over the 672 leaf gates. An enable launched at a
+register must settle before the gate's edge, so it has 8.51 - d_leaf - 0.25
+= 7.39 ns at worst for one clock-to-output and its logic, less the gate's
+setup, against 5.26 ns at a root gate. Synthesis is given the measured
+median as the tree behind a gate of up to 35 registers, growing with its
+size. An AXI input that feeds an enable arrives 3.4 ns into the cycle, which
+leaves about 4 ns.
+
+In shift, scan_en holds every gate open. In capture, with scan_en at 0, the
+leaf gates follow their functional enables and are tested like other logic.
+The clears of gated registers are asynchronous and need no clock, so a
+reset acts with every gate closed. A synchronous clear is part of its
+bank's enable and opens the gate.
+
+Each leaf gate is placed at the centre of its registers before the tree is
+built, so its fan-out stays short. The tree builder balances the branches
+behind leaf gates against the ungated ones in each domain, so that a gated
+register sees its clock at the same insertion as an ungated neighbour and
+hold between them, and at the SRAM inputs, is as without gates.
 
 Each root gate opens on a pending commit (request differs from acknowledge)
 and for two cycles after a commit lands. The wake therefore follows the
@@ -307,9 +355,12 @@ Resets
 
 Each domain has its own active-low reset (core_rst_n, pix_rst_n, ring_rst_n),
 asserted asynchronously and released through a two-stage reset synchronizer
-in its own clock. In scan mode the synchronizers are bypassed. What a reset of
-one domain alone does at the ports and registers is given in the Abelia-GDC
-interface note, section Resets. Inside the block it works as follows.
+in its own clock. In scan mode the synchronizers are bypassed by a mux after
+the second stage (scan_bypass), which the layout adds with the scan flops.
+The RTL has no bypass, so that synthesis sees a timed clear behind every
+register (section Clock gating). What a reset of one domain alone does at
+the ports and registers is given in the Abelia-GDC interface note, section
+Resets. Inside the block it works as follows.
 
 - The sending half of every crossing (holding register, request toggle,
   sticky event bits) is cleared by the receiving domain's reset, brought into
@@ -360,6 +411,17 @@ that the core and pix resets clear there.
 
 The same five steps take 43 ns in core and 98 ns in pix. All three clocks must
 run during a reset.
+
+Each synchronized reset reaches its flops through a placed buffer tree,
+built like the scan_en tree after placement: the bypass mux is its root, no
+net has more than 8 sinks, and each buffer sits at the centre of the flops
+or buffers that it drives. Timing repair leaves these nets alone, so that
+no chain of repair buffers forms on them as in release 1.0, where the core
+reset reached its latest flop 6.0 ns after the synchronizer. The release is
+timed as recovery and removal at every flop. A reset that arrives within
+one core period of the synchronizer meets recovery with several
+nanoseconds to spare, and the tree need not be balanced, so we aim at a
+latest arrival of 2.5 ns or less in core.
 
 Crossings
 ---------
