@@ -96,6 +96,15 @@ low; in another, the SCD pin of a landing FIFO flop was tied high::
    SCAN_SHIFT FAIL 1008 wrong bits, 0 chains shorter than traced, 21102 functional input changes
    SCAN_SHIFT FAIL chain 3 is held at constant 1 after 5 flops
 
+From release 1.1 the layout adds each reset synchronizer's scan bypass, and the check also pulses the
+three reset pins in scan mode with the scan clock standing and reads every flop that has a reset back
+through the chains. On a copy of the first 1.1 netlist (gating-1) whose core bypass had its select tied
+low, the shift itself broke, since the core reset then followed the shifting synchronizer; with its A1
+input tied high instead, only the reset part failed::
+
+   SCAN_SHIFT FAIL 3210 wrong bits, 6 chains shorter than traced, 32254 functional input changes, 0 of 3578 flops not cleared by a reset in scan mode
+   SCAN_SHIFT FAIL 0 wrong bits, 0 chains shorter than traced, 32254 functional input changes, 1422 of 3578 flops not cleared by a reset in scan mode
+
 Reset X (``check-reset-x``)
 ---------------------------
 

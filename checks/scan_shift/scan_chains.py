@@ -91,16 +91,40 @@ def main():
     scan_in = top["ports"]["scan_in"]["bits"]
     scan_out = top["ports"]["scan_out"]["bits"]
 
+    def reset_driven(name):
+        """Whether a flop's RESET_B comes from a reset rather than a tie cell or a constant."""
+        bit = top["cells"][name]["connections"]["RESET_B"][0]
+        for _ in range(len(top["cells"]) + 1):
+            if isinstance(bit, str):
+                return False
+            driver = drivers.get(bit)
+            if driver is None:
+                fail(f"{name}/RESET_B is undriven")
+            if driver[0] == "port":
+                return True
+            instance = top["cells"][driver[1]]
+            if instance["type"] in ("sg13g2_tiehi", "sg13g2_tielo"):
+                return False
+            through = pass_through(cells.get(instance["type"]))
+            if through is None:
+                return True
+            bit = instance["connections"][through[0]][0]
+        fail(f"{name}/RESET_B sits on a loop")
+
     # CHAINS
     # Each chain is walked backwards, since every net has one driver: from scan_out through buffers,
     # inverters and delay cells to a flop's output, then from that flop's SCD, until scan_in.
     owner = {}
     lengths = []
     inversions = []
+    reset_flops = []     # per chain, from scan_out back: whether the flop has a reset
+    reset_values = []    # and what scan_out shows of it once it is cleared
     for chain in range(arguments.chains):
         bit = scan_out[chain]
         flops = 0
         inverts = False
+        chain_resets = []
+        chain_values = []
         steps = 0
         while True:
             steps += 1
@@ -126,6 +150,8 @@ def main():
                     fail(f"flop {name} is on chain {owner[name]} and chain {chain}")
                 owner[name] = chain
                 flops += 1
+                chain_resets.append(int(reset_driven(name)))
+                chain_values.append(int(inverts))
                 bit = instance["connections"]["SCD"][0]
                 continue
             through = pass_through(cell)
@@ -138,6 +164,8 @@ def main():
             fail(f"chain {chain} holds no flop")
         lengths.append(flops)
         inversions.append(int(inverts))
+        reset_flops.append(chain_resets)
+        reset_values.append(chain_values)
         print(f"SCAN_SHIFT chain {chain}: {flops} flops{', inverted' if inverts else ''}")
 
     # EVERY SCAN FLOP ON A CHAIN
@@ -152,8 +180,17 @@ def main():
         package.write(f"  localparam int Chains = {arguments.chains};\n")
         package.write(f"  localparam int Length [Chains] = '{{{', '.join(map(str, lengths))}}};\n")
         package.write(f"  localparam bit Inverts [Chains] = '{{{', '.join(map(str, inversions))}}};\n")
+        longest = max(lengths)
+        package.write(f"  localparam int Longest = {longest};\n")
+        for label, table in (("ResetFlop", reset_flops), ("ResetValue", reset_values)):
+            words = []
+            for bits in table:
+                value = sum(bit << position for position, bit in enumerate(bits))
+                words.append(f"{longest}'h{value:x}")
+            package.write(f"  localparam bit [Longest-1:0] {label} [Chains] = '{{{', '.join(words)}}};\n")
         package.write("endpackage\n")
-    print(f"SCAN_SHIFT {len(owner)} flops on {arguments.chains} chains")
+    print(f"SCAN_SHIFT {len(owner)} flops on {arguments.chains} chains, "
+          f"{sum(map(sum, reset_flops))} of them with a reset")
 
 
 if __name__ == "__main__":

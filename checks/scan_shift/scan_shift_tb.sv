@@ -92,7 +92,8 @@ module scan_shift_tb;
       if (Length[chain] > longest)
         longest = Length[chain];
 
-  always #(ScanHalf) scan_clk = ~scan_clk;
+  bit scan_running = 1'b1;
+  always #(ScanHalf) if (scan_running) scan_clk = ~scan_clk;
 
   // New bits go in at the falling edge of scan_clk and scan_out is read just before the rising edge.
   // After n rising edges a chain of length L shows the bit sent n - L edges earlier. The chains start
@@ -102,6 +103,8 @@ module scan_shift_tb;
   int compared [Chains];
   int errors = 0;
   int early = 0;
+  int reset_compared = 0;
+  int reset_errors = 0;
   int cycle = 0;
 
   initial begin
@@ -135,12 +138,41 @@ module scan_shift_tb;
 
     foreach (compared[chain])
       $display("SCAN_SHIFT chain %0d: %0d flops, %0d bits compared", chain, Length[chain], compared[chain]);
-    if (errors == 0 && early == 0 && input_changes > 4 * cycle)
+
+    // RESET IN SCAN MODE
+    // The domain resets reach the flops from their pins through the bypass, so a pulse on the pins
+    // with the scan clock standing clears every flop that has a reset, and the chains show it.
+    scan_running = 1'b0;
+    #(2 * ScanHalf);
+    {core_rst_n, pix_rst_n, ring_rst_n} = 3'b000;
+    #50;
+    {core_rst_n, pix_rst_n, ring_rst_n} = 3'b111;
+    #10;
+    scan_running = 1'b1;
+    for (int position = 0; position < Longest; position++) begin
+      if (position > 0)
+        @(negedge scan_clk);
+      for (int chain = 0; chain < Chains; chain++) begin
+        if (position < Length[chain] && ResetFlop[chain][position]) begin
+          reset_compared++;
+          if (scan_out[chain] !== ResetValue[chain][position]) begin
+            reset_errors++;
+            if (reset_errors <= 20)
+              $display("SCAN_SHIFT chain %0d flop %0d from scan_out: %b after a reset in scan mode, expected %b",
+                       chain, position, scan_out[chain], ResetValue[chain][position]);
+          end
+        end
+      end
+    end
+    $display("SCAN_SHIFT reset in scan mode: %0d flops with a reset compared, %0d wrong", reset_compared,
+             reset_errors);
+
+    if (errors == 0 && early == 0 && input_changes > 4 * cycle && reset_errors == 0 && reset_compared > 0)
       $display("SCAN_SHIFT PASS %0d chains, %0d shift cycles, %0d changes of the functional inputs",
                Chains, cycle, input_changes);
     else begin
-      $display("SCAN_SHIFT FAIL %0d wrong bits, %0d chains shorter than traced, %0d functional input changes",
-               errors, early, input_changes);
+      $display("SCAN_SHIFT FAIL %0d wrong bits, %0d chains shorter than traced, %0d functional input changes, %0d of %0d flops not cleared by a reset in scan mode",
+               errors, early, input_changes, reset_errors, reset_compared);
       $error("scan shift failed");
     end
     $finish;
