@@ -29,6 +29,12 @@ cause. The 460 working-copy and active-set registers on the ungated core
 branch, and the ring's shadow and holding registers, were therefore clocked
 on every edge while the block was idle.
 
+The reason given above was found wrong in release 1.1: synthesis without
+the register policy gates as little, and the enables were refused because
+each domain reset came through the scan bypass mux of its synchronizer,
+which synthesis takes for an untimed clear. The plan's section Clock gating
+gives the finding.
+
 Fix
 ---
 
