@@ -3,6 +3,39 @@ source flow/load.tcl
 
 set block [ord::get_db_block]
 
+# LEAF CLOCK GATES
+# Placement leaves each enable's clock gate where its enable logic pulls it, up to 670 um from its
+# registers. A gate that drives registers alone is moved to their centre before the tree is built, so that
+# the branch behind it stays short and alike from gate to gate.
+proc clock_gate {inst} {
+  expr {[$inst findITerm GCLK] ne "NULL"}
+}
+set moved_gates 0
+foreach inst [$block getInsts] {
+  if {![clock_gate $inst] || [$inst isFixed]} continue
+  set xs {}
+  set ys {}
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set sink [$iterm getInst]
+    if {[clock_gate $sink] || ![[$sink getMaster] isSequential]} {
+      set xs {}
+      break
+    }
+    set box [$sink getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  if {![llength $xs]} continue
+  set master [$inst getMaster]
+  set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs] - [$master getWidth] / 2}]
+  set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys] - [$master getHeight] / 2}]
+  $inst setLocation $x $y
+  incr moved_gates
+}
+puts "CTS $moved_gates leaf clock gates moved to the centre of their registers"
+detailed_placement
+
 # SRAM CLOCK PINS
 # The tree builder takes no SRAM clock pin for a sink and leaves it behind its root gate, where its arrival
 # depends on the wire alone. The pins are taken off before the tree is built and given leaves of their own
@@ -28,6 +61,20 @@ set_propagated_clock [all_clocks]
 # Each SRAM clock pin gets a leaf buffer of its own beside it, a twin of the nearest leaf buffer of its
 # branch. The twin is fed sram_clock_lead levels above that leaf, so that the SRAM sees the clock about
 # one buffer ahead of its registers, which the read path and the hold at its inputs both gain from.
+# Leaves that drive clock gates sit a gate's delay higher in the tree and are passed over. A twin is never
+# fed from a clock gate's own output either: the gate is a size 1 cell, and the wire to the SRAM slowed
+# its whole branch by 0.8 ns.
+proc tree_buffer {inst} {
+  string match sg13g2_buf_* [[$inst getMaster] getName]
+}
+proc tree_driven {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [tree_buffer [$iterm getInst]]} {
+      return 1
+    }
+  }
+  return 0
+}
 proc leaf_drivers {net} {
   set leaves {}
   set queue [list $net]
@@ -37,18 +84,18 @@ proc leaf_drivers {net} {
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} continue
       set inst [$iterm getInst]
-      if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      if {[tree_buffer $inst]} {
         set output [$inst findITerm X]
         if {[$output getNet] ne "NULL"} {
           lappend queue [$output getNet]
         }
-      } elseif {[[$inst getMaster] isSequential]} {
+      } elseif {[[$inst getMaster] isSequential] && ![clock_gate $inst]} {
         incr registers
       }
     }
     if {$registers} {
       foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal] && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]] &&
+        if {[$iterm isOutputSignal] && [tree_buffer [$iterm getInst]] &&
             ![string match clkbuf_sram_* [[$iterm getInst] getName]]} {
           lappend leaves [$iterm getInst]
         }
@@ -69,14 +116,15 @@ foreach {iterm root} $sram_clocks {
   foreach item [lsort -integer -index 0 $ranked] {
     set leaf [lindex $item 1]
     set feed [[$leaf findITerm A] getNet]
+    if {![tree_driven $feed]} continue
     for {set level 0} {$level < $sram_clock_lead} {incr level} {
       set above {}
       foreach driver [$feed getITerms] {
-        if {[$driver isOutputSignal] && [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+        if {[$driver isOutputSignal] && [tree_buffer [$driver getInst]]} {
           set above [[[$driver getInst] findITerm A] getNet]
         }
       }
-      if {$above ne {}} {
+      if {$above ne {} && [tree_driven $above]} {
         set feed $above
       }
     }
