@@ -4,7 +4,7 @@ source flow/load.tcl
 set block [ord::get_db_block]
 
 # LEAF CLOCK GATES
-# Placement leaves each enable's clock gate where its enable logic pulls it, up to 670 um from its
+# Placement leaves each enable's clock gate where its enable logic pulls it, often well away from its
 # registers. A gate that drives registers alone is moved to their centre before the tree is built, so that
 # the branch behind it stays short and alike from gate to gate.
 proc clock_gate {inst} {
