@@ -139,4 +139,5 @@ Not checked
 Only the slack and electrical groups of sign-off were run, not a whole sign-off. Equivalence was not run
 again, though this work changes no logic, only cell locations and the clock and hold buffers. The typical
 corner has no clock-tree check. The scan enable tree is built before the gates move, so its wires to the
-gates' ``SCE`` pins now run longer. Its slew was read, but scan shift was not simulated on this layout.
+gates' ``SCE`` pins now run longer. Its slew was read, and the project's scan shift check passed on the
+clock-1 netlist (8 chains, 2009 shift cycles), but that check has no delays.
