@@ -37,6 +37,9 @@ read_rtl -top abelia_gdc {*}$sources
 
 # Leaf clock gates with a test enable, which the scan step ties to scan_en.
 set_clock_gating -cells sg13g2_slgcp_1 -min_bits 8
+# The tree behind a leaf gate, from a gate's clock pin to its latest register at slow: median 381 ps
+# over the 668 gates of run clock-1, which the enable of a gate must allow for.
+set_layout_estimate -figures {latency 381}
 
 read_sdc -read_dir /opt/signoff $sdc
 
