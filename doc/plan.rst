@@ -283,20 +283,27 @@ is now added with the scan flops (section Resets), and the first synthesis
 of release 1.1 gated 4,848 bits with 668 gates.
 
 A leaf gate sees the clock one gate and its leaf buffers (d_leaf) before its
-registers. On the first layout of release 1.1, d_leaf was 0.32 to 0.87 ns
-at slow, median 0.40 ns, over the 672 leaf gates. An enable launched at a
-register must settle before the gate's edge, so it has 8.51 - d_leaf - 0.25
-= 7.39 ns at worst for one clock-to-output and its logic, less the gate's
-setup, against 5.26 ns at a root gate. Synthesis is given the measured
-median as the tree behind a gate of up to 35 registers, growing with its
-size. An AXI input that feeds an enable arrives 3.4 ns into the cycle, which
-leaves about 4 ns.
+registers. With each gate placed at its registers (run clock-1), d_leaf from
+the gate's clock pin to its latest register was 0.381 ns median, 0.497 ns at
+the 90th percentile and 0.578 ns at most, at slow over the 668 synthesized
+gates. One buffer level serves 514 of them, two levels the rest. An enable
+launched at a register must settle before the gate's edge, so it has 8.51 -
+0.578 - 0.25 = 7.68 ns at worst for one clock-to-output and its logic, less
+the gate's setup, against 5.26 ns at a root gate. Synthesis is given the
+measured median as the tree behind a gate of up to 35 registers, growing
+with its size. An AXI input that feeds an enable arrives 3.4 ns into the
+cycle, which leaves about 4.3 ns.
 
 In shift, scan_en holds every gate open. In capture, with scan_en at 0, the
 leaf gates follow their functional enables and are tested like other logic.
-The clears of gated registers are asynchronous and need no clock, so a
-reset acts with every gate closed. A synchronous clear is part of its
-bank's enable and opens the gate.
+The asynchronous clears need no clock, so they act with every gate closed.
+The synchronous clears (core_clear, pix_clear and the ring's clear of the
+shadow registers) need edges: each root gate is held open while its domain
+is in reset (the wake controller for the core gates, the standby control
+for the pix gate), and at a leaf gate the clear is part of the bank's
+enable and opens it. Synthesis also puts in 135 leaf gates that the
+asynchronous reset holds open, for enables that are unknown while it is
+asserted, and keeps their multiplexers beside them.
 
 Each leaf gate is placed at the centre of its registers before the tree is
 built, so its fan-out stays short. The tree builder balances the branches
