@@ -10,6 +10,9 @@ the Abelia-GDC design plan describes the design with the fixes in.
 Rows R1 to R11 come from that review. Rows C1 to C6 come from a second
 reading of the plan, in which nothing was run. Each of those held for the
 plan as written, and the design was built with its fix from the start.
+Rows G1 to G4 come from a review of the plan's changes for release 1.1 (leaf
+clock gates, the reset bypass added in layout, reset trees), which worked
+the cases through the first layout of that release (run gating-1).
 
 A serious fault breaks a function or a target. A minor one leaves a margin or
 a statement wrong. Bench runs are named test=NAME.
@@ -208,3 +211,45 @@ a statement wrong. Bench runs are named test=NAME.
      - test=errors: two error responses in consecutive cycles, on R and
        on B, each flag set. test=commit: flag clears raced against their
        events
+   * - G1
+     - With 668 leaf gates, skew at slow broke the 0.6 ns limit in core
+       (0.855 ns), pix (0.993 ns) and shift (1.731 ns, insertion 3.40 ns).
+       The plan said the tree balances gated and ungated branches, but the
+       registers were balanced and the SRAM clock pins were not: their twin
+       leaf buffers were copied from buffers that drive only gates, and one
+       was fed from the pix root gate's output.
+     - serious
+     - Each SRAM twin copies a leaf that drives registers and is never fed
+       from a net that a clock gate drives. Each leaf gate is moved to the
+       centre of its registers before the tree is built.
+     - run clock-1: skew 0.402, 0.299, 0.113 and 0.413 ns at slow, every
+       domain and mode passes the clock-tree check; the closing run
+   * - G2
+     - The plan said that a reset acts with every gate closed. The
+       synchronous clears behind the root gates (core_clear, pix_clear, the
+       ring's clear) need clock edges, and 135 leaf gates read the reset
+       in their enables.
+     - minor
+     - The plan states that each root gate is held open while its domain is
+       in reset, as the wake controller and the standby control do, that a
+       synchronous clear opens its leaf gate, and that the 135 gates are
+       held open by the reset.
+     - test=resets, test=reset_commit, test=reset_lines; the reset X check
+       on the closing run's netlist
+   * - G3
+     - Run gating-1, whose figures the plan quotes, had no record, so its
+       clock-tree failure was written down nowhere, and the banks left
+       ungated were not given.
+     - minor
+     - Record runs/gating-1.rst with its failures, and the ungated banks
+       and their bits in the section Size as built.
+     - runs/gating-1.rst
+   * - G4
+     - The plan said synthesis is given the measured tree behind a gate,
+       which the synthesis script did not do, and the synthesis notes and
+       the idle-power record still blamed the register policy for the few
+       inferred gates of release 1.0.
+     - minor
+     - The synthesis script gives the tree behind a leaf gate as 381 ps,
+       the median of clock-1, and both notes were corrected.
+     - the closing run's synthesis (668 gates)
