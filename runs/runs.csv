@@ -9,3 +9,4 @@ final2,2026-12-25,7389c53,GDS and whole sign-off run signoff-full2,1.036,0.000,0
 place-2,2026-12-25,4d0b761,global route (regions trial west and east),0.972,0.000,0.244,congested,,,
 cells-1,2026-12-25,610a4a6,fill,1.038,0.000,0.052,0,0,836302,54.7
 closing-1,2026-12-25,3f6a877,GDS and whole sign-off (make signoff from a clean clone),0.994,0.000,0.055,0,0,841034,54.8
+gating-1,2026-12-26,c94d49c,fill (first layout of release 1.1),0.723,0.000,0.087,0,,,
