@@ -42,23 +42,22 @@ proc split_groups {items count} {
          [split_groups [lrange $sorted $cut end] [expr {$count - $first}]]
 }
 
-proc fanout_groups {items} {
-  global scan_tree_fanout
+proc fanout_groups {items fanout} {
   if {![llength $items]} {
     return {}
   }
-  split_groups $items [expr {int(ceil([llength $items] / double($scan_tree_fanout)))}]
+  split_groups $items [expr {int(ceil([llength $items] / double($fanout)))}]
 }
 
-# The buffer for a net of the given span in microns, from the sinks' box and the buffer at its centre.
-proc tree_buffer {span} {
-  global scan_tree_buffers
-  foreach {limit cell} $scan_tree_buffers {
+# The buffer for a net of the given span in microns, from the sinks' box and the buffer at its centre, out
+# of a list of spans and cells.
+proc tree_buffer {span buffers} {
+  foreach {limit cell} $buffers {
     if {$span <= $limit} {
       return $cell
     }
   }
-  return [lindex $scan_tree_buffers end]
+  return [lindex $buffers end]
 }
 
 proc span {items} {
@@ -76,11 +75,10 @@ proc pin_location {iterm} {
   list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]
 }
 
-foreach port {scan_en scan_mode} {
-  set bterm [$block findBTerm $port]
-  set root [$bterm getNet]
-
-  # Sinks, through the repeaters that placement put on the net, which go.
+# Takes the sinks of a net off it, through the buffers that placement put on the net, which go. Returns
+# the sinks as (x y pin) and the number of buffers removed. An inverter stays as a sink, with its own net
+# beyond it.
+proc take_sinks {root} {
   set sinks {}
   set queue [list $root]
   set repeaters {}
@@ -88,16 +86,16 @@ foreach port {scan_en scan_mode} {
     set queue [lassign $queue net]
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      # An inverter that placement put on the net stays as a sink, with its own net beyond it.
-      if {[string match sg13g2_buf_* $master]} {
+      if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
         if {[$iterm isInputSignal]} {
           lappend repeaters $inst
           lappend queue [[$inst findITerm X] getNet]
         }
         continue
       }
-      lappend sinks [concat [pin_location $iterm] [list $iterm]]
+      if {[$iterm isInputSignal]} {
+        lappend sinks [concat [pin_location $iterm] [list $iterm]]
+      }
     }
   }
   foreach inst $repeaters {
@@ -106,9 +104,15 @@ foreach port {scan_en scan_mode} {
     odb::dbNet_destroy $net
   }
   foreach item $sinks {
-    set iterm [lindex $item 2]
-    $iterm disconnect
+    [lindex $item 2] disconnect
   }
+  list $sinks [llength $repeaters]
+}
+
+foreach port {scan_en scan_mode} {
+  set bterm [$block findBTerm $port]
+  set root [$bterm getNet]
+  lassign [take_sinks $root] sinks removed
 
   # Port buffer, beside the pin
   foreach pin [$bterm getBPins] {
@@ -136,11 +140,11 @@ foreach port {scan_en scan_mode} {
   set instances {}
   while {[llength $items] > $scan_tree_fanout} {
     if {$level == 0} {
-      set groups [fanout_groups $flops]
+      set groups [fanout_groups $flops $scan_tree_fanout]
       set strong [llength $groups]
-      lappend groups {*}[fanout_groups $gates]
+      lappend groups {*}[fanout_groups $gates $scan_tree_fanout]
     } else {
-      set groups [fanout_groups $items]
+      set groups [fanout_groups $items $scan_tree_fanout]
       set strong [llength $groups]
     }
     set items {}
@@ -148,7 +152,7 @@ foreach port {scan_en scan_mode} {
     foreach group $groups {
       lassign [centroid $group] cx cy
       incr index
-      set master [$db findMaster [tree_buffer [span [concat $group [list [list $cx $cy]]]]]]
+      set master [$db findMaster [tree_buffer [span [concat $group [list [list $cx $cy]]]] $scan_tree_buffers]]
       if {$index > $strong} {
         set master [$db findMaster [lindex $scan_tree_buffers end]]
       }
@@ -171,7 +175,7 @@ foreach port {scan_en scan_mode} {
     incr level
   }
   set span [span [concat $items [list [list $px $py]]]]
-  set master [$db findMaster [tree_buffer $span]]
+  set master [$db findMaster [tree_buffer $span $scan_tree_buffers]]
   set inst [odb::dbInst_create $block $master ${port}_buffer]
   set net [odb::dbNet_create $block ${port}_buffered]
   [$inst findITerm A] connect $root
@@ -190,7 +194,82 @@ foreach port {scan_en scan_mode} {
     $inst setDoNotTouch 1
   }
   puts [format "SCAN %s tree: %d sinks, %d buffers in %d levels below the port buffer, %d repeaters removed" \
-        $port [llength $sinks] $buffers $level [llength $repeaters]]
+        $port [llength $sinks] $buffers $level $removed]
+}
+
+# RESET TREES
+# Timing repair builds each reset net of many sinks as chains of small buffers, 22 deep on the core reset,
+# where the recovery checks want the release early at every clear pin. A net with more sinks than
+# reset_tree_fanout gets a tree like the scan trees instead, below a root buffer beside its scan bypass.
+# The tree is built for its latest arrival and not balanced: removal only wants the release after the
+# clock edge, and the shortest branch still passes the bypass and one buffer at every level.
+proc add_tree_buffer {master name net_name x y items} {
+  set master [[ord::get_db] findMaster $master]
+  set inst [odb::dbInst_create [ord::get_db_block] $master $name]
+  set net [odb::dbNet_create [ord::get_db_block] $net_name]
+  [$inst findITerm X] connect $net
+  foreach item $items {
+    [lindex $item 2] connect $net
+  }
+  $inst setLocation [expr {[ord::microns_to_dbu $x] - [$master getWidth] / 2}] \
+                    [expr {[ord::microns_to_dbu $y] - [$master getHeight] / 2}]
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+set bypasses [lsort [lmap inst [$block getInsts] {
+  expr {[string match u_clock_reset.*.scan_bypass [$inst getName]] ? [$inst getName] : [continue]}
+}]]
+foreach name $bypasses {
+  set bypass [$block findInst $name]
+  regexp {^u_clock_reset\.u_(\w+)\.scan_bypass$} $name -> tag
+  set root [[$bypass findITerm X] getNet]
+  lassign [take_sinks $root] sinks removed
+  if {[llength $sinks] <= $reset_tree_fanout} {
+    foreach item $sinks {
+      [lindex $item 2] connect $root
+    }
+    puts [format "RESET %s: %d sinks on the bypass, no tree, %d repeaters removed" $tag [llength $sinks] $removed]
+    continue
+  }
+
+  # Levels
+  set items $sinks
+  set level 0
+  set nets [list $root]
+  set instances {}
+  while {[llength $items] > $reset_tree_fanout} {
+    set groups [fanout_groups $items $reset_tree_fanout]
+    set items {}
+    set index 0
+    foreach group $groups {
+      lassign [centroid $group] cx cy
+      incr index
+      set master [tree_buffer [span [concat $group [list [list $cx $cy]]]] $reset_tree_buffers]
+      set inst [add_tree_buffer $master reset_tree_${tag}_${level}_$index reset_net_${tag}_${level}_$index \
+                $cx $cy $group]
+      lappend items [list $cx $cy [$inst findITerm A]]
+      lappend nets [[$inst findITerm X] getNet]
+      lappend instances $inst
+    }
+    incr level
+  }
+
+  # Root buffer, beside the bypass
+  lassign [pin_location [$bypass findITerm X]] bx by
+  set master [tree_buffer [span [concat $items [list [list $bx $by]]]] $reset_tree_buffers]
+  set inst [add_tree_buffer $master reset_tree_${tag}_root reset_net_${tag}_root $bx $by $items]
+  [$inst findITerm A] connect $root
+  lappend nets [[$inst findITerm X] getNet]
+  lappend instances $inst
+  foreach net $nets {
+    $net setDoNotTouch 1
+  }
+  foreach inst $instances {
+    $inst setDoNotTouch 1
+  }
+  puts [format "RESET %s tree: %d sinks, %d buffers in %d levels with the root buffer, %d repeaters removed" \
+        $tag [llength $sinks] [llength $instances] [expr {$level + 1}] $removed]
 }
 
 # DESIGN REPAIR

@@ -83,6 +83,11 @@ set scan_tree_fanout 8                 ;# the fanout limit of the kit
 # Buffer for each span of a tree net in microns, sinks and driver.
 set scan_tree_buffers {150 sg13g2_buf_2 400 sg13g2_buf_4 900 sg13g2_buf_8 100000 sg13g2_buf_16}
 
+# RESET TREE
+set reset_tree_fanout 8                ;# the fanout limit of the kit
+# Buffer for each span of a tree net in microns, sinks and driver.
+set reset_tree_buffers {150 sg13g2_buf_2 400 sg13g2_buf_4 900 sg13g2_buf_8 100000 sg13g2_buf_16}
+
 # ROUTING
 set layer_adjustment {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set antenna_diode sg13g2_antennanp
