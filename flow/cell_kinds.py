@@ -177,6 +177,8 @@ def main():
             return "hold buffer"
         if name.endswith(".scan_bypass"):
             return "reset scan bypass"
+        if name.startswith("reset_tree_"):
+            return "reset distribution"
         for prefix, label in (("load_slew", "slew repair"), ("max_cap", "capacitance repair"),
                               ("fanout", "fanout repair"), ("rebuffer", "setup rebuffering"),
                               ("remap", "setup logic rebuilt"), ("split", "setup rebuffering"),
