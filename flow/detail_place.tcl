@@ -10,6 +10,17 @@ set scan_masters [dict values $scan_swap]
 # analysis, so scan_en and scan_mode get theirs with their trees below.
 buffer_ports -inputs -outputs
 
+# buffer_ports also leaves out a port that placement has already given a single buffer, as it did
+# core_rst_n and ring_rst_n. Later repairs took that buffer for an ordinary one and removed it, which left
+# ring_rst_n on its synchronizers' pins, so the buffer at each reset port is marked dont_touch.
+foreach port {core_rst_n pix_rst_n ring_rst_n} {
+  set loads [[[$block findBTerm $port] getNet] getITerms]
+  if {[llength $loads] != 1 || ![string match sg13g2_buf_* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    error "PORT $port drives [llength $loads] pins, not a single buffer"
+  }
+  [[lindex $loads 0] getInst] setDoNotTouch 1
+}
+
 # SCAN TREES
 # scan_en and scan_mode are constant in both modes, so no timing repair sees them. Each gets a tree of its
 # own instead: the sinks are cut into groups of at most scan_tree_fanout by location, each group gets a
