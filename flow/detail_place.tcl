@@ -209,8 +209,8 @@ foreach port {scan_en scan_mode} {
 }
 
 # RESET TREES
-# Timing repair builds each reset net of many sinks as chains of small buffers, 22 deep on the core reset,
-# where the recovery checks want the release early at every clear pin. A net with more sinks than
+# Left to timing repair, a reset net of many sinks became chains of small buffers, 22 deep on the core
+# reset, where the recovery checks want the release early at every clear pin. A net with more sinks than
 # reset_tree_fanout gets a tree like the scan trees instead, below a root buffer beside its scan bypass.
 # The tree is built for its latest arrival and not balanced: removal only wants the release after the
 # clock edge, and the shortest branch still passes the bypass and one buffer at every level.
