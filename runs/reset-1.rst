@@ -5,7 +5,8 @@ Every domain reset (core, pix, ring) and every cross reset leaves its two-stage 
 ``u_clock_reset`` through the scan bypass mux that the scan swap adds (``u_clock_reset.u_*_reset*.scan_bypass``),
 and reaches the asynchronous clear pins of its registers on the net ``u_clock_reset.u_*_reset*.reset_n``.
 Run reset-1 is ``make gds THREADS=4`` at commit 032bf9b, judged with ``signoff run ... --only
-slack,electrical`` into its own folder. "Before" is the same flow at commit 9c031a6, whose DEF is byte
+slack,electrical`` into its own folder. The flow at commit ca5f0ba, which only rewords a comment, gave the
+same DEF and netlist byte for byte. "Before" is the same flow at commit 9c031a6, whose DEF is byte
 for byte the integration build's, and 1.0 is the released layout final2.
 
 Cause
@@ -198,6 +199,8 @@ Failed or unchecked
   ``sg13g2_buf_4`` at the smallest spans took 2,174 hold buffers. The clock trees lie outside this change.
 - The trees are sized once, by span, and never resized. Their worst slew is 0.423 ns at func slow with
   sign-off's parasitics.
-- Equivalence of the routed netlist, DRC, LVS and the other sign-off groups were not run on reset-1. The
-  trees only rebuffer nets, but no equivalence run has confirmed that on this netlist.
+- The equivalence cut of the placed netlist (``flow/cut_units.py``, the first step of ``make equiv``) went
+  through on reset-1's ``detail_place.v``. It traces every clear pin through the tree and the bypass, with
+  scan_mode at 0, to the synthesized source of that pin at the same parity, and stops on any other. The
+  equivalence jobs themselves, DRC, LVS and the other sign-off groups were not run on reset-1.
 - The report is run by hand. No make target calls it yet, and it gates nothing.
