@@ -19,6 +19,36 @@ in series, and the last of them saw the release 6.14 ns after the synchronizer's
 with 1.513 ns of recovery slack in sign-off. One ``sg13g2_buf_1`` on it drove 168 fF of wire (the flow's
 extraction) to a slew of 1.25 ns. The pix reset was built the same way (9 levels, 4.93 ns).
 
+The worst recovery path of the integration build, with sign-off's parasitics at func slow::
+
+   Endpoint: u_compositor.out_color[0][17]$_DFFE_PN0P_
+             (recovery check against rising-edge clock core)
+
+   Fanout    Slew   Delay    Time   Description
+        2    0.09    0.36    2.64 ^ u_clock_reset.u_core_reset.second_stage$_DFF_PN0_/Q (sg13g2_sdfrbpq_1)
+        1    0.10    0.25    2.89 ^ u_clock_reset.u_core_reset.scan_bypass/X (sg13g2_mux2_2)
+        5    0.10    0.10    2.98 v rebuffer11837/Y (sg13g2_inv_8)
+        3    0.12    0.16    3.15 ^ rebuffer11511/Y (sg13g2_inv_1)
+        5    0.16    0.25    3.39 ^ fanout12963/X (sg13g2_buf_1)
+        6    0.27    0.34    3.73 ^ rebuffer9698/X (sg13g2_buf_1)
+        7    0.25    0.36    4.10 ^ rebuffer10168/X (sg13g2_buf_1)
+        6    0.30    0.39    4.48 ^ rebuffer9428/X (sg13g2_buf_1)
+        8    0.15    0.33    4.81 ^ rebuffer10167/X (sg13g2_buf_2)
+        8    0.16    0.28    5.09 ^ rebuffer10165/X (sg13g2_buf_2)
+        4    0.11    0.24    5.33 ^ rebuffer10164/X (sg13g2_buf_2)
+        4    0.28    0.34    5.67 ^ rebuffer9593/X (sg13g2_buf_2)
+        7    0.15    0.33    6.00 ^ rebuffer9470/X (sg13g2_buf_2)
+        5    0.51    0.50    6.50 ^ rebuffer10186/X (sg13g2_buf_2)
+        6    0.50    0.68    7.18 ^ rebuffer9265/X (sg13g2_buf_2)
+        6    0.28    0.54    7.71 ^ rebuffer9666/X (sg13g2_buf_2)
+        3    0.32    0.42    8.13 ^ rebuffer9682/X (sg13g2_buf_1)
+        4    0.21    0.35    8.48 ^ rebuffer9689/X (sg13g2_buf_1)
+        4    0.20    0.30    8.78 ^ fanout11193/X (sg13g2_buf_1)
+             0.20    0.00    8.78 ^ u_compositor.out_color[0][17]$_DFFE_PN0P_/RESET_B (sg13g2_sdfrbpq_1)
+                             8.78   data arrival time
+                    -0.27   10.30   library recovery time
+                             1.51   slack (MET)
+
 What was built
 --------------
 
@@ -83,6 +113,23 @@ The figures below come from the script on the routed netlist of each layout with
 (maximum RC at the slow corner, minimum RC at the fast one), linked into a folder under the fill stage's
 names: reset-1's and the integration build's from their slack runs, and final2's from signoff-full2. On the flow's own SPEF, reset-1's core reset arrives
 1.523 ns after its synchronizer.
+
+Its worst recovery path, with sign-off's parasitics at func slow::
+
+   Endpoint: u_pixel.u_command.command_read_address[4]$_DFF_PN0_
+             (recovery check against rising-edge clock core)
+
+   Fanout    Slew   Delay    Time   Description
+        2    0.10    0.36    2.84 ^ u_clock_reset.u_core_reset.second_stage$_DFF_PN0_/Q (sg13g2_sdfrbpq_1)
+        1    0.13    0.25    3.10 ^ u_clock_reset.u_core_reset.scan_bypass/X (sg13g2_mux2_1)
+        6    0.10    0.19    3.29 ^ reset_tree_core_reset_root/X (sg13g2_buf_16)
+        7    0.12    0.46    3.75 ^ reset_tree_core_reset_2_6/X (sg13g2_buf_16)
+        7    0.18    0.29    4.04 ^ reset_tree_core_reset_1_45/X (sg13g2_buf_8)
+        8    0.28    0.41    4.44 ^ reset_tree_core_reset_0_349/X (sg13g2_buf_4)
+             0.30    0.05    4.50 ^ u_pixel.u_command.command_read_address[4]$_DFF_PN0_/RESET_B (sg13g2_sdfrbpq_1)
+                             4.50   data arrival time
+                    -0.30   10.35   library recovery time
+                             5.85   slack (MET)
 
 ==================  =================  =================  =================
 Net                 Sinks              Levels             Buffers
