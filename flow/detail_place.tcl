@@ -231,6 +231,9 @@ proc add_tree_buffer {master name net_name x y items} {
 set bypasses [lsort [lmap inst [$block getInsts] {
   expr {[string match u_clock_reset.*.scan_bypass [$inst getName]] ? [$inst getName] : [continue]}
 }]]
+if {[llength $bypasses] != 9} {
+  error "RESET [llength $bypasses] scan bypasses found, 9 expected"
+}
 foreach name $bypasses {
   set bypass [$block findInst $name]
   regexp {^u_clock_reset\.u_(\w+)\.scan_bypass$} $name -> tag

@@ -61,7 +61,7 @@ The detailed placement stage now builds a tree for every reset net with more sin
   the same table as the scan trees). The buffers are grouped the same way until at most 8 remain.
 - A root buffer beside the bypass mux drives the top level, so the mux sees one short net.
 - Every tree buffer and net is marked dont_touch, so no later repair rebuilds, resizes or buffers it.
-  The mux is not, and repair may size it.
+  The mux itself is not marked, but none of the nine was resized in reset-1.
 
 Cells are named ``reset_tree_TAG_LEVEL_INDEX`` and ``reset_tree_TAG_root``, nets ``reset_net_...``, where
 TAG is the synchronizer's name without ``u_`` (``core_reset_in_ring``). ``pix_reset_in_core`` has 3 sinks
