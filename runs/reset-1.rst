@@ -5,9 +5,9 @@ Every domain reset (core, pix, ring) and every cross reset leaves its two-stage 
 ``u_clock_reset`` through the scan bypass mux that the scan swap adds (``u_clock_reset.u_*_reset*.scan_bypass``),
 and reaches the asynchronous clear pins of its registers on the net ``u_clock_reset.u_*_reset*.reset_n``.
 Run reset-1 is ``make gds THREADS=4`` at commit 032bf9b, judged with ``signoff run ... --only
-slack,electrical`` into its own folder. The flow at commit ca5f0ba, which only rewords a comment, gave the
-same DEF and netlist byte for byte. "Before" is the same flow at commit 9c031a6, whose DEF is byte
-for byte the integration build's, and 1.0 is the released layout final2.
+slack,electrical`` into its own folder. The flow at commits ca5f0ba and c6d6506, which reword a comment
+and add a guard, gave the same DEF and netlist byte for byte. "Before" is the same flow at commit
+9c031a6, whose DEF is byte for byte the integration build's, and 1.0 is the released layout final2.
 
 Cause
 -----
