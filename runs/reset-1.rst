@@ -244,6 +244,9 @@ Failed or unchecked
   through the core tree, and the gap between the two trees' latencies grew (core 2.18 to 2.31 ns against
   ring 1.64 to 1.71 ns, where the layout before had 2.06 to 2.17 against 1.66 to 1.76). A trial with
   ``sg13g2_buf_4`` at the smallest spans took 2,174 hold buffers. The clock trees lie outside this change.
+- ``make ci-flow`` passed its placement checks on reset-1 but failed the floorplan check's utilization
+  item at 52.4% (at least 53% wanted). The layout before fails it too, at 52.3%, so the cause lies
+  outside this change.
 - The trees are sized once, by span, and never resized. Their worst slew is 0.423 ns at func slow with
   sign-off's parasitics.
 - The equivalence cut of the placed netlist (``flow/cut_units.py``, the first step of ``make equiv``) went
