@@ -62,8 +62,14 @@ foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
 }
+# The outline was fixed at RTL freeze at the starting utilization. Release 1.1 recovered cells inside that
+# outline, so the core is held to its frozen size and utilization only to the repair room above the
+# starting figure.
+lassign $core_size frozen_width frozen_height
+check [expr {abs([microns [$core dx]] - $frozen_width) < 0.01 && abs([microns [$core dy]] - $frozen_height) < 0.01}] \
+  [format "core %.2f x %.2f um, frozen at %.2f x %.2f um" [microns [$core dx]] [microns [$core dy]] $frozen_width $frozen_height]
 set used [expr {$area / $core_area}]
-check [expr {$used >= $utilization && $used <= $utilization + 0.07}] [format "utilization %.1f %% (from %.0f %%, at most 7 points of repair on top)" \
+check [expr {$used <= $utilization + 0.07}] [format "utilization %.1f %% (started at %.0f %%, at most 7 points of repair on top)" \
   [expr {100 * $used}] [expr {100 * $utilization}]]
 
 # MACROS AND CHANNELS

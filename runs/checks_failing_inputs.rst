@@ -116,6 +116,17 @@ floating::
 
 The unbroken route-2 netlist fails too, on ``axi_wlast``, which the RTL loads without a reset.
 
+Floorplan (``check-floorplan``), release 1.1
+-------------------------------------------
+
+Release 1.1 keeps the outline frozen at RTL freeze with fewer cells, so placed utilization fell to 52.3%,
+under the starting 53% that the check used as its floor. The check now holds the core to its frozen size
+and utilization to at most 7 points above the start. Run on the reset-1 layout with a frozen size of
+2,300.00 x 1,852.20 um and a starting utilization of 45% put in by a scratch copy of the script::
+
+   CHECK FAIL  core 2311.68 x 1852.20 um, frozen at 2300.00 x 1852.20 um
+   CHECK FAIL  utilization 52.3 % (started at 45 %, at most 7 points of repair on top)
+
 Missing inputs
 --------------
 
