@@ -26,7 +26,7 @@ MACRO_MODELS = $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v 
 LIBERTY_MODELS = $(CHECK_DIR)/models/cells.v checks/models/sg13g2_slgcp_1.v
 
 .PHONY: signoff checks check-clock-tree check-hold-buffers check-idle-power check-topmetal2 check-scan-shift \
-  check-reset-x
+  check-reset-x check-reset-tree
 
 # Runs a command into a log under a time limit, prints the lines of its check, and passes only on exit 0
 # with a PASS line, so that a crash, a time-out or a missing report never passes.
@@ -46,7 +46,8 @@ require = for file in $(2); do test -r "$$file" || { echo "$(1) FAIL cannot read
 signoff: gds
 	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_DIR); status=$$?; $(MAKE) --no-print-directory -k checks || status=1; exit $$status
 
-checks: check-clock-tree check-hold-buffers check-idle-power check-topmetal2 check-scan-shift check-reset-x
+checks: check-clock-tree check-hold-buffers check-idle-power check-topmetal2 check-scan-shift check-reset-x \
+  check-reset-tree
 
 # CLOCK TREES
 # One session for each mode and corner.
@@ -95,6 +96,18 @@ check-scan-shift: $(CHECK_DIR)/models/cells.v
 	@$(call run_check,SCAN_SHIFT,$(SCAN_OUT)/sim.log,$(call simulate_gates,scan_shift_tb, \
 	  $(SCAN_OUT)/scan_chains.sv checks/scan_shift/scan_shift_tb.sv $(FINAL_NETLIST) $(LIBERTY_MODELS) \
 	  $(MACRO_MODELS)))
+
+# RESET TREES
+# Each synchronized reset net's tree, its latest arrival and slew, and recovery and removal at every clear
+# pin, one session for each mode.
+define reset_tree_check
+check-reset-tree: check-reset-tree-$(1)
+.PHONY: check-reset-tree-$(1)
+check-reset-tree-$(1):
+	@$$(call run_check,RESET,$$(CHECK_DIR)/reset_tree_$(1).log,env RESET_FLOW_DIR=$$(dir $$(FINAL_NETLIST)) \
+	  RESET_MODE=$(1) sta -no_splash -threads 3 -exit flow/reset_report.tcl)
+endef
+$(foreach mode,func shift,$(eval $(call reset_tree_check,$(mode))))
 
 # RESET X
 # The kit's own cell models, from an unknown start.

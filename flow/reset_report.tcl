@@ -163,6 +163,7 @@ proc later {latest delay sink} {
 if {$paths_report ne ""} {
   file delete $paths_report
 }
+set misses {}
 dict for {tag tree} $trees {
   set clears [dict get $tree clears]
   set sinks [expr {[llength $clears] + [llength [dict get $tree others]]}]
@@ -196,6 +197,9 @@ dict for {tag tree} $trees {
       }
     }
     append line [format ", latest arrival %.3f ns at %s, worst slew %.3f ns at %s" {*}$latest {*}$worst_slew]
+    if {$tag eq "core_reset" && [lindex $latest 0] > $reset_tree_latest} {
+      lappend misses "core_reset arrives [format %.3f [lindex $latest 0]] ns after its synchronizer"
+    }
   }
   puts $line
 
@@ -227,4 +231,15 @@ dict for {tag tree} $trees {
 
   puts [format "RESET %s %s slack: recovery %.3f ns slow, %.3f ns fast, removal %.3f ns slow, %.3f ns fast" \
         $tag $mode {*}$slacks]
+  if {[tcl::mathfunc::min {*}$slacks] < 0} {
+    lappend misses "$tag misses recovery or removal in $mode"
+  }
 }
+if {![dict exists $trees core_reset]} {
+  fail "no core_reset tree"
+}
+
+if {[llength $misses]} {
+  fail [join $misses "; "]
+}
+puts "RESET PASS $mode: recovery and removal met at every clear pin[expr {$mode eq {func} ? [format {, core reset within %.1f ns} $reset_tree_latest] : {}}]"

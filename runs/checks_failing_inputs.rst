@@ -127,6 +127,15 @@ and utilization to at most 7 points above the start. Run on the reset-1 layout w
    CHECK FAIL  core 2311.68 x 1852.20 um, frozen at 2300.00 x 1852.20 um
    CHECK FAIL  utilization 52.3 % (started at 45 %, at most 7 points of repair on top)
 
+Reset trees (``check-reset-tree``), release 1.1
+-----------------------------------------------
+
+``flow/reset_report.tcl`` fails where a recovery or removal path is missing (seen in record reset-1 with
+one flop's clock pin tied low) and, as a check, where any slack is negative or the core reset arrives
+later than the settings allow. Run on the reset-1 layout with that bound put at 1.0 ns in a scratch copy::
+
+   RESET FAIL core_reset arrives 1.540 ns after its synchronizer
+
 Missing inputs
 --------------
 
