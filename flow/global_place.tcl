@@ -62,6 +62,17 @@ foreach {layer adjustment} $layer_adjustment {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 global_placement -timing_driven -routability_driven -density $place_density
+
+# Timing-driven placement leaves its trial buffers in the netlist. They come out again, and repair after
+# placement puts back those that setup or the fanout and slew limits need; its inverter pairs can't be
+# removed and stay.
+set trial_buffers [lmap inst [$block getInsts] {
+  expr {[regexp {^(rebuffer|split)} [$inst getName]] && [string match sg13g2_buf_* [[$inst getMaster] getName]] ? [$inst getName] : [continue]}
+}]
+if {[llength $trial_buffers]} {
+  remove_buffers {*}$trial_buffers
+}
+puts "PLACEMENT [llength $trial_buffers] buffers of timing-driven placement removed"
 foreach region [$block getRegions] {
   foreach member [$region getRegionInsts] {
     $region removeInst $member
