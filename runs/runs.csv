@@ -10,3 +10,4 @@ place-2,2026-12-25,4d0b761,global route (regions trial west and east),0.972,0.00
 cells-1,2026-12-25,610a4a6,fill,1.038,0.000,0.052,0,0,836302,54.7
 closing-1,2026-12-25,3f6a877,GDS and whole sign-off (make signoff from a clean clone),0.994,0.000,0.055,0,0,841034,54.8
 gating-1,2026-12-26,c94d49c,fill (first layout of release 1.1),0.723,0.000,0.087,0,,,
+rebuffer-1,2026-12-26,3fc9bdc,fill (placement buffers removed),0.705,0.000,0.059,0,,,
