@@ -255,6 +255,7 @@ module abelia_gdc
   fetch_unit u_fetch (
     .clock (fetch_clock),
     .reset_n (core_reset_n),
+    .scan_en,
     .axi_awid,
     .axi_awaddr,
     .axi_awlen,

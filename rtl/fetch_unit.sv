@@ -4,6 +4,7 @@ module fetch_unit
 (
   input  logic            clock,
   input  logic            reset_n,
+  input  logic            scan_en,
 
   // AXI4 MASTER
   output logic [3:0]      axi_awid,
@@ -106,6 +107,7 @@ module fetch_unit
   memory_port u_port (
     .clock,
     .reset_n,
+    .scan_en,
     .axi_awid,
     .axi_awaddr,
     .axi_awlen,
@@ -218,6 +220,7 @@ module fetch_unit
     layer_fetcher u_layer (
       .clock,
       .reset_n,
+      .scan_en,
       .enable (layer_settings[i].enable),
       .line_start,
       .frame_start,

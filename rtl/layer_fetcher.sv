@@ -2,6 +2,7 @@
 module layer_fetcher (
   input  logic        clock,
   input  logic        reset_n,
+  input  logic        scan_en,
   input  logic        enable,             // layer enabled in the active set
   input  logic        line_start,
   input  logic        frame_start,
@@ -53,7 +54,19 @@ module layer_fetcher (
   assign error_seen = word & word_error & ~stale;
   assign stopped_next = frame_start ? 1'b0 : (stopped | error_seen);
 
-  always_ff @(posedge clock) begin
+  logic block_load;
+  logic block_clock;
+
+  assign block_load = (address_load & ~line_start) | grant;
+
+  clock_gate u_block_gate (
+    .clock,
+    .enable (block_load),
+    .scan_enable (scan_en),
+    .gated_clock (block_clock)
+  );
+
+  always_ff @(posedge block_clock) begin
     if (address_load & ~line_start) begin
       request_block <= address_block;
     end else if (grant) begin

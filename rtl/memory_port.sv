@@ -4,6 +4,7 @@ module memory_port
 (
   input  logic        clock,
   input  logic        reset_n,
+  input  logic        scan_en,
 
   // AXI4 MASTER
   output logic [3:0]  axi_awid,
@@ -213,7 +214,18 @@ module memory_port
     end
   end
 
-  always_ff @(posedge clock) begin
+  // The leaf gates of this module take AXI ready or valid from the ports in their
+  // enables. The input budget of those ports leaves room for the gate's earlier clock.
+  logic address_clock;
+
+  clock_gate u_address_gate (
+    .clock,
+    .enable (grant_any),
+    .scan_enable (scan_en),
+    .gated_clock (address_clock)
+  );
+
+  always_ff @(posedge address_clock) begin
     if (grant_any) begin
       if (layer_any) begin
         axi_arid <= {2'b00, layer_index} + ID_LAYER0;
@@ -319,7 +331,16 @@ module memory_port
   assign beat_valid_next = take ? known : (beat_valid & ~beat_moves);
   assign beat_fifo_next = take ? take_fifo : beat_fifo;
 
-  always_ff @(posedge clock) begin
+  logic beat_clock;
+
+  clock_gate u_beat_gate (
+    .clock,
+    .enable (take),
+    .scan_enable (scan_en),
+    .gated_clock (beat_clock)
+  );
+
+  always_ff @(posedge beat_clock) begin
     if (take) begin
       beat_fifo <= take_fifo;
       beat_layer <= take_layer;
@@ -494,6 +515,22 @@ module memory_port
       skid_strb <= draw_wstrb;
       skid_last <= draw_wlast;
     end
+  end
+
+  // WRITE DATA OUTPUT
+  logic wdata_load;
+  logic wdata_clock;
+
+  assign wdata_load = w_free & (skid_valid | wdata_take);
+
+  clock_gate u_wdata_gate (
+    .clock,
+    .enable (wdata_load),
+    .scan_enable (scan_en),
+    .gated_clock (wdata_clock)
+  );
+
+  always_ff @(posedge wdata_clock) begin
     if (w_free & skid_valid) begin
       axi_wdata <= skid_data;
       axi_wstrb <= skid_strb;
