@@ -346,6 +346,7 @@ module abelia_gdc
   compositor u_compositor (
     .clock (compose_clock),
     .reset_n (core_reset_n),
+    .scan_en,
     .clear (core_clear),
     .layer_settings (compose_settings),
     .line_start,

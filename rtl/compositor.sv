@@ -4,6 +4,7 @@ module compositor
 (
   input  logic            clock,
   input  logic            reset_n,
+  input  logic            scan_en,
   input  logic            clear,                 // synchronous core reset
   input  layer_settings_t layer_settings [4],
   input  logic            line_start,
@@ -41,16 +42,29 @@ module compositor
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       active <= 1'b0;
-      issue_x <= '0;
     end else begin
       if (line_start) begin
         active <= 1'b1;
       end else if (issue && &issue_x) begin
         active <= 1'b0;
       end
-      if (issue) begin
-        issue_x <= issue_x + 1'b1;
-      end
+    end
+  end
+
+  logic issue_clock;
+
+  clock_gate u_issue_gate (
+    .clock,
+    .enable (issue),
+    .scan_enable (scan_en),
+    .gated_clock (issue_clock)
+  );
+
+  always_ff @(posedge issue_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      issue_x <= '0;
+    end else if (issue) begin
+      issue_x <= issue_x + 1'b1;
     end
   end
 
@@ -83,15 +97,28 @@ module compositor
   end
 
   for (genvar layer = 0; layer < 4; layer++) begin : g_read
+    logic address_clock;
+
     always_ff @(posedge clock or negedge reset_n) begin
       if (!reset_n) begin
         layer_read_enable[layer] <= 1'b0;
-        layer_read_address[layer] <= '0;
       end else begin
         layer_read_enable[layer] <= read_first[layer] && layer_settings[layer].enable;
-        if (read_second[layer]) begin
-          layer_read_address[layer] <= layer_read_address[layer] + 1'b1;
-        end
+      end
+    end
+
+    clock_gate u_address_gate (
+      .clock,
+      .enable (read_second[layer]),
+      .scan_enable (scan_en),
+      .gated_clock (address_clock)
+    );
+
+    always_ff @(posedge address_clock or negedge reset_n) begin
+      if (!reset_n) begin
+        layer_read_address[layer] <= '0;
+      end else if (read_second[layer]) begin
+        layer_read_address[layer] <= layer_read_address[layer] + 1'b1;
       end
     end
   end
@@ -193,13 +220,26 @@ module compositor
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
-      out_x <= '0;
       last_write <= 1'b0;
     end else begin
-      if (valid[COMPOSED_STAGE]) begin
-        out_x <= out_x + 1'b1;
-      end
       last_write <= valid[COMPOSED_STAGE] && &out_x;
+    end
+  end
+
+  logic out_clock;
+
+  clock_gate u_out_gate (
+    .clock,
+    .enable (valid[COMPOSED_STAGE]),
+    .scan_enable (scan_en),
+    .gated_clock (out_clock)
+  );
+
+  always_ff @(posedge out_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      out_x <= '0;
+    end else if (valid[COMPOSED_STAGE]) begin
+      out_x <= out_x + 1'b1;
     end
   end
 
