@@ -378,6 +378,7 @@ module abelia_gdc
   pixel_processor u_pixel (
     .clock (draw_clock),
     .reset_n (core_reset_n),
+    .scan_en,
     .command_write_pointer,
     .command_read_pointer,
     .command_read_enable,

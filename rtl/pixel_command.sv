@@ -4,6 +4,7 @@ module pixel_command
 (
   input  logic        clock,
   input  logic        reset_n,
+  input  logic        scan_en,
   input  logic        draw_error,
 
   // COMMAND FIFO
@@ -134,10 +135,31 @@ module pixel_command
   assign source_stride = header[15:0];
   assign global_alpha = header[23:16];
 
+  // READ POINTER
+  logic read_advance;
+  logic read_clock;
+
+  assign read_advance = read_issue && state != EXECUTE;
+
+  clock_gate u_read_gate (
+    .clock,
+    .enable (read_advance),
+    .scan_enable (scan_en),
+    .gated_clock (read_clock)
+  );
+
+  always_ff @(posedge read_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      read_next <= '0;
+    end else if (read_advance) begin
+      read_next <= read_next + 1'b1;
+    end
+  end
+
+  // COMMAND STATE
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       state <= IDLE;
-      read_next <= '0;
       command_read_pointer <= '0;
       header <= '0;
       opcode <= '0;
@@ -158,8 +180,7 @@ module pixel_command
       color_alpha <= '0;
     end else begin
       start <= 1'b0;
-      if (read_issue && state != EXECUTE) begin
-        read_next <= read_next + 1'b1;
+      if (read_advance) begin
         issued <= issued + 1'b1;
       end
 

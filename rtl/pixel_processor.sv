@@ -5,6 +5,7 @@ module pixel_processor
 (
   input  logic        clock,
   input  logic        reset_n,
+  input  logic        scan_en,
 
   // COMMAND FIFO
   input  logic [9:0]  command_write_pointer,
@@ -75,6 +76,7 @@ module pixel_processor
   pixel_command u_command (
     .clock,
     .reset_n,
+    .scan_en,
     .draw_error,
     .command_write_pointer,
     .command_read_pointer,
