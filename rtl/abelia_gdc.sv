@@ -186,6 +186,7 @@ module abelia_gdc
     .core_clock,
     .core_reset_n,
     .core_clear,
+    .scan_en,
     .pix_clock,
     .pix_free_clock,
     .pix_reset_n,

@@ -5,6 +5,7 @@ module display_controller
   input  logic                core_clock,
   input  logic                core_reset_n,
   input  logic                core_clear,       // synchronous core reset
+  input  logic                scan_en,
   input  logic                pix_clock,
   input  logic                pix_free_clock,
   input  logic                pix_reset_n,
@@ -148,6 +149,7 @@ module display_controller
   line_sequencer u_sequencer (
     .clock (core_clock),
     .reset_n (core_reset_n),
+    .scan_en,
     .clear (core_clear),
     .pix_reset_n (pix_reset_in_core_n),
     .request_toggle,

@@ -4,6 +4,7 @@ module line_sequencer
 (
   input  logic                clock,
   input  logic                reset_n,
+  input  logic                scan_en,
   input  logic                clear,            // synchronous core reset
   input  logic                pix_reset_n,      // pix reset, released in core
   input  logic                request_toggle,   // from pix
@@ -90,8 +91,6 @@ module line_sequencer
     if (clear) begin
       waiting <= '0;
       waiting_frame <= '0;
-      waiting_line[0] <= '0;
-      waiting_line[1] <= '0;
       older <= 1'b0;
       line_busy <= 1'b0;
       line_stale <= 1'b0;
@@ -107,7 +106,6 @@ module line_sequencer
         if (request_arrived && arrival_pair == 1'(p)) begin
           waiting[p] <= 1'b1;
           waiting_frame[p] <= request_frame;
-          waiting_line[p] <= request_line[ROW_BITS-1:1];
         end else begin
           if (!pix_alive || (begin_line && serve == 1'(p))) begin
             waiting[p] <= 1'b0;
@@ -131,6 +129,31 @@ module line_sequencer
         end
         if (line_busy && !pix_alive) begin
           line_stale <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // WAITING LINE NUMBERS
+  // The gate opens on any arrival, and the pair is picked behind it, so that the
+  // pair bit, which comes from pix, stays off the gate enable.
+  logic line_clock;
+
+  clock_gate u_line_gate (
+    .clock,
+    .enable (clear | request_arrived),
+    .scan_enable (scan_en),
+    .gated_clock (line_clock)
+  );
+
+  always_ff @(posedge line_clock) begin
+    if (clear) begin
+      waiting_line[0] <= '0;
+      waiting_line[1] <= '0;
+    end else begin
+      for (int p = 0; p < 2; p++) begin
+        if (request_arrived && arrival_pair == 1'(p)) begin
+          waiting_line[p] <= request_line[ROW_BITS-1:1];
         end
       end
     end
