@@ -104,6 +104,7 @@ module register_block
   ring_node u_node (
     .clock (ring_clock),
     .reset_n (ring_reset_n),
+    .scan_en,
     .clear (ring_clear),
     .in_data (ring_in_data),
     .in_valid (ring_in_valid),

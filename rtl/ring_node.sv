@@ -4,6 +4,7 @@ module ring_node
 (
   input  logic        clock,
   input  logic        reset_n,
+  input  logic        scan_en,
   input  logic        clear,          // synchronous ring reset, see register_block
   input  logic [15:0] in_data,
   input  logic        in_valid,
@@ -95,7 +96,16 @@ module ring_node
   assign replace_high = frame_valid && position == AT_HIGH && selected && !is_write && in_valid;
   assign replace_low = frame_valid && position == AT_LOW && selected && !is_write;
 
-  always_ff @(posedge clock) begin
+  logic read_clock;
+
+  clock_gate u_read_gate (
+    .clock,
+    .enable (replace_high),
+    .scan_enable (scan_en),
+    .gated_clock (read_clock)
+  );
+
+  always_ff @(posedge read_clock) begin
     if (replace_high) begin
       read_low <= read_data[15:0];
     end
