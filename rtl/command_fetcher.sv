@@ -67,17 +67,19 @@ module command_fetcher
   // stored length, since the tail may have moved since the request was made.
   logic [3:0]  request_end;
   logic [25:0] block_next;
+  logic [25:0] block_last;                 // last block of the list
   logic [28:0] head_after;
   logic [3:0]  request_beats;
 
   assign request_end = {1'b0, head[2:0]} + {1'b0, request_length} + 4'd1;
   assign block_next = head[28:3] + 26'd1;
+  assign block_last = list_settings.size[31:6] - 26'd1;
   assign request_beats = {1'b0, request_length} + 4'd1;
 
   always_comb begin
     if (!request_end[3]) begin
       head_after = {head[28:3], request_end[2:0]};
-    end else if (block_next == list_settings.size[31:6]) begin
+    end else if (head[28:3] == block_last) begin
       head_after = '0;
     end else begin
       head_after = {block_next, 3'b000};
