@@ -4,6 +4,7 @@ module command_fetcher
 (
   input  logic           clock,
   input  logic           reset_n,
+  input  logic           scan_en,
   input  list_settings_t list_settings,
   output logic [31:0]    list_head,
   output logic           head_differs,
@@ -89,16 +90,29 @@ module command_fetcher
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       request <= 1'b0;
-      head <= '0;
-      reserve <= '0;
       head_differs <= 1'b0;
     end else begin
       request <= start | (request & ~grant);
       head_differs <= differs;
-      if (grant) begin
-        head <= head_after;
-        reserve <= reserve + {5'd0, request_beats, 1'b0};
-      end
+    end
+  end
+
+  logic grant_clock;
+
+  clock_gate u_grant_gate (
+    .clock,
+    .enable (grant),
+    .scan_enable (scan_en),
+    .gated_clock (grant_clock)
+  );
+
+  always_ff @(posedge grant_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      head <= '0;
+      reserve <= '0;
+    end else if (grant) begin
+      head <= head_after;
+      reserve <= reserve + {5'd0, request_beats, 1'b0};
     end
   end
 
