@@ -186,6 +186,7 @@ module abelia_gdc
     .core_clock,
     .core_reset_n,
     .core_clear,
+    .scan_en,
     .pix_clock,
     .pix_free_clock,
     .pix_reset_n,
@@ -255,6 +256,7 @@ module abelia_gdc
   fetch_unit u_fetch (
     .clock (fetch_clock),
     .reset_n (core_reset_n),
+    .scan_en,
     .axi_awid,
     .axi_awaddr,
     .axi_awlen,
@@ -345,6 +347,7 @@ module abelia_gdc
   compositor u_compositor (
     .clock (compose_clock),
     .reset_n (core_reset_n),
+    .scan_en,
     .clear (core_clear),
     .layer_settings (compose_settings),
     .line_start,
@@ -376,6 +379,7 @@ module abelia_gdc
   pixel_processor u_pixel (
     .clock (draw_clock),
     .reset_n (core_reset_n),
+    .scan_en,
     .command_write_pointer,
     .command_read_pointer,
     .command_read_enable,
