@@ -97,11 +97,33 @@ proc cell_power {run trace} {
   return $cells
 }
 
+# Standard-cell power of the run last read, by the unit that names each cell. Cells that layout adds carry
+# no unit's name and have a line of their own.
+proc unit_power {run} {
+  global macro_master
+  set units [dict create]
+  foreach inst [get_cells *] {
+    if {[get_property $inst ref_name] eq $macro_master} continue
+    if {![regexp {^(u_\w+?)[.]} [get_full_name $inst] -> unit]} {
+      set unit "added by layout"
+    }
+    set figures [sta::instance_power $inst [sta::cmd_scene]]
+    if {[llength $figures] != 4} {
+      fail "$run: instance power of [get_full_name $inst] not understood"
+    }
+    dict set units $unit [expr {([dict exists $units $unit] ? [dict get $units $unit] : 0.0) + [lindex $figures 3]}]
+  }
+  dict for {unit watts} $units {
+    puts [format "IDLE_POWER %s unit %-16s %.3f mW" $run $unit [expr {1e3 * $watts}]]
+  }
+}
+
 set idle [cell_power idle $::env(IDLE_VCD)]
 set workload [cell_power workload $::env(WORKLOAD_VCD)]
 if {$workload <= 0.0} {
   fail "the workload shows no standard-cell power"
 }
+unit_power workload
 
 # VERDICT
 set ratio [expr {100.0 * $idle / $workload}]
