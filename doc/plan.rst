@@ -265,7 +265,13 @@ timing allows. The rest are written into the RTL behind the clock_gate
 wrapper: the core working copies (opened when a commit lands), the active
 layer set (frame start), the ring holding registers (a commit being sent),
 the ring shadow registers (a register write or the synchronous clear), and
-the banks whose enable synthesis refuses but whose timing allows a gate.
+the banks whose enable synthesis refuses but whose timing allows a gate:
+the AXI write data and strobes, the read beat and its tags, the AXI read
+address, length and ID, the list head and reserve, the four layer request
+blocks, the compositor's layer read addresses and pixel counters, the
+command read pointer, the waiting line numbers and the ring node's read
+word. Five of these enables read an AXI ready or valid input, and each kept
+more than 2.2 ns of slack on the routed layout.
 Registers keep their names, and the equivalence and sign-off comparisons
 take each gate for the enable that it replaces.
 
