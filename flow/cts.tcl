@@ -117,16 +117,18 @@ foreach {iterm root} $sram_clocks {
     set leaf [lindex $item 1]
     set feed [[$leaf findITerm A] getNet]
     if {![tree_driven $feed]} continue
-    for {set level 0} {$level < $sram_clock_lead} {incr level} {
+    # A feed that already drives the kit's limit of 8 passes the twin one more level up.
+    set level 0
+    while {$level < $sram_clock_lead || [llength [$feed getITerms]] > $cts_cluster_size} {
       set above {}
       foreach driver [$feed getITerms] {
         if {[$driver isOutputSignal] && [tree_buffer [$driver getInst]]} {
           set above [[[$driver getInst] findITerm A] getNet]
         }
       }
-      if {$above ne {} && [tree_driven $above]} {
-        set feed $above
-      }
+      if {$above eq {} || ![tree_driven $above]} break
+      set feed $above
+      incr level
     }
     if {[llength [$feed getITerms]] > $cts_cluster_size} continue
     set twin [odb::dbInst_create $block [$leaf getMaster] "clkbuf_sram_[incr twins]"]
@@ -137,8 +139,8 @@ foreach {iterm root} $sram_clocks {
     $iterm connect $net
     $twin setLocation $x [expr {$y - 2 * [[$leaf getMaster] getHeight]}]
     $twin setPlacementStatus PLACED
-    puts [format "CTS %s/%s on a twin of %s, %.0f um away" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
-          [$leaf getName] [ord::dbu_to_microns [lindex $item 0]]]
+    puts [format "CTS %s/%s on a twin of %s, %.0f um away, fed %d levels up" [[$iterm getInst] getName] \
+          [[$iterm getMTerm] getName] [$leaf getName] [ord::dbu_to_microns [lindex $item 0]] $level]
     break
   }
   if {$twin eq {}} {
