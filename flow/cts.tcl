@@ -41,11 +41,13 @@ detailed_placement
 # depends on the wire alone. The pins are taken off before the tree is built and given leaves of their own
 # after.
 set sram_clocks {}
+set sram_clock_names {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $macro_master} continue
   foreach pin {A_CLK B_CLK} {
     set iterm [$inst findITerm $pin]
     lappend sram_clocks $iterm [$iterm getNet]
+    lappend sram_clock_names [get_name [lindex [get_property [get_pins [$inst getName]/$pin] clocks] 0]]
     $iterm disconnect
   }
 }
@@ -58,94 +60,123 @@ clock_tree_synthesis -buf_list $cts_buffers -root_buf [lindex $cts_buffers end] 
   -max_skew $cts_max_skew -max_sink_slew $cts_max_sink_slew
 set_propagated_clock [all_clocks]
 
-# Each SRAM clock pin gets a leaf buffer of its own beside it, a twin of the nearest leaf buffer of its
-# branch. The twin is fed sram_clock_lead levels above that leaf, so that the SRAM sees the clock about
-# one buffer ahead of its registers, which the read path and the hold at its inputs both gain from.
-# Leaves that drive clock gates sit a gate's delay higher in the tree and are passed over. A twin is never
-# fed from a clock gate's own output either: the gate is a size 1 cell, and the wire to the SRAM slowed
-# its whole branch by 0.8 ns.
+# Each SRAM clock pin gets a buffer of its own beside it (a twin), fed from the tree net of its branch
+# whose arrival plus one buffer comes closest to sram_clock_lead ahead of its clock's register mean. Nets
+# with a pin within sram_clock_reach of the SRAM come first, and the reach is doubled when none of them
+# gets within a buffer delay of that aim. The twin's wire hangs on the feed net, and wires of
+# 500 um and more on upper tree nets delayed every register behind them by up to 0.3 ns. A twin is never
+# fed below a clock gate, nor from a net that already drives the kit's limit of 8.
 proc tree_buffer {inst} {
   string match sg13g2_buf_* [[$inst getMaster] getName]
 }
-proc tree_driven {net} {
+proc tree_driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal] && [tree_buffer [$iterm getInst]]} {
-      return 1
+      return [$iterm getInst]
     }
   }
-  return 0
+  return {}
 }
-proc leaf_drivers {net} {
-  set leaves {}
-  set queue [list $net]
+proc late_arrival {pin} {
+  set arrival [get_property $pin arrival_max_rise]
+  if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+    return {}
+  }
+  return $arrival
+}
+
+# Arrival of every tree net below each root, and the delay of the smallest tree buffer
+estimate_parasitics -placement
+set twin_master [[ord::get_db] findMaster [lindex $cts_buffers 0]]
+set feeds [dict create]
+set buffer_delays {}
+foreach {iterm root} $sram_clocks {
+  if {[dict exists $feeds [$root getName]]} continue
+  set nets {}
+  set queue [list $root]
   while {[llength $queue]} {
     set queue [lassign $queue net]
-    set registers 0
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set inst [$iterm getInst]
+    set driver [tree_driver $net]
+    if {$driver ne {}} {
+      lappend nets [list $net [late_arrival [get_pins [$driver getName]/X]]]
+    }
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal]} continue
+      set inst [$load getInst]
       if {[tree_buffer $inst]} {
-        set output [$inst findITerm X]
-        if {[$output getNet] ne "NULL"} {
-          lappend queue [$output getNet]
-        }
-      } elseif {[[$inst getMaster] isSequential] && ![clock_gate $inst]} {
-        incr registers
-      }
-    }
-    if {$registers} {
-      foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal] && [tree_buffer [$iterm getInst]] &&
-            ![string match clkbuf_sram_* [[$iterm getInst] getName]]} {
-          lappend leaves [$iterm getInst]
+        set output [[$inst findITerm X] getNet]
+        if {$output eq "NULL"} continue
+        lappend queue $output
+        if {[$inst getMaster] eq $twin_master} {
+          set delay [expr {[late_arrival [get_pins [$inst getName]/X]] - \
+                           [late_arrival [get_pins [$inst getName]/A]]}]
+          lappend buffer_delays $delay
         }
       }
     }
   }
-  return $leaves
+  dict set feeds [$root getName] $nets
 }
-set twins 0
-foreach {iterm root} $sram_clocks {
-  lassign [$iterm getAvgXY] found x y
-  set ranked {}
-  foreach leaf [leaf_drivers $root] {
-    lassign [$leaf getLocation] lx ly
-    lappend ranked [list [expr {abs($lx - $x) + abs($ly - $y)}] $leaf]
+set twin_delay [lindex [lsort -real $buffer_delays] [expr {[llength $buffer_delays] / 2}]]
+puts [format "CTS twins of %s, %.3f ns each" [$twin_master getName] $twin_delay]
+
+# Register mean of each clock, SRAM pins left out
+set register_mean [dict create]
+foreach clock [all_clocks] {
+  set arrivals {}
+  foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+    if {[get_property [get_cells -of_objects $pin] ref_name] eq $macro_master} continue
+    set arrival [late_arrival $pin]
+    if {$arrival ne {}} {
+      lappend arrivals $arrival
+    }
   }
-  set twin {}
-  foreach item [lsort -integer -index 0 $ranked] {
-    set leaf [lindex $item 1]
-    set feed [[$leaf findITerm A] getNet]
-    if {![tree_driven $feed]} continue
-    # A feed that already drives the kit's limit of 8 passes the twin one more level up.
-    set level 0
-    while {$level < $sram_clock_lead || [llength [$feed getITerms]] > $cts_cluster_size} {
-      set above {}
-      foreach driver [$feed getITerms] {
-        if {[$driver isOutputSignal] && [tree_buffer [$driver getInst]]} {
-          set above [[[$driver getInst] findITerm A] getNet]
+  if {[llength $arrivals]} {
+    dict set register_mean [get_name $clock] [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  }
+}
+
+set twins 0
+foreach {iterm root} $sram_clocks clock $sram_clock_names {
+  set target [expr {[dict get $register_mean $clock] - $sram_clock_lead - $twin_delay}]
+  lassign [$iterm getAvgXY] found x y
+  set reach [ord::microns_to_dbu $sram_clock_reach]
+  set best {}
+  foreach widen {1 2} {
+    foreach item [dict get $feeds [$root getName]] {
+      lassign $item net arrival
+      if {$arrival eq {} || [llength [$net getITerms]] > $cts_cluster_size} continue
+      set wire {}
+      foreach pin [$net getITerms] {
+        lassign [$pin getAvgXY] found px py
+        set span [expr {abs($px - $x) + abs($py - $y)}]
+        if {$wire eq {} || $span < $wire} {
+          set wire $span
         }
       }
-      if {$above eq {} || ![tree_driven $above]} break
-      set feed $above
-      incr level
+      if {$wire > $widen * $reach} continue
+      set miss [expr {abs($arrival - $target)}]
+      if {$best eq {} || $miss < [lindex $best 0]} {
+        set best [list $miss $net $arrival $wire]
+      }
     }
-    if {[llength [$feed getITerms]] > $cts_cluster_size} continue
-    set twin [odb::dbInst_create $block [$leaf getMaster] "clkbuf_sram_[incr twins]"]
-    set net [odb::dbNet_create $block "clknet_sram_$twins"]
-    $net setSigType CLOCK
-    [$twin findITerm A] connect $feed
-    [$twin findITerm X] connect $net
-    $iterm connect $net
-    $twin setLocation $x [expr {$y - 2 * [[$leaf getMaster] getHeight]}]
-    $twin setPlacementStatus PLACED
-    puts [format "CTS %s/%s on a twin of %s, %.0f um away, fed %d levels up" [[$iterm getInst] getName] \
-          [[$iterm getMTerm] getName] [$leaf getName] [ord::dbu_to_microns [lindex $item 0]] $level]
-    break
+    if {$best ne {} && [lindex $best 0] <= $twin_delay} break
   }
-  if {$twin eq {}} {
-    error "CTS no leaf of [$root getName] can feed [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  if {$best eq {}} {
+    error "CTS no tree net of [$root getName] can feed [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
   }
+  lassign $best miss feed arrival wire
+  set twin [odb::dbInst_create $block $twin_master "clkbuf_sram_[incr twins]"]
+  set net [odb::dbNet_create $block "clknet_sram_$twins"]
+  $net setSigType CLOCK
+  [$twin findITerm A] connect $feed
+  [$twin findITerm X] connect $net
+  $iterm connect $net
+  $twin setLocation $x [expr {$y - 2 * [$twin_master getHeight]}]
+  $twin setPlacementStatus PLACED
+  puts [format "CTS %s/%s on a twin fed from %s, %.0f um of wire, %.3f ns ahead of the %s register mean" \
+        [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$feed getName] [ord::dbu_to_microns $wire] \
+        [expr {[dict get $register_mean $clock] - $arrival - $twin_delay}] $clock]
 }
 detailed_placement
 global_connect

@@ -66,7 +66,8 @@ set cts_cluster_diameter 60
 set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_max_skew 0.3                   ;# half the specification's skew, the rest for routing and corners
 set cts_max_sink_slew 0.2              ;# also the limit at the SRAM clock pins
-set sram_clock_lead 1                  ;# tree levels by which the SRAM clock pins lead their registers
+set sram_clock_lead 0.1                ;# ns by which the SRAM clock pins lead their register mean, late at slow
+set sram_clock_reach 100               ;# um of wire that an SRAM clock twin may add to a tree net
 
 # TIMING REPAIR
 set slew_margin 10                     ;# percent of the slew limits kept in hand
