@@ -289,16 +289,19 @@ is now added with the scan flops (section Resets), and the first synthesis
 of release 1.1 gated 4,848 bits with 668 gates.
 
 A leaf gate sees the clock one gate and its leaf buffers (d_leaf) before its
-registers. With each gate placed at its registers (run clock-1), d_leaf from
-the gate's clock pin to its latest register was 0.381 ns median, 0.497 ns at
-the 90th percentile and 0.578 ns at most, at slow over the 668 synthesized
-gates. One buffer level serves 514 of them, two levels the rest. An enable
+registers. With each gate placed at its registers, d_leaf from the gate's
+clock pin to its latest register was 0.381 ns median and 0.578 ns at most,
+at slow over the 668 synthesized gates (run clock-1), and one buffer level
+served 514 of them. With the RTL's gates in (run clock-2), the 685 gates gave
+0.376 ns median, 0.507 ns at the 90th percentile and 0.706 ns at most; the
+largest figures belong to the memory port's and command fetcher's gates,
+which drive 39 to 72 registers through three buffer levels. An enable
 launched at a register must settle before the gate's edge, so it has 8.51 -
-0.578 - 0.25 = 7.68 ns at worst for one clock-to-output and its logic, less
+0.706 - 0.25 = 7.55 ns at worst for one clock-to-output and its logic, less
 the gate's setup, against 5.26 ns at a root gate. Synthesis is given the
-measured median as the tree behind a gate of up to 35 registers, growing
+median of clock-1 as the tree behind a gate of up to 35 registers, growing
 with its size. An AXI input that feeds an enable arrives 3.4 ns into the
-cycle, which leaves about 4.3 ns.
+cycle, which leaves about 4.1 ns.
 
 In shift, scan_en holds every gate open. In capture, with scan_en at 0, the
 leaf gates follow their functional enables and are tested like other logic.
@@ -627,8 +630,11 @@ kit's Liberty views and the constraints, not measured.
   derated. With 0.25 ns uncertainty this leaves 1.31 ns, of which register
   setup and the derate on the clock paths take about 0.3 ns, so about
   1.0 ns is left for the DOUT wire. Clock slew at the macro clock pins is
-  held at 0.2 ns or less, and the macro clock pins are balanced up to 0.3 ns
-  ahead of the register mean, within the 0.6 ns skew limit.
+  held at 0.2 ns or less. Each macro clock pin is fed from the tree net
+  whose arrival brings it closest to 0.1 ns ahead of the register mean,
+  within the 0.6 ns skew limit. In run clock-2 the pins lay from 0.144 ns
+  ahead to 0.169 ns behind the mean at slow, since no tree net with a free
+  load near the command FIFO arrives earlier.
 - Macro input hold: 1.03 ns (data and mask) and 0.85 ns (address) at slow,
   0.40 and 0.34 ns at fast. About 860 macro inputs at one delay cell
   (16.3 um2) each come to 14,000 um2, 2% of the cell area, which leaves most
