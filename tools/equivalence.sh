@@ -48,16 +48,6 @@ for part in $EQUIV_PARTS; do
     status=1
     continue
   fi
-  # Registers that synthesis drops as unread are only found again with the stages of a synthesis of
-  # the unit alone, which guide the search and are not believed.
-  if grep -q "^hints:" "$part/job.yaml"; then
-    if ! "$SYNTH" "$tools/unit_hints.tcl" "$top" "$part/alone" "${rtl[@]}" > "$part/hints.log" 2>&1; then
-      echo "EQUIV $part: the synthesis for the hints failed, see $EQUIV_DIR/$part/hints.log"
-      status=1
-      continue
-    fi
-    cp -r "$part/alone/hints" "$part/in/hints"
-  fi
   touch "$part/ready"
 done
 
