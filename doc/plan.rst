@@ -5,7 +5,7 @@ Abelia-GDC is the 2D graphics and display controller of a TFT display chip in
 IHP SG13G2. It sits between a host MCU on the register ring, an external SDRAM
 behind one AXI4 64-bit master, and a 1024x600 panel driven through the pad
 ring. The core clock is 117.5 MHz. The block was planned at about 33,000
-standard cells and has about 47,000 as placed (section Size as built), with
+standard cells and has about 40,000 as placed (section Size as built), with
 ten two-port RM_IHPSG13_2P_512x32_c2_bm_bist macros. Its ports,
 registers, commands and arithmetic are specified in the Abelia-GDC interface
 note, which the testbench and the reference model follow.
@@ -59,77 +59,98 @@ buffer pair, and the display side reads the other pair out to the panel.
 Size as built
 ~~~~~~~~~~~~~
 
-The estimates above were made before the RTL. The block as built has about
-40,000 synthesized cells and 47,000 placed, against the planned 33,000. The
-table gives each unit's cells in the synthesized netlist and in the routed
-one. Layout removes 3,508 synthesized cells and keeps the names of the 7,522
-that it resizes, so a unit's placed count is what is left of its synthesized
-logic. The cells that layout adds (clock trees, repair and hold buffers, the
-scan trees, port buffers, tie cells) carry no unit's name and have a row of
-their own. ``flow/cell_kinds.py`` counts them by kind (record cells-1).
+The estimates above were made before the RTL. Release 1.1 has 31,524
+synthesized and 39,873 placed and routed standard cells, against the planned
+33,000 and against 39,900 and 47,087 in release 1.0. The table gives each
+unit's cells in the synthesized netlist and in the routed one. Layout
+removes 2,088 synthesized cells and keeps the names of the 7,534 that it
+resizes, so a unit's placed count is what is left of its synthesized logic.
+The cells that layout adds (clock trees, repair and hold buffers, the scan
+and reset trees, port buffers, tie cells) carry no unit's name and have a
+row of their own. ``flow/cell_kinds.py`` counts them by kind (record
+closing-2).
 
-.. list-table:: Cells by unit, run closing-1 (figures from ``flow/unit_cells.py``)
+.. list-table:: Cells by unit, runs closing-1 (1.0) and closing-2 (1.1), figures from ``flow/unit_cells.py``
    :header-rows: 1
 
    * - Unit
      - Estimate
-     - Synthesized
-     - Placed and routed
+     - Synthesized, 1.0
+     - Synthesized, 1.1
+     - Placed, 1.0
+     - Placed, 1.1
    * - pixel processor (u_pixel)
      - 12,000
      - 17,148
+     - 13,939
      - 15,828
+     - 13,217
    * - compositor (u_compositor)
      - 10,000
      - 7,881
+     - 7,620
      - 7,523
+     - 7,328
    * - memory port and fetchers (u_fetch)
      - 6,500
      - 8,547
+     - 6,104
      - 7,911
+     - 5,875
    * - registers and timing (u_registers, u_display, u_clock_reset, u_wake,
        top)
      - 4,500
      - 6,284
+     - 3,821
      - 5,788
+     - 3,652
    * - SRAM wrappers (macro ties)
      - 0
      - 40
+     - 40
+     - 488
      - 488
    * - added by layout
      - 0
      - 0
+     - 0
      - 9,549
+     - 9,313
    * - total
      - 33,000
      - 39,900
+     - 31,524
      - 47,087
+     - 39,873
 
-Every unit but the compositor came out larger than its estimate. The
-sub-unit counts below are from the same synthesized netlist.
+Release 1.1 clocks 5,278 of the 5,566 enable registers through leaf gates,
+and the synthesized netlist lost 8,376 cells, most of them enable
+multiplexers in the pixel processor and the memory port. The remaining 288 enable bits
+load in sets of fewer than 8 bits under one condition, as
+``flow/ungated_banks.py`` lists them: the datapath's touched flags (32 bits,
+one condition each), the tag and burst queues (20, 12 and 12 bits in entries
+of 3 to 5 bits), the memory port's route bits (8 bits, one each) and smaller
+state registers. Layout adds 236 fewer cells than in 1.0: the reset trees
+and the removal of placement's trial buffers take out more than the larger
+hold-buffer count adds.
 
-Release 1.1 moves most enables into leaf clock gates (section Clock gating)
-and builds the reset nets as trees (section Resets). We expect the enable
-multiplexers, about 6,500 cells, and with them a third of the sequential and
-clock power to go. The first layout of release 1.1 (run gating-1) had
-31,474 synthesized and 39,789 placed and routed standard cells, and its
-workload drew 25.1 mW in standard cells at typical, of which 7.8% stays at
-idle. The release aims at 35,000 synthesized and 42,000 placed cells and at
-35.0 mW at most.
+The pixel processor and the memory port are still larger than their
+estimates. The sub-unit counts below are from the synthesized netlist of
+release 1.1.
 
 - Pixel processor. Five parts hold most of it: the span-buffer pipeline with
-  its output beat queue (u_span, 4,644), the planner that cuts each command
+  its output beat queue (u_span, 4,040), the planner that cuts each command
   into chunks and issues their reads and writes, with its scout (u_planner
-  and u_scout, 4,236), the polygon rasterizer (u_polygon, 2,961), the
-  datapath (1,153) and the command decoder (1,074). The blended
-  copy's second blend lane and its two drawing streams (review finding R1)
-  came after the estimate.
-- Memory port and fetchers. The memory port alone (u_port, 5,559) holds the
+  and u_scout, 3,799), the polygon rasterizer (u_polygon, 1,770), the
+  datapath (1,172) and the command decoder (617). The blended copy's second
+  blend lane and its two drawing streams (review finding R1) came after the
+  estimate.
+- Memory port and fetchers. The memory port alone (u_port, 3,540) holds the
   AXI master, the read arbiter, two landing FIFOs of four 64-bit beats, the
   table of drawing writes that wait for their response, and the skid buffer
   of the drawing channels, all in flip-flops.
 - Registers and timing. The shadow registers in ring and the commit
-  crossing with the working copies in core (u_shadow and u_commit, 3,680)
+  crossing with the working copies in core (u_shadow and u_commit, 1,939)
   hold the layer and list settings twice over, and the active layer set a
   third time.
 - Compositor. Each layer blend forms s x a + d x (255 - a) with one 8x8
