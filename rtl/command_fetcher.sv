@@ -4,7 +4,6 @@ module command_fetcher
 (
   input  logic           clock,
   input  logic           reset_n,
-  input  logic           scan_en,
   input  list_settings_t list_settings,
   output logic [31:0]    list_head,
   output logic           head_differs,
@@ -68,19 +67,17 @@ module command_fetcher
   // stored length, since the tail may have moved since the request was made.
   logic [3:0]  request_end;
   logic [25:0] block_next;
-  logic [25:0] block_last;                 // last block of the list
   logic [28:0] head_after;
   logic [3:0]  request_beats;
 
   assign request_end = {1'b0, head[2:0]} + {1'b0, request_length} + 4'd1;
   assign block_next = head[28:3] + 26'd1;
-  assign block_last = list_settings.size[31:6] - 26'd1;
   assign request_beats = {1'b0, request_length} + 4'd1;
 
   always_comb begin
     if (!request_end[3]) begin
       head_after = {head[28:3], request_end[2:0]};
-    end else if (head[28:3] == block_last) begin
+    end else if (block_next == list_settings.size[31:6]) begin
       head_after = '0;
     end else begin
       head_after = {block_next, 3'b000};
@@ -90,29 +87,16 @@ module command_fetcher
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       request <= 1'b0;
+      head <= '0;
+      reserve <= '0;
       head_differs <= 1'b0;
     end else begin
       request <= start | (request & ~grant);
       head_differs <= differs;
-    end
-  end
-
-  logic grant_clock;
-
-  clock_gate u_grant_gate (
-    .clock,
-    .enable (grant),
-    .scan_enable (scan_en),
-    .gated_clock (grant_clock)
-  );
-
-  always_ff @(posedge grant_clock or negedge reset_n) begin
-    if (!reset_n) begin
-      head <= '0;
-      reserve <= '0;
-    end else if (grant) begin
-      head <= head_after;
-      reserve <= reserve + {5'd0, request_beats, 1'b0};
+      if (grant) begin
+        head <= head_after;
+        reserve <= reserve + {5'd0, request_beats, 1'b0};
+      end
     end
   end
 

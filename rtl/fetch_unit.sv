@@ -177,7 +177,6 @@ module fetch_unit
   command_fetcher u_command (
     .clock,
     .reset_n,
-    .scan_en,
     .list_settings,
     .list_head,
     .head_differs,
