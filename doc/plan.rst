@@ -288,11 +288,15 @@ layer set (frame start), the ring holding registers (a commit being sent),
 the ring shadow registers (a register write or the synchronous clear), and
 the banks whose enable synthesis refuses but whose timing allows a gate:
 the AXI write data and strobes, the read beat and its tags, the AXI read
-address, length and ID, the list head and reserve, the four layer request
-blocks, the compositor's layer read addresses and pixel counters, the
-command read pointer, the waiting line numbers and the ring node's read
-word. Five of these enables read an AXI ready or valid input, and each kept
-more than 2.2 ns of slack on the routed layout.
+address, length and ID, the four layer request blocks, the compositor's
+layer read addresses and pixel counters, the command read pointer, the
+waiting line numbers and the ring node's read word. Four of these enables
+read an AXI ready or valid input, and each kept more than 2.2 ns of slack
+on the routed layout. The command fetcher's list head and reserve (39 bits)
+keep their enable multiplexer: behind an RTL gate their block re-read the
+burst grant, which the ungated clock's registers drive, and the sign-off's
+mutant runs, which simulate the RTL as Yosys reads it, saw the grant of the
+next cycle there.
 Registers keep their names, and the equivalence and sign-off comparisons
 take each gate for the enable that it replaces.
 
