@@ -101,3 +101,17 @@ Not checked
 - Only slack and electrical were run at sign-off on the repaired layout. DRC, LVS, antenna, equivalence
   and the placement, routing and clock checks were not.
 - The hold gap to sign-off was not traced to a cause.
+
+Release 1.1: the stage's own hold margin
+----------------------------------------
+
+The stage counted hold as missed below the shared hold margin, which release 1.0 had set to 0, so a
+layout up to 36 ps short of hold at sign-off would have passed it as clean, against what its comment
+said. It now has its own margin, ``eco_hold_margin`` = 0.04 ns, which covers the 8 to 36 ps measured
+above. With a margin above zero the repair also pads every endpoint that meets hold narrowly (RSZ-9495),
+207 buffers on the first 1.1 layout, so hold is repaired only when a scene misses it. The SRAM inputs
+keep the repair margin of the earlier stages.
+
+With the margin put at 0.09 ns in a scratch copy, above that layout's 0.087 ns, the stage counted the
+miss and repaired hold to 0.121 ns with 1,990 buffers; with 0.04 ns it found nothing to repair but two
+slew misses and changed 3 cells.
