@@ -9,16 +9,16 @@ abelia_gdc,bench_idle_end_ns,22523.2
 abelia_gdc,bench_idle_start_ns,2523.2
 abelia_gdc,bench_workload_end_ns,2.11842e+06
 abelia_gdc,bench_workload_start_ns,608863
-abelia_gdc,cell_area_um2,841034
+abelia_gdc,cell_area_um2,813269
 abelia_gdc,core_area_um2,4.28169e+06
 abelia_gdc,die_area_um2,4.37192e+06
 abelia_gdc,excepted_endpoints,950
 abelia_gdc,exceptions,18
-abelia_gdc,hold_slack_ns,0.05473
+abelia_gdc,hold_slack_ns,0.055969
 abelia_gdc,max_delays_ns,8.51
 abelia_gdc,period_ns,8.51
-abelia_gdc,power_mw,31.1543
-abelia_gdc,setup_slack_ns,0.993875
-abelia_gdc,synth_cells,39900
-abelia_gdc,timed_endpoints,36915
-abelia_gdc,wire_length_um,2.79308e+06
+abelia_gdc,power_mw,17.8028
+abelia_gdc,setup_slack_ns,0.811045
+abelia_gdc,synth_cells,31505
+abelia_gdc,timed_endpoints,38151
+abelia_gdc,wire_length_um,2.6399e+06
