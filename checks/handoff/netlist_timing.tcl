@@ -54,11 +54,13 @@ read_spef $::env(CHECK_SPEF)
 
 # COMPARISON
 # The worst setup slack over all modes and corners, always at the slow corner, must equal the flow's
-# within a picosecond, beside the rounding of its log, since both read the same parasitics. The worst
-# hold is at the fast corner, which the flow times in one session with the slow one: there its figures
-# read up to 0.09 ns of setup and 0.011 ns of hold away from this session's (final2 and the layout of
-# commit 7f3d6b9), so hold is held to 0.015 ns. The figures of each scene are listed too.
-set tolerances {setup 0.0015 hold 0.015}
+# within 10 ps. Both read the same parasitics, but the two timers give an SRAM's read data another slew:
+# on the release 1.1 layout 0.125 ns in the flow and 0.096 ns here at u_layer_buffer1's DOUT, which moved
+# the setup time of the worst register by 7 ps. The worst hold is at the fast corner, which the flow
+# times in one session with the slow one: there its figures read up to 0.09 ns of setup and 0.011 ns of
+# hold away from this session's (final2 and the layout of commit 7f3d6b9), so hold is held to 0.015 ns.
+# The figures of each scene are listed too.
+set tolerances {setup 0.010 hold 0.015}
 set worst {}
 foreach scene $scenes {
   lassign [dict get $flow $scene] flow_setup flow_hold
