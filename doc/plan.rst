@@ -59,11 +59,11 @@ buffer pair, and the display side reads the other pair out to the panel.
 Size as built
 ~~~~~~~~~~~~~
 
-The estimates above were made before the RTL. Release 1.1 has 31,524
-synthesized and 39,873 placed and routed standard cells, against the planned
+The estimates above were made before the RTL. Release 1.1 has 31,505
+synthesized and 39,463 placed and routed standard cells, against the planned
 33,000 and against 39,900 and 47,087 in release 1.0. The table gives each
 unit's cells in the synthesized netlist and in the routed one. Layout
-removes 2,088 synthesized cells and keeps the names of the 7,534 that it
+removes 2,136 synthesized cells and keeps the names of the 7,529 that it
 resizes, so a unit's placed count is what is left of its synthesized logic.
 The cells that layout adds (clock trees, repair and hold buffers, the scan
 and reset trees, port buffers, tie cells) carry no unit's name and have a
@@ -82,28 +82,28 @@ closing-2).
    * - pixel processor (u_pixel)
      - 12,000
      - 17,148
-     - 13,939
+     - 13,997
      - 15,828
-     - 13,217
+     - 13,266
    * - compositor (u_compositor)
      - 10,000
      - 7,881
-     - 7,620
+     - 7,605
      - 7,523
-     - 7,328
+     - 7,321
    * - memory port and fetchers (u_fetch)
      - 6,500
      - 8,547
-     - 6,104
+     - 6,048
      - 7,911
-     - 5,875
+     - 5,772
    * - registers and timing (u_registers, u_display, u_clock_reset, u_wake,
        top)
      - 4,500
      - 6,284
-     - 3,821
+     - 3,815
      - 5,788
-     - 3,652
+     - 3,647
    * - SRAM wrappers (macro ties)
      - 0
      - 40
@@ -115,22 +115,24 @@ closing-2).
      - 0
      - 0
      - 9,549
-     - 9,313
+     - 8,969
    * - total
      - 33,000
      - 39,900
-     - 31,524
+     - 31,505
      - 47,087
-     - 39,873
+     - 39,463
 
-Release 1.1 clocks 5,278 of the 5,566 enable registers through leaf gates,
-and the synthesized netlist lost 8,376 cells, most of them enable
-multiplexers in the pixel processor and the memory port. The remaining 288 enable bits
-load in sets of fewer than 8 bits under one condition, as
+Release 1.1 clocks 5,239 of the 5,566 enable registers through leaf gates,
+and the synthesized netlist lost 8,395 cells, most of them enable
+multiplexers in the pixel processor and the memory port. Of the remaining
+327 enable bits, the command fetcher's list head and reserve (39 bits) keep
+their multiplexer for the reason given in the section Clock gating, and the
+rest load in sets of fewer than 8 bits under one condition, as
 ``flow/ungated_banks.py`` lists them: the datapath's touched flags (32 bits,
 one condition each), the tag and burst queues (20, 12 and 12 bits in entries
 of 3 to 5 bits), the memory port's route bits (8 bits, one each) and smaller
-state registers. Layout adds 236 fewer cells than in 1.0: the reset trees
+state registers. Layout adds 580 fewer cells than in 1.0: the reset trees
 and the removal of placement's trial buffers take out more than the larger
 hold-buffer count adds.
 
@@ -139,18 +141,18 @@ estimates. The sub-unit counts below are from the synthesized netlist of
 release 1.1.
 
 - Pixel processor. Five parts hold most of it: the span-buffer pipeline with
-  its output beat queue (u_span, 4,040), the planner that cuts each command
+  its output beat queue (u_span, 4,026), the planner that cuts each command
   into chunks and issues their reads and writes, with its scout (u_planner
-  and u_scout, 3,799), the polygon rasterizer (u_polygon, 1,770), the
-  datapath (1,172) and the command decoder (617). The blended copy's second
+  and u_scout, 3,831), the polygon rasterizer (u_polygon, 1,797), the
+  datapath (1,168) and the command decoder (622). The blended copy's second
   blend lane and its two drawing streams (review finding R1) came after the
   estimate.
-- Memory port and fetchers. The memory port alone (u_port, 3,540) holds the
+- Memory port and fetchers. The memory port alone (u_port, 3,546) holds the
   AXI master, the read arbiter, two landing FIFOs of four 64-bit beats, the
   table of drawing writes that wait for their response, and the skid buffer
   of the drawing channels, all in flip-flops.
 - Registers and timing. The shadow registers in ring and the commit
-  crossing with the working copies in core (u_shadow and u_commit, 1,939)
+  crossing with the working copies in core (u_shadow and u_commit, 1,938)
   hold the layer and list settings twice over, and the active layer set a
   third time.
 - Compositor. Each layer blend forms s x a + d x (255 - a) with one 8x8
