@@ -11,3 +11,7 @@ cells-1,2026-12-25,610a4a6,fill,1.038,0.000,0.052,0,0,836302,54.7
 closing-1,2026-12-25,3f6a877,GDS and whole sign-off (make signoff from a clean clone),0.994,0.000,0.055,0,0,841034,54.8
 gating-1,2026-12-26,c94d49c,fill (first layout of release 1.1),0.723,0.000,0.087,0,,,
 rebuffer-1,2026-12-26,3fc9bdc,fill (placement buffers removed),0.705,0.000,0.059,0,,,
+clock-1,2026-12-26,177ab80,fill (clock trees with leaf gates),0.884,0.000,0.057,0,,,
+reset-1,2026-12-26,032bf9b,fill (reset trees),0.928,0.000,0.033,0,,,
+clock-2,2026-12-26,0c3aa85,fill (SRAM twins by arrival),0.612,0.000,0.046,0,,,
+closing-2,2026-12-26,dbeb6e1,GDS and whole sign-off (make signoff from a clean clone),0.811,0.000,0.056,0,0,813269,54.2
