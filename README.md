@@ -18,59 +18,94 @@ review table (`doc/design_review.rst`).
 
 ## Targets and results
 
-Figures from run closing-1: `make signoff` on a clean clone of commit
-3f6a877, the release commit (record `runs/closing-1.rst`), unless the row
-names another run. The layout is the one in the picture above.
+Release 1.1 takes back the area and workload power that release 1.0 spent
+on enable multiplexers and repair chains: register banks are clocked through
+leaf gates, the reset nets are placed buffer trees, and the function is
+unchanged. Figures from run closing-2: `make signoff` on a clean clone of
+commit dbeb6e1, the release commit (record `runs/closing-2.rst`), unless the
+row names another run. Release 1.0's figures are from closing-1 (commit
+3f6a877). The layout is the one in the picture above.
 
-| Target | Limit | Measured |
-|---|---|---|
-| Sign-off | SIGNOFF PASS and every project check | SIGNOFF PASS, 30 checks passed; every check in `checks/` passed |
-| Core clock | 117.5 MHz (8.51 ns) | met: setup slack 0.994 ns at func slow |
-| Setup and hold, func and shift, slow and fast, 5% OCV | met | worst setup 0.994 ns (func slow), worst hold 0.055 ns (func and shift fast) |
-| Insertion delay per domain, SRAM clock pins included | at most 3.0 ns | core 2.14, pix 1.84, ring 1.58, scan 2.22 ns (slow) |
-| Skew per domain, SRAM clock pins included | at most 0.6 ns | core 0.32, pix 0.56, ring 0.06, scan 0.56 ns (slow) |
-| Clock slew at SRAM clock pins, slow | at most 0.2 ns | 0.056 ns |
-| Hold buffers | at most 8% of cell area | 1.59% (958 buffers) |
-| Idle standard-cell power against the workload | at most 12% | 6.01% (2.47 of 41.17 mW, typical) |
-| Static IR drop per rail | at most 3% | 0.07% |
-| Fill rate per lane, display running | at least 0.9 | 1.000 (LANES = 1) |
-| Copy and blend rate per lane (no bound) | | 1.452 and 1.323; blended copy unthrottled 1.99 pixels a cycle |
-| Fetch cycles per panel line | under 3,084 with compose | 1,046 mean, 1,064 worst |
-| Standard cells as placed | about 33,000 planned | 47,087 placed, 39,900 synthesized (`doc/plan.rst`, Size as built) |
-| Outline, fixed at RTL freeze | die area at most 4,372,000 um2 | die 2,331.84 x 1,874.88 um (4,371,920 um2), core 2,311.68 x 1,852.20 um, routed 54.8% |
-| DRC and LVS | clean | clean (kit deck with extra rules, density not checked; LVS 10 of 10) |
-| Coverage | 90% lines and branches | 99.7% and 99.1% |
-| Mutants | 26 of 30, 14 of 20 | 27 of 30, 15 of 20 |
-| Equivalence of the placed netlist | proved | every unit and the top proved equal (`make equiv` in the landing checks at commit 5739287, records equiv-2 and ci-1) |
-| Landing checks | about 20 minutes | 6 minutes (record ci-1, commit 5739287) |
+| Target | Limit | 1.0 (closing-1) | 1.1 (closing-2) |
+|---|---|---|---|
+| Sign-off | SIGNOFF PASS and every project check | SIGNOFF PASS, every check passed | SIGNOFF PASS, 30 checks passed; every check in `checks/` passed |
+| Core clock | 117.5 MHz (8.51 ns) | setup slack 0.994 ns | setup slack 0.811 ns at func slow |
+| Setup and hold, func and shift, slow and fast, 5% OCV | met | worst hold 0.055 ns | worst hold 0.056 ns (func and shift fast) |
+| Insertion delay per domain, SRAM clock pins included | at most 3.0 ns | core 2.14, pix 1.84, ring 1.58, scan 2.22 ns | core 2.34, pix 2.04, ring 1.73, scan 2.55 ns (slow) |
+| Skew per domain, SRAM clock pins included | at most 0.6 ns | core 0.32, pix 0.56, ring 0.06, scan 0.56 ns | core 0.41, pix 0.43, ring 0.09, scan 0.54 ns (slow) |
+| Clock slew at SRAM clock pins, slow | at most 0.2 ns | 0.056 ns | 0.057 ns |
+| Hold buffers | at most 8% of cell area | 1.59% (958) | 2.21% (1,428) |
+| Synthesized cells | at most 35,000 (goal of 1.1) | 39,900 | 31,505 |
+| Standard cells as placed and routed | at most 42,000 (1.1); about 33,000 planned | 47,087 | 39,463 |
+| Workload power in standard cells, typical (project check) | at most 35.0 mW (1.1) | 41.17 mW | 23.05 mW |
+| Workload power, sign-off's own figure (macros included) | reported | 31.15 mW | 17.80 mW |
+| Idle standard-cell power against the workload | at most 12% | 6.01% | 7.64% |
+| Core reset tree, latest arrival after the synchronizer, func slow | at most 2.5 ns (1.1) | about 6.0 ns, recovery slack 1.51 ns | 1.61 ns, recovery slack 5.75 ns |
+| Static IR drop per rail | at most 3% | 0.07% | 0.04% |
+| Fill rate per lane, display running | at least 0.9 | 1.000 | 1.000 |
+| Copy and blend rate per lane (no bound) | | 1.452 and 1.323 | 1.452 and 1.323 |
+| Fetch cycles per panel line | under 3,084 with compose | 1,046 mean, 1,064 worst | 1,046 mean, 1,064 worst |
+| Outline, fixed at RTL freeze | die area at most 4,372,000 um2 | 4,371,920 um2, routed 54.8% | 4,371,920 um2, routed 54.2% |
+| DRC and LVS | clean | clean | clean (no DRC marker; LVS 10 of 10) |
+| Coverage | 90% lines and branches | 99.7% and 99.1% | 99.7% and 98.3% |
+| Mutants | 26 of 30, 14 of 20 | 27 of 30, 15 of 20 | 27 of 30, 15 of 20 |
+| Equivalence of the placed netlist, unit by unit | proved | every part | every part, 16 s in the landing checks (record equiv-3, rehearsal ci-2) |
+| Landing checks | about 20 minutes | 6 minutes | 4 minutes (216 s) (record ci-2) |
+
+The 1.0 core reset arrival is the reading of the released layout that
+release 1.1 started from; record reset-1 measured 5.14 ns on the layout just
+before the release and 6.14 ns on the first 1.1 layout.
 
 ## Status
 
-The design is **signed off**: run closing-1 gave SIGNOFF PASS at
-`abelia_gdc`, with the die-area goal, and every project check passed.
-`signoff/pending` is empty. Release 1.0 is commit 3f6a877, tagged `v1.0`
-(records `runs/closing-1.rst` and `runs/release-1.rst`).
+Release 1.1 is **signed off**: run closing-2 gave SIGNOFF PASS at
+`abelia_gdc`, with its three goals, and every project check passed.
+`signoff/pending` is empty. Release 1.1 is commit dbeb6e1, tagged `v1.1`,
+and release 1.0 is commit 3f6a877, tagged `v1.0`
+(records `runs/closing-2.rst`, `runs/release-2.rst`, `runs/closing-1.rst`
+and `runs/release-1.rst`). Later commits change only documents and run
+records.
 
-RTL freeze was commit 7389c53. The RTL changed after it only for the reset
+Release 1.0 is rebuilt from its own commit: `git checkout 3f6a877`, then
+`make signoff` and the release steps below. Its flow, constraints and RTL
+are all in that commit, and `make gds` there gave 47,087 routed cells again
+on 2026-12-26.
+
+RTL freeze was commit 7389c53. The RTL changed after it for the reset
 faults of review case C5 and the status snapshot (commits 8e86cd6, 648a55a
-and d20cf60), each named in its commit message.
+and d20cf60) and, in release 1.1, for register-bank clock gating: the scan
+bypass left the reset synchronizers for the scan insertion (ea63c3b), and
+leaf gates were written into the RTL for the banks whose enable synthesis
+refused (merge b1b1abd, less 62398d8). Each commit names its reason.
 
 What stays open or unchecked:
 
 - The equivalence proof covers the functional mode (scan_en and scan_mode
   held at 0) with glitches and clock crossings unchecked, and each unit is
   proved with its resets held for four clock ticks, which nothing checks in
-  the assembled design. The routed netlist is compared with the synthesized
-  one by sign-off's equiv check, which proved every compare point at
-  closing-1. The synthesized netlist is compared with the RTL by its rtl
-  check, which is not a full proof: at closing-1, 177 of its 24,827 compare
-  points (biased bits of the compositor's second blend lane,
-  u_compositor.g_blend[1]) rest on 64 random runs of 20,000 cycles and not
-  on a proof.
-- Three mutants survive the testbench. Each changes nothing that the
-  interface specification defines (a buffer word rewritten with the value
-  it holds, the pending bit's arming snapshot, a line snapshot sent during a
-  pix reset), so they stay without a test.
+  the assembled design. The pixel processor is proved with the RTL's
+  unknown values taken as don't-care: its span queue reads past its end in
+  the RTL, and 29 multiplexer defaults are unknown too, and nothing proves
+  these values unused (record equiv-3).
+- The routed netlist is compared with the synthesized one by sign-off's
+  equiv check, which proves every compare point. The synthesized netlist is
+  compared with the RTL by its rtl check, which is not a full proof: at
+  closing-2, 178 of 24,827 of its compare points (biased bits of the
+  compositor's second blend lane, u_compositor.g_blend[1]) rest on 64
+  random runs of 20,000 cycles and not on a proof.
+- The testbench was held as released for this revision, so no test was
+  added. Eight mutants survive: three of all modules (a buffer word
+  rewritten with the value it holds, the pending bit's arming snapshot, a
+  line snapshot sent during a pix reset) and five of control logic (the
+  command decoder's second-word test, the chunk FIFO's clear, two registers
+  without a reset, a landing FIFO's layer test). Both bars are met.
+- 327 enable bits keep their multiplexers: banks whose bits load in sets of
+  fewer than 8 under one condition, and the command fetcher's list head and
+  reserve (39 bits), whose RTL gate raced in the mutant runs' simulation
+  (plan, sections Clock gating and Size as built).
+- Nine core SRAM clock pins arrive up to 0.169 ns after the register mean
+  at slow, where the plan aims at 0.1 ns ahead (record clock-2). Scan skew
+  at slow is 0.54 ns against the 0.6 ns limit.
 - Repair no longer buffers nets against crosstalk, which no limit asks for,
   and no check of this project looks at noise.
 - The kit's fast SRAM view is at -55 C against the cells' -40 C, so the
@@ -79,11 +114,15 @@ What stays open or unchecked:
 - The hand-off timing models give clock-to-output arcs without the block's
   5% derate, and the resets' bound of one core period as plain setup arcs
   (`doc/integration.rst`).
-- The block is 43% above the planned 33,000 cells as placed. The plan says
+- The block is 20% above the planned 33,000 cells as placed. The plan says
   why, unit by unit.
 - The locked planned size (`cells = 66000`) is twice the specification's
   33,000 cells. The configuration tightens the size ratio to 0.75, so that
-  synthesis is held to 1.5 times 33,000.
+  synthesis is held to 1.5 times 33,000, and adds the release's own goal of
+  35,000 synthesized cells.
+- Placed utilization is below the starting 53% (52.3% at placement),
+  because release 1.1 recovered cells inside the outline frozen at RTL
+  freeze. The floorplan check holds the outline and the repair room.
 
 ## Building and signing off
 
