@@ -20,3 +20,6 @@ sign-off command's checks is the longer one, and mutants (27 of 30 and 15 of 20)
 An earlier rehearsal on 107c2e2 failed in the mutants check, as the closing attempt on that commit did
 (record closing-2): with no mutant on, test=resets failed on the RTL as Yosys reads it. The layout half
 passed there in 94 s.
+
+A last rehearsal on a clean clone of cc4afb9, after the release records and documents, passed in 163 s
+(function 161 s, flow 31 s, equivalence 13 s, early 34 s).
