@@ -72,12 +72,12 @@ Ports
      - out
      - 1
      - pix
-     - sync pulses, active low
+     - sync pulses, active low (level set by PANEL_CTRL from release 1.2)
    * - lcd_de
      - out
      - 1
      - pix
-     - data enable, active high
+     - data enable, active high (level set by PANEL_CTRL from release 1.2)
    * - ring_clk
      - in
      - 1
@@ -127,7 +127,7 @@ reset, none of its ports accepts a transfer: ``axi_arvalid``,
 ``axi_awvalid`` and ``axi_wvalid`` are low and ``axi_rready`` and
 ``axi_bready`` are low, ``ring_out_valid`` is low and ring words are
 dropped, and the panel outputs are idle (``lcd_de`` low, syncs high,
-``lcd_data`` zero).
+``lcd_data`` zero, the levels of PANEL_CTRL 0).
 
 Every reset must be held for at least 200 ns, which is five ring clock
 periods. All three clocks must run during a reset. The length covers the
@@ -182,7 +182,7 @@ sent, and no reset makes the ring take a torn list head or line counter.
 
 After a core reset, pix starts asking for lines again at a frame start that
 comes after the release has reached it. Counted in rising ``pix_clk`` edges
-after ``core_rst_n`` rises, a frame whose start (``lcd_vsync`` driven low)
+after ``core_rst_n`` rises, a frame whose start (``lcd_vsync`` asserted)
 comes at edge 6 or earlier shows its active lines as underflow lines, and a
 frame that starts at edge 8 or later is shown normally. A frame at edge 7
 can go either way, because the release passes a synchronizer.
@@ -281,8 +281,8 @@ hold what the host wrote and take effect only through a commit.
    * - 0x00
      - ID
      - RO
-     - 0x47440001
-     - block identifier
+     - 0x47440002
+     - block identifier (0x47440001 up to release 1.1)
    * - 0x01
      - CONTROL
      - RW
@@ -350,6 +350,12 @@ hold what the host wrote and take effect only through a commit.
      - shadow
      - 3, 20, 600, 12
      - lines of each part of a frame, bits 9:0
+   * - 0x28
+     - PANEL_CTRL
+     - shadow
+     - 0x00000000
+     - release 1.2: bit 0 ``lcd_hsync`` active high, bit 1 ``lcd_vsync``
+       active high, bit 2 ``lcd_de`` active low
 
 H_ACTIVE must be at most 1,024 and V_ACTIVE at most 1,023, and every other
 timing field at least 1. Layer formats are 0 RGB565, 1 ARGB4444 and 2 YUV
@@ -550,14 +556,48 @@ shown on ``lcd_data`` as {R, G, B}.
 Display timing
 --------------
 
-A line is H_SYNC pixel clocks of ``lcd_hsync`` low, then H_BACK, H_ACTIVE
-and H_FRONT clocks. A frame is V_SYNC lines of ``lcd_vsync`` low, then
-V_BACK, V_ACTIVE and V_FRONT lines. ``lcd_de`` is high in the active part
-of active lines, and ``lcd_data`` is zero outside it. At the defaults a
+A line is H_SYNC pixel clocks of ``lcd_hsync`` asserted, then H_BACK,
+H_ACTIVE and H_FRONT clocks. A frame is V_SYNC lines of ``lcd_vsync``
+asserted, then V_BACK, V_ACTIVE and V_FRONT lines. ``lcd_de`` is asserted
+in the active part of active lines, and ``lcd_data`` is zero outside it. At the defaults a
 line takes 1,344 pixel clocks and a frame 635 lines. Line counter 0 is the
 first line of the vertical sync, and STATUS.vblank is 1 outside the active
 lines. Timing settings, when a commit brought new ones, take effect at the
 first line of the vertical sync.
+
+Panel levels (release 1.2 change)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 adds PANEL_CTRL, which sets the active level of each panel
+control output. With PANEL_CTRL at its reset value 0 the outputs are as in
+release 1.1: syncs active low and ``lcd_de`` active high. A set bit inverts
+its output, both its active and its idle level. In the rest of this note,
+"asserted" and "idle" mean the levels of the setting in effect.
+
+PANEL_CTRL is a shadow register of the display timing. A COMMIT carries it
+to pix with the timing registers, and it takes effect with them at the next
+frame start, the first pixel clock of the first line of the vertical sync.
+All pulses of one frame therefore have the same levels, and a change never
+shortens, splits or adds a pulse within a frame. The levels are applied
+ahead of the output registers, so every panel output still comes straight
+from a register on pix, three pixel clocks after the timing generator's
+state, as before.
+
+A pin whose level is inverted changes for the first time at that frame
+start. When its new active level equals its old idle level (a sync that
+becomes active high, say), the first pulse has no leading edge at the pin,
+because the pin was already at that level, and the panel sees that pulse
+end on time.
+
+While the panel is idle (in standby, and from a pix reset until the first
+frame after it) the outputs sit at the idle levels of the setting in effect.
+A pix reset sets the setting in effect to 0 at once, so the outputs go to
+``lcd_hsync`` and ``lcd_vsync`` high and ``lcd_de`` low, and the timing
+committed to pix is lost with it (see Resets). A COMMIT in standby reaches
+pix, but the outputs keep their idle levels until standby is cleared, and
+the first frame then starts with the new levels. A ring reset returns
+PANEL_CTRL in the ring to 0 like every shadow register, and changes nothing
+in pix until the next COMMIT.
 
 If a line's pixels are not in its output buffer when its active part
 begins, the line is shown black, the underflow flag is set, and the next
@@ -567,7 +607,7 @@ Standby
 ~~~~~~~
 
 CONTROL.standby is 1 after a ring reset. In standby the panel outputs are
-idle (``lcd_de`` low, syncs high, ``lcd_data`` zero) and no layer is
+idle (``lcd_de`` low and syncs high at PANEL_CTRL 0, ``lcd_data`` zero) and no layer is
 fetched. When standby is cleared, the first frame starts at line 0 as soon
 as any timing transfer in flight has been applied, so it uses the committed
 timing. When standby is set, the frame in progress is completed and the
@@ -653,6 +693,9 @@ Where requests meet
      - The command runs to its end. A new tail extends the list at once.
        New layer settings wait for frame start. LIST_BASE and LIST_SIZE
        must change only while STATUS.busy is 0.
+   * - COMMIT of new display timing or PANEL_CTRL during a frame
+     - The frame in progress ends with the old timing and levels. Both take
+       effect together at the next frame start.
    * - STATUS read against a snapshot in flight
      - A read in the first frame after a commit returns busy 1. A read
        returns the last snapshot that arrived, which is never older than
