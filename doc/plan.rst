@@ -738,3 +738,89 @@ cover what the sign-off command does not measure:
   sustained workload, with the activity of those two testbench runs
 - utilization, halos, pin sides, macro orientation, scan chains and routing
   layers of the placed design, checked in CI
+
+Release 1.2 ECO
+---------------
+
+Release 1.2 adds PANEL_CTRL (interface note, Panel levels) to release 1.1
+as an ECO on its routed database. The released RTL, bench, flow and layout
+stay as they are, and make rebuilds 1.1's database from them. The RTL
+change is a patch that make applies to a copy, and the layout change is a
+script that starts from 1.1's final database, which it first checks by a
+digest of its cells, places and wires.
+
+RTL delta
+~~~~~~~~~
+
+- The display timing settings gain a 3-bit field ``panel`` at their top
+  end, so the existing fields keep their bit positions and register names.
+  It travels with the timing: shadow register in ring, holding register of
+  the timing crossing (so it joins the qualified held bank), pix copy.
+- The shadow register file writes and reads the field at address 0x28, and
+  the ID constant becomes 0x47440002.
+- The timing generator loads the field into ``panel_levels`` at every frame
+  start, together with the timing copy. Unlike that copy, these three
+  registers take the asynchronous pix reset, so idle outputs show the reset
+  levels after a pix reset.
+- The panel output applies the levels by an XOR at the first stage of the
+  three-stage sideband delay. The levels change at the same clock edge as
+  the frame's first sync, so the pins change together three clocks later,
+  and the output registers and their 9.0 ns budget are untouched.
+
+This adds 12 registers (3 shadow, 3 holding, 3 pix copy, 3 levels) and
+changes the next-state function of 6 (read data bits 2:0 of the ring node,
+first sideband stage of hsync, vsync and enable). Synthesis of the patched
+copy gives 31,589 cells against 31,505, the difference being the new
+registers and a read multiplexer that synthesis rebuilds in another shape.
+
+Gate-level patch
+~~~~~~~~~~~~~~~~
+
+No tool computes a functional patch, and a resynthesized cone would copy
+the whole read multiplexer. The patch is therefore written by hand from the
+RTL delta, as a list of cells whose inputs are registers and nets of 1.1's
+netlist, found by instance name:
+
+- the three new shadow bits take ``write_data[2:0]`` under the same RTL
+  clock gate as their neighbours, with the address decode of 0x28, the
+  write strobe and the synchronous ring clear built on their D inputs (a
+  bank of 3 bits gets no leaf gate)
+- the read data registers' old D net is kept, and the new value is selected
+  ahead of the pin at addresses 0x28 and 0x00
+- the holding, pix copy and level registers join the leaf clock nets of
+  their bank's existing gate where a net has room, else an ungated leaf net
+  of their domain with an enable multiplexer built from that gate's enable
+- three XOR cells go ahead of the first sideband stage
+
+New registers are scan flops of the same kind as their neighbours, with
+their domain's reset, and carry the names that synthesis of the patched
+copy gives them. Every other new cell is named ``eco1_*``. The patch is
+proved by sign-off's equivalence check of the ECO's routed netlist against
+the patched copy's synthesized netlist, and by its rtl check against the
+patched RTL.
+
+Placement, clock tree and scan
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every start cell is fixed. A new cell is placed in free sites next to the
+pins that it connects to, and only filler cells make room. Each new
+register joins the nearest leaf clock net of its own domain and gate that
+has fewer than 8 sinks, so the fanout limit of 8 holds, and no tree cell is
+moved or resized. Each new register is stitched into its domain's chain
+(6 pix, 7 ring) right after its nearest chain neighbour, which lengthens
+chain 6 by 6 registers and chain 7 by 6.
+
+Repair and routing
+~~~~~~~~~~~~~~~~~~
+
+Setup, hold, slew, capacitance and fanout are repaired in func and shift
+at the slow and fast corners with 5% OCV, as in the release flow, with
+every net outside the patch held untouched. The new paths are short: ring
+and pix paths with 40 ns and 19.5 ns periods, and the crossing bits under
+the same max-delay bound as their bank. Hold is the likely repair, on scan
+paths between neighbours. Only the touched nets are routed again, then the
+fill and the GDS are redone.
+
+We expect about 12 registers, 25 to 35 logic cells and up to 20 hold
+buffers, under 70 cells in all, against the ECO's bounds of 200 added, 20
+removed and 500 nets rerouted.
