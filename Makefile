@@ -234,3 +234,4 @@ ci-layout:
 # PROJECT CHECKS
 include checks/checks.mk
 include tests/bench.mk
+include eco/eco.mk
