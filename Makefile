@@ -211,20 +211,25 @@ picture: $(FLOW_DIR)/abelia_gdc.gds flow/picture.py
 	  LAYER_PROPERTIES=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp klayout -zz -r flow/picture.py
 
 # LANDING CHECKS
-# Two independent halves run side by side, each step timed into $(CI_TIMES): lock, design, bench, mutants
-# and coverage by the sign-off command, and the flow through placement with its checks, equivalence of
-# the placed netlist and the early sign-off.
+# Three independent parts run side by side, each step timed into $(CI_TIMES): lock, design, bench, mutants
+# and coverage by the sign-off command, for release 1.1 and for the patched copies of the release 1.2
+# ECO, and the flow through placement with its checks, equivalence of the placed netlist and the early
+# sign-off.
 CI_DIR := build/signoff/ci
+CI_ECO_DIR := build/signoff/ci-eco1
 CI_TIMES := build/ci_times.txt
 timed = start=$$(date +%s); $(2); status=$$?; echo "$(1) $$(( $$(date +%s) - start )) s exit $$status" >> $(CI_TIMES); exit $$status
 
-.PHONY: ci-function ci-layout
+.PHONY: ci-function ci-function-eco ci-layout
 ci:
 	mkdir -p build && rm -f $(CI_TIMES)
-	$(MAKE) --no-print-directory -j2 ci-function ci-layout; status=$$?; cat $(CI_TIMES); exit $$status
+	$(MAKE) --no-print-directory -j3 ci-function ci-function-eco ci-layout; status=$$?; cat $(CI_TIMES); exit $$status
 
 ci-function:
 	@$(call timed,function,signoff run signoff/abelia_gdc.toml --only lock$(comma)design$(comma)bench$(comma)mutants$(comma)coverage --out $(CI_DIR))
+
+ci-function-eco:
+	@$(call timed,function-eco1,$(MAKE) --no-print-directory eco-sources && signoff run signoff/abelia_gdc_eco1.toml --only lock$(comma)design$(comma)bench$(comma)mutants$(comma)coverage --out $(CI_ECO_DIR))
 
 ci-layout:
 	@$(call timed,flow,$(MAKE) --no-print-directory ci-flow)

@@ -41,10 +41,15 @@ run_check = mkdir -p $(dir $(2)) && { timeout $(CHECK_TIMEOUT) $(3); } > $(2) 2>
 require = for file in $(2); do test -r "$$file" || { echo "$(1) FAIL cannot read $$file"; exit 1; }; done
 
 # SIGN-OFF
-# The command runs first on the finished layout, then every check below, even when the command fails,
-# so that each miss is seen.
-signoff: gds
-	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_DIR); status=$$?; $(MAKE) --no-print-directory -k checks || status=1; exit $$status
+# Release 1.1's layout and then the release 1.2 ECO on it, each by the command and then by every check
+# below. Every step runs even when one before it fails, so that each miss is seen.
+signoff: gds eco-gds
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_DIR) || status=1; \
+	$(MAKE) --no-print-directory -k checks || status=1; \
+	signoff run $(ECO_SIGNOFF_CONFIG) -D flow=$(FLOW_DIR) -D eco=$(ECO_DIR) || status=1; \
+	$(MAKE) --no-print-directory -k checks $(ECO_CHECKS) || status=1; \
+	exit $$status
 
 checks: check-clock-tree check-hold-buffers check-idle-power check-topmetal2 check-scan-shift check-reset-x \
   check-reset-tree
@@ -126,12 +131,13 @@ IDLE_RUN ?= +test=idle
 WORKLOAD_RUN ?= +test=workload
 IDLE_WINDOW ?= idle_start_ns idle_end_ns
 WORKLOAD_WINDOW ?= workload_start_ns workload_end_ns
-design_field = $(shell python3 -c 'import json, sys; d = json.load(open("design.json")); $(1)' 2>/dev/null)
+DESIGN_JSON ?= design.json
+design_field = $(shell python3 -c 'import json, sys; d = json.load(open("$(DESIGN_JSON)")); $(1)' 2>/dev/null)
 BENCH_TOP = $(call design_field,print((d.get("bench") or {}).get("top") or ""))
 BENCH_FILES = $(call design_field,print(" ".join((d.get("bench") or {}).get("files") or [])))
 BENCH_DIRS = $(call design_field,print(" ".join("+incdir+" + i for i in (d.get("bench") or {}).get("inc") or [])))
 CORE_PERIOD = $(call design_field,print(d["clocks"][0]["period_ns"]))
-RTL_PACKAGES = $(filter %_pkg.sv,$(RTL_FILES))
+RTL_PACKAGES = $(filter %_pkg.sv,$(call design_field,print(" ".join(d["files"]))))
 BENCH_SOURCES = $(BENCH_DIRS) $(RTL_PACKAGES) $(BENCH_FILES) $(FINAL_NETLIST) $(LIBERTY_MODELS) $(MACRO_MODELS) \
   checks/power/trace_dump.sv
 
@@ -145,7 +151,7 @@ define power_run
 endef
 
 check-idle-power: $(CHECK_DIR)/models/cells.v
-	@test -n "$(BENCH_TOP)" || { echo "IDLE_POWER FAIL design.json names no bench"; exit 1; }
+	@test -n "$(BENCH_TOP)" || { echo "IDLE_POWER FAIL $(DESIGN_JSON) names no bench"; exit 1; }
 	@$(call require,IDLE_POWER,$(FINAL_NETLIST) $(FINAL_DEF) $(FINAL_SPEF_TYPICAL) $(BENCH_FILES))
 	$(call power_run,idle,$(IDLE_RUN),$(IDLE_WINDOW))
 	$(call power_run,workload,$(WORKLOAD_RUN),$(WORKLOAD_WINDOW))

@@ -48,3 +48,16 @@ $(ECO_SYNTH_DIR)/synth.v: $(ECO_SYNTH_DIR)/synth.stamp
 	cat $(ECO_SYNTH_DIR)/synth_units.txt
 
 eco-synth: $(ECO_SYNTH_DIR)/synth.v
+
+# PROJECT CHECKS OF THE ECO LAYOUT
+# The checks of checks/checks.mk, pointed at the ECO's layout and the patched bench.
+ECO_SIGNOFF_CONFIG := signoff/abelia_gdc_eco1.toml
+ECO_LAYOUT := $(ECO_DIR)/layout
+ECO_CHECKS = CHECK_DIR=build/checks/eco1 DESIGN_JSON=$(ECO_DESIGN) FINAL_DEF=$(ECO_LAYOUT)/fill.def \
+  FINAL_GDS=$(ECO_LAYOUT)/abelia_gdc.gds FINAL_NETLIST=$(ECO_LAYOUT)/fill.v \
+  FINAL_SPEF_SLOW=$(ECO_LAYOUT)/fill_slow.spef FINAL_SPEF_FAST=$(ECO_LAYOUT)/fill_fast.spef \
+  FINAL_SPEF_TYPICAL=$(ECO_LAYOUT)/fill_typical.spef HOLD_LOGS="$(HOLD_LOGS) $(ECO_HOLD_LOGS)"
+
+.PHONY: eco-checks
+eco-checks: eco-gds
+	$(MAKE) --no-print-directory -k checks $(ECO_CHECKS)
