@@ -13,6 +13,11 @@ plan as written, and the design was built with its fix from the start.
 Rows G1 to G4 come from a review of the plan's changes for release 1.1 (leaf
 clock gates, the reset bypass added in layout, reset trees), which worked
 the cases through the first layout of that release (run gating-1).
+Rows E1 to E7 come from a review of the release 1.2 ECO (the plan's
+section Release 1.2 ECO and the interface note's Panel levels), which
+worked its cases through the plan and a simulation of the patched RTL
+units: a COMMIT mid-frame and in standby, a pix reset with levels set, a
+ring reset during a transfer, scan through the new flops, and hold at them.
 
 A serious fault breaks a function or a target. A minor one leaves a margin or
 a statement wrong. Bench runs are named test=NAME.
@@ -253,3 +258,72 @@ a statement wrong. Bench runs are named test=NAME.
      - The synthesis script gives the tree behind a leaf gate as 381 ps,
        the median of clock-1, and both notes were corrected.
      - the closing run's synthesis (668 gates)
+   * - E1
+     - The ECO had no test of the new behaviour. Equivalence proves the
+       gates equal to the patched RTL, not the RTL to the interface note,
+       and the released bench neither models PANEL_CTRL nor would see an
+       XOR removed.
+     - serious
+     - A bench and model patch for release 1.2 checks each level bit at
+       the pins, a mid-frame COMMIT taking effect at the frame start with
+       no short pulse, idle levels in standby and after a pix reset, the
+       read-back and the ID. Mutants and coverage run on the patched copy.
+     - the patched bench in sign-off of abelia_gdc-eco1 (bench, mutants,
+       coverage) in CI and in the closing run
+   * - E2
+     - The plan gave no reset or scan-enable net for the new flops. A
+       RESET_B taken from the synchronizer's output ahead of the scan
+       bypass would clear the new flops during shift and break chains 6
+       and 7, and equivalence, which compares functional mode only, would
+       still pass.
+     - serious
+     - RESET_B goes on a leaf of the placed reset tree below the bypass
+       next to a neighbour of the same bank, SCE on a leaf of the scan_en
+       tree, and the project's scan-shift and reset checks run on the
+       ECO's netlist.
+     - the scan-shift, reset X and reset-tree checks of abelia_gdc-eco1 in
+       the closing run
+   * - E3
+     - The plan gave every new flop its own domain's reset. The holding
+       bits must take the pix reset seen in ring: with the ring reset, a
+       ring reset during a transfer would clear them before pix takes them,
+       and pix would apply the new timing with levels 0.
+     - minor
+     - The plan names the reset of each set: shadow bits none (synchronous
+       clear), holding bits the pix reset seen in ring, pix copy and level
+       bits the pix reset.
+     - sign-off's equiv check of abelia_gdc-eco1 (resets compared)
+   * - E4
+     - An ungated pix leaf was allowed for the pix copy bits, which also
+       fits a leaf below the pix root gate. In standby that gate is
+       closed, so a COMMIT would load the timing but miss the levels, and
+       the first frame after standby would start with the old levels.
+     - minor
+     - The pix copy bits are clocked below their bank's gate on the
+       ungated pix branch.
+     - sign-off's equiv check of abelia_gdc-eco1 (clock gates proved as
+       enables); the patched bench's standby check
+   * - E5
+     - The plan counted 12 new registers, but the frame-start timing copy
+       also widens by three bits.
+     - minor
+     - Nothing reads those bits and synthesis removes them; the patched
+       copy's netlist has exactly 12 new registers, as the plan now says.
+     - make eco-synth (31,589 cells, 12 new registers)
+   * - E6
+     - The interface note said only that a COMMIT takes effect at the next
+       frame start, but the transfer passes a synchronizer, so a COMMIT
+       100 to 150 ns before a frame start applies a frame later, and a
+       test could not tell which outcome is right.
+     - minor
+     - The note gives the window in pix clock edges after the ring edge
+       that sends the transfer: old levels up to edge 7, new from edge 9,
+       edge 8 either way.
+     - the interface note's Panel levels section
+   * - E7
+     - The plan and the note said the pins change three pix clocks after
+       the levels, which is four (three delay stages and the output
+       register).
+     - minor
+     - Both say four.
+     - the patched bench's check of the change at the frame start

@@ -580,8 +580,16 @@ frame start, the first pixel clock of the first line of the vertical sync.
 All pulses of one frame therefore have the same levels, and a change never
 shortens, splits or adds a pulse within a frame. The levels are applied
 ahead of the output registers, so every panel output still comes straight
-from a register on pix, three pixel clocks after the timing generator's
+from a register on pix, four pixel clocks after the timing generator's
 state, as before.
+
+The transfer to pix passes a synchronizer, so a COMMIT shortly before a
+frame start can apply to that frame or to the next one. Counted in rising
+``pix_clk`` edges after the ring clock edge that sends the transfer (the
+edge after the one that applies the COMMIT, when no earlier transfer is
+waiting), a frame whose first ``lcd_vsync`` assertion comes at edge 7 or
+earlier still has the old timing and levels, and one at edge 9 or later has
+the new ones. Edge 8 can go either way.
 
 A pin whose level is inverted changes for the first time at that frame
 start. When its new active level equals its old idle level (a sync that

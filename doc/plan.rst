@@ -764,10 +764,13 @@ RTL delta
   levels after a pix reset.
 - The panel output applies the levels by an XOR at the first stage of the
   three-stage sideband delay. The levels change at the same clock edge as
-  the frame's first sync, so the pins change together three clocks later,
-  and the output registers and their 9.0 ns budget are untouched.
+  the frame's first sync, so the pins change together four clocks later
+  (three delay stages and the output register), and the output registers
+  and their 9.0 ns budget are untouched.
 
-This adds 12 registers (3 shadow, 3 holding, 3 pix copy, 3 levels) and
+The frame-start copy of the timing also widens by the three bits, but
+nothing reads them and synthesis removes them. This adds 12 registers (3
+shadow, 3 holding, 3 pix copy, 3 levels) and
 changes the next-state function of 6 (read data bits 2:0 of the ring node,
 first sideband stage of hsync, vsync and enable). Synthesis of the patched
 copy gives 31,589 cells against 31,505, the difference being the new
@@ -792,12 +795,28 @@ netlist, found by instance name:
   of their domain with an enable multiplexer built from that gate's enable
 - three XOR cells go ahead of the first sideband stage
 
-New registers are scan flops of the same kind as their neighbours, with
-their domain's reset, and carry the names that synthesis of the patched
-copy gives them. Every other new cell is named ``eco1_*``. The patch is
+New registers are scan flops of the same kind as their neighbours and
+carry the names that synthesis of the patched copy gives them. Their
+resets are those of their bank:
+
+- shadow bits: no asynchronous reset (RESET_B tied high as in their
+  neighbours), only the synchronous ring clear on D
+- holding bits: the pix reset seen in ring, so a ring reset can't tear a
+  transfer in flight
+- pix copy and level bits: the pix reset
+
+RESET_B goes on a leaf net of the placed reset tree below the reset
+synchronizer's scan bypass, next to a neighbour of the same bank, so the
+new flops are never cleared during shift. SCE goes on a leaf net of the
+scan_en tree. The pix copy bits are clocked from the ungated pix branch
+(below the gate of their bank, whose enable is the transfer's take), never
+from a leaf below the pix root gate, which is closed in standby and would
+let a COMMIT in standby miss them. Every other new cell is named ``eco1_*``. The patch is
 proved by sign-off's equivalence check of the ECO's routed netlist against
 the patched copy's synthesized netlist, and by its rtl check against the
-patched RTL.
+patched RTL. Both compare functional mode only, so scan and reset
+connections are checked by the project's scan-shift and reset checks on
+the ECO's netlist, and the behaviour by the patched bench.
 
 Placement, clock tree and scan
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -815,7 +834,8 @@ Repair and routing
 
 Setup, hold, slew, capacitance and fanout are repaired in func and shift
 at the slow and fast corners with 5% OCV, as in the release flow, with
-every net outside the patch held untouched. The new paths are short: ring
+every net outside the patch held untouched. Clock and reset tree nets that
+new flops join are not buffered or resized. The new paths are short: ring
 and pix paths with 40 ns and 19.5 ns periods, and the crossing bits under
 the same max-delay bound as their bank. Hold is the likely repair, on scan
 paths between neighbours. Only the touched nets are routed again, then the
