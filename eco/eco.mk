@@ -48,3 +48,20 @@ $(ECO_SYNTH_DIR)/synth.v: $(ECO_SYNTH_DIR)/synth.stamp
 	cat $(ECO_SYNTH_DIR)/synth_units.txt
 
 eco-synth: $(ECO_SYNTH_DIR)/synth.v
+
+# HOLD CHECKS PROOF
+# The assertions of the patched pixel processor, proved by k-induction from reset with Yosys and SBY. A run
+# that finds no assertion fails, since the proof would then hold for nothing.
+ECO_PROOF_DIR := $(ECO_DIR)/hold_proof
+
+.PHONY: eco-hold-proof
+
+eco-hold-proof: $(ECO_DESIGN)
+	rm -rf $(ECO_PROOF_DIR) && mkdir -p $(ECO_PROOF_DIR)
+	printf '%s\n' '[options]' 'mode prove' 'depth 4' '[engines]' 'smtbmc yices' '[script]' \
+	  'read_slang $(abspath $(ECO_RTL_FILES) eco/hold_proof.sv) --top hold_proof' \
+	  'hierarchy -top hold_proof' 'flatten' 'prep -top hold_proof' 'async2sync' > $(ECO_PROOF_DIR)/hold.sby
+	cd $(ECO_PROOF_DIR) && sby -f hold.sby > hold.log 2>&1; status=$$?; \
+	  checks=$$(grep -c 'yosys-smt2-assert' hold/model/design_smt2.smt2 2>/dev/null); \
+	  echo "HOLD PROOF $${checks:-0} assertions"; grep -h 'DONE' hold.log; \
+	  [ "$${checks:-0}" -gt 0 ] && exit $$status; exit 1
