@@ -230,6 +230,7 @@ ci-function:
 
 ci-function-eco:
 	@$(call timed,function-eco1,$(MAKE) --no-print-directory eco-sources && signoff run signoff/abelia_gdc_eco1.toml --only lock$(comma)design$(comma)bench$(comma)mutants$(comma)coverage --out $(CI_ECO_DIR))
+	@$(call timed,assertion-proof,$(MAKE) --no-print-directory eco-hold-proof)
 
 ci-layout:
 	@$(call timed,flow,$(MAKE) --no-print-directory ci-flow)
