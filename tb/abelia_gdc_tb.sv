@@ -15,10 +15,12 @@ module abelia_gdc_tb;
   logic ring_clk = 0;
   logic scan_clk = 0;
 
+  // One run slows the core clock for a while, so the generator takes its period from the bench signals.
   initial begin
     if (!$value$plusargs("period_ns=%f", core_period))
       core_period = 8.51;
-    forever #(core_period / 2) core_clk = ~core_clk;
+    signals.core_period = core_period;
+    forever #(signals.core_period / 2) core_clk = ~core_clk;
   end
 
   initial begin

@@ -11,4 +11,5 @@ interface bench_signals (
   logic [15:0] ring_out_data;
   logic        ring_out_valid;
   logic        lcd_de;
+  real         core_period;       // core clock period in ns, set by the bench
 endinterface

@@ -471,6 +471,75 @@
                               rate), rate >= 1.8);
         void'(board.check_surface("unthrottled blend", TARGET_AREA + 32 * STRIDE, STRIDE, 256, 32));
       end
+
+      slow_core_commits();
+    endtask
+
+    // COMMITS WITH A SLOW CORE
+    // With the core clock slower than three ring cycles, a status snapshot taken before the first of
+    // two back-to-back commits landed can reach the ring after the second is acknowledged, with a
+    // token that matches again. Once STATUS.busy reads 0 after the last commit, it must stay 0 and
+    // the list head must be at the tail.
+    task slow_core_commits();
+      real saved_period = pins.core_period;
+      int first;
+      int last;
+      int first_tail;
+      int reads = 0;
+      int idle_reads = 0;
+      bit busy_seen;
+      bit [31:0] status;
+      bit [31:0] head;
+
+      axi.configure(100, 3, 8, 0, 0);
+      wait_idle(20000, "before the slow core commits");
+      @(posedge pins.core_clk);
+      pins.core_period = 250.0;
+      for (int trial = 0; trial < 4; trial++) begin
+        for (int i = 0; i < 3; i++) begin
+          list_put(command_color(255, 16'($urandom)));
+          list_put(command_rect(16 * i, 40 + 2 * trial, 12, 2));
+        end
+        list_pad();
+        first_tail = list_tail;
+        for (int i = 0; i < 3; i++) begin
+          list_put(command_color(255, 16'($urandom)));
+          list_put(command_rect(16 * i + 60, 40 + 2 * trial, 12, 2));
+        end
+        list_pad();
+        ring.idle(trial);
+        ring.send('{ring.header(1, NODE_ID, REG_LIST_TAIL), 16'(first_tail >> 16), 16'(first_tail)}, 1, first, last);
+        ring.send('{ring.header(1, NODE_ID, REG_COMMIT), 16'h0, 16'h0}, 1, first, last);
+        ring.send('{ring.header(1, NODE_ID, REG_LIST_TAIL), 16'(list_tail >> 16), 16'(list_tail)}, 1, first, last);
+        ring.send('{ring.header(1, NODE_ID, REG_COMMIT), 16'h0, 16'h0}, 1, first, last);
+        ring.wait_tag(last);
+        shadow[REG_LIST_TAIL] = list_tail;
+        commit_to_board($realtime, $sformatf("slow core commits %0d", trial));
+        busy_seen = 0;
+        idle_reads = 0;
+        while (idle_reads < 40 && reads < 4000) begin
+          read_register(REG_STATUS, status);
+          reads++;
+          if (status[0]) begin
+            expect_true($sformatf("STATUS.busy read 1 after it read 0, slow core trial %0d", trial), idle_reads == 0);
+            busy_seen = 1;
+          end
+          else begin
+            if (idle_reads == 0) begin
+              read_register(REG_LIST_HEAD, head);
+              expect_equal($sformatf("LIST_HEAD when STATUS.busy first read 0, slow core trial %0d", trial),
+                           head, list_tail);
+            end
+            idle_reads++;
+          end
+        end
+        expect_true($sformatf("STATUS.busy read 1 and then 0 after the slow core commits %0d", trial),
+                    busy_seen && idle_reads >= 40);
+      end
+      @(posedge pins.core_clk);
+      pins.core_period = saved_period;
+      wait_core(20);
+      void'(board.check_surface("slow core commits", TARGET_AREA, STRIDE, 140, 48));
     endtask
 
     // AXI ERRORS
