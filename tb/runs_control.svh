@@ -479,15 +479,15 @@
     // With the core clock slower than three ring cycles, a status snapshot taken before the first of
     // two back-to-back commits landed can reach the ring after the second is acknowledged, with a
     // token that matches again. Once STATUS.busy reads 0 after the last commit, it must stay 0 and
-    // the list head must be at the tail.
+    // the list head must be at the tail. The pair is sent at a random ring phase each time.
     task slow_core_commits();
       real saved_period = pins.core_period;
       int first;
       int last;
       int first_tail;
-      int reads = 0;
-      int idle_reads = 0;
+      int idle_reads;
       bit busy_seen;
+      bit busy_again;
       bit [31:0] status;
       bit [31:0] head;
 
@@ -495,19 +495,15 @@
       wait_idle(20000, "before the slow core commits");
       @(posedge pins.core_clk);
       pins.core_period = 250.0;
-      for (int trial = 0; trial < 4; trial++) begin
-        for (int i = 0; i < 3; i++) begin
-          list_put(command_color(255, 16'($urandom)));
-          list_put(command_rect(16 * i, 40 + 2 * trial, 12, 2));
-        end
+      for (int trial = 0; trial < 24; trial++) begin
+        list_put(command_color(255, 16'($urandom)));
+        list_put(command_rect(4 * trial, 40, 3, 1));
         list_pad();
         first_tail = list_tail;
-        for (int i = 0; i < 3; i++) begin
-          list_put(command_color(255, 16'($urandom)));
-          list_put(command_rect(16 * i + 60, 40 + 2 * trial, 12, 2));
-        end
+        list_put(command_color(255, 16'($urandom)));
+        list_put(command_rect(4 * trial, 41, 3, 1));
         list_pad();
-        ring.idle(trial);
+        ring.idle($urandom_range(0, 40));
         ring.send('{ring.header(1, NODE_ID, REG_LIST_TAIL), 16'(first_tail >> 16), 16'(first_tail)}, 1, first, last);
         ring.send('{ring.header(1, NODE_ID, REG_COMMIT), 16'h0, 16'h0}, 1, first, last);
         ring.send('{ring.header(1, NODE_ID, REG_LIST_TAIL), 16'(list_tail >> 16), 16'(list_tail)}, 1, first, last);
@@ -516,12 +512,12 @@
         shadow[REG_LIST_TAIL] = list_tail;
         commit_to_board($realtime, $sformatf("slow core commits %0d", trial));
         busy_seen = 0;
+        busy_again = 0;
         idle_reads = 0;
-        while (idle_reads < 40 && reads < 4000) begin
+        for (int reads = 0; idle_reads < 8 && reads < 400; reads++) begin
           read_register(REG_STATUS, status);
-          reads++;
           if (status[0]) begin
-            expect_true($sformatf("STATUS.busy read 1 after it read 0, slow core trial %0d", trial), idle_reads == 0);
+            busy_again |= idle_reads > 0;
             busy_seen = 1;
           end
           else begin
@@ -534,12 +530,13 @@
           end
         end
         expect_true($sformatf("STATUS.busy read 1 and then 0 after the slow core commits %0d", trial),
-                    busy_seen && idle_reads >= 40);
+                    busy_seen && idle_reads >= 8);
+        expect_true($sformatf("STATUS.busy read 1 after it read 0, slow core trial %0d", trial), !busy_again);
       end
       @(posedge pins.core_clk);
       pins.core_period = saved_period;
       wait_core(20);
-      void'(board.check_surface("slow core commits", TARGET_AREA, STRIDE, 140, 48));
+      void'(board.check_surface("slow core commits", TARGET_AREA, STRIDE, 100, 44));
     endtask
 
     // AXI ERRORS
