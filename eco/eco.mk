@@ -48,3 +48,21 @@ $(ECO_SYNTH_DIR)/synth.v: $(ECO_SYNTH_DIR)/synth.stamp
 	cat $(ECO_SYNTH_DIR)/synth_units.txt
 
 eco-synth: $(ECO_SYNTH_DIR)/synth.v
+
+# BENCH OF THE PATCHED SOURCES
+# Every run of the patched design description, built as the release bench is. The file lists are read
+# when the recipe runs, after the description has been written.
+ECO_BENCH_DIR := $(ECO_DIR)/bench
+eco_field = $(shell python3 -c 'import json; d = json.load(open("$(ECO_DESIGN)")); print($(1))')
+
+.PHONY: eco-bench
+
+$(ECO_BENCH_DIR)/obj/Vbench: $(ECO_DESIGN)
+	$(call bench_build,$(ECO_BENCH_DIR),$(call eco_field,d["bench"]["top"]),\
+	  $(addprefix -I,$(call eco_field," ".join(d["bench"]["inc"]))),\
+	  $(call eco_field," ".join(d["files"])) $(TB_MODELS) $(call eco_field," ".join(d["bench"]["files"])))
+
+eco-bench: $(ECO_BENCH_DIR)/obj/Vbench
+	python3 -c 'import json; print("\n".join(json.load(open("$(ECO_DESIGN)"))["bench"]["plusargs"]))' \
+	  > $(ECO_BENCH_DIR)/runs.txt
+	sh tests/run_bench.sh $(ECO_BENCH_DIR)/logs $(TB_PERIOD) $(ECO_BENCH_DIR)/runs.txt $(ECO_BENCH_DIR)/obj/Vbench

@@ -16,6 +16,11 @@ TB_PERIOD := $(call tb_field,d["clocks"][0]["period_ns"])
 
 include tools/bench.mk
 
+# Verilator build of a bench. Arguments: the build folder, the bench top, include flags, and the files.
+bench_build = mkdir -p $(1) && verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+  -Wno-SPECIFYIGN -DFUNCTIONAL -j $(THREADS) --top-module $(2) $(3) --Mdir $(1)/obj -o Vbench $(4) \
+  > $(1)/build.log 2>&1 || { tail -20 $(1)/build.log; exit 1; }
+
 .PHONY: bench bench-four-state
 
 $(TB_DIR)/runs.txt: design.json
@@ -27,10 +32,7 @@ $(TB_DIR)/files.f: design.json
 	printf '%s\n' $(RTL_FILES) $(TB_MODELS) $(TB_FILES) > $@
 
 $(TB_DIR)/obj/Vbench: $(RTL_FILES) $(TB_FILES) $(wildcard tb/*.svh) design.json
-	mkdir -p $(TB_DIR)
-	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
-	  -DFUNCTIONAL -j $(THREADS) --top-module $(TB_TOP) $(TB_INC) --Mdir $(TB_DIR)/obj -o Vbench \
-	  $(RTL_FILES) $(TB_MODELS) $(TB_FILES) > $(TB_DIR)/build.log 2>&1 || { tail -20 $(TB_DIR)/build.log; exit 1; }
+	$(call bench_build,$(TB_DIR),$(TB_TOP),$(TB_INC),$(RTL_FILES) $(TB_MODELS) $(TB_FILES))
 
 bench: $(TB_DIR)/obj/Vbench $(TB_DIR)/runs.txt
 	sh tests/run_bench.sh $(TB_DIR)/logs $(TB_PERIOD) $(TB_DIR)/runs.txt $(TB_DIR)/obj/Vbench
