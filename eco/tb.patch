@@ -107,7 +107,7 @@
        write_register(REG_LIST_BASE, saved[REG_LIST_BASE]);
        write_register(REG_LIST_SIZE, saved[REG_LIST_SIZE]);
        write_register(REG_LIST_TAIL, saved[REG_LIST_TAIL]);
-@@ -295,6 +298,36 @@
+@@ -295,6 +298,35 @@
        fail($sformatf("%s: no frame was shown after %0.1f ns", what, at));
      endtask
  
@@ -129,22 +129,21 @@
 +    // The frame that started nearest a time was shown whole, with the given levels.
 +    task expect_frame_levels(realtime start, logic [2:0] levels, string what);
 +      frame_record_t f;
-+      bit found = 0;
++      string seen = "not found";
 +      foreach (board.shown[i])
 +        if (board.shown[i].start > start - PIX_PERIOD && board.shown[i].start < start + PIX_PERIOD) begin
 +          f = board.shown[i];
-+          found = 1;
++          seen = $sformatf("shown with levels %0d, %0d active lines%s", f.levels, f.lines,
++                           f.failed ? " and a fault" : "");
 +        end
-+      expect_true($sformatf("%s: frame from %0.1f ns %s with levels %0d, %0d active lines%s, expected levels %0d",
-+                            what, start, found ? "shown" : "not found", f.levels, f.lines, f.failed ? " and a fault" : "",
-+                            levels),
-+                  found && f.levels == levels && !f.failed && f.lines > 0);
++      expect_true($sformatf("%s: frame from %0.1f ns %s, expected levels %0d", what, start, seen, levels),
++                  seen != "not found" && f.levels == levels && !f.failed && f.lines > 0);
 +    endtask
 +
      task wait_panel_idle(realtime timeout);
        realtime limit = $realtime + timeout;
        while (panel.idle_since < 0 && $realtime < limit)
-@@ -343,6 +376,7 @@
+@@ -343,6 +375,7 @@
          "workload": watchdog = 3.0e6;
          "reset_lines": watchdog = 10.0e6;
          "reset_commit": watchdog = 8.0e6;
@@ -359,25 +358,26 @@
  endmodule
 --- a/tb/runs_control.svh
 +++ b/tb/runs_control.svh
-@@ -14,6 +14,8 @@
+@@ -14,6 +14,7 @@
        int first;
        int last;
  
-+      // The reset is kept off the ring edges, which the write leaves the task aligned to.
 +      write_register(MODEL_PANEL_CTRL, 32'd5);
        fork
          begin
            int traffic_first;
-@@ -26,7 +28,7 @@
+@@ -26,7 +27,9 @@
            end
          end
        join_none
 -      #($urandom_range(50, 400));
++
++      // The write leaves the task on a ring edge, and the reset is kept off the edges.
 +      #($urandom_range(50, 400) + 0.3);
        resets.assert_reset(0, 0, 1);
        #(200 + $urandom_range(0, 100));
        @(posedge pins.ring_clk);
-@@ -49,6 +51,7 @@
+@@ -49,6 +52,7 @@
        expect_register(REG_LAYER3_STRIDE, 0, '1, " (decoy header in a data word)");
        expect_register(REG_LAYER3_BASE, after, '1, " (first frame after an idle cycle)");
        expect_register(REG_CONTROL, 1, '1, " after ring reset");
@@ -385,7 +385,7 @@
      endtask
  
      task run_ring();
-@@ -61,7 +64,7 @@
+@@ -61,7 +65,7 @@
        int line;
  
        // reset values
@@ -394,7 +394,7 @@
        expect_register(REG_CONTROL, 1);
        expect_register(REG_COMMIT, 0);
        expect_register(REG_LIST_HEAD, 0);
-@@ -81,6 +84,7 @@
+@@ -81,6 +85,7 @@
        expect_register(REG_V_BACK, 20);
        expect_register(REG_V_ACTIVE, 600);
        expect_register(REG_V_FRONT, 12);
@@ -402,7 +402,7 @@
        wait_core(100);
        read_status(busy, vblank, standby, line);
        expect_equal("STATUS.busy after reset", busy, 0);
-@@ -103,6 +107,10 @@
+@@ -103,6 +108,10 @@
          write_register(a, 32'hFFFF_FFFF);
          expect_register(a, 32'h0000_03FF);
        end
@@ -413,7 +413,7 @@
        write_register(REG_CONTROL, 32'hFFFF_FFFF);
        expect_register(REG_CONTROL, 1);
        write_register(REG_LIST_BASE, 32'h00AB_CD40);
-@@ -110,7 +118,7 @@
+@@ -110,7 +119,7 @@
        write_register(REG_LIST_SIZE, 32'h0001_2340);
        expect_register(REG_LIST_SIZE, 32'h0001_2340);
        write_register(REG_ID, 0);
@@ -422,7 +422,7 @@
        write_register(REG_STATUS, 32'hFFFF_FFFF);
        read_status(busy, vblank, standby, line);
        expect_equal("STATUS.busy after a write to STATUS", busy, 0);
-@@ -190,12 +198,12 @@
+@@ -190,12 +199,12 @@
          ring.wait_tag(ring.tag_count);
          shadow_reset();
          expect_register(REG_LAYER3_STRIDE, 0, '1, " after back-to-back frames across a ring reset");
@@ -437,7 +437,7 @@
                                     v_sync: 10'd2, v_back: 10'd3, v_active: 10'd520, v_front: 10'd7};
          bit [9:0] ones = 0;
          bit [9:0] zeros = 0;
-@@ -404,7 +412,7 @@
+@@ -404,7 +413,7 @@
  
        // frame-start flag cleared around its event
        begin
@@ -744,7 +744,7 @@
 +
 +      // Every pulse has both edges at the pins, except a first pulse whose active level is the idle
 +      // level before the frame, and lcd_de changes once at the frame start when its idle level does.
-+      if (complete && !frame_failed && !(at >= cut_from && at <= cut_to + 3 * margin)) begin
++      if (complete && !(at >= cut_from && at <= cut_to + 3 * margin)) begin
 +        int expected[3];
 +        expected[0] = 2 * frame_lines(done) - int'(frame_levels[0] != levels_before[0]);
 +        expected[1] = 2 - int'(frame_levels[1] != levels_before[1]);
