@@ -151,7 +151,11 @@ Results
 
 Closing-2 had 27 of 30 and 15 of 20. The ECO run passed all five checks. None of the 50 mutants that
 the default seed draws for the patched RTL falls in the lines that the RTL patch adds, and the same
-seven survive. The
+seven survive. We drew twice more for the patched RTL (``--only mutants --seed 2`` and ``--seed 3``,
+``build/signoff/eco_mutants_seed2`` and ``eco_mutants_seed3``). Seed 2 (27 of 30, 14 of 20) drew one mutant
+in those lines (hsync inverted ahead of its level in ``panel_output.sv``), which test=errors caught.
+Seed 3 (25 of 30, 15 of 20) missed the bar over all modules, by survivors elsewhere in the design that
+the default draw does not reach. The
 sign-off's bench check took 32 s for the patched bench, 24.5 s of it in simulation. ``make bench`` took
 28.5 s over its 12 runs and ``make eco-bench`` 30.1 s, on a machine shared with a sign-off run.
 
