@@ -157,7 +157,9 @@ in those lines (hsync inverted ahead of its level in ``panel_output.sv``), which
 Seed 3 (25 of 30, 15 of 20) missed the bar over all modules, by survivors elsewhere in the design that
 the default draw does not reach. The
 sign-off's bench check took 32 s for the patched bench, 24.5 s of it in simulation. ``make bench`` took
-28.5 s over its 12 runs and ``make eco-bench`` 30.1 s, on a machine shared with a sign-off run.
+28.5 s over its 12 runs and ``make eco-bench`` 30.1 s, on a machine shared with a sign-off run. Both
+benches also passed every run in the four-state simulator (``make bench-four-state`` for the release,
+and the same command on the patched file list), and the random-start runs of the release passed.
 
 Open
 ----
