@@ -48,3 +48,29 @@ $(ECO_SYNTH_DIR)/synth.v: $(ECO_SYNTH_DIR)/synth.stamp
 	cat $(ECO_SYNTH_DIR)/synth_units.txt
 
 eco-synth: $(ECO_SYNTH_DIR)/synth.v
+
+# GATE-LEVEL PATCH ON THE RELEASED LAYOUT
+# flow/eco1.tcl reads release 1.1's routed database from FLOW_DIR, checks it against eco/start.digest,
+# applies the patch and writes the layout under the base flow's names. It is redone when its script, the
+# start's stamp or the settings that it reads change.
+ECO_LAYOUT_DIR := $(ECO_DIR)/layout
+
+.PHONY: eco-start eco-layout eco-gds
+
+eco-start: $(FLOW_DIR)/fill.odb
+	python3 eco/start_digest.py $(FLOW_DIR)/fill.def --expect eco/start.digest
+
+$(ECO_LAYOUT_DIR)/eco1.stamp: $(FLOW_DIR)/fill.stamp FORCE
+	@$(call stamp,$@,flow/eco1.tcl eco/start_digest.py eco/start.digest $(FLOW_COMMON) $(FLOW_DIR)/fill.stamp,LIBRARIES PLACEMENT TIMING_REPAIR ROUTING ECO)
+
+$(ECO_LAYOUT_DIR)/fill.odb: $(ECO_LAYOUT_DIR)/eco1.stamp $(FLOW_DIR)/fill.odb
+	ECO_LAYOUT_DIR=$(ECO_LAYOUT_DIR) $(call place_and_route,flow/eco1.tcl,$(ECO_LAYOUT_DIR)/eco1.log) > /dev/null 2>&1 \
+	  || { tail -20 $(ECO_LAYOUT_DIR)/eco1.log; exit 1; }
+	@grep -h '^ECO' $(ECO_LAYOUT_DIR)/eco1.log
+
+$(ECO_LAYOUT_DIR)/abelia_gdc.gds: $(ECO_LAYOUT_DIR)/fill.odb flow/gds.py
+	$(PYTHON_EXE) flow/gds.py $(ECO_LAYOUT_DIR)/fill.def $@ > $(ECO_LAYOUT_DIR)/gds.log 2>&1 \
+	  || { tail -20 $(ECO_LAYOUT_DIR)/gds.log; exit 1; }
+
+eco-layout: $(ECO_LAYOUT_DIR)/fill.odb
+eco-gds: $(ECO_LAYOUT_DIR)/abelia_gdc.gds
