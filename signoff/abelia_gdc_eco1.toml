@@ -19,10 +19,23 @@ gds = "$eco/layout/abelia_gdc.gds"
 # RELEASE 1.2 ECO
 # Everything that the chip owner has placed around the block stays as released in 1.1.
 [frozen]
-start = "$flow/fill.odb"
+start = "$flow/fill.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["eco1_*"]
-reason = "the ECO adds its own cells, named eco1_*, and new registers that join leaf nets of the clock tree"
+except = [
+  "u_display.u_timing.panel_levels[0]$_DFFE_PN0P_",
+  "u_display.u_timing.panel_levels[1]$_DFFE_PN0P_",
+  "u_display.u_timing.panel_levels[2]$_DFFE_PN0P_",
+  "u_registers.u_shadow.timing_shadow[84]$_SDFFE_PP0P_",
+  "u_registers.u_shadow.timing_shadow[85]$_SDFFE_PP0P_",
+  "u_registers.u_shadow.timing_shadow[86]$_SDFFE_PP0P_",
+  "u_registers.u_timing.timing_hold[84]$_DFFE_PN0P_",
+  "u_registers.u_timing.timing_hold[85]$_DFFE_PN0P_",
+  "u_registers.u_timing.timing_hold[86]$_DFFE_PN0P_",
+  "u_registers.u_timing.timing_settings[84]$_DFFE_PN0P_",
+  "u_registers.u_timing.timing_settings[85]$_DFFE_PN0P_",
+  "u_registers.u_timing.timing_settings[86]$_DFFE_PN0P_",
+]
+reason = "the twelve PANEL_CTRL registers of release 1.2 are new sinks on leaf nets of the clock tree, whose cells, places and other sinks stay as released"
 
 [[goal]]
 figure = "cells_added"
