@@ -181,14 +181,11 @@ proc cell_kinds {insts} {
 }
 
 # CHANGED REGISTERS
-set changed_flops {}
-foreach name {u_registers.u_node.read_low u_display.u_panel.hsync_delay u_display.u_panel.vsync_delay
-               u_display.u_panel.enable_delay} {
-  foreach bit [expr {[string match *read_low $name] ? {0 1 2} : {1}}] {
-    lappend changed_flops [flop "$name\[$bit\]"]
-  }
+set changed_d {}
+foreach name {u_registers.u_node.read_low[0] u_registers.u_node.read_low[1] u_registers.u_node.read_low[2]
+              u_display.u_panel.hsync_delay[1] u_display.u_panel.vsync_delay[1] u_display.u_panel.enable_delay[1]} {
+  lappend changed_d [sta::db_to_sta_pin [[flop $name] findITerm D]]
 }
-set changed_d [lmap inst $changed_flops {sta::db_to_sta_pin [$inst findITerm D]}]
 
 extract_corners
 report_paths before changed $changed_d
@@ -550,11 +547,9 @@ proc chain_flops {chain} {
   return $flops
 }
 
-set scan_enables {}
 set scan_ends {}
 foreach {kind chain} {shadow 7 hold 7 settings 6 level 6} {
   set members [chain_flops $chain]
-  set scan_tree [tree_nets [lsort -unique [lmap member $members {pin_net $member SCE}]]]
   foreach inst [set ${kind}_flops] {
     set place [location $inst]
     set best {}
@@ -573,13 +568,44 @@ foreach {kind chain} {shadow 7 hold 7 settings 6 level 6} {
     $successor disconnect
     join_net $successor [pin_net $inst Q]
     join_net [$inst findITerm SCD] $link
-    set scan_enable [nearest_with_room $scan_tree $place 1]
-    join_net [$inst findITerm SCE] $scan_enable
-    lappend scan_enables $scan_enable
     lappend scan_ends [sta::db_to_sta_pin [$inst findITerm SCD]] [sta::db_to_sta_pin $successor]
-    puts "ECO [$inst getName] chain $chain after [$best getName] before [[$successor getInst] getName],\
-          scan enable [$scan_enable getName] at [format %.0f $best_span] um"
+    puts "ECO [$inst getName] chain $chain after [$best getName] before [[$successor getInst] getName]"
   }
+}
+
+# The leaf nets of the scan enable tree near the new flops are full. Each domain's new flops share a
+# buffer of their own, sized for their span as the flow sizes tree buffers, placed among them and fed
+# from the nearest net of the tree that has room.
+set scan_tree [tree_nets [list [pin_net [lindex $members 0] SCE]]]
+set scan_buffers {}
+foreach {domain kinds} {ring {shadow hold} pix {settings level}} {
+  set group [concat {*}[lmap kind $kinds {set ${kind}_flops}]]
+  set xs [lmap inst $group {lindex [location $inst] 0}]
+  set ys [lmap inst $group {lindex [location $inst] 1}]
+  set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
+                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  foreach {reach master} $scan_tree_buffers {
+    if {$span <= $reach} break
+  }
+  set buffer [cell $master eco1_scan_enable_$domain [list X eco1_scan_enable_$domain]]
+  foreach inst $group {
+    [$inst findITerm SCE] connect [$block findNet eco1_scan_enable_$domain]
+  }
+  place_at $buffer [lmap inst $group {location $inst}]
+  lappend scan_buffers $buffer
+}
+set fixed [dict create]
+foreach inst [$block getInsts] {
+  if {$inst ni $scan_buffers} {
+    dict set fixed [$inst getName] 1
+  }
+}
+legalize $fixed
+foreach buffer $scan_buffers {
+  set net [nearest_with_room $scan_tree [location $buffer] 1]
+  join_net [$buffer findITerm A] $net
+  puts [format "ECO %s (%s) scan enable from %s, %.0f um" [$buffer getName] [[$buffer getMaster] getName] \
+        [$net getName] $best_span]
 }
 global_connect
 
@@ -722,3 +748,16 @@ extract_parasitics -ext_model_file $extraction_rules
 foreach corner {slow fast typical} {
   write_spef $results/fill_$corner.spef
 }
+
+# SCAN ENABLE
+# scan_en is held by case analysis in both modes, so the new flops' scan enable pins are timed here in
+# shift with it lifted, at the slow corner, as the base flow times the whole tree after routing.
+read_spef $results/fill_slow.spef
+set_mode shift
+unset_case_analysis [get_ports {scan_en scan_mode}]
+set scan_pins [lmap inst $new_flops {sta::db_to_sta_pin [$inst findITerm SCE]}]
+set worst [lindex [find_timing_paths -from [get_ports scan_en] -to $scan_pins -scenes shift_slow -path_delay max \
+  -sort_by_slack -group_path_count 1] 0]
+set worst_slew [tcl::mathfunc::max {*}[lmap pin $scan_pins {get_property $pin slew_max}]]
+puts [format "ECO scan_en to the new flops in shift, slow: slack %.3f ns at %s, worst slew %.3f ns" \
+      [get_property $worst slack] [get_full_name [get_property $worst endpoint]] $worst_slew]
