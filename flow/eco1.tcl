@@ -204,9 +204,13 @@ remove_fillers
 global_route -start_incremental
 
 # PATCH
+# A netlist reader refuses a cell and a net of one name, so new names are checked against both.
 set new_cells {}
 proc cell {master name connections} {
   global block new_cells
+  if {[$block findNet [escaped $name]] ne "NULL"} {
+    error "ECO the cell name $name is a net's"
+  }
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] [escaped $name]]
   if {$inst eq "NULL"} {
     error "ECO can't make $name ($master)"
@@ -214,6 +218,9 @@ proc cell {master name connections} {
   foreach {pin net} $connections {
     if {[string match eco1_* $net]} {
       set existing [$block findNet $net]
+      if {$existing eq "NULL" && [$block findInst $net] ne "NULL"} {
+        error "ECO the net name $net is a cell's"
+      }
       set net [expr {$existing eq "NULL" ? [odb::dbNet_create $block $net] : $existing}]
     }
     [$inst findITerm $pin] connect $net
@@ -587,7 +594,7 @@ foreach {domain kinds} {ring {shadow hold} pix {settings level}} {
   foreach {reach master} $scan_tree_buffers {
     if {$span <= $reach} break
   }
-  set buffer [cell $master eco1_scan_enable_$domain [list X eco1_scan_enable_$domain]]
+  set buffer [cell $master eco1_scan_enable_buffer_$domain [list X eco1_scan_enable_$domain]]
   foreach inst $group {
     [$inst findITerm SCE] connect [$block findNet eco1_scan_enable_$domain]
   }
