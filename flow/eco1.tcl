@@ -454,7 +454,7 @@ foreach kind {shadow hold settings level} {
     set net [nearest_with_room [set ${kind}_leaves] [location $inst]]
     join_net [$inst findITerm CLK] $net
     place_at $inst [lmap iterm [sinks $net] {expr {[$iterm getInst] eq $inst ? [continue] : [location [$iterm getInst]]}}]
-    puts [format "ECO %s clock %s, %d sinks, %.0f um" [$inst getName] [$net getName] [llength [sinks $net]] $best_span]
+    puts "ECO [$inst getName] clock [$net getName], [llength [sinks $net]] sinks"
   }
 }
 set logic [lmap inst $new_cells {expr {$inst in $new_flops ? [continue] : $inst}}]
