@@ -165,6 +165,21 @@ reset X        axi_wlast unknown after every reset                         fail
 Not tried on purpose: a clock tree pin that no clock reaches, and a netlist whose chain passes through
 a logic gate.
 
+ECO start (``eco/start_digest.py``)
+-----------------------------------
+
+The release 1.2 ECO stage stops unless the database that it reads has the digest of release 1.1's
+routed layout, which ``eco/start.digest`` holds. We moved ``u_registers.u_node.read_low[0]`` one site
+(0.48 um) east, once in a copy of ``fill.def`` and once in a copy of ``fill.odb`` written by a scratch
+script, both under ``build/scratch``. The digest of the DEF copy, and the stage run on the database copy
+(``FLOW_DIR`` pointing at it), both exited 1::
+
+   START build/scratch/bad_fill.def: cells 183612 nets 40217 sha256 d0a07e910c1b1b97...
+   START expected: cells 183612 nets 40217 sha256 6525e26e468a82336ed3554b1b2a064a...
+   START build/scratch/bad_fill.def is not the layout that the ECO was derived on; stopped
+   Error: eco1.tcl, 16 ECO start: START build/scratch/bad_eco/start.def: ... is not the layout that
+   the ECO was derived on; stopped
+
 Open items in CI
 ----------------
 

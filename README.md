@@ -136,6 +136,7 @@ The test command is `make ci`.
 | `make signoff` | everything `make gds` does, the whole sign-off command on the result, then the project's own checks in `checks/` |
 | `make handoff` | GDS, LEF, a timing model for each mode and corner, netlist, SPEF and both modes' constraints in `build/handoff/`, then `make check-handoff`, which reads every view back |
 | `make equiv` | the equivalence of a netlist with the RTL, unit by unit |
+| `make eco-gds` | release 1.2's ECO: the PANEL_CTRL patch on release 1.1's routed database, checked against `eco/start.digest` first, written to `build/eco/layout/` under the base flow's names (record eco-2) |
 
 A release is `make signoff`, then `signoff run signoff/abelia_gdc.toml
 --release`, then `make handoff`, on a clean clone of the release commit.
