@@ -105,6 +105,15 @@ setup slack        release 0.811 ns        0.811 ns, func slow
 hold slack         release 0.056 ns        0.0557 ns, func fast
 =================  ======================  =============================
 
+The project's own checks, pointed at the ECO layout with the ``FINAL_*`` variables and
+``CHECK_DIR=build/eco/checks``, passed too. The chains grew by six flops each (pix 467, ring 897)::
+
+   SCAN_SHIFT PASS 8 chains, 2007 shift cycles, 32221 changes of the functional inputs
+   CLOCK_TREE PASS func slow, func fast, shift slow, shift fast
+   RESET PASS func: recovery and removal met at every clear pin, core reset within 2.5 ns
+   RESET PASS shift: recovery and removal met at every clear pin
+   TOPMETAL2 PASS no shape on TopMetal2
+
 Frozen ignores fillers: the stage removes them all and fills again, and 160 of the released fillers'
 names did not come back, yet placement counted no change. Sign-off counts more rerouted nets than the
 stage, since the router also moves wires beside the ones it routes.
@@ -112,8 +121,8 @@ stage, since the router also moves wires beside the ones it routes.
 Open
 ----
 
-- The ``equiv`` and ``rtl`` proofs hold scan_en and scan_mode at 0. The chains through the new flops
-  were not shifted in simulation.
+- The ``equiv`` and ``rtl`` proofs hold scan_en and scan_mode at 0, so the scan paths of the new flops
+  rest on the shift run above.
 - The pix reset root net now has four of the new flops on it directly, since no leaf of that tree near
   them had room. Removal at ``panel_levels[2]`` is now the worst of func at the fast corner, 0.212 ns.
 - The stage at 4 threads wrote the same ``fill.def`` as at 8.
