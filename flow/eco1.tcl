@@ -465,6 +465,7 @@ legalize $insts_before
 
 # RESETS
 # From the reset tree of the neighbours, at the nearest of its buffered nets that has room.
+
 # Every net of the buffer trees that hold the given nets, from their roots down.
 proc tree_nets {seeds} {
   set roots {}
