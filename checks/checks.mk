@@ -43,7 +43,7 @@ require = for file in $(2); do test -r "$$file" || { echo "$(1) FAIL cannot read
 # SIGN-OFF
 # Release 1.1's layout and then the release 1.2 ECO on it, each by the command and then by every check
 # below. Every step runs even when one before it fails, so that each miss is seen.
-signoff: gds eco-gds
+signoff: gds eco-gds eco-synth
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_DIR) || status=1; \
 	$(MAKE) --no-print-directory -k checks || status=1; \
