@@ -124,3 +124,10 @@ eco-bench: $(ECO_BENCH_DIR)/obj/Vbench
 	python3 -c 'import json; print("\n".join(json.load(open("$(ECO_DESIGN)"))["bench"]["plusargs"]))' \
 	  > $(ECO_BENCH_DIR)/runs.txt
 	sh tests/run_bench.sh $(ECO_BENCH_DIR)/logs $(TB_PERIOD) $(ECO_BENCH_DIR)/runs.txt $(ECO_BENCH_DIR)/obj/Vbench
+
+# LAYOUT PICTURE OF RELEASE 1.2
+# doc/layout.png is generated from the ECO's GDS by flow/picture.py, as for release 1.1.
+.PHONY: eco-picture
+eco-picture: $(ECO_LAYOUT_DIR)/abelia_gdc.gds flow/picture.py
+	GDS=$(ECO_LAYOUT_DIR)/abelia_gdc.gds PICTURE=doc/layout.png \
+	  LAYER_PROPERTIES=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp klayout -zz -r flow/picture.py
