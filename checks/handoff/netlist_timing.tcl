@@ -53,14 +53,11 @@ foreach mode {func shift} {
 read_spef $::env(CHECK_SPEF)
 
 # COMPARISON
-# The worst setup slack over all modes and corners, always at the slow corner, must equal the flow's
-# within 10 ps. Both read the same parasitics, but the two timers give an SRAM's read data another slew:
-# on the release 1.1 layout 0.125 ns in the flow and 0.096 ns here at u_layer_buffer1's DOUT, which moved
-# the setup time of the worst register by 7 ps. The worst hold is at the fast corner, which the flow
-# times in one session with the slow one: there its figures read up to 0.09 ns of setup and 0.011 ns of
-# hold away from this session's (final2 and the layout of commit 7f3d6b9), so hold is held to 0.015 ns.
-# The figures of each scene are listed too.
-set tolerances {setup 0.010 hold 0.015}
+# Setup is compared scene by scene at the slow corner, and hold as the worst over all scenes. The worst hold
+# is at the fast corner, which the flow times in one session with the slow one: there its figures read up
+# to 0.09 ns of setup and 0.011 ns of hold away from this session's (final2 and the layout of commit
+# 7f3d6b9), so hold is held to 0.015 ns and fast setup is only listed.
+set hold_tolerance 0.015
 set worst {}
 foreach scene $scenes {
   lassign [dict get $flow $scene] flow_setup flow_hold
@@ -68,27 +65,91 @@ foreach scene $scenes {
   set hold [worst_slack -min -scene $scene]
   puts [format "HANDOFF INFO netlist %-10s setup %8.4f (flow %s)  hold %8.4f (flow %s)" \
     $scene $setup $flow_setup $hold $flow_hold]
-  foreach {figure value reference} [list setup $setup $flow_setup hold $hold $flow_hold] {
-    if {![dict exists $worst $figure] || $value < [lindex [dict get $worst $figure] 0]} {
-      dict set worst $figure [list $value $scene]
-    }
-    if {![dict exists $worst flow_$figure] || $reference < [lindex [dict get $worst flow_$figure] 0]} {
-      dict set worst flow_$figure [list $reference $scene]
-    }
+  if {![dict exists $worst hold] || $hold < [lindex [dict get $worst hold] 0]} {
+    dict set worst hold [list $hold $scene]
+  }
+  if {![dict exists $worst flow_hold] || $flow_hold < [lindex [dict get $worst flow_hold] 0]} {
+    dict set worst flow_hold [list $flow_hold $scene]
   }
 }
+
+# SETUP BY LAUNCH
+# Both timers read the same parasitics, but they give an SRAM's read data another slew: on the release 1.1
+# layout 0.125 ns in the flow and 0.096 ns here at u_layer_buffer1's DOUT, which moved the setup time of
+# the worst register by 7 ps. A path launched at a macro's DOUT pin may therefore differ by 10 ps, every
+# other path by 1.5 ps. The flow logs only the least slack of the two groups, so that figure must lie
+# between the least of the groups' lower bounds and the least of their upper bounds. Every path within
+# 10 ps of the worst is listed, since only those can move either bound. The listing is capped, because
+# the timer slows down badly with large path counts, and a list that reaches a cap fails.
+set tolerances {sram 0.010 other 0.0015}
+set window [tcl::mathfunc::max {*}[dict values $tolerances]]
+set group_cap 10000
+set endpoint_cap 100
 set failed 0
-foreach figure {setup hold} {
-  lassign [dict get $worst $figure] value scene
-  lassign [dict get $worst flow_$figure] reference flow_scene
-  set verdict [expr {abs($value - $reference) <= [dict get $tolerances $figure] ? "PASS" : "FAIL"}]
+foreach scene {func_slow shift_slow} {
+  set flow_setup [lindex [dict get $flow $scene] 0]
+  set setup [worst_slack -max -scene $scene]
+  set paths [find_timing_paths -path_delay max -scene $scene -slack_max [expr {$setup + $window}] \
+    -group_path_count $group_cap -endpoint_path_count $endpoint_cap]
+  if {![llength $paths]} {
+    fail "netlist timing: no setup path of $scene within $window ns of its worst slack $setup"
+  }
+  set group_worst {}
+  set count {}
+  foreach path $paths {
+    dict incr count [get_full_name [get_property $path endpoint]]
+    set start [get_property $path startpoint]
+    set start_name [get_full_name $start]
+    set group other
+    if {[llength [get_pins -quiet $start_name]]
+        && [get_property [get_cells -of_objects $start] ref_name] eq $macro_master
+        && [string match {*DOUT*} [get_property $start lib_pin_name]]} {
+      set group sram
+    }
+    set slack [get_property $path slack]
+    if {![dict exists $group_worst $group] || $slack < [lindex [dict get $group_worst $group] 0]} {
+      dict set group_worst $group [list $slack $start_name [get_full_name [get_property $path endpoint]]]
+    }
+  }
+  if {[llength $paths] >= $group_cap || [tcl::mathfunc::max {*}[dict values $count]] >= $endpoint_cap} {
+    fail "netlist timing: $scene has [llength $paths] paths within $window ns of its worst, at the listing's cap"
+  }
+  set least [tcl::mathfunc::min {*}[lmap {group figures} $group_worst {lindex $figures 0}]]
+  if {abs($least - $setup) > 1e-4} {
+    fail "netlist timing: the listed paths of $scene give $least ns, its worst slack is $setup ns"
+  }
+
+  set lower {}
+  set upper {}
+  dict for {group figures} $group_worst {
+    lassign $figures slack start_name end_name
+    set tolerance [dict get $tolerances $group]
+    lappend lower [expr {$slack - $tolerance}]
+    lappend upper [expr {$slack + $tolerance}]
+    puts [format "HANDOFF INFO netlist %-10s worst %-5s path %8.4f ns, %s to %s, allowed %.1f ps" \
+      $scene $group $slack $start_name $end_name [expr {$tolerance * 1000}]]
+  }
+  set lower [tcl::mathfunc::min {*}$lower]
+  set upper [tcl::mathfunc::min {*}$upper]
+  set verdict [expr {$flow_setup >= $lower - 1e-6 && $flow_setup <= $upper + 1e-6 ? "PASS" : "FAIL"}]
   if {$verdict eq "FAIL"} {
     incr failed
   }
-  puts [format "HANDOFF %s netlist worst %-5s %8.4f ns (%s), flow %s ns (%s)" \
-    $verdict $figure $value $scene $reference $flow_scene]
+  puts [format "HANDOFF %s netlist %-10s setup %8.4f ns, flow %s ns, allowed %.4f to %.4f ns" \
+    $verdict $scene $setup $flow_setup $lower $upper]
 }
+
+# HOLD
+lassign [dict get $worst hold] hold scene
+lassign [dict get $worst flow_hold] flow_hold flow_scene
+set verdict [expr {abs($hold - $flow_hold) <= $hold_tolerance ? "PASS" : "FAIL"}]
+if {$verdict eq "FAIL"} {
+  incr failed
+}
+puts [format "HANDOFF %s netlist worst hold %8.4f ns (%s), flow %s ns (%s)" $verdict $hold $scene $flow_hold $flow_scene]
+
 if {$failed} {
-  fail "netlist timing: the worst slack differs from the flow's by more than its tolerance ($tolerances)"
+  fail "netlist timing: figures beyond their tolerance of the flow's: $failed (setup $tolerances by launch,\
+    hold $hold_tolerance)"
 }
 puts "HANDOFF PASS netlist timing equals the flow's final figures"
