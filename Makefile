@@ -120,11 +120,23 @@ clean-flow:
 	rm -rf $(FLOW_DIR)
 
 # HAND-OFF VIEWS
-# Built from the routed database into HANDOFF_DIR, with their logs and scratch files in HANDOFF_WORK. Each
-# timing model is written in a session of its own, one mode and one corner, from constraints without the
-# port driving cells. The abstract closes every routing layer but at the pins (flow/abstract_lef.py).
+# Built from the routed database in HANDOFF_LAYOUT into HANDOFF_DIR, with their logs and scratch files in
+# HANDOFF_WORK. Each timing model is written in a session of its own, one mode and one corner, from
+# constraints without the port driving cells. The abstract closes every routing layer but at the pins
+# (flow/abstract_lef.py).
 HANDOFF_DIR := build/handoff
 HANDOFF_WORK := build/handoff_work
+
+# Source layout, the flow's own unless set
+HANDOFF_LAYOUT := $(FLOW_DIR)
+HANDOFF_ODB = $(HANDOFF_LAYOUT)/fill.odb
+HANDOFF_DEF = $(HANDOFF_LAYOUT)/fill.def
+HANDOFF_NETLIST = $(HANDOFF_LAYOUT)/fill.v
+HANDOFF_SPEF_STEM = $(HANDOFF_LAYOUT)/fill
+HANDOFF_GDS = $(HANDOFF_LAYOUT)/abelia_gdc.gds
+HANDOFF_LOG = $(HANDOFF_LAYOUT)/fill.log
+HANDOFF_SOURCES = $(HANDOFF_ODB) $(HANDOFF_DEF) $(HANDOFF_NETLIST) $(HANDOFF_GDS) $(HANDOFF_LOG) \
+  $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_SPEF_STEM)_$(corner).spef)
 VIEW_MODES := func shift
 VIEW_CORNERS := slow fast typical
 FLOW_TECH_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
@@ -132,23 +144,25 @@ KIT_TECH_LEF := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.l
 
 .PHONY: check-handoff check-handoff-views handoff-pins
 
-handoff: $(FLOW_DIR)/abelia_gdc.gds flow/handoff.tcl flow/abstract.tcl flow/abstract_lef.py
+handoff: $(HANDOFF_GDS) flow/handoff.tcl flow/abstract.tcl flow/abstract_lef.py
+	@$(call require,HANDOFF,$(HANDOFF_SOURCES))
 	rm -rf $(HANDOFF_DIR) $(HANDOFF_WORK) && mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK)
 	for mode in $(VIEW_MODES); do \
 	  grep -v '^set_driving_cell' constraints/abelia_gdc.$$mode.sdc > $(HANDOFF_WORK)/driverless.$$mode.sdc; \
 	  for corner in $(VIEW_CORNERS); do \
 	    HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_WORK=$(HANDOFF_WORK) VIEW_MODE=$$mode VIEW_CORNER=$$corner \
+	    LAYOUT_ODB=$(HANDOFF_ODB) LAYOUT_SPEF=$(HANDOFF_SPEF_STEM)_$$corner.spef \
 	      $(call place_and_route,flow/handoff.tcl,$(HANDOFF_WORK)/$${mode}_$$corner.log) > /dev/null 2>&1 \
 	      || { tail -20 $(HANDOFF_WORK)/$${mode}_$$corner.log; exit 1; }; \
 	  done; \
 	done
-	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_WORK=$(HANDOFF_WORK) \
+	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_WORK=$(HANDOFF_WORK) LAYOUT_ODB=$(HANDOFF_ODB) \
 	  $(call place_and_route,flow/abstract.tcl,$(HANDOFF_WORK)/abstract.log) > /dev/null 2>&1 \
 	  || { tail -20 $(HANDOFF_WORK)/abstract.log; exit 1; }
 	$(PYTHON_EXE) flow/abstract_lef.py $(FLOW_TECH_LEF) $(HANDOFF_WORK)/abelia_gdc.raw.lef $(HANDOFF_DIR)/abelia_gdc.lef
-	cp $(FLOW_DIR)/abelia_gdc.gds $(HANDOFF_DIR)/abelia_gdc.gds
-	cp $(FLOW_DIR)/fill.v $(HANDOFF_DIR)/abelia_gdc.v
-	for corner in $(VIEW_CORNERS); do cp $(FLOW_DIR)/fill_$$corner.spef $(HANDOFF_DIR)/abelia_gdc_$$corner.spef; done
+	cp $(HANDOFF_GDS) $(HANDOFF_DIR)/abelia_gdc.gds
+	cp $(HANDOFF_NETLIST) $(HANDOFF_DIR)/abelia_gdc.v
+	for corner in $(VIEW_CORNERS); do cp $(HANDOFF_SPEF_STEM)_$$corner.spef $(HANDOFF_DIR)/abelia_gdc_$$corner.spef; done
 	$(MAKE) --no-print-directory check-handoff
 	ls $(HANDOFF_DIR)
 
@@ -172,11 +186,11 @@ check-handoff-views:
 	@$(call run_check,TOPMETAL2,$(HANDOFF_CHECK_DIR)/topmetal2.log,$(PYTHON_EXE) checks/no_topmetal2.py \
 	  $(HANDOFF_DIR)/abelia_gdc.gds)
 	@$(call run_check,HANDOFF,$(HANDOFF_CHECK_DIR)/abstract.log,env CHECK_LEF=$(HANDOFF_DIR)/abelia_gdc.lef \
-	  CHECK_TECH_LEF=$(KIT_TECH_LEF) CHECK_NETLIST=$(HANDOFF_DIR)/abelia_gdc.v CHECK_DEF=$(FLOW_DIR)/fill.def \
+	  CHECK_TECH_LEF=$(KIT_TECH_LEF) CHECK_NETLIST=$(HANDOFF_DIR)/abelia_gdc.v CHECK_DEF=$(HANDOFF_DEF) \
 	  openroad -no_splash -threads $(THREADS) -exit checks/handoff/abstract.tcl)
 	@$(call run_check,HANDOFF,$(HANDOFF_CHECK_DIR)/netlist.log,env CHECK_NETLIST=$(HANDOFF_DIR)/abelia_gdc.v \
 	  CHECK_SPEF=$(HANDOFF_DIR)/abelia_gdc_slow.spef CHECK_SDC_FUNC=$(HANDOFF_DIR)/abelia_gdc.func.sdc \
-	  CHECK_SDC_SHIFT=$(HANDOFF_DIR)/abelia_gdc.shift.sdc CHECK_FLOW_LOG=$(FLOW_DIR)/fill.log \
+	  CHECK_SDC_SHIFT=$(HANDOFF_DIR)/abelia_gdc.shift.sdc CHECK_FLOW_LOG=$(HANDOFF_LOG) \
 	  $(HANDOFF_TIMER) checks/handoff/netlist_timing.tcl)
 
 # One target for each timing model. The block's figures come from the netlist, the parasitics of the corner

@@ -1,4 +1,4 @@
-set input $::env(FLOW_DIR)/fill.odb
+set input $::env(LAYOUT_ODB)
 set clock_tree_built 1
 source flow/load.tcl
 set handoff $::env(HANDOFF_DIR)

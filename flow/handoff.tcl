@@ -1,5 +1,4 @@
 source flow/settings.tcl
-set results $::env(FLOW_DIR)
 set handoff $::env(HANDOFF_DIR)
 set work $::env(HANDOFF_WORK)
 set mode $::env(VIEW_MODE)
@@ -16,7 +15,7 @@ foreach lef $lefs {
 foreach lib $liberty($corner) {
   read_liberty $lib
 }
-read_db $results/fill.odb
+read_db $::env(LAYOUT_ODB)
 
 # TIMING VIEW
 # The constraints are a copy without the port driving cells, which would otherwise be counted into every
@@ -24,5 +23,5 @@ read_db $results/fill.odb
 set ::clock_tree_built 1
 read_sdc $work/driverless.$mode.sdc
 set_propagated_clock [all_clocks]
-read_spef $results/fill_$corner.spef
+read_spef $::env(LAYOUT_SPEF)
 write_timing_model -library_name abelia_gdc_${mode}_$corner $handoff/abelia_gdc_${mode}_$corner.lib
