@@ -48,3 +48,31 @@ $(ECO_SYNTH_DIR)/synth.v: $(ECO_SYNTH_DIR)/synth.stamp
 	cat $(ECO_SYNTH_DIR)/synth_units.txt
 
 eco-synth: $(ECO_SYNTH_DIR)/synth.v
+
+# HAND-OFF VIEWS OF RELEASE 1.2
+# The release's own hand-off steps and read-back checks, run on the ECO's routed database into folders of
+# their own. The ECO keeps every pin where it was, so the abstract must then equal release 1.1's as
+# written by make handoff.
+ECO_LAYOUT := $(ECO_DIR)/layout
+ECO_LAYOUT_ODB = $(ECO_LAYOUT)/fill.odb
+ECO_LAYOUT_DEF = $(ECO_LAYOUT)/fill.def
+ECO_LAYOUT_NETLIST = $(ECO_LAYOUT)/fill.v
+ECO_LAYOUT_SPEF_STEM = $(ECO_LAYOUT)/fill
+ECO_LAYOUT_GDS = $(ECO_LAYOUT)/abelia_gdc.gds
+ECO_LAYOUT_LOG = $(ECO_LAYOUT)/fill.log
+ECO_HANDOFF_DIR := $(ECO_DIR)/handoff
+ECO_HANDOFF_WORK := $(ECO_DIR)/handoff_work
+RELEASED_LEF := build/handoff/abelia_gdc.lef
+
+.PHONY: handoff-eco check-handoff-eco-lef
+
+handoff-eco:
+	$(MAKE) --no-print-directory handoff HANDOFF_LAYOUT=$(ECO_LAYOUT) HANDOFF_ODB=$(ECO_LAYOUT_ODB) \
+	  HANDOFF_DEF=$(ECO_LAYOUT_DEF) HANDOFF_NETLIST=$(ECO_LAYOUT_NETLIST) HANDOFF_SPEF_STEM=$(ECO_LAYOUT_SPEF_STEM) \
+	  HANDOFF_GDS=$(ECO_LAYOUT_GDS) HANDOFF_LOG=$(ECO_LAYOUT_LOG) \
+	  HANDOFF_DIR=$(ECO_HANDOFF_DIR) HANDOFF_WORK=$(ECO_HANDOFF_WORK)
+	$(MAKE) --no-print-directory check-handoff-eco-lef
+
+check-handoff-eco-lef:
+	@$(call run_check,HANDOFF,$(ECO_HANDOFF_WORK)/checks/lef.log,python3 checks/handoff/compare_lef.py \
+	  $(RELEASED_LEF) $(ECO_HANDOFF_DIR)/abelia_gdc.lef)

@@ -1,0 +1,70 @@
+#!/usr/bin/env python3
+import sys
+
+
+def fail(message):
+    print(f"HANDOFF FAIL {message}")
+    sys.exit(1)
+
+
+def sections(path):
+    """Lines of the abstract without comments, grouped by the header, each pin and the obstructions."""
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        fail(f"cannot read {path}: {error}")
+    grouped = {}
+    name = "header"
+    for line in lines:
+        words = line.split()
+        if not words or words[0].startswith("#"):
+            continue
+        if words[0] == "PIN" and len(words) == 2:
+            name = f"pin {words[1]}"
+        elif words[0] == "OBS":
+            name = "obstructions"
+        elif words[0] == "END" and len(words) == 2 and words[1] == "abelia_gdc":
+            name = "end"
+        if name in grouped and words[0] in ("PIN", "OBS"):
+            fail(f"{path}: {name} appears twice")
+        grouped.setdefault(name, []).append(" ".join(words))
+    if "end" not in grouped or not any(key.startswith("pin ") for key in grouped):
+        fail(f"{path}: no macro abelia_gdc with pins")
+    return grouped
+
+
+def first_difference(old, new):
+    for number, (old_line, new_line) in enumerate(zip(old, new), 1):
+        if old_line != new_line:
+            return f"line {number}: '{old_line}' became '{new_line}'"
+    return f"{len(old)} lines became {len(new)}"
+
+
+def main():
+    if len(sys.argv) != 3:
+        fail("usage: compare_lef.py RELEASED_LEF NEW_LEF")
+    released, new = sys.argv[1:]
+    old_sections = sections(released)
+    new_sections = sections(new)
+    pins = sum(key.startswith("pin ") for key in old_sections)
+
+    differences = []
+    for name in sorted(set(old_sections) - set(new_sections)):
+        differences.append(f"{name} is gone")
+    for name in sorted(set(new_sections) - set(old_sections)):
+        differences.append(f"{name} is new")
+    for name in sorted(set(old_sections) & set(new_sections)):
+        if old_sections[name] != new_sections[name]:
+            differences.append(f"{name}, {first_difference(old_sections[name], new_sections[name])}")
+    if list(old_sections) != list(new_sections) and not differences:
+        differences.append("the sections are in another order")
+
+    for difference in differences[:20]:
+        print(f"HANDOFF FAIL lef: {difference}")
+    if differences:
+        fail(f"lef {new} differs from {released}, sections changed: {len(differences)}")
+    print(f"HANDOFF PASS lef {new} equals {released}: {pins} pins, obstructions and size")
+
+
+if __name__ == "__main__":
+    main()

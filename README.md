@@ -135,6 +135,7 @@ The test command is `make ci`.
 | `make gds` | synthesis, floorplan, scan, grid, placement, clock tree, routing, ECO, fill and the GDS, one stage a script in `flow/`, each redone when the content of its inputs changes |
 | `make signoff` | everything `make gds` does, the whole sign-off command on the result, then the project's own checks in `checks/` |
 | `make handoff` | GDS, LEF, a timing model for each mode and corner, netlist, SPEF and both modes' constraints in `build/handoff/`, then `make check-handoff`, which reads every view back |
+| `make handoff-eco` | release 1.2's views from the ECO's routed database in `build/eco/layout/` into `build/eco/handoff/`, the same read-back checks, and a comparison of its LEF with release 1.1's from `make handoff` |
 | `make equiv` | the equivalence of a netlist with the RTL, unit by unit |
 
 A release is `make signoff`, then `signoff run signoff/abelia_gdc.toml
