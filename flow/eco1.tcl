@@ -757,10 +757,15 @@ foreach corner {slow fast typical} {
   write_spef $results/fill_$corner.spef
 }
 
+# ROUTED TIMING
+# The same figures from the same parasitics as the release's fill stage prints, which the hand-off
+# read-back compares with.
+read_spef $results/fill_slow.spef
+report_scene_slack
+
 # SCAN ENABLE
 # scan_en is held by case analysis in both modes, so the new flops' scan enable pins are timed here in
 # shift with it lifted, at the slow corner, as the base flow times the whole tree after routing.
-read_spef $results/fill_slow.spef
 set_mode shift
 unset_case_analysis [get_ports {scan_en scan_mode}]
 set scan_pins [lmap inst $new_flops {sta::db_to_sta_pin [$inst findITerm SCE]}]
