@@ -10,13 +10,48 @@ the chip must provide around the block and what it needs to place, connect
 and time it.
 
 Every figure below names the run that gave it. The released layout is that
-of release 1.1 (commit dbeb6e1, tag v1.1). closing-2 built it from a clean
-clone, signed it off and ran the project's own checks on it, and the
-sign-off with the release option passed on the same build (release-2).
-handoff-3 is ``make handoff`` on that layout, recorded in the run notes under
-that name. Release 1.1 keeps the ports, their sides, layers and budgets of
-release 1.0, but the placer put many pins at other places along their edges,
-so the pin table below was generated again.
+of release 1.2, an ECO on the layout of release 1.1 (commit dbeb6e1).
+closing-3 built both from a clean clone, signed both off and ran the
+project's own checks on both, and the sign-off with the release option
+passed on the same build (release-3). handoff-5 is ``make handoff`` and
+``make handoff-eco`` on the same layouts. Release 1.1 kept the ports, their
+sides, layers and budgets of release 1.0, but the placer put many pins at
+other places along their edges, so the pin table below was generated again
+then. Release 1.2 moves no pin.
+
+Release 1.2
+-----------
+
+Release 1.2 adds the PANEL_CTRL register (interface note, Panel levels),
+which sets the active level of ``lcd_hsync``, ``lcd_vsync`` and ``lcd_de``,
+and changes the ID to 0x47440002. With PANEL_CTRL at its reset value the
+panel sees exactly what release 1.1 drives. Nothing else in the function
+changes.
+
+The change was made as an ECO on release 1.1's routed database (plan,
+section Release 1.2 ECO; run eco-2). Ports, pins, their order, the outline,
+every placed cell of 1.1 and the clock tree cells are unchanged, which the
+ECO's sign-off checks against 1.1's layout. The ECO added 41 cells (12
+registers, 24 logic cells, 3 ties and 2 scan-enable buffers), removed
+none, resized or moved none, and rerouted 116 nets. For the chip this
+means:
+
+- The abstract (LEF) of release 1.2 equals release 1.1's, which
+  ``make handoff-eco`` checks line by line, so the chip floorplan and its
+  routing to the pins stay valid.
+- The GDS, netlist, SPEF and timing models are new and must replace 1.1's.
+  The constraints are unchanged.
+- The panel outputs still come straight from registers on pix, so their
+  arcs keep their form. On the 1.2 models the pix clock-to-output range at
+  the slow corner is 2.317 to 3.191 ns against 1.1's 2.315 to 3.189 ns
+  (handoff-5), and every other port figure moved by at most 13 ps, except
+  the setup of ``ring_in_valid``, which grew from 1.459 to 1.610 ns at slow
+  (0.547 to 0.603 ns at fast) and stays far inside its 18 ns input budget.
+- Chain 6 (pix) grows from 461 to 467 flops and chain 7 (ring) from 891 to
+  897. Test patterns of release 1.1 must be generated again.
+- Host software reads ID 0x47440002 and may write PANEL_CTRL at 0x28. A
+  setting takes effect with the display timing at the next frame start,
+  after a COMMIT.
 
 Hand-off views
 --------------
@@ -222,18 +257,18 @@ The timing models were written without that driving cell, so that the chip's
 own driver is timed instead.
 
 The insertion delay from each clock pin to the registers and macro clock
-pins was measured on the released layout by the project's clock tree check
-(``make check-clock-tree``, on the flow's extraction) in closing-2. The
+pins was measured on the release 1.2 layout by the project's clock tree
+check (``make check-clock-tree``, on the flow's extraction) in closing-3. The
 specification allows 3.0 ns and 0.6 ns of skew in each domain. The trees run
 through the root gates and 685 leaf gates, which the chip never sees.
 
 ======  ==================  ==================  ===================
 Clock   Slow: latest, skew  Fast: latest, skew  Sinks
 ======  ==================  ==================  ===================
-core    2.343 ns, 0.409 ns  1.067 ns, 0.203 ns  5,826 registers, 16 macro pins
-pix     2.040 ns, 0.433 ns  0.951 ns, 0.252 ns  461 registers, 4 macro pins
-ring    1.733 ns, 0.090 ns  0.771 ns, 0.040 ns  891 registers
-scan    2.553 ns, 0.538 ns  1.179 ns, 0.302 ns  7,178 registers, 20 macro pins
+core    2.344 ns, 0.408 ns  1.068 ns, 0.203 ns  5,826 registers, 16 macro pins
+pix     2.042 ns, 0.433 ns  0.952 ns, 0.253 ns  467 registers, 4 macro pins
+ring    1.736 ns, 0.090 ns  0.773 ns, 0.041 ns  897 registers
+scan    2.558 ns, 0.541 ns  1.181 ns, 0.303 ns  7,190 registers, 20 macro pins
 ======  ==================  ==================  ===================
 
 The timing models carry these trees as min_clock_tree_path and
@@ -304,21 +339,21 @@ register, and no path runs from an input to an output.
      - 0 ns
 
 The timing models give the block's side of each budget. Their worst figures
-at handoff-3 are below, in ns from the edge at the block's clock pin, without
+for release 1.2 at handoff-5 are below, in ns from the edge at the block's clock pin, without
 clock uncertainty. Setup is how long before the edge an input must be
 stable (a negative value: after it) and hold how long after it.
 
 =====  =====  ======  ======  =====  ===============
 Mode   Clock  Corner  Setup   Hold   Clock to output
 =====  =====  ======  ======  =====  ===============
-func   core   slow    1.160   1.543  2.435 to 4.255
-func   core   fast    0.396   0.731  1.089 to 1.860
-func   pix    slow    -0.472  0.893  2.315 to 3.189
-func   pix    fast    -0.238  0.420  0.994 to 1.404
-func   ring   slow    1.459   1.016  2.265 to 3.280
-func   ring   fast    0.547   0.487  0.979 to 1.397
-shift  scan   slow    1.636   1.611  2.440 to 4.261
-shift  scan   fast    0.753   0.727  1.078 to 1.847
+func   core   slow    1.158   1.545  2.436 to 4.257
+func   core   fast    0.395   0.731  1.090 to 1.861
+func   pix    slow    -0.475  0.896  2.317 to 3.191
+func   pix    fast    -0.239  0.421  0.995 to 1.405
+func   ring   slow    1.610   1.028  2.267 to 3.280
+func   ring   fast    0.603   0.492  0.979 to 1.397
+shift  scan   slow    1.635   1.623  2.441 to 4.262
+shift  scan   fast    0.752   0.731  1.078 to 1.848
 =====  =====  ======  ======  =====  ===============
 
 The models include the block's own 5% on-chip variation in their setup and
@@ -401,24 +436,27 @@ leaf gates follow their functional enables.
 
 In shift a mux at the root of each domain passes scan_clk, so one clock runs
 through the three trees. Every shift path starts and ends in one tree, and
-only the scan ports see the difference in insertion between them (scan, 0.538
+only the scan ports see the difference in insertion between them (scan, 0.541
 ns of skew at slow, above).
 
 There are eight chains, scan_in[n] to scan_out[n], and no chain crosses a
-domain (closing-2, scan stitching).
+domain. The lengths are those that the project's scan-shift check traced in
+the netlists of closing-3. The ECO of release 1.2 put its six new pix flops
+and six new ring flops into chains 6 and 7, each next to its nearest chain
+neighbour.
 
-=====  ======  =====
-Chain  Domain  Flops
-=====  ======  =====
-0      core    971
-1      core    971
-2      core    971
-3      core    971
-4      core    971
-5      core    971
-6      pix     461
-7      ring    891
-=====  ======  =====
+=====  ======  =============  =============
+Chain  Domain  Flops (1.1)    Flops (1.2)
+=====  ======  =============  =============
+0      core    971            971
+1      core    971            971
+2      core    971            971
+3      core    971            971
+4      core    971            971
+5      core    971            971
+6      pix     461            467
+7      ring    891            897
+=====  ======  =============  =============
 
 SRAM macros
 -----------
