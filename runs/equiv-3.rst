@@ -96,9 +96,29 @@ Open
 ----
 
 - With x as don't-care, the pixel processor's reference holds 30 x values: the read past the end
-  of the span queue and 29 defaults of multiplexers for which no arm is selected. The proof does not
-  show that these values are never used. No assertion in the testbench covers the queue index. Four
-  entries, or a read that can't pass the end, in ``pixel_span`` would remove the x.
+  of the span queue and 29 defaults of multiplexers for which no arm is selected. This proof alone
+  does not show that these values are never used. Release 1.2 shows it (below).
 - The pixel processor was not proved with strict x on the gated netlist.
 - The limits of equiv-2 still hold: the parts are proved apart, the claim covers the functional mode,
   glitches and clock crossings are not checked, and the routed netlist is not cut.
+
+Unknown values shown unused (release 1.2)
+-----------------------------------------
+
+Of the 30 x values, 29 are multiplexer defaults in the next-state logic of 29 registers (2 in the
+command decoder, 6 in the polygon unit, 13 in the planner, 2 in the datapath and 6 in the packer).
+Each stands for an arm of a state case, or a branch of an if chain, that does not write its register,
+and the reference picks it only where the register keeps its own value. A SAT check of the reference
+with every register cut open showed that in no state can one of them change a register's next value
+or an output. It was seen failing once, with the enable of ``command_read_pointer`` forced on. The
+30th is the span queue's read of ``entry[3]``, which does reach ``draw_wdata`` and ``draw_wstrb`` in
+the cut model. The read index resets to 0 and wraps from 2 to 0, so it never reaches 3.
+
+``eco/assertions.patch`` adds one assertion for each value to the patched copy of the RTL:
+``queue_read_in_range`` in ``pixel_span`` and a ``*_held`` check for each of the 29 registers, which
+fires if the register changes after its case sat in an arm that does not write it. ``make
+eco-hold-proof`` proves all 30 by k-induction from reset (Yosys and SBY, z3, in the landing checks),
+the 12 runs of the release 1.2 bench hold them in Verilator and in the four-state simulator, and each
+fired on its own in a deliberately broken copy. Synthesis of the patched copy gives the same netlist
+with and without the assertions. The released RTL of 1.1 carries no assertion, so the job above keeps
+``golden_x: dont_care``, now backed by this proof.
