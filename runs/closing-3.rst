@@ -56,7 +56,7 @@ nets rerouted (goal at most 500)                                      116
 standard-cell area                           813,269 um2              814,377 um2
 routed utilization                           54.2%                    54.2%
 setup slack, func slow                       0.811 ns                 0.811 ns
-setup slack, shift slow                      24.908 ns                24.908 ns
+setup slack, shift slow                      24.909 ns                24.908 ns
 worst hold slack (func and shift fast)       0.056 ns                 0.056 ns
 insertion and skew at slow, core             2.343, 0.409 ns          2.344, 0.408 ns
 pix                                          2.040, 0.433 ns          2.042, 0.433 ns
