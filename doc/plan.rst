@@ -844,3 +844,14 @@ fill and the GDS are redone.
 We expect about 12 registers, 25 to 35 logic cells and up to 20 hold
 buffers, under 70 cells in all, against the ECO's bounds of 200 added, 20
 removed and 500 nets rerouted.
+
+As built (closing-3), the ECO added 41 cells: 12 registers, 24 logic
+cells, 3 ties for the shadow bits' reset pins and 2 scan-enable buffers.
+The buffers were not planned. Every scan_en leaf net near the new flops
+already had 8 sinks, so each domain's six new flops share a buffer fed
+from the nearest tree net with room. No pix reset leaf near four of the
+new pix flops had room either, and they hang on the pix reset tree's root
+net, which the reset-tree check passes. Nothing missed timing on the
+changed paths, so no hold buffer was added. No cell was removed, resized
+or moved, and sign-off counts 116 nets rerouted, which includes nets beside
+the touched ones that the router moved.
