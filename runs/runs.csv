@@ -18,3 +18,4 @@ closing-2,2026-12-26,dbeb6e1,GDS and whole sign-off (make signoff from a clean c
 eco-2,2026-12-26,9d20f86,ECO layout of release 1.2 (sign-off --only runs),0.811,0.000,0.056,,,,
 ci-3,2026-12-26,69accde,landing checks (make ci from a clean clone),,,,,,,
 closing-3,2026-12-26,69accde,GDS and whole sign-off of 1.1 and the 1.2 ECO (make signoff from a clean clone),0.811,0.000,0.056,0,0,814377,54.2
+release-3,2026-12-26,69accde,release runs of both levels and the hand-off (clean clone),0.811,0.000,0.056,0,0,814377,54.2
