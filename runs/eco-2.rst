@@ -1,5 +1,5 @@
 eco-2: the release 1.2 patch on release 1.1's routed layout
-==========================================================
+===========================================================
 
 Release 1.2 adds PANEL_CTRL and the new ID. We applied it as a functional ECO on release 1.1's routed
 database: ``make eco-gds THREADS=8`` at 9d20f86 read ``build/flow/fill.odb`` of a rebuild of dbeb6e1 and
@@ -28,21 +28,20 @@ it. The shadow bits take the shadow gate's clock, so their enable is a mux on D 
 AND behind it. The read-back muxes sit between the present D nets of ``read_low[0..2]`` and their pins,
 and the level XORs between those of the three ``*_delay[1]`` and theirs.
 
-================================  =====  ===================================================
-Cell                              Count  Use
-================================  =====  ===================================================
-sg13g2_sdfrbpq_1                  12     timing_shadow, timing_hold, timing_settings [84..86],
-                                         panel_levels[0..2], names as in the patched netlist
-sg13g2_and4_1, nor4_1, nor2_1     1, 3,  address decode of 0x28 and 0x00, write strobe
-                                  1
-sg13g2_nor2b_1, or2_1, nand2_1    1 each position AT_LOW, not ring clear, not ID address
-sg13g2_mux2_1                     6      shadow enable, PANEL_CTRL read-back
-sg13g2_and2_1                     5      ring clear, write at 0x28, ID bit 0
-sg13g2_nand2b_1                   1      ID bit 1
-sg13g2_xor2_1                     3      panel levels on hsync, vsync and data enable
-sg13g2_tiehi                      3      reset pins of the shadow bits, as their neighbours'
-sg13g2_buf_2, buf_4               1 each scan enable of the ring and the pix flops
-================================  =====  ===================================================
+================================  =======  ===================================================
+Cell                              Count    Use
+================================  =======  ===================================================
+sg13g2_sdfrbpq_1                  12       timing_shadow, timing_hold, timing_settings [84..86],
+                                           panel_levels[0..2], names as in the patched netlist
+sg13g2_and4_1, nor4_1, nor2_1     2, 3, 1  address decode of 0x28 and 0x00, write strobe
+sg13g2_nor2b_1, or2_1, nand2_1    1 each   position AT_LOW, not ring clear, not ID address
+sg13g2_mux2_1                     6        shadow enable, PANEL_CTRL read-back
+sg13g2_and2_1                     5        ring clear, write at 0x28, ID bit 0
+sg13g2_nand2b_1                   1        ID bit 1
+sg13g2_xor2_1                     3        panel levels on hsync, vsync and data enable
+sg13g2_tiehi                      3        reset pins of the shadow bits, as their neighbours'
+sg13g2_buf_2, buf_4               1 each   scan enable of the ring and the pix flops
+================================  =======  ===================================================
 
 Each new flop joined a leaf net of its bank's gates that had room: the shadow bits a leaf of the shadow
 gate, the others leaves of the gates of ``timing_hold``, ``timing_settings`` and ``u_display.u_timing``.

@@ -4,15 +4,15 @@ release-3: release 1.2
 The release steps ran one after the other on the clean clone of commit 69accde that closing-3 had
 built, each started by a script that timed it:
 
-=============================================================  ======  =======
-Step                                                           Exit    Time
-=============================================================  ======  =======
-``make signoff THREADS=8`` (closing-3)                         0       5,135 s
-``signoff run signoff/abelia_gdc.toml --release``              0       742 s
-``signoff run signoff/abelia_gdc_eco1.toml --release``         0       848 s
-``make handoff THREADS=8`` (release 1.1's views, handoff-5)    0       278 s
-``make handoff-eco THREADS=8`` (release 1.2's views, handoff-5) 0      276 s
-=============================================================  ======  =======
+================================================================  ======  =======
+Step                                                              Exit    Time
+================================================================  ======  =======
+``make signoff THREADS=8`` (closing-3)                            0       5,135 s
+``signoff run signoff/abelia_gdc.toml --release``                 0       742 s
+``signoff run signoff/abelia_gdc_eco1.toml --release``            0       848 s
+``make handoff THREADS=8`` (release 1.1's views, handoff-5)       0       278 s
+``make handoff-eco THREADS=8`` (release 1.2's views, handoff-5)   0       276 s
+================================================================  ======  =======
 
 Verdict lines of the release runs::
 
