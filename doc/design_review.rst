@@ -269,7 +269,7 @@ a statement wrong. Bench runs are named test=NAME.
        no short pulse, idle levels in standby and after a pix reset, the
        read-back and the ID. Mutants and coverage run on the patched copy.
      - the patched bench in sign-off of abelia_gdc-eco1 (bench, mutants,
-       coverage) in CI and in the closing run
+       coverage) in the landing checks (ci-3) and in closing-3
    * - E2
      - The plan gave no reset or scan-enable net for the new flops. A
        RESET_B taken from the synchronizer's output ahead of the scan
@@ -282,7 +282,7 @@ a statement wrong. Bench runs are named test=NAME.
        tree, and the project's scan-shift and reset checks run on the
        ECO's netlist.
      - the scan-shift, reset X and reset-tree checks of abelia_gdc-eco1 in
-       the closing run
+       closing-3
    * - E3
      - The plan gave every new flop its own domain's reset. The holding
        bits must take the pix reset seen in ring: with the ring reset, a
@@ -292,7 +292,8 @@ a statement wrong. Bench runs are named test=NAME.
      - The plan names the reset of each set: shadow bits none (synchronous
        clear), holding bits the pix reset seen in ring, pix copy and level
        bits the pix reset.
-     - sign-off's equiv check of abelia_gdc-eco1 (resets compared)
+     - sign-off's equiv check of abelia_gdc-eco1 (resets compared) in
+       closing-3
    * - E4
      - An ungated pix leaf was allowed for the pix copy bits, which also
        fits a leaf below the pix root gate. In standby that gate is
@@ -302,7 +303,7 @@ a statement wrong. Bench runs are named test=NAME.
      - The pix copy bits are clocked below their bank's gate on the
        ungated pix branch.
      - sign-off's equiv check of abelia_gdc-eco1 (clock gates proved as
-       enables); the patched bench's standby check
+       enables) in closing-3; the patched bench's standby check
    * - E5
      - The plan counted 12 new registers, but the frame-start timing copy
        also widens by three bits.
