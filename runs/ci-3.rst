@@ -21,3 +21,7 @@ whole run                                           216 s           255 s
 Mutants in the 1.1 part came out at 28 of 30 and 15 of 20, with the same seven survivors as the
 patched copies (record bench-eco1). Every equivalence job was EQUIVALENT. The ECO layout itself is not
 built in the landing checks: it starts from the routed database, which only ``make signoff`` builds.
+
+A last rehearsal on a clean clone of 5bc54dc, after the release records and documents, passed in 247 s
+(function 223 s, function of the patched copies 240 s, assertion proof 5 s, flow 46 s, equivalence
+18 s, early 69 s).
