@@ -3,6 +3,21 @@ package abelia_model;
 
   import abelia_pkg::*;
 
+  // IDENTIFIER AND PANEL LEVELS
+  localparam logic [31:0] MODEL_ID = 32'h4744_0002;
+  localparam logic [7:0] MODEL_PANEL_CTRL = 8'h28;      // bit 0 hsync high, 1 vsync high, 2 de low
+
+  // Pins {lcd_de, lcd_vsync, lcd_hsync} for the given asserted states under a PANEL_CTRL setting. A set
+  // bit inverts its output, idle level as well as active level.
+  function automatic logic [2:0] panel_pins(logic [2:0] levels, bit hsync_on, bit vsync_on, bit de_on);
+    return {de_on ^ levels[2], !vsync_on ^ levels[1], !hsync_on ^ levels[0]};
+  endfunction
+
+  // Asserted states {de, vsync, hsync} that pins {lcd_de, lcd_vsync, lcd_hsync} show under a setting
+  function automatic logic [2:0] panel_states(logic [2:0] levels, logic [2:0] pins);
+    return panel_pins(levels, pins[0], pins[1], pins[2]);
+  endfunction
+
   // COLOR ARITHMETIC
 
   function automatic int div255(int t);

@@ -13,7 +13,7 @@ top_supply_layer = "TopMetal1"
 [[timing.clock]]
 name = ["core"]
 modes = ["func"]
-period_ns = 8.51                  # 117.5 MHz
+period_ns = 7.52                  # 133 MHz speed grade from release 2.0 (117.5 MHz up to release 1.2)
 uncertainty_ns = [0.05, 0.25]
 
 [[timing.clock]]

@@ -182,6 +182,9 @@ module abelia_gdc_tb;
   );
 
   assign signals.lcd_de = lcd_de;
+  assign signals.lcd_hsync = lcd_hsync;
+  assign signals.lcd_vsync = lcd_vsync;
+  assign signals.lcd_data = lcd_data;
 
   panel_monitor monitor (
     .pix_clk (pix_clk),

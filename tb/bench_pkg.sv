@@ -318,6 +318,7 @@ package abelia_bench;
     realtime frame_started = -1;
     realtime last_line_start = -1;
     realtime idle_since = 0;       // outputs idle since, or -1 while lines run
+    logic [2:0] levels = 0;        // PANEL_CTRL in effect at the pins
   endclass
 
   panel_state panel;
@@ -384,12 +385,12 @@ package abelia_bench;
   // Lines of 700 clocks leave time to fetch and compose a full 1,024-pixel line, since the
   // specification does not say that a shorter active part needs less.
   localparam timing_settings_t TIMING_SMALL = '{
-    h_sync: 11'd4, h_back: 11'd8, h_active: 11'd256, h_front: 11'd432,
+    panel: 3'd0, h_sync: 11'd4, h_back: 11'd8, h_active: 11'd256, h_front: 11'd432,
     v_sync: 10'd1, v_back: 10'd2, v_active: 10'd4, v_front: 10'd1
   };
 
   localparam timing_settings_t TIMING_OTHER = '{
-    h_sync: 11'd6, h_back: 11'd10, h_active: 11'd200, h_front: 11'd500,
+    panel: 3'd5, h_sync: 11'd6, h_back: 11'd10, h_active: 11'd200, h_front: 11'd500,
     v_sync: 10'd2, v_back: 10'd1, v_active: 10'd3, v_front: 10'd2
   };
 
@@ -402,8 +403,8 @@ package abelia_bench;
   endfunction
 
   function automatic string timing_text(timing_settings_t t);
-    return $sformatf("H %0d/%0d/%0d/%0d V %0d/%0d/%0d/%0d", t.h_sync, t.h_back, t.h_active,
-                     t.h_front, t.v_sync, t.v_back, t.v_active, t.v_front);
+    return $sformatf("H %0d/%0d/%0d/%0d V %0d/%0d/%0d/%0d levels %0d", t.h_sync, t.h_back, t.h_active,
+                     t.h_front, t.v_sync, t.v_back, t.v_active, t.v_front, t.panel);
   endfunction
 
   function automatic layer_settings_t layer_off();

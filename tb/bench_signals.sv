@@ -11,5 +11,8 @@ interface bench_signals (
   logic [15:0] ring_out_data;
   logic        ring_out_valid;
   logic        lcd_de;
+  logic        lcd_hsync;
+  logic        lcd_vsync;
+  logic [23:0] lcd_data;
   real         core_period;       // core clock period in ns, set by the bench
 endinterface

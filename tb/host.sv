@@ -82,6 +82,7 @@ package abelia_host;
       t.v_back = shadow[REG_V_BACK][9:0];
       t.v_active = shadow[REG_V_ACTIVE][9:0];
       t.v_front = shadow[REG_V_FRONT][9:0];
+      t.panel = shadow[MODEL_PANEL_CTRL][2:0];
       return t;
     endfunction
 
@@ -139,6 +140,7 @@ package abelia_host;
       write_register(REG_V_BACK, t.v_back);
       write_register(REG_V_ACTIVE, t.v_active);
       write_register(REG_V_FRONT, t.v_front);
+      write_register(MODEL_PANEL_CTRL, t.panel);
     endtask
 
     task set_layer(int k, bit enable, bit [1:0] format, int alpha, bit [31:0] base,
@@ -159,6 +161,7 @@ package abelia_host;
       end
       for (int a = REG_H_SYNC; a <= REG_V_FRONT; a++)
         write_register(a, saved[a]);
+      write_register(MODEL_PANEL_CTRL, saved[MODEL_PANEL_CTRL]);
       write_register(REG_LIST_BASE, saved[REG_LIST_BASE]);
       write_register(REG_LIST_SIZE, saved[REG_LIST_SIZE]);
       write_register(REG_LIST_TAIL, saved[REG_LIST_TAIL]);
@@ -295,6 +298,35 @@ package abelia_host;
       fail($sformatf("%s: no frame was shown after %0.1f ns", what, at));
     endtask
 
+    // PANEL LEVELS
+    // The pins must sit at the idle levels of a setting for a while.
+    task expect_idle_pins(logic [2:0] levels, string what, int clocks = 200);
+      logic [2:0] expected = panel_pins(levels, 0, 0, 0);
+      int wrong = 0;
+      repeat (clocks) begin
+        @(posedge pins.pix_clk);
+        if ({pins.lcd_de, pins.lcd_vsync, pins.lcd_hsync} !== expected || pins.lcd_data !== 24'd0)
+          wrong++;
+      end
+      expect_true($sformatf("%s: de, vsync, hsync at %03b in %0d of %0d pixel clocks, idle levels of PANEL_CTRL %0d are %03b",
+                            what, {pins.lcd_de, pins.lcd_vsync, pins.lcd_hsync}, wrong, clocks, levels, expected),
+                  wrong == 0);
+    endtask
+
+    // The frame that started nearest a time was shown whole, with the given levels.
+    task expect_frame_levels(realtime start, logic [2:0] levels, string what);
+      frame_record_t f;
+      string seen = "not found";
+      foreach (board.shown[i])
+        if (board.shown[i].start > start - PIX_PERIOD && board.shown[i].start < start + PIX_PERIOD) begin
+          f = board.shown[i];
+          seen = $sformatf("shown with levels %0d, %0d active lines%s", f.levels, f.lines,
+                           f.failed ? " and a fault" : "");
+        end
+      expect_true($sformatf("%s: frame from %0.1f ns %s, expected levels %0d", what, start, seen, levels),
+                  seen != "not found" && f.levels == levels && !f.failed && f.lines > 0);
+    endtask
+
     task wait_panel_idle(realtime timeout);
       realtime limit = $realtime + timeout;
       while (panel.idle_since < 0 && $realtime < limit)
@@ -343,6 +375,7 @@ package abelia_host;
         "workload": watchdog = 3.0e6;
         "reset_lines": watchdog = 10.0e6;
         "reset_commit": watchdog = 8.0e6;
+        "standby": watchdog = 6.0e6;
         default: watchdog = 4.0e6;
       endcase
       fork

@@ -14,6 +14,7 @@
       int first;
       int last;
 
+      write_register(MODEL_PANEL_CTRL, 32'd5);
       fork
         begin
           int traffic_first;
@@ -26,7 +27,9 @@
           end
         end
       join_none
-      #($urandom_range(50, 400));
+
+      // The write leaves the task on a ring edge, and the reset is kept off the edges.
+      #($urandom_range(50, 400) + 0.3);
       resets.assert_reset(0, 0, 1);
       #(200 + $urandom_range(0, 100));
       @(posedge pins.ring_clk);
@@ -49,6 +52,7 @@
       expect_register(REG_LAYER3_STRIDE, 0, '1, " (decoy header in a data word)");
       expect_register(REG_LAYER3_BASE, after, '1, " (first frame after an idle cycle)");
       expect_register(REG_CONTROL, 1, '1, " after ring reset");
+      expect_register(MODEL_PANEL_CTRL, 0, '1, " after ring reset");
     endtask
 
     task run_ring();
@@ -61,7 +65,7 @@
       int line;
 
       // reset values
-      expect_register(REG_ID, BLOCK_ID);
+      expect_register(REG_ID, MODEL_ID);
       expect_register(REG_CONTROL, 1);
       expect_register(REG_COMMIT, 0);
       expect_register(REG_LIST_HEAD, 0);
@@ -81,6 +85,7 @@
       expect_register(REG_V_BACK, 20);
       expect_register(REG_V_ACTIVE, 600);
       expect_register(REG_V_FRONT, 12);
+      expect_register(MODEL_PANEL_CTRL, 0);
       wait_core(100);
       read_status(busy, vblank, standby, line);
       expect_equal("STATUS.busy after reset", busy, 0);
@@ -103,6 +108,10 @@
         write_register(a, 32'hFFFF_FFFF);
         expect_register(a, 32'h0000_03FF);
       end
+      write_register(MODEL_PANEL_CTRL, 32'hFFFF_FFFF);
+      expect_register(MODEL_PANEL_CTRL, 32'h0000_0007);
+      write_register(MODEL_PANEL_CTRL, 32'hFFFF_FFFA);
+      expect_register(MODEL_PANEL_CTRL, 32'h0000_0002);
       write_register(REG_CONTROL, 32'hFFFF_FFFF);
       expect_register(REG_CONTROL, 1);
       write_register(REG_LIST_BASE, 32'h00AB_CD40);
@@ -110,7 +119,7 @@
       write_register(REG_LIST_SIZE, 32'h0001_2340);
       expect_register(REG_LIST_SIZE, 32'h0001_2340);
       write_register(REG_ID, 0);
-      expect_register(REG_ID, BLOCK_ID, '1, " after a write");
+      expect_register(REG_ID, MODEL_ID, '1, " after a write");
       write_register(REG_STATUS, 32'hFFFF_FFFF);
       read_status(busy, vblank, standby, line);
       expect_equal("STATUS.busy after a write to STATUS", busy, 0);
@@ -190,12 +199,12 @@
         ring.wait_tag(ring.tag_count);
         shadow_reset();
         expect_register(REG_LAYER3_STRIDE, 0, '1, " after back-to-back frames across a ring reset");
-        expect_register(REG_ID, BLOCK_ID, '1, " after back-to-back frames across a ring reset");
+        expect_register(REG_ID, MODEL_ID, '1, " after back-to-back frames across a ring reset");
       end
 
       // line counter through a frame of 532 short lines, so that every bit of it is seen set and clear
       begin
-        timing_settings_t tall = '{h_sync: 11'd4, h_back: 11'd4, h_active: 11'd16, h_front: 11'd16,
+        timing_settings_t tall = '{panel: 3'd3, h_sync: 11'd4, h_back: 11'd4, h_active: 11'd16, h_front: 11'd16,
                                    v_sync: 10'd2, v_back: 10'd3, v_active: 10'd520, v_front: 10'd7};
         bit [9:0] ones = 0;
         bit [9:0] zeros = 0;
@@ -404,7 +413,7 @@
 
       // frame-start flag cleared around its event
       begin
-        timing_settings_t race = '{h_sync: 11'd4, h_back: 11'd8, h_active: 11'd64, h_front: 11'd624,
+        timing_settings_t race = '{panel: 3'd4, h_sync: 11'd4, h_back: 11'd8, h_active: 11'd64, h_front: 11'd624,
                                    v_sync: 10'd1, v_back: 10'd1, v_active: 10'd1, v_front: 10'd1};
         int offsets[9] = '{-6, -3, -1, 0, 1, 2, 4, 8, 14};
         realtime frame_time = line_clocks(race) * frame_lines(race) * PIX_PERIOD;

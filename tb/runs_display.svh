@@ -286,6 +286,38 @@
       commit("layer 2 on again");
       wait_frames(2);
 
+      // PANEL LEVELS
+      // Every bit is set and cleared by commits in mid-frame. The frame under way keeps its levels, and
+      // the next one has the new levels from its first pixel clock, with every pulse whole.
+      begin
+        logic [2:0] settings[8] = '{3'd1, 3'd3, 3'd7, 3'd6, 3'd4, 3'd5, 3'd2, 3'd5};
+        logic [2:0] was = 3'd0;
+        bit [1:0] shown_bits[3] = '{2'b00, 2'b00, 2'b00};
+        realtime committed_in[8];
+        foreach (settings[i]) begin
+          write_register(MODEL_PANEL_CTRL, settings[i]);
+          wait_line($urandom_range(0, 5));
+          #($urandom_range(0, 12000) + $urandom_range(0, 999) / 1000.0);
+          commit($sformatf("panel levels %0d in mid-frame", settings[i]));
+          committed_in[i] = panel.frame_started;
+          wait_frames(1);
+        end
+        wait_frames(1);
+        foreach (settings[i]) begin
+          expect_frame_levels(committed_in[i], was, $sformatf("frame in which PANEL_CTRL %0d was committed", settings[i]));
+          expect_frame_levels(committed_in[i] + frame_time, settings[i],
+                              $sformatf("frame after PANEL_CTRL %0d was committed", settings[i]));
+          was = settings[i];
+        end
+        foreach (board.shown[f])
+          if (board.shown[f].start > committed_in[0] - PIX_PERIOD && !board.shown[f].failed
+              && board.shown[f].lines == TIMING_SMALL.v_active)
+            for (int b = 0; b < 3; b++)
+              shown_bits[b][board.shown[f].levels[b]] = 1'b1;
+        for (int b = 0; b < 3; b++)
+          expect_equal($sformatf("settings of PANEL_CTRL bit %0d shown in whole frames", b), shown_bits[b], 2'b11);
+      end
+
       // standby entered mid-frame and left at random pixel-clock phases
       for (int i = 0; i < 5; i++) begin
         int fetched;
@@ -293,6 +325,7 @@
         set_standby(1);
         wait_panel_idle(200000);
         wait_core(400);
+        expect_idle_pins(i < 4 ? 3'd5 : 3'd6, $sformatf("outputs in standby %0d", i));
         read_status(busy, vblank, standby, line);
         expect_equal("STATUS standby bit in standby", standby, 1);
         fetched = axi.beats_read[1] + axi.beats_read[2] + axi.beats_read[3] + axi.beats_read[4];
@@ -304,9 +337,12 @@
           set_timing(TIMING_OTHER);
           commit("other timing in standby");
         end
+        // Both syncs change level, so the first frame shows no leading edge on either.
         if (i == 3) begin
           set_timing(TIMING_SMALL);
-          commit("small timing in standby");
+          write_register(MODEL_PANEL_CTRL, 3'd6);
+          commit("small timing and PANEL_CTRL 6 in standby");
+          expect_idle_pins(3'd5, "outputs after a commit of PANEL_CTRL 6 in standby", 500);
         end
         frames_seen = panel.frames;
         set_standby(0);
@@ -314,7 +350,9 @@
         wait_frames(1);
         expect_true($sformatf("frame started %0.0f ns after standby was cleared", panel.frame_started - cleared_at),
                     panel.frame_started - cleared_at < 2000);
+        frame_at = panel.frame_started;
         wait_frames(1);
+        expect_frame_levels(frame_at, i < 3 ? 3'd5 : 3'd6, $sformatf("first frame after standby %0d", i));
         read_status(busy, vblank, standby, line);
         expect_equal("STATUS standby bit while running", standby, 0);
         check_line_counter();

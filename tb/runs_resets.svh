@@ -1,10 +1,10 @@
     // RESET HELPERS
     localparam timing_settings_t TIMING_A = '{
-      h_sync: 11'd4, h_back: 11'd8, h_active: 11'd128, h_front: 11'd560,
+      panel: 3'd5, h_sync: 11'd4, h_back: 11'd8, h_active: 11'd128, h_front: 11'd560,
       v_sync: 10'd1, v_back: 10'd1, v_active: 10'd2, v_front: 10'd1
     };
     localparam timing_settings_t TIMING_B = '{
-      h_sync: 11'd6, h_back: 11'd6, h_active: 11'd120, h_front: 11'd570,
+      panel: 3'd2, h_sync: 11'd6, h_back: 11'd6, h_active: 11'd120, h_front: 11'd570,
       v_sync: 10'd2, v_back: 10'd1, v_active: 10'd2, v_front: 10'd2
     };
 
@@ -24,7 +24,7 @@
           ring.read_register(REG_ID, data, acted);
           if (acted) begin
             background_reads++;
-            expect_equal("ID read beside a reset", data, BLOCK_ID);
+            expect_equal("ID read beside a reset", data, MODEL_ID);
           end
           repeat ($urandom_range(1, 6)) @(posedge pins.ring_clk);
         end
@@ -148,10 +148,13 @@
       realtime at;
       int tag;
 
+      timing_settings_t inverted = TIMING_SMALL;
+
+      inverted.panel = 3'd7;
       axi.configure(90, 3, 12, 5, 1);
       memory_fill_random(TARGET_AREA, 64 * STRIDE);
       memory_fill_random(SOURCE_AREA, 64 * STRIDE);
-      bring_up_display(TIMING_SMALL);
+      bring_up_display(inverted);
       background_ring();
 
       // core reset alone, with a commit landing in the first ring edge after it
@@ -211,6 +214,7 @@
       resets.pulse(0, 1, 0);
       wait_core(500);
       expect_true("panel idle after a pix reset in standby", panel.idle_since > 0);
+      expect_idle_pins(3'd0, "outputs after a pix reset in standby");
       commit("timing again after pix reset");
       set_standby(0);
       wait_frames(2);
@@ -493,7 +497,7 @@
         wait_line(2);
         list_start($sformatf("drawing under line trial %0d", i));
         if (at_de)
-          while (!pins.lcd_de)
+          while (!(pins.lcd_de ^ panel.levels[2]))
             @(posedge pins.pix_clk);
         mark = panel.last_line_start + (at_de ? (TIMING_A.h_sync + TIMING_A.h_back + TIMING_A.h_active) * PIX_PERIOD
                                               : line_clocks(TIMING_A) * PIX_PERIOD);
@@ -508,6 +512,7 @@
         else begin
           wait_core(300);
           expect_true($sformatf("panel in standby after pix reset %0d", i), panel.idle_since > 0);
+          expect_idle_pins(3'd0, $sformatf("outputs after pix reset %0d with PANEL_CTRL 5 in effect", i));
           commit($sformatf("timing again after pix reset %0d", i));
           set_standby(0);
           wait_frames(2);

@@ -28,6 +28,7 @@ package abelia_scoreboard;
     int      lines;                // active lines compared
     int      black;                // black lines let through after a core reset
     bit      failed;
+    logic [2:0] levels;            // PANEL_CTRL in effect at the pins
   } frame_record_t;
 
   class layer_choice;
@@ -72,6 +73,9 @@ package abelia_scoreboard;
     int layer_error_line[4];
     int events_seen = 0;
     bit frame_failed;
+    logic [2:0] frame_levels;
+    logic [2:0] levels_before;     // in effect at the pins up to the frame start
+    int pin_edges[3];              // hsync, vsync, de toggles since the frame start
 
     // COUNTS
     int frames_checked = 0;
@@ -154,23 +158,10 @@ package abelia_scoreboard;
     endfunction
 
     // FRAMES
-    function void frame_begin(realtime at, bit first_after_idle);
+    // Timing settings, with their panel levels, that a frame starting at the given time may use
+    function void timing_candidates(realtime at, bit first_after_idle, output timing_choice list[$]);
       realtime limit;
       timing_choice definite_timing;
-
-      if (in_frame)
-        frame_end(0, at);
-      if (!synced)
-        synced = 1;
-      in_frame = 1;
-      frame_start = at;
-      frame_first = first_after_idle;
-      line_index = 0;
-      frame_failed = 0;
-      foreach (layer_error_line[k])
-        layer_error_line[k] = 1 << 20;
-      frame_timings.delete();
-      frame_layers.delete();
 
       // Timing committed before the standby clear is in force for the first frame.
       limit = at - margin;
@@ -181,11 +172,84 @@ package abelia_scoreboard;
         if (!t.maybe && (t.immediate ? t.at <= at : t.at <= limit))
           definite_timing = t;
       end
-      frame_timings.push_back(definite_timing);
+      list.delete();
+      list.push_back(definite_timing);
       foreach (timing_history[i]) begin
         timing_choice t = timing_history[i];
         if (!t.immediate && t.at <= at + margin && t.at > definite_timing.at && (t.maybe || t.at > limit))
-          frame_timings.push_back(t);
+          list.push_back(t);
+      end
+    endfunction
+
+    function bit levels_possible(realtime at, bit first_after_idle, logic [2:0] levels);
+      timing_choice list[$];
+      timing_candidates(at, first_after_idle, list);
+      foreach (list[i])
+        if (list[i].timing.panel == levels)
+          return 1;
+      return 0;
+    endfunction
+
+    // Sync length of the settings with these levels, or -1 when none or several differ
+    function int sync_clocks(realtime at, bit first_after_idle, logic [2:0] levels);
+      timing_choice list[$];
+      int clocks = -1;
+      timing_candidates(at, first_after_idle, list);
+      foreach (list[i])
+        if (list[i].timing.panel == levels) begin
+          if (clocks >= 0 && clocks != list[i].timing.h_sync)
+            return -1;
+          clocks = list[i].timing.h_sync;
+        end
+      return clocks;
+    endfunction
+
+    // The frame in progress may end after this many lines, or may go on.
+    function bit frame_may_end(int lines, int clocks);
+      foreach (frame_timings[i])
+        if (frame_lines(frame_timings[i].timing) == lines && line_clocks(frame_timings[i].timing) == clocks)
+          return 1;
+      return 0;
+    endfunction
+
+    function bit frame_may_go_on(int lines);
+      foreach (frame_timings[i])
+        if (frame_lines(frame_timings[i].timing) > lines)
+          return 1;
+      return 0;
+    endfunction
+
+    function void frame_begin(realtime at, bit first_after_idle, logic [2:0] levels, logic [2:0] prior);
+      timing_choice kept[$];
+
+      if (in_frame)
+        frame_end(0, at);
+      if (!synced)
+        synced = 1;
+      in_frame = 1;
+      frame_start = at;
+      frame_first = first_after_idle;
+      line_index = 0;
+      frame_failed = 0;
+      frame_levels = levels;
+      levels_before = prior;
+      foreach (pin_edges[i])
+        pin_edges[i] = 0;
+      foreach (layer_error_line[k])
+        layer_error_line[k] = 1 << 20;
+      frame_layers.delete();
+      timing_candidates(at, first_after_idle, frame_timings);
+
+      // the levels seen at the frame start pick among the settings
+      foreach (frame_timings[i])
+        if (frame_timings[i].timing.panel == levels)
+          kept.push_back(frame_timings[i]);
+      if (kept.size() > 0)
+        frame_timings = kept;
+      else begin
+        fail($sformatf("frame from %0.1f ns started with panel levels %0d, expected %0d (%s)", at, levels,
+                       frame_timings[0].timing.panel, frame_timings[0].name));
+        frame_failed = 1;
       end
 
       layers_chosen = 0;
@@ -242,6 +306,7 @@ package abelia_scoreboard;
     // The frame ends at the next frame start, when the outputs go idle, or when pix reset cuts it.
     function void frame_end(bit idle, realtime at);
       bit complete = 0;
+      timing_settings_t done;
       if (!in_frame)
         return;
       in_frame = 0;
@@ -253,15 +318,32 @@ package abelia_scoreboard;
         record.lines = frame_active_lines;
         record.black = frame_black_lines;
         record.failed = frame_failed;
+        record.levels = frame_levels;
         shown.push_back(record);
       end
       foreach (frame_timings[i])
-        if (line_index == frame_lines(frame_timings[i].timing))
+        if (line_index == frame_lines(frame_timings[i].timing)) begin
           complete = 1;
+          done = frame_timings[i].timing;
+        end
       if (!complete && !(at >= cut_from && at <= cut_to + 3 * margin) && !frame_failed)
         fail($sformatf("frame from %0.1f ns ended after %0d lines, expected %0d (%s)",
                        frame_start, line_index, frame_lines(frame_timings[0].timing),
                        timing_text(frame_timings[0].timing)));
+
+      // Every pulse has both edges at the pins, except a first pulse whose active level is the idle
+      // level before the frame, and lcd_de changes once at the frame start when its idle level does.
+      if (complete && !(at >= cut_from && at <= cut_to + 3 * margin)) begin
+        int expected[3];
+        expected[0] = 2 * frame_lines(done) - int'(frame_levels[0] != levels_before[0]);
+        expected[1] = 2 - int'(frame_levels[1] != levels_before[1]);
+        expected[2] = 2 * int'(done.v_active) + int'(frame_levels[2] != levels_before[2]);
+        checks++;
+        if (pin_edges != expected)
+          fail($sformatf("frame from %0.1f ns with levels %0d after %0d: hsync, vsync, de changed %0d, %0d, %0d times, expected %0d, %0d, %0d",
+                         frame_start, frame_levels, levels_before, pin_edges[0], pin_edges[1], pin_edges[2],
+                         expected[0], expected[1], expected[2]));
+      end
     endfunction
 
     function bit shape_fits(timing_settings_t t, int index, line_shape_t s);
