@@ -4,7 +4,7 @@ package abelia_pkg;
   // SIZING
   localparam int LANES = 1;              // pixel lanes of the pixel processor, 1 to 4
   localparam logic [5:0] NODE_ID = 6'h01; // ring node address of this block
-  localparam logic [31:0] BLOCK_ID = 32'h4744_0001;
+  localparam logic [31:0] BLOCK_ID = 32'h4744_0002;
 
   // PANEL
   localparam int LINE_PIXELS = 1024;
@@ -32,6 +32,7 @@ package abelia_pkg;
   localparam logic [7:0] REG_V_BACK      = 8'h25;
   localparam logic [7:0] REG_V_ACTIVE    = 8'h26;
   localparam logic [7:0] REG_V_FRONT     = 8'h27;
+  localparam logic [7:0] REG_PANEL_CTRL  = 8'h28;
 
   // FLAG BITS
   localparam int FLAG_FETCH_ERROR = 0;
@@ -79,7 +80,9 @@ package abelia_pkg;
     logic [31:0] tail;
   } list_settings_t;
 
+  // The panel levels lead the struct, so the other fields keep their bit positions.
   typedef struct packed {
+    logic [2:0]  panel;           // hsync active high, vsync active high, de active low
     logic [10:0] h_sync;
     logic [10:0] h_back;
     logic [10:0] h_active;
@@ -92,6 +95,7 @@ package abelia_pkg;
 
   // 1024x600 panel, 1,344 clocks a line and 635 lines a frame
   localparam timing_settings_t TIMING_DEFAULT = '{
+    panel:    3'd0,
     h_sync:   11'd20,
     h_back:   11'd140,
     h_active: 11'd1024,

@@ -46,6 +46,7 @@ module display_controller
   logic                 active_end;
   logic                 pair;
   logic [1:0]           line_ready;
+  logic [2:0]           panel_levels;
   logic                 hsync_on;
   logic                 vsync_on;
   logic                 data_enable;
@@ -113,6 +114,7 @@ module display_controller
     .request_line (next_line),
     .active_end,
     .pair,
+    .panel_levels,
     .hsync_on,
     .vsync_on,
     .data_enable,
@@ -129,6 +131,7 @@ module display_controller
     .clock (pix_clock),
     .reset_n (pix_reset_n),
     .running,
+    .panel_levels,
     .hsync_on,
     .vsync_on,
     .data_enable,

@@ -14,6 +14,7 @@ module display_timing
   output logic [ROW_BITS-1:0]  request_line,
   output logic                 active_end,
   output logic                 pair,
+  output logic [2:0]           panel_levels,    // PANEL_CTRL in effect
   output logic                 hsync_on,
   output logic                 vsync_on,
   output logic                 data_enable,
@@ -85,6 +86,16 @@ module display_timing
   always_ff @(posedge clock) begin
     if (frame_begin) begin
       timing <= timing_settings;
+    end
+  end
+
+  // PANEL LEVELS
+  // Unlike the timing copy these take the pix reset, so idle outputs show the reset levels after it.
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      panel_levels <= '0;
+    end else if (frame_begin) begin
+      panel_levels <= timing_settings.panel;
     end
   end
 

@@ -5,6 +5,7 @@ module panel_output
   input  logic                 clock,
   input  logic                 reset_n,
   input  logic                 running,
+  input  logic [2:0]           panel_levels,    // hsync high, vsync high, de low
   input  logic                 hsync_on,
   input  logic                 vsync_on,
   input  logic                 data_enable,
@@ -53,7 +54,8 @@ module panel_output
   end
 
   // SIDEBAND DELAY
-  // Syncs and data enable follow the reads through the macro and its data register.
+  // Syncs and data enable follow the reads through the macro and its data register. The panel levels
+  // change with the first sync of a frame, so they are applied here and reach the pins with it.
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       running_stage[3:1] <= '0;
@@ -66,9 +68,9 @@ module panel_output
       end
     end else begin
       running_stage[3:1] <= running_stage[2:0];
-      hsync_delay <= {hsync_delay[2:1], hsync_on};
-      vsync_delay <= {vsync_delay[2:1], vsync_on};
-      enable_delay <= {enable_delay[2:1], data_enable};
+      hsync_delay <= {hsync_delay[2:1], hsync_on ^ panel_levels[0]};
+      vsync_delay <= {vsync_delay[2:1], vsync_on ^ panel_levels[1]};
+      enable_delay <= {enable_delay[2:1], data_enable ^ panel_levels[2]};
       visible_delay <= {visible_delay[2:1], visible};
       select_delay[1] <= select;
       select_delay[2] <= select_delay[1];

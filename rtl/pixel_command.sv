@@ -285,4 +285,16 @@ module pixel_command
 
   assign busy = (state != IDLE) | command_read_enable | read_pending | data_valid;
 
+  // HOLD CHECKS
+  // Each register below is written in some arms of the state case only. In the other arms the
+  // equivalence reference leaves its next value open (x) behind a hold, and these checks fire if
+  // the register changes there. A cycle in reset is left out, and case equality keeps a four-state
+  // simulation from failing them on values that are still unknown before the reset.
+  read_pointer_held: assert property (@(posedge clock) disable iff (reset_n !== 1'b1)
+    $past(reset_n === 1'b1 && !(state inside {COLLECT, EXECUTE}))
+      -> command_read_pointer === $past(command_read_pointer));
+  received_held: assert property (@(posedge clock) disable iff (reset_n !== 1'b1)
+    $past(reset_n === 1'b1 && !(state inside {IDLE, COLLECT}))
+      -> received === $past(received));
+
 endmodule

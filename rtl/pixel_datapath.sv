@@ -389,4 +389,16 @@ module pixel_datapath
     end
   end
 
+  // HOLD CHECKS
+  // Each register below is written in some arms of the state case only. In the other arms the
+  // equivalence reference leaves its next value open (x) behind a hold, and these checks fire if
+  // the register changes there. A cycle in reset is left out, and case equality keeps a four-state
+  // simulation from failing them on values that are still unknown before the reset.
+  remaining_held: assert property (@(posedge clock) disable iff (reset_n !== 1'b1)
+    $past(reset_n === 1'b1 && !abort && !chunk_pop && !(state inside {FILL, COPY, OPS}))
+      -> remaining === $past(remaining));
+  touched_held: assert property (@(posedge clock) disable iff (reset_n !== 1'b1)
+    $past(reset_n === 1'b1 && !abort && !(state inside {OPS, DRAIN}))
+      -> touched === $past(touched));
+
 endmodule

@@ -138,4 +138,28 @@ module pixel_packer #(
     end
   end
 
+  // HOLD CHECKS
+  // The output beat and the state below are written on a taken group or a flush only. Otherwise
+  // the equivalence reference leaves their next value open (x) behind a hold, and these checks
+  // fire if they change. A cycle in reset is left out, and case equality keeps a four-state
+  // simulation from failing them on pixels that were never written, which the beat carries as x.
+  out_data_held: assert property (@(posedge clock) disable iff (reset_n !== 1'b1)
+    $past(reset_n === 1'b1 && !emit && !(flush && (!out_valid || out_ready)))
+      -> out_data === $past(out_data));
+  out_strobe_held: assert property (@(posedge clock) disable iff (reset_n !== 1'b1)
+    $past(reset_n === 1'b1 && !emit && !(flush && (!out_valid || out_ready)))
+      -> out_strobe === $past(out_strobe));
+  out_last_held: assert property (@(posedge clock) disable iff (reset_n !== 1'b1)
+    $past(reset_n === 1'b1 && !emit && !(flush && (!out_valid || out_ready)))
+      -> out_last === $past(out_last));
+  held_strobe_held: assert property (@(posedge clock) disable iff (reset_n !== 1'b1)
+    $past(reset_n === 1'b1 && !abort && !take && !(flush && (!out_valid || out_ready)))
+      -> held_strobe === $past(held_strobe));
+  position_held: assert property (@(posedge clock) disable iff (reset_n !== 1'b1)
+    $past(reset_n === 1'b1 && !abort && !take && !(flush && (!out_valid || out_ready)))
+      -> position === $past(position));
+  flush_held: assert property (@(posedge clock) disable iff (reset_n !== 1'b1)
+    $past(reset_n === 1'b1 && !abort && !take && !(flush && (!out_valid || out_ready)))
+      -> flush === $past(flush));
+
 endmodule

@@ -749,4 +749,49 @@ module pixel_planner
     end
   end
 
+  // HOLD CHECKS
+  // Each register below is written in some arms of the state case only. In the other arms the
+  // equivalence reference leaves its next value open (x) behind a hold, and these checks fire if
+  // the register changes there. A cycle in reset is left out, and case equality keeps a four-state
+  // simulation from failing them on values that are still unknown before the reset.
+  after_held: assert property (@(posedge clock) disable iff (reset_n !== 1'b1)
+    $past(reset_n === 1'b1 && !abort && !(state inside {IDLE, POLY_EDGES}))
+      -> after === $past(after));
+  command_held: assert property (@(posedge clock) disable iff (reset_n !== 1'b1)
+    $past(reset_n === 1'b1 && !abort && !(state inside {IDLE, FINISH}))
+      -> command === $past(command));
+  rows_held: assert property (@(posedge clock) disable iff (reset_n !== 1'b1)
+    $past(reset_n === 1'b1 && !abort && !(state inside {IDLE, PUSH}))
+      -> rows === $past(rows));
+  address_held: assert property (@(posedge clock) disable iff (reset_n !== 1'b1)
+    $past(reset_n === 1'b1 && !abort && !(state inside {BOX_DEST, ROW, PUSH, LINE_RUN, POLY_EDGES}))
+      -> address === $past(address));
+  remaining_held: assert property (@(posedge clock) disable iff (reset_n !== 1'b1)
+    $past(reset_n === 1'b1 && !abort && !(state inside {BOX_DEST, ROW, PUSH, POLY_EDGES}))
+      -> remaining === $past(remaining));
+  kind_held: assert property (@(posedge clock) disable iff (reset_n !== 1'b1)
+    $past(reset_n === 1'b1 && !abort && !(state inside {IDLE, POLY_EDGES}))
+      -> kind === $past(kind));
+  count_held: assert property (@(posedge clock) disable iff (reset_n !== 1'b1)
+    $past(reset_n === 1'b1 && !abort && !(state inside {SIZE, LINE_RUN, POLY_EDGES}))
+      -> count === $past(count));
+  beats_held: assert property (@(posedge clock) disable iff (reset_n !== 1'b1)
+    $past(reset_n === 1'b1 && !abort && !(state inside {SIZE, LINE_CHUNK, POLY_EDGES}))
+      -> beats === $past(beats));
+  needs_dest_held: assert property (@(posedge clock) disable iff (reset_n !== 1'b1)
+    $past(reset_n === 1'b1 && !abort && !(state inside {IDLE, POLY_EDGES}))
+      -> needs_dest === $past(needs_dest));
+  chunk_open_held: assert property (@(posedge clock) disable iff (reset_n !== 1'b1)
+    $past(reset_n === 1'b1 && !abort && !(state inside {LINE_ADDRESS, LINE_RUN, LINE_CHUNK}))
+      -> chunk_open === $past(chunk_open));
+  left_pending_held: assert property (@(posedge clock) disable iff (reset_n !== 1'b1)
+    $past(reset_n === 1'b1 && !abort && !(state inside {POLY_ROW, POLY_EDGES}))
+      -> left_pending === $past(left_pending));
+  right_pending_held: assert property (@(posedge clock) disable iff (reset_n !== 1'b1)
+    $past(reset_n === 1'b1 && !abort && !(state inside {POLY_ROW, POLY_EDGES}))
+      -> right_pending === $past(right_pending));
+  fill_pending_held: assert property (@(posedge clock) disable iff (reset_n !== 1'b1)
+    $past(reset_n === 1'b1 && !abort && !(state inside {POLY_ROW, POLY_EDGES}))
+      -> fill_pending === $past(fill_pending));
+
 endmodule

@@ -317,4 +317,28 @@ module pixel_polygon (
     end
   end
 
+  // HOLD CHECKS
+  // Each register below is written in some arms of the state case only. In the other arms the
+  // equivalence reference leaves its next value open (x) behind a hold, and these checks fire if
+  // the register changes there. A cycle in reset is left out, and case equality keeps a four-state
+  // simulation from failing them on values that are still unknown before the reset.
+  top_valid_held: assert property (@(posedge clock) disable iff (reset_n !== 1'b1)
+    $past(reset_n === 1'b1 && !abort && !(state inside {IDLE, SPIN}))
+      -> top_valid === $past(top_valid));
+  row_held: assert property (@(posedge clock) disable iff (reset_n !== 1'b1)
+    $past(reset_n === 1'b1 && !abort && !(state inside {IDLE, SETUP_WAIT, ROW_OUTPUT}))
+      -> row === $past(row));
+  bottom_row_held: assert property (@(posedge clock) disable iff (reset_n !== 1'b1)
+    $past(reset_n === 1'b1 && !abort && !(state inside {IDLE, SETUP_WAIT}))
+      -> bottom_row === $past(bottom_row));
+  found_held: assert property (@(posedge clock) disable iff (reset_n !== 1'b1)
+    $past(reset_n === 1'b1 && !abort && !(state inside {SPIN, ROW_PASS, ROW_OUTPUT}))
+      -> found === $past(found));
+  spin_held: assert property (@(posedge clock) disable iff (reset_n !== 1'b1)
+    $past(reset_n === 1'b1 && !abort && !(state inside {SETUP_WAIT, SETUP_DIVIDE, SPIN, ROW_PASS}))
+      -> spin === $past(spin));
+  spin_to_rows_held: assert property (@(posedge clock) disable iff (reset_n !== 1'b1)
+    $past(reset_n === 1'b1 && !abort && !(state inside {SETUP_WAIT, SETUP_DIVIDE, SPIN}))
+      -> spin_to_rows === $past(spin_to_rows));
+
 endmodule

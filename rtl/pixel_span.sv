@@ -305,4 +305,10 @@ module pixel_span (
     end
   end
 
+  // The read index wraps from ENTRIES - 1 to 0. At 3 it would read past the end of entry, and
+  // beat_data and beat_strobe would carry x. The check looks at each step out of reset, so that
+  // an index that is still unknown or random before the reset does not count.
+  queue_read_in_range: assert property (@(posedge clock) disable iff (reset_n !== 1'b1)
+    $past(reset_n === 1'b1 && entry_read !== 2'd3) -> entry_read !== 2'd3);
+
 endmodule

@@ -80,6 +80,7 @@ module shadow_registers
         REG_V_BACK: timing_shadow.v_back <= write_data[9:0];
         REG_V_ACTIVE: timing_shadow.v_active <= write_data[9:0];
         REG_V_FRONT: timing_shadow.v_front <= write_data[9:0];
+        REG_PANEL_CTRL: timing_shadow.panel <= write_data[2:0];
         default: ;
       endcase
       for (int n = 0; n < 4; n++) begin
@@ -142,6 +143,7 @@ module shadow_registers
       REG_V_BACK: read_data[9:0] = timing_shadow.v_back;
       REG_V_ACTIVE: read_data[9:0] = timing_shadow.v_active;
       REG_V_FRONT: read_data[9:0] = timing_shadow.v_front;
+      REG_PANEL_CTRL: read_data[2:0] = timing_shadow.panel;
       default: ;
     endcase
     for (int n = 0; n < 4; n++) begin
