@@ -178,7 +178,13 @@ handoff-pins:
 HANDOFF_CHECK_DIR := $(HANDOFF_WORK)/checks
 HANDOFF_TIMER = sta -no_splash -threads $(THREADS) -exit
 
-check-handoff: check-handoff-views
+check-handoff: check-handoff-views check-handoff-footprint
+
+# The abstract's footprint must equal release 1.2's (checks/handoff/release_1.2.lef).
+.PHONY: check-handoff-footprint
+check-handoff-footprint:
+	@$(call run_check,HANDOFF,$(HANDOFF_CHECK_DIR)/footprint.log,python3 checks/handoff/compare_lef.py \
+	  checks/handoff/release_1.2.lef $(HANDOFF_DIR)/abelia_gdc.lef)
 
 check-handoff-views:
 	@$(call run_check,HANDOFF,$(HANDOFF_CHECK_DIR)/gds.log,$(PYTHON_EXE) checks/handoff/gds_view.py \
@@ -226,32 +232,46 @@ picture: $(FLOW_DIR)/abelia_gdc.gds flow/picture.py
 
 # LANDING CHECKS
 # Three independent parts run side by side, each step timed into $(CI_TIMES): lock, design, bench, mutants
-# and coverage by the sign-off command, for release 1.1 and for the patched copies of the release 1.2
-# ECO, and the flow through placement with its checks, equivalence of the placed netlist and the early
-# sign-off.
+# and coverage by the sign-off command; the assertion proof of the pixel processor; and the flow through
+# placement with its checks, equivalence of the placed netlist and the early sign-off.
 CI_DIR := build/signoff/ci
-CI_ECO_DIR := build/signoff/ci-eco1
 CI_TIMES := build/ci_times.txt
 timed = start=$$(date +%s); $(2); status=$$?; echo "$(1) $$(( $$(date +%s) - start )) s exit $$status" >> $(CI_TIMES); exit $$status
 
-.PHONY: ci-function ci-function-eco ci-layout
+.PHONY: ci-function ci-proof ci-layout
 ci:
 	mkdir -p build && rm -f $(CI_TIMES)
-	$(MAKE) --no-print-directory -j3 ci-function ci-function-eco ci-layout; status=$$?; cat $(CI_TIMES); exit $$status
+	$(MAKE) --no-print-directory -j3 ci-function ci-proof ci-layout; status=$$?; cat $(CI_TIMES); exit $$status
 
 ci-function:
 	@$(call timed,function,signoff run signoff/abelia_gdc.toml --only lock$(comma)design$(comma)bench$(comma)mutants$(comma)coverage --out $(CI_DIR))
 
-ci-function-eco:
-	@$(call timed,function-eco1,$(MAKE) --no-print-directory eco-sources && signoff run signoff/abelia_gdc_eco1.toml --only lock$(comma)design$(comma)bench$(comma)mutants$(comma)coverage --out $(CI_ECO_DIR))
-	@$(call timed,assertion-proof,$(MAKE) --no-print-directory eco-hold-proof)
+ci-proof:
+	@$(call timed,assertion-proof,$(MAKE) --no-print-directory assertion-proof)
 
 ci-layout:
 	@$(call timed,flow,$(MAKE) --no-print-directory ci-flow)
 	@$(call timed,equivalence,$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(FLOW_DIR)/detail_place.v)
 	@$(call timed,early,$(MAKE) --no-print-directory ci-early)
 
+# ASSERTION PROOF
+# The assertions of the pixel processor, proved by k-induction from reset with Yosys and SBY on the RTL
+# through the harness checks/proof/hold_proof.sv. A run that finds no assertion fails, since the proof
+# would then hold for nothing. The solver is z3, because the installed Yices can pass a false property on
+# the wide address sums of these units.
+PROOF_DIR := build/proof
+
+.PHONY: assertion-proof
+assertion-proof:
+	rm -rf $(PROOF_DIR) && mkdir -p $(PROOF_DIR)
+	printf '%s\n' '[options]' 'mode prove' 'depth 4' '[engines]' 'smtbmc z3' '[script]' \
+	  'read_slang $(abspath $(RTL_FILES) checks/proof/hold_proof.sv) --top hold_proof' \
+	  'hierarchy -top hold_proof' 'flatten' 'prep -top hold_proof' 'async2sync' > $(PROOF_DIR)/hold.sby
+	cd $(PROOF_DIR) && sby -f hold.sby > hold.log 2>&1; status=$$?; \
+	  checks=$$(grep -c 'yosys-smt2-assert' hold/model/design_smt2.smt2 2>/dev/null); \
+	  echo "HOLD PROOF $${checks:-0} assertions"; grep -h 'DONE' hold.log; \
+	  [ "$${checks:-0}" -gt 0 ] && exit $$status; exit 1
+
 # PROJECT CHECKS
 include checks/checks.mk
 include tests/bench.mk
-include eco/eco.mk

@@ -41,18 +41,36 @@ run_check = mkdir -p $(dir $(2)) && { timeout $(CHECK_TIMEOUT) $(3); } > $(2) 2>
 require = for file in $(2); do test -r "$$file" || { echo "$(1) FAIL cannot read $$file"; exit 1; }; done
 
 # SIGN-OFF
-# Release 1.1's layout and then the release 1.2 ECO on it, each by the command and then by every check
-# below. Every step runs even when one before it fails, so that each miss is seen.
-signoff: gds eco-gds eco-synth
+# The layout by the command and then by every check below. Both steps run even when the first fails, so
+# that each miss is seen.
+signoff: gds
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_DIR) || status=1; \
 	$(MAKE) --no-print-directory -k checks || status=1; \
-	signoff run $(ECO_SIGNOFF_CONFIG) -D flow=$(FLOW_DIR) -D eco=$(ECO_DIR) || status=1; \
-	$(MAKE) --no-print-directory -k checks $(ECO_CHECKS) || status=1; \
 	exit $$status
 
 checks: check-clock-tree check-hold-buffers check-idle-power check-topmetal2 check-scan-shift check-reset-x \
-  check-reset-tree
+  check-reset-tree check-footprint
+
+# FOOTPRINT
+# The layout's abstract, written as make handoff writes it, must equal release 1.2's, which the chip's
+# floorplan holds: outline and die area, every pin's name, direction, layer, shape and place, and the
+# obstructions. The reference is a generated file, named with its run in its first lines.
+FINAL_ODB ?= $(FLOW_DIR)/fill.odb
+FOOTPRINT_REFERENCE := checks/handoff/release_1.2.lef
+FOOTPRINT_DIR = $(CHECK_DIR)/footprint
+
+.PHONY: check-footprint
+check-footprint:
+	@$(call require,FOOTPRINT,$(FINAL_ODB) $(FOOTPRINT_REFERENCE))
+	@rm -rf $(FOOTPRINT_DIR) && mkdir -p $(FOOTPRINT_DIR)
+	@HANDOFF_DIR=$(FOOTPRINT_DIR) HANDOFF_WORK=$(FOOTPRINT_DIR) LAYOUT_ODB=$(FINAL_ODB) \
+	  $(call place_and_route,flow/abstract.tcl,$(FOOTPRINT_DIR)/abstract.log) > /dev/null 2>&1 \
+	  || { echo "FOOTPRINT FAIL abstract not written, see $(FOOTPRINT_DIR)/abstract.log"; exit 1; }
+	@$(PYTHON_EXE) flow/abstract_lef.py $(FLOW_TECH_LEF) $(FOOTPRINT_DIR)/abelia_gdc.raw.lef $(FOOTPRINT_DIR)/abelia_gdc.lef \
+	  > $(FOOTPRINT_DIR)/abstract_lef.log 2>&1 || { echo "FOOTPRINT FAIL see $(FOOTPRINT_DIR)/abstract_lef.log"; exit 1; }
+	@$(call run_check,FOOTPRINT,$(FOOTPRINT_DIR)/compare.log,python3 checks/handoff/compare_lef.py --check FOOTPRINT \
+	  $(FOOTPRINT_REFERENCE) $(FOOTPRINT_DIR)/abelia_gdc.lef)
 
 # CLOCK TREES
 # One session for each mode and corner.

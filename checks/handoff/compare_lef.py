@@ -1,9 +1,12 @@
 #!/usr/bin/env python3
 import sys
 
+# The check's name, the first word of every line: HANDOFF, or the name given by --check NAME.
+CHECK = "HANDOFF"
+
 
 def fail(message):
-    print(f"HANDOFF FAIL {message}")
+    print(f"{CHECK} FAIL {message}")
     sys.exit(1)
 
 
@@ -41,9 +44,14 @@ def first_difference(old, new):
 
 
 def main():
-    if len(sys.argv) != 3:
-        fail("usage: compare_lef.py RELEASED_LEF NEW_LEF")
-    released, new = sys.argv[1:]
+    global CHECK
+    arguments = sys.argv[1:]
+    if len(arguments) == 4 and arguments[0] == "--check":
+        CHECK = arguments[1]
+        arguments = arguments[2:]
+    if len(arguments) != 2:
+        fail("usage: compare_lef.py [--check NAME] RELEASED_LEF NEW_LEF")
+    released, new = arguments
     old_sections = sections(released)
     new_sections = sections(new)
     pins = sum(key.startswith("pin ") for key in old_sections)
@@ -60,10 +68,10 @@ def main():
         differences.append("the sections are in another order")
 
     for difference in differences[:20]:
-        print(f"HANDOFF FAIL lef: {difference}")
+        print(f"{CHECK} FAIL lef: {difference}")
     if differences:
         fail(f"lef {new} differs from {released}, sections changed: {len(differences)}")
-    print(f"HANDOFF PASS lef {new} equals {released}: {pins} pins, obstructions and size")
+    print(f"{CHECK} PASS lef {new} equals {released}: {pins} pins, obstructions and size")
 
 
 if __name__ == "__main__":
