@@ -1,5 +1,5 @@
 # CLOCKS
-set core_period 8.51
+set core_period 7.52
 set pix_period 19.531
 set ring_period 40.0
 
