@@ -855,3 +855,158 @@ net, which the reset-tree check passes. Nothing missed timing on the
 changed paths, so no hold buffer was added. No cell was removed, resized
 or moved, and sign-off counts 116 nets rerouted, which includes nets beside
 the touched ones that the router moved.
+
+Speed grade 133 MHz
+-------------------
+
+Release 2.0 is a second speed grade: the core clock at 133 MHz (7.52 ns) in
+release 1.2's footprint, with release 1.2's function in the RTL. Pix, ring
+and scan, every uncertainty and every port budget in ns stay as they are.
+The scan ports' functional budgets are 25% of the core period and shrink
+from 2.13 to 1.88 ns. The crossings' and reset ports' one-period bounds
+shrink with the period. The block is laid out again from the RTL, and the
+outline, die area and every pin stay where release 1.2 has them.
+
+Timing at the new period
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run period-1 timed release 1.2's routed layout at 7.52 ns. Only func slow
+fails, on 216 core endpoints with a worst slack of -0.495 ns. No crossing,
+port or reset path fails. The failing endpoints fall into these groups:
+
+- logic in the pixel processor: the polygon edge ring (-0.495 ns), the
+  planner's state decode ahead of the address sum (-0.470 ns), the
+  multiplier's start select (-0.333 ns), the gradient sum into the scout
+  (-0.290 ns), the origin select to the multiplier (-0.288 ns), the major
+  axis select to the line step registers (-0.265 ns, 54 endpoints) and the
+  stride compare (-0.123 ns)
+- the memory port's pending flag into the planner's slack (-0.357 ns)
+- the compositor's pixel select ahead of each layer's multiply (-0.267 ns)
+- 32-bit ripple sums in the command fetcher (-0.236 ns) and the line
+  address unit (-0.126 ns)
+- SRAM reads of the four layer buffers and the command FIFO (-0.157 ns),
+  which fail by clock-to-DOUT alone
+
+Each logic group is a ripple chain or a wide select in front of one, sized
+for 8.51 ns. A first run of the unchanged RTL through the flow at 7.52 ns
+placed with a worst func slow slack of -0.285 ns, inside the 5% (0.38 ns)
+that the RTL must reach, and routed with only the SRAM reads failing
+(-0.078 ns). Its thinnest logic paths kept 0.05 to 0.30 ns. The RTL changes
+below are there to give those paths margin at their cause, and the SRAM
+reads are a matter for the clock tree.
+
+SRAM read budget
+~~~~~~~~~~~~~~~~
+
+Six read ports launch DOUT into core flops: B_CLK of the span buffer, the
+command FIFO and the four layer buffers. At slow, the macro's clock to
+DOUT is 6.62 ns at 0.1 ns clock slew and 10 fF on DOUT, and 6.95 ns with
+the 1.05 derate. The capture flop's setup (0.33 ns) and the uncertainty
+(0.25 ns) bring the path to 7.53 ns, and the derate on the unshared clock
+branches adds about 0.1 ns, so with level clocks the path needs about
+7.63 ns against 7.52 ns. At the 0.2 ns slew and 64 fF that the 1.0 plan
+allowed, clock to DOUT is 7.08 ns derated and the path needs 7.76 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term (slow, ns)
+     - 0.1 ns slew, 10 fF
+     - 0.2 ns slew, 64 fF
+   * - clock to DOUT, derated
+     - 6.95
+     - 7.08
+   * - capture setup and uncertainty
+     - 0.58
+     - 0.58
+   * - derate on unshared clock branches
+     - 0.10
+     - 0.10
+   * - needed
+     - 7.63
+     - 7.76
+   * - available with a 0.2 ns lead
+     - 7.72
+     - 7.72
+   * - available with a 0.3 ns lead
+     - 7.82
+     - 7.82
+
+The rule for this grade, which replaces the earlier aim of up to 0.3 ns
+ahead of the register mean:
+
+- the clock slew at the six pins is at most 0.1 ns at slow
+- each DOUT bit drives one capture flop placed under its pin (about 10 fF),
+  with no repair buffer on the net
+- each of the six pins leads its own capture flops by 0.2 to 0.3 ns,
+  measured per pin at func slow on the routed parasitics, which leaves
+  0.09 to 0.19 ns
+- the write ports (A_CLK) and the pix read ports of the output buffers get
+  no lead and stay at their clock's register mean
+
+A pin on its own buffer (the twin of section Timing budgets) is fed from
+the tree net whose arrival brings it closest to 0.25 ns ahead of its
+capture flops, which all sit on one or two leaf nets under the macro. The
+project's clock check bounds the lead and the slew per pin.
+
+The lead moves the read clock earlier, so the macro's input hold at fast
+gains the same 0.2 to 0.3 ns and its input setup loses it (the address
+has about 5 ns to spare). DOUT capture hold at fast keeps about 2 ns, since
+clock to DOUT at fast is about 2.5 ns.
+
+The layer buffers could instead be read as two-cycle paths, since at 16
+bits a pixel a word serves two pixels. That would need a new read enable
+pattern in the compositor and a proof of it, and the lead already closes
+the six reads, so we do not take it.
+
+Scan skew
+~~~~~~~~~
+
+In shift, scan_clk drives the three trees through their root muxes, and
+the registers behind the pix root gate arrive about 0.2 ns after the core
+registers (run clock-2). Scan skew was 0.54 ns in release 1.2, so a read
+pin that leads at the early end of the core tree would pass the 0.6 ns
+limit (fault S2). The shift clock is therefore balanced before the lead is
+set: the scan_clk feed of each root mux gets the delay that brings the
+three trees' register means together in shift, which func does not see.
+Scan insertion was 2.56 ns, which leaves 0.44 ns under the 3.0 ns limit.
+The clock check reports scan skew at shift slow, SRAM pins included.
+
+RTL changes
+~~~~~~~~~~~
+
+Every logic path over the period is fixed at its cause in the RTL, one
+statement per line, with a register stage, a precomputed term, a narrower
+compare or a restructured sum, until placed timing at slow with scan flops,
+clock gates, OCV and uncertainty is within 0.38 ns of the period. Then the
+full flow runs. The changes keep these properties:
+
+- what the interface note defines at the ports does not change, and
+  internal latency moves only where the note leaves it free
+- the span buffer's read, blend and write-back loop stays within five core
+  cycles
+- the wake path from a ring write or a new command still enables the root
+  gates within one core cycle, with about 4.27 ns left at the 3.0 ns
+  insertion limit
+- the fill rate stays at least 0.9 pixels per lane per cycle
+- a register stage ahead of a crossing to pix or ring keeps the data stable
+  before its request toggles
+
+Each change, its cause and its cycle effect are listed in section As built
+below.
+
+Clock trees, density and cost
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The trees keep their structure: core with its three root gates, pix with
+its root gate and ungated branch, ring without a gate, leaf gates below,
+at most 8 sinks a leaf. Insertion stays at most 3.0 ns and skew at most
+0.6 ns per domain in both modes and at both corners, macro clock pins
+included.
+
+The outline is release 1.2's. The first run at 7.52 ns placed 40,002
+standard cells with 820,573 um2, against 39,504 and 814,377 um2 in release
+1.2, so utilization stays near 54%. The speed grade may add 10% to both
+(43,450 cells, 895,800 um2), and synthesis stays at most 35,000 cells.
+Workload power in standard cells at typical scales mostly with the clock,
+from 23.06 mW to about 26 mW, against 30 mW.
