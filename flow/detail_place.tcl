@@ -286,6 +286,32 @@ foreach name $bypasses {
         $tag [llength $sinks] [llength $instances] [expr {$level + 1}] $removed]
 }
 
+# SRAM READ CAPTURE
+# Each DOUT bit of a core read port drives one register, which is moved under its pin in the first row
+# below the halo. The DOUT nets are marked dont_touch, so that no repair puts a buffer on them and the
+# read path keeps the load that its clock-to-DOUT figure assumes.
+set captures 0
+foreach name $sram_read_ports {
+  set macro [$block findInst $name.u_macro]
+  set bottom [[$macro getBBox] yMin]
+  foreach iterm [$macro getITerms] {
+    if {![string match B_DOUT* [[$iterm getMTerm] getName]]} continue
+    set net [$iterm getNet]
+    set loads [lmap load [$net getITerms] {expr {[$load isInputSignal] ? $load : [continue]}}]
+    set flop [[lindex $loads 0] getInst]
+    if {[llength $loads] != 1 || ![[$flop getMaster] isSequential]} {
+      error "CAPTURE [$net getName] drives [llength $loads] pins, not one register"
+    }
+    lassign [$iterm getAvgXY] found x y
+    set master [$flop getMaster]
+    $flop setLocation [expr {$x - [$master getWidth] / 2}] \
+      [expr {$bottom - [ord::microns_to_dbu $macro_halo] - [$master getHeight]}]
+    $net setDoNotTouch 1
+    incr captures
+  }
+}
+puts "CAPTURE $captures DOUT registers moved under their pins"
+
 # DESIGN REPAIR
 # Slew, capacitance and the fanout limit of 8. The margins cover the extracted wires at maximum RC. The
 # layout tool's own repair settings come from tools/, and stay with the database.
@@ -351,6 +377,25 @@ global_connect
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+
+set near 0
+foreach name $sram_read_ports {
+  set macro [$block findInst $name.u_macro]
+  foreach iterm [$macro getITerms] {
+    if {![string match B_DOUT* [[$iterm getMTerm] getName]]} continue
+    set loads [lmap load [[$iterm getNet] getITerms] {expr {[$load isInputSignal] ? $load : [continue]}}]
+    if {[llength $loads] != 1} continue
+    lassign [$iterm getAvgXY] found x y
+    lassign [[lindex $loads 0] getAvgXY] found lx ly
+    if {abs($lx - $x) + abs($ly - $y) <= [ord::microns_to_dbu $capture_reach]} {
+      incr near
+    }
+  }
+}
+puts "CAPTURE $near of $captures DOUT bits drive one register within $capture_reach um of their pin"
+if {$near != $captures} {
+  error "CAPTURE [expr {$captures - $near}] DOUT bits without their register under the pin"
+}
 
 # PLACED TIMING
 estimate_parasitics -placement

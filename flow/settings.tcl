@@ -59,6 +59,9 @@ set stripe_pitch 75.6
 set place_density 0.62
 set port_buffer sg13g2_buf_4
 set signal_layers Metal2-Metal5
+# Core read ports, each DOUT bit into one register under its pin
+set sram_read_ports {u_span_buffer u_command_fifo u_layer_buffer0 u_layer_buffer1 u_layer_buffer2 u_layer_buffer3}
+set capture_reach 30                   ;# um from a DOUT pin to its capture register
 
 # CLOCK TREE
 set cts_cluster_size 8                 ;# the fanout limit of the kit
