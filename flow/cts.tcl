@@ -61,29 +61,13 @@ clock_tree_synthesis -buf_list $cts_buffers -root_buf [lindex $cts_buffers end] 
 set_propagated_clock [all_clocks]
 
 # Each SRAM clock pin gets a buffer of its own beside it (a twin), fed from the tree net of its branch
-# whose arrival plus one buffer comes closest to sram_clock_lead ahead of its clock's register mean. Nets
-# with a pin within sram_clock_reach of the SRAM come first, and the reach is doubled when none of them
-# gets within a buffer delay of that aim. The twin's wire hangs on the feed net, and wires of
-# 500 um and more on upper tree nets delayed every register behind them by up to 0.3 ns. A twin is never
-# fed below a clock gate, nor from a net that already drives the kit's limit of 8.
-proc tree_buffer {inst} {
-  string match sg13g2_buf_* [[$inst getMaster] getName]
-}
-proc tree_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal] && [tree_buffer [$iterm getInst]]} {
-      return [$iterm getInst]
-    }
-  }
-  return {}
-}
-proc late_arrival {pin} {
-  set arrival [get_property $pin arrival_max_rise]
-  if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
-    return {}
-  }
-  return $arrival
-}
+# whose arrival plus one buffer comes closest to its aim. A read port of the core (sram_read_ports) aims at
+# sram_read_lead ahead of the mean of its own capture registers, which gives its DOUT paths that much more
+# of the period. Every other pin aims at sram_clock_lead ahead of its clock's register mean. Nets with a
+# pin within sram_clock_reach of the SRAM come first, and the reach is doubled when none of them gets
+# within a buffer delay of that aim. The twin's wire hangs on the feed net, and wires of 500 um and more
+# on upper tree nets delayed every register behind them by up to 0.3 ns. A twin is never fed below a
+# clock gate, nor from a net that already drives the kit's limit of 8.
 
 # Arrival of every tree net below each root, and the delay of the smallest tree buffer
 estimate_parasitics -placement
@@ -92,27 +76,12 @@ set feeds [dict create]
 set buffer_delays {}
 foreach {iterm root} $sram_clocks {
   if {[dict exists $feeds [$root getName]]} continue
-  set nets {}
-  set queue [list $root]
-  while {[llength $queue]} {
-    set queue [lassign $queue net]
-    set driver [tree_driver $net]
-    if {$driver ne {}} {
-      lappend nets [list $net [late_arrival [get_pins [$driver getName]/X]]]
-    }
-    foreach load [$net getITerms] {
-      if {![$load isInputSignal]} continue
-      set inst [$load getInst]
-      if {[tree_buffer $inst]} {
-        set output [[$inst findITerm X] getNet]
-        if {$output eq "NULL"} continue
-        lappend queue $output
-        if {[$inst getMaster] eq $twin_master} {
-          set delay [expr {[late_arrival [get_pins [$inst getName]/X]] - \
-                           [late_arrival [get_pins [$inst getName]/A]]}]
-          lappend buffer_delays $delay
-        }
-      }
+  set nets [clock_tree_nets $root]
+  foreach item $nets {
+    set driver [clock_buffer_driver [lindex $item 0]]
+    if {[$driver getMaster] eq $twin_master} {
+      lappend buffer_delays [expr {[clock_arrival [get_pins [$driver getName]/X]] - \
+                                   [clock_arrival [get_pins [$driver getName]/A]]}]
     }
   }
   dict set feeds [$root getName] $nets
@@ -120,25 +89,23 @@ foreach {iterm root} $sram_clocks {
 set twin_delay [lindex [lsort -real $buffer_delays] [expr {[llength $buffer_delays] / 2}]]
 puts [format "CTS twins of %s, %.3f ns each" [$twin_master getName] $twin_delay]
 
-# Register mean of each clock, SRAM pins left out
-set register_mean [dict create]
-foreach clock [all_clocks] {
-  set arrivals {}
-  foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
-    if {[get_property [get_cells -of_objects $pin] ref_name] eq $macro_master} continue
-    set arrival [late_arrival $pin]
-    if {$arrival ne {}} {
-      lappend arrivals $arrival
-    }
-  }
-  if {[llength $arrivals]} {
-    dict set register_mean [get_name $clock] [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-  }
-}
+set register_mean [register_means]
 
 set twins 0
 foreach {iterm root} $sram_clocks clock $sram_clock_names {
-  set target [expr {[dict get $register_mean $clock] - $sram_clock_lead - $twin_delay}]
+  set macro [$iterm getInst]
+  set pin_name [$macro getName]/[[$iterm getMTerm] getName]
+  if {[regsub {\.u_macro$} [$macro getName] {}] in $sram_read_ports && [string match */B_CLK $pin_name]} {
+    set arrivals [lmap pin [read_captures $macro] {clock_arrival $pin}]
+    set reference [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    set lead $sram_read_lead
+    set aim "its capture registers"
+  } else {
+    set reference [dict get $register_mean $clock]
+    set lead $sram_clock_lead
+    set aim "the $clock register mean"
+  }
+  set target [expr {$reference - $lead - $twin_delay}]
   lassign [$iterm getAvgXY] found x y
   set reach [ord::microns_to_dbu $sram_clock_reach]
   set best {}
@@ -163,7 +130,7 @@ foreach {iterm root} $sram_clocks clock $sram_clock_names {
     if {$best ne {} && [lindex $best 0] <= $twin_delay} break
   }
   if {$best eq {}} {
-    error "CTS no tree net of [$root getName] can feed [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    error "CTS no tree net of [$root getName] can feed $pin_name"
   }
   lassign $best miss feed arrival wire
   set twin [odb::dbInst_create $block $twin_master "clkbuf_sram_[incr twins]"]
@@ -174,11 +141,17 @@ foreach {iterm root} $sram_clocks clock $sram_clock_names {
   $iterm connect $net
   $twin setLocation $x [expr {$y - 2 * [$twin_master getHeight]}]
   $twin setPlacementStatus PLACED
-  puts [format "CTS %s/%s on a twin fed from %s, %.0f um of wire, %.3f ns ahead of the %s register mean" \
-        [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$feed getName] [ord::dbu_to_microns $wire] \
-        [expr {[dict get $register_mean $clock] - $arrival - $twin_delay}] $clock]
+  puts [format "CTS %s on a twin fed from %s, %.0f um of wire, %.3f ns ahead of %s" $pin_name [$feed getName] \
+        [ord::dbu_to_microns $wire] [expr {$reference - $arrival - $twin_delay}] $aim]
 }
 detailed_placement
+
+# The twin's own delay depends on its size, its wires and its feed's load, so every twin is tuned with
+# all of them in place.
+tune_twins {} {estimate_parasitics -placement}
+detailed_placement
+estimate_parasitics -placement
+report_twin_leads placed
 global_connect
 
 # Port budgets follow the tree from here on.

@@ -12,6 +12,17 @@ global_route -congestion_iterations 50 -congestion_report_file $results/global_r
 estimate_parasitics -global_routing
 report_scene_slack
 
+# SRAM CLOCK TWINS
+# Global routing moves the leads of the SRAM clock pins by a few 10 ps against the placement estimate, so
+# the twins are tuned again on the routed estimate.
+report_twin_leads global
+tune_twins {global_route -start_incremental} {
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+}
+report_twin_leads global
+
 # DESIGN AND TIMING REPAIR
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 add_sram_hold_margin
@@ -31,6 +42,7 @@ check_antennas
 
 estimate_parasitics -global_routing
 report_scene_slack
+report_twin_leads repaired
 report_design_area
 
 write_db $results/global_route.odb

@@ -66,3 +66,228 @@ proc add_sram_hold_margin {} {
   }
   set_mode func
 }
+
+# SRAM CLOCK TWINS
+# Clock arrivals in the flow are late arrivals of the rising edge, which come from the slow scenes. The
+# early arrival of a pin comes from the fast ones while both corners are loaded.
+proc clock_arrival {pin} {
+  set arrival [get_property $pin arrival_max_rise]
+  if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+    return {}
+  }
+  return $arrival
+}
+
+proc clock_buffer {inst} {
+  string match sg13g2_buf_* [[$inst getMaster] getName]
+}
+
+proc clock_buffer_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [clock_buffer [$iterm getInst]]} {
+      return [$iterm getInst]
+    }
+  }
+  return {}
+}
+
+# Every buffer-driven net below a root net, with the arrival at its driver's output. Nets of the twins
+# (clknet_sram_*) are left out.
+proc clock_tree_nets {root} {
+  set nets {}
+  set queue [list $root]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    set driver [clock_buffer_driver $net]
+    if {$driver ne {}} {
+      lappend nets [list $net [clock_arrival [get_pins [$driver getName]/X]]]
+    }
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal] || ![clock_buffer [$load getInst]]} continue
+      set output [[[$load getInst] findITerm X] getNet]
+      if {$output eq "NULL" || [string match clknet_sram_* [$output getName]]} continue
+      lappend queue $output
+    }
+  }
+  return $nets
+}
+
+# The net behind the root gate or mux above a tree net
+proc clock_tree_root {net} {
+  while {[set driver [clock_buffer_driver $net]] ne {}} {
+    set net [[$driver findITerm A] getNet]
+  }
+  return $net
+}
+
+# Clock pins of the registers that take a read port's DOUT bits
+proc read_captures {macro} {
+  set pins {}
+  foreach iterm [$macro getITerms] {
+    if {![string match B_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+    foreach load [[$iterm getNet] getITerms] {
+      set inst [$load getInst]
+      if {$inst eq $macro || ![$load isInputSignal] || ![[$inst getMaster] isSequential]} continue
+      lappend pins [get_pins [$inst getName]/CLK]
+    }
+  }
+  return $pins
+}
+
+# Read port's lead: the capture registers' mean arrival less the arrival at its B_CLK
+proc read_port_lead {macro} {
+  set arrivals [lmap pin [read_captures $macro] {clock_arrival $pin}]
+  set clock [clock_arrival [get_pins [$macro getName]/B_CLK]]
+  if {![llength $arrivals] || {} in $arrivals || $clock eq {}} {
+    error "CTS no clock arrival at [$macro getName]/B_CLK or its capture registers"
+  }
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  list [expr {$mean - $clock}] $mean $clock
+}
+
+# Mean late arrival of each clock's registers, SRAM pins left out
+proc register_means {} {
+  global macro_master
+  set means [dict create]
+  foreach clock [all_clocks] {
+    set arrivals {}
+    foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+      if {[get_property [get_cells -of_objects $pin] ref_name] eq $macro_master} continue
+      set arrival [clock_arrival $pin]
+      if {$arrival ne {}} {
+        lappend arrivals $arrival
+      }
+    }
+    if {[llength $arrivals]} {
+      dict set means [get_name $clock] [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    }
+  }
+  return $means
+}
+
+# Lead of an SRAM clock pin over what it is balanced with, and its aim: a core read port's B_CLK against
+# its own capture registers, every other pin against its clock's register mean.
+proc twin_lead {macro pin means} {
+  global sram_read_ports sram_read_lead sram_clock_lead
+  if {$pin eq "B_CLK" && [regsub {\.u_macro$} [$macro getName] {}] in $sram_read_ports} {
+    return [concat [read_port_lead $macro] $sram_read_lead]
+  }
+  set clock_pin [get_pins [$macro getName]/$pin]
+  set mean [dict get $means [get_name [lindex [get_property $clock_pin clocks] 0]]]
+  set arrival [clock_arrival $clock_pin]
+  list [expr {$mean - $arrival}] $mean $arrival $sram_clock_lead
+}
+
+# Tunes the twin of every SRAM clock pin to its aim: first the delay of every twin size of
+# sram_twin_masters is measured in place, then each twin that misses its aim by more than
+# sram_twin_tolerance takes the feed and size that bring it closest. A feed is a tree net of its branch
+# within twice sram_clock_reach of the twin that drives fewer than cts_cluster_size loads. The wire into
+# the twin is taken as it is on the present feed, so the choice is measured again and made once more
+# where it still misses. The scripts open and close each round of edits and estimate the parasitics.
+proc tune_twins {open_edits close_edits} {
+  global macro_master sram_twin_tolerance sram_twin_masters sram_clock_reach cts_cluster_size
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set twins [dict create]
+  foreach macro [$block getInsts] {
+    if {[[$macro getMaster] getName] ne $macro_master} continue
+    foreach pin {A_CLK B_CLK} {
+      set twin [clock_buffer_driver [[$macro findITerm $pin] getNet]]
+      if {$twin eq {}} {
+        error "CTS [$macro getName]/$pin has no twin"
+      }
+      dict set twins [list [$macro getName] $pin] $twin
+    }
+  }
+
+  # Delay of each size, from the twin's input to the SRAM pin
+  set sizes [dict create]
+  set kept [dict map {key twin} $twins {[$twin getMaster] getName}]
+  foreach master [concat $sram_twin_masters [list {}]] {
+    eval $open_edits
+    dict for {key twin} $twins {
+      set size [expr {$master eq {} ? [dict get $kept $key] : $master}]
+      $twin swapMaster [$db findMaster $size]
+    }
+    eval $close_edits
+    if {$master eq {}} break
+    dict for {key twin} $twins {
+      dict set sizes $key $master [expr {[clock_arrival [get_pins [join $key /]]] - \
+                                         [clock_arrival [get_pins [$twin getName]/A]]}]
+    }
+  }
+
+  # Each feed and size that was tried is kept with its measured lead, and is taken again only by that
+  # figure.
+  set tried [dict create]
+  foreach round {1 2 3 4} {
+    set edits {}
+    set means [register_means]
+    dict for {key twin} $twins {
+      lassign $key name pin
+      lassign [twin_lead [$block findInst $name] $pin $means] lead mean clock aim
+      set feed [[$twin findITerm A] getNet]
+      set master [[$twin getMaster] getName]
+      dict set tried $key [list [$feed getName] $master] $lead
+      set miss [expr {abs($lead - $aim)}]
+      if {$miss <= $sram_twin_tolerance} continue
+      set wire [expr {[clock_arrival [get_pins [$twin getName]/A]] - \
+                      [clock_arrival [get_pins [[clock_buffer_driver $feed] getName]/X]]}]
+      lassign [$twin getLocation] x y
+      set best [list $miss $feed $master $lead]
+      foreach item [clock_tree_nets [clock_tree_root $feed]] {
+        lassign $item net arrival
+        if {$arrival eq {} || ($net ne $feed && [llength [$net getITerms]] > $cts_cluster_size)} continue
+        set span {}
+        foreach other [$net getITerms] {
+          lassign [$other getAvgXY] found px py
+          set distance [expr {abs($px - $x) + abs($py - $y)}]
+          if {$span eq {} || $distance < $span} {
+            set span $distance
+          }
+        }
+        if {$span > 2 * [ord::microns_to_dbu $sram_clock_reach]} continue
+        dict for {size delay} [dict get $sizes $key] {
+          set option [list [$net getName] $size]
+          if {[dict exists $tried $key $option]} {
+            set expected [dict get $tried $key $option]
+          } else {
+            set expected [expr {$mean - $arrival - $wire - $delay}]
+          }
+          if {abs($expected - $aim) < [lindex $best 0]} {
+            set best [list [expr {abs($expected - $aim)}] $net $size $expected]
+          }
+        }
+      }
+      lassign $best expected_miss net size expected
+      if {$net ne $feed || $size ne $master} {
+        lappend edits $twin $net $size
+        puts [format "CTS %s/%s lead %.3f ns, twin now %s on %s, %.3f ns expected" $name $pin $lead $size \
+              [$net getName] $expected]
+      }
+    }
+    if {![llength $edits]} break
+    eval $open_edits
+    foreach {twin net size} $edits {
+      $twin swapMaster [$db findMaster $size]
+      [$twin findITerm A] disconnect
+      [$twin findITerm A] connect $net
+    }
+    eval $close_edits
+  }
+}
+
+proc report_twin_leads {stage} {
+  global macro_master
+  set block [ord::get_db_block]
+  set means [register_means]
+  foreach macro [$block getInsts] {
+    if {[[$macro getMaster] getName] ne $macro_master} continue
+    foreach pin {A_CLK B_CLK} {
+      lassign [twin_lead $macro $pin $means] lead mean clock aim
+      set twin [clock_buffer_driver [[$macro findITerm $pin] getNet]]
+      puts [format "CTS %s %s/%s at %.3f ns on %s, lead %.3f ns for %.2f ns, slew %.3f ns" $stage [$macro getName] \
+            $pin $clock [[$twin getMaster] getName] $lead $aim [get_property [get_pins [$macro getName]/$pin] slew_max]]
+    }
+  }
+}

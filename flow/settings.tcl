@@ -69,7 +69,10 @@ set cts_cluster_diameter 60
 set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_max_skew 0.3                   ;# half the specification's skew, the rest for routing and corners
 set cts_max_sink_slew 0.2              ;# also the limit at the SRAM clock pins
-set sram_clock_lead 0.1                ;# ns by which the SRAM clock pins lead their register mean, late at slow
+set sram_clock_lead 0.0                ;# ns by which write and pix read clock pins lead their register mean
+set sram_read_lead 0.25                ;# ns by which a core read port's B_CLK leads its capture registers
+set sram_twin_tolerance 0.02           ;# ns of miss that leaves a twin where it is
+set sram_twin_masters {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set sram_clock_reach 100               ;# um of wire that an SRAM clock twin may add to a tree net
 
 # TIMING REPAIR
