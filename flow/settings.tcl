@@ -73,6 +73,8 @@ set sram_clock_lead 0.0                ;# ns by which write and pix read clock p
 set sram_read_lead 0.25                ;# ns by which a core read port's B_CLK leads its capture registers
 set sram_twin_tolerance 0.02           ;# ns of miss that leaves a twin where it is
 set sram_twin_masters {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set scan_balance_buffer sg13g2_buf_4
+set scan_balance_delay 0.18            ;# ns of one such buffer on a scan_clk branch, late at slow
 set sram_clock_reach 100               ;# um of wire that an SRAM clock twin may add to a tree net
 
 # TIMING REPAIR
