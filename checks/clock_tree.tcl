@@ -24,6 +24,13 @@ set macro_slew_limit 0.2               ;# at the slow corner
 set domains(func) {core pix ring}
 set domains(shift) {scan}
 set wake_registers {u_wake.*}          ;# must be among the core sinks
+# Core read ports: B_CLK must lead the mean of its own DOUT capture registers by the band below, with
+# at most the slew below, at func slow. The mean is taken because every DOUT bit's register counts
+# alike in the port's timing, and its earliest and latest registers are printed beside it.
+set read_ports {u_span_buffer u_command_fifo u_layer_buffer0 u_layer_buffer1 u_layer_buffer2 u_layer_buffer3}
+set read_lead_band {0.2 0.3}
+set read_slew_limit 0.1
+set read_bits 32
 if {![info exists domains($mode)]} {
   fail "unknown mode $mode"
 }
@@ -235,6 +242,9 @@ foreach clock_name $domains($mode) {
   set register_mean [expr {[tcl::mathop::+ {*}$register_means] / [llength $register_means]}]
   puts [format "CLOCK_TREE %s %s %s: %d register and %d macro clock pins, insertion %.3f ns, skew %.3f ns" \
         $mode $corner $clock_name [llength $register_means] [llength $macro_means] [lindex $insertion 0] $skew]
+  puts [format "CLOCK_TREE %s %s %s: registers alone from %.3f to %.3f ns, skew %.3f ns" $mode $corner \
+        $clock_name [tcl::mathfunc::min {*}$register_means] [tcl::mathfunc::max {*}$register_means] \
+        [expr {[tcl::mathfunc::max {*}$register_means] - [tcl::mathfunc::min {*}$register_means]}]]
   puts [format "CLOCK_TREE %s %s %s: latest arrival %.3f ns at %s" $mode $corner $clock_name {*}$insertion]
   puts [format "CLOCK_TREE %s %s %s: mean arrival from %.3f ns at %s to %.3f ns at %s, registers %.3f ns" \
         $mode $corner $clock_name {*}$earliest {*}$latest $register_mean]
@@ -249,6 +259,66 @@ foreach clock_name $domains($mode) {
   }
   if {$skew > $skew_limit} {
     miss [format "%s %s %s: skew %.3f ns over %.1f ns" $mode $corner $clock_name $skew $skew_limit]
+  }
+}
+
+# READ PORT LEAD
+# Each DOUT bit of a core read port must drive exactly one register. The lead is the capture registers'
+# mean arrival less the arrival at B_CLK, both as means of early and late arrival. It is bounded at func
+# slow and printed at func fast.
+if {$mode eq "func"} {
+  set register_clocks [dict create]
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    dict set register_clocks [get_full_name [get_cells -of_objects $pin]] $pin
+  }
+  foreach port $read_ports {
+    set clock_pin [get_pins -quiet $port.u_macro/B_CLK]
+    if {$clock_pin eq ""} {
+      fail "$mode $corner: no read port clock pin $port.u_macro/B_CLK"
+    }
+    set captures {}
+    foreach bit [get_pins -quiet $port.u_macro/B_DOUT*] {
+      set loads [get_pins -quiet -of_objects [get_nets -of_objects $bit] -filter "direction == input"]
+      set registers {}
+      foreach load $loads {
+        set cell [get_full_name [get_cells -of_objects $load]]
+        if {[dict exists $register_clocks $cell]} {
+          lappend registers [dict get $register_clocks $cell]
+        }
+      }
+      if {[llength $loads] != 1 || [llength $registers] != 1} {
+        miss [format "%s %s: %s drives %d pins and %d registers, not one register" $mode $corner \
+              [get_full_name $bit] [llength $loads] [llength $registers]]
+      }
+      lappend captures {*}$registers
+    }
+    if {[llength $captures] != $read_bits} {
+      fail "$mode $corner: $port has [llength $captures] DOUT capture registers, $read_bits expected"
+    }
+    set clock_arrival [lindex [arrivals $clock_pin] 0]
+    set capture_means [lmap pin $captures {lindex [arrivals $pin] 0}]
+    set capture_mean [expr {[tcl::mathop::+ {*}$capture_means] / [llength $capture_means]}]
+    set lead [expr {$capture_mean - $clock_arrival}]
+    set slew [get_property $clock_pin slew_max]
+    if {![string is double -strict $slew]} {
+      fail "$mode $corner: no slew at $port.u_macro/B_CLK"
+    }
+    puts [format "CLOCK_TREE %s %s read %s: B_CLK at %.3f ns, slew %.3f ns, %d capture registers from %.3f to\
+          %.3f ns, mean %.3f ns, lead %.3f ns (%.3f to %.3f ns)" $mode $corner $port $clock_arrival $slew \
+          [llength $captures] [tcl::mathfunc::min {*}$capture_means] [tcl::mathfunc::max {*}$capture_means] \
+          $capture_mean $lead [expr {[tcl::mathfunc::min {*}$capture_means] - $clock_arrival}] \
+          [expr {[tcl::mathfunc::max {*}$capture_means] - $clock_arrival}]]
+    if {$corner eq "slow"} {
+      lassign $read_lead_band low high
+      if {$lead < $low || $lead > $high} {
+        miss [format "%s %s: %s B_CLK leads its capture registers by %.3f ns, outside %.2f to %.2f ns" \
+              $mode $corner $port $lead $low $high]
+      }
+      if {$slew > $read_slew_limit} {
+        miss [format "%s %s: clock slew %.3f ns at %s.u_macro/B_CLK over %.3f ns" $mode $corner $slew $port \
+              $read_slew_limit]
+      }
+    }
   }
 }
 

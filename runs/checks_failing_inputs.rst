@@ -191,3 +191,23 @@ exited 1::
 
 The first CI rehearsal on a clean checkout then stopped at that line, because the equivalence job could
 not find the synthesis hints that the committed scripts did not yet write.
+
+Read port leads (``check-clock-tree``), 133 MHz
+-----------------------------------------------
+
+From the 133 MHz speed grade the clock-tree check also bounds, at func slow, the lead of each core read
+port's B_CLK over its own 32 DOUT capture registers (0.2 to 0.3 ns) and its clock slew (0.1 ns). We ran
+it on three inputs from the clock-3 runs, each in ``build/checks/bad``. The first was the layout of the
+flow before clock-3, whose read ports aim at the register mean. The second was a copy of the clock-3
+``fill.def`` in which the twin of ``u_layer_buffer2`` B_CLK (``clkbuf_sram_8``) was moved from
+``clknet_leaf_14__1384_`` to ``clknet_3_1__f__1384_``, read with the unchanged SPEF. The third was the
+clock-3 layout checked by a scratch copy of the script with the read port slew limit set to 0.03 ns::
+
+   CLOCK_TREE MISS func slow: u_layer_buffer0 B_CLK leads its capture registers by -0.026 ns, outside 0.20 to 0.30 ns
+   CLOCK_TREE FAIL func slow: 6 misses
+   CLOCK_TREE FAIL func slow: 2 clock drivers have no parasitics in build/final_flow_copy/fill_slow.spef, clkbuf_3_1__f__1384_/X first
+   CLOCK_TREE MISS func slow: clock slew 0.052 ns at u_span_buffer.u_macro/B_CLK over 0.030 ns
+   CLOCK_TREE FAIL func slow: 6 misses
+
+The moved twin stops the check before the lead is taken, because the SPEF no longer matches the DEF. A
+moved twin with parasitics of its own was not tried.
