@@ -22,7 +22,7 @@ Ports
      - in
      - 1
      -
-     - core clock, 117.5 MHz
+     - core clock, 133 MHz or 117.5 MHz (section Clocks)
    * - core_rst_n
      - in
      - 1
@@ -116,6 +116,42 @@ Ports
 
 Every output is driven from a register. No path runs from an input port
 to an output port.
+
+Clocks
+------
+
+The block is specified at these frequencies. The two core frequencies are
+the two speed grades of the same design: release 2.0 is closed at 133 MHz,
+and releases 1.0 to 1.2 at 117.5 MHz.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Frequency
+     - Period
+   * - core_clk
+     - 133 MHz (speed grade 2.0), 117.5 MHz (releases 1.0 to 1.2)
+     - 7.52 ns, 8.51 ns
+   * - pix_clk
+     - 51.2 MHz
+     - 19.531 ns
+   * - ring_clk
+     - 25 MHz
+     - 40 ns
+   * - scan_clk
+     - 25 MHz, scan shift only
+     - 40 ns
+
+The three functional clocks are asynchronous to each other. Every crossing
+between them is a handshake or a synchronized level, so the crossings hold
+at any ratio of their frequencies, with each clock at or below its
+frequency above and each reset held for at least five cycles of the
+slowest clock. What changes with the ratio is the number of cycles that a
+crossing takes and the work that core can do in a panel line, so a slow
+core gives underflow lines (section Display timing) where the frequencies above
+give none. Timing closure, and so the port budgets of the integration
+notes, is specified at the frequencies above alone.
 
 Resets
 ------
