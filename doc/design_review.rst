@@ -19,6 +19,11 @@ worked its cases through the plan and a simulation of the patched RTL
 units: a COMMIT mid-frame and in standby, a pix reset with levels set, a
 ring reset during a transfer, scan through the new flops, and hold at them.
 
+Rows S1 and S2 are faults found in the plan's first budget for the 133 MHz
+speed grade, before its section Speed grade 133 MHz was written. Rows V1
+onwards come from a review of that section by working six cases through
+the plan, the interface note and the layout of the time (record review-2).
+
 A serious fault breaks a function or a target. A minor one leaves a margin or
 a statement wrong. Bench runs are named test=NAME.
 
@@ -328,3 +333,26 @@ a statement wrong. Bench runs are named test=NAME.
      - minor
      - Both say four.
      - the patched bench's check of the change at the frame start
+   * - S1
+     - The SRAM read budget for 7.52 ns was taken at the best measured
+       clock slew and DOUT load. At the 0.2 ns slew and 64 fF that the 1.0
+       plan allowed, clock to DOUT is 7.08 ns derated and the read needs
+       7.66 ns before the derate on the clock branches, over the period.
+     - serious
+     - The budget is taken at the slew and load that the layout holds:
+       at most 0.1 ns of clock slew at the six core read pins, one capture
+       flop under each DOUT pin with no repair buffer, and a designed lead
+       of 0.2 to 0.3 ns of each pin over its own capture flops.
+     - the project's clock check (lead and slew per read pin at func slow,
+       one load per DOUT bit) and record clock-3; the closing run
+   * - S2
+     - A read pin that leads at the early end of the core tree would pass
+       the 0.6 ns scan skew in shift, where scan skew was 0.54 ns and the
+       registers behind the pix gate came about 0.2 ns after the core
+       registers.
+     - serious
+     - The shift clock is balanced before the lead is set: after global
+       routing, a tree whose shift register mean is early gets buffers on
+       its scan_clk branch at its root mux, which func does not see.
+     - the project's clock check (scan skew at shift slow, SRAM pins in)
+       and record clock-3; the closing run
