@@ -4,7 +4,8 @@ Abelia-GDC design plan
 Abelia-GDC is the 2D graphics and display controller of a TFT display chip in
 IHP SG13G2. It sits between a host MCU on the register ring, an external SDRAM
 behind one AXI4 64-bit master, and a 1024x600 panel driven through the pad
-ring. The core clock is 117.5 MHz. The block was planned at about 33,000
+ring. The core clock is 133 MHz in release 2.0 and was 117.5 MHz up to
+release 1.2 (section Speed grade 133 MHz). The block was planned at about 33,000
 standard cells and has about 40,000 as placed (section Size as built), with
 ten two-port RM_IHPSG13_2P_512x32_c2_bm_bist macros. Its ports,
 registers, commands and arithmetic are specified in the Abelia-GDC interface
@@ -235,7 +236,7 @@ Clocks and modes
      - Reaches
    * - core
      - core_clk
-     - 8.51 ns
+     - 7.52 ns (8.51 ns up to release 1.2)
      - 0.25 / 0.05 ns
      - all core logic, every A port, B ports of the command FIFO, span
        buffer and layer buffers
@@ -323,9 +324,10 @@ served 514 of them. With the RTL's gates in (run clock-2), the 685 gates gave
 0.376 ns median, 0.507 ns at the 90th percentile and 0.706 ns at most; the
 largest figures belong to the memory port's and command fetcher's gates,
 which drive 39 to 72 registers through three buffer levels. An enable
-launched at a register must settle before the gate's edge, so it has 8.51 -
-0.706 - 0.25 = 7.55 ns at worst for one clock-to-output and its logic, less
-the gate's setup, against 5.26 ns at a root gate. Synthesis is given the
+launched at a register must settle before the gate's edge, so it has 7.52 -
+0.706 - 0.25 = 6.56 ns at worst for one clock-to-output and its logic, less
+the gate's setup, against 4.27 ns at a root gate (7.55 and 5.26 ns at
+8.51 ns). Synthesis is given the
 median of clock-1 as the tree behind a gate of up to 35 registers, growing
 with its size. An AXI input that feeds an enable arrives 3.4 ns into the
 cycle, which leaves about 4.1 ns.
@@ -379,7 +381,8 @@ FIFO.
 The wake controller is an ordinary balanced sink of the core tree. Its enable
 into a root gate is timed as a clock-gating check. A root gate sees the clock
 about 2 to 2.7 ns before the leaves, so the enable has the period less the
-leaf insertion and the uncertainty: 8.51 - 3.0 - 0.25 = 5.26 ns at worst,
+leaf insertion and the uncertainty: 7.52 - 3.0 - 0.25 = 4.27 ns at worst
+(5.26 ns at 8.51 ns),
 for one clock-to-output and one gate. The gated flops see their first edge in
 the cycle after the enable is set.
 
@@ -649,11 +652,12 @@ Timing budgets
 All figures are for the slow corner with 5% OCV. They are derived from the
 kit's Liberty views and the constraints, not measured.
 
-- Core logic: 8.51 - 0.25 = 8.26 ns, and the 1.05 late derate leaves
-  8.26 / 1.05 = 7.87 ns, about 7.8 ns of cell and wire delay after register
-  setup. The trial placement, with scan flops and clock gates in, must come
-  within 0.43 ns (5%) of this.
-- Macro read: clock to DOUT is 6.62 ns at 0.19 ns clock slew, 6.95 ns
+- Core logic: 7.52 - 0.25 = 7.27 ns, and the 1.05 late derate leaves
+  7.27 / 1.05 = 6.92 ns of cell and wire delay and register setup (7.87 ns
+  at 8.51 ns). The trial placement, with scan flops and clock gates in,
+  must come within 0.38 ns (5%) of this.
+- Macro read: the rule for 7.52 ns is in section Speed grade 133 MHz. For
+  8.51 ns it was: clock to DOUT is 6.62 ns at 0.19 ns clock slew, 6.95 ns
   derated. With 0.25 ns uncertainty this leaves 1.31 ns, of which register
   setup and the derate on the clock paths take about 0.3 ns, so about
   1.0 ns is left for the DOUT wire. Clock slew at the macro clock pins is
@@ -667,8 +671,8 @@ kit's Liberty views and the constraints, not measured.
   (16.3 um2) each come to 14,000 um2, 2% of the cell area, which leaves most
   of the 8% hold-buffer limit to scan shift and short core paths.
 - AXI: inputs arrive 3.4 ns and outputs are due 3.8 ns into the cycle,
-  counted from the clock at the block's registers. That leaves 8.51 - 3.4 -
-  0.25 = 4.86 ns for input wire and logic and 8.51 - 3.8 = 4.71 ns for
+  counted from the clock at the block's registers. That leaves 7.52 - 3.4 -
+  0.25 = 3.87 ns for input wire and logic and 7.52 - 3.8 = 3.72 ns for
   clock-to-output and the output wire. Every AXI output comes from a
   register, and no path runs from port to port.
 - Ring: 18 ns in and 20 ns out of 40 ns, which is generous with the ring
@@ -682,11 +686,12 @@ Line and bandwidth budgets
 --------------------------
 
 At the default timing a panel line is 1,344 pix clocks x 19.531 ns =
-26.25 us, which is 26.25 us x 117.5 MHz = 3,084 core cycles. A four-layer
+26.25 us, which is 26.25 us x 133 MHz = 3,491 core cycles (3,084 at
+117.5 MHz). A four-layer
 line fetch is 4 x 1,024 pixels x 2 bytes = 8 KiB, 1,024 read beats of
 8 bytes, so about 1,024 read cycles plus latency. The compositor needs about
 1,100 cycles and trails the fetch, so a line is ready well inside its 3,084
-cycles.
+cycles at the slower grade.
 
 The read channel carries 8 bytes x 117.5 MHz = 940 MB/s. The display takes
 8 KiB every 26.25 us, 312 MB/s, about a third, which leaves about 628 MB/s
@@ -742,8 +747,10 @@ cover what the sign-off command does not measure:
 Release 1.2 ECO
 ---------------
 
-Release 1.2 adds PANEL_CTRL (interface note, Panel levels) to release 1.1
-as an ECO on its routed database. The released RTL, bench, flow and layout
+Release 1.2 added PANEL_CTRL (interface note, Panel levels) to release 1.1
+as an ECO on its routed database. Release 2.0 has the change in its RTL and
+lays the block out from it, so the ECO's patches and scripts stay at release
+commit 69accde. This section describes that release. The released RTL, bench, flow and layout
 stay as they are, and make rebuilds 1.1's database from them. The RTL
 change is a patch that make applies to a copy, and the layout change is a
 script that starts from 1.1's final database, which it first checks by a
