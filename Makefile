@@ -28,6 +28,9 @@ settings_part = sed -n '/^\# $(subst _, ,$(1))$$/,/^\# [A-Z][A-Z ]*$$/p' flow/se
 stamp = mkdir -p $(dir $(1)) && { sha256sum $(2) | sed 's/ .*//'; $(foreach part,$(3),$(call settings_part,$(part))) } \
   | sha256sum > $(1).new && if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 
+# Files other than scripts that a stage reads.
+INPUTS_floorplan := checks/handoff/release_1.2.lef
+
 # Settings that each stage reads, by the section headings of flow/settings.tcl.
 SETTINGS_floorplan := LIBRARIES FLOORPLAN PINS SCAN
 SETTINGS_scan_swap := SCAN
@@ -59,7 +62,7 @@ synth: $(FLOW_DIR)/synth.v
 # Each stage reads the database of the one before it and writes its own database and a DEF.
 define layout_stage
 $(FLOW_DIR)/$(1).stamp: $(FLOW_DIR)/$(2).stamp FORCE
-	@$$(call stamp,$$@,flow/$(1).tcl $(FLOW_COMMON) $(FLOW_DIR)/$(2).stamp,$(SETTINGS_$(1)))
+	@$$(call stamp,$$@,flow/$(1).tcl $(FLOW_COMMON) $(INPUTS_$(1)) $(FLOW_DIR)/$(2).stamp,$(SETTINGS_$(1)))
 
 $(FLOW_DIR)/$(1).odb: $(FLOW_DIR)/$(1).stamp $(3)
 	$$(call place_and_route,flow/$(1).tcl,$(FLOW_DIR)/$(1).log) > /dev/null 2>&1 \

@@ -87,14 +87,54 @@ if {$placed != [llength $macros]} {
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 # PINS
-set spine [list [expr {$core_x0 + $macro_width}] [expr {$core_x1 - $macro_width}]]
-set west_x [list $core_x0 [expr {$core_x0 + $macro_width}]]
-set low_y [list $core_y0 $column_bottom]
-set_io_pin_constraint -pin_names [get_ports $pins(north)] -region top:[join $spine -]
-set_io_pin_constraint -pin_names [get_ports $pins(south)] -region bottom:[join $west_x -]
-set_io_pin_constraint -pin_names [get_ports $pins(east)] -region right:[join $low_y -]
-set_io_pin_constraint -pin_names [get_ports $pins(west)] -region left:[join $low_y -]
-place_pins -hor_layers [lindex $pin_layers 0] -ver_layers [lindex $pin_layers 1]
+# Every signal pin goes exactly where release 1.2's abstract has it, since the chip's floorplan holds
+# that footprint. A port without a pin there, or a pin without a port, stops the stage. The supply pins
+# are the grid's stripes.
+set reference [open $pin_reference]
+set pin {}
+set layer {}
+set placed_pins 0
+foreach line [split [read $reference] "\n"] {
+  set words [string map {";" ""} $line]
+  switch -- [lindex $words 0] {
+    PIN {
+      set pin [lindex $words 1]
+      set layer {}
+    }
+    USE {
+      if {[lindex $words 1] in {POWER GROUND}} {
+        set pin {}
+      }
+    }
+    LAYER {
+      set layer [lindex $words 1]
+    }
+    RECT {
+      if {$pin eq {}} {
+        continue
+      }
+      lassign [lrange $words 1 4] x0 y0 x1 y1
+      if {[llength [get_ports -quiet $pin]] != 1} {
+        error "FLOORPLAN pin $pin of $pin_reference is no port of the design"
+      }
+      place_pin -pin_name $pin -layer $layer -location [list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]] \
+        -pin_size [list [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
+      incr placed_pins
+      set pin {}
+    }
+    END {
+      if {[lindex $words 1] eq "abelia_gdc"} {
+        break
+      }
+    }
+  }
+}
+close $reference
+set ports [llength [get_ports *]]
+if {$placed_pins != $ports} {
+  error "FLOORPLAN $placed_pins pins placed from $pin_reference for $ports ports"
+}
+puts "FLOORPLAN $placed_pins pins placed as in $pin_reference"
 
 report_design_area
 write_db $results/floorplan.odb

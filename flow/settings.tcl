@@ -31,6 +31,8 @@ set east_column {u_command_fifo u_layer_buffer0 u_layer_buffer1 u_layer_buffer2 
 set track_pitch {0.48 0.42}            ;# x and y on Metal1 to Metal5, the cells' own grid
 
 # PINS
+# The pins are placed as in release 1.2's abstract, which has these sides and layers.
+set pin_reference checks/handoff/release_1.2.lef
 set pin_layers {Metal3 Metal2}         ;# horizontal and vertical
 set pins(north) {axi_* core_clk core_rst_n}
 set pins(south) {lcd_* pix_clk pix_rst_n}

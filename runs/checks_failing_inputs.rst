@@ -117,7 +117,7 @@ floating::
 The unbroken route-2 netlist fails too, on ``axi_wlast``, which the RTL loads without a reset.
 
 Floorplan (``check-floorplan``), release 1.1
--------------------------------------------
+--------------------------------------------
 
 Release 1.1 keeps the outline frozen at RTL freeze with fewer cells, so placed utilization fell to 52.3%,
 under the starting 53% that the check used as its floor. The check now holds the core to its frozen size
@@ -211,3 +211,28 @@ clock-3 layout checked by a scratch copy of the script with the read port slew l
 
 The moved twin stops the check before the lead is taken, because the SPEF no longer matches the DEF. A
 moved twin with parasitics of its own was not tried.
+
+Footprint (``check-footprint``, ``check-handoff-footprint``)
+------------------------------------------------------------
+
+The footprint check writes the layout's abstract as ``make handoff`` does and compares it with release
+1.2's (``checks/handoff/release_1.2.lef``). On release 1.2's own layout (clean clone of 69accde) it passed
+with 346 pins. On the first 7.52 ns layout with the read lead (commit 21a45e4), whose pins the flow
+still placed by itself, it failed on 286 sections, which is how we found that the pins had moved::
+
+   FOOTPRINT FAIL lef: pin axi_araddr[12], line 9: 'RECT 1379.9 1874.16 1380.1 1874.88 ;' became 'RECT 1233.98 1874.16 1234.18 1874.88 ;'
+   FOOTPRINT FAIL lef build/checks/footprint/abelia_gdc.lef differs from checks/handoff/release_1.2.lef, sections changed: 314
+
+The floorplan now places every pin from the reference. On that layout, a scratch copy of the routed
+database with ``lcd_de`` moved 2.4 um east (``build/period/badpin``) failed the check as well. The
+antenna figures of the pins differ with every new layout and are counted apart, outside the footprint.
+
+Cell count (``check-cell-count``)
+---------------------------------
+
+The check counts standard cells as placed and their area against 43,450 cells and 895,800 um2. On the
+first 7.52 ns layout with the read lead (commit 21a45e4) it read 40,100 cells and 819,115 um2 and passed.
+A scratch copy of the script with the count limit set to 40,000 failed on the same layout::
+
+   CELL_COUNT FAIL 40100 standard cells, over 40000
+   CELL_COUNT FAIL exit 1, see build/period/cc2/cell_count.log
