@@ -50,7 +50,7 @@ signoff: gds
 	exit $$status
 
 checks: check-clock-tree check-hold-buffers check-idle-power check-topmetal2 check-scan-shift check-reset-x \
-  check-reset-tree check-footprint
+  check-reset-tree check-footprint check-cell-count
 
 # FOOTPRINT
 # The layout's abstract, written as make handoff writes it, must equal release 1.2's, which the chip's
@@ -91,6 +91,12 @@ $(eval $(call clock_tree_check,shift,fast,FINAL_SPEF_FAST,SDC_SHIFT))
 check-hold-buffers:
 	@$(call run_check,HOLD_BUFFERS,$(CHECK_DIR)/hold_buffers.log,env CHECK_DEF=$(FINAL_DEF) \
 	  HOLD_LOGS="$(HOLD_LOGS)" $(TIMER) checks/hold_buffers.tcl)
+
+# CELL COUNT
+# Standard cells as placed and their area against the speed grade's bounds.
+.PHONY: check-cell-count
+check-cell-count:
+	@$(call run_check,CELL_COUNT,$(CHECK_DIR)/cell_count.log,env CHECK_DEF=$(FINAL_DEF) $(TIMER) checks/cell_count.tcl)
 
 # TOPMETAL2
 check-topmetal2:

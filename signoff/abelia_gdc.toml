@@ -30,6 +30,12 @@ name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 figure = "synth_cells"
 max = 35000
 
+# The 133 MHz grade may add 10% to release 1.2's standard-cell area (814,377 um2). The placed cell
+# count and the workload power have no sign-off figure and are bounded by the project's checks.
+[[goal]]
+figure = "cell_area_um2"
+max = 895800
+
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
