@@ -224,6 +224,55 @@ check-handoff-liberty-$(1)-$(2):
 endef
 $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call liberty_check,$(mode),$(corner)))))
 
+# ARCS AGAINST RELEASE 1.2
+# The timing-model arcs of make handoff beside release 1.2's, each arc that moved by more than
+# ARCS_THRESHOLD traced to its worst path in both releases and split into clock latency at the register
+# and data path. Every mode and corner is traced in a session of its own from the hand-off netlist, SPEF
+# and constraints in ARCS_SOURCE, the sessions side by side. Release 1.2's paths are a generated file,
+# written by make handoff-arcs-reference with ARCS_RELEASE naming release 1.2's hand-off folder.
+ARCS_DIR := $(HANDOFF_WORK)/arcs
+ARCS_THRESHOLD := 0.100
+ARCS_REFERENCE := checks/handoff/release_1.2_arcs.txt
+ARCS_REFERENCE_PATHS := checks/handoff/release_1.2_paths.txt
+ARCS_SOURCE ?= $(HANDOFF_DIR)
+ARCS_OUT ?= $(ARCS_DIR)
+ARCS_FIGURES = $(foreach kind,model block,$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS), \
+  $(HANDOFF_CHECK_DIR)/$(kind)_$(mode)_$(corner).txt)))
+ARCS_TRACES := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),handoff-arcs-trace-$(mode)-$(corner)))
+
+# Each trace file with its mode and corner put first on every line
+arcs_join = for mode in $(VIEW_MODES); do for corner in $(VIEW_CORNERS); do \
+  sed "s/^/$$mode $$corner /" $(1)/paths_$${mode}_$$corner.txt || exit 1; done; done
+
+.PHONY: handoff-arcs handoff-arcs-reference $(ARCS_TRACES)
+handoff-arcs:
+	@$(call require,ARCS,$(ARCS_FIGURES))
+	rm -rf $(ARCS_DIR) && mkdir -p $(ARCS_DIR)
+	$(MAKE) --no-print-directory -j$(THREADS) $(ARCS_TRACES) ARCS_SOURCE=$(HANDOFF_DIR) ARCS_OUT=$(ARCS_DIR)
+	@$(call arcs_join,$(ARCS_DIR)) > $(ARCS_DIR)/paths.txt
+	@$(call run_check,ARCS,$(ARCS_DIR)/table.log,python3 checks/handoff/arc_table.py \
+	  --reference $(ARCS_REFERENCE) --checks $(HANDOFF_CHECK_DIR) --threshold $(ARCS_THRESHOLD) \
+	  --old-paths $(ARCS_REFERENCE_PATHS) --new-paths $(ARCS_DIR)/paths.txt \
+	  --table $(ARCS_DIR)/arcs.rst --moved $(ARCS_DIR)/moved.txt)
+
+handoff-arcs-reference:
+	@test -n "$(ARCS_RELEASE)" || { echo "ARCS FAIL ARCS_RELEASE names no hand-off folder"; exit 1; }
+	rm -rf $(ARCS_DIR)/release && mkdir -p $(ARCS_DIR)/release
+	$(MAKE) --no-print-directory -j$(THREADS) $(ARCS_TRACES) ARCS_SOURCE=$(ARCS_RELEASE) ARCS_OUT=$(ARCS_DIR)/release
+	{ printf '%s\n' "# GENERATED FILE: release 1.2's worst path of every timing-model arc, written by make" \
+	  "# handoff-arcs-reference (checks/handoff/arc_paths.tcl) from the hand-off views of make handoff-eco on a" \
+	  "# clean clone of release commit 69accde (run release-3). Columns: mode, corner, clock, port, kind, figure," \
+	  "# register pin, clock latency there, data delay, setup or hold time, all in ns. Not to be edited by hand."; \
+	  $(call arcs_join,$(ARCS_DIR)/release); } > $(ARCS_REFERENCE_PATHS)
+
+define arcs_trace
+handoff-arcs-trace-$(1)-$(2):
+	@$$(call run_check,ARCS,$$(ARCS_OUT)/paths_$(1)_$(2).log,env ARC_NETLIST=$$(ARCS_SOURCE)/abelia_gdc.v \
+	  ARC_SPEF=$$(ARCS_SOURCE)/abelia_gdc_$(2).spef ARC_SDC=$$(ARCS_SOURCE)/abelia_gdc.$(1).sdc ARC_CORNER=$(2) \
+	  ARC_OUT=$$(ARCS_OUT)/paths_$(1)_$(2).txt openroad -no_splash -threads 1 -exit checks/handoff/arc_paths.tcl)
+endef
+$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call arcs_trace,$(mode),$(corner)))))
+
 # LAYOUT PICTURE
 # doc/layout.png is generated from the routed GDS by flow/picture.py.
 picture: $(FLOW_DIR)/abelia_gdc.gds flow/picture.py
