@@ -1017,3 +1017,106 @@ standard cells with 820,573 um2, against 39,504 and 814,377 um2 in release
 (43,450 cells, 895,800 um2), and synthesis stays at most 35,000 cells.
 Workload power in standard cells at typical scales mostly with the clock,
 from 23.06 mW to about 26 mW, against 30 mW.
+
+As built
+~~~~~~~~
+
+The RTL changes for this grade are below, each on its own commit, with the
+worst routed func slow slack into its endpoints before and after. Before
+is release 1.2's layout at 7.52 ns (period-1) where the group failed there,
+and the first run at 7.52 ns for the line address and the fill flag. After
+is a build of all of them, made before the pins were fixed to release 1.2's
+places. None adds a register stage
+that feeds a crossing to pix or ring, and none changes what the interface
+note defines at the ports. The locked bench passes with all of them, with
+the fill rate at 1.0 per lane.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 26 12 12
+
+   * - Unit
+     - Change and cause
+     - Cycle effect
+     - Before (ns)
+     - After (ns)
+   * - line address
+     - The 26-bit block sum is cut at bit 13, and the low half's carry is
+       registered and added to the high half a cycle later. Cause: the
+       ripple from ``step`` into ``block``.
+     - A layer's line address can take one more cycle (at most 11); the
+       layer fetchers already wait for it.
+     - 0.050
+     - 2.212
+   * - pixel planner
+     - A line's first pixel, its length, the divider operands and the
+       minor start come from the registered major axis
+       (``line_x_major``), not from the span compare and swap. Cause: the
+       compare and swap in front of the multiplier, divider and line
+       steppers (54 endpoints in period-1).
+     - none, the end points are held for the whole line; the minor start
+       is written in the divide state
+     - -0.265
+     - 1.061 or more
+   * - polygon
+     - Edge spans and the row test work from the vertices as they arrive,
+       and the 27-bit position step of the edge ring uses a carry select.
+       Cause: the ring's compare and add (worst group of period-1).
+     - none
+     - -0.495
+     - 0.513
+   * - multiplier
+     - The addend is chosen a cycle ahead, and the address sum uses a
+       carry select. Cause: the start select ahead of the accumulator.
+     - none, the addend is known a cycle before it is used
+     - -0.333
+     - 0.334
+   * - line steppers
+     - The major, minor and diagonal steps are registered at a line's
+       start, and both next addresses use a carry select. Cause: the
+       gradient sum into the scout's base.
+     - none
+     - -0.290
+     - 0.575
+   * - pixel planner
+     - The row-end skips are registered every cycle, and the address and
+       source sums use a carry select above bit 11 (synthesis folds the
+       select back into a carry chain). Cause: the state decode ahead of
+       the address sum.
+     - none
+     - -0.470
+     - 0.035
+   * - pixel planner
+     - The RLE slack is formed with and without the stream read, which then
+       selects, and a decoded run counts toward the slack from a register.
+       Cause: the memory port's pending flag and the run length in the
+       slack sum.
+     - An RLE chunk that the slack limits can be planned one cycle later;
+       it never plans too many.
+     - -0.357
+     - 0.256
+   * - polygon, planner
+     - The polygon unit gives a fill flag from a compare, which the planner
+       uses in place of a count test. Cause: the count's compare in the
+       planner's state decode.
+     - none
+     - 0.167
+     - 1.655
+   * - compositor
+     - Each layer scales the global alpha by 17 before the pixel's alpha
+       multiplies it, so one carry chain sits behind the pixel select.
+       Cause: two chains behind the select (period-1's compositor group).
+     - none
+     - -0.267
+     - 0.492
+
+With these changes the placed worst slack at func slow went from -0.285 to
++0.033 ns, inside the 0.38 ns that the RTL must reach. The planner's state
+to address path stays thin after routing, because synthesis folds its
+carry select back into a ripple, and the command fetcher's list address
+sum, which was not changed, moves between 0.10 and 0.49 ns from build to
+build. The RTL changes add about 540 synthesized cells and save about 430
+repair cells. On the same build the locked bench passed 18 of 18, the
+mutants 28 of 30 and 15 of 20 (no survivor in changed RTL), coverage was
+99.71% of lines and 98.30% of branches, the assertion proof passed and the
+placed netlist was equivalent to the RTL unit by unit.
