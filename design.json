@@ -53,8 +53,8 @@
   "clocks": [
     {
       "port": "core_clk",
-      "period_ns": 8.51,
-      "target_ns": 8.51
+      "period_ns": 7.52,
+      "target_ns": 7.52
     },
     {
       "port": "pix_clk",
