@@ -152,6 +152,7 @@ tune_twins {} {estimate_parasitics -placement}
 detailed_placement
 estimate_parasitics -placement
 report_twin_leads placed
+check_read_leads placed
 global_connect
 
 # Port budgets follow the tree from here on.

@@ -98,6 +98,7 @@ check_antennas
 estimate_parasitics -global_routing
 report_scene_slack
 report_twin_leads repaired
+check_read_leads repaired
 report_design_area
 
 write_db $results/global_route.odb

@@ -181,11 +181,21 @@ proc twin_lead {macro pin means} {
 # Tunes the twin of every SRAM clock pin to its aim: first the delay of every twin size of
 # sram_twin_masters is measured in place, then each twin that misses its aim by more than
 # sram_twin_tolerance takes the feed and size that bring it closest. A feed is a tree net of its branch
-# within twice sram_clock_reach of the twin that drives fewer than cts_cluster_size loads. The wire into
-# the twin is taken as it is on the present feed, so the choice is measured again and made once more
+# within twice sram_clock_reach of the SRAM pin that drives fewer than cts_cluster_size loads. The wire
+# into the twin is taken as it is on the present feed, so the choice is measured again and made once more
 # where it still misses. The scripts open and close each round of edits and estimate the parasitics.
+#
+# A core read port whose branch has no net that early near its pin searches twice as far at each step,
+# up to sram_read_reach, and may always take a net above its own capture registers. A twin fed from
+# beyond twice sram_clock_reach off that branch moves towards its feed, at most sram_far_twin_wire from
+# the SRAM pin, and takes one of the sizes of sram_far_twin_masters. The long wire is then shared by the
+# feed, where it delays every register behind an upper tree net, and the twin, where it slows the edge
+# at the SRAM pin. Its delay is taken as sram_far_wire_delay per micron. Each twin keeps what its last
+# near, far and branch choices missed their expected lead by and adds it to the next such estimate.
 proc tune_twins {open_edits close_edits} {
   global macro_master sram_twin_tolerance sram_twin_masters sram_clock_reach cts_cluster_size
+  global sram_read_ports sram_read_reach sram_far_twin_masters sram_far_twin_wire sram_far_wire_delay
+  global sram_read_slew sram_read_lead_band sram_read_lead_guard
   set block [ord::get_db_block]
   set db [ord::get_db]
   set twins [dict create]
@@ -218,63 +228,189 @@ proc tune_twins {open_edits close_edits} {
   }
 
   # Each feed and size that was tried is kept with its measured lead, and is taken again only by that
-  # figure.
+  # figure. A read port whose slew came out above sram_read_slew never takes that choice again. A read
+  # port that leads by sram_read_lead_guard inside sram_read_lead_band is left where it is, since a move
+  # on a tree shifts the other read ports on it too. The twins end with the choices of the round that
+  # missed least over all pins, where a read port outside its band counts as 1 ns more.
+  set near_reach [expr {2 * [ord::microns_to_dbu $sram_clock_reach]}]
   set tried [dict create]
-  foreach round {1 2 3 4} {
-    set edits {}
+  set biases [dict create]
+  set expected_leads [dict create]
+  lassign $sram_read_lead_band low high
+  set best_score {}
+  set rounds 16
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set proposals {}
+    set score 0.0
+    set state [dict create]
     set means [register_means]
     dict for {key twin} $twins {
       lassign $key name pin
-      lassign [twin_lead [$block findInst $name] $pin $means] lead mean clock aim
+      set macro [$block findInst $name]
+      set read_port [expr {$pin eq "B_CLK" && [regsub {\.u_macro$} $name {}] in $sram_read_ports}]
+      lassign [twin_lead $macro $pin $means] lead mean clock aim
       set feed [[$twin findITerm A] getNet]
       set master [[$twin getMaster] getName]
+      set driver [clock_buffer_driver $feed]
+      lassign [[$macro findITerm $pin] getAvgXY] found x y
+      set wire [expr {[clock_arrival [get_pins [$twin getName]/A]] - \
+                      [clock_arrival [get_pins [$driver getName]/X]]}]
+      set span [feed_span $feed $x $y $twin]
+      set slew [get_property [get_pins $name/$pin] slew_max]
+      if {$read_port && $slew > $sram_read_slew} {
+        set lead 1e3
+      } elseif {[dict exists $expected_leads $key]} {
+        lassign [dict get $expected_leads $key] kind expected
+        dict set biases $key $kind [expr {$lead - $expected}]
+      }
+      dict unset expected_leads $key
       dict set tried $key [list [$feed getName] $master] $lead
       set miss [expr {abs($lead - $aim)}]
-      if {$miss <= $sram_twin_tolerance} continue
-      set wire [expr {[clock_arrival [get_pins [$twin getName]/A]] - \
-                      [clock_arrival [get_pins [[clock_buffer_driver $feed] getName]/X]]}]
-      lassign [$twin getLocation] x y
-      set best [list $miss $feed $master $lead]
-      foreach item [clock_tree_nets [clock_tree_root $feed]] {
-        lassign $item net arrival
-        if {$arrival eq {} || ($net ne $feed && [llength [$net getITerms]] > $cts_cluster_size)} continue
-        set span {}
-        foreach other [$net getITerms] {
-          lassign [$other getAvgXY] found px py
-          set distance [expr {abs($px - $x) + abs($py - $y)}]
-          if {$span eq {} || $distance < $span} {
-            set span $distance
+      set score [expr {$score + min($miss, 1.0) + ($read_port && ($lead < $low || $lead > $high))}]
+      dict set state $key [list $feed $master {*}[$twin getLocation]]
+      if {$miss <= $sram_twin_tolerance || $round == $rounds} continue
+      if {$read_port && $lead >= $low + $sram_read_lead_guard && $lead <= $high - $sram_read_lead_guard} continue
+
+      set best [list $miss $feed $master $lead $span 0]
+      set own [expr {$read_port ? [capture_branch $macro] : {}}]
+      set reach $near_reach
+      while 1 {
+        foreach item [clock_tree_nets [clock_tree_root $feed]] {
+          lassign $item net arrival
+          if {$arrival eq {} || ($net ne $feed && [llength [$net getITerms]] > $cts_cluster_size)} continue
+          set distance [feed_span $net $x $y $twin]
+          set branch [expr {[$net getName] in $own}]
+          if {$distance > $reach && !$branch} continue
+          set far [expr {$distance > $near_reach ? ($branch ? 2 : 1) : 0}]
+          dict for {size delay} [dict get $sizes $key] {
+            if {$far == 1 && $size ni $sram_far_twin_masters} continue
+            set option [list [$net getName] $size]
+            set bias [expr {[dict exists $biases $key $far] ? [dict get $biases $key $far] : 0.0}]
+            if {[dict exists $tried $key $option]} {
+              set expected [dict get $tried $key $option]
+            } elseif {$far} {
+              set expected [expr {$mean - $arrival - $sram_far_wire_delay * [ord::dbu_to_microns $distance] - \
+                                  $delay + $bias}]
+            } else {
+              set expected [expr {$mean - $arrival - $wire - $delay + $bias}]
+            }
+            if {abs($expected - $aim) < [lindex $best 0]} {
+              set best [list [expr {abs($expected - $aim)}] $net $size $expected $distance $far]
+            }
           }
         }
-        if {$span > 2 * [ord::microns_to_dbu $sram_clock_reach]} continue
-        dict for {size delay} [dict get $sizes $key] {
-          set option [list [$net getName] $size]
-          if {[dict exists $tried $key $option]} {
-            set expected [dict get $tried $key $option]
-          } else {
-            set expected [expr {$mean - $arrival - $wire - $delay}]
-          }
-          if {abs($expected - $aim) < [lindex $best 0]} {
-            set best [list [expr {abs($expected - $aim)}] $net $size $expected]
-          }
-        }
+        if {!$read_port || [lindex $best 0] <= $sram_twin_tolerance || \
+            $reach >= [ord::microns_to_dbu $sram_read_reach]} break
+        set reach [expr {2 * $reach}]
       }
-      lassign $best expected_miss net size expected
+      lassign $best expected_miss net size expected distance far
       if {$net ne $feed || $size ne $master} {
-        lappend edits $twin $net $size
-        puts [format "CTS %s/%s lead %.3f ns, twin now %s on %s, %.3f ns expected" $name $pin $lead $size \
-              [$net getName] $expected]
+        set place [expr {$far == 1 ? "feed" : "pin"}]
+        lappend proposals [list $miss [[clock_tree_root $feed] getName] $key $twin $net $size $x $y $place $far \
+          $expected [format "CTS %s/%s lead %.3f ns (%.3f to %.3f ns), twin now %s on %s, %.0f um away, %.3f ns expected" \
+                     $name $pin $lead $clock $mean $size [$net getName] [ord::dbu_to_microns $distance] $expected]]
       }
     }
-    if {![llength $edits]} break
+    if {$best_score eq {} || $score < $best_score} {
+      set best_score $score
+      set best_state $state
+      set best_round $round
+    }
+    if {![llength $proposals]} break
+
+    # One twin of each tree moves in a round, the one that misses most, as a move shifts the others too
+    set edits {}
+    set moved {}
+    foreach proposal [lsort -real -decreasing -index 0 $proposals] {
+      lassign $proposal miss root key twin net size x y place far expected message
+      if {$root in $moved} continue
+      lappend moved $root
+      lappend edits $twin $net $size $x $y $place
+      dict set expected_leads $key [list $far $expected]
+      puts $message
+    }
     eval $open_edits
-    foreach {twin net size} $edits {
+    foreach {twin net size x y place} $edits {
       $twin swapMaster [$db findMaster $size]
       [$twin findITerm A] disconnect
+      set height [[$twin getMaster] getHeight]
+      if {$place eq "feed"} {
+        lassign [nearest_pin $net $x $y] px py distance
+        set share [expr {min(1.0, [ord::microns_to_dbu $sram_far_twin_wire] / double($distance))}]
+        $twin setLocation [expr {round($x + $share * ($px - $x))}] [expr {round($y + $share * ($py - $y)) - $height}]
+      } elseif {$place eq "pin"} {
+        $twin setLocation $x [expr {$y - 2 * $height}]
+      }
       [$twin findITerm A] connect $net
     }
     eval $close_edits
   }
+
+  if {$score > $best_score} {
+    puts "CTS twins back to their choices of round $best_round"
+    eval $open_edits
+    dict for {key choice} $best_state {
+      lassign $choice net size x y
+      set twin [dict get $twins $key]
+      $twin swapMaster [$db findMaster $size]
+      [$twin findITerm A] disconnect
+      $twin setLocation $x $y
+      [$twin findITerm A] connect $net
+    }
+    eval $close_edits
+  }
+}
+
+# Tree nets above the capture registers of a read port
+proc capture_branch {macro} {
+  set nets {}
+  foreach pin [read_captures $macro] {
+    set net [[[[ord::get_db_block] findInst [get_name [get_cells -of_objects $pin]]] findITerm CLK] getNet]
+    while {$net ne "NULL" && [$net getName] ni $nets && [set driver [clock_buffer_driver $net]] ne {}} {
+      lappend nets [$net getName]
+      set net [[$driver findITerm A] getNet]
+    }
+  }
+  return $nets
+}
+
+# Pin of a net nearest to a point, and its distance, the pins of one instance left out
+proc nearest_pin {net x y {skip {}}} {
+  set best {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getInst] eq $skip} continue
+    lassign [$iterm getAvgXY] found px py
+    set distance [expr {abs($px - $x) + abs($py - $y)}]
+    if {$best eq {} || $distance < [lindex $best 2]} {
+      set best [list $px $py $distance]
+    }
+  }
+  return $best
+}
+
+proc feed_span {net x y {skip {}}} {
+  lindex [nearest_pin $net $x $y $skip] 2
+}
+
+# Stops the stage when a core read port's lead or slew is out of its band after tuning
+proc check_read_leads {stage} {
+  global sram_read_ports sram_read_lead_band sram_read_slew
+  set block [ord::get_db_block]
+  lassign $sram_read_lead_band low high
+  set failures {}
+  foreach name $sram_read_ports {
+    set macro [$block findInst $name.u_macro]
+    lassign [read_port_lead $macro] lead
+    set slew [get_property [get_pins [$macro getName]/B_CLK] slew_max]
+    if {$lead < $low || $lead > $high || $slew > $sram_read_slew} {
+      lappend failures [format "%s/B_CLK lead %.3f ns, slew %.3f ns" [$macro getName] $lead $slew]
+    }
+  }
+  if {[llength $failures]} {
+    error "CTS $stage: read port lead outside $low to $high ns or slew above $sram_read_slew ns:\
+           [join $failures {; }]"
+  }
+  puts "CTS $stage: every read port leads by $low to $high ns"
 }
 
 proc report_twin_leads {stage} {

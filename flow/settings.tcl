@@ -74,10 +74,17 @@ set cts_max_sink_slew 0.2              ;# also the limit at the SRAM clock pins
 set sram_clock_lead 0.0                ;# ns by which write and pix read clock pins lead their register mean
 set sram_read_lead 0.25                ;# ns by which a core read port's B_CLK leads its capture registers
 set sram_twin_tolerance 0.02           ;# ns of miss that leaves a twin where it is
-set sram_twin_masters {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set sram_twin_masters {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set scan_balance_buffer sg13g2_buf_4
 set scan_balance_delay 0.18            ;# ns of one such buffer on a scan_clk branch, late at slow
 set sram_clock_reach 100               ;# um of wire that an SRAM clock twin may add to a tree net
+set sram_read_reach 1600               ;# um out to which a read port's twin looks for an early enough feed
+set sram_far_twin_masters {sg13g2_buf_8 sg13g2_buf_16}
+set sram_far_twin_wire 400             ;# um at most from a far twin to its SRAM pin
+set sram_far_wire_delay 0.00012        ;# ns per um of wire from a far twin, first guess
+set sram_read_lead_band {0.2 0.3}      ;# ns, the stage stops when a read port's lead is outside
+set sram_read_lead_guard 0.015         ;# ns inside that band within which a read port's twin is left alone
+set sram_read_slew 0.1                 ;# ns at a read port's B_CLK
 
 # TIMING REPAIR
 set slew_margin 10                     ;# percent of the slew limits kept in hand
