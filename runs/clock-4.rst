@@ -102,10 +102,13 @@ The one failing setup endpoint after the change is not a read path::
 Open
 ----
 
-- The planner path above is new. About 1060 um of the command FIFO's feed wire hangs on
-  ``clknet_leaf_7__1380_``, an upper net of the pixel unit's tree, and the far twins of
-  ``u_layer_buffer0`` and ``u_layer_buffer2`` leave about 900 and 1100 um on upper nets of the core
-  tree. We have not checked whether the planner's registers sit behind one of them.
+- The planner path above is new. Its clock arrivals moved by at most 4 ps (launch 2.256 to 2.261 ns,
+  capture 2.308 to 2.310 ns on the global route estimate), and neither register sits behind
+  ``clknet_leaf_7__1380_``. Its data arrives 0.10 ns later there (8.93 against 8.83 ns), so it comes
+  from placement and repair, not from the clock tree.
+- About 1060 um of the command FIFO's feed wire hangs on ``clknet_leaf_7__1380_``, an upper net of the
+  pixel unit's tree, and the far twins of ``u_layer_buffer0`` and ``u_layer_buffer2`` leave about 900
+  and 1100 um on upper nets of the core tree. Core skew at func slow went from 0.431 to 0.460 ns.
 - The slews of ``u_layer_buffer0`` and ``u_layer_buffer2`` B_CLK are 0.090 and 0.092 ns, close to the
   0.1 ns bound. These two pins have far twins.
 - The twin's size hardly moves its lead on the layer buffer tree. In global routing ``u_layer_buffer3``
