@@ -99,6 +99,27 @@ The one failing setup endpoint after the change is not a read path::
 
    setup -0.024 core core u_pixel.u_planner.state[4]$_DFFE_PN0P_/Q u_pixel.u_planner.address[25]$_DFFE_PN0P_/D
 
+Layout of the RTL changes
+-------------------------
+
+The same flow was run on main's tree with the seven RTL files of the branch that changes the RTL, as
+they stood at 3e31823 (``make gds THREADS=4`` in a scratch copy, nothing merged). Every read port was
+tuned within 663 um of its pin, with no far twin and no return to an earlier round. All four clock-tree
+sessions pass, with leads of 0.227 to 0.270 ns and slews of at most 0.089 ns at func slow (core
+insertion 2.443 ns, skew 0.391 ns). The func slow timing run has no failing endpoint (worst setup
++0.101 ns, hold +0.152 ns).
+
+================  ==================  ================
+Read port         lead, func slow     slew, func slow
+================  ==================  ================
+u_span_buffer     0.250 ns            0.072 ns
+u_command_fifo    0.253 ns            0.051 ns
+u_layer_buffer0   0.231 ns            0.041 ns
+u_layer_buffer1   0.227 ns            0.054 ns
+u_layer_buffer2   0.236 ns            0.089 ns
+u_layer_buffer3   0.270 ns            0.084 ns
+================  ==================  ================
+
 Open
 ----
 
@@ -117,5 +138,5 @@ Open
   incremental routing cost time.
 - The tuner still searches. A change of layout can end with a read port out of band, and the stage then
   stops. A second twin stage near the feed would allow any reach without a long wire on a tree net.
-- The layout of the RTL changes in progress was not tried. Sign-off, the bench, the hold buffer check
-  and equivalence were not run. The change moves no logic.
+- Sign-off, the bench, the hold buffer check and equivalence were not run, on either layout. The
+  change moves no logic.
