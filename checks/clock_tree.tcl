@@ -31,6 +31,11 @@ set read_ports {u_span_buffer u_command_fifo u_layer_buffer0 u_layer_buffer1 u_l
 set read_lead_band {0.2 0.3}
 set read_slew_limit 0.1
 set read_bits 32
+# The read budget needs 0.11 ns of lead at the earliest capture register. Every other SRAM clock pin
+# (write ports, pix read ports) must sit within 0.3 ns of its clock's register mean at slow, no further
+# off than a read port.
+set read_earliest_lead 0.11
+set macro_offset_limit 0.3
 if {![info exists domains($mode)]} {
   fail "unknown mode $mode"
 }
@@ -200,6 +205,7 @@ foreach clock_name $domains($mode) {
   }
   set register_means {}
   set macro_means {}
+  set macro_offsets {}
   set insertion ""
   set earliest ""
   set latest ""
@@ -212,6 +218,7 @@ foreach clock_name $domains($mode) {
     lassign [arrivals $pin] mean late
     if {$name in $macro_pin_names} {
       lappend macro_means $mean
+      lappend macro_offsets [list $name $mean]
     } else {
       lappend register_means $mean
     }
@@ -252,6 +259,28 @@ foreach clock_name $domains($mode) {
     puts [format "CLOCK_TREE %s %s %s: macro clock pins from %.3f to %.3f ns against the register mean" \
           $mode $corner $clock_name [expr {[tcl::mathfunc::min {*}$macro_means] - $register_mean}] \
           [expr {[tcl::mathfunc::max {*}$macro_means] - $register_mean}]]
+  }
+  if {$corner eq "slow"} {
+    set worst_offset ""
+    foreach item $macro_offsets {
+      lassign $item name mean
+      if {[string match */B_CLK $name] && [lindex [split $name .] 0] in $read_ports} {
+        continue
+      }
+      set offset [expr {$mean - $register_mean}]
+      if {$worst_offset eq "" || abs($offset) > abs([lindex $worst_offset 0])} {
+        set worst_offset [list $offset $name]
+      }
+      if {abs($offset) > $macro_offset_limit} {
+        miss [format "%s %s %s: %s is %.3f ns from the register mean, over %.2f ns" $mode $corner $clock_name \
+              $name $offset $macro_offset_limit]
+      }
+    }
+    if {$worst_offset ne ""} {
+      puts [format "CLOCK_TREE %s %s %s: SRAM clock pins other than core read ports within %.3f ns of the\
+            register mean (%s)" $mode $corner $clock_name [expr {abs([lindex $worst_offset 0])}] \
+            [lindex $worst_offset 1]]
+    }
   }
   if {[lindex $insertion 0] > $insertion_limit} {
     miss [format "%s %s %s: insertion %.3f ns over %.1f ns" $mode $corner $clock_name [lindex $insertion 0] \
@@ -317,6 +346,11 @@ if {$mode eq "func"} {
       if {$slew > $read_slew_limit} {
         miss [format "%s %s: clock slew %.3f ns at %s.u_macro/B_CLK over %.3f ns" $mode $corner $slew $port \
               $read_slew_limit]
+      }
+      set earliest_lead [expr {[tcl::mathfunc::min {*}$capture_means] - $clock_arrival}]
+      if {$earliest_lead < $read_earliest_lead} {
+        miss [format "%s %s: %s B_CLK leads its earliest capture register by %.3f ns, under %.2f ns" \
+              $mode $corner $port $earliest_lead $read_earliest_lead]
       }
     }
   }

@@ -236,3 +236,15 @@ A scratch copy of the script with the count limit set to 40,000 failed on the sa
 
    CELL_COUNT FAIL 40100 standard cells, over 40000
    CELL_COUNT FAIL exit 1, see build/period/cc2/cell_count.log
+
+Earliest capture register and other SRAM pins (``check-clock-tree``), 133 MHz
+-------------------------------------------------------------------------------
+
+After review-2 (faults V1 and V3) the clock check also bounds, at slow, the lead of each core read port
+over its earliest capture register (at least 0.11 ns, what the read budget needs) and the offset of every
+other SRAM clock pin from its clock's register mean (at most 0.3 ns). On the layout of int-1 both passed
+in all four sessions. A scratch copy of the script with the bounds set to 0.2 ns and 0.1 ns failed on the
+same layout (``build/period/ctbad``)::
+
+   CLOCK_TREE MISS func slow core: u_output_even1.u_macro/A_CLK is -0.247 ns from the register mean, over 0.10 ns
+   CLOCK_TREE MISS func slow: u_layer_buffer1 B_CLK leads its earliest capture register by 0.148 ns, under 0.20 ns
