@@ -356,3 +356,55 @@ a statement wrong. Bench runs are named test=NAME.
        its scan_clk branch at its root mux, which func does not see.
      - the project's clock check (scan skew at shift slow, SRAM pins in)
        and record clock-3; the closing run
+   * - V1
+     - The read lead was bounded on the mean of the capture flops, but the
+       budget holds for each bit: a port with a 0.20 ns mean lead and one
+       flop 0.09 ns earlier than the mean passes and misses setup.
+       ``u_layer_buffer2`` had 0.209 ns mean and 0.173 ns earliest.
+     - minor
+     - The clock check also bounds the lead over the earliest capture flop
+       at 0.11 ns, the budget's need.
+     - the clock check at func slow, seen failing with a tighter bound
+       (runs/checks_failing_inputs.rst)
+   * - V2
+     - The plan said the lead improves the read ports' input hold at fast
+       by 0.2 to 0.3 ns. At fast the lead is 0.08 to 0.11 ns, it is taken
+       against the capture flops and not the address flops, and hold
+       repair comes after it, so the read ports end at 0.145 to 0.193 ns
+       like the others.
+     - minor
+     - The plan says so.
+     - the func fast timing run (review-2)
+   * - V3
+     - The rule that write ports and pix read ports stay at their register
+       mean had no bound and did not hold: ``u_layer_buffer1`` A_CLK was
+       0.187 ns late and the pix read pins up to 0.261 ns early, and these
+       pins set both ends of the 0.440 ns scan skew.
+     - minor
+     - The clock check bounds every SRAM pin other than the core read
+       ports at 0.3 ns from its register mean, and the plan derives the
+       scan skew from the register spread and the pin offsets, with the
+       skew itself bounded by the check.
+     - the clock check at func and shift slow, seen failing with a tighter
+       bound
+   * - V4
+     - The plan's rules for RTL changes left out the reset rule of the
+       crossings: a new stage ahead of a holding register or toggle written
+       with its domain's asynchronous reset would let a reset change the
+       toggle's input while the other side runs, and neither the timer nor
+       the equivalence check would see it.
+     - serious
+     - The plan's rules say that such a register takes the synchronous
+       clear of its neighbours, and that at most two stages may be added
+       ahead of ``head_differs``. No RTL change of release 2.0 touches a
+       crossing's sender, holding register or toggle.
+     - the locked bench's reset runs (test=reset_lines, test=reset_status)
+       on the release RTL, and the plan's list of changes
+   * - V5
+     - 117.5 MHz figures were left in the plan (clock table, enable and
+       wake budgets, the read rule, reset steps in core) and in the
+       interface note's port table.
+     - minor
+     - Both give the 7.52 ns figures, with the 8.51 ns ones beside them
+       where they still describe the earlier releases.
+     - none, documents only

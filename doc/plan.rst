@@ -295,7 +295,7 @@ address, length and ID, the four layer request blocks, the compositor's
 layer read addresses and pixel counters, the command read pointer, the
 waiting line numbers and the ring node's read word. Four of these enables
 read an AXI ready or valid input, and each kept more than 2.2 ns of slack
-on the routed layout. The command fetcher's list head and reserve (39 bits)
+on the routed layout at 8.51 ns, and 0.898 ns at 7.52 ns (review-2). The command fetcher's list head and reserve (39 bits)
 keep their enable multiplexer: behind an RTL gate their block re-read the
 burst grant, which the ungated clock's registers drive, and the sign-off's
 mutant runs, which simulate the RTL as Yosys reads it, saw the grant of the
@@ -330,7 +330,7 @@ the gate's setup, against 4.27 ns at a root gate (7.55 and 5.26 ns at
 8.51 ns). Synthesis is given the
 median of clock-1 as the tree behind a gate of up to 35 registers, growing
 with its size. An AXI input that feeds an enable arrives 3.4 ns into the
-cycle, which leaves about 4.1 ns.
+cycle, which leaves about 4.1 ns at 8.51 ns and about 3.1 ns at 7.52 ns.
 
 In shift, scan_en holds every gate open. In capture, with scan_en at 0, the
 leaf gates follow their functional enables and are tested like other logic.
@@ -455,7 +455,8 @@ that the core and pix resets clear there.
    * - total, at 40 ns
      - 5, so 200 ns
 
-The same five steps take 43 ns in core and 98 ns in pix. All three clocks must
+The same five steps take 37.6 ns in core at 7.52 ns (43 ns at 8.51 ns) and
+98 ns in pix. All three clocks must
 run during a reset.
 
 Each synchronized reset reaches its flops through a placed buffer tree,
@@ -912,7 +913,8 @@ the 1.05 derate. The capture flop's setup (0.33 ns) and the uncertainty
 (0.25 ns) bring the path to 7.53 ns, and the derate on the unshared clock
 branches adds about 0.1 ns, so with level clocks the path needs about
 7.63 ns against 7.52 ns. At the 0.2 ns slew and 64 fF that the 1.0 plan
-allowed, clock to DOUT is 7.08 ns derated and the path needs 7.76 ns.
+allowed, clock to DOUT is 7.08 ns derated, the capture setup grows to
+about 0.39 ns at that DOUT slew, and the path needs about 7.82 ns.
 
 .. list-table::
    :header-rows: 1
@@ -925,13 +927,13 @@ allowed, clock to DOUT is 7.08 ns derated and the path needs 7.76 ns.
      - 7.08
    * - capture setup and uncertainty
      - 0.58
-     - 0.58
+     - 0.64
    * - derate on unshared clock branches
      - 0.10
      - 0.10
    * - needed
      - 7.63
-     - 7.76
+     - 7.82
    * - available with a 0.2 ns lead
      - 7.72
      - 7.72
@@ -946,20 +948,26 @@ ahead of the register mean:
 - each DOUT bit drives one capture flop placed under its pin (about 10 fF),
   with no repair buffer on the net
 - each of the six pins leads its own capture flops by 0.2 to 0.3 ns,
-  measured per pin at func slow on the routed parasitics, which leaves
-  0.09 to 0.19 ns
+  measured per pin at func slow on the routed parasitics against their
+  mean arrival, which leaves 0.09 to 0.19 ns
+- the lead over the earliest capture flop is at least 0.11 ns, what the
+  budget needs for every bit, since the flops of one pin spread by up to
+  about 0.15 ns
 - the write ports (A_CLK) and the pix read ports of the output buffers get
-  no lead and stay at their clock's register mean
+  no lead and are aimed at their clock's register mean, within 0.3 ns
 
 A pin on its own buffer (the twin of section Timing budgets) is fed from
 the tree net whose arrival brings it closest to 0.25 ns ahead of its
 capture flops, which all sit on one or two leaf nets under the macro. The
 project's clock check bounds the lead and the slew per pin.
 
-The lead moves the read clock earlier, so the macro's input hold at fast
-gains the same 0.2 to 0.3 ns and its input setup loses it (the address
-has about 5 ns to spare). DOUT capture hold at fast keeps about 2 ns, since
-clock to DOUT at fast is about 2.5 ns.
+The lead is measured against the capture flops, not against the flops
+that drive the read port's address and enables, and at fast it shrinks to
+0.08 to 0.11 ns. Hold repair runs after the twins are set, so the read
+ports keep the same input hold at fast as the other ports (0.145 to
+0.193 ns in review-2), and their input setup at slow keeps at least
+4.35 ns. DOUT capture hold at fast keeps about 2 ns, since clock to DOUT
+at fast is about 2.5 ns.
 
 The layer buffers could instead be read as two-cycle paths, since at 16
 bits a pixel a word serves two pixels. That would need a new read enable
@@ -973,11 +981,17 @@ In shift, scan_clk drives the three trees through their root muxes, and
 the registers behind the pix root gate arrive about 0.2 ns after the core
 registers (run clock-2). Scan skew was 0.54 ns in release 1.2, so a read
 pin that leads at the early end of the core tree would pass the 0.6 ns
-limit (fault S2). The shift clock is therefore balanced before the lead is
+limit, that is exceed it (fault S2). The shift clock is therefore balanced
+before the lead is
 set: the scan_clk feed of each root mux gets the delay that brings the
 three trees' register means together in shift, which func does not see.
 Scan insertion was 2.56 ns, which leaves 0.44 ns under the 3.0 ns limit.
-The clock check reports scan skew at shift slow, SRAM pins included.
+Scan skew is then the register spread (about 0.23 ns) plus the offsets of
+the earliest and latest SRAM pins from the register mean: a read pin up to
+0.3 ns ahead of its capture flops at the early end and a write or pix read
+pin up to 0.3 ns off at either end. The bounds alone would allow more than
+0.6 ns, so the clock check bounds the scan skew itself at shift slow and
+fast, SRAM pins included.
 
 RTL changes
 ~~~~~~~~~~~
@@ -998,6 +1012,13 @@ full flow runs. The changes keep these properties:
 - the fill rate stays at least 0.9 pixels per lane per cycle
 - a register stage ahead of a crossing to pix or ring keeps the data stable
   before its request toggles
+- a new register one stage before a crossing's holding register or toggle
+  takes the synchronous clear of its neighbours, never its domain's
+  asynchronous reset, so a reset can't change the toggle's input while the
+  other side runs (interface note, Resets)
+- at most two register stages may be added between a commit and
+  ``head_differs``, which the two-cycle hold-open of the fetch and draw
+  gates covers; a third would close those gates for one cycle
 
 Each change, its cause and its cycle effect are listed in section As built
 below.
@@ -1021,7 +1042,9 @@ from 23.06 mW to about 26 mW, against 30 mW.
 As built
 ~~~~~~~~
 
-The RTL changes for this grade are below, each on its own commit, with the
+No change below touches a crossing's sender, holding register or toggle,
+or the path from a commit to ``head_differs``. The RTL changes for this
+grade are below, each on its own commit, with the
 worst routed func slow slack into its endpoints before and after. Before
 is release 1.2's layout at 7.52 ns (period-1) where the group failed there,
 and the first run at 7.52 ns for the line address and the fill flag. After
