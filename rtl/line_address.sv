@@ -18,10 +18,13 @@ module line_address
   logic [ROW_BITS-1:0] line;
   logic [ROW_BITS-1:0] remaining;         // line number bits still to add
   logic [18:0]         step;              // stride in blocks, shifted
+  logic                carry;             // from block bit 12, not yet added above
   logic                done;
   logic [1:0]          next_layer;
 
-  assign done = running & (remaining == '0);
+  // The add is cut at bit 13 and the carry out of the low half goes into the
+  // high half one cycle later, so a layer can take one more cycle to finish.
+  assign done = running & (remaining == '0) & ~carry;
   assign next_layer = layer + 2'd1;
   assign load = done ? (4'b0001 << layer) : 4'b0000;
 
@@ -31,13 +34,19 @@ module line_address
       step <= {9'd0, layer_settings[0].stride[15:6]};
       remaining <= line_number;
       line <= line_number;
+      carry <= 1'b0;
     end else if (done) begin
       block <= layer_settings[next_layer].base[31:6];
       step <= {9'd0, layer_settings[next_layer].stride[15:6]};
       remaining <= line;
+      carry <= 1'b0;
     end else if (running) begin
       if (remaining[0]) begin
-        block <= block + {7'd0, step};
+        {carry, block[12:0]} <= {1'b0, block[12:0]} + {1'b0, step[12:0]};
+        block[25:13] <= block[25:13] + {7'd0, step[18:13]} + {12'd0, carry};
+      end else begin
+        carry <= 1'b0;
+        block[25:13] <= block[25:13] + {12'd0, carry};
       end
       step <= step << 1;
       remaining <= remaining >> 1;
