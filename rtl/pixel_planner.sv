@@ -158,16 +158,20 @@ module pixel_planner
   logic [31:0] dest_skip;
   logic [31:0] source_skip;
   logic        row_end;
-  logic [31:0] address_step;
+  logic [31:0] chunk_sum;
+  logic [31:0] skip_sum;
   logic [31:0] source_step;
   logic [31:0] address_sum;
   logic [31:0] source_sum;
 
+  // Both sums are formed and the state picks one, so that the state decode
+  // does not wait in front of the carry chain.
   assign chunk_step = {25'd0, count, 1'b0};
   assign dest_skip = {16'd0, target_stride} - {19'd0, width, 1'b0};
   assign source_skip = {16'd0, source_stride} - {19'd0, width, 1'b0};
-  assign address_step = row_end ? dest_skip : chunk_step;
-  assign address_sum = address + address_step;
+  assign chunk_sum = address + chunk_step;
+  assign skip_sum = address + dest_skip;
+  assign address_sum = row_end ? skip_sum : chunk_sum;
   assign source_sum = source + source_step;
 
   // SLOTS
