@@ -266,6 +266,7 @@ module pixel_planner
   logic        swap;
   logic [10:0] first_major;
   logic [10:0] first_minor;
+  logic        line_swap;
 
   assign delta_x = $signed({1'b0, point_x}) - $signed({1'b0, origin_x});
   assign delta_y = $signed({1'b0, point_y}) - $signed({1'b0, origin_y});
@@ -280,6 +281,11 @@ module pixel_planner
   assign first_major = swap ? major_end : major_start;
   assign first_minor = swap ? minor_end : minor_start;
 
+  // The first pixel of a line is its end point when the line runs backwards
+  // along its major axis. The registered axis keeps the span compare off the
+  // path into the multiplier, as the points are held while a line is drawn.
+  assign line_swap = line_x_major ? (point_x < origin_x) : (point_y < origin_y);
+
   always_comb begin
     multiply_base = target_base;
     multiply_stride = target_stride;
@@ -293,8 +299,8 @@ module pixel_planner
         multiply_y = point_y;
       end
       LINE_ADDRESS: begin
-        multiply_x = line_x_major ? first_major : first_minor;
-        multiply_y = line_x_major ? first_minor : first_major;
+        multiply_x = line_swap ? point_x : origin_x;
+        multiply_y = line_swap ? point_y : origin_y;
       end
       POLY_ADDRESS: begin
         multiply_x = '0;
