@@ -259,13 +259,6 @@ module pixel_planner
   logic [10:0] span_x;
   logic [10:0] span_y;
   logic        x_major;
-  logic [10:0] major_start;
-  logic [10:0] major_end;
-  logic [10:0] minor_start;
-  logic [10:0] minor_end;
-  logic        swap;
-  logic [10:0] first_major;
-  logic [10:0] first_minor;
   logic        line_swap;
 
   assign delta_x = $signed({1'b0, point_x}) - $signed({1'b0, origin_x});
@@ -273,17 +266,11 @@ module pixel_planner
   assign span_x = delta_x[11] ? 11'(-delta_x) : delta_x[10:0];
   assign span_y = delta_y[11] ? 11'(-delta_y) : delta_y[10:0];
   assign x_major = span_x >= span_y;
-  assign major_start = x_major ? origin_x : origin_y;
-  assign major_end = x_major ? point_x : point_y;
-  assign minor_start = x_major ? origin_y : origin_x;
-  assign minor_end = x_major ? point_y : point_x;
-  assign swap = major_end < major_start;
-  assign first_major = swap ? major_end : major_start;
-  assign first_minor = swap ? minor_end : minor_start;
 
   // The first pixel of a line is its end point when the line runs backwards
-  // along its major axis. The registered axis keeps the span compare off the
-  // path into the multiplier, as the points are held while a line is drawn.
+  // along its major axis. Past the start, the line setup works from the axis
+  // held in line_x_major, which keeps the span compare off the paths into
+  // the multiplier and divider, as the points are held while a line is drawn.
   assign line_swap = line_x_major ? (point_x < origin_x) : (point_y < origin_y);
 
   always_comb begin
@@ -312,8 +299,15 @@ module pixel_planner
   end
 
   // DIVIDER OPERANDS
-  assign divide_numerator = x_major ? span_y : span_x;
-  assign divide_negative = swap ? (minor_start < minor_end) : (minor_end < minor_start);
+  always_comb begin
+    if (line_x_major) begin
+      divide_numerator = span_y;
+      divide_negative = line_swap ? (origin_y < point_y) : (point_y < origin_y);
+    end else begin
+      divide_numerator = span_x;
+      divide_negative = line_swap ? (origin_x < point_x) : (point_x < origin_x);
+    end
+  end
   assign divide_divisor = line_length;
 
   // LINE CHUNKS
@@ -483,9 +477,8 @@ module pixel_planner
             case (opcode)
               CMD_LINE: begin
                 line_x_major <= x_major;
-                line_length <= swap ? major_start - major_end : major_end - major_start;
-                line_minor_start <= first_minor;
-                divide_start <= (major_start != major_end);
+                line_length <= x_major ? span_x : span_y;
+                divide_start <= x_major ? (point_x != origin_x) : (point_y != origin_y);
                 state <= LINE_DIVIDE;
               end
               CMD_POLY: begin
@@ -624,6 +617,11 @@ module pixel_planner
 
         // LINE
         LINE_DIVIDE: begin
+          if (line_x_major) begin
+            line_minor_start <= line_swap ? point_y : origin_y;
+          end else begin
+            line_minor_start <= line_swap ? point_x : origin_x;
+          end
           if (line_length == 11'd0) begin
             line_gradient <= '0;
             multiply_start <= 1'b1;
