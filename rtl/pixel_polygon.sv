@@ -89,9 +89,6 @@ module pixel_polygon (
   logic [10:0] current_y;
   logic        descending;                    // the current vertex is the lower end
   logic [10:0] upper_x;
-  logic [10:0] lower_x;
-  logic [10:0] upper_y;
-  logic [10:0] lower_y;
   logic        edge_active;
   logic        edge_arrives;
 
@@ -101,10 +98,7 @@ module pixel_polygon (
   assign current_y = vertex_word[26:16];
   assign descending = current_y > previous_y;
   assign upper_x = descending ? previous_x : current_x;
-  assign lower_x = descending ? current_x : previous_x;
-  assign upper_y = descending ? previous_y : current_y;
-  assign lower_y = descending ? current_y : previous_y;
-  assign edge_active = (upper_y <= row) & (row < lower_y);
+  assign edge_active = descending ? (previous_y <= row) & (row < current_y) : (current_y <= row) & (row < previous_y);
   assign edge_arrives = vertex_valid & (arrived != 4'd0);
 
   // RING INPUT
@@ -140,11 +134,13 @@ module pixel_polygon (
   assign vertex_index = (requested == count) ? 4'd0 : requested;
 
   // DIVIDER
+  // Spans are taken between the vertices as they arrive, so the compare that
+  // finds the upper end picks only the sign and runs beside the subtracts.
   always_ff @(posedge clock) begin
     if (state == SETUP_WAIT && vertex_valid) begin
-      divide_numerator <= lower_x > upper_x ? lower_x - upper_x : upper_x - lower_x;
-      divide_negative <= lower_x < upper_x;
-      divide_divisor <= lower_y - upper_y;
+      divide_numerator <= (current_x > previous_x) ? current_x - previous_x : previous_x - current_x;
+      divide_negative <= descending ? (current_x < previous_x) : (previous_x < current_x);
+      divide_divisor <= descending ? current_y - previous_y : previous_y - current_y;
       upper_start <= upper_x;
     end
   end
