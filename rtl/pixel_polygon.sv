@@ -57,9 +57,19 @@ module pixel_polygon (
   logic [55:0]        ring_input;
   logic signed [28:0] head_slope;
   logic [26:0]        head_position;
+  logic [14:0]        step_low;               // carry above position bits 13:0
+  logic [12:0]        step_high;
+  logic [12:0]        step_high_carry;
+  logic [26:0]        stepped_position;
 
   assign head_slope = ring[0][55:27];
   assign head_position = ring[0][26:0];
+
+  // Carry select on the position step, whose full add did not fit a cycle
+  assign step_low = {1'b0, head_position[13:0]} + {1'b0, head_slope[13:0]};
+  assign step_high = head_position[26:14] + head_slope[26:14];
+  assign step_high_carry = head_position[26:14] + head_slope[26:14] + 13'd1;
+  assign stepped_position = {step_low[14] ? step_high_carry : step_high, step_low[13:0]};
 
   always_ff @(posedge clock) begin
     if (ring_turn) begin
@@ -120,7 +130,7 @@ module pixel_polygon (
       ROW_PASS: begin
         ring_turn = edge_arrives;
         if (edge_active) begin
-          ring_input[26:0] = 27'($signed({1'b0, head_position}) + head_slope);
+          ring_input[26:0] = stepped_position;
         end
       end
       default: begin
