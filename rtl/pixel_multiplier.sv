@@ -16,21 +16,32 @@ module pixel_multiplier (
   logic [3:0]  count;
   logic [26:0] multiplicand;
   logic [10:0] multiplier;
-  logic [11:0] offset;
-  logic [31:0] addend;
+  logic [26:0] addend;
+  logic [16:0] sum_low;                   // carry above bits 15:0
+  logic [15:0] sum_high;
+  logic [15:0] sum_high_carry;
+  logic [31:0] sum;
 
-  // One adder serves the x offset first and then one bit of y a cycle.
-  assign addend = first ? {20'd0, offset} : (multiplier[0] ? {5'd0, multiplicand} : '0);
+  // Carry select on the upper half of the address add
+  assign sum_low = {1'b0, address[15:0]} + {1'b0, addend[15:0]};
+  assign sum_high = address[31:16] + {5'd0, addend[26:16]};
+  assign sum_high_carry = address[31:16] + {5'd0, addend[26:16]} + 16'd1;
+  assign sum = {sum_low[16] ? sum_high_carry : sum_high, sum_low[15:0]};
 
+  // One adder serves the x offset first and then one bit of y a cycle. The
+  // addend is chosen a cycle ahead, so the add starts from registers alone.
   always_ff @(posedge clock) begin
     if (start) begin
       address <= base;
-      offset <= {x, 1'b0};
+      addend <= {15'd0, x, 1'b0};
       multiplicand <= {11'd0, stride};
       multiplier <= y;
     end else if (running) begin
-      address <= address + addend;
-      if (!first) begin
+      address <= sum;
+      if (first) begin
+        addend <= multiplier[0] ? multiplicand : '0;
+      end else begin
+        addend <= multiplier[1] ? {multiplicand[25:0], 1'b0} : '0;
         multiplicand <= {multiplicand[25:0], 1'b0};
         multiplier <= {1'b0, multiplier[10:1]};
       end
