@@ -32,14 +32,22 @@ module pixel_line #(
   logic               minor_moves;
   logic [BITS-1:0]    major_step;
   logic [BITS-1:0]    minor_step;
-  logic [BITS-1:0]    minor_delta;
+  logic [BITS-1:0]    diagonal_step;        // major step and signed minor step
+  logic [17:0]        start_major;
+  logic [17:0]        start_minor;
+  logic signed [17:0] start_diagonal;
   logic [BITS-1:0]    next_base;
   logic               last_step;
   logic               move;
 
+  // STEPS
+  // The steps are fixed for a line, so they are registered at its start and
+  // the address adds below start from registers. Each step fits 18 bits.
+  assign start_major = x_major ? 18'd2 : {2'd0, stride};
+  assign start_minor = x_major ? {2'd0, stride} : 18'd2;
+  assign start_diagonal = gradient[17] ? start_major - start_minor : start_major + start_minor;
+
   // CURRENT PIXEL
-  assign minor_step = x_major ? BITS'({16'd0, stride}) : BITS'(2);
-  assign major_step = x_major ? BITS'(2) : BITS'({16'd0, stride});
   assign pixel_address = lower ? base + minor_step : base;
   assign pixel_coverage = lower ? position[15:8] : ~position[15:8];
   assign pixel_valid = running & (pixel_coverage != 8'd0);
@@ -48,8 +56,29 @@ module pixel_line #(
   // NEXT STEP
   assign next_position = position + {{10{gradient[17]}}, gradient};
   assign minor_moves = next_position[16] ^ position[16];
-  assign minor_delta = minor_moves ? (gradient[17] ? -minor_step : minor_step) : '0;
-  assign next_base = base + major_step + minor_delta;
+
+  // Carry select on both next addresses, so that the position add, which
+  // decides whether the minor axis moves, runs beside them.
+  localparam int LOW = BITS / 2;
+
+  logic [LOW:0]        straight_low;        // carry above the low half
+  logic [BITS-LOW-1:0] straight_high;
+  logic [BITS-LOW-1:0] straight_high_carry;
+  logic [LOW:0]        diagonal_low;
+  logic [BITS-LOW-1:0] diagonal_high;
+  logic [BITS-LOW-1:0] diagonal_high_carry;
+  logic [BITS-1:0]     straight_base;
+  logic [BITS-1:0]     diagonal_base;
+
+  assign straight_low = {1'b0, base[LOW-1:0]} + {1'b0, major_step[LOW-1:0]};
+  assign straight_high = base[BITS-1:LOW] + major_step[BITS-1:LOW];
+  assign straight_high_carry = base[BITS-1:LOW] + major_step[BITS-1:LOW] + 1'b1;
+  assign straight_base = {straight_low[LOW] ? straight_high_carry : straight_high, straight_low[LOW-1:0]};
+  assign diagonal_low = {1'b0, base[LOW-1:0]} + {1'b0, diagonal_step[LOW-1:0]};
+  assign diagonal_high = base[BITS-1:LOW] + diagonal_step[BITS-1:LOW];
+  assign diagonal_high_carry = base[BITS-1:LOW] + diagonal_step[BITS-1:LOW] + 1'b1;
+  assign diagonal_base = {diagonal_low[LOW] ? diagonal_high_carry : diagonal_high, diagonal_low[LOW-1:0]};
+  assign next_base = minor_moves ? diagonal_base : straight_base;
   assign last_step = (step == length);
   assign move = running & (advance | ~pixel_valid);
 
@@ -60,6 +89,9 @@ module pixel_line #(
       step <= '0;
       position <= '0;
       base <= '0;
+      major_step <= '0;
+      minor_step <= '0;
+      diagonal_step <= '0;
     end else if (abort) begin
       running <= 1'b0;
     end else if (start) begin
@@ -68,6 +100,9 @@ module pixel_line #(
       step <= '0;
       position <= {1'b0, minor_start, 16'd0};
       base <= address;
+      major_step <= BITS'(start_major);
+      minor_step <= BITS'(start_minor);
+      diagonal_step <= BITS'(start_diagonal);
     end else if (move) begin
       if (!x_major && !lower) begin
         lower <= 1'b1;
