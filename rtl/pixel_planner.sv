@@ -155,24 +155,39 @@ module pixel_planner
   // At the end of a row both addresses move on by the stride less the row.
   // Polygon rows keep their first pixel in the source register.
   logic [31:0] chunk_step;
-  logic [31:0] dest_skip;
-  logic [31:0] source_skip;
+  logic [17:0] dest_skip;                 // signed
+  logic [17:0] source_skip;               // signed
   logic        row_end;
-  logic [31:0] chunk_sum;
-  logic [31:0] skip_sum;
+  logic [31:0] address_step;
   logic [31:0] source_step;
+  logic [12:0] address_low;               // carry above bits 11:0
+  logic [19:0] address_high;
+  logic [19:0] address_high_carry;
   logic [31:0] address_sum;
+  logic [12:0] source_low;
+  logic [19:0] source_high;
+  logic [19:0] source_high_carry;
   logic [31:0] source_sum;
 
-  // Both sums are formed and the state picks one, so that the state decode
-  // does not wait in front of the carry chain.
+  // The skips follow the command, which is held while it is drawn, so they
+  // are registered every cycle and the row-end add starts from registers.
   assign chunk_step = {25'd0, count, 1'b0};
-  assign dest_skip = {16'd0, target_stride} - {19'd0, width, 1'b0};
-  assign source_skip = {16'd0, source_stride} - {19'd0, width, 1'b0};
-  assign chunk_sum = address + chunk_step;
-  assign skip_sum = address + dest_skip;
-  assign address_sum = row_end ? skip_sum : chunk_sum;
-  assign source_sum = source + source_step;
+
+  always_ff @(posedge clock) begin
+    dest_skip <= {2'd0, target_stride} - {5'd0, width, 1'b0};
+    source_skip <= {2'd0, source_stride} - {5'd0, width, 1'b0};
+  end
+
+  // Carry select above bit 11 of both address adds
+  assign address_step = row_end ? {{14{dest_skip[17]}}, dest_skip} : chunk_step;
+  assign address_low = {1'b0, address[11:0]} + {1'b0, address_step[11:0]};
+  assign address_high = address[31:12] + address_step[31:12];
+  assign address_high_carry = address[31:12] + address_step[31:12] + 20'd1;
+  assign address_sum = {address_low[12] ? address_high_carry : address_high, address_low[11:0]};
+  assign source_low = {1'b0, source[11:0]} + {1'b0, source_step[11:0]};
+  assign source_high = source[31:12] + source_step[31:12];
+  assign source_high_carry = source[31:12] + source_step[31:12] + 20'd1;
+  assign source_sum = {source_low[12] ? source_high_carry : source_high, source_low[11:0]};
 
   // SLOTS
   logic [3:0]  slots_taken;
@@ -350,7 +365,7 @@ module pixel_planner
     if (command == CMD_RLE) begin
       source_step = {26'd0, stream_beats, 3'b000};
     end else if (state == ROW) begin
-      source_step = source_skip;
+      source_step = {{14{source_skip[17]}}, source_skip};
     end else if (state == POLY_EDGES) begin
       source_step = (left_pending | right_pending | fill_pending) ? {20'd0, row_pixel, 1'b0} : {16'd0, target_stride};
     end
