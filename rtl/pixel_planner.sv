@@ -214,6 +214,14 @@ module pixel_planner
   assign stream_taken = draw_read_valid & draw_read_ready & (select == SELECT_STREAM);
   assign planned = ((state == PUSH) && (command == CMD_RLE)) ? count : 6'd0;
 
+  // The read handshake comes late, so the slack is formed both ways and the
+  // handshake only selects.
+  logic [17:0] slack_kept;
+  logic [17:0] slack_taken;
+
+  assign slack_kept = slack + (stream_loaded ? {6'd0, stream_extra} : 18'd0) - {12'd0, planned};
+  assign slack_taken = slack + {14'd0, stream_beats, 1'b0} + (stream_loaded ? {6'd0, stream_extra} : 18'd0) - {12'd0, planned};
+
   // CHUNK SIZE
   logic [5:0] room;
   logic [5:0] size;
@@ -468,8 +476,7 @@ module pixel_planner
         source <= source_sum;
       end
       stream_words <= stream_words + (stream_taken ? {1'b0, stream_beats, 1'b0} : 5'd0) - {4'd0, stream_loaded};
-      slack <= slack + (stream_taken ? {14'd0, stream_beats, 1'b0} : 18'd0)
-             + (stream_loaded ? {6'd0, stream_extra} : 18'd0) - {12'd0, planned};
+      slack <= stream_taken ? slack_taken : slack_kept;
 
       case (state)
         IDLE: begin
