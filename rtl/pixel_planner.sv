@@ -62,6 +62,7 @@ module pixel_planner
   input  logic               polygon_right_valid,
   input  logic [10:0]        polygon_right_x,
   input  logic [7:0]         polygon_right_coverage,
+  input  logic               polygon_fill_valid,
   input  logic [10:0]        polygon_fill_x,
   input  logic [11:0]        polygon_fill_count,
   input  logic               polygon_finished,
@@ -715,7 +716,7 @@ module pixel_planner
             right_x <= polygon_right_x;
             left_coverage <= polygon_left_coverage;
             right_coverage <= polygon_right_coverage;
-            fill_pending <= polygon_fill_count != 12'd0;
+            fill_pending <= polygon_fill_valid;
             fill_x <= polygon_fill_x;
             fill_count <= polygon_fill_count;
             state <= POLY_EDGES;

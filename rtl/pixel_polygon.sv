@@ -31,6 +31,7 @@ module pixel_polygon (
   output logic               right_valid,
   output logic [10:0]        right_x,
   output logic [7:0]         right_coverage,
+  output logic               fill_valid,
   output logic [10:0]        fill_x,
   output logic [11:0]        fill_count,
   output logic               finished
@@ -187,6 +188,7 @@ module pixel_polygon (
   assign right_valid = (right_partial | single) & (right_coverage != 8'd0);
   assign fill_x = fill_start[10:0];
   assign fill_count = single ? 12'd0 : {1'b0, right_whole} - fill_start;
+  assign fill_valid = ~single & ({1'b0, right_whole} != fill_start);
   assign top_row = row;
   assign finished = (state == IDLE);
 

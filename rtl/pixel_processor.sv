@@ -219,6 +219,7 @@ module pixel_processor
   logic        polygon_right_valid;
   logic [10:0] polygon_right_x;
   logic [7:0]  polygon_right_coverage;
+  logic        polygon_fill_valid;
   logic [10:0] polygon_fill_x;
   logic [11:0] polygon_fill_count;
   logic        polygon_finished;
@@ -249,6 +250,7 @@ module pixel_processor
     .right_valid (polygon_right_valid),
     .right_x (polygon_right_x),
     .right_coverage (polygon_right_coverage),
+    .fill_valid (polygon_fill_valid),
     .fill_x (polygon_fill_x),
     .fill_count (polygon_fill_count),
     .finished (polygon_finished)
@@ -318,6 +320,7 @@ module pixel_processor
     .polygon_right_valid,
     .polygon_right_x,
     .polygon_right_coverage,
+    .polygon_fill_valid,
     .polygon_fill_x,
     .polygon_fill_count,
     .polygon_finished,
