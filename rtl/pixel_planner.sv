@@ -203,6 +203,7 @@ module pixel_planner
   // that its write request never waits on a read issued after it.
   logic [4:0]  stream_words;              // asked for and not yet decoded
   logic [17:0] slack;                     // pixels covered and not yet planned
+  logic [11:0] loaded_extra;              // run of the word decoded last cycle, less one
   logic        stream_active;
   logic [2:0]  stream_beats;
   logic        stream_issue;
@@ -216,12 +217,13 @@ module pixel_planner
   assign planned = ((state == PUSH) && (command == CMD_RLE)) ? count : 6'd0;
 
   // The read handshake comes late, so the slack is formed both ways and the
-  // handshake only selects.
+  // handshake only selects. The run of a decoded word counts one cycle late,
+  // from a register, which can only hold back a chunk, never plan too many.
   logic [17:0] slack_kept;
   logic [17:0] slack_taken;
 
-  assign slack_kept = slack + (stream_loaded ? {6'd0, stream_extra} : 18'd0) - {12'd0, planned};
-  assign slack_taken = slack + {14'd0, stream_beats, 1'b0} + (stream_loaded ? {6'd0, stream_extra} : 18'd0) - {12'd0, planned};
+  assign slack_kept = slack + {6'd0, loaded_extra} - {12'd0, planned};
+  assign slack_taken = slack + {14'd0, stream_beats, 1'b0} + {6'd0, loaded_extra} - {12'd0, planned};
 
   // CHUNK SIZE
   logic [5:0] room;
@@ -420,6 +422,7 @@ module pixel_planner
       slots_taken <= '0;
       stream_words <= '0;
       slack <= '0;
+      loaded_extra <= '0;
       chunk_open <= 1'b0;
       chunk_last <= '0;
       left_pending <= 1'b0;
@@ -478,6 +481,7 @@ module pixel_planner
       end
       stream_words <= stream_words + (stream_taken ? {1'b0, stream_beats, 1'b0} : 5'd0) - {4'd0, stream_loaded};
       slack <= stream_taken ? slack_taken : slack_kept;
+      loaded_extra <= stream_loaded ? stream_extra : 12'd0;
 
       case (state)
         IDLE: begin
@@ -486,6 +490,7 @@ module pixel_planner
             source <= source_address;
             stream_words <= '0;
             slack <= '0;
+            loaded_extra <= '0;
             rows <= height;
             needs_dest <= (opcode == CMD_BLEND) | (opcode == CMD_LINE);
             needs_source <= (opcode == CMD_COPY) | (opcode == CMD_BLEND);
