@@ -18,12 +18,14 @@ module compositor_layer (
   assign selected = odd ? word[31:16] : word[15:0];
 
   // ALPHA PRODUCT
-  // The pixel alpha {a4, a4} equals 17 * a4, so a 4x8 product is scaled by 17.
+  // The pixel alpha {a4, a4} equals 17 * a4, so the global alpha is scaled by
+  // 17 first, from its register, and the pixel's nibble multiplies that, which
+  // leaves one carry chain behind the pixel select instead of two.
   // The rounding constant of div255 is added here to keep the next stage short.
-  logic [11:0] nibble_product;
+  logic [12:0] scaled_alpha;     // 17 * global alpha
   logic [15:0] biased_product;   // 17 * a4 * global alpha + 128
 
-  assign nibble_product = selected[15:12] * global_alpha;
+  assign scaled_alpha = {1'b0, global_alpha, 4'b0000} + {5'd0, global_alpha};
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
@@ -31,7 +33,7 @@ module compositor_layer (
       biased_product <= '0;
     end else begin
       pixel <= selected;
-      biased_product <= {nibble_product, 4'b0000} + {4'b0000, nibble_product} + 16'd128;
+      biased_product <= 16'(selected[15:12] * scaled_alpha) + 16'd128;
     end
   end
 
