@@ -62,6 +62,7 @@ module pixel_planner
   input  logic               polygon_right_valid,
   input  logic [10:0]        polygon_right_x,
   input  logic [7:0]         polygon_right_coverage,
+  input  logic               polygon_fill_valid,
   input  logic [10:0]        polygon_fill_x,
   input  logic [11:0]        polygon_fill_count,
   input  logic               polygon_finished,
@@ -155,20 +156,39 @@ module pixel_planner
   // At the end of a row both addresses move on by the stride less the row.
   // Polygon rows keep their first pixel in the source register.
   logic [31:0] chunk_step;
-  logic [31:0] dest_skip;
-  logic [31:0] source_skip;
+  logic [17:0] dest_skip;                 // signed
+  logic [17:0] source_skip;               // signed
   logic        row_end;
   logic [31:0] address_step;
   logic [31:0] source_step;
+  logic [12:0] address_low;               // carry above bits 11:0
+  logic [19:0] address_high;
+  logic [19:0] address_high_carry;
   logic [31:0] address_sum;
+  logic [12:0] source_low;
+  logic [19:0] source_high;
+  logic [19:0] source_high_carry;
   logic [31:0] source_sum;
 
+  // The skips follow the command, which is held while it is drawn, so they
+  // are registered every cycle and the row-end add starts from registers.
   assign chunk_step = {25'd0, count, 1'b0};
-  assign dest_skip = {16'd0, target_stride} - {19'd0, width, 1'b0};
-  assign source_skip = {16'd0, source_stride} - {19'd0, width, 1'b0};
-  assign address_step = row_end ? dest_skip : chunk_step;
-  assign address_sum = address + address_step;
-  assign source_sum = source + source_step;
+
+  always_ff @(posedge clock) begin
+    dest_skip <= {2'd0, target_stride} - {5'd0, width, 1'b0};
+    source_skip <= {2'd0, source_stride} - {5'd0, width, 1'b0};
+  end
+
+  // Carry select above bit 11 of both address adds
+  assign address_step = row_end ? {{14{dest_skip[17]}}, dest_skip} : chunk_step;
+  assign address_low = {1'b0, address[11:0]} + {1'b0, address_step[11:0]};
+  assign address_high = address[31:12] + address_step[31:12];
+  assign address_high_carry = address[31:12] + address_step[31:12] + 20'd1;
+  assign address_sum = {address_low[12] ? address_high_carry : address_high, address_low[11:0]};
+  assign source_low = {1'b0, source[11:0]} + {1'b0, source_step[11:0]};
+  assign source_high = source[31:12] + source_step[31:12];
+  assign source_high_carry = source[31:12] + source_step[31:12] + 20'd1;
+  assign source_sum = {source_low[12] ? source_high_carry : source_high, source_low[11:0]};
 
   // SLOTS
   logic [3:0]  slots_taken;
@@ -183,6 +203,7 @@ module pixel_planner
   // that its write request never waits on a read issued after it.
   logic [4:0]  stream_words;              // asked for and not yet decoded
   logic [17:0] slack;                     // pixels covered and not yet planned
+  logic [11:0] loaded_extra;              // run of the word decoded last cycle, less one
   logic        stream_active;
   logic [2:0]  stream_beats;
   logic        stream_issue;
@@ -194,6 +215,15 @@ module pixel_planner
   assign stream_issue = stream_active & ~draw_read_valid & tag_room & (6'(stream_words) + {2'b00, stream_beats, 1'b0} <= 6'd16);
   assign stream_taken = draw_read_valid & draw_read_ready & (select == SELECT_STREAM);
   assign planned = ((state == PUSH) && (command == CMD_RLE)) ? count : 6'd0;
+
+  // The read handshake comes late, so the slack is formed both ways and the
+  // handshake only selects. The run of a decoded word counts one cycle late,
+  // from a register, which can only hold back a chunk, never plan too many.
+  logic [17:0] slack_kept;
+  logic [17:0] slack_taken;
+
+  assign slack_kept = slack + {6'd0, loaded_extra} - {12'd0, planned};
+  assign slack_taken = slack + {14'd0, stream_beats, 1'b0} + {6'd0, loaded_extra} - {12'd0, planned};
 
   // CHUNK SIZE
   logic [5:0] room;
@@ -255,26 +285,19 @@ module pixel_planner
   logic [10:0] span_x;
   logic [10:0] span_y;
   logic        x_major;
-  logic [10:0] major_start;
-  logic [10:0] major_end;
-  logic [10:0] minor_start;
-  logic [10:0] minor_end;
-  logic        swap;
-  logic [10:0] first_major;
-  logic [10:0] first_minor;
+  logic        line_swap;
 
   assign delta_x = $signed({1'b0, point_x}) - $signed({1'b0, origin_x});
   assign delta_y = $signed({1'b0, point_y}) - $signed({1'b0, origin_y});
   assign span_x = delta_x[11] ? 11'(-delta_x) : delta_x[10:0];
   assign span_y = delta_y[11] ? 11'(-delta_y) : delta_y[10:0];
   assign x_major = span_x >= span_y;
-  assign major_start = x_major ? origin_x : origin_y;
-  assign major_end = x_major ? point_x : point_y;
-  assign minor_start = x_major ? origin_y : origin_x;
-  assign minor_end = x_major ? point_y : point_x;
-  assign swap = major_end < major_start;
-  assign first_major = swap ? major_end : major_start;
-  assign first_minor = swap ? minor_end : minor_start;
+
+  // The first pixel of a line is its end point when the line runs backwards
+  // along its major axis. Past the start, the line setup works from the axis
+  // held in line_x_major, which keeps the span compare off the paths into
+  // the multiplier and divider, as the points are held while a line is drawn.
+  assign line_swap = line_x_major ? (point_x < origin_x) : (point_y < origin_y);
 
   always_comb begin
     multiply_base = target_base;
@@ -289,8 +312,8 @@ module pixel_planner
         multiply_y = point_y;
       end
       LINE_ADDRESS: begin
-        multiply_x = line_x_major ? first_major : first_minor;
-        multiply_y = line_x_major ? first_minor : first_major;
+        multiply_x = line_swap ? point_x : origin_x;
+        multiply_y = line_swap ? point_y : origin_y;
       end
       POLY_ADDRESS: begin
         multiply_x = '0;
@@ -302,8 +325,15 @@ module pixel_planner
   end
 
   // DIVIDER OPERANDS
-  assign divide_numerator = x_major ? span_y : span_x;
-  assign divide_negative = swap ? (minor_start < minor_end) : (minor_end < minor_start);
+  always_comb begin
+    if (line_x_major) begin
+      divide_numerator = span_y;
+      divide_negative = line_swap ? (origin_y < point_y) : (point_y < origin_y);
+    end else begin
+      divide_numerator = span_x;
+      divide_negative = line_swap ? (origin_x < point_x) : (point_x < origin_x);
+    end
+  end
   assign divide_divisor = line_length;
 
   // LINE CHUNKS
@@ -346,7 +376,7 @@ module pixel_planner
     if (command == CMD_RLE) begin
       source_step = {26'd0, stream_beats, 3'b000};
     end else if (state == ROW) begin
-      source_step = source_skip;
+      source_step = {{14{source_skip[17]}}, source_skip};
     end else if (state == POLY_EDGES) begin
       source_step = (left_pending | right_pending | fill_pending) ? {20'd0, row_pixel, 1'b0} : {16'd0, target_stride};
     end
@@ -392,6 +422,7 @@ module pixel_planner
       slots_taken <= '0;
       stream_words <= '0;
       slack <= '0;
+      loaded_extra <= '0;
       chunk_open <= 1'b0;
       chunk_last <= '0;
       left_pending <= 1'b0;
@@ -449,8 +480,8 @@ module pixel_planner
         source <= source_sum;
       end
       stream_words <= stream_words + (stream_taken ? {1'b0, stream_beats, 1'b0} : 5'd0) - {4'd0, stream_loaded};
-      slack <= slack + (stream_taken ? {14'd0, stream_beats, 1'b0} : 18'd0)
-             + (stream_loaded ? {6'd0, stream_extra} : 18'd0) - {12'd0, planned};
+      slack <= stream_taken ? slack_taken : slack_kept;
+      loaded_extra <= stream_loaded ? stream_extra : 12'd0;
 
       case (state)
         IDLE: begin
@@ -459,6 +490,7 @@ module pixel_planner
             source <= source_address;
             stream_words <= '0;
             slack <= '0;
+            loaded_extra <= '0;
             rows <= height;
             needs_dest <= (opcode == CMD_BLEND) | (opcode == CMD_LINE);
             needs_source <= (opcode == CMD_COPY) | (opcode == CMD_BLEND);
@@ -473,9 +505,8 @@ module pixel_planner
             case (opcode)
               CMD_LINE: begin
                 line_x_major <= x_major;
-                line_length <= swap ? major_start - major_end : major_end - major_start;
-                line_minor_start <= first_minor;
-                divide_start <= (major_start != major_end);
+                line_length <= x_major ? span_x : span_y;
+                divide_start <= x_major ? (point_x != origin_x) : (point_y != origin_y);
                 state <= LINE_DIVIDE;
               end
               CMD_POLY: begin
@@ -614,6 +645,11 @@ module pixel_planner
 
         // LINE
         LINE_DIVIDE: begin
+          if (line_x_major) begin
+            line_minor_start <= line_swap ? point_y : origin_y;
+          end else begin
+            line_minor_start <= line_swap ? point_x : origin_x;
+          end
           if (line_length == 11'd0) begin
             line_gradient <= '0;
             multiply_start <= 1'b1;
@@ -685,7 +721,7 @@ module pixel_planner
             right_x <= polygon_right_x;
             left_coverage <= polygon_left_coverage;
             right_coverage <= polygon_right_coverage;
-            fill_pending <= polygon_fill_count != 12'd0;
+            fill_pending <= polygon_fill_valid;
             fill_x <= polygon_fill_x;
             fill_count <= polygon_fill_count;
             state <= POLY_EDGES;
