@@ -31,6 +31,7 @@ module pixel_polygon (
   output logic               right_valid,
   output logic [10:0]        right_x,
   output logic [7:0]         right_coverage,
+  output logic               fill_valid,
   output logic [10:0]        fill_x,
   output logic [11:0]        fill_count,
   output logic               finished
@@ -57,9 +58,19 @@ module pixel_polygon (
   logic [55:0]        ring_input;
   logic signed [28:0] head_slope;
   logic [26:0]        head_position;
+  logic [14:0]        step_low;               // carry above position bits 13:0
+  logic [12:0]        step_high;
+  logic [12:0]        step_high_carry;
+  logic [26:0]        stepped_position;
 
   assign head_slope = ring[0][55:27];
   assign head_position = ring[0][26:0];
+
+  // Carry select on the position step, whose full add did not fit a cycle
+  assign step_low = {1'b0, head_position[13:0]} + {1'b0, head_slope[13:0]};
+  assign step_high = head_position[26:14] + head_slope[26:14];
+  assign step_high_carry = head_position[26:14] + head_slope[26:14] + 13'd1;
+  assign stepped_position = {step_low[14] ? step_high_carry : step_high, step_low[13:0]};
 
   always_ff @(posedge clock) begin
     if (ring_turn) begin
@@ -89,9 +100,6 @@ module pixel_polygon (
   logic [10:0] current_y;
   logic        descending;                    // the current vertex is the lower end
   logic [10:0] upper_x;
-  logic [10:0] lower_x;
-  logic [10:0] upper_y;
-  logic [10:0] lower_y;
   logic        edge_active;
   logic        edge_arrives;
 
@@ -101,10 +109,7 @@ module pixel_polygon (
   assign current_y = vertex_word[26:16];
   assign descending = current_y > previous_y;
   assign upper_x = descending ? previous_x : current_x;
-  assign lower_x = descending ? current_x : previous_x;
-  assign upper_y = descending ? previous_y : current_y;
-  assign lower_y = descending ? current_y : previous_y;
-  assign edge_active = (upper_y <= row) & (row < lower_y);
+  assign edge_active = descending ? (previous_y <= row) & (row < current_y) : (current_y <= row) & (row < previous_y);
   assign edge_arrives = vertex_valid & (arrived != 4'd0);
 
   // RING INPUT
@@ -126,7 +131,7 @@ module pixel_polygon (
       ROW_PASS: begin
         ring_turn = edge_arrives;
         if (edge_active) begin
-          ring_input[26:0] = 27'($signed({1'b0, head_position}) + head_slope);
+          ring_input[26:0] = stepped_position;
         end
       end
       default: begin
@@ -140,11 +145,13 @@ module pixel_polygon (
   assign vertex_index = (requested == count) ? 4'd0 : requested;
 
   // DIVIDER
+  // Spans are taken between the vertices as they arrive, so the compare that
+  // finds the upper end picks only the sign and runs beside the subtracts.
   always_ff @(posedge clock) begin
     if (state == SETUP_WAIT && vertex_valid) begin
-      divide_numerator <= lower_x > upper_x ? lower_x - upper_x : upper_x - lower_x;
-      divide_negative <= lower_x < upper_x;
-      divide_divisor <= lower_y - upper_y;
+      divide_numerator <= (current_x > previous_x) ? current_x - previous_x : previous_x - current_x;
+      divide_negative <= descending ? (current_x < previous_x) : (previous_x < current_x);
+      divide_divisor <= descending ? current_y - previous_y : previous_y - current_y;
       upper_start <= upper_x;
     end
   end
@@ -181,6 +188,7 @@ module pixel_polygon (
   assign right_valid = (right_partial | single) & (right_coverage != 8'd0);
   assign fill_x = fill_start[10:0];
   assign fill_count = single ? 12'd0 : {1'b0, right_whole} - fill_start;
+  assign fill_valid = ~single & ({1'b0, right_whole} != fill_start);
   assign top_row = row;
   assign finished = (state == IDLE);
 
