@@ -1133,6 +1133,12 @@ the fill rate at 1.0 per lane.
      - -0.267
      - 0.492
 
+RTL freeze for release 2.0 is commit f5ae78b, which brought these changes
+to the main line after their first full pass through the flow at 7.52 ns
+(run int-1, routed func slow slack +0.101 ns by the timing run, no failing
+endpoint in any mode or corner). A later RTL change names the report, the
+review row or the failing test that asks for it.
+
 With these changes the placed worst slack at func slow went from -0.285 to
 +0.033 ns, inside the 0.38 ns that the RTL must reach. The planner's state
 to address path stays thin after routing, because synthesis folds its
