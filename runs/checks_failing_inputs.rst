@@ -248,3 +248,13 @@ same layout (``build/period/ctbad``)::
 
    CLOCK_TREE MISS func slow core: u_output_even1.u_macro/A_CLK is -0.247 ns from the register mean, over 0.10 ns
    CLOCK_TREE MISS func slow: u_layer_buffer1 B_CLK leads its earliest capture register by 0.148 ns, under 0.20 ns
+
+Workload power (``check-idle-power``), 133 MHz
+-----------------------------------------------
+
+From release 2.0 the idle-power check also bounds the workload's standard-cell power at typical at 30 mW.
+On the layout of int-1 it read 26.322 mW and passed. A scratch copy of the script with the bound at 20 mW,
+run on the same activity files, failed and exited 1::
+
+   IDLE_POWER workload 26.322 mW in standard cells (limit 20.0 mW)
+   IDLE_POWER FAIL workload standard-cell power 26.322 mW, over 20.0 mW
