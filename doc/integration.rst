@@ -10,14 +10,141 @@ the chip must provide around the block and what it needs to place, connect
 and time it.
 
 Every figure below names the run that gave it. The released layout is that
-of release 1.2, an ECO on the layout of release 1.1 (commit dbeb6e1).
-closing-3 built both from a clean clone, signed both off and ran the
-project's own checks on both, and the sign-off with the release option
-passed on the same build (release-3). handoff-5 is ``make handoff`` and
-``make handoff-eco`` on the same layouts. Release 1.1 kept the ports, their
-sides, layers and budgets of release 1.0, but the placer put many pins at
-other places along their edges, so the pin table below was generated again
-then. Release 1.2 moves no pin.
+of release 2.0, the 133 MHz speed grade. It is a new layout of the whole
+block from the RTL at a core period of 7.52 ns, in the footprint of release
+1.2. Its figures come from int-1, which is the flow on commit 09b077f with
+the project's own checks, ``make handoff`` and ``make handoff-arcs`` on the
+same layout, and a whole sign-off run of it. In that run every check passed
+but the comparison with the recorded figures, which still hold release
+1.2's (among them the period, setup slack, power and cell count).
+
+Figures of releases 1.1 and 1.2 are kept only where a table compares them
+with release 2.0. Those of release 1.2 are from closing-3, which built it
+from a clean clone and ran the project's checks on it, and from handoff-5,
+its hand-off views. Release 1.1 put many pins at other places along their
+edges than release 1.0, so the pin table below was generated again then.
+Releases 1.2 and 2.0 move no pin.
+
+Release 2.0
+-----------
+
+Release 2.0 runs the core clock at 133 MHz (7.52 ns) instead of 117.5 MHz
+(8.51 ns). pix, ring and scan stay at 51.2, 25 and 25 MHz, and every port
+budget that is given in ns is unchanged. Two kinds of bound follow the core
+period and shrink with it:
+
+- the functional budgets of the scan ports of chains 0 to 5, a quarter of
+  the core period, go from 2.13 to 1.88 ns;
+- the one-period bounds of the clock-domain crossings and of the reset ports
+  at their synchronizers go from 8.51 to 7.52 ns.
+
+The function is that of release 1.2 (ID 0x47440002, with the PANEL_CTRL
+register), so host software needs no change. For the shorter period the RTL
+adds register stages and restructures some sums and selects (plan, section
+Speed grade 133 MHz). In the sign-off run of int-1 the locked testbench and
+the gate-level simulations pass. The block was laid out again from the RTL,
+so every cell, net and clock tree is new. For the chip this means:
+
+- Every timing model must be read again, and the chip's constraints must
+  give core_clk its period of 7.52 ns.
+- The GDS, netlist and SPEF are new and replace those of release 1.2.
+- The abstract (LEF) keeps release 1.2's footprint: the outline, the die
+  area and every pin's name, direction, layer, shape and place are equal.
+  ``make handoff`` checks this against release 1.2's abstract
+  (``checks/handoff/release_1.2.lef``), and in int-1 all 346 pins, the
+  obstructions and the size are equal. The chip floorplan and its routing to
+  the pins therefore stay valid.
+- The antenna figures of the pins follow the wiring inside the block, and
+  those of 240 of the 346 pins differ from release 1.2's (int-1). The chip's
+  antenna check must use the new LEF.
+- The core scan chains are longer (section Scan), and test patterns must be
+  generated again for the new netlist.
+
+Timing models against release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make handoff-arcs`` compares every arc of the six timing models with
+release 1.2's and traces each arc that moved by more than 100 ps to its worst
+path in both releases. In int-1 it compared 3,873 arcs, of which 1,065 moved
+by more than 100 ps, and traced all of them. The table gives the worst
+figure of each clock and kind of arc, release 1.2 before release 2.0, in ns
+from the edge at the block's clock pin, with the number of arcs of that kind
+that moved by more than 100 ps in parentheses. The worst early clock to
+output is the smallest one. Release 1.2's figures are those of its models in
+release-3.
+
+=====  =======  =====  ====  ===================  ==================  ==================  ==================  =====
+Mode   Corner   Clock  Arcs  Setup                Hold                Output, late        Output, early       Moved
+=====  =======  =====  ====  ===================  ==================  ==================  ==================  =====
+func   slow     core   511   1.159 / 0.749 (70)   1.547 / 1.675 (57)  4.258 / 4.216 (27)  2.437 / 2.383 (22)  176
+func   slow     pix    61    -0.475 / -0.173 (4)  0.896 / 1.284 (1)   3.191 / 3.269 (16)  2.317 / 2.408 (15)  36
+func   slow     ring   75    1.609 / 2.683 (19)   1.028 / 0.828 (15)  3.280 / 3.011 (18)  2.267 / 2.102 (18)  70
+func   fast     core   511   0.393 / 0.238 (5)    0.732 / 0.769 (1)   1.861 / 1.816 (10)  1.091 / 1.060 (8)   24
+func   fast     pix    61    -0.240 / -0.107 (2)  0.421 / 0.580 (1)   1.405 / 1.399 (2)   0.995 / 1.035 (0)   5
+func   fast     ring   75    0.602 / 1.052 (15)   0.492 / 0.401 (10)  1.397 / 1.276 (16)  0.980 / 0.921 (12)  53
+func   typical  core   511   0.668 / 0.418 (22)   1.046 / 1.116 (11)  2.749 / 2.716 (20)  1.588 / 1.553 (13)  66
+func   typical  pix    61    -0.314 / -0.120 (4)  0.598 / 0.832 (1)   2.065 / 2.090 (3)   1.474 / 1.534 (2)   10
+func   typical  ring   75    0.947 / 1.662 (16)   0.690 / 0.563 (14)  2.100 / 1.919 (18)  1.447 / 1.353 (16)  64
+shift  slow     scan   644   1.635 / 2.075 (94)   1.623 / 1.721 (89)  4.267 / 4.264 (54)  2.441 / 2.425 (46)  283
+shift  fast     scan   644   0.752 / 0.801 (25)   0.731 / 0.784 (12)  1.847 / 1.829 (27)  1.079 / 1.074 (15)  79
+shift  typical  scan   644   1.087 / 1.288 (71)   1.051 / 1.139 (55)  2.737 / 2.737 (40)  1.577 / 1.573 (33)  199
+=====  =======  =====  ====  ===================  ==================  ==================  ==================  =====
+
+The moved arcs are grouped below by port group and kind, over all six modes
+and corners. The move is split into the part from the clock latency at the
+register and the part from the data path with the register's setup or hold
+time, on the worst path of the arc in each release. A larger setup, hold or
+clock to output counts as positive. The register is the one at the other end
+of the worst path in release 2.0, and the last column gives how many of the
+group's arcs had their worst path of release 1.2 at the same register.
+
+====================================  ===============  ====  ================  ================  ================  ==================================================  ====
+Ports                                 Kind             Arcs  Move              Clock latency     Data path         Register in 2.0                                     Same
+====================================  ===============  ====  ================  ================  ================  ==================================================  ====
+axi_araddr, axi_arid, axi_arlen       clock to output  91    -0.178 to +0.673  -0.409 to +0.499  -0.039 to +0.625  15 output registers in u_fetch.u_port               91
+axi_awaddr, axi_awlen                 clock to output  91    -0.188 to +0.389  -0.156 to +0.324  -0.033 to +0.064  14 output registers in u_fetch.u_port               91
+axi_wdata                             clock to output  4     -0.105 to +0.114  -0.082 to +0.081  -0.024 to +0.032  4 output registers in u_fetch.u_port                4
+axi_rdata, axi_rid, axi_rlast         setup            190   -0.264 to +0.640  -0.132 to +0.015  -0.235 to +0.734  64 registers in u_fetch.u_port                      189
+axi_rdata, axi_rid, axi_rlast         hold             166   +0.100 to +0.250  -0.015 to +0.099  +0.018 to +0.211  62 registers in u_fetch.u_port                      165
+axi_rvalid                            setup            6     -0.704 to -0.254  -0.027 to +0.032  -0.676 to -0.286  u_fetch.u_port.axi_rready                           6
+axi_rvalid                            hold             1     +0.112            +0.047            +0.070            u_fetch.u_port.beat_data[27]                        0
+axi_arready, axi_awready, axi_wready  setup            14    -0.447 to -0.115  -0.074 to +0.015  -0.411 to -0.067  u_fetch.u_command.head[3], 3 in u_fetch.u_port      3
+axi_arready, axi_awready, axi_wready  hold             8     +0.104 to +0.197  +0.035 to +0.124  +0.038 to +0.091  3 registers in u_fetch.u_port                       8
+axi_bid, axi_bresp, axi_bvalid        setup            16    -0.203 to +0.138  -0.049 to +0.045  -0.214 to +0.152  u_tracker.earlier[1], draw_error in u_fetch.u_port  0
+axi_bid, axi_bresp, axi_bvalid        hold             1     +0.126            +0.094            +0.031            u_fetch.u_port.draw_error                           0
+lcd_data, lcd_hsync, lcd_vsync        clock to output  44    +0.101 to +0.270  +0.039 to +0.242  -0.006 to +0.118  16 output registers in u_display.u_panel            44
+ring_in_data, ring_in_valid           setup            86    -0.367 to +1.074  -0.030 to +0.047  -0.337 to +1.027  17 registers in u_registers.u_node                  80
+ring_in_data, ring_in_valid           hold             73    -0.760 to +0.314  -0.050 to +0.033  -0.717 to +0.281  16 registers in u_registers.u_node                  73
+ring_out_data, ring_out_valid         clock to output  167   -0.591 to -0.102  -0.564 to -0.121  -0.041 to +0.150  17 output registers in u_registers.u_node           167
+core_rst_n, pix_rst_n, ring_rst_n     setup            22    -0.501 to +0.700  -0.070 to +0.059  -0.510 to +0.727  12 reset synchronizer and event registers           13
+core_rst_n, pix_rst_n, ring_rst_n     hold             5     -0.620 to +0.136  -0.055 to -0.019  -0.566 to +0.155  3 reset synchronizer stages                         0
+scan_in                               setup            13    -0.471 to +1.142  -0.087 to +0.076  -0.384 to +1.064  first flops of 3 chains                             0
+scan_in                               hold             13    -0.921 to +0.388  -0.084 to +0.097  -0.837 to +0.291  first flops of 3 chains                             0
+scan_out                              clock to output  54    -0.397 to +0.719  -0.336 to +0.550  -0.743 to +0.818  last flops of 6 chains                              0
+====================================  ===============  ====  ================  ================  ================  ==================================================  ====
+
+``make handoff-arcs`` writes the full tables, one row for each bus and kind
+in each mode and corner, to build/handoff_work/arcs/arcs.rst, every moved
+arc with its trace to moved.txt and the worst path of every arc to paths.txt
+beside it. The larger moves:
+
+- At the inputs most moves are data path, and at the outputs most are
+  clock latency at the same output registers as in release 1.2.
+- ring_out_data and ring_out_valid come 0.10 to 0.59 ns earlier, almost all
+  of it clock latency at their registers in u_registers.u_node. The setup of
+  ring_in_valid rose by 1.074 ns to 2.683 ns at func slow, by data path into
+  ``u_registers.u_node.out_data[14]``. It stays far inside its 18 ns input
+  budget.
+- The axi read-address outputs moved by up to +0.673 ns (axi_arid[2], late,
+  shift slow), of which 0.499 ns is clock latency at its register. The
+  setup of axi_rlast rose by 0.640 ns at func slow (data path into
+  ``u_fetch.u_port.route_read[2]``), and that of axi_rvalid fell by up to
+  0.704 ns.
+- The chains were stitched again, so each scan port meets another flop, and
+  the scan ports moved by up to 1.142 ns (setup of a core chain's scan_in at
+  func slow, now 0.260 ns).
+- The reset ports moved by data path to their synchronizers and event
+  registers, at most +0.700 ns in setup.
 
 Release 1.2
 -----------
@@ -37,8 +164,8 @@ none, resized or moved none, and rerouted 116 nets. For the chip this
 means:
 
 - The abstract (LEF) of release 1.2 equals release 1.1's, which
-  ``make handoff-eco`` checks line by line, so the chip floorplan and its
-  routing to the pins stay valid.
+  ``make handoff-eco`` of that release checked line by line, so the chip
+  floorplan and its routing to the pins stay valid.
 - The GDS, netlist, SPEF and timing models are new and must replace 1.1's.
   The constraints are unchanged.
 - The panel outputs still come straight from registers on pix, so their
@@ -60,11 +187,6 @@ Hand-off views
 build/handoff/ and then runs ``make check-handoff``, which reads each view
 back with a tool that uses it and stops make when a view disagrees with
 the block.
-
-Release 1.2 is an ECO on the routed database of release 1.1 and moves no
-pin. ``make handoff-eco`` writes its views from the ECO's layout into
-build/eco/handoff/, reads them back with the same checks and fails unless
-its abstract equals the one that ``make handoff`` wrote for release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -124,14 +246,33 @@ constraints, as the flow read them for its final timing. The port budgets,
 which count from the mean clock arrival at the registers, therefore name a
 fixed register clock pin as reference and need no script of the project.
 
+Release 2.0 keeps release 1.2's footprint, so ``make check-handoff`` also
+compares the abstract with release 1.2's (``checks/handoff/release_1.2.lef``)
+pin by pin, with the obstructions and the size, and fails on any difference.
+The pins' antenna figures are only counted, since they follow the wiring
+inside. In int-1 every check passed:
+
+- the GDS holds one top cell of 2,331.84 x 1,874.88 um, equal to the
+  abstract, all 405 pin rectangles of the abstract are drawn as pins, and
+  nothing is drawn on TopMetal2;
+- the abstract, read into an empty database, has 344 signal pins for the
+  344 port bits of the netlist, each on its side and layer, and the supply
+  pins VDD and VSS;
+- the netlist with the slow SPEF gives the flow's final worst setup slack
+  in func, 0.141 ns on an SRAM read of u_layer_buffer1 (0.1406 ns read back),
+  and in shift, 24.660 ns, and the worst hold slack of 0.069 ns (shift,
+  fast; 0.0680 ns read back);
+- each of the six timing models gives the block's own port figures
+  (section Estimates and limits).
+
 Outline and pins
 ----------------
 
-The die is 2,331.84 x 1,874.88 um (closing-2). The abstract is CLASS BLOCK and
-closes Metal1 to Metal5 and TopMetal1 over the whole die, except for a gap of
-the layer's least spacing around each pin (0.21 um on Metal2 and Metal3,
-1.64 um on TopMetal1). The macros block Metal1 to Metal4 over their area,
-so chip routing may cross the block only on TopMetal2.
+The die is 2,331.84 x 1,874.88 um (int-1, as in release 1.2). The abstract is
+CLASS BLOCK and closes Metal1 to Metal5 and TopMetal1 over the whole die,
+except for a gap of the layer's least spacing around each pin (0.21 um on
+Metal2 and Metal3, 1.64 um on TopMetal1). The macros block Metal1 to Metal4
+over their area, so chip routing may cross the block only on TopMetal2.
 
 Signal pins are 0.20 um wide and reach 0.72 um into the die from its edge,
 on Metal2 (north and south) and Metal3 (east and west). The table below gives each port's side,
@@ -140,7 +281,8 @@ edges) or the south end (east and west edges), and the least pitch between
 its bits. It is generated by ``flow/pin_table.py`` from
 build/handoff/abelia_gdc.lef of handoff-3 (``make handoff-pins``). The
 placer ordered the bits, so a bus is not in bit order, and the exact place
-of every bit is in the LEF.
+of every bit is in the LEF. The footprint check of int-1 found every pin of
+release 2.0 equal to release 1.2's, so the table holds for release 2.0.
 
 ==============  ======  ====  =====  ======  =========  =======  ================
 Port            Dir     Bits  Side   Layer   From (um)  To (um)  Least pitch (um)
@@ -205,20 +347,22 @@ Power
 
 The supply pins are VDD and VSS, drawn as 2.2 um TopMetal1 stripes over the
 full height of the die. There are 30 VDD and 31 VSS stripes, alternating at
-37.8 um, which is half the 75.6 um pitch of each net (handoff-3). The chip's
+37.8 um, which is half the 75.6 um pitch of each net (handoff-3, and the
+footprint check of int-1 found both supply pins unchanged). The chip's
 grid must reach every stripe from TopMetal2, through TopVia2, because the
 block's Metal5 straps and Metal1 rails are fed from these stripes alone. The
 macros' VDDARRAY! is joined to VDD inside the block.
 
 The specification allows a static drop of 3% per rail from the supply to the
 cells, shared between the levels. Sign-off measured the block's own share fed
-at its TopMetal1 stripes: 0.044% on VDD (0.53 mV) and 0.030% on VSS
-(0.36 mV), at the workload power of 17.8 mW at typical (closing-2). The chip's drop from its
-pads to the stripes may therefore take up to 2.9% per rail, measured at the
+at its TopMetal1 stripes: 0.050% on VDD (0.60 mV) and 0.039% on VSS
+(0.47 mV), at the workload power of 19.2 mW at typical (int-1, against
+17.8 mW for release 1.2 at 117.5 MHz). The chip's drop from its pads to the
+stripes may therefore take up to 2.9% per rail, measured at the
 stripes with the block's current.
 
 TopMetal2 is left to the chip, and nothing of the block is drawn on it
-(``checks/no_topmetal2.py`` on the hand-off GDS, handoff-3). Chip wiring on
+(``checks/no_topmetal2.py`` on the hand-off GDS, int-1). Chip wiring on
 TopMetal2 over the block must keep the kit's rule TM2.bR: two TopMetal2 lines
 of which one is wider than 5 um must stand at least 5 um apart where they run
 side by side for more than 50 um.
@@ -234,7 +378,7 @@ Clocks
      - Source
      - Notes
    * - core_clk
-     - 117.5 MHz
+     - 133 MHz (117.5 MHz in releases 1.0 to 1.2)
      - core clock pad
      - also clocks the SDRAM controller's AXI slave port
    * - pix_clk
@@ -257,19 +401,56 @@ The timing models were written without that driving cell, so that the chip's
 own driver is timed instead.
 
 The insertion delay from each clock pin to the registers and macro clock
-pins was measured on the release 1.2 layout by the project's clock tree
-check (``make check-clock-tree``, on the flow's extraction) in closing-3. The
-specification allows 3.0 ns and 0.6 ns of skew in each domain. The trees run
-through the root gates and 685 leaf gates, which the chip never sees.
+pins was measured by the project's clock tree check (``make
+check-clock-tree``, on the flow's extraction), on release 1.2's layout in
+closing-3 and on release 2.0's in int-1. The specification allows 3.0 ns and
+0.6 ns of skew in each domain, macro clock pins included. The table gives
+the latest arrival and the skew over every sink, then for release 2.0 the
+skew of the registers alone and the spread of the macro clock pins around
+the registers' mean arrival.
 
-======  ==================  ==================  ===================
-Clock   Slow: latest, skew  Fast: latest, skew  Sinks
-======  ==================  ==================  ===================
-core    2.344 ns, 0.408 ns  1.068 ns, 0.203 ns  5,826 registers, 16 macro pins
-pix     2.042 ns, 0.433 ns  0.952 ns, 0.253 ns  467 registers, 4 macro pins
-ring    1.736 ns, 0.090 ns  0.773 ns, 0.041 ns  897 registers
-scan    2.558 ns, 0.541 ns  1.181 ns, 0.303 ns  7,190 registers, 20 macro pins
-======  ==================  ==================  ===================
+=====  =====  =======  ============  ============  ============  ============  ==============  ==================
+Clock  Mode   Corner   Latest (1.2)  Skew (1.2)    Latest (2.0)  Skew (2.0)    Registers only  Macro pins to mean
+=====  =====  =======  ============  ============  ============  ============  ==============  ==================
+core   func   slow     2.344 ns      0.408 ns      2.443 ns      0.391 ns      0.228 ns        -0.247 to +0.040 ns
+core   func   fast     1.068 ns      0.203 ns      1.133 ns      0.190 ns      0.136 ns        -0.092 to +0.030 ns
+pix    func   slow     2.042 ns      0.433 ns      2.063 ns      0.274 ns      0.140 ns        -0.194 to +0.042 ns
+pix    func   fast     0.952 ns      0.253 ns      0.907 ns      0.120 ns      0.076 ns        -0.086 to +0.016 ns
+ring   func   slow     1.736 ns      0.090 ns      1.698 ns      0.097 ns      0.097 ns
+ring   func   fast     0.773 ns      0.041 ns      0.751 ns      0.048 ns      0.048 ns
+scan   shift  slow     2.558 ns      0.541 ns      2.514 ns      0.391 ns      0.228 ns        -0.255 to +0.080 ns
+scan   shift  fast     1.181 ns      0.303 ns      1.157 ns      0.190 ns      0.142 ns        -0.090 to +0.032 ns
+=====  =====  =======  ============  ============  ============  ============  ==============  ==================
+
+In release 2.0 the core tree reaches 6,004 registers and 16 macro clock
+pins, pix 467 registers and 4 macro pins and ring 897 registers. In shift,
+scan reaches all 7,368 registers and 20 macro pins. Release 1.2 had 5,826
+core registers and 7,190 in all. The trees run through 715 clock gates,
+which the chip never sees: four root gates, 20 gates that the RTL
+instantiates and 691 leaf gates that synthesis made from register enables.
+
+At 7.52 ns an SRAM read with level clocks needs about 0.1 ns more than the
+period (plan, section SRAM read budget). Each of the six core read ports
+therefore gets its B_CLK early: at slow it must lead the mean clock arrival
+of its own 32 DOUT capture registers by 0.2 to 0.3 ns, with at most 0.1 ns
+of slew, and the clock tree check fails otherwise. This is why the macro
+pins of core arrive before the register mean above. The leads of int-1,
+with the range over the 32 registers:
+
+===============  ==========  ==========  ======================  ==========  ======================
+Read port        B_CLK slow  Slew slow   Lead slow               Slew fast   Lead fast
+===============  ==========  ==========  ======================  ==========  ======================
+u_span_buffer    1.932 ns    0.072 ns    0.250 (0.238 to 0.260)  0.033 ns    0.103 (0.098 to 0.108)
+u_command_fifo   1.927 ns    0.051 ns    0.253 (0.225 to 0.296)  0.023 ns    0.112 (0.099 to 0.124)
+u_layer_buffer0  2.010 ns    0.041 ns    0.231 (0.162 to 0.291)  0.020 ns    0.089 (0.056 to 0.121)
+u_layer_buffer1  1.977 ns    0.054 ns    0.227 (0.148 to 0.276)  0.023 ns    0.099 (0.084 to 0.122)
+u_layer_buffer2  1.944 ns    0.089 ns    0.236 (0.197 to 0.314)  0.041 ns    0.104 (0.088 to 0.130)
+u_layer_buffer3  1.939 ns    0.084 ns    0.270 (0.246 to 0.288)  0.049 ns    0.110 (0.100 to 0.118)
+===============  ==========  ==========  ======================  ==========  ======================
+
+Leads are in ns. The worst macro clock slew at slow is 0.089 ns, at
+u_layer_buffer2's B_CLK, within the check's 0.2 ns limit for every macro
+clock pin.
 
 The timing models carry these trees as min_clock_tree_path and
 max_clock_tree_path arcs of each clock pin, and their setup, hold and
@@ -303,7 +484,7 @@ register, and no path runs from an input to an output.
      - Hold
    * - func
      - axi_*
-     - core, 8.51 ns
+     - core, 7.52 ns
      - 3.4 ns
      - 3.8 ns
      - 0 ns
@@ -322,13 +503,13 @@ register, and no path runs from an input to an output.
    * - func
      - scan_in, scan_out
      - their chain's clock
-     - a quarter period
-     - a quarter period
+     - a quarter period (1.88 ns on core)
+     - a quarter period (1.88 ns on core)
      - 0 ns
    * - func
      - core_rst_n, pix_rst_n, ring_rst_n
      - all three
-     - at the synchronizers within 8.51 ns
+     - at the synchronizers within 7.52 ns
      -
      - not checked
    * - shift
@@ -339,21 +520,22 @@ register, and no path runs from an input to an output.
      - 0 ns
 
 The timing models give the block's side of each budget. Their worst figures
-for release 1.2 at handoff-5 are below, in ns from the edge at the block's clock pin, without
-clock uncertainty. Setup is how long before the edge an input must be
-stable (a negative value: after it) and hold how long after it.
+for release 2.0 in int-1 are below, in ns from the edge at the block's clock
+pin, without clock uncertainty. Setup is how long before the edge an input
+must be stable (a negative value: after it) and hold how long after it. The
+section Release 2.0 compares them with release 1.2's.
 
 =====  =====  ======  ======  =====  ===============
 Mode   Clock  Corner  Setup   Hold   Clock to output
 =====  =====  ======  ======  =====  ===============
-func   core   slow    1.158   1.545  2.436 to 4.257
-func   core   fast    0.395   0.731  1.090 to 1.861
-func   pix    slow    -0.475  0.896  2.317 to 3.191
-func   pix    fast    -0.239  0.421  0.995 to 1.405
-func   ring   slow    1.610   1.028  2.267 to 3.280
-func   ring   fast    0.603   0.492  0.979 to 1.397
-shift  scan   slow    1.635   1.623  2.441 to 4.262
-shift  scan   fast    0.752   0.731  1.078 to 1.848
+func   core   slow    0.749   1.675  2.383 to 4.216
+func   core   fast    0.238   0.769  1.060 to 1.816
+func   pix    slow    -0.173  1.284  2.408 to 3.269
+func   pix    fast    -0.107  0.580  1.035 to 1.399
+func   ring   slow    2.683   0.828  2.102 to 3.011
+func   ring   fast    1.052   0.401  0.921 to 1.276
+shift  scan   slow    2.075   1.721  2.425 to 4.264
+shift  scan   fast    0.801   0.784  1.074 to 1.829
 =====  =====  ======  ======  =====  ===============
 
 The models include the block's own 5% on-chip variation in their setup and
@@ -436,26 +618,29 @@ leaf gates follow their functional enables.
 
 In shift a mux at the root of each domain passes scan_clk, so one clock runs
 through the three trees. Every shift path starts and ends in one tree, and
-only the scan ports see the difference in insertion between them (scan, 0.541
-ns of skew at slow, above).
+only the scan ports see the difference in insertion between them (scan, 0.391
+ns of skew at slow in release 2.0, above).
 
 There are eight chains, scan_in[n] to scan_out[n], and no chain crosses a
-domain. The lengths are those that the project's scan-shift check traced in
-the netlists of closing-3. The ECO of release 1.2 put its six new pix flops
-and six new ring flops into chains 6 and 7, each next to its nearest chain
-neighbour.
+domain. The flow stitches them by location after global placement and
+spreads each domain's flops evenly over its chains. The lengths of release
+2.0 are those that the flow's scan stitching reported in int-1, and those of
+release 1.2 are the ones that the project's scan-shift check traced in the
+netlists of closing-3. Core has 6,004 flops against 5,826, from the register
+stages that the RTL adds for the shorter period, and pix and ring are
+unchanged.
 
 =====  ======  =============  =============
-Chain  Domain  Flops (1.1)    Flops (1.2)
+Chain  Domain  Flops (1.2)    Flops (2.0)
 =====  ======  =============  =============
-0      core    971            971
-1      core    971            971
-2      core    971            971
-3      core    971            971
-4      core    971            971
-5      core    971            971
-6      pix     461            467
-7      ring    891            897
+0      core    971            1001
+1      core    971            1001
+2      core    971            1000
+3      core    971            1001
+4      core    971            1001
+5      core    971            1000
+6      pix     467            467
+7      ring    897            897
 =====  ======  =============  =============
 
 SRAM macros
@@ -477,13 +662,13 @@ Estimates and limits
   -40 C view. Hold at the macro pins was repaired with 0.1 ns of extra
   margin for that reason.
 - The views use the flow's nominal extraction at every corner. Sign-off's
-  own extraction gave a worst setup slack of 0.811 ns (func, slow) and a
-  worst hold slack of 0.056 ns (func and shift, fast), against 0.836 ns and
-  0.080 ns on the flow's, all in closing-2.
+  own extraction gave a worst setup slack of 0.140 ns (func, slow, an SRAM
+  read of u_layer_buffer2) and a worst hold slack of 0.050 ns (func and
+  shift, fast), against 0.141 ns and 0.069 ns on the flow's, all in int-1.
 - The timing models match the block's own port figures within 10 ps toward
-  optimism and 50 ps toward pessimism. The largest difference was a hold
-  figure of axi_rvalid, 32 ps pessimistic at slow (handoff-3).
+  optimism and 50 ps toward pessimism. In int-1 the largest difference was
+  a hold figure of axi_rvalid, 26 ps pessimistic at func slow.
 - The models hold no figure for the constant and unread ports above, and the
   resets' latency-free bound is replaced by plain setup arcs.
-- The idle and workload power and the drop above are at typical, on the
-  project's own testbench workload (closing-2).
+- The workload power and the drop above are at typical, on the project's
+  own testbench workload (int-1).
