@@ -19,3 +19,10 @@ eco-2,2026-12-26,9d20f86,ECO layout of release 1.2 (sign-off --only runs),0.811,
 ci-3,2026-12-26,69accde,landing checks (make ci from a clean clone),,,,,,,
 closing-3,2026-12-26,69accde,GDS and whole sign-off of 1.1 and the 1.2 ECO (make signoff from a clean clone),0.811,0.000,0.056,0,0,814377,54.2
 release-3,2026-12-26,69accde,release runs of both levels and the hand-off (clean clone),0.811,0.000,0.056,0,0,814377,54.2
+period-1,2026-12-26,0448ea1,release 1.2's routed layout timed at 7.52 ns (timing run),-0.495,,0.048,,,814377,54.2
+clock-3,2026-12-26,0d999b2,read port lead and shift balance (flow and timing run),-0.003,,0.036,,,,
+clock-4,2026-12-26,749a0ee,read lead tuner widened (flow and timing run),-0.024,,,,,,
+review-2,2026-12-26,375f706,review of the 133 MHz plan (timing runs and clock check),-0.003,,0.036,,,,
+int-1,2026-12-26,09b077f,RTL changes through the whole flow; whole sign-off (record check aside),0.140,0.000,0.050,0,0,834096,54.7
+record-4,2026-12-26,b80a6ce,sign-off --record on the int-1 layout (SIGNOFF PASS),0.140,0.000,0.050,0,0,834096,54.7
+ci-4,2026-12-26,b80a6ce,landing checks (make ci from a clean clone),,,,,,,
