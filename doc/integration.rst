@@ -15,8 +15,11 @@ block from the RTL at a core period of 7.52 ns, in the footprint of release
 1.2. Its figures come from int-1, which is the flow on commit 09b077f with
 the project's own checks, ``make handoff`` and ``make handoff-arcs`` on the
 same layout, and a whole sign-off run of it. In that run every check passed
-but the comparison with the recorded figures, which still hold release
-1.2's (among them the period, setup slack, power and cell count).
+but the comparison with the recorded figures, which then still held release
+1.2's. Run closing-4 rebuilt the same layout (an identical routed DEF) from a
+clean clone of release commit 93f38c2, signed it off (SIGNOFF PASS, 30
+checks passed) and passed every project check, and release-4 is the sign-off
+with the release option and ``make handoff`` on that build.
 
 Figures of releases 1.1 and 1.2 are kept only where a table compares them
 with release 2.0. Those of release 1.2 are from closing-3, which built it

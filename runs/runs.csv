@@ -26,3 +26,5 @@ review-2,2026-12-26,375f706,review of the 133 MHz plan (timing runs and clock ch
 int-1,2026-12-26,09b077f,RTL changes through the whole flow; whole sign-off (record check aside),0.140,0.000,0.050,0,0,834096,54.7
 record-4,2026-12-26,b80a6ce,sign-off --record on the int-1 layout (SIGNOFF PASS),0.140,0.000,0.050,0,0,834096,54.7
 ci-4,2026-12-26,b80a6ce,landing checks (make ci from a clean clone),,,,,,,
+closing-4,2026-12-26,93f38c2,GDS and whole sign-off of release 2.0 (make signoff from a clean clone),0.140,0.000,0.050,0,0,834096,54.7
+release-4,2026-12-26,93f38c2,release run and hand-off of release 2.0 (clean clone),0.140,0.000,0.050,0,0,834096,54.7
