@@ -21,3 +21,6 @@ whole run                                           255 s           263 s
 Every equivalence job was EQUIVALENT and the proof passed with 30 assertions. The mutants came out at
 28 of 30 and 14 of 20 (survivors in the README). The layout's read leads, trees and routing are not in
 the landing checks: they come after placement, which only ``make gds`` and ``make signoff`` build.
+
+A last rehearsal on a clean clone of bc78ce8, after the release records and documents, passed in 193 s
+(function 191 s, assertion proof 10 s, flow 36 s, equivalence 18 s, early 44 s).
