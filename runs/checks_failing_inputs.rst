@@ -224,7 +224,7 @@ still placed by itself, it failed on 286 sections, which is how we found that th
    FOOTPRINT FAIL lef build/checks/footprint/abelia_gdc.lef differs from checks/handoff/release_1.2.lef, sections changed: 314
 
 The floorplan now places every pin from the reference. On that layout, a scratch copy of the routed
-database with ``lcd_de`` moved 2.4 um east (``build/period/badpin``) failed the check as well. The
+database with ``lcd_de`` moved 4.8 um east (``build/period/badpin``) failed the check as well. The
 antenna figures of the pins differ with every new layout and are counted apart, outside the footprint.
 
 Cell count (``check-cell-count``)
