@@ -1158,3 +1158,232 @@ repair cells. On the same build the locked bench passed 18 of 18, the
 mutants 28 of 30 and 15 of 20 (no survivor in changed RTL), coverage was
 99.71% of lines and 98.30% of branches, the assertion proof passed and the
 placed netlist was equivalent to the RTL unit by unit.
+
+ECO-ready base
+--------------
+
+Release 2.1 is the production base of the 133 MHz grade. It has release
+2.0's RTL, function, period, ports, pin places and port budgets, so the ID
+stays 0x47440002, and it is laid out again from that RTL with what a later
+metal-only fix needs: spare cells, decoupling, and clock nets spaced as a
+production block carries them. The chip takes a new GDS, new timing models
+and an abstract whose antenna figures may differ. The outline and every pin
+stay as in release 1.2's abstract.
+
+What a later fix may change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A fix on this base changes wires and vias from Metal1 to Metal5 only. It
+never adds, removes, resizes or moves a cell, and never changes a base
+layer, TopVia1 or TopMetal1. Its sign-off configuration keeps base_layers,
+clock_tree, ports, pins and outline frozen, with TopVia1 and TopMetal1 among
+the held layers. Everything a fix can use must therefore be in the base
+before the fix is known: logic, a register with reset and scan, hold delay
+and an antenna diode near every register. The spare plan below is fixed
+from this rule alone, and a fix takes what the base has.
+
+Spare groups
+~~~~~~~~~~~~
+
+Spare groups sit on a grid of 150 um pitch over the logic spine between the
+macro columns, the channels below the macros and the south band. A register
+then has a group within 150 um Manhattan (half the pitch in each
+direction), which is about 1.3 ns of Metal2 and Metal3 wire at slow, short
+enough for a patched path in a core cycle. Grid points inside a macro or
+its halo are dropped, which leaves about 115 groups. Each group holds:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 14 42
+
+   * - Cell
+     - Count
+     - Area (um2)
+     - Use in a fix
+   * - sg13g2_nand2_1
+     - 2
+     - 14.5
+     - logic
+   * - sg13g2_nor2_1
+     - 2
+     - 14.5
+     - logic
+   * - sg13g2_inv_1
+     - 2
+     - 10.9
+     - logic, polarity
+   * - sg13g2_mux2_1
+     - 1
+     - 18.1
+     - select, hold of a value
+   * - sg13g2_xor2_1
+     - 1
+     - 14.5
+     - compare, toggle
+   * - sg13g2_a21oi_1, sg13g2_o21ai_1
+     - 1 each
+     - 18.1
+     - logic
+   * - sg13g2_buf_2
+     - 1
+     - 9.1
+     - drive a longer patched net
+   * - sg13g2_dlygate4sd3_1
+     - 1
+     - 16.3
+     - hold delay at fast
+   * - sg13g2_antennanp
+     - 1
+     - 5.4
+     - diode for a rerouted net
+   * - sg13g2_sdfrbp_1
+     - 1
+     - 68.9
+     - register with reset and scan
+   * - sg13g2_tielo
+     - 3
+     - 21.8
+     - ties of the spare inputs
+   * - group
+     - 17
+     - 212.3
+     -
+
+The group has 24 tied inputs, the 23 logic inputs and the flop's D. The
+kit's fanout limit of 8 binds ties too, so three tie cells each take eight,
+and the flow's tie stage, which gives every tied pin its own tie, never runs
+over the spares. The diode's pin stays open until a fix joins it to a net.
+Every spare output is unloaded. A fix rewires a spare's inputs from its tie
+to the nets it needs, and the freed tie output stays as it is.
+
+Every spare has the name prefix spare\_, then its group and kind
+(spare_g017_nand2_0, spare_g017_flop, spare_g017_tie_2), and the tie nets
+are spare_net_gNNN_tie_0 to 2. The logic spares and their ties are fixed in
+place and dont_touch, so that no repair or legalization moves or sizes
+them. The spare flops are neither, because the tree builder must take each
+as a sink and hold repair may buffer its scan hops.
+
+The groups go in after global placement, before the scan chains are
+stitched, so that the legalizer makes room for them among cells that are
+still loosely placed, and the stitcher takes the spare flops into chains by
+location with the rest. The 115 groups add about 1,960 cells and 24,400 um2,
+3% of the standard-cell area, inside the grade's bounds below.
+
+Spare flops
+~~~~~~~~~~~
+
+A spare flop must be usable without changing a clock tree, a reset tree or
+a chain, so each is wired into all three in the base:
+
+- Its clock pin is a sink of the branch that clocks the registers around
+  it. In core it hangs behind the unit's root gate (draw, fetch or compose),
+  found by following the nearest register's clock up through its leaf gate,
+  so it toggles only while that unit runs and costs nothing in idle. Near
+  the wake controller, the crossing receivers and the pix ungated branch it
+  takes the ungated net of its domain, and in ring the ring root. It gets
+  no leaf buffer of its own, since it sits among the registers of its
+  branch and the tree builder clusters it with them.
+- RESET_B is a load of its domain's reset tree, taken from a nearby
+  register of the same domain before the reset trees are built, so that the
+  reset tree is built with it.
+- D is on one of the group's ties, so that it holds 0 after reset and in
+  capture.
+- SCD and SCE put it in a chain of its domain. The stitcher's chains stay
+  within one flop of each other in each domain, spares included.
+
+A fix that uses the flop moves D from the tie to the new logic and takes Q
+to its loads, and Q keeps feeding the next SCD in the chain. Every group
+has one flop. A group takes the domain of the registers nearest to it, and
+the groups nearest to the pix and ring registers are given to those domains
+until each has at least eight.
+
+A spare flop on an existing leaf costs its clock pin (2.9 fF) and its own
+clock power, about 3 uW at typical while its branch runs. Behind the root
+gates that is about 0.35 mW of workload power for all of them and nearly
+nothing in idle. On the ungated core clock with a leaf buffer each, the same
+flops would take about 14 uW each and the idle share from 7.1% to 11 to 13%,
+which the idle limit of 12% cannot carry (the margin is 1.47 mW). The
+closing run reports the spares' own share of idle and workload power.
+
+Decoupling
+~~~~~~~~~~
+
+Release 2.0 has no decap. Fill goes in after routing, and a decap cell
+placed there breaks the kit's Metal1 spacing to the routed wires. In this
+release decap cells (sg13g2_decap_4 and sg13g2_decap_8) go in at the end of
+global routing, after the shift balance, the twin tuning, the repairs and
+the antenna diodes have taken their rows, and before detailed routing,
+which then routes around them. They take free sites only, so no placed cell
+moves.
+
+They go first beside the clock roots, the root gates and the clock buffers,
+which switch every cycle, and then across the units in proportion to their
+switching power. Together they take at least 5% of the standard-cell area,
+about 43,000 um2 or 3,400 decap_8 cells. Decap is neither a standard cell of
+the bounds nor of the sign-off's cell figures, so it counts in neither.
+Fill goes in after routing as before.
+
+Clock nets
+~~~~~~~~~~
+
+Every clock net above the leaf level gets a non-default rule of double
+spacing (0.36 um on Metal1, 0.42 um on Metal2 to Metal5, default width).
+Those are the nets that drive a clock buffer, a gate, a root mux or an SRAM
+clock twin, as opposed to leaf nets, whose loads are register or SRAM clock
+pins. The rule keeps the upper tree, whose edges set every register's
+arrival, away from coupling, and it is set before global routing so that
+the router reserves the tracks. Leaf nets stay at the default rule, since
+they are short and most of the clock wire.
+
+An SRAM clock pin hangs on its own buffer (the twin of section Timing
+budgets). A twin may add at most 200 um of wire to a tree net. A read port
+whose early enough feed is further away gets a buffered branch: a buffer
+beside the feed's nearest pin drives its own net to the twin at the SRAM
+pin. The long wire then sits on the branch, not on an upper tree net where
+it would delay every register behind it, and the branch buffer's delay is
+taken from the feed's arrival like any other term of the lead. The read
+ports keep their band (lead 0.2 to 0.3 ns over their capture flops, slew at
+most 0.1 ns, earliest capture flop at least 0.11 ns). The global-route
+estimate does not see the spacing rule, so the leads are tuned there and
+measured again at func slow on the routed parasitics, where the clock check
+bounds them. The shift balance of section Scan skew stays as it is.
+
+Costs
+~~~~~
+
+Spares and their ties count as standard cells, decap and fill do not, as in
+the sign-off's figures. Release 2.0's bounds hold for this release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - Release 2.0 (closing-4)
+     - Expected in 2.1
+     - Bound
+   * - standard cells as placed
+     - 40,525
+     - about 42,500
+     - 43,450
+   * - standard-cell area (um2)
+     - 834,096
+     - about 858,500
+     - 895,800
+   * - workload power, standard cells, typical (mW)
+     - 26.32
+     - about 26.7
+     - 30
+   * - idle share of workload power
+     - 7.08%
+     - about 7.1%
+     - 12%
+   * - decap area (um2)
+     - 0
+     - at least 43,000
+     - at least 5% of the standard-cell area
+
+Synthesis is unchanged, the core reset tree stays within 2.5 ns at func
+slow, and utilization rises by about 1.6 points. The spares' inventory by
+kind, domain, instance and place is a generated table that ships with the
+hand-off.
