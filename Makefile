@@ -14,7 +14,7 @@ endif
 
 CONSTRAINTS := constraints/abelia_gdc.func.sdc constraints/abelia_gdc.shift.sdc
 FLOW_COMMON := flow/load.tcl $(CONSTRAINTS) tools/tools.mk tools/repair.tcl
-STAGES := floorplan scan_swap power_grid tie_cells global_place scan_stitch detail_place cts global_route detail_route eco fill
+STAGES := floorplan scan_swap power_grid tie_cells global_place scan_stitch detail_place cts global_route decap detail_route eco fill
 
 .PHONY: all synth placed flow gds handoff picture ci ci-flow ci-early check-floorplan equiv clean-flow FORCE
 all: gds
@@ -41,6 +41,7 @@ SETTINGS_scan_stitch := FLOORPLAN SCAN
 SETTINGS_detail_place := PLACEMENT TIMING_REPAIR SCAN_TREE RESET_TREE
 SETTINGS_cts := CLOCK_TREE TIMING_REPAIR
 SETTINGS_global_route := CLOCK_TREE PLACEMENT TIMING_REPAIR ROUTING
+SETTINGS_decap := FLOORPLAN ROUTING DECAP
 SETTINGS_detail_route := PLACEMENT
 SETTINGS_eco := PLACEMENT TIMING_REPAIR ROUTING ECO
 SETTINGS_fill := ROUTING

@@ -153,6 +153,7 @@ detailed_placement
 estimate_parasitics -placement
 report_twin_leads placed
 check_read_leads placed
+check_twin_wires placed
 global_connect
 
 # Port budgets follow the tree from here on.

@@ -1,4 +1,4 @@
-set input $::env(FLOW_DIR)/global_route.odb
+set input $::env(FLOW_DIR)/decap.odb
 set clock_tree_built 1
 source flow/load.tcl
 set_propagated_clock [all_clocks]

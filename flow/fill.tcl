@@ -4,7 +4,8 @@ source flow/load.tcl
 set_propagated_clock [all_clocks]
 
 # FILL
-# Fill cells alone: decap cells break the kit's Metal1 spacing rule.
+# Fill cells alone. Decap went in before detailed routing, since here its Metal1 would break the kit's
+# spacing to the routed wires.
 filler_placement $fill_cells
 global_connect
 check_placement -verbose

@@ -8,6 +8,7 @@ set_routing_layers -signal $signal_layers -clock $signal_layers
 foreach {layer adjustment} $layer_adjustment {
   set_global_routing_layer_adjustment $layer $adjustment
 }
+clock_net_rule tree
 global_route -congestion_iterations 50 -congestion_report_file $results/global_route_congestion.rpt
 estimate_parasitics -global_routing
 report_scene_slack
@@ -77,6 +78,7 @@ tune_twins {global_route -start_incremental} {
   estimate_parasitics -global_routing
 }
 report_twin_leads global
+clock_net_rule tuned
 
 # DESIGN AND TIMING REPAIR
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
@@ -99,6 +101,8 @@ estimate_parasitics -global_routing
 report_scene_slack
 report_twin_leads repaired
 check_read_leads repaired
+check_twin_wires repaired
+clock_net_rule repaired
 report_design_area
 
 write_db $results/global_route.odb

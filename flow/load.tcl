@@ -181,20 +181,21 @@ proc twin_lead {macro pin means} {
 # Tunes the twin of every SRAM clock pin to its aim: first the delay of every twin size of
 # sram_twin_masters is measured in place, then each twin that misses its aim by more than
 # sram_twin_tolerance takes the feed and size that bring it closest. A feed is a tree net of its branch
-# within twice sram_clock_reach of the SRAM pin that drives fewer than cts_cluster_size loads. The wire
-# into the twin is taken as it is on the present feed, so the choice is measured again and made once more
-# where it still misses. The scripts open and close each round of edits and estimate the parasitics.
+# that drives fewer than cts_cluster_size loads. The wire into the twin is taken as it is on the present
+# feed, so the choice is measured again and made once more where it still misses. The scripts open and
+# close each round of edits and estimate the parasitics.
 #
-# A core read port whose branch has no net that early near its pin searches twice as far at each step,
-# up to sram_read_reach, and may always take a net above its own capture registers. A twin fed from
-# beyond twice sram_clock_reach off that branch moves towards its feed, at most sram_far_twin_wire from
-# the SRAM pin, and takes one of the sizes of sram_far_twin_masters. The long wire is then shared by the
-# feed, where it delays every register behind an upper tree net, and the twin, where it slows the edge
-# at the SRAM pin. Its delay is taken as sram_far_wire_delay per micron. Each twin keeps what its last
-# near, far and branch choices missed their expected lead by and adds it to the next such estimate.
+# A twin hangs at most sram_twin_wire of wire on a tree net, where a long wire would delay every register
+# behind that net. A feed within twice sram_clock_reach of the SRAM pin feeds the twin directly. A core read
+# port whose branch has no net that early near its pin searches twice as far at each step, up to
+# sram_read_reach, and may always take a net above its own capture registers. A feed further away drives a
+# branch buffer (sram_branch_master) placed beside its nearest pin, and the branch net carries the long
+# wire to the twin at the SRAM pin. Its delay is taken as sram_branch_delay and sram_far_wire_delay per
+# micron. Each twin keeps what its last direct and branched choices missed their expected lead by and adds
+# it to the next such estimate.
 proc tune_twins {open_edits close_edits} {
   global macro_master sram_twin_tolerance sram_twin_masters sram_clock_reach cts_cluster_size
-  global sram_read_ports sram_read_reach sram_far_twin_masters sram_far_twin_wire sram_far_wire_delay
+  global sram_read_ports sram_read_reach sram_far_wire_delay sram_branch_delay
   global sram_read_slew sram_read_lead_band sram_read_lead_guard
   set block [ord::get_db_block]
   set db [ord::get_db]
@@ -249,13 +250,15 @@ proc tune_twins {open_edits close_edits} {
       set macro [$block findInst $name]
       set read_port [expr {$pin eq "B_CLK" && [regsub {\.u_macro$} $name {}] in $sram_read_ports}]
       lassign [twin_lead $macro $pin $means] lead mean clock aim
-      set feed [[$twin findITerm A] getNet]
+      set branch [twin_branch $twin]
+      set entry [expr {$branch eq {} ? $twin : $branch}]
+      set feed [[$entry findITerm A] getNet]
       set master [[$twin getMaster] getName]
       set driver [clock_buffer_driver $feed]
       lassign [[$macro findITerm $pin] getAvgXY] found x y
-      set wire [expr {[clock_arrival [get_pins [$twin getName]/A]] - \
+      set wire [expr {[clock_arrival [get_pins [$entry getName]/A]] - \
                       [clock_arrival [get_pins [$driver getName]/X]]}]
-      set span [feed_span $feed $x $y $twin]
+      set span [feed_span $feed $x $y [list $twin $branch]]
       set slew [get_property [get_pins $name/$pin] slew_max]
       if {$read_port && $slew > $sram_read_slew} {
         set lead 1e3
@@ -267,30 +270,28 @@ proc tune_twins {open_edits close_edits} {
       dict set tried $key [list [$feed getName] $master] $lead
       set miss [expr {abs($lead - $aim)}]
       set score [expr {$score + min($miss, 1.0) + ($read_port && ($lead < $low || $lead > $high))}]
-      dict set state $key [list $feed $master {*}[$twin getLocation]]
+      dict set state $key [list $feed $master [expr {$branch ne {}}]]
       if {$miss <= $sram_twin_tolerance || $round == $rounds} continue
       if {$read_port && $lead >= $low + $sram_read_lead_guard && $lead <= $high - $sram_read_lead_guard} continue
 
-      set best [list $miss $feed $master $lead $span 0]
+      set best [list $miss $feed $master $lead $span [expr {$branch ne {}}]]
       set own [expr {$read_port ? [capture_branch $macro] : {}}]
       set reach $near_reach
       while 1 {
         foreach item [clock_tree_nets [clock_tree_root $feed]] {
           lassign $item net arrival
           if {$arrival eq {} || ($net ne $feed && [llength [$net getITerms]] > $cts_cluster_size)} continue
-          set distance [feed_span $net $x $y $twin]
-          set branch [expr {[$net getName] in $own}]
-          if {$distance > $reach && !$branch} continue
-          set far [expr {$distance > $near_reach ? ($branch ? 2 : 1) : 0}]
+          set distance [feed_span $net $x $y [list $twin $branch]]
+          if {$distance > $reach && [$net getName] ni $own} continue
+          set far [expr {$distance > $near_reach}]
+          set bias [expr {[dict exists $biases $key $far] ? [dict get $biases $key $far] : 0.0}]
           dict for {size delay} [dict get $sizes $key] {
-            if {$far == 1 && $size ni $sram_far_twin_masters} continue
             set option [list [$net getName] $size]
-            set bias [expr {[dict exists $biases $key $far] ? [dict get $biases $key $far] : 0.0}]
             if {[dict exists $tried $key $option]} {
               set expected [dict get $tried $key $option]
             } elseif {$far} {
-              set expected [expr {$mean - $arrival - $sram_far_wire_delay * [ord::dbu_to_microns $distance] - \
-                                  $delay + $bias}]
+              set expected [expr {$mean - $arrival - $sram_branch_delay - \
+                                  $sram_far_wire_delay * [ord::dbu_to_microns $distance] - $delay + $bias}]
             } else {
               set expected [expr {$mean - $arrival - $wire - $delay + $bias}]
             }
@@ -305,10 +306,10 @@ proc tune_twins {open_edits close_edits} {
       }
       lassign $best expected_miss net size expected distance far
       if {$net ne $feed || $size ne $master} {
-        set place [expr {$far == 1 ? "feed" : "pin"}]
-        lappend proposals [list $miss [[clock_tree_root $feed] getName] $key $twin $net $size $x $y $place $far \
-          $expected [format "CTS %s/%s lead %.3f ns (%.3f to %.3f ns), twin now %s on %s, %.0f um away, %.3f ns expected" \
-                     $name $pin $lead $clock $mean $size [$net getName] [ord::dbu_to_microns $distance] $expected]]
+        lappend proposals [list $miss [[clock_tree_root $feed] getName] $key $twin $net $size $x $y $far \
+          $expected [format "CTS %s/%s lead %.3f ns (%.3f to %.3f ns), twin now %s on %s%s, %.0f um away, %.3f ns expected" \
+                     $name $pin $lead $clock $mean $size [$net getName] [expr {$far ? " by a branch" : ""}] \
+                     [ord::dbu_to_microns $distance] $expected]]
       }
     }
     if {$best_score eq {} || $score < $best_score} {
@@ -322,26 +323,16 @@ proc tune_twins {open_edits close_edits} {
     set edits {}
     set moved {}
     foreach proposal [lsort -real -decreasing -index 0 $proposals] {
-      lassign $proposal miss root key twin net size x y place far expected message
+      lassign $proposal miss root key twin net size x y far expected message
       if {$root in $moved} continue
       lappend moved $root
-      lappend edits $twin $net $size $x $y $place
+      lappend edits $twin $net $size $x $y $far
       dict set expected_leads $key [list $far $expected]
       puts $message
     }
     eval $open_edits
-    foreach {twin net size x y place} $edits {
-      $twin swapMaster [$db findMaster $size]
-      [$twin findITerm A] disconnect
-      set height [[$twin getMaster] getHeight]
-      if {$place eq "feed"} {
-        lassign [nearest_pin $net $x $y] px py distance
-        set share [expr {min(1.0, [ord::microns_to_dbu $sram_far_twin_wire] / double($distance))}]
-        $twin setLocation [expr {round($x + $share * ($px - $x))}] [expr {round($y + $share * ($py - $y)) - $height}]
-      } elseif {$place eq "pin"} {
-        $twin setLocation $x [expr {$y - 2 * $height}]
-      }
-      [$twin findITerm A] connect $net
+    foreach {twin net size x y far} $edits {
+      attach_twin $twin $net $size $x $y $far
     }
     eval $close_edits
   }
@@ -350,15 +341,57 @@ proc tune_twins {open_edits close_edits} {
     puts "CTS twins back to their choices of round $best_round"
     eval $open_edits
     dict for {key choice} $best_state {
-      lassign $choice net size x y
-      set twin [dict get $twins $key]
-      $twin swapMaster [$db findMaster $size]
-      [$twin findITerm A] disconnect
-      $twin setLocation $x $y
-      [$twin findITerm A] connect $net
+      lassign $choice net size far
+      lassign [[[$block findInst [lindex $key 0]] findITerm [lindex $key 1]] getAvgXY] found x y
+      attach_twin [dict get $twins $key] $net $size $x $y $far
     }
     eval $close_edits
   }
+}
+
+# Branch buffer in front of a twin, or nothing
+proc twin_branch {twin} {
+  set driver [clock_buffer_driver [[$twin findITerm A] getNet]]
+  if {$driver ne {} && [string match clkbuf_sram_branch_* [$driver getName]]} {
+    return $driver
+  }
+  return {}
+}
+
+# Puts a twin of the given size beside its SRAM pin at (x, y) on a feed, directly or, for a far feed,
+# through a branch buffer beside the feed's nearest pin. A branch that is no longer needed goes.
+proc attach_twin {twin net size x y far} {
+  global sram_branch_master
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set branch [twin_branch $twin]
+  $twin swapMaster [$db findMaster $size]
+  set height [[$twin getMaster] getHeight]
+  $twin setLocation $x [expr {$y - 2 * $height}]
+  if {!$far} {
+    [$twin findITerm A] disconnect
+    if {$branch ne {}} {
+      set branch_net [[$branch findITerm X] getNet]
+      odb::dbInst_destroy $branch
+      odb::dbNet_destroy $branch_net
+    }
+    [$twin findITerm A] connect $net
+    return
+  }
+  if {$branch eq {}} {
+    regsub {^clkbuf_sram_} [$twin getName] {} index
+    set branch [odb::dbInst_create $block [$db findMaster $sram_branch_master] clkbuf_sram_branch_$index]
+    set branch_net [odb::dbNet_create $block clknet_sram_branch_$index]
+    $branch_net setSigType CLOCK
+    [$twin findITerm A] disconnect
+    [$branch findITerm X] connect $branch_net
+    [$twin findITerm A] connect $branch_net
+    $branch setPlacementStatus PLACED
+  }
+  [$branch findITerm A] disconnect
+  lassign [nearest_pin $net $x $y [list $twin $branch]] px py distance
+  $branch setLocation $px [expr {$py - [[$branch getMaster] getHeight]}]
+  [$branch findITerm A] connect $net
 }
 
 # Tree nets above the capture registers of a read port
@@ -374,11 +407,11 @@ proc capture_branch {macro} {
   return $nets
 }
 
-# Pin of a net nearest to a point, and its distance, the pins of one instance left out
+# Pin of a net nearest to a point, and its distance, the pins of the given instances left out
 proc nearest_pin {net x y {skip {}}} {
   set best {}
   foreach iterm [$net getITerms] {
-    if {[$iterm getInst] eq $skip} continue
+    if {[$iterm getInst] in $skip} continue
     lassign [$iterm getAvgXY] found px py
     set distance [expr {abs($px - $x) + abs($py - $y)}]
     if {$best eq {} || $distance < [lindex $best 2]} {
@@ -390,6 +423,27 @@ proc nearest_pin {net x y {skip {}}} {
 
 proc feed_span {net x y {skip {}}} {
   lindex [nearest_pin $net $x $y $skip] 2
+}
+
+# Stops the stage when a twin or branch buffer hangs more than sram_twin_wire of wire on a tree net,
+# measured from its input pin to the nearest other pin of that net
+proc check_twin_wires {stage} {
+  global sram_twin_wire
+  set longest 0
+  set failures {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match clkbuf_sram_* [$inst getName]] || [twin_branch $inst] ne {}} continue
+    set net [[$inst findITerm A] getNet]
+    set wire [ord::dbu_to_microns [feed_span $net {*}[lrange [[$inst findITerm A] getAvgXY] 1 2] [list $inst]]]
+    set longest [expr {max($longest, $wire)}]
+    if {$wire > $sram_twin_wire} {
+      lappend failures [format "%s on %s, %.0f um" [$inst getName] [$net getName] $wire]
+    }
+  }
+  if {[llength $failures]} {
+    error "CTS $stage: twin wire on a tree net over $sram_twin_wire um: [join $failures {; }]"
+  }
+  puts [format "CTS %s: longest twin wire on a tree net %.0f um" $stage $longest]
 }
 
 # Stops the stage when a core read port's lead or slew is out of its band after tuning
@@ -426,4 +480,76 @@ proc report_twin_leads {stage} {
             $pin $clock [[$twin getMaster] getName] $lead $aim [get_property [get_pins [$macro getName]/$pin] slew_max]]
     }
   }
+}
+
+# CLOCK NET RULE
+# Every clock net above the leaf level, one that drives a clock buffer, gate or root mux rather than only
+# register and SRAM clock pins, is routed with double spacing. The nets are found by walking the trees
+# from the clock ports.
+proc clock_tree_walk {} {
+  set block [ord::get_db_block]
+  set upper {}
+  set leaves {}
+  set queue [lmap port {core_clk pix_clk ring_clk scan_clk} {[$block findBTerm $port] getNet}]
+  set seen [dict create]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    if {[dict exists $seen $net]} continue
+    dict set seen $net 1
+    set drives_tree 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set pin [[$iterm getMTerm] getName]
+      set output {}
+      if {[regexp {^sg13g2_(buf|inv)_} $master] && $pin eq "A"} {
+        set output [$inst findITerm [expr {[string match sg13g2_inv_* $master] ? "Y" : "X"}]]
+      } elseif {$master eq "sg13g2_slgcp_1" && $pin eq "CLK"} {
+        set output [$inst findITerm GCLK]
+      } elseif {[string match sg13g2_mux2_* $master] && $pin in {A0 A1}} {
+        set output [$inst findITerm X]
+      }
+      if {$output ne {} && [$output getNet] ne "NULL"} {
+        set drives_tree 1
+        lappend queue [$output getNet]
+      }
+    }
+    if {$drives_tree} {
+      lappend upper $net
+    } else {
+      lappend leaves $net
+    }
+  }
+  list $upper $leaves
+}
+
+proc clock_net_rule {stage} {
+  global clock_rule clock_rule_spacing
+  set block [ord::get_db_block]
+  set rule {}
+  foreach existing [$block getNonDefaultRules] {
+    if {[$existing getName] eq $clock_rule} {
+      set rule $existing
+    }
+  }
+  if {$rule eq {}} {
+    create_ndr -name $clock_rule -spacing $clock_rule_spacing
+  }
+  lassign [clock_tree_walk] upper leaves
+  set added 0
+  foreach net $upper {
+    set present [$net getNonDefaultRule]
+    if {$present eq "NULL" || [$present getName] ne $clock_rule} {
+      assign_ndr -ndr $clock_rule -net [$net getName]
+      incr added
+    }
+  }
+  foreach net $leaves {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      error "CLOCK leaf net [$net getName] carries the rule [[$net getNonDefaultRule] getName]"
+    }
+  }
+  puts [format "CLOCK %s: %d nets above the leaf level on %s (%d newly), %d leaf nets on the default rule" \
+        $stage [llength $upper] $clock_rule $added [llength $leaves]]
 }

@@ -77,11 +77,12 @@ set sram_twin_tolerance 0.02           ;# ns of miss that leaves a twin where it
 set sram_twin_masters {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set scan_balance_buffer sg13g2_buf_4
 set scan_balance_delay 0.18            ;# ns of one such buffer on a scan_clk branch, late at slow
-set sram_clock_reach 100               ;# um of wire that an SRAM clock twin may add to a tree net
+set sram_clock_reach 95                ;# um, twice this from the SRAM pin to a feed that drives a twin directly
+set sram_twin_wire 200                 ;# um of wire at most that a twin or branch adds to a tree net
 set sram_read_reach 1600               ;# um out to which a read port's twin looks for an early enough feed
-set sram_far_twin_masters {sg13g2_buf_8 sg13g2_buf_16}
-set sram_far_twin_wire 400             ;# um at most from a far twin to its SRAM pin
-set sram_far_wire_delay 0.00012        ;# ns per um of wire from a far twin, first guess
+set sram_branch_master sg13g2_buf_16   ;# beside a far feed, driving the long wire to the twin
+set sram_branch_delay 0.10             ;# ns of a branch buffer, first guess
+set sram_far_wire_delay 0.00012        ;# ns per um of branch wire, first guess
 set sram_read_lead_band {0.2 0.3}      ;# ns, the stage stops when a read port's lead is outside
 set sram_read_lead_guard 0.015         ;# ns inside that band within which a read port's twin is left alone
 set sram_read_slew 0.1                 ;# ns at a read port's B_CLK
@@ -112,6 +113,15 @@ set layer_adjustment {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set antenna_diode sg13g2_antennanp
 set antenna_margin 20
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
+set clock_rule clock_double_spacing    ;# clock nets above the leaf level
+set clock_rule_spacing {Metal1:Metal5 *2}
+
+# DECAP
+set decap_cells {sg13g2_decap_8 sg13g2_decap_4}
+set decap_share 0.055                  ;# of the standard-cell area, against 5% asked
+set decap_clock_reach 12               ;# um either side of a clock cell, in its row and the rows beside it
+set decap_clock_share 0.5              ;# of the decap area, placed beside the clock cells first
+set decap_bin 50                       ;# um square, for spreading the rest by switching power
 
 # ECO
 set rc_spread {slow 1.12 fast 0.88}    ;# capacitance of the kit's rules at maximum and minimum RC, as sign-off reads it
