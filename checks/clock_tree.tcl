@@ -418,6 +418,153 @@ if {$clock_path_limits eq {}} {
   }
 }
 
+# CLOCK NETS
+# Every clock net above the leaf level, one that drives a clock buffer, gate or root mux, must carry a
+# rule of at least twice the layer's spacing on Metal1 to Metal5, and a leaf net none. An SRAM clock twin
+# or its branch buffer may hang at most twin_wire_limit of wire on a tree net, from its input pin to the
+# nearest other pin of that net. Both are properties of the layout, checked once, at func slow.
+set spacing_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
+set twin_wire_limit 200
+if {$mode eq "func" && $corner eq "slow"} {
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  set upper {}
+  set leaves {}
+  set queue {}
+  foreach port {core_clk pix_clk ring_clk scan_clk} {
+    set bterm [$block findBTerm $port]
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+      fail "$mode $corner: clock port $port has no net"
+    }
+    lappend queue [$bterm getNet]
+  }
+  set seen [dict create]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    if {[dict exists $seen $net]} continue
+    dict set seen $net 1
+    set drives_tree 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set pin [[$iterm getMTerm] getName]
+      set output ""
+      if {[regexp {^sg13g2_buf_} $master] && $pin eq "A"} {
+        set output X
+      } elseif {[regexp {^sg13g2_inv_} $master] && $pin eq "A"} {
+        set output Y
+      } elseif {$master eq "sg13g2_slgcp_1" && $pin eq "CLK"} {
+        set output GCLK
+      } elseif {[regexp {^sg13g2_mux2_} $master] && $pin in {A0 A1}} {
+        set output X
+      }
+      if {$output ne "" && [[$inst findITerm $output] getNet] ne "NULL"} {
+        set drives_tree 1
+        lappend queue [[$inst findITerm $output] getNet]
+      }
+    }
+    if {$drives_tree} {
+      lappend upper $net
+    } else {
+      lappend leaves $net
+    }
+  }
+
+  set unruled {}
+  foreach net $upper {
+    set rule [$net getNonDefaultRule]
+    set spaced [expr {$rule ne "NULL"}]
+    foreach name $spacing_layers {
+      if {!$spaced} break
+      set layer [$tech findLayer $name]
+      set layer_rule [$rule getLayerRule $layer]
+      if {$layer_rule eq "NULL" || [$layer_rule getSpacing] < 2 * [$layer getSpacing]} {
+        set spaced 0
+      }
+    }
+    if {!$spaced} {
+      lappend unruled [$net getName]
+    }
+  }
+  if {[llength $unruled]} {
+    miss "$mode $corner: [llength $unruled] clock nets above the leaf level without double spacing,\
+          [lindex $unruled 0] first"
+  }
+  set ruled_leaves [lmap net $leaves {expr {[$net getNonDefaultRule] ne "NULL" ? [$net getName] : [continue]}}]
+  if {[llength $ruled_leaves]} {
+    miss "$mode $corner: [llength $ruled_leaves] leaf clock nets carry a rule, [lindex $ruled_leaves 0] first"
+  }
+
+  # Routed length of each clock net, from the report's table
+  close [file tempfile table]
+  report_wire_length -net [lmap net [concat $upper $leaves] {string map {\\ ""} [$net getName]}] \
+    -detailed_route -file $table
+  set file [open $table]
+  set text [read $file]
+  close $file
+  file delete $table
+  set lengths [dict create]
+  foreach line [lrange [split [string trim $text] "\n"] 1 end] {
+    if {![regexp {^drt: (\S+) ([0-9.]+) \d+\s*$} $line -> name length]} {
+      fail "$mode $corner: wire length table line not understood: $line"
+    }
+    dict set lengths [string map {\\ ""} $name] $length
+  }
+  set upper_length 0.0
+  set total_length 0.0
+  foreach net [concat $upper $leaves] {
+    set name [string map {\\ ""} [$net getName]]
+    if {![dict exists $lengths $name]} {
+      fail "$mode $corner: no routed length for clock net [$net getName]"
+    }
+    set total_length [expr {$total_length + [dict get $lengths $name]}]
+    if {$net in $upper} {
+      set upper_length [expr {$upper_length + [dict get $lengths $name]}]
+    }
+  }
+  puts [format "CLOCK_TREE %s %s: %d clock nets above the leaf level with double spacing, %.0f um of %.0f um\
+        of clock wire (%.1f%%); %d leaf nets on the default rule" $mode $corner [llength $upper] $upper_length \
+        $total_length [expr {100 * $upper_length / $total_length}] [llength $leaves]]
+
+  # Twin wire on a tree net
+  set longest ""
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_sram_* [$inst getName]]} continue
+    set input [$inst findITerm A]
+    set net [$input getNet]
+    if {$net eq "NULL"} {
+      fail "$mode $corner: [$inst getName] has no input net"
+    }
+    if {[string match clknet_sram_branch_* [$net getName]]} continue
+    lassign [$input getAvgXY] found x y
+    set wire ""
+    foreach other [$net getITerms] {
+      if {[$other getInst] eq $inst} continue
+      lassign [$other getAvgXY] found px py
+      set span [ord::dbu_to_microns [expr {abs($px - $x) + abs($py - $y)}]]
+      if {$wire eq "" || $span < $wire} {
+        set wire $span
+      }
+    }
+    if {$wire eq ""} {
+      fail "$mode $corner: [$inst getName] is alone on [$net getName]"
+    }
+    if {$longest eq "" || $wire > [lindex $longest 0]} {
+      set longest [list $wire [$inst getName] [$net getName]]
+    }
+    if {$wire > $twin_wire_limit} {
+      miss [format "%s %s: %s hangs %.0f um of wire on %s, over %d um" $mode $corner [$inst getName] $wire \
+            [$net getName] $twin_wire_limit]
+    }
+  }
+  if {$longest eq ""} {
+    fail "$mode $corner: no SRAM clock twin found"
+  }
+  puts [format "CLOCK_TREE %s %s: longest twin wire on a tree net %.0f um (%s on %s), limit %d um" $mode $corner \
+        {*}$longest $twin_wire_limit]
+}
+
 # VERDICT
 if {$failures > 0} {
   puts "CLOCK_TREE FAIL $mode $corner: $failures misses"
