@@ -228,46 +228,74 @@ check-handoff-liberty-$(1)-$(2):
 endef
 $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call liberty_check,$(mode),$(corner)))))
 
-# ARCS AGAINST RELEASE 1.2
-# The timing-model arcs of make handoff beside release 1.2's, each arc that moved by more than
-# ARCS_THRESHOLD traced to its worst path in both releases and split into clock latency at the register
-# and data path. Every mode and corner is traced in a session of its own from the hand-off netlist, SPEF
-# and constraints in ARCS_SOURCE, the sessions side by side. Release 1.2's paths are a generated file,
-# written by make handoff-arcs-reference with ARCS_RELEASE naming release 1.2's hand-off folder.
+# ARCS AGAINST THE PREVIOUS RELEASE
+# The timing-model arcs of make handoff beside those of release ARCS_OLD_NAME, each arc that moved by more
+# than ARCS_THRESHOLD traced to its worst path in both releases and split into clock latency at the
+# register and data path. Every mode and corner is traced in a session of its own from the hand-off
+# netlist, SPEF and constraints in ARCS_SOURCE, the sessions side by side. The previous release's arcs and
+# paths are generated files, written by make handoff-arcs-reference. Release 1.2's pair stays for the
+# records of release 2.0, and ARCS_OLD_NAME=1.2 compares with it.
 ARCS_DIR := $(HANDOFF_WORK)/arcs
 ARCS_THRESHOLD := 0.100
-ARCS_REFERENCE := checks/handoff/release_1.2_arcs.txt
-ARCS_REFERENCE_PATHS := checks/handoff/release_1.2_paths.txt
+ARCS_OLD_NAME := 2.0
+ARCS_NEW_NAME := 2.1
+ARCS_REFERENCE = checks/handoff/release_$(ARCS_OLD_NAME)_arcs.txt
+ARCS_REFERENCE_PATHS = checks/handoff/release_$(ARCS_OLD_NAME)_paths.txt
 ARCS_SOURCE ?= $(HANDOFF_DIR)
 ARCS_OUT ?= $(ARCS_DIR)
-ARCS_FIGURES = $(foreach kind,model block,$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS), \
-  $(HANDOFF_CHECK_DIR)/$(kind)_$(mode)_$(corner).txt)))
-ARCS_TRACES := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),handoff-arcs-trace-$(mode)-$(corner)))
+ARCS_VIEWS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(mode)_$(corner)))
+ARCS_FIGURES = $(foreach kind,model block,$(foreach view,$(ARCS_VIEWS),$(HANDOFF_CHECK_DIR)/$(kind)_$(view).txt))
+ARCS_TRACES := $(foreach view,$(ARCS_VIEWS),handoff-arcs-trace-$(subst _,-,$(view)))
 
-# Each trace file with its mode and corner put first on every line
+# Files STEM_MODE_CORNER.txt joined, with the mode and corner put first on every line
 arcs_join = for mode in $(VIEW_MODES); do for corner in $(VIEW_CORNERS); do \
-  sed "s/^/$$mode $$corner /" $(1)/paths_$${mode}_$$corner.txt || exit 1; done; done
+  sed "s/^/$$mode $$corner /" $(1)_$${mode}_$$corner.txt || exit 1; done; done
 
 .PHONY: handoff-arcs handoff-arcs-reference $(ARCS_TRACES)
 handoff-arcs:
-	@$(call require,ARCS,$(ARCS_FIGURES))
+	@$(call require,ARCS,$(ARCS_FIGURES) $(ARCS_REFERENCE) $(ARCS_REFERENCE_PATHS))
 	rm -rf $(ARCS_DIR) && mkdir -p $(ARCS_DIR)
 	$(MAKE) --no-print-directory -j$(THREADS) $(ARCS_TRACES) ARCS_SOURCE=$(HANDOFF_DIR) ARCS_OUT=$(ARCS_DIR)
-	@$(call arcs_join,$(ARCS_DIR)) > $(ARCS_DIR)/paths.txt
+	@$(call arcs_join,$(ARCS_DIR)/paths) > $(ARCS_DIR)/paths.txt
 	@$(call run_check,ARCS,$(ARCS_DIR)/table.log,python3 checks/handoff/arc_table.py \
 	  --reference $(ARCS_REFERENCE) --checks $(HANDOFF_CHECK_DIR) --threshold $(ARCS_THRESHOLD) \
+	  --old-name $(ARCS_OLD_NAME) --new-name $(ARCS_NEW_NAME) \
 	  --old-paths $(ARCS_REFERENCE_PATHS) --new-paths $(ARCS_DIR)/paths.txt \
 	  --table $(ARCS_DIR)/arcs.rst --moved $(ARCS_DIR)/moved.txt)
 
+# Release ARCS_OLD_NAME's two files, from its hand-off folder (ARCS_RELEASE) and the folder of its model
+# read-back checks (ARCS_RELEASE_CHECKS), made by run ARCS_RELEASE_RUN on release commit
+# ARCS_RELEASE_COMMIT. Both are compared with the release's own figures first, with no threshold, and are
+# written only when no arc moves and every trace gives the block's figure.
+ARCS_RELEASE_DIR := $(ARCS_DIR)/release
+ARCS_RELEASE_FIGURES = $(foreach kind,model block,$(foreach view,$(ARCS_VIEWS),$(ARCS_RELEASE_CHECKS)/$(kind)_$(view).txt))
+
 handoff-arcs-reference:
-	@test -n "$(ARCS_RELEASE)" || { echo "ARCS FAIL ARCS_RELEASE names no hand-off folder"; exit 1; }
-	rm -rf $(ARCS_DIR)/release && mkdir -p $(ARCS_DIR)/release
-	$(MAKE) --no-print-directory -j$(THREADS) $(ARCS_TRACES) ARCS_SOURCE=$(ARCS_RELEASE) ARCS_OUT=$(ARCS_DIR)/release
-	{ printf '%s\n' "# GENERATED FILE: release 1.2's worst path of every timing-model arc, written by make" \
-	  "# handoff-arcs-reference (checks/handoff/arc_paths.tcl) from the hand-off views of make handoff-eco on a" \
-	  "# clean clone of release commit 69accde (run release-3). Columns: mode, corner, clock, port, kind, figure," \
-	  "# register pin, clock latency there, data delay, setup or hold time, all in ns. Not to be edited by hand."; \
-	  $(call arcs_join,$(ARCS_DIR)/release); } > $(ARCS_REFERENCE_PATHS)
+	@$(foreach name,ARCS_RELEASE ARCS_RELEASE_CHECKS ARCS_RELEASE_RUN ARCS_RELEASE_COMMIT, \
+	  test -n "$($(name))" || { echo "ARCS FAIL $(name) is not set"; exit 1; };)
+	@$(call require,ARCS,$(ARCS_RELEASE_FIGURES))
+	rm -rf $(ARCS_RELEASE_DIR) && mkdir -p $(ARCS_RELEASE_DIR)
+	$(MAKE) --no-print-directory -j$(THREADS) $(ARCS_TRACES) ARCS_SOURCE=$(ARCS_RELEASE) ARCS_OUT=$(ARCS_RELEASE_DIR)
+	{ printf '%s\n' "# GENERATED FILE: release $(ARCS_OLD_NAME)'s timing-model arcs, written by make handoff-arcs-reference" \
+	  "# from the port figures of its six models (model_MODE_CORNER.txt of the read-back checks," \
+	  "# checks/handoff/port_figures.tcl) in run $(ARCS_RELEASE_RUN) on release commit $(ARCS_RELEASE_COMMIT), each line with" \
+	  "# its mode and corner put first. Columns: mode, corner, clock, port, kind, figure in ns. The reference" \
+	  "# of the next release for checks/handoff/arc_table.py. Not to be edited by hand."; \
+	  $(call arcs_join,$(ARCS_RELEASE_CHECKS)/model); } > $(ARCS_RELEASE_DIR)/arcs.txt
+	{ printf '%s\n' "# GENERATED FILE: release $(ARCS_OLD_NAME)'s worst path of every timing-model arc, written by make" \
+	  "# handoff-arcs-reference (checks/handoff/arc_paths.tcl) from the hand-off views of run $(ARCS_RELEASE_RUN)" \
+	  "# on release commit $(ARCS_RELEASE_COMMIT). Columns: mode, corner, clock, port, kind, figure, register pin," \
+	  "# clock latency there, data delay, setup or hold time, all in ns. Not to be edited by hand."; \
+	  $(call arcs_join,$(ARCS_RELEASE_DIR)/paths); } > $(ARCS_RELEASE_DIR)/paths.txt
+	@$(call run_check,ARCS,$(ARCS_RELEASE_DIR)/table.log,python3 checks/handoff/arc_table.py \
+	  --reference $(ARCS_RELEASE_DIR)/arcs.txt --checks $(ARCS_RELEASE_CHECKS) --threshold 0 \
+	  --old-name $(ARCS_OLD_NAME) --new-name $(ARCS_OLD_NAME) \
+	  --old-paths $(ARCS_RELEASE_DIR)/paths.txt --new-paths $(ARCS_RELEASE_DIR)/paths.txt \
+	  --table $(ARCS_RELEASE_DIR)/arcs.rst --moved $(ARCS_RELEASE_DIR)/moved.txt)
+	@test ! -s $(ARCS_RELEASE_DIR)/moved.txt \
+	  || { echo "ARCS FAIL $$(wc -l < $(ARCS_RELEASE_DIR)/moved.txt) arcs differ from the release's own models"; exit 1; }
+	cp $(ARCS_RELEASE_DIR)/arcs.txt $(ARCS_REFERENCE)
+	cp $(ARCS_RELEASE_DIR)/paths.txt $(ARCS_REFERENCE_PATHS)
 
 define arcs_trace
 handoff-arcs-trace-$(1)-$(2):

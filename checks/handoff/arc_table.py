@@ -182,8 +182,8 @@ def main():
     parser.add_argument("--new-paths", help="worst paths of the new release, as --old-paths")
     parser.add_argument("--block-tolerance", type=float, default=0.001,
                         help="ns by which a traced figure of the new release may differ from the block's own")
-    parser.add_argument("--old-name", default="1.2")
-    parser.add_argument("--new-name", default="2.0")
+    parser.add_argument("--old-name", required=True, help="name of the earlier release in the tables and messages")
+    parser.add_argument("--new-name", required=True, help="name of the new release")
     parser.add_argument("--threshold", type=float, default=0.100, help="move in ns from which an arc is listed")
     parser.add_argument("--modes", nargs="+", default=MODES)
     parser.add_argument("--corners", nargs="+", default=CORNERS)
