@@ -12,6 +12,9 @@ TIE_VALUE = {"sg13g2_tiehi": 1, "sg13g2_tielo": 0}
 SCAN_PINS = ("SCD", "SCE")
 BYPASS = re.compile(r".*\.scan_bypass$")
 INVERTER = "sg13g2_inv_1"
+CLOCK_GATE = re.compile(r"sg13g2_slgcp_")
+MUX = re.compile(r"sg13g2_mux2_")
+SPARE_NAME = re.compile(r"g\d+_([a-z0-9]+?)(_\d+)?$")
 
 
 class CutError(Exception):
@@ -304,10 +307,14 @@ class Placed:
         self.module = module
         self.cells = {}       # name -> (master, {pin bit: net})
         self.driver = {}      # net -> (cell, pin) or ('port', bit)
+        self.loads = collections.defaultdict(list)   # net -> [(cell, pin)]
+        self.outputs = set()  # output port bits
         for port in module.order:
             if module.ports[port][0] == "input":
                 for bit in module.bits(port):
                     self.driver[bit] = ("port", bit)
+            elif module.ports[port][0] == "output":
+                self.outputs.update(module.bits(port))
         for master, name, pins in module.instances:
             if master not in library:
                 raise CutError(f"placed netlist: {master} {name} is no cell of the libraries")
@@ -319,6 +326,8 @@ class Placed:
                         if net in self.driver:
                             raise CutError(f"placed netlist: net {net} has two drivers")
                         self.driver[net] = (name, pin_bit)
+                    elif not net.startswith("1'b"):
+                        self.loads[net].append((name, pin_bit))
             self.cells[name] = (master, connections)
         self.traced = {}
 
@@ -354,6 +363,154 @@ class Placed:
         return result
 
 
+# SPARE CELLS
+def drop_spares(placed, library, prefix, owner):
+    """Checks that every cell under the spare prefix is connected as a spare, and counts them by kind.
+    A spare may sit only on spare ties, on the scan_en, clock and reset trees and in a scan chain, and
+    only a spare flop's Q may drive anything, and then only scan data inputs or scan_out."""
+    spares = sorted(name for name in placed.cells if name.startswith(prefix))
+    synthesized = [name for name in spares if name in owner]
+    if synthesized:
+        raise CutError(f"synthesized cell {synthesized[0]} carries the spare prefix {prefix}")
+    ties = {}
+    for name in spares:
+        master, pins = placed.cells[name]
+        if master in TIE_VALUE:
+            ties.update({net: name for net in pins.values()})
+
+    def cell_of(driver):
+        return driver[0] if driver[0] in placed.cells else None
+
+    def describe(driver):
+        if driver[0] == "port":
+            return f"port {driver[1]}"
+        if driver[0] == "const":
+            return f"constant {driver[1]}"
+        if driver[0] == "open":
+            return f"undriven net {driver[1]}"
+        return f"{driver[0]}.{driver[1]} ({placed.cells[driver[0]][0]})"
+
+    def behind(net, inverters):
+        """The driver of a net behind the layout's buffers, and the parity on the way."""
+        parity = 0
+        while True:
+            if net.startswith("1'b"):
+                return ("const", int(net[3])), parity
+            driver = placed.driver.get(net)
+            if driver is None:
+                return ("open", net), parity
+            if driver[0] == "port":
+                return driver, parity
+            master, pins = placed.cells[driver[0]]
+            inverting = master.startswith("sg13g2_inv")
+            if driver[0].startswith(prefix) or not PASS.match(master) or (inverting and not inverters):
+                return driver, parity
+            parity ^= inverting
+            net = pins["A"]
+
+    def ends(net):
+        """The pins and output ports that a net reaches through the layout's buffers and inverters."""
+        found = [("port", net)] if net in placed.outputs else []
+        for cell, pin in placed.loads.get(net, []):
+            master, pins = placed.cells[cell]
+            if cell.startswith(prefix) or not PASS.match(master):
+                found.append((cell, pin))
+                continue
+            for output, direction in library[master].items():
+                if direction[0] == "output" and output in pins:
+                    found += ends(pins[output])
+        return found
+
+    def clock_root(driver):
+        """The root mux behind a clock gate or root mux output, or None."""
+        if cell_of(driver) is None:
+            return None
+        master, pins = placed.cells[driver[0]]
+        if CLOCK_GATE.match(master) and driver[1] == "GCLK":
+            found, parity = behind(pins["CLK"], False)
+            return None if parity else clock_root(found)
+        if MUX.match(master) and driver[1] == "X" and \
+                any(placed.trace(pins[pin]) == (("port", "scan_clk"), 0) for pin in ("A0", "A1")):
+            return driver[0]
+        return None
+
+    def reset_root(driver):
+        """The root mux of the clock that a reset bypass mux output was synchronized to, or None."""
+        if cell_of(driver) is None or not BYPASS.match(driver[0]) or driver[1] != "X":
+            return None
+        stage, parity = behind(placed.cells[driver[0]][1]["A0"], False)
+        if parity or cell_of(stage) is None or not SCAN_FLOP.match(placed.cells[stage[0]][0]):
+            return None
+        clock, parity = behind(placed.cells[stage[0]][1]["CLK"], False)
+        return None if parity else clock_root(clock)
+
+    counts = collections.Counter()
+    for name in spares:
+        master, pins = placed.cells[name]
+        kind = SPARE_NAME.match(name[len(prefix):])
+        if kind is None:
+            raise CutError(f"spare {name} ({master}): no group and kind in its name")
+        counts[kind.group(1)] += 1
+        flop = SCAN_FLOP.match(master)
+        inputs = [pin for pin, declared in library[master].items() if declared[0] == "input"]
+        outputs = [pin for pin, declared in library[master].items() if declared[0] == "output"]
+
+        # INPUTS
+        clock = reset = None
+        for pin in inputs:
+            net = pins.get(pin)
+            where = f"spare {name}.{pin}"
+            if not outputs:
+                if net is not None:
+                    raise CutError(f"{where}: on net {net}, but a spare diode must be left open")
+                continue
+            if net is None:
+                raise CutError(f"{where}: open")
+            found, parity = behind(net, pin in SCAN_PINS)
+            source = f"net {net} from {describe(found)}"
+            if flop and pin == "SCE":
+                if found != ("port", "scan_en") or parity:
+                    raise CutError(f"{where}: {source}, not from the scan_en tree")
+            elif flop and pin == "SCD":
+                chained = cell_of(found) and SCAN_FLOP.match(placed.cells[found[0]][0]) and found[1] == "Q"
+                if not chained and (found[0] != "port" or found[1].split("[")[0] != "scan_in"):
+                    raise CutError(f"{where}: {source}, not from a scan flop or scan_in")
+            elif flop and pin == "CLK":
+                clock = clock_root(found)
+                if clock is None:
+                    raise CutError(f"{where}: {source}, not from a clock gate or root mux")
+            elif flop and pin == "RESET_B":
+                reset = reset_root(found)
+                if reset is None:
+                    raise CutError(f"{where}: {source}, not from a reset bypass mux")
+            elif net not in ties:
+                raise CutError(f"{where}: {source}, not from a spare tie")
+        if clock != reset:
+            raise CutError(f"spare {name}.RESET_B: reset synchronized to the clock of {reset}, "
+                           f"but CLK comes from {clock}")
+
+        # OUTPUTS
+        for pin in outputs:
+            net = pins.get(pin)
+            if net is None:
+                continue
+            where = f"spare {name}.{pin}: net {net}"
+            if flop and pin == "Q":
+                for end in ends(net):
+                    if end[0] == "port" and end[1].split("[")[0] != "scan_out":
+                        raise CutError(f"{where} reaches port {end[1]}, which is not a scan_out bit")
+                    if end[0] != "port" and (end[1] != "SCD" or not SCAN_FLOP.match(placed.cells[end[0]][0])):
+                        raise CutError(f"{where} reaches {describe(end)}, which is not a scan data input")
+                continue
+            reached = ([("port", net)] if net in placed.outputs else []) + placed.loads.get(net, [])
+            for end in reached:
+                if master not in TIE_VALUE:
+                    raise CutError(f"{where} drives {describe(end)}, but a spare output must be unloaded")
+                if end[0] == "port" or not end[0].startswith(prefix):
+                    raise CutError(f"{where} drives {describe(end)}, which is not a spare")
+    return counts
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--placed", required=True)
@@ -361,6 +518,7 @@ def main():
     parser.add_argument("--lib", action="append", required=True)
     parser.add_argument("--unit", action="append", required=True, help="instance of a unit kept with its ports")
     parser.add_argument("--drop", action="append", default=[], help="top output left out of the top part")
+    parser.add_argument("--spare-prefix", default="spare_", help="name prefix of the spare cells")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
     sys.setrecursionlimit(100000)
@@ -397,9 +555,16 @@ def main():
     lost = sorted(name for name in owner if name not in placed.cells)
     if lost:
         raise CutError(f"{len(lost)} synthesized cells are missing from the placed netlist, first {lost[0]}")
+    if not arguments.spare_prefix:
+        raise CutError("empty spare prefix")
+    spares = drop_spares(placed, library, arguments.spare_prefix, owner)
     for name, (master, pins) in placed.cells.items():
+        if name.startswith(arguments.spare_prefix):
+            continue
         if name not in owner and not (PASS.match(master) or master in TIE_VALUE or BYPASS.match(name)):
             raise CutError(f"placed cell {name} ({master}) is not in the synthesized netlist")
+    listed = ", ".join(f"{kind} {count}" for kind, count in sorted(spares.items()))
+    print(f"spares dropped: {sum(spares.values())}" + (f" ({listed})" if listed else ""))
 
     def origin(part, source, parity=0):
         """A synthesized source followed through the borders of parts to a cell, top port or constant."""
