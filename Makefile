@@ -110,13 +110,16 @@ KIT_LIBS := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib
 EQUIV_NETLIST ?= $(FLOW_DIR)/synth.v
 EQUIV_UNITS := u_pixel u_fetch u_compositor u_registers u_display
+# The cut checks and drops the spare cells by the prefix of the spares stage, when the settings give one.
+SPARE_PREFIX := $(shell sed -n 's/^set spare_prefix \([^ ;]*\).*/\1/p' flow/settings.tcl)
 
 $(FLOW_DIR)/synth_hier.v: $(FLOW_DIR)/synth.v
 
 equiv: $(EQUIV_NETLIST) $(FLOW_DIR)/synth_hier.v
 	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)
 	python3 flow/cut_units.py --placed $(EQUIV_NETLIST) --hierarchy $(FLOW_DIR)/synth_hier.v \
-	  $(addprefix --lib ,$(KIT_LIBS)) $(addprefix --unit ,$(EQUIV_UNITS)) --drop scan_out --out $(EQUIV_DIR)/cut
+	  $(addprefix --lib ,$(KIT_LIBS)) $(addprefix --unit ,$(EQUIV_UNITS)) --drop scan_out \
+	  $(addprefix --spare-prefix ,$(SPARE_PREFIX)) --out $(EQUIV_DIR)/cut
 	$(call equivalence,$(EQUIV_DIR),top $(EQUIV_UNITS),$(KIT_LIBS),$(RTL_FILES))
 
 clean-flow:
