@@ -258,3 +258,53 @@ run on the same activity files, failed and exited 1::
 
    IDLE_POWER workload 26.322 mW in standard cells (limit 20.0 mW)
    IDLE_POWER FAIL workload standard-cell power 26.322 mW, over 20.0 mW
+
+Spare cells in the equivalence cut (``make equiv``)
+---------------------------------------------------
+
+From release 2.1 the cut leaves a cell under the spare prefix (``spare_``) out of the parts only when it
+is wired as a spare. Its inputs must be on spare ties, and a spare flop must sit on the scan_en tree, in
+a scan chain, on a clock gate or root mux output and on the reset tree of that same clock. Its outputs
+must be unloaded, except the flop's Q, which may reach scan data inputs and ``scan_out`` only.
+
+The inputs were scratch copies of release 2.0's placed netlist (``build/spares_test``), made by a script
+that adds four groups of 17 spares:
+
+- a core flop between two chained flops, on a clock gate output
+- a pix flop at the head of chain 6, on the pix root mux output
+- a ring flop at the tail of chain 7, ahead of the ``scan_out[7]`` output buffer
+- a core flop behind a hold buffer of a chain, clocked through an added buffer and reset straight from
+  the core bypass mux
+
+The copy cut with ``spares dropped: 68``, and ``make equiv`` on it (commit c8dc08d, two threads) proved
+every part equal:
+
+==============  ====================  ==========  ==========
+Part            Module                Time        Result
+==============  ====================  ==========  ==========
+top             abelia_gdc            1 s         EQUIVALENT
+u_pixel         pixel_processor       14 s        EQUIVALENT
+u_fetch         fetch_unit            5 s         EQUIVALENT
+u_compositor    compositor            9 s         EQUIVALENT
+u_registers     register_block        6 s         EQUIVALENT
+u_display       display_controller    1 s         EQUIVALENT
+==============  ====================  ==========  ==========
+
+Release 2.0's own placed netlist, with no spares, cut to the same six parts and held scan pins as before
+the change. Seven broken copies each stopped the cut with exit 1. In the order of the lines below, a
+spare NAND2 output drove one input of a pixel processor NAND2 in place of its own net, a spare flop had
+CLK on a spare tie, a spare tie drove a fetch unit NOR2, a spare flop's Q also drove a compositor XOR2,
+a core spare flop was reset from the pix reset tree, a spare flop had SCE on a spare tie, and a spare
+diode was connected to the ring reset tree::
+
+   CUT spare spare_g000_nand2_0.Y: net spare_net_g000_nand2_0_y drives u_pixel.u_chunks._130_.A (sg13g2_nand2_1), but a spare output must be unloaded
+   CUT spare spare_g000_flop.CLK: net spare_net_g000_tie_1 from spare_g000_tie_1.L_LO (sg13g2_tielo), not from a clock gate or root mux
+   CUT spare spare_g001_tie_2.L_LO: net spare_net_g001_tie_2 drives u_fetch.g_layer[0].u_layer._270_.B (sg13g2_nor2_1), which is not a spare
+   CUT spare spare_g000_flop.Q: net spare_net_g000_q reaches u_compositor._0729_.A (sg13g2_xor2_1), which is not a scan data input
+   CUT spare spare_g000_flop.RESET_B: reset synchronized to the clock of u_clock_reset.u_pix_mux.u_cell, but CLK comes from u_clock_reset.u_core_mux.u_cell
+   CUT spare spare_g000_flop.SCE: net spare_net_g000_tie_2 from spare_g000_tie_2.L_LO (sg13g2_tielo), not from the scan_en tree
+   CUT spare spare_g002_diode.A: on net reset_net_ring_reset_0_1, but a spare diode must be left open
+
+The cut does not check which chain a spare flop sits in or whether its chain neighbours share its
+clock, because neither changes the function that the parts prove with scan_en at 0. The scan data input
+behind a spare flop is held at 0 in its part, as any scan data input from outside the part is.
