@@ -290,8 +290,9 @@ u_registers     register_block        6 s         EQUIVALENT
 u_display       display_controller    1 s         EQUIVALENT
 ==============  ====================  ==========  ==========
 
-Release 2.0's own placed netlist, with no spares, cut to the same six parts and held scan pins as before
-the change. Seven broken copies each stopped the cut with exit 1. In the order of the lines below, a
+The placed netlist of the spares stage at commit 7c3f4d0 (139 groups, built with ``make placed
+THREADS=2``) cut with ``spares dropped: 2363``, and every part proved equal there too. Release 2.0's own
+placed netlist, with no spares, cut to the same six parts and held scan pins as before the change. Seven broken copies each stopped the cut with exit 1. In the order of the lines below, a
 spare NAND2 output drove one input of a pixel processor NAND2 in place of its own net, a spare flop had
 CLK on a spare tie, a spare tie drove a fetch unit NOR2, a spare flop's Q also drove a compositor XOR2,
 a core spare flop was reset from the pix reset tree, a spare flop had SCE on a spare tie, and a spare
