@@ -309,3 +309,31 @@ diode was connected to the ring reset tree::
 The cut does not check which chain a spare flop sits in or whether its chain neighbours share its
 clock, because neither changes the function that the parts prove with scan_en at 0. The scan data input
 behind a spare flop is held at 0 in its part, as any scan data input from outside the part is.
+
+Clock net rule and twin wire (``check-clock-tree``), release 2.1
+------------------------------------------------------------------
+
+From release 2.1 the clock check at func slow also walks the clock trees from the clock ports, requires
+double spacing on Metal1 to Metal5 on every net above the leaf level and no rule on a leaf net, and bounds
+the wire that an SRAM clock twin or its branch buffer hangs on a tree net at 200 um. On the first 2.1
+layout (commit d2187b9, no spares yet) it passed with 1,352 nets under the rule and a longest twin wire of
+136 um. Two scratch copies of that routed DEF failed::
+
+   CLOCK_TREE MISS func slow: 1 clock nets above the leaf level without double spacing, _1378_ first
+   CLOCK_TREE MISS func slow: clkbuf_sram_13 hangs 310 um of wire on clknet_leaf_3__1382_, over 200 um
+
+In the first the rule was taken off one net in the DEF, in the second ``clkbuf_sram_13`` was moved 400 um
+east. The flow's own bound in the clock tree and global routing stages stopped a scratch session on the
+global route database with the limit set to 100 um::
+
+   CTS bad: twin wire on a tree net over 100 um: clkbuf_sram_13 on clknet_leaf_3__1382_, 136 um; clkbuf_sram_19 on clknet_6_2__f__1378_, 130 um
+
+Timing-model arcs (``handoff-arcs``), against release 2.0
+-----------------------------------------------------------
+
+On copies of release-4's hand-off folder and read-back checks, ``make handoff-arcs`` passed with 3,873 arcs
+compared and none moved. With the line of ``axi_rdata[7]`` hold taken out of a copy of ``model_func_fast.txt``
+it failed and make exited 2::
+
+   ARCS FAIL func fast: arc core axi_rdata[7] hold in 2.0 only
+   ARCS FAIL ports or arcs in one release only: 1
