@@ -9,14 +9,17 @@ set scenes {func_slow func_fast shift_slow shift_fast}
 # Extracts the routed wires with the kit's rules and gives each corner its own copy. The rules hold one
 # nominal model, so the capacitance of each copy is scaled by the corner's factor, as sign-off does for
 # maximum and minimum RC.
-proc extract_corners {} {
+proc extract_corners {{spread {}}} {
   global extraction_rules results rc_spread
+  if {$spread eq {}} {
+    set spread $rc_spread
+  }
   extract_parasitics -ext_model_file $extraction_rules
   write_spef $results/eco_nominal.spef
   set file [open $results/eco_nominal.spef]
   set nominal [read $file]
   close $file
-  foreach {corner factor} $rc_spread {
+  foreach {corner factor} $spread {
     set file [open $results/eco_$corner.spef w]
     puts -nonewline $file [regsub {\*C_UNIT 1 PF} $nominal "*C_UNIT $factor PF"]
     close $file
@@ -87,6 +90,11 @@ proc net_pins {} {
 }
 
 # ROUTED TIMING
+# The read leads are measured again on the routed wires, since the global-route estimate does not see the
+# clock net rule. They are bounded on the nominal extraction, as the project's clock check bounds them.
+extract_corners {slow 1.0 fast 1.0}
+report_twin_leads routed
+check_read_leads routed
 extract_corners
 set misses [report_eco before]
 

@@ -95,14 +95,34 @@ detailed_placement
 check_placement -verbose
 global_connect
 global_route -congestion_iterations 50 -congestion_report_file $results/global_route_congestion.rpt
+
+# SRAM CLOCK TWINS, FINAL ROUTES
+# The full routes after the repairs and diodes moved the long branch nets of far read ports, and with them
+# their leads by up to 0.05 ns, so the twins are tuned once more on the final routes, in incremental rounds
+# that keep every other route. New branch nets take the clock net rule before they are routed.
+estimate_parasitics -global_routing
+report_twin_leads repaired
+tune_twins {global_route -start_incremental} {
+  detailed_placement
+  clock_net_rule tuned
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+}
+
+# The moved twins shift hold at the SRAM inputs, which is repaired again in one more incremental round.
+global_route -start_incremental
+add_sram_hold_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental
 check_antennas
 
 estimate_parasitics -global_routing
 report_scene_slack
-report_twin_leads repaired
-check_read_leads repaired
-check_twin_wires repaired
-clock_net_rule repaired
+report_twin_leads final
+check_read_leads final
+check_twin_wires final
+clock_net_rule final
 report_design_area
 
 write_db $results/global_route.odb

@@ -230,8 +230,8 @@ proc tune_twins {open_edits close_edits} {
 
   # Each feed and size that was tried is kept with its measured lead, and is taken again only by that
   # figure. A read port whose slew came out above sram_read_slew never takes that choice again. A read
-  # port that leads by sram_read_lead_guard inside sram_read_lead_band is left where it is, since a move
-  # on a tree shifts the other read ports on it too. The twins end with the choices of the round that
+  # port within sram_read_lead_guard of its aim is left where it is, since a move on a tree shifts the
+  # other read ports on it too. The twins end with the choices of the round that
   # missed least over all pins, where a read port outside its band counts as 1 ns more.
   set near_reach [expr {2 * [ord::microns_to_dbu $sram_clock_reach]}]
   set tried [dict create]
@@ -272,7 +272,7 @@ proc tune_twins {open_edits close_edits} {
       set score [expr {$score + min($miss, 1.0) + ($read_port && ($lead < $low || $lead > $high))}]
       dict set state $key [list $feed $master [expr {$branch ne {}}]]
       if {$miss <= $sram_twin_tolerance || $round == $rounds} continue
-      if {$read_port && $lead >= $low + $sram_read_lead_guard && $lead <= $high - $sram_read_lead_guard} continue
+      if {$read_port && abs($lead - $aim) <= $sram_read_lead_guard} continue
 
       set best [list $miss $feed $master $lead $span [expr {$branch ne {}}]]
       set own [expr {$read_port ? [capture_branch $macro] : {}}]
