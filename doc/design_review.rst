@@ -21,8 +21,14 @@ ring reset during a transfer, scan through the new flops, and hold at them.
 
 Rows S1 and S2 are faults found in the plan's first budget for the 133 MHz
 speed grade, before its section Speed grade 133 MHz was written. Rows V1
-onwards come from a review of that section by working six cases through
+to V5 come from a review of that section by working six cases through
 the plan, the interface note and the layout of the time (record review-2).
+
+Rows T1 to T5 are faults found in the first draft of the ECO-ready base
+for release 2.1, before its plan section was written. Rows X1 to X6 come
+from a review of that section (plan commit 1d43d5c) by working six cases
+through it, the interface note and the layouts of release 2.0 and the first
+2.1 build (record review-3).
 
 A serious fault breaks a function or a target. A minor one leaves a margin or
 a statement wrong. Bench runs are named test=NAME.
@@ -408,3 +414,126 @@ a statement wrong. Bench runs are named test=NAME.
      - Both give the 7.52 ns figures, with the 8.51 ns ones beside them
        where they still describe the earlier releases.
      - none, documents only
+   * - T1
+     - Spare flops on the ungated core clock, each with a leaf buffer of
+       its own (about 14 uW each at typical), would take the idle share
+       from 7.1% to 11 to 13%, over the 12% limit, which leaves 1.47 mW
+       for anything added.
+     - serious
+     - Each spare flop is a sink of the branch that clocks its neighbours,
+       behind the unit's root gate in core, with no leaf buffer of its
+       own, and the spares' share of idle and workload power is reported.
+     - the idle power check of the closing run with the spares' own figure
+   * - T2
+     - Keeping every later stage off the spares would stop the tree builder
+       on a dont_touch flop and leave its scan hops without hold repair,
+       where shift fast hold is 0.050 ns.
+     - serious
+     - Logic spares and their ties are fixed and dont_touch; the spare
+       flops are neither, so the tree builder takes them and hold repair
+       may buffer their hops.
+     - the clock check sessions and shift fast hold of the closing run
+   * - T3
+     - A group has 24 tied inputs. One tie cell breaks the kit's fanout
+       limit of 8, and the flow's tie stage would give each pin a tie of
+       its own, about 2,400 more cells and over the 43,450 bound. RESET_B
+       tied low would hold the flop in reset and break its chain.
+     - serious
+     - Three ties a group of at most eight loads each, made by the spare
+       stage after the tie stage, and RESET_B on the domain's reset tree.
+     - the sign-off's fanout check and the project's cell-count and spare
+       checks of the closing run
+   * - T4
+     - The landing equivalence cut stopped on any placed cell that is not
+       a buffer, inverter, delay cell, tie or scan bypass, so every landing
+       would fail on the first spare.
+     - serious
+     - Spares carry the prefix ``spare_``. The cut drops a spare only where
+       its inputs are spare ties, scan, clock or reset tree and its outputs
+       are open or feed scan inputs, and fails on any other connection.
+     - CI's equivalence step on the spare base, and seven failing inputs
+       including a spare output wired into logic
+       (runs/checks_failing_inputs.rst)
+   * - T5
+     - A metal-only fix adds no cell, so a new register's reset load, hold
+       delay beyond a buffer and a diode for a rerouted net must already be
+       in the base. Release 1.2's ECO needed reset loads, scan_en buffers
+       and ties that it had not planned.
+     - serious
+     - Each spare flop's RESET_B is a load of its domain's reset tree, and
+       each group holds a delay cell and an antenna diode.
+     - the cell-count and spare checks and the spare inventory of the
+       closing run
+   * - X1
+     - A fix that adds a pix register behind a new ring shadow bit needs
+       three spare flops of three kinds: a ring shadow bit with a
+       synchronous clear and no reset, a ring holding bit cleared by
+       ``pix_reset_in_ring_n``, and a receiver on the ungated pix branch,
+       since a COMMIT in standby reaches pix. The plan gave one flop a
+       group on its own domain's reset, every tie low, and ungated pix
+       spares only by chance.
+     - serious
+     - One tie of each group is a tiehi, so that a fix can hold a spare
+       flop's RESET_B inactive by metal. A spare flop sits beside the first
+       stage of every synchronizer, on that stage's clock and reset nets,
+       so each crossing receiver has one on its own branch and reset. The
+       plan lets a fix move a spare flop's RESET_B to the tiehi or to
+       another reset net in reach, and the fix's configuration names a new
+       holding register in its crossing entry.
+     - the spare check of the closing run (a tiehi in every group, a
+       spare flop on the clock and reset nets of every synchronizer); no
+       trial fix was built
+   * - X2
+     - The claim that every register has a group within 150 um did not
+       hold on a grid with about 115 groups: the macro input and output
+       registers in the channels lay up to 525 um away. The plan also put
+       150 um of wire at about 1.3 ns; it is about 4 ps of RC, and a spare
+       nand2_1 drives it in 0.20 to 0.28 ns at slow.
+     - minor
+     - The grid has points in the channels and the south band, 139 groups
+       as built, and the delay figure is corrected. The spare check bounds
+       the distance from every register to each kind at 160 um.
+     - the spare check of the closing run, seen failing on a bad input
+   * - X3
+     - One sg13g2_dlygate4sd3_1 gives 0.245 to 0.256 ns at fast after the
+       early derate, short of a 0.3 ns hold miss, and release 2.0 used two
+       or three delay cells in series on 397 of its 526 delay chains.
+     - minor
+     - The plan states what a group mends at fast: the delay cell and the
+       buffer give 0.30 to 0.33 ns, and a larger miss takes the delay cells
+       of the next group too. A second delay cell a group would need a
+       fourth tie and take the cell count within about 30 cells of its
+       bound, so we do not add it.
+     - the reviewer's fast Liberty figures (review-3); no trial fix was
+       timed
+   * - X4
+     - A spare used as a synchronizer's first stage would keep driving its
+       chain neighbour's scan input, a structure no synchronizer of the
+       design has.
+     - minor
+     - The plan states that a fix which builds a synchronizer stage from a
+       spare flop takes that flop out of its chain by metal (its SCD source
+       then drives the next SCD), so the first stage drives only the second.
+     - none; no such fix was built
+   * - X5
+     - The plan said leaf nets carry most of the clock wire. Nets above the
+       leaf carry 67 to 68% of it, so the rule changes the read leads by up
+       to 0.020 ns, which the global-route estimate does not see, and the
+       tuner left a lead alone within 0.015 ns of the band's edge.
+       ``u_layer_buffer2`` ended at 0.209 ns on the first 2.1 layout.
+     - minor
+     - The plan gives the rule's share. The twins are tuned once more on
+       the final global routes, aimed at 0.24 ns and left alone only
+       within 0.025 ns of that aim, and the eco stage bounds the leads on
+       the routed extraction.
+     - the eco stage's lead check and the clock check at func slow on the
+       routed parasitics in the closing run
+   * - X6
+     - The kit's decap cells are CORE SPACER like the fill cells, so the
+       usual ECO round (remove fill, route, fill again) would delete all
+       of them.
+     - minor
+     - The plan states that a fix routes on the filled database and never
+       removes or places fill or decap, which the fix's frozen base layers
+       would show.
+     - none; no fix was built

@@ -1182,15 +1182,29 @@ before the fix is known: logic, a register with reset and scan, hold delay
 and an antenna diode near every register. The spare plan below is fixed
 from this rule alone, and a fix takes what the base has.
 
+A fix routes on the filled database and never removes or places fill or
+decap. The kit's decap cells are spacers like the fill cells, so the usual
+round of removing fill, routing and filling again would delete them all
+(review row X6). A fix may move a spare flop's RESET_B from its reset tree
+to the group's tiehi or to another reset net in reach, which gives a
+register with a synchronous clear or one cleared by another domain's
+reset. A fix that builds a synchronizer stage from a spare flop also takes
+that flop out of its chain by metal, so that its Q drives only the next
+stage (X4). A fix that adds a crossing names its new holding register in
+the crossing entries of its sign-off configuration.
+
 Spare groups
 ~~~~~~~~~~~~
 
 Spare groups sit on a grid of 150 um pitch over the logic spine between the
-macro columns, the channels below the macros and the south band. A register
-then has a group within 150 um Manhattan (half the pitch in each
-direction), which is about 1.3 ns of Metal2 and Metal3 wire at slow, short
-enough for a patched path in a core cycle. Grid points inside a macro or
-its halo are dropped, which leaves about 115 groups. Each group holds:
+macro columns, the channels below the macros and the south band, with
+points in every channel, since a plain grid misses the macro input and
+output registers there (X2). A register then has a group within about
+150 um Manhattan. That is about 26 fF and 4 ps of wire RC, which a spare
+nand2_1 drives in 0.20 to 0.28 ns at slow, short enough for a patched path
+in a core cycle. Grid points inside a macro or its halo, or with no
+register within reach, are dropped, which leaves about 140 groups. Each
+group holds:
 
 .. list-table::
    :header-rows: 1
@@ -1240,10 +1254,10 @@ its halo are dropped, which leaves about 115 groups. Each group holds:
      - 1
      - 68.9
      - register with reset and scan
-   * - sg13g2_tielo
-     - 3
+   * - sg13g2_tielo, sg13g2_tiehi
+     - 2, 1
      - 21.8
-     - ties of the spare inputs
+     - ties of the spare inputs, and a constant 1 for a fix
    * - group
      - 17
      - 212.3
@@ -1252,7 +1266,15 @@ its halo are dropped, which leaves about 115 groups. Each group holds:
 The group has 24 tied inputs, the 23 logic inputs and the flop's D. The
 kit's fanout limit of 8 binds ties too, so three tie cells each take eight,
 and the flow's tie stage, which gives every tied pin its own tie, never runs
-over the spares. The diode's pin stays open until a fix joins it to a net.
+over the spares. Two ties are low and one is high, so that a fix finds a
+constant of either value in the group (X1). The diode's pin stays open
+until a fix joins it to a net.
+
+At fast the delay cell gives 0.245 to 0.256 ns after the early derate, and
+with the group's buffer 0.30 to 0.33 ns, which mends a hold miss of about
+0.3 ns. A larger miss takes the delay cell of the next group too (X3). A
+second delay cell in every group would need a fourth tie and bring the
+cell count within about 30 cells of its bound.
 Every spare output is unloaded. A fix rewires a spare's inputs from its tie
 to the nets it needs, and the freed tie output stays as it is.
 
@@ -1297,6 +1319,14 @@ has one flop. A group takes the domain of the registers nearest to it, and
 the groups nearest to the pix and ring registers are given to those domains
 until each has at least eight.
 
+A new crossing bit needs flops on particular branches and resets: a pix
+receiver on the ungated pix branch, since a COMMIT in standby reaches pix,
+and ring or core receivers beside their synchronizers. The grid gives such
+flops only by chance (X1), so one more spare flop sits beside the first
+stage of every synchronizer, on that stage's clock net and reset net, in a
+chain of its domain, with D on a tie of its own. It has the name
+spare_xNN_flop and its tie spare_xNN_tie.
+
 A spare flop on an existing leaf costs its clock pin (2.9 fF) and its own
 clock power, about 3 uW at typical while its branch runs. Behind the root
 gates that is about 0.35 mW of workload power for all of them and nearly
@@ -1332,8 +1362,9 @@ Those are the nets that drive a clock buffer, a gate, a root mux or an SRAM
 clock twin, as opposed to leaf nets, whose loads are register or SRAM clock
 pins. The rule keeps the upper tree, whose edges set every register's
 arrival, away from coupling, and it is set before global routing so that
-the router reserves the tracks. Leaf nets stay at the default rule, since
-they are short and most of the clock wire.
+the router reserves the tracks. The nets above the leaf carry about two
+thirds of the clock wire (67% on release 2.0), most of it on Metal4 and
+Metal5, so the rule costs tracks there. Leaf nets stay at the default rule.
 
 An SRAM clock pin hangs on its own buffer (the twin of section Timing
 budgets). A twin may add at most 200 um of wire to a tree net. A read port
@@ -1344,9 +1375,12 @@ it would delay every register behind it, and the branch buffer's delay is
 taken from the feed's arrival like any other term of the lead. The read
 ports keep their band (lead 0.2 to 0.3 ns over their capture flops, slew at
 most 0.1 ns, earliest capture flop at least 0.11 ns). The global-route
-estimate does not see the spacing rule, so the leads are tuned there and
-measured again at func slow on the routed parasitics, where the clock check
-bounds them. The shift balance of section Scan skew stays as it is.
+estimate does not see the spacing rule, and the full routes of the repairs
+move the long branch nets, so the twins are tuned once more on the final
+global routes and aimed at 0.24 ns there, where the estimate reads 0.01 to
+0.025 ns under the routed wires (X5). The leads are measured again at func
+slow on the routed parasitics, where the eco stage and the clock check
+bound them. The shift balance of section Scan skew stays as it is.
 
 Costs
 ~~~~~
