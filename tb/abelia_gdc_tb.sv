@@ -40,9 +40,16 @@ module abelia_gdc_tb;
                 error < 0.0005 && error > -0.0005);
   end
 
+  // The commit run stretches one low phase now and then to move the ring against the core clock.
   initial begin
     #3.7;
-    forever #(RING_PERIOD / 2) ring_clk = ~ring_clk;
+    forever begin
+      #(RING_PERIOD / 2) ring_clk = ~ring_clk;
+      if (!ring_clk && signals.ring_delay > 0) begin
+        #(signals.ring_delay);
+        signals.ring_delay = 0;
+      end
+    end
   end
 
   // The scan clock runs in every run, and scan_mode keeps it away from the functional trees.

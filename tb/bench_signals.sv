@@ -15,4 +15,5 @@ interface bench_signals (
   logic        lcd_vsync;
   logic [23:0] lcd_data;
   real         core_period;       // core clock period in ns, set by the bench
+  real         ring_delay = 0;    // added once to the next low phase of the ring clock
 endinterface

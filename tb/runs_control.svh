@@ -271,6 +271,7 @@
       int clears_after = 0;
       bit covered[BINS];
       int trials = 0;
+      int stretched = 0;
       realtime commit_at;
       bit busy_seen;
       bit [31:0] data;
@@ -286,14 +287,22 @@
       list_put(command_target(TARGET_AREA, STRIDE));
 
       // a commit into an idle, gated core at every ring-to-core phase
+      // When no gap of idle ring cycles reaches an empty bin, as with periods in a small integer ratio
+      // (7.5 and 40 ns give three phases), one low phase of the ring clock is stretched by less than a
+      // core period. The ring clock then runs below its frequency for a cycle, which the interface note
+      // allows, and the commit lands in the empty bin.
       foreach (covered[i])
         covered[i] = 0;
       while (trials < 80) begin
-        int gap = 0;
+        int gap = -1;
         int bin;
+        int empty_bin = -1;
         bit all = 1;
-        foreach (covered[i])
+        foreach (covered[i]) begin
           all &= covered[i];
+          if (!covered[i] && empty_bin < 0)
+            empty_bin = i;
+        end
         if (all)
           break;
         wait_core(150);
@@ -306,6 +315,13 @@
             gap = g;
             break;
           end
+        end
+        if (gap < 0) begin
+          real phase = (edge_after(7) - core_period / 2) / core_period;
+          real aim = (empty_bin + $urandom_range(2, 8) / 10.0) / BINS - (phase - $floor(phase));
+          gap = 0;
+          pins.ring_delay = (aim - $floor(aim)) * core_period;
+          stretched++;
         end
         list_put(command_color(255, 16'($urandom)));
         list_put(command_rect(4 * (trials % 60), 2 * (trials / 60), 3, 2));
@@ -324,6 +340,7 @@
       end
       foreach (covered[i])
         expect_true($sformatf("commit landed in core phase bin %0d", i), covered[i]);
+      $display("commit phase trials: %0d, %0d of them after a stretched ring cycle", trials, stretched);
       void'(board.check_surface("commit phase trials", TARGET_AREA, STRIDE, 240, 4));
 
       // a commit with nothing new, then two commits back to back

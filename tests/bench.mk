@@ -21,7 +21,7 @@ bench_build = mkdir -p $(1) && verilator --binary --timing --timescale 1ns/1ps -
   -Wno-SPECIFYIGN -DFUNCTIONAL -j $(THREADS) --top-module $(2) $(3) --Mdir $(1)/obj -o Vbench $(4) \
   > $(1)/build.log 2>&1 || { tail -20 $(1)/build.log; exit 1; }
 
-.PHONY: bench bench-four-state
+.PHONY: bench bench-ratio bench-four-state
 
 $(TB_DIR)/runs.txt: design.json
 	mkdir -p $(TB_DIR)
@@ -36,6 +36,12 @@ $(TB_DIR)/obj/Vbench: $(RTL_FILES) $(TB_FILES) $(wildcard tb/*.svh) design.json
 
 bench: $(TB_DIR)/obj/Vbench $(TB_DIR)/runs.txt
 	sh tests/run_bench.sh $(TB_DIR)/logs $(TB_PERIOD) $(TB_DIR)/runs.txt $(TB_DIR)/obj/Vbench
+
+# The same runs with the core clock at exactly 7.5 ns, three to sixteen against the ring clock.
+RATIO_PERIOD ?= 7.5
+
+bench-ratio: $(TB_DIR)/obj/Vbench $(TB_DIR)/runs.txt
+	sh tests/run_bench.sh $(TB_DIR)/ratio_logs $(RATIO_PERIOD) $(TB_DIR)/runs.txt $(TB_DIR)/obj/Vbench
 
 bench-four-state: $(TB_DIR)/runs.txt $(TB_DIR)/files.f
 	sh tests/run_bench.sh $(TB_DIR)/four_state $(TB_PERIOD) $(TB_DIR)/runs.txt \
