@@ -699,4 +699,46 @@
       read_status(busy, vblank, standby, line);
       expect_equal("STATUS.busy at the end", busy, 0);
       wait_frames(1);
+
+      rle_beside_layers();
+    endtask
+
+    // RLE BESIDE FOUR LAYERS
+    // Every run is 150 pixels, so the unit keeps each stream word for 150 cycles, and the words of a
+    // stream burst stay in the master for about 2,400. Four layers are shown at the default line length
+    // meanwhile, and no line may underflow, because layer fetch goes before drawing reads.
+    task rle_beside_layers();
+      timing_settings_t t = TIMING_DEFAULT;
+      localparam int RUN = 150;
+      localparam int ROWS = 40;
+      bit [31:0] flags;
+      words_t w;
+
+      t.v_sync = 1;
+      t.v_back = 1;
+      t.v_active = 16;
+      t.v_front = 1;
+      axi.configure(100, 8, 16, 0, 0);
+      for (int k = 0; k < 4; k++)
+        fill_layer_lines(k, t.v_active);
+      memory_fill_random(TARGET_AREA, ROWS * STRIDE);
+      for (int i = 0; i < 1024 * ROWS / RUN + 16; i++)
+        memory_write(RLE_AREA + 4 * i, {4'd0, 12'(RUN - 1), 16'($urandom)});
+      set_layer(0, 1, FORMAT_YUV422, 255, layer_area(0));
+      set_layer(1, 1, FORMAT_RGB565, 96, layer_area(1));
+      set_layer(2, 1, FORMAT_ARGB4444, 255, layer_area(2));
+      set_layer(3, 1, FORMAT_ARGB4444, 160, layer_area(3));
+      set_timing(t);
+      commit("four layers beside an RLE");
+      wait_frames(2);
+      clear_flags();
+
+      append(w, command_target(TARGET_AREA, STRIDE));
+      append(w, command_rle(0, 0, 1024, ROWS, RLE_AREA));
+      draw(w, "RLE of long runs beside four layers");
+      read_register(REG_FLAGS, flags);
+      expect_equal($sformatf("underflow flag after an RLE of %0d-pixel runs beside four layers", RUN),
+                   flags[FLAG_UNDERFLOW], 0);
+      void'(board.check_surface("RLE of long runs", TARGET_AREA, STRIDE, 1024, ROWS));
+      wait_frames(1);
     endtask
