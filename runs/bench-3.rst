@@ -176,7 +176,7 @@ Results
 
 In function21 all five checks passed. Mutant 102 was caught by test=errors, and the survivors were 6 and
 20 (all) and 90, 92, 93, 94 and 97 (control). The sign-off's bench simulation took 29.0 s at 7.52 ns
-(24.5 s before), inside the 40 s that the bench may take. The four-state and random-start runs
+(30.3 s in mutants_before), inside the 40 s that the bench may take. The four-state and random-start runs
 (``make bench-four-state``) passed all 12 and both runs.
 
 Open
