@@ -173,11 +173,16 @@ Results
      - a97913b
      -
      -
+   * - ``--only gatesim`` with ``-D flow=`` release 2.0's flow folder (``build/signoff/gatesim21``)
+     - a97913b
+     -
+     -
 
 In function21 all five checks passed. Mutant 102 was caught by test=errors, and the survivors were 6 and
 20 (all) and 90, 92, 93, 94 and 97 (control). The sign-off's bench simulation took 29.0 s at 7.52 ns
 (30.3 s in mutants_before), inside the 40 s that the bench may take. The four-state and random-start runs
-(``make bench-four-state``) passed all 12 and both runs.
+(``make bench-four-state``) passed all 12 and both runs. The gate-level check passed 24 of 24 items in
+375 s, on the synthesized and final netlists of release 2.0's flow, which the bench change does not touch.
 
 Open
 ----
