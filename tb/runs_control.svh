@@ -271,6 +271,7 @@
       int clears_after = 0;
       bit covered[BINS];
       int trials = 0;
+      int stretched = 0;
       realtime commit_at;
       bit busy_seen;
       bit [31:0] data;
@@ -286,14 +287,22 @@
       list_put(command_target(TARGET_AREA, STRIDE));
 
       // a commit into an idle, gated core at every ring-to-core phase
+      // When no gap of idle ring cycles reaches an empty bin, as with periods in a small integer ratio
+      // (7.5 and 40 ns give three phases), one low phase of the ring clock is stretched by less than a
+      // core period. The ring clock then runs below its frequency for a cycle, which the interface note
+      // allows, and the commit lands in the empty bin.
       foreach (covered[i])
         covered[i] = 0;
       while (trials < 80) begin
-        int gap = 0;
+        int gap = -1;
         int bin;
+        int empty_bin = -1;
         bit all = 1;
-        foreach (covered[i])
+        foreach (covered[i]) begin
           all &= covered[i];
+          if (!covered[i] && empty_bin < 0)
+            empty_bin = i;
+        end
         if (all)
           break;
         wait_core(150);
@@ -306,6 +315,13 @@
             gap = g;
             break;
           end
+        end
+        if (gap < 0) begin
+          real phase = (edge_after(7) - core_period / 2) / core_period;
+          real aim = (empty_bin + $urandom_range(2, 8) / 10.0) / BINS - (phase - $floor(phase));
+          gap = 0;
+          pins.ring_delay = (aim - $floor(aim)) * core_period;
+          stretched++;
         end
         list_put(command_color(255, 16'($urandom)));
         list_put(command_rect(4 * (trials % 60), 2 * (trials / 60), 3, 2));
@@ -324,6 +340,7 @@
       end
       foreach (covered[i])
         expect_true($sformatf("commit landed in core phase bin %0d", i), covered[i]);
+      $display("commit phase trials: %0d, %0d of them after a stretched ring cycle", trials, stretched);
       void'(board.check_surface("commit phase trials", TARGET_AREA, STRIDE, 240, 4));
 
       // a commit with nothing new, then two commits back to back
@@ -681,5 +698,47 @@
       void'(board.check_surface("drawing after the errors", TARGET_AREA, STRIDE, 128, 24));
       read_status(busy, vblank, standby, line);
       expect_equal("STATUS.busy at the end", busy, 0);
+      wait_frames(1);
+
+      rle_beside_layers();
+    endtask
+
+    // RLE BESIDE FOUR LAYERS
+    // Every run is 150 pixels, so the unit keeps each stream word for 150 cycles, and the words of a
+    // stream burst stay in the master for about 2,400. Four layers are shown at the default line length
+    // meanwhile, and no line may underflow, because layer fetch goes before drawing reads.
+    task rle_beside_layers();
+      timing_settings_t t = TIMING_DEFAULT;
+      localparam int RUN = 150;
+      localparam int ROWS = 40;
+      bit [31:0] flags;
+      words_t w;
+
+      t.v_sync = 1;
+      t.v_back = 1;
+      t.v_active = 16;
+      t.v_front = 1;
+      axi.configure(100, 8, 16, 0, 0);
+      for (int k = 0; k < 4; k++)
+        fill_layer_lines(k, t.v_active);
+      memory_fill_random(TARGET_AREA, ROWS * STRIDE);
+      for (int i = 0; i < 1024 * ROWS / RUN + 16; i++)
+        memory_write(RLE_AREA + 4 * i, {4'd0, 12'(RUN - 1), 16'($urandom)});
+      set_layer(0, 1, FORMAT_YUV422, 255, layer_area(0));
+      set_layer(1, 1, FORMAT_RGB565, 96, layer_area(1));
+      set_layer(2, 1, FORMAT_ARGB4444, 255, layer_area(2));
+      set_layer(3, 1, FORMAT_ARGB4444, 160, layer_area(3));
+      set_timing(t);
+      commit("four layers beside an RLE");
+      wait_frames(2);
+      clear_flags();
+
+      append(w, command_target(TARGET_AREA, STRIDE));
+      append(w, command_rle(0, 0, 1024, ROWS, RLE_AREA));
+      draw(w, "RLE of long runs beside four layers");
+      read_register(REG_FLAGS, flags);
+      expect_equal($sformatf("underflow flag after an RLE of %0d-pixel runs beside four layers", RUN),
+                   flags[FLAG_UNDERFLOW], 0);
+      void'(board.check_surface("RLE of long runs", TARGET_AREA, STRIDE, 1024, ROWS));
       wait_frames(1);
     endtask
