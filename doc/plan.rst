@@ -730,13 +730,14 @@ and ten macros place and route in minutes. The project therefore has no
 flat-timing script across a hierarchy.
 
 The testbench drives the block at the periods of the design description
-(core 7.52 ns for release 2.0) and checks what it does at its ports
+(core 7.52 ns from release 2.0) and checks what it does at its ports
 against the reference model. Its COMMIT phase trial sorts the core phase at
-which each COMMIT reaches core into 17 bins and needs every bin filled, so
-it needs core and ring periods that are not in a small integer ratio. At
-7.52 and 40 ns (47:250) a COMMIT lands at 47 phases 0.16 ns apart and the
-bins fill. At exactly 7.5 ns (3:16) only three phases occur and the trial
-fails, although the crossings themselves do not depend on the ratio.
+which each COMMIT reaches core into 17 bins and needs every bin filled.
+Where no gap of idle ring cycles reaches an empty bin, as at a core period
+in a small integer ratio to the ring's, the bench stretches one low phase
+of the ring clock by less than a core period, which the interface note
+allows, so the bins fill at any ratio. A run at exactly 7.5 ns (3:16)
+passes (make bench-ratio, record bench-3).
 
 Sign-off runs over the routed design in func and shift at the slow and fast
 corners above, with extracted parasitics and 5% OCV. The project's own checks
