@@ -190,9 +190,11 @@ proc twin_lead {macro pin means} {
 # port whose branch has no net that early near its pin searches twice as far at each step, up to
 # sram_read_reach, and may always take a net above its own capture registers. A feed further away drives a
 # branch buffer (sram_branch_master) placed beside its nearest pin, and the branch net carries the long
-# wire to the twin at the SRAM pin. Its delay is taken as sram_branch_delay and sram_far_wire_delay per
-# micron. Each twin keeps what its last direct and branched choices missed their expected lead by and adds
-# it to the next such estimate.
+# wire to the twin at the SRAM pin. From the branch buffer's input to the SRAM pin it is taken as
+# sram_branch_delay, the twin's own delay and a delay per micron of branch, first sram_far_wire_delay. The
+# slow edge at the end of a long branch also slows the twin, so the rate is measured again on each twin
+# while it hangs on a branch, and kept for its next branched estimate. Each twin keeps what its last direct
+# choice missed its expected lead by and adds it to the next such estimate.
 proc tune_twins {open_edits close_edits} {
   global macro_master sram_twin_tolerance sram_twin_masters sram_clock_reach cts_cluster_size
   global sram_read_ports sram_read_reach sram_far_wire_delay sram_branch_delay
@@ -236,6 +238,7 @@ proc tune_twins {open_edits close_edits} {
   set near_reach [expr {2 * [ord::microns_to_dbu $sram_clock_reach]}]
   set tried [dict create]
   set biases [dict create]
+  set rates [dict create]
   set expected_leads [dict create]
   lassign $sram_read_lead_band low high
   set best_score {}
@@ -254,6 +257,14 @@ proc tune_twins {open_edits close_edits} {
       set entry [expr {$branch eq {} ? $twin : $branch}]
       set feed [[$entry findITerm A] getNet]
       set master [[$twin getMaster] getName]
+      if {$branch ne {}} {
+        lassign [$branch getLocation] bx by
+        lassign [$twin getLocation] tx ty
+        set length [expr {max(1.0, [ord::dbu_to_microns [expr {abs($bx - $tx) + abs($by - $ty)}]])}]
+        set span_delay [expr {[clock_arrival [get_pins $name/$pin]] - [clock_arrival [get_pins [$branch getName]/A]]}]
+        set rate [expr {($span_delay - $sram_branch_delay - [dict get $sizes $key $master]) / $length}]
+        dict set rates $key [expr {min(max($rate, 0.00002), 0.001)}]
+      }
       set driver [clock_buffer_driver $feed]
       lassign [[$macro findITerm $pin] getAvgXY] found x y
       set wire [expr {[clock_arrival [get_pins [$entry getName]/A]] - \
@@ -264,7 +275,9 @@ proc tune_twins {open_edits close_edits} {
         set lead 1e3
       } elseif {[dict exists $expected_leads $key]} {
         lassign [dict get $expected_leads $key] kind expected
-        dict set biases $key $kind [expr {$lead - $expected}]
+        if {!$kind} {
+          dict set biases $key $kind [expr {$lead - $expected}]
+        }
       }
       dict unset expected_leads $key
       dict set tried $key [list [$feed getName] $master] $lead
@@ -285,13 +298,14 @@ proc tune_twins {open_edits close_edits} {
           if {$distance > $reach && [$net getName] ni $own} continue
           set far [expr {$distance > $near_reach}]
           set bias [expr {[dict exists $biases $key $far] ? [dict get $biases $key $far] : 0.0}]
+          set rate [expr {[dict exists $rates $key] ? [dict get $rates $key] : $sram_far_wire_delay}]
           dict for {size delay} [dict get $sizes $key] {
             set option [list [$net getName] $size]
             if {[dict exists $tried $key $option]} {
               set expected [dict get $tried $key $option]
             } elseif {$far} {
               set expected [expr {$mean - $arrival - $sram_branch_delay - \
-                                  $sram_far_wire_delay * [ord::dbu_to_microns $distance] - $delay + $bias}]
+                                  $rate * [ord::dbu_to_microns $distance] - $delay}]
             } else {
               set expected [expr {$mean - $arrival - $wire - $delay + $bias}]
             }
@@ -545,11 +559,17 @@ proc clock_net_rule {stage} {
       incr added
     }
   }
+  # A net that fed a twin before the twins were tuned can be a leaf now, and goes back to the default rule.
+  set removed 0
   foreach net $leaves {
-    if {[$net getNonDefaultRule] ne "NULL"} {
-      error "CLOCK leaf net [$net getName] carries the rule [[$net getNonDefaultRule] getName]"
+    set present [$net getNonDefaultRule]
+    if {$present eq "NULL"} continue
+    if {[$present getName] ne $clock_rule} {
+      error "CLOCK leaf net [$net getName] carries the rule [$present getName]"
     }
+    $net setNonDefaultRule NULL
+    incr removed
   }
-  puts [format "CLOCK %s: %d nets above the leaf level on %s (%d newly), %d leaf nets on the default rule" \
-        $stage [llength $upper] $clock_rule $added [llength $leaves]]
+  puts [format "CLOCK %s: %d nets above the leaf level on %s (%d newly), %d leaf nets on the default rule\
+        (%d newly)" $stage [llength $upper] $clock_rule $added [llength $leaves] $removed]
 }
