@@ -14,7 +14,7 @@ endif
 
 CONSTRAINTS := constraints/abelia_gdc.func.sdc constraints/abelia_gdc.shift.sdc
 FLOW_COMMON := flow/load.tcl $(CONSTRAINTS) tools/tools.mk tools/repair.tcl
-STAGES := floorplan scan_swap power_grid tie_cells global_place scan_stitch detail_place cts global_route detail_route eco fill
+STAGES := floorplan scan_swap power_grid tie_cells global_place spares scan_stitch detail_place cts global_route detail_route eco fill
 
 .PHONY: all synth placed flow gds handoff picture ci ci-flow ci-early check-floorplan equiv clean-flow FORCE
 all: gds
@@ -30,6 +30,7 @@ stamp = mkdir -p $(dir $(1)) && { sha256sum $(2) | sed 's/ .*//'; $(foreach part
 
 # Files other than scripts that a stage reads.
 INPUTS_floorplan := checks/handoff/release_1.2.lef
+INPUTS_cts := flow/spare_leaves.tcl
 
 # Settings that each stage reads, by the section headings of flow/settings.tcl.
 SETTINGS_floorplan := LIBRARIES FLOORPLAN PINS SCAN
@@ -37,9 +38,10 @@ SETTINGS_scan_swap := SCAN
 SETTINGS_power_grid := POWER_GRID
 SETTINGS_tie_cells :=
 SETTINGS_global_place := FLOORPLAN SCAN PLACEMENT ROUTING
+SETTINGS_spares := FLOORPLAN SPARES
 SETTINGS_scan_stitch := FLOORPLAN SCAN
 SETTINGS_detail_place := PLACEMENT TIMING_REPAIR SCAN_TREE RESET_TREE
-SETTINGS_cts := CLOCK_TREE TIMING_REPAIR
+SETTINGS_cts := CLOCK_TREE TIMING_REPAIR SPARES
 SETTINGS_global_route := CLOCK_TREE PLACEMENT TIMING_REPAIR ROUTING
 SETTINGS_detail_route := PLACEMENT
 SETTINGS_eco := PLACEMENT TIMING_REPAIR ROUTING ECO
@@ -67,7 +69,7 @@ $(FLOW_DIR)/$(1).stamp: $(FLOW_DIR)/$(2).stamp FORCE
 $(FLOW_DIR)/$(1).odb: $(FLOW_DIR)/$(1).stamp $(3)
 	$$(call place_and_route,flow/$(1).tcl,$(FLOW_DIR)/$(1).log) > /dev/null 2>&1 \
 	  || { tail -20 $(FLOW_DIR)/$(1).log; exit 1; }
-	@grep -h -E '^(FLOORPLAN|SCAN|TIMING|CHECK|ECO)' $(FLOW_DIR)/$(1).log || true
+	@grep -h -E '^(FLOORPLAN|SPARE|SCAN|TIMING|CHECK|ECO)' $(FLOW_DIR)/$(1).log || true
 
 $(1): $(FLOW_DIR)/$(1).odb
 endef

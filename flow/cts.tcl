@@ -59,6 +59,7 @@ clock_tree_synthesis -buf_list $cts_buffers -root_buf [lindex $cts_buffers end] 
   -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
   -max_skew $cts_max_skew -max_sink_slew $cts_max_sink_slew
 set_propagated_clock [all_clocks]
+source flow/spare_leaves.tcl
 
 # Each SRAM clock pin gets a buffer of its own beside it (a twin), fed from the tree net of its branch
 # whose arrival plus one buffer comes closest to its aim. A read port of the core (sram_read_ports) aims at

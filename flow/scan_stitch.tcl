@@ -1,4 +1,4 @@
-set input $::env(FLOW_DIR)/global_place.odb
+set input $::env(FLOW_DIR)/spares.odb
 source flow/load.tcl
 
 set block [ord::get_db_block]

@@ -96,6 +96,29 @@ set hold_margin 0.0
 set macro_hold_margin 0.1
 set sram_tie_span 20                   ;# microns of macro edge that one tie cell serves
 
+# SPARES
+# Groups of spare cells for metal-only fixes, on a grid over the spine and the macro channels.
+set spare_prefix spare_
+set spare_pitch 150                    ;# um, the largest spacing of the grid
+# Logic cells of a group by kind, in their order along the row
+set spare_logic {
+  nand2_0 sg13g2_nand2_1  nand2_1 sg13g2_nand2_1  nor2_0 sg13g2_nor2_1  nor2_1 sg13g2_nor2_1
+  inv_0 sg13g2_inv_1  inv_1 sg13g2_inv_1  mux2 sg13g2_mux2_1  xor2 sg13g2_xor2_1
+  aoi21 sg13g2_a21oi_1  oai21 sg13g2_o21ai_1  buf sg13g2_buf_2  delay sg13g2_dlygate4sd3_1
+  diode sg13g2_antennanp
+}
+set spare_flop sg13g2_sdfrbp_1
+set spare_tie sg13g2_tielo
+set spare_ties 3                       ;# tie cells in each group
+set spare_tie_fanout 8
+set spare_flop_minimum {core 1 pix 8 ring 8}
+set spare_reach 160                    ;# um from a register to the nearest spare of each kind
+set spare_flop_share 20                ;# um from a flop's group within which a sink of its branch keeps it there
+# A group has one flop for three clock domains, and the flops keep to the sinks of their branches away
+# from the read capture registers. The west end of the span buffer's channel holds those alone and lies
+# about 430 um from the nearest core flop, so the bound is three pitches.
+set spare_flop_reach 450               ;# um from a register to the nearest spare flop of its domain
+
 # SCAN TREE
 set scan_tree_fanout 8                 ;# the fanout limit of the kit
 # Buffer for each span of a tree net in microns, sinks and driver.
