@@ -28,17 +28,25 @@ if {[catch {read_def $::env(CHECK_DEF)} message]} {
 }
 
 # STANDARD CELLS
-# Every core cell but fill and taps, as the hold-buffer check counts them.
+# Every core cell but fill, decap and taps, as the hold-buffer check counts them. The kit classes its
+# decap cells (sg13g2_decap_*) as spacers, like fill. Spare cells count, and are also given apart.
 set count 0
 set area 0.0
+set spares 0
+set spare_area 0.0
 foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]
   set type [$master getType]
   if {![string match CORE* $type] || $type in {CORE_SPACER CORE_WELLTAP}} {
     continue
   }
+  set cell_area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
   incr count
-  set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+  set area [expr {$area + $cell_area}]
+  if {[string match spare_* [$inst getName]]} {
+    incr spares
+    set spare_area [expr {$spare_area + $cell_area}]
+  }
 }
 if {$count == 0} {
   fail "no standard cell in $::env(CHECK_DEF)"
@@ -46,6 +54,7 @@ if {$count == 0} {
 
 # VERDICT
 puts [format "CELL_COUNT %d standard cells (limit %d), %.0f um2 (limit %.0f um2)" $count $count_limit $area $area_limit]
+puts [format "CELL_COUNT of which %d spare cells, %.0f um2" $spares $spare_area]
 set status 0
 if {$count > $count_limit} {
   puts "CELL_COUNT FAIL $count standard cells, over $count_limit"

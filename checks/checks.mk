@@ -50,7 +50,7 @@ signoff: gds
 	exit $$status
 
 checks: check-clock-tree check-hold-buffers check-idle-power check-topmetal2 check-scan-shift check-reset-x \
-  check-reset-tree check-footprint check-cell-count
+  check-reset-tree check-footprint check-cell-count check-spares
 
 # FOOTPRINT
 # The layout's abstract, written as make handoff writes it, must equal release 1.2's, which the chip's
@@ -97,6 +97,17 @@ check-hold-buffers:
 .PHONY: check-cell-count
 check-cell-count:
 	@$(call run_check,CELL_COUNT,$(CHECK_DIR)/cell_count.log,env CHECK_DEF=$(FINAL_DEF) $(TIMER) checks/cell_count.tcl)
+
+# SPARES
+# The spare groups in the routed database, which alone holds their placement status and dont_touch, and
+# their inventory, which goes out with the hand-off.
+SPARES_INVENTORY ?= $(CHECK_DIR)/spares_inventory.txt
+
+.PHONY: check-spares
+check-spares:
+	@$(call require,SPARES,$(FINAL_ODB))
+	@$(call run_check,SPARES,$(CHECK_DIR)/spares.log,env CHECK_ODB=$(FINAL_ODB) SPARES_INVENTORY=$(SPARES_INVENTORY) \
+	  $(call place_and_route,checks/spares.tcl,$(CHECK_DIR)/spares.session.log))
 
 # TOPMETAL2
 check-topmetal2:
