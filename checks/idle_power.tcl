@@ -119,8 +119,30 @@ proc unit_power {run} {
   }
 }
 
+# Power of the spare cells (spare_*) in the run last read, and their share of the standard cells'. Every
+# layout from release 2.1 on holds spares, so finding none means that their names were not read.
+proc spare_power {run cells} {
+  set watts 0.0
+  set count 0
+  foreach inst [get_cells spare_*] {
+    set figures [sta::instance_power $inst [sta::cmd_scene]]
+    if {[llength $figures] != 4} {
+      fail "$run: instance power of [get_full_name $inst] not understood"
+    }
+    set watts [expr {$watts + [lindex $figures 3]}]
+    incr count
+  }
+  if {!$count} {
+    fail "$run: no spare cell (spare_*) found"
+  }
+  puts [format "IDLE_POWER %s: %d spare cells %.4f mW, %.2f%% of the standard cells" $run $count \
+        [expr {1e3 * $watts}] [expr {100.0 * $watts / max($cells, 1e-12)}]]
+}
+
 set idle [cell_power idle $::env(IDLE_VCD)]
+spare_power idle $idle
 set workload [cell_power workload $::env(WORKLOAD_VCD)]
+spare_power workload $workload
 if {$workload <= 0.0} {
   fail "the workload shows no standard-cell power"
 }
