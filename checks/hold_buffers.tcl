@@ -21,6 +21,8 @@ set area_limit_pct 8.0
 # synthesis never uses them and the layout places them only to mend hold.
 set hold_prefix hold
 set delay_cells {sg13g2_dlygate*}
+# Spare cells stand unused for later fixes, their delay cells too, and are no hold buffers.
+set spare_prefix spare_
 
 # LIBRARIES
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -57,6 +59,7 @@ set block [ord::get_db_block]
 set cell_area 0.0
 set hold_area 0.0
 set hold_count 0
+set spare_count 0
 set masters [dict create]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -67,8 +70,17 @@ foreach inst [$block getInsts] {
   set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
   set cell_area [expr {$cell_area + $area}]
   set master_name [$master getName]
+  if {[string match $spare_prefix* [$inst getName]]} {
+    incr spare_count
+    continue
+  }
   set named [string match $hold_prefix* [$inst getName]]
-  set delay [expr {[lsearch -glob $delay_cells $master_name] >= 0}]
+  set delay 0
+  foreach pattern $delay_cells {
+    if {[string match $pattern $master_name]} {
+      set delay 1
+    }
+  }
   if {!$named && !$delay} {
     continue
   }
@@ -92,6 +104,7 @@ set share [expr {100.0 * $hold_area / $cell_area}]
 dict for {master_name count} $masters {
   puts "HOLD_BUFFERS $count x $master_name"
 }
+puts "HOLD_BUFFERS $spare_count spare cells left out"
 puts [format "HOLD_BUFFERS %d hold buffers, %.1f um2 of %.1f um2 of standard cells, %.2f%% (limit %.1f%%)" \
       $hold_count $hold_area $cell_area $share $area_limit_pct]
 if {$share > $area_limit_pct} {
