@@ -114,10 +114,11 @@ set spare_tie_fanout 8
 set spare_flop_minimum {core 1 pix 8 ring 8}
 set spare_reach 160                    ;# um from a register to the nearest spare of each kind
 set spare_flop_share 20                ;# um from a flop's group within which a sink of its branch keeps it there
-# A group has one flop for three clock domains, and the flops keep to the sinks of their branches away
-# from the read capture registers. The west end of the span buffer's channel holds those alone and lies
-# about 430 um from the nearest core flop, so the bound is three pitches.
-set spare_flop_reach 450               ;# um from a register to the nearest spare flop of its domain
+# A group has one flop for three clock domains, and a flop must share a leaf of the clock tree with
+# registers of its branch. Where a domain's registers all hang behind leaf clock gates, as the core's do
+# in the west channels, the nearest such leaf can lie 900 um off, and the clock tree stage then moves the
+# flop beside it. The furthest core register lay 641 um from a core flop in run spares-1.
+set spare_flop_reach 650               ;# um from a register to the nearest spare flop of its domain
 
 # SCAN TREE
 set scan_tree_fanout 8                 ;# the fanout limit of the kit
