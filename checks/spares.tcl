@@ -307,6 +307,7 @@ set flop_leaf [dict create]
 set alone 0
 set with_registers 0
 set with_gates 0
+set longest [list 0.0 {} {}]
 dict for {group cells} $groups {
   if {![dict exists $cells flop]} continue
   set flop [dict get $cells flop]
@@ -340,6 +341,15 @@ dict for {group cells} $groups {
     incr alone
   }
   dict set flop_leaf $name [list [$leaf getName] $sinks $gates]
+  set source [driver $leaf]
+  if {$source ne {}} {
+    lassign [[$flop findITerm CLK] getAvgXY] found x y
+    lassign [$source getAvgXY] found sx sy
+    set span [ord::dbu_to_microns [expr {abs($x - $sx) + abs($y - $sy)}]]
+    if {$span > [lindex $longest 0]} {
+      set longest [list $span $name [$leaf getName]]
+    }
+  }
 
   set reset [$flop findITerm RESET_B]
   set source [expr {[$reset getNet] eq "NULL" ? {} : [source_of [$reset getNet]]}]
@@ -386,12 +396,14 @@ dict for {domain minimum} $spare_flop_minimum {
 }
 puts [format "SPARES leaf nets of %d spare flops: %d with registers, %d with clock gates alone, %d with no other sink" \
       [dict size $flop_domains] $with_registers $with_gates $alone]
+puts [format "SPARES furthest spare flop from its leaf buffer: %s, %.0f um from the driver of %s" \
+      [lindex $longest 1] [lindex $longest 0] [lindex $longest 2]]
 
 # DISTANCES
 # From every register to the nearest spare of each logic kind and tie, and to the nearest spare flop of
 # its own domain.
 proc worst_distance {registers spots} {
-  set worst 0.0
+  set worst {0.0 0.0 0.0}
   foreach register $registers {
     lassign $register x y
     set best 1e12
@@ -401,7 +413,9 @@ proc worst_distance {registers spots} {
         set best $gap
       }
     }
-    set worst [expr {max($worst, $best)}]
+    if {$best > [lindex $worst 0]} {
+      set worst [list $best $x $y]
+    }
   }
   return $worst
 }
@@ -422,7 +436,7 @@ dict for {group cells} $groups {
 }
 dict for {family places} $spots {
   if {$family eq "flop"} continue
-  set worst [worst_distance $registers $places]
+  set worst [lindex [worst_distance $registers $places] 0]
   puts [format "SPARES %-6s %4d cells %9.1f um2, every register within %5.1f um (limit %.0f um)" $family \
         [dict get $count_by_kind $family] [dict get $area_by_kind $family] $worst $spare_reach]
   if {$worst > $spare_reach} {
@@ -444,9 +458,9 @@ foreach domain [dict keys $spare_flop_minimum] {
     miss "no spare flop in $domain"
     continue
   }
-  set worst [worst_distance $own $places]
-  puts [format "SPARES flop %-4s %4d cells %9.1f um2, every %s register within %5.1f um (limit %.0f um)" $domain \
-        [expr {[llength $places] / 2}] $area $domain $worst $spare_flop_reach]
+  lassign [worst_distance $own $places] worst x y
+  puts [format "SPARES flop %-4s %4d cells %9.1f um2, every %s register within %5.1f um (limit %.0f um), the furthest at (%.0f, %.0f)" \
+        $domain [expr {[llength $places] / 2}] $area $domain $worst $spare_flop_reach $x $y]
   if {$worst > $spare_flop_reach} {
     miss [format "a %s register lies %.1f um from the nearest spare flop of its domain, over %.0f um" $domain \
           $worst $spare_flop_reach]
