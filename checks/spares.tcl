@@ -300,8 +300,9 @@ dict for {group cells} $groups {
 
 # FLOPS
 # Clock through buffers to a root gate or mux and never through a leaf gate, a leaf net shared with
-# registers or leaf clock gates, the domain's own reset through its tree, D on a tie of the group, SCE on the
-# scan_en tree and the flop in a chain of its domain.
+# ordinary registers (a leaf of clock gates alone runs about 0.5 ns early), the domain's own reset
+# through its tree, D on a tie of the group, SCE on the scan_en tree and the flop in a chain of its
+# domain.
 set flop_domains [dict create]
 set flop_leaf [dict create]
 set alone 0
@@ -335,6 +336,7 @@ dict for {group cells} $groups {
   if {$sinks} {
     incr with_registers
   } elseif {$gates} {
+    miss "$name shares leaf net [$leaf getName] with clock gates alone"
     incr with_gates
   } else {
     miss "$name is alone on leaf net [$leaf getName]"
