@@ -258,3 +258,45 @@ run on the same activity files, failed and exited 1::
 
    IDLE_POWER workload 26.322 mW in standard cells (limit 20.0 mW)
    IDLE_POWER FAIL workload standard-cell power 26.322 mW, over 20.0 mW
+
+Spares (``check-spares``), release 2.1
+--------------------------------------
+
+The spare check reads the routed database, because the DEF carries neither the spare cells' FIRM status
+nor dont_touch. On the layout of run spares-1 it passed. A scratch script wrote three copies of that
+``fill.odb`` into ``build/checks/bad``. In the first the output of ``spare_g050_nand2_0`` drives the A
+input of the design's inverter ``u_compositor._0568_``. In the second the load on the Q of
+``spare_g060_flop`` (the SCD of ``spare_g071_flop``) moved to the net on its own SCD, which takes the
+flop out of its chain. A third copy has ``spare_g010_flop`` moved from its leaf to
+``clknet_leaf_0__1383_``, a leaf of the ring branch with clock gates alone. All three failed and exited
+1, and so did a missing database::
+
+   SPARES FAIL spare_g050_nand2_0/Y drives bad_spare_out
+   SPARES FAIL spare_g060_flop is in no scan chain
+   SPARES FAIL spare_g010_flop shares leaf net clknet_leaf_0__1383_ with clock gates alone
+   SPARES FAIL cannot read build/checks/none.odb
+
+Before the clock tree stage moved spare flops off leaves of their own, the same check failed on the real
+layout with 82, and later 69, flops alone on their leaf::
+
+   SPARES FAIL spare_g111_flop is alone on leaf net clknet_leaf_129__1378_
+
+The cell count leaves decap cells out, as the kit classes them as spacers. A copy of an earlier spares
+layout's ``fill.def`` with ten ``sg13g2_decap_8`` added (all ten read back) counted the same 43,047 cells
+as the layout itself. The idle-power check now also gives the spare cells' power and fails when it finds
+none. Run on release 2.0's routed layout with the traces of that earlier spares layout, it stopped after
+the idle window::
+
+   IDLE_POWER FAIL idle: no spare cell (spare_*) found
+
+Hold buffers (``check-hold-buffers``), release 2.1
+--------------------------------------------------
+
+The hold-buffer check is meant to count every delay cell whatever its name, but its pattern match took
+its arguments the wrong way round, so only cells named ``hold*`` counted. With the match fixed an
+earlier spares layout read 1,759 hold buffers, 22,883 um2 or 2.64%, where it had read 1,743 and 2.61%.
+The 139 spare delay cells are left out, as they mend nothing until an ECO uses them. A scratch run on
+that layout with the spare prefix changed to one that matches nothing counted them too::
+
+   HOLD_BUFFERS 0 spare cells left out
+   HOLD_BUFFERS 1898 hold buffers, 25153.0 um2 of 867765.8 um2 of standard cells, 2.90% (limit 8.0%)

@@ -28,3 +28,4 @@ record-4,2026-12-26,b80a6ce,sign-off --record on the int-1 layout (SIGNOFF PASS)
 ci-4,2026-12-26,b80a6ce,landing checks (make ci from a clean clone),,,,,,,
 closing-4,2026-12-26,93f38c2,GDS and whole sign-off of release 2.0 (make signoff from a clean clone),0.140,0.000,0.050,0,0,834096,54.7
 release-4,2026-12-26,93f38c2,release run and hand-off of release 2.0 (clean clone),0.140,0.000,0.050,0,0,834096,54.7
+spares-1,2026-12-26,866b956,GDS with spare cell groups (make gds),0.124,0.000,0.062,,0,867523,55
