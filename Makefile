@@ -40,7 +40,7 @@ SETTINGS_tie_cells :=
 SETTINGS_global_place := FLOORPLAN SCAN PLACEMENT ROUTING
 SETTINGS_spares := FLOORPLAN SPARES
 SETTINGS_scan_stitch := FLOORPLAN SCAN
-SETTINGS_detail_place := PLACEMENT TIMING_REPAIR SCAN_TREE RESET_TREE
+SETTINGS_detail_place := PLACEMENT TIMING_REPAIR SCAN_TREE RESET_TREE SPARES
 SETTINGS_cts := CLOCK_TREE TIMING_REPAIR SPARES
 SETTINGS_global_route := CLOCK_TREE PLACEMENT TIMING_REPAIR ROUTING
 SETTINGS_decap := FLOORPLAN ROUTING DECAP
@@ -171,6 +171,8 @@ handoff: $(HANDOFF_GDS) flow/handoff.tcl flow/abstract.tcl flow/abstract_lef.py
 	$(PYTHON_EXE) flow/abstract_lef.py $(FLOW_TECH_LEF) $(HANDOFF_WORK)/abelia_gdc.raw.lef $(HANDOFF_DIR)/abelia_gdc.lef
 	cp $(HANDOFF_GDS) $(HANDOFF_DIR)/abelia_gdc.gds
 	cp $(HANDOFF_NETLIST) $(HANDOFF_DIR)/abelia_gdc.v
+	$(MAKE) --no-print-directory check-spares FINAL_ODB=$(HANDOFF_ODB) CHECK_DIR=$(HANDOFF_WORK) \
+	  SPARES_INVENTORY=$(HANDOFF_DIR)/abelia_gdc_spares.txt
 	for corner in $(VIEW_CORNERS); do cp $(HANDOFF_SPEF_STEM)_$$corner.spef $(HANDOFF_DIR)/abelia_gdc_$$corner.spef; done
 	$(MAKE) --no-print-directory check-handoff
 	ls $(HANDOFF_DIR)
@@ -310,11 +312,14 @@ handoff-arcs-trace-$(1)-$(2):
 endef
 $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call arcs_trace,$(mode),$(corner)))))
 
-# LAYOUT PICTURE
-# doc/layout.png is generated from the routed GDS by flow/picture.py.
-picture: $(FLOW_DIR)/abelia_gdc.gds flow/picture.py
+# LAYOUT PICTURES
+# doc/layout.png is generated from the routed GDS by flow/picture.py, and doc/layout_spares.png, with the
+# spare and decap cells marked, by flow/picture_marked.py.
+picture: $(FLOW_DIR)/abelia_gdc.gds flow/picture.py flow/picture_marked.py
 	GDS=$(FLOW_DIR)/abelia_gdc.gds PICTURE=doc/layout.png \
 	  LAYER_PROPERTIES=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp klayout -zz -r flow/picture.py
+	GDS=$(FLOW_DIR)/abelia_gdc.gds DEF=$(FLOW_DIR)/fill.def PICTURE=doc/layout_spares.png \
+	  LAYER_PROPERTIES=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp klayout -zz -r flow/picture_marked.py
 
 # LANDING CHECKS
 # Three independent parts run side by side, each step timed into $(CI_TIMES): lock, design, bench, mutants

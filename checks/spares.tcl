@@ -22,7 +22,7 @@ if {![file readable $::env(CHECK_ODB)]} {
 if {[catch {source flow/settings.tcl} message]} {
   fail "flow/settings.tcl not read: $message"
 }
-foreach name {spare_prefix spare_logic spare_flop spare_tie spare_ties spare_tie_fanout spare_flop_minimum
+foreach name {spare_prefix spare_logic spare_flop spare_tie spare_tie_high spare_ties spare_tie_fanout spare_flop_minimum
               spare_reach spare_flop_reach scan_chains} {
   if {![info exists $name]} {
     fail "flow/settings.tcl sets no $name"
@@ -116,7 +116,8 @@ proc spare {inst} {
 }
 
 # SPARE CELLS
-# Every spare is named PREFIXgNNN_KIND, and every group holds each kind once.
+# Every spare is named PREFIXgNNN_KIND, and every group holds each kind once, its last tie high. A crossing
+# spare, beside a synchronizer, is a flop PREFIXxNN_flop with its tie PREFIXxNN_tie.
 set kinds [concat [dict keys $spare_logic] flop]
 for {set index 0} {$index < $spare_ties} {incr index} {
   lappend kinds tie_$index
@@ -124,12 +125,23 @@ for {set index 0} {$index < $spare_ties} {incr index} {
 set masters $spare_logic
 dict set masters flop $spare_flop
 for {set index 0} {$index < $spare_ties} {incr index} {
-  dict set masters tie_$index $spare_tie
+  dict set masters tie_$index [expr {$index == $spare_ties - 1 ? $spare_tie_high : $spare_tie}]
 }
 set pattern "^[string map {. \\.} $spare_prefix]g(\\d{3})_([join $kinds |])\$"
+set crossing_pattern "^[string map {. \\.} $spare_prefix]x(\\d{2})_(flop|tie)\$"
 set groups [dict create]
+set crossings [dict create]
 foreach inst [$block getInsts] {
   if {![spare $inst]} continue
+  if {[regexp $crossing_pattern [$inst getName] -> number kind]} {
+    set master [[$inst getMaster] getName]
+    set expected [expr {$kind eq "tie" ? $spare_tie : $spare_flop}]
+    if {$master ne $expected && !($kind eq "flop" && [regsub {_\d+$} $master {}] eq [regsub {_\d+$} $expected {}])} {
+      miss "[$inst getName] is a $master, not a $expected"
+    }
+    dict set crossings $number $kind $inst
+    continue
+  }
   if {![regexp $pattern [$inst getName] -> group kind]} {
     miss "[$inst getName] is no spare name of a known kind"
     continue
@@ -298,6 +310,25 @@ dict for {group cells} $groups {
   }
 }
 
+dict for {number cells} $crossings {
+  if {![dict exists $cells tie] || ![dict exists $cells flop]} {
+    miss "crossing spare x$number lacks its flop or its tie"
+    continue
+  }
+  set tie [dict get $cells tie]
+  set name [$tie getName]
+  if {![$tie isFixed] || ![$tie isDoNotTouch]} {
+    miss "$name is not fixed and dont_touch"
+  }
+  set net [[$tie findITerm L_LO] getNet]
+  set loads [expr {$net eq "NULL" ? {} : [lmap other [$net getITerms] {expr {[$other isInputSignal] ? $other : [continue]}}]}]
+  if {[llength $loads] != 1 || [lindex $loads 0] ne [[dict get $cells flop] findITerm D] || [llength [$net getBTerms]]} {
+    miss "$name drives more than its flop's D"
+  } elseif {![$net isDoNotTouch]} {
+    miss "tie net [$net getName] is not dont_touch"
+  }
+}
+
 # FLOPS
 # Clock through buffers to a root gate or mux and never through a leaf gate, a leaf net shared with
 # ordinary registers (a leaf of clock gates alone runs about 0.5 ns early), the domain's own reset
@@ -309,9 +340,21 @@ set alone 0
 set with_registers 0
 set with_gates 0
 set longest [list 0.0 {} {}]
+set entries {}
 dict for {group cells} $groups {
-  if {![dict exists $cells flop]} continue
-  set flop [dict get $cells flop]
+  if {[dict exists $cells flop]} {
+    lappend entries [list [dict get $cells flop] "_g${group}_tie_\\d+\$" grid]
+  }
+}
+dict for {number cells} $crossings {
+  if {[dict exists $cells flop]} {
+    lappend entries [list [dict get $cells flop] "_x${number}_tie\$" crossing]
+  }
+}
+set crossing_domains [dict create]
+set crossing_sources [dict create]
+foreach entry $entries {
+  lassign $entry flop tie_pattern origin
   set name [$flop getName]
   lassign [clock_root [[$flop findITerm CLK] getNet]] root leaf
   set root_name [expr {$root eq {} ? "" : [$root getName]}]
@@ -320,7 +363,11 @@ dict for {group cells} $groups {
     continue
   }
   set domain [root_domain $root_name]
-  dict set flop_domains $name $domain
+  if {$origin eq "grid"} {
+    dict set flop_domains $name $domain
+  } else {
+    dict set crossing_domains $name $domain
+  }
   set sinks 0
   set gates 0
   foreach iterm [$leaf getITerms] {
@@ -353,17 +400,25 @@ dict for {group cells} $groups {
     }
   }
 
+  # A grid flop takes its domain's own reset, a crossing flop the reset of the synchronizer beside it.
   set reset [$flop findITerm RESET_B]
   set source [expr {[$reset getNet] eq "NULL" ? {} : [source_of [$reset getNet]]}]
-  set bypass u_clock_reset.u_${domain}_reset.scan_bypass
-  if {$source eq {} || [string match *dbBTerm* $source] || [[$source getInst] getName] ne $bypass} {
-    miss "$name/RESET_B is not on the reset tree of $bypass"
+  if {$origin eq "grid"} {
+    set bypass u_clock_reset.u_${domain}_reset.scan_bypass
+    if {$source eq {} || [string match *dbBTerm* $source] || [[$source getInst] getName] ne $bypass} {
+      miss "$name/RESET_B is not on the reset tree of $bypass"
+    }
+  } elseif {$source eq {} || [string match *dbBTerm* $source] || ![string match *.scan_bypass [[$source getInst] getName]]} {
+    miss "$name/RESET_B is on no reset tree"
+  } else {
+    dict set crossing_sources [list $root_name [[$source getInst] getName]] $name
   }
 
   set data [[$flop findITerm D] getNet]
   set source [expr {$data eq "NULL" ? {} : [driver $data]}]
-  if {$source eq {} || ![regexp "_g${group}_tie_\\d+\$" [[$source getInst] getName]]} {
-    miss "$name/D is not on a tie of its group"
+  if {$source eq {} || ![regexp $tie_pattern [[$source getInst] getName]] ||
+      [[[$source getInst] getMaster] getName] ne $spare_tie} {
+    miss "$name/D is not on a low tie of its own"
   }
 
   set enable [[$flop findITerm SCE] getNet]
@@ -397,7 +452,35 @@ dict for {domain minimum} $spare_flop_minimum {
   }
 }
 puts [format "SPARES leaf nets of %d spare flops: %d with registers, %d with clock gates alone, %d with no other sink" \
-      [dict size $flop_domains] $with_registers $with_gates $alone]
+      [expr {[dict size $flop_domains] + [dict size $crossing_domains]}] $with_registers $with_gates $alone]
+
+# CROSSING RECEIVERS
+# Every synchronizer on a reset tree has a crossing spare on its clock root and its reset.
+set synchronizers [dict create]
+foreach inst [$block getInsts] {
+  if {![regexp {^(.+_sync)\.first_stage} [$inst getName] -> synchronizer] || ![[$inst getMaster] isSequential]} continue
+  set reset [$inst findITerm RESET_B]
+  set source [expr {$reset eq "NULL" || [$reset getNet] eq "NULL" ? {} : [source_of [$reset getNet]]}]
+  if {$source eq {} || [string match *dbBTerm* $source] || ![string match *.scan_bypass [[$source getInst] getName]]} continue
+  lassign [clock_root [[$inst findITerm CLK] getNet]] root
+  dict set synchronizers $synchronizer [list [expr {$root eq {} ? "" : [$root getName]}] [[$source getInst] getName]]
+}
+if {![dict size $synchronizers]} {
+  fail "no synchronizer on a reset tree found"
+}
+set served 0
+dict for {synchronizer key} $synchronizers {
+  if {[dict exists $crossing_sources $key]} {
+    incr served
+  } else {
+    miss "synchronizer $synchronizer has no crossing spare on [lindex $key 0] and [lindex $key 1]"
+  }
+}
+set by_domain [lmap domain {core pix ring} {
+  format "%s %d" $domain [llength [lsearch -all -exact [dict values $crossing_domains] $domain]]
+}]
+puts [format "SPARES %d crossing flops (%s), %d of %d synchronizers on a reset tree served" \
+      [dict size $crossing_domains] [join $by_domain ", "] $served [dict size $synchronizers]]
 puts [format "SPARES furthest spare flop from its leaf buffer: %s, %.0f um from the driver of %s" \
       [lindex $longest 1] [lindex $longest 0] [lindex $longest 2]]
 
@@ -498,8 +581,20 @@ dict for {group cells} $groups {
                $x $y $clock $chain]
   }
 }
+set crossing_cells 0
+dict for {number cells} $crossings {
+  dict for {kind inst} $cells {
+    lassign [centre $inst] x y
+    set name [$inst getName]
+    set domain [expr {[dict exists $crossing_domains $name] ? [dict get $crossing_domains $name] : "-"}]
+    set clock [expr {[dict exists $flop_leaf $name] ? [lindex [dict get $flop_leaf $name] 0] : "-"}]
+    set chain [expr {[dict exists $chain_of $name] ? [dict get $chain_of $name] : "-"}]
+    puts $out [format "%-6s %-6s %-24s %9.2f %9.2f  %-28s %s" $kind $domain $name $x $y $clock $chain]
+    incr crossing_cells
+  }
+}
 close $out
-puts "SPARES inventory of $total_cells cells written to $::env(SPARES_INVENTORY)"
+puts "SPARES inventory of [expr {$total_cells + $crossing_cells}] cells written to $::env(SPARES_INVENTORY)"
 
 # VERDICT
 if {$status} {

@@ -374,9 +374,15 @@ puts "TIES $removed SRAM tie cells removed, $shared shared ones left"
 global_connect
 
 # DETAILED PLACEMENT
+# The crossing spares' ties are fixed once they have found their place beside the synchronizers.
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+foreach inst [$block getInsts] {
+  if {[string match ${spare_prefix}x*_tie [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+  }
+}
 
 set near 0
 foreach name $sram_read_ports {

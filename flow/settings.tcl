@@ -111,6 +111,7 @@ set spare_logic {
 }
 set spare_flop sg13g2_sdfrbp_1
 set spare_tie sg13g2_tielo
+set spare_tie_high sg13g2_tiehi        ;# the last tie of each group, a constant 1 for a fix
 set spare_ties 3                       ;# tie cells in each group
 set spare_tie_fanout 8
 set spare_flop_minimum {core 1 pix 8 ring 8}

@@ -206,7 +206,11 @@ proc place_cell {inst x row status} {
 }
 
 set logic_kinds [dict keys $spare_logic]
-set tie_master [$db findMaster $spare_tie]
+# The last tie of a group is high, the others low, and the flop's D takes the first.
+proc tie_master {index} {
+  global spare_tie spare_tie_high spare_ties
+  [ord::get_db] findMaster [expr {$index == $spare_ties - 1 ? $spare_tie_high : $spare_tie}]
+}
 set flop_master [$db findMaster $spare_flop]
 set row_width 0.0
 foreach master [concat [dict values $spare_logic] [lrepeat $spare_ties $spare_tie]] {
@@ -418,7 +422,7 @@ foreach domain $domains {
 }
 
 # GROUPS
-set inputs {}
+set inputs {flop D}
 foreach kind $logic_kinds {
   set master [$db findMaster [dict get $spare_logic $kind]]
   if {$master eq "NULL"} {
@@ -431,7 +435,6 @@ foreach kind $logic_kinds {
     }
   }
 }
-lappend inputs flop D
 if {[llength $inputs] / 2 > $spare_ties * $spare_tie_fanout} {
   error "SPARE [expr {[llength $inputs] / 2}] tied inputs, more than $spare_ties ties of $spare_tie_fanout"
 }
@@ -449,7 +452,8 @@ foreach point $points owner $owners {
 
   # Logic and ties
   foreach kind $kinds {
-    set master [expr {[string match tie_* $kind] ? $tie_master : [$db findMaster [dict get $spare_logic $kind]]}]
+    set master [expr {[string match tie_* $kind] ? [tie_master [string range $kind 4 end]] : \
+                      [$db findMaster [dict get $spare_logic $kind]]}]
     set inst [odb::dbInst_create $block $master ${spare_prefix}${tag}_$kind]
     place_cell $inst $x $row FIRM
     dict set made $kind $inst
@@ -458,7 +462,7 @@ foreach point $points owner $owners {
   set ties {}
   for {set index 0} {$index < $spare_ties} {incr index} {
     set net [odb::dbNet_create $block ${spare_prefix}net_${tag}_tie_$index]
-    [[dict get $made tie_$index] findITerm L_LO] connect $net
+    [[dict get $made tie_$index] findITerm [expr {$index == $spare_ties - 1 ? "L_HI" : "L_LO"}]] connect $net
     lappend ties $net
   }
 
@@ -506,6 +510,54 @@ foreach point $points owner $owners {
   incr group
 }
 puts [format "SPARE %d groups, %d cells, %.1f um2" $group $cells $area]
+
+# CROSSING SPARES
+# The grid gives a flop on a given branch and reset only by chance, and a new crossing bit needs its
+# receiver on the branch and reset of the synchronizers beside it (a pix receiver on the ungated pix
+# branch, which runs in standby). So each synchronizer on a reset tree gets one more spare flop beside its
+# first stage, on that stage's clock and reset nets, with D on a tie of its own.
+set first_stages [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp {^(.+_sync)\.first_stage} [$inst getName] -> synchronizer] && [[$inst getMaster] isSequential]} {
+    dict lappend first_stages $synchronizer $inst
+  }
+}
+set crossing 0
+set tie_low [$db findMaster $spare_tie]
+foreach synchronizer [lsort [dict keys $first_stages]] {
+  set stage [lindex [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} \
+                     [dict get $first_stages $synchronizer]] 0]
+  # The clear synchronizers have no reset, and their spare would have none to share.
+  set reset [$stage findITerm RESET_B]
+  if {$reset eq "NULL" || [$reset getNet] eq "NULL"} {
+    error "SPARE first stage [$stage getName] has no reset net"
+  }
+  if {![string match *.scan_bypass [reset_source [$reset getNet]]]} {
+    puts "Crossing $synchronizer has no reset tree, no spare"
+    continue
+  }
+  set tag [format "x%02d" $crossing]
+  lassign [centre $stage] sx sy
+  set flop [odb::dbInst_create $block $flop_master ${spare_prefix}${tag}_flop]
+  place_cell $flop [expr {$sx + 10.0}] [row_at $sy] PLACED
+  [$flop findITerm CLK] connect [[$stage findITerm CLK] getNet]
+  [$flop findITerm RESET_B] connect [$reset getNet]
+  set tie [odb::dbInst_create $block $tie_low ${spare_prefix}${tag}_tie]
+  place_cell $tie [expr {$sx + 10.0 + [ord::dbu_to_microns [$flop_master getWidth]]}] [row_at $sy] PLACED
+  set net [odb::dbNet_create $block ${spare_prefix}net_${tag}_tie]
+  [$tie findITerm L_LO] connect $net
+  [$flop findITerm D] connect $net
+  $tie setDoNotTouch 1
+  $net setDoNotTouch 1
+  foreach inst [list $flop $tie] {
+    set master [$inst getMaster]
+    set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    incr cells
+  }
+  puts [format "Crossing %s beside %s on %s" $tag [$stage getName] [[[$stage findITerm CLK] getNet] getName]]
+  incr crossing
+}
+puts [format "SPARE %d crossing flops, %d cells in all, %.1f um2" $crossing $cells $area]
 
 # The reset nets are still unbuffered here, so timing is first reported after detailed placement.
 report_design_area
