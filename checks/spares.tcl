@@ -411,7 +411,7 @@ foreach entry $entries {
   } elseif {$source eq {} || [string match *dbBTerm* $source] || ![string match *.scan_bypass [[$source getInst] getName]]} {
     miss "$name/RESET_B is on no reset tree"
   } else {
-    dict set crossing_sources [list $root_name [[$source getInst] getName]] $name
+    dict lappend crossing_sources [list $root_name [[$source getInst] getName]] [concat $name [centre $flop]]
   }
 
   set data [[$flop findITerm D] getNet]
@@ -455,7 +455,9 @@ puts [format "SPARES leaf nets of %d spare flops: %d with registers, %d with clo
       [expr {[dict size $flop_domains] + [dict size $crossing_domains]}] $with_registers $with_gates $alone]
 
 # CROSSING RECEIVERS
-# Every synchronizer on a reset tree has a crossing spare on its clock root and its reset.
+# Every synchronizer on a reset tree has a crossing spare of its own on its clock root and its reset,
+# within crossing_reach of its first stage.
+set crossing_reach 100
 set synchronizers [dict create]
 foreach inst [$block getInsts] {
   if {![regexp {^(.+_sync)\.first_stage} [$inst getName] -> synchronizer] || ![[$inst getMaster] isSequential]} continue
@@ -463,24 +465,42 @@ foreach inst [$block getInsts] {
   set source [expr {$reset eq "NULL" || [$reset getNet] eq "NULL" ? {} : [source_of [$reset getNet]]}]
   if {$source eq {} || [string match *dbBTerm* $source] || ![string match *.scan_bypass [[$source getInst] getName]]} continue
   lassign [clock_root [[$inst findITerm CLK] getNet]] root
-  dict set synchronizers $synchronizer [list [expr {$root eq {} ? "" : [$root getName]}] [[$source getInst] getName]]
+  if {![dict exists $synchronizers $synchronizer]} {
+    dict set synchronizers $synchronizer [list [list [expr {$root eq {} ? "" : [$root getName]}] \
+                                                     [[$source getInst] getName]] {*}[centre $inst]]
+  }
 }
 if {![dict size $synchronizers]} {
   fail "no synchronizer on a reset tree found"
 }
 set served 0
-dict for {synchronizer key} $synchronizers {
-  if {[dict exists $crossing_sources $key]} {
-    incr served
-  } else {
-    miss "synchronizer $synchronizer has no crossing spare on [lindex $key 0] and [lindex $key 1]"
+set used {}
+set farthest 0.0
+dict for {synchronizer entry} $synchronizers {
+  lassign $entry key x y
+  set best {}
+  foreach candidate [expr {[dict exists $crossing_sources $key] ? [dict get $crossing_sources $key] : {}}] {
+    lassign $candidate name fx fy
+    set gap [expr {abs($fx - $x) + abs($fy - $y)}]
+    if {$name ni $used && $gap <= $crossing_reach && ($best eq {} || $gap < [lindex $best 1])} {
+      set best [list $name $gap]
+    }
   }
+  if {$best eq {}} {
+    miss "synchronizer $synchronizer has no crossing spare of its own on [lindex $key 0] and [lindex $key 1]\
+          within $crossing_reach um"
+    continue
+  }
+  lappend used [lindex $best 0]
+  set farthest [expr {max($farthest, [lindex $best 1])}]
+  incr served
 }
 set by_domain [lmap domain {core pix ring} {
   format "%s %d" $domain [llength [lsearch -all -exact [dict values $crossing_domains] $domain]]
 }]
-puts [format "SPARES %d crossing flops (%s), %d of %d synchronizers on a reset tree served" \
-      [dict size $crossing_domains] [join $by_domain ", "] $served [dict size $synchronizers]]
+puts [format "SPARES %d crossing flops (%s), %d of %d synchronizers on a reset tree served, the farthest %.0f um\
+      from its first stage" [dict size $crossing_domains] [join $by_domain ", "] $served [dict size $synchronizers] \
+      $farthest]
 puts [format "SPARES furthest spare flop from its leaf buffer: %s, %.0f um from the driver of %s" \
       [lindex $longest 1] [lindex $longest 0] [lindex $longest 2]]
 

@@ -14,7 +14,7 @@ BYPASS = re.compile(r".*\.scan_bypass$")
 INVERTER = "sg13g2_inv_1"
 CLOCK_GATE = re.compile(r"sg13g2_slgcp_")
 MUX = re.compile(r"sg13g2_mux2_")
-SPARE_NAME = re.compile(r"g\d+_([a-z0-9]+?)(_\d+)?$")
+SPARE_NAME = re.compile(r"[gx]\d+_([a-z0-9]+?)(_\d+)?$")
 
 
 class CutError(Exception):
