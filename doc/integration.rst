@@ -10,23 +10,219 @@ the chip must provide around the block and what it needs to place, connect
 and time it.
 
 Every figure below names the run that gave it. The released layout is that
-of release 2.0, the 133 MHz speed grade. It is a new layout of the whole
-block from the RTL at a core period of 7.52 ns, in the footprint of release
-1.2. Its figures come from int-1, which is the flow on commit 09b077f with
-the project's own checks, ``make handoff`` and ``make handoff-arcs`` on the
-same layout, and a whole sign-off run of it. In that run every check passed
-but the comparison with the recorded figures, which then still held release
-1.2's. Run closing-4 rebuilt the same layout (an identical routed DEF) from a
-clean clone of release commit 93f38c2, signed it off (SIGNOFF PASS, 30
-checks passed) and passed every project check, and release-4 is the sign-off
-with the release option and ``make handoff`` on that build.
+of release 2.1, the production base of the 133 MHz speed grade: release
+2.0's RTL laid out again with spare cells, decap and a clock-net spacing
+rule, in the footprint of release 1.2. Its figures are in section Release
+2.1. The sections after it give release 2.0's figures where 2.1 did not
+measure them again; they come from int-1, which is the flow on commit
+09b077f with the project's own checks, ``make handoff`` and ``make
+handoff-arcs`` on the same layout, and a whole sign-off run of it. Run
+closing-4 rebuilt that layout from a clean clone of release commit 93f38c2,
+signed it off (SIGNOFF PASS, 30 checks passed) and passed every project
+check, and release-4 is the sign-off with the release option and ``make
+handoff`` on that build.
 
 Figures of releases 1.1 and 1.2 are kept only where a table compares them
 with release 2.0. Those of release 1.2 are from closing-3, which built it
 from a clean clone and ran the project's checks on it, and from handoff-5,
 its hand-off views. Release 1.1 put many pins at other places along their
 edges than release 1.0, so the pin table below was generated again then.
-Releases 1.2 and 2.0 move no pin.
+Releases 1.2, 2.0 and 2.1 move no pin.
+
+Release 2.1
+-----------
+
+Release 2.1 is the production base of the 133 MHz grade. Its RTL, function
+(ID 0x47440002), core period of 7.52 ns, ports, pin places and port budgets
+are those of release 2.0, and it is laid out again from that RTL with spare
+cells for later metal-only fixes, decoupling cells, and a double-spacing rule
+on the clock nets above the leaf level (plan, section ECO-ready base). Host
+software and the chip's constraints need no change. For the chip this means:
+
+- The GDS, netlist and SPEF are new and replace those of release 2.0.
+- Every timing model must be read again. The arcs moved as below.
+- The abstract keeps the footprint of releases 1.2 and 2.0: outline, die
+  area and every pin's name, direction, layer, shape and place are equal,
+  which ``make handoff`` checks against release 1.2's abstract. The pins'
+  antenna figures follow the wiring inside the block and are new, so the
+  chip's antenna check must use the new LEF.
+- The scan chains were stitched again with the spare flops in them, and test
+  patterns must be generated again (section Scan).
+- The spare inventory, ``abelia_gdc_spares.txt``, ships with the views.
+
+The figures of this section come from int-2, the flow on commit 77d337c with
+the project's checks, ``make handoff`` and ``make handoff-arcs`` on that
+layout, and from record-5, a whole sign-off run of the same layout.
+
+Spares and decap
+~~~~~~~~~~~~~~~~
+
+The block holds 139 spare groups on a grid of at most 150 um pitch over the
+spine between the macro columns and along the channel below each macro, and
+16 crossing spares, one beside the first stage of each synchronizer that has
+a reset tree. ``make check-spares`` measured them on int-2:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 10 12 52
+
+   * - Spares
+     - Cells
+     - Area (um2)
+     - Reach
+   * - logic and delay cells
+     - 1,668
+     - 16,141
+     - every register within 143 um of each kind
+   * - antenna diodes
+     - 139
+     - 757
+     - every register within 137 um
+   * - ties, 278 low and 139 high
+     - 417
+     - 3,026
+     - at most 8 spare inputs each
+   * - grid flops (core 110, pix 19, ring 10)
+     - 139
+     - 9,584
+     - every register within 454 um (core), 457 um (pix) and 293 um (ring)
+       of a flop of its domain
+   * - crossing flops (core 4, pix 4, ring 8) and their ties
+     - 32
+     - 1,219
+     - each within 35 um of its synchronizer's first stage
+   * - all spares
+     - 2,395
+     - 30,727
+     - counted as standard cells in the bounds
+
+Every spare flop is a sink of a clock leaf that also clocks ordinary
+registers of its branch, its RESET_B is a load of its domain's reset tree
+(a crossing flop's of the reset of its synchronizer), its D is on a low tie,
+and it sits in a scan chain of its domain. Every spare output other than a
+flop's Q on its chain is open. The spares draw 0.03 mW of the idle and about
+0.6 mW of the workload standard-cell power (check-idle-power, int-2).
+
+Decap takes 4,095 cells of sg13g2_decap_8 and sg13g2_decap_4 with 47,737 um2,
+5.5% of the standard-cell area, half of it beside the clock roots, root
+gates and clock buffers and the rest across the units by switching power.
+It is no standard cell of the bounds. The picture below marks the spare
+cells in red and the decap in blue (``make picture``).
+
+.. image:: layout_spares.png
+
+The inventory lists every spare with its kind, domain, instance name and
+place in um, and for a flop its clock leaf net and scan chain. ``make
+handoff`` writes it from the routed database with the spare check.
+
+Rules for a metal-only fix
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A fix on this base changes wires and vias from Metal1 to Metal5 only. It
+adds, removes, resizes and moves no cell, and it changes no base layer,
+TopVia1 or TopMetal1. It routes on the filled database and never removes
+or places fill or decap, since the decap cells are spacers like the fill.
+Its sign-off configuration freezes what the base fixes:
+
+.. code-block:: toml
+
+   [frozen]
+   start = "the routed DEF of release 2.1"
+   keep = ["base_layers", "clock_tree", "ports", "pins", "outline"]
+   layers = ["TopVia1", "TopMetal1"]
+   reason = "metal-only fix on the release 2.1 base"
+
+A fix takes a spare's inputs off its tie and onto the nets it needs. A
+spare flop keeps its clock and its chain, and its RESET_B may move from its
+reset tree to the group's high tie (a register with a synchronous clear) or
+to another reset net in reach. A new crossing bit takes the crossing flop
+beside the synchronizer of that crossing, on the receiver's own branch and
+reset, and its configuration names the new holding register in its crossing
+entries. A spare flop used as a synchronizer stage is taken out of its chain
+by metal, so that its Q drives only the next stage. A group's delay cell and
+buffer give 0.30 to 0.33 ns of hold delay at fast, and a larger hold miss
+takes the next group's too.
+
+Clock nets
+~~~~~~~~~~
+
+The 1,434 clock nets above the leaf level carry the double-spacing rule
+(0.36 um on Metal1, 0.42 um on Metal2 to Metal5), 181,470 of the 284,073 um
+of routed clock wire (63.9%, int-2). Each core read port's clock twin hangs
+at most 154 um of wire on a tree net, and a read port whose feed is further
+away takes a buffered branch from it. At func slow the six read ports lead
+their capture flops by 0.221 to 0.244 ns with 0.037 to 0.050 ns of clock
+slew, and the earliest capture flop by at least 0.161 ns.
+
+Timing models against release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make handoff-arcs`` compared the 3,873 arcs of the six timing models with
+release 2.0's (release-4). In int-2, 1,222 moved by more than 100 ps, and
+each was traced to its worst path in both releases. The table gives the
+worst figure of each clock and kind, release 2.0 before release 2.1, with
+the number of arcs of that kind that moved by more than 100 ps.
+
+=====  =======  =====  ====  ===================  ===================  ===================  ===================  =====
+Mode   Corner   Clock  Arcs  Setup                Hold                 Output, late         Output, early        Moved
+=====  =======  =====  ====  ===================  ===================  ===================  ===================  =====
+func   slow     core   511   0.749 / 0.792 (10)   1.675 / 1.689 (6)    4.216 / 4.461 (111)  2.383 / 2.708 (102)  229
+func   slow     pix    61    -0.173 / -0.154 (0)  1.284 / 1.207 (0)    3.269 / 3.258 (11)   2.408 / 2.365 (9)    20
+func   slow     ring   75    2.683 / 2.463 (8)    0.828 / 0.828 (7)    3.011 / 3.219 (3)    2.102 / 2.135 (2)    20
+func   fast     core   511   0.238 / 0.268 (1)    0.769 / 0.773 (0)    1.816 / 1.934 (77)   1.060 / 1.198 (50)   128
+func   fast     pix    61    -0.107 / -0.101 (0)  0.580 / 0.531 (0)    1.399 / 1.398 (0)    1.035 / 1.013 (0)    0
+func   fast     ring   75    1.052 / 0.975 (4)    0.401 / 0.399 (3)    1.276 / 1.357 (0)    0.921 / 0.929 (0)    7
+func   typical  core   511   0.418 / 0.459 (3)    1.116 / 1.121 (0)    2.716 / 2.873 (99)   1.553 / 1.755 (93)   195
+func   typical  pix    61    -0.120 / -0.106 (0)  0.832 / 0.773 (0)    2.090 / 2.085 (0)    1.534 / 1.505 (0)    0
+func   typical  ring   75    1.662 / 1.531 (8)    0.563 / 0.562 (5)    1.919 / 2.050 (1)    1.353 / 1.369 (0)    14
+shift  slow     scan   644   2.075 / 1.795 (20)   1.721 / 1.736 (12)   4.264 / 4.500 (126)  2.425 / 2.744 (115)  273
+shift  fast     scan   644   0.801 / 0.695 (7)    0.784 / 0.783 (4)    1.829 / 1.944 (71)   1.074 / 1.200 (37)   119
+shift  typical  scan   644   1.288 / 1.117 (9)    1.139 / 1.137 (5)    2.737 / 2.890 (103)  1.573 / 1.766 (100)  217
+=====  =======  =====  ====  ===================  ===================  ===================  ===================  =====
+
+The moved arcs by port group and kind, over all six modes and corners, with
+the move split into clock latency at the register and data path with the
+register's setup, hold or clock to output, on the worst path of each arc in
+both releases. Registers counts the registers at the other end of the worst
+paths in release 2.1, and Same how many arcs had their worst path of release
+2.0 at the same register. Figures in ns, a larger setup, hold or clock to
+output positive.
+
+================================================  ===============  ====  =================  =================  =================  =========  ====
+Ports                                             Kind             Arcs  Move               Clock latency      Data path          Registers  Same
+================================================  ===============  ====  =================  =================  =================  =========  ====
+axi_araddr, axi_arid, axi_arlen                   clock to output  62    -0.118 to +0.301   -0.096 to +0.086   -0.023 to +0.301   9          62
+axi_awaddr, axi_awlen, axi_awid                   clock to output  205   -0.128 to +0.695   -0.102 to +0.533   -0.026 to +0.541   23         205
+axi_wdata, axi_wstrb, axi_wlast, axi_wvalid       clock to output  716   +0.100 to +0.385   -0.022 to +0.062   +0.085 to +0.357   74         716
+axi_arvalid, axi_awvalid, axi_bready, axi_rready  clock to output  12    +0.189 to +0.525   -0.031 to -0.017   +0.211 to +0.541   1          12
+axi_rdata, axi_rid, axi_rlast, axi_rresp          hold             3     +0.102 to +0.106   +0.005 to +0.008   +0.095 to +0.099   3          3
+axi_rdata, axi_rid, axi_rlast, axi_rresp          setup            8     -0.117 to -0.102   -0.007 to +0.002   -0.110 to -0.097   5          8
+axi_arready, axi_awready, axi_wready              setup            4     -0.183 to -0.103   -0.019 to -0.003   -0.163 to -0.101   1          0
+axi_bid, axi_bresp, axi_bvalid                    hold             2     +0.132 to +0.138   +0.069 to +0.075   +0.063             1          2
+axi_bid, axi_bresp, axi_bvalid                    setup            4     -0.216 to -0.120   -0.068 to -0.033   -0.148 to -0.087   1          4
+lcd_*                                             clock to output  51    -0.149 to +0.257   -0.149 to +0.256   -0.002 to +0.004   15         51
+ring_in_data, ring_in_valid                       hold             33    -0.386 to +0.526   -0.013 to +0.083   -0.377 to +0.470   11         32
+ring_in_data, ring_in_valid                       setup            43    -0.644 to +0.475   -0.056 to +0.012   -0.593 to +0.467   11         43
+ring_out_data, ring_out_valid                     clock to output  14    -0.103 to +0.214   +0.008 to +0.082   -0.115 to +0.139   6          14
+core_rst_n, pix_rst_n, ring_rst_n                 setup            7     -0.281 to +0.121   -0.033 to +0.015   -0.265 to +0.155   3          1
+scan_in                                           hold             4     +0.121 to +0.146   -0.051 to +0.087   +0.060 to +0.171   2          0
+scan_in                                           setup            4     -0.185 to -0.146   -0.079 to +0.046   -0.224 to -0.073   2          0
+scan_out                                          clock to output  50    -0.750 to +0.379   -0.554 to +0.177   -0.918 to +0.762   6          2
+================================================  ===============  ====  =================  =================  =================  =========  ====
+
+The outputs moved at the same registers as in release 2.0, most of them by
+data path: the AXI write data, strobes and address outputs leave
+``u_fetch.u_port`` 0.1 to 0.5 ns later at slow, on the path from those
+registers through their output buffers to the pins, which the new placement
+made longer. The largest late clock to output of an AXI port is 3.345 ns
+(axi_awlen[6], func slow). The lcd outputs moved by clock latency alone, up
+to 0.257 ns. ring_in_data[5] lost 0.593 ns of setup in data path into the
+ring node. The chains were stitched again with the spare flops, so each scan
+port meets another flop, and scan_out[2] has the largest late clock to output
+of the core clock, 4.461 ns at func slow. Every port stays inside its budget
+in the sign-off of record-5. ``make handoff-arcs`` writes the full tables
+and every trace to build/handoff_work/arcs/.
+
 
 Release 2.0
 -----------

@@ -1422,3 +1422,48 @@ Synthesis is unchanged, the core reset tree stays within 2.5 ns at func
 slow, and utilization rises by about 1.6 points. The spares' inventory by
 kind, domain, instance and place is a generated table that ships with the
 hand-off.
+
+As built
+~~~~~~~~
+
+The spare grid is cut into equal strips of at most 150 um: 7 columns by 13
+rows over the spine and five points along the middle of each macro channel,
+141 points, of which 2 have no register within 150 um and are dropped. The
+139 groups put every register within 143 um of each logic kind. The band
+under the macro columns has no points of its own, since its few registers
+lie beside the lowest channels.
+
+A grid flop needs a clock leaf shared with ordinary registers of its branch,
+and in the west channels every register of the pix and core branches hangs
+behind a leaf gate. The spare stage therefore gives the flops of the 139
+groups to the domains so that every register has one of its own domain as
+near as it can (core 110, pix 19, ring 10). It places a flop beside its
+group where a sink of its branch lies within 20 um, and otherwise beside
+that sink, and after the tree is built a flop left alone on a leaf takes the
+nearest leaf of its branch that has registers and room (78 flops on the
+release layout). A register then has a spare flop of its domain within 454
+um (core), 457 um (pix) and 293 um (ring), not within 150 um, and the spare
+check bounds that distance at 650 um. On the clock gates' leaves the flops
+ran about 0.5 ns early and failed the sign-off's port skew, and beside the
+read capture flops they moved the read leads out of their band (run
+spares-1).
+
+The 16 synchronizers on a reset tree have a crossing spare each: core 4, pix
+4 and ring 8. The three clear synchronizers have no reset tree and get none.
+Decap came to 4,095 cells and 47,737 um2 (5.5%), and the kit's Metal1 rule
+held with decap placed before detailed routing (DRC clean in the sign-off).
+The routed clock nets above the leaf level carry 63.9% of the clock wire.
+
+The read-port twins needed more than the plan said. A far read port's branch
+buffer and long wire delay the twin's edge by more than a fixed figure per
+micron, so the tuner measures that rate on each twin while it hangs on a
+branch. The full global routes after the repairs moved the long branch nets
+and their leads by up to 0.05 ns, so the twins are tuned once more on the
+final routes, and hold at the SRAM inputs is repaired after that. On the
+release layout the six read ports lead by 0.221 to 0.244 ns, with their
+earliest capture flop at 0.161 ns or more and at most 0.050 ns of clock slew
+(clock check at func slow, run int-2).
+
+The spares and the branch and hold buffers brought the standard cells as
+placed to 43,180 against the bound of 43,450, and their area to 867,944 um2
+against 895,800 um2. A second delay cell in every group would not fit.
