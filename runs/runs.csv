@@ -29,3 +29,9 @@ ci-4,2026-12-26,b80a6ce,landing checks (make ci from a clean clone),,,,,,,
 closing-4,2026-12-26,93f38c2,GDS and whole sign-off of release 2.0 (make signoff from a clean clone),0.140,0.000,0.050,0,0,834096,54.7
 release-4,2026-12-26,93f38c2,release run and hand-off of release 2.0 (clean clone),0.140,0.000,0.050,0,0,834096,54.7
 spares-1,2026-12-26,866b956,GDS with spare cell groups (make gds),0.124,0.000,0.062,,0,867523,55
+bench-3,2026-12-26,a97913b,bench: tests for 2.0's survivors and the COMMIT trial at any period ratio (signoff --only lock..coverage),,,,,,,
+review-3,2026-12-26,1d43d5c,review of the plan's section ECO-ready base (six cases),,,,,,,
+arcs-2,2026-12-26,f020d05,release 2.0's timing-model arcs and paths as the reference of make handoff-arcs,,,,,,,
+base-1,2026-12-26,d2187b9,clock net rule with buffered far read ports and decap (make gds and partial sign-off),0.077,0.000,0.043,,0,,
+int-2,2026-12-26,77d337c,release 2.1 layout: make gds with every project check and make handoff and handoff-arcs,0.150,0.000,0.077,,0,867944,55.5
+record-5,2026-12-26,77d337c,sign-off --record on the int-2 layout (SIGNOFF PASS),0.167,0.000,0.051,0,0,867944,55.5
