@@ -379,3 +379,19 @@ that layout with the spare prefix changed to one that matches nothing counted th
 
    HOLD_BUFFERS 0 spare cells left out
    HOLD_BUFFERS 1898 hold buffers, 25153.0 um2 of 867765.8 um2 of standard cells, 2.90% (limit 8.0%)
+
+Crossing spares (``check-spares``), release 2.1
+-----------------------------------------------
+
+From release 2.1 the spare check also requires a crossing spare of its own, on the synchronizer's clock
+root and reset, within 100 um of the first stage of each of the 16 synchronizers on a reset tree, and a
+low tie on every spare flop's D. On the int-2 layout it passed (16 of 16, the farthest 35 um). A scratch
+copy of that database with ``spare_x03_flop``'s RESET_B moved onto the high tie of group 0 failed::
+
+   SPARES FAIL tie net spare_net_g000_tie_2 is not dont_touch
+   SPARES FAIL spare_g000_tie_2 drives 9 pins, over 8
+   SPARES FAIL spare_x03_flop/RESET_B is on no reset tree
+   SPARES FAIL synchronizer u_registers.u_status.u_acknowledge_sync has no crossing spare of its own on u_clock_reset.u_core_mux.u_cell and u_clock_reset.u_ring_reset_in_core.scan_bypass within 100 um
+
+Before the distance and the one-to-one pairing were added, the same copy passed the synchronizer count,
+because another crossing spare shares that clock root and reset.
