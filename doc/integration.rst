@@ -52,7 +52,11 @@ software and the chip's constraints need no change. For the chip this means:
 
 The figures of this section come from int-2, the flow on commit 77d337c with
 the project's checks, ``make handoff`` and ``make handoff-arcs`` on that
-layout, and from record-5, a whole sign-off run of the same layout.
+layout, and from record-5, a whole sign-off run of the same layout. Run
+closing-5 rebuilt the same layout (an identical routed DEF) from a clean
+clone of release commit 39b9b82, signed it off (SIGNOFF PASS, 30 checks
+passed) and passed every project check, and release-5 is the sign-off with
+the release option and ``make handoff`` on that build.
 
 Spares and decap
 ~~~~~~~~~~~~~~~~
@@ -100,8 +104,9 @@ Every spare flop is a sink of a clock leaf that also clocks ordinary
 registers of its branch, its RESET_B is a load of its domain's reset tree
 (a crossing flop's of the reset of its synchronizer), its D is on a low tie,
 and it sits in a scan chain of its domain. Every spare output other than a
-flop's Q on its chain is open. The spares draw 0.03 mW of the idle and about
-0.6 mW of the workload standard-cell power (check-idle-power, int-2).
+flop's Q on its chain is open. The spares draw 0.067 mW of the idle and
+0.689 mW of the workload standard-cell power at typical (check-idle-power,
+int-2).
 
 Decap takes 4,095 cells of sg13g2_decap_8 and sg13g2_decap_4 with 47,737 um2,
 5.5% of the standard-cell area, half of it beside the clock roots, root

@@ -35,3 +35,6 @@ arcs-2,2026-12-26,f020d05,release 2.0's timing-model arcs and paths as the refer
 base-1,2026-12-26,d2187b9,clock net rule with buffered far read ports and decap (make gds and partial sign-off),0.077,0.000,0.043,,0,,
 int-2,2026-12-26,77d337c,release 2.1 layout: make gds with every project check and make handoff and handoff-arcs,0.150,0.000,0.077,,0,867944,55.5
 record-5,2026-12-26,77d337c,sign-off --record on the int-2 layout (SIGNOFF PASS),0.167,0.000,0.051,0,0,867944,55.5
+ci-5,2026-12-26,39b9b82,landing checks (make ci from a clean clone),,,,,,,
+closing-5,2026-12-26,39b9b82,GDS and whole sign-off of release 2.1 (make signoff from a clean clone),0.167,0.000,0.051,0,0,867944,55.5
+release-5,2026-12-26,39b9b82,release run and hand-off of release 2.1 (clean clone),0.167,0.000,0.051,0,0,867944,55.5

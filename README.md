@@ -27,29 +27,31 @@ decap, and a double-spacing rule on the clock nets above the leaf level
 (plan, section ECO-ready base). The picture above is its layout, and
 `doc/layout_spares.png` marks the spares and the decap.
 
-Figures of 2.1 are from run int-2 (the flow on commit 77d337c with every
-project check, `make handoff` and `make handoff-arcs`) and record-5 (the
-whole sign-off of that layout with `--record`, SIGNOFF PASS), record
-`runs/base-1.rst`, unless the row names another run. Figures of 2.0 are
-from closing-4 (commit 93f38c2).
+Figures of 2.1 are from run closing-5: `make signoff` on a clean clone of
+commit 39b9b82, the release commit, which builds the layout, signs it off
+and runs every project check (record `runs/closing-5.rst`). Its routed
+layout is byte for byte that of int-2 (the flow on commit 77d337c, record
+`runs/base-1.rst`), which also gave the hand-off and arc figures, unless
+the row names another run. Figures of 2.0 are from closing-4 (commit
+93f38c2).
 
-| Target | Limit | 2.0 (closing-4) | 2.1 (int-2, record-5) |
+| Target | Limit | 2.0 (closing-4) | 2.1 (closing-5) |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS and every project check | SIGNOFF PASS, 30 checks passed; every check in `checks/` passed | SIGNOFF PASS, 29 checks passed (record-5); every check in `checks/` passed (int-2) |
+| Sign-off | SIGNOFF PASS and every project check | SIGNOFF PASS, 30 checks passed; every check in `checks/` passed | SIGNOFF PASS, 30 checks passed (the recorded figures of record-5 among them); every check in `checks/` passed |
 | Setup, func and shift, slow and fast, 5% OCV | met | func slow 0.140, func fast 2.650, shift slow 24.445, shift fast 27.217 ns | func slow 0.167, func fast 2.619, shift slow 24.733, shift fast 27.322 ns |
 | Hold, func and shift, slow and fast, 5% OCV | met | func slow 0.242, func fast 0.050, shift slow 0.236, shift fast 0.050 ns | func slow 0.225, func fast 0.051, shift slow 0.225, shift fast 0.051 ns |
 | Insertion delay per domain, SRAM clock pins included, slow | at most 3.0 ns | core 2.44, pix 2.06, ring 1.70, scan 2.51 ns | core 2.49, pix 2.07, ring 1.66, scan 2.58 ns |
 | Skew per domain, SRAM clock pins included, slow | at most 0.6 ns | core 0.39, pix 0.27, ring 0.10, scan 0.39 ns | core 0.38, pix 0.30, ring 0.07, scan 0.44 ns |
 | Lead of each core read port's clock over its own DOUT capture flops, func slow, routed | 0.2 to 0.3 ns | 0.227 to 0.270 ns; earliest flop 0.148 to 0.246 ns | 0.221 to 0.244 ns; earliest flop 0.161 to 0.237 ns (at least 0.11) |
 | Clock slew at the core read ports, func slow | at most 0.1 ns | 0.041 to 0.089 ns | 0.037 to 0.050 ns |
-| Worst SRAM read setup, func slow | met | +0.130 ns (flow parasitics, int-1) | +0.167 ns (`u_layer_buffer1`, sign-off, record-5) |
+| Worst SRAM read setup, func slow | met | +0.130 ns (flow parasitics, int-1) | +0.167 ns (`u_layer_buffer1`, sign-off) |
 | Clock nets above the leaf level with double spacing | every one (2.1) | none (36 root nets on the tree builder's own rule) | 1,434 nets, 181,470 of 284,073 um of clock wire (63.9%) |
 | Wire a read-port twin hangs on a tree net | at most 200 um (2.1) | up to 260 um (same measure) | at most 154 um; five read ports on a buffered branch |
 | Spare groups and cells | about 115 groups (plan) | none | 139 groups and 16 crossing spares, 2,395 cells, 30,727 um2 |
 | Distance from a register to the nearest spare of each logic kind | about 150 um (plan; check bound 160 um) | | at most 143 um |
 | Distance from a register to a spare flop of its domain | check bound 650 um | | core 454, pix 457, ring 293 um |
 | Spare flops per domain | at least 8 in pix and ring | | grid core 110, pix 19, ring 10; crossing core 4, pix 4, ring 8 |
-| Spares' share of standard-cell power, typical | reported | | idle 0.067 mW (3.5%), workload 0.689 mW (2.4%) |
+| Spares' share of standard-cell power, typical | reported | | idle 0.067 mW (3.5%), workload 0.689 mW (2.5%) |
 | Decap | at least 5% of the standard-cell area | none | 4,095 cells, 47,737 um2, 5.5% |
 | Hold buffers | at most 8% of cell area | 2.42% (1,643) | 2.37% (1,729; the check now counts every delay cell) |
 | Synthesized cells | at most 35,000 | 32,192 | 32,192 |
@@ -68,18 +70,22 @@ from closing-4 (commit 93f38c2).
 | Coverage | 90% lines and branches | 99.7% and 98.3% | 99.7% and 98.3% (bench-3) |
 | Mutants | 28 of 30, 15 of 20 | 28 of 30, 14 of 20 | 28 of 30, 15 of 20 (bench-3) |
 | Equivalence | proved | placed netlist unit by unit in CI; sign-off's equiv and rtl checks | the same, with 2,395 spares dropped by the cut only where connected as spares |
+| Landing checks | about 20 minutes | 263 s (ci-4) | 201 s (ci-5) |
 | Timing-model arcs moved by more than 100 ps | traced | 1,065 of 3,873 against 1.2 | 1,222 of 3,873 against 2.0, each traced (integration notes) |
 
 ## Status
 
-Release 2.1's layout passed the whole sign-off (record-5, SIGNOFF PASS, 29
-checks passed) and every project check (int-2). `signoff/pending` is empty.
-The release run on a clean clone of the release commit follows in record
-closing-5.
+Release 2.1 is **signed off**: run closing-5 gave SIGNOFF PASS at
+`abelia_gdc` (30 checks passed, among them the recorded figures) and every
+project check passed, on a clean clone of the release commit 39b9b82.
+`signoff/pending` is empty. On the same clone the sign-off with the release
+option, `make handoff` and `make handoff-arcs` are recorded in
+`runs/release-5.rst`. Commits after 39b9b82 change only documents and run
+records.
 
 | Release | Commit | Record | How to rebuild |
 |---|---|---|---|
-| 2.1 (133 MHz, ECO-ready base) | see closing-5 | base-1, closing-5 | `make signoff`, then `make handoff` |
+| 2.1 (133 MHz, ECO-ready base) | 39b9b82 | base-1, closing-5, release-5 | `make signoff`, then `make handoff` |
 | 2.0 (133 MHz) | 93f38c2 | closing-4, release-4 | `git checkout 93f38c2`, then `make signoff` and `make handoff` |
 | 1.2 (117.5 MHz) | 69accde | closing-3, release-3 | `git checkout 69accde`, then `make signoff` (builds 1.1's layout, then the ECO on it) and `make handoff-eco` |
 | 1.1 | dbeb6e1 | closing-2, release-2 | `git checkout dbeb6e1`, then `make signoff` |
@@ -87,7 +93,7 @@ closing-5.
 
 A clone holds no tags. To tag the releases locally, use
 `git tag v1.0 3f6a877`, `git tag v1.1 dbeb6e1`, `git tag v1.2 69accde` and
-`git tag v2.0 93f38c2`, and tag 2.1 at the commit that closing-5 names.
+`git tag v2.0 93f38c2` and `git tag v2.1 39b9b82`.
 The RTL is release 2.0's; its freeze was commit f5ae78b.
 
 What stays open or unchecked:
