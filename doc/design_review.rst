@@ -504,7 +504,7 @@ a statement wrong. Bench runs are named test=NAME.
        of the next group too. A second delay cell a group would need a
        fourth tie and take the cell count within about 30 cells of its
        bound, so we do not add it.
-     - the reviewer's fast Liberty figures (review-3); no trial fix was
+     - the fast Liberty figures of review-3; no trial fix was
        timed
    * - X4
      - A spare used as a synchronizer's first stage would keep driving its

@@ -21,7 +21,7 @@ Step   Change (class)                                  Commit    Flow setup /   
        aim 0.24 ns, hold repaired after it (clock)
 3      139 spare groups after global placement, spare  866b956   0.124 / 0.062    0.105 / 0.022                    43,069
        flops moved to leaves with registers (spares,
-       run spares-1, branch spares21)
+       run spares-1)
 4      3 and 2 together, the branch delay per micron   77d337c   0.150 / 0.077    0.167 / 0.051    0.221-0.244     43,180
        measured per twin, a tiehi in every group and
        16 crossing spares (spares, clock; int-2)
@@ -60,5 +60,5 @@ Its worst setup path is ``u_layer_buffer1``'s read (0.167 ns), and the worst hol
 shift fast.
 
 Not run: a trial metal-only fix on the base, and the crosstalk of the clock nets under the rule. Step 3's
-sign-off columns are from the spare branch's own partial run (structure, placement, slack, electrical,
+sign-off columns are from the partial run of record spares-1 (structure, placement, slack, electrical,
 clocks), and step 2 had no sign-off run.
