@@ -20,3 +20,6 @@ Every equivalence job was EQUIVALENT and the proof passed with 30 assertions. Th
 28 of 30 and 15 of 20, and coverage at 99.708% of lines and 98.298% of branches. The layout's spare check,
 read leads, trees and routing are not in the landing checks: they come after placement, which only
 ``make gds`` and ``make signoff`` build.
+
+A last rehearsal on a clean clone of 187d87c, after the release records and documents, passed in 212 s
+(function 210 s, assertion proof 11 s, flow 39 s, equivalence 21 s, early 47 s).
