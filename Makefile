@@ -366,3 +366,4 @@ assertion-proof:
 # PROJECT CHECKS
 include checks/checks.mk
 include tests/bench.mk
+include eco/eco.mk
