@@ -1467,3 +1467,221 @@ earliest capture flop at 0.161 ns or more and at most 0.050 ns of clock slew
 The spares and the branch and hold buffers brought the standard cells as
 placed to 43,180 against the bound of 43,450, and their area to 867,944 um2
 against 895,800 um2. A second delay cell in every group would not fit.
+
+Metal-only functional ECO
+-------------------------
+
+Release 2.2 mends a fault of release 2.1's RTL on 2.1's routed database,
+with wires and vias alone, from the spare cells that 2.1 carries. The chip
+keeps 2.1's base layers, TopVia1, TopMetal1, footprint, pins and scan
+chains, and takes new metal and via masks, a new GDS and new timing models.
+The ID becomes 0x47440003. Registers, commands, ports, pin places, port
+budgets and the core period stay as they are.
+
+The fault
+~~~~~~~~~
+
+The planner walks the RLE stream up to 64 bytes ahead of the decoder, in
+bursts of one to four beats that end at a 32-byte boundary, and the memory
+port holds two stream words: the word on offer to the decoder and its
+spare. The decoder takes one word for each run, so a word stays on offer
+for as many core cycles as its run has pixels. The stream shares landing
+FIFO 1 with layers 1 and 3. A stream beat that finds both holding
+registers full stays at the head of FIFO 1, and the beats of layers 1 and 3
+queue behind it. Once FIFO 1 is full, the beat register at the read port
+waits too and read data stops for all four layers.
+
+With runs of 4,096 pixels the word at the head of FIFO 1 waits for the run
+in the decoder to end, 4,096 core cycles, and then for the next. A panel
+line is 3,491 core cycles at 7.52 ns, so with four layers shown at the
+default line the fetch of layers 1 and 3 misses its line, the compositor
+shows black and the underflow flag is set. The bench sees it from runs of
+about 200 pixels (run bench-3). The interface note allows runs of 1 to
+4,096 pixels and promises no underflow line, so the RTL is wrong and the
+note stands.
+
+The fix
+~~~~~~~
+
+Since one lane takes 4,096 cycles for a run and a panel line lasts 3,491,
+no stream word may wait in a landing FIFO that a shown layer shares. The
+planner therefore reads the stream one beat (two words) at a time, and asks
+for the next beat only once the decoder has taken every word asked for.
+Both words of a beat then land in the two holding registers. The patch
+(eco/rtl.patch) changes three lines of the pixel planner and the ID
+constant::
+
+  stream_beats = 3'd1
+  stream_issue = ... & (stream_words == 5'd0)
+  BLOCK_ID     = 32'h4744_0003
+
+The RLE rate at short runs falls, since each beat costs a read round trip
+for two runs. Full bursts while layers 1 and 3 are off would keep the old
+rate there, but cost a compare of the layer enables and a second issue
+path, more than the spares near the planner give, so the fix does not do
+it. The bench measures the rate at runs of 1, 4, 16, 64 and 1,024 pixels
+on 2.1 and 2.2, and the interface note states it.
+
+Gate-level patch
+~~~~~~~~~~~~~~~~
+
+No tool derives a functional patch, so the patch was written by hand on
+2.1's netlist and checked against the resynthesized patched RTL. In the
+netlist the burst length is three nets of the source address bits 4:3
+(bit 0 is source[3] itself, bit 1 an a21oi, bit 2 a nor2), and they feed
+the source step, the slack and stream-word adders, the issue compare and
+the read length through the read-select mux. The patch forces the burst
+length to one beat where it is used, replaces the issue compare by a
+zero test of stream_words, clears the stream's read length, and adds the
+ID bit:
+
+* the nor2 and a21oi that form bits 2 and 1 of the burst length get a
+  tiehi input, so both bits are 0;
+* three inputs that read bit 0 of the burst length move to a net that the
+  same gate already reads (an AND with itself), so bit 0 is 1 there;
+* the issue condition's nand4 takes ``stream_words == 0`` from four spare
+  gates in place of the compare;
+* the two read-length bits of the stream select are cleared through a
+  mux2 (an OR with the stream select) and a nor2 with an inverter;
+* bit 0 of the read data takes an OR with the ID select through a mux2.
+
+The changed cone reaches the planner's source, slack, stream_words, select
+and read-valid registers and its clock gate's enable, the read tags of the
+datapath, and the memory port's read length, last block and crossing
+flags. It needs eight spare cells in three groups: 3 nor2, 1 nand2, 1 a21oi,
+2 mux2 and 1 inverter.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 56
+
+   * - Group
+     - Cells used
+     - Function
+   * - spare_g086
+     - nor2_0, nor2_1, nand2_0, aoi21
+     - ``stream_words == 0`` for the issue nand4
+   * - spare_g078
+     - mux2, nor2_0, inv_0
+     - read length bits 0 and 1 cleared for the stream select
+   * - spare_g025
+     - mux2
+     - ID bit 0
+
+The connections stand spare by spare in eco/connections.tsv, which the ECO
+stage reads. Each group's three ties drive eight inputs each. The used
+gates free 14 tie loads, and the two tiehi inputs of the patch take two of
+the five freed on spare_g086's tiehi, which then drives seven. No tie
+drives more than eight inputs.
+
+The groups lie 23 to 89 um (spare_g086) from the stream-word registers and
+the issue nand4, 77 to 93 um (spare_g078) from the read-length gates, and
+69 to 97 um (spare_g025) from the read-data gates. A placement estimate
+with the patch applied (wire RC from the flow's layer settings, the same
+estimate before and after) gives these worst slacks through the changed
+pins:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 16 16 16 16
+
+   * - Changed pin
+     - Setup before (func slow)
+     - Setup after
+     - Hold after (func fast)
+     - Hold after (shift fast)
+   * - issue nand4 (stream_words == 0)
+     - 3.509
+     - 4.389
+     - 0.421
+     - 0.422
+   * - read length bit 0 (mux2)
+     - 3.073
+     - 1.905
+     - 0.489
+     - 0.489
+   * - read length bit 1 (nor2, inverter)
+     - 2.040
+     - 1.575
+     - 0.523
+     - 0.523
+   * - source step bit 3
+     - 1.802
+     - 1.029
+     - 0.726
+     - 0.726
+   * - slack adder bit 1
+     - 2.623
+     - 0.695
+     - 0.535
+     - 0.535
+   * - stream-word adder bit 1
+     - 3.225
+     - 1.588
+     - 0.839
+     - 0.839
+   * - ID bit 0 (ring)
+     - 34.409
+     - 34.019
+     - 0.462
+     - 0.462
+
+The slack adder's 0.695 ns is the path that already ran through the other
+input of the same nand2, not a new one. Every changed path keeps well over
+the 0.1 ns of setup and 0.03 ns of hold that the ECO level asks, so no
+spare delay cell is planned. The issue condition also feeds the planner's
+clock gate enable, which is timed against the gate's earlier clock like
+every enable.
+
+Logic that the patch leaves dead (the compare's gates, the burst-length
+XOR) stays where it is, with its inputs on their nets.
+
+Spare flops' resets
+~~~~~~~~~~~~~~~~~~~
+
+Release 2.1 moved 78 spare flops after the clock tree to a leaf with
+registers of their branch. Most stayed in place with a long clock wire to
+that leaf. The few moved beside a far register kept their reset wire to
+their group, and they carry the core reset tree's latest arrival (1.84 ns)
+and worst slew (0.86 ns). The ECO moves only those onto a reset net of their
+own domain near their new place: a leaf net with a free load, or, where
+every net in reach holds eight loads, through the group's spare buffer,
+which takes over one register of a full net together with the flop. The
+rows stand in the section "SPARE FLOP RESETS" of eco/connections.tsv, and
+the nets are listed below. Target: the core reset tree's latest arrival at
+most 1.6 ns and its worst slew at a reset pin at most 0.5 ns in every
+domain, with no spare flop the worst, and recovery at slow and removal at
+fast met.
+
+Routing
+~~~~~~~
+
+The [frozen] clock_tree item holds the tree's cells, places and sinks but
+not its wires, and the router moves neighbours and clock trunks when it
+reroutes. A read-port lead that moved from 0.22 to 0.17 ns could not be
+mended by metal alone, and the worst setup path (the read of
+u_layer_buffer1) moves with its lead. The ECO stage therefore routes only
+the changed nets and holds every other net's wires as they are, the clock
+nets first. It reads 2.1's routed database after checking its routed DEF
+against a committed digest, applies the table, routes the changed nets in
+a separate session in which every other net is fixed wiring, and splices
+their wires into the database. Fill and decap stay in place. The changed
+nets are routed on Metal1 to Metal4, so that Via4 and Metal5 can stay as
+2.1 has them, and a changed net that breaks an antenna rule takes a spare
+diode of a nearby group or a layer jump.
+
+The ECO level checks every clock net's wires against 2.1's and measures the
+six read-port leads, their slew and the earliest capture flop again, and a
+layer-by-layer comparison of the two GDS lists the masks that change.
+
+Levels and sign-off
+~~~~~~~~~~~~~~~~~~~
+
+The base level abelia_gdc stays release 2.1, built from the locked RTL,
+and still passes sign-off. The ECO level abelia_gdc-eco2 signs off the
+patched copy (make eco-sources) against the ECO's layout, with a [frozen]
+table whose start is the base build's routed database and which keeps
+base_layers, clock_tree, ports, pins, pin_order and outline, with TopVia1
+and TopMetal1 among its layers. Its goals allow no cell added, removed,
+moved or resized and at most 500 nets rerouted. make signoff builds and
+signs off both levels.
