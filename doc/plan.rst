@@ -1570,8 +1570,8 @@ flags. It needs eight spare cells in three groups: 3 nor2, 1 nand2, 1 a21oi,
 
 The connections stand spare by spare in eco/connections.tsv, which the ECO
 stage reads. Each group's three ties drive eight inputs each. The used
-gates free 14 tie loads, and the two tiehi inputs of the patch take two of
-the five freed on spare_g086's tiehi, which then drives seven. No tie
+gates free 18 tie loads, and the two tiehi inputs of the patch take two of
+the three freed on spare_g086's tiehi, which then drives seven. No tie
 drives more than eight inputs.
 
 The groups lie 23 to 89 um (spare_g086) from the stream-word registers and
