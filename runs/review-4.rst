@@ -17,9 +17,8 @@ What was run:
   against 2.1's synthesized netlist gave no mismatch (the evaluator's own check), the placed netlist
   without the table against the patched synthesis gave mismatches at 45 to 47 registers a seed
   (stream_words, slack, source, the read tags, the memory port's read length and
-  ``u_node.read_low[0]``), and the
-  placed netlist with every row of ``eco/connections.tsv`` applied gave none in 786,432 vectors
-  (three seeds). Every 'before' entry of the table matched the netlist when the rows were applied.
+  ``u_node.read_low[0]``), and the placed netlist with every row of ``eco/connections.tsv`` applied
+  gave none in 786,432 vectors (three seeds). Every 'before' entry of the table matched the netlist when the rows were applied.
   This is a simulation, not a proof.
 - The bench on the patched copy (``build/eco/src``), built as tests/bench.mk builds it, at 7.52 ns.
 - Scratch copies of the bench with the errors run's RLE runs set to 4,096 pixels and a monitor that
@@ -36,8 +35,8 @@ Results by case
 =====  ==========================================================  ===========================  =======
 Case   Figure                                                      Result                       Fault
 =====  ==========================================================  ===========================  =======
-a      cycles an RLE stream word waits at the head of FIFO 1,      0 (2.1: two black lines,     none
-       runs of 4,096 pixels, four layers with YUV on layer 0       underflow flag set)
+a      cycles an RLE stream word waits at the head of FIFO 1,      0 (2.1: a black line and     none
+       runs of 4,096 pixels, four layers with YUV on layer 0       the underflow flag)
 b      workload rates per lane on the patched RTL                  fill 1.000, copy 1.452,      none
                                                                    blend 1.444
 c      spare flops used by the functional patch                    none, chains unchanged       V2
@@ -56,8 +55,8 @@ Case a. With 2.1's RTL the errors run at 4,096-pixel runs failed as the plan say
   0x1, expected 0x0
 
 With the patched RTL it passed and the monitor read ``FIFO1 drawing word waiting at head: 0 cycles``.
-Over all twelve runs no RLE stream word waited at the head of FIFO 1. The draw runs still show copy
-source words waiting up to 6 cycles, as in 2.1. In the RTL a beat is asked for only when stream_words
+Over all twelve runs no RLE stream word waited at the head of FIFO 1. In the draw runs other drawing
+words (not stream words) waited up to 6 cycles at a time, which the RTL patch does not touch. In the RTL a beat is asked for only when stream_words
 is 0, which happens only once the decoder has taken both words (stream_loaded is the take), so both
 holding registers are empty when the beat lands.
 
