@@ -39,12 +39,12 @@ a      cycles an RLE stream word waits at the head of FIFO 1,      0 (2.1: a bla
        runs of 4,096 pixels, four layers with YUV on layer 0       the underflow flag)
 b      workload rates per lane on the patched RTL                  fill 1.000, copy 1.452,      none
                                                                    blend 1.444
-c      spare flops used by the functional patch                    none, chains unchanged       V2
+c      spare flops used by the functional patch                    none, chains unchanged       W2
 d      stream_words, slack, holding registers after a core reset   all cleared by the reset     none
 e      routed hold through the changed pins before the patch,      0.314 ns and up              none
        func and shift fast
-f      changed nets that use Metal5 or Via4 today                  2 of 24                      V3, V4
-g      ID read on the patched copy, ring and resets runs           fails, model still 0x...02   V1
+f      changed nets that use Metal5 or Via4 today                  2 of 24                      W3, W4
+g      ID read on the patched copy, ring and resets runs           fails, model still 0x...02   W1
 =====  ==========================================================  ===========================  =======
 
 Case a. With 2.1's RTL the errors run at 4,096-pixel runs failed as the plan says::
@@ -77,7 +77,7 @@ all, and spare_g086's tiehi drives 7 after the two new loads, as the plan says.
 Faults
 ------
 
-V1, the reference model keeps the old ID (case g, serious)
+W1, the reference model keeps the old ID (case g, serious)
    The RTL patch sets BLOCK_ID to 0x47440003, but ``model/abelia_model.sv`` keeps MODEL_ID
    0x47440002 and no patch in eco/ changes it (eco.mk takes eco/rtl.patch and an absent
    eco/tb.patch). The bench on the patched copy fails two runs::
@@ -90,7 +90,7 @@ V1, the reference model keeps the old ID (case g, serious)
    runs passed. Fix: an ECO patch for the model (in eco/tb.patch, which eco.mk already takes), and
    the new ID in the interface note's register table.
 
-V2, the spare flop reset rows do not exist (case c, serious)
+W2, the spare flop reset rows do not exist (case c, serious)
    The plan says the rows stand in the section "SPARE FLOP RESETS" of eco/connections.tsv and lists
    the nets below. The table has no such section and the plan lists no nets, so the ECO stage moves
    nothing and the target (latest arrival at most 1.6 ns, slew at most 0.5 ns) fails. On the base,
@@ -103,7 +103,7 @@ V2, the spare flop reset rows do not exist (case c, serious)
    once the spares leave their net. The functional patch uses no spare flop, and a RESET_B move
    changes no scan connection.
 
-V3, Metal5 and Via4 do not stay (case f, minor)
+W3, Metal5 and Via4 do not stay (case f, minor)
    The plan routes the changed nets on Metal1 to Metal4 so that Via4 and Metal5 stay as in 2.1. Two
    of the 24 existing nets that the table changes already use them: ``u_pixel.u_planner._0535_`` (2
    Metal5 segments, 3 Via4) and ``u_pixel.u_planner._0938_`` (1 Metal5 segment, 2 Via4). Rerouting them
@@ -111,7 +111,7 @@ V3, Metal5 and Via4 do not stay (case f, minor)
    route only the new legs, trimming the leg to the pin that leaves, or count Metal5 and Via4 among
    the changed masks.
 
-V4, the clock nets' double spacing in the scratch routing session (case f, minor)
+W4, the clock nets' double spacing in the scratch routing session (case f, minor)
    The held nets go in as fixed wiring, and the plan does not say that the router still applies the
    clock rule's double spacing to them. The changed nets pass beside the root net ``core_clk``
    (bounding box 962 to 1021 um by 1071 to 1875 um, across the planner). In all, 53 nets with the
