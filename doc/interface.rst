@@ -317,8 +317,9 @@ hold what the host wrote and take effect only through a commit.
    * - 0x00
      - ID
      - RO
-     - 0x47440002
-     - block identifier (0x47440001 up to release 1.1)
+     - 0x47440003
+     - block identifier (0x47440001 up to release 1.1, 0x47440002 in
+       releases 1.2 to 2.1)
    * - 0x01
      - CONTROL
      - RW
@@ -554,7 +555,8 @@ stream of 32-bit words at the source address (a multiple of 8). Each word
 holds an RGB565 color in bits 15:0 and a run length minus one in bits
 27:16, so a run covers 1 to 4,096 pixels and may continue on the next row.
 Decoding ends when the box is full. The rest of the last run is dropped,
-and the unit may read the stream up to 64 bytes ahead.
+and the unit may read the stream up to 8 bytes ahead (64 bytes up to
+release 2.1).
 
 COPY writes source pixel (sx + i, sy + j) of the RGB565 surface at source
 base and stride to target pixel (dx + i, dy + j). BLEND reads the source
