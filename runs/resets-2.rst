@@ -1,12 +1,16 @@
 resets-2: spare flop resets for the release 2.2 ECO
 ===================================================
 
-Release 2.1 moved eight spare flops of the clock tree stage beside a register more than five pitches
-away, and the spares stage had already placed four more beside a far register of their branch. All
-twelve kept their reset pin on the leaf net of their own group, so the core reset tree had its latest
+The clock tree stage of release 2.1 moved 78 spare flops to a leaf with registers, and 12 of them
+beside a register more than five pitches away (run spares-1 saw 8 of 75 on its earlier build)::
+
+   CTS 78 spare flops moved to a leaf with registers, up to 1169 um away, 12 of them beside it, 76 clock buffers removed
+
+These twelve kept their reset pin on the leaf net of their own group, so the core reset tree had its latest
 arrival (1.844 ns) and its worst slew (0.860 ns) at spare flops. The ECO moves each of these pins to a
-new net near the flop. Every figure below was read on release 2.1's routed base
-(``/var/cache/abelia/build/flow``, the release's routed DEF) in this branch's build folder.
+new net near the flop. Every figure below was read on a build of release 2.1 whose
+routed ``fill.def`` equals the release's (sha256 495ce1dcf251...), with all scratch output under
+``build/``.
 
 Which flops
 -----------
