@@ -104,8 +104,15 @@ ring       0.933 ns at spare_g006_flop,           unchanged
    RESET PASS func: recovery and removal met at every clear pin, core reset within 2.5 ns
    RESET PASS shift: recovery and removal met at every clear pin
 
-At the 22 moved clear pins, recovery at func slow has 4.90 ns or more and removal at func fast 0.48 ns
-or more (spare_g095_flop), against 0.445 ns for the core tree as a whole before and after.
+``flow/eco2_reset_loads.tcl`` reads the same netlist and SPEF and reports each moved clear pin and
+the latest pins of every tree. At the 22 moved clear pins, recovery at func slow has 4.901 ns or more
+(``u_fetch.u_port.u_tracker.insert_slot[0]``) and removal at func fast 0.482 ns or more
+(``spare_g095_flop``), against 0.445 ns for the core tree as a whole before and after::
+
+   LOADS core_reset latest 1.590 ns at spare_g124_flop/RESET_B, latest spare 1.590 ns at spare_g124_flop/RESET_B,
+     latest other 1.589 ns at u_fetch.u_port.g_fifo[0].u_fifo.write_slot[0]$_DFF_PN0_/RESET_B
+   LOADS pix_reset latest 1.251 ns at spare_g094_flop/RESET_B, latest spare 1.251 ns at spare_g094_flop/RESET_B,
+     latest other 1.247 ns at u_registers.u_timing.timing_settings[1]$_DFFE_PN0P_/RESET_B
 
 The latest arrival is within 1.6 ns and the worst slew within 0.5 ns in every tree. A spare flop is
 still the latest pin of each tree, though. The latest other register arrives at 1.452 ns in core
@@ -155,5 +162,18 @@ Open
 - The latest pin of every tree is a spare flop, as explained above.
 - The after figures use placement estimates on the changed nets. The ECO's routed layout, its
   ``make check-reset-tree`` and the fanout and slew limits at sign-off were not run here.
-- The choice of leaves, the arrival ranking, the moved pins' slacks and the L2 and L3 figures came
-  from scratch sessions on the same inputs, not from committed scripts.
+- The choice of leaves came from scratch ranking runs on the same inputs: three trial tables were
+  timed as above and each flop kept the candidate with the earliest arrival. The arrival of the
+  latest register off the new nets (1.452 and 1.151 ns) and the L2 and L3 figures also came from
+  scratch sessions, not from committed scripts.
+
+Bad inputs
+----------
+
+The apply script stops when a row's net is not the pin's present net. With ``spare_g021_flop``'s
+``before`` changed to ``reset_net_core_reset_0_284`` it exited 1 with::
+
+   APPLY spare_g021_flop/RESET_B is on reset_net_core_reset_0_283, the table says reset_net_core_reset_0_284
+
+The load report exited 1 on a table without the reset section (``LOADS FAIL no reset rows``), and the
+splice script stops when a changed net other than a tie net has no estimate.
