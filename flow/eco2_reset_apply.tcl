@@ -19,7 +19,7 @@ foreach line [split [read $file] \n] {
   lappend rows [regexp -all -inline {\S+} $line]
 }
 close $file
-if {![llength $rows]} {
+if {![llength $rows] && ![info exists ::env(APPLY_NONE)]} {
   error "APPLY no reset rows in $::env(APPLY_TABLE)"
 }
 
@@ -61,7 +61,18 @@ foreach row $rows {
 set out $::env(APPLY_OUT)
 file mkdir $out
 write_verilog $out/fill.v
-estimate_parasitics -placement -spef_file $out/estimate.spef
+# Placement estimates by default. With APPLY_ESTIMATE=global the design is routed again globally, as
+# the flow's global route stage does, and the estimates follow those routes.
+if {[info exists ::env(APPLY_ESTIMATE)] && $::env(APPLY_ESTIMATE) eq "global"} {
+  set_routing_layers -signal $signal_layers -clock $signal_layers
+  foreach {layer adjustment} $layer_adjustment {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  global_route -congestion_iterations 50
+  estimate_parasitics -global_routing -spef_file $out/estimate.spef
+} else {
+  estimate_parasitics -placement -spef_file $out/estimate.spef
+}
 set file [open $out/changed_nets.txt w]
 puts $file [join [lsort -unique $changed] \n]
 close $file

@@ -34,8 +34,8 @@ input on the group's third tie). The buffer takes one register's place on a full
 own tree, and its output, a new net ``eco_reset_gNNN``, drives that register and the flop. The leaf
 keeps eight loads and the flop's old net loses one. Leaves were chosen by their arrival in a first
 estimate and by the wire to buffer, register and flop. Synchronizers and set flops were left out.
-The rows are the section ``# SPARE FLOP RESETS`` of the ECO's connection table (46 rows, ten buffers,
-ten registers, twelve flops).
+The rows are the section ``# SPARE FLOP RESETS`` of the ECO's connection table (45 rows, eleven buffers,
+eleven registers, twelve flops).
 
 =================  =====  =================  =======  =======  =========  ==============  =========  ========
 Flop               Tree   Old net (reset_    Routed   Span     Old net    New net         Group      Flop to
@@ -79,8 +79,8 @@ Timing estimate
 ``flow/eco2_reset_apply.tcl`` applies the table's reset rows to ``fill.odb`` in a scratch session
 (the hold on spare cells and tree nets is lifted there only), writes the netlist and estimates every
 net from the placement. ``flow/eco2_reset_splice.py`` then takes the base's ``fill_slow.spef`` and
-``fill_fast.spef`` and replaces the 19 changed tree nets with the 29 estimated ones (capacitance
-scaled by 1.12 and 0.88 as the flow's corners are). The ten tie nets keep their routed wires, which
+``fill_fast.spef`` and replaces the 18 changed tree nets with the 29 estimated ones (18 old, 11 new) (capacitance
+scaled by 1.12 and 0.88 as the flow's corners are). The eleven tie nets keep their routed wires, which
 the timer reports as a pin no longer on the net (Warning 1651); they are constant. The project's own
 measurement, ``flow/reset_report.tcl`` as ``make check-reset-tree`` runs it, was run unchanged on
 that netlist and SPEF, in both modes.
@@ -126,8 +126,14 @@ behind its neighbours.
 To size the estimate, the same splice was run on the base with only the 18 old nets estimated. It gave
 1.697 ns and 0.674 ns in core where the routed wires give 1.844 and 0.860 ns, and 1.371 ns where they
 give 1.328 ns in pix. The placement estimate thus reads these long, detoured nets up to 0.15 ns early.
-The new nets are short, but the core figure has only 10 ps in hand, so it must be read again on the
-ECO's routed wires.
+The new nets were also estimated from a global route of the patched design
+(``APPLY_ESTIMATE=global``). Their capacitance came within 16% of the placement estimate (0.011 to
+0.056 pF), and with these nets from the global route and the trimmed old nets from placement the
+trees read 1.592 ns in core (``spare_g124_flop``) and 1.231 ns in pix, slews unchanged. The global
+router kept the old nets' routed wires, which still reach the flops that left them, so that run
+alone is no estimate of the old nets (1.734 ns and 0.819 ns at ``u_compositor.layer_word[3][18]``
+on ``reset_net_core_reset_0_283``). The core figure has about 10 ps in hand either way, so it must
+be read again on the ECO's routed wires.
 
 Clock wires of the flops that stayed (L2)
 -----------------------------------------
@@ -176,4 +182,6 @@ The apply script stops when a row's net is not the pin's present net. With ``spa
    APPLY spare_g021_flop/RESET_B is on reset_net_core_reset_0_283, the table says reset_net_core_reset_0_284
 
 The load report exited 1 on a table without the reset section (``LOADS FAIL no reset rows``), and the
-splice script stops when a changed net other than a tie net has no estimate.
+splice script exited 1 with a net name that the estimate lacks added to its list::
+
+   SPLICE nets missing from the estimate: reset_net_core_reset_9_999
