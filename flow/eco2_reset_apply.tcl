@@ -19,7 +19,7 @@ foreach line [split [read $file] \n] {
   lappend rows [regexp -all -inline {\S+} $line]
 }
 close $file
-if {![llength $rows] && ![info exists ::env(APPLY_NONE)]} {
+if {![llength $rows]} {
   error "APPLY no reset rows in $::env(APPLY_TABLE)"
 }
 

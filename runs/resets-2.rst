@@ -79,7 +79,7 @@ Timing estimate
 ``flow/eco2_reset_apply.tcl`` applies the table's reset rows to ``fill.odb`` in a scratch session
 (the hold on spare cells and tree nets is lifted there only), writes the netlist and estimates every
 net from the placement. ``flow/eco2_reset_splice.py`` then takes the base's ``fill_slow.spef`` and
-``fill_fast.spef`` and replaces the 18 changed tree nets with the 29 estimated ones (18 old, 11 new) (capacitance
+``fill_fast.spef`` and replaces the 18 changed tree nets with estimates of them and of the 11 new nets (capacitance
 scaled by 1.12 and 0.88 as the flow's corners are). The eleven tie nets keep their routed wires, which
 the timer reports as a pin no longer on the net (Warning 1651); they are constant. The project's own
 measurement, ``flow/reset_report.tcl`` as ``make check-reset-tree`` runs it, was run unchanged on
