@@ -28,50 +28,89 @@ they are.
 Rewiring
 --------
 
-Every leaf net of the core and pix trees near the twelve flops already holds eight loads, the kit's
-fanout limit. So each flop is served by the unused buffer of a nearby group (``spare_gNNN_buf``,
-input on the group's third tie). The buffer takes one register's place on a full leaf of the flop's
-own tree, and its output, a new net ``eco_reset_gNNN``, drives that register and the flop. The leaf
-keeps eight loads and the flop's old net loses one. Leaves were chosen by their arrival in a first
-estimate and by the wire to buffer, register and flop. Synchronizers and set flops were left out.
-The rows are the section ``# SPARE FLOP RESETS`` of the ECO's connection table (45 rows, eleven buffers,
-eleven registers, twelve flops).
+The first table hung each far flop with one register on a spare buffer below a full leaf. That met
+the arrival and slew figures, but the new nets came one stage after the leaves, so a moved spare flop
+was the latest pin of core (1.590 ns) and pix (1.251 ns). The table now keeps every moved flop at
+the depth of a leaf. No cell is added, and every net the rows touch holds eight loads or fewer.
 
-=================  =====  =================  =======  =======  =========  ==============  =========  ========
-Flop               Tree   Old net (reset_    Routed   Span     Old net    New net         Group      Flop to
-                          net_...)           wire um  um       loads      (leaf of buf)   dist. um   buf um
-=================  =====  =================  =======  =======  =========  ==============  =========  ========
-spare_g021_flop    core   core_reset_0_283   1,778    843      8 to 6     eco_reset_g074  751        16
-                                                                          (core_0_333)
-spare_g022_flop    core   core_reset_0_283   1,778    843      8 to 6     eco_reset_g074  957        56
-spare_g046_flop    core   core_reset_0_287   968      944      7 to 6     eco_reset_g051  906        68
-                                                                          (core_0_232)
-spare_g093_flop    core   core_reset_0_98    2,041    1,636    8 to 7     eco_reset_g048  1,165      157
-                                                                          (core_0_33)
-spare_g123_flop    core   core_reset_0_381   1,124    1,054    8 to 7     eco_reset_g112  795        87
-                                                                          (core_0_356)
-spare_g124_flop    core   core_reset_0_383   1,200    1,189    7 to 6     eco_reset_g129  973        159
-                                                                          (core_0_359)
-spare_g135_flop    core   core_reset_0_191   1,143    1,047    7 to 6     eco_reset_g062  892        312
-                                                                          (core_0_77)
-spare_g137_flop    core   core_reset_0_371   975      841      8 to 6     eco_reset_g082  817        115
-                                                                          (core_0_361)
-spare_g138_flop    core   core_reset_0_371   975      841      8 to 6     eco_reset_g065  980        151
-                                                                          (core_0_319)
-spare_g092_flop    pix    pix_reset_0_25     2,599    1,245    8 to 7     eco_reset_g015  1,064      167
-                                                                          (pix_0_15)
-spare_g094_flop    pix    pix_reset_0_27     1,347    1,309    7 to 5     eco_reset_g017  884        368
-                                                                          (pix_0_15)
-spare_g095_flop    pix    pix_reset_0_27     1,347    1,309    7 to 5     eco_reset_g023  1,016      41
-                                                                          (pix_0_15)
-=================  =====  =================  =======  =======  =========  ==============  =========  ========
+Three ways were used, in this order of preference:
 
-The new nets hold three loads (g074) or two. The registers taken over are
-``u_fetch.g_layer[1].u_layer.write_address[6]``, ``u_fetch.g_layer[3].u_layer.bursts[4]``,
-``u_wake.landed_delay[1]``, ``u_fetch.u_port.g_fifo[1].u_fifo.read_word[1]``,
-``u_fetch.u_port.g_fifo[0].u_fifo.write_slot[0]``, ``u_fetch.u_port.u_tracker.insert_slot[0]``,
-``u_pixel.u_planner.line_minor_start[10]``, ``u_compositor.g_layer[0].u_layer.pixel[8]``,
-``u_display.u_panel.read_address[5]`` and ``u_registers.u_timing.timing_settings[1]`` and ``[5]``.
+- Pix has room one level above the leaves (``reset_net_pix_reset_1_1`` and ``_1_3`` hold seven
+  leaf buffers, ``_1_4`` six). A spare buffer beside the flop is fed from that net and drives the
+  flop alone, so it acts as one more leaf buffer. In core only ``reset_net_core_reset_1_48`` had room.
+  A trial that fed ``spare_g074_buf`` from it for g021 and g022 stretched that net by about 400 um and
+  delayed its whole subtree by about 0.12 ns (``spare_g122_flop`` from 1.440 to 1.561 ns, level with
+  the registers of its leaf). That net was therefore left alone.
+- The flops' old leaves lose their far loads, so ``reset_net_core_reset_0_371`` (g137 and g138 leave)
+  has room for g123 and g124, whose pins lie 50 um from its pins. ``reset_net_core_reset_0_95`` had a
+  free load in the base and takes g135 (177 um).
+- For the other six core flops a spare buffer takes two registers (three for g021 and g022) of a full
+  leaf beside the flop, and the flop takes a freed load of that leaf. These registers are reset one
+  buffer stage later than before, and within 1.6 ns.
+
+Leaves were picked by their arrival and the wire to the flop, and buffers by the wire to the
+registers, in scratch timing runs of several trial tables. Synchronizers and set flops were left
+out. The rows are the section ``# SPARE FLOP RESETS`` of the ECO's connection table (39 rows, eight
+buffers, eleven registers, twelve flops).
+
+Tree nets are named without their ``reset_net_`` prefix.
+
+=================  =====  =================  =======  ======================  =========  =====================
+Flop               Tree   Old net            Span     New net                 Flop to    Spare buffer,
+                                             um                               its pins   input net
+=================  =====  =================  =======  ======================  =========  =====================
+spare_g092_flop    pix    pix_reset_0_25     1,245    eco_reset_g014 (alone)  83 um      g014, pix_reset_1_1
+spare_g094_flop    pix    pix_reset_0_27     1,309    eco_reset_g041 (alone)  92 um      g041, pix_reset_1_4
+spare_g095_flop    pix    pix_reset_0_27     1,309    eco_reset_g023 (alone)  41 um      g023, pix_reset_1_3
+spare_g123_flop    core   core_reset_0_381   1,054    core_reset_0_371        50 um      none
+spare_g124_flop    core   core_reset_0_383   1,189    core_reset_0_371        50 um      none
+spare_g135_flop    core   core_reset_0_191   1,047    core_reset_0_95         177 um     none
+spare_g021_flop    core   core_reset_0_283   843      core_reset_0_333        16 um      g074, core_reset_0_333
+spare_g022_flop    core   core_reset_0_283   843      core_reset_0_333        34 um      g074, core_reset_0_333
+spare_g137_flop    core   core_reset_0_371   841      core_reset_0_340        69 um      g081, core_reset_0_340
+spare_g138_flop    core   core_reset_0_371   841      core_reset_0_360        75 um      g082, core_reset_0_360
+spare_g046_flop    core   core_reset_0_287   944      core_reset_0_232        46 um      g051, core_reset_0_232
+spare_g093_flop    core   core_reset_0_98    1,636    core_reset_0_33         72 um      g048, core_reset_0_33
+=================  =====  =================  =======  ======================  =========  =====================
+
+Loads of each net the rows change (inputs, before and after):
+
+==========================  ======  ======  ===================================================
+Net                         Before  After   Change
+==========================  ======  ======  ===================================================
+reset_net_pix_reset_1_1     7       8       spare_g014_buf added
+reset_net_pix_reset_1_3     7       8       spare_g023_buf added
+reset_net_pix_reset_1_4     6       7       spare_g041_buf added
+reset_net_pix_reset_0_25    8       7       g092 leaves
+reset_net_pix_reset_0_27    7       5       g094 and g095 leave
+reset_net_core_reset_0_371  8       8       g137 and g138 leave, g123 and g124 join
+reset_net_core_reset_0_381  8       7       g123 leaves
+reset_net_core_reset_0_383  7       6       g124 leaves
+reset_net_core_reset_0_95   7       8       g135 joins
+reset_net_core_reset_0_191  7       6       g135 leaves
+reset_net_core_reset_0_283  8       6       g021 and g022 leave
+reset_net_core_reset_0_287  7       6       g046 leaves
+reset_net_core_reset_0_98   8       7       g093 leaves
+reset_net_core_reset_0_333  8       8       write_address[5], [6], [7] to g074, buffer and two
+                                            flops join
+reset_net_core_reset_0_340  8       8       state[0], [1] to g081, buffer and g137 join
+reset_net_core_reset_0_360  8       8       line_minor_start[5], read_next[6] to g082, buffer
+                                            and g138 join
+reset_net_core_reset_0_232  8       8       bursts[4], words[8] to g051, buffer and g046 join
+reset_net_core_reset_0_33   8       8       landed_delay[1], list_working[72] to g048, buffer
+                                            and g093 join
+eco_reset_g014, _g023,      new     1       the flop
+_g041
+eco_reset_g074              new     3       u_fetch.g_layer[1].u_layer.write_address[5], [6], [7]
+eco_reset_g081              new     2       u_pixel.u_command.state[0] and [1]
+eco_reset_g082              new     2       u_pixel.u_planner.line_minor_start[5],
+                                            u_pixel.u_command.read_next[6]
+eco_reset_g051              new     2       u_fetch.g_layer[3].u_layer.bursts[4] and words[8]
+eco_reset_g048              new     2       u_wake.landed_delay[1],
+                                            u_registers.u_commit.list_working[72]
+==========================  ======  ======  ===================================================
+
+Each spare buffer's input moves off its group's third tie net (``spare_net_gNNN_tie_2``).
 
 Timing estimate
 ---------------
@@ -79,61 +118,81 @@ Timing estimate
 ``flow/eco2_reset_apply.tcl`` applies the table's reset rows to ``fill.odb`` in a scratch session
 (the hold on spare cells and tree nets is lifted there only), writes the netlist and estimates every
 net from the placement. ``flow/eco2_reset_splice.py`` then takes the base's ``fill_slow.spef`` and
-``fill_fast.spef`` and replaces the 18 changed tree nets with estimates of them and of the 11 new nets (capacitance
-scaled by 1.12 and 0.88 as the flow's corners are). The eleven tie nets keep their routed wires, which
-the timer reports as a pin no longer on the net (Warning 1651); they are constant. The project's own
-measurement, ``flow/reset_report.tcl`` as ``make check-reset-tree`` runs it, was run unchanged on
-that netlist and SPEF, in both modes.
+``fill_fast.spef`` and replaces the 18 changed tree nets with estimates of them and of the 8 new
+nets (capacitance scaled by 1.12 and 0.88 as the flow's corners are). The eight tie nets keep their
+routed wires, which the timer reports as a pin no longer on the net (Warning 1651). They are
+constant. The project's own measurement, ``flow/reset_report.tcl`` as ``make check-reset-tree`` runs
+it, was run unchanged on that netlist and SPEF in both modes, and ``flow/eco2_reset_loads.tcl`` on
+the same files gives the latest spare flop and the latest other pin of each tree.
 
-=========  =====================================  =====================================
-Tree       Base, routed                           After the ECO, changed nets estimated
-=========  =====================================  =====================================
-core       1.844 ns at spare_g021_flop,           1.590 ns at spare_g124_flop,
-           slew 0.860 ns at spare_g022_flop       slew 0.281 ns at u_fetch.g_layer[2].
-                                                  u_layer.write_address[4]
-pix        1.328 ns at spare_g095_flop,           1.251 ns at spare_g094_flop,
-           slew 0.391 ns at spare_g092_flop       slew 0.250 ns at spare_g038_flop
-ring       0.933 ns at spare_g006_flop,           unchanged
-           slew 0.202 ns
-=========  =====================================  =====================================
+The table below gives the base on its routed wires, the first table and this one, both with the
+changed nets estimated from the placement. Register means any clear pin that is not a spare flop.
+
+=====  ================  ==================================  ==================================  ==================================
+Tree   Figure            Base, routed                        First table                         This table
+=====  ================  ==================================  ==================================  ==================================
+core   latest arrival    1.844 ns, spare_g021_flop           1.590 ns, spare_g124_flop           1.590 ns, u_pixel.u_command.
+                                                                                                 state[0]
+core   worst slew        0.860 ns, spare_g022_flop           0.281 ns, u_fetch.g_layer[2].       0.281 ns, u_fetch.g_layer[2].
+                                                             u_layer.write_address[4]            u_layer.write_address[4]
+core   latest spare      1.844 ns, spare_g021_flop           1.590 ns, spare_g124_flop           1.466 ns, spare_g135_flop
+core   latest register   1.752 ns, u_compositor.             1.589 ns, u_fetch.u_port.g_fifo     1.590 ns, u_pixel.u_command.
+                         layer_word[3][18]                   [0].u_fifo.write_slot[0]            state[0]
+pix    latest arrival    1.328 ns, spare_g095_flop           1.251 ns, spare_g094_flop           1.165 ns, u_display.u_panel.
+                                                                                                 read_enable[2]
+pix    worst slew        0.391 ns, spare_g092_flop           0.250 ns, spare_g038_flop           0.250 ns, spare_g038_flop
+pix    latest spare      1.328 ns, spare_g095_flop           1.251 ns, spare_g094_flop           1.143 ns, spare_g038_flop
+pix    latest register   1.297 ns, u_display.u_panel.        1.247 ns, u_registers.u_timing.     1.165 ns, u_display.u_panel.
+                         read_enable[0]                      timing_settings[1]                  read_enable[2]
+ring   latest arrival    0.933 ns, spare_g006_flop           unchanged                           unchanged
+ring   worst slew        0.202 ns, u_registers.u_node.       unchanged                           unchanged
+                         word_valid
+ring   latest spare      0.933 ns, spare_g006_flop           unchanged                           unchanged
+ring   latest register   0.930 ns, u_registers.              unchanged                           unchanged
+                         u_pix_reset_sync.first_stage
+=====  ================  ==================================  ==================================  ==================================
 
 ::
 
-   RESET core_reset func slack: recovery 4.901 ns slow, 6.277 ns fast, removal 1.298 ns slow, 0.445 ns fast
-   RESET pix_reset func slack: recovery 17.085 ns slow, 18.224 ns fast, removal 1.070 ns slow, 0.407 ns fast
+   RESET core_reset func slack: recovery 4.972 ns slow, 6.277 ns fast, removal 1.298 ns slow, 0.445 ns fast
+   RESET pix_reset func slack: recovery 17.173 ns slow, 18.226 ns fast, removal 1.074 ns slow, 0.390 ns fast
    RESET PASS func: recovery and removal met at every clear pin, core reset within 2.5 ns
    RESET PASS shift: recovery and removal met at every clear pin
+   LOADS core_reset latest 1.590 ns at u_pixel.u_command.state[0]$_DFFE_PN0P_/RESET_B, latest spare 1.466 ns
+     at spare_g135_flop/RESET_B, latest other 1.590 ns at u_pixel.u_command.state[0]$_DFFE_PN0P_/RESET_B
+   LOADS pix_reset latest 1.165 ns at u_display.u_panel.read_enable[2]$_DFF_PN0_/RESET_B, latest spare 1.143 ns
+     at spare_g038_flop/RESET_B, latest other 1.165 ns at u_display.u_panel.read_enable[2]$_DFF_PN0_/RESET_B
 
-``flow/eco2_reset_loads.tcl`` reads the same netlist and SPEF and reports each moved clear pin and
-the latest pins of every tree. At the 22 moved clear pins, recovery at func slow has 4.901 ns or more
-(``u_fetch.u_port.u_tracker.insert_slot[0]``) and removal at func fast 0.482 ns or more
-(``spare_g095_flop``), against 0.445 ns for the core tree as a whole before and after::
+In core and pix the latest pin is now a register, and the latest spare flop arrives 124 ps (core)
+and 22 ps (pix) before it. The moved flops arrive at 1.154 to 1.375 ns in core, except g135 at
+1.466 ns, 2 ps after the registers of its leaf (``u_pixel.u_command.opcode[1]``, 1.464 ns). In pix
+they arrive at 0.895 ns (g095), 0.899 ns (g092) and 1.069 ns (g094), against 0.916 to 1.165 ns at
+the registers. The registers behind the five core buffers arrive at 1.371 to 1.590 ns. The latest are
+``u_pixel.u_command.state[0]`` and ``[1]`` (1.590 ns) and ``line_minor_start[5]`` and
+``read_next[6]`` (1.570 ns), on leaves that arrive at 1.354 ns (``_0_340``) and 1.313 ns
+(``_0_360``). No earlier leaf with an unused spare buffer close to its registers lies near g137 and
+g138. A trial with ``command_read_enable`` and
+``read_pending`` of ``reset_net_core_reset_0_345`` gave 1.588 ns. Worst slews are unchanged from
+the first table.
 
-   LOADS core_reset latest 1.590 ns at spare_g124_flop/RESET_B, latest spare 1.590 ns at spare_g124_flop/RESET_B,
-     latest other 1.589 ns at u_fetch.u_port.g_fifo[0].u_fifo.write_slot[0]$_DFF_PN0_/RESET_B
-   LOADS pix_reset latest 1.251 ns at spare_g094_flop/RESET_B, latest spare 1.251 ns at spare_g094_flop/RESET_B,
-     latest other 1.247 ns at u_registers.u_timing.timing_settings[1]$_DFFE_PN0P_/RESET_B
+At the 23 moved clear pins, recovery at func slow has 4.972 ns or more
+(``u_fetch.g_layer[1].u_layer.write_address[5]``) and removal at func fast 0.390 ns or more
+(``spare_g095_flop``). The two pix flops fed from above the leaves arrive before every pix
+register, so g095 is now the pix tree's worst removal (0.390 ns, 0.407 ns in the first table). Core
+removal stays at 0.445 ns.
 
-The latest arrival is within 1.6 ns and the worst slew within 0.5 ns in every tree. A spare flop is
-still the latest pin of each tree, though. The latest other register arrives at 1.452 ns in core
-(``u_pixel.u_datapath.run_color[4]`` and its leaf), 1.151 ns in pix
-(``u_display.u_panel.visible_delay[3]``) and 0.930 ns in ring. The leaves near the moved flops
-arrive at 1.15 to 1.34 ns in core and 0.91 ns in pix, and the buffer stage adds 0.2 to 0.3 ns at
-func slow, so no new net can come in under the register figure with one spare buffer. Each new net's
-register arrives within 6 ps of its flop. In ring, ``spare_g006_flop`` was not moved and is 3 ps
-behind its neighbours.
-
-To size the estimate, the same splice was run on the base with only the 18 old nets estimated. It gave
+To size the estimate, the same splice was run on the base with only the 18 old nets of the first table estimated. It gave
 1.697 ns and 0.674 ns in core where the routed wires give 1.844 and 0.860 ns, and 1.371 ns where they
 give 1.328 ns in pix. The placement estimate thus reads these long, detoured nets up to 0.15 ns early.
-The new nets were also estimated from a global route of the patched design
-(``APPLY_ESTIMATE=global``). Their capacitance came within 16% of the placement estimate (0.011 to
-0.056 pF), and with these nets from the global route and the trimmed old nets from placement the
-trees read 1.592 ns in core (``spare_g124_flop``) and 1.231 ns in pix, slews unchanged. The global
-router kept the old nets' routed wires, which still reach the flops that left them, so that run
-alone is no estimate of the old nets (1.734 ns and 0.819 ns at ``u_compositor.layer_word[3][18]``
-on ``reset_net_core_reset_0_283``). The core figure has about 10 ps in hand either way, so it must
-be read again on the ECO's routed wires.
+The patched design was also routed globally (``APPLY_ESTIMATE=global``). The global router keeps the
+old nets' routed wires, which still reach the flops that left them, so that run alone is no estimate
+of them (1.734 ns at ``u_compositor.layer_word[3][18]`` and a slew of 0.818 ns, both on
+``reset_net_core_reset_0_283``). The nine nets that lose a far flop were therefore taken from the
+placement estimate and the other 17 changed nets from the global route, by running the splice twice
+(first on the routed SPEF, then on its output). That gave 1.591 ns in core at
+``u_pixel.u_command.state[0]``, latest spare 1.466 ns at ``spare_g135_flop``, 1.165 ns in pix, the
+same slews and removal at func fast of 0.445 ns (core) and 0.390 ns (pix). The core figure has
+about 10 ps in hand either way, so it must be read again on the ECO's routed wires.
 
 Clock wires of the flops that stayed (L2)
 -----------------------------------------
@@ -165,13 +224,18 @@ g025     (1033, 370)       9      76 um     295 um     u_registers.u_shadow._078
 Open
 ----
 
-- The latest pin of every tree is a spare flop, as explained above.
-- The after figures use placement estimates on the changed nets. The ECO's routed layout, its
+- In ring, ``spare_g006_flop`` was not moved and arrives at 0.933 ns, 3 ps after the registers of its
+  own leaf (``reset_net_ring_reset_0_1``), because it sits at the far end of that leaf. The only ring
+  leaves with a free load (``_0_7`` and ``_0_15``) lie 476 um and more away, so no metal change
+  without risk was found and ring is left as it is.
+- The worst slew of pix (0.250 ns, limit 0.5 ns) is at ``spare_g038_flop``, which was not moved. It
+  sits at the far end of ``reset_net_pix_reset_0_24``, as in the first table.
+- The core margin is 10 ps (1.590 ns against 1.6 ns), and it falls on registers moved behind the
+  spare buffers of g081 and g082.
+- The after figures use estimates on the changed nets. The ECO's routed layout, its
   ``make check-reset-tree`` and the fanout and slew limits at sign-off were not run here.
-- The choice of leaves came from scratch ranking runs on the same inputs: three trial tables were
-  timed as above and each flop kept the candidate with the earliest arrival. The arrival of the
-  latest register off the new nets (1.452 and 1.151 ns) and the L2 and L3 figures also came from
-  scratch sessions, not from committed scripts.
+- The choice of leaves, registers and buffers came from scratch ranking runs on the same inputs, not
+  from committed scripts. So did the L2 and L3 figures.
 
 Bad inputs
 ----------
