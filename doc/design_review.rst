@@ -30,6 +30,12 @@ from a review of that section (plan commit 1d43d5c) by working six cases
 through it, the interface note and the layouts of release 2.0 and the first
 2.1 build (record review-3).
 
+Rows U1 to U5 are faults found in the first draft of the release 2.2 ECO
+(the plan's section Metal-only functional ECO), before the section was
+written. Rows W1 to W4 come from a review of that section (plan commit
+0cd778f) by working seven cases through it, the RTL and the release 2.1
+layout (record review-4).
+
 A serious fault breaks a function or a target. A minor one leaves a margin or
 a statement wrong. Bench runs are named test=NAME.
 
@@ -537,3 +543,84 @@ a statement wrong. Bench runs are named test=NAME.
        removes or places fill or decap, which the fix's frozen base layers
        would show.
      - none; no fix was built
+   * - U1
+     - Rewiring the reset of every spare flop that 2.1 moved after the tree
+       (78) onto a net of the registers on its new leaf would overload full
+       reset leaves (eight loads each, the kit's fanout) and lengthen short
+       wires. Only the flops moved beside a far register carry the long
+       reset wires behind the core tree's 1.84 ns and 0.86 ns.
+     - serious
+     - Only those flops are rewired (twelve on the release layout), onto a
+       leaf with a free load, a leaf freed by moving registers behind a
+       spare buffer, or a spare buffer fed one level above the leaves. The
+       nets are listed in record resets-2 before the ECO.
+     - the reset-tree check and the sign-off's electrical check at the ECO
+       level
+   * - U2
+     - The frozen clock_tree item compares the tree's cells, places and
+       sinks, not its wires, and the router moves neighbours and clock
+       trunks when it reroutes. In 2.1's own layout steps a rerouted branch
+       moved a read-port lead from 0.224 to 0.175 ns, which no metal change
+       can mend.
+     - serious
+     - Every net that the ECO does not change keeps its wires, and only the
+       changed nets are routed and spliced in. The ECO level compares every
+       clock net's wires with 2.1's and measures the six leads again.
+     - the clock wire check and the clock check at the ECO level
+   * - U3
+     - A 4,096-pixel run holds its word for 4,096 core cycles with one lane,
+       more than a panel line (3,491 cycles), so any stream word that waits
+       in a landing FIFO that a shown layer shares can make a line late.
+     - minor
+     - Stream reads are as short as the stream's holding registers (one
+       beat), and the RLE rate at short runs, which falls, is stated.
+     - the bench's RLE runs and rate table (record bench-4)
+   * - U4
+     - Release 2.1 passes runs up to about 180 pixels, so a test of shorter
+       runs cannot show the fault.
+     - minor
+     - The tests of runs of 200 pixels and longer must fail on 2.1's RTL.
+     - record bench-4
+   * - U5
+     - Each group's three ties already drive 24 inputs; the landing cut and
+       the spare check reject any spare wired into logic; a 0.05 ns hold
+       bar on ECO paths lay above the base's own 0.051 ns; a fix that issues
+       stream reads only when the stream is empty may leave a control
+       mutant uncaught.
+     - minor
+     - A constant for the fix takes a tie load freed by the spares it uses;
+       the ECO level's cut and spare check accept exactly the spares of the
+       table; the hold bar is 0.03 ns by the sign-off's timing; a survivor
+       new at the ECO level gets a test or its reason.
+     - the ECO level's spare check and sign-off, record bench-4
+   * - W1
+     - The RTL patch sets the ID to 0x47440003, but the reference model
+       still gave 0x47440002, so test=ring and test=resets fail on the
+       patched copy.
+     - serious
+     - The bench patch sets the model's ID, and the interface note gives
+       the new ID.
+     - record bench-4
+   * - W2
+     - The plan named reset rows that the table did not hold yet. On the
+       base, two spare flops share a core leaf with 1,778 um of wire and a
+       slew of 0.858 ns, and six compositor registers on the same net see
+       0.841 ns.
+     - serious
+     - The rows were written (record resets-2) and the compositor registers
+       are measured again on the ECO's routes.
+     - the reset-tree check at the ECO level
+   * - W3
+     - Two nets whose loads change already use Metal5 and Via4
+       (``u_pixel.u_planner._0535_`` and ``_0938_``), so rerouting them on
+       Metal1 to Metal4 alone would still change both masks.
+     - minor
+     - ECO_W3_FIX
+     - ECO_W3_RUN
+   * - W4
+     - The plan did not say that the held clock nets keep their double
+       spacing in the separate routing session, and 53 double-spaced clock
+       nets lie near the new wires.
+     - minor
+     - ECO_W4_FIX
+     - ECO_W4_RUN
