@@ -3,7 +3,8 @@ import argparse
 import re
 import sys
 
-RESULT = re.compile(r"^beside four layers: (.+): wrong lines (\d+), underflow flag (\d+), wrong pixels (\d+)$")
+RESULT = re.compile(r"^beside (four layers|layers [0-9 and]+): (.+): wrong lines (\d+), underflow flag (\d+), "
+                    r"wrong pixels (\d+)$")
 RUNS = re.compile(r"an RLE of (\d+)-pixel runs")
 EXPECTED_RLE = [1, 2, 7, 8, 64, 150, 200, 1023, 1024, 4096]
 
@@ -18,19 +19,19 @@ with open(options.log) as log:
 for line in lines:
     match = RESULT.match(line)
     if match:
-        what = match.group(1)
-        wrong_lines, underflow, wrong_pixels = (int(match.group(i)) for i in (2, 3, 4))
-        draws.append((what, wrong_lines, underflow, wrong_pixels))
+        layers, what = match.group(1), match.group(2)
+        wrong_lines, underflow, wrong_pixels = (int(match.group(i)) for i in (3, 4, 5))
+        draws.append((layers, what, wrong_lines, underflow, wrong_pixels))
 failures = [line for line in lines if line.startswith("BENCH FAIL")]
 
 problems = []
 seen = {}
-for what, wrong_lines, underflow, wrong_pixels in draws:
+for layers, what, wrong_lines, underflow, wrong_pixels in draws:
     failed = wrong_lines > 0 or underflow != 0 or wrong_pixels > 0
-    print(f"{'FAIL' if failed else 'pass'}  {what}: wrong lines {wrong_lines}, underflow flag {underflow}, "
+    print(f"{'FAIL' if failed else 'pass'}  {what} beside {layers}: wrong lines {wrong_lines}, underflow flag {underflow}, "
           f"wrong pixels {wrong_pixels}")
     match = RUNS.fullmatch(what)
-    if match:
+    if match and layers == "four layers":
         seen[int(match.group(1))] = failed
 
 for run in EXPECTED_RLE:

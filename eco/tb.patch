@@ -47,7 +47,7 @@
 +    // as many cycles as its run has pixels, so long runs hold stream words in the master while lines are
 +    // fetched. Each draw lasts several panel lines. Its lines and the underflow flag are checked once
 +    // two more lines have started, since a line fetched at the end of a draw is shown in the next one.
-+    task draw_beside_layers(string what, words_t words, int width, int height);
++    task draw_beside_layers(string what, words_t words, int width, int height, string layers = "four layers");
 +      int failed_before = board.line_failures;
 +      int lines_before;
 +      int wrong_lines;
@@ -64,10 +64,10 @@
 +        @(posedge pins.pix_clk);
 +      read_register(REG_FLAGS, flags);
 +      wrong_lines = board.line_failures - failed_before;
-+      expect_equal($sformatf("underflow flag after %s beside four layers", what), flags[FLAG_UNDERFLOW], 0);
-+      expect_equal($sformatf("wrong panel lines during %s beside four layers", what), wrong_lines, 0);
++      expect_equal($sformatf("underflow flag after %s beside %s", what, layers), flags[FLAG_UNDERFLOW], 0);
++      expect_equal($sformatf("wrong panel lines during %s beside %s", what, layers), wrong_lines, 0);
 +      wrong_pixels = board.check_surface(what, TARGET_AREA, STRIDE, width, height);
-+      $display("beside four layers: %s: wrong lines %0d, underflow flag %0d, wrong pixels %0d", what, wrong_lines,
++      $display("beside %s: %s: wrong lines %0d, underflow flag %0d, wrong pixels %0d", layers, what, wrong_lines,
 +               flags[FLAG_UNDERFLOW], wrong_pixels);
 +    endtask
 +
@@ -108,7 +108,7 @@
        t.v_sync = 1;
        t.v_back = 1;
        t.v_active = 16;
-@@ -721,24 +774,58 @@
+@@ -721,24 +774,71 @@
        axi.configure(100, 8, 16, 0, 0);
        for (int k = 0; k < 4; k++)
          fill_layer_lines(k, t.v_active);
@@ -125,7 +125,9 @@
 -      commit("four layers beside an RLE");
 -      wait_frames(2);
 -      clear_flags();
--
++      commit("four layers beside drawing");
++      wait_frames(1);
+ 
 -      append(w, command_target(TARGET_AREA, STRIDE));
 -      append(w, command_rle(0, 0, 1024, ROWS, RLE_AREA));
 -      draw(w, "RLE of long runs beside four layers");
@@ -133,9 +135,6 @@
 -      expect_equal($sformatf("underflow flag after an RLE of %0d-pixel runs beside four layers", RUN),
 -                   flags[FLAG_UNDERFLOW], 0);
 -      void'(board.check_surface("RLE of long runs", TARGET_AREA, STRIDE, 1024, ROWS));
-+      commit("four layers beside drawing");
-       wait_frames(1);
-+
 +      foreach (lengths[i]) begin
 +        rle_runs_stream(RLE_AREA, 1024 * rle_rows(lengths[i]), '{lengths[i]});
 +        draw_beside_layers($sformatf("an RLE of %0d-pixel runs", lengths[i]),
@@ -155,6 +154,19 @@
 +
 +      draw_beside_layers("a COPY", command_copy(SOURCE_AREA, STRIDE, 0, 0, 0, 0, 1024, 16), 1024, 16);
 +      draw_beside_layers("a BLEND", command_blend(200, ALPHA_AREA, STRIDE, 0, 0, 0, 0, 1024, 16), 1024, 16);
++
++      // COPY beside layers 1 and 3 alone, with a slow write channel
++      // COPY sources land in the FIFO of layers 1 and 3, and with writes slowed each source word waits
++      // there until its pixels are written. Source reads must therefore wait while those two layers have
++      // bursts of the line to issue, and the idle layers 0 and 2 give no such pause.
++      set_layer(0, 0, FORMAT_YUV422, 255, layer_area(0));
++      set_layer(2, 0, FORMAT_ARGB4444, 255, layer_area(2));
++      commit("layers 1 and 3 beside drawing");
+       wait_frames(1);
++      axi.w_ready_percent = 5;
++      draw_beside_layers("a COPY with a slow write channel", command_copy(SOURCE_AREA, STRIDE, 0, 0, 0, 0, 1024, 4),
++                         1024, 4, "layers 1 and 3");
++      axi.w_ready_percent = 100;
 +    endtask
 +
 +    // RLE DRAWING RATE
