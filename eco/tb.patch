@@ -41,8 +41,8 @@
 -      timing_settings_t t = TIMING_DEFAULT;
 -      localparam int RUN = 150;
 -      localparam int ROWS = 40;
-+    // DRAWING BESIDE FOUR LAYERS
-+    // Four layers are shown at the default line length while RLE, COPY and BLEND draw, and no line may
++    // DRAWING BESIDE LAYERS
++    // Layers are shown at the default line length while RLE, COPY and BLEND draw, and no line may
 +    // underflow, because layer fetch goes before drawing reads. The decoder keeps an RLE stream word for
 +    // as many cycles as its run has pixels, so long runs hold stream words in the master while lines are
 +    // fetched. Each draw lasts several panel lines. Its lines and the underflow flag are checked once
@@ -88,8 +88,8 @@
 +    endfunction
 +
 +    // Rows of each RLE draw. The short runs decode slowest and still last a few lines. Runs of 150 and
-+    // 200 pixels, on either side of the length at which release 2.1 first showed black lines, keep a
-+    // stream word for the shortest time of the long runs and take 40 rows to give the fault room.
++    // 200 pixels lie either side of the shortest run at which release 2.1 showed black lines, and take
++    // 40 rows, as the draw that found it did.
 +    function int rle_rows(int run);
 +      if (run <= 2)
 +        return 2;
