@@ -100,14 +100,16 @@ check-cell-count:
 
 # SPARES
 # The spare groups in the routed database, which alone holds their placement status and dont_touch, and
-# their inventory, which goes out with the hand-off.
+# their inventory, which goes out with the hand-off. At the ECO level SPARES_TABLE names the connection
+# table, whose pins are judged by the table instead.
 SPARES_INVENTORY ?= $(CHECK_DIR)/spares_inventory.txt
+SPARES_TABLE ?=
 
 .PHONY: check-spares
 check-spares:
-	@$(call require,SPARES,$(FINAL_ODB))
+	@$(call require,SPARES,$(FINAL_ODB) $(SPARES_TABLE))
 	@$(call run_check,SPARES,$(CHECK_DIR)/spares.log,env CHECK_ODB=$(FINAL_ODB) SPARES_INVENTORY=$(SPARES_INVENTORY) \
-	  $(call place_and_route,checks/spares.tcl,$(CHECK_DIR)/spares.session.log))
+	  SPARES_TABLE=$(SPARES_TABLE) $(call place_and_route,checks/spares.tcl,$(CHECK_DIR)/spares.session.log))
 
 # TOPMETAL2
 check-topmetal2:

@@ -115,6 +115,59 @@ proc spare {inst} {
   string match ${::spare_prefix}* [$inst getName]
 }
 
+# CONNECTION TABLE
+# At the ECO level SPARES_TABLE names the gate-level patch (columns instance kind group pin before after,
+# '-' for an open pin). Each pin it lists must sit on its 'after' net and is exempt from the spare rules
+# below, and a tie may drive the pins that the table moves onto its net. Every other spare pin is judged
+# as at the base level.
+set table [dict create]
+if {[info exists ::env(SPARES_TABLE)] && $::env(SPARES_TABLE) ne ""} {
+  if {[catch {open $::env(SPARES_TABLE)} channel]} {
+    fail "cannot read $::env(SPARES_TABLE)"
+  }
+  set header 0
+  set line_number 0
+  while {[gets $channel line] >= 0} {
+    incr line_number
+    if {[string trim $line] eq "" || [string match #* [string trim $line]]} continue
+    set fields [regexp -all -inline {\S+} $line]
+    if {!$header} {
+      if {$fields ne {instance kind group pin before after}} {
+        fail "$::env(SPARES_TABLE):$line_number: header is not 'instance kind group pin before after'"
+      }
+      set header 1
+      continue
+    }
+    if {[llength $fields] != 6} {
+      fail "$::env(SPARES_TABLE):$line_number: [llength $fields] fields, not 6"
+    }
+    lassign $fields name kind group pin before after
+    if {[dict exists $table [list $name $pin]]} {
+      fail "$::env(SPARES_TABLE):$line_number: $name/$pin listed twice"
+    }
+    dict set table [list $name $pin] $after
+  }
+  close $channel
+  if {![dict size $table]} {
+    fail "$::env(SPARES_TABLE) lists no connection"
+  }
+  puts "SPARES connection table $::env(SPARES_TABLE): [dict size $table] pins"
+}
+
+proc listed {inst pin} {
+  dict exists $::table [list [$inst getName] $pin]
+}
+
+proc plain {name} {
+  string map {\\ {}} $name
+}
+
+# A pin that the table moves onto a net
+proc moved_onto {iterm net} {
+  set key [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+  expr {[dict exists $::table $key] && [dict get $::table $key] eq [plain [$net getName]]}
+}
+
 # SPARE CELLS
 # Every spare is named PREFIXgNNN_KIND, and every group holds each kind once, its last tie high. A crossing
 # spare, beside a synchronizer, is a flop PREFIXxNN_flop with its tie PREFIXxNN_tie.
@@ -162,6 +215,33 @@ dict for {group cells} $groups {
       miss "group g$group has no $kind"
     }
   }
+}
+
+# TABLE PINS
+set table_spares 0
+dict for {key after} $table {
+  lassign $key name pin
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    miss "$name of the connection table is not in the layout"
+    continue
+  }
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL"} {
+    miss "$name has no pin $pin"
+    continue
+  }
+  set net [$iterm getNet]
+  set found [expr {$net eq "NULL" ? "-" : [plain [$net getName]]}]
+  if {$found ne $after} {
+    miss "$name/$pin is on $found, the connection table says $after"
+  }
+  if {[spare $inst]} {
+    incr table_spares
+  }
+}
+if {[dict size $table]} {
+  puts "SPARES connection table: $table_spares spare pins and [expr {[dict size $table] - $table_spares}] other pins checked"
 }
 
 # REGISTERS
@@ -270,6 +350,7 @@ dict for {group cells} $groups {
     }
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
+      if {[listed $inst [[$iterm getMTerm] getName]]} continue
       if {[$iterm isOutputSignal]} {
         if {$net eq "NULL"} continue
         set others [lmap other [$net getITerms] {expr {$other eq $iterm ? [continue] : $other}}]
@@ -289,6 +370,7 @@ dict for {group cells} $groups {
           miss "$name drives [llength $others] pins, over $spare_tie_fanout"
         }
         foreach other $others {
+          if {[moved_onto $other $net]} continue
           if {![spare [$other getInst]] || ![$other isInputSignal]} {
             miss "$name drives [pin_name $other], which is no spare input"
           }
@@ -321,7 +403,8 @@ dict for {number cells} $crossings {
     miss "$name is not fixed and dont_touch"
   }
   set net [[$tie findITerm L_LO] getNet]
-  set loads [expr {$net eq "NULL" ? {} : [lmap other [$net getITerms] {expr {[$other isInputSignal] ? $other : [continue]}}]}]
+  set loads [expr {$net eq "NULL" ? {} : [lmap other [$net getITerms] {
+    expr {[$other isInputSignal] && ![moved_onto $other $net] ? $other : [continue]}}]}]
   if {[llength $loads] != 1 || [lindex $loads 0] ne [[dict get $cells flop] findITerm D] || [llength [$net getBTerms]]} {
     miss "$name drives more than its flop's D"
   } elseif {![$net isDoNotTouch]} {
@@ -356,54 +439,61 @@ set crossing_sources [dict create]
 foreach entry $entries {
   lassign $entry flop tie_pattern origin
   set name [$flop getName]
-  lassign [clock_root [[$flop findITerm CLK] getNet]] root leaf
-  set root_name [expr {$root eq {} ? "" : [$root getName]}]
-  if {$root_name ni $roots} {
-    miss "$name/CLK reaches [expr {$root eq {} ? $leaf : $root_name}] through clock buffers, not a root gate or clock mux"
-    continue
-  }
-  set domain [root_domain $root_name]
-  if {$origin eq "grid"} {
-    dict set flop_domains $name $domain
-  } else {
-    dict set crossing_domains $name $domain
-  }
-  set sinks 0
-  set gates 0
-  foreach iterm [$leaf getITerms] {
-    set inst [$iterm getInst]
-    if {![$iterm isInputSignal] || ![[$inst getMaster] isSequential] || [spare $inst] ||
-        [[$inst getMaster] getType] eq "BLOCK"} continue
-    if {[$inst findITerm GCLK] eq "NULL"} {
-      incr sinks
-    } else {
-      incr gates
+
+  # A flop that the table moves off its clock is judged by the table alone on that pin.
+  set domain {}
+  set root_name {}
+  if {![listed $flop CLK]} {
+    lassign [clock_root [[$flop findITerm CLK] getNet]] root leaf
+    set root_name [expr {$root eq {} ? "" : [$root getName]}]
+    if {$root_name ni $roots} {
+      miss "$name/CLK reaches [expr {$root eq {} ? $leaf : $root_name}] through clock buffers, not a root gate or clock mux"
+      continue
     }
-  }
-  if {$sinks} {
-    incr with_registers
-  } elseif {$gates} {
-    miss "$name shares leaf net [$leaf getName] with clock gates alone"
-    incr with_gates
-  } else {
-    miss "$name is alone on leaf net [$leaf getName]"
-    incr alone
-  }
-  dict set flop_leaf $name [list [$leaf getName] $sinks $gates]
-  set source [driver $leaf]
-  if {$source ne {}} {
-    lassign [[$flop findITerm CLK] getAvgXY] found x y
-    lassign [$source getAvgXY] found sx sy
-    set span [ord::dbu_to_microns [expr {abs($x - $sx) + abs($y - $sy)}]]
-    if {$span > [lindex $longest 0]} {
-      set longest [list $span $name [$leaf getName]]
+    set domain [root_domain $root_name]
+    if {$origin eq "grid"} {
+      dict set flop_domains $name $domain
+    } else {
+      dict set crossing_domains $name $domain
+    }
+    set sinks 0
+    set gates 0
+    foreach iterm [$leaf getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![[$inst getMaster] isSequential] || [spare $inst] ||
+          [[$inst getMaster] getType] eq "BLOCK"} continue
+      if {[$inst findITerm GCLK] eq "NULL"} {
+        incr sinks
+      } else {
+        incr gates
+      }
+    }
+    if {$sinks} {
+      incr with_registers
+    } elseif {$gates} {
+      miss "$name shares leaf net [$leaf getName] with clock gates alone"
+      incr with_gates
+    } else {
+      miss "$name is alone on leaf net [$leaf getName]"
+      incr alone
+    }
+    dict set flop_leaf $name [list [$leaf getName] $sinks $gates]
+    set source [driver $leaf]
+    if {$source ne {}} {
+      lassign [[$flop findITerm CLK] getAvgXY] found x y
+      lassign [$source getAvgXY] found sx sy
+      set span [ord::dbu_to_microns [expr {abs($x - $sx) + abs($y - $sy)}]]
+      if {$span > [lindex $longest 0]} {
+        set longest [list $span $name [$leaf getName]]
+      }
     }
   }
 
   # A grid flop takes its domain's own reset, a crossing flop the reset of the synchronizer beside it.
   set reset [$flop findITerm RESET_B]
   set source [expr {[$reset getNet] eq "NULL" ? {} : [source_of [$reset getNet]]}]
-  if {$origin eq "grid"} {
+  if {[listed $flop RESET_B]} {
+  } elseif {$origin eq "grid"} {
     set bypass u_clock_reset.u_${domain}_reset.scan_bypass
     if {$source eq {} || [string match *dbBTerm* $source] || [[$source getInst] getName] ne $bypass} {
       miss "$name/RESET_B is not on the reset tree of $bypass"
@@ -416,27 +506,30 @@ foreach entry $entries {
 
   set data [[$flop findITerm D] getNet]
   set source [expr {$data eq "NULL" ? {} : [driver $data]}]
-  if {$source eq {} || ![regexp $tie_pattern [[$source getInst] getName]] ||
+  if {[listed $flop D]} {
+  } elseif {$source eq {} || ![regexp $tie_pattern [[$source getInst] getName]] ||
       [[[$source getInst] getMaster] getName] ne $spare_tie} {
     miss "$name/D is not on a low tie of its own"
   }
 
   set enable [[$flop findITerm SCE] getNet]
   set source [expr {$enable eq "NULL" ? {} : [source_of $enable]}]
-  if {$source eq {} || ![string match *dbBTerm* $source] || [$source getName] ne "scan_en"} {
+  if {![listed $flop SCE] && ($source eq {} || ![string match *dbBTerm* $source] || [$source getName] ne "scan_en")} {
     miss "$name/SCE is not on the scan_en tree"
   }
 
-  if {![dict exists $chain_of $name]} {
+  if {[listed $flop SCD] || [listed $flop Q]} {
+  } elseif {![dict exists $chain_of $name]} {
     miss "$name is in no scan chain"
-  } elseif {[dict get $chain_of $name] ni [dict get $scan_chains $domain]} {
+  } elseif {$domain ne {} && [dict get $chain_of $name] ni [dict get $scan_chains $domain]} {
     miss "$name of $domain is in chain [dict get $chain_of $name]"
   }
   set q_n [$flop findITerm Q_N]
-  if {$q_n ne "NULL" && [$q_n getNet] ne "NULL" && [llength [[$q_n getNet] getITerms]] > 1} {
+  if {$q_n ne "NULL" && ![listed $flop Q_N] && [$q_n getNet] ne "NULL" && [llength [[$q_n getNet] getITerms]] > 1} {
     miss "$name/Q_N is loaded"
   }
-  foreach load [loads_of [[$flop findITerm Q] getNet]] {
+  set loads [expr {[listed $flop Q] || [[$flop findITerm Q] getNet] eq "NULL" ? {} : [loads_of [[$flop findITerm Q] getNet]]}]
+  foreach load $loads {
     set pin [pin_name $load]
     if {!([string match *dbBTerm* $load] && [string match scan_out* $pin]) &&
         !(![string match *dbBTerm* $load] && [[$load getMTerm] getName] eq "SCD")} {
