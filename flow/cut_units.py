@@ -363,11 +363,92 @@ class Placed:
         return result
 
 
+# CONNECTION TABLE
+def read_table(path):
+    """The gate-level patch of an ECO: the net after the patch of every pin listed, None for an open pin."""
+    table = {}
+    header = None
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        raise CutError(f"cannot read {path}: {error.strerror}")
+    for number, line in enumerate(lines, 1):
+        fields = line.split()
+        if not fields or fields[0].startswith("#"):
+            continue
+        if header is None:
+            header = fields
+            if header != ["instance", "kind", "group", "pin", "before", "after"]:
+                raise CutError(f"{path}:{number}: header is not 'instance kind group pin before after'")
+            continue
+        if len(fields) != 6:
+            raise CutError(f"{path}:{number}: {len(fields)} fields, not 6")
+        instance, _, _, pin, _, after = fields
+        if (instance, pin) in table:
+            raise CutError(f"{path}:{number}: {instance}.{pin} listed twice")
+        table[(instance, pin)] = None if after == "-" else after
+    if not table:
+        raise CutError(f"{path} lists no connection")
+    return table
+
+
+def check_table(placed, table):
+    for (instance, pin), after in sorted(table.items(), key=str):
+        if instance not in placed.cells:
+            raise CutError(f"{instance} of the connection table is not in the placed netlist")
+        found = placed.cells[instance][1].get(pin)
+        if found != after:
+            raise CutError(f"{instance}.{pin} is on {found or '-'}, the connection table says {after or '-'}")
+
+
+def place_table_spares(placed, library, prefix, owner, table):
+    """The part of every spare that the table connects: the part of the synthesized cells that it reads
+    from or drives, through other spares of the table. A spare between two parts, or between none, is
+    refused, since each part is proved on its own."""
+    spares = sorted({instance for instance, _ in table if instance.startswith(prefix)})
+    neighbours = collections.defaultdict(set)
+    parts = collections.defaultdict(set)
+    for name in spares:
+        master, pins = placed.cells[name]
+        for pin, net in pins.items():
+            if (name, pin) not in table:
+                continue
+            if library[master][pin.split("[")[0]][0] == "output":
+                reached = list(placed.loads.get(net, []))
+            else:
+                found, _ = placed.trace(net)
+                reached = [(found[1], found[2])] if found[0] == "cell" else []
+            for cell, _ in reached:
+                if cell in spares:
+                    neighbours[name].add(cell)
+                    neighbours[cell].add(name)
+                elif cell in owner:
+                    parts[name].add(owner[cell])
+    placed_in = {}
+    for name in spares:
+        if name in placed_in:
+            continue
+        group, waiting = {name}, [name]
+        while waiting:
+            for other in neighbours[waiting.pop()] - group:
+                group.add(other)
+                waiting.append(other)
+        found = set().union(*(parts[member] for member in group))
+        if len(found) != 1:
+            raise CutError(f"spares {' '.join(sorted(group))} of the connection table connect to "
+                           f"{len(found)} parts ({' '.join(sorted(found)) or 'none'}), not one")
+        part = found.pop()
+        placed_in.update({member: part for member in group})
+    return placed_in
+
+
 # SPARE CELLS
-def drop_spares(placed, library, prefix, owner):
+def drop_spares(placed, library, prefix, owner, table=None):
     """Checks that every cell under the spare prefix is connected as a spare, and counts them by kind.
     A spare may sit only on spare ties, on the scan_en, clock and reset trees and in a scan chain, and
-    only a spare flop's Q may drive anything, and then only scan data inputs or scan_out."""
+    only a spare flop's Q may drive anything, and then only scan data inputs or scan_out. The pins of the
+    connection table are left out, and a tie may drive the pins that the table moves onto its net."""
+    table = table or {}
     spares = sorted(name for name in placed.cells if name.startswith(prefix))
     synthesized = [name for name in spares if name in owner]
     if synthesized:
@@ -450,7 +531,8 @@ def drop_spares(placed, library, prefix, owner):
         kind = SPARE_NAME.match(name[len(prefix):])
         if kind is None:
             raise CutError(f"spare {name} ({master}): no group and kind in its name")
-        counts[kind.group(1)] += 1
+        if not any(instance == name for instance, _ in table):
+            counts[kind.group(1)] += 1
         flop = SCAN_FLOP.match(master)
         inputs = [pin for pin, declared in library[master].items() if declared[0] == "input"]
         outputs = [pin for pin, declared in library[master].items() if declared[0] == "output"]
@@ -458,6 +540,8 @@ def drop_spares(placed, library, prefix, owner):
         # INPUTS
         clock = reset = None
         for pin in inputs:
+            if (name, pin) in table:
+                continue
             net = pins.get(pin)
             where = f"spare {name}.{pin}"
             if not outputs:
@@ -492,7 +576,7 @@ def drop_spares(placed, library, prefix, owner):
         # OUTPUTS
         for pin in outputs:
             net = pins.get(pin)
-            if net is None:
+            if net is None or (name, pin) in table:
                 continue
             where = f"spare {name}.{pin}: net {net}"
             if flop and pin == "Q":
@@ -504,6 +588,8 @@ def drop_spares(placed, library, prefix, owner):
                 continue
             reached = ([("port", net)] if net in placed.outputs else []) + placed.loads.get(net, [])
             for end in reached:
+                if end[0] != "port" and table.get(end) == net:
+                    continue
                 if master not in TIE_VALUE:
                     raise CutError(f"{where} drives {describe(end)}, but a spare output must be unloaded")
                 if end[0] == "port" or not end[0].startswith(prefix):
@@ -519,6 +605,7 @@ def main():
     parser.add_argument("--unit", action="append", required=True, help="instance of a unit kept with its ports")
     parser.add_argument("--drop", action="append", default=[], help="top output left out of the top part")
     parser.add_argument("--spare-prefix", default="spare_", help="name prefix of the spare cells")
+    parser.add_argument("--spare-table", help="connection table of an ECO on the spares")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
     sys.setrecursionlimit(100000)
@@ -557,7 +644,21 @@ def main():
         raise CutError(f"{len(lost)} synthesized cells are missing from the placed netlist, first {lost[0]}")
     if not arguments.spare_prefix:
         raise CutError("empty spare prefix")
-    spares = drop_spares(placed, library, arguments.spare_prefix, owner)
+    table = {}
+    if arguments.spare_table:
+        table = read_table(arguments.spare_table)
+        check_table(placed, table)
+    spares = drop_spares(placed, library, arguments.spare_prefix, owner, table)
+
+    # The table's spares that carry logic join the part they connect to; its buffers, inverters and ties
+    # are traced through like the layout's own.
+    used = place_table_spares(placed, library, arguments.spare_prefix, owner, table) if table else {}
+    logic = {name: part for name, part in used.items()
+             if not PASS.match(placed.cells[name][0]) and placed.cells[name][0] not in TIE_VALUE}
+    owner.update(logic)
+    if table:
+        print(f"connection table: {len(table)} pins, {len(used)} spares used "
+              f"({', '.join(f'{part} {list(used.values()).count(part)}' for part in sorted(set(used.values())))})")
     for name, (master, pins) in placed.cells.items():
         if name.startswith(arguments.spare_prefix):
             continue
@@ -648,6 +749,18 @@ def main():
                     found, parity = origin("top", views["top"].boxes[part][bit])
                     entering.setdefault(found, (bit, parity))
 
+        def table_source(pin_name, net):
+            """The part's net for a pin that the table connects, from the placed netlist alone."""
+            found, parity = placed.trace(net)
+            if found[0] == "const":
+                return f"1'b{found[1]}"
+            if found[0] == "cell" and owner.get(found[1]) == part:
+                return with_parity(net_of(found), parity)
+            if found in entering:
+                entry, entry_parity = entering[found]
+                return with_parity(entry, parity ^ entry_parity)
+            raise CutError(f"{pin_name}: placed source {found} reaches neither a cell nor an input of part {part}")
+
         def scan_source(pin_name, net):
             found, parity = placed.trace(net)
             if pin_name.endswith(".SCE") and found != ("const", 0) and (found != ("port", "scan_en") or parity):
@@ -668,6 +781,8 @@ def main():
             for pin, net in pins.items():
                 if library[master][pin.split("[")[0]][0] == "output":
                     connections[pin] = net
+                elif (name, pin) in table:
+                    connections[pin] = table_source(f"{name}.{pin}", net)
                 elif pin in SCAN_PINS and (SCAN_FLOP.match(master) or master == "sg13g2_slgcp_1"):
                     connections[pin] = scan_source(f"{name}.{pin}", net)
                 elif (name, pin) in view.sources:
@@ -678,6 +793,18 @@ def main():
                 if pin not in pins:
                     raise CutError(f"{name}.{pin}: open in the placed netlist")
             cells.append((master, local(name), connections))
+
+        for name in sorted(cell for cell, owned in logic.items() if owned == part):
+            master, pins = placed.cells[name]
+            connections = {}
+            for pin, net in pins.items():
+                if library[master][pin.split("[")[0]][0] == "output":
+                    connections[pin] = net
+                elif pin in SCAN_PINS and SCAN_FLOP.match(master):
+                    connections[pin] = scan_source(f"{name}.{pin}", net)
+                else:
+                    connections[pin] = table_source(f"{name}.{pin}", net)
+            cells.append((master, name, connections))
 
         for bit, direction in port_bits.items():
             if direction != "output":
