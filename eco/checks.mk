@@ -46,9 +46,11 @@ eco-clock-wires:
 	  --report $(ECO_CHECK_DIR)/clock_wires.txt $(RELEASE_DEF) $(ECO_LAYOUT)/fill.def)
 
 # EQUIVALENCE OF THE PATCHED NETLIST
-# The ECO's netlist is cut into release 2.1's parts with the connection table, and each part is proved
-# against the patched RTL. Fillers, decap and the open spare diodes have no connection and are left out
-# first, since the timing libraries hold no model of them.
+# The ECO's routed netlist is cut into release 2.1's parts with the connection table, and each part is
+# proved against the patched RTL. Fillers, decap and the open spare diodes have no connection and are left
+# out first, since the timing libraries hold no model of them. The cut reads the netlist as routed: it
+# leaves out the router's antenna diodes and wires the gates that repair remapped after placement as
+# placed.
 ECO_EQUIV_NETLIST ?= $(ECO_LAYOUT)/fill.v
 ECO_EQUIV_DIR = $(realpath $(ECO_DIR))/equiv
 
@@ -59,5 +61,6 @@ eco-equiv: $(ECO_DESIGN)
 	sed -E '/^ [A-Za-z0-9_]+ [^ ]+ \(\);$$/d' $(ECO_EQUIV_NETLIST) > $(ECO_EQUIV_DIR)/netlist.v
 	python3 flow/cut_units.py --placed $(ECO_EQUIV_DIR)/netlist.v --hierarchy $(FLOW_DIR)/synth_hier.v \
 	  $(addprefix --lib ,$(KIT_LIBS)) $(addprefix --unit ,$(EQUIV_UNITS)) --drop scan_out \
-	  $(addprefix --spare-prefix ,$(SPARE_PREFIX)) --spare-table $(ECO_TABLE) --out $(ECO_EQUIV_DIR)/cut
+	  $(addprefix --spare-prefix ,$(SPARE_PREFIX)) $(addprefix --spare-table ,$(ECO_TABLE)) --routed \
+	  --out $(ECO_EQUIV_DIR)/cut
 	$(call equivalence,$(ECO_EQUIV_DIR),top $(EQUIV_UNITS),$(KIT_LIBS),$(ECO_RTL_FILES))

@@ -401,29 +401,44 @@ def check_table(placed, table):
             raise CutError(f"{instance}.{pin} is on {found or '-'}, the connection table says {after or '-'}")
 
 
-def place_table_spares(placed, library, prefix, owner, table):
-    """The part of every spare that the table connects: the part of the synthesized cells that it reads
-    from or drives, through other spares of the table. A spare between two parts, or between none, is
-    refused, since each part is proved on its own."""
-    spares = sorted({instance for instance, _ in table if instance.startswith(prefix)})
+def place_cells(placed, library, cells, owner):
+    """The part of every cell that synthesis did not make (the table's spares, the cells that repair
+    remapped): the part of the synthesized cells that it drives, through buffers and other such cells, or
+    else of those that it reads from. Signals from other parts enter a part at its ports, so what a cell
+    drives decides. A cell between two parts, or between none, is refused, since each part is proved on
+    its own."""
+    spares = sorted(cells)
     neighbours = collections.defaultdict(set)
-    parts = collections.defaultdict(set)
+    driven = collections.defaultdict(set)
+    read = collections.defaultdict(set)
+
+    def ends(net, seen):
+        found = [("top", None)] if net in placed.outputs else []
+        for cell, pin in placed.loads.get(net, []):
+            master, pins = placed.cells[cell]
+            if PASS.match(master) and cell not in cells and cell not in seen:
+                seen.add(cell)
+                found += [end for output, declared in library[master].items()
+                          if declared[0] == "output" and output in pins for end in ends(pins[output], seen)]
+            else:
+                found.append((cell, pin))
+        return found
+
     for name in spares:
         master, pins = placed.cells[name]
         for pin, net in pins.items():
-            if (name, pin) not in table:
-                continue
-            if library[master][pin.split("[")[0]][0] == "output":
-                reached = list(placed.loads.get(net, []))
+            output = library[master][pin.split("[")[0]][0] == "output"
+            if output:
+                reached = ends(net, set())
             else:
                 found, _ = placed.trace(net)
                 reached = [(found[1], found[2])] if found[0] == "cell" else []
             for cell, _ in reached:
-                if cell in spares:
+                if cell in cells:
                     neighbours[name].add(cell)
                     neighbours[cell].add(name)
-                elif cell in owner:
-                    parts[name].add(owner[cell])
+                elif cell == "top" or cell in owner:
+                    (driven if output else read)[name].add("top" if cell == "top" else owner[cell])
     placed_in = {}
     for name in spares:
         if name in placed_in:
@@ -433,9 +448,9 @@ def place_table_spares(placed, library, prefix, owner, table):
             for other in neighbours[waiting.pop()] - group:
                 group.add(other)
                 waiting.append(other)
-        found = set().union(*(parts[member] for member in group))
+        found = set().union(*(driven[member] for member in group)) or set().union(*(read[member] for member in group))
         if len(found) != 1:
-            raise CutError(f"spares {' '.join(sorted(group))} of the connection table connect to "
+            raise CutError(f"cells {' '.join(sorted(group))} outside synthesis connect to "
                            f"{len(found)} parts ({' '.join(sorted(found)) or 'none'}), not one")
         part = found.pop()
         placed_in.update({member: part for member in group})
@@ -606,6 +621,8 @@ def main():
     parser.add_argument("--drop", action="append", default=[], help="top output left out of the top part")
     parser.add_argument("--spare-prefix", default="spare_", help="name prefix of the spare cells")
     parser.add_argument("--spare-table", help="connection table of an ECO on the spares")
+    parser.add_argument("--routed", action="store_true",
+                        help="routed netlist: antenna diodes left out, cells remapped by repair wired as placed")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
     sys.setrecursionlimit(100000)
@@ -639,9 +656,23 @@ def main():
         for cell, master in view.cells.items():
             if not PASS.match(master) and master not in TIE_VALUE:
                 owner[cell] = part
+    # ROUTED NETLIST
+    # The router's antenna diodes have no output and carry no logic. Repair after placement remaps a few
+    # gates into new cells, so synthesized cells may be missing and new ones appear; those parts of a
+    # part are wired from the placed netlist, and the proof covers them.
+    if arguments.routed:
+        for name, (master, pins) in list(placed.cells.items()):
+            if name.startswith(arguments.spare_prefix) or any(declared[0] == "output" for declared in library[master].values()):
+                continue
+            for pin, net in pins.items():
+                placed.loads[net].remove((name, pin))
+            del placed.cells[name]
     lost = sorted(name for name in owner if name not in placed.cells)
-    if lost:
+    if lost and not arguments.routed:
         raise CutError(f"{len(lost)} synthesized cells are missing from the placed netlist, first {lost[0]}")
+    remapped = sorted(name for name, (master, _) in placed.cells.items()
+                      if arguments.routed and not name.startswith(arguments.spare_prefix) and name not in owner
+                      and not (PASS.match(master) or master in TIE_VALUE or BYPASS.match(name)))
     if not arguments.spare_prefix:
         raise CutError("empty spare prefix")
     table = {}
@@ -652,13 +683,17 @@ def main():
 
     # The table's spares that carry logic join the part they connect to; its buffers, inverters and ties
     # are traced through like the layout's own.
-    used = place_table_spares(placed, library, arguments.spare_prefix, owner, table) if table else {}
+    table_spares = {instance for instance, _ in table if instance.startswith(arguments.spare_prefix)}
+    used = place_cells(placed, library, table_spares | set(remapped), owner) if table_spares or remapped else {}
     logic = {name: part for name, part in used.items()
              if not PASS.match(placed.cells[name][0]) and placed.cells[name][0] not in TIE_VALUE}
     owner.update(logic)
     if table:
-        print(f"connection table: {len(table)} pins, {len(used)} spares used "
-              f"({', '.join(f'{part} {list(used.values()).count(part)}' for part in sorted(set(used.values())))})")
+        spare_parts = [part for name, part in used.items() if name in table_spares]
+        print(f"connection table: {len(table)} pins, {len(table_spares)} spares used "
+              f"({', '.join(f'{part} {spare_parts.count(part)}' for part in sorted(set(spare_parts)))})")
+    if arguments.routed:
+        print(f"routed netlist: {len(lost)} synthesized cells remapped away, {len(remapped)} remapped cells")
     for name, (master, pins) in placed.cells.items():
         if name.startswith(arguments.spare_prefix):
             continue
@@ -685,6 +720,7 @@ def main():
     # a wire or one inverter, and the scan pins that synthesis never saw are traced in the placed netlist.
     os.makedirs(arguments.out, exist_ok=True)
     held = []
+    rewired = []
     summary = []
     for part, view in views.items():
         if part == "top":
@@ -707,6 +743,8 @@ def main():
             """The part's net for a local source."""
             kind = source[0]
             if kind == "cell":
+                if source[1] not in placed.cells:
+                    raise CutError(f"{source[1]} is missing from the placed netlist but feeds a border of part {part}")
                 if owner.get(source[1]) != part:
                     raise CutError(f"{source[1]} is used in part {part} but lies outside it")
                 return placed.cells[source[1]][1][source[2]]
@@ -731,6 +769,9 @@ def main():
             """The part's net for a pin that synthesis connected, once the placed source is seen to agree."""
             found = placed.trace(net)
             wanted = origin(part, synthesized)
+            if found != wanted and arguments.routed:
+                rewired.append(pin_name)
+                return table_source(pin_name, net)
             if found != wanted:
                 raise CutError(f"{pin_name}: placed source {found}, synthesized source {wanted}")
             return with_parity(net_of(view.follow(synthesized)[0]), view.follow(synthesized)[1])
@@ -775,7 +816,7 @@ def main():
             held.append((part, pin_name, found))
             return "1'b0"
 
-        for name in sorted(cell for cell in view.cells if owner.get(cell) == part):
+        for name in sorted(cell for cell in view.cells if owner.get(cell) == part and cell in placed.cells):
             master, pins = placed.cells[name]
             connections = {}
             for pin, net in pins.items():
@@ -834,6 +875,8 @@ def main():
     with open(os.path.join(arguments.out, "held.txt"), "w") as listing:
         for part, pin, found in held:
             listing.write(f"{part}\t{pin}\t{found}\n")
+    if arguments.routed:
+        print(f"pins wired from the placed netlist, where repair changed their source: {len(rewired)}")
     print(f"{'part':<14} {'module':<20} {'cells':>7} {'inverters':>10} {'scan pins held':>15}")
     for row in summary:
         print(f"{row[0]:<14} {row[1]:<20} {row[2]:>7} {row[3]:>10} {row[4]:>15}")
