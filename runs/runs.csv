@@ -38,3 +38,4 @@ record-5,2026-12-26,77d337c,sign-off --record on the int-2 layout (SIGNOFF PASS)
 ci-5,2026-12-26,39b9b82,landing checks (make ci from a clean clone),,,,,,,
 closing-5,2026-12-26,39b9b82,GDS and whole sign-off of release 2.1 (make signoff from a clean clone),0.167,0.000,0.051,0,0,867944,55.5
 release-5,2026-12-26,39b9b82,release run and hand-off of release 2.1 (clean clone),0.167,0.000,0.051,0,0,867944,55.5
+checks-eco2,2026-12-26,2176c43,ECO level checks on release 2.1's build and a stand-in with the connection table applied (make eco-checks),,,,,,,
