@@ -493,6 +493,7 @@ foreach entry $entries {
   set reset [$flop findITerm RESET_B]
   set source [expr {[$reset getNet] eq "NULL" ? {} : [source_of [$reset getNet]]}]
   if {[listed $flop RESET_B]} {
+    # as the table says
   } elseif {$origin eq "grid"} {
     set bypass u_clock_reset.u_${domain}_reset.scan_bypass
     if {$source eq {} || [string match *dbBTerm* $source] || [[$source getInst] getName] ne $bypass} {
@@ -507,6 +508,7 @@ foreach entry $entries {
   set data [[$flop findITerm D] getNet]
   set source [expr {$data eq "NULL" ? {} : [driver $data]}]
   if {[listed $flop D]} {
+    # as the table says
   } elseif {$source eq {} || ![regexp $tie_pattern [[$source getInst] getName]] ||
       [[[$source getInst] getMaster] getName] ne $spare_tie} {
     miss "$name/D is not on a low tie of its own"
@@ -519,6 +521,7 @@ foreach entry $entries {
   }
 
   if {[listed $flop SCD] || [listed $flop Q]} {
+    # as the table says
   } elseif {![dict exists $chain_of $name]} {
     miss "$name is in no scan chain"
   } elseif {$domain ne {} && [dict get $chain_of $name] ni [dict get $scan_chains $domain]} {
