@@ -558,6 +558,35 @@ Decoding ends when the box is full. The rest of the last run is dropped,
 and the unit may read the stream up to 8 bytes ahead (64 bytes up to
 release 2.1).
 
+The stream is read one 8-byte beat at a time, and the next beat is asked
+for only once both words of the last one are decoded, so every two runs
+cost one read round trip. No stream word then waits in a landing buffer
+that a layer shares, whatever the run length. Short runs draw more slowly
+than in release 2.1. With the testbench's memory (8 to 16 cycles of read
+latency, panel in standby) the rates are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run length (pixels)
+     - Release 2.1 (pixels per core cycle)
+     - Release 2.2
+   * - 1
+     - 0.462
+     - 0.095
+   * - 4
+     - 0.772
+     - 0.295
+   * - 16
+     - 0.940
+     - 0.774
+   * - 64
+     - 0.983
+     - 0.933
+   * - 1,024
+     - 0.998
+     - 0.995
+
 COPY writes source pixel (sx + i, sy + j) of the RGB565 surface at source
 base and stride to target pixel (dx + i, dy + j). BLEND reads the source
 as ARGB4444 and blends its color into each target pixel with alpha

@@ -1520,7 +1520,12 @@ for two runs. Full bursts while layers 1 and 3 are off would keep the old
 rate there, but cost a compare of the layer enables and a second issue
 path, more than the spares near the planner give, so the fix does not do
 it. The bench measures the rate at runs of 1, 4, 16, 64 and 1,024 pixels
-on 2.1 and 2.2, and the interface note states it.
+on 2.1 and 2.2 (make eco-bench-rate, record bench-4): 0.462, 0.772, 0.940,
+0.983 and 0.998 pixels per core cycle before, 0.095, 0.295, 0.774, 0.933
+and 0.995 after. Runs of 16 pixels and shorter lose more than 10% (up to
+79% at one pixel), because every two words cost a read round trip of
+about 21 cycles with the testbench's memory. The interface note states the
+rates.
 
 Gate-level patch
 ~~~~~~~~~~~~~~~~
