@@ -80,28 +80,28 @@ while {[gets $file line] >= 0} {
   set line [string trim $line]
   if {$line eq "" || [string match #* $line] || [string match "instance *" $line]} continue
   if {[llength $line] != 6} {
-    error "ECO row $number has [llength $line] columns, not 6: $line"
+    error "ECO table line $number has [llength $line] columns, not 6: $line"
   }
   lassign $line name kind group pin before after
   set inst [find_inst $name]
   if {$inst eq "NULL"} {
-    error "ECO row $number: no cell $name"
+    error "ECO table line $number: no cell $name"
   }
   set iterm [$inst findITerm $pin]
   if {$iterm eq "NULL"} {
-    error "ECO row $number: $name ([[$inst getMaster] getName]) has no pin $pin"
+    error "ECO table line $number: $name ([[$inst getMaster] getName]) has no pin $pin"
   }
   if {[dict exists $seen $name/$pin]} {
-    error "ECO row $number: $name/$pin is also on row [dict get $seen $name/$pin]"
+    error "ECO table line $number: $name/$pin is also on line [dict get $seen $name/$pin]"
   }
   dict set seen $name/$pin $number
   set net [$iterm getNet]
   set current [expr {$net eq "NULL" ? "-" : [plain [$net getName]]}]
   if {$current ne [plain $before]} {
-    error "ECO row $number ($name $pin): the pin is on $current, not $before"
+    error "ECO table line $number ($name $pin): the pin is on $current, not $before"
   }
   if {$after ne "-" && ![string match eco_* $after] && [find_net $after] eq "NULL"} {
-    error "ECO row $number ($name $pin): no net $after, and only eco_* nets are new"
+    error "ECO table line $number ($name $pin): no net $after, and only eco_* nets are new"
   }
   lappend rows [list $number $iterm $before $after]
 }
@@ -128,7 +128,7 @@ foreach row $rows {
     set net [find_net $after]
     if {$net eq "NULL"} {
       if {[find_inst $after] ne "NULL"} {
-        error "ECO row $number: the new net name $after is a cell's"
+        error "ECO table line $number: the new net name $after is a cell's"
       }
       set net [odb::dbNet_create $block $after]
       incr new_nets
@@ -187,7 +187,7 @@ foreach row $rows {
       if {[$shape xMax] <= [$pin xMin] || [$shape xMin] >= [$pin xMax] ||
           [$shape yMax] <= [$pin yMin] || [$shape yMin] >= [$pin yMax]} continue
       if {[$net getNonDefaultRule] ne "NULL" || [$net getSigType] eq "CLOCK"} {
-        error "ECO row $number: clock net [$net getName] covers [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        error "ECO table line $number: clock net [$net getName] covers [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
       }
       dict set freed [$net getName] 1
       break

@@ -21,6 +21,8 @@ set violations [detailed_route_num_drvs]
 puts "ECO DRC violations $violations"
 set antennas [check_antennas -report_file $layout/eco_antenna.rpt]
 puts "ECO antenna violations $antennas"
-if {$violations || $antennas} {
-  error "ECO the layout has $violations routing violations and $antennas antenna violations"
+set routed [design_is_routed]
+puts "ECO every net joined $routed"
+if {$violations || $antennas || !$routed} {
+  error "ECO the layout has $violations routing violations and $antennas antenna violations, joined $routed"
 }
