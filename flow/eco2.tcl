@@ -146,8 +146,8 @@ if {[placement] ne $cells_before} {
 }
 
 # CHANGED NETS
-# A net is changed when its pins differ from the base. Only those lose their wires, and the router
-# sees no other net.
+# A net is changed when its pins differ from the base. Only those and the freed nets below are
+# touched, and the router sees no other net.
 set changed {}
 dict for {name ends} [net_pins] {
   if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $ends} {
@@ -196,17 +196,52 @@ foreach row $rows {
 }
 puts "ECO nets freed [dict size $freed]: [dict keys $freed]"
 
-set file [open $work/changed_nets.txt w]
+# WIRES OF THE CHANGED NETS
+# A net that only lost pins keeps its wires here, and the trim step cuts off the branches to the pins
+# it lost. Every other changed net, one with a port and every freed one loses its wires and is routed
+# again.
+proc pin_names {ends} {
+  lmap end $ends {list [lindex $end 0] [lindex $end 1]}
+}
+
+set rerouted [dict keys $freed]
+set file [open $work/trim_pins.txt w]
 foreach name $changed {
-  puts $file $name
+  set net [$block findNet $name]
+  set wire [$net getWire]
+  set after [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
+  set before [expr {[dict exists $pins_before $name] ? [pin_names [dict get $pins_before $name]] : {}}]
+  set lost [lmap pin $before {expr {$pin in $after ? [continue] : $pin}}]
+  set gained [lmap pin $after {expr {$pin in $before ? [continue] : $pin}}]
+  if {$wire ne "NULL" && [llength $gained] == 0 && [llength $after] >= 2 && [llength [$net getBTerms]] == 0} {
+    foreach pin $after state [lrepeat [llength $after] kept] {
+      lappend trim_pins $pin $state
+    }
+    foreach pin $lost {
+      lappend trim_pins $pin lost
+    }
+    foreach {pin state} $trim_pins {
+      set box [[[$block findInst [lindex $pin 0]] findITerm [lindex $pin 1]] getBBox]
+      puts $file "$name [join $pin] $state [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+    }
+    unset trim_pins
+    continue
+  }
+  lappend rerouted $name
 }
 close $file
+
 set file [open $work/rerouted_nets.txt w]
-foreach name [concat $changed [dict keys $freed]] {
+foreach name $rerouted {
   set wire [[$block findNet $name] getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
+  puts $file $name
+}
+close $file
+set file [open $work/changed_nets.txt w]
+foreach name $changed {
   puts $file $name
 }
 close $file

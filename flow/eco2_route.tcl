@@ -1,13 +1,13 @@
 source flow/settings.tcl
 set work $::env(ECO_WORK_DIR)
 
-# The scratch session starts from the patched DEF, because the router crashed on the database with the
-# held nets made special.
+# The scratch session starts from the patched and trimmed DEF, because the router crashed on the
+# database with the held nets made special.
 read_lef $tech_lef
 foreach lef $lefs {
   read_lef $lef
 }
-read_def $work/patched.def
+read_def $work/trimmed.def
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 

@@ -29,6 +29,14 @@ def read_def(path):
     return "".join(lines[:start]), nets, "".join(lines[end:])
 
 
+def statements(block):
+    """The wiring statements of a net, with spacing made even."""
+    if "+ ROUTED" not in block:
+        return []
+    routing = block.split("+ ROUTED", 1)[1].rstrip().rstrip(";")
+    return [" ".join(part.split()) for part in re.split(r"\sNEW\s", " " + routing) if part.strip()]
+
+
 def read_names(path):
     with open(path) as file:
         return [line.strip() for line in file if line.strip()]
@@ -105,6 +113,7 @@ def main():
     parser.add_argument("--routed", required=True, help="scratch DEF with the rerouted nets' wiring")
     parser.add_argument("--changed", required=True)
     parser.add_argument("--rerouted", required=True)
+    parser.add_argument("--trimmed", required=True)
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
 
@@ -113,6 +122,7 @@ def main():
     _, routed_nets, _ = read_def(arguments.routed)
     changed = read_names(arguments.changed)
     rerouted = read_names(arguments.rerouted)
+    trimmed = read_names(arguments.trimmed)
     units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", base_head).group(1))
 
     # SPLICE
@@ -129,16 +139,21 @@ def main():
         nets[name] = routed_nets[name]
 
     # HELD CHECK
-    # Everything outside the NETS section and every net that was not rerouted must equal the base
-    # byte for byte.
+    # Everything outside the NETS section and every net that was neither rerouted nor trimmed must equal
+    # the base byte for byte. A trimmed net may only have lost wiring statements.
     failures = []
     if patched_head != base_head:
         failures.append("the sections before NETS (cells, pins, supplies) differ from the base")
     if patched_tail != base_tail:
         failures.append("the end of the DEF differs from the base")
     held = 0
+    for name in trimmed:
+        kept = statements(nets[name])
+        base = statements(base_nets[name])
+        if not kept or not set(kept) <= set(base):
+            failures.append(f"trimmed net {name} has wiring that the base does not have")
     for name, block in base_nets.items():
-        if name in rerouted:
+        if name in rerouted or name in trimmed:
             continue
         if name not in nets:
             failures.append(f"net {name} is gone")
@@ -147,14 +162,15 @@ def main():
         else:
             held += 1
     for name in nets:
-        if name not in base_nets and name not in rerouted:
+        if name not in base_nets and name not in rerouted + trimmed:
             failures.append(f"new net {name} is not among the rerouted nets")
     if failures:
         for failure in failures[:50]:
             print(f"ECO held check: {failure}")
         raise SystemExit(f"ECO held check failed: {len(failures)} differences")
-    print(f"ECO held nets {held} of {len(base_nets) - len([n for n in rerouted if n in base_nets])}: "
-          "wires identical to the base, cells, pins and supplies identical")
+    untouched = len([name for name in base_nets if name not in rerouted and name not in trimmed])
+    print(f"ECO held nets {held} of {untouched}: wires identical to the base, cells, pins and supplies identical")
+    print(f"ECO nets trimmed {len(trimmed)}: wires only removed")
 
     with open(arguments.out, "w") as file:
         file.write(base_head)
@@ -164,9 +180,12 @@ def main():
 
     # FIGURES
     print(f"ECO nets changed {len(changed)}")
-    print(f"ECO nets rerouted {len(rerouted)} (changed {len(changed)}, neighbours {len(rerouted) - len(changed)})")
-    before_lengths, before_vias = totals(base_nets, rerouted, units)
-    after_lengths, after_vias = totals(nets, rerouted, units)
+    rerouted_changed = len([name for name in rerouted if name in changed])
+    print(f"ECO nets rerouted {len(rerouted)} (changed {rerouted_changed}, freed {len(rerouted) - rerouted_changed}), "
+          f"trimmed {len(trimmed)}, other nets 0")
+    touched = rerouted + trimmed
+    before_lengths, before_vias = totals(base_nets, touched, units)
+    after_lengths, after_vias = totals(nets, touched, units)
     for layer in sorted(set(before_lengths) | set(after_lengths)):
         print(f"ECO wire {layer:<9} before {before_lengths[layer]:9.1f} um  after {after_lengths[layer]:9.1f} um  "
               f"added {after_lengths[layer] - before_lengths[layer]:+9.1f} um")

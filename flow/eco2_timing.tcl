@@ -64,7 +64,7 @@ foreach name $changed {
   }
   puts $line
 }
-puts "ECO paths on changed nets [expr {[llength $changed] - $constant - $unloaded}] (tie nets $constant, unloaded $unloaded), without a path $untimed, below margin $misses"
+puts "ECO paths on changed nets [expr {[llength $changed] - $constant - $unloaded}] (tie nets $constant, unloaded $unloaded), checks without a path $untimed, below margin $misses"
 report_checks -path_delay max -group_path_count 5 -scenes func_slow > $layout/fill_setup.rpt
 report_checks -path_delay min -group_path_count 5 -scenes func_fast > $layout/fill_hold.rpt
 
