@@ -1,20 +1,19 @@
 source flow/settings.tcl
 set work $::env(ECO_WORK_DIR)
 
-# The scratch session starts from the patched and trimmed DEF, because the router crashed on the
-# database with the held nets made special.
+# The scratch session reads the patched and trimmed DEF, not a database, and nothing of it is kept but
+# the wires of the nets routed here.
 read_lef $tech_lef
 foreach lef $lefs {
   read_lef $lef
 }
 read_def $work/trimmed.def
 set block [ord::get_db_block]
-set tech [[ord::get_db] getTech]
 
-set changed [dict create]
+set rerouted [dict create]
 set file [open $work/rerouted_nets.txt]
 foreach name [split [string trim [read $file]] \n] {
-  dict set changed $name 1
+  dict set rerouted $name 1
 }
 close $file
 
@@ -27,7 +26,7 @@ set clock_nets 0
 set obstructions {}
 foreach net [$block getNets] {
   set name [$net getName]
-  if {[dict exists $changed $name] || [$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+  if {[dict exists $rerouted $name] || [$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
   set wire [$net getWire]
   set rule [$net getNonDefaultRule]
   if {$wire ne "NULL"} {
@@ -51,7 +50,8 @@ foreach net [$block getNets] {
       if {$rule ne "NULL" && [$layer getRoutingLevel] > 1} {
         set extra [expr {[[$rule getLayerRule $layer] getSpacing] - [$layer getSpacing]}]
         if {$extra > 0} {
-          lappend obstructions [odb::dbObstruction_create $block $layer [expr {[$shape xMin] - $extra}] [expr {[$shape yMin] - $extra}] \
+          lappend obstructions [odb::dbObstruction_create $block $layer \
+            [expr {[$shape xMin] - $extra}] [expr {[$shape yMin] - $extra}] \
             [expr {[$shape xMax] + $extra}] [expr {[$shape yMax] + $extra}]]
         }
       }
@@ -67,7 +67,7 @@ foreach net [$block getNets] {
 puts "ECO route held nets [llength $held] (clock rule $clock_nets)"
 
 # ROUTING
-# The changed nets are kept below Metal5, so that Via4 and Metal5 keep the base's shapes.
+# The nets are kept below Metal5, so that no shape is added on Via4 or Metal5.
 set eco_layers Metal2-Metal4
 lassign [split $eco_layers -] bottom top
 set_routing_layers -signal $eco_layers
@@ -79,7 +79,7 @@ detailed_route -bottom_routing_layer $bottom -top_routing_layer $top -no_timing 
   -output_drc $work/eco_route_drc.rpt -verbose 1
 
 # The obstructions overlap the clock wires themselves, so the route's own count includes them. The
-# changed nets are counted again against the held shapes alone.
+# rerouted nets are counted again against the held shapes alone.
 foreach obstruction $obstructions {
   odb::dbObstruction_destroy $obstruction
 }
@@ -92,7 +92,7 @@ if {$violations} {
 
 # ANTENNAS
 set antennas 0
-foreach name [dict keys $changed] {
+foreach name [dict keys $rerouted] {
   incr antennas [check_antennas -net $name]
 }
 puts "ECO route antenna violations on rerouted nets $antennas"
