@@ -395,3 +395,16 @@ copy of that database with ``spare_x03_flop``'s RESET_B moved onto the high tie 
 
 Before the distance and the one-to-one pairing were added, the same copy passed the synchronizer count,
 because another crossing spare shares that clock root and reset.
+
+ECO base and table (``eco/base_digest.py``, ``flow/eco2.tcl``, ``flow/eco2_splice.py``), release 2.2
+-----------------------------------------------------------------------------------------------------
+
+The release 2.2 ECO stage (``make eco-layout``) first checks that the base ``fill.def`` has the digest
+of release 2.1's routed DEF in ``eco/base.digest``. With one space added to the DESIGN line of a copy
+put in place of the base DEF and the stage's stamp touched, make stopped before any session::
+
+   ECO base check: build/flow/fill.def is not release 2.1's routed DEF (sha256 d449bbe25b24..., expected 495ce1dcf251...)
+
+A copy of the connection table with a wrong before net, a copy of the trimmed DEF with a clock wire
+moved by one track, and one with a wire added to a trimmed net, each stopped its step. Their messages
+are in run eco-3.
