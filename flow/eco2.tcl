@@ -161,7 +161,8 @@ foreach name [dict keys $pins_before] {
 }
 # FREED NEIGHBOURS
 # A pin that was unconnected in the base had no way in kept for it, and wires of other nets may cover
-# it on Metal2. Those nets are routed again with the changed ones. A clock net is never freed.
+# it on Metal2. Those nets are routed again with the changed ones. A clock net is never freed: the pin
+# is then left to the router, which stops if it finds no way in.
 set freed [dict create]
 set shape [odb::dbShape]
 foreach row $rows {
@@ -187,9 +188,10 @@ foreach row $rows {
       if {[$shape xMax] <= [$pin xMin] || [$shape xMin] >= [$pin xMax] ||
           [$shape yMax] <= [$pin yMin] || [$shape yMin] >= [$pin yMax]} continue
       if {[$net getNonDefaultRule] ne "NULL" || [$net getSigType] eq "CLOCK"} {
-        error "ECO table line $number: clock net [$net getName] covers [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        puts "ECO table line $number: clock net [$net getName] over [[$iterm getInst] getName]/[[$iterm getMTerm] getName] is held"
+      } else {
+        dict set freed [$net getName] 1
       }
-      dict set freed [$net getName] 1
       break
     }
   }
