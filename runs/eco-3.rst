@@ -24,7 +24,7 @@ The stage runs in six steps, and make runs them in order.
   its pins differ from the base. The stage stops if any cell was added, removed, moved or resized.
 - A spare pin that was open in the base had no way in kept for it. Other nets' Metal2 wires and Via1
   cuts over such a pin are freed and routed again with the changed nets. A clock net over such a pin
-  stops the stage. On this table five nets were freed. Without that, the router found no access point
+  is held, and the router stops if it then finds no way in. On this table five nets were freed. Without that, the router found no access point
   on ``spare_g025_mux2/X``, which two Metal2 wires covered (DRT-0073).
 - ``flow/eco2_trim.py`` keeps the wires of a net that only lost pins. It drops, again and again, each
   wiring statement that meets the rest at one place only and touches no pin the net keeps. What is
@@ -150,6 +150,17 @@ The table shows a sample. The summary has a line for each of the 26 nets that a 
 with paths, and none is below 0.1 ns of setup or 0.03 ns of hold (``ECO paths on changed nets 26 (tie
 nets 6, unloaded 0), checks without a path 3, below margin 0``). The stage stops on any miss. No delay
 cell or buffer was needed for hold.
+
+Added rows
+----------
+
+Rows of later sections need no change to the scripts. We checked this at 49ee837 with a scratch copy of
+the table and four rows added (``spare_g086_diode A`` on ``eco_stream_words_zero``, ``spare_g086_buf``
+from ``eco_stream_words_03_any`` to a new net ``eco_test_buffered``, and ``spare_g086_inv_1 A`` on that
+net), run as ``make eco-layout THREADS=4 ECO_DIR=build/eco_rows ECO_TABLE=build/eco_rows/table.tsv``.
+It applied 39 rows, freed one more net, routed 32 nets again and trimmed 7, with no routing or antenna
+violation. A clock net lies over the diode's pin there. The stage held it, and the router still
+reached the pin.
 
 Checks on bad inputs
 --------------------
