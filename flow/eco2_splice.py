@@ -182,7 +182,8 @@ def main():
     print(f"ECO nets changed {len(changed)}")
     rerouted_changed = len([name for name in rerouted if name in changed])
     print(f"ECO nets rerouted {len(rerouted)} (changed {rerouted_changed}, freed {len(rerouted) - rerouted_changed}), "
-          f"trimmed {len(trimmed)}, other nets 0")
+          f"trimmed {len(trimmed)}")
+    print(f"ECO nets with changed wires {len(rerouted) + len(trimmed)}, every other net held")
     touched = rerouted + trimmed
     before_lengths, before_vias = totals(base_nets, touched, units)
     after_lengths, after_vias = totals(nets, touched, units)

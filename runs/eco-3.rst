@@ -54,7 +54,8 @@ Lines from ``build/eco/layout/eco_summary.txt``::
    ECO route violations 0
    ECO route antenna violations on rerouted nets 0
    ECO held nets 42093 of 42093: wires identical to the base, cells, pins and supplies identical
-   ECO nets rerouted 30 (changed 25, freed 5), trimmed 7, other nets 0
+   ECO nets rerouted 30 (changed 25, freed 5), trimmed 7
+   ECO nets with changed wires 37, every other net held
    ECO DRC violations 0
    ECO antenna violations 0
    ECO every net joined 1
