@@ -7,8 +7,9 @@ read ``build/flow/fill.odb`` and ``fill.def`` of release 2.1 (a base build whose
 release's sha256 495ce1dc...) and wrote ``build/eco/layout`` (``fill.odb``, ``fill.def``, ``fill.v``,
 the three ``fill_*.spef`` and ``abelia_gdc.gds``) in 29 s, the GDS included. The same run at
 ``THREADS=2`` wrote the same ``fill.def``, ``fill.v`` and ``fill_slow.spef`` byte for byte (sha256 of
-``fill.def`` ba842565...), and so did ``THREADS=4`` again at a567dff, which changes only names and
-comments in the route script. We could not try 8 threads here.
+``fill.def`` ba842565...). So did ``THREADS=4`` again at a567dff, 49ee837 and 9bc06b6, which change
+names, comments, the handling of a clock net over an open pin (none on this table) and a summary line.
+The summary below is from 9bc06b6. We could not try 8 threads here.
 
 Method
 ------
