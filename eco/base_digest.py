@@ -1,5 +1,3 @@
-"""Write or check the digest of release 2.1's routed DEF, the only base that the ECO table fits."""
-
 import argparse
 import hashlib
 import sys

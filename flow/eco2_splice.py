@@ -1,5 +1,3 @@
-"""Splice the ECO's rerouted nets into the patched DEF and prove that every other net kept its wires."""
-
 import argparse
 import re
 import sys

@@ -1,10 +1,3 @@
-"""Trim the wires of ECO nets that only lost pins, so that they keep the rest of their base wiring.
-
-A net is trimmed by dropping, again and again, each wiring statement that ends nowhere: one that
-touches no pin that the net keeps and meets the other statements at one place only. What is left must join every kept
-pin; where it does not, the net loses all its wires and is routed again.
-"""
-
 import argparse
 import re
 import sys
@@ -106,9 +99,11 @@ def dangling(contacts):
     return len(layers) == 1 and x1 <= x2 and y1 <= y2
 
 
+# A net that only lost pins is trimmed by dropping, again and again, each wiring statement that touches
+# no pin the net keeps and meets the others at one place only. What is left must join every kept pin and
+# cover no lost one, or the net is routed again instead.
 def trim(statements, pins, removed):
-    """Returns the statements kept, or None when they do not join every pin or still cover a pin
-    that the net lost."""
+    """Returns the statements kept, or None."""
     wires = [index for index, statement in enumerate(statements) if not statement["patch"]]
     contacts = defaultdict(dict)
     for position, first in enumerate(wires):
