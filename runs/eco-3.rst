@@ -14,7 +14,7 @@ The summary below is from 9bc06b6. We could not try 8 threads here.
 Method
 ------
 
-The stage runs in six steps, and make runs them in order.
+Make runs these steps in order, and any failure stops the stage.
 
 - ``eco/base_digest.py`` checks the sha256 of the base ``fill.def`` against ``eco/base.digest``. The
   digest file is written by the same script (``python3 eco/base_digest.py write build/flow/fill.def``).
@@ -25,8 +25,9 @@ The stage runs in six steps, and make runs them in order.
   its pins differ from the base. The stage stops if any cell was added, removed, moved or resized.
 - A spare pin that was open in the base had no way in kept for it. Other nets' Metal2 wires and Via1
   cuts over such a pin are freed and routed again with the changed nets. A clock net over such a pin
-  is held, and the router stops if it then finds no way in. On this table five nets were freed. Without that, the router found no access point
-  on ``spare_g025_mux2/X``, which two Metal2 wires covered (DRT-0073).
+  is held, and the router stops if it then finds no way in. On this table five nets were freed.
+  Without that, the router found no access point on ``spare_g025_mux2/X``, which two Metal2 wires
+  covered (DRT-0073).
 - ``flow/eco2_trim.py`` keeps the wires of a net that only lost pins. It drops, again and again, each
   wiring statement that meets the rest at one place only and touches no pin the net keeps. What is
   left must join every kept pin and must not cover a lost pin on Metal1 or Metal2, or the net is routed
@@ -65,11 +66,10 @@ Of the 32 changed nets, 8 are new, 6 are tie nets of groups g025, g078 and g086,
 existing logic that gained or lost a pin. Ten of them only lost pins. Seven of those kept their wires
 less the branches to the lost pins. The other three (``spare_net_g078_tie_0``, ``spare_net_g086_tie_0``
 and ``u_pixel.u_planner._0677_``) were routed again, because what was left of their wires covered a
-lost pin. No antenna repair was needed, so the
-table has no diode row.
+lost pin. No antenna repair was needed, so the table has no diode row.
 
-Sign-off was run with ``--only routing,antenna,lvs -j 4`` on this layout (``-D flow=build/eco/layout``,
-out folder ``build/signoff/eco3_trim``). All three passed:
+Sign-off was run with ``--only routing,antenna,lvs -j 4`` on the same ``fill.def`` and its GDS
+(``-D flow=build/eco/layout``, out folder ``build/signoff/eco3_trim``). All three passed:
 
 ================  ==============  ==========
 Check             Items           Time
