@@ -7,8 +7,9 @@ read ``build/flow/fill.odb`` and ``fill.def`` of release 2.1 (a base build whose
 release's sha256 495ce1dc...) and wrote ``build/eco/layout`` (``fill.odb``, ``fill.def``, ``fill.v``,
 the three ``fill_*.spef`` and ``abelia_gdc.gds``) in 29 s, the GDS included. The same run at
 ``THREADS=2`` wrote the same ``fill.def``, ``fill.v`` and ``fill_slow.spef`` byte for byte (sha256 of
-``fill.def`` ba842565...). So did ``THREADS=4`` again at a567dff, 49ee837 and 9bc06b6, which change
-names, comments, the handling of a clock net over an open pin (none on this table) and a summary line.
+``fill.def`` ba842565...). So did ``THREADS=4`` again at a567dff, 49ee837, 9bc06b6 and 82a661d, which
+change names, comments, the handling of a clock net over an open pin (none on this table) and a
+summary line.
 The summary below is from 9bc06b6. We could not try 8 threads here.
 
 Method
@@ -79,7 +80,10 @@ routing           6 of 6          266 s
 lvs               10 of 10        356 s
 ================  ==============  ==========
 
-The same three had passed on the layout of 5ef72d9, which routed all 37 touched nets again
+``--only drc -j 4`` on the GDS written at 9bc06b6 (out folder ``build/signoff/eco3_drc``) passed too:
+3 of 3 items in 1,436 s, with the SRAMs as black boxes and density not checked.
+
+The routing, antenna and lvs checks had also passed on the layout of 5ef72d9, which routed all 37 touched nets again
 (``build/signoff/eco3_layout``). Sign-off's routing check notes that it holds nets with a non-default
 rule to the LEF's spacing. In the scratch route, the obstructions around the clock wires overlap the
 clock wires themselves and raise 38,710 violations, but none of them names a rerouted net. The
@@ -193,5 +197,6 @@ Open
 ----
 
 - Via4 and Metal5 change by removal on two nets (see Wires).
-- Sign-off was run here only as ``--only routing,antenna,lvs``. DRC with the kit's deck, the
-  equivalence of ``fill.v`` with the patched RTL and the rest of sign-off were not run.
+- Sign-off was run here only as ``--only routing,antenna,lvs`` and ``--only drc``. The equivalence of
+  ``fill.v`` with the patched RTL, timing at sign-off's corners and the rest of sign-off were not run.
+- The stage gave the same ``fill.def`` at 2 and 4 threads. 8 threads were not tried.
