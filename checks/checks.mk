@@ -100,14 +100,16 @@ check-cell-count:
 
 # SPARES
 # The spare groups in the routed database, which alone holds their placement status and dont_touch, and
-# their inventory, which goes out with the hand-off.
+# their inventory, which goes out with the hand-off. SPARES_USED names an ECO's connection table, whose
+# pins are then checked against it and whose spares the inventory marks.
 SPARES_INVENTORY ?= $(CHECK_DIR)/spares_inventory.txt
+SPARES_USED ?=
 
 .PHONY: check-spares
 check-spares:
 	@$(call require,SPARES,$(FINAL_ODB))
 	@$(call run_check,SPARES,$(CHECK_DIR)/spares.log,env CHECK_ODB=$(FINAL_ODB) SPARES_INVENTORY=$(SPARES_INVENTORY) \
-	  $(call place_and_route,checks/spares.tcl,$(CHECK_DIR)/spares.session.log))
+	  SPARES_USED=$(SPARES_USED) $(call place_and_route,checks/spares.tcl,$(CHECK_DIR)/spares.session.log))
 
 # TOPMETAL2
 check-topmetal2:

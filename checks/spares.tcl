@@ -115,6 +115,64 @@ proc spare {inst} {
   string match ${::spare_prefix}* [$inst getName]
 }
 
+# ECO CONNECTIONS
+# With SPARES_USED naming an ECO's connection table, each pin that the table lists must be on its new net
+# ('-' for none) and is exempt from the tie and scan rules below, and the inventory marks the spares that
+# the table uses. Names are compared without the DEF's escapes.
+proc plain {name} {
+  string map {\\ {}} $name
+}
+
+set used_pins [dict create]
+set eco_table [expr {[info exists ::env(SPARES_USED)] ? $::env(SPARES_USED) : ""}]
+if {$eco_table ne ""} {
+  if {[catch {open $eco_table} table]} {
+    fail "cannot read $eco_table"
+  }
+  set number 0
+  while {[gets $table line] >= 0} {
+    incr number
+    if {[string trim $line] eq "" || [string match "#*" [string trim $line]]} continue
+    if {[llength $line] != 6} {
+      close $table
+      fail "$eco_table line $number not read: $line"
+    }
+    lassign $line instance kind group pin before after
+    if {$instance eq "instance"} continue
+    dict set used_pins $instance $pin $after
+  }
+  close $table
+  set used_spares [lmap name [dict keys $used_pins] {expr {[string match ${spare_prefix}* $name] ? $name : [continue]}}]
+  if {![llength $used_spares]} {
+    fail "$eco_table uses no spare cell"
+  }
+  set listed_pins 0
+  dict for {name connections} $used_pins {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      miss "$name of $eco_table is not in [file tail $::env(CHECK_ODB)]"
+      continue
+    }
+    dict for {pin after} $connections {
+      set iterm [$inst findITerm $pin]
+      if {$iterm eq "NULL"} {
+        miss "$name has no pin $pin"
+        continue
+      }
+      set net [expr {[$iterm getNet] eq "NULL" ? "-" : [plain [[$iterm getNet] getName]]}]
+      if {$net ne $after} {
+        miss "$name/$pin is on $net, not on $after as $eco_table has it"
+      }
+      incr listed_pins
+    }
+  }
+  puts [format "SPARES %d spare cells used and %d pins listed by %s" [llength $used_spares] $listed_pins $eco_table]
+}
+
+proc listed {iterm} {
+  dict exists $::used_pins [[$iterm getInst] getName] [[$iterm getMTerm] getName]
+}
+
 # SPARE CELLS
 # Every spare is named PREFIXgNNN_KIND, and every group holds each kind once, its last tie high. A crossing
 # spare, beside a synchronizer, is a flop PREFIXxNN_flop with its tie PREFIXxNN_tie.
@@ -274,7 +332,7 @@ dict for {group cells} $groups {
         if {$net eq "NULL"} continue
         set others [lmap other [$net getITerms] {expr {$other eq $iterm ? [continue] : $other}}]
         if {![string match tie_* $kind]} {
-          if {[llength $others] || [llength [$net getBTerms]]} {
+          if {([llength $others] || [llength [$net getBTerms]]) && ![listed $iterm]} {
             miss "$name/[[$iterm getMTerm] getName] drives [$net getName]"
           }
           continue
@@ -289,12 +347,12 @@ dict for {group cells} $groups {
           miss "$name drives [llength $others] pins, over $spare_tie_fanout"
         }
         foreach other $others {
-          if {![spare [$other getInst]] || ![$other isInputSignal]} {
+          if {(![spare [$other getInst]] || ![$other isInputSignal]) && ![listed $other]} {
             miss "$name drives [pin_name $other], which is no spare input"
           }
         }
         incr tie_loads [llength $others]
-      } elseif {[$iterm isInputSignal]} {
+      } elseif {[$iterm isInputSignal] && ![listed $iterm]} {
         if {$kind eq "diode"} {
           if {$net ne "NULL"} {
             miss "diode $name is on [$net getName]"
@@ -416,20 +474,23 @@ foreach entry $entries {
 
   set data [[$flop findITerm D] getNet]
   set source [expr {$data eq "NULL" ? {} : [driver $data]}]
-  if {$source eq {} || ![regexp $tie_pattern [[$source getInst] getName]] ||
-      [[[$source getInst] getMaster] getName] ne $spare_tie} {
+  if {![listed [$flop findITerm D]] && ($source eq {} || ![regexp $tie_pattern [[$source getInst] getName]] ||
+      [[[$source getInst] getMaster] getName] ne $spare_tie)} {
     miss "$name/D is not on a low tie of its own"
   }
 
   set enable [[$flop findITerm SCE] getNet]
   set source [expr {$enable eq "NULL" ? {} : [source_of $enable]}]
-  if {$source eq {} || ![string match *dbBTerm* $source] || [$source getName] ne "scan_en"} {
+  if {![listed [$flop findITerm SCE]] &&
+      ($source eq {} || ![string match *dbBTerm* $source] || [$source getName] ne "scan_en")} {
     miss "$name/SCE is not on the scan_en tree"
   }
 
-  if {![dict exists $chain_of $name]} {
+  # A flop that the ECO's table takes out of its chain by metal is in none
+  set rewired [expr {[listed [$flop findITerm SCD]] || [listed [$flop findITerm Q]]}]
+  if {!$rewired && ![dict exists $chain_of $name]} {
     miss "$name is in no scan chain"
-  } elseif {[dict get $chain_of $name] ni [dict get $scan_chains $domain]} {
+  } elseif {!$rewired && [dict get $chain_of $name] ni [dict get $scan_chains $domain]} {
     miss "$name of $domain is in chain [dict get $chain_of $name]"
   }
   set q_n [$flop findITerm Q_N]
@@ -438,6 +499,7 @@ foreach entry $entries {
   }
   foreach load [loads_of [[$flop findITerm Q] getNet]] {
     set pin [pin_name $load]
+    if {[listed [$flop findITerm Q]] || (![string match *dbBTerm* $load] && [listed $load])} continue
     if {!([string match *dbBTerm* $load] && [string match scan_out* $pin]) &&
         !(![string match *dbBTerm* $load] && [[$load getMTerm] getName] eq "SCD")} {
       miss "$name/Q drives $pin, which is no scan input"
@@ -576,9 +638,22 @@ set total_area [tcl::mathop::+ {*}[dict values $area_by_kind]]
 puts [format "SPARES %d groups, %d cells, %.1f um2, %d tied inputs" [dict size $groups] $total_cells $total_area $tie_loads]
 
 # INVENTORY
+# The column of spares used by an ECO is written only with its table, so that the base level's inventory
+# keeps its form.
+proc inventory_line {out name line} {
+  if {$::eco_table ne ""} {
+    set use [expr {$name eq "instance" ? "eco" : ($name in $::used_spares ? "used" : "-")}]
+    set line [format "%-94s %s" $line $use]
+  }
+  puts $out $line
+}
+
 set out [open $::env(SPARES_INVENTORY) w]
 puts $out "# Generated by checks/spares.tcl (make check-spares) from [file tail $::env(CHECK_ODB)]; do not edit."
-puts $out [format "%-6s %-6s %-24s %9s %9s  %-28s %s" kind domain instance x_um y_um clock_net chain]
+if {$eco_table ne ""} {
+  puts $out "# Column eco: the spares that $eco_table connects."
+}
+inventory_line $out instance [format "%-6s %-6s %-24s %9s %9s  %-28s %s" kind domain instance x_um y_um clock_net chain]
 dict for {group cells} $groups {
   foreach kind $kinds {
     if {![dict exists $cells $kind]} continue
@@ -597,8 +672,8 @@ dict for {group cells} $groups {
         set chain [dict get $chain_of $name]
       }
     }
-    puts $out [format "%-6s %-6s %-24s %9.2f %9.2f  %-28s %s" [regsub {_\d+$} $kind {}] $domain [$inst getName] \
-               $x $y $clock $chain]
+    inventory_line $out [$inst getName] [format "%-6s %-6s %-24s %9.2f %9.2f  %-28s %s" [regsub {_\d+$} $kind {}] \
+                                         $domain [$inst getName] $x $y $clock $chain]
   }
 }
 set crossing_cells 0
@@ -609,7 +684,7 @@ dict for {number cells} $crossings {
     set domain [expr {[dict exists $crossing_domains $name] ? [dict get $crossing_domains $name] : "-"}]
     set clock [expr {[dict exists $flop_leaf $name] ? [lindex [dict get $flop_leaf $name] 0] : "-"}]
     set chain [expr {[dict exists $chain_of $name] ? [dict get $chain_of $name] : "-"}]
-    puts $out [format "%-6s %-6s %-24s %9.2f %9.2f  %-28s %s" $kind $domain $name $x $y $clock $chain]
+    inventory_line $out $name [format "%-6s %-6s %-24s %9.2f %9.2f  %-28s %s" $kind $domain $name $x $y $clock $chain]
     incr crossing_cells
   }
 }
