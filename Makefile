@@ -322,9 +322,10 @@ picture: $(FLOW_DIR)/abelia_gdc.gds flow/picture.py flow/picture_marked.py
 	  LAYER_PROPERTIES=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp klayout -zz -r flow/picture_marked.py
 
 # LANDING CHECKS
-# Three independent parts run side by side, each step timed into $(CI_TIMES): lock, design, bench, mutants
-# and coverage by the sign-off command; the assertion proof of the pixel processor; and the flow through
-# placement with its checks, equivalence of the placed netlist and the early sign-off.
+# Four independent parts run side by side, each step timed into $(CI_TIMES): lock, design, bench, mutants
+# and coverage by the sign-off command; lock, design and bench of the ECO level on the patched sources
+# (ci-function-eco); the assertion proof of the pixel processor; and the flow through placement with its
+# checks, equivalence of the placed netlist and the early sign-off.
 CI_DIR := build/signoff/ci
 CI_TIMES := build/ci_times.txt
 timed = start=$$(date +%s); $(2); status=$$?; echo "$(1) $$(( $$(date +%s) - start )) s exit $$status" >> $(CI_TIMES); exit $$status
@@ -332,7 +333,7 @@ timed = start=$$(date +%s); $(2); status=$$?; echo "$(1) $$(( $$(date +%s) - sta
 .PHONY: ci-function ci-proof ci-layout
 ci:
 	mkdir -p build && rm -f $(CI_TIMES)
-	$(MAKE) --no-print-directory -j3 ci-function ci-proof ci-layout; status=$$?; cat $(CI_TIMES); exit $$status
+	$(MAKE) --no-print-directory -j4 ci-function ci-function-eco ci-proof ci-layout; status=$$?; cat $(CI_TIMES); exit $$status
 
 ci-function:
 	@$(call timed,function,signoff run signoff/abelia_gdc.toml --only lock$(comma)design$(comma)bench$(comma)mutants$(comma)coverage --out $(CI_DIR))

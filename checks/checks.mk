@@ -41,12 +41,13 @@ run_check = mkdir -p $(dir $(2)) && { timeout $(CHECK_TIMEOUT) $(3); } > $(2) 2>
 require = for file in $(2); do test -r "$$file" || { echo "$(1) FAIL cannot read $$file"; exit 1; }; done
 
 # SIGN-OFF
-# The layout by the command and then by every check below. Both steps run even when the first fails, so
-# that each miss is seen.
+# The layout by the command and then by every check below, and then the ECO level (signoff-eco). Every
+# step runs even when one before it fails, so that each miss is seen.
 signoff: gds
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_DIR) || status=1; \
 	$(MAKE) --no-print-directory -k checks || status=1; \
+	$(MAKE) --no-print-directory signoff-eco || status=1; \
 	exit $$status
 
 checks: check-clock-tree check-hold-buffers check-idle-power check-topmetal2 check-scan-shift check-reset-x \

@@ -52,3 +52,4 @@ eco-synth: $(ECO_SYNTH_DIR)/synth.v
 include eco/bench.mk
 include eco/layout.mk
 include eco/checks.mk
+include eco/release.mk
