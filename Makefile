@@ -241,7 +241,8 @@ $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call libe
 # register and data path. Every mode and corner is traced in a session of its own from the hand-off
 # netlist, SPEF and constraints in ARCS_SOURCE, the sessions side by side. The previous release's arcs and
 # paths are generated files, written by make handoff-arcs-reference. Release 1.2's pair stays for the
-# records of release 2.0, and ARCS_OLD_NAME=1.2 compares with it.
+# records of release 2.0, and ARCS_OLD_NAME=1.2 compares with it. Release 2.1's pair is the reference of
+# the ECO level (make handoff-arcs-eco2).
 ARCS_DIR := $(HANDOFF_WORK)/arcs
 ARCS_THRESHOLD := 0.100
 ARCS_OLD_NAME := 2.0

@@ -395,3 +395,31 @@ copy of that database with ``spare_x03_flop``'s RESET_B moved onto the high tie 
 
 Before the distance and the one-to-one pairing were added, the same copy passed the synchronizer count,
 because another crossing spare shares that clock root and reset.
+
+Spares used by an ECO (``check-spares SPARES_USED=...``), release 2.2
+---------------------------------------------------------------------
+
+With ``SPARES_USED`` naming the ECO's connection table, the spare check takes each pin that the table
+lists off the tie and scan rules and requires it on the table's new net, and the inventory gains a
+column ``eco`` that marks the used spares. ``make handoff-eco2`` passes ``eco/connections.tsv``. We ran
+it four ways, on release 2.1's routed database (``build/flow/fill.odb``, routed DEF sha256 495ce1dc...)
+and on a scratch copy of it, each in a scratch folder under ``build/test``:
+
+=====================================================  ======  ================================================
+Input                                                  Result  Lines
+=====================================================  ======  ================================================
+2.1's database, no table                               PASS    inventory equal to 2.1's hand-off copy
+2.1's database with ``eco/connections.tsv``            FAIL    35 pins not on their new nets (below)
+scratch copy with the table's connections made         PASS    8 spares used, 35 pins listed, 3,320 tied inputs
+same copy, no table                                    FAIL    28 misses: 26 pins of used spares, 2 tiehi loads
+=====================================================  ======  ================================================
+
+On the unpatched database it printed, among the 35::
+
+   SPARES FAIL spare_g086_nor2_0/A is on spare_net_g086_tie_0, not on u_pixel.u_planner.stream_words[0] as eco/connections.tsv has it
+   SPARES FAIL u_pixel.u_planner._3131_/A is on net11481, not on spare_net_g086_tie_2 as eco/connections.tsv has it
+   SPARES 8 spare cells used and 35 pins listed by eco/connections.tsv
+
+The scratch copy was made by connecting the table's pins in the database alone, without routing, so it
+says nothing of the ECO's wires. The tied inputs fell from 3,336 to 3,320: 18 freed by the used gates,
+two taken by the patch's tiehi inputs.
