@@ -17,13 +17,13 @@ def = "$eco/layout/fill.def"
 gds = "$eco/layout/abelia_gdc.gds"
 
 # RELEASE 2.2 ECO
-# A metal-only fix on release 2.1's routed database. The layers below TopVia1 are the ECO's; Via4 and
-# Metal5 join the list only once the ECO is seen to leave them as 2.1 has them.
+# A metal-only fix on release 2.1's routed database. Via4 and Metal5 join the frozen layers once the ECO
+# is seen to leave them as 2.1 has them.
 [frozen]
 start = "$flow/fill.def"
 keep = ["base_layers", "clock_tree", "ports", "pins", "pin_order", "outline"]
-layers = ["TopVia1", "TopMetal1"]
-reason = "release 2.2 reconnects spare cells of release 2.1 by wires and vias alone, so the chip keeps 2.1's base layers, clock tree, footprint, pins and top-metal masks"
+layers = ["TopVia1", "TopMetal1"]  # then "Via4", "Metal5"
+reason = "release 2.2 reconnects spare cells of release 2.1 by wires and vias alone, so the chip keeps 2.1's base layers, clock tree, footprint and pins, and its TopVia1 and TopMetal1 masks"
 
 [[goal]]
 figure = "cells_added"
