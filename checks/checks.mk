@@ -41,12 +41,17 @@ run_check = mkdir -p $(dir $(2)) && { timeout $(CHECK_TIMEOUT) $(3); } > $(2) 2>
 require = for file in $(2); do test -r "$$file" || { echo "$(1) FAIL cannot read $$file"; exit 1; }; done
 
 # SIGN-OFF
-# The layout by the command and then by every check below. Both steps run even when the first fails, so
-# that each miss is seen.
+# The layout by the command, then every check below beside the ECO level (signoff-eco), whose own command
+# run starts once the base level's has ended. Every step runs even when one before it fails, so that each
+# miss is seen, and the base checks' lines are printed when both are done.
 signoff: gds
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_DIR) || status=1; \
-	$(MAKE) --no-print-directory -k checks || status=1; \
+	mkdir -p $(CHECK_DIR); \
+	$(MAKE) --no-print-directory -k checks > $(CHECK_DIR)/checks.out 2>&1 & checks=$$!; \
+	$(MAKE) --no-print-directory signoff-eco || status=1; \
+	wait $$checks || status=1; \
+	cat $(CHECK_DIR)/checks.out; \
 	exit $$status
 
 checks: check-clock-tree check-hold-buffers check-idle-power check-topmetal2 check-scan-shift check-reset-x \
