@@ -615,12 +615,20 @@ a statement wrong. Bench runs are named test=NAME.
        (``u_pixel.u_planner._0535_`` and ``_0938_``), so rerouting them on
        Metal1 to Metal4 alone would still change both masks.
      - minor
-     - ECO_W3_FIX
-     - ECO_W3_RUN
+     - A net that only loses pins keeps its wires less the branches to
+       them. Via4 and Metal5 still change: ``_0938_`` loses 47 um of
+       Metal5 that led only to its lost pin, ``_0535_`` is routed again
+       below Metal5, and the spare flops' old reset wires, mostly on Metal5,
+       are removed. The frozen layers are TopVia1 and TopMetal1, and the
+       mask list names Via4 and Metal5 among the changed masks.
+     - the ECO stage's wire table (record eco-3) and the mask comparison
+       at the ECO level
    * - W4
      - The plan did not say that the held clock nets keep their double
        spacing in the separate routing session, and 53 double-spaced clock
        nets lie near the new wires.
      - minor
-     - ECO_W4_FIX
-     - ECO_W4_RUN
+     - The routing session draws the clock rule's extra spacing as
+       obstructions around every held clock wire, and the ECO level
+       compares every clock net's wires with 2.1's.
+     - record eco-3 and the clock wire check at the ECO level
