@@ -19,10 +19,11 @@ u_pixel.u_planner._3139_  a21oi_1   -      B1   u_pixel.u_planner._0677_     spa
 u_pixel.u_planner._3148_  a221oi_1  -      A2   u_pixel.u_planner.source[3]  u_pixel.u_planner._0535_
 u_pixel.u_planner._4410_  nand2_1   -      A    net11481                     u_pixel.u_planner._1917_
 u_pixel.u_planner._4396_  nand2_1   -      B    u_pixel.u_planner._0938_     u_pixel.u_planner._1906_
-spare_g078_mux2           mux2      g078   A0   spare_net_g078_tie_1         u_pixel.u_planner._0946_
-spare_g078_mux2           mux2      g078   A1   spare_net_g078_tie_1         u_pixel._0621_
-spare_g078_mux2           mux2      g078   S    spare_net_g078_tie_1         u_pixel._0621_
-spare_g078_mux2           mux2      g078   X    -                            eco_read_length_0_clear
+spare_g078_nor2_1         nor2      g078   A    spare_net_g078_tie_0         u_pixel.u_planner._0946_
+spare_g078_nor2_1         nor2      g078   B    spare_net_g078_tie_1         u_pixel._0621_
+spare_g078_nor2_1         nor2      g078   Y    -                            eco_read_length_0_clear_n
+spare_g078_inv_1          inv       g078   A    spare_net_g078_tie_1         eco_read_length_0_clear_n
+spare_g078_inv_1          inv       g078   Y    -                            eco_read_length_0_clear
 u_pixel.u_planner._3404_  a221oi_1  -      C1   u_pixel.u_planner._0946_     eco_read_length_0_clear
 spare_g078_nor2_0         nor2      g078   A    spare_net_g078_tie_0         u_pixel.u_planner._0955_
 spare_g078_nor2_0         nor2      g078   B    spare_net_g078_tie_0         u_pixel._0621_
