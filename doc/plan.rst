@@ -1546,15 +1546,15 @@ ID bit:
   same gate already reads (an AND with itself), so bit 0 is 1 there;
 * the issue condition's nand4 takes ``stream_words == 0`` from four spare
   gates in place of the compare;
-* the two read-length bits of the stream select are cleared through a
-  mux2 (an OR with the stream select) and a nor2 with an inverter;
+* the two read-length bits of the stream select are each cleared through
+  a nor2 and an inverter (an OR with the stream select);
 * bit 0 of the read data takes an OR with the ID select through a mux2.
 
 The changed cone reaches the planner's source, slack, stream_words, select
 and read-valid registers and its clock gate's enable, the read tags of the
 datapath, and the memory port's read length, last block and crossing
-flags. It needs eight spare cells in three groups: 3 nor2, 1 nand2, 1 a21oi,
-2 mux2 and 1 inverter.
+flags. It needs nine spare cells in three groups: 4 nor2, 1 nand2, 1 a21oi,
+2 inverters and 1 mux2.
 
 .. list-table::
    :header-rows: 1
@@ -1567,7 +1567,7 @@ flags. It needs eight spare cells in three groups: 3 nor2, 1 nand2, 1 a21oi,
      - nor2_0, nor2_1, nand2_0, aoi21
      - ``stream_words == 0`` for the issue nand4
    * - spare_g078
-     - mux2, nor2_0, inv_0
+     - nor2_0, nor2_1, inv_0, inv_1
      - read length bits 0 and 1 cleared for the stream select
    * - spare_g025
      - mux2
@@ -1600,7 +1600,7 @@ pins:
      - 4.389
      - 0.421
      - 0.422
-   * - read length bit 0 (mux2)
+   * - read length bit 0 (mux2 of the first table)
      - 3.073
      - 1.905
      - 0.489
