@@ -64,3 +64,20 @@ eco-equiv: $(ECO_DESIGN)
 	  $(addprefix --spare-prefix ,$(SPARE_PREFIX)) $(addprefix --spare-table ,$(ECO_TABLE)) --routed \
 	  --out $(ECO_EQUIV_DIR)/cut
 	$(call equivalence,$(ECO_EQUIV_DIR),top $(EQUIV_UNITS),$(KIT_LIBS),$(ECO_RTL_FILES))
+
+# ECO PATHS ON THE SIGN-OFF'S EXTRACTION
+# Every path through a changed net, on the parasitics that the ECO level's sign-off run extracted: at
+# least 0.1 ns of setup at func slow and 0.03 ns of hold at func and shift fast.
+ECO_PATHS_SPEF_DIR = $(ECO_SIGNOFF_DIR)/parasitics
+
+.PHONY: eco-paths
+eco-paths:
+	@$(call require,ECO_PATHS,$(ECO_PATHS_SPEF_DIR)/slow_1p08V_125C.spef $(ECO_PATHS_SPEF_DIR)/fast_1p32V_m40C.spef \
+	  $(ECO_DIR)/work/changed_nets.txt)
+	@$(call run_check,ECO_PATHS,$(ECO_CHECK_DIR)/eco_paths_slow.log,env ECO_LAYOUT_DIR=$(ECO_LAYOUT) \
+	  ECO_CHANGED_NETS=$(ECO_DIR)/work/changed_nets.txt ECO_PATHS_SPEF=$(ECO_PATHS_SPEF_DIR)/slow_1p08V_125C.spef \
+	  ECO_PATHS_CHECKS="func_slow:max:0.1" $(call place_and_route,checks/eco_paths.tcl,$(ECO_CHECK_DIR)/eco_paths_slow.session.log))
+	@$(call run_check,ECO_PATHS,$(ECO_CHECK_DIR)/eco_paths_fast.log,env ECO_LAYOUT_DIR=$(ECO_LAYOUT) \
+	  ECO_CHANGED_NETS=$(ECO_DIR)/work/changed_nets.txt ECO_PATHS_SPEF=$(ECO_PATHS_SPEF_DIR)/fast_1p32V_m40C.spef \
+	  ECO_PATHS_CHECKS="func_fast:min:0.03 shift_fast:min:0.03" \
+	  $(call place_and_route,checks/eco_paths.tcl,$(ECO_CHECK_DIR)/eco_paths_fast.session.log))

@@ -15,7 +15,7 @@ signoff-eco:
 	$(MAKE) --no-print-directory eco-gds eco-synth
 	status=0; \
 	signoff run $(ECO_SIGNOFF_CONFIG) -D flow=$(FLOW_DIR) -D eco=$(ECO_DIR) --out $(ECO_SIGNOFF_DIR) || status=1; \
-	$(MAKE) --no-print-directory -k eco-checks || status=1; \
+	$(MAKE) --no-print-directory -k eco-checks eco-paths || status=1; \
 	exit $$status
 
 # LANDING CHECKS OF THE ECO LEVEL
