@@ -12,7 +12,7 @@ RELEASE_GDS := $(FLOW_DIR)/abelia_gdc.gds
 ECO_CHECKS = CHECK_DIR=$(ECO_CHECK_DIR) DESIGN_JSON=$(ECO_DESIGN) FINAL_ODB=$(ECO_LAYOUT)/fill.odb \
   FINAL_DEF=$(ECO_LAYOUT)/fill.def FINAL_GDS=$(ECO_LAYOUT)/abelia_gdc.gds FINAL_NETLIST=$(ECO_LAYOUT)/fill.v \
   FINAL_SPEF_SLOW=$(ECO_LAYOUT)/fill_slow.spef FINAL_SPEF_FAST=$(ECO_LAYOUT)/fill_fast.spef \
-  FINAL_SPEF_TYPICAL=$(ECO_LAYOUT)/fill_typical.spef SPARES_TABLE=$(ECO_TABLE)
+  FINAL_SPEF_TYPICAL=$(ECO_LAYOUT)/fill_typical.spef SPARES_TABLE=$(ECO_TABLE) LEF_ORDER=--any-order
 
 .PHONY: eco-checks eco-masks eco-clock-wires eco-equiv
 
@@ -59,7 +59,7 @@ eco-equiv: $(ECO_DESIGN)
 	@test -n "$(ECO_RTL_FILES)" || { echo "EQUIV FAIL $(ECO_DESIGN) lists no RTL"; exit 1; }
 	rm -rf $(ECO_EQUIV_DIR) && mkdir -p $(ECO_EQUIV_DIR)
 	sed -E '/^ [A-Za-z0-9_]+ [^ ]+ \(\);$$/d' $(ECO_EQUIV_NETLIST) > $(ECO_EQUIV_DIR)/netlist.v
-	python3 flow/cut_units.py --placed $(ECO_EQUIV_DIR)/netlist.v --hierarchy $(FLOW_DIR)/synth_hier.v \
+	python3 flow/eco2_cut_units.py --placed $(ECO_EQUIV_DIR)/netlist.v --hierarchy $(FLOW_DIR)/synth_hier.v \
 	  $(addprefix --lib ,$(KIT_LIBS)) $(addprefix --unit ,$(EQUIV_UNITS)) --drop scan_out \
 	  $(addprefix --spare-prefix ,$(SPARE_PREFIX)) $(addprefix --spare-table ,$(ECO_TABLE)) --routed \
 	  --out $(ECO_EQUIV_DIR)/cut

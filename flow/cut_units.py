@@ -363,107 +363,11 @@ class Placed:
         return result
 
 
-# CONNECTION TABLE
-def read_table(path):
-    """The gate-level patch of an ECO: the net after the patch of every pin listed, None for an open pin."""
-    table = {}
-    header = None
-    try:
-        lines = open(path).read().splitlines()
-    except OSError as error:
-        raise CutError(f"cannot read {path}: {error.strerror}")
-    for number, line in enumerate(lines, 1):
-        fields = line.split()
-        if not fields or fields[0].startswith("#"):
-            continue
-        if header is None:
-            header = fields
-            if header != ["instance", "kind", "group", "pin", "before", "after"]:
-                raise CutError(f"{path}:{number}: header is not 'instance kind group pin before after'")
-            continue
-        if len(fields) != 6:
-            raise CutError(f"{path}:{number}: {len(fields)} fields, not 6")
-        instance, _, _, pin, _, after = fields
-        if (instance, pin) in table:
-            raise CutError(f"{path}:{number}: {instance}.{pin} listed twice")
-        table[(instance, pin)] = None if after == "-" else after
-    if not table:
-        raise CutError(f"{path} lists no connection")
-    return table
-
-
-def check_table(placed, table):
-    for (instance, pin), after in sorted(table.items(), key=str):
-        if instance not in placed.cells:
-            raise CutError(f"{instance} of the connection table is not in the placed netlist")
-        found = placed.cells[instance][1].get(pin)
-        if found != after:
-            raise CutError(f"{instance}.{pin} is on {found or '-'}, the connection table says {after or '-'}")
-
-
-def place_cells(placed, library, cells, owner):
-    """The part of every cell that synthesis did not make (the table's spares, the cells that repair
-    remapped): the part of the synthesized cells that it drives, through buffers and other such cells, or
-    else of those that it reads from. Signals from other parts enter a part at its ports, so what a cell
-    drives decides. A cell between two parts, or between none, is refused, since each part is proved on
-    its own."""
-    spares = sorted(cells)
-    neighbours = collections.defaultdict(set)
-    driven = collections.defaultdict(set)
-    read = collections.defaultdict(set)
-
-    def ends(net, seen):
-        found = [("top", None)] if net in placed.outputs else []
-        for cell, pin in placed.loads.get(net, []):
-            master, pins = placed.cells[cell]
-            if PASS.match(master) and cell not in cells and cell not in seen:
-                seen.add(cell)
-                found += [end for output, declared in library[master].items()
-                          if declared[0] == "output" and output in pins for end in ends(pins[output], seen)]
-            else:
-                found.append((cell, pin))
-        return found
-
-    for name in spares:
-        master, pins = placed.cells[name]
-        for pin, net in pins.items():
-            output = library[master][pin.split("[")[0]][0] == "output"
-            if output:
-                reached = ends(net, set())
-            else:
-                found, _ = placed.trace(net)
-                reached = [(found[1], found[2])] if found[0] == "cell" else []
-            for cell, _ in reached:
-                if cell in cells:
-                    neighbours[name].add(cell)
-                    neighbours[cell].add(name)
-                elif cell == "top" or cell in owner:
-                    (driven if output else read)[name].add("top" if cell == "top" else owner[cell])
-    placed_in = {}
-    for name in spares:
-        if name in placed_in:
-            continue
-        group, waiting = {name}, [name]
-        while waiting:
-            for other in neighbours[waiting.pop()] - group:
-                group.add(other)
-                waiting.append(other)
-        found = set().union(*(driven[member] for member in group)) or set().union(*(read[member] for member in group))
-        if len(found) != 1:
-            raise CutError(f"cells {' '.join(sorted(group))} outside synthesis connect to "
-                           f"{len(found)} parts ({' '.join(sorted(found)) or 'none'}), not one")
-        part = found.pop()
-        placed_in.update({member: part for member in group})
-    return placed_in
-
-
 # SPARE CELLS
-def drop_spares(placed, library, prefix, owner, table=None):
+def drop_spares(placed, library, prefix, owner):
     """Checks that every cell under the spare prefix is connected as a spare, and counts them by kind.
     A spare may sit only on spare ties, on the scan_en, clock and reset trees and in a scan chain, and
-    only a spare flop's Q may drive anything, and then only scan data inputs or scan_out. The pins of the
-    connection table are left out, and a tie may drive the pins that the table moves onto its net."""
-    table = table or {}
+    only a spare flop's Q may drive anything, and then only scan data inputs or scan_out."""
     spares = sorted(name for name in placed.cells if name.startswith(prefix))
     synthesized = [name for name in spares if name in owner]
     if synthesized:
@@ -546,8 +450,7 @@ def drop_spares(placed, library, prefix, owner, table=None):
         kind = SPARE_NAME.match(name[len(prefix):])
         if kind is None:
             raise CutError(f"spare {name} ({master}): no group and kind in its name")
-        if not any(instance == name for instance, _ in table):
-            counts[kind.group(1)] += 1
+        counts[kind.group(1)] += 1
         flop = SCAN_FLOP.match(master)
         inputs = [pin for pin, declared in library[master].items() if declared[0] == "input"]
         outputs = [pin for pin, declared in library[master].items() if declared[0] == "output"]
@@ -555,8 +458,6 @@ def drop_spares(placed, library, prefix, owner, table=None):
         # INPUTS
         clock = reset = None
         for pin in inputs:
-            if (name, pin) in table:
-                continue
             net = pins.get(pin)
             where = f"spare {name}.{pin}"
             if not outputs:
@@ -591,7 +492,7 @@ def drop_spares(placed, library, prefix, owner, table=None):
         # OUTPUTS
         for pin in outputs:
             net = pins.get(pin)
-            if net is None or (name, pin) in table:
+            if net is None:
                 continue
             where = f"spare {name}.{pin}: net {net}"
             if flop and pin == "Q":
@@ -603,8 +504,6 @@ def drop_spares(placed, library, prefix, owner, table=None):
                 continue
             reached = ([("port", net)] if net in placed.outputs else []) + placed.loads.get(net, [])
             for end in reached:
-                if end[0] != "port" and table.get(end) == net:
-                    continue
                 if master not in TIE_VALUE:
                     raise CutError(f"{where} drives {describe(end)}, but a spare output must be unloaded")
                 if end[0] == "port" or not end[0].startswith(prefix):
@@ -620,9 +519,6 @@ def main():
     parser.add_argument("--unit", action="append", required=True, help="instance of a unit kept with its ports")
     parser.add_argument("--drop", action="append", default=[], help="top output left out of the top part")
     parser.add_argument("--spare-prefix", default="spare_", help="name prefix of the spare cells")
-    parser.add_argument("--spare-table", help="connection table of an ECO on the spares")
-    parser.add_argument("--routed", action="store_true",
-                        help="routed netlist: antenna diodes left out, cells remapped by repair wired as placed")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
     sys.setrecursionlimit(100000)
@@ -656,44 +552,12 @@ def main():
         for cell, master in view.cells.items():
             if not PASS.match(master) and master not in TIE_VALUE:
                 owner[cell] = part
-    # ROUTED NETLIST
-    # The router's antenna diodes have no output and carry no logic. Repair after placement remaps a few
-    # gates into new cells, so synthesized cells may be missing and new ones appear; those parts of a
-    # part are wired from the placed netlist, and the proof covers them.
-    if arguments.routed:
-        for name, (master, pins) in list(placed.cells.items()):
-            if name.startswith(arguments.spare_prefix) or any(declared[0] == "output" for declared in library[master].values()):
-                continue
-            for pin, net in pins.items():
-                placed.loads[net].remove((name, pin))
-            del placed.cells[name]
     lost = sorted(name for name in owner if name not in placed.cells)
-    if lost and not arguments.routed:
+    if lost:
         raise CutError(f"{len(lost)} synthesized cells are missing from the placed netlist, first {lost[0]}")
-    remapped = sorted(name for name, (master, _) in placed.cells.items()
-                      if arguments.routed and not name.startswith(arguments.spare_prefix) and name not in owner
-                      and not (PASS.match(master) or master in TIE_VALUE or BYPASS.match(name)))
     if not arguments.spare_prefix:
         raise CutError("empty spare prefix")
-    table = {}
-    if arguments.spare_table:
-        table = read_table(arguments.spare_table)
-        check_table(placed, table)
-    spares = drop_spares(placed, library, arguments.spare_prefix, owner, table)
-
-    # The table's spares that carry logic join the part they connect to; its buffers, inverters and ties
-    # are traced through like the layout's own.
-    table_spares = {instance for instance, _ in table if instance.startswith(arguments.spare_prefix)}
-    used = place_cells(placed, library, table_spares | set(remapped), owner) if table_spares or remapped else {}
-    logic = {name: part for name, part in used.items()
-             if not PASS.match(placed.cells[name][0]) and placed.cells[name][0] not in TIE_VALUE}
-    owner.update(logic)
-    if table:
-        spare_parts = [part for name, part in used.items() if name in table_spares]
-        print(f"connection table: {len(table)} pins, {len(table_spares)} spares used "
-              f"({', '.join(f'{part} {spare_parts.count(part)}' for part in sorted(set(spare_parts)))})")
-    if arguments.routed:
-        print(f"routed netlist: {len(lost)} synthesized cells remapped away, {len(remapped)} remapped cells")
+    spares = drop_spares(placed, library, arguments.spare_prefix, owner)
     for name, (master, pins) in placed.cells.items():
         if name.startswith(arguments.spare_prefix):
             continue
@@ -720,7 +584,6 @@ def main():
     # a wire or one inverter, and the scan pins that synthesis never saw are traced in the placed netlist.
     os.makedirs(arguments.out, exist_ok=True)
     held = []
-    rewired = []
     summary = []
     for part, view in views.items():
         if part == "top":
@@ -743,8 +606,6 @@ def main():
             """The part's net for a local source."""
             kind = source[0]
             if kind == "cell":
-                if source[1] not in placed.cells:
-                    raise CutError(f"{source[1]} is missing from the placed netlist but feeds a border of part {part}")
                 if owner.get(source[1]) != part:
                     raise CutError(f"{source[1]} is used in part {part} but lies outside it")
                 return placed.cells[source[1]][1][source[2]]
@@ -769,9 +630,6 @@ def main():
             """The part's net for a pin that synthesis connected, once the placed source is seen to agree."""
             found = placed.trace(net)
             wanted = origin(part, synthesized)
-            if found != wanted and arguments.routed:
-                rewired.append(pin_name)
-                return table_source(pin_name, net)
             if found != wanted:
                 raise CutError(f"{pin_name}: placed source {found}, synthesized source {wanted}")
             return with_parity(net_of(view.follow(synthesized)[0]), view.follow(synthesized)[1])
@@ -790,18 +648,6 @@ def main():
                     found, parity = origin("top", views["top"].boxes[part][bit])
                     entering.setdefault(found, (bit, parity))
 
-        def table_source(pin_name, net):
-            """The part's net for a pin that the table connects, from the placed netlist alone."""
-            found, parity = placed.trace(net)
-            if found[0] == "const":
-                return f"1'b{found[1]}"
-            if found[0] == "cell" and owner.get(found[1]) == part:
-                return with_parity(net_of(found), parity)
-            if found in entering:
-                entry, entry_parity = entering[found]
-                return with_parity(entry, parity ^ entry_parity)
-            raise CutError(f"{pin_name}: placed source {found} reaches neither a cell nor an input of part {part}")
-
         def scan_source(pin_name, net):
             found, parity = placed.trace(net)
             if pin_name.endswith(".SCE") and found != ("const", 0) and (found != ("port", "scan_en") or parity):
@@ -816,14 +662,12 @@ def main():
             held.append((part, pin_name, found))
             return "1'b0"
 
-        for name in sorted(cell for cell in view.cells if owner.get(cell) == part and cell in placed.cells):
+        for name in sorted(cell for cell in view.cells if owner.get(cell) == part):
             master, pins = placed.cells[name]
             connections = {}
             for pin, net in pins.items():
                 if library[master][pin.split("[")[0]][0] == "output":
                     connections[pin] = net
-                elif (name, pin) in table:
-                    connections[pin] = table_source(f"{name}.{pin}", net)
                 elif pin in SCAN_PINS and (SCAN_FLOP.match(master) or master == "sg13g2_slgcp_1"):
                     connections[pin] = scan_source(f"{name}.{pin}", net)
                 elif (name, pin) in view.sources:
@@ -834,18 +678,6 @@ def main():
                 if pin not in pins:
                     raise CutError(f"{name}.{pin}: open in the placed netlist")
             cells.append((master, local(name), connections))
-
-        for name in sorted(cell for cell, owned in logic.items() if owned == part):
-            master, pins = placed.cells[name]
-            connections = {}
-            for pin, net in pins.items():
-                if library[master][pin.split("[")[0]][0] == "output":
-                    connections[pin] = net
-                elif pin in SCAN_PINS and SCAN_FLOP.match(master):
-                    connections[pin] = scan_source(f"{name}.{pin}", net)
-                else:
-                    connections[pin] = table_source(f"{name}.{pin}", net)
-            cells.append((master, name, connections))
 
         for bit, direction in port_bits.items():
             if direction != "output":
@@ -875,8 +707,6 @@ def main():
     with open(os.path.join(arguments.out, "held.txt"), "w") as listing:
         for part, pin, found in held:
             listing.write(f"{part}\t{pin}\t{found}\n")
-    if arguments.routed:
-        print(f"pins wired from the placed netlist, where repair changed their source: {len(rewired)}")
     print(f"{'part':<14} {'module':<20} {'cells':>7} {'inverters':>10} {'scan pins held':>15}")
     for row in summary:
         print(f"{row[0]:<14} {row[1]:<20} {row[2]:>7} {row[3]:>10} {row[4]:>15}")

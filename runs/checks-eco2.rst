@@ -16,7 +16,7 @@ eco-clock-wires     ``checks/clock_wires.py``  a clock net's pins, rule or route
                                                release 2.1, or a net on a clock pin lacks USE CLOCK
 check-spares        ``checks/spares.tcl``      a pin of the table is not on its 'after' net, or any
                                                other spare is connected otherwise than in 2.1
-eco-equiv           ``flow/cut_units.py``      a part of the ECO netlist is not equivalent to the
+eco-equiv           ``eco2_cut_units.py``      a part of the ECO netlist is not equivalent to the
                                                patched RTL, or a spare is connected outside the table
 ==================  =========================  ==================================================
 
@@ -90,7 +90,7 @@ A table line with five fields and a missing table each failed (``5 fields, not 6
 Equivalence
 -----------
 
-``flow/cut_units.py --spare-table`` checks that every pin of the table is on its 'after' net, wires those
+``flow/eco2_cut_units.py --spare-table`` (the base level's ``flow/cut_units.py`` with the table and routed-netlist options) checks that every pin of the table is on its 'after' net, wires those
 pins from the placed netlist, and puts each logic spare of the table into the one part that it drives.
 Release 2.1's routed netlist could not be cut before, since setup repair after placement remapped 83
 synthesized gates into 66 new cells (``remap*``) and the router added antenna diodes. With ``--routed``
