@@ -194,7 +194,7 @@ check-handoff: check-handoff-views check-handoff-footprint
 # The abstract's footprint must equal release 1.2's (checks/handoff/release_1.2.lef).
 .PHONY: check-handoff-footprint
 check-handoff-footprint:
-	@$(call run_check,HANDOFF,$(HANDOFF_CHECK_DIR)/footprint.log,python3 checks/handoff/compare_lef.py \
+	@$(call run_check,HANDOFF,$(HANDOFF_CHECK_DIR)/footprint.log,python3 checks/handoff/compare_lef.py $(LEF_ORDER) \
 	  checks/handoff/release_1.2.lef $(HANDOFF_DIR)/abelia_gdc.lef)
 
 check-handoff-views:

@@ -74,7 +74,7 @@ check-footprint:
 	  || { echo "FOOTPRINT FAIL abstract not written, see $(FOOTPRINT_DIR)/abstract.log"; exit 1; }
 	@$(PYTHON_EXE) flow/abstract_lef.py $(FLOW_TECH_LEF) $(FOOTPRINT_DIR)/abelia_gdc.raw.lef $(FOOTPRINT_DIR)/abelia_gdc.lef \
 	  > $(FOOTPRINT_DIR)/abstract_lef.log 2>&1 || { echo "FOOTPRINT FAIL see $(FOOTPRINT_DIR)/abstract_lef.log"; exit 1; }
-	@$(call run_check,FOOTPRINT,$(FOOTPRINT_DIR)/compare.log,python3 checks/handoff/compare_lef.py --check FOOTPRINT \
+	@$(call run_check,FOOTPRINT,$(FOOTPRINT_DIR)/compare.log,python3 checks/handoff/compare_lef.py $(LEF_ORDER) --check FOOTPRINT \
 	  $(FOOTPRINT_REFERENCE) $(FOOTPRINT_DIR)/abelia_gdc.lef)
 
 # CLOCK TREES

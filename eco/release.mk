@@ -33,7 +33,7 @@ ci-function-eco:
 ECO_HANDOFF_DIR := $(ECO_DIR)/handoff
 ECO_HANDOFF_WORK := $(ECO_DIR)/handoff_work
 ECO_HANDOFF = HANDOFF_LAYOUT=$(ECO_LAYOUT_DIR) HANDOFF_LOG=$(ECO_LAYOUT_LOG) HANDOFF_DIR=$(ECO_HANDOFF_DIR) \
-  HANDOFF_WORK=$(ECO_HANDOFF_WORK)
+  HANDOFF_WORK=$(ECO_HANDOFF_WORK) LEF_ORDER=--any-order
 BASE_HANDOFF_LEF := build/handoff/abelia_gdc.lef
 
 .PHONY: handoff-eco2 check-handoff-eco2-lef handoff-arcs-eco2
@@ -47,7 +47,7 @@ handoff-eco2:
 
 check-handoff-eco2-lef:
 	@$(call require,HANDOFF,$(BASE_HANDOFF_LEF))
-	@$(call run_check,HANDOFF,$(ECO_HANDOFF_WORK)/checks/lef.log,python3 checks/handoff/compare_lef.py \
+	@$(call run_check,HANDOFF,$(ECO_HANDOFF_WORK)/checks/lef.log,python3 checks/handoff/compare_lef.py --any-order \
 	  $(BASE_HANDOFF_LEF) $(ECO_HANDOFF_DIR)/abelia_gdc.lef)
 
 # The six timing models of release 2.2 against release 2.1's (checks/handoff/release_2.1_arcs.txt).

@@ -408,3 +408,25 @@ put in place of the base DEF and the stage's stamp touched, make stopped before 
 A copy of the connection table with a wrong before net, a copy of the trimmed DEF with a clock wire
 moved by one track, and one with a wire added to a trimmed net, each stopped its step. Their messages
 are in run eco-3.
+
+ECO paths (``checks/eco_paths.tcl``, ``make eco-paths``), release 2.2
+----------------------------------------------------------------------
+
+The check times every path through a net that the ECO changed on the parasitics of the ECO level's own
+sign-off run. On the ECO layout of 3016296 with the slow parasitics of a sign-off run restricted to the
+timing and layout groups, it passed (52 setup checks, the worst 1.111 ns through
+``u_pixel.u_planner._1917_``). The same session with a setup margin of 2.0 ns in place of 0.1 ns
+failed::
+
+   ECO_PATHS 67 changed nets (14 tie nets), 52 checks timed on slow_1p08V_125C.spef, 8 below their margin
+   ECO_PATHS FAIL 8 checks below their margin
+
+Footprint in any order (``compare_lef.py --any-order``), release 2.2
+--------------------------------------------------------------------
+
+The ECO's database is read back from its spliced DEF, which lists the supply pins first, so its
+abstract has release 1.2's sections in another order, and the ECO level compares the footprint with
+``--any-order``. On the ECO abstract it passed with the note ``the same sections in another order``. A
+copy with the first rectangle of ``axi_araddr[0]`` moved by 0.48 um failed::
+
+   FOOTPRINT FAIL lef: pin axi_araddr[0], line 6: 'RECT 1373.18 1874.16 1373.38 1874.88 ;' became 'RECT 1373.66 1874.16 1373.38 1874.88 ;'
