@@ -249,4 +249,24 @@ foreach name $changed {
 close $file
 puts "ECO nets changed [llength $changed] (new $new_nets)"
 
+# DONT_TOUCH
+# A DEF does not carry dont_touch, so the cells and nets that hold it are listed for the database that
+# is read back from the spliced DEF.
+set file [open $work/dont_touch.txt w]
+set held 0
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} {
+    puts $file "inst [$inst getName]"
+    incr held
+  }
+}
+foreach net [$block getNets] {
+  if {[$net isDoNotTouch]} {
+    puts $file "net [$net getName]"
+    incr held
+  }
+}
+close $file
+puts "ECO dont_touch cells and nets $held"
+
 write_def $work/patched.def

@@ -9,6 +9,29 @@ foreach lef $lefs {
 }
 read_def $work/spliced.def
 
+# WHAT THE DEF DOES NOT CARRY
+# The masters' sequential flags come with Liberty, as in every flow session, and dont_touch from the
+# list that the patch step wrote from the base database.
+foreach corner {slow fast} {
+  foreach lib $liberty($corner) {
+    read_liberty $lib
+  }
+}
+set block [ord::get_db_block]
+set file [open $work/dont_touch.txt]
+set held 0
+while {[gets $file line] >= 0} {
+  lassign $line kind name
+  set object [expr {$kind eq "inst" ? [$block findInst $name] : [$block findNet $name]}]
+  if {$object eq "NULL"} {
+    error "ECO dont_touch $kind $name is not in the spliced DEF"
+  }
+  $object setDoNotTouch 1
+  incr held
+}
+close $file
+puts "ECO dont_touch restored on $held cells and nets"
+
 write_db $layout/fill.odb
 write_def $layout/fill.def
 write_verilog $layout/fill.v
