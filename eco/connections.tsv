@@ -76,3 +76,5 @@ spare_g094_flop                              flop      g094   RESET_B  reset_net
 spare_g023_buf                               buf       g023   A        spare_net_g023_tie_2           reset_net_pix_reset_1_3
 spare_g023_buf                               buf       g023   X        -                              eco_reset_g023
 spare_g095_flop                              flop      g095   RESET_B  reset_net_pix_reset_0_27       eco_reset_g023
+spare_g006_flop                              flop      g006   RESET_B  reset_net_ring_reset_0_1       reset_net_ring_reset_root
+spare_g038_flop                              flop      g038   RESET_B  reset_net_pix_reset_0_24       reset_net_pix_reset_1_4
