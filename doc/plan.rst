@@ -1690,3 +1690,46 @@ base_layers, clock_tree, ports, pins, pin_order and outline, with TopVia1
 and TopMetal1 among its layers. Its goals allow no cell added, removed,
 moved or resized and at most 500 nets rerouted. make signoff builds and
 signs off both levels.
+
+As built
+~~~~~~~~
+
+The table (eco/connections.tsv) has 77 rows: 36 for the fix, on nine spare
+cells of spare_g086, spare_g078 and spare_g025 and one pin each of nine
+cells of the design, and 41 for the spare flops' resets. The first table
+cleared read-length bit 0 through spare_g078's mux2, whose two inputs on
+the stream select gave that net a ninth load. The sign-off's fanout check
+found it on the first ECO layout, and the bit now takes the group's second
+nor2 and inverter, as bit 1 does.
+
+Fourteen spare flops had their resets moved (record resets-2 and the table
+itself). The twelve that 2.1 moved beside a far register leave their long
+reset wires. Pix flops g092, g094 and g095 take a spare buffer fed from a
+reset net one level above the leaves. Core flops g123, g124 and g135 take a
+leaf with a free load. Core flops g021, g022, g137, g138, g046 and g093 take
+a load that is freed on a full leaf by moving registers behind a spare
+buffer of a nearby group (eleven registers on five buffers). With those
+rows the ring tree's latest pin and the pix tree's worst slew were still
+at spare flops that 2.1 never moved (spare_g006_flop 3 ps after the ring
+registers, spare_g038_flop at the end of its leaf), so those two flops
+take a free load on a net above the leaves of their own trees.
+
+The ECO stage changed 70 nets (17 new) and routed 53 again: 45 changed
+nets and 8 neighbours whose Metal2 wires covered a spare pin that had been
+open. 25 nets that only lost pins kept their wires less the branches to
+those pins. That is 78 nets with changed wires, and every other net, the
+1,434 nets on the clock rule among them, kept its wires byte for byte in
+the DEF. The router found no violation and no antenna fault, so no diode
+was used. Via4 and Metal5 changed all the same: the old reset wires of the
+far spare flops ran mostly on Metal5 (6,885 um and 105 Via4 left the
+layout), ``_0938_`` lost the Metal5 branch to the pin it gave up, and
+``_0535_``, which gained a pin, was routed again below Metal5. The frozen
+layers are therefore TopVia1 and TopMetal1, and the changed masks are
+Metal1 to Metal5 and Via1 to Via4 (make eco-masks).
+
+On the sign-off's own extraction every path through a changed net keeps
+at least 1.111 ns of setup at func slow and 0.196 ns of hold at func and
+shift fast (make eco-paths), so no spare delay cell was needed. The six
+read-port leads stay at 0.221 to 0.244 ns with their clock wires
+unchanged, and the whole design's setup and hold slack at sign-off move by
+less than 3 ps.
