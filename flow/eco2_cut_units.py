@@ -584,7 +584,8 @@ def drop_spares(placed, library, prefix, owner, table=None):
                     raise CutError(f"{where}: {source}, not from a reset bypass mux")
             elif net not in ties:
                 raise CutError(f"{where}: {source}, not from a spare tie")
-        if clock != reset:
+        # A clock or reset pin that the table moves is judged by the table alone.
+        if clock != reset and (name, "RESET_B") not in table and (name, "CLK") not in table:
             raise CutError(f"spare {name}.RESET_B: reset synchronized to the clock of {reset}, "
                            f"but CLK comes from {clock}")
 
@@ -684,7 +685,9 @@ def main():
     # The table's spares that carry logic join the part they connect to; its buffers, inverters and ties
     # are traced through like the layout's own.
     table_spares = {instance for instance, _ in table if instance.startswith(arguments.spare_prefix)}
-    used = place_cells(placed, library, table_spares | set(remapped), owner) if table_spares or remapped else {}
+    table_logic = {name for name in table_spares if not PASS.match(placed.cells[name][0])
+                   and placed.cells[name][0] not in TIE_VALUE and not SCAN_FLOP.match(placed.cells[name][0])}
+    used = place_cells(placed, library, table_logic | set(remapped), owner) if table_logic or remapped else {}
     logic = {name: part for name, part in used.items()
              if not PASS.match(placed.cells[name][0]) and placed.cells[name][0] not in TIE_VALUE}
     owner.update(logic)
