@@ -54,3 +54,15 @@ check-handoff-eco2-lef:
 handoff-arcs-eco2:
 	$(MAKE) --no-print-directory handoff-arcs HANDOFF_DIR=$(ECO_HANDOFF_DIR) HANDOFF_WORK=$(ECO_HANDOFF_WORK) \
 	  ARCS_OLD_NAME=2.1 ARCS_NEW_NAME=2.2
+
+# LAYOUT PICTURES OF RELEASE 2.2
+# doc/layout.png from the ECO's GDS (flow/picture.py), and doc/layout_eco.png with the spares of the
+# connection table, the unused spares and the wires of the nets that the ECO routed again marked
+# (flow/picture_eco.py). make picture draws release 2.1's layout instead.
+.PHONY: eco-picture
+eco-picture: $(ECO_LAYOUT_DIR)/abelia_gdc.gds flow/picture.py flow/picture_eco.py
+	GDS=$(ECO_LAYOUT_DIR)/abelia_gdc.gds PICTURE=doc/layout.png \
+	  LAYER_PROPERTIES=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp klayout -zz -r flow/picture.py
+	GDS=$(ECO_LAYOUT_DIR)/abelia_gdc.gds DEF=$(ECO_LAYOUT_DIR)/fill.def TABLE=$(ECO_CONNECTIONS) \
+	  NETS="$(ECO_DIR)/work/changed_nets.txt $(ECO_DIR)/work/rerouted_nets.txt" PICTURE=doc/layout_eco.png \
+	  LAYER_PROPERTIES=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp klayout -zz -r flow/picture_eco.py
