@@ -41,3 +41,9 @@ release-5,2026-12-26,39b9b82,release run and hand-off of release 2.1 (clean clon
 resets-2,2026-12-26,32bf692,spare flop reset rows of the 2.2 ECO on release 2.1's routed base (changed nets estimated),,,,,,,
 bench-4,2026-12-26,1da12dd,bench: release 2.2 ECO tests (RLE of 1 to 4096-pixel runs beside four layers; fail on 2.1 from 200 pixels; signoff --only lock..coverage on the patched sources),,,,,,,
 checks-eco2,2026-12-26,2176c43,ECO level checks on release 2.1's build and a stand-in with the connection table applied (make eco-checks),,,,,,,
+review-4,2026-12-26,0cd778f,review of the 2.2 ECO plan section (seven cases; faults W1 to W4),,,,,,,
+eco-3,2026-12-26,2e34027,ECO stage on release 2.1's routed layout with the fix's rows (37 nets with changed wires; DRC and antenna clean),0.150,0.000,0.077,0,0,867944,55.5
+record-6,2026-12-26,3016296,--record of abelia_gdc-eco2 on the ECO layout (figure checks),0.167,0.000,0.048,0,0,867944,55.5
+eco-4,2026-12-26,af00896,ECO stage with every row (77; 78 nets with changed wires; no cell changed),0.167,0.000,0.048,0,0,867944,55.5
+closing-6,2026-12-26,314307c,GDS and whole sign-off of release 2.1 and of the 2.2 ECO level (make signoff from a clean clone),0.167,0.000,0.048,0,0,867944,55.5
+ci-6,2026-12-26,a3b8f30,landing checks with the ECO level's lock design and bench (clean clone),,,,,,,
