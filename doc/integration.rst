@@ -10,10 +10,13 @@ the chip must provide around the block and what it needs to place, connect
 and time it.
 
 Every figure below names the run that gave it. The released layout is that
-of release 2.1, the production base of the 133 MHz speed grade: release
-2.0's RTL laid out again with spare cells, decap and a clock-net spacing
-rule, in the footprint of release 1.2. Its figures are in section Release
-2.1. The sections after it give release 2.0's figures where 2.1 did not
+of release 2.2, a metal-only fix on release 2.1's layout that mends an RLE
+underflow of 2.1's RTL and sets the ID to 0x47440003. Its changes are in
+section Release 2.2. Release 2.1 is the production base of the 133 MHz
+speed grade: release 2.0's RTL laid out again with spare cells, decap and a
+clock-net spacing rule, in the footprint of release 1.2. Its figures are in
+section Release 2.1 and hold for 2.2 except where section Release 2.2 gives
+new ones. The sections after it give release 2.0's figures where 2.1 did not
 measure them again; they come from int-1, which is the flow on commit
 09b077f with the project's own checks, ``make handoff`` and ``make
 handoff-arcs`` on the same layout, and a whole sign-off run of it. Run
@@ -28,6 +31,151 @@ from a clean clone and ran the project's checks on it, and from handoff-5,
 its hand-off views. Release 1.1 put many pins at other places along their
 edges than release 1.0, so the pin table below was generated again then.
 Releases 1.2, 2.0 and 2.1 move no pin.
+
+Release 2.2
+-----------
+
+Release 2.2 mends a fault of release 2.1 (erratum below) on 2.1's routed
+layout, with wires and vias alone, from the spare cells that 2.1 carries
+(plan, section Metal-only functional ECO). No cell is added, removed,
+moved or resized, and fill and decap are as in 2.1. The ID is 0x47440003,
+and every register, command, port, pin place, port budget and the core
+period stay as they are. For the chip this means:
+
+- New masks for Metal1 to Metal5 and Via1 to Via4. The base layers (Activ,
+  GatPoly, Cont, pSD, NWell and the rest below Metal1), TopVia1 and
+  TopMetal1 are equal to release 2.1's, by a layer-by-layer comparison of
+  the two GDS (``make eco-masks``, list ``abelia_gdc_masks.txt`` in the
+  hand-off).
+- A new GDS, netlist and SPEF, and every timing model read again.
+- The abstract keeps the footprint of releases 1.2 to 2.1 (``make
+  handoff-eco2`` checks it). The antenna figures of 2 of the 346 pins
+  differ from release 2.1's, so the chip's antenna check must read the new
+  LEF.
+- Pins, outline, supply grid and scan chains (lengths and order) are
+  release 2.1's, so 2.1's test patterns still shift, and patterns that
+  observe the changed logic must be generated again.
+- Host software that reads the ID must accept 0x47440003. RLE draws of short
+  runs are slower (below).
+
+Erratum of release 2.1
+~~~~~~~~~~~~~~~~~~~~~~
+
+With four layers shown at the default line and the core at 7.52 ns, an RLE
+draw whose runs are 200 pixels or longer can leave black panel lines and
+set the underflow flag (runs of 150 pixels pass, record bench-4). The RLE
+stream's read-ahead words wait at the head of landing FIFO 1 for as long as
+the decoder takes per run, and the words of layers 1 and 3 queue behind
+them. On 2.1 parts a host avoids it by writing every run of more than 150
+pixels as several words of the same color with at most 150 pixels each,
+or by drawing RLE while fewer layers are shown. Release 2.2 reads the
+stream one beat at a time, only once the decoder has taken every word
+asked for, so no stream word waits in a landing FIFO.
+
+RLE drawing rate
+~~~~~~~~~~~~~~~~
+
+Each two stream words now cost one read round trip, so short runs draw
+more slowly. With the testbench's memory (8 to 16 cycles of read latency,
+``make eco-bench-rate``, record bench-4), in pixels per core cycle:
+
+=============  ===========  ===========
+Run (pixels)   Release 2.1  Release 2.2
+=============  ===========  ===========
+1              0.462        0.095
+4              0.772        0.295
+16             0.940        0.774
+64             0.983        0.933
+1,024          0.998        0.995
+=============  ===========  ===========
+
+Fills, copies and blends are unchanged (fill 1.000, copy 1.452 and blend
+1.445 pixels per lane and core cycle with the display running, sign-off
+bench figures of record-6).
+
+Spares used
+~~~~~~~~~~~
+
+The connection table ``eco/connections.tsv`` lists every changed pin with
+its net before and after. The fix takes nine logic spares: 2 nor2, a nand2
+and an a21oi of spare_g086 for the stream-empty test, 2 nor2 and 2
+inverters of spare_g078 for the read length, and the mux2 of spare_g025
+for the ID bit. Fourteen spare flops have their resets on new nets, eight
+of them through a spare buffer of a nearby group. The other spares are as
+in release 2.1. The inventory ``abelia_gdc_spares.txt`` of the hand-off
+marks the used spares in its column eco.
+
+Figures of release 2.2
+~~~~~~~~~~~~~~~~~~~~~~
+
+From closing-6, ``make signoff`` on a clean clone of the release commit,
+which builds release 2.1's layout, applies the ECO to it and signs off
+both levels:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure
+     - Release 2.1 (closing-5)
+     - Release 2.2 (closing-6)
+   * - setup slack, func slow / fast (ns)
+     - 0.167 / 2.619
+     - 0.167 / 2.619
+   * - hold slack, func slow / fast (ns)
+     - 0.225 / 0.051
+     - 0.225 / 0.048
+   * - paths through a changed net, worst setup / hold (ns)
+     - 
+     - 1.111 / 0.196
+   * - read-port leads, func slow (ns)
+     - 0.221 to 0.244
+     - 0.221 to 0.244
+   * - core reset tree, latest arrival (ns)
+     - 1.84 (spare_g021_flop)
+     - 1.596 (a register)
+   * - worst reset slew, core / pix / ring (ns)
+     - 0.860 / 0.391 / 0.202
+     - 0.281 / 0.241 / 0.202
+   * - workload power, standard cells, typical (mW)
+     - 28.16
+     - 28.06
+   * - idle against workload
+     - 6.86%
+     - 6.89%
+   * - nets with changed wires
+     - 
+     - 78 (goal at most 500)
+   * - cells added, removed, moved, resized
+     - 
+     - 0
+
+The ring tree's latest arrival is 0.980 ns, 0.047 ns later than in 2.1,
+since spare_g006_flop now loads the root net of that tree (plan, section
+Metal-only functional ECO, As built). Recovery and removal hold at every
+clear pin in both modes. The worst hold path at fast is in both
+releases the scan hop from spare_g040_flop to
+``u_compositor.out_color[2][19]``, which no row of the table touches; it
+lost 2.3 ps (0.0505 to 0.0482 ns).
+
+Timing models against release 2.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make handoff-arcs-eco2`` compared the 3,873 arcs of release 2.2's six
+timing models with release 2.1's, whose reference pair was generated from
+the hand-off of run release-5 (``checks/handoff/release_2.1_arcs.txt``).
+No arc moved by more than 100 ps (release-6), and 15 moved by more than
+10 ps:
+
+- pix_rst_n setup at shift fast, 62 ps smaller; the pix reset tree has
+  the new branches of spare flops g092, g094, g095 and g038, which we take
+  to be the cause (moves under 100 ps were not traced);
+- the AXI write response inputs (axi_bid, axi_bvalid), 12 ps more setup at
+  slow in both modes, and axi_arlen[0], 11 to 14 ps later clock to output
+  at slow.
+
+The chip can keep release 2.1's budgets at every port. The full tables are
+written to ``build/eco/handoff_work/arcs/``.
 
 Release 2.1
 -----------

@@ -47,3 +47,4 @@ record-6,2026-12-26,3016296,--record of abelia_gdc-eco2 on the ECO layout (figur
 eco-4,2026-12-26,af00896,ECO stage with every row (77; 78 nets with changed wires; no cell changed),0.167,0.000,0.048,0,0,867944,55.5
 closing-6,2026-12-26,314307c,GDS and whole sign-off of release 2.1 and of the 2.2 ECO level (make signoff from a clean clone),0.167,0.000,0.048,0,0,867944,55.5
 ci-6,2026-12-26,a3b8f30,landing checks with the ECO level's lock design and bench (clean clone),,,,,,,
+release-6,2026-12-26,314307c,release runs and hand-off of release 2.2 (both levels --release; handoff-eco2; arcs against 2.1; clean clone),0.167,0.000,0.048,0,0,867944,55.5
