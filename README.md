@@ -88,8 +88,9 @@ every project check passed at both levels, on a clean clone of the release
 commit 314307c. On the same clone the sign-off with the
 release option at both levels, `make handoff`, `make handoff-eco2` and `make
 handoff-arcs-eco2` are recorded in `runs/release-6.rst`. `signoff/pending`
-is empty. Commits after the release commit change only documents and run
-records.
+is empty. Commits after the release commit add the target that draws
+2.2's pictures (`make eco-picture`, f9efb3d) and otherwise change only
+documents, pictures and run records.
 
 | Release | Commit | Record | How to rebuild |
 |---|---|---|---|
