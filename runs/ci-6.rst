@@ -27,3 +27,6 @@ Two rehearsals before it failed and led to fixes. On 3016296 the lock failed (``
 a locked file of release 2.1 and had been changed for the ECO level's cut), and the ECO level's lock
 failed with it; the ECO cut moved to ``flow/eco2_cut_units.py`` and the locked file is 2.1's again
 (8b521e4). On 98df06c the landing checks passed in 234 s.
+
+A last rehearsal on a clean clone of 6a3f835, after the release records and documents, passed in 185 s
+(function 182 s, ECO level 36 s, assertion proof 8 s, flow 42 s, equivalence 17 s, early 42 s).
