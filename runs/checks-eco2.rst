@@ -140,3 +140,9 @@ Open
   changed their source. For those pins the cut no longer checks that the layout kept synthesis's
   structure, and the proof alone covers them.
 - The proofs hold scan_en and scan_mode at 0, as for release 2.1.
+
+After the cut moved to ``flow/eco2_cut_units.py`` and learned to trace the table's spare buffers and to
+leave a spare flop's moved reset to the table (314307c), the final ECO netlist with
+``spare_g000_nand2_0``'s output wired onto an inverter of the ring node was refused again::
+
+   CUT spare spare_g000_nand2_0.Y: net eco_bad_net drives u_registers.u_node._211_.A (sg13g2_inv_1), but a spare output must be unloaded
