@@ -4,7 +4,7 @@ package abelia_model;
   import abelia_pkg::*;
 
   // IDENTIFIER AND PANEL LEVELS
-  localparam logic [31:0] MODEL_ID = 32'h4744_0002;
+  localparam logic [31:0] MODEL_ID = 32'h4744_0003;
   localparam logic [7:0] MODEL_PANEL_CTRL = 8'h28;      // bit 0 hsync high, 1 vsync high, 2 de low
 
   // Pins {lcd_de, lcd_vsync, lcd_hsync} for the given asserted states under a PANEL_CTRL setting. A set

@@ -376,6 +376,7 @@ package abelia_host;
         "reset_lines": watchdog = 10.0e6;
         "reset_commit": watchdog = 8.0e6;
         "standby": watchdog = 6.0e6;
+        "errors": watchdog = 8.0e6;
         default: watchdog = 4.0e6;
       endcase
       fork
@@ -399,6 +400,7 @@ package abelia_host;
         "reset_commit": run_reset_commit();
         "reset_lines": run_reset_lines();
         "reset_status": run_reset_status();
+        "rle_rate": run_rle_rate();
         default: fail($sformatf("no run named %s", test));
       endcase
       finish_run();
