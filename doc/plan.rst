@@ -1733,3 +1733,232 @@ shift fast (make eco-paths), so no spare delay cell was needed. The six
 read-port leads stay at 0.221 to 0.244 ns with their clock wires
 unchanged, and the whole design's setup and hold slack at sign-off move by
 less than 3 ps.
+
+Derivative in a smaller outline
+-------------------------------
+
+Release 3.0 is the block for the chip owner's next die, which is a full
+mask set. It has release 2.2's function, registers, commands, ports and ID
+(0x47440003), and the chip tells the derivative from its own ID. The RLE
+fault of 2.1 is mended at its cause, so short runs draw at 2.1's rate
+again, and the block is laid out again in an outline 20% smaller at the
+same aspect ratio, with every spare flop placed where a metal-only fix can
+use it. Period, clocks, ports, pin names, port budgets and every mission
+target stay. Releases 2.2 and older are rebuilt from their own commits.
+
+Stream buffer
+~~~~~~~~~~~~~
+
+The cause of 2.1's fault stays as described above: one lane takes up to
+4,096 cycles for a run, a panel line lasts 3,491, so no stream word may wait
+in landing FIFO 1, which layers 1 and 3 share. Release 2.2 read the stream
+one beat at a time and lost up to 79% of the rate at short runs. In 3.0 the
+stream gets storage of its own in the pixel datapath
+(``stream_buffer``), between the memory port's source stream and the RLE
+decoder:
+
+- 14 entries of 28 bits. An entry holds only what the decoder reads, the
+  run length less one (bits 27:16) and the RGB565 color (bits 15:0). With
+  the memory port's two holding registers of the source stream (the word
+  on offer and its spare) that makes room for 16 words, the 64 bytes of
+  2.1's read-ahead.
+- The planner's issue rule is 2.1's: a stream burst of one to four beats
+  goes out only while the words asked for and not yet decoded, its own
+  burst included, number no more than 16. Every word in flight therefore
+  has a place outside the landing FIFO. A rule on free entries alone would
+  not do, because the tag FIFO lets three bursts be outstanding: three
+  8-word bursts issued into an empty buffer would each see room, and 8
+  words would stay in FIFO 1 for a whole run (review row V1).
+- A stream word is taken from the offer register in the cycle it is
+  offered whenever the buffer is not full, so it leaves the landing FIFO
+  at once. By the issue rule the buffer is full only when at most two
+  words remain outside it, and those sit in the holding registers.
+- With the buffer empty and the decoder ready (no run left), the arriving
+  word goes straight to the decoder in the cycle it is offered, as in 2.1,
+  so the round trip from issue to decode stays 2.1's. One more register on
+  that path would take one-pixel runs to about 0.448 pixels a cycle, under
+  the bound of 0.453 (V2). Otherwise the decoder takes the oldest entry in
+  the cycle its run ends.
+- Write and read pointers and a count are cleared by the core reset and,
+  like the decoder, by the start of a command, by the discard of words left
+  over from a finished box and by an abort. The entries have no reset and
+  are written under a per-entry enable, so synthesis gates their clocks in
+  groups. Every flop is a scan flop in a core chain, as everywhere else.
+
+The read arbiter's order (layers before drawing), the fill and copy paths
+and every other register stay. The interface note states a read-ahead of
+64 bytes after an RLE stream for every release that has the RLE command,
+so software written for 2.2, which read at most 8 bytes ahead, leaves 64
+bytes mapped after a stream as well (V5).
+
+The bench is release 2.2's and is locked: its draws beside four layers,
+the YUV layer among them, at runs up to 4,096 pixels, must pass at 7.52 ns
+and in the sign-off's gate simulation. The RLE rate at runs of 1, 4, 16,
+64 and 1,024 pixels, measured by the bench's rle_rate run, must be at
+least 98% of 2.1's: 0.453, 0.757, 0.921, 0.963 and 0.978 pixels per core
+cycle against 0.462, 0.772, 0.940, 0.983 and 0.998 (run bench-4). The
+sign-off's bench holds its maximum of twelve runs already, so a project
+check that make signoff runs bounds the rates. The assertion proof of the
+pixel processor covers the buffer: no word lost or taken twice, and never
+more words asked for and not yet decoded than the buffer and the two
+holding registers can keep.
+
+Outline
+~~~~~~~
+
+The chip owner gives 3.0 an outline of at most 3,500,000 um2 at 1.25 wide
+to tall. On the row and site grid with 2.1's core margins that is:
+
+- core: 4,309 sites x 436 rows = 2,068.32 x 1,648.08 um (3,408,756 um2)
+- die: 2,088.48 x 1,670.76 um = 3,489,343 um2, 1.2500 wide to tall
+- macros: 10 x 150,650 um2 = 1.507 mm2, as before
+- standard cells: 2.1's synthesized netlist with scan flops in, which 2.2
+  kept, is 0.720 mm2 at the floorplan stage (run closing-5), and the
+  stream buffer adds about 0.03 mm2
+
+The starting utilization is then (0.750 + 1.507) / 3.409 = 66%, against
+52% in 2.1 (set as 53%). This is the chip owner's figure for 3.0, and it replaces 53% in
+the flow's settings and in the floorplan check, which allows 7 points of
+repair on top. The specification's die-area limit of 4,372,000 um2 still
+holds and the sign-off configuration carries the 3,500,000 um2 goal beside
+it. The measured figure at the floorplan stage goes into the settings at
+RTL freeze with the outline (V4).
+
+Floorplan
+~~~~~~~~~
+
+The data flow is 2.1's, so the arrangement is too: two columns of five
+macros flush with the west and east core edges, in R0 with their pins
+facing south. West, north to south: span buffer, output buffers even 0,
+even 1, odd 0, odd 1. East: command FIFO, layer buffers 0 to 3. The spine
+between the columns is 2,068.32 - 2 x 685.49 = 697 um wide (909 um in
+2.1). In data-flow order it holds the memory port at the AXI pins, the
+command fetcher and pixel processor beside the command FIFO and span
+buffer, the layer fetchers beside the layer buffers, and the compositor
+between the layer and output buffers.
+
+Five macros at 2.1's pitch of 319.77 um would be 1,599 um tall and leave a
+band of 49 um. The channels are sized again from their content instead. A
+channel holds its macro's 118 input and output registers, their hold cells
+and ties, and the spare groups along it, about 11,500 um2 (review row V5),
+and carries the macro's 118 signals on Metal3 and Metal5 to the spine. We
+plan 10 rows between the halos, 37.8 um of rows (25,900 um2) and 57.8 um of
+routing height with the halos, about 137 tracks on each horizontal layer.
+The macro pitch becomes 74 rows (279.72 um), a column 1,399 um, and the
+band under each column about 249 um, as in 2.1. The trials at placement
+and global route decide between 8, 10 and 12 rows (record outline-1).
+
+The band holds the panel pins and their port buffers under the west
+column and the ring pins under the east column. The display timing
+generator stays beside the output buffers' read ports and the panel pins,
+at the south end of the spine or in the west band, and the ring node near
+the ring pins, as the placer finds best. The core root and the three core
+root gates sit in the middle of the spine, the pix root near the display
+timing generator and the ring root near the ring node. Placement density
+in the spine rises to about 70%, since the spine holds most of the logic
+in two thirds of 2.1's area.
+
+Pins keep release 2.1's names, edges, layers and order along each edge,
+and their positions are spread over the new edges:
+
+- north: 258 AXI pins with core_clk and core_rst_n on Metal2, over the
+  spine only, since the top macros stand at the north edge. 260 pins in
+  about 677 um leave 2.6 um each, five Metal2 tracks.
+- south: the panel pins and pix_clk, pix_rst_n on Metal2, under the west
+  column's band.
+- east: the ring pins on Metal3, in the east band.
+- west: the scan pins on Metal3, in the west band.
+
+The footprint check compares names, edges, layers and order with 2.1's
+abstract instead of positions, and the chip takes a new abstract.
+
+Spares
+~~~~~~
+
+The spare groups keep 2.1's kinds and rule: every register within about
+150 um of each spare logic kind, on a grid of strips of at most 150 um over
+the spine, along each macro channel and over the bands. The smaller outline
+takes about 105 groups against 139. A group's likely connections must lie
+on its own side of a macro: in 2.2 wires of changed nets followed the west
+column's middle macros for about 1,000 um on Metal2 to Metal4, which the
+macros block. Each channel therefore keeps groups of its own, and the
+spare check reports each group's region.
+
+Every spare flop is placed beside a register of its domain and takes that
+register's clock net and reset net before the clock tree and the reset
+trees are built. The tree builder then clusters it with those registers,
+so its leaf driver is within 150 um of it, and the reset tree gives it a
+reset buffer within 200 um. 2.1 moved 78 flops after the clock tree to a
+leaf of their branch, up to 1,169 um from their groups, and left their reset
+wires behind (runs spares-1, resets-2); 3.0 moves none. A core flop in the
+west channels, where every core register hangs behind a leaf clock gate,
+takes that gated clock and is usable for fixes in logic under the same
+enable. Pix and ring have at least eight spare flops each, and every
+register has a spare flop of its own domain within about 450 um. The
+crossing spares beside the synchronizers stay.
+
+Costs and bounds
+~~~~~~~~~~~~~~~~
+
+The stream buffer is 392 scan flops (sg13g2_sdfrbpq_1, 63.5 um2), a 14 to 1
+read multiplexer of 28 bits (about 140 mux4 cells), the 28-bit bypass to
+the decoder, 14 clock gates and about 50 cells of pointers and count. The
+smaller spare grid saves 34 groups of 17 cells and 221 um2. Against 2.2's
+layout (closing-5 and closing-6, identical cells):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - Release 2.2
+     - Expected in 3.0
+     - Bound
+   * - standard cells as placed
+     - 43,180
+     - 43,180 + 624 - 578 = about 43,230
+     - 43,450
+   * - standard-cell area (um2)
+     - 867,944
+     - 867,944 + 31,700 - 7,500 = about 892,100
+     - 895,800
+   * - synthesized cells
+     - 32,192
+     - about 32,820
+     - 35,000
+   * - workload power, standard cells, typical (mW)
+     - 28.06
+     - at most 28.06
+     - 28.06
+   * - idle share of workload power
+     - 6.89%
+     - about 7%
+     - 12%
+   * - core reset tree latest arrival (ns)
+     - 1.596
+     - about 1.4
+     - 1.5, every domain
+   * - worst slew at a reset pin (ns)
+     - 0.281
+     - about 0.3
+     - 0.5, every domain
+   * - die area (um2)
+     - 4,371,920
+     - 3,489,343
+     - 3,500,000
+
+The area leaves about 3,700 um2 and the cell count about 220 cells, so
+the flow must not add repair buffers beyond 2.2's. The shorter clock, reset
+and AXI wires of the smaller die work for that and for the workload power,
+whose bound is 2.2's figure: the stream buffer's clocks are gated and run
+only while stream words arrive. The higher placement density works
+against hold, since the hold cells of the SRAM ports crowd the channels.
+No spare flop may be the latest or worst-slew pin of a reset tree. Hold
+buffers stay within 8% of the standard-cell area, idle power within 12%
+of the workload's, IR drop within 3%, and insertion within 3.0 ns and skew
+within 0.6 ns in every domain, the SRAM clock pins included. Kept from 2.1:
+decap of at least 5% of the standard-cell area, the double-spacing rule on
+every clock net above the leaf level, twin wire of at most 200 um, the six
+read-port leads of 0.2 to 0.3 ns with at most 0.1 ns of slew and the
+earliest capture flop at least 0.11 ns after its port, scan chains within
+one flop of each other in each domain, and nothing on TopMetal2.
