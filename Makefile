@@ -117,6 +117,7 @@ EQUIV_UNITS := u_pixel u_fetch u_compositor u_registers u_display
 SPARE_PREFIX := $(shell sed -n 's/^set spare_prefix \([^ ;]*\).*/\1/p' flow/settings.tcl)
 
 $(FLOW_DIR)/synth_hier.v: $(FLOW_DIR)/synth.v
+$(FLOW_DIR)/detail_place.v: $(FLOW_DIR)/detail_place.odb
 
 equiv: $(EQUIV_NETLIST) $(FLOW_DIR)/synth_hier.v
 	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)
@@ -194,7 +195,7 @@ check-handoff: check-handoff-views check-handoff-footprint
 # The abstract's footprint must equal release 1.2's (checks/handoff/release_1.2.lef).
 .PHONY: check-handoff-footprint
 check-handoff-footprint:
-	@$(call run_check,HANDOFF,$(HANDOFF_CHECK_DIR)/footprint.log,python3 checks/handoff/compare_lef.py $(LEF_ORDER) \
+	@$(call run_check,HANDOFF,$(HANDOFF_CHECK_DIR)/footprint.log,python3 checks/handoff/compare_lef.py \
 	  checks/handoff/release_1.2.lef $(HANDOFF_DIR)/abelia_gdc.lef)
 
 check-handoff-views:
@@ -241,8 +242,7 @@ $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call libe
 # register and data path. Every mode and corner is traced in a session of its own from the hand-off
 # netlist, SPEF and constraints in ARCS_SOURCE, the sessions side by side. The previous release's arcs and
 # paths are generated files, written by make handoff-arcs-reference. Release 1.2's pair stays for the
-# records of release 2.0, and ARCS_OLD_NAME=1.2 compares with it. Release 2.1's pair is the reference of
-# the ECO level (make handoff-arcs-eco2).
+# records of release 2.0, and ARCS_OLD_NAME=1.2 compares with it.
 ARCS_DIR := $(HANDOFF_WORK)/arcs
 ARCS_THRESHOLD := 0.100
 ARCS_OLD_NAME := 2.0
@@ -323,10 +323,9 @@ picture: $(FLOW_DIR)/abelia_gdc.gds flow/picture.py flow/picture_marked.py
 	  LAYER_PROPERTIES=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp klayout -zz -r flow/picture_marked.py
 
 # LANDING CHECKS
-# Four independent parts run side by side, each step timed into $(CI_TIMES): lock, design, bench, mutants
-# and coverage by the sign-off command; lock, design and bench of the ECO level on the patched sources
-# (ci-function-eco); the assertion proof of the pixel processor; and the flow through placement with its
-# checks, equivalence of the placed netlist and the early sign-off.
+# Three independent parts run side by side, each step timed into $(CI_TIMES): lock, design, bench, mutants
+# and coverage by the sign-off command; the assertion proof of the pixel processor; and the flow through
+# placement with its checks, equivalence of the placed netlist and the early sign-off.
 CI_DIR := build/signoff/ci
 CI_TIMES := build/ci_times.txt
 timed = start=$$(date +%s); $(2); status=$$?; echo "$(1) $$(( $$(date +%s) - start )) s exit $$status" >> $(CI_TIMES); exit $$status
@@ -334,7 +333,7 @@ timed = start=$$(date +%s); $(2); status=$$?; echo "$(1) $$(( $$(date +%s) - sta
 .PHONY: ci-function ci-proof ci-layout
 ci:
 	mkdir -p build && rm -f $(CI_TIMES)
-	$(MAKE) --no-print-directory -j4 ci-function ci-function-eco ci-proof ci-layout; status=$$?; cat $(CI_TIMES); exit $$status
+	$(MAKE) --no-print-directory -j3 ci-function ci-proof ci-layout; status=$$?; cat $(CI_TIMES); exit $$status
 
 ci-function:
 	@$(call timed,function,signoff run signoff/abelia_gdc.toml --only lock$(comma)design$(comma)bench$(comma)mutants$(comma)coverage --out $(CI_DIR))
@@ -368,4 +367,3 @@ assertion-proof:
 # PROJECT CHECKS
 include checks/checks.mk
 include tests/bench.mk
-include eco/eco.mk

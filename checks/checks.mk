@@ -41,18 +41,16 @@ run_check = mkdir -p $(dir $(2)) && { timeout $(CHECK_TIMEOUT) $(3); } > $(2) 2>
 require = for file in $(2); do test -r "$$file" || { echo "$(1) FAIL cannot read $$file"; exit 1; }; done
 
 # SIGN-OFF
-# The layout by the command, then every check below beside the ECO level (signoff-eco), whose own command
-# run starts once the base level's has ended. Every step runs even when one before it fails, so that each
-# miss is seen, and the base checks' lines are printed when both are done.
+# The layout by the command, then every check below. Each check runs even when the command or a check
+# before it fails, so that each miss is seen. The command has a line of its own, without make, so that
+# make -n only prints it.
+SIGNOFF_MISSED = $(CHECK_DIR)/signoff.missed
+
 signoff: gds
-	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_DIR) || status=1; \
-	mkdir -p $(CHECK_DIR); \
-	$(MAKE) --no-print-directory -k checks > $(CHECK_DIR)/checks.out 2>&1 & checks=$$!; \
-	$(MAKE) --no-print-directory signoff-eco || status=1; \
-	wait $$checks || status=1; \
-	cat $(CHECK_DIR)/checks.out; \
-	exit $$status
+	@mkdir -p $(CHECK_DIR) && rm -f $(SIGNOFF_MISSED)
+	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_DIR) || touch $(SIGNOFF_MISSED)
+	$(MAKE) --no-print-directory -k checks || touch $(SIGNOFF_MISSED)
+	@test ! -e $(SIGNOFF_MISSED)
 
 checks: check-clock-tree check-hold-buffers check-idle-power check-topmetal2 check-scan-shift check-reset-x \
   check-reset-tree check-footprint check-cell-count check-spares
@@ -74,7 +72,7 @@ check-footprint:
 	  || { echo "FOOTPRINT FAIL abstract not written, see $(FOOTPRINT_DIR)/abstract.log"; exit 1; }
 	@$(PYTHON_EXE) flow/abstract_lef.py $(FLOW_TECH_LEF) $(FOOTPRINT_DIR)/abelia_gdc.raw.lef $(FOOTPRINT_DIR)/abelia_gdc.lef \
 	  > $(FOOTPRINT_DIR)/abstract_lef.log 2>&1 || { echo "FOOTPRINT FAIL see $(FOOTPRINT_DIR)/abstract_lef.log"; exit 1; }
-	@$(call run_check,FOOTPRINT,$(FOOTPRINT_DIR)/compare.log,python3 checks/handoff/compare_lef.py $(LEF_ORDER) --check FOOTPRINT \
+	@$(call run_check,FOOTPRINT,$(FOOTPRINT_DIR)/compare.log,python3 checks/handoff/compare_lef.py --check FOOTPRINT \
 	  $(FOOTPRINT_REFERENCE) $(FOOTPRINT_DIR)/abelia_gdc.lef)
 
 # CLOCK TREES
@@ -105,16 +103,14 @@ check-cell-count:
 
 # SPARES
 # The spare groups in the routed database, which alone holds their placement status and dont_touch, and
-# their inventory, which goes out with the hand-off. At the ECO level SPARES_TABLE names the connection
-# table, whose pins are judged by the table instead.
+# their inventory, which goes out with the hand-off.
 SPARES_INVENTORY ?= $(CHECK_DIR)/spares_inventory.txt
-SPARES_TABLE ?=
 
 .PHONY: check-spares
 check-spares:
-	@$(call require,SPARES,$(FINAL_ODB) $(SPARES_TABLE))
+	@$(call require,SPARES,$(FINAL_ODB))
 	@$(call run_check,SPARES,$(CHECK_DIR)/spares.log,env CHECK_ODB=$(FINAL_ODB) SPARES_INVENTORY=$(SPARES_INVENTORY) \
-	  SPARES_TABLE=$(SPARES_TABLE) $(call place_and_route,checks/spares.tcl,$(CHECK_DIR)/spares.session.log))
+	  $(call place_and_route,checks/spares.tcl,$(CHECK_DIR)/spares.session.log))
 
 # TOPMETAL2
 check-topmetal2:

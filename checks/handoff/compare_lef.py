@@ -49,15 +49,11 @@ def first_difference(old, new):
 def main():
     global CHECK
     arguments = sys.argv[1:]
-    any_order = False
-    if arguments and arguments[0] == "--any-order":
-        any_order = True
-        arguments = arguments[1:]
     if len(arguments) == 4 and arguments[0] == "--check":
         CHECK = arguments[1]
         arguments = arguments[2:]
     if len(arguments) != 2:
-        fail("usage: compare_lef.py [--any-order] [--check NAME] RELEASED_LEF NEW_LEF")
+        fail("usage: compare_lef.py [--check NAME] RELEASED_LEF NEW_LEF")
     released, new = arguments
     old_sections = sections(released)
     new_sections = sections(new)
@@ -71,13 +67,8 @@ def main():
     for name in sorted(set(old_sections) & set(new_sections)):
         if old_sections[name] != new_sections[name]:
             differences.append(f"{name}, {first_difference(old_sections[name], new_sections[name])}")
-    # A database read back from DEF lists the supply pins first, as the DEF does, so an abstract written
-    # from it has the same sections in another order.
     if list(old_sections) != list(new_sections) and not differences:
-        if any_order:
-            print(f"{CHECK} lef: the same sections in another order")
-        else:
-            differences.append("the sections are in another order")
+        differences.append("the sections are in another order")
 
     old_antenna = sections(released, antenna=True)
     new_antenna = sections(new, antenna=True)
