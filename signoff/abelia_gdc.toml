@@ -36,6 +36,12 @@ max = 35000
 figure = "cell_area_um2"
 max = 895800
 
+# Release 3.0 takes the chip owner's outline, 20% under release 2.1's die (4,371,920 um2): die 2,088.48 x
+# 1,670.76 um = 3,489,343 um2. This bound stands beside the specification's own die-area limit.
+[[goal]]
+figure = "die_area_um2"
+max = 3500000
+
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
