@@ -17,7 +17,7 @@ foreach name {CHECK_DEF CHECK_SPEF CHECK_SDC IDLE_VCD WORKLOAD_VCD} {
 
 # LIMITS
 set idle_limit_pct 12.0
-set workload_limit_mw 30.0             ;# standard cells at typical, 133 MHz grade
+set workload_limit_mw 28.06            ;# release 2.2's workload in standard cells at typical, the bound of 3.0
 set annotated_min_pct 95.0             ;# pins whose activity comes from the trace
 
 # TYPICAL CORNER
@@ -152,7 +152,7 @@ unit_power workload
 set ratio [expr {100.0 * $idle / $workload}]
 puts [format "IDLE_POWER idle %.3f mW is %.2f%% of the workload's %.3f mW (limit %.1f%%)" [expr {1e3 * $idle}] \
       $ratio [expr {1e3 * $workload}] $idle_limit_pct]
-puts [format "IDLE_POWER workload %.3f mW in standard cells (limit %.1f mW)" [expr {1e3 * $workload}] \
+puts [format "IDLE_POWER workload %.3f mW in standard cells (limit %.2f mW)" [expr {1e3 * $workload}] \
       $workload_limit_mw]
 set status 0
 if {$ratio > $idle_limit_pct} {
@@ -161,7 +161,7 @@ if {$ratio > $idle_limit_pct} {
   set status 1
 }
 if {1e3 * $workload > $workload_limit_mw} {
-  puts [format "IDLE_POWER FAIL workload standard-cell power %.3f mW, over %.1f mW" [expr {1e3 * $workload}] \
+  puts [format "IDLE_POWER FAIL workload standard-cell power %.3f mW, over %.2f mW" [expr {1e3 * $workload}] \
         $workload_limit_mw]
   set status 1
 }
