@@ -43,6 +43,12 @@ foreach corner {slow fast} {
   lappend scenes ${mode}_$corner
 }
 read_sdc -mode $mode $constraints($mode)
+foreach name {reset_tree_latest spare_prefix} {
+  if {![info exists $name]} {
+    fail "flow/settings.tcl sets no $name"
+  }
+}
+set reset_slew_limit 0.5                ;# ns at a reset pin, every domain
 if {!$sta_recovery_removal_checks_enabled} {
   fail "the timer's recovery and removal checks are off"
 }
@@ -132,7 +138,8 @@ foreach stage $stages {
 }
 
 # FIGURES
-# Latest arrival after the synchronizer's output and worst slew, at func slow. The arrival at a clear
+# Latest arrival after the synchronizer's output and worst slew, at func slow, for each tree and for each
+# clock domain over the trees that end in it (core_reset_in_pix ends in pix). The arrival at a clear
 # pin comes from its recovery path, and at any other sink from the worst path through it. The timer
 # frees its paths at the next search, so each search is read before the next.
 proc path_delay {end sink from} {
@@ -159,6 +166,12 @@ proc later {latest delay sink} {
   }
   return $latest
 }
+
+proc spare_pin {pin} {
+  string match "$::spare_prefix*" [string range $pin 0 [string last / $pin]-1]
+}
+
+set domains {}
 
 if {$paths_report ne ""} {
   file delete $paths_report
@@ -190,16 +203,31 @@ dict for {tag tree} $trees {
       set latest [later $latest [path_delay $end $sink $output] $sink]
     }
     set worst_slew {}
+    set clear_slew {}
     foreach pin [dict get $tree loads] {
       set slew [pin_slew $pin func_slow]
       if {$worst_slew eq {} || $slew > [lindex $worst_slew 0]} {
         set worst_slew [list $slew [get_full_name $pin]]
       }
+      if {$pin in $clears && ($clear_slew eq {} || $slew > [lindex $clear_slew 0])} {
+        set clear_slew [list $slew [get_full_name $pin]]
+      }
     }
     append line [format ", latest arrival %.3f ns at %s, worst slew %.3f ns at %s" {*}$latest {*}$worst_slew]
-    if {$tag eq "core_reset" && [lindex $latest 0] > $reset_tree_latest} {
-      lappend misses "core_reset arrives [format %.3f [lindex $latest 0]] ns after its synchronizer"
+
+    if {![regexp {^(core|pix|ring)_reset(?:_in_(core|pix|ring))?$} $tag -> source target]} {
+      fail "$tag: no clock domain in the synchronizer's name"
     }
+    set domain [expr {$target eq {} ? $source : $target}]
+    set previous [expr {[dict exists $domains $domain] ? [dict get $domains $domain] : {{} {}}}]
+    lassign $previous domain_latest domain_slew
+    if {$domain_latest eq {} || [lindex $latest 0] > [lindex $domain_latest 0]} {
+      set domain_latest [list {*}$latest $tag]
+    }
+    if {$domain_slew eq {} || [lindex $clear_slew 0] > [lindex $domain_slew 0]} {
+      set domain_slew [list {*}$clear_slew $tag]
+    }
+    dict set domains $domain [list $domain_latest $domain_slew]
   }
   puts $line
 
@@ -239,7 +267,42 @@ if {![dict exists $trees core_reset]} {
   fail "no core_reset tree"
 }
 
+# DOMAIN BOUNDS
+# A spare flop that is the latest sink or the slowest reset pin of its domain sits away from the tree that
+# was built for it, as the spares that moved after the clock tree in release 2.1 did, so it fails too.
+if {$mode eq "func"} {
+  foreach domain {core pix ring} {
+    if {![dict exists $domains $domain]} {
+      fail "no reset tree ends in the $domain domain"
+    }
+    lassign [dict get $domains $domain] latest slew
+    lassign $latest latest_ns latest_pin latest_tree
+    lassign $slew slew_ns slew_pin slew_tree
+    puts [format "RESET domain %s: latest arrival %.3f ns at %s (%s), worst slew at a reset pin %.3f ns at %s (%s)" \
+          $domain $latest_ns $latest_pin $latest_tree $slew_ns $slew_pin $slew_tree]
+    if {$latest_ns > $reset_tree_latest} {
+      lappend misses [format "%s latest arrival %.3f ns at %s, over %.2f ns" $domain $latest_ns $latest_pin \
+                      $reset_tree_latest]
+    }
+    if {$slew_ns > $reset_slew_limit} {
+      lappend misses [format "%s worst reset slew %.3f ns at %s, over %.2f ns" $domain $slew_ns $slew_pin \
+                      $reset_slew_limit]
+    }
+    if {[spare_pin $latest_pin]} {
+      lappend misses "$domain latest sink is the spare flop pin $latest_pin"
+    }
+    if {[spare_pin $slew_pin]} {
+      lappend misses "$domain worst reset slew is at the spare flop pin $slew_pin"
+    }
+  }
+}
+
 if {[llength $misses]} {
   fail [join $misses "; "]
 }
-puts "RESET PASS $mode: recovery and removal met at every clear pin[expr {$mode eq {func} ? [format {, core reset within %.1f ns} $reset_tree_latest] : {}}]"
+if {$mode eq "func"} {
+  puts [format "RESET PASS func: recovery and removal met at every clear pin, every domain within %.2f ns and %.2f ns of slew, no spare flop the latest or the slowest" \
+        $reset_tree_latest $reset_slew_limit]
+} else {
+  puts "RESET PASS shift: recovery and removal met at every clear pin"
+}
