@@ -53,7 +53,7 @@ signoff: gds
 	@test ! -e $(SIGNOFF_MISSED)
 
 checks: check-clock-tree check-hold-buffers check-idle-power check-topmetal2 check-scan-shift check-reset-x \
-  check-reset-tree check-footprint check-cell-count check-spares
+  check-reset-tree check-footprint check-cell-count check-spares check-rle-rate
 
 # FOOTPRINT
 # The layout's abstract, written as make handoff writes it, must equal release 1.2's, which the chip's
@@ -198,3 +198,19 @@ check-idle-power: $(CHECK_DIR)/models/cells.v
 	@$(call run_check,IDLE_POWER,$(POWER_OUT)/idle_power.log,env CHECK_DEF=$(FINAL_DEF) \
 	  CHECK_SPEF=$(FINAL_SPEF_TYPICAL) CHECK_SDC=$(SDC_FUNC) IDLE_VCD=$(POWER_OUT)/idle_window.vcd \
 	  WORKLOAD_VCD=$(POWER_OUT)/workload_window.vcd VCD_SCOPE=$(BENCH_TOP)/dut $(TIMER) checks/idle_power.tcl)
+
+# RLE RATE
+# The bench on the RTL runs rle_rate at the core period of the design description, and each run length's
+# drawing rate must reach its bound in checks/rle_rate.py. The bench is built as make bench builds it, by a
+# make of its own, since its folder is set after this file is read.
+RLE_RATE_DIR = $(CHECK_DIR)/rle_rate
+RLE_RATE_BENCH = $(TB_DIR)/obj/Vbench
+
+.PHONY: check-rle-rate
+check-rle-rate:
+	@mkdir -p $(RLE_RATE_DIR) && echo '+test=rle_rate' > $(RLE_RATE_DIR)/runs.txt \
+	  && $(MAKE) --no-print-directory $(RLE_RATE_BENCH) > $(RLE_RATE_DIR)/build.log 2>&1 \
+	  || { tail -20 $(RLE_RATE_DIR)/build.log; echo "RLE_RATE FAIL the bench was not built, see $(RLE_RATE_DIR)/build.log"; exit 1; }
+	@$(call run_check,RLE_RATE,$(RLE_RATE_DIR)/rate.log,sh tests/run_bench.sh $(RLE_RATE_DIR)/logs $(CORE_PERIOD) \
+	  $(RLE_RATE_DIR)/runs.txt $(RLE_RATE_BENCH); \
+	  python3 checks/rle_rate.py --bench-status $$? $(RLE_RATE_DIR)/logs/test=rle_rate.log)
