@@ -192,11 +192,12 @@ HANDOFF_TIMER = sta -no_splash -threads $(THREADS) -exit
 
 check-handoff: check-handoff-views check-handoff-footprint
 
-# The abstract's footprint must equal release 1.2's (checks/handoff/release_1.2.lef).
+# The abstract must keep the pin names, directions, layers, edges and order along each edge of the
+# footprint reference of check-footprint.
 .PHONY: check-handoff-footprint
 check-handoff-footprint:
-	@$(call run_check,HANDOFF,$(HANDOFF_CHECK_DIR)/footprint.log,python3 checks/handoff/compare_lef.py \
-	  checks/handoff/release_1.2.lef $(HANDOFF_DIR)/abelia_gdc.lef)
+	@$(call run_check,HANDOFF,$(HANDOFF_CHECK_DIR)/footprint.log,python3 checks/handoff/compare_lef.py --order \
+	  $(FOOTPRINT_REFERENCE) $(HANDOFF_DIR)/abelia_gdc.lef)
 
 check-handoff-views:
 	@$(call run_check,HANDOFF,$(HANDOFF_CHECK_DIR)/gds.log,$(PYTHON_EXE) checks/handoff/gds_view.py \

@@ -56,11 +56,12 @@ checks: check-clock-tree check-hold-buffers check-idle-power check-topmetal2 che
   check-reset-tree check-footprint check-cell-count check-spares check-rle-rate
 
 # FOOTPRINT
-# The layout's abstract, written as make handoff writes it, must equal release 1.2's, which the chip's
-# floorplan holds: outline and die area, every pin's name, direction, layer, shape and place, and the
-# obstructions. The reference is a generated file, named with its run in its first lines.
+# The layout's abstract, written as make handoff writes it, must keep release 2.1's pins: names,
+# directions, layers, edges and the order along each edge. Release 3.0 has a new outline, so positions,
+# outline and obstructions are only reported. The reference is a generated file, named with its run in
+# its first lines.
 FINAL_ODB ?= $(FLOW_DIR)/fill.odb
-FOOTPRINT_REFERENCE := checks/handoff/release_1.2.lef
+FOOTPRINT_REFERENCE := checks/handoff/release_2.1.lef
 FOOTPRINT_DIR = $(CHECK_DIR)/footprint
 
 .PHONY: check-footprint
@@ -72,7 +73,7 @@ check-footprint:
 	  || { echo "FOOTPRINT FAIL abstract not written, see $(FOOTPRINT_DIR)/abstract.log"; exit 1; }
 	@$(PYTHON_EXE) flow/abstract_lef.py $(FLOW_TECH_LEF) $(FOOTPRINT_DIR)/abelia_gdc.raw.lef $(FOOTPRINT_DIR)/abelia_gdc.lef \
 	  > $(FOOTPRINT_DIR)/abstract_lef.log 2>&1 || { echo "FOOTPRINT FAIL see $(FOOTPRINT_DIR)/abstract_lef.log"; exit 1; }
-	@$(call run_check,FOOTPRINT,$(FOOTPRINT_DIR)/compare.log,python3 checks/handoff/compare_lef.py --check FOOTPRINT \
+	@$(call run_check,FOOTPRINT,$(FOOTPRINT_DIR)/compare.log,python3 checks/handoff/compare_lef.py --order --check FOOTPRINT \
 	  $(FOOTPRINT_REFERENCE) $(FOOTPRINT_DIR)/abelia_gdc.lef)
 
 # CLOCK TREES
