@@ -242,12 +242,13 @@ $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call libe
 # than ARCS_THRESHOLD traced to its worst path in both releases and split into clock latency at the
 # register and data path. Every mode and corner is traced in a session of its own from the hand-off
 # netlist, SPEF and constraints in ARCS_SOURCE, the sessions side by side. The previous release's arcs and
-# paths are generated files, written by make handoff-arcs-reference. Release 1.2's pair stays for the
-# records of release 2.0, and ARCS_OLD_NAME=1.2 compares with it.
+# paths are generated files, written by make handoff-arcs-reference. Release 3.0 is compared with
+# release 2.2, whose views are the ECO level's. The pairs of releases 1.2, 2.0 and 2.1 stay for the
+# records of the releases after them, and ARCS_OLD_NAME selects one.
 ARCS_DIR := $(HANDOFF_WORK)/arcs
 ARCS_THRESHOLD := 0.100
-ARCS_OLD_NAME := 2.0
-ARCS_NEW_NAME := 2.1
+ARCS_OLD_NAME := 2.2
+ARCS_NEW_NAME := 3.0
 ARCS_REFERENCE = checks/handoff/release_$(ARCS_OLD_NAME)_arcs.txt
 ARCS_REFERENCE_PATHS = checks/handoff/release_$(ARCS_OLD_NAME)_paths.txt
 ARCS_SOURCE ?= $(HANDOFF_DIR)
