@@ -117,6 +117,7 @@ EQUIV_UNITS := u_pixel u_fetch u_compositor u_registers u_display
 SPARE_PREFIX := $(shell sed -n 's/^set spare_prefix \([^ ;]*\).*/\1/p' flow/settings.tcl)
 
 $(FLOW_DIR)/synth_hier.v: $(FLOW_DIR)/synth.v
+$(FLOW_DIR)/detail_place.v: $(FLOW_DIR)/detail_place.odb
 
 equiv: $(EQUIV_NETLIST) $(FLOW_DIR)/synth_hier.v
 	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)
@@ -191,11 +192,12 @@ HANDOFF_TIMER = sta -no_splash -threads $(THREADS) -exit
 
 check-handoff: check-handoff-views check-handoff-footprint
 
-# The abstract's footprint must equal release 1.2's (checks/handoff/release_1.2.lef).
+# The abstract must keep the pin names, directions, layers, edges and order along each edge of the
+# footprint reference of check-footprint.
 .PHONY: check-handoff-footprint
 check-handoff-footprint:
-	@$(call run_check,HANDOFF,$(HANDOFF_CHECK_DIR)/footprint.log,python3 checks/handoff/compare_lef.py $(LEF_ORDER) \
-	  checks/handoff/release_1.2.lef $(HANDOFF_DIR)/abelia_gdc.lef)
+	@$(call run_check,HANDOFF,$(HANDOFF_CHECK_DIR)/footprint.log,python3 checks/handoff/compare_lef.py --order \
+	  $(FOOTPRINT_REFERENCE) $(HANDOFF_DIR)/abelia_gdc.lef)
 
 check-handoff-views:
 	@$(call run_check,HANDOFF,$(HANDOFF_CHECK_DIR)/gds.log,$(PYTHON_EXE) checks/handoff/gds_view.py \
@@ -240,13 +242,13 @@ $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call libe
 # than ARCS_THRESHOLD traced to its worst path in both releases and split into clock latency at the
 # register and data path. Every mode and corner is traced in a session of its own from the hand-off
 # netlist, SPEF and constraints in ARCS_SOURCE, the sessions side by side. The previous release's arcs and
-# paths are generated files, written by make handoff-arcs-reference. Release 1.2's pair stays for the
-# records of release 2.0, and ARCS_OLD_NAME=1.2 compares with it. Release 2.1's pair is the reference of
-# the ECO level (make handoff-arcs-eco2).
+# paths are generated files, written by make handoff-arcs-reference. Release 3.0 is compared with
+# release 2.2, whose views are the ECO level's. The pairs of releases 1.2, 2.0 and 2.1 stay for the
+# records of the releases after them, and ARCS_OLD_NAME selects one.
 ARCS_DIR := $(HANDOFF_WORK)/arcs
 ARCS_THRESHOLD := 0.100
-ARCS_OLD_NAME := 2.0
-ARCS_NEW_NAME := 2.1
+ARCS_OLD_NAME := 2.2
+ARCS_NEW_NAME := 3.0
 ARCS_REFERENCE = checks/handoff/release_$(ARCS_OLD_NAME)_arcs.txt
 ARCS_REFERENCE_PATHS = checks/handoff/release_$(ARCS_OLD_NAME)_paths.txt
 ARCS_SOURCE ?= $(HANDOFF_DIR)
@@ -323,10 +325,9 @@ picture: $(FLOW_DIR)/abelia_gdc.gds flow/picture.py flow/picture_marked.py
 	  LAYER_PROPERTIES=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp klayout -zz -r flow/picture_marked.py
 
 # LANDING CHECKS
-# Four independent parts run side by side, each step timed into $(CI_TIMES): lock, design, bench, mutants
-# and coverage by the sign-off command; lock, design and bench of the ECO level on the patched sources
-# (ci-function-eco); the assertion proof of the pixel processor; and the flow through placement with its
-# checks, equivalence of the placed netlist and the early sign-off.
+# Three independent parts run side by side, each step timed into $(CI_TIMES): lock, design, bench, mutants
+# and coverage by the sign-off command; the assertion proof of the pixel processor; and the flow through
+# placement with its checks, equivalence of the placed netlist and the early sign-off.
 CI_DIR := build/signoff/ci
 CI_TIMES := build/ci_times.txt
 timed = start=$$(date +%s); $(2); status=$$?; echo "$(1) $$(( $$(date +%s) - start )) s exit $$status" >> $(CI_TIMES); exit $$status
@@ -334,7 +335,7 @@ timed = start=$$(date +%s); $(2); status=$$?; echo "$(1) $$(( $$(date +%s) - sta
 .PHONY: ci-function ci-proof ci-layout
 ci:
 	mkdir -p build && rm -f $(CI_TIMES)
-	$(MAKE) --no-print-directory -j4 ci-function ci-function-eco ci-proof ci-layout; status=$$?; cat $(CI_TIMES); exit $$status
+	$(MAKE) --no-print-directory -j3 ci-function ci-proof ci-layout; status=$$?; cat $(CI_TIMES); exit $$status
 
 ci-function:
 	@$(call timed,function,signoff run signoff/abelia_gdc.toml --only lock$(comma)design$(comma)bench$(comma)mutants$(comma)coverage --out $(CI_DIR))
@@ -368,4 +369,3 @@ assertion-proof:
 # PROJECT CHECKS
 include checks/checks.mk
 include tests/bench.mk
-include eco/eco.mk

@@ -41,28 +41,27 @@ run_check = mkdir -p $(dir $(2)) && { timeout $(CHECK_TIMEOUT) $(3); } > $(2) 2>
 require = for file in $(2); do test -r "$$file" || { echo "$(1) FAIL cannot read $$file"; exit 1; }; done
 
 # SIGN-OFF
-# The layout by the command, then every check below beside the ECO level (signoff-eco), whose own command
-# run starts once the base level's has ended. Every step runs even when one before it fails, so that each
-# miss is seen, and the base checks' lines are printed when both are done.
+# The layout by the command, then every check below. Each check runs even when the command or a check
+# before it fails, so that each miss is seen. The command has a line of its own, without make, so that
+# make -n only prints it.
+SIGNOFF_MISSED = $(CHECK_DIR)/signoff.missed
+
 signoff: gds
-	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_DIR) || status=1; \
-	mkdir -p $(CHECK_DIR); \
-	$(MAKE) --no-print-directory -k checks > $(CHECK_DIR)/checks.out 2>&1 & checks=$$!; \
-	$(MAKE) --no-print-directory signoff-eco || status=1; \
-	wait $$checks || status=1; \
-	cat $(CHECK_DIR)/checks.out; \
-	exit $$status
+	@mkdir -p $(CHECK_DIR) && rm -f $(SIGNOFF_MISSED)
+	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_DIR) || touch $(SIGNOFF_MISSED)
+	$(MAKE) --no-print-directory -k checks || touch $(SIGNOFF_MISSED)
+	@test ! -e $(SIGNOFF_MISSED)
 
 checks: check-clock-tree check-hold-buffers check-idle-power check-topmetal2 check-scan-shift check-reset-x \
-  check-reset-tree check-footprint check-cell-count check-spares
+  check-reset-tree check-footprint check-cell-count check-spares check-rle-rate
 
 # FOOTPRINT
-# The layout's abstract, written as make handoff writes it, must equal release 1.2's, which the chip's
-# floorplan holds: outline and die area, every pin's name, direction, layer, shape and place, and the
-# obstructions. The reference is a generated file, named with its run in its first lines.
+# The layout's abstract, written as make handoff writes it, must keep release 2.1's pins: names,
+# directions, layers, edges and the order along each edge. Release 3.0 has a new outline, so positions,
+# outline and obstructions are only reported. The reference is a generated file, named with its run in
+# its first lines.
 FINAL_ODB ?= $(FLOW_DIR)/fill.odb
-FOOTPRINT_REFERENCE := checks/handoff/release_1.2.lef
+FOOTPRINT_REFERENCE := checks/handoff/release_2.1.lef
 FOOTPRINT_DIR = $(CHECK_DIR)/footprint
 
 .PHONY: check-footprint
@@ -74,7 +73,7 @@ check-footprint:
 	  || { echo "FOOTPRINT FAIL abstract not written, see $(FOOTPRINT_DIR)/abstract.log"; exit 1; }
 	@$(PYTHON_EXE) flow/abstract_lef.py $(FLOW_TECH_LEF) $(FOOTPRINT_DIR)/abelia_gdc.raw.lef $(FOOTPRINT_DIR)/abelia_gdc.lef \
 	  > $(FOOTPRINT_DIR)/abstract_lef.log 2>&1 || { echo "FOOTPRINT FAIL see $(FOOTPRINT_DIR)/abstract_lef.log"; exit 1; }
-	@$(call run_check,FOOTPRINT,$(FOOTPRINT_DIR)/compare.log,python3 checks/handoff/compare_lef.py $(LEF_ORDER) --check FOOTPRINT \
+	@$(call run_check,FOOTPRINT,$(FOOTPRINT_DIR)/compare.log,python3 checks/handoff/compare_lef.py --order --check FOOTPRINT \
 	  $(FOOTPRINT_REFERENCE) $(FOOTPRINT_DIR)/abelia_gdc.lef)
 
 # CLOCK TREES
@@ -105,16 +104,14 @@ check-cell-count:
 
 # SPARES
 # The spare groups in the routed database, which alone holds their placement status and dont_touch, and
-# their inventory, which goes out with the hand-off. At the ECO level SPARES_TABLE names the connection
-# table, whose pins are judged by the table instead.
+# their inventory, which goes out with the hand-off.
 SPARES_INVENTORY ?= $(CHECK_DIR)/spares_inventory.txt
-SPARES_TABLE ?=
 
 .PHONY: check-spares
 check-spares:
-	@$(call require,SPARES,$(FINAL_ODB) $(SPARES_TABLE))
+	@$(call require,SPARES,$(FINAL_ODB))
 	@$(call run_check,SPARES,$(CHECK_DIR)/spares.log,env CHECK_ODB=$(FINAL_ODB) SPARES_INVENTORY=$(SPARES_INVENTORY) \
-	  SPARES_TABLE=$(SPARES_TABLE) $(call place_and_route,checks/spares.tcl,$(CHECK_DIR)/spares.session.log))
+	  $(call place_and_route,checks/spares.tcl,$(CHECK_DIR)/spares.session.log))
 
 # TOPMETAL2
 check-topmetal2:
@@ -146,7 +143,9 @@ check-scan-shift: $(CHECK_DIR)/models/cells.v
 
 # RESET TREES
 # Each synchronized reset net's tree, its latest arrival and slew, and recovery and removal at every clear
-# pin, one session for each mode.
+# pin, one session for each mode. In func the latest arrival of each clock domain is held to
+# reset_tree_latest of flow/settings.tcl and its worst slew at a reset pin to 0.5 ns, and neither may be at
+# a spare flop.
 define reset_tree_check
 check-reset-tree: check-reset-tree-$(1)
 .PHONY: check-reset-tree-$(1)
@@ -200,3 +199,19 @@ check-idle-power: $(CHECK_DIR)/models/cells.v
 	@$(call run_check,IDLE_POWER,$(POWER_OUT)/idle_power.log,env CHECK_DEF=$(FINAL_DEF) \
 	  CHECK_SPEF=$(FINAL_SPEF_TYPICAL) CHECK_SDC=$(SDC_FUNC) IDLE_VCD=$(POWER_OUT)/idle_window.vcd \
 	  WORKLOAD_VCD=$(POWER_OUT)/workload_window.vcd VCD_SCOPE=$(BENCH_TOP)/dut $(TIMER) checks/idle_power.tcl)
+
+# RLE RATE
+# The bench on the RTL runs rle_rate at the core period of the design description, and each run length's
+# drawing rate must reach its bound in checks/rle_rate.py. The bench is built as make bench builds it, by a
+# make of its own, since its folder is set after this file is read.
+RLE_RATE_DIR = $(CHECK_DIR)/rle_rate
+RLE_RATE_BENCH = $(TB_DIR)/obj/Vbench
+
+.PHONY: check-rle-rate
+check-rle-rate:
+	@mkdir -p $(RLE_RATE_DIR) && echo '+test=rle_rate' > $(RLE_RATE_DIR)/runs.txt \
+	  && $(MAKE) --no-print-directory $(RLE_RATE_BENCH) > $(RLE_RATE_DIR)/build.log 2>&1 \
+	  || { tail -20 $(RLE_RATE_DIR)/build.log; echo "RLE_RATE FAIL the bench was not built, see $(RLE_RATE_DIR)/build.log"; exit 1; }
+	@$(call run_check,RLE_RATE,$(RLE_RATE_DIR)/rate.log,sh tests/run_bench.sh $(RLE_RATE_DIR)/logs $(CORE_PERIOD) \
+	  $(RLE_RATE_DIR)/runs.txt $(RLE_RATE_BENCH); \
+	  python3 checks/rle_rate.py --bench-status $$? $(RLE_RATE_DIR)/logs/test=rle_rate.log)
