@@ -36,6 +36,13 @@ written. Rows W1 to W4 come from a review of that section (plan commit
 0cd778f) by working seven cases through it, the RTL and the release 2.1
 layout (record review-4).
 
+Rows Y1 to Y5 are faults found in the first draft of release 3.0, the
+derivative in a smaller outline (the plan's section of that name), before
+the section was written. Rows Z1 to Z8 come from a review of that section
+(plan commit 9479d9e) by working eight cases through it, a scratch copy of
+the RTL with the planned stream buffer and release 2.1's layout (record
+review-5).
+
 A serious fault breaks a function or a target. A minor one leaves a margin or
 a statement wrong. Bench runs are named test=NAME.
 
@@ -632,3 +639,105 @@ a statement wrong. Bench runs are named test=NAME.
        obstructions around every held clock wire, and the ECO level
        compares every clock net's wires with 2.1's.
      - record eco-3 and the clock wire check at the ECO level
+   * - Y1
+     - A stream buffer that issues reads on free entries alone lets three
+       outstanding 8-word bursts into an empty 16-word buffer, and 8 words
+       then wait in landing FIFO 1 for a whole 4,096-pixel run, so layers 1
+       and 3 underflow as in 2.1.
+     - serious
+     - A stream read goes out only while the words asked for and not yet
+       decoded, its own burst included, fit the 14 entries and the two
+       holding registers.
+     - the locked bench's draws beside four layers (test=errors) and the
+       assertion proof of the pixel processor
+   * - Y2
+     - A register stage between the landing FIFO and the decoder lengthens
+       every round trip, and one-pixel runs fall under 98% of 2.1's rate.
+     - serious
+     - The buffer passes a word to the decoder in the cycle it arrives when
+       it is empty.
+     - the RLE rate check (make check-rle-rate)
+   * - Y3
+     - A buffer of 16 x 32-bit scan flops with its read multiplexer ends
+       near 899,300 um2, over the area bound of 895,800 um2.
+     - serious
+     - Entries hold the 28 bits that the decoder reads, the two holding
+       registers count among the 16 words, and the plan sums the cost
+       against the bounds.
+     - the cell-count check and the sign-off's area goal
+   * - Y4
+     - The outline of at most 3,500,000 um2 starts at 66% utilization,
+       against 53% in the settings and a floorplan check that fails above
+       the setting plus 7 points.
+     - serious
+     - 66% is the chip owner's figure for 3.0 and replaces 53% in the
+       settings and the check; the die-area limit still holds.
+     - the floorplan check and the die-area goal
+   * - Y5
+     - The rate figures cannot be sign-off bench runs (twelve already), a
+       channel holds about 11,500 um2, not 7,000, and 3.0 reads 64 bytes
+       ahead under 2.2's ID.
+     - minor
+     - A project check bounds the rates, the channels are sized from 11,500
+       um2, and the interface note states 64 bytes for every release.
+     - the RLE rate check, the floorplan trials (record outline-1), the
+       interface note
+   * - Z1
+     - The buffer's cost was counted as 624 cells. A trial synthesis adds
+       1,049 (no mux4 in the mapping, 56 clock gates, 113 buffers), and
+       layout adds about 0.7 cells to each no-reset flop, so 3.0 would
+       place about 43,800 cells against 43,450.
+     - serious
+     - The plan counts from the trial synthesis and a layout trial; setup
+       repair at global routing is brought back to 2.1's; the spare strips
+       grow to the rule's reach (about 74 groups).
+     - the cell-count check
+   * - Z2
+     - The spare count of 105 covered the spine and the channels and left
+       out the bands, where a register of the timing generator would lie
+       326 um from a group.
+     - serious
+     - Groups over the bands are placed where registers lie and counted.
+     - the spare check
+   * - Z3
+     - The floorplan check wants a gap of at least 100 um below each macro,
+       and 10 channel rows give 59.95 um.
+     - minor
+     - The check derives the gap from the channel rows and the halos.
+     - the floorplan check in make ci
+   * - Z4
+     - The spine needs about 70% placement density, the flow places at
+       0.62, and about 95,000 um2 of spine logic would spill into the
+       channels and bands.
+     - minor
+     - The placement density is set from the spine's share.
+     - the floorplan trials (record outline-1)
+   * - Z5
+     - Nothing keeps a spare flop from being the latest or worst-slew pin
+       of a reset tree (in 2.1 the ring tree's latest was spare_g006_flop),
+       and only the core tree was bounded.
+     - serious
+     - The reset check bounds latest arrival (1.5 ns) and slew (0.5 ns) in
+       every domain and fails on a spare flop latest or worst; the flow
+       keeps spare flops off those pins.
+     - the reset-tree check
+   * - Z6
+     - 3.0 keeps ID 0x47440003 and reads 64 bytes ahead where 2.2's note
+       stated 8, so software written to 2.2's note can meet a decode error
+       at the end of a mapped region.
+     - minor
+     - The integration notes give the 64 bytes as a difference of 3.0 from
+       2.2, and the interface note states 64 bytes for every release.
+     - the integration notes, section Release 3.0
+   * - Z7
+     - Figures: one-pixel rate with a register stage 0.455, not 0.448; a
+       spare group 212.28 um2, not 221; the die 3,489,349 um2.
+     - minor
+     - Corrected in the plan.
+     - record review-5
+   * - Z8
+     - The plan's draft rows were named V1 to V5, which this table already
+       uses for the speed-grade review.
+     - minor
+     - They are rows Y1 to Y5 here.
+     - this table

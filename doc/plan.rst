@@ -1768,7 +1768,7 @@ decoder:
   has a place outside the landing FIFO. A rule on free entries alone would
   not do, because the tag FIFO lets three bursts be outstanding: three
   8-word bursts issued into an empty buffer would each see room, and 8
-  words would stay in FIFO 1 for a whole run (review row V1).
+  words would stay in FIFO 1 for a whole run (review row Y1).
 - A stream word is taken from the offer register in the cycle it is
   offered whenever the buffer is not full, so it leaves the landing FIFO
   at once. By the issue rule the buffer is full only when at most two
@@ -1776,8 +1776,8 @@ decoder:
 - With the buffer empty and the decoder ready (no run left), the arriving
   word goes straight to the decoder in the cycle it is offered, as in 2.1,
   so the round trip from issue to decode stays 2.1's. One more register on
-  that path would take one-pixel runs to about 0.448 pixels a cycle, under
-  the bound of 0.453 (V2). Otherwise the decoder takes the oldest entry in
+  that path cost about 2% at one-pixel runs in a trial (0.455 pixels a
+  cycle, 0.002 over the bound of 0.453, review rows Y2 and Z7). Otherwise the decoder takes the oldest entry in
   the cycle its run ends.
 - Write and read pointers and a count are cleared by the core reset and,
   like the decoder, by the start of a command, by the discard of words left
@@ -1787,9 +1787,11 @@ decoder:
 
 The read arbiter's order (layers before drawing), the fill and copy paths
 and every other register stay. The interface note states a read-ahead of
-64 bytes after an RLE stream for every release that has the RLE command,
-so software written for 2.2, which read at most 8 bytes ahead, leaves 64
-bytes mapped after a stream as well (V5).
+64 bytes after an RLE stream for every release that has the RLE command.
+Release 2.2 read at most 8 bytes ahead under the same ID, so the
+integration notes give the 64 bytes as a difference of 3.0 from 2.2:
+software written for 2.2 must leave 64 bytes mapped after a stream
+(review rows Y5 and Z6).
 
 The bench is release 2.2's and is locked: its draws beside four layers,
 the YUV layer among them, at runs up to 4,096 pixels, must pass at 7.52 ns
@@ -1810,7 +1812,7 @@ The chip owner gives 3.0 an outline of at most 3,500,000 um2 at 1.25 wide
 to tall. On the row and site grid with 2.1's core margins that is:
 
 - core: 4,309 sites x 436 rows = 2,068.32 x 1,648.08 um (3,408,756 um2)
-- die: 2,088.48 x 1,670.76 um = 3,489,343 um2, 1.2500 wide to tall
+- die: 2,088.48 x 1,670.76 um = 3,489,349 um2, 1.2500 wide to tall
 - macros: 10 x 150,650 um2 = 1.507 mm2, as before
 - standard cells: 2.1's synthesized netlist with scan flops in, which 2.2
   kept, is 0.720 mm2 at the floorplan stage (run closing-5), and the
@@ -1822,7 +1824,8 @@ the flow's settings and in the floorplan check, which allows 7 points of
 repair on top. The specification's die-area limit of 4,372,000 um2 still
 holds and the sign-off configuration carries the 3,500,000 um2 goal beside
 it. The measured figure at the floorplan stage goes into the settings at
-RTL freeze with the outline (V4).
+RTL freeze with the outline (review row Y4). The check's bound on the
+gap below each macro follows the channel rows and halos (Z3).
 
 Floorplan
 ~~~~~~~~~
@@ -1840,7 +1843,7 @@ between the layer and output buffers.
 Five macros at 2.1's pitch of 319.77 um would be 1,599 um tall and leave a
 band of 49 um. The channels are sized again from their content instead. A
 channel holds its macro's 118 input and output registers, their hold cells
-and ties, and the spare groups along it, about 11,500 um2 (review row V5),
+and ties, and the spare groups along it, about 11,500 um2 (review row Y5),
 and carries the macro's 118 signals on Metal3 and Metal5 to the spine. We
 plan 10 rows between the halos, 37.8 um of rows (25,900 um2) and 57.8 um of
 routing height with the halos, about 137 tracks on each horizontal layer.
@@ -1856,7 +1859,9 @@ the ring pins, as the placer finds best. The core root and the three core
 root gates sit in the middle of the spine, the pix root near the display
 timing generator and the ring root near the ring node. Placement density
 in the spine rises to about 70%, since the spine holds most of the logic
-in two thirds of 2.1's area.
+in two thirds of 2.1's area, so the global placement density goes from
+0.62 to about 0.72. Otherwise about 95,000 um2 of spine logic would spread
+into the channels and bands (Z4).
 
 Pins keep release 2.1's names, edges, layers and order along each edge,
 and their positions are spread over the new edges:
@@ -1876,9 +1881,13 @@ Spares
 ~~~~~~
 
 The spare groups keep 2.1's kinds and rule: every register within about
-150 um of each spare logic kind, on a grid of strips of at most 150 um over
-the spine, along each macro channel and over the bands. The smaller outline
-takes about 105 groups against 139. A group's likely connections must lie
+150 um of each spare logic kind. 2.1 reached that with strips of at most
+150 um, whose farthest point lies 106 um from the group. In 3.0 the strips
+are as large as the rule allows, so that the cell count holds (Z1): about
+210 um in the spine (farthest point about 135 um from its group), three
+groups along each channel, and groups over the bands only where registers
+lie (Z2). That is about 74 groups against 139 in 2.1 and 105 at 2.1's
+pitch. A group's likely connections must lie
 on its own side of a macro: in 2.2 wires of changed nets followed the west
 column's middle macros for about 1,000 um on Metal2 to Metal4, which the
 macros block. Each channel therefore keeps groups of its own, and the
@@ -1895,16 +1904,68 @@ west channels, where every core register hangs behind a leaf clock gate,
 takes that gated clock and is usable for fixes in logic under the same
 enable. Pix and ring have at least eight spare flops each, and every
 register has a spare flop of its own domain within about 450 um. The
-crossing spares beside the synchronizers stay.
+crossing spares beside the synchronizers stay. Once the reset trees are
+built, a spare flop that is the latest or the worst-slew pin of its tree
+moves to another load of its net or a nearer buffer, and the reset check
+fails on a spare flop latest or worst in any domain (Z5).
 
 Costs and bounds
 ~~~~~~~~~~~~~~~~
 
-The stream buffer is 392 scan flops (sg13g2_sdfrbpq_1, 63.5 um2), a 14 to 1
-read multiplexer of 28 bits (about 140 mux4 cells), the 28-bit bypass to
-the decoder, 14 clock gates and about 50 cells of pointers and count. The
-smaller spare grid saves 34 groups of 17 cells and 221 um2. Against 2.2's
-layout (closing-5 and closing-6, identical cells):
+The first count of the buffer's cost was too low (Z1). A trial synthesis of
+the buffer gives 33,241 cells against 2.1's 32,192, that is 1,049 more: 392
+scan flops with tied resets, about 300 cells of read select (a22oi, nand4
+and a221oi, no mux4 in this library's mapping), 56 clock gates of byte-wide
+groups, 113 buffers and the pointers and count. Layout adds about 0.7 cells
+to each no-reset flop in 2.1 (ties shared by eight, clock, scan-enable and
+data buffers), about 280 here. A first layout trial of 2.1's netlist in
+the new outline with 2.1's spare pitch (105 groups) reached global routing
+with 43,171 cells, of which 662 more sg13g2_buf_1 than 2.1 from setup
+repair at global routing (worst setup -0.558 ns there). We count against
+the bounds as follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - Step
+     - Cells
+     - Area (um2)
+     - Source
+   * - 2.1's layout, as 2.2
+     - 43,180
+     - 867,944
+     - closing-5
+   * - new outline, 105 spare groups, at global routing
+     - 43,171
+     - 863,030
+     - outline trial
+   * - setup repair at global routing brought back to 2.1's
+     - -660
+     - -3,600
+     - floorplan trials
+   * - stream buffer in synthesis
+     - +1,049
+     - +31,830
+     - trial synthesis
+   * - layout cells of its 392 no-reset flops
+     - +280
+     - +1,500
+     - 2.1's rate
+   * - about 74 spare groups against 105
+     - -527
+     - -6,580
+     - spare rule
+   * - expected in 3.0
+     - about 43,310
+     - about 886,200
+     -
+   * - bound
+     - 43,450
+     - 895,800
+     -
+
+Synthesis stays under 35,000 cells. The other figures:
 
 .. list-table::
    :header-rows: 1
@@ -1914,18 +1975,6 @@ layout (closing-5 and closing-6, identical cells):
      - Release 2.2
      - Expected in 3.0
      - Bound
-   * - standard cells as placed
-     - 43,180
-     - 43,180 + 624 - 578 = about 43,230
-     - 43,450
-   * - standard-cell area (um2)
-     - 867,944
-     - 867,944 + 31,700 - 7,500 = about 892,100
-     - 895,800
-   * - synthesized cells
-     - 32,192
-     - about 32,820
-     - 35,000
    * - workload power, standard cells, typical (mW)
      - 28.06
      - at most 28.06
@@ -1944,13 +1993,13 @@ layout (closing-5 and closing-6, identical cells):
      - 0.5, every domain
    * - die area (um2)
      - 4,371,920
-     - 3,489,343
+     - 3,489,349
      - 3,500,000
 
-The area leaves about 3,700 um2 and the cell count about 220 cells, so
-the flow must not add repair buffers beyond 2.2's. The shorter clock, reset
-and AXI wires of the smaller die work for that and for the workload power,
-whose bound is 2.2's figure: the stream buffer's clocks are gated and run
+The cell count leaves about 140 cells, so the flow must not add repair
+buffers beyond 2.1's, and the larger spare strips carry most of the
+saving. The shorter clock, reset and AXI wires of the smaller die work for
+that and for the workload power, whose bound is 2.2's figure: the stream buffer's clocks are gated and run
 only while stream words arrive. The higher placement density works
 against hold, since the hold cells of the SRAM ports crowd the channels.
 No spare flop may be the latest or worst-slew pin of a reset tree. Hold

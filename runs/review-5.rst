@@ -56,15 +56,15 @@ Results by case
    * - d
      - scan flops and clock gates of the buffer in the synthesized netlist
      - 392 flops with tied reset, 56 leaf gates
-     - R1
+     - Z1
    * - e
      - RLE rate at runs of 1, 4, 16, 64 and 1,024 pixels
      - 0.464, 0.775, 0.940, 0.984, 0.998
-     - R7
+     - Z7
    * - f
      - horizontal wires at the spine end of each channel in 2.1
      - 78 to 138 (Metal3 24 to 62, Metal5 45 to 76)
-     - R4
+     - Z4
    * - g
      - north pins in 2.1
      - 260 on Metal2 over 938 um, 0.96 um apart at the closest
@@ -72,7 +72,7 @@ Results by case
    * - h
      - farthest core clear pin from the core reset root in 2.1
      - 2,026 um
-     - R5
+     - Z5
 
 Case a. The issue rule keeps the words asked for and not yet decoded at 16 or fewer, so with the
 buffer full at most two words are outside it, and those sit in the offer register and its spare. The
@@ -91,7 +91,7 @@ Case d. Synthesis maps the entries, which have no reset, to sg13g2_dfrbpq_1 whos
 ties high, as it does for 2.1's landing FIFO data (512 flops on 78 tie cells). It gates them with 56
 leaf gates of seven flops each, with the test enable on scan_en like every synthesized gate. The
 stitcher spreads the 404 new core flops over six chains. We found no fault in shift, but the ties,
-gates and scan-enable loads cost cells (R1).
+gates and scan-enable loads cost cells (Z1).
 
 Case e. Rates from ``+test=rle_rate`` on the scratch copy, in pixels per core cycle:
 
@@ -137,7 +137,7 @@ Case f. On 2.1's layout the ten channels hold 8,199 to 10,094 um2 of cells (mean
 horizontal wires. The planned gap between macros is 59.95 um, 142 tracks a layer at 0.42 um. Metal5
 loses about three 2 um straps of the grid there, and the router counts half of Metal3 (layer
 adjustment 0.5), which leaves about 176 tracks for at most 138 wires. That fits while the channels
-keep 2.1's content, which R4 puts in doubt.
+keep 2.1's content, which Z4 puts in doubt.
 
 Case g. The 260 north pins of 2.1 spread over 696.5 to 1,634.4 um with pins as close as 0.96 um. At
 2.6 um over 677 um they are further apart than in 2.1. Congestion at the spine's north end was not
@@ -204,7 +204,7 @@ Faults
      - Failing case
      - Severity
      - Suggested fix
-   * - R1
+   * - Z1
      - Cells as placed. Synthesis of the scratch buffer adds 947 cells, not 624. It builds no mux4
        (2.1's netlist has none either), the read select adds 241 a22oi, 38 nand4 and 15 a221oi, and
        it puts 56 clock gates on the entries, not 14, and 113 buffers. That gives 43,549 cells
@@ -216,23 +216,23 @@ Faults
      - serious
      - Count from a trial synthesis and 2.1's per-flop layout rates before RTL freeze, and find
        about 400 cells. Four groups a channel instead of five still put every channel register
-       within about 115 um (10 groups, 170 cells). R2's band points must be counted too.
-   * - R2
+       within about 115 um (10 groups, 170 cells). Z2's band points must be counted too.
+   * - Z2
      - Spare groups over the bands. The plan puts groups over the bands, but its 105 is the
        spine's 5 x 11 and the channels' 5 x 10 alone. With band points (2 x 5 x 2, the upper ones
-       within 150 um of the lowest channel) the saving falls to 14 to 24 groups and R1 grows by
+       within 150 um of the lowest channel) the saving falls to 14 to 24 groups and Z1 grows by
        170 to 340 cells. Without them, a register of the timing generator, which the plan lets the
        placer put in the west band, at (300, 15) um lies 326 um from the nearest group.
      - serious
      - Count the band points (up to 20, about 10 kept) in the saving, or keep the timing generator
        out of the lower band and say so.
-   * - R3
+   * - Z3
      - The floorplan check wants a gap of at least 100 um below every macro (``gap >= 100.0``). At
        the 74-row pitch the gap is 59.95 um, so the check fails for the eight macros with one below
        them. The plan changes only the check's utilization.
      - minor
      - Derive the gap bound from channel_rows, the row height and the halos.
-   * - R4
+   * - Z4
      - The spine needs about 70% density (892,100 less 105,300 um2 in channels and bands, over
        677.34 x 1,648.08 um), but the flow's place_density stays 0.62. About 95,000 um2 of spine
        logic then spreads into the channels and bands, about as much again as they hold in 2.1,
@@ -240,7 +240,7 @@ Faults
      - minor
      - Set the global placement density to about 0.72, or size the channels for the spill and
        count their wires again.
-   * - R5
+   * - Z5
      - No spare flop latest in a reset tree. The plan places each flop beside a register on that
        register's reset net and names no step or check that keeps it off the latest or worst pin.
        2.1 did the same for the flops it never moved, and the ring tree's latest pin was
@@ -251,7 +251,7 @@ Faults
      - After the reset trees are built, reconnect any spare flop that is a tree's latest or
        worst-slew pin. The reset check bounds 1.5 ns and reports spare flops in every domain, and
        reset_tree_latest goes to 1.5.
-   * - R6
+   * - Z6
      - Read-ahead under one ID. 3.0 keeps ID 0x47440003 and reads 64 bytes ahead where 2.2's note
        promises 8. Software written to that note may end a stream 8 bytes below unmapped memory,
        and 3.0's read-ahead then takes DECERR, which stops the pixel processor. The plan's claim
@@ -259,35 +259,38 @@ Faults
      - minor
      - State the 64 bytes in the integration notes as a difference of 3.0 from 2.2 under one block
        ID, and drop the sentence about 2.2 software.
-   * - R7
+   * - Z7
      - Figures. Without the pass-through the scratch copy draws one-pixel runs at 0.455, not 0.448
        (the pass-through stays, since 0.455 leaves 0.002). A spare group is 212.28 um2, not 221,
        so the saving is 7,218 um2. The die is 3,489,349 um2.
      - minor
      - Correct the figures.
-   * - R8
+   * - Z8
      - The plan cites its draft's review rows as V1, V2, V4 and V5, which the design review already
        uses for the speed-grade rows (the read lead, the 117.5 MHz figures).
      - minor
      - Give the draft's rows letters of their own.
 
-Rows V1 to V5
--------------
+Rows V1 to V5 of the plan's own review
+--------------------------------------
+
+The design review lists them as Y1 to Y5, and this review's faults as Z1 to Z8, since its V and R rows
+belong to earlier reviews.
 
 ====  ============================================================================================
 Row   Fixed by the plan's text?
 ====  ============================================================================================
-V1    Yes. The issue rule counts words asked for and not yet decoded, 16 at most. Case a found no
+Y1    Yes. The issue rule counts words asked for and not yet decoded, 16 at most. Case a found no
       stream word waiting at FIFO 1's head.
-V2    Yes. The pass-through keeps 2.1's round trip (case e). The figure given for a register
-      stage is wrong (R7).
-V3    Partly. 14 x 28 bits matches the area (+31,830 um2 synthesized), but the cell count breaks
-      its bound (R1).
-V4    For utilization, yes: 66.2% at the floorplan against a check bound of 73%. The check's
-      channel gap (R3) and the placement density (R4) were left out.
-V5    Rates: the plan names the bench's rate run and a project check in make signoff. Channel
+Y2    Yes. The pass-through keeps 2.1's round trip (case e). The figure given for a register
+      stage is wrong (Z7).
+Y3    Partly. 14 x 28 bits matches the area (+31,830 um2 synthesized), but the cell count breaks
+      its bound (Z1).
+Y4    For utilization, yes: 66.2% at the floorplan against a check bound of 73%. The check's
+      channel gap (Z3) and the placement density (Z4) were left out.
+Y5    Rates: the plan names the bench's rate run and a project check in make signoff. Channel
       content: 2.1 measures 8,199 to 10,094 um2 a channel, so 11,500 um2 holds. Read-ahead under
-      one ID: not fixed (R6).
+      one ID: not fixed (Z6).
 ====  ============================================================================================
 
 Not checked
