@@ -28,6 +28,7 @@
     "rtl/panel_output.sv",
     "rtl/pixel_blend.sv",
     "rtl/pixel_command.sv",
+    "rtl/stream_buffer.sv",
     "rtl/pixel_datapath.sv",
     "rtl/pixel_divider.sv",
     "rtl/pixel_fifo.sv",

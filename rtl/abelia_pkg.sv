@@ -4,7 +4,7 @@ package abelia_pkg;
   // SIZING
   localparam int LANES = 1;              // pixel lanes of the pixel processor, 1 to 4
   localparam logic [5:0] NODE_ID = 6'h01; // ring node address of this block
-  localparam logic [31:0] BLOCK_ID = 32'h4744_0002;
+  localparam logic [31:0] BLOCK_ID = 32'h4744_0003;
 
   // PANEL
   localparam int LINE_PIXELS = 1024;

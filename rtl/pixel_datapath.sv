@@ -151,9 +151,32 @@ module pixel_datapath
   logic [12:0] run;                       // pixels left in the current run
   logic [15:0] run_color;
 
-  assign stream_ready = stream_discard | (run == 13'd0);
-  assign stream_loaded = draw_data_valid[1] & route_stream & ~stream_discard & (run == 13'd0);
-  assign stream_extra = source_data[27:16];
+  // STREAM BUFFER
+  // Stream words leave the memory port as they arrive and queue here while
+  // the decoder is busy on a run, so none waits in the landing FIFO shared
+  // with layers 1 and 3.
+  logic        stream_clear;
+  logic        stream_space;
+  logic        decoder_ready;
+  logic [27:0] stream_word;
+
+  assign stream_clear = stream_begin | stream_discard | abort;
+  assign stream_ready = stream_discard | stream_space;
+  assign decoder_ready = ~stream_discard & (run == 13'd0);
+
+  stream_buffer u_stream (
+    .clock,
+    .reset_n,
+    .clear (stream_clear),
+    .word_valid (draw_data_valid[1] & route_stream),
+    .word_data (source_data[27:0]),
+    .word_ready (stream_space),
+    .decoder_ready,
+    .decoder_load (stream_loaded),
+    .decoder_data (stream_word)
+  );
+
+  assign stream_extra = stream_word[27:16];
 
   // FILL GROUPS
   logic [12:0] fill_limit;
@@ -302,8 +325,8 @@ module pixel_datapath
       if (stream_begin) begin
         run <= '0;
       end else if (stream_loaded) begin
-        run <= {1'b0, source_data[27:16]} + 13'd1;
-        run_color <= source_data[15:0];
+        run <= {1'b0, stream_word[27:16]} + 13'd1;
+        run_color <= stream_word[15:0];
       end else if (state == FILL && current.kind == CHUNK_RLE && pack_take) begin
         run <= run - {10'd0, fill_group};
       end

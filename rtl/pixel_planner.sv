@@ -198,7 +198,9 @@ module pixel_planner
 
   // RLE STREAM
   // The source register walks the stream, read at most 64 bytes ahead of the
-  // decoder. A chunk of an RLE box is planned only for pixels that the words
+  // decoder. Those 16 words fit the 14 entries of the stream buffer and the
+  // two holding registers of the memory port, so no stream word waits in the
+  // landing FIFO that layers 1 and 3 share. A chunk of an RLE box is planned only for pixels that the words
   // already asked for must cover (every word holds at least one pixel), so
   // that its write request never waits on a read issued after it.
   logic [4:0]  stream_words;              // asked for and not yet decoded
