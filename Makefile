@@ -351,19 +351,28 @@ ci-layout:
 # The assertions of the pixel processor, proved by k-induction from reset with Yosys and SBY on the RTL
 # through the harness checks/proof/hold_proof.sv. A run that finds no assertion fails, since the proof
 # would then hold for nothing. The solver is z3, because the installed Yices can pass a false property on
-# the wide address sums of these units.
+# the wide address sums of these units. The stream accounting is a second proof on the same harness file
+# (top stream_proof), with the line, polygon, arithmetic, packer, span and writer units cut to free
+# outputs. The cut only widens what the rest may see, so a pass still holds for the whole processor, and
+# it keeps the induction within a minute.
 PROOF_DIR := build/proof
+PROOF_CUT := pixel_line pixel_polygon pixel_multiplier pixel_divider pixel_packer pixel_span pixel_writer
+proof_config = printf '%s\n' '[options]' 'mode prove' 'depth 4' '[engines]' 'smtbmc z3' '[script]' \
+  'read_slang $(abspath $(RTL_FILES) checks/proof/hold_proof.sv) --top $(1)' \
+  'hierarchy -top $(1)' 'flatten' $(2) 'prep -top $(1)' 'async2sync' > $(PROOF_DIR)/$(3).sby
+proof_verdict = checks=$$(grep -c 'yosys-smt2-assert' $(1)/model/design_smt2.smt2 2>/dev/null); \
+  echo "$(2) PROOF $${checks:-0} assertions"; grep -h 'DONE' $(1).log; [ "$${checks:-0}" -gt 0 ]
 
 .PHONY: assertion-proof
 assertion-proof:
 	rm -rf $(PROOF_DIR) && mkdir -p $(PROOF_DIR)
-	printf '%s\n' '[options]' 'mode prove' 'depth 4' '[engines]' 'smtbmc z3' '[script]' \
-	  'read_slang $(abspath $(RTL_FILES) checks/proof/hold_proof.sv) --top hold_proof' \
-	  'hierarchy -top hold_proof' 'flatten' 'prep -top hold_proof' 'async2sync' > $(PROOF_DIR)/hold.sby
-	cd $(PROOF_DIR) && sby -f hold.sby > hold.log 2>&1; status=$$?; \
-	  checks=$$(grep -c 'yosys-smt2-assert' hold/model/design_smt2.smt2 2>/dev/null); \
-	  echo "HOLD PROOF $${checks:-0} assertions"; grep -h 'DONE' hold.log; \
-	  [ "$${checks:-0}" -gt 0 ] && exit $$status; exit 1
+	$(call proof_config,hold_proof,,hold)
+	$(call proof_config,stream_proof,'cutpoint $(foreach unit,$(PROOF_CUT),a:src=*/$(unit).sv:*)',stream)
+	cd $(PROOF_DIR) && { sby -f hold.sby > hold.log 2>&1 & sby -f stream.sby > stream.log 2>&1; stream=$$?; \
+	  wait $$!; hold=$$?; \
+	  $(call proof_verdict,hold,HOLD) || hold=1; \
+	  $(call proof_verdict,stream,STREAM) || stream=1; \
+	  [ $$hold -eq 0 ] && [ $$stream -eq 0 ]; }
 
 # PROJECT CHECKS
 include checks/checks.mk
