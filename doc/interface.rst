@@ -319,7 +319,7 @@ hold what the host wrote and take effect only through a commit.
      - RO
      - 0x47440003
      - block identifier (0x47440001 up to release 1.1, 0x47440002 in
-       releases 1.2 to 2.1)
+       releases 1.2 to 2.1, 0x47440003 in releases 2.2 and 3.0)
    * - 0x01
      - CONTROL
      - RW
@@ -555,15 +555,17 @@ stream of 32-bit words at the source address (a multiple of 8). Each word
 holds an RGB565 color in bits 15:0 and a run length minus one in bits
 27:16, so a run covers 1 to 4,096 pixels and may continue on the next row.
 Decoding ends when the box is full. The rest of the last run is dropped,
-and the unit may read the stream up to 8 bytes ahead (64 bytes up to
-release 2.1).
+and the unit may read the stream up to 64 bytes ahead, so software must
+leave 64 bytes of mapped memory after every stream. This holds for every
+release with the RLE command. Release 2.2 read at most 8 bytes ahead, but
+software written for it must leave the 64 bytes as well.
 
-The stream is read one 8-byte beat at a time, and the next beat is asked
-for only once both words of the last one are decoded, so every two runs
-cost one read round trip. No stream word then waits in a landing buffer
-that a layer shares, whatever the run length. Short runs draw more slowly
-than in release 2.1. With the testbench's memory (8 to 16 cycles of read
-latency, panel in standby) the rates are:
+The unit keeps up to 16 stream words that are asked for and not yet
+decoded, in a stream buffer of its own, so no stream word waits in a
+landing buffer that a layer shares, whatever the run length. A stream
+word reaches the decoder in the cycle it arrives when no earlier word
+waits. With the testbench's memory (8 to 16 cycles of read latency, panel
+in standby) the rates are:
 
 .. list-table::
    :header-rows: 1
@@ -571,21 +573,32 @@ latency, panel in standby) the rates are:
    * - Run length (pixels)
      - Release 2.1 (pixels per core cycle)
      - Release 2.2
+     - Release 3.0
    * - 1
      - 0.462
      - 0.095
+     - 0.464
    * - 4
      - 0.772
      - 0.295
+     - 0.775
    * - 16
      - 0.940
      - 0.774
+     - 0.940
    * - 64
      - 0.983
      - 0.933
+     - 0.984
    * - 1,024
      - 0.998
      - 0.995
+     - 0.998
+
+Release 2.1 leaves black lines with runs of about 200 pixels or longer
+beside four layers shown at the default line, and release 2.2 reads the
+stream one 8-byte beat at a time, so that every two runs cost a read round
+trip.
 
 COPY writes source pixel (sx + i, sy + j) of the RGB565 surface at source
 base and stride to target pixel (dx + i, dy + j). BLEND reads the source
