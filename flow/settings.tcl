@@ -99,7 +99,7 @@ set macro_hold_margin 0.1
 set sram_tie_span 20                   ;# microns of macro edge that one tie cell serves
 
 # SPARES
-# Groups of spare cells for metal-only fixes, on a grid over the spine and the macro channels.
+# Groups of spare cells for metal-only fixes, on a grid over the spine, the macro channels and the bands.
 set spare_prefix spare_
 set spare_pitch 150                    ;# um, the largest spacing of the grid
 # Logic cells of a group by kind, in their order along the row
@@ -116,12 +116,17 @@ set spare_ties 3                       ;# tie cells in each group
 set spare_tie_fanout 8
 set spare_flop_minimum {core 1 pix 8 ring 8}
 set spare_reach 160                    ;# um from a register to the nearest spare of each kind
-set spare_flop_share 20                ;# um from a flop's group within which a sink of its branch keeps it there
-# A group has one flop for three clock domains, and a flop must share a leaf of the clock tree with
-# registers of its branch. Where a domain's registers all hang behind leaf clock gates, as the core's do
-# in the west channels, the nearest such leaf can lie 900 um off, and the clock tree stage then moves the
-# flop beside it. The furthest core register lay 641 um from a core flop in run spares-1.
-set spare_flop_reach 650               ;# um from a register to the nearest spare flop of its domain
+# A spare flop takes the clock net of a register beside it before the trees are built, so that it ends on
+# a leaf of that register's, and the reset tree gives it a buffer near it. Where every register of a domain
+# near a group hangs behind leaf clock gates, as the core's do in the west channels, the flop shares a
+# gated leaf.
+set spare_flop_reach 450               ;# um from a register to the nearest spare flop of its domain
+set spare_flop_clock_reach 150         ;# um from a spare flop to the driver of its clock leaf
+set spare_flop_reset_reach 200         ;# um from a spare flop to the driver of its reset net
+set spare_flop_group_reach 200         ;# um from a grid flop to its group's cells
+set spare_capture_reach 120            ;# um from a read port's DOUT pin within which no flop takes its capture clock net
+set spare_host_reach 50                ;# um around a flop's host within which its tree sinks are counted
+set spare_host_sinks 4                 ;# reset sinks and registers of its clock net that a host should have there
 
 # SCAN TREE
 set scan_tree_fanout 8                 ;# the fanout limit of the kit

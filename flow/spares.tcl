@@ -59,83 +59,59 @@ proc reset_source {net} {
 }
 
 # REGISTERS
-# Each with its place, domain, clock branch and reset net, and apart from them the registers that take an
-# SRAM's read data, against whose clock a core read port's clock is tuned.
+# Each with its place, domain, clock net, reset net if it is the domain's own, and whether a leaf clock
+# gate stands between it and its branch. The registers that take an SRAM's read data host no spare flop,
+# since a core read port's clock is tuned against theirs, and those of a core read port count at the place
+# under their DOUT pin, where detailed placement will put them.
 set captures [dict create]
+set capture_spots {}
 foreach macro [$block getInsts] {
   if {[[$macro getMaster] getName] ne $macro_master} continue
   foreach iterm [$macro getITerms] {
     if {![string match B_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
     foreach load [[$iterm getNet] getITerms] {
       if {[$load isInputSignal] && [$load getInst] ne $macro} {
-        dict set captures [$load getInst] 1
+        lassign [$iterm getAvgXY] found x y
+        set x [ord::dbu_to_microns $x]
+        set y [ord::dbu_to_microns $y]
+        set place [expr {[regsub {\.u_macro$} [$macro getName] {}] in $sram_read_ports ?
+                         [list $x [expr {$y - $macro_halo - $row_height / 2}]] : [centre [$load getInst]]}]
+        dict set captures [$load getInst] $place
+        lappend capture_spots [list $x $y [[[$load getInst] findITerm CLK] getNet]]
       }
     }
   }
 }
+
+set domains [dict keys $spare_flop_minimum]
 set registers {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {![$master isSequential] || [$master getType] eq "BLOCK" || [$inst findITerm GCLK] ne "NULL"} continue
-  lassign [clock_branch [[$inst findITerm CLK] getNet]] branch domain
+  set clock [[$inst findITerm CLK] getNet]
+  lassign [clock_branch $clock] branch domain
   set reset [$inst findITerm RESET_B]
   set reset_net [expr {$reset eq "NULL" ? "NULL" : [$reset getNet]}]
-  lappend registers [list {*}[centre $inst] $domain $branch $reset_net]
-}
-
-# BRANCH SINKS
-# The tree builder clusters the sinks of each clock net by place. The sinks that a spare flop can share
-# a leaf with are the registers clocked straight from a branch net and the leaf clock gates on it, each
-# gate where the clock tree stage will move it, at the centre of its registers. Read capture registers
-# are left out.
-set branch_sinks {}
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {![$master isSequential] || [$master getType] eq "BLOCK" || [dict exists $captures $inst]} continue
-  if {[string match u_clock_reset.u_*_gate.u_cell [$inst getName]]} continue
-  set net [[$inst findITerm CLK] getNet]
-  if {$net eq "NULL"} continue
-  lassign [clock_branch $net] branch domain
-  if {$branch ne $net} continue
-  set place [centre $inst]
-  if {[$inst findITerm GCLK] ne "NULL"} {
-    set xs {}
-    set ys {}
-    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
-      set sink [$iterm getInst]
-      if {![$iterm isInputSignal]} continue
-      if {[$sink findITerm GCLK] ne "NULL" || ![[$sink getMaster] isSequential]} {
-        set xs {}
-        break
-      }
-      lassign [centre $sink] x y
-      lappend xs $x
-      lappend ys $y
-    }
-    if {[llength $xs]} {
-      set place [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
-    }
+  if {$reset_net ne "NULL" && [reset_source $reset_net] ne "u_clock_reset.u_${domain}_reset.scan_bypass"} {
+    set reset_net "NULL"
   }
-  lappend branch_sinks [concat $place $domain $branch]
+  set host [expr {![dict exists $captures $inst] && ![string match *_sync.* [$inst getName]]}]
+  set place [expr {[dict exists $captures $inst] ? [dict get $captures $inst] : [centre $inst]}]
+  lappend registers [list {*}$place $domain $clock $reset_net [expr {$branch ne $clock}] $host $inst]
 }
-
-set domains [dict keys $spare_flop_minimum]
 foreach domain $domains {
-  set domain_registers($domain) [lmap register $registers {
-    expr {[lindex $register 2] eq $domain ? $register : [continue]}
-  }]
-  if {![llength $domain_registers($domain)]} {
+  if {![llength [lsearch -all -index 2 -exact $registers $domain]]} {
     error "SPARE no register in domain $domain"
   }
 }
 
 # GRID
-# The spine between the macro columns gets a grid of equal strips no wider than spare_pitch each way, a
-# group at each strip's centre. The channel below each macro gets one row of groups along its middle, in
-# strips of the macro's width. The band under the columns gets none of its own: its few registers lie
-# next to the lowest channels. Points with no register within spare_pitch are dropped.
+# Every region gets groups of its own, so that a group's likely connections lie on its own side of a
+# macro: a grid of equal strips no wider than spare_pitch each way over the spine between the columns, one
+# row along the middle of the channel below each macro in strips of the macro's width, and a grid over the
+# band under each column. Points with no register within spare_pitch are dropped.
 proc strips {low high pitch} {
-  set count [expr {int(ceil(($high - $low) / double($pitch)))}]
+  set count [expr {max(1, int(ceil(($high - $low) / double($pitch))))}]
   set width [expr {($high - $low) / $count}]
   set centres {}
   for {set index 0} {$index < $count} {incr index} {
@@ -144,29 +120,46 @@ proc strips {low high pitch} {
   return $centres
 }
 
-set west_edge [lindex $core_box 0]
-set east_edge [lindex $core_box 2]
+lassign $core_box core_x0 core_y0 core_x1 core_y1
+set west_edge $core_x0
+set east_edge $core_x1
 set channel_height [expr {$channel_rows * $row_height}]
 set points {}
-foreach name [concat $west_column $east_column] {
-  set macro [$block findInst $name.u_macro]
-  if {$macro eq "NULL"} {
-    error "SPARE macro $name.u_macro not found"
+foreach column {west east} names [list $west_column $east_column] {
+  set bottom $core_y1
+  foreach name $names {
+    set macro [$block findInst $name.u_macro]
+    if {$macro eq "NULL"} {
+      error "SPARE macro $name.u_macro not found"
+    }
+    lassign [box_microns [$macro getBBox]] x0 y0 x1 y1
+    if {$column eq "west"} {
+      set west_edge [expr {max($west_edge, $x1 + $macro_halo)}]
+    } else {
+      set east_edge [expr {min($east_edge, $x0 - $macro_halo)}]
+    }
+    set y [expr {$y0 - $macro_halo - $channel_height / 2}]
+    foreach x [strips $x0 $x1 $spare_pitch] {
+      lappend points [list $x $y "channel $name"]
+    }
+    set bottom [expr {min($bottom, $y0 - $macro_halo - $channel_height)}]
+    set column_box($column) [list $x0 $x1]
   }
-  lassign [box_microns [$macro getBBox]] x0 y0 x1 y1
-  if {$name in $west_column} {
-    set west_edge [expr {max($west_edge, $x1 + $macro_halo)}]
+  lassign $column_box($column) x0 x1
+  if {$column eq "west"} {
+    set x0 $core_x0
   } else {
-    set east_edge [expr {min($east_edge, $x0 - $macro_halo)}]
+    set x1 $core_x1
   }
-  set y [expr {$y0 - $macro_halo - $channel_height / 2}]
   foreach x [strips $x0 $x1 $spare_pitch] {
-    lappend points [list $x $y]
+    foreach y [strips $core_y0 $bottom $spare_pitch] {
+      lappend points [list $x $y "band $column"]
+    }
   }
 }
 foreach x [strips $west_edge $east_edge $spare_pitch] {
-  foreach y [strips [lindex $core_box 1] [lindex $core_box 3] $spare_pitch] {
-    lappend points [list $x $y]
+  foreach y [strips $core_y0 $core_y1 $spare_pitch] {
+    lappend points [list $x $y spine]
   }
 }
 set candidates [llength $points]
@@ -185,10 +178,8 @@ set points [lsort -real -index 0 $points]
 set points [lsort -real -index 1 $points]
 puts [format "SPARE grid: %d points, %d dropped with no register within %.0f um" [llength $points] \
       [expr {$candidates - [llength $points]}] $spare_pitch]
-
 # PLACES
-# The logic cells and ties of a group sit side by side in the row under the point, centred on it. A flop
-# that stays beside its group sits in the row above, or below at the core's top.
+# The logic cells and ties of a group sit side by side in the row under the point, centred on it.
 proc row_at {y} {
   global core_box row_height
   set index [expr {int(($y - [lindex $core_box 1]) / $row_height)}]
@@ -216,58 +207,127 @@ set row_width 0.0
 foreach master [concat [dict values $spare_logic] [lrepeat $spare_ties $spare_tie]] {
   set row_width [expr {$row_width + [ord::dbu_to_microns [[$db findMaster $master] getWidth]]}]
 }
-set row_count [llength [$block getRows]]
 set kinds $logic_kinds
 for {set index 0} {$index < $spare_ties} {incr index} {
   lappend kinds tie_$index
 }
 
-# FLOP DOMAINS
-# A group holds one flop for three domains, so the flops are shared out to keep the distance from every
-# register to a flop of its own domain small. A flop of a domain takes the branch of the domain's branch
-# sink nearest to its group. It sits beside its group where that sink lies within spare_flop_share, and
-# else beside the sink, so that its clock wire stays short. A domain whose nearest sink lies more than
-# spare_pitch away takes no flop of that group. With flops beside their groups and the wires from their
-# leaves, one core read port left its lead band.
-#
-# For a trial distance, the uncovered register with the fewest free groups within that distance is taken
-# first, and the one of those groups that covers most uncovered registers of its domain gets a flop of
-# that domain. The smallest distance at which every register is covered is searched to 5 um. Domains
-# below their minimum then take the free group nearest to their register furthest from their flops, and
-# every group left takes the domain of its nearest branch sink.
-set groups [llength $points]
-for {set group 0} {$group < $groups} {incr group} {
-  lassign [lindex $points $group] px py
-  set row [row_at $py]
-  set flop_row [expr {$row + 1 < $row_count ? $row + 1 : $row - 1}]
-  set gy [expr {[lindex $core_box 1] + ($flop_row + 0.5) * $row_height}]
+# FLOP HOSTS
+# A spare flop sits beside a register of its domain, its host, and takes the host's clock net before the
+# tree is built, so that the tree builder clusters it with the host. It takes the reset net of the nearest
+# register with the domain's own reset, since many registers have none, and the reset tree stage, which
+# builds each tree anew by place, gives it a buffer near it. No synchronizer stage is a host, and no
+# register on a clock net that reaches a read capture register within spare_capture_reach of its DOUT
+# pin, so that no flop joins a read port's capture leaf.
+proc capture_near {clock x y} {
+  global capture_spots spare_capture_reach
+  foreach spot $capture_spots {
+    lassign $spot sx sy net
+    if {$net eq $clock && abs($sx - $x) + abs($sy - $y) <= $spare_capture_reach} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# The trees are cut by place, so a flop among few sinks of its trees can end on a far leaf. Hosts are
+# ranked by tier and then by distance. Within spare_pitch come first the registers with spare_host_sinks
+# reset sinks of the domain and as many registers of their clock net within spare_host_reach, then those
+# with fewer clock sinks, each on a branch net before one behind a leaf gate. A domain takes a group's
+# flop only from these. Then come the hosts with fewer reset sinks, and the same out to
+# spare_flop_group_reach less the length of the group's row, which only a group left over takes. A group in
+# a read port's channel with no host at all, where only that port's capture registers lie, has no flop.
+set bins [dict create]
+foreach register $registers {
+  lassign $register x y domain clock reset_net
+  set key [expr {int($x / $spare_host_reach)}],[expr {int($y / $spare_host_reach)}]
+  if {$reset_net ne "NULL"} {
+    dict lappend bins reset,$domain,$key $x $y
+  }
+  dict lappend bins clock,$clock,$key $x $y
+}
+
+# Points of one kind within spare_host_reach of a place
+proc sinks_near {kind x y} {
+  global bins spare_host_reach
+  set count 0
+  set bx [expr {int($x / $spare_host_reach)}]
+  set by [expr {int($y / $spare_host_reach)}]
+  foreach dx {-1 0 1} {
+    foreach dy {-1 0 1} {
+      set key $kind,[expr {$bx + $dx}],[expr {$by + $dy}]
+      if {![dict exists $bins $key]} continue
+      foreach {px py} [dict get $bins $key] {
+        if {abs($px - $x) + abs($py - $y) <= $spare_host_reach} {
+          incr count
+        }
+      }
+    }
+  }
+  return $count
+}
+
+set host_reach [expr {$spare_flop_group_reach - $row_width}]
+set kept {}
+set group 0
+foreach point $points {
+  lassign $point px py
   set nearest_domain($group) {}
   foreach domain $domains {
     set best {}
-    foreach sink $branch_sinks {
-      lassign $sink x y sink_domain branch
-      if {$sink_domain ne $domain} continue
-      set gap [expr {abs($px - $x) + abs($gy - $y)}]
-      if {$best eq {} || $gap < [lindex $best 0]} {
-        set best [list $gap $x $y $branch]
+    foreach register $registers {
+      lassign $register x y register_domain clock reset_net gated host inst
+      if {$register_domain ne $domain || !$host} continue
+      set gap [distance $px $py $x $y]
+      if {$gap > $host_reach} continue
+      if {![info exists sparse($inst)]} {
+        set sparse($inst) [expr {2 * ([sinks_near reset,$domain $x $y] < $spare_host_sinks) + \
+                                 ([sinks_near clock,$clock $x $y] < $spare_host_sinks)}]
       }
+      set tier [expr {($gap > $spare_pitch ? 8 : 0) + 2 * $sparse($inst) + $gated}]
+      if {$best ne {} && ([lindex $best 0] < $tier || ([lindex $best 0] == $tier && [lindex $best 1] <= $gap))} continue
+      if {[capture_near $clock $x $y]} continue
+      set best [list $tier $gap $register]
     }
     if {$best eq {}} {
-      error "SPARE no register or clock gate on a branch net of $domain"
+      set flop_gap($group,$domain) 1e12
+      continue
     }
-    lassign $best gap x y branch
-    set flop_branch($group,$domain) $branch
-    set flop_gap($group,$domain) $gap
-    if {$gap <= $spare_flop_share} {
-      set flop_place($group,$domain) [list $px $gy]
-    } else {
-      set flop_place($group,$domain) [list $x $y]
-    }
-    if {$nearest_domain($group) eq {} || $gap < [lindex $nearest_domain($group) 0]} {
-      set nearest_domain($group) [list $gap $domain]
+    lassign $best tier gap register
+    set flop_host($group,$domain) $register
+    set flop_gap($group,$domain) [expr {$tier < 4 ? $gap : 1e12}]
+    set flop_place($group,$domain) [lrange $register 0 1]
+    lassign $nearest_domain($group) best_tier best_gap
+    if {$nearest_domain($group) eq {} || $tier < $best_tier || ($tier == $best_tier && $gap < $best_gap)} {
+      set nearest_domain($group) [list $tier $gap $domain]
     }
   }
+  if {$nearest_domain($group) eq {}} {
+    lassign [lindex $point 2] kind name
+    if {$kind ne "channel" || $name ni $sram_read_ports} {
+      error [format "SPARE no host within %.0f um of the point at (%.0f, %.0f) in %s" $host_reach $px $py [lindex $point 2]]
+    }
+    puts [format "SPARE group at (%.0f, %.0f) in %s without a flop: no host within %.0f um" $px $py \
+          [lindex $point 2] $host_reach]
+  }
+  lappend kept $point
+  incr group
 }
+set points $kept
+set groups [llength $points]
+set regions [dict create]
+foreach point $points {
+  dict incr regions [lindex [lindex $point 2] 0]
+}
+puts "SPARE groups by region: [join [lmap {region count} $regions {format "%s %d" $region $count}] {, }]"
+
+# FLOP DOMAINS
+# A group holds one flop for three domains, so the flops are shared out to keep the distance from every
+# register to a flop of its own domain small. For a trial distance, the uncovered register with the
+# fewest free groups within that distance is taken first, and the one of those groups that covers most
+# uncovered registers of its domain gets a flop of that domain. The smallest distance at which every
+# register is covered is searched to 5 um. Domains below their minimum then take the free group nearest
+# to their register furthest from their flops, and every group left takes the domain of its best host.
 
 # Groups within four pitches of each register, nearest first, as (distance group)
 set search [expr {4 * $spare_pitch}]
@@ -397,10 +457,12 @@ dict for {domain minimum} $spare_flop_minimum {
     set best {}
     set index 0
     foreach owner $owners {
-      lassign $flop_place($index,$domain) fx fy
-      set gap [expr {abs($fx - $x) + abs($fy - $y)}]
-      if {$owner eq {} && $flop_gap($index,$domain) <= $spare_pitch && ($best eq {} || $gap < [lindex $best 0])} {
-        set best [list $gap $index]
+      if {$owner eq {} && $flop_gap($index,$domain) <= $spare_pitch} {
+        lassign $flop_place($index,$domain) fx fy
+        set gap [expr {abs($fx - $x) + abs($fy - $y)}]
+        if {$best eq {} || $gap < [lindex $best 0]} {
+          set best [list $gap $index]
+        }
       }
       incr index
     }
@@ -411,8 +473,8 @@ dict for {domain minimum} $spare_flop_minimum {
   }
 }
 for {set group 0} {$group < $groups} {incr group} {
-  if {[lindex $owners $group] eq {}} {
-    lset owners $group [lindex $nearest_domain($group) 1]
+  if {[lindex $owners $group] eq {} && $nearest_domain($group) ne {}} {
+    lset owners $group [lindex $nearest_domain($group) 2]
   }
 }
 foreach domain $domains {
@@ -442,9 +504,9 @@ if {[llength $inputs] / 2 > $spare_ties * $spare_tie_fanout} {
 set cells 0
 set area 0.0
 set group 0
+set gated_flops [dict create]
 foreach point $points owner $owners {
-  lassign $point px py
-  lassign $flop_place($group,$owner) fx fy
+  lassign $point px py region
   set tag [format "g%03d" $group]
   set row [row_at $py]
   set x [expr {$px - $row_width / 2}]
@@ -466,29 +528,41 @@ foreach point $points owner $owners {
     lappend ties $net
   }
 
-  # Flop on its branch, reset with the domain's own synchronizer
-  set flop [odb::dbInst_create $block $flop_master ${spare_prefix}${tag}_flop]
-  place_cell $flop [expr {$fx - [ord::dbu_to_microns [$flop_master getWidth]] / 2}] [row_at $fy] PLACED
-  dict set made flop $flop
-  set reset {}
-  foreach register $domain_registers($owner) {
-    lassign $register rx ry domain branch reset_net
-    set gap [distance $fx $fy $rx $ry]
-    if {$reset_net ne "NULL" && ($reset eq {} || $gap < [lindex $reset 0]) &&
-        [reset_source $reset_net] eq "u_clock_reset.u_${owner}_reset.scan_bypass"} {
-      set reset [list $gap $reset_net]
+  # Flop beside its host, on the host's clock net and the nearest reset net of the domain
+  if {$owner ne {}} {
+    lassign $flop_host($group,$owner) hx hy domain clock reset_net gated host host_inst
+    if {$reset_net eq "NULL"} {
+      set best {}
+      foreach register $registers {
+        lassign $register rx ry register_domain - other_reset
+        if {$register_domain ne $owner || $other_reset eq "NULL"} continue
+        set gap [distance $hx $hy $rx $ry]
+        if {$best eq {} || $gap < [lindex $best 0]} {
+          set best [list $gap $other_reset]
+        }
+      }
+      if {$best eq {}} {
+        error "SPARE no register of $owner on its own reset for $tag"
+      }
+      set reset_net [lindex $best 1]
+    }
+    set flop [odb::dbInst_create $block $flop_master ${spare_prefix}${tag}_flop]
+    lassign [box_microns [$host_inst getBBox]] hx0 hy0 hx1 hy1
+    place_cell $flop $hx1 [row_at $hy] PLACED
+    dict set made flop $flop
+    [$flop findITerm CLK] connect $clock
+    [$flop findITerm RESET_B] connect $reset_net
+    if {$gated} {
+      dict lappend gated_flops $owner $tag
     }
   }
-  if {$reset eq {}} {
-    error "SPARE no register of $owner on its own reset for $tag"
-  }
-  [$flop findITerm CLK] connect $flop_branch($group,$owner)
-  [$flop findITerm RESET_B] connect [lindex $reset 1]
 
   # Ties, in the order of the inputs
   set index 0
   foreach {kind pin} $inputs {
-    [[dict get $made $kind] findITerm $pin] connect [lindex $ties [expr {$index / $spare_tie_fanout}]]
+    if {[dict exists $made $kind]} {
+      [[dict get $made $kind] findITerm $pin] connect [lindex $ties [expr {$index / $spare_tie_fanout}]]
+    }
     incr index
   }
 
@@ -505,11 +579,21 @@ foreach point $points owner $owners {
     set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
     incr cells
   }
-  puts [format "Group %s at (%.0f, %.0f): flop of %s on %s at (%.0f, %.0f)" $tag $px $py $owner \
-        [$flop_branch($group,$owner) getName] $fx $fy]
+  if {$owner eq {}} {
+    puts [format "Group %s at (%.0f, %.0f) in %s: no flop" $tag $px $py $region]
+  } else {
+    puts [format "Group %s at (%.0f, %.0f) in %s: flop of %s beside %s on %s%s, %.0f um from the group" $tag $px $py \
+          $region $owner [$host_inst getName] [$clock getName] [expr {$gated ? " (gated)" : ""}] \
+          [distance $px $py $hx $hy]]
+  }
   incr group
 }
 puts [format "SPARE %d groups, %d cells, %.1f um2" $group $cells $area]
+foreach domain $domains {
+  set tags [expr {[dict exists $gated_flops $domain] ? [dict get $gated_flops $domain] : {}}]
+  puts [format "SPARE flops of %s behind a leaf clock gate: %d%s" $domain [llength $tags] \
+        [expr {[llength $tags] ? " ([join $tags {, }])" : ""}]]
+}
 
 # CROSSING SPARES
 # The grid gives a flop on a given branch and reset only by chance, and a new crossing bit needs its
