@@ -23,7 +23,8 @@ if {[catch {source flow/settings.tcl} message]} {
   fail "flow/settings.tcl not read: $message"
 }
 foreach name {spare_prefix spare_logic spare_flop spare_tie spare_tie_high spare_ties spare_tie_fanout spare_flop_minimum
-              spare_reach spare_flop_reach scan_chains} {
+              spare_reach spare_flop_reach spare_flop_clock_reach spare_flop_reset_reach spare_flop_group_reach
+              scan_chains macro_master macro_halo channel_rows west_column east_column sram_read_ports} {
   if {![info exists $name]} {
     fail "flow/settings.tcl sets no $name"
   }
@@ -115,59 +116,6 @@ proc spare {inst} {
   string match ${::spare_prefix}* [$inst getName]
 }
 
-# CONNECTION TABLE
-# At the ECO level SPARES_TABLE names the gate-level patch (columns instance kind group pin before after,
-# '-' for an open pin). Each pin it lists must sit on its 'after' net and is exempt from the spare rules
-# below, and a tie may drive the pins that the table moves onto its net. Every other spare pin is judged
-# as at the base level.
-set table [dict create]
-if {[info exists ::env(SPARES_TABLE)] && $::env(SPARES_TABLE) ne ""} {
-  if {[catch {open $::env(SPARES_TABLE)} channel]} {
-    fail "cannot read $::env(SPARES_TABLE)"
-  }
-  set header 0
-  set line_number 0
-  while {[gets $channel line] >= 0} {
-    incr line_number
-    if {[string trim $line] eq "" || [string match #* [string trim $line]]} continue
-    set fields [regexp -all -inline {\S+} $line]
-    if {!$header} {
-      if {$fields ne {instance kind group pin before after}} {
-        fail "$::env(SPARES_TABLE):$line_number: header is not 'instance kind group pin before after'"
-      }
-      set header 1
-      continue
-    }
-    if {[llength $fields] != 6} {
-      fail "$::env(SPARES_TABLE):$line_number: [llength $fields] fields, not 6"
-    }
-    lassign $fields name kind group pin before after
-    if {[dict exists $table [list $name $pin]]} {
-      fail "$::env(SPARES_TABLE):$line_number: $name/$pin listed twice"
-    }
-    dict set table [list $name $pin] $after
-  }
-  close $channel
-  if {![dict size $table]} {
-    fail "$::env(SPARES_TABLE) lists no connection"
-  }
-  puts "SPARES connection table $::env(SPARES_TABLE): [dict size $table] pins"
-}
-
-proc listed {inst pin} {
-  dict exists $::table [list [$inst getName] $pin]
-}
-
-proc plain {name} {
-  string map {\\ {}} $name
-}
-
-# A pin that the table moves onto a net
-proc moved_onto {iterm net} {
-  set key [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
-  expr {[dict exists $::table $key] && [dict get $::table $key] eq [plain [$net getName]]}
-}
-
 # SPARE CELLS
 # Every spare is named PREFIXgNNN_KIND, and every group holds each kind once, its last tie high. A crossing
 # spare, beside a synchronizer, is a flop PREFIXxNN_flop with its tie PREFIXxNN_tie.
@@ -209,39 +157,13 @@ foreach inst [$block getInsts] {
 if {![dict size $groups]} {
   fail "no spare cell named ${spare_prefix}* in $::env(CHECK_ODB)"
 }
+# A group without a flop is judged by its region below.
 dict for {group cells} $groups {
   foreach kind $kinds {
-    if {![dict exists $cells $kind]} {
+    if {![dict exists $cells $kind] && $kind ne "flop"} {
       miss "group g$group has no $kind"
     }
   }
-}
-
-# TABLE PINS
-set table_spares 0
-dict for {key after} $table {
-  lassign $key name pin
-  set inst [$block findInst $name]
-  if {$inst eq "NULL"} {
-    miss "$name of the connection table is not in the layout"
-    continue
-  }
-  set iterm [$inst findITerm $pin]
-  if {$iterm eq "NULL"} {
-    miss "$name has no pin $pin"
-    continue
-  }
-  set net [$iterm getNet]
-  set found [expr {$net eq "NULL" ? "-" : [plain [$net getName]]}]
-  if {$found ne $after} {
-    miss "$name/$pin is on $found, the connection table says $after"
-  }
-  if {[spare $inst]} {
-    incr table_spares
-  }
-}
-if {[dict size $table]} {
-  puts "SPARES connection table: $table_spares spare pins and [expr {[dict size $table] - $table_spares}] other pins checked"
 }
 
 # REGISTERS
@@ -270,6 +192,20 @@ proc clock_root {net} {
       return [list $inst $leaf]
     }
     set net [[$inst findITerm A] getNet]
+  }
+}
+
+# Root gate or mux that a clock net reaches through buffers and leaf clock gates, or nothing
+proc branch_root {net} {
+  while 1 {
+    lassign [clock_root $net] root
+    if {$root eq {}} {
+      return {}
+    }
+    if {[$root getName] in $::roots || [$root findITerm GCLK] eq "NULL"} {
+      return [$root getName]
+    }
+    set net [[$root findITerm CLK] getNet]
   }
 }
 
@@ -350,7 +286,6 @@ dict for {group cells} $groups {
     }
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if {[listed $inst [[$iterm getMTerm] getName]]} continue
       if {[$iterm isOutputSignal]} {
         if {$net eq "NULL"} continue
         set others [lmap other [$net getITerms] {expr {$other eq $iterm ? [continue] : $other}}]
@@ -370,7 +305,6 @@ dict for {group cells} $groups {
           miss "$name drives [llength $others] pins, over $spare_tie_fanout"
         }
         foreach other $others {
-          if {[moved_onto $other $net]} continue
           if {![spare [$other getInst]] || ![$other isInputSignal]} {
             miss "$name drives [pin_name $other], which is no spare input"
           }
@@ -404,7 +338,7 @@ dict for {number cells} $crossings {
   }
   set net [[$tie findITerm L_LO] getNet]
   set loads [expr {$net eq "NULL" ? {} : [lmap other [$net getITerms] {
-    expr {[$other isInputSignal] && ![moved_onto $other $net] ? $other : [continue]}}]}]
+    expr {[$other isInputSignal] ? $other : [continue]}}]}]
   if {[llength $loads] != 1 || [lindex $loads 0] ne [[dict get $cells flop] findITerm D] || [llength [$net getBTerms]]} {
     miss "$name drives more than its flop's D"
   } elseif {![$net isDoNotTouch]} {
@@ -413,88 +347,142 @@ dict for {number cells} $crossings {
 }
 
 # FLOPS
-# Clock through buffers to a root gate or mux and never through a leaf gate, a leaf net shared with
-# ordinary registers (a leaf of clock gates alone runs about 0.5 ns early), the domain's own reset
-# through its tree, D on a tie of the group, SCE on the scan_en tree and the flop in a chain of its
-# domain.
+# Clock through buffers and leaf clock gates to a root gate or mux, on a leaf net with no read capture
+# register and not with clock gates alone (such a leaf runs about 0.5 ns early), whose driver lies within
+# spare_flop_clock_reach. A leaf of spare flops alone is counted. RESET_B on the domain's own reset tree,
+# with the net's driver within spare_flop_reset_reach. D on a low tie of its own, SCE on the scan_en tree
+# and the flop in a chain of its domain. A grid flop lies within spare_flop_group_reach of its group's
+# cells, so that no flop has been moved away from the registers it serves.
+set captures [dict create]
+foreach macro [$block getInsts] {
+  if {[[$macro getMaster] getName] ne $macro_master} continue
+  foreach iterm [$macro getITerms] {
+    if {![string match B_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+    foreach load [[$iterm getNet] getITerms] {
+      if {[$load isInputSignal] && [$load getInst] ne $macro} {
+        dict set captures [$load getInst] 1
+      }
+    }
+  }
+}
+
+proc pin_gap {a b} {
+  lassign [$a getAvgXY] found ax ay
+  lassign [$b getAvgXY] found bx by
+  ord::dbu_to_microns [expr {abs($ax - $bx) + abs($ay - $by)}]
+}
+
+# Centre of a group's cells other than its flop
+proc group_centre {cells} {
+  set xs {}
+  set ys {}
+  dict for {kind inst} $cells {
+    if {$kind eq "flop"} continue
+    lassign [centre $inst] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+}
+
 set flop_domains [dict create]
+set crossing_domains [dict create]
 set flop_leaf [dict create]
-set alone 0
+set flop_wires [dict create]
 set with_registers 0
-set with_gates 0
-set longest [list 0.0 {} {}]
+set alone 0
+set gated 0
+set longest_clock {0.0 {} {}}
+set longest_reset {0.0 {} {}}
+set farthest_group {0.0 {}}
 set entries {}
 dict for {group cells} $groups {
   if {[dict exists $cells flop]} {
-    lappend entries [list [dict get $cells flop] "_g${group}_tie_\\d+\$" grid]
+    lappend entries [list [dict get $cells flop] "_g${group}_tie_\\d+\$" grid $cells]
   }
 }
 dict for {number cells} $crossings {
   if {[dict exists $cells flop]} {
-    lappend entries [list [dict get $cells flop] "_x${number}_tie\$" crossing]
+    lappend entries [list [dict get $cells flop] "_x${number}_tie\$" crossing $cells]
   }
 }
-set crossing_domains [dict create]
 set crossing_sources [dict create]
 foreach entry $entries {
-  lassign $entry flop tie_pattern origin
+  lassign $entry flop tie_pattern origin cells
   set name [$flop getName]
+  set clock [$flop findITerm CLK]
+  set leaf [$clock getNet]
 
-  # A flop that the table moves off its clock is judged by the table alone on that pin.
+  # Clock leaf and domain
   set domain {}
   set root_name {}
-  if {![listed $flop CLK]} {
-    lassign [clock_root [[$flop findITerm CLK] getNet]] root leaf
+  set branch $leaf
+  set behind_gate 0
+  while 1 {
+    lassign [clock_root $branch] root
     set root_name [expr {$root eq {} ? "" : [$root getName]}]
-    if {$root_name ni $roots} {
-      miss "$name/CLK reaches [expr {$root eq {} ? $leaf : $root_name}] through clock buffers, not a root gate or clock mux"
-      continue
-    }
-    set domain [root_domain $root_name]
-    if {$origin eq "grid"} {
-      dict set flop_domains $name $domain
+    if {$root_name in $roots || $root eq {} || [$root findITerm GCLK] eq "NULL"} break
+    set behind_gate 1
+    set branch [[$root findITerm CLK] getNet]
+  }
+  if {$root_name ni $roots} {
+    miss "$name/CLK reaches [expr {$root eq {} ? [lindex [clock_root $branch] 1] : $root_name}], not a root gate or clock mux"
+    continue
+  }
+  set domain [root_domain $root_name]
+  if {$origin eq "grid"} {
+    dict set flop_domains $name $domain
+  } else {
+    dict set crossing_domains $name $domain
+  }
+  incr gated $behind_gate
+  set sinks 0
+  set gates 0
+  set captured {}
+  foreach iterm [$leaf getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![[$inst getMaster] isSequential] || [spare $inst] ||
+        [[$inst getMaster] getType] eq "BLOCK"} continue
+    if {[$inst findITerm GCLK] eq "NULL"} {
+      incr sinks
     } else {
-      dict set crossing_domains $name $domain
+      incr gates
     }
-    set sinks 0
-    set gates 0
-    foreach iterm [$leaf getITerms] {
-      set inst [$iterm getInst]
-      if {![$iterm isInputSignal] || ![[$inst getMaster] isSequential] || [spare $inst] ||
-          [[$inst getMaster] getType] eq "BLOCK"} continue
-      if {[$inst findITerm GCLK] eq "NULL"} {
-        incr sinks
-      } else {
-        incr gates
-      }
+    if {[dict exists $captures $inst]} {
+      set captured [$inst getName]
     }
-    if {$sinks} {
-      incr with_registers
-    } elseif {$gates} {
-      miss "$name shares leaf net [$leaf getName] with clock gates alone"
-      incr with_gates
-    } else {
-      miss "$name is alone on leaf net [$leaf getName]"
-      incr alone
+  }
+  if {$sinks} {
+    incr with_registers
+  } elseif {$gates} {
+    miss "$name shares leaf net [$leaf getName] with clock gates alone"
+  } else {
+    incr alone
+  }
+  if {$captured ne {}} {
+    miss "$name shares leaf net [$leaf getName] with read capture register $captured"
+  }
+  dict set flop_leaf $name [list [$leaf getName] $sinks $gates]
+  set source [driver $leaf]
+  if {$source eq {}} {
+    miss "$name/CLK: leaf net [$leaf getName] has no driver"
+    set clock_wire {}
+  } else {
+    set clock_wire [pin_gap $clock $source]
+    if {$clock_wire > [lindex $longest_clock 0]} {
+      set longest_clock [list $clock_wire $name [pin_name $source]]
     }
-    dict set flop_leaf $name [list [$leaf getName] $sinks $gates]
-    set source [driver $leaf]
-    if {$source ne {}} {
-      lassign [[$flop findITerm CLK] getAvgXY] found x y
-      lassign [$source getAvgXY] found sx sy
-      set span [ord::dbu_to_microns [expr {abs($x - $sx) + abs($y - $sy)}]]
-      if {$span > [lindex $longest 0]} {
-        set longest [list $span $name [$leaf getName]]
-      }
+    if {$clock_wire > $spare_flop_clock_reach} {
+      miss [format "%s lies %.0f um from its clock leaf's driver %s, over %.0f um" $name $clock_wire \
+            [pin_name $source] $spare_flop_clock_reach]
     }
   }
 
-  # A grid flop takes its domain's own reset, a crossing flop the reset of the synchronizer beside it.
+  # Reset, a grid flop's of its domain, a crossing flop's of the synchronizer beside it
   set reset [$flop findITerm RESET_B]
-  set source [expr {[$reset getNet] eq "NULL" ? {} : [source_of [$reset getNet]]}]
-  if {[listed $flop RESET_B]} {
-    # as the table says
-  } elseif {$origin eq "grid"} {
+  set reset_net [$reset getNet]
+  set source [expr {$reset_net eq "NULL" ? {} : [source_of $reset_net]}]
+  if {$origin eq "grid"} {
     set bypass u_clock_reset.u_${domain}_reset.scan_bypass
     if {$source eq {} || [string match *dbBTerm* $source] || [[$source getInst] getName] ne $bypass} {
       miss "$name/RESET_B is not on the reset tree of $bypass"
@@ -504,34 +492,56 @@ foreach entry $entries {
   } else {
     dict lappend crossing_sources [list $root_name [[$source getInst] getName]] [concat $name [centre $flop]]
   }
+  set reset_wire {}
+  set near [expr {$reset_net eq "NULL" ? {} : [driver $reset_net]}]
+  if {$near ne {}} {
+    set reset_wire [pin_gap $reset $near]
+    if {$reset_wire > [lindex $longest_reset 0]} {
+      set longest_reset [list $reset_wire $name [pin_name $near]]
+    }
+    if {$reset_wire > $spare_flop_reset_reach} {
+      miss [format "%s lies %.0f um from its reset net's driver %s, over %.0f um" $name $reset_wire \
+            [pin_name $near] $spare_flop_reset_reach]
+    }
+  }
+  dict set flop_wires $name [list $domain $clock_wire $reset_wire]
+
+  # Place
+  if {$origin eq "grid"} {
+    lassign [group_centre $cells] gx gy
+    lassign [centre $flop] fx fy
+    set gap [expr {abs($fx - $gx) + abs($fy - $gy)}]
+    if {$gap > [lindex $farthest_group 0]} {
+      set farthest_group [list $gap $name]
+    }
+    if {$gap > $spare_flop_group_reach} {
+      miss [format "%s lies %.0f um from its group's cells, over %.0f um" $name $gap $spare_flop_group_reach]
+    }
+  }
 
   set data [[$flop findITerm D] getNet]
   set source [expr {$data eq "NULL" ? {} : [driver $data]}]
-  if {[listed $flop D]} {
-    # as the table says
-  } elseif {$source eq {} || ![regexp $tie_pattern [[$source getInst] getName]] ||
+  if {$source eq {} || ![regexp $tie_pattern [[$source getInst] getName]] ||
       [[[$source getInst] getMaster] getName] ne $spare_tie} {
     miss "$name/D is not on a low tie of its own"
   }
 
   set enable [[$flop findITerm SCE] getNet]
   set source [expr {$enable eq "NULL" ? {} : [source_of $enable]}]
-  if {![listed $flop SCE] && ($source eq {} || ![string match *dbBTerm* $source] || [$source getName] ne "scan_en")} {
+  if {$source eq {} || ![string match *dbBTerm* $source] || [$source getName] ne "scan_en"} {
     miss "$name/SCE is not on the scan_en tree"
   }
 
-  if {[listed $flop SCD] || [listed $flop Q]} {
-    # as the table says
-  } elseif {![dict exists $chain_of $name]} {
+  if {![dict exists $chain_of $name]} {
     miss "$name is in no scan chain"
-  } elseif {$domain ne {} && [dict get $chain_of $name] ni [dict get $scan_chains $domain]} {
+  } elseif {[dict get $chain_of $name] ni [dict get $scan_chains $domain]} {
     miss "$name of $domain is in chain [dict get $chain_of $name]"
   }
   set q_n [$flop findITerm Q_N]
-  if {$q_n ne "NULL" && ![listed $flop Q_N] && [$q_n getNet] ne "NULL" && [llength [[$q_n getNet] getITerms]] > 1} {
+  if {$q_n ne "NULL" && [$q_n getNet] ne "NULL" && [llength [[$q_n getNet] getITerms]] > 1} {
     miss "$name/Q_N is loaded"
   }
-  set loads [expr {[listed $flop Q] || [[$flop findITerm Q] getNet] eq "NULL" ? {} : [loads_of [[$flop findITerm Q] getNet]]}]
+  set loads [expr {[[$flop findITerm Q] getNet] eq "NULL" ? {} : [loads_of [[$flop findITerm Q] getNet]]}]
   foreach load $loads {
     set pin [pin_name $load]
     if {!([string match *dbBTerm* $load] && [string match scan_out* $pin]) &&
@@ -547,8 +557,33 @@ dict for {domain minimum} $spare_flop_minimum {
     miss "$count spare flops in $domain, fewer than $minimum"
   }
 }
-puts [format "SPARES leaf nets of %d spare flops: %d with registers, %d with clock gates alone, %d with no other sink" \
-      [expr {[dict size $flop_domains] + [dict size $crossing_domains]}] $with_registers $with_gates $alone]
+puts [format "SPARES leaf nets of %d spare flops: %d with registers, %d with spare flops alone, %d behind a leaf clock gate" \
+      [expr {[dict size $flop_domains] + [dict size $crossing_domains]}] $with_registers $alone $gated]
+foreach domain [dict keys $spare_flop_minimum] {
+  set clock_wires {}
+  set reset_wires {}
+  dict for {name wires} $flop_wires {
+    lassign $wires flop_domain clock_wire reset_wire
+    if {$flop_domain ne $domain} continue
+    if {$clock_wire ne {}} {
+      lappend clock_wires $clock_wire
+    }
+    if {$reset_wire ne {}} {
+      lappend reset_wires $reset_wire
+    }
+  }
+  if {[llength $clock_wires] && [llength $reset_wires]} {
+    puts [format "SPARES flops of %-4s: clock leaf driver within %.0f um (limit %.0f), reset net driver within %.0f um (limit %.0f)" \
+          $domain [tcl::mathfunc::max {*}$clock_wires] $spare_flop_clock_reach [tcl::mathfunc::max {*}$reset_wires] \
+          $spare_flop_reset_reach]
+  }
+}
+puts [format "SPARES longest spare flop clock wire: %s, %.0f um from %s" [lindex $longest_clock 1] \
+      [lindex $longest_clock 0] [lindex $longest_clock 2]]
+puts [format "SPARES longest spare flop reset wire: %s, %.0f um from %s" [lindex $longest_reset 1] \
+      [lindex $longest_reset 0] [lindex $longest_reset 2]]
+puts [format "SPARES farthest grid flop from its group: %s, %.0f um (limit %.0f)" [lindex $farthest_group 1] \
+      [lindex $farthest_group 0] $spare_flop_group_reach]
 
 # CROSSING RECEIVERS
 # Every synchronizer on a reset tree has a crossing spare of its own on its clock root and its reset,
@@ -560,45 +595,49 @@ foreach inst [$block getInsts] {
   set reset [$inst findITerm RESET_B]
   set source [expr {$reset eq "NULL" || [$reset getNet] eq "NULL" ? {} : [source_of [$reset getNet]]}]
   if {$source eq {} || [string match *dbBTerm* $source] || ![string match *.scan_bypass [[$source getInst] getName]]} continue
-  lassign [clock_root [[$inst findITerm CLK] getNet]] root
   if {![dict exists $synchronizers $synchronizer]} {
-    dict set synchronizers $synchronizer [list [list [expr {$root eq {} ? "" : [$root getName]}] \
+    dict set synchronizers $synchronizer [list [list [branch_root [[$inst findITerm CLK] getNet]] \
                                                      [[$source getInst] getName]] {*}[centre $inst]]
   }
 }
 if {![dict size $synchronizers]} {
   fail "no synchronizer on a reset tree found"
 }
-set served 0
-set used {}
-set farthest 0.0
+set pairs {}
 dict for {synchronizer entry} $synchronizers {
   lassign $entry key x y
-  set best {}
   foreach candidate [expr {[dict exists $crossing_sources $key] ? [dict get $crossing_sources $key] : {}}] {
     lassign $candidate name fx fy
     set gap [expr {abs($fx - $x) + abs($fy - $y)}]
-    if {$name ni $used && $gap <= $crossing_reach && ($best eq {} || $gap < [lindex $best 1])} {
-      set best [list $name $gap]
+    if {$gap <= $crossing_reach} {
+      lappend pairs [list $gap $synchronizer $name]
     }
   }
-  if {$best eq {}} {
+}
+set served [dict create]
+set used {}
+set farthest 0.0
+foreach pair [lsort -real -index 0 $pairs] {
+  lassign $pair gap synchronizer name
+  if {[dict exists $served $synchronizer] || $name in $used} continue
+  dict set served $synchronizer $name
+  lappend used $name
+  set farthest [expr {max($farthest, $gap)}]
+}
+dict for {synchronizer entry} $synchronizers {
+  if {![dict exists $served $synchronizer]} {
+    set key [lindex $entry 0]
     miss "synchronizer $synchronizer has no crossing spare of its own on [lindex $key 0] and [lindex $key 1]\
           within $crossing_reach um"
-    continue
   }
-  lappend used [lindex $best 0]
-  set farthest [expr {max($farthest, [lindex $best 1])}]
-  incr served
 }
+set served [dict size $served]
 set by_domain [lmap domain {core pix ring} {
   format "%s %d" $domain [llength [lsearch -all -exact [dict values $crossing_domains] $domain]]
 }]
 puts [format "SPARES %d crossing flops (%s), %d of %d synchronizers on a reset tree served, the farthest %.0f um\
       from its first stage" [dict size $crossing_domains] [join $by_domain ", "] $served [dict size $synchronizers] \
       $farthest]
-puts [format "SPARES furthest spare flop from its leaf buffer: %s, %.0f um from the driver of %s" \
-      [lindex $longest 1] [lindex $longest 0] [lindex $longest 2]]
 
 # DISTANCES
 # From every register to the nearest spare of each logic kind and tie, and to the nearest spare flop of
@@ -671,25 +710,92 @@ set total_cells [tcl::mathop::+ {*}[dict values $count_by_kind]]
 set total_area [tcl::mathop::+ {*}[dict values $area_by_kind]]
 puts [format "SPARES %d groups, %d cells, %.1f um2, %d tied inputs" [dict size $groups] $total_cells $total_area $tie_loads]
 
-# INVENTORY
-# With a connection table the inventory gains a column that marks the spares the table uses, so that the
-# base level's inventory keeps its form.
-set used_spares [lsort -unique [lmap key [dict keys $table] {lindex $key 0}]]
-proc inventory_line {out name line} {
-  if {[dict size $::table]} {
-    set use [expr {$name eq "instance" ? "eco" : ($name in $::used_spares ? "used" : "-")}]
-    set line [format "%-94s %s" $line $use]
+# REGIONS
+# Each group belongs to one region, so that its likely connections lie on its own side of a macro: the
+# channel below a macro, the band under a column, or the spine between the columns. A group whose cells
+# lie in two regions or in a macro's halo is a miss, and so is a group without a flop outside the channel
+# of a read port, where only that port's capture registers may lie.
+set row_height [ord::dbu_to_microns [[[lindex [$block getRows] 0] getSite] getHeight]]
+set column_boxes [dict create]
+foreach column {west east} names [list $west_column $east_column] {
+  set boxes {}
+  foreach name $names {
+    set macro [$block findInst $name.u_macro]
+    if {$macro eq "NULL"} {
+      fail "macro $name.u_macro not found"
+    }
+    set box [$macro getBBox]
+    lappend boxes [list $name {*}[lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {ord::dbu_to_microns $value}]]
   }
-  puts $out $line
+  dict set column_boxes $column [lsort -real -decreasing -index 2 $boxes]
 }
 
+proc region_of {x y} {
+  global column_boxes macro_halo channel_rows row_height
+  dict for {column boxes} $column_boxes {
+    foreach box $boxes {
+      lassign $box name x0 y0 x1 y1
+      if {$x > $x0 - $macro_halo && $x < $x1 + $macro_halo && $y > $y0 - $macro_halo && $y < $y1 + $macro_halo} {
+        return "halo $name"
+      }
+    }
+  }
+  set west [lindex [dict get $column_boxes west] 0]
+  set east [lindex [dict get $column_boxes east] 0]
+  if {$x <= [lindex $west 3] + $macro_halo} {
+    set column west
+  } elseif {$x >= [lindex $east 1] - $macro_halo} {
+    set column east
+  } else {
+    return spine
+  }
+  set boxes [dict get $column_boxes $column]
+  foreach box $boxes next [lrange $boxes 1 end] {
+    lassign $box name x0 y0
+    set floor [expr {$next eq {} ? $y0 - 2 * $macro_halo - $channel_rows * $row_height : [lindex $next 4]}]
+    if {$y < $y0 && $y >= $floor} {
+      return "channel $name"
+    }
+  }
+  return "band $column"
+}
+
+set group_regions [dict create]
+set region_counts [dict create]
+dict for {group cells} $groups {
+  set found {}
+  dict for {kind inst} $cells {
+    if {$kind eq "flop"} continue
+    lappend found [region_of {*}[centre $inst]]
+  }
+  set found [lsort -unique $found]
+  if {[llength $found] != 1} {
+    miss "group g$group lies in [join $found { and }]"
+  } elseif {[string match halo* [lindex $found 0]]} {
+    miss "group g$group lies in the [lindex $found 0]"
+  }
+  set region [join $found +]
+  dict set group_regions $group $region
+  if {![dict exists $cells flop] && !([lindex $region 0] eq "channel" && [lindex $region 1] in $sram_read_ports)} {
+    miss "group g$group has no flop outside the channel of a read port"
+  }
+  dict incr region_counts [lindex $region 0]
+  lassign [group_centre $cells] x y
+  set flop [expr {[dict exists $cells flop] ? [dict get $cells flop] : {}}]
+  set flop_text [expr {$flop eq {} || ![dict exists $flop_domains [$flop getName]] ? "no flop" :
+                       [format "flop %s %.0f um away" [dict get $flop_domains [$flop getName]] \
+                        [expr {abs([lindex [centre $flop] 0] - $x) + abs([lindex [centre $flop] 1] - $y)}]]}]
+  puts [format "SPARES group g%s at (%.0f, %.0f): %s, %s" $group $x $y $region $flop_text]
+}
+puts "SPARES groups by region: [join [lmap {region count} $region_counts {format "%s %d" $region $count}] {, }]"
+
+# INVENTORY
 set out [open $::env(SPARES_INVENTORY) w]
 puts $out "# Generated by checks/spares.tcl (make check-spares) from [file tail $::env(CHECK_ODB)]; do not edit."
-if {[dict size $table]} {
-  puts $out "# Column eco: the spares that $::env(SPARES_TABLE) connects."
-}
-inventory_line $out instance [format "%-6s %-6s %-24s %9s %9s  %-28s %s" kind domain instance x_um y_um clock_net chain]
+set columns "%-6s %-6s %-24s %9s %9s  %-40s %-5s %s"
+puts $out [format $columns kind domain instance x_um y_um clock_net chain region]
 dict for {group cells} $groups {
+  set region [string map {" " :} [dict get $group_regions $group]]
   foreach kind $kinds {
     if {![dict exists $cells $kind]} continue
     set inst [dict get $cells $kind]
@@ -707,8 +813,8 @@ dict for {group cells} $groups {
         set chain [dict get $chain_of $name]
       }
     }
-    inventory_line $out [$inst getName] [format "%-6s %-6s %-24s %9.2f %9.2f  %-28s %s" [regsub {_\d+$} $kind {}] \
-                                         $domain [$inst getName] $x $y $clock $chain]
+    puts $out [format $columns [regsub {_\d+$} $kind {}] $domain [$inst getName] [format %.2f $x] [format %.2f $y] \
+               $clock $chain $region]
   }
 }
 set crossing_cells 0
@@ -719,7 +825,8 @@ dict for {number cells} $crossings {
     set domain [expr {[dict exists $crossing_domains $name] ? [dict get $crossing_domains $name] : "-"}]
     set clock [expr {[dict exists $flop_leaf $name] ? [lindex [dict get $flop_leaf $name] 0] : "-"}]
     set chain [expr {[dict exists $chain_of $name] ? [dict get $chain_of $name] : "-"}]
-    inventory_line $out $name [format "%-6s %-6s %-24s %9.2f %9.2f  %-28s %s" $kind $domain $name $x $y $clock $chain]
+    puts $out [format $columns $kind $domain $name [format %.2f $x] [format %.2f $y] $clock $chain \
+               [string map {" " :} [region_of $x $y]]]
     incr crossing_cells
   }
 }
