@@ -107,9 +107,11 @@ foreach domain $domains {
 
 # GRID
 # Every region gets groups of its own, so that a group's likely connections lie on its own side of a
-# macro: a grid of equal strips no wider than spare_pitch each way over the spine between the columns, one
-# row along the middle of the channel below each macro in strips of the macro's width, and a grid over the
-# band under each column. Points with no register within spare_pitch are dropped.
+# macro: a grid of equal strips no wider than spare_pitch each way over the spine between the columns, and
+# one row along the middle of the channel below each macro in strips of the macro's width. The band under
+# each column, about 210 um high, gets one row at a third of its height in strips of at most 0.8
+# spare_pitch, which reaches the band's bottom while the lowest channel's groups reach its top, with 7
+# groups fewer than a grid of two rows. Points with no register within spare_pitch are dropped.
 proc strips {low high pitch} {
   set count [expr {max(1, int(ceil(($high - $low) / double($pitch))))}]
   set width [expr {($high - $low) / $count}]
@@ -151,10 +153,8 @@ foreach column {west east} names [list $west_column $east_column] {
   } else {
     set x1 $core_x1
   }
-  foreach x [strips $x0 $x1 $spare_pitch] {
-    foreach y [strips $core_y0 $bottom $spare_pitch] {
-      lappend points [list $x $y "band $column"]
-    }
+  foreach x [strips $x0 $x1 [expr {0.8 * $spare_pitch}]] {
+    lappend points [list $x [expr {$core_y0 + ($bottom - $core_y0) / 3}] "band $column"]
   }
 }
 foreach x [strips $west_edge $east_edge $spare_pitch] {
