@@ -228,53 +228,23 @@ proc add_tree_buffer {master name net_name x y items} {
   return $inst
 }
 
-# The cut by place can hang a lone sink among far registers. Spare flops are therefore left out of the
-# first cut, which leaves room for one more sink in every group, and each then joins the group with room
-# whose centre lies nearest to it. A flop with no such group within spare_flop_reset_reach gets a buffer of
-# its own.
+# The cut by place can hang a lone sink among far registers, and a spare flop beside the latest register
+# of a net came out later than it by 0.1 ps. Each spare flop therefore takes a first-level buffer of its
+# own beside it, which is early, and the registers are cut as before.
 proc first_level_groups {items} {
-  global reset_tree_fanout spare_prefix spare_flop_reset_reach lone_spares
+  global reset_tree_fanout spare_prefix
   set registers {}
   set spares {}
   foreach item $items {
     if {[string match ${spare_prefix}*_flop [[[lindex $item 2] getInst] getName]]} {
-      lappend spares $item
+      lappend spares [list $item]
     } else {
       lappend registers $item
     }
   }
-  if {![llength $spares]} {
-    return [fanout_groups $items $reset_tree_fanout]
-  }
-  set count [expr {max(int(ceil([llength $items] / double($reset_tree_fanout))),
-                       int(ceil([llength $registers] / double($reset_tree_fanout - 1))))}]
-  set groups [expr {[llength $registers] ? [split_groups $registers [expr {min($count, [llength $registers])}]] : {}}]
-  set centres [lmap group $groups {centroid $group}]
-  foreach item $spares {
-    lassign $item x y
-    set best {}
-    set index 0
-    foreach group $groups centre $centres {
-      lassign $centre cx cy
-      set gap [expr {abs($cx - $x) + abs($cy - $y)}]
-      if {[llength $group] < $reset_tree_fanout && ($best eq {} || $gap < [lindex $best 0])} {
-        set best [list $gap $index]
-      }
-      incr index
-    }
-    if {$best eq {} || [lindex $best 0] > $spare_flop_reset_reach} {
-      lappend groups [list $item]
-      lappend centres [list $x $y]
-      incr lone_spares
-      continue
-    }
-    set index [lindex $best 1]
-    lset groups $index [concat [lindex $groups $index] [list $item]]
-  }
-  return $groups
+  concat [fanout_groups $registers $reset_tree_fanout] $spares
 }
 
-set lone_spares 0
 set bypasses [lsort [lmap inst [$block getInsts] {
   expr {[string match u_clock_reset.*.scan_bypass [$inst getName]] ? [$inst getName] : [continue]}
 }]]
@@ -332,7 +302,6 @@ foreach name $bypasses {
   puts [format "RESET %s tree: %d sinks, %d buffers in %d levels with the root buffer, %d repeaters removed" \
         $tag [llength $sinks] [llength $instances] [expr {$level + 1}] $removed]
 }
-puts "RESET $lone_spares spare flops on a first-level buffer of their own"
 
 # SRAM READ CAPTURE
 # Each DOUT bit of a core read port drives one register, which is moved under its pin in the first row
