@@ -676,9 +676,9 @@ dict for {group cells} $groups {
 }
 dict for {family places} $spots {
   if {$family eq "flop"} continue
-  set worst [lindex [worst_distance $registers $places] 0]
-  puts [format "SPARES %-6s %4d cells %9.1f um2, every register within %5.1f um (limit %.0f um)" $family \
-        [dict get $count_by_kind $family] [dict get $area_by_kind $family] $worst $spare_reach]
+  lassign [worst_distance $registers $places] worst x y
+  puts [format "SPARES %-6s %4d cells %9.1f um2, every register within %5.1f um (limit %.0f um), the furthest at (%.0f, %.0f)" \
+        $family [dict get $count_by_kind $family] [dict get $area_by_kind $family] $worst $spare_reach $x $y]
   if {$worst > $spare_reach} {
     miss [format "a register lies %.1f um from the nearest spare %s, over %.0f um" $worst $family $spare_reach]
   }
