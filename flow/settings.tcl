@@ -123,7 +123,7 @@ set spare_tie_fanout 8
 set spare_flop_minimum {core 1 pix 8 ring 8}
 set spare_reach 160                    ;# um from a register to the nearest spare of each kind
 # A spare flop takes the clock net of a register beside it before the trees are built, so that it ends on
-# a leaf of that register's, and the reset tree gives it a buffer near it. Where every register of a domain
+# a leaf of that register's, and the reset tree gives it a buffer of its own. Where every register of a domain
 # near a group hangs behind leaf clock gates, as the core's do in the west channels, the flop shares a
 # gated leaf.
 set spare_flop_reach 450               ;# um from a register to the nearest spare flop of its domain
@@ -131,8 +131,8 @@ set spare_flop_clock_reach 150         ;# um from a spare flop to the driver of 
 set spare_flop_reset_reach 200         ;# um from a spare flop to the driver of its reset net
 set spare_flop_group_reach 200         ;# um from a grid flop to its group's cells
 set spare_capture_reach 120            ;# um from a read port's DOUT pin within which no flop takes its capture clock net
-set spare_host_reach 50                ;# um around a flop's host within which its tree sinks are counted
-set spare_host_sinks 4                 ;# reset sinks and registers of its clock net that a host should have there
+set spare_host_reach 50                ;# um around a flop's host within which registers of its clock net are counted
+set spare_host_sinks 4                 ;# registers of its clock net that a host should have there
 
 # SCAN TREE
 set scan_tree_fanout 8                 ;# the fanout limit of the kit

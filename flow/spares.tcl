@@ -216,7 +216,7 @@ for {set index 0} {$index < $spare_ties} {incr index} {
 # A spare flop sits beside a register of its domain, its host, and takes the host's clock net before the
 # tree is built, so that the tree builder clusters it with the host. It takes the reset net of the nearest
 # register with the domain's own reset, since many registers have none, and the reset tree stage, which
-# builds each tree anew by place, gives it a buffer near it. No synchronizer stage is a host, and no
+# builds each tree anew by place, gives it a buffer of its own. No synchronizer stage is a host, and no
 # register on a clock net that reaches a read capture register within spare_capture_reach of its DOUT
 # pin, so that no flop joins a read port's capture leaf.
 proc capture_near {clock x y} {
@@ -230,32 +230,28 @@ proc capture_near {clock x y} {
   return 0
 }
 
-# The trees are cut by place, so a flop among few sinks of its trees can end on a far leaf. Hosts are
-# ranked by tier and then by distance. Within spare_pitch come first the registers with spare_host_sinks
-# reset sinks of the domain and as many registers of their clock net within spare_host_reach, then those
-# with fewer clock sinks, each on a branch net before one behind a leaf gate. A domain takes a group's
-# flop only from these. Then come the hosts with fewer reset sinks, and the same out to
-# spare_flop_group_reach less the length of the group's row, which only a group left over takes. A group in
-# a read port's channel with no host at all, where only that port's capture registers lie, has no flop.
+# Hosts are ranked by tier and then by distance. Within spare_pitch come first the registers on a branch
+# net, then those behind a leaf gate, each with at least spare_host_sinks registers of its clock net
+# within spare_host_reach before those with fewer, since the tree builder may leave a flop among few
+# sinks on a leaf of its own. Then come the same out to spare_flop_group_reach less the length of the
+# group's row, which only a group at the core's edge needs. A domain takes a group's flop only from a host
+# within spare_pitch. A group in a read port's channel with no host at all, where only that port's capture
+# registers lie, has no flop.
 set bins [dict create]
 foreach register $registers {
-  lassign $register x y domain clock reset_net
-  set key [expr {int($x / $spare_host_reach)}],[expr {int($y / $spare_host_reach)}]
-  if {$reset_net ne "NULL"} {
-    dict lappend bins reset,$domain,$key $x $y
-  }
-  dict lappend bins clock,$clock,$key $x $y
+  lassign $register x y domain clock
+  dict lappend bins $clock,[expr {int($x / $spare_host_reach)}],[expr {int($y / $spare_host_reach)}] $x $y
 }
 
-# Points of one kind within spare_host_reach of a place
-proc sinks_near {kind x y} {
+# Registers of a clock net within spare_host_reach of a place
+proc sinks_near {clock x y} {
   global bins spare_host_reach
   set count 0
   set bx [expr {int($x / $spare_host_reach)}]
   set by [expr {int($y / $spare_host_reach)}]
   foreach dx {-1 0 1} {
     foreach dy {-1 0 1} {
-      set key $kind,[expr {$bx + $dx}],[expr {$by + $dy}]
+      set key $clock,[expr {$bx + $dx}],[expr {$by + $dy}]
       if {![dict exists $bins $key]} continue
       foreach {px py} [dict get $bins $key] {
         if {abs($px - $x) + abs($py - $y) <= $spare_host_reach} {
@@ -281,10 +277,9 @@ foreach point $points {
       set gap [distance $px $py $x $y]
       if {$gap > $host_reach} continue
       if {![info exists sparse($inst)]} {
-        set sparse($inst) [expr {2 * ([sinks_near reset,$domain $x $y] < $spare_host_sinks) + \
-                                 ([sinks_near clock,$clock $x $y] < $spare_host_sinks)}]
+        set sparse($inst) [expr {[sinks_near $clock $x $y] < $spare_host_sinks}]
       }
-      set tier [expr {($gap > $spare_pitch ? 8 : 0) + 2 * $sparse($inst) + $gated}]
+      set tier [expr {($gap > $spare_pitch ? 4 : 0) + 2 * $gated + $sparse($inst)}]
       if {$best ne {} && ([lindex $best 0] < $tier || ([lindex $best 0] == $tier && [lindex $best 1] <= $gap))} continue
       if {[capture_near $clock $x $y]} continue
       set best [list $tier $gap $register]
