@@ -32,6 +32,26 @@ its hand-off views. Release 1.1 put many pins at other places along their
 edges than release 1.0, so the pin table below was generated again then.
 Releases 1.2, 2.0 and 2.1 move no pin.
 
+Spare cells of release 3.0
+--------------------------
+
+Release 3.0 carries 116 spare groups of release 2.1's kinds and 16 crossing
+spares, 2,003 cells and 25,775 um2 (run spares-2). Each group serves one
+region, so that a fix finds its cells on its own side of a macro: 55 groups
+on the spine, five in the channel below each macro and 11 in the bands under
+the columns. The spare inventory of the hand-off names each cell's region.
+The group at the west end of u_span_buffer's channel, where only that port's
+capture registers lie, has no flop.
+
+Every spare flop stays where the spares stage put it, beside a register of
+its domain. It shares that register's clock leaf, whose driver lies within
+150 um of it, and its RESET_B has a reset tree buffer of its own beside it.
+In 32 groups every register of the domain nearby hangs behind a leaf clock
+gate, and there the flop shares the gated leaf (core 26, pix 5, ring 1). Such
+a flop is usable for fixes in logic under the same enable only. The
+inventory's clock column names the leaf, and a fix outside that enable takes
+a flop on an ungated leaf, for example on the spine.
+
 Release 2.2
 -----------
 
