@@ -109,9 +109,9 @@ foreach domain $domains {
 # Every region gets groups of its own, so that a group's likely connections lie on its own side of a
 # macro: a grid of equal strips no wider than spare_pitch each way over the spine between the columns, and
 # one row along the middle of the channel below each macro in strips of the macro's width. The band under
-# each column, about 210 um high, gets one row at a third of its height in strips of at most 0.8
-# spare_pitch, which reaches the band's bottom while the lowest channel's groups reach its top, with 7
-# groups fewer than a grid of two rows. Points with no register within spare_pitch are dropped.
+# each column gets one row at a third of its height in strips of at most 0.8 spare_pitch, which reaches
+# the band's bottom while the lowest channel's groups reach its top. Points with no register within
+# spare_pitch are dropped.
 proc strips {low high pitch} {
   set count [expr {max(1, int(ceil(($high - $low) / double($pitch))))}]
   set width [expr {($high - $low) / $count}]
