@@ -1734,38 +1734,26 @@ read-port leads stay at 0.221 to 0.244 ns with their clock wires
 unchanged, and the whole design's setup and hold slack at sign-off move by
 less than 3 ps.
 
-Spares of release 3.0
----------------------
+Spares of release 3.0, as built
+-------------------------------
 
-Release 3.0 keeps 2.1's spare kinds and reaches (every register within
-about 150 um of each logic kind) on the smaller outline, and wires the spare
-flops so that no flop moves after the clock tree. The record of the 2.2 ECO
-showed reset wires that follow the west column's middle macros for about
-1,000 um, since the fix routed on Metal2 to Metal4. Each region therefore
-gets groups of its own: a grid over the spine, a row along each macro
-channel and a row in each band under the columns, so that a spare's likely
-connections lie on its own side of a macro.
+Each region has groups of its own, so that a spare's likely connections
+lie on its own side of a macro: a grid of 5 x 11 strips over the spine,
+five groups along each macro channel and one row in each band under the
+columns, at a third of the band's height. That is 116 groups with 2,003
+spare cells (run spares-2). Grids of 101 and 77 groups left registers 152
+and 180 um from the nearest group centre on the same layout, against the
+rule's 160 um to every kind, so the count stays at 116.
 
-A spare flop sits beside a host register of its domain and takes the host's
-clock net before the tree is built, so the tree builder puts it on the
-host's leaf. A host on a branch net comes before one behind a leaf clock
-gate. Where every register of the domain near a group hangs behind leaf
-gates, as the core's do in many channels, the flop shares a gated leaf and
-is usable only for fixes in logic under the same enable. The reset tree
-stage gives every spare flop a first-level buffer of its own: sharing a net
-with registers, a flop beside the net's latest register came out later than
-it by 0.1 ps, and a flop among few reset sinks could hang on a buffer far
-away. The spare check bounds a flop's clock leaf driver at 150 um, its
-reset driver at 200 um, its distance from its group at 200 um and the
-distance from every register to a flop of its domain at 450 um.
-
-As built
-~~~~~~~~
-
-Run spares-2 (release 2.1's netlist on the 3.0 outline) has 116 groups
-(spine 55, channels 50, bands 11) and 2,003 spare cells. The longest clock
-wire of a spare flop is 104 um and the longest reset wire 18 um, against 715
-and 1,211 um on release 2.1. Every register lies within 149 um of each logic
-kind and within 369 um (core), 323 um (pix) and 241 um (ring) of a flop of
-its domain. 32 of the 115 grid flops share a gated leaf.
-
+A spare flop sits beside a host register of its domain and takes the
+host's clock net before the tree is built, a host on a branch net before
+one behind a leaf clock gate. Where every register of the domain near a
+group hangs behind leaf gates, as the core's do in many channels, the flop
+shares the gated leaf and is usable only for fixes in logic under the same
+enable (32 of 115 grid flops). The reset tree stage gives every spare flop
+a first-level buffer of its own beside it. Sharing a net with registers, a
+flop beside the net's latest register came out later than it by 0.1 ps, and
+a flop among few reset sinks could hang on a buffer far away. The longest
+clock wire of a spare flop is 104 um and the longest reset wire 18 um,
+against 715 and 1,211 um on release 2.1, and no flop moves after the clock
+tree.

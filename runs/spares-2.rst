@@ -17,10 +17,26 @@ Groups
 
 The grid gives every region groups of its own, so that a group's likely connections lie on its side
 of a macro: 5 x 11 points over the spine, five along the middle of the channel below each macro, and
-one row in the band under each column. The band is about 210 um high on the 3.0 outline, and its row
-sits at a third of its height in strips of at most 120 um. The lowest channel's groups reach the
-band's top. A grid of two rows there gave 124 groups, and one row at two fifths of the band's height
-left a register at the core's bottom edge 157.9 um from a spare nor2.
+one row in the band under each column. The band is 258 um high on the 3.0 outline (y 11 to 269 um),
+and its row sits at a third of its height in strips of at most 120 um, while the lowest channel's
+groups reach the band's top. A grid of two rows there gave 124 groups, and one row at two fifths of
+the band's height left a register at the core's bottom edge 157.9 um from a spare nor2.
+
+Far fewer groups do not hold the rule on this layout. A scratch script placed other grids over the
+registers of the routed layout and measured each register's Manhattan distance to the nearest group
+centre (the check measures to each kind's cell, which lies up to 19 um along the group's row):
+
+=============================================  ======  ===========================
+Grid                                           Groups  Furthest register from a
+                                                       group centre
+=============================================  ======  ===========================
+spine 5 x 11 strips, 5 per channel (built)     116     147 um, at (1511, 191)
+spine 5 x 10 strips, 4 per channel             101     152 um, at (347, 198)
+spine 4 x 9 strips, 3 per channel              77      180 um, at (239, 221)
+=============================================  ======  ===========================
+
+The built grid gives 143.5 to 148.8 um in the check. The second leaves 152 um to a group centre, which
+the places of the kinds along the row can take past the 160 um bound, and the third fails it.
 
 ::
 
