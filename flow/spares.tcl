@@ -178,6 +178,7 @@ set points [lsort -real -index 0 $points]
 set points [lsort -real -index 1 $points]
 puts [format "SPARE grid: %d points, %d dropped with no register within %.0f um" [llength $points] \
       [expr {$candidates - [llength $points]}] $spare_pitch]
+
 # PLACES
 # The logic cells and ties of a group sit side by side in the row under the point, centred on it.
 proc row_at {y} {
@@ -264,7 +265,6 @@ proc sinks_near {clock x y} {
 }
 
 set host_reach [expr {$spare_flop_group_reach - $row_width}]
-set kept {}
 set group 0
 foreach point $points {
   lassign $point px py
@@ -305,10 +305,8 @@ foreach point $points {
     puts [format "SPARE group at (%.0f, %.0f) in %s without a flop: no host within %.0f um" $px $py \
           [lindex $point 2] $host_reach]
   }
-  lappend kept $point
   incr group
 }
-set points $kept
 set groups [llength $points]
 set regions [dict create]
 foreach point $points {
