@@ -44,8 +44,9 @@ The group at the west end of u_span_buffer's channel, where only that port's
 capture registers lie, has no flop.
 
 Every spare flop stays where the spares stage put it, beside a register of
-its domain. It shares that register's clock leaf, whose driver lies within
-150 um of it, and its RESET_B has a reset tree buffer of its own beside it.
+its domain. It is a sink of a leaf of that register's clock net, whose
+driver lies within 104 um of it, and its RESET_B has a reset tree buffer of
+its own, at most 18 um away (run spares-2).
 In 32 groups every register of the domain nearby hangs behind a leaf clock
 gate, and there the flop shares the gated leaf (core 26, pix 5, ring 1). Such
 a flop is usable for fixes in logic under the same enable only. The
