@@ -4,8 +4,8 @@
 # read capture register. Such a flop keeps its place and takes another leaf below the same clock net with
 # room under the fanout limit, registers and no spare flop or read capture register on it, and a driver
 # within spare_flop_clock_reach, the one with the register nearest to the flop. Clock buffers left without
-# a load go. A flop that finds no such leaf stays alone on its own, which the tree builder has balanced
-# with the others.
+# a load go. A flop that finds no such leaf keeps its own. Alone there it is balanced with the other
+# sinks by the tree builder, and beside a read capture register it fails the spare check.
 set block [ord::get_db_block]
 
 proc net_driver {net} {
