@@ -10,7 +10,7 @@ into both trees where it stands.
 Every figure below comes from ``make gds THREADS=4`` on commit a307c3e (with the 3.0 outline of commit
 de23549 below it), release 2.1's netlist, in the branch's own build folder,
 and from ``make check-spares``, ``make check-reset-tree``, ``make check-clock-tree``, ``make
-check-cell-count`` and ``make check-hold-buffers`` on that layout.
+check-cell-count``, ``make check-hold-buffers`` and ``make check-idle-power`` on that layout.
 
 Groups
 ------
@@ -175,6 +175,16 @@ Cells
    CELL_COUNT 43132 standard cells (limit 43450), 864124 um2 (limit 895800 um2)
    CELL_COUNT of which 2003 spare cells, 25775 um2
    HOLD_BUFFERS 2119 hold buffers, 23558.2 um2 of 864124.3 um2 of standard cells, 2.73% (limit 8.0%)
+
+``make check-idle-power`` on the same layout::
+
+   IDLE_POWER idle: 2003 spare cells 0.0656 mW, 3.24% of the standard cells
+   IDLE_POWER workload: 2003 spare cells 0.4530 mW, 1.68% of the standard cells
+   IDLE_POWER idle 2.025 mW is 7.52% of the workload's 26.919 mW (limit 12.0%)
+   IDLE_POWER workload 26.919 mW in standard cells (limit 30.0 mW)
+
+Release 2.1's spares drew 0.067 mW idle and 0.689 mW in the workload (int-2). The 3.0 workload stays
+under 2.2's 28.06 mW.
 
 The count moves by several hundred cells from build to build of this outline with the same spares:
 42,514, 42,916 and 43,460 on three earlier builds, most of it hold buffers (1,887 to 2,321). The
