@@ -10,7 +10,9 @@ into both trees where it stands.
 Every figure below comes from ``make gds THREADS=4`` on commit a307c3e (with the 3.0 outline of commit
 de23549 below it), release 2.1's netlist, in the branch's own build folder,
 and from ``make check-spares``, ``make check-reset-tree``, ``make check-clock-tree``, ``make
-check-cell-count``, ``make check-hold-buffers`` and ``make check-idle-power`` on that layout.
+check-cell-count``, ``make check-hold-buffers`` and ``make check-idle-power`` on that layout. The
+commits after a307c3e change comments and one list of the spares stage, which then placed the same
+groups and flops.
 
 Groups
 ------
