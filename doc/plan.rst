@@ -2011,3 +2011,27 @@ every clock net above the leaf level, twin wire of at most 200 um, the six
 read-port leads of 0.2 to 0.3 ns with at most 0.1 ns of slew and the
 earliest capture flop at least 0.11 ns after its port, scan chains within
 one flop of each other in each domain, and nothing on TopMetal2.
+
+Spares as built
+~~~~~~~~~~~~~~~
+
+Each region has groups of its own, so that a spare's likely connections
+lie on its own side of a macro: a grid of 5 x 11 strips over the spine,
+five groups along each macro channel and one row in each band under the
+columns, at a third of the band's height. That is 116 groups with 2,003
+spare cells (run spares-2). Grids of 101 and 77 groups left registers 152
+and 180 um from the nearest group centre on the same layout, against the
+rule's 160 um to every kind, so the count stays at 116.
+
+A spare flop sits beside a host register of its domain and takes the
+host's clock net before the tree is built, a host on a branch net before
+one behind a leaf clock gate. Where every register of the domain near a
+group hangs behind leaf gates, as the core's do in many channels, the flop
+shares the gated leaf and is usable only for fixes in logic under the same
+enable (32 of 115 grid flops). The reset tree stage gives every spare flop
+a first-level buffer of its own beside it. Sharing a net with registers, a
+flop beside the net's latest register came out later than it by 0.1 ps, and
+a flop among few reset sinks could hang on a buffer far away. The longest
+clock wire of a spare flop is 104 um and the longest reset wire 18 um,
+against 715 and 1,211 um on release 2.1, and no flop moves after the clock
+tree.

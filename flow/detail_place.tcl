@@ -228,6 +228,23 @@ proc add_tree_buffer {master name net_name x y items} {
   return $inst
 }
 
+# The cut by place can hang a lone sink among far registers, and a spare flop beside the latest register
+# of a net came out later than it by 0.1 ps. Each spare flop therefore takes a first-level buffer of its
+# own beside it, which is early, and the registers are cut as before.
+proc first_level_groups {items} {
+  global reset_tree_fanout spare_prefix
+  set registers {}
+  set spares {}
+  foreach item $items {
+    if {[string match ${spare_prefix}*_flop [[[lindex $item 2] getInst] getName]]} {
+      lappend spares [list $item]
+    } else {
+      lappend registers $item
+    }
+  }
+  concat [fanout_groups $registers $reset_tree_fanout] $spares
+}
+
 set bypasses [lsort [lmap inst [$block getInsts] {
   expr {[string match u_clock_reset.*.scan_bypass [$inst getName]] ? [$inst getName] : [continue]}
 }]]
@@ -253,7 +270,7 @@ foreach name $bypasses {
   set nets [list $root]
   set instances {}
   while {[llength $items] > $reset_tree_fanout} {
-    set groups [fanout_groups $items $reset_tree_fanout]
+    set groups [expr {$level ? [fanout_groups $items $reset_tree_fanout] : [first_level_groups $items]}]
     set items {}
     set index 0
     foreach group $groups {
