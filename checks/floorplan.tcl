@@ -62,14 +62,13 @@ foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
 }
-# The outline was fixed at RTL freeze at the starting utilization. Release 1.1 recovered cells inside that
-# outline, so the core is held to its frozen size and utilization only to the repair room above the
-# starting figure.
+# The core is held to the size the chip owner set for the release, and the utilization only to the repair
+# room above its starting figure.
 lassign $core_size frozen_width frozen_height
 check [expr {abs([microns [$core dx]] - $frozen_width) < 0.01 && abs([microns [$core dy]] - $frozen_height) < 0.01}] \
   [format "core %.2f x %.2f um, frozen at %.2f x %.2f um" [microns [$core dx]] [microns [$core dy]] $frozen_width $frozen_height]
 set used [expr {$area / $core_area}]
-check [expr {$used <= $utilization + 0.07}] [format "utilization %.1f %% (started at %.0f %%, at most 7 points of repair on top)" \
+check [expr {$used <= $utilization + 0.07}] [format "utilization %.1f %% (started at %.1f %%, at most 7 points of repair on top)" \
   [expr {100 * $used}] [expr {100 * $utilization}]]
 
 # MACROS AND CHANNELS
@@ -103,7 +102,9 @@ foreach inst $macros {
       incr rows
     }
   }
-  check [expr {$gap >= 100.0 && $rows >= $channel_rows}] [format "%s channel %.1f um, %d full rows between the halos" $name $gap $rows]
+  set least [expr {2 * $macro_halo + $channel_rows * $row_height}]
+  check [expr {$gap >= $least - 0.005 && $rows >= $channel_rows}] \
+    [format "%s channel %.1f um (at least %.1f), %d full rows between the halos (%d)" $name $gap $least $rows $channel_rows]
 
   # Registers that drive a macro input or take its read data sit in that channel.
   set registers {}

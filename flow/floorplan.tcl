@@ -87,16 +87,20 @@ if {$placed != [llength $macros]} {
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 # PINS
-# Every signal pin goes exactly where release 1.2's abstract has it, since the chip's floorplan holds
-# that footprint. A port without a pin there, or a pin without a port, stops the stage. The supply pins
-# are the grid's stripes.
+# Every signal pin of the reference abstract keeps its name, edge, layer and place in the order along its
+# edge. A port without a pin there, or a pin without a port, stops the stage. The supply pins are the
+# grid's stripes.
 set reference [open $pin_reference]
+set reference_pins {}
 set pin {}
 set layer {}
-set placed_pins 0
 foreach line [split [read $reference] "\n"] {
   set words [string map {";" ""} $line]
   switch -- [lindex $words 0] {
+    SIZE {
+      set reference_width [lindex $words 1]
+      set reference_height [lindex $words 3]
+    }
     PIN {
       set pin [lindex $words 1]
       set layer {}
@@ -113,13 +117,10 @@ foreach line [split [read $reference] "\n"] {
       if {$pin eq {}} {
         continue
       }
-      lassign [lrange $words 1 4] x0 y0 x1 y1
       if {[llength [get_ports -quiet $pin]] != 1} {
         error "FLOORPLAN pin $pin of $pin_reference is no port of the design"
       }
-      place_pin -pin_name $pin -layer $layer -location [list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]] \
-        -pin_size [list [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
-      incr placed_pins
+      lappend reference_pins [list $pin $layer {*}[lrange $words 1 4]]
       set pin {}
     }
     END {
@@ -131,10 +132,102 @@ foreach line [split [read $reference] "\n"] {
 }
 close $reference
 set ports [llength [get_ports *]]
-if {$placed_pins != $ports} {
-  error "FLOORPLAN $placed_pins pins placed from $pin_reference for $ports ports"
+if {[llength $reference_pins] != $ports} {
+  error "FLOORPLAN [llength $reference_pins] pins in $pin_reference for $ports ports"
 }
-puts "FLOORPLAN $placed_pins pins placed as in $pin_reference"
+
+# Edges
+foreach side {north south east west} {
+  set edge_pins($side) {}
+}
+foreach entry $reference_pins {
+  lassign $entry name layer x0 y0 x1 y1
+  if {$y1 >= $reference_height - 1e-3} {
+    set side north
+  } elseif {$y0 <= 1e-3} {
+    set side south
+  } elseif {$x0 <= 1e-3} {
+    set side west
+  } elseif {$x1 >= $reference_width - 1e-3} {
+    set side east
+  } else {
+    error "FLOORPLAN pin $name of $pin_reference is on no edge"
+  }
+  set along [expr {$side in {north south} ? ($x0 + $x1) / 2.0 : ($y0 + $y1) / 2.0}]
+  lappend edge_pins($side) [list $along $name $layer [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
+}
+
+# Spans
+# A macro stands at an edge when it lies within its halo of that core edge. The spine runs between the
+# top macros of the two columns.
+proc edge_macros {side} {
+  global macros core_x0 core_y0 core_x1 core_y1 macro_halo
+  set found {}
+  foreach inst $macros {
+    set box [$inst getBBox]
+    set x0 [ord::dbu_to_microns [$box xMin]]
+    set y0 [ord::dbu_to_microns [$box yMin]]
+    set x1 [ord::dbu_to_microns [$box xMax]]
+    set y1 [ord::dbu_to_microns [$box yMax]]
+    set gap [dict get [list north [expr {$core_y1 - $y1}] south [expr {$y0 - $core_y0}] \
+                            east [expr {$core_x1 - $x1}] west [expr {$x0 - $core_x0}]] $side]
+    if {$gap <= $macro_halo} {
+      lappend found [expr {$side in {north south} ? [list $x0 $x1 [$inst getName]] : [list $y0 $y1 [$inst getName]]}]
+    }
+  }
+  return $found
+}
+set north_macros [lsort -real -index 0 [edge_macros north]]
+if {[llength $north_macros] != 2} {
+  error "FLOORPLAN [llength $north_macros] macros at the north edge, expected the two top ones"
+}
+dict set pin_spans north [list [lindex $north_macros 0 1] [lindex $north_macros 1 0]]
+
+# Positions
+# The pins of an edge are spaced evenly over its span in their reference order, each on the nearest track.
+# A pin over a macro at its edge, or two pins closer than pin_spacing tracks, stops the stage.
+lassign $die_box die_x0 die_y0 die_width die_height
+set placed_pins 0
+foreach side {north south east west} {
+  set ordered [lsort -real -index 0 $edge_pins($side)]
+  set count [llength $ordered]
+  set pitch [expr {$side in {north south} ? [lindex $track_pitch 0] : [lindex $track_pitch 1]}]
+  lassign [dict get $pin_spans $side] low high
+  set low [expr {ceil($low / $pitch - 1e-6) * $pitch}]
+  set high [expr {floor($high / $pitch + 1e-6) * $pitch}]
+  set step [expr {$count > 1 ? ($high - $low) / ($count - 1) : 0.0}]
+  if {$count > 1 && $step < $pin_spacing * $pitch} {
+    error "FLOORPLAN $count $side pins do not fit $low to $high um at $pin_spacing tracks"
+  }
+  set previous {}
+  set index 0
+  foreach entry $ordered {
+    lassign $entry along name layer width height
+    set along [expr {round(($low + $index * $step) / $pitch) * $pitch}]
+    if {$previous ne {} && $along - $previous < $pin_spacing * $pitch - 1e-6} {
+      error "FLOORPLAN $side pins closer than $pin_spacing tracks at $along um"
+    }
+    set previous $along
+    switch -- $side {
+      north {set location [list $along [expr {$die_height - $height / 2.0}]]}
+      south {set location [list $along [expr {$height / 2.0}]]}
+      east {set location [list [expr {$die_width - $width / 2.0}] $along]}
+      west {set location [list [expr {$width / 2.0}] $along]}
+    }
+    foreach span [edge_macros $side] {
+      if {$along >= [lindex $span 0] && $along <= [lindex $span 1]} {
+        error "FLOORPLAN pin $name at $along um is over [lindex $span 2] on the $side edge"
+      }
+    }
+    place_pin -pin_name $name -layer $layer -location $location -pin_size [list $width $height]
+    incr placed_pins
+    incr index
+  }
+  puts [format "FLOORPLAN %d %s pins from %.2f to %.2f um, %.2f um apart" $count $side $low $high $step]
+}
+if {$placed_pins != $ports} {
+  error "FLOORPLAN $placed_pins pins placed for $ports ports"
+}
 
 report_design_area
 write_db $results/floorplan.odb

@@ -18,26 +18,32 @@ set constraints(shift) constraints/abelia_gdc.shift.sdc
 set dont_use {sg13g2_sighold sg13g2_lgcp_1 sg13g2_dfrbp_2 sg13g2_sdfbbp_1}
 
 # FLOORPLAN
-set utilization 0.53                   ;# cells with scan flops, and macros, over the core
+# The chip owner set release 3.0's outline: 20% less die than 2.1 at the same aspect ratio. The utilization
+# is the owner's starting figure for it, as the floorplan stage measured it on 2.1's netlist.
+set utilization 0.653                  ;# cells with scan flops, and macros, over the core
 set aspect_ratio 1.25                  ;# core width over height
-# The outline was fixed at RTL freeze from that netlist's area, at the utilization and aspect ratio above.
-set core_size {2311.68 1852.20}
+set core_size {2068.32 1648.08}        ;# 4309 sites by 436 rows
 set core_margin {11.34 11.34 10.08 10.08}   ;# bottom top left right, on the row and site grid
 set macro_halo 10.0
-set channel_rows 21                    ;# rows between the halos below each macro
+set channel_rows 10                    ;# rows between the halos below each macro
 # Wrapper instances of each column, north to south, in data-flow order.
 set west_column {u_span_buffer u_output_even0 u_output_even1 u_output_odd0 u_output_odd1}
 set east_column {u_command_fifo u_layer_buffer0 u_layer_buffer1 u_layer_buffer2 u_layer_buffer3}
 set track_pitch {0.48 0.42}            ;# x and y on Metal1 to Metal5, the cells' own grid
 
 # PINS
-# The pins are placed as in release 1.2's abstract, which has these sides and layers.
+# Names, edges, layers and the order along each edge are those of release 1.2's abstract, which is also
+# 2.1's footprint. The positions are spread evenly over a span of each edge.
 set pin_reference checks/handoff/release_1.2.lef
 set pin_layers {Metal3 Metal2}         ;# horizontal and vertical
 set pins(north) {axi_* core_clk core_rst_n}
 set pins(south) {lcd_* pix_clk pix_rst_n}
 set pins(east) {ring_*}
 set pins(west) {scan_*}
+# Span of each edge in um from the die's south-west corner. The north pins fill the spine between the top
+# macros. The others keep 2.1's spans, which lie in the band below the columns.
+set pin_spans {north spine south {123.36 695.52} east {234.78 264.18} west {12.18 264.18}}
+set pin_spacing 2                      ;# tracks at least between two pins
 
 # SCAN
 set scan_swap {
