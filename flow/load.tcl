@@ -282,7 +282,8 @@ proc tune_twins {open_edits close_edits} {
       dict unset expected_leads $key
       dict set tried $key [list [$feed getName] $master] $lead
       set miss [expr {abs($lead - $aim)}]
-      set score [expr {$score + min($miss, 1.0) + ($read_port && ($lead < $low || $lead > $high))}]
+      set outside [expr {$read_port && ($lead < $low || $lead > $high)}]
+      set score [expr {$score + min($miss, 1.0) + $outside}]
       dict set state $key [list $feed $master [expr {$branch ne {}}]]
       if {$miss <= $sram_twin_tolerance || $round == $rounds} continue
       if {$read_port && abs($lead - $aim) <= $sram_read_lead_guard} continue
@@ -320,7 +321,7 @@ proc tune_twins {open_edits close_edits} {
       }
       lassign $best expected_miss net size expected distance far
       if {$net ne $feed || $size ne $master} {
-        lappend proposals [list $miss [[clock_tree_root $feed] getName] $key $twin $net $size $x $y $far \
+        lappend proposals [list [expr {min($miss, 1.0) + $outside}] [[clock_tree_root $feed] getName] $key $twin $net $size $x $y $far \
           $expected [format "CTS %s/%s lead %.3f ns (%.3f to %.3f ns), twin now %s on %s%s, %.0f um away, %.3f ns expected" \
                      $name $pin $lead $clock $mean $size [$net getName] [expr {$far ? " by a branch" : ""}] \
                      [ord::dbu_to_microns $distance] $expected]]
@@ -333,7 +334,9 @@ proc tune_twins {open_edits close_edits} {
     }
     if {![llength $proposals]} break
 
-    # One twin of each tree moves in a round, the one that misses most, as a move shifts the others too
+    # One twin of each tree moves in a round, the one that misses most, as a move shifts the others too. A
+    # read port outside its band goes first, since an SRAM pin that swings around its aim on the same tree
+    # otherwise takes every round.
     set edits {}
     set moved {}
     foreach proposal [lsort -real -decreasing -index 0 $proposals] {
