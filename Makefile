@@ -16,7 +16,7 @@ CONSTRAINTS := constraints/abelia_gdc.func.sdc constraints/abelia_gdc.shift.sdc
 FLOW_COMMON := flow/load.tcl $(CONSTRAINTS) tools/tools.mk tools/repair.tcl
 STAGES := floorplan scan_swap power_grid tie_cells global_place spares scan_stitch detail_place cts global_route decap detail_route eco fill
 
-.PHONY: all synth placed flow gds handoff picture ci ci-flow ci-early check-floorplan equiv clean-flow FORCE
+.PHONY: all synth placed flow gds handoff picture picture-trial ci ci-flow ci-early check-floorplan equiv clean-flow FORCE
 all: gds
 
 # CONTENT STAMPS
@@ -321,6 +321,14 @@ picture: $(FLOW_DIR)/abelia_gdc.gds flow/picture.py flow/picture_marked.py
 	  LAYER_PROPERTIES=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp klayout -zz -r flow/picture.py
 	GDS=$(FLOW_DIR)/abelia_gdc.gds DEF=$(FLOW_DIR)/fill.def PICTURE=doc/layout_spares.png \
 	  LAYER_PROPERTIES=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp klayout -zz -r flow/picture_marked.py
+
+# doc/outline_trial.png shows the placed floorplan at global routing, from its DEF by flow/picture_trial.tcl,
+# reduced to 16 colours.
+picture-trial: $(FLOW_DIR)/global_route.odb flow/picture_trial.tcl
+	DEF=$(FLOW_DIR)/global_route.def PICTURE=$(realpath $(FLOW_DIR))/outline_trial.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit flow/picture_trial.tcl > $(FLOW_DIR)/picture_trial.log 2>&1 \
+	  || { tail -5 $(FLOW_DIR)/picture_trial.log; exit 1; }
+	convert $(FLOW_DIR)/outline_trial.png -colors 16 PNG8:doc/outline_trial.png
 
 # LANDING CHECKS
 # Four independent parts run side by side, each step timed into $(CI_TIMES): lock, design, bench, mutants

@@ -25,7 +25,7 @@ set aspect_ratio 1.25                  ;# core width over height
 set core_size {2068.32 1648.08}        ;# 4309 sites by 436 rows
 set core_margin {11.34 11.34 10.08 10.08}   ;# bottom top left right, on the row and site grid
 set macro_halo 10.0
-set channel_rows 10                    ;# rows between the halos below each macro
+set channel_rows 12                    ;# rows between the halos below each macro
 # Wrapper instances of each column, north to south, in data-flow order.
 set west_column {u_span_buffer u_output_even0 u_output_even1 u_output_odd0 u_output_odd1}
 set east_column {u_command_fifo u_layer_buffer0 u_layer_buffer1 u_layer_buffer2 u_layer_buffer3}
@@ -64,7 +64,7 @@ set stripe_width 2.2
 set stripe_pitch 75.6
 
 # PLACEMENT
-set place_density 0.62
+set place_density 0.70
 set port_buffer sg13g2_buf_4
 set signal_layers Metal2-Metal5
 # Core read ports, each DOUT bit into one register under its pin
