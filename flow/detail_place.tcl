@@ -228,6 +228,41 @@ proc add_tree_buffer {master name net_name x y items} {
   return $inst
 }
 
+# A net that joins two macro channels runs round the macro between them, up to four times its span, so
+# the two lowest levels are grouped within each channel and within the rest of the core apart. Spare flops
+# get leaves of their own, since the clock tree stage may still move one far from its group, and its wire
+# would then slow every register on its leaf.
+set row_height [ord::dbu_to_microns [[[lindex [$block getRows] 0] getSite] getHeight]]
+set channels {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  set top [ord::dbu_to_microns [$box yMin]]
+  lappend channels [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box xMax]] \
+    [expr {$top - 2 * $macro_halo - $channel_rows * $row_height}] $top]
+}
+proc channel_groups {items fanout} {
+  global channels spare_prefix
+  set zones [dict create]
+  foreach item $items {
+    lassign $item x y pin
+    set zone [expr {[string match ${spare_prefix}*_flop [[$pin getInst] getName]] ? "spare" : "register"}]
+    foreach channel $channels {
+      lassign $channel x0 x1 y0 y1
+      if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+        lappend zone $channel
+        break
+      }
+    }
+    dict lappend zones $zone $item
+  }
+  set groups {}
+  dict for {zone members} $zones {
+    lappend groups {*}[fanout_groups $members $fanout]
+  }
+  return $groups
+}
+
 set bypasses [lsort [lmap inst [$block getInsts] {
   expr {[string match u_clock_reset.*.scan_bypass [$inst getName]] ? [$inst getName] : [continue]}
 }]]
@@ -253,7 +288,7 @@ foreach name $bypasses {
   set nets [list $root]
   set instances {}
   while {[llength $items] > $reset_tree_fanout} {
-    set groups [fanout_groups $items $reset_tree_fanout]
+    set groups [expr {$level < 2 ? [channel_groups $items $reset_tree_fanout] : [fanout_groups $items $reset_tree_fanout]}]
     set items {}
     set index 0
     foreach group $groups {

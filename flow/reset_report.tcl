@@ -200,6 +200,17 @@ dict for {tag tree} $trees {
     if {$tag eq "core_reset" && [lindex $latest 0] > $reset_tree_latest} {
       lappend misses "core_reset arrives [format %.3f [lindex $latest 0]] ns after its synchronizer"
     }
+    if {[lindex $worst_slew 0] > $reset_tree_slew} {
+      lappend misses "$tag has a slew of [format %.3f [lindex $worst_slew 0]] ns at [lindex $worst_slew 1]"
+    }
+
+    # A spare flop is never the latest sink or the one of worst slew, so that a fix that takes it has the
+    # release no later than the registers around it.
+    foreach {kind pin} [list latest [lindex $latest 1] "worst slew" [lindex $worst_slew 1]] {
+      if {[string match ${spare_prefix}* $pin]} {
+        lappend misses "$tag has its $kind at the spare flop pin $pin"
+      }
+    }
   }
   puts $line
 
@@ -242,4 +253,4 @@ if {![dict exists $trees core_reset]} {
 if {[llength $misses]} {
   fail [join $misses "; "]
 }
-puts "RESET PASS $mode: recovery and removal met at every clear pin[expr {$mode eq {func} ? [format {, core reset within %.1f ns} $reset_tree_latest] : {}}]"
+puts "RESET PASS $mode: recovery and removal met at every clear pin[expr {$mode eq {func} ? [format {, core reset within %.1f ns, slew within %.1f ns} $reset_tree_latest $reset_tree_slew] : {}}]"

@@ -136,9 +136,11 @@ set scan_tree_buffers {150 sg13g2_buf_2 400 sg13g2_buf_4 900 sg13g2_buf_8 100000
 
 # RESET TREE
 set reset_tree_fanout 8                ;# the fanout limit of the kit
-set reset_tree_latest 2.5              ;# ns from the core synchronizer to its latest flop at func slow
-# Buffer for each span of a tree net in microns, sinks and driver.
-set reset_tree_buffers {150 sg13g2_buf_2 400 sg13g2_buf_4 900 sg13g2_buf_8 100000 sg13g2_buf_16}
+set reset_tree_latest 1.5              ;# ns from the core synchronizer to its latest flop at func slow
+set reset_tree_slew 0.5                ;# ns at any reset tree sink at func slow
+# Buffer for each span of a tree net in microns, sinks and driver, one size above the scan trees' for the
+# latest arrival.
+set reset_tree_buffers {150 sg13g2_buf_4 400 sg13g2_buf_8 100000 sg13g2_buf_16}
 
 # ROUTING
 set layer_adjustment {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
