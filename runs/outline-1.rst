@@ -51,8 +51,9 @@ Trial  Each of the other channels  Channel below ``u_output_odd0``   Spine
 Cause and fix
 -------------
 
-Trial 1 missed setup by 0.69 ns on one path, from ``u_compositor.odd[6]`` to
-``u_compositor.g_layer[2].u_layer.biased_product[15]``: 847 um of wire for 169 um between its ends. The
+Trial 1 missed setup on one path, by 0.558 ns at the stage's end and by 0.686 ns in the second global
+route, from ``u_compositor.odd[6]`` to ``u_compositor.g_layer[2].u_layer.biased_product[15]``: 847 um
+of wire for 169 um between its ends. The
 compositor's layer units had left the spine for the band under the east column, while their
 ``layer_word`` registers stay in the channels of the layer buffers, and layer 2's logic lay on both sides
 of ``u_layer_buffer3``. One ``sg13g2_a22oi_1`` in the channel above drove 0.20 pF down into the band
@@ -61,12 +62,13 @@ halos and the empty north corners counted), so the placer put 146,000 um2 of log
 3 showed the same path at -0.203 ns in the second global route, with 1,174 um of wire for 67 um.
 
 A place density of 0.70 (trial 4) keeps that logic in the spine: the bands hold 86,000 um2 instead of
-146,000, the compositor's layer units sit beside the layer buffers again, the worst path at global
-routing is an SRAM read, and 961 fewer cells were placed, most of them hold buffers.
+146,000, 90% of the compositor's cells lie within x 1,137 to 1,658 um and y 76 to 782 um (x 1,217 to
+1,877 um and y 45 to 624 um in trial 1), the worst path at global routing is an SRAM read, and 961
+fewer cells were placed, 744 of them hold buffers.
 
 Eight rows fill the channels (0.40 to 0.49 of their rows) and their routing: most gcells along the
-inner half of every channel ran at 90% or more. Ten rows halve that, and twelve clear it in every channel
-but one. At 0.70 the spine's edges take more cells, and the channel ends with them, so twelve rows gain
+inner half of every channel ran at 90% or more. With ten rows the other channels keep 16 such gcells at
+most, and with twelve 11. At 0.70 the spine's edges take more cells, and the channel ends with them, so twelve rows gain
 more there (trial 5 against 4). The band under the columns stays 220 um tall, which is room to spare at
 0.28 of its rows, and the stream buffer's 30,000 um2 will go into the pixel processor at the spine's
 north end, where 0.70 leaves about 85,000 um2 below the target. We chose trial 5: 12 channel rows and a
@@ -93,3 +95,76 @@ memory port (``u_fetch.u_port``)      x 841 to 1,344, y 533 to 1,629   spine, up
 
 The picture ``doc/outline_trial.png`` shows the chosen floorplan at global routing, as ``make
 picture-trial`` draws it from the stage DEF (the build with the reset trees below).
+
+Reset trees
+-----------
+
+The first routed layout of the chosen floorplan missed the 1.5 ns that 3.0 asks of the core reset by far
+(``check-reset-tree``, func slow, time after the synchronizer's output)::
+
+   RESET core_reset: 4 levels, 435 buffers, 3036 sinks (3032 clear pins), latest arrival 2.013 ns at u_compositor.out_color[2][5]$_DFFE_PN0P_/RESET_B, worst slew 0.681 ns at spare_g067_flop/RESET_B
+
+The latest path spent 0.73 ns in its leaf, a ``sg13g2_buf_4`` on 0.30 pF. Leaf and level-1 groups had
+been cut by location alone, so a group could hold flops of two west channels, and its net ran round the
+macro between them: one level-1 net had 2,678 um of wire for 827 um of span. The spare flops that the
+clock tree stage moves to a leaf with registers, up to 900 um away in this layout, took their reset wire
+along and slowed every register of their reset leaf (0.807 ns slew at ``u_compositor.out_color[0][23]``).
+
+The tree now groups its two lowest levels within each macro channel and within the rest of the core
+apart, gives the spare flops leaves of their own, and takes a buffer one size up for each span
+(``sg13g2_buf_4`` to 150 um, ``sg13g2_buf_8`` to 400 um, ``sg13g2_buf_16`` beyond). Registers alone,
+measured with a copy of the check that leaves the spare flops out of the sinks:
+
+==========  =====================  ===================  ====================  ===================
+Tree        Latest, before (ns)    Slew, before (ns)    Latest, after (ns)    Slew, after (ns)
+==========  =====================  ===================  ====================  ===================
+core_reset  2.013                  0.807                1.332                 0.205
+pix_reset   1.516                  0.567                1.142                 0.360
+ring_reset  0.955                  0.211                0.850                 0.148
+==========  =====================  ===================  ====================  ===================
+
+With the spare flops, the check still fails. ``spare_g067_flop`` is the core's latest sink at 1.564 ns
+and ``spare_g065_flop`` has a slew of 0.517 ns in pix, both moved by the clock tree stage after the
+reset trees were built. The check now also fails on a slew above 0.5 ns in any tree and on a spare flop
+as the latest or worst sink, and it was seen failing on both on the first layout above.
+
+Routed layout
+-------------
+
+``make gds THREADS=6`` of commit 0d77a6f, with the checks on its fill stage and ``signoff run
+signoff/abelia_gdc.toml --only slack,electrical`` (``build/signoff/slack``, both groups passed):
+
+======================  ============  ============  ============
+Sign-off slack (ns)     slow          typical       fast
+======================  ============  ============  ============
+func setup              +0.049        +1.916        +2.607
+func hold               +0.250        +0.140        +0.043
+shift setup             +24.534       +26.339       +27.364
+shift hold              +0.250        +0.140        +0.043
+======================  ============  ============  ============
+
+The func setup figure at the slow corner is a read of ``u_layer_buffer0`` (``B_DOUT[5]`` to
+``u_compositor.layer_word[0][5]``). Global routing ended without overflow (4 gcell edges over the
+adjusted capacity, all with free tracks), and detailed routing and the ECO stage without a DRC violation
+or antenna fault.
+
+=====================================  =================================================
+Item                                   Result
+=====================================  =================================================
+standard cells                         42,771 of 43,450, 860,445 um2 of 895,800 um2
+hold buffers                           2,257, 2.89% of the cell area
+core clock, func slow                  insertion 2.535 ns, skew 0.387 ns
+pix clock, func slow                   insertion 2.379 ns, skew 0.492 ns
+ring clock, func slow                  insertion 1.910 ns, skew 0.117 ns
+scan clock, shift slow                 insertion 2.857 ns, skew 0.510 ns
+read-port leads, func slow             0.207 to 0.243 ns, B_CLK slew 0.038 to 0.052 ns
+longest twin wire                      147 um
+TopMetal2                              empty
+=====================================  =================================================
+
+The floorplan check now measures each channel against two halos and ``channel_rows`` rows. Run on this
+layout with ``channel_rows`` set to 13, it failed on the eight channels between macros (67.5 um against
+69.1 um, 12 rows against 13) and passed the two whose channel runs down to the core edge. With 12 it
+passed all 58 items, at 67.1% utilization against the starting 65.3%.
+
+Not run: the spare check, whose rule changes for 3.0 apart from this work, and the rest of sign-off.
