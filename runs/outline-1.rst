@@ -160,6 +160,8 @@ scan clock, shift slow                 insertion 2.857 ns, skew 0.510 ns
 read-port leads, func slow             0.207 to 0.243 ns, B_CLK slew 0.038 to 0.052 ns
 longest twin wire                      147 um
 TopMetal2                              empty
+workload power, typical                27.306 mW in standard cells (3.0 asks 28.06 mW)
+idle power, typical                    1.926 mW, 7.05% of the workload
 =====================================  =================================================
 
 The floorplan check now measures each channel against two halos and ``channel_rows`` rows. Run on this
