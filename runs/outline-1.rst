@@ -80,18 +80,18 @@ through it on the way to the panel pins. It stays within capacity.
 
 Where the pin-side units landed in trial 5, as the box around 90% of their cells:
 
-====================================  ===============================  =====================================
-Unit                                  Box (um)                         Against its pins
-====================================  ===============================  =====================================
-display timing (``u_display.u_timing``)  x 439 to 738, y 57 to 185   west band, beside the panel pins (x 123
-                                                                       to 696 on the south edge) and under
-                                                                       the output buffers' channels
-ring node (``u_registers.u_node``)    x 845 to 1,739, y 117 to 231     spine's south end, reaching east
-                                                                       toward the ring pins (y 235 to 264 on
-                                                                       the east edge)
-memory port (``u_fetch.u_port``)      x 841 to 1,344, y 533 to 1,629   spine, up to the AXI pins on the north
-                                                                       edge
-====================================  ===============================  =====================================
+==================================  ==============================  ======================================
+Unit                                Box (um)                        Against its pins
+==================================  ==============================  ======================================
+``u_display.u_timing``              x 439 to 738, y 57 to 185       west band, beside the panel pins (x
+                                                                    123 to 696 on the south edge) and
+                                                                    under the output buffers' channels
+``u_registers.u_node`` (ring node)  x 845 to 1,739, y 117 to 231    spine's south end, reaching east
+                                                                    toward the ring pins (y 235 to 264 on
+                                                                    the east edge)
+``u_fetch.u_port`` (memory port)    x 841 to 1,344, y 533 to 1,629  spine, up to the AXI pins on the north
+                                                                    edge
+==================================  ==============================  ======================================
 
 The picture ``doc/outline_trial.png`` shows the chosen floorplan at global routing, as ``make
 picture-trial`` draws it from the stage DEF (the build with the reset trees below).
