@@ -228,21 +228,70 @@ proc add_tree_buffer {master name net_name x y items} {
   return $inst
 }
 
-# The cut by place can hang a lone sink among far registers, and a spare flop beside the latest register
-# of a net came out later than it by 0.1 ps. Each spare flop therefore takes a first-level buffer of its
-# own beside it, which is early, and the registers are cut as before.
-proc first_level_groups {items} {
-  global reset_tree_fanout spare_prefix
-  set registers {}
-  set spares {}
+# A net that joins two macro channels runs round the macro between them, up to four times its span, so
+# the two lowest levels are grouped within each channel and within the rest of the core apart.
+set row_height [ord::dbu_to_microns [[[lindex [$block getRows] 0] getSite] getHeight]]
+set channels {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  set top [ord::dbu_to_microns [$box yMin]]
+  lappend channels [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box xMax]] \
+    [expr {$top - 2 * $macro_halo - $channel_rows * $row_height}] $top]
+}
+proc channel_groups {items fanout} {
+  global channels
+  set zones [dict create]
   foreach item $items {
-    if {[string match ${spare_prefix}*_flop [[[lindex $item 2] getInst] getName]]} {
-      lappend spares [list $item]
-    } else {
-      lappend registers $item
+    lassign $item x y pin
+    set zone core
+    foreach channel $channels {
+      lassign $channel x0 x1 y0 y1
+      if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+        set zone $channel
+        break
+      }
+    }
+    dict lappend zones $zone $item
+  }
+  set groups {}
+  dict for {zone members} $zones {
+    lappend groups {*}[fanout_groups $members $fanout]
+  }
+  return $groups
+}
+
+# A spare flop shares a first-level net with the registers around it, unless it lies within
+# reset_spare_guard of the net's farthest register from the buffer: beside the latest register of a net a
+# spare flop came out later than it by 0.1 ps. Such a flop takes a first-level buffer of its own.
+proc first_level_groups {items} {
+  global reset_tree_fanout spare_prefix reset_spare_guard
+  set groups {}
+  set alone {}
+  foreach group [channel_groups $items $reset_tree_fanout] {
+    lassign [centroid $group] cx cy
+    set farthest 0.0
+    foreach item $group {
+      if {![string match ${spare_prefix}*_flop [[[lindex $item 2] getInst] getName]]} {
+        set farthest [expr {max($farthest, abs([lindex $item 0] - $cx) + abs([lindex $item 1] - $cy))}]
+      }
+    }
+    set kept {}
+    foreach item $group {
+      set reach [expr {abs([lindex $item 0] - $cx) + abs([lindex $item 1] - $cy)}]
+      if {[string match ${spare_prefix}*_flop [[[lindex $item 2] getInst] getName]]
+          && $reach > $farthest - $reset_spare_guard} {
+        lappend alone [list $item]
+      } else {
+        lappend kept $item
+      }
+    }
+    if {[llength $kept]} {
+      lappend groups $kept
     }
   }
-  concat [fanout_groups $registers $reset_tree_fanout] $spares
+  concat $groups $alone
+}
 }
 
 set bypasses [lsort [lmap inst [$block getInsts] {
@@ -270,7 +319,13 @@ foreach name $bypasses {
   set nets [list $root]
   set instances {}
   while {[llength $items] > $reset_tree_fanout} {
-    set groups [expr {$level ? [fanout_groups $items $reset_tree_fanout] : [first_level_groups $items]}]
+    if {$level == 0} {
+      set groups [first_level_groups $items]
+    } elseif {$level == 1} {
+      set groups [channel_groups $items $reset_tree_fanout]
+    } else {
+      set groups [fanout_groups $items $reset_tree_fanout]
+    }
     set items {}
     set index 0
     foreach group $groups {

@@ -43,12 +43,12 @@ foreach corner {slow fast} {
   lappend scenes ${mode}_$corner
 }
 read_sdc -mode $mode $constraints($mode)
-foreach name {reset_tree_latest spare_prefix} {
+foreach name {reset_tree_latest reset_tree_slew spare_prefix} {
   if {![info exists $name]} {
     fail "flow/settings.tcl sets no $name"
   }
 }
-set reset_slew_limit 0.5                ;# ns at a reset pin, every domain
+set reset_slew_limit $reset_tree_slew
 if {!$sta_recovery_removal_checks_enabled} {
   fail "the timer's recovery and removal checks are off"
 }

@@ -25,7 +25,7 @@ set aspect_ratio 1.25                  ;# core width over height
 set core_size {2068.32 1648.08}        ;# 4309 sites by 436 rows
 set core_margin {11.34 11.34 10.08 10.08}   ;# bottom top left right, on the row and site grid
 set macro_halo 10.0
-set channel_rows 10                    ;# rows between the halos below each macro
+set channel_rows 12                    ;# rows between the halos below each macro
 # Wrapper instances of each column, north to south, in data-flow order.
 set west_column {u_span_buffer u_output_even0 u_output_even1 u_output_odd0 u_output_odd1}
 set east_column {u_command_fifo u_layer_buffer0 u_layer_buffer1 u_layer_buffer2 u_layer_buffer3}
@@ -64,7 +64,7 @@ set stripe_width 2.2
 set stripe_pitch 75.6
 
 # PLACEMENT
-set place_density 0.62
+set place_density 0.70
 set port_buffer sg13g2_buf_4
 set signal_layers Metal2-Metal5
 # Core read ports, each DOUT bit into one register under its pin
@@ -102,12 +102,15 @@ set cap_margin 15                      ;# percent of the capacitance limits kept
 set setup_margin 0.0
 set hold_margin 0.0
 set macro_hold_margin 0.1
-set sram_tie_span 20                   ;# microns of macro edge that one tie cell serves
+set sram_tie_span 120                  ;# microns of macro edge that one tie cell serves
 
 # SPARES
 # Groups of spare cells for metal-only fixes, on a grid over the spine, the macro channels and the bands.
 set spare_prefix spare_
 set spare_pitch 150                    ;# um, the largest spacing of the grid
+# A channel's registers lie within half its height of the groups' row, so its strips can be longer than
+# the spine's and still keep every register within spare_reach of each kind: four groups a channel.
+set spare_channel_pitch 175            ;# um
 # Logic cells of a group by kind, in their order along the row
 set spare_logic {
   nand2_0 sg13g2_nand2_1  nand2_1 sg13g2_nand2_1  nor2_0 sg13g2_nor2_1  nor2_1 sg13g2_nor2_1
@@ -141,9 +144,12 @@ set scan_tree_buffers {150 sg13g2_buf_2 400 sg13g2_buf_4 900 sg13g2_buf_8 100000
 
 # RESET TREE
 set reset_tree_fanout 8                ;# the fanout limit of the kit
-set reset_tree_latest 2.5              ;# ns from the core synchronizer to its latest flop at func slow
-# Buffer for each span of a tree net in microns, sinks and driver.
-set reset_tree_buffers {150 sg13g2_buf_2 400 sg13g2_buf_4 900 sg13g2_buf_8 100000 sg13g2_buf_16}
+set reset_tree_latest 1.5              ;# ns from a synchronizer to its latest flop at func slow, every domain
+set reset_tree_slew 0.5                ;# ns at any reset tree sink at func slow
+set reset_spare_guard 10               ;# um, see the reset trees of flow/detail_place.tcl
+# Buffer for each span of a tree net in microns, sinks and driver, one size above the scan trees' for the
+# latest arrival.
+set reset_tree_buffers {150 sg13g2_buf_4 400 sg13g2_buf_8 100000 sg13g2_buf_16}
 
 # ROUTING
 set layer_adjustment {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}

@@ -108,10 +108,10 @@ foreach domain $domains {
 # GRID
 # Every region gets groups of its own, so that a group's likely connections lie on its own side of a
 # macro: a grid of equal strips no wider than spare_pitch each way over the spine between the columns, and
-# one row along the middle of the channel below each macro in strips of the macro's width. The band under
-# each column gets one row at a third of its height in strips of at most 0.8 spare_pitch, which reaches
-# the band's bottom while the lowest channel's groups reach its top. Points with no register within
-# spare_pitch are dropped.
+# one row along the middle of the channel below each macro in equal strips no longer than
+# spare_channel_pitch. The band under each column gets one row at a third of its height in strips of at
+# most 0.8 spare_pitch, which reaches the band's bottom while the lowest channel's groups reach its top.
+# Points with no register within spare_pitch are dropped.
 proc strips {low high pitch} {
   set count [expr {max(1, int(ceil(($high - $low) / double($pitch))))}]
   set width [expr {($high - $low) / $count}]
@@ -141,7 +141,7 @@ foreach column {west east} names [list $west_column $east_column] {
       set east_edge [expr {min($east_edge, $x0 - $macro_halo)}]
     }
     set y [expr {$y0 - $macro_halo - $channel_height / 2}]
-    foreach x [strips $x0 $x1 $spare_pitch] {
+    foreach x [strips $x0 $x1 $spare_channel_pitch] {
       lappend points [list $x $y "channel $name"]
     }
     set bottom [expr {min($bottom, $y0 - $macro_halo - $channel_height)}]
