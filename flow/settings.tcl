@@ -19,8 +19,8 @@ set dont_use {sg13g2_sighold sg13g2_lgcp_1 sg13g2_dfrbp_2 sg13g2_sdfbbp_1}
 
 # FLOORPLAN
 # The chip owner set release 3.0's outline: 20% less die than 2.1 at the same aspect ratio. The utilization
-# is the owner's starting figure for it, as the floorplan stage measured it on 2.1's netlist.
-set utilization 0.653                  ;# cells with scan flops, and macros, over the core
+# is the starting figure that the floorplan stage measured on the netlist of the RTL freeze.
+set utilization 0.663                  ;# cells with scan flops, and macros, over the core
 set aspect_ratio 1.25                  ;# core width over height
 set core_size {2068.32 1648.08}        ;# 4309 sites by 436 rows
 set core_margin {11.34 11.34 10.08 10.08}   ;# bottom top left right, on the row and site grid
