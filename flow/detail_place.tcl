@@ -292,7 +292,6 @@ proc first_level_groups {items} {
   }
   concat $groups $alone
 }
-}
 
 set bypasses [lsort [lmap inst [$block getInsts] {
   expr {[string match u_clock_reset.*.scan_bypass [$inst getName]] ? [$inst getName] : [continue]}
