@@ -262,10 +262,11 @@ proc channel_groups {items fanout} {
 }
 
 # A spare flop shares a first-level net with the registers around it, unless it lies within
-# reset_spare_guard of the net's farthest register from the buffer: beside the latest register of a net a
-# spare flop came out later than it by 0.1 ps. Such a flop takes a first-level buffer of its own.
+# reset_spare_guard of the net's farthest register from the buffer (beside the latest register of a net a
+# spare flop came out later than it by 0.1 ps) or more than half of spare_flop_reset_reach from it, as
+# a flop among sparse registers can. Such a flop takes a first-level buffer of its own.
 proc first_level_groups {items} {
-  global reset_tree_fanout spare_prefix reset_spare_guard
+  global reset_tree_fanout spare_prefix reset_spare_guard spare_flop_reset_reach
   set groups {}
   set alone {}
   foreach group [channel_groups $items $reset_tree_fanout] {
@@ -280,7 +281,7 @@ proc first_level_groups {items} {
     foreach item $group {
       set reach [expr {abs([lindex $item 0] - $cx) + abs([lindex $item 1] - $cy)}]
       if {[string match ${spare_prefix}*_flop [[[lindex $item 2] getInst] getName]]
-          && $reach > $farthest - $reset_spare_guard} {
+          && ($reach > $farthest - $reset_spare_guard || $reach > $spare_flop_reset_reach / 2.0)} {
         lappend alone [list $item]
       } else {
         lappend kept $item

@@ -109,8 +109,8 @@ set sram_tie_span 120                  ;# microns of macro edge that one tie cel
 set spare_prefix spare_
 set spare_pitch 150                    ;# um, the largest spacing of the grid
 # A channel's registers lie within half its height of the groups' row, so its strips can be longer than
-# the spine's and still keep every register within spare_reach of each kind: four groups a channel.
-set spare_channel_pitch 175            ;# um
+# the spine's and still keep every register within spare_reach of each kind: three groups a channel.
+set spare_channel_pitch 230            ;# um
 # Logic cells of a group by kind, in their order along the row
 set spare_logic {
   nand2_0 sg13g2_nand2_1  nand2_1 sg13g2_nand2_1  nor2_0 sg13g2_nor2_1  nor2_1 sg13g2_nor2_1
@@ -126,7 +126,7 @@ set spare_tie_fanout 8
 set spare_flop_minimum {core 1 pix 8 ring 8}
 set spare_reach 160                    ;# um from a register to the nearest spare of each kind
 # A spare flop takes the clock net of a register beside it before the trees are built, so that it ends on
-# a leaf of that register's, and the reset tree gives it a buffer of its own. Where every register of a domain
+# a leaf of that register's, and a reset buffer near it. Where every register of a domain
 # near a group hangs behind leaf clock gates, as the core's do in the west channels, the flop shares a
 # gated leaf.
 set spare_flop_reach 450               ;# um from a register to the nearest spare flop of its domain

@@ -109,9 +109,9 @@ foreach domain $domains {
 # Every region gets groups of its own, so that a group's likely connections lie on its own side of a
 # macro: a grid of equal strips no wider than spare_pitch each way over the spine between the columns, and
 # one row along the middle of the channel below each macro in equal strips no longer than
-# spare_channel_pitch. The band under each column gets one row at a third of its height in strips of at
-# most 0.8 spare_pitch, which reaches the band's bottom while the lowest channel's groups reach its top.
-# Points with no register within spare_pitch are dropped.
+# spare_channel_pitch. The band under each column gets one row at half its height in strips of at most
+# 0.6 spare_pitch, which reaches both the band's bottom and its top, since the channel's groups above it
+# stand up to half a channel strip apart. Points with no register within spare_pitch are dropped.
 proc strips {low high pitch} {
   set count [expr {max(1, int(ceil(($high - $low) / double($pitch))))}]
   set width [expr {($high - $low) / $count}]
@@ -153,8 +153,8 @@ foreach column {west east} names [list $west_column $east_column] {
   } else {
     set x1 $core_x1
   }
-  foreach x [strips $x0 $x1 [expr {0.8 * $spare_pitch}]] {
-    lappend points [list $x [expr {$core_y0 + ($bottom - $core_y0) / 3}] "band $column"]
+  foreach x [strips $x0 $x1 [expr {0.6 * $spare_pitch}]] {
+    lappend points [list $x [expr {$core_y0 + ($bottom - $core_y0) / 2}] "band $column"]
   }
 }
 foreach x [strips $west_edge $east_edge $spare_pitch] {
