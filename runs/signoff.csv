@@ -22,26 +22,3 @@ abelia_gdc,setup_slack_ns,0.166804
 abelia_gdc,synth_cells,32192
 abelia_gdc,timed_endpoints,39783
 abelia_gdc,wire_length_um,2.8171e+06
-abelia_gdc-eco2,bench_blend_pixels_per_cycle_unthrottled,1.99
-abelia_gdc-eco2,bench_blend_rate_per_lane,1.445
-abelia_gdc-eco2,bench_copy_rate_per_lane,1.452
-abelia_gdc-eco2,bench_fetch_cycles_per_line,1044.9
-abelia_gdc-eco2,bench_fetch_cycles_per_line_max,1058
-abelia_gdc-eco2,bench_fill_rate_per_lane,1
-abelia_gdc-eco2,bench_idle_end_ns,22327.4
-abelia_gdc-eco2,bench_idle_start_ns,2327.4
-abelia_gdc-eco2,bench_workload_end_ns,1.89114e+06
-abelia_gdc-eco2,bench_workload_start_ns,608863
-abelia_gdc-eco2,cell_area_um2,867944
-abelia_gdc-eco2,core_area_um2,4.28169e+06
-abelia_gdc-eco2,die_area_um2,4.37192e+06
-abelia_gdc-eco2,excepted_endpoints,956
-abelia_gdc-eco2,exceptions,18
-abelia_gdc-eco2,hold_slack_ns,0.048252
-abelia_gdc-eco2,max_delays_ns,7.52
-abelia_gdc-eco2,period_ns,7.52
-abelia_gdc-eco2,power_mw,20.493
-abelia_gdc-eco2,setup_slack_ns,0.166637
-abelia_gdc-eco2,synth_cells,32186
-abelia_gdc-eco2,timed_endpoints,39783
-abelia_gdc-eco2,wire_length_um,2.81007e+06
