@@ -188,7 +188,9 @@ proc twin_lead {macro pin means} {
 # A twin hangs at most sram_twin_wire of wire on a tree net, where a long wire would delay every register
 # behind that net. A feed within twice sram_clock_reach of the SRAM pin feeds the twin directly. A core read
 # port whose branch has no net that early near its pin searches twice as far at each step, up to
-# sram_read_reach, and may always take a net above its own capture registers. A feed further away drives a
+# sram_read_reach, and may always take a net above its own capture registers. Any other SRAM pin that
+# misses its aim by more than sram_clock_far_miss searches so too: a pix read port in the middle of the
+# west column of the 3.0 outline found only nets 0.4 ns early near its pin. A feed further away drives a
 # branch buffer (sram_branch_master) placed beside its nearest pin, and the branch net carries the long
 # wire to the twin at the SRAM pin. From the branch buffer's input to the SRAM pin it is taken as
 # sram_branch_delay, the twin's own delay and a delay per micron of branch, first sram_far_wire_delay. The
@@ -198,7 +200,7 @@ proc twin_lead {macro pin means} {
 proc tune_twins {open_edits close_edits} {
   global macro_master sram_twin_tolerance sram_twin_masters sram_clock_reach cts_cluster_size
   global sram_read_ports sram_read_reach sram_far_wire_delay sram_branch_delay
-  global sram_read_slew sram_read_lead_band sram_read_lead_guard
+  global sram_read_slew sram_read_lead_band sram_read_lead_guard sram_clock_far_miss
   set block [ord::get_db_block]
   set db [ord::get_db]
   set twins [dict create]
@@ -289,6 +291,7 @@ proc tune_twins {open_edits close_edits} {
       if {$read_port && abs($lead - $aim) <= $sram_read_lead_guard} continue
 
       set best [list $miss $feed $master $lead $span [expr {$branch ne {}}]]
+      set far_search [expr {$read_port || $miss > $sram_clock_far_miss}]
       set own [expr {$read_port ? [capture_branch $macro] : {}}]
       set reach $near_reach
       while 1 {
@@ -315,7 +318,7 @@ proc tune_twins {open_edits close_edits} {
             }
           }
         }
-        if {!$read_port || [lindex $best 0] <= $sram_twin_tolerance || \
+        if {!$far_search || [lindex $best 0] <= $sram_twin_tolerance || \
             $reach >= [ord::microns_to_dbu $sram_read_reach]} break
         set reach [expr {2 * $reach}]
       }

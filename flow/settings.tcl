@@ -87,6 +87,7 @@ set scan_balance_delay 0.18            ;# ns of one such buffer on a scan_clk br
 set sram_clock_reach 95                ;# um, twice this from the SRAM pin to a feed that drives a twin directly
 set sram_twin_wire 200                 ;# um of wire at most that a twin or branch adds to a tree net
 set sram_read_reach 1600               ;# um out to which a read port's twin looks for an early enough feed
+set sram_clock_far_miss 0.25           ;# ns of miss from which any other SRAM pin's twin looks as far
 set sram_branch_master sg13g2_buf_16   ;# beside a far feed, driving the long wire to the twin
 set sram_branch_delay 0.10             ;# ns of a branch buffer, first guess
 set sram_far_wire_delay 0.00012        ;# ns per um of branch wire, first guess
