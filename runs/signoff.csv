@@ -7,18 +7,18 @@ abelia_gdc,bench_fetch_cycles_per_line_max,1058
 abelia_gdc,bench_fill_rate_per_lane,1
 abelia_gdc,bench_idle_end_ns,22327.4
 abelia_gdc,bench_idle_start_ns,2327.4
-abelia_gdc,bench_workload_end_ns,1.8837e+06
+abelia_gdc,bench_workload_end_ns,1.85898e+06
 abelia_gdc,bench_workload_start_ns,608863
-abelia_gdc,cell_area_um2,867944
-abelia_gdc,core_area_um2,4.28169e+06
-abelia_gdc,die_area_um2,4.37192e+06
+abelia_gdc,cell_area_um2,894528
+abelia_gdc,core_area_um2,3.40876e+06
+abelia_gdc,die_area_um2,3.48935e+06
 abelia_gdc,excepted_endpoints,956
 abelia_gdc,exceptions,18
-abelia_gdc,hold_slack_ns,0.050543
+abelia_gdc,hold_slack_ns,0.049368
 abelia_gdc,max_delays_ns,7.52
 abelia_gdc,period_ns,7.52
-abelia_gdc,power_mw,20.4708
-abelia_gdc,setup_slack_ns,0.166804
-abelia_gdc,synth_cells,32192
-abelia_gdc,timed_endpoints,39783
-abelia_gdc,wire_length_um,2.8171e+06
+abelia_gdc,power_mw,20.0193
+abelia_gdc,setup_slack_ns,0.06698
+abelia_gdc,synth_cells,33241
+abelia_gdc,timed_endpoints,41389
+abelia_gdc,wire_length_um,2.70536e+06
