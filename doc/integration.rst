@@ -10,51 +10,165 @@ the chip must provide around the block and what it needs to place, connect
 and time it.
 
 Every figure below names the run that gave it. The released layout is that
-of release 2.2, a metal-only fix on release 2.1's layout that mends an RLE
-underflow of 2.1's RTL and sets the ID to 0x47440003. Its changes are in
-section Release 2.2. Release 2.1 is the production base of the 133 MHz
-speed grade: release 2.0's RTL laid out again with spare cells, decap and a
-clock-net spacing rule, in the footprint of release 1.2. Its figures are in
-section Release 2.1 and hold for 2.2 except where section Release 2.2 gives
-new ones. The sections after it give release 2.0's figures where 2.1 did not
-measure them again; they come from int-1, which is the flow on commit
-09b077f with the project's own checks, ``make handoff`` and ``make
-handoff-arcs`` on the same layout, and a whole sign-off run of it. Run
-closing-4 rebuilt that layout from a clean clone of release commit 93f38c2,
-signed it off (SIGNOFF PASS, 30 checks passed) and passed every project
-check, and release-4 is the sign-off with the release option and ``make
-handoff`` on that build.
+of release 3.0: release 2.2's function in an outline 20% smaller, laid out
+again from RTL with the RLE fault of release 2.1 mended in the RTL. Its
+changes and figures are in section Release 3.0, from closing-7, which is
+``make signoff`` on a clean clone of release commit b9c0aee, and from
+release-7, the hand-off of the same build. Sections Release 2.2 and Release
+2.1 keep those releases' figures, and the sections after them give release
+2.0's figures where later releases did not measure them again; they come
+from int-1, which is the flow on commit 09b077f with the project's own
+checks, ``make handoff`` and ``make handoff-arcs`` on the same layout, and a
+whole sign-off run of it. Where a figure of an older release is given
+below, release 3.0 differs from it unless section Release 3.0 says
+otherwise.
 
 Figures of releases 1.1 and 1.2 are kept only where a table compares them
 with release 2.0. Those of release 1.2 are from closing-3, which built it
 from a clean clone and ran the project's checks on it, and from handoff-5,
 its hand-off views. Release 1.1 put many pins at other places along their
-edges than release 1.0, so the pin table below was generated again then.
-Releases 1.2, 2.0 and 2.1 move no pin.
+edges than release 1.0. Releases 1.2 to 2.2 move no pin, and release 3.0
+moves every pin along its edge.
+
+Release 3.0
+-----------
+
+Release 3.0 is the block for a new die and a full mask set: release 2.2's
+function in an outline 20% smaller, laid out again from RTL (plan, section
+Derivative in a smaller outline). The RLE fault of release 2.1 is mended in
+the RTL by a stream buffer in the pixel processor, so short RLE runs draw
+at 2.1's rate again, and the spare flops sit where a metal-only fix can use
+them. For the chip this means:
+
+- A new outline: the die is 2,088.48 x 1,670.76 um (3,489,349 um2, 1.25
+  wide to tall), against 2,331.84 x 1,874.88 um in releases 1.0 to 2.2.
+  The core is 2,068.32 x 1,648.08 um with the margins of earlier releases.
+- New pin positions. Every pin keeps its name, direction, edge, layer and
+  its order along the edge of release 2.1's abstract, and the pins of each
+  edge are spread evenly over a span of the new edge: north 696.00 to
+  1,392.48 um over the spine (2.69 um apart), south, east and west over the
+  same spans as in 2.1, all in the band under the macro columns. The pin
+  table below gives the spans.
+- Every mask is new, as are the GDS, LEF, netlist, SPEF and every timing
+  model. The supply pins are TopMetal1 stripes as before and nothing is
+  drawn on TopMetal2.
+- Pin names, edges and order, the port budgets, the function, the
+  registers and commands, and the ID (0x47440003) are release 2.2's.
+  Software tells a 3.0 part from a 2.2 part by the chip's own ID.
+- The RLE read-ahead is 64 bytes again, as in 2.1. Release 2.2 read at
+  most 8 bytes ahead of a stream under the same ID, so software written for
+  2.2 must leave 64 bytes of mapped memory after every RLE stream, as the
+  interface note has stated for every release.
+- Scan chains are stitched again: core 6 x 1,075 to 1,089, pix 482 and ring
+  915 flops, so test patterns are generated again. The core chains are not
+  within one flop of each other as in 2.1 (README, open items).
+
+RLE drawing rate
+~~~~~~~~~~~~~~~~
+
+The stream buffer keeps up to 16 stream words outside the landing FIFOs,
+so short runs draw at 2.1's rate and no run length leaves an underflow
+line beside four layers. The rates are measured by the bench's rle_rate run
+(``make check-rle-rate``, part of ``make signoff``), in pixels per core
+cycle:
+
+=============  ===========  ===========  ===========
+Run (pixels)   Release 2.1  Release 2.2  Release 3.0
+=============  ===========  ===========  ===========
+1              0.462        0.095        0.464
+4              0.772        0.295        0.775
+16             0.940        0.774        0.940
+64             0.983        0.933        0.984
+1,024          0.998        0.995        0.998
+=============  ===========  ===========  ===========
 
 Spare cells of release 3.0
---------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 3.0 carries 116 spare groups of release 2.1's kinds and 16 crossing
-spares, 2,003 cells and 25,775 um2 (run spares-2). Each group serves one
-region, so that a fix finds its cells on its own side of a macro: 55 groups
-on the spine, five in the channel below each macro and 11 in the bands under
-the columns. The spare inventory of the hand-off names each cell's region.
-The group at the west end of u_span_buffer's channel, where only that port's
-capture registers lie, has no flop.
+Release 3.0 carries 101 spare groups of release 2.1's kinds and 16
+crossing spares, 1,749 cells and 22,660 um2 (run closing-7). Each group
+serves one region, so that a fix finds its cells on its own side of a
+macro: 55 groups on the spine, three in the channel below each macro and
+16 in the bands under the columns. Every register lies within
+150.7 um of each logic kind. The spare inventory of the hand-off names
+each cell's region.
 
 Every spare flop stays where the spares stage put it, beside a register of
 its domain. It is a sink of a leaf of that register's clock net, whose
-driver lies within 104 um of it, and its RESET_B has a reset tree buffer of
-its own, at most 18 um away (run spares-2).
-In 32 groups every register of the domain nearby hangs behind a leaf clock
-gate, and there the flop shares the gated leaf (core 26, pix 5, ring 1). Such
-a flop is usable for fixes in logic under the same enable only. The
-inventory's clock column names the leaf, and a fix outside that enable takes
-a flop on an ungated leaf, for example on the spine.
+driver lies within 41 um of it, and a load of a reset net of its
+domain whose driver lies within 98 um. No spare flop is the latest
+or worst-slew pin of a reset tree, except spare_g006_flop, which is the
+pix tree's latest pin at 1.297 ns (within 1.5 ns, an open item). Where every register of the domain near
+a group hangs behind a leaf clock gate, the flop shares the gated leaf
+(26 flops: core 20, pix 3, ring 3), and is usable for fixes in logic under the same enable
+only. The inventory's clock column names the leaf, and a fix outside that
+enable takes a flop on an ungated leaf. Every register has a spare flop of
+its domain within 370 um (core 330, pix 370, ring 238 um).
+
+Figures of release 3.0
+~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off slack of closing-7 on the sign-off's own parasitics, in ns:
+
+=====  =======  ======  =====
+Mode   Corner   Setup   Hold
+=====  =======  ======  =====
+func   slow     0.067   0.289
+func   fast     2.592   0.049
+shift  slow     23.696  0.289
+shift  fast     27.160  0.049
+=====  =======  ======  =====
+
+Clocks at func slow (scan at shift slow), SRAM clock pins included:
+insertion core 2.76, pix 1.91, ring 1.87 and scan 2.78 ns, skew 0.39,
+0.24, 0.08 and 0.45 ns. The six core read ports lead their capture
+registers by 0.203 to 0.252 ns, the earliest capture flop by 0.166 ns or
+more, at 0.036 to 0.060 ns of clock slew. 1,355 clock nets above the leaf
+level carry the double-spacing rule (68.4% of the clock wire), and the
+longest twin wire on a tree net is 127 um. Reset trees at func slow:
+latest arrival core 1.504, pix 1.297 and ring 1.041 ns, worst slew 0.147,
+0.127 and 0.121 ns. Standard cells 43,549 (894,528 um2, 1,749 of them
+spare), hold buffers 2.71% of that area, decap 4,347 cells (5.50%).
+Workload power in standard cells at typical 27.42 mW, idle 7.65% of it,
+sign-off power 20.02 mW with the macros, IR drop 0.06%. Synthesis
+33,241 cells.
+
+Timing models against release 2.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make handoff-arcs`` compares the six timing models of release-7 with release
+2.2's (generated reference from the views of run release-6, release commit
+314307c) and traces every arc that moved by more than 100 ps to its worst
+path in both releases. 1,451 of the 3,873 arcs moved by more than 100 ps,
+every one traced, and they fall into a few classes:
+
+- Core clock latency. The core tree's insertion at func slow is 2.76 ns
+  against 2.49 ns, so the AXI arcs of the memory port's registers move by
+  0.25 to 0.35 ns at slow (less at fast and typical): hold and
+  clock-to-output up, setup down. Most core arcs are marked mainly clock.
+- New pin places and a narrower spine. The AXI address and ID outputs add
+  up to 0.9 ns of data path at slow, where their registers now lie further
+  from pins that moved along the north edge. The worst output arc of 3.0 is
+  4.971 ns against 4.460 ns (scan_out), and of the AXI outputs 4.224 ns.
+- Ring and pix latency. The ring tree's insertion is 1.87 ns against 1.67
+  ns, which moves the ring node's arcs by about 0.2 ns, and the pix tree's
+  1.91 ns against 2.06 ns, which moves the panel outputs by about -0.15 to
+  -0.25 ns.
+- Scan ports. The chains were stitched again, so scan_in and scan_out reach
+  other registers ("other" in the table's last column).
+- Reset inputs. Their synchronizers' first stages lie elsewhere, moving
+  setup of the reset inputs by up to 0.9 ns at slow.
+
+The budgets of the constraints are met at every port (sign-off, closing-7).
+The chip must take the new models, since many arcs move. The table by
+mode, corner, clock, port and kind is written by the target to
+``build/handoff_work/arcs/arcs.rst``.
 
 Release 2.2
 -----------
+
+The make targets named in this section are those of release commit
+314307c, where the ECO level is built.
 
 Release 2.2 mends a fault of release 2.1 (erratum below) on 2.1's routed
 layout, with wires and vias alone, from the spare cells that 2.1 carries
@@ -641,72 +755,72 @@ inside. In int-1 every check passed:
 Outline and pins
 ----------------
 
-The die is 2,331.84 x 1,874.88 um (int-1, as in release 1.2). The abstract is
-CLASS BLOCK and closes Metal1 to Metal5 and TopMetal1 over the whole die,
-except for a gap of the layer's least spacing around each pin (0.21 um on
-Metal2 and Metal3, 1.64 um on TopMetal1). The macros block Metal1 to Metal4
-over their area, so chip routing may cross the block only on TopMetal2.
+The die of release 3.0 is 2,088.48 x 1,670.76 um (closing-7). Releases 1.0
+to 2.2 had 2,331.84 x 1,874.88 um. The abstract is CLASS BLOCK and closes
+Metal1 to Metal5 and TopMetal1 over the whole die, except for a gap of the
+layer's least spacing around each pin (0.21 um on Metal2 and Metal3, 1.64
+um on TopMetal1). The macros block Metal1 to Metal4 over their area, so
+chip routing may cross the block only on TopMetal2.
 
 Signal pins are 0.20 um wide and reach 0.72 um into the die from its edge,
 on Metal2 (north and south) and Metal3 (east and west). The table below gives each port's side,
 layer and span along its edge, counted from the west end (north and south
 edges) or the south end (east and west edges), and the least pitch between
 its bits. It is generated by ``flow/pin_table.py`` from
-build/handoff/abelia_gdc.lef of handoff-3 (``make handoff-pins``). The
-placer ordered the bits, so a bus is not in bit order, and the exact place
-of every bit is in the LEF. The footprint check of int-1 found every pin of
-release 2.0 equal to release 1.2's, so the table holds for release 2.0.
+build/handoff/abelia_gdc.lef of release-7 (``make handoff-pins``). The
+pins keep the order of release 2.1's abstract along each edge, so a bus is
+not in bit order, and the exact place of every bit is in the LEF.
 
 ==============  ======  ====  =====  ======  =========  =======  ================
 Port            Dir     Bits  Side   Layer   From (um)  To (um)  Least pitch (um)
 ==============  ======  ====  =====  ======  =========  =======  ================
-axi_rresp       input   2     north  Metal2  696.48     1503.84  807.36
-axi_arburst     output  2     north  Metal2  843.36     929.76   86.40
-axi_awid        output  4     north  Metal2  849.12     947.04   2.88
-axi_arsize      output  3     north  Metal2  851.04     906.72   19.20
-axi_wdata       output  64    north  Metal2  860.64     969.12   0.96
-axi_awsize      output  3     north  Metal2  873.12     924.96   11.52
-axi_awburst     output  2     north  Metal2  890.40     917.28   26.88
-axi_wstrb       output  8     north  Metal2  954.72     972.96   0.96
-core_clk        input   1     north  Metal2  962.40
-axi_wlast       output  1     north  Metal2  966.24
-axi_wready      input   1     north  Metal2  968.16
-core_rst_n      input   1     north  Metal2  971.04
-axi_wvalid      output  1     north  Metal2  973.92
-axi_awlen       output  8     north  Metal2  1206.24    1222.56  0.96
-axi_awaddr      output  32    north  Metal2  1229.28    1462.56  0.96
-axi_arlen       output  8     north  Metal2  1280.16    1336.80  0.96
-axi_bresp       input   2     north  Metal2  1281.12    1634.40  353.28
-axi_araddr      output  32    north  Metal2  1282.08    1401.12  0.96
-axi_awready     input   1     north  Metal2  1314.72
-axi_awvalid     output  1     north  Metal2  1315.68
-axi_arid        output  4     north  Metal2  1317.60    1403.04  16.32
-axi_bid         input   4     north  Metal2  1342.56    1346.40  0.96
-axi_bvalid      input   1     north  Metal2  1345.44
-axi_bready      output  1     north  Metal2  1347.36
-axi_arvalid     output  1     north  Metal2  1397.28
-axi_arready     input   1     north  Metal2  1398.24
-axi_rlast       input   1     north  Metal2  1481.76
-axi_rid         input   4     north  Metal2  1482.72    1485.60  0.96
-axi_rdata       input   64    north  Metal2  1486.56    1617.12  0.96
-axi_rready      output  1     north  Metal2  1556.64
-axi_rvalid      input   1     north  Metal2  1576.80
+axi_rresp       input   2     north  Metal2  696.00     1223.04  527.04
+axi_arburst     output  2     north  Metal2  698.88     854.88   156.00
+axi_awid        output  4     north  Metal2  701.28     889.44   5.28
+axi_arsize      output  3     north  Metal2  704.16     803.52   37.44
+axi_wdata       output  64    north  Metal2  709.44     927.36   2.40
+axi_awsize      output  3     north  Metal2  739.20     841.44   21.12
+axi_awburst     output  2     north  Metal2  773.76     830.40   56.64
+axi_wstrb       output  8     north  Metal2  895.20     937.92   2.40
+core_clk        input   1     north  Metal2  908.64
+axi_wlast       output  1     north  Metal2  919.20
+axi_wready      input   1     north  Metal2  924.48
+core_rst_n      input   1     north  Metal2  932.64
+axi_wvalid      output  1     north  Metal2  940.80
+axi_awlen       output  8     north  Metal2  943.20     962.40   2.40
+axi_awaddr      output  32    north  Metal2  964.80     1196.16  2.40
+axi_arlen       output  8     north  Metal2  986.40     1078.08  2.40
+axi_bresp       input   2     north  Metal2  989.28     1392.48  403.20
+axi_araddr      output  32    north  Metal2  991.68     1150.56  2.40
+axi_awready     input   1     north  Metal2  1023.84
+axi_awvalid     output  1     north  Metal2  1026.72
+axi_arid        output  4     north  Metal2  1029.60    1152.96  34.56
+axi_bid         input   4     north  Metal2  1083.36    1093.92  2.40
+axi_bvalid      input   1     north  Metal2  1091.52
+axi_bready      output  1     north  Metal2  1096.80
+axi_arvalid     output  1     north  Metal2  1139.52
+axi_arready     input   1     north  Metal2  1142.40
+axi_rlast       input   1     north  Metal2  1199.04
+axi_rid         input   4     north  Metal2  1201.44    1209.60  2.40
+axi_rdata       input   64    north  Metal2  1212.48    1389.60  2.40
+axi_rready      output  1     north  Metal2  1282.08
+axi_rvalid      input   1     north  Metal2  1320.00
 ring_rst_n      input   1     east   Metal3  234.78
 ring_out_valid  output  1     east   Metal3  235.62
 ring_out_data   output  16    east   Metal3  236.46     249.06   0.84
 ring_in_valid   input   1     east   Metal3  249.90
 ring_in_data    input   16    east   Metal3  250.74     263.34   0.84
 ring_clk        input   1     east   Metal3  264.18
-lcd_data        output  24    south  Metal2  123.36     519.84   0.96
-pix_rst_n       input   1     south  Metal2  691.68
-pix_clk         input   1     south  Metal2  692.64
-lcd_vsync       output  1     south  Metal2  693.60
-lcd_hsync       output  1     south  Metal2  694.56
+lcd_data        output  24    south  Metal2  123.36     593.28   20.16
+pix_rst_n       input   1     south  Metal2  613.92
+pix_clk         input   1     south  Metal2  634.08
+lcd_vsync       output  1     south  Metal2  654.72
+lcd_hsync       output  1     south  Metal2  674.88
 lcd_de          output  1     south  Metal2  695.52
-scan_in         input   8     west   Metal3  12.18      18.06    0.84
-scan_out        output  8     west   Metal3  255.78     261.66   0.84
-scan_mode       input   1     west   Metal3  262.50
-scan_en         input   1     west   Metal3  263.34
+scan_in         input   8     west   Metal3  12.18      110.04   13.86
+scan_out        output  8     west   Metal3  124.32     222.18   13.86
+scan_mode       input   1     west   Metal3  236.04
+scan_en         input   1     west   Metal3  250.32
 scan_clk        input   1     west   Metal3  264.18
 ==============  ======  ====  =====  ======  =========  =======  ================
 

@@ -1471,6 +1471,10 @@ against 895,800 um2. A second delay cell in every group would not fit.
 Metal-only functional ECO
 -------------------------
 
+The files and make targets named in this section are those of release
+commit 314307c. Release 3.0 folds the change into the RTL (section
+Derivative in a smaller outline).
+
 Release 2.2 mends a fault of release 2.1's RTL on 2.1's routed database,
 with wires and vias alone, from the spare cells that 2.1 carries. The chip
 keeps 2.1's base layers, TopVia1, TopMetal1, footprint, pins and scan
@@ -2012,26 +2016,36 @@ read-port leads of 0.2 to 0.3 ns with at most 0.1 ns of slew and the
 earliest capture flop at least 0.11 ns after its port, scan chains within
 one flop of each other in each domain, and nothing on TopMetal2.
 
-Spares as built
-~~~~~~~~~~~~~~~
+As built
+~~~~~~~~
 
-Each region has groups of its own, so that a spare's likely connections
-lie on its own side of a macro: a grid of 5 x 11 strips over the spine,
-five groups along each macro channel and one row in each band under the
-columns, at a third of the band's height. That is 116 groups with 2,003
-spare cells (run spares-2). Grids of 101 and 77 groups left registers 152
-and 180 um from the nearest group centre on the same layout, against the
-rule's 160 um to every kind, so the count stays at 116.
+The outline is as planned. Five global-route trials (record outline-1)
+chose 12 channel rows, not 10, and a placement density of 0.70: at 10 rows
+and 0.62 the spine filled to its target and pushed 146,000 um2 of the
+compositor into the bands, where one path missed setup by 0.56 ns, while 8
+rows left most channel gcells at 90% of capacity or more. The band under
+the columns is 220 um tall. The starting utilization measured on the
+frozen netlist is 66.3%, and 68.0% is placed.
 
-A spare flop sits beside a host register of its domain and takes the
-host's clock net before the tree is built, a host on a branch net before
-one behind a leaf clock gate. Where every register of the domain near a
-group hangs behind leaf gates, as the core's do in many channels, the flop
-shares the gated leaf and is usable only for fixes in logic under the same
-enable (32 of 115 grid flops). The reset tree stage gives every spare flop
-a first-level buffer of its own beside it. Sharing a net with registers, a
-flop beside the net's latest register came out later than it by 0.1 ps, and
-a flop among few reset sinks could hang on a buffer far away. The longest
-clock wire of a spare flop is 104 um and the longest reset wire 18 um,
-against 715 and 1,211 um on release 2.1, and no flop moves after the clock
-tree.
+The spare grid is 55 groups over the spine, three along each channel and
+16 in two rows at half the bands' height, 101 groups in all with the 16
+crossing spares, 1,749 cells. Every register lies within 150.7 um of each
+logic kind. Every spare flop stands beside a register of its domain on
+that register's clock net, with its leaf driver within 41 um and its reset
+driver within 98 um. 26 flops share a gated leaf. A spare flop shares a
+first-level reset net with the registers around it unless it lies near the
+net's farthest register or more than 100 um from its buffer, when it takes
+a buffer of its own. The reset trees group their two lowest levels within
+each channel.
+
+Three targets were missed after the attempts of records cells-2 and
+resets-3, and stand as open items: 43,549 standard cells against 43,450
+(the stream buffer brought about 1,350 cells with its trees and hold
+buffers, the smaller grid and sharing took back about 1,000), the core
+reset tree's latest arrival of 1.504 ns against 1.5 ns, and a spare flop
+latest in the pix tree. The area (894,528 um2), the workload power
+(27.42 mW), the skews, leads and slews hold. A pix read port of the west
+column found only clock nets 0.4 ns early near its pin in the new outline,
+so SRAM pins that miss their aim by more than 0.25 ns now search far feeds
+as the core read ports do. The core scan chains came out 1,075 to 1,089
+flops long, since the stitcher cuts only between shift segments.

@@ -48,3 +48,16 @@ eco-4,2026-12-26,af00896,ECO stage with every row (77; 78 nets with changed wire
 closing-6,2026-12-26,314307c,GDS and whole sign-off of release 2.1 and of the 2.2 ECO level (make signoff from a clean clone),0.167,0.000,0.048,0,0,867944,55.5
 ci-6,2026-12-26,a3b8f30,landing checks with the ECO level's lock design and bench (clean clone),,,,,,,
 release-6,2026-12-26,314307c,release runs and hand-off of release 2.2 (both levels --release; handoff-eco2; arcs against 2.1; clean clone),0.167,0.000,0.048,0,0,867944,55.5
+review-5,2026-12-26,9479d9e,review of the 3.0 plan (scratch stream buffer on the bench; 2.1's layout read),,,,,,,
+bench-5,2026-12-26,fe40776,3.0 RTL on the locked 2.2 bench (bench; proof; mutants and coverage; synthesis),,,,,,,
+outline-1 t1,2026-12-26,6afe518,global route (2.1's netlist; 10 channel rows; density 0.62),-0.558,-1.163,0.041,0,,863030,65.3
+outline-1 t2,2026-12-26,6afe518,global route (8 channel rows; density 0.62),0.107,0.000,0.060,0,,858503,65.3
+outline-1 t3,2026-12-26,6afe518,global route (12 channel rows; density 0.62),0.097,0.000,0.038,0,,857935,65.3
+outline-1 t4,2026-12-26,6afe518,global route (10 channel rows; density 0.70),0.133,0.000,0.040,0,,853546,65.3
+outline-1 t5,2026-12-26,065cd15,global route (12 channel rows; density 0.70),0.085,0.000,0.046,0,,863034,65.3
+cells-2 b1,2026-12-27,3d2cb32,fill (3.0 RTL; first merge),,,,0,,902024,66.3
+cells-2 b5,2026-12-27,9ef1891,fill (spare grid at the rule's reach),0.129,0.000,0.085,0,,894341,66.3
+cells-2 b6,2026-12-27,9ef1891,fill (hold repair at global routing only; taken back),0.122,0.000,0.063,0,,897019,66.3
+record-7,2026-12-27,22f8593,whole sign-off --record on the release layout (SIGNOFF PASS),0.067,0.000,0.049,0,0,894528,66.3
+resets-3 b8,2026-12-27,22f8593,fill (reset tree buffers one size up),,,,0,,,66.3
+resets-3 b9,2026-12-27,22f8593,fill (reset trunk buffer),0.118,0.000,0.081,0,,,66.3
