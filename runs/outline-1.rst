@@ -2,7 +2,7 @@ outline-1: release 3.0's outline, channel rows and placement density
 =====================================================================
 
 Release 3.0 takes a die 20% smaller than 2.1's: a core of 2,068.32 x 1,648.08 um (4,309 sites by 436
-rows, 1.255 wide to tall) with 2.1's margins, a die of 2,088.48 x 1,670.76 um (3,489,343 um2). The
+rows, 1.255 wide to tall) with 2.1's margins, a die of 2,088.48 x 1,670.76 um (3,489,349 um2). The
 floorplan stage measured the starting utilization on release 2.1's netlist (rtl/ as it stands)::
 
    FLOORPLAN cells 719569 um2, macros 1506501 um2, core 2068.32 x 1648.08 um, utilization 65.3 %
