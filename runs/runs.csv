@@ -61,3 +61,5 @@ cells-2 b6,2026-12-27,9ef1891,fill (hold repair at global routing only; taken ba
 record-7,2026-12-27,22f8593,whole sign-off --record on the release layout (SIGNOFF PASS),0.067,0.000,0.049,0,0,894528,66.3
 resets-3 b8,2026-12-27,22f8593,fill (reset tree buffers one size up),,,,0,,,66.3
 resets-3 b9,2026-12-27,22f8593,fill (reset trunk buffer),0.118,0.000,0.081,0,,,66.3
+closing-7,2026-12-27,b9c0aee,GDS and whole sign-off of release 3.0 (make signoff from a clean clone; SIGNOFF PASS; two project checks fail),0.067,0.000,0.049,0,0,894528,66.3
+release-7,2026-12-27,b9c0aee,release run and hand-off of release 3.0 (clean clone; --release SIGNOFF PASS; slow models miss read-back),0.067,0.000,0.049,0,0,894528,66.3

@@ -1,11 +1,13 @@
 # Abelia-GDC
 
 Abelia-GDC is the 2D graphics and display controller of a TFT display chip,
-implemented from RTL to GDS in IHP SG13G2. Release 2.2 is a metal-only fix
-on release 2.1, the production base of its 133 MHz speed grade: it mends an
-RLE underflow of 2.1's RTL from the spare cells that 2.1 carries, with
-wires and vias alone. Releases 1.0 to 1.2 run the core at 117.5 MHz. The
-block reads display lists from SDRAM over one AXI4 64-bit master, draws
+implemented from RTL to GDS in IHP SG13G2. Release 3.0 is the block for a
+new die: release 2.2's function in an outline 20% smaller, laid out again,
+with the RLE underflow of release 2.1 mended in the RTL by a stream buffer
+that keeps 2.1's drawing rate, and with spare cells placed where a
+metal-only fix can use them. Releases 2.0 to 2.2 run the core at 133 MHz
+(7.52 ns) in the outline of release 1.2, releases 1.0 to 1.2 at 117.5 MHz.
+The block reads display lists from SDRAM over one AXI4 64-bit master, draws
 antialiased lines, convex polygons, rectangles, RLE bitmaps and blended
 copies, composes four layers (one of them YUV 4:2:2) and drives a 1024x600
 RGB888 panel. The host reaches it over a 16-bit register ring. The block is
@@ -21,81 +23,73 @@ review table (`doc/design_review.rst`).
 
 ## Targets and results
 
-Release 2.2 keeps release 2.1's cells, places, fill, decap, base layers,
-TopVia1, TopMetal1, footprint, pins, chains and clock wires. It changes
-Metal1 to Metal5 and Via1 to Via4 to connect nine logic spares, move the
-resets of fourteen spare flops (eight spare buffers among them), and set
-the ID to 0x47440003 (plan, section Metal-only functional ECO; connection
-table `eco/connections.tsv`). It mends a fault of release 2.1's RTL: with
-four layers shown at the default line, an RLE draw of runs of 200 pixels or
-longer left black lines and set the underflow flag (erratum in the
-integration notes). Release 2.1's RTL stays in `rtl/`, and the fix is the
-patch `eco/rtl.patch`, which make applies to a copy. The picture above is
-2.2's layout, and `doc/layout_eco.png` marks the spares that the ECO uses
-and the wires that it routed again.
+Release 3.0 has a die of 2,088.48 x 1,670.76 um (3,489,349 um2) against
+2.2's 2,331.84 x 1,874.88 um, its pins keep the names, edges, layers and
+order of 2.1's abstract at new positions, and every mask is new (plan,
+section Derivative in a smaller outline; integration notes, section
+Release 3.0). `doc/layout_spares.png` marks the spare and decap cells.
+Figures of 3.0 are from run closing-7: `make signoff` on a clean clone of
+commit b9c0aee (record `runs/closing-7.rst`). Figures of 2.2 are from
+closing-6 (commit 314307c), which built 2.1's layout and the ECO on it.
 
-Figures of 2.2 are from run closing-6: `make signoff` on a clean clone of
-commit 314307c, which builds release 2.1's layout, signs it off with
-every project check, applies the ECO to it and signs that off with every
-project check of the ECO level (record `runs/closing-6.rst`). Figures of
-2.1 are from closing-5 (commit 39b9b82).
-
-| Target | Limit | 2.1 (closing-5) | 2.2 (closing-6) |
+| Target | Limit | 2.2 (closing-6) | 3.0 (closing-7) |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS and every project check | SIGNOFF PASS at `abelia_gdc`, 30 checks passed; every check in `checks/` passed | SIGNOFF PASS at `abelia_gdc` (30 checks passed) and at `abelia_gdc-eco2` (31 passed, frozen, goals and the recorded figures among them); every project check passed at both levels |
-| Setup, func and shift, slow and fast, 5% OCV | met | func slow 0.167, func fast 2.619, shift slow 24.733, shift fast 27.322 ns | func slow 0.167, func fast 2.619, shift slow 24.736, shift fast 27.323 ns |
-| Hold, func and shift, slow and fast, 5% OCV | met | func slow 0.225, func fast 0.051, shift slow 0.225, shift fast 0.051 ns | func slow 0.225, func fast 0.048, shift slow 0.225, shift fast 0.048 ns |
-| Paths through a changed net, sign-off's parasitics | setup at least 0.1 ns at func slow, hold at least 0.03 ns at func and shift fast | | setup 1.111 ns or more, hold 0.196 ns or more, no spare delay cell used |
-| Cells added, removed, moved, resized | 0 each | | 0, 0, 0, 0 |
-| Nets rerouted | at most 500 | | 78 (53 routed again, 25 only trimmed) |
-| Masks changed | base layers, TopVia1 and TopMetal1 equal | | Metal1 to Metal5, Via1 to Via4; every base layer, TopVia1 and TopMetal1 equal |
-| Clock nets' wires against 2.1 | equal | | 3,677 of 3,677 equal |
-| Insertion delay per domain, SRAM clock pins included, slow | at most 3.0 ns | core 2.49, pix 2.07, ring 1.66, scan 2.58 ns | core 2.49, pix 2.06, ring 1.67, scan 2.58 ns |
-| Skew per domain, SRAM clock pins included, slow | at most 0.6 ns | core 0.38, pix 0.30, ring 0.07, scan 0.44 ns | core 0.38, pix 0.30, ring 0.07, scan 0.44 ns |
-| Lead of each core read port's clock over its own DOUT capture flops, func slow, routed | 0.2 to 0.3 ns | 0.221 to 0.244 ns; earliest flop 0.161 to 0.237 ns (at least 0.11) | 0.221 to 0.244 ns; earliest flop 0.161 to 0.237 ns |
-| Clock slew at the core read ports, func slow | at most 0.1 ns | 0.037 to 0.050 ns | 0.037 to 0.050 ns |
-| Clock nets above the leaf level with double spacing; twin wire on a tree net | every one; at most 200 um | 1,434 nets (63.9% of the clock wire); 154 um | the same |
-| Core reset tree, latest arrival after the synchronizer, func slow | at most 1.6 ns (2.2), 2.5 ns (2.1) | 1.84 ns (at a spare flop) | 1.596 ns (at a register) |
-| Worst slew at a reset pin, func slow | at most 0.5 ns in every domain (2.2) | core 0.860, pix 0.391, ring 0.202 ns (core and pix at spare flops) | core 0.281, pix 0.241, ring 0.202 ns |
-| Latest reset pin per domain | no spare flop (2.2) | a spare flop in core, pix and ring | core 1.596, pix 1.208, ring 0.980 ns, each at a register |
-| Spare groups and cells | | 139 groups and 16 crossing spares, 2,395 cells, 30,727 um2 | the same cells; 9 logic spares, 8 spare buffers and 14 spare flops used |
-| Standard cells as placed, spares in, decap and fill out | at most 43,450 | 43,180 | 43,180 |
-| Standard-cell area | at most 895,800 um2 | 867,944 um2 | 867,944 um2 |
-| Workload power in standard cells, typical (project check) | at most 30 mW | 28.16 mW | 28.06 mW |
-| Idle standard-cell power against the workload | at most 12% | 6.86% | 6.89% |
-| Workload power, sign-off's own figure (macros included) | reported | 20.47 mW | 20.49 mW |
-| Hold buffers | at most 8% of cell area | 2.37% | 2.37% |
-| Synthesized cells | at most 35,000 | 32,192 | 32,186 (patched RTL) |
+| Sign-off | SIGNOFF PASS and every project check | SIGNOFF PASS at `abelia_gdc` (30 checks passed) and at `abelia_gdc-eco2` (31 passed); every project check passed at both levels | SIGNOFF PASS at `abelia_gdc`, 30 checks passed, the recorded figures 25 of 25 among them; project checks passed but for the cell count and the reset trees (open items) |
+| Setup, func and shift, slow and fast, 5% OCV | met | func slow 0.167, func fast 2.619, shift slow 24.736, shift fast 27.323 ns | func slow 0.067, func fast 2.592, shift slow 23.696, shift fast 27.160 ns |
+| Hold, func and shift, slow and fast, 5% OCV | met | func slow 0.225, func fast 0.048, shift slow 0.225, shift fast 0.048 ns | func slow 0.289, func fast 0.049, shift slow 0.289, shift fast 0.049 ns |
+| Die area at 1.25 wide to tall | at most 3,500,000 um2 (3.0), the specification's 4,372,000 um2 | 4,371,920 um2 | 3,489,349 um2 (2,088.48 x 1,670.76 um), starting utilization 66.3%, placed 68.0% |
+| Insertion delay per domain, SRAM clock pins included, slow | at most 3.0 ns | core 2.49, pix 2.06, ring 1.67, scan 2.58 ns | core 2.76, pix 1.91, ring 1.87, scan 2.78 ns |
+| Skew per domain, SRAM clock pins included, slow | at most 0.6 ns | core 0.38, pix 0.30, ring 0.07, scan 0.44 ns | core 0.39, pix 0.24, ring 0.08, scan 0.45 ns |
+| Lead of each core read port's clock over its own DOUT capture flops, func slow, routed | 0.2 to 0.3 ns; earliest flop at least 0.11 ns | 0.221 to 0.244 ns; earliest flop 0.161 to 0.237 ns | 0.203 to 0.252 ns; earliest flop 0.166 to 0.207 ns |
+| Clock slew at the core read ports, func slow | at most 0.1 ns | 0.037 to 0.050 ns | 0.036 to 0.060 ns |
+| Clock nets above the leaf level with double spacing; twin wire on a tree net | every one; at most 200 um | 1,434 nets (63.9% of the clock wire); 154 um | 1,355 nets (68.4% of the clock wire); 127 um |
+| Reset trees, latest arrival after the synchronizer, func slow | at most 1.5 ns in every domain (3.0); 1.6 ns core (2.2) | core 1.596, pix 1.208, ring 0.980 ns | **core 1.504 ns (missed by 4 ps)**, pix 1.297, ring 1.041 ns |
+| Worst slew at a reset pin, func slow | at most 0.5 ns in every domain | core 0.281, pix 0.241, ring 0.202 ns | core 0.147, pix 0.127, ring 0.121 ns |
+| Latest and worst-slew reset pin of each domain | no spare flop | registers | **pix latest at spare_g006_flop**; the others registers |
+| Spare groups and cells | every register within about 150 um of each kind; every spare flop's leaf driver within 150 um and reset driver within 200 um; every register within 450 um of a spare flop of its domain; 8 pix and 8 ring flops | 139 groups and 16 crossing spares, 2,395 cells; far flops up to 1,169 um from their groups (2.1) | 101 groups and 16 crossing spares, 1,749 cells, 22,660 um2; each kind within 150.7 um; leaf drivers within 41 um, reset drivers within 98 um; flops core within 330, pix 370, ring 238 um; 11 pix and 10 ring flops |
+| Standard cells as placed, spares in, decap and fill out | at most 43,450 | 43,180 | **43,549 (missed by 99)** |
+| Standard-cell area | at most 895,800 um2 | 867,944 um2 | 894,528 um2 |
+| Decap | at least 5% of the standard-cell area | 5.5% | 4,347 cells, 49,201 um2, 5.50% |
+| Workload power in standard cells, typical (project check) | at most 28.06 mW (3.0), 30 mW (2.2) | 28.06 mW | 27.42 mW |
+| Idle standard-cell power against the workload | at most 12% | 6.89% | 7.65% |
+| Workload power, sign-off's own figure (macros included) | reported | 20.49 mW | 20.02 mW |
+| Hold buffers | at most 8% of cell area | 2.37% | 2.71% |
+| Synthesized cells | at most 35,000 | 32,186 (patched RTL) | 33,241 |
 | Fill rate per lane, display running | at least 0.9 | 1.000 | 1.000 |
-| RLE draws of 1 to 4,096-pixel runs beside four layers at the default line | no underflow line, flag clear | fails from runs of 200 pixels (bench-4) | pass (bench-4) |
-| RLE drawing rate at runs of 1, 4, 16, 64 and 1,024 pixels | stated | 0.462, 0.772, 0.940, 0.983, 0.998 | 0.095, 0.295, 0.774, 0.933, 0.995 pixels per core cycle |
-| ID | 0x47440003 (2.2) | 0x47440002 | 0x47440003 |
-| Scan chains | within one flop in each domain, 2.1's lengths | core 6 x 1,019 to 1,020, pix 490, ring 915 | the same chains |
-| Static IR drop per rail | at most 3% | 0.05% | 0.05% |
-| Footprint against release 1.2's abstract | equal | equal; antenna figures of 238 pins differ | equal (sections in another order); antenna figures of 239 pins differ |
+| RLE draws of 1 to 4,096-pixel runs beside four layers at the default line | no underflow line, flag clear | pass (bench-4) | pass (bench-5, closing-7) |
+| RLE drawing rate at runs of 1, 4, 16, 64 and 1,024 pixels (project check) | at least 0.453, 0.757, 0.921, 0.963, 0.978 (98% of 2.1's) in 3.0 | 0.095, 0.295, 0.774, 0.933, 0.995 | 0.464, 0.775, 0.940, 0.984, 0.998 pixels per core cycle |
+| ID | 0x47440003 | 0x47440003 | 0x47440003 |
+| Scan chains | within one flop in each domain | core 6 x 1,019 to 1,020, pix 490, ring 915 | **core 6 x 1,075 to 1,089** (not within one flop), pix 482, ring 915 |
+| Static IR drop per rail | at most 3% | 0.05% | 0.06% |
+| Footprint | names, edges, layers and order of 2.1's abstract (3.0); equal to 1.2's (2.2) | equal | 344 signal and 2 supply pins in 2.1's order on the new edges |
 | DRC and LVS | clean | clean | clean |
-| Coverage | 90% lines and branches | 99.7% and 98.3% | 99.7% and 98.3% (bench-4) |
-| Mutants | 28 of 30, 15 of 20 | 28 of 30, 15 of 20 | 28 of 30, 15 of 20 (bench-4) |
-| Equivalence | proved | sign-off's equiv and rtl; placed netlist unit by unit in CI | sign-off's equiv and rtl at both levels; the ECO's routed netlist unit by unit (`make eco-equiv`), all six parts equivalent |
-| Landing checks | about 20 minutes | 201 s (ci-5) | 208 s (ci-6) |
-| Timing-model arcs moved by more than 100 ps | traced | 1,222 of 3,873 against 2.0 | none of 3,873 against 2.1 (largest 62 ps, pix_rst_n setup at shift fast) |
+| Coverage | 90% lines and branches | 99.7% and 98.3% | 99.7% and 98.3% |
+| Mutants | 28 of 30, 15 of 20 (2.2) | 28 of 30, 15 of 20 | 28 of 30, 15 of 20 |
+| Equivalence | proved | sign-off's equiv and rtl at both levels; the ECO's routed netlist unit by unit | sign-off's equiv and rtl; the placed netlist unit by unit in CI, all six parts |
+| Landing checks | about 20 minutes | 208 s (ci-6) | 332 s on 22f8593 (ci-7) |
+| Timing-model arcs moved by more than 100 ps | traced | none of 3,873 against 2.1 | 1,451 of 3,873 against 2.2, each traced to its path (integration notes) |
 
 ## Status
 
-Release 2.2 is **signed off**: run closing-6 gave SIGNOFF PASS at
-`abelia_gdc` (30 checks passed) and at `abelia_gdc-eco2` (31 passed), and
-every project check passed at both levels, on a clean clone of the release
-commit 314307c. On the same clone the sign-off with the
-release option at both levels, `make handoff`, `make handoff-eco2` and `make
-handoff-arcs-eco2` are recorded in `runs/release-6.rst`. `signoff/pending`
-is empty. Commits after the release commit add the target that draws
-2.2's pictures (`make eco-picture`, f9efb3d) and otherwise change only
-documents, pictures and run records.
+Release 3.0 is **not signed off**. In run closing-7 the sign-off command
+gave SIGNOFF PASS at `abelia_gdc`, but three of the project's own checks
+miss their targets and stand in `signoff/pending`: the cell count (43,549
+against 43,450 after the attempts of record cells-2), the reset trees (core
+1.504 ns against 1.5 ns, and a spare flop latest in pix, record resets-3)
+and the read-back of the two slow-corner timing models, some of whose arcs
+are 11 to 12 ps optimistic against the check's 10 ps (record release-7).
+The core scan chains are 1,075 to 1,089 flops long, not within one flop of
+each other, which no check measured when the release layout was built, and
+that stands there too. The sign-off with the release option therefore
+fails on the open items, and the hand-off views are written from this
+layout all the same. Commits after the release commit change only
+documents, run records and the list of open items.
 
 | Release | Commit | Record | How to rebuild |
 |---|---|---|---|
-| 2.2 (metal-only fix on 2.1) | 314307c | eco-3, eco-4, closing-6, release-6 | `make signoff` (builds 2.1's layout, then the ECO on it), then `make handoff` and `make handoff-eco2` |
-| 2.1 (133 MHz, ECO-ready base) | 39b9b82 | base-1, closing-5, release-5 | `git checkout 39b9b82`, then `make signoff` and `make handoff`; at later commits `make gds` still builds 2.1's layout byte for byte |
+| 3.0 (derivative, smaller outline) | b9c0aee | outline-1, cells-2, bench-5, closing-7, release-7 | `git checkout b9c0aee`, then `make signoff` and `make handoff` |
+| 2.2 (metal-only fix on 2.1) | 314307c | eco-3, eco-4, closing-6, release-6 | `git checkout 314307c`, then `make signoff` (builds 2.1's layout, then the ECO on it), `make handoff` and `make handoff-eco2` |
+| 2.1 (133 MHz, ECO-ready base) | 39b9b82 | base-1, closing-5, release-5 | `git checkout 39b9b82`, then `make signoff` and `make handoff` |
 | 2.0 (133 MHz) | 93f38c2 | closing-4, release-4 | `git checkout 93f38c2`, then `make signoff` and `make handoff` |
 | 1.2 (117.5 MHz) | 69accde | closing-3, release-3 | `git checkout 69accde`, then `make signoff` (builds 1.1's layout, then the ECO on it) and `make handoff-eco` |
 | 1.1 | dbeb6e1 | closing-2, release-2 | `git checkout dbeb6e1`, then `make signoff` |
@@ -103,55 +97,42 @@ documents, pictures and run records.
 
 A clone holds no tags. To tag the releases locally, use
 `git tag v1.0 3f6a877`, `git tag v1.1 dbeb6e1`, `git tag v1.2 69accde`,
-`git tag v2.0 93f38c2`, `git tag v2.1 39b9b82` and `git tag v2.2 314307c`.
-The RTL in `rtl/` is release 2.0's (freeze f5ae78b), and release 2.2's RTL
-is that with `eco/rtl.patch` applied.
-
-Closed in 2.2 and open in 2.1: the RLE underflow with runs of 200 pixels
-or longer beside four layers (record bench-4). Release 2.1 parts keep it,
-and the integration notes give the erratum and a workaround (runs of at
-most 150 pixels).
+`git tag v2.0 93f38c2`, `git tag v2.1 39b9b82`, `git tag v2.2 314307c` and
+`git tag v3.0 b9c0aee`. The RTL of 3.0 was frozen at 0ac94ab with the
+outline.
 
 What stays open or unchecked:
 
-- RLE draws of short runs are slower in 2.2: 0.095 pixels per core cycle
-  at one-pixel runs against 0.462 in 2.1, and 0.774 against 0.940 at
-  16-pixel runs, since every two stream words cost a read round trip. The
-  interface note states the rates. A fix that keeps full bursts while
-  layers 1 and 3 are off was not built.
-- Via4 and Metal5 could not be held: the spare flops' old reset wires ran
-  on Metal5, and one net whose pin moved was routed again below Metal5, so
-  the chip takes nine new masks, not seven (record eco-4).
-- Survivors without a test at the ports, as in 2.1 (bench-4): full draw 6
+- The cell count, the reset trees, the scan chain balance and the
+  slow-corner timing models, as above. The area bound, the sign-off's area and die-area goals, power,
+  idle share, skew, insertion, leads, slews, hold buffers and decap all
+  hold.
+- The core scan chains differ by up to 14 flops. The stitcher keeps every
+  shift segment (a flop whose Q feeds only the next flop's D) in one chain
+  and cuts only between segments, and long segments no longer fall on the
+  cuts. A cut inside a segment, except
+  between synchronizer stages, would balance them in the next layout.
+- Survivors without a test at the ports, as in 2.2 (bench-5): full draw 6
   (`compositor.sv:210`) and 20 (`snapshot_crossing.sv:31`); control draw 90
   (`pixel_command.sv:224`), 92 (`pixel_fifo.sv:39`), 93
-  (`pixel_command.sv:112`), 94 (`landing_fifo.sv:78`) and 97
+  (`pixel_command.sv:112`), 94 (`landing_fifo.sv:78`) and 98
   (`memory_port.sv:449`), each changing no port that the interface note
-  defines (reasons in record bench-3). Survivor 102 of the ECO level is
-  caught by a COPY beside layers 1 and 3 with a slow write channel.
-- Spare flops: a register has a spare flop of its domain within 454 um
-  (core) and 457 um (pix). Of the flops that stayed in place with a clock
-  wire to a far leaf, the longest wire is 725 um (spare_g067_flop, leaf
-  skew 0.020 ns, slew 0.177 ns); a metal-only fix cannot move a sink to
-  another leaf, so the next base should place such flops on a leaf in reach.
-- The core reset tree's latest arrival is 1.596 ns against the 2.2 target of
-  1.6 ns, with 4 ps in hand.
-- The ECO level's equivalence cut of the routed netlist wires 662 pins as
-  placed (cells that repair remapped after synthesis), where only the proof
-  covers them (record checks-eco2).
-- Sign-off's rtl check is not a full proof: 134 of 25,397 compare points rest on
-  random runs at the ECO level (137 at the base level). Equivalence covers the functional mode (scan_en and
+  defines (reasons in record bench-3).
+- The stream proof assumes that a command starts with the tag queues empty
+  and the datapath's word count at zero; the last is not proved (bench-5).
+- 26 spare flops share a gated leaf (core 20, pix 3, ring 3), usable only
+  for fixes under the same enable (integration notes).
+- Sign-off's rtl check is not a full proof: 138 of 26,612 compare points
+  rest on random runs. Equivalence covers the functional mode (scan_en and
   scan_mode held at 0) with glitches and clock crossings unchecked.
-- Unchanged from 2.1: the standard cells as placed leave 270 cells under the
-  bound of 43,450; one delay cell per spare group (the fix needed none);
-  the read-lead tuner of the base works by trial; 327 enable bits keep
-  their multiplexers; no crosstalk check (the clock nets above the leaf
-  level have double spacing); the fast SRAM view is at -55 C against the
-  cells' -40 C, so SRAM figures at the fast corner are estimates; the
-  timing models give clock-to-output without the block's 5% derate; the
-  block is about 31% above the planned 33,000 cells as placed, spares
-  included; the locked planned size is twice the specification's 33,000
-  cells, and the configuration tightens the size ratio to 0.75.
+- Unchanged from 2.2: 327 enable bits keep their multiplexers; no crosstalk
+  check (the clock nets above the leaf level have double spacing); the
+  fast SRAM view is at -55 C against the cells' -40 C, so SRAM figures at
+  the fast corner are estimates; the timing models give clock-to-output
+  without the block's 5% derate; the block is about 32% above the planned
+  33,000 cells as placed, spares included; the locked planned size is twice
+  the specification's 33,000 cells, and the configuration tightens the size
+  ratio to 0.75.
 
 ## Building and signing off
 
@@ -159,26 +140,19 @@ The test command is `make ci`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing checks, in four parts side by side: lock, design, bench, mutants and coverage by the sign-off command; lock, design and bench of the ECO level on the patched copy; the assertion proof of the pixel processor; and the flow through placement with its constraint, macro, supply and floorplan checks, equivalence of the placed netlist with the RTL unit by unit, and the early sign-off (`.ci/run` calls it) |
+| `make ci` | the landing checks, in three parts side by side: lock, design, bench, mutants and coverage by the sign-off command; the assertion proofs of the pixel processor; and the flow through placement with its constraint, macro, supply and floorplan checks, equivalence of the placed netlist with the RTL unit by unit, and the early sign-off (`.ci/run` calls it) |
 | `make bench` | every testbench run in Verilator (`make bench-ratio` runs it at another core period, 7.5 ns by default) |
-| `make gds` | synthesis, floorplan with the pins of release 1.2's abstract, scan, grid, placement, spare cells, clock tree with the read-port leads, global routing with the clock net rule, decap, detailed routing, repair, fill and the GDS, one stage a script in `flow/`, each redone when the content of its inputs changes |
-| `make signoff` | both levels: release 2.1's layout, the whole sign-off command and the project's own checks in `checks/` (clock trees in four mode and corner sessions with the clock net rule and twin wire, hold buffers, idle and workload power with the spares' share, TopMetal2, scan shift through every chain, reset X, reset trees, footprint, cell count, spare cells); then the ECO level: the patched copy and its synthesis, the ECO on 2.1's routed database, the whole sign-off command of `abelia_gdc-eco2`, the same checks on the ECO layout, and the masks, clock wires, equivalence and changed-path checks of the ECO |
-| `make handoff` | GDS, LEF, a timing model for each mode and corner, netlist, SPEF, both modes' constraints and the spare inventory in `build/handoff/`, then `make check-handoff`, which reads every view back and compares the abstract's footprint with release 1.2's |
-| `make handoff-arcs` | after `make handoff`, every model arc beside release 2.0's (`ARCS_OLD_NAME=1.2` for 1.2's), with each move over 100 ps traced to its path |
+| `make gds` | synthesis, floorplan with the pins in 2.1's order, scan, grid, placement, spare cells, clock tree with the read-port leads, global routing with the clock net rule, decap, detailed routing, repair, fill and the GDS, one stage a script in `flow/`, each redone when the content of its inputs changes |
+| `make signoff` | the layout, the whole sign-off command and the project's own checks in `checks/`: clock trees in four mode and corner sessions with the clock net rule and twin wire, hold buffers, idle and workload power with the spares' share, TopMetal2, scan shift through every chain, reset X, reset trees, footprint against 2.1's pin order, cell count, spare cells and the RLE rate |
+| `make handoff` | GDS, LEF, a timing model for each mode and corner, netlist, SPEF, both modes' constraints and the spare inventory in `build/handoff/`, then `make check-handoff`, which reads every view back and compares the abstract's pins with 2.1's order |
+| `make handoff-arcs` | after `make handoff`, every model arc beside release 2.2's (`ARCS_OLD_NAME=2.1`, `2.0` or `1.2` for older ones), with each move over 100 ps traced to its path |
 | `make equiv` | the equivalence of a netlist with the RTL, unit by unit |
-| `make assertion-proof` | the k-induction proof of the pixel processor's assertions |
-| `make picture` | release 2.1's `doc/layout.png` and `doc/layout_spares.png` from the base GDS |
-| `make eco-sources`, `make eco-synth` | the patched copy of the RTL, bench and model in `build/eco/src`, and its synthesis |
-| `make eco-gds` | the ECO on release 2.1's routed database (base digest check, the connection table, routing of the changed nets with every other wire held, splice, extraction, GDS) in `build/eco/layout` |
-| `make eco-bench`, `make eco-bench-fault`, `make eco-bench-rate` | the patched bench; the new RLE tests on release 2.1's RTL, which must fail from runs of 200 pixels; the RLE rate table of both releases |
-| `make eco-checks`, `make eco-paths` | the project checks on the ECO layout, the mask comparison, the clock wire comparison and the ECO netlist's equivalence; the changed paths on the ECO sign-off's parasitics |
-| `make handoff-eco2`, `make handoff-arcs-eco2` | release 2.2's views in `build/eco/handoff` with the used spares marked and the changed-mask list, and its model arcs beside release 2.1's |
-| `make eco-picture` | `doc/layout.png` of release 2.2 and `doc/layout_eco.png` |
+| `make assertion-proof` | the k-induction proofs of the pixel processor's assertions, the stream buffer's among them |
+| `make check-rle-rate` | the bench's RLE rate run against 98% of 2.1's rates |
+| `make picture`, `make picture-trial` | `doc/layout.png` and `doc/layout_spares.png` from the GDS, and the floorplan trial's picture |
 
 A release is `make signoff`, then `signoff run signoff/abelia_gdc.toml
---release` and `signoff run signoff/abelia_gdc_eco2.toml --release`, then
-`make handoff` and `make handoff-eco2`, on a clean clone of the release
-commit.
+--release` and `make handoff`, on a clean clone of the release commit.
 
 `build/` may be a link to a larger disk. The flow needs the IHP SG13G2 kit
 in `$PDK_ROOT` and the flow platform in `$FLOW_HOME`, OpenROAD, OpenSTA,
@@ -197,8 +171,7 @@ also says which tool runs each step.
 | `tb/`, `tests/` | the self-checking testbench and its make include |
 | `constraints/` | the constraints of the func and shift modes |
 | `flow/` | the layout scripts and settings, by stage |
-| `checks/` | the project's own checks of what the sign-off command does not measure, the assertion proof's harness, release 1.2's abstract and the model arcs of releases 1.2, 2.0 and 2.1 as generated references |
-| `eco/` | release 2.2's patches to the RTL and bench, the connection table, the base digest and the make includes of the ECO level |
+| `checks/` | the project's own checks of what the sign-off command does not measure, the assertion proofs' harness, the abstracts of releases 1.2 and 2.1 and the model arcs of releases 1.2 to 2.2 as generated references |
 | `signoff/` | the sign-off configuration, the specification's limits and the open items |
 | `runs/` | the run table and the records of the runs that decided something |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
