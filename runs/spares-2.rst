@@ -196,8 +196,8 @@ and hold 0.305 ns at func slow, hold 0.085 ns at func fast.
 Bad inputs
 ----------
 
-The check run on release 2.1's routed database (``make check-spares
-FINAL_ODB=/var/cache/abelia/build/flow/fill.odb``) exits 1 with 89 misses, for example::
+The check run on release 2.1's routed database (``make check-spares FINAL_ODB=`` the ``fill.odb`` of a
+build of release commit 39b9b82) exits 1 with 89 misses, for example::
 
    SPARES FAIL spare_g067_flop lies 715 um from its clock leaf's driver clkbuf_leaf_31__1379_/X, over 150 um
    SPARES FAIL spare_g093_flop lies 1211 um from its reset net's driver reset_tree_core_reset_0_98/X, over 200 um
