@@ -63,3 +63,4 @@ resets-3 b8,2026-12-27,22f8593,fill (reset tree buffers one size up),,,,0,,,66.3
 resets-3 b9,2026-12-27,22f8593,fill (reset trunk buffer),0.118,0.000,0.081,0,,,66.3
 closing-7,2026-12-27,b9c0aee,GDS and whole sign-off of release 3.0 (make signoff from a clean clone; SIGNOFF PASS; two project checks fail),0.067,0.000,0.049,0,0,894528,66.3
 release-7,2026-12-27,b9c0aee,release run and hand-off of release 3.0 (clean clone; --release SIGNOFF PASS; slow models miss read-back),0.067,0.000,0.049,0,0,894528,66.3
+ci-7,2026-12-27,5e19592,landing checks (make ci from a clean clone),,,,,,,

@@ -66,7 +66,7 @@ closing-6 (commit 314307c), which built 2.1's layout and the ECO on it.
 | Coverage | 90% lines and branches | 99.7% and 98.3% | 99.7% and 98.3% |
 | Mutants | 28 of 30, 15 of 20 (2.2) | 28 of 30, 15 of 20 | 28 of 30, 15 of 20 |
 | Equivalence | proved | sign-off's equiv and rtl at both levels; the ECO's routed netlist unit by unit | sign-off's equiv and rtl; the placed netlist unit by unit in CI, all six parts |
-| Landing checks | about 20 minutes | 208 s (ci-6) | 332 s on 22f8593 (ci-7) |
+| Landing checks | about 20 minutes | 208 s (ci-6) | 251 s on 5e19592 (ci-7) |
 | Timing-model arcs moved by more than 100 ps | traced | none of 3,873 against 2.1 | 1,451 of 3,873 against 2.2, each traced to its path (integration notes) |
 
 ## Status
