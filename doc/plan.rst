@@ -2049,3 +2049,231 @@ column found only clock nets 0.4 ns early near its pin in the new outline,
 so SRAM pins that miss their aim by more than 0.25 ns now search far feeds
 as the core read ports do. The core scan chains came out 1,075 to 1,089
 flops long, since the stitcher cuts only between shift segments.
+
+Release 3.1: release 3.0 closed on its own outline
+--------------------------------------------------
+
+Release 3.0 passes sign-off and every mission target, but four of its own
+items are open: the func-slow and shift-slow timing models read back up to
+12 ps optimistic, the core scan chains differ by 14 flops, the core reset
+tree arrives 4 ps late with a spare flop latest in pix, and 43,549 cells
+are placed against 43,450. A chip cannot take optimistic models or a test
+program built on unbalanced chains, so 3.1 closes these on the same die.
+It is a layout and hand-off release: 3.0's frozen RTL, bench, model and
+constraints, its outline, pin places, period (core 7.52 ns), budgets, ID
+(0x47440003) and function stay. The chip takes new GDS, netlist, SPEF,
+timing models, chain lengths and an abstract with 3.0's footprint and new
+antenna figures.
+
+Timing models
+~~~~~~~~~~~~~
+
+The model and the block are timed on the same netlist, SPEF and corner,
+with zero port slew and no driving cells, so the 11 to 12 ps of 3.0
+(ring_in_data[15] hold 0.7902 against 0.8016 ns at func slow, core_rst_n
+hold 1.6860 against 1.6976 ns at shift slow) come from two calculations
+and not from the layout. We trace them on 3.0's own layout before 3.1 is
+laid out, by hand on one arc of each class:
+
+- func slow: ring_in_data hold, ring_in_valid hold and ring_out_data
+  clock to output
+- shift slow: core_rst_n, pix_rst_n and ring_in_data hold
+
+For each arc the session that writes the model (its tool, inputs,
+constraints copy, derates and the table it stores) is set beside the
+session that reads it back (the block's timing from netlist and SPEF with
+its own constraints copy), stage by stage, until the figures part. The fix
+is made at that cause and shown on 3.0's layout first: its six models are
+written again and must pass the unchanged check (10 ps optimistic, 50 ps
+pessimistic). A layout change is no fix for a model error, since a
+relayout can move a 1 to 2 ps miss under the tolerance by chance, and a
+change to the read-back or its constraints filter stands only with the
+trace's reason. The read-back also compares every model at a port slew of
+0.2 ns on the ring, panel and AXI inputs beside zero slew, because a setup
+or hold time stored as one number is right only at the slew it was taken
+at. If the cause lies in the extractor's own arithmetic, shown on the
+smallest case, the item stays open with a reason that starts with 'tool:',
+and any margin added to a model is stated per arc class and stays within
+the 50 ps pessimistic bound. The trace, its result and the six models
+before and after are in record models-1.
+
+Scan chains
+~~~~~~~~~~~
+
+3.0's stitcher cut the order of each domain only between shift segments
+(runs of flops in which a Q feeds only the next flop's D), and a 14-flop
+segment left the core chains at 1,075 to 1,089 of 6,493 flops. In 3.1:
+
+- The chains of a domain are within one flop of each other: core chains 0
+  to 5 take 1,082 or 1,083 flops, pix (chain 6) and ring (chain 7) are one
+  chain each.
+- The stitcher may cut inside a shift segment, where the next flop then
+  takes the chain's scan input, but never between two synchronizer stages,
+  and no chain ends on a synchronizer's first stage.
+- The order is chosen to save hold cells. Flops that share a clock gate
+  follow each other, since a hop under one gated leaf has little skew to
+  repair at fast, and the rest follow the bands of 3.0's order. The saving
+  is measured on 3.0's placement before the build.
+- A project check that make signoff runs traces every chain in the routed
+  netlist from scan_in to scan_out and fails on chains of one domain that
+  differ by more than one flop, on an untraceable chain and on a scan flop
+  outside every chain. It must fail on 3.0's chains.
+- Scan shift simulation passes through every chain, and the shift cycles of
+  the test program follow the longest chain (1,083 flops).
+
+Reset trees
+~~~~~~~~~~~
+
+The trees stay unbalanced and are built for their latest arrival. In 3.0
+the root buffer already stood at the bypass output, and the bypass took
+0.25 ns to drive it, because the synchronizer and its bypass stood near
+the core_rst_n pin, far from most of the loads. The trunk of build 9
+split the root's long wire but added a stage. In 3.1 the core synchronizer
+and its scan bypass are placed at the centre of the tree's loads, the
+bypass cell is one size up (sg13g2_mux2_2), the buffer beside it is the
+root, and there is no trunk. The levels are named by what they drive:
+
+- the root drives the branch buffers
+- a branch drives the buffers that drive leaves
+- a leaf driver drives leaf buffers, within a channel or the spine
+- a leaf drives flops
+
+The core tree has 3,043 sinks in 3.0's layout. At the kit's fanout of
+eight, 8^3 = 512 < 3,043 <= 8^4 = 4,096, so four buffer levels suffice:
+1 root, 6 branches, 48 leaf drivers and 381 leaves with the groups full,
+and the channel split leaves room for about a quarter of empty places. The
+stage delays below are build 9's from record resets-3, with our plan for
+3.1 beside them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Stage
+     - Build 9 (ns)
+     - 3.1 plan (ns)
+     - Change
+   * - synchronizer output through the bypass
+     - 0.25
+     - 0.18
+     - bypass one size up, root beside it
+   * - root
+     - 0.16
+     - 0.22
+     - drives the branches from the load centre
+   * - trunk
+     - 0.24
+     - none
+     - taken out
+   * - branch
+     - 0.30
+     - 0.30
+     -
+   * - leaf driver
+     - 0.35
+     - 0.30
+     - groups shorter than a channel
+   * - leaf
+     - 0.21
+     - 0.21
+     -
+   * - latest arrival
+     - 1.51 (1.571 routed)
+     - 1.21
+     - bound 1.5, plan at most 1.35
+
+Every domain must arrive within 1.5 ns with at most 0.5 ns of slew at a
+reset pin at func slow, on the routed layout. No spare flop may be the
+latest or the worst-slew pin, and no spare flop may hang under a net of
+more than 0.2 ns of slew (spare_g006_flop hung under 0.379 ns in 3.0); the
+reset check fails on either. A faster tree eats removal margin: 3.0's core
+tree had 0.493 ns of removal slack at fast, so recovery at slow and
+removal at fast are reported per domain and must be met in both modes.
+
+Cells and area
+~~~~~~~~~~~~~~
+
+The bounds stay 43,450 standard cells as placed and 895,800 um2, and 3.0's
+miss stays listed until a build meets it. 3.0 leaves 1,272 um2 of area,
+about 98 hold buffers at their mean of 12.9 um2, and builds of 3.0 swung by 434 hold and repair cells
+on small placement changes (record cells-2). Of 3.0's 1,875 hold buffers,
+129 sit on nets that reach only scan inputs, so the chain order can save
+at most about that many on the scan hops alone. The budget of 3.1 against
+3.0's layout:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - Step
+     - Cells
+     - Area (um2)
+     - Source
+   * - 3.0 as placed
+     - 43,549
+     - 894,528
+     - closing-7
+   * - core reset tree of four full levels, about 460 buffers against 488
+     - -28
+     - -410
+     - 3.0's tree
+   * - core bypass one size up (mux2_1 to mux2_2)
+     - 0
+     - +2
+     - cell areas
+   * - pix spare flops kept off slow nets, up to two buffers
+     - +2
+     - +29
+     - resets-3
+   * - chain cuts inside segments (six hops between neighbours)
+     - 0
+     - 0
+     - chain rule
+   * - chain order under clock gates, scan-hop hold cells
+     - -100
+     - -1,630
+     - 129 on scan hops in 3.0
+   * - expected in 3.1
+     - about 43,423
+     - about 892,519
+     -
+   * - bound
+     - 43,450
+     - 895,800
+     -
+
+The plan leaves 27 cells, far less than one build's swing, so the count is
+measured at placement and global routing on each change and reported
+against both 43,450 and 43,549. If it stays over after the chain order
+and the trees, the item stays open with the best figure and its cause.
+
+Abstract
+~~~~~~~~
+
+The abstract keeps 3.0's footprint: pin names, directions, layers, edges,
+order along each edge, positions and outline. Its antenna figures follow
+the routing behind each pin and change with every relayout. 3.0's abstract
+gives gate area and maximum ratios on its 114 input pins and diffusion
+area on 228 pins. The footprint check compares everything but the antenna
+figures with a reference generated from 3.0's hand-off, and the integration
+notes tell the chip to take 3.1's abstract for its antenna check. The
+timing arcs are set beside 3.0's from a reference generated the same way,
+with 3.0's read-back run to the end.
+
+Stream proof
+~~~~~~~~~~~~
+
+The pixel processor's stream proof assumed that the datapath's word count
+is zero when a command starts with the tag queues empty. In 3.1 that is an
+assertion in the same harness, proved with the rest, and seen failing once
+on a mutated clear of the count.
+
+Kept from 3.0
+~~~~~~~~~~~~~
+
+Every mission target in both modes at slow and fast at 7.52 ns, the die
+area of 3,489,349 um2 with 3.0's outline, workload power of at most 28.06
+mW and idle within 12% of it, the spare rule and check, decap of at least
+5%, the clock net rule and twin wire, the six read-port leads, slews and
+earliest capture flops, nothing on TopMetal2, a fill rate of at least 0.9
+per lane and 3.0's RLE rate bounds.
