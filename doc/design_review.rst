@@ -43,6 +43,12 @@ the section was written. Rows Z1 to Z8 come from a review of that section
 the RTL with the planned stream buffer and release 2.1's layout (record
 review-5).
 
+Rows P1 to P5 are faults found in the draft of release 3.1, release 3.0
+closed on its own outline (the plan's section of that name), before the
+section was written. Rows Q1 to Q9 come from a review of that section (plan
+commit ae6efe7) by working five cases through it and release 3.0's routed
+layout, hand-off views and model read-back (record review-6).
+
 A serious fault breaks a function or a target. A minor one leaves a margin or
 a statement wrong. Bench runs are named test=NAME.
 
@@ -741,3 +747,134 @@ a statement wrong. Bench runs are named test=NAME.
      - minor
      - They are rows Y1 to Y5 here.
      - this table
+   * - P1
+     - The timing model and the block are timed on one netlist, SPEF and
+       corner at zero port slew, so 3.0's 11 to 12 ps misses (ring_in_data[15]
+       hold 0.7902 against 0.8016 ns at func slow, core_rst_n hold 1.6860
+       against 1.6976 ns at shift slow) come from the two calculations, and a
+       new root place or a relayout could bring them under 10 ps by chance
+       while the model stays wrong.
+     - serious
+     - The sessions that write and read back the models are traced against
+       each other, the fix is shown on 3.0's layout (its six models written
+       again pass the unchanged check) before 3.1 is laid out, a layout
+       change counts as no model fix, and the read-back also runs at 0.2 ns
+       port slew.
+     - the model read-back on 3.0's and 3.1's layouts
+   * - P2
+     - The reset tree rules described 3.0 as built. The root buffer already
+       stands at the bypass output, the 0.25 and 0.35 ns stages are build 9's,
+       and a buffer beside the bypass with a root at the load centre rebuilds
+       build 9's six stages (1.571 ns routed).
+     - serious
+     - The core synchronizer and bypass are placed at the centre of the
+       loads, the bypass is one size up, the buffer beside it is the root,
+       the levels are named by what they drive, the stage sum is listed at
+       most 1.35 ns before the build, and removal at fast is reported per
+       domain.
+     - the reset-tree check and the sign-off's recovery and removal checks
+   * - P3
+     - A corrected cell bound of 43,900 would relax a bound that 3.0 missed
+       after three attempts, and its sum of 43,180 + 1,350 - 646 left out
+       about 350 cells that those attempts recovered, took 1,350 from no
+       measurement and counted 646 fewer spare cells where record cells-2
+       counts 294.
+     - serious
+     - The bound stays 43,450, 3.0's miss stays listed, and 3.1 reports its
+       count against 43,450 and 43,549, with a chain order chosen to save
+       hold cells as a further attempt.
+     - the cell-count check
+   * - P4
+     - 3.0 leaves 1,272 um2 of area (about 98 hold buffers), less than one
+       build's swing (builds 4 and 5 differed by 434 hold and repair cells,
+       builds 1, 2 and 6 were over the bound), before 3.1 adds scan hops and
+       reset buffers.
+     - serious
+     - The plan budgets 3.1's added cells in cells and um2 before the build,
+       and the chain order's saving is measured on 3.0's placement first.
+     - the sign-off's area goal and the cell-count check
+   * - P5
+     - An abstract equal to 3.0's cannot keep 3.0's antenna figures after a
+       new route (2.1's relayout in 1.2's footprint changed them on 238 of
+       346 pins).
+     - serious
+     - The abstract keeps 3.0's footprint, positions and outline included,
+       with new antenna figures, and the integration notes say so.
+     - the footprint check against 3.0's abstract and the integration notes
+   * - Q1
+     - The reset stage table starts from build 9, but the planned tree has
+       the shape of 3.0's release tree (root, 8, 58 and 421 buffers), whose
+       latest path takes 0.254, 0.238, 0.404, 0.368 and 0.238 ns (1.504).
+       3.0's synchronizer stands 1,400 um south of core_rst_n, not near it,
+       and 340 um south of the clear pins' centre. From these stages with
+       the plan's bypass and root the sum is about 1.38 to 1.43 ns, not 1.21.
+     - serious
+     - The table takes 3.0's release tree as its base, and the stage sum of
+       at most 1.35 ns comes from a trial of the tree on 3.0's placement
+       with the synchronizer at the centre of its loads.
+     - the reset-tree check on the trial and on 3.1's layout
+   * - Q2
+     - 460 tree buffers against 488 need leaves fuller than 3.0's 7.23 flops,
+       while the plan shortens the leaf drivers' groups and leaves a quarter
+       of places empty. With a quarter empty at each level, 3,043 pins need
+       about 507 leaves, 85 leaf drivers and a fifth level.
+     - serious
+     - The tree is budgeted at 488 buffers or more, or from the trial of Q1,
+       and keeps four levels by filling the leaves within each channel.
+     - the cell-count check and the trial of Q1
+   * - Q3
+     - 112 hold buffers reach only scan inputs in 3.0, not 129, and 110 of
+       them are buf_1, so 100 fewer save about 730 um2, not 1,630.
+     - minor
+     - The row counts at most 112 cells and 831 um2, and the expected area is
+       about 893,700 um2.
+     - the chain order trial on 3.0's placement and the cell-count check
+   * - Q4
+     - The count is measured at placement, but the swing comes from hold
+       repair after it (1,440 buffers at the clock tree stage and 409 at
+       global routing in build 5).
+     - minor
+     - The count is measured after the clock tree stage's repair and at
+       global routing.
+     - the cell-count check on each trial
+   * - Q5
+     - The read-back at 0.2 ns rests on a setup or hold time stored as one
+       number, but 3.0's arcs are tables over both transitions, and the same
+       11.4 ps miss of ring_in_data[15] stands at 0 to 0.3 ns data slew and
+       with 0.2 ns at ring_clk, so the run neither finds nor clears it.
+     - minor
+     - The slew run guards the tables' slew axes and also sets 0.2 ns at the
+       clock pins, and the fix is judged by the trace and the zero-slew
+       check.
+     - the model read-back (record models-1)
+   * - Q6
+     - 3.0's longest shift segment is 8 flops, not 14. One of them took
+       chain 1 to 1,089 and left chain 2 at 1,075.
+     - minor
+     - The plan names the 8-flop segment and the two chains that it
+       unbalanced.
+     - record review-6
+   * - Q7
+     - 3.0's stitcher kept the 40 synchronizer pairs together only because
+       each forms a shift segment. Once it may cut inside segments nothing
+       names the stages.
+     - minor
+     - The stitcher takes each first_stage flop and the flop its Q feeds as
+       one unit, and the chain check fails on a chain that ends on a first
+       stage.
+     - the scan chain check
+   * - Q8
+     - 3.0's abstract carries partial metal, side and cut areas on all 342
+       signal pins with antenna figures, besides the gate and diffusion areas
+       and ratios, and they follow the routing too.
+     - minor
+     - The footprint check sets aside every antenna statement and compares
+       all else, positions and outline included.
+     - the footprint check against 3.0's abstract
+   * - Q9
+     - The arcs reference takes 3.0's model figures, 56 of which read 11 to
+       12 ps optimistic at slow.
+     - minor
+     - The reference marks those 56 arcs, or takes 3.0's block figures for
+       the two slow views.
+     - the arcs table of 3.1's hand-off
