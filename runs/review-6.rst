@@ -156,8 +156,8 @@ Case b. Removal at fast on 3.0's layout, least slack of each tree:
 The core tree's least removal slack is at ``u_compositor.out_color[2][18]``, one of its earliest pins,
 behind two clock gates. From the synchronizer's Q to that pin the path takes 0.439 ns at fast and
 1.076 ns at slow (early), so a tree 0.2 ns faster at slow is about 0.08 ns faster at fast and leaves
-about 0.41 ns in func and 0.59 ns in shift. Even 0.2 ns off at fast leaves 0.29 and 0.47 ns. The other
-trees do not change in the plan. The least removal slack of the block is elsewhere, 0.228 ns at the three
+about 0.41 ns in func and 0.59 ns in shift. Even 0.2 ns off at fast leaves 0.29 and 0.47 ns. The plan
+changes no other tree beyond up to two buffers for pix spare flops. The least removal slack of the block is elsewhere, 0.228 ns at the three
 pins on pix_reset_in_core's bypass and 0.198 ns at a synchronizer stage cleared by ring_rst_n in shift.
 
 Case c. Every setup and hold arc of 3.0's six models is a 9 x 9 table over the clock pin's and the data
