@@ -2090,8 +2090,12 @@ relayout can move a 1 to 2 ps miss under the tolerance by chance, and a
 change to the read-back or its constraints filter stands only with the
 trace's reason. The read-back also compares every model at a port slew of
 0.2 ns on the ring, panel and AXI inputs beside zero slew, because a setup
-or hold time stored as one number is right only at the slew it was taken
-at. If the cause lies in the extractor's own arithmetic, shown on the
+or hold time stored as one number would be right only at the slew it was
+taken at. 3.0's setup and hold arcs are tables over data and clock slew, and the
+same 11.4 ps of ring_in_data[15] stands at every data slew up to 0.3 ns
+(Q5), so the slew run guards the tables' axes, sets 0.2 ns at the clock
+pins as well, and cannot show the fix by itself: the fix is judged by the
+trace and the zero-slew check. If the cause lies in the extractor's own arithmetic, shown on the
 smallest case, the item stays open with a reason that starts with 'tool:',
 and any margin added to a model is stated per arc class and stays within
 the 50 ps pessimistic bound. The trace, its result and the six models
@@ -2101,37 +2105,44 @@ Scan chains
 ~~~~~~~~~~~
 
 3.0's stitcher cut the order of each domain only between shift segments
-(runs of flops in which a Q feeds only the next flop's D), and a 14-flop
-segment left the core chains at 1,075 to 1,089 of 6,493 flops. In 3.1:
+(runs of flops in which a Q feeds only the next flop's D). An 8-flop
+segment of the polygon unit (u_pixel.u_polygon.ring) took chain 1 to 1,089
+flops and left chain 2 at 1,075, of 6,493 core flops (review row Q6). In
+3.1:
 
 - The chains of a domain are within one flop of each other: core chains 0
   to 5 take 1,082 or 1,083 flops, pix (chain 6) and ring (chain 7) are one
   chain each.
 - The stitcher may cut inside a shift segment, where the next flop then
   takes the chain's scan input, but never between two synchronizer stages,
-  and no chain ends on a synchronizer's first stage.
+  and no chain ends on a synchronizer's first stage. Each first stage and
+  the flop that its Q feeds are taken as one unit, since a cut inside
+  segments would otherwise part them (Q7).
 - The order is chosen to save hold cells. Flops that share a clock gate
   follow each other, since a hop under one gated leaf has little skew to
   repair at fast, and the rest follow the bands of 3.0's order. The saving
   is measured on 3.0's placement before the build.
 - A project check that make signoff runs traces every chain in the routed
   netlist from scan_in to scan_out and fails on chains of one domain that
-  differ by more than one flop, on an untraceable chain and on a scan flop
-  outside every chain. It must fail on 3.0's chains.
+  differ by more than one flop, on an untraceable chain, on a scan flop
+  outside every chain and on a chain that ends on a synchronizer's first
+  stage. It must fail on 3.0's chains.
 - Scan shift simulation passes through every chain, and the shift cycles of
   the test program follow the longest chain (1,083 flops).
 
 Reset trees
 ~~~~~~~~~~~
 
-The trees stay unbalanced and are built for their latest arrival. In 3.0
-the root buffer already stood at the bypass output, and the bypass took
-0.25 ns to drive it, because the synchronizer and its bypass stood near
-the core_rst_n pin, far from most of the loads. The trunk of build 9
-split the root's long wire but added a stage. In 3.1 the core synchronizer
-and its scan bypass are placed at the centre of the tree's loads, the
-bypass cell is one size up (sg13g2_mux2_2), the buffer beside it is the
-root, and there is no trunk. The levels are named by what they drive:
+The trees stay unbalanced and are built for their latest arrival. 3.0's
+core tree already has four buffer levels (root, 8 branches, 58 leaf
+drivers and 421 leaves, 488 buffers), and its root buffer stands at the
+bypass output. Its synchronizer stands at (1095, 272) um, 1,400 um south
+of the core_rst_n pin and 340 um south of the centre of the clear pins, so
+the branches and leaf drivers carry long wires (Q1). In 3.1 the core
+synchronizer and its scan bypass are placed at the centre of the tree's
+loads, the bypass cell is one size up (sg13g2_mux2_2), the buffer beside
+it is the root, and there is no trunk. The levels are named by what they
+drive:
 
 - the root drives the branch buffers
 - a branch drives the buffers that drive leaves
@@ -2139,48 +2150,51 @@ root, and there is no trunk. The levels are named by what they drive:
 - a leaf drives flops
 
 The core tree has 3,043 sinks in 3.0's layout. At the kit's fanout of
-eight, 8^3 = 512 < 3,043 <= 8^4 = 4,096, so four buffer levels suffice:
-1 root, 6 branches, 48 leaf drivers and 381 leaves with the groups full,
-and the channel split leaves room for about a quarter of empty places. The
-stage delays below are build 9's from record resets-3, with our plan for
-3.1 beside them:
+eight, 8^3 = 512 < 3,043 <= 8^4 = 4,096, so four buffer levels suffice
+when the leaves are filled within each channel (3.0's hold 7.23 flops on
+average). With a quarter of the places empty at every level the tree would
+need about 507 leaves, 85 leaf drivers and a fifth level (Q2), so the
+leaves stay full and the shorter groups are taken at the leaf drivers. The
+stage delays below are those of 3.0's latest core path (release layout,
+func slow), with our plan for 3.1 beside them:
 
 .. list-table::
    :header-rows: 1
    :widths: 40 20 20 20
 
    * - Stage
-     - Build 9 (ns)
+     - 3.0 (ns)
      - 3.1 plan (ns)
      - Change
    * - synchronizer output through the bypass
-     - 0.25
+     - 0.254
      - 0.18
      - bypass one size up, root beside it
    * - root
-     - 0.16
+     - 0.238
      - 0.22
      - drives the branches from the load centre
-   * - trunk
-     - 0.24
-     - none
-     - taken out
    * - branch
-     - 0.30
-     - 0.30
-     -
+     - 0.404
+     - 0.33
+     - shorter wires from the centre
    * - leaf driver
-     - 0.35
-     - 0.30
+     - 0.368
+     - 0.32
      - groups shorter than a channel
    * - leaf
-     - 0.21
-     - 0.21
+     - 0.238
+     - 0.24
      -
    * - latest arrival
-     - 1.51 (1.571 routed)
-     - 1.21
+     - 1.504 (build 9 with a trunk: 1.571)
+     - 1.29
      - bound 1.5, plan at most 1.35
+
+Worked from 3.0's stages with only the bypass and root changed, the sum is
+1.38 to 1.43 ns (Q1), so the 1.35 ns rests on the shorter branch and leaf
+driver wires and is measured by a trial of the tree on 3.0's placement
+before 3.1 is built.
 
 Every domain must arrive within 1.5 ns with at most 0.5 ns of slew at a
 reset pin at func slow, on the routed layout. No spare flop may be the
@@ -2195,10 +2209,11 @@ Cells and area
 
 The bounds stay 43,450 standard cells as placed and 895,800 um2, and 3.0's
 miss stays listed until a build meets it. 3.0 leaves 1,272 um2 of area,
-about 98 hold buffers at their mean of 12.9 um2, and builds of 3.0 swung by 434 hold and repair cells
-on small placement changes (record cells-2). Of 3.0's 1,875 hold buffers,
-129 sit on nets that reach only scan inputs, so the chain order can save
-at most about that many on the scan hops alone. The budget of 3.1 against
+about 98 hold buffers at their mean of 12.9 um2, and builds of 3.0 swung by
+434 hold and repair cells on small placement changes (record cells-2), most
+of it in the hold repair after the clock tree (Q4). Of 3.0's 1,875 hold
+buffers, 112 reach only scan inputs, 110 of them sg13g2_buf_1 (Q3), so the
+chain order can save at most about that many on the scan hops alone. The budget of 3.1 against
 3.0's layout:
 
 .. list-table::
@@ -2213,9 +2228,9 @@ at most about that many on the scan hops alone. The budget of 3.1 against
      - 43,549
      - 894,528
      - closing-7
-   * - core reset tree of four full levels, about 460 buffers against 488
-     - -28
-     - -410
+   * - core reset tree of four levels with full leaves, 488 buffers as in 3.0
+     - 0
+     - 0
      - 3.0's tree
    * - core bypass one size up (mux2_1 to mux2_2)
      - 0
@@ -2230,20 +2245,21 @@ at most about that many on the scan hops alone. The budget of 3.1 against
      - 0
      - chain rule
    * - chain order under clock gates, scan-hop hold cells
-     - -100
-     - -1,630
-     - 129 on scan hops in 3.0
+     - at most -112
+     - at most -831
+     - 112 on scan hops in 3.0
    * - expected in 3.1
-     - about 43,423
-     - about 892,519
+     - about 43,439
+     - about 893,728
      -
    * - bound
      - 43,450
      - 895,800
      -
 
-The plan leaves 27 cells, far less than one build's swing, so the count is
-measured at placement and global routing on each change and reported
+The plan leaves at most 11 cells, far less than one build's swing, so the
+count is measured after the clock tree stage's hold repair and at global
+routing on each change, and reported
 against both 43,450 and 43,549. If it stays over after the chain order
 and the trees, the item stays open with the best figure and its cause.
 
@@ -2253,12 +2269,15 @@ Abstract
 The abstract keeps 3.0's footprint: pin names, directions, layers, edges,
 order along each edge, positions and outline. Its antenna figures follow
 the routing behind each pin and change with every relayout. 3.0's abstract
-gives gate area and maximum ratios on its 114 input pins and diffusion
-area on 228 pins. The footprint check compares everything but the antenna
-figures with a reference generated from 3.0's hand-off, and the integration
+gives gate area and maximum ratios on its 114 input pins, diffusion area
+on 228 pins and partial metal, side and cut areas on every signal pin. The
+footprint check sets every antenna statement aside (Q8) and compares the
+rest with a reference generated from 3.0's hand-off, and the integration
 notes tell the chip to take 3.1's abstract for its antenna check. The
 timing arcs are set beside 3.0's from a reference generated the same way,
-with 3.0's read-back run to the end.
+with 3.0's read-back run to the end. The 56 arcs of the two slow models
+that read 11 to 12 ps optimistic in 3.0 are marked in that reference
+(Q9).
 
 Stream proof
 ~~~~~~~~~~~~
