@@ -41,7 +41,6 @@ foreach inst [$block getInsts] {
 
 # SEGMENTS
 # A flop whose Q feeds only the D pin of another flop of its clock is followed by that flop in the chain.
-# Synchronizer stages stay together, so that no chain ends on a first stage and no stage feeds a stranger.
 set next [dict create]
 set taken [dict create]
 dict for {inst clock} $domain {
@@ -66,32 +65,118 @@ dict for {inst clock} $domain {
   dict lappend segments $clock $segment
 }
 
+# SYNCHRONIZERS
+# Both synchronizer modules name their first register first_stage. Each first stage must be followed in
+# its chain by the flop that its Q feeds, so that the stage feeds no other flop and no chain ends on it.
+set first_stage [dict create]
+dict for {inst clock} $domain {
+  if {![string match *.first_stage* [$inst getName]]} continue
+  if {![dict exists $next $inst]} {
+    error "SCAN [$inst getName] feeds no second stage of its own clock alone"
+  }
+  dict set first_stage $inst 1
+}
+puts "SCAN [dict size $first_stage] synchronizer first stages, each followed by its second stage"
+
 # ORDER
-# Segments are ordered by location, in bands one channel high that run west and east in turn, and the
-# order is cut into the domain's chains of nearly equal length.
+# Flops that share a clock gate come in a row, so that most scan hops stay on one clock leaf and need no
+# hold repair at fast. The gates' groups, and tiles of the few nets too large for one leaf, are ordered by
+# location in bands one channel high that run west and east in turn.
 set band [expr {$channel_rows * [ord::dbu_to_microns [[[lindex [$block getRows] 0] getSite] getHeight]]}]
+set tile [expr {3 * $band}]
+set group_limit 16                     ;# flops on a clock net that still form one group
+
+proc band_key {x y} {
+  global band
+  set row [expr {int($y / $band)}]
+  list $row [expr {$row % 2 ? -$x : $x}]
+}
+
+proc clock_net {inst} {
+  [[$inst findITerm CLK] getNet] getName
+}
+
+set orders [dict create]
+foreach {clock chains} $scan_chains {
+  set net_flops [dict create]
+  foreach segment [dict get $segments $clock] {
+    foreach inst $segment {
+      dict incr net_flops [clock_net $inst]
+    }
+  }
+  set groups [dict create]
+  foreach segment [dict get $segments $clock] {
+    set net [clock_net [lindex $segment 0]]
+    lassign [location [lindex $segment 0]] x y
+    set group $net
+    if {[dict get $net_flops $net] > $group_limit} {
+      set group [list $net [expr {int($y / $band)}] [expr {int($x / $tile)}]]
+    }
+    dict lappend groups $group [list $x $y $segment]
+  }
+  set keyed {}
+  dict for {group members} $groups {
+    set cx [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 0}]] / [llength $members]}]
+    set cy [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 1}]] / [llength $members]}]
+    lassign [band_key $cx $cy] row along
+    set sense [expr {$row % 2 ? "-decreasing" : "-increasing"}]
+    set members [lsort -real -index 0 $sense [lsort -real -index 1 $members]]
+    lappend keyed [list $row $along [concat {*}[lmap member $members {lindex $member 2}]]]
+  }
+  set order [concat {*}[lmap item [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {lindex $item 2}]]
+  dict set orders $clock $order
+
+  set hops 0
+  set changes 0
+  foreach launch [lrange $order 0 end-1] capture [lrange $order 1 end] {
+    incr hops
+    incr changes [expr {[clock_net $launch] ne [clock_net $capture]}]
+  }
+  puts [format "SCAN %s: %d flops in %d clock groups, %d of %d hops change clock net" $clock [llength $order] \
+        [dict size $groups] $changes $hops]
+}
+
+# BALANCE
+# Each domain's order is cut into chains whose lengths differ by at most one flop. A cut may fall inside a
+# shift segment, whose next flop then takes the chain's scan input on SCD. A cut that would part a first
+# stage from its second moves the pair one place: the flop before it goes behind, or the flop after it
+# ahead.
 set chain_flops [dict create]
 foreach {clock chains} $scan_chains {
-  set keyed {}
-  foreach segment [dict get $segments $clock] {
-    lassign [location [lindex $segment 0]] x y
-    set row [expr {int($y / $band)}]
-    lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] $segment]
-  }
-  set ordered [lmap item [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {lindex $item 2}]
-  set total [tcl::mathop::+ {*}[lmap segment $ordered {llength $segment}]]
+  set order [dict get $orders $clock]
+  set total [llength $order]
   set count [llength $chains]
+  set start 0
   set index 0
-  set filled 0
   foreach chain $chains {
-    dict set chain_flops $chain {}
+    set length [expr {$total / $count + ($index < $total % $count)}]
+    incr index
+    set cut [expr {$start + $length}]
+    if {$cut < $total && [dict exists $first_stage [lindex $order $cut-1]]} {
+      set before [lindex $order $cut-2]
+      set after [lindex $order $cut+1]
+      if {$cut - 2 >= $start && ![dict exists $first_stage $before] &&
+          ($cut - 3 < 0 || ![dict exists $first_stage [lindex $order $cut-3]])} {
+        set order [lreplace $order $cut-2 $cut [lindex $order $cut-1] [lindex $order $cut] $before]
+      } elseif {$cut + 1 < $total && ![dict exists $first_stage $after]} {
+        set order [lreplace $order $cut-1 $cut+1 $after [lindex $order $cut-1] [lindex $order $cut]]
+      } else {
+        error "SCAN chain $chain cannot end beside [[lindex $order $cut-1] getName]"
+      }
+    }
+    dict set chain_flops $chain [lrange $order $start $cut-1]
+    set start $cut
   }
-  foreach segment $ordered {
-    set chain [lindex $chains $index]
-    dict set chain_flops $chain [concat [dict get $chain_flops $chain] $segment]
-    incr filled [llength $segment]
-    if {$index < $count - 1 && $filled >= ($index + 1) * $total / double($count)} {
-      incr index
+  set lengths [lmap chain $chains {llength [dict get $chain_flops $chain]}]
+  puts [format "SCAN %s: %d chains of %d to %d flops" $clock $count [tcl::mathfunc::min {*}$lengths] \
+        [tcl::mathfunc::max {*}$lengths]]
+}
+foreach inst [dict keys $first_stage] {
+  dict for {chain flops} $chain_flops {
+    set position [lsearch -exact $flops $inst]
+    if {$position < 0} continue
+    if {[lindex $flops $position+1] ne [dict get $next $inst]} {
+      error "SCAN [$inst getName] is not followed by its second stage on chain $chain"
     }
   }
 }
