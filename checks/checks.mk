@@ -26,7 +26,7 @@ MACRO_MODELS = $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v 
 LIBERTY_MODELS = $(CHECK_DIR)/models/cells.v checks/models/sg13g2_slgcp_1.v
 
 .PHONY: signoff checks check-clock-tree check-hold-buffers check-idle-power check-topmetal2 check-scan-shift \
-  check-reset-x check-reset-tree
+  check-scan-chains check-reset-x check-reset-tree
 
 # Runs a command into a log under a time limit, prints the lines of its check, and passes only on exit 0
 # with a PASS line, so that a crash, a time-out or a missing report never passes.
@@ -52,8 +52,8 @@ signoff: gds
 	$(MAKE) --no-print-directory -k checks || touch $(SIGNOFF_MISSED)
 	@test ! -e $(SIGNOFF_MISSED)
 
-checks: check-clock-tree check-hold-buffers check-idle-power check-topmetal2 check-scan-shift check-reset-x \
-  check-reset-tree check-footprint check-cell-count check-spares check-rle-rate
+checks: check-clock-tree check-hold-buffers check-idle-power check-topmetal2 check-scan-shift check-scan-chains \
+  check-reset-x check-reset-tree check-footprint check-cell-count check-spares check-rle-rate
 
 # FOOTPRINT
 # The layout's abstract, written as make handoff writes it, must keep release 2.1's pins: names,
@@ -126,20 +126,34 @@ $(CHECK_DIR)/models/cells.v: $(KIT_CELL_LIB)
 	  || { tail -20 $@.log; exit 1; }
 	mv $@.new $@
 
+# SCAN NETLIST
+# The final netlist as Yosys JSON for the chain tracer. Arguments: check name, folder.
+scan_netlist = mkdir -p $(2) && yosys -q -p "read_liberty -lib $(KIT_CELL_LIB); read_liberty -lib $(KIT_MACRO_LIB); \
+  read_verilog $(FINAL_NETLIST); hierarchy -top abelia_gdc; write_json $(2)/netlist.json" \
+  > $(2)/netlist.log 2>&1 || { tail -20 $(2)/netlist.log; echo "$(1) FAIL netlist not read"; exit 1; }
+
 # SCAN SHIFT
 # The chains are traced in the final netlist and each is flushed with random bits, cells from Liberty.
 SCAN_OUT = $(CHECK_DIR)/scan_shift
 check-scan-shift: $(CHECK_DIR)/models/cells.v
 	@$(call require,SCAN_SHIFT,$(FINAL_NETLIST))
-	@mkdir -p $(SCAN_OUT)
-	@yosys -q -p "read_liberty -lib $(KIT_CELL_LIB); read_liberty -lib $(KIT_MACRO_LIB); \
-	  read_verilog $(FINAL_NETLIST); hierarchy -top abelia_gdc; write_json $(SCAN_OUT)/netlist.json" \
-	  > $(SCAN_OUT)/netlist.log 2>&1 || { tail -20 $(SCAN_OUT)/netlist.log; echo "SCAN_SHIFT FAIL netlist not read"; exit 1; }
+	@$(call scan_netlist,SCAN_SHIFT,$(SCAN_OUT))
 	@python3 checks/scan_shift/scan_chains.py --netlist $(SCAN_OUT)/netlist.json --liberty $(KIT_CELL_LIB) \
 	  --package $(SCAN_OUT)/scan_chains.sv
 	@$(call run_check,SCAN_SHIFT,$(SCAN_OUT)/sim.log,$(call simulate_gates,scan_shift_tb, \
 	  $(SCAN_OUT)/scan_chains.sv checks/scan_shift/scan_shift_tb.sv $(FINAL_NETLIST) $(LIBERTY_MODELS) \
 	  $(MACRO_MODELS)))
+
+# SCAN CHAINS
+# Every chain traced from scan_in to scan_out in the final netlist, every scan flop on one, and the chains
+# of each clock domain within one flop of each other.
+SCAN_CHAINS_OUT = $(CHECK_DIR)/scan_chains
+SCAN_DOMAINS ?= core=0,1,2,3,4,5 pix=6 ring=7
+check-scan-chains:
+	@$(call require,SCAN_CHAINS,$(FINAL_NETLIST) $(KIT_CELL_LIB))
+	@$(call scan_netlist,SCAN_CHAINS,$(SCAN_CHAINS_OUT))
+	@$(call run_check,SCAN_CHAINS,$(SCAN_CHAINS_OUT)/balance.log,python3 checks/scan_shift/chain_balance.py \
+	  --netlist $(SCAN_CHAINS_OUT)/netlist.json --liberty $(KIT_CELL_LIB) $(addprefix --domain ,$(SCAN_DOMAINS)))
 
 # RESET TREES
 # Each synchronized reset net's tree, its latest arrival and slew, and recovery and removal at every clear

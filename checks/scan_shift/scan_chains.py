@@ -5,9 +5,12 @@ import re
 import sys
 
 
+class ChainError(Exception):
+    pass
+
+
 def fail(message):
-    print(f"SCAN_SHIFT FAIL {message}")
-    sys.exit(1)
+    raise ChainError(message)
 
 
 # LIBERTY
@@ -56,20 +59,13 @@ def pass_through(cell):
 
 
 # NETLIST
-def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("--netlist", required=True, help="flat netlist as Yosys JSON")
-    parser.add_argument("--liberty", required=True, help="standard-cell Liberty")
-    parser.add_argument("--top", default="abelia_gdc")
-    parser.add_argument("--chains", type=int, default=8)
-    parser.add_argument("--package", required=True, help="SystemVerilog package to write")
-    arguments = parser.parse_args()
-
-    cells = read_cells(arguments.liberty)
-    modules = json.load(open(arguments.netlist))["modules"]
-    if arguments.top not in modules:
-        fail(f"no module {arguments.top} in {arguments.netlist}")
-    top = modules[arguments.top]
+def read_netlist(netlist, liberty, top_name, chains):
+    """Returns the top module, the cells and each net bit's driver."""
+    cells = read_cells(liberty)
+    modules = json.load(open(netlist))["modules"]
+    if top_name not in modules:
+        fail(f"no module {top_name} in {netlist}")
+    top = modules[top_name]
 
     drivers = {}
     for name, port in top["ports"].items():
@@ -86,91 +82,114 @@ def main():
                 drivers[bit] = ("cell", name, pin)
 
     for port in ("scan_in", "scan_out"):
-        if port not in top["ports"] or len(top["ports"][port]["bits"]) != arguments.chains:
-            fail(f"{arguments.top} has no {arguments.chains}-bit port {port}")
-    scan_in = top["ports"]["scan_in"]["bits"]
-    scan_out = top["ports"]["scan_out"]["bits"]
+        if port not in top["ports"] or len(top["ports"][port]["bits"]) != chains:
+            fail(f"{top_name} has no {chains}-bit port {port}")
+    return top, cells, drivers
 
-    def reset_driven(name):
-        """Whether a flop's RESET_B comes from a reset rather than a tie cell or a constant."""
-        bit = top["cells"][name]["connections"]["RESET_B"][0]
-        for _ in range(len(top["cells"]) + 1):
-            if isinstance(bit, str):
-                return False
-            driver = drivers.get(bit)
-            if driver is None:
-                fail(f"{name}/RESET_B is undriven")
-            if driver[0] == "port":
-                return True
-            instance = top["cells"][driver[1]]
-            if instance["type"] in ("sg13g2_tiehi", "sg13g2_tielo"):
-                return False
-            through = pass_through(cells.get(instance["type"]))
-            if through is None:
-                return True
-            bit = instance["connections"][through[0]][0]
-        fail(f"{name}/RESET_B sits on a loop")
 
-    # CHAINS
-    # Each chain is walked backwards, since every net has one driver: from scan_out through buffers,
-    # inverters and delay cells to a flop's output, then from that flop's SCD, until scan_in.
+def scan_flops(top, cells):
+    return [name for name, instance in top["cells"].items() if cells.get(instance["type"], {}).get("scan")]
+
+
+def reset_driven(top, cells, drivers, name):
+    """Whether a flop's RESET_B comes from a reset rather than a tie cell or a constant."""
+    bit = top["cells"][name]["connections"]["RESET_B"][0]
+    for _ in range(len(top["cells"]) + 1):
+        if isinstance(bit, str):
+            return False
+        driver = drivers.get(bit)
+        if driver is None:
+            fail(f"{name}/RESET_B is undriven")
+        if driver[0] == "port":
+            return True
+        instance = top["cells"][driver[1]]
+        if instance["type"] in ("sg13g2_tiehi", "sg13g2_tielo"):
+            return False
+        through = pass_through(cells.get(instance["type"]))
+        if through is None:
+            return True
+        bit = instance["connections"][through[0]][0]
+    fail(f"{name}/RESET_B sits on a loop")
+
+
+# CHAINS
+def trace_chain(top, cells, drivers, chain):
+    """Walks a chain backwards, since every net has one driver: from scan_out through buffers, inverters
+    and delay cells to a flop's output, then from that flop's SCD, until scan_in. Returns the flops from
+    scan_out back and, for each, whether scan_out shows it inverted."""
+    bit = top["ports"]["scan_out"]["bits"][chain]
+    flops = []
+    values = []
+    inverts = False
+    seen = set()
+    steps = 0
+    while True:
+        steps += 1
+        if steps > 10 * len(top["cells"]) + 10:
+            fail(f"chain {chain} does not end")
+        if isinstance(bit, str):
+            fail(f"chain {chain} is held at constant {bit} after {len(flops)} flops")
+        driver = drivers.get(bit)
+        if driver is None:
+            fail(f"chain {chain} has an undriven net after {len(flops)} flops")
+        kind, name, pin = driver
+        if kind == "port":
+            if name == "scan_in" and pin == chain:
+                break
+            fail(f"chain {chain} reaches port {name}[{pin}] instead of scan_in[{chain}]")
+        instance = top["cells"][name]
+        cell = cells.get(instance["type"])
+        if cell is not None and cell["scan"]:
+            function = cell["functions"].get(pin) or ""
+            if function.startswith("!") or function.endswith("N"):
+                inverts = not inverts
+            if name in seen:
+                fail(f"chain {chain} passes flop {name} twice")
+            seen.add(name)
+            flops.append(name)
+            values.append(int(inverts))
+            bit = instance["connections"]["SCD"][0]
+            continue
+        through = pass_through(cell)
+        if through is None:
+            fail(f"chain {chain} passes through {instance['type']} {name} after {len(flops)} flops")
+        input_pin, inverting = through
+        inverts ^= inverting
+        bit = instance["connections"][input_pin][0]
+    if not flops:
+        fail(f"chain {chain} holds no flop")
+    return flops, values, inverts
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--netlist", required=True, help="flat netlist as Yosys JSON")
+    parser.add_argument("--liberty", required=True, help="standard-cell Liberty")
+    parser.add_argument("--top", default="abelia_gdc")
+    parser.add_argument("--chains", type=int, default=8)
+    parser.add_argument("--package", required=True, help="SystemVerilog package to write")
+    arguments = parser.parse_args()
+
+    top, cells, drivers = read_netlist(arguments.netlist, arguments.liberty, arguments.top, arguments.chains)
     owner = {}
     lengths = []
     inversions = []
     reset_flops = []     # per chain, from scan_out back: whether the flop has a reset
     reset_values = []    # and what scan_out shows of it once it is cleared
     for chain in range(arguments.chains):
-        bit = scan_out[chain]
-        flops = 0
-        inverts = False
-        chain_resets = []
-        chain_values = []
-        steps = 0
-        while True:
-            steps += 1
-            if steps > 10 * len(top["cells"]) + 10:
-                fail(f"chain {chain} does not end")
-            if isinstance(bit, str):
-                fail(f"chain {chain} is held at constant {bit} after {flops} flops")
-            driver = drivers.get(bit)
-            if driver is None:
-                fail(f"chain {chain} has an undriven net after {flops} flops")
-            kind, name, pin = driver
-            if kind == "port":
-                if name == "scan_in" and pin == chain:
-                    break
-                fail(f"chain {chain} reaches port {name}[{pin}] instead of scan_in[{chain}]")
-            instance = top["cells"][name]
-            cell = cells.get(instance["type"])
-            if cell is not None and cell["scan"]:
-                function = cell["functions"].get(pin) or ""
-                if function.startswith("!") or function.endswith("N"):
-                    inverts = not inverts
-                if name in owner:
-                    fail(f"flop {name} is on chain {owner[name]} and chain {chain}")
-                owner[name] = chain
-                flops += 1
-                chain_resets.append(int(reset_driven(name)))
-                chain_values.append(int(inverts))
-                bit = instance["connections"]["SCD"][0]
-                continue
-            through = pass_through(cell)
-            if through is None:
-                fail(f"chain {chain} passes through {instance['type']} {name} after {flops} flops")
-            input_pin, inverting = through
-            inverts ^= inverting
-            bit = instance["connections"][input_pin][0]
-        if flops == 0:
-            fail(f"chain {chain} holds no flop")
-        lengths.append(flops)
+        flops, values, inverts = trace_chain(top, cells, drivers, chain)
+        for name in flops:
+            if name in owner:
+                fail(f"flop {name} is on chain {owner[name]} and chain {chain}")
+            owner[name] = chain
+        lengths.append(len(flops))
         inversions.append(int(inverts))
-        reset_flops.append(chain_resets)
-        reset_values.append(chain_values)
-        print(f"SCAN_SHIFT chain {chain}: {flops} flops{', inverted' if inverts else ''}")
+        reset_flops.append([int(reset_driven(top, cells, drivers, name)) for name in flops])
+        reset_values.append(values)
+        print(f"SCAN_SHIFT chain {chain}: {len(flops)} flops{', inverted' if inverts else ''}")
 
     # EVERY SCAN FLOP ON A CHAIN
-    stray = [name for name, instance in top["cells"].items()
-             if cells.get(instance["type"], {}).get("scan") and name not in owner]
+    stray = [name for name in scan_flops(top, cells) if name not in owner]
     if stray:
         fail(f"{len(stray)} scan flops lie on no chain, {stray[0]} first")
 
@@ -189,9 +208,13 @@ def main():
                 words.append(f"{longest}'h{value:x}")
             package.write(f"  localparam bit [Longest-1:0] {label} [Chains] = '{{{', '.join(words)}}};\n")
         package.write("endpackage\n")
-    print(f"SCAN_SHIFT {len(owner)} flops on {arguments.chains} chains, "
+    print(f"SCAN_SHIFT {len(owner)} flops on {arguments.chains} chains, longest {longest}, "
           f"{sum(map(sum, reset_flops))} of them with a reset")
 
 
 if __name__ == "__main__":
-    main()
+    try:
+        main()
+    except ChainError as error:
+        print(f"SCAN_SHIFT FAIL {error}")
+        sys.exit(1)

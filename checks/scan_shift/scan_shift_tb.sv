@@ -86,12 +86,7 @@ module scan_shift_tb;
   end
 
   // SHIFT
-  int longest = 0;
-  initial
-    foreach (Length[chain])
-      if (Length[chain] > longest)
-        longest = Length[chain];
-
+  // The shift count follows the longest chain that the tracer found in the netlist.
   bit scan_running = 1'b1;
   always #(ScanHalf) if (scan_running) scan_clk = ~scan_clk;
 
@@ -110,7 +105,7 @@ module scan_shift_tb;
   initial begin
     scan_in = 'x;
     @(negedge scan_clk);
-    while (cycle <= 2 * longest + Extra) begin
+    while (cycle <= 2 * Longest + Extra) begin
       for (int chain = 0; chain < Chains; chain++) begin
         sent[chain].push_back(1'($urandom));
         scan_in[chain] = sent[chain][$];
