@@ -118,22 +118,46 @@ foreach {clock chains} $scan_chains {
   dict for {group members} $groups {
     set cx [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 0}]] / [llength $members]}]
     set cy [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 1}]] / [llength $members]}]
-    lassign [band_key $cx $cy] row along
-    set sense [expr {$row % 2 ? "-decreasing" : "-increasing"}]
-    set members [lsort -real -index 0 $sense [lsort -real -index 1 $members]]
-    lappend keyed [list $row $along [concat {*}[lmap member $members {lindex $member 2}]]]
+    lappend keyed [concat [band_key $cx $cy] [list $members]]
   }
-  set order [concat {*}[lmap item [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {lindex $item 2}]]
+
+  # Within a group each segment starts nearest to where the one before it ended.
+  set order {}
+  set here {0 0}
+  foreach item [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {
+    set members [lindex $item 2]
+    while {[llength $members]} {
+      set nearest 0
+      set best Inf
+      set index 0
+      foreach member $members {
+        set distance [expr {abs([lindex $member 0] - [lindex $here 0]) + abs([lindex $member 1] - [lindex $here 1])}]
+        if {$distance < $best} {
+          set best $distance
+          set nearest $index
+        }
+        incr index
+      }
+      set segment [lindex $members $nearest 2]
+      set members [lreplace $members $nearest $nearest]
+      lappend order {*}$segment
+      set here [location [lindex $segment end]]
+    }
+  }
   dict set orders $clock $order
 
   set hops 0
   set changes 0
+  set wire 0.0
   foreach launch [lrange $order 0 end-1] capture [lrange $order 1 end] {
     incr hops
     incr changes [expr {[clock_net $launch] ne [clock_net $capture]}]
+    lassign [location $launch] x0 y0
+    lassign [location $capture] x1 y1
+    set wire [expr {$wire + abs($x1 - $x0) + abs($y1 - $y0)}]
   }
-  puts [format "SCAN %s: %d flops in %d clock groups, %d of %d hops change clock net" $clock [llength $order] \
-        [dict size $groups] $changes $hops]
+  puts [format "SCAN %s: %d flops in %d clock groups, %d of %d hops change clock net, %.0f um from flop to flop" \
+        $clock [llength $order] [dict size $groups] $changes $hops $wire]
 }
 
 # BALANCE
