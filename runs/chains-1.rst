@@ -23,8 +23,13 @@ The scan stitching stage now builds each domain's chains as follows.
 - The order is cut into chains of ``total / count`` flops, the first ``total mod count`` chains one flop
   longer. A cut may fall inside a shift segment, whose next flop then takes the chain's input on SCD. A
   cut that would part a first stage from its second stage moves the pair by one place, so that no chain
-  ends on a first stage and no first stage feeds a flop other than its second stage. On this netlist no
-  cut fell on a pair.
+  ends on a first stage and no first stage feeds a flop other than its second stage.
+
+No cut fell on a pair in this netlist, so both moves were tried on scratch copies of the stage that
+forced core chain 0 to end on ``u_registers.u_commit.u_request_sync.first_stage``. With the backward
+move the chain ended on the pair's second stage, and with only the forward move allowed chain 1 began
+with the pair. In both cases the stage's own test after the cuts found every first stage followed by
+its second stage.
 
 The stage prints, for this netlist:
 
@@ -130,6 +135,10 @@ make check-clock-tree (four sessions)              PASS
 make check-reset-tree (func, shift)                PASS
 make check-spares, check-cell-count,               PASS
 check-hold-buffers
+make check-footprint, check-topmetal2,             PASS
+check-reset-x
+make check-idle-power                              PASS, workload 26.679 mW (3.0: 27.420 mW), idle
+                                                   6.97% (3.0: 7.65%)
 =================================================  =================================================
 
 The chain ends of build 2 are ordinary registers, two spare flops and, on the ring chain, the second
@@ -166,8 +175,8 @@ It was seen failing on three bad inputs.
 Open
 ----
 
-- The full sign-off and the remaining project checks (idle power, reset X, footprint, RLE rate) were not
-  run on build 2.
+- The whole sign-off was not run on build 2, nor ``make check-rle-rate``, which runs the bench on the RTL
+  and does not read the layout.
 - README, the integration notes, the plan's "As built" and ``signoff/pending`` still describe 3.0's
   chains.
 - The cell count's margin depends on the clock trees of the merged layout, not on the scan order alone.
