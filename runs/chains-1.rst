@@ -16,8 +16,8 @@ The scan stitching stage now builds each domain's chains as follows.
   register ``first_stage``. Every first stage must be followed in its segment by the flop that its Q
   feeds alone, or the stage stops with an error. The 3.0 netlist has 40 first stages, all of them so.
 - Flops that share a clock net before the tree is built (the GCLK net of an inferred clock gate, or a
-  root mux output) form a group. A net of more than 16 flops, such as the three ungated branches of 817,
-  675 and 285 flops, is split into tiles three bands wide, a band being one channel (45.36 um) high.
+  root mux output) form a group. A net of more than 16 flops, such as those of the three gates that clock
+  817, 675 and 285 flops, is split into tiles three bands wide, a band being one channel (45.36 um) high.
 - Groups are ordered by their centre in bands that run west and east in turn, as segments were in 3.0.
   Within a group each segment starts at the one nearest to where the segment before it ended.
 - The order is cut into chains of ``total / count`` flops, the first ``total mod count`` chains one flop
@@ -57,7 +57,7 @@ Build                   Core chains 0 to 5                    Pix   Ring   Shift
 ======================  ====================================  ====  =====  ============
 
 The scan shift bench takes its shift count from the chain package that the tracer writes: it shifts
-``2 * Longest + 64`` cycles and compares every bit that can reach scan_out. ``Longest`` is the
+``2 * Longest + 65`` cycles and compares every bit that can reach scan_out. ``Longest`` is the
 longest traced chain, which the bench now uses directly instead of computing it again. The shift
 count therefore follows the longest chain, 1,083 flops.
 
