@@ -151,10 +151,11 @@ The balance check
 each chain back from scan_out through buffers and inverters to scan_in with the scan shift check's
 tracer, and prints each chain's length, the spread of each domain and the longest chain. The domains
 and their chains are set by ``SCAN_DOMAINS`` in ``checks/checks.mk``. The check fails when a chain
-cannot be traced, when a scan flop lies on no traced chain, or when the chains of a domain differ by
-more than one flop. ``make signoff`` runs it with the other project checks.
+cannot be traced, when a scan flop lies on no traced chain, when the chains of a domain differ by
+more than one flop, or when a chain ends on a synchronizer's first stage (a flop named
+``first_stage``, review row Q7). ``make signoff`` runs it with the other project checks.
 
-It was seen failing on three bad inputs.
+It was seen failing on four bad inputs.
 
 - 3.0's release netlist (``FINAL_NETLIST`` set to the clean-clone build of b9c0aee):
 
@@ -171,6 +172,13 @@ It was seen failing on three bad inputs.
      SCAN_CHAINS FAIL 1083 scan flops lie on no traced chain, spare_g000_flop first
 
 - A netlist path that does not exist: ``SCAN_CHAINS FAIL cannot read build/scratch/missing.v``.
+
+- Build 2's netlist with the first-stage name given as that of chain 7's last flop
+  (``--first-stage`` set by hand), so that the last flop counts as a first stage:
+
+  ::
+
+     SCAN_CHAINS FAIL chain 7 ends on u_registers.u_timing.timing_hold[78]$_DFFE_PN0P_, a synchronizer's first stage
 
 Open
 ----

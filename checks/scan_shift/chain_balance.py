@@ -25,6 +25,8 @@ def main():
     parser.add_argument("--domain", type=domain_chains, action="append", required=True,
                         help="a clock domain and its chains, as core=0,1,2")
     parser.add_argument("--spread", type=int, default=1, help="flops by which chains of a domain may differ")
+    parser.add_argument("--first-stage", default="first_stage",
+                        help="name part of a synchronizer's first stage, on which no chain may end")
     arguments = parser.parse_args()
 
     numbers = sorted(chain for _, chains in arguments.domain for chain in chains)
@@ -50,6 +52,8 @@ def main():
             print(f"SCAN_CHAINS chain {chain}: not traced")
             continue
         lengths[chain] = len(flops)
+        if flops and arguments.first_stage in flops[-1]:
+            failures.append(f"chain {chain} ends on {flops[-1]}, a synchronizer's first stage")
         for name in flops:
             if name in owner:
                 failures.append(f"flop {name} is on chain {owner[name]} and chain {chain}")
