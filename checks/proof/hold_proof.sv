@@ -110,11 +110,17 @@ module stream_proof (
   // waits in the stream buffer. The window opens the cycle after the start
   // pulse and closes when the leftover words of the box are discarded.
   localparam logic [1:0] COMMAND_EXECUTE = 2'd2;
+  localparam logic [1:0] SELECT_DEST = 2'd0;
+  localparam logic [1:0] SELECT_SOURCE = 2'd1;
+  localparam logic [1:0] SELECT_SOURCE_NEXT = 2'd2;
   localparam logic [1:0] SELECT_STREAM = 2'd3;
   localparam logic [4:0] PLANNER_IDLE = 5'd0;
   localparam logic [4:0] PLANNER_BOX_DEST = 5'd1;
   localparam logic [4:0] PLANNER_ROW = 5'd3;
   localparam logic [4:0] PLANNER_SIZE = 5'd4;
+  localparam logic [4:0] PLANNER_READ_DEST = 5'd5;
+  localparam logic [4:0] PLANNER_READ_SOURCE = 5'd6;
+  localparam logic [4:0] PLANNER_READ_SOURCE_NEXT = 5'd7;
   localparam logic [4:0] PLANNER_WRITE = 5'd8;
   localparam logic [4:0] PLANNER_PUSH = 5'd9;
   localparam logic [4:0] PLANNER_FINISH = 5'd18;
@@ -123,6 +129,7 @@ module stream_proof (
   logic [6:0] tag_words;                  // words still owed by the queued stream tags
   logic [4:0] stream_words;
   logic [4:0] planner_state;
+  logic [1:0] read_select;
   logic [7:0] planner_command;
   logic [4:0] buffer_count;
   logic [3:0] buffer_write;
@@ -148,10 +155,11 @@ module stream_proof (
   assign stream_words = u_pixel.u_planner.stream_words;
   assign planner_state = u_pixel.u_planner.state;
   assign planner_command = u_pixel.u_planner.command;
+  assign read_select = u_pixel.u_planner.select;
   assign buffer_count = u_pixel.u_datapath.u_stream.count;
   assign buffer_write = u_pixel.u_datapath.u_stream.write_pointer;
   assign buffer_read = u_pixel.u_datapath.u_stream.read_pointer;
-  assign stream_pending = draw_read_valid & (u_pixel.u_planner.select == SELECT_STREAM);
+  assign stream_pending = draw_read_valid & (read_select == SELECT_STREAM);
   assign executing = (u_pixel.u_command.state == COMMAND_EXECUTE) & ~u_pixel.start;
   assign rle_command = executing & (u_pixel.u_command.opcode == abelia_pkg::CMD_RLE);
   assign stream_window = rle_command & ~u_pixel.stream_discard;
@@ -160,10 +168,10 @@ module stream_proof (
   // refuses a read only while it holds an earlier one, whose tag stays queued
   // until its words land, so the command decoder cannot see the previous
   // command done while a read of it still waits. The datapath's word count
-  // is back at zero with the last word of every burst.
+  // is proved below, not assumed.
   always_comb begin
     if (reset_n && u_pixel.start) begin
-      assume (u_pixel.tag_empty && !draw_read_valid && u_pixel.u_datapath.word == 4'd0);
+      assume (u_pixel.tag_empty && !draw_read_valid);
     end
   end
 
@@ -198,8 +206,24 @@ module stream_proof (
 
       // Tag queue and the datapath's word count within the tag at its head
       tag_pointers: assert (u_pixel.u_tags.write_index == u_pixel.u_tags.read_index + u_pixel.u_tags.level[1:0]);
-      tag_level_range: assert (!stream_window || u_pixel.u_tags.level <= 3'd4);
       word_within_tag: assert (!stream_window || (u_pixel.tag_empty ? (u_pixel.u_datapath.word == 4'd0) : (u_pixel.u_datapath.word <= {u_pixel.tag_out.beats, 1'b1})));
+
+      // Word count at the start of a command
+      // The count returns to zero with the last word of a burst or with an
+      // abort, and the tag queue empties only through the same two events.
+      // A fifth tag would wrap the queue's level to zero, so the source reads
+      // of every chunk are bounded as well.
+      word_clear_at_start: assert (!(u_pixel.start && u_pixel.tag_empty) || u_pixel.u_datapath.word == 4'd0);
+      word_clear_when_empty: assert (!u_pixel.tag_empty || u_pixel.u_datapath.word == 4'd0);
+      tag_level_range: assert (u_pixel.u_tags.level <= 3'd4);
+      source_reads_only: assert (!(draw_read_valid && read_select != SELECT_DEST)
+        || planner_state inside {PLANNER_READ_SOURCE, PLANNER_READ_SOURCE_NEXT} || read_select == SELECT_STREAM);
+      read_dest_room: assert (planner_state != PLANNER_READ_DEST
+        || (u_pixel.u_tags.level <= 3'd2 && draw_read_valid && read_select == SELECT_DEST));
+      read_source_room: assert (planner_state != PLANNER_READ_SOURCE
+        || (u_pixel.u_tags.level <= 3'd2 && draw_read_valid && read_select == SELECT_SOURCE));
+      read_source_next_room: assert (planner_state != PLANNER_READ_SOURCE_NEXT
+        || (u_pixel.u_tags.level <= 3'd3 && draw_read_valid && read_select == SELECT_SOURCE_NEXT));
     end
   end
 
