@@ -132,7 +132,8 @@ clean-flow:
 # HAND-OFF VIEWS
 # Built from the routed database in HANDOFF_LAYOUT into HANDOFF_DIR, with their logs and scratch files in
 # HANDOFF_WORK. Each timing model is written in a session of its own, one mode and one corner, from
-# constraints without the port driving cells. The abstract closes every routing layer but at the pins
+# constraints without the port driving cells, and with the sign-off timer's slews at the clock-tree cells
+# behind a held input (flow/handoff_slews.tcl). The abstract closes every routing layer but at the pins
 # (flow/abstract_lef.py).
 HANDOFF_DIR := build/handoff
 HANDOFF_WORK := build/handoff_work
@@ -154,12 +155,18 @@ KIT_TECH_LEF := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.l
 
 .PHONY: check-handoff check-handoff-views handoff-pins
 
-handoff: $(HANDOFF_GDS) flow/handoff.tcl flow/abstract.tcl flow/abstract_lef.py
+handoff: $(HANDOFF_GDS) flow/handoff.tcl flow/handoff_slews.tcl flow/abstract.tcl flow/abstract_lef.py
 	@$(call require,HANDOFF,$(HANDOFF_SOURCES))
 	rm -rf $(HANDOFF_DIR) $(HANDOFF_WORK) && mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK)
 	for mode in $(VIEW_MODES); do \
 	  grep -v '^set_driving_cell' constraints/abelia_gdc.$$mode.sdc > $(HANDOFF_WORK)/driverless.$$mode.sdc; \
 	  for corner in $(VIEW_CORNERS); do \
+	    HANDOFF_WORK=$(HANDOFF_WORK) VIEW_MODE=$$mode VIEW_CORNER=$$corner LAYOUT_NETLIST=$(HANDOFF_NETLIST) \
+	    LAYOUT_SPEF=$(HANDOFF_SPEF_STEM)_$$corner.spef SLEWS_OUT=$(HANDOFF_WORK)/held_slews.$${mode}_$$corner.tcl \
+	      $(HANDOFF_TIMER) flow/handoff_slews.tcl > $(HANDOFF_WORK)/held_slews.$${mode}_$$corner.log 2>&1 \
+	      || { tail -20 $(HANDOFF_WORK)/held_slews.$${mode}_$$corner.log; exit 1; }; \
+	    grep -q '^HANDOFF INFO' $(HANDOFF_WORK)/held_slews.$${mode}_$$corner.log \
+	      || { tail -20 $(HANDOFF_WORK)/held_slews.$${mode}_$$corner.log; exit 1; }; \
 	    HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_WORK=$(HANDOFF_WORK) VIEW_MODE=$$mode VIEW_CORNER=$$corner \
 	    LAYOUT_ODB=$(HANDOFF_ODB) LAYOUT_SPEF=$(HANDOFF_SPEF_STEM)_$$corner.spef \
 	      $(call place_and_route,flow/handoff.tcl,$(HANDOFF_WORK)/$${mode}_$$corner.log) > /dev/null 2>&1 \

@@ -24,4 +24,5 @@ set ::clock_tree_built 1
 read_sdc $work/driverless.$mode.sdc
 set_propagated_clock [all_clocks]
 read_spef $::env(LAYOUT_SPEF)
+source $work/held_slews.${mode}_$corner.tcl
 write_timing_model -library_name abelia_gdc_${mode}_$corner $handoff/abelia_gdc_${mode}_$corner.lib
