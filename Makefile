@@ -221,7 +221,29 @@ check-handoff-views:
 
 # One target for each timing model. The block's figures come from the netlist, the parasitics of the corner
 # and constraints without port budgets, driving cells or the resets' latency-free bound, which the model
-# can't carry; the model is timed under the same constraints.
+# can't carry; the model is timed under the same constraints. Both are timed twice, with zero slew at every
+# input and with HANDOFF_INPUT_SLEW at the data inputs of HANDOFF_SLEW_PORTS (the panel has outputs only).
+HANDOFF_INPUT_SLEW := 0.2
+HANDOFF_SLEW_PORTS := ring_in_* lcd_* axi_*
+
+# Figures of the block and the model and their comparison: mode, corner, file suffix, input slew.
+define liberty_figures
+	@$$(call run_check,HANDOFF,$$(HANDOFF_CHECK_DIR)/block_$(1)_$(2)$(3).log,env FIGURE_CORNER=$(2) \
+	  FIGURE_SDC=$$(HANDOFF_CHECK_DIR)/measure.$(1).sdc FIGURE_PORTS=$$(HANDOFF_DIR)/abelia_gdc.v \
+	  FIGURE_NETLIST=$$(HANDOFF_DIR)/abelia_gdc.v FIGURE_SPEF=$$(HANDOFF_DIR)/abelia_gdc_$(2).spef \
+	  FIGURE_INPUT_SLEW=$(4) FIGURE_SLEW_PORTS="$$(HANDOFF_SLEW_PORTS)" \
+	  FIGURE_OUT=$$(HANDOFF_CHECK_DIR)/block_$(1)_$(2)$(3).txt $$(HANDOFF_TIMER) checks/handoff/port_figures.tcl)
+	@$$(call run_check,HANDOFF,$$(HANDOFF_CHECK_DIR)/model_$(1)_$(2)$(3).log,env FIGURE_CORNER=$(2) \
+	  FIGURE_SDC=$$(HANDOFF_CHECK_DIR)/measure.$(1).sdc FIGURE_PORTS=$$(HANDOFF_DIR)/abelia_gdc.v \
+	  FIGURE_MODEL=$$(HANDOFF_DIR)/abelia_gdc_$(1)_$(2).lib \
+	  FIGURE_INPUT_SLEW=$(4) FIGURE_SLEW_PORTS="$$(HANDOFF_SLEW_PORTS)" \
+	  FIGURE_OUT=$$(HANDOFF_CHECK_DIR)/model_$(1)_$(2)$(3).txt $$(HANDOFF_TIMER) checks/handoff/port_figures.tcl)
+	@$$(call run_check,HANDOFF,$$(HANDOFF_CHECK_DIR)/compare_$(1)_$(2)$(3).log,python3 checks/handoff/compare_figures.py \
+	  --mode $(1) --corner $(2) --input-slew $(4) --ports $$(HANDOFF_CHECK_DIR)/block_$(1)_$(2)$(3).ports \
+	  --summary $$(HANDOFF_CHECK_DIR)/summary_$(1)_$(2)$(3).txt \
+	  $$(HANDOFF_CHECK_DIR)/block_$(1)_$(2)$(3).txt $$(HANDOFF_CHECK_DIR)/model_$(1)_$(2)$(3).txt)
+endef
+
 define liberty_check
 check-handoff: check-handoff-liberty-$(1)-$(2)
 .PHONY: check-handoff-liberty-$(1)-$(2)
@@ -229,18 +251,8 @@ check-handoff-liberty-$(1)-$(2):
 	@mkdir -p $$(HANDOFF_CHECK_DIR)
 	@grep -v -E '^set_(driving_cell|input_delay|output_delay)|^set_max_delay .*-from \[get_ports' \
 	  constraints/abelia_gdc.$(1).sdc > $$(HANDOFF_CHECK_DIR)/measure.$(1).sdc
-	@$$(call run_check,HANDOFF,$$(HANDOFF_CHECK_DIR)/block_$(1)_$(2).log,env FIGURE_CORNER=$(2) \
-	  FIGURE_SDC=$$(HANDOFF_CHECK_DIR)/measure.$(1).sdc FIGURE_PORTS=$$(HANDOFF_DIR)/abelia_gdc.v \
-	  FIGURE_NETLIST=$$(HANDOFF_DIR)/abelia_gdc.v FIGURE_SPEF=$$(HANDOFF_DIR)/abelia_gdc_$(2).spef \
-	  FIGURE_OUT=$$(HANDOFF_CHECK_DIR)/block_$(1)_$(2).txt $$(HANDOFF_TIMER) checks/handoff/port_figures.tcl)
-	@$$(call run_check,HANDOFF,$$(HANDOFF_CHECK_DIR)/model_$(1)_$(2).log,env FIGURE_CORNER=$(2) \
-	  FIGURE_SDC=$$(HANDOFF_CHECK_DIR)/measure.$(1).sdc FIGURE_PORTS=$$(HANDOFF_DIR)/abelia_gdc.v \
-	  FIGURE_MODEL=$$(HANDOFF_DIR)/abelia_gdc_$(1)_$(2).lib \
-	  FIGURE_OUT=$$(HANDOFF_CHECK_DIR)/model_$(1)_$(2).txt $$(HANDOFF_TIMER) checks/handoff/port_figures.tcl)
-	@$$(call run_check,HANDOFF,$$(HANDOFF_CHECK_DIR)/compare_$(1)_$(2).log,python3 checks/handoff/compare_figures.py \
-	  --mode $(1) --corner $(2) --ports $$(HANDOFF_CHECK_DIR)/block_$(1)_$(2).ports \
-	  --summary $$(HANDOFF_CHECK_DIR)/summary_$(1)_$(2).txt \
-	  $$(HANDOFF_CHECK_DIR)/block_$(1)_$(2).txt $$(HANDOFF_CHECK_DIR)/model_$(1)_$(2).txt)
+$(call liberty_figures,$(1),$(2),,0)
+$(call liberty_figures,$(1),$(2),_slew,$$(HANDOFF_INPUT_SLEW))
 endef
 $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call liberty_check,$(mode),$(corner)))))
 

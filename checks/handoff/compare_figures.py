@@ -52,6 +52,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--mode", required=True, choices=sorted(NO_ARCS))
     parser.add_argument("--corner", required=True)
+    parser.add_argument("--input-slew", type=float, default=0.0, help="slew at the data inputs, ns")
     parser.add_argument("--ports", required=True, help="file of 'direction name' lines, one a port bit")
     parser.add_argument("--summary", required=True, help="file for the worst figures of each clock")
     parser.add_argument("block")
@@ -60,6 +61,8 @@ def main():
     block = load(options.block)
     model = load(options.model)
     label = f"liberty {options.mode} {options.corner}"
+    if options.input_slew:
+        label += f" at {options.input_slew:g} ns input slew"
     failed = []
 
     # ARCS
@@ -92,10 +95,13 @@ def main():
 
     # FIGURES
     worst_gap = {}
+    optimistic = pessimistic = (0.0, "")
     for key in sorted(set(block) & set(model)):
         clock, port, kind = key
         gap = model[key] - block[key]
         safe_gap = gap if WORSE_IF_LARGER[kind] else -gap
+        optimistic = min(optimistic, (safe_gap, " ".join(key)))
+        pessimistic = max(pessimistic, (safe_gap, " ".join(key)))
         if safe_gap > PESSIMISM_NS or -safe_gap > OPTIMISM_NS:
             failed.append(f"{clock} {port} {kind}: model {model[key]:.4f}, block {block[key]:.4f} ns")
         if kind not in worst_gap or abs(gap) > abs(worst_gap[kind][0]):
@@ -116,6 +122,8 @@ def main():
                       f"  block {worst_block:8.4f}  difference {worst_model - worst_block:+.4f} ns")
     for kind, (gap, clock, port) in sorted(worst_gap.items()):
         print(f"HANDOFF INFO {label} largest {kind} difference {gap:+.4f} ns at {clock} {port}")
+    print(f"HANDOFF INFO {label} most optimistic {-optimistic[0]:.4f} ns ({optimistic[1] or 'none'}),"
+          f" most pessimistic {pessimistic[0]:.4f} ns ({pessimistic[1] or 'none'})")
 
     for message in failed[:20]:
         print(f"HANDOFF FAIL {label}: {message}")

@@ -98,6 +98,22 @@ if {$model eq ""} {
   read_spef $::env(FIGURE_SPEF)
 }
 
+# INPUT SLEW
+# Zero unless FIGURE_INPUT_SLEW is given, then on the data inputs of FIGURE_SLEW_PORTS. Clock ports stay at
+# zero, as the model's clock tables are read at the clock pin.
+set input_slew [expr {[info exists ::env(FIGURE_INPUT_SLEW)] ? $::env(FIGURE_INPUT_SLEW) : 0}]
+if {$input_slew != 0} {
+  if {![info exists ::env(FIGURE_SLEW_PORTS)]} {
+    fail "FIGURE_SLEW_PORTS is not set"
+  }
+  set slew_ports [get_ports -quiet -filter "direction == input" $::env(FIGURE_SLEW_PORTS)]
+  if {![llength $slew_ports]} {
+    fail "no input matches $::env(FIGURE_SLEW_PORTS)"
+  }
+  set_input_transition $input_slew $slew_ports
+  puts "HANDOFF INFO input slew $input_slew ns at [llength $slew_ports] inputs"
+}
+
 # PORT FIGURES
 # Each clock in turn gets every data input and every output at zero delay, so that a path's slack gives
 # the setup and hold times that an input needs at the block's pins and the clock-to-output times of an
