@@ -199,11 +199,11 @@ HANDOFF_TIMER = sta -no_splash -threads $(THREADS) -exit
 
 check-handoff: check-handoff-views check-handoff-footprint
 
-# The abstract must keep the pin names, directions, layers, edges and order along each edge of the
-# footprint reference of check-footprint.
+# The abstract must keep the pins of the footprint reference of check-footprint: names, directions,
+# layers, edges, order, shapes and the outline.
 .PHONY: check-handoff-footprint
 check-handoff-footprint:
-	@$(call run_check,HANDOFF,$(HANDOFF_CHECK_DIR)/footprint.log,python3 checks/handoff/compare_lef.py --order \
+	@$(call run_check,HANDOFF,$(HANDOFF_CHECK_DIR)/footprint.log,python3 checks/handoff/compare_lef.py --pins \
 	  $(FOOTPRINT_REFERENCE) $(HANDOFF_DIR)/abelia_gdc.lef)
 
 check-handoff-views:
@@ -261,13 +261,13 @@ $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call libe
 # than ARCS_THRESHOLD traced to its worst path in both releases and split into clock latency at the
 # register and data path. Every mode and corner is traced in a session of its own from the hand-off
 # netlist, SPEF and constraints in ARCS_SOURCE, the sessions side by side. The previous release's arcs and
-# paths are generated files, written by make handoff-arcs-reference. Release 3.0 is compared with
-# release 2.2, whose views are the ECO level's. The pairs of releases 1.2, 2.0 and 2.1 stay for the
-# records of the releases after them, and ARCS_OLD_NAME selects one.
+# paths are generated files, written by make handoff-arcs-reference. Release 3.1 is compared with
+# release 3.0, on the same die and constraints. The pairs of releases 1.2 to 2.2 stay for the records of
+# the releases after them, and ARCS_OLD_NAME selects one.
 ARCS_DIR := $(HANDOFF_WORK)/arcs
 ARCS_THRESHOLD := 0.100
-ARCS_OLD_NAME := 2.2
-ARCS_NEW_NAME := 3.0
+ARCS_OLD_NAME := 3.0
+ARCS_NEW_NAME := 3.1
 ARCS_REFERENCE = checks/handoff/release_$(ARCS_OLD_NAME)_arcs.txt
 ARCS_REFERENCE_PATHS = checks/handoff/release_$(ARCS_OLD_NAME)_paths.txt
 ARCS_SOURCE ?= $(HANDOFF_DIR)

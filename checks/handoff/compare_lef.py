@@ -63,7 +63,8 @@ def pin_shapes(path):
             elif words[0] == "PIN" and len(words) == 2:
                 if words[1] in pins:
                     fail(f"{path}: pin {words[1]} appears twice")
-                pin = pins[words[1]] = {"direction": None, "use": "SIGNAL", "layers": set(), "rects": []}
+                pin = pins[words[1]] = {"direction": None, "use": "SIGNAL", "layers": set(), "rects": [], "shapes": []}
+                layer = None
             elif words[0] == "OBS":
                 pin = None
             elif pin is None:
@@ -79,9 +80,11 @@ def pin_shapes(path):
             elif words[0] == "END":
                 in_port = False
             elif in_port and words[0] == "LAYER":
-                pin["layers"].add(words[1])
+                layer = words[1]
+                pin["layers"].add(layer)
             elif in_port and words[0] == "RECT":
                 pin["rects"].append(tuple(float(word) for word in words[1:5]))
+                pin["shapes"].append((layer, pin["rects"][-1]))
         except (IndexError, ValueError):
             fail(f"{path}:{number}: unparsed line '{line.strip()}'")
     if size is None or not pins:
@@ -121,15 +124,17 @@ def edge_order(path, size, pins):
     return {edge: [name for _, name in sorted(entries)] for edge, entries in placed.items()}
 
 
-def compare_order(released, new):
-    """Pins, directions, layers, edges and order along each edge; positions, outline and obstructions are
-    only reported."""
+def compare_order(released, new, shapes=False):
+    """Pins, directions, layers, edges and order along each edge, and with shapes also every pin rectangle
+    and the outline. Obstructions, and without shapes positions and outline, are only reported."""
     old_size, old_pins = pin_shapes(released)
     new_size, new_pins = pin_shapes(new)
     for path, (width, height) in ((released, old_size), (new, new_size)):
         print(f"{CHECK} outline {width:.2f} x {height:.2f} um, die area {width * height:,.0f} um2: {path}")
 
     differences = []
+    if shapes and old_size != new_size:
+        differences.append(f"outline {new_size[0]} by {new_size[1]} um, {old_size[0]} by {old_size[1]} um in {released}")
     for name in sorted(set(old_pins) - set(new_pins)):
         differences.append(f"pin {name} is gone")
     for name in sorted(set(new_pins) - set(old_pins)):
@@ -141,6 +146,11 @@ def compare_order(released, new):
                 before = " ".join(sorted(old[key])) if key == "layers" else old[key]
                 after = " ".join(sorted(current[key])) if key == "layers" else current[key]
                 differences.append(f"pin {name} {key} {before} became {after}")
+        if shapes and sorted(old["shapes"]) != sorted(current["shapes"]):
+            moved = sorted(set(current["shapes"]) - set(old["shapes"])) or sorted(current["shapes"])
+            was = sorted(set(old["shapes"]) - set(current["shapes"])) or sorted(old["shapes"])
+            differences.append(f"pin {name} shape {moved[0][0]} {' '.join(f'{value:g}' for value in moved[0][1])},"
+                               f" {was[0][0]} {' '.join(f'{value:g}' for value in was[0][1])} in {released}")
 
     old_edges = edge_order(released, old_size, old_pins)
     new_edges = edge_order(new, new_size, new_pins)
@@ -159,8 +169,15 @@ def compare_order(released, new):
     for difference in differences[:20]:
         print(f"{CHECK} FAIL lef: {difference}")
     if differences:
-        fail(f"lef {new} breaks the pin order of {released}, differences: {len(differences)}")
+        fail(f"lef {new} breaks the {'footprint' if shapes else 'pin order'} of {released},"
+             f" differences: {len(differences)}")
     signals = sum(len(names) for names in new_edges.values())
+    if shapes:
+        same = sections(released).get("obstructions") == sections(new).get("obstructions")
+        print(f"{CHECK} PASS lef {new} keeps the names, directions, layers, edges, order, pin shapes and outline"
+              f" of {released}: {signals} signal pins, {supplies} supply pins, obstructions"
+              f" {'the same' if same else 'differ'} (not compared)")
+        return
     print(f"{CHECK} PASS lef {new} keeps the names, directions, layers, edges and order of {released}: "
           f"{signals} signal pins, {supplies} supply pins, positions and outline not compared")
 
@@ -175,18 +192,18 @@ def first_difference(old, new):
 def main():
     global CHECK
     arguments = sys.argv[1:]
-    order = False
-    if arguments and arguments[0] == "--order":
-        order = True
+    mode = None
+    if arguments and arguments[0] in ("--order", "--pins"):
+        mode = arguments[0]
         arguments = arguments[1:]
     if len(arguments) == 4 and arguments[0] == "--check":
         CHECK = arguments[1]
         arguments = arguments[2:]
     if len(arguments) != 2:
-        fail("usage: compare_lef.py [--order] [--check NAME] RELEASED_LEF NEW_LEF")
+        fail("usage: compare_lef.py [--order | --pins] [--check NAME] RELEASED_LEF NEW_LEF")
     released, new = arguments
-    if order:
-        compare_order(released, new)
+    if mode:
+        compare_order(released, new, shapes=mode == "--pins")
         return
     old_sections = sections(released)
     new_sections = sections(new)
