@@ -16,8 +16,8 @@ read_spef $::env(LAYOUT_SPEF)
 
 # HELD CLOCK CELLS
 # Sign-off timing merges the arcs of an input held by case analysis into the slew at a cell's output, and
-# the model writer's timer leaves them out. At the root muxes the select net is slow (0.94 ns into ring's
-# at slow), which put 11 ps more ring latency into sign-off than into the models of release 3.0. These
+# the model writer's timer leaves them out. The select net of ring's root mux is slow (0.94 ns at slow),
+# which put 11 ps more ring latency into sign-off than into the models of release 3.0. These
 # outputs of the clock trees therefore go to the writer with the slews of sign-off timing. Data cells are
 # left alone, since their slews follow the input ports.
 set out [open $::env(SLEWS_OUT) w]
