@@ -132,7 +132,8 @@ clean-flow:
 # HAND-OFF VIEWS
 # Built from the routed database in HANDOFF_LAYOUT into HANDOFF_DIR, with their logs and scratch files in
 # HANDOFF_WORK. Each timing model is written in a session of its own, one mode and one corner, from
-# constraints without the port driving cells. The abstract closes every routing layer but at the pins
+# constraints without the port driving cells, and with the sign-off timer's slews at the clock-tree cells
+# behind a held input (flow/handoff_slews.tcl). The abstract closes every routing layer but at the pins
 # (flow/abstract_lef.py).
 HANDOFF_DIR := build/handoff
 HANDOFF_WORK := build/handoff_work
@@ -154,12 +155,18 @@ KIT_TECH_LEF := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.l
 
 .PHONY: check-handoff check-handoff-views handoff-pins
 
-handoff: $(HANDOFF_GDS) flow/handoff.tcl flow/abstract.tcl flow/abstract_lef.py
+handoff: $(HANDOFF_GDS) flow/handoff.tcl flow/handoff_slews.tcl flow/abstract.tcl flow/abstract_lef.py
 	@$(call require,HANDOFF,$(HANDOFF_SOURCES))
 	rm -rf $(HANDOFF_DIR) $(HANDOFF_WORK) && mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK)
 	for mode in $(VIEW_MODES); do \
 	  grep -v '^set_driving_cell' constraints/abelia_gdc.$$mode.sdc > $(HANDOFF_WORK)/driverless.$$mode.sdc; \
 	  for corner in $(VIEW_CORNERS); do \
+	    HANDOFF_WORK=$(HANDOFF_WORK) VIEW_MODE=$$mode VIEW_CORNER=$$corner LAYOUT_NETLIST=$(HANDOFF_NETLIST) \
+	    LAYOUT_SPEF=$(HANDOFF_SPEF_STEM)_$$corner.spef SLEWS_OUT=$(HANDOFF_WORK)/held_slews.$${mode}_$$corner.tcl \
+	      $(HANDOFF_TIMER) flow/handoff_slews.tcl > $(HANDOFF_WORK)/held_slews.$${mode}_$$corner.log 2>&1 \
+	      || { tail -20 $(HANDOFF_WORK)/held_slews.$${mode}_$$corner.log; exit 1; }; \
+	    grep -q '^HANDOFF INFO' $(HANDOFF_WORK)/held_slews.$${mode}_$$corner.log \
+	      || { tail -20 $(HANDOFF_WORK)/held_slews.$${mode}_$$corner.log; exit 1; }; \
 	    HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_WORK=$(HANDOFF_WORK) VIEW_MODE=$$mode VIEW_CORNER=$$corner \
 	    LAYOUT_ODB=$(HANDOFF_ODB) LAYOUT_SPEF=$(HANDOFF_SPEF_STEM)_$$corner.spef \
 	      $(call place_and_route,flow/handoff.tcl,$(HANDOFF_WORK)/$${mode}_$$corner.log) > /dev/null 2>&1 \
@@ -192,11 +199,11 @@ HANDOFF_TIMER = sta -no_splash -threads $(THREADS) -exit
 
 check-handoff: check-handoff-views check-handoff-footprint
 
-# The abstract must keep the pin names, directions, layers, edges and order along each edge of the
-# footprint reference of check-footprint.
+# The abstract must keep the pins of the footprint reference of check-footprint: names, directions,
+# layers, edges, order, shapes and the outline.
 .PHONY: check-handoff-footprint
 check-handoff-footprint:
-	@$(call run_check,HANDOFF,$(HANDOFF_CHECK_DIR)/footprint.log,python3 checks/handoff/compare_lef.py --order \
+	@$(call run_check,HANDOFF,$(HANDOFF_CHECK_DIR)/footprint.log,python3 checks/handoff/compare_lef.py --pins \
 	  $(FOOTPRINT_REFERENCE) $(HANDOFF_DIR)/abelia_gdc.lef)
 
 check-handoff-views:
@@ -214,7 +221,29 @@ check-handoff-views:
 
 # One target for each timing model. The block's figures come from the netlist, the parasitics of the corner
 # and constraints without port budgets, driving cells or the resets' latency-free bound, which the model
-# can't carry; the model is timed under the same constraints.
+# can't carry; the model is timed under the same constraints. Both are timed twice, with zero slew at every
+# input and with HANDOFF_INPUT_SLEW at the data inputs of HANDOFF_SLEW_PORTS (the panel has outputs only).
+HANDOFF_INPUT_SLEW := 0.2
+HANDOFF_SLEW_PORTS := ring_in_* lcd_* axi_*
+
+# Figures of the block and the model and their comparison: mode, corner, file suffix, input slew.
+define liberty_figures
+	@$$(call run_check,HANDOFF,$$(HANDOFF_CHECK_DIR)/block_$(1)_$(2)$(3).log,env FIGURE_CORNER=$(2) \
+	  FIGURE_SDC=$$(HANDOFF_CHECK_DIR)/measure.$(1).sdc FIGURE_PORTS=$$(HANDOFF_DIR)/abelia_gdc.v \
+	  FIGURE_NETLIST=$$(HANDOFF_DIR)/abelia_gdc.v FIGURE_SPEF=$$(HANDOFF_DIR)/abelia_gdc_$(2).spef \
+	  FIGURE_INPUT_SLEW=$(4) FIGURE_SLEW_PORTS="$$(HANDOFF_SLEW_PORTS)" \
+	  FIGURE_OUT=$$(HANDOFF_CHECK_DIR)/block_$(1)_$(2)$(3).txt $$(HANDOFF_TIMER) checks/handoff/port_figures.tcl)
+	@$$(call run_check,HANDOFF,$$(HANDOFF_CHECK_DIR)/model_$(1)_$(2)$(3).log,env FIGURE_CORNER=$(2) \
+	  FIGURE_SDC=$$(HANDOFF_CHECK_DIR)/measure.$(1).sdc FIGURE_PORTS=$$(HANDOFF_DIR)/abelia_gdc.v \
+	  FIGURE_MODEL=$$(HANDOFF_DIR)/abelia_gdc_$(1)_$(2).lib \
+	  FIGURE_INPUT_SLEW=$(4) FIGURE_SLEW_PORTS="$$(HANDOFF_SLEW_PORTS)" \
+	  FIGURE_OUT=$$(HANDOFF_CHECK_DIR)/model_$(1)_$(2)$(3).txt $$(HANDOFF_TIMER) checks/handoff/port_figures.tcl)
+	@$$(call run_check,HANDOFF,$$(HANDOFF_CHECK_DIR)/compare_$(1)_$(2)$(3).log,python3 checks/handoff/compare_figures.py \
+	  --mode $(1) --corner $(2) --input-slew $(4) --ports $$(HANDOFF_CHECK_DIR)/block_$(1)_$(2)$(3).ports \
+	  --summary $$(HANDOFF_CHECK_DIR)/summary_$(1)_$(2)$(3).txt \
+	  $$(HANDOFF_CHECK_DIR)/block_$(1)_$(2)$(3).txt $$(HANDOFF_CHECK_DIR)/model_$(1)_$(2)$(3).txt)
+endef
+
 define liberty_check
 check-handoff: check-handoff-liberty-$(1)-$(2)
 .PHONY: check-handoff-liberty-$(1)-$(2)
@@ -222,18 +251,8 @@ check-handoff-liberty-$(1)-$(2):
 	@mkdir -p $$(HANDOFF_CHECK_DIR)
 	@grep -v -E '^set_(driving_cell|input_delay|output_delay)|^set_max_delay .*-from \[get_ports' \
 	  constraints/abelia_gdc.$(1).sdc > $$(HANDOFF_CHECK_DIR)/measure.$(1).sdc
-	@$$(call run_check,HANDOFF,$$(HANDOFF_CHECK_DIR)/block_$(1)_$(2).log,env FIGURE_CORNER=$(2) \
-	  FIGURE_SDC=$$(HANDOFF_CHECK_DIR)/measure.$(1).sdc FIGURE_PORTS=$$(HANDOFF_DIR)/abelia_gdc.v \
-	  FIGURE_NETLIST=$$(HANDOFF_DIR)/abelia_gdc.v FIGURE_SPEF=$$(HANDOFF_DIR)/abelia_gdc_$(2).spef \
-	  FIGURE_OUT=$$(HANDOFF_CHECK_DIR)/block_$(1)_$(2).txt $$(HANDOFF_TIMER) checks/handoff/port_figures.tcl)
-	@$$(call run_check,HANDOFF,$$(HANDOFF_CHECK_DIR)/model_$(1)_$(2).log,env FIGURE_CORNER=$(2) \
-	  FIGURE_SDC=$$(HANDOFF_CHECK_DIR)/measure.$(1).sdc FIGURE_PORTS=$$(HANDOFF_DIR)/abelia_gdc.v \
-	  FIGURE_MODEL=$$(HANDOFF_DIR)/abelia_gdc_$(1)_$(2).lib \
-	  FIGURE_OUT=$$(HANDOFF_CHECK_DIR)/model_$(1)_$(2).txt $$(HANDOFF_TIMER) checks/handoff/port_figures.tcl)
-	@$$(call run_check,HANDOFF,$$(HANDOFF_CHECK_DIR)/compare_$(1)_$(2).log,python3 checks/handoff/compare_figures.py \
-	  --mode $(1) --corner $(2) --ports $$(HANDOFF_CHECK_DIR)/block_$(1)_$(2).ports \
-	  --summary $$(HANDOFF_CHECK_DIR)/summary_$(1)_$(2).txt \
-	  $$(HANDOFF_CHECK_DIR)/block_$(1)_$(2).txt $$(HANDOFF_CHECK_DIR)/model_$(1)_$(2).txt)
+$(call liberty_figures,$(1),$(2),,0)
+$(call liberty_figures,$(1),$(2),_slew,$$(HANDOFF_INPUT_SLEW))
 endef
 $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call liberty_check,$(mode),$(corner)))))
 
@@ -242,13 +261,13 @@ $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call libe
 # than ARCS_THRESHOLD traced to its worst path in both releases and split into clock latency at the
 # register and data path. Every mode and corner is traced in a session of its own from the hand-off
 # netlist, SPEF and constraints in ARCS_SOURCE, the sessions side by side. The previous release's arcs and
-# paths are generated files, written by make handoff-arcs-reference. Release 3.0 is compared with
-# release 2.2, whose views are the ECO level's. The pairs of releases 1.2, 2.0 and 2.1 stay for the
-# records of the releases after them, and ARCS_OLD_NAME selects one.
+# paths are generated files, written by make handoff-arcs-reference. Release 3.1 is compared with
+# release 3.0, on the same die and constraints. The pairs of releases 1.2 to 2.2 stay for the records of
+# the releases after them, and ARCS_OLD_NAME selects one.
 ARCS_DIR := $(HANDOFF_WORK)/arcs
 ARCS_THRESHOLD := 0.100
-ARCS_OLD_NAME := 2.2
-ARCS_NEW_NAME := 3.0
+ARCS_OLD_NAME := 3.0
+ARCS_NEW_NAME := 3.1
 ARCS_REFERENCE = checks/handoff/release_$(ARCS_OLD_NAME)_arcs.txt
 ARCS_REFERENCE_PATHS = checks/handoff/release_$(ARCS_OLD_NAME)_paths.txt
 ARCS_SOURCE ?= $(HANDOFF_DIR)
