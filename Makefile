@@ -295,7 +295,9 @@ handoff-arcs:
 # Release ARCS_OLD_NAME's two files, from its hand-off folder (ARCS_RELEASE) and the folder of its model
 # read-back checks (ARCS_RELEASE_CHECKS), made by run ARCS_RELEASE_RUN on release commit
 # ARCS_RELEASE_COMMIT. Both are compared with the release's own figures first, with no threshold, and are
-# written only when no arc moves and every trace gives the block's figure.
+# written only when no arc moves and every trace gives the block's figure. The release's own figures that
+# its read-back found outside the tolerance head the arcs file as comments, so that a later table is read
+# with them in mind.
 ARCS_RELEASE_DIR := $(ARCS_DIR)/release
 ARCS_RELEASE_FIGURES = $(foreach kind,model block,$(foreach view,$(ARCS_VIEWS),$(ARCS_RELEASE_CHECKS)/$(kind)_$(view).txt))
 
@@ -310,6 +312,15 @@ handoff-arcs-reference:
 	  "# checks/handoff/port_figures.tcl) in run $(ARCS_RELEASE_RUN) on release commit $(ARCS_RELEASE_COMMIT), each line with" \
 	  "# its mode and corner put first. Columns: mode, corner, clock, port, kind, figure in ns. The reference" \
 	  "# of the next release for checks/handoff/arc_table.py. Not to be edited by hand."; \
+	  for view in $(ARCS_VIEWS); do mode=$${view%_*}; corner=$${view#*_}; \
+	    python3 checks/handoff/compare_figures.py --mode $$mode --corner $$corner \
+	      --ports $(ARCS_RELEASE_CHECKS)/block_$$view.ports --summary $(ARCS_RELEASE_DIR)/summary_$$view.txt \
+	      --misses $(ARCS_RELEASE_DIR)/misses_$$view.txt $(ARCS_RELEASE_CHECKS)/block_$$view.txt \
+	      $(ARCS_RELEASE_CHECKS)/model_$$view.txt > $(ARCS_RELEASE_DIR)/compare_$$view.log; \
+	    test -f $(ARCS_RELEASE_DIR)/misses_$$view.txt || { echo "ARCS FAIL no read-back of $$view"; exit 1; }; \
+	    sed "s/^/# outside the read-back's tolerance in run $(ARCS_RELEASE_RUN): $$mode $$corner /" \
+	      $(ARCS_RELEASE_DIR)/misses_$$view.txt; \
+	  done; \
 	  $(call arcs_join,$(ARCS_RELEASE_CHECKS)/model); } > $(ARCS_RELEASE_DIR)/arcs.txt
 	{ printf '%s\n' "# GENERATED FILE: release $(ARCS_OLD_NAME)'s worst path of every timing-model arc, written by make" \
 	  "# handoff-arcs-reference (checks/handoff/arc_paths.tcl) from the hand-off views of run $(ARCS_RELEASE_RUN)" \

@@ -55,6 +55,7 @@ def main():
     parser.add_argument("--input-slew", type=float, default=0.0, help="slew at the data inputs, ns")
     parser.add_argument("--ports", required=True, help="file of 'direction name' lines, one a port bit")
     parser.add_argument("--summary", required=True, help="file for the worst figures of each clock")
+    parser.add_argument("--misses", help="file for every figure beyond the tolerance, one a line")
     parser.add_argument("block")
     parser.add_argument("model")
     options = parser.parse_args()
@@ -64,6 +65,7 @@ def main():
     if options.input_slew:
         label += f" at {options.input_slew:g} ns input slew"
     failed = []
+    misses = []
 
     # ARCS
     only_block = sorted(set(block) - set(model))
@@ -104,6 +106,7 @@ def main():
         pessimistic = max(pessimistic, (safe_gap, " ".join(key)))
         if safe_gap > PESSIMISM_NS or -safe_gap > OPTIMISM_NS:
             failed.append(f"{clock} {port} {kind}: model {model[key]:.4f}, block {block[key]:.4f} ns")
+            misses.append(f"{clock} {port} {kind} {model[key]:.4f} {block[key]:.4f}")
         if kind not in worst_gap or abs(gap) > abs(worst_gap[kind][0]):
             worst_gap[kind] = (gap, clock, port)
 
@@ -124,6 +127,10 @@ def main():
         print(f"HANDOFF INFO {label} largest {kind} difference {gap:+.4f} ns at {clock} {port}")
     print(f"HANDOFF INFO {label} most optimistic {-optimistic[0]:.4f} ns ({optimistic[1] or 'none'}),"
           f" most pessimistic {pessimistic[0]:.4f} ns ({pessimistic[1] or 'none'})")
+
+    if options.misses:
+        with open(options.misses, "w") as listing:
+            listing.writelines(f"{line}\n" for line in misses)
 
     for message in failed[:20]:
         print(f"HANDOFF FAIL {label}: {message}")
