@@ -143,9 +143,10 @@ check-scan-shift: $(CHECK_DIR)/models/cells.v
 
 # RESET TREES
 # Each synchronized reset net's tree, its latest arrival and slew, and recovery and removal at every clear
-# pin, one session for each mode. In func the latest arrival of each clock domain is held to
-# reset_tree_latest of flow/settings.tcl and its worst slew at a reset pin to 0.5 ns, and neither may be at
-# a spare flop.
+# pin, one session for each mode, with the worst slacks of each clock domain. In func the latest arrival
+# of each domain is held to reset_tree_latest of flow/settings.tcl and its worst slew at a reset pin to
+# reset_tree_slew, neither may be at a spare flop, and no tree net above a spare flop may have more than
+# reset_spare_slew, since a fix that uses the flop would inherit that slow net.
 define reset_tree_check
 check-reset-tree: check-reset-tree-$(1)
 .PHONY: check-reset-tree-$(1)

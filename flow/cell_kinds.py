@@ -177,7 +177,7 @@ def main():
             return "hold buffer"
         if name.endswith(".scan_bypass"):
             return "reset scan bypass"
-        if name.startswith("reset_tree_"):
+        if re.match(r"reset_(tree|root|branch|twig|leaf|scan)_", name):
             return "reset distribution"
         for prefix, label in (("load_slew", "slew repair"), ("max_cap", "capacitance repair"),
                               ("fanout", "fanout repair"), ("rebuffer", "setup rebuffering"),

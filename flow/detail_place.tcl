@@ -211,34 +211,70 @@ foreach port {scan_en scan_mode} {
 # RESET TREES
 # Left to timing repair, a reset net of many sinks became chains of small buffers, 22 deep on the core
 # reset, where the recovery checks want the release early at every clear pin. A net with more sinks than
-# reset_tree_fanout gets a tree like the scan trees instead, below a root buffer beside its scan bypass.
+# reset_tree_fanout gets a tree like the scan trees instead. Its levels are named by what they drive: leaf
+# buffers drive the flops, twigs drive leaves, branches drive twigs, and the root beside the scan bypass
+# drives the top level. The synchronizer, its bypass and the root stand at the centre of the top level, so
+# that no trunk is needed to reach the far side of the core.
 # The tree is built for its latest arrival and not balanced: removal only wants the release after the
 # clock edge, and the shortest branch still passes the bypass and one buffer at every level.
-proc add_tree_buffer {master name net_name x y items} {
+set row_height [ord::dbu_to_microns [[[lindex [$block getRows] 0] getSite] getHeight]]
+set core_box [$block getCoreArea]
+set core_limits [lmap value [list [$core_box xMin] [$core_box yMin] [$core_box xMax] [$core_box yMax]] {
+  ord::dbu_to_microns $value
+}]
+set channels {}
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  lassign [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {ord::dbu_to_microns $value}] \
+    x0 y0 x1 y1
+  lappend channels [list $x0 $x1 [expr {$y0 - 2 * $macro_halo - $channel_rows * $row_height}] $y0]
+  lappend macro_boxes [list [expr {$x0 - $macro_halo}] [expr {$y0 - $macro_halo}] \
+                            [expr {$x1 + $macro_halo}] [expr {$y1 + $macro_halo}]]
+}
+
+# A group centre that falls on a macro or its halo goes to the nearest edge of the halo, where the
+# detailed placement finds rows.
+proc clear_of_macros {x y} {
+  global macro_boxes core_limits
+  lassign $core_limits cx0 cy0 cx1 cy1
+  set x [expr {min(max($x, $cx0 + 5.0), $cx1 - 5.0)}]
+  set y [expr {min(max($y, $cy0 + 5.0), $cy1 - 5.0)}]
+  foreach box $macro_boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+      set moves [list [list [expr {$x - $x0}] [expr {$x0 - 2.0}] $y] [list [expr {$x1 - $x}] [expr {$x1 + 2.0}] $y] \
+                      [list [expr {$y - $y0}] $x [expr {$y0 - 2.0}]] [list [expr {$y1 - $y}] $x [expr {$y1 + 2.0}]]]
+      lassign [lindex [lsort -real -index 0 $moves] 0] gap x y
+    }
+  }
+  list $x $y
+}
+
+proc place_at {inst x y} {
+  lassign [clear_of_macros $x $y] x y
+  set master [$inst getMaster]
+  $inst setLocation [expr {[ord::microns_to_dbu $x] - [$master getWidth] / 2}] \
+                    [expr {[ord::microns_to_dbu $y] - [$master getHeight] / 2}]
+  $inst setPlacementStatus PLACED
+  list $x $y
+}
+
+proc add_tree_buffer {master name x y items} {
   set master [[ord::get_db] findMaster $master]
   set inst [odb::dbInst_create [ord::get_db_block] $master $name]
-  set net [odb::dbNet_create [ord::get_db_block] $net_name]
+  set net [odb::dbNet_create [ord::get_db_block] ${name}_net]
   [$inst findITerm X] connect $net
   foreach item $items {
     [lindex $item 2] connect $net
   }
-  $inst setLocation [expr {[ord::microns_to_dbu $x] - [$master getWidth] / 2}] \
-                    [expr {[ord::microns_to_dbu $y] - [$master getHeight] / 2}]
-  $inst setPlacementStatus PLACED
+  place_at $inst $x $y
   return $inst
 }
 
 # A net that joins two macro channels runs round the macro between them, up to four times its span, so
 # the two lowest levels are grouped within each channel and within the rest of the core apart.
-set row_height [ord::dbu_to_microns [[[lindex [$block getRows] 0] getSite] getHeight]]
-set channels {}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  set box [$inst getBBox]
-  set top [ord::dbu_to_microns [$box yMin]]
-  lappend channels [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box xMax]] \
-    [expr {$top - 2 * $macro_halo - $channel_rows * $row_height}] $top]
-}
 proc channel_groups {items fanout} {
   global channels
   set zones [dict create]
@@ -261,15 +297,35 @@ proc channel_groups {items fanout} {
   return $groups
 }
 
-# A spare flop shares a first-level net with the registers around it, unless it lies within
-# reset_spare_guard of the net's farthest register from the buffer (beside the latest register of a net a
-# spare flop came out later than it by 0.1 ps) or more than half of spare_flop_reset_reach from it, as
-# a flop among sparse registers can. Such a flop takes a first-level buffer of its own.
-proc first_level_groups {items} {
+# In build 9 of release 3.0 a twig net grouped within a channel spanned the channel, 685 um, and its
+# buffer took 0.35 ns. A leaf or twig group whose box is longer than reset_tree_span on either side is cut
+# in two until none is.
+proc short_groups {groups} {
+  global reset_tree_span
+  set short {}
+  foreach group $groups {
+    set xs [lmap item $group {lindex $item 0}]
+    set ys [lmap item $group {lindex $item 1}]
+    set length [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs],
+                          [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
+    if {[llength $group] > 1 && $length > $reset_tree_span} {
+      lappend short {*}[short_groups [split_groups $group 2]]
+    } else {
+      lappend short $group
+    }
+  }
+  return $short
+}
+
+# A spare flop shares a leaf net with the registers around it, unless it lies within reset_spare_guard of
+# the net's farthest register from the buffer (beside the latest register of a net a spare flop came out
+# later than it by 0.1 ps) or more than half of spare_flop_reset_reach from it, as a flop among sparse
+# registers can. Such a flop takes a leaf buffer of its own.
+proc leaf_groups {items} {
   global reset_tree_fanout spare_prefix reset_spare_guard spare_flop_reset_reach
   set groups {}
   set alone {}
-  foreach group [channel_groups $items $reset_tree_fanout] {
+  foreach group [short_groups [channel_groups $items $reset_tree_fanout]] {
     lassign [centroid $group] cx cy
     set farthest 0.0
     foreach item $group {
@@ -300,9 +356,23 @@ set bypasses [lsort [lmap inst [$block getInsts] {
 if {[llength $bypasses] != 9} {
   error "RESET [llength $bypasses] scan bypasses found, 9 expected"
 }
+set level_names {leaf twig branch}
+
+# Box of the items' places, each item's own box when it has one
+proc items_box {items} {
+  set boxes [lmap item $items {
+    expr {[llength $item] > 5 ? [lindex $item 5] : [list {*}[lrange $item 0 1] {*}[lrange $item 0 1]]}
+  }]
+  list [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 0}]] \
+       [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 1}]] \
+       [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 2}]] \
+       [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 3}]]
+}
+
 foreach name $bypasses {
   set bypass [$block findInst $name]
   regexp {^u_clock_reset\.u_(\w+)\.scan_bypass$} $name -> tag
+  set short [regsub {_reset} $tag {}]
   set root [[$bypass findITerm X] getNet]
   lassign [take_sinks $root] sinks removed
   if {[llength $sinks] <= $reset_tree_fanout} {
@@ -314,37 +384,103 @@ foreach name $bypasses {
   }
 
   # Levels
+  # Each buffer goes first to its group's centre. A buffer above the leaves keeps the box of the places
+  # that its loads can take, for the pass from the root below.
   set items $sinks
   set level 0
   set nets [list $root]
   set instances {}
+  set counts {}
+  set loads_of [dict create]
   while {[llength $items] > $reset_tree_fanout} {
     if {$level == 0} {
-      set groups [first_level_groups $items]
+      set groups [leaf_groups $items]
     } elseif {$level == 1} {
-      set groups [channel_groups $items $reset_tree_fanout]
+      set groups [short_groups [fanout_groups $items $reset_tree_fanout]]
     } else {
       set groups [fanout_groups $items $reset_tree_fanout]
     }
+    if {$level >= [llength $level_names]} {
+      error "RESET $tag: [llength $groups] groups at level $level ($counts), over [llength $level_names] levels below the root"
+    }
+    set kind [lindex $level_names $level]
     set items {}
     set index 0
     foreach group $groups {
       lassign [centroid $group] cx cy
       incr index
       set master [tree_buffer [span [concat $group [list [list $cx $cy]]]] $reset_tree_buffers]
-      set inst [add_tree_buffer $master reset_tree_${tag}_${level}_$index reset_net_${tag}_${level}_$index \
-                $cx $cy $group]
-      lappend items [list $cx $cy [$inst findITerm A]]
+      set inst [add_tree_buffer $master reset_${kind}_${short}_$index $cx $cy $group]
+      lassign [pin_location [$inst findITerm A]] ax ay
+      set box [expr {$level == 0 ? [list $cx $cy $cx $cy] : [items_box $group]}]
+      lappend items [list $ax $ay [$inst findITerm A] $cx $cy $box]
+      dict set loads_of [$inst getName] [list $level $group]
       lappend nets [[$inst findITerm X] getNet]
       lappend instances $inst
     }
+    lappend counts $kind [llength $groups]
     incr level
   }
 
-  # Root buffer, beside the bypass
-  lassign [pin_location [$bypass findITerm X]] bx by
-  set master [tree_buffer [span [concat $items [list [list $bx $by]]]] $reset_tree_buffers]
-  set inst [add_tree_buffer $master reset_tree_${tag}_root reset_net_${tag}_root $bx $by $items]
+  # Centre of the top level
+  set xs [lmap item $items {lindex $item 3}]
+  set ys [lmap item $items {lindex $item 4}]
+  lassign [clear_of_macros [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0}] \
+                           [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0}]] rx ry
+
+  # From the root down, every branch and twig moves to the point of its box nearest its driver, so that
+  # each net runs from the side of its loads that faces the driver. With the branches near their groups'
+  # centres a branch net over the channels of a macro column ran round the macros, 2.6 mm of wire and
+  # 0.25 ns of slew, and the root net had 0.34 ns. Leaves stay over their flops.
+  set queue [lmap item $items {list [[lindex $item 2] getInst] $rx $ry}]
+  while {[llength $queue]} {
+    set queue [lassign $queue entry]
+    lassign $entry inst px py
+    lassign [dict get $loads_of [$inst getName]] load_level group
+    if {$load_level == 0} continue
+    lassign [items_box $group] x0 y0 x1 y1
+    lassign [place_at $inst [expr {min(max($px, $x0), $x1)}] [expr {min(max($py, $y0), $y1)}]] bx by
+    foreach item $group {
+      lappend queue [list [[lindex $item 2] getInst] $bx $by]
+    }
+  }
+  set items [lmap item $items {concat [pin_location [lindex $item 2]] [list [lindex $item 2]]}]
+
+  # Synchronizer, bypass and root
+  # The bypass is the strongest mux and is kept from resizing. The synchronizer's own cells move with it.
+  # Any other load of the second stage, the next flop of its scan chain, stays behind, so it gets a buffer
+  # beside the synchronizer and the long wire hangs on that buffer rather than on the bypass input.
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {[string match u_clock_reset.u_${tag}.* [$inst getName]] && $inst ne $bypass} {
+      place_at $inst [expr {$rx - 12.0}] $ry
+      incr moved
+    }
+  }
+  $bypass swapMaster [$db findMaster $reset_bypass]
+  place_at $bypass $rx $ry
+  $bypass setDoNotTouch 1
+  set stages [lmap inst [$block getInsts] {
+    expr {[string match u_clock_reset.u_${tag}.second_stage* [$inst getName]] ? $inst : [continue]}
+  }]
+  if {[llength $stages] != 1} {
+    error "RESET $tag: [llength $stages] second synchronizer stages found, 1 expected"
+  }
+  set stage_net [[[lindex $stages 0] findITerm Q] getNet]
+  set others [lmap iterm [$stage_net getITerms] {
+    expr {[$iterm isInputSignal] && [$iterm getInst] ne $bypass ? $iterm : [continue]}
+  }]
+  if {[llength $others]} {
+    foreach iterm $others {
+      $iterm disconnect
+    }
+    set inst [add_tree_buffer sg13g2_buf_1 reset_scan_${short} [expr {$rx - 12.0}] [expr {$ry - $row_height}] \
+              [lmap iterm $others {list 0 0 $iterm}]]
+    [$inst findITerm A] connect $stage_net
+    $inst setDoNotTouch 1
+  }
+  set master [tree_buffer [span [concat $items [list [list $rx $ry]]]] $reset_tree_buffers]
+  set inst [add_tree_buffer $master reset_root_${short} [expr {$rx + 10.0}] $ry $items]
   [$inst findITerm A] connect $root
   lappend nets [[$inst findITerm X] getNet]
   lappend instances $inst
@@ -354,8 +490,12 @@ foreach name $bypasses {
   foreach inst $instances {
     $inst setDoNotTouch 1
   }
-  puts [format "RESET %s tree: %d sinks, %d buffers in %d levels with the root buffer, %d repeaters removed" \
-        $tag [llength $sinks] [llength $instances] [expr {$level + 1}] $removed]
+  set levels_text {}
+  foreach {kind count} $counts {
+    set levels_text [linsert $levels_text 0 "$count [dict get {leaf leaves twig twigs branch branches} $kind]"]
+  }
+  puts [format "RESET %s tree: %d sinks, root at (%.0f, %.0f) with %d synchronizer cells, %s, %d buffers, %d repeaters removed" \
+        $tag [llength $sinks] $rx $ry $moved [join $levels_text ", "] [llength $instances] $removed]
 }
 
 # SRAM READ CAPTURE

@@ -43,7 +43,7 @@ foreach corner {slow fast} {
   lappend scenes ${mode}_$corner
 }
 read_sdc -mode $mode $constraints($mode)
-foreach name {reset_tree_latest reset_tree_slew spare_prefix} {
+foreach name {reset_tree_latest reset_tree_slew reset_spare_slew spare_prefix} {
   if {![info exists $name]} {
     fail "flow/settings.tcl sets no $name"
   }
@@ -103,22 +103,29 @@ foreach stage $stages {
   if {[llength $roots] != 1} {
     fail "$tag: [llength $roots] bypass muxes behind $stage/Q, 1 expected"
   }
-  set queue [list [list [get_nets -of_objects [get_pins [get_full_name [lindex $roots 0]]/X]] 0]]
+  set top [get_nets -of_objects [get_pins [get_full_name [lindex $roots 0]]/X]]
+  set queue [list [list $top 0]]
   set buffers 0
   set levels 0
   set loads {}
   set clears {}
   set others {}
+  set above [dict create [get_full_name $top] {}]
+  set load_nets [dict create]
   while {[llength $queue]} {
     set queue [lassign $queue entry]
     lassign $entry net depth
+    set net_name [get_full_name $net]
     foreach load [get_pins -of_objects $net -filter "direction == input"] {
       lappend loads $load
+      dict set load_nets [get_full_name $load] $net_name
       set cell [get_cells -of_objects $load]
       if {[regexp {^sg13g2_(buf|inv|dlygate)} [get_property $cell ref_name]]} {
         incr buffers
         foreach next [get_pins -of_objects $cell -filter "direction == output"] {
-          lappend queue [list [get_nets -of_objects $next] [expr {$depth + 1}]]
+          set next_net [get_nets -of_objects $next]
+          dict set above [get_full_name $next_net] [concat [dict get $above $net_name] [list $net_name]]
+          lappend queue [list $next_net [expr {$depth + 1}]]
         }
         continue
       }
@@ -133,8 +140,12 @@ foreach stage $stages {
   if {![llength $clears]} {
     fail "$tag: no clear pin found behind the bypass"
   }
+  if {![regexp {^(core|pix|ring)_reset(?:_in_(core|pix|ring))?$} $tag -> source target]} {
+    fail "$tag: no clock domain in the synchronizer's name"
+  }
   dict set trees $tag [dict create stage $stage output $output levels $levels buffers $buffers \
-    loads $loads clears $clears others $others]
+    loads $loads clears $clears others $others above $above load_nets $load_nets \
+    domain [expr {$target eq {} ? $source : $target}]]
 }
 
 # FIGURES
@@ -177,6 +188,7 @@ if {$paths_report ne ""} {
   file delete $paths_report
 }
 set misses {}
+set domain_slacks [dict create]
 dict for {tag tree} $trees {
   set clears [dict get $tree clears]
   set sinks [expr {[llength $clears] + [llength [dict get $tree others]]}]
@@ -204,8 +216,14 @@ dict for {tag tree} $trees {
     }
     set worst_slew {}
     set clear_slew {}
+    set net_slews [dict create]
+    set load_nets [dict get $tree load_nets]
     foreach pin [dict get $tree loads] {
       set slew [pin_slew $pin func_slow]
+      set net_name [dict get $load_nets [get_full_name $pin]]
+      if {![dict exists $net_slews $net_name] || $slew > [lindex [dict get $net_slews $net_name] 0]} {
+        dict set net_slews $net_name [list $slew [get_full_name $pin]]
+      }
       if {$worst_slew eq {} || $slew > [lindex $worst_slew 0]} {
         set worst_slew [list $slew [get_full_name $pin]]
       }
@@ -215,19 +233,33 @@ dict for {tag tree} $trees {
     }
     append line [format ", latest arrival %.3f ns at %s, worst slew %.3f ns at %s" {*}$latest {*}$worst_slew]
 
-    if {![regexp {^(core|pix|ring)_reset(?:_in_(core|pix|ring))?$} $tag -> source target]} {
-      fail "$tag: no clock domain in the synchronizer's name"
+    # The slowest net above each spare flop, its own net included
+    set spare_slew {}
+    foreach pin [concat $clears [dict get $tree others]] {
+      set sink [get_full_name $pin]
+      if {![spare_pin $sink]} continue
+      set net_name [dict get $load_nets $sink]
+      foreach upper [concat [dict get $tree above $net_name] [list $net_name]] {
+        set slew [lindex [dict get $net_slews $upper] 0]
+        if {$spare_slew eq {} || $slew > [lindex $spare_slew 0]} {
+          set spare_slew [list $slew $sink $upper]
+        }
+      }
     }
-    set domain [expr {$target eq {} ? $source : $target}]
-    set previous [expr {[dict exists $domains $domain] ? [dict get $domains $domain] : {{} {}}}]
-    lassign $previous domain_latest domain_slew
+
+    set domain [dict get $tree domain]
+    set previous [expr {[dict exists $domains $domain] ? [dict get $domains $domain] : {{} {} {}}}]
+    lassign $previous domain_latest domain_slew domain_spare
     if {$domain_latest eq {} || [lindex $latest 0] > [lindex $domain_latest 0]} {
       set domain_latest [list {*}$latest $tag]
     }
     if {$domain_slew eq {} || [lindex $clear_slew 0] > [lindex $domain_slew 0]} {
       set domain_slew [list {*}$clear_slew $tag]
     }
-    dict set domains $domain [list $domain_latest $domain_slew]
+    if {$spare_slew ne {} && ($domain_spare eq {} || [lindex $spare_slew 0] > [lindex $domain_spare 0])} {
+      set domain_spare $spare_slew
+    }
+    dict set domains $domain [list $domain_latest $domain_slew $domain_spare]
   }
   puts $line
 
@@ -259,6 +291,11 @@ dict for {tag tree} $trees {
 
   puts [format "RESET %s %s slack: recovery %.3f ns slow, %.3f ns fast, removal %.3f ns slow, %.3f ns fast" \
         $tag $mode {*}$slacks]
+  set domain [dict get $tree domain]
+  if {[dict exists $domain_slacks $domain]} {
+    set slacks [lmap slack $slacks worst [dict get $domain_slacks $domain] {expr {min($slack, $worst)}}]
+  }
+  dict set domain_slacks $domain $slacks
   if {[tcl::mathfunc::min {*}$slacks] < 0} {
     lappend misses "$tag misses recovery or removal in $mode"
   }
@@ -270,12 +307,16 @@ if {![dict exists $trees core_reset]} {
 # DOMAIN BOUNDS
 # A spare flop that is the latest sink or the slowest reset pin of its domain sits away from the tree that
 # was built for it, as the spares that moved after the clock tree in release 2.1 did, so it fails too.
+foreach domain {core pix ring} {
+  if {![dict exists $domain_slacks $domain]} {
+    fail "no reset tree ends in the $domain domain"
+  }
+  puts [format "RESET domain %s %s slack: recovery %.3f ns slow, %.3f ns fast, removal %.3f ns slow, %.3f ns fast" \
+        $domain $mode {*}[dict get $domain_slacks $domain]]
+}
 if {$mode eq "func"} {
   foreach domain {core pix ring} {
-    if {![dict exists $domains $domain]} {
-      fail "no reset tree ends in the $domain domain"
-    }
-    lassign [dict get $domains $domain] latest slew
+    lassign [dict get $domains $domain] latest slew spare
     lassign $latest latest_ns latest_pin latest_tree
     lassign $slew slew_ns slew_pin slew_tree
     puts [format "RESET domain %s: latest arrival %.3f ns at %s (%s), worst slew at a reset pin %.3f ns at %s (%s)" \
@@ -294,6 +335,16 @@ if {$mode eq "func"} {
     if {[spare_pin $slew_pin]} {
       lappend misses "$domain worst reset slew is at the spare flop pin $slew_pin"
     }
+    if {$spare eq {}} {
+      fail "no spare flop on a reset tree of the $domain domain"
+    }
+    lassign $spare spare_ns spare_sink spare_net
+    puts [format "RESET domain %s: slowest net above a spare flop %.3f ns at %s, over %s" $domain $spare_ns \
+          $spare_net $spare_sink]
+    if {$spare_ns > $reset_spare_slew} {
+      lappend misses [format "%s spare flop %s hangs under %s, %.3f ns of slew, over %.2f ns" $domain $spare_sink \
+                      $spare_net $spare_ns $reset_spare_slew]
+    }
   }
 }
 
@@ -301,8 +352,8 @@ if {[llength $misses]} {
   fail [join $misses "; "]
 }
 if {$mode eq "func"} {
-  puts [format "RESET PASS func: recovery and removal met at every clear pin, every domain within %.2f ns and %.2f ns of slew, no spare flop the latest or the slowest" \
-        $reset_tree_latest $reset_slew_limit]
+  puts [format "RESET PASS func: recovery and removal met at every clear pin, every domain within %.2f ns and %.2f ns of slew, no spare flop the latest or the slowest or under a net over %.2f ns" \
+        $reset_tree_latest $reset_slew_limit $reset_spare_slew]
 } else {
   puts "RESET PASS shift: recovery and removal met at every clear pin"
 }
