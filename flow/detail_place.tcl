@@ -317,37 +317,57 @@ proc short_groups {groups} {
   return $short
 }
 
-# A spare flop shares a leaf net with the registers around it, unless it lies within reset_spare_guard of
-# the net's farthest register from the buffer (beside the latest register of a net a spare flop came out
-# later than it by 0.1 ps) or more than half of spare_flop_reset_reach from it, as a flop among sparse
-# registers can. Such a flop takes a leaf buffer of its own.
+# A spare flop shares a leaf net with the registers around it, and the leaf buffer stands beside it, so
+# that the flop has the net's shortest wire and every register lies later. By distance alone a spare flop
+# 10 um nearer than the farthest register still came out latest of its domain on the routed net. A
+# group's spare flops must lie within reset_spare_guard of their centre, which the buffer takes, and a
+# register must lie farther than that. Otherwise each spare flop takes a leaf buffer of its own.
+# Returns each group with the buffer's place.
 proc leaf_groups {items} {
-  global reset_tree_fanout spare_prefix reset_spare_guard spare_flop_reset_reach
-  set groups {}
-  set alone {}
+  global reset_tree_fanout spare_prefix reset_spare_guard
+  set placed {}
   foreach group [short_groups [channel_groups $items $reset_tree_fanout]] {
-    lassign [centroid $group] cx cy
-    set farthest 0.0
+    set registers {}
+    set spares {}
     foreach item $group {
-      if {![string match ${spare_prefix}*_flop [[[lindex $item 2] getInst] getName]]} {
-        set farthest [expr {max($farthest, abs([lindex $item 0] - $cx) + abs([lindex $item 1] - $cy))}]
-      }
-    }
-    set kept {}
-    foreach item $group {
-      set reach [expr {abs([lindex $item 0] - $cx) + abs([lindex $item 1] - $cy)}]
-      if {[string match ${spare_prefix}*_flop [[[lindex $item 2] getInst] getName]]
-          && ($reach > $farthest - $reset_spare_guard || $reach > $spare_flop_reset_reach / 2.0)} {
-        lappend alone [list $item]
+      if {[string match ${spare_prefix}*_flop [[[lindex $item 2] getInst] getName]]} {
+        lappend spares $item
       } else {
-        lappend kept $item
+        lappend registers $item
       }
     }
-    if {[llength $kept]} {
-      lappend groups $kept
+    lassign [centroid $group] cx cy
+    if {![llength $spares]} {
+      lappend placed [list [list $cx $cy] $group]
+      continue
     }
+    if {![llength $registers]} {
+      foreach item $spares {
+        lappend placed [list [lrange $item 0 1] [list $item]]
+      }
+      continue
+    }
+    lassign [centroid $spares] bx by
+    set farthest [tcl::mathfunc::max {*}[lmap item $registers {
+      expr {abs([lindex $item 0] - $bx) + abs([lindex $item 1] - $by)}
+    }]]
+    set spread [tcl::mathfunc::max {*}[lmap item $spares {
+      expr {abs([lindex $item 0] - $bx) + abs([lindex $item 1] - $by)}
+    }]]
+    set found {}
+    if {$spread <= $reset_spare_guard && $farthest > $spread + $reset_spare_guard} {
+      set found [list $bx $by]
+    }
+    if {$found ne {}} {
+      lappend placed [list $found $group]
+      continue
+    }
+    foreach item $spares {
+      lappend placed [list [lrange $item 0 1] [list $item]]
+    }
+    lappend placed [list [centroid $registers] $registers]
   }
-  concat $groups $alone
+  return $placed
 }
 
 set bypasses [lsort [lmap inst [$block getInsts] {
@@ -394,20 +414,22 @@ foreach name $bypasses {
   set loads_of [dict create]
   while {[llength $items] > $reset_tree_fanout} {
     if {$level == 0} {
-      set groups [leaf_groups $items]
+      set placed [leaf_groups $items]
     } elseif {$level == 1} {
-      set groups [short_groups [fanout_groups $items $reset_tree_fanout]]
+      set placed [lmap group [short_groups [channel_groups $items $reset_tree_fanout]] {list [centroid $group] $group}]
     } else {
-      set groups [fanout_groups $items $reset_tree_fanout]
+      set placed [lmap group [fanout_groups $items $reset_tree_fanout] {list [centroid $group] $group}]
     }
+    set groups [lmap entry $placed {lindex $entry 1}]
     if {$level >= [llength $level_names]} {
       error "RESET $tag: [llength $groups] groups at level $level ($counts), over [llength $level_names] levels below the root"
     }
     set kind [lindex $level_names $level]
     set items {}
     set index 0
-    foreach group $groups {
-      lassign [centroid $group] cx cy
+    foreach entry $placed {
+      lassign $entry place group
+      lassign $place cx cy
       incr index
       set master [tree_buffer [span [concat $group [list [list $cx $cy]]]] $reset_tree_buffers]
       set inst [add_tree_buffer $master reset_${kind}_${short}_$index $cx $cy $group]

@@ -149,7 +149,7 @@ set reset_tree_latest 1.5              ;# ns from a synchronizer to its latest f
 set reset_tree_slew 0.5                ;# ns at any reset tree sink at func slow
 set reset_spare_slew 0.2               ;# ns, worst slew of any tree net above a spare flop at func slow
 set reset_spare_guard 10               ;# um, see the reset trees of flow/detail_place.tcl
-set reset_tree_span 450                ;# um, longest side of a leaf or twig group's box
+set reset_tree_span 700                ;# um, longest side of a leaf or twig group's box
 set reset_bypass sg13g2_mux2_2         ;# the kit's strongest two-input mux
 # Buffer for each span of a tree net in microns, sinks and driver, one size above the scan trees' for the
 # latest arrival.
