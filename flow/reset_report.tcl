@@ -306,7 +306,9 @@ if {![dict exists $trees core_reset]} {
 
 # DOMAIN BOUNDS
 # A spare flop that is the latest sink or the slowest reset pin of its domain sits away from the tree that
-# was built for it, as the spares that moved after the clock tree in release 2.1 did, so it fails too.
+# was built for it, as the spares that moved after the clock tree in release 2.1 did, so it fails too. So
+# does a spare flop under a tree net of more than reset_spare_slew, since a fix that uses the flop would
+# inherit that net.
 foreach domain {core pix ring} {
   if {![dict exists $domain_slacks $domain]} {
     fail "no reset tree ends in the $domain domain"
