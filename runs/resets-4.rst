@@ -174,5 +174,5 @@ Open
   by 42 ps between builds 4 and 5, which differed in how spare flops join the leaves.
 - Besides the reset and cell checks, build 8 passed ``make check-spares``, ``check-scan-shift``,
   ``check-hold-buffers`` and ``check-clock-tree``, and the sign-off's timing group (``--only
-  timing``, 8 checks, worst setup slack 0.079 ns, worst hold slack 0.067 ns). The equivalence check
-  and a whole sign-off run were not run on it.
+  timing``, 8 checks, worst setup slack 0.079 ns, worst hold slack 0.067 ns). ``make equiv`` on its
+  placed netlist found all six parts equivalent. A whole sign-off run was not made on it.
