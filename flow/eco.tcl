@@ -89,6 +89,51 @@ proc net_pins {} {
   return $pins
 }
 
+# Removal gain of a buffer: the most that the early arrival drops behind it, rising or falling.
+proc removal_gain {cell} {
+  set input [get_pins -of_objects $cell -filter "direction == input"]
+  set output [get_pins -of_objects $cell -filter "direction == output"]
+  set gain 0.0
+  foreach edge {rise fall} {
+    set before [get_property $input arrival_min_$edge]
+    set after [get_property $output arrival_min_$edge]
+    if {![string is double -strict $before] || ![string is double -strict $after]} {
+      return {}
+    }
+    set gain [expr {max($gain, $after - $before)}]
+  }
+  return $gain
+}
+
+# HOLD RECOVERY
+# A hold cell goes when the worst hold slack through it, over both modes and corners, stays at least
+# hold_recovery_margin without it. Slack is read again after each removal, so a chain of cells on one
+# path gives up only what the path can spare. The merged net keeps the wires of its driver's side until
+# it is routed again.
+proc recover_hold {} {
+  global block hold_recovery_cells hold_recovery_margin
+  set removed 0
+  set instances [llength [$block getInsts]]
+  foreach cell [get_cells -quiet hold*] {
+    set inst [sta::sta_to_db_inst $cell]
+    if {[$inst isDoNotTouch] || [[$inst getMaster] getName] ni $hold_recovery_cells} continue
+    set slack [get_property [get_pins -of_objects $cell -filter "direction == output"] slack_min]
+    set gain [removal_gain $cell]
+    if {![string is double -strict $slack] || $gain eq {} || $slack - $gain < $hold_recovery_margin} continue
+    set name [get_full_name $cell]
+    remove_buffers [list $name]
+    if {[$block findInst $name] ne "NULL"} {
+      error "ECO hold cell $name was not removed"
+    }
+    incr removed
+  }
+  if {[llength [$block getInsts]] != $instances - $removed} {
+    error "ECO hold recovery removed other cells than its $removed hold cells"
+  }
+  puts "ECO hold recovery: $removed hold cells removed"
+  return $removed
+}
+
 # ROUTED TIMING
 # The read leads are measured again on the routed wires, since the global-route estimate does not see the
 # clock net rule. They are bounded on the nominal extraction, as the project's clock check bounds them.
@@ -98,84 +143,87 @@ check_read_leads routed
 extract_corners
 set misses [report_eco before]
 
-if {$misses == 0} {
-  puts "ECO nothing to repair"
-} else {
-  # EDITS
-  # The pins of every signal net and the placement of every cell are noted before the edits, so that only
-  # nets whose pins were added, removed, resized or moved lose their wires afterwards.
-  set pins_before [net_pins]
-  set placed_before [dict create]
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      dict set placed_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-    }
+# EDITS
+# The pins of every signal net and the placement of every cell are noted before the edits, so that only
+# nets whose pins were added, removed, resized or moved lose their wires afterwards.
+set pins_before [net_pins]
+set placed_before [dict create]
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    dict set placed_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
   }
+}
 
-  set_routing_layers -signal $signal_layers -clock $signal_layers
-  foreach {layer adjustment} $layer_adjustment {
-    set_global_routing_layer_adjustment $layer $adjustment
-  }
-  global_route -start_incremental
+set_routing_layers -signal $signal_layers -clock $signal_layers
+foreach {layer adjustment} $layer_adjustment {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental
+add_sram_hold_margin
+set recovered [recover_hold]
 
-  # Repair runs over all four scenes at once, so a change for one mode is timed in the other too. Slew and
-  # capacitance come first because they move delays, setup next, and hold last, since its buffers are
-  # checked against setup in every scene. The constraints create no generated clock, so loading both
-  # corners mixes no clock latencies.
-  # Hold is repaired only where it was missed: with a margin above zero the repair also pads every
-  # endpoint that meets hold narrowly, which here would add some 200 buffers to a layout that passes.
+# Repair runs over all four scenes at once, so a change for one mode is timed in the other too. Slew and
+# capacitance come first because they move delays, setup next, and hold last, since its buffers are
+# checked against setup in every scene. The constraints create no generated clock, so loading both
+# corners mixes no clock latencies.
+# Hold is repaired only where it was missed: with a margin above zero the repair also pads every
+# endpoint that meets hold narrowly, which here would add some 200 buffers to a layout that passes.
+if {$misses} {
   repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-  add_sram_hold_margin
   repair_timing -setup -setup_margin $setup_margin
   if {$hold_misses} {
     repair_timing -hold -hold_margin $eco_hold_margin
   }
+}
 
-  # The SRAM hold margin is for the repair only. It comes off again, so that the figures after the repair
-  # compare with those before it.
-  set macro_clocks [get_pins -of_objects [get_cells -filter "ref_name == $macro_master" *] -filter "is_clock"]
-  foreach mode {func shift} {
-    set_mode $mode
-    unset_clock_uncertainty -hold $macro_clocks
+# The SRAM hold margin is for the repair only. It comes off again, so that the figures after the repair
+# compare with those before it.
+set macro_clocks [get_pins -of_objects [get_cells -filter "ref_name == $macro_master" *] -filter "is_clock"]
+foreach mode {func shift} {
+  set_mode $mode
+  unset_clock_uncertainty -hold $macro_clocks
+}
+set_mode func
+
+# PLACEMENT
+# Cells that the repair left where they were are locked, so that legalizing moves only new, resized and
+# moved cells.
+set locked {}
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  if {[dict exists $placed_before $name] &&
+      [dict get $placed_before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  } else {
+    incr changed
   }
-  set_mode func
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+global_connect
 
-  # PLACEMENT
-  # Cells that the repair left where they were are locked, so that legalizing moves only new, resized and
-  # moved cells.
-  set locked {}
-  set changed 0
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] ne "PLACED"} continue
-    if {[dict exists $placed_before $name] &&
-        [dict get $placed_before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    } else {
-      incr changed
+# ROUTING
+set touched 0
+dict for {name ends} [net_pins] {
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $ends} {
+    incr touched
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
     }
   }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement -verbose
-  global_connect
-
-  # ROUTING
-  set touched 0
-  dict for {name ends} [net_pins] {
-    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $ends} {
-      incr touched
-      set wire [[$block findNet $name] getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-      }
-    }
-  }
-  puts "ECO cells new, resized or moved $changed  nets rerouted $touched"
-  global_route -end_incremental
+}
+puts "ECO cells new, resized or moved $changed  nets rerouted $touched"
+global_route -end_incremental
+if {$touched == 0} {
+  puts "ECO nothing to repair"
+} else {
   lassign [split $signal_layers -] bottom top
   detailed_route -bottom_routing_layer $bottom -top_routing_layer $top \
     -output_drc $results/eco_drc.rpt -verbose 1

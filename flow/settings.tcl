@@ -175,3 +175,9 @@ set rc_spread {slow 1.12 fast 0.88}    ;# capacitance of the kit's rules at maxi
 # On the 1.0 layout this extraction read fast-corner hold 8 to 36 ps better than sign-off did, so the
 # stage repairs and counts hold below 0.04 ns.
 set eco_hold_margin 0.04
+# The hold cells of the tree and global routing stages are sized on estimated wires, and many are not
+# needed on the routed and extracted layout. A cell is removed when the paths through it keep this much
+# hold slack without it, which covers the 36 ps by which this extraction can read fast hold better than
+# sign-off.
+set hold_recovery_margin 0.06          ;# ns
+set hold_recovery_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
