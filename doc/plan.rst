@@ -2296,3 +2296,30 @@ mW and idle within 12% of it, the spare rule and check, decap of at least
 5%, the clock net rule and twin wire, the six read-port leads, slews and
 earliest capture flops, nothing on TopMetal2, a fill rate of at least 0.9
 per lane and 3.0's RLE rate bounds.
+
+As built
+~~~~~~~~
+
+The timing models' 11 to 12 ps came from the model writer's timer, which
+leaves the arcs of an input held by case analysis out of a cell's output
+slew. The ring clock's root mux has its select held by scan_mode and driven
+by a slow net, so the writer saw 0.081 ns of slew at the mux output where
+sign-off sees 0.100 ns, and every ring register 11 ps earlier. The same
+difference shows on a four-cell netlist, so it is the tool's arithmetic
+and stays listed as a tool item. The hand-off now gives the writer
+sign-off's slews at the clock-tree outputs behind held inputs, adds no
+margin to any arc, and all six models of 3.0's layout read back within
+tolerance at zero and 0.2 ns input slew (record models-1).
+
+The chains are as planned: core 1,082 to 1,083 flops, pix 482 and ring
+915, stitched under clock gates (record chains-1). The core reset tree
+has 464 buffers (402 leaves, 54 twigs, 7 branches and the root) and its
+latest arrival is 1.161 ns, under the plan's 1.29 ns: the branch and twig
+stages came out near 0.25 ns each from the centre (record resets-4).
+
+The merged layout placed 43,460 cells, 10 over the bound: the chain order
+and the trees saved 240 cells, but the clock trees and the shift-mode hold
+cells of the ring crossings moved with the new placement. The ECO stage
+now removes hold cells that the extracted layout leaves with at least
+0.06 ns of hold slack without them, 577 in this layout, and the release
+places 42,883 cells and 891,436 um2 (record cells-3).
