@@ -222,9 +222,10 @@ check-handoff-views:
 # One target for each timing model. The block's figures come from the netlist, the parasitics of the corner
 # and constraints without port budgets, driving cells or the resets' latency-free bound, which the model
 # can't carry; the model is timed under the same constraints. Both are timed twice, with zero slew at every
-# input and with HANDOFF_INPUT_SLEW at the data inputs of HANDOFF_SLEW_PORTS (the panel has outputs only).
+# input and with HANDOFF_INPUT_SLEW at the inputs of HANDOFF_SLEW_PORTS, the clocks among them (the panel has
+# outputs only).
 HANDOFF_INPUT_SLEW := 0.2
-HANDOFF_SLEW_PORTS := ring_in_* lcd_* axi_*
+HANDOFF_SLEW_PORTS := ring_in_* lcd_* axi_* core_clk pix_clk ring_clk scan_clk
 
 # Figures of the block and the model and their comparison: mode, corner, file suffix, input slew.
 define liberty_figures

@@ -99,8 +99,8 @@ if {$model eq ""} {
 }
 
 # INPUT SLEW
-# Zero unless FIGURE_INPUT_SLEW is given, then on the data inputs of FIGURE_SLEW_PORTS. Clock ports stay at
-# zero, as the model's clock tables are read at the clock pin.
+# Zero unless FIGURE_INPUT_SLEW is given, then on the inputs of FIGURE_SLEW_PORTS, clock ports included,
+# since the model's check tables are indexed by the clock pin's slew too.
 set input_slew [expr {[info exists ::env(FIGURE_INPUT_SLEW)] ? $::env(FIGURE_INPUT_SLEW) : 0}]
 if {$input_slew != 0} {
   if {![info exists ::env(FIGURE_SLEW_PORTS)]} {
