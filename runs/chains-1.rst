@@ -180,6 +180,15 @@ It was seen failing on four bad inputs.
 
      SCAN_CHAINS FAIL chain 7 ends on u_registers.u_timing.timing_hold[78]$_DFFE_PN0P_, a synchronizer's first stage
 
+Release layout
+--------------
+
+The release layout (commit 6759475, the layout of closing-8) keeps build 2's stitching with 3.1's
+reset trees and the hold recovery of the ECO stage (record cells-3). ``make check-scan-chains`` there:
+core chains 1,082 to 1,083 flops, pix 482, ring 915, longest 1,083. ``make check-scan-shift`` passed
+through all 8 chains in 2,231 shift cycles. Three hold cells remain on nets that reach only scan
+inputs, against 112 in 3.0.
+
 Open
 ----
 

@@ -212,9 +212,21 @@ on 3.0's routed database.
 the release's own models). The arc comparison now runs 3.1 against 3.0. On the models above it gave
 ``ARCS PASS 3873 arcs compared, 0 moved by more than 100 ps``.
 
+Release 3.1
+-----------
+
+``make handoff`` on 3.1's layout (main build folder, commit 6759475, the layout of closing-8) wrote
+the six models with the assigned slews of three root muxes in each mode and corner, and every model
+read back within tolerance at zero slew and at 0.2 ns on the ring and AXI inputs. The read-back was
+then tried with 0.2 ns on the four clock ports as well (review row Q5), on func slow, shift slow and
+func fast: all passed (most optimistic 0.0015, 0.0022 and 0.0011 ns, most pessimistic 0.0330, 0.0322
+and 0.0128 ns), and the clock ports joined the slew run's ports (commit 827030d). Record release-8
+has the six models read back on the release clone.
+
 Open
 ----
 
-The models of 3.1's own layout were not written here, since the layout flow was not run. The pending
-item of the slow-corner models is met on 3.0's layout only. The fix works around the writer's timer,
-whose handling of held inputs stays as it is.
+The fix works around the writer's timer, whose handling of held inputs stays as it is, so the item
+stays listed with a reason that starts with 'tool:'. The assigned slews are taken at zero clock-port
+slew. The read-back at 0.2 ns on the clock ports passed with them, but a much slower clock edge at
+the block's pins would need the slews taken again at that edge.

@@ -166,11 +166,59 @@ already failed there::
 The check names the first spare flop that it finds under the slowest net. ``spare_g006_flop`` hangs
 under the same pix root net. The rule also failed builds 1, 2, 3, 5 and 7 above.
 
+Against the plan
+----------------
+
+The plan for 3.1 (section Release 3.1, reset trees, as corrected after review-6) lists the stages of
+3.0's release tree and its own aims. Build 8 against both, func slow, in ns:
+
+==========================  =======  =========  ============
+Stage                       3.0      3.1 plan   3.1 build 8
+==========================  =======  =========  ============
+bypass                      0.254    0.18       0.219
+root                        0.238    0.22       0.212
+branch                      0.404    0.33       0.252
+twig (leaf driver)          0.368    0.32       0.243
+leaf                        0.238    0.24       0.239
+latest arrival              1.504    1.29       1.164
+==========================  =======  =========  ============
+
+The bypass stays 39 ps over the plan, since mux2_2 is the kit's largest mux and the root's input
+and wire sit behind it. The branch and twig stages come in under the plan because each stands on the
+side of its loads that faces its driver.
+
+Release layout
+--------------
+
+The release layout merges these trees with the balanced scan chains of record chains-1 and removes
+577 hold cells in the ECO stage (record cells-3). ``make check-reset-tree`` on it, in the main build
+folder at commit 6759475 (the same layout as closing-8):
+
+==============================  ===============================================================
+Figure                          3.1 release layout
+==============================  ===============================================================
+core latest arrival             1.161 ns at ``u_compositor.out_color[2][12]``, a register
+pix latest arrival              1.160 ns at ``u_display.u_timing._490_/A``, a gate input
+ring latest arrival             0.822 ns at ``u_registers.u_commit.layer_hold[3][1]``
+worst slew at a reset pin       core 0.150, pix 0.127, ring 0.125 ns
+slowest net above a spare flop  core 0.196, pix 0.196, ring 0.118 ns (bound 0.2 ns)
+func slack                      core 5.390, 6.460, 0.725, 0.262; pix 17.184, 18.240, 0.789, 0.282;
+                                ring 37.482, 38.378, 0.869, 0.320
+shift slack                     core 26.213, 27.796, 1.436, 0.533; pix 26.402, 27.887, 1.550,
+                                0.633; ring 26.386, 27.886, 1.485, 0.570
+==============================  ===============================================================
+
+Slacks are recovery at slow and fast, then removal at slow and fast, the least over each domain's
+trees. The least removal slack at fast is 0.262 ns (core, func). The slowest nets above a spare flop
+keep 4 ps of margin in core and pix.
+
 Open
 ----
 
-- The area of the standard cells is 176 um2 over its bound in build 8.
-- The slowest core net above a spare flop has 11 ps of margin (0.189 ns against 0.2 ns). It moved
+- The area of the standard cells is 176 um2 over its bound in build 8. The release layout is 4,364 um2
+  under it (record cells-3).
+- The slowest core net above a spare flop has 11 ps of margin (0.189 ns against 0.2 ns) in build 8
+  and 4 ps in the release layout. It moved
   by 42 ps between builds 4 and 5, which differed in how spare flops join the leaves.
 - Besides the reset and cell checks, build 8 passed ``make check-spares``, ``check-scan-shift``,
   ``check-hold-buffers`` and ``check-clock-tree``, and the sign-off's timing group (``--only
