@@ -64,3 +64,13 @@ resets-3 b9,2026-12-27,22f8593,fill (reset trunk buffer),0.118,0.000,0.081,0,,,6
 closing-7,2026-12-27,b9c0aee,GDS and whole sign-off of release 3.0 (make signoff from a clean clone; SIGNOFF PASS; two project checks fail),0.067,0.000,0.049,0,0,894528,66.3
 release-7,2026-12-27,b9c0aee,release run and hand-off of release 3.0 (clean clone; --release SIGNOFF PASS; slow models miss read-back),0.067,0.000,0.049,0,0,894528,66.3
 ci-7,2026-12-27,5e19592,landing checks (make ci from a clean clone),,,,,,,
+review-6,2026-12-27,ae6efe7,review of the 3.1 plan on 3.0's layout (faults Q1 to Q9),,,,,,,
+models-1,2026-12-27,a7c84eb,hand-off models of 3.0's layout written again with sign-off's slews at the clock root muxes (six models within tolerance),,,,,,,
+proof-1,2026-12-27,ac63b37,assertion proof with the word count proved (34 and 42 assertions),,,,,,,
+chains-1 b1,2026-12-27,cd3fed9,fill (balanced chains under clock gates on 3.0's placement),,,,,,892179,66.3
+chains-1 b2,2026-12-27,236e065,fill (segments joined nearest first),0.120,0.000,0.048,,,891235,66.3
+resets-4 b8,2026-12-27,2cf27bb,fill (reset trees from the load centre on 3.0's placement),0.079,0.000,0.067,,,895976,66.3
+cells-3 merged,2026-12-27,45a1577,fill (chains and reset trees merged; 43460 cells),0.128,0.000,0.087,,,895639,66.3
+cells-3 gr,2026-12-27,45a1577,fill (hold cells removed at global routing; not kept; 43462 cells),0.127,0.000,0.087,,,895622,66.3
+cells-3 eco,2026-12-27,791ed69,fill (hold recovery in the ECO stage; 42883 cells),0.128,0.000,0.061,0,0,891436,66.3
+record-8,2026-12-27,6759475,whole sign-off --record on the release layout (SIGNOFF PASS),0.116,0.000,0.049,0,0,891436,66.3
