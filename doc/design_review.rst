@@ -47,7 +47,11 @@ Rows P1 to P5 are faults found in the draft of release 3.1, release 3.0
 closed on its own outline (the plan's section of that name), before the
 section was written. Rows Q1 to Q9 come from a review of that section (plan
 commit ae6efe7) by working five cases through it and release 3.0's routed
-layout, hand-off views and model read-back (record review-6).
+layout, hand-off views and model read-back (record review-6). The plan was
+corrected for all of them (commit d7bf21e) before 3.1 was laid out; the
+stitcher and chain check took Q7, the arcs reference Q9 and the slew
+read-back Q5 afterwards, and the cell count of each build was taken on its
+routed layout (record cells-3) rather than at the tree stage (Q4).
 
 A serious fault breaks a function or a target. A minor one leaves a margin or
 a statement wrong. Bench runs are named test=NAME.
