@@ -114,8 +114,8 @@ does not test this.
 Models of 3.0's layout
 ----------------------
 
-``make handoff THREADS=4 HANDOFF_LAYOUT=/var/cache/abelia/closing30/repo/build/flow`` on commit a7c84eb,
-into our own build, took 800 s. Every read-back passed, now at zero slew
+``make handoff THREADS=4`` on commit a7c84eb, with ``HANDOFF_LAYOUT`` set to the flow folder of run
+closing-7's clean clone of b9c0aee, took 800 s. Every read-back passed, now at zero slew
 and at 0.2 ns slew on the 99 ring and AXI data inputs (the panel ports are all outputs). Largest
 differences of the model from the block, in ns, optimistic (model better than the block) and
 pessimistic:
