@@ -10,25 +10,145 @@ the chip must provide around the block and what it needs to place, connect
 and time it.
 
 Every figure below names the run that gave it. The released layout is that
-of release 3.0: release 2.2's function in an outline 20% smaller, laid out
-again from RTL with the RLE fault of release 2.1 mended in the RTL. Its
-changes and figures are in section Release 3.0, from closing-7, which is
-``make signoff`` on a clean clone of release commit b9c0aee, and from
-release-7, the hand-off of the same build. Sections Release 2.2 and Release
-2.1 keep those releases' figures, and the sections after them give release
-2.0's figures where later releases did not measure them again; they come
-from int-1, which is the flow on commit 09b077f with the project's own
-checks, ``make handoff`` and ``make handoff-arcs`` on the same layout, and a
-whole sign-off run of it. Where a figure of an older release is given
-below, release 3.0 differs from it unless section Release 3.0 says
+of release 3.1: release 3.0's RTL, outline and pins laid out again with
+balanced scan chains, faster reset trees, fewer hold cells and timing
+models that read back within tolerance. Its changes and figures are in
+section Release 3.1, from closing-8, which is ``make signoff`` on a clean
+clone of the release commit, and from release-8, the hand-off of the same
+build. Section Release 3.0 keeps that release's changes against 2.2, which
+3.1 shares, and its figures. Sections Release 2.2 and Release 2.1 keep
+those releases' figures, and the sections after them give release 2.0's
+figures where later releases did not measure them again; they come from
+int-1, which is the flow on commit 09b077f with the project's own checks,
+``make handoff`` and ``make handoff-arcs`` on the same layout, and a whole
+sign-off run of it. Where a figure of an older release is given below,
+release 3.1 differs from it unless section Release 3.1 or Release 3.0 says
 otherwise.
 
 Figures of releases 1.1 and 1.2 are kept only where a table compares them
 with release 2.0. Those of release 1.2 are from closing-3, which built it
 from a clean clone and ran the project's checks on it, and from handoff-5,
 its hand-off views. Release 1.1 put many pins at other places along their
-edges than release 1.0. Releases 1.2 to 2.2 move no pin, and release 3.0
-moves every pin along its edge.
+edges than release 1.0. Releases 1.2 to 2.2 move no pin, release 3.0
+moves every pin along its edge, and release 3.1 keeps 3.0's pins.
+
+Release 3.1
+-----------
+
+Release 3.1 is release 3.0 laid out again on the same die, from the same
+RTL and constraints (plan, section Release 3.1: release 3.0 closed on its
+own outline). It closes four items that 3.0 left open. For the chip this
+means:
+
+- Every mask is new, as are the GDS, netlist, SPEF and every timing model.
+- The abstract keeps 3.0's footprint: the outline of 2,088.48 x 1,670.76
+  um, every pin's name, direction, layer, edge and shape at 3.0's place,
+  and the supply pins. Its antenna figures are new, because every route
+  behind a pin is new, so the chip's antenna check must read 3.1's LEF.
+- The scan chains are stitched again and balanced, so the test program is
+  generated again. Core chains 0 to 5 hold 1,082 or 1,083 flops (3.0: 1,075
+  to 1,089), pix chain 6 holds 482 and ring chain 7 915, so a scan load or
+  unload takes 1,083 shift cycles (3.0: 1,089). No chain ends on a
+  synchronizer's first stage.
+- The timing models come from the same layout views as before, with the
+  writer given sign-off's slews at the clock root muxes (section Timing
+  models of release 3.1). 3.0's func-slow and shift-slow models read up to
+  12 ps optimistic on 56 ring and reset arcs, so a chip that closed hold
+  against 3.0's slow models should time those arcs again.
+- Footprint, pin names and order, port budgets, function, registers and
+  commands, the ID (0x47440003), the clocks and the period stay 3.0's.
+
+Figures of release 3.1
+~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off slack of closing-8 on the sign-off's own parasitics, in ns:
+
+=====  =======  ======  =====
+Mode   Corner   Setup   Hold
+=====  =======  ======  =====
+func   slow     0.116   0.256
+func   fast     2.575   0.050
+shift  slow     23.279  0.204
+shift  fast     26.983  0.049
+=====  =======  ======  =====
+
+Clocks at func slow (scan at shift slow), SRAM clock pins included:
+insertion core 2.36, pix 1.92, ring 1.91 and scan 2.52 ns, skew 0.32,
+0.29, 0.11 and 0.36 ns. The six core read ports lead their capture
+registers by 0.212 to 0.229 ns, the earliest capture flop by 0.140 ns or
+more, at 0.038 to 0.052 ns of clock slew. 1,441 clock nets above the leaf
+level carry the double-spacing rule (67.5% of the clock wire), and the
+longest twin wire on a tree net is 157 um. Reset trees at func slow:
+latest arrival core 1.161, pix 1.160 and ring 0.822 ns, worst slew at a
+reset pin 0.150, 0.127 and 0.125 ns, no spare flop the latest or under a
+net of more than 0.2 ns. Standard cells 42,883 (891,436 um2, 1,749 of
+them spare), hold buffers 1.75% of that area. Workload power in standard
+cells at typical 26.82 mW, idle 7.73% of it. These figures are from the
+project's checks on the release layout (closing-8).
+
+Spare cells of release 3.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The spare groups and crossing spares are 3.0's, 1,749 cells on the same
+rule (section Spare cells of release 3.0). The spare flops' reset leaf
+buffers now stand beside them, and no spare flop hangs under a reset net
+of more than 0.2 ns of slew at func slow. The inventory of the hand-off
+gives each cell's place in this layout.
+
+Timing models of release 3.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make handoff`` writes each model in a session of its own, one mode and
+corner, from constraints without the ports' driving cells. The model
+writer's timer leaves the arcs of an input that case analysis holds out of
+the slew at that cell's output, where sign-off counts them. The clock root
+muxes have their select held by scan_mode, so the writer took the ring
+clock's mux output 0.019 ns faster than sign-off at slow, and 3.0's slow
+models carried every ring register 11 ps early. The hand-off now gives the
+writer sign-off's slews at every clock-tree output behind a held input,
+and adds no margin to any arc (record models-1). The read-back compares
+every arc of each model with the block's own figure from the netlist and
+SPEF, with zero slew at every input and again with 0.2 ns at the ring,
+AXI and clock inputs. Release 3.1's six models, in ns, the larger of the
+two runs (release-8):
+
+=====  =======  =========================  =========================
+Mode   Corner   Most optimistic            Most pessimistic
+=====  =======  =========================  =========================
+func   slow     0.002, scan_in[5] hold     0.033, axi_rvalid hold
+func   fast     0.001, scan_out[3] early   0.013, axi_rvalid hold
+func   typical  0.001, scan_in[4] hold     0.020, axi_rvalid hold
+shift  slow     0.002, scan_in[5] hold     0.033, axi_rvalid hold
+shift  fast     0.001, scan_out[3] early   0.013, axi_rvalid hold
+shift  typical  0.002, scan_in[4] hold     0.020, axi_rvalid hold
+=====  =======  =========================  =========================
+
+The bounds are 0.010 ns optimistic and 0.050 ns pessimistic. The most
+pessimistic arc of every model is the hold of axi_rvalid.
+
+``make handoff-arcs`` sets the six models beside 3.0's (reference
+generated from the views of run release-7, release commit b9c0aee, with
+the 56 figures that 3.0's own read-back found optimistic marked). 2,451
+of the 3,873 arcs moved by more than 100 ps, every one traced, for these
+causes:
+
+- Core clock latency. The core tree's insertion at func slow is 2.36 ns
+  against 2.76 ns, so 1,860 AXI arcs move mainly by clock latency, by about
+  0.25 to 0.4 ns at slow: setup up, hold and clock-to-output down. 72 more
+  AXI arcs move by their data path and 16 reach another register.
+- Ring node. 217 ring arcs move, most by their data path (131), since the
+  ring node's registers were placed again (ring_in_data[15] hold at func
+  slow 1.000 ns against 0.790 ns in 3.0's model, whose own figure was 11 ps
+  low), and in shift by the scan clock's latency there (67).
+- Panel outputs. 105 lcd arcs move by about 0.1 ns, their data paths to
+  the pins being shorter.
+- Scan ports. 155 arcs of scan_in and scan_out reach other flops, since the
+  chains were stitched again.
+- Reset inputs. 26 arcs of core_rst_n and pix_rst_n move, since the core
+  and pix synchronizers stand at the centres of their trees.
+
+The budgets of the constraints are met at every port (sign-off,
+closing-8). The chip must take the new models.
 
 Release 3.0
 -----------
