@@ -76,3 +76,4 @@ cells-3 eco,2026-12-27,791ed69,fill (hold recovery in the ECO stage; 42883 cells
 record-8,2026-12-27,6759475,whole sign-off --record on the release layout (SIGNOFF PASS),0.116,0.000,0.049,0,0,891436,66.3
 closing-8,2026-12-27,06ff9c7,GDS and whole sign-off of release 3.1 (make signoff from a clean clone; SIGNOFF PASS; every project check passed),0.116,0.000,0.049,0,0,891436,66.3
 release-8,2026-12-27,06ff9c7,release run and hand-off of release 3.1 (clean clone; --release SIGNOFF PASS; six models read back at both slews),0.116,0.000,0.049,0,0,891436,66.3
+ci-8,2026-12-27,963e02b,landing checks (make ci from a clean clone),,,,,,,

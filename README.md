@@ -68,7 +68,7 @@ models from release-8. Figures of 3.0 are from closing-7 and release-7
 | Mutants | 28 of 30, 15 of 20 | 28 of 30, 15 of 20 | 28 of 30, 15 of 20 |
 | Assertion proofs of the pixel processor | proved, no assumption on the word count (3.1) | 34 and 36 assertions; the stream proof assumed the word count zero at a command's start | 34 and 42 assertions, the word count proved (record proof-1) |
 | Equivalence | proved | sign-off's equiv and rtl; the placed netlist unit by unit in CI | the same |
-| Landing checks | about 20 minutes | 251 s (ci-7) | 389 s on e1f5906 with the release runs beside it (ci-8) |
+| Landing checks | about 20 minutes | 251 s (ci-7) | 245 s on 963e02b, 389 s on e1f5906 with the release runs beside it (ci-8) |
 | Timing-model arcs moved by more than 100 ps | traced | 1,451 of 3,873 against 2.2, each traced | 2,451 of 3,873 against 3.0, each traced to its path (integration notes) |
 
 ## Status
