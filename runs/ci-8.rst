@@ -14,6 +14,5 @@ e1f5906    0       389 s  function 387, assertion proofs 114, flow 84, equivalen
 ``make ci`` keeps 3.0's three parts. The stream proof now holds 42 assertions (hold proof 34), both
 PASS. Both runs gave mutants 28 of 30 and 15 of 20, every part of the placed netlist equivalent (top
 and the five units), and every line of the placement and floorplan checks passed (74). The flow part
-restarts from the layout scripts of 3.1, whose chain and reset tree changes come after placement's
-first stages, so the CI flow's figures are 3.0's up to the scan stitching. The commits after 963e02b
-change only records.
+runs through detailed placement, so it takes in 3.1's scan stitching and reset trees but not the
+hold recovery of the ECO stage. The commits after 963e02b change only records.
