@@ -157,6 +157,7 @@ The test command is `make ci`.
 | `make signoff` | the layout, the whole sign-off command and the project's own checks in `checks/`: clock trees in four mode and corner sessions with the clock net rule and twin wire, hold buffers, idle and workload power with the spares' share, TopMetal2, scan shift through every chain, the chains' balance, reset X, reset trees, footprint against 3.0's abstract, cell count, spare cells and the RLE rate |
 | `make handoff` | GDS, LEF, a timing model for each mode and corner, netlist, SPEF, both modes' constraints and the spare inventory in `build/handoff/`, then `make check-handoff`, which reads every view back, each model at zero and 0.2 ns input slew, and compares the abstract's pins, shapes and outline with 3.0's |
 | `make handoff-arcs` | after `make handoff`, every model arc beside release 3.0's (`ARCS_OLD_NAME=2.2`, `2.1`, `2.0` or `1.2` for older ones), with each move over 100 ps traced to its path |
+| `make footprint-reference`, `make handoff-arcs-reference` | the previous release's abstract and model arcs as generated references, from that release's hand-off and its read-back |
 | `make equiv` | the equivalence of a netlist with the RTL, unit by unit |
 | `make assertion-proof` | the k-induction proofs of the pixel processor's assertions, the stream buffer's among them |
 | `make check-rle-rate` | the bench's RLE rate run against 98% of 2.1's rates |
