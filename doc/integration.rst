@@ -816,7 +816,8 @@ the block.
        abelia_gdc_func_typical.lib, abelia_gdc_shift_slow.lib,
        abelia_gdc_shift_fast.lib, abelia_gdc_shift_typical.lib
      - OpenSTA, the model as the one cell of a top, against the block's own
-       port figures at the same mode and corner
+       port figures at the same mode and corner, with zero input slew and
+       again with 0.2 ns at the ring, AXI and clock inputs (since 3.1)
    * - netlist, scan stitched
      - abelia_gdc.v
      - OpenSTA, with the parasitics and both constraint files: the flow's
