@@ -8,6 +8,7 @@
     "rtl/synchronizer.sv",
     "rtl/reset_synchronizer.sv",
     "rtl/sram_2p_512x32.sv",
+    "rtl/sram_2p_1024x32.sv",
     "rtl/buffer_handshake.sv",
     "rtl/clock_reset.sv",
     "rtl/command_fetcher.sv",
@@ -128,7 +129,8 @@
   "spec": "doc/interface.rst",
   "model": "model/abelia_model.sv",
   "macros": [
-    "RM_IHPSG13_2P_512x32_c2_bm_bist"
+    "RM_IHPSG13_2P_512x32_c2_bm_bist",
+    "RM_IHPSG13_2P_1024x32_c2_bm_bist"
   ],
   "platform": "ihp-sg13g2",
   "flow": {

@@ -175,12 +175,12 @@ module abelia_gdc
   // DISPLAY
   logic             line_start;           // core: pulse, fetch and compose one line
   logic [ROW_BITS-1:0] line_number;
-  logic             line_odd;             // output pair that receives the line
-  logic             line_done;            // core: pulse, the line is in its output pair
+  logic             line_odd;             // output buffer that receives the line
+  logic             line_done;            // core: pulse, the line is in its output buffer
   logic             line_pending;
-  logic [3:0]       out_read_enable;      // even 0, even 1, odd 0, odd 1
-  logic [8:0]       out_read_address [4];
-  logic [31:0]      out_read_data [4];
+  logic [1:0]       out_read_enable;      // even, odd
+  logic [9:0]       out_read_address [2];
+  logic [31:0]      out_read_data [2];
 
   display_controller u_display (
     .core_clock,
@@ -330,9 +330,9 @@ module abelia_gdc
   logic [3:0]       layer_read_enable;
   logic [8:0]       layer_read_address [4];
   logic [31:0]      layer_read_data [4];
-  logic [3:0]       out_write_enable;        // even 0, even 1, odd 0, odd 1
-  logic [8:0]       out_write_address [4];
-  logic [31:0]      out_write_data [4];
+  logic [1:0]       out_write_enable;        // even, odd
+  logic [9:0]       out_write_address [2];
+  logic [31:0]      out_write_data [2];
   logic             compose_busy;
   layer_settings_t  compose_settings [4];
 
@@ -514,7 +514,7 @@ module abelia_gdc
     .read_data (layer_read_data[3])
   );
 
-  sram_2p_512x32 u_output_even0 (
+  sram_2p_1024x32 u_output_even (
     .scan_mode,
     .write_clock (compose_clock),
     .write_enable (out_write_enable[0]),
@@ -527,7 +527,7 @@ module abelia_gdc
     .read_data (out_read_data[0])
   );
 
-  sram_2p_512x32 u_output_even1 (
+  sram_2p_1024x32 u_output_odd (
     .scan_mode,
     .write_clock (compose_clock),
     .write_enable (out_write_enable[1]),
@@ -538,32 +538,6 @@ module abelia_gdc
     .read_enable (out_read_enable[1]),
     .read_address (out_read_address[1]),
     .read_data (out_read_data[1])
-  );
-
-  sram_2p_512x32 u_output_odd0 (
-    .scan_mode,
-    .write_clock (compose_clock),
-    .write_enable (out_write_enable[2]),
-    .write_address (out_write_address[2]),
-    .write_data (out_write_data[2]),
-    .write_mask ('1),
-    .read_clock (pix_clock),
-    .read_enable (out_read_enable[2]),
-    .read_address (out_read_address[2]),
-    .read_data (out_read_data[2])
-  );
-
-  sram_2p_512x32 u_output_odd1 (
-    .scan_mode,
-    .write_clock (compose_clock),
-    .write_enable (out_write_enable[3]),
-    .write_address (out_write_address[3]),
-    .write_data (out_write_data[3]),
-    .write_mask ('1),
-    .read_clock (pix_clock),
-    .read_enable (out_read_enable[3]),
-    .read_address (out_read_address[3]),
-    .read_data (out_read_data[3])
   );
 
   // SCAN

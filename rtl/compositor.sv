@@ -1,4 +1,4 @@
-// Compositor that blends the four layer buffers into one RGB888 line of an output buffer pair.
+// Compositor that blends the four layer buffers into one RGB888 line of the even or odd output buffer.
 module compositor
   import abelia_pkg::*;
 (
@@ -14,9 +14,9 @@ module compositor
   output logic [3:0]      layer_read_enable,
   output logic [8:0]      layer_read_address [4],
   input  logic [31:0]     layer_read_data [4],
-  output logic [3:0]      out_write_enable,      // even 0, even 1, odd 0, odd 1
-  output logic [8:0]      out_write_address [4],
-  output logic [31:0]     out_write_data [4],
+  output logic [1:0]      out_write_enable,      // even, odd
+  output logic [9:0]      out_write_address [2],
+  output logic [31:0]     out_write_data [2],
   output logic            busy
 );
 
@@ -192,15 +192,15 @@ module compositor
   end
 
   // OUTPUT WRITES
-  logic                 pair;            // odd output pair
+  logic                 pair;            // odd output buffer
   logic [LINE_BITS-1:0] out_x;           // next pixel to write
-  logic [1:0]           target;
-  logic [23:0]          out_color [4];
+  logic                 target;
+  logic [23:0]          out_color [2];
   logic                 last_write;
 
-  assign target = {pair, out_x[LINE_BITS-1]};
+  assign target = pair;
 
-  for (genvar buffer = 0; buffer < 4; buffer++) begin : g_out
+  for (genvar buffer = 0; buffer < 2; buffer++) begin : g_out
     always_ff @(posedge clock or negedge reset_n) begin
       if (!reset_n) begin
         out_write_enable[buffer] <= 1'b0;
@@ -209,7 +209,7 @@ module compositor
       end else begin
         out_write_enable[buffer] <= valid[COMPOSED_STAGE] && (target == buffer);
         if (valid[COMPOSED_STAGE] && (target == buffer)) begin
-          out_write_address[buffer] <= out_x[LINE_BITS-2:0];
+          out_write_address[buffer] <= out_x;
           out_color[buffer] <= composed[3];
         end
       end

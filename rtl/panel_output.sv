@@ -12,9 +12,9 @@ module panel_output
   input  logic                 visible,
   input  logic                 pair,
   input  logic [LINE_BITS-1:0] pixel,
-  output logic [3:0]           read_enable,     // even 0, even 1, odd 0, odd 1
-  output logic [8:0]           read_address [4],
-  input  logic [31:0]          read_data [4],
+  output logic [1:0]           read_enable,     // even, odd
+  output logic [9:0]           read_address [2],
+  input  logic [31:0]          read_data [2],
   output logic [23:0]          lcd_data,
   output logic                 lcd_hsync,
   output logic                 lcd_vsync,
@@ -22,32 +22,32 @@ module panel_output
   output logic                 busy
 );
 
-  logic [1:0]  select;
+  logic        select;
   logic [3:0]  running_stage;   // running, then one bit per register stage
   logic [3:1]  hsync_delay;
   logic [3:1]  vsync_delay;
   logic [3:1]  enable_delay;
   logic [3:1]  visible_delay;
-  logic [1:0]  select_delay [1:3];
-  logic [3:0]  capture;
-  logic [23:0] pixel_data [4];
-  logic [31:24] unused_data [4];
+  logic        select_delay [1:3];
+  logic [1:0]  capture;
+  logic [23:0] pixel_data [2];
+  logic [31:24] unused_data [2];
 
-  assign select = {pair, pixel[LINE_BITS-1]};
+  assign select = pair;
 
   // READ PORTS
   // Each macro has its own enable and address register in its channel.
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       read_enable <= '0;
-      for (int k = 0; k < 4; k++) begin
+      for (int k = 0; k < 2; k++) begin
         read_address[k] <= '0;
       end
     end else begin
-      for (int k = 0; k < 4; k++) begin
-        read_enable[k] <= visible && select == 2'(k);
-        if (visible && select == 2'(k)) begin
-          read_address[k] <= pixel[8:0];
+      for (int k = 0; k < 2; k++) begin
+        read_enable[k] <= visible && select == 1'(k);
+        if (visible && select == 1'(k)) begin
+          read_address[k] <= pixel;
         end
       end
     end
@@ -83,8 +83,8 @@ module panel_output
 
   // DATA REGISTERS
   // Read data goes straight from each macro into its own register.
-  for (genvar k = 0; k < 4; k++) begin : g_data
-    assign capture[k] = visible_delay[2] && select_delay[2] == 2'(k);
+  for (genvar k = 0; k < 2; k++) begin : g_data
+    assign capture[k] = visible_delay[2] && select_delay[2] == 1'(k);
     assign unused_data[k] = read_data[k][31:24];
 
     always_ff @(posedge clock) begin

@@ -6,6 +6,7 @@ TB_DIR := build/bench
 TB_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 TB_MODELS := $(TB_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
   $(TB_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
+  $(TB_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_1024x32_c2_bm_bist.v \
   $(TB_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
   $(TB_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 tb_field = $(shell python3 -c 'import json; d = json.load(open("design.json")); print($(1))')
