@@ -8,12 +8,14 @@ set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 6}]
 set_thread_count $threads
 
 # LIBRARIES
-# Slow cells first, since the first library sets the units; the SRAM view comes last.
+# Slow cells first, since the first library sets the units; the SRAM views come last.
 read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib
+read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_2P_1024x32_c2_bm_bist_slow_1p08V_125C.lib
 read_lef $platform/lef/sg13g2_tech.lef
 read_lef $platform/lef/sg13g2_stdcell.lef
 read_lef $kit/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
+read_lef $kit/sg13g2_sram/lef/RM_IHPSG13_2P_1024x32_c2_bm_bist.lef
 
 # Scan flops are swapped in after the floorplan, and the layout owns delay cells and spare fanout.
 set_dont_use {sg13g2_sdf* sg13g2_dlygate* sg13g2_sighold sg13g2_dfrbp_2 sg13g2_lgcp_1 sg13g2_antennanp sg13g2_decap* sg13g2_fill*}
