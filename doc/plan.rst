@@ -2323,3 +2323,377 @@ cells of the ring crossings moved with the new placement. The ECO stage
 now removes hold cells that the extracted layout leaves with at least
 0.06 ns of hold slack without them, 577 in this layout, and the release
 places 42,883 cells and 891,436 um2 (record cells-3).
+
+Release 4.0: eight macros in a smaller outline
+----------------------------------------------
+
+Release 4.0 is the block for the chip owner's cost-down die, which takes a
+full mask set. It has release 3.1's function, ports, pin names, registers,
+commands and ID (0x47440003), the core period of 7.52 ns and every mission
+target. Each output line buffer is one two-port 1,024x32 macro
+(RM_IHPSG13_2P_1024x32_c2_bm_bist) instead of two 512-word macros, so the
+block has eight macros instead of ten, and the outline shrinks by what the
+memories free at the same aspect ratio. The chip takes new GDS, netlist,
+SPEF, timing models and a new abstract.
+
+Departures from the specification
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two figures of this die depart from the specification. Both are the chip
+owner's choice for 4.0:
+
+- Eight macros, six two-port 512x32 and two two-port 1024x32 (one for each
+  output line buffer), where the specification has ten two-port 512x32
+  with two for each output line buffer.
+- A starting utilization of 66.3%, 3.0's figure, where the specification
+  has 53%.
+
+Releases 1.0 to 3.1 keep the ten macros and are rebuilt from their own
+commits. Every macro is the u_macro instance of its wrapper:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 44 13 13
+
+   * - Wrapper
+     - Master
+     - Port A
+     - Port B
+   * - u_command_fifo
+     - RM_IHPSG13_2P_512x32_c2_bm_bist
+     - core
+     - core
+   * - u_span_buffer
+     - RM_IHPSG13_2P_512x32_c2_bm_bist
+     - core
+     - core
+   * - u_layer_buffer0 to u_layer_buffer3
+     - RM_IHPSG13_2P_512x32_c2_bm_bist
+     - core
+     - core
+   * - u_output_even, u_output_odd
+     - RM_IHPSG13_2P_1024x32_c2_bm_bist
+     - core
+     - pix
+
+A project check that make signoff runs reads every macro instance of the
+routed netlist and compares its name and master with this list of eight. It
+fails on a missing, extra or renamed instance and on a wrong master, and it
+must fail on 3.1's ten macros.
+
+The 1,024-word macro
+~~~~~~~~~~~~~~~~~~~~
+
+The figures below are read from the kit's views of both macros (abstract,
+Liberty at the three corners and datasheet). The timing ranges run over the
+Liberty tables' input and clock slews, or over clock slew and load for the
+output.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - 512x32
+     - 1024x32
+   * - size, width x height (um)
+     - 685.49 x 219.77
+     - 685.49 x 385.37
+   * - signal pins
+     - 376, south edge, Metal2
+     - 380, south edge, Metal2
+   * - blocked layers
+     - Metal1 to Metal4
+     - Metal1 to Metal4
+   * - address setup / hold, slow (ns)
+     - -1.27 to -0.07 / 0.17 to 1.38
+     - -1.27 to -0.07 / 0.17 to 1.38
+   * - data and mask setup / hold, slow (ns)
+     - -1.08 to -0.34 / 0.45 to 1.20
+     - -1.08 to -0.34 / 0.45 to 1.20
+   * - MEN and WEN setup / hold, slow (ns)
+     - -0.22 to 0.97 / -0.17 to 0.91
+     - -0.22 to 0.97 / -0.17 to 0.91
+   * - clock pulse width, slow / typical / fast (ns)
+     - 0.40 / 0.21 / 0.12
+     - 0.40 / 0.21 / 0.12
+   * - clock to DOUT, slow, first table row (ns)
+     - 6.56 to 6.70
+     - 7.41 to 7.55
+   * - clock to DOUT, slow, table maximum (ns)
+     - 6.86
+     - 7.71
+   * - leakage, slow (nW)
+     - 1,906
+     - 3,813
+   * - energy per write / read, typical (pJ)
+     - 42.3 / 36.0
+     - 58.9 / 48.3
+   * - datasheet power, typical (uW/MHz)
+     - 47.6
+     - 61.9
+
+The first table row is the rising output at the lightest clock slew, over
+the six loads. Setup, hold and pulse width are the same for both sizes, so
+the write ports and the hold repair at the macro inputs are unchanged.
+
+A 1,024-word macro can only be read on pix. On core the data must reach the
+capture register within 7.52 ns less 0.25 ns of uncertainty and the
+register's setup, with the arc derated by 5%. 7.41 ns is under the period by
+itself, but derated it is 7.78 ns. 3.1's worst core path reads layer buffer 1
+with 6.91 ns of derated arc and 0.116 ns of slack, so the larger macro on
+the same path would miss by about 0.78 ns. On pix the period is 19.531 ns
+and the derated maximum is 8.10 ns. The output buffers are written on core
+and read on pix, so they can take the larger macro. Every macro read on core
+(command FIFO, span buffer, layer buffers) stays at 512 words.
+
+The macros take 10 x 685.49 x 219.77 = 1,506,501 um2 in 3.1 and 6 x
+150,650 + 2 x 685.49 x 385.37 = 1,432,235 um2 in 4.0, which frees 74,266 um2.
+Leakage does not change (2 x 3,813 nW against 4 x 1,906 nW at slow). Each
+pixel of a line is written once and read once, in one macro now where 3.1
+split the line over two. From the typical Liberty a pixel costs 16.6 pJ more
+to write and 12.3 pJ more to read, 28.9 pJ in all, so 1,024 pixels every
+26.25 us add about 1.1 mW of macro power during the active lines (the
+datasheet's figures give the same 1.1 mW). This shows only in the sign-off's
+power figure. The standard-cell power bounds stay.
+
+RTL change
+~~~~~~~~~~
+
+The wrapper sram_2p_1024x32 is sram_2p_512x32 with a 10-bit address. It ties
+A_DLY and B_DLY to 1 and the BIST inputs off, and holds MEN low in scan mode.
+The chip cannot test the memories through the block, since BIST stays tied
+off as in 3.1.
+
+Each output buffer holds pixel x at address x[9:0] of its one macro. The
+compositor's x[9] select of the macro and the panel side's multiplexer
+between a buffer's two macros go. The even/odd selection of the buffer
+stays, and with it a 2:1 multiplexer before the panel registers. The display
+read keeps its pipeline depth, so every pixel leaves at the same pix cycle
+relative to DE as in 3.1. The locked testbench passes all 12 runs on the
+changed RTL (commit faa6b87).
+
+Cells and area
+~~~~~~~~~~~~~~
+
+We count what the change removes before synthesis, against 3.1's placed
+42,883 cells and 891,436 um2 (record cells-3). In 3.1 each output macro had
+68 registers in its channels: write enable, 9 address and 24 data bits on
+the core side, and read enable, 9 address and 24 capture bits on pix. 4.0
+keeps two macros' worth with 10-bit addresses, and the panel side's select
+delay drops from two bits to one over three stages. That is 66 core and 69
+pix registers, scan flops of 63.504 um2 (sg13g2_sdfrbpq_1).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 12 14 22
+
+   * - Cause
+     - Cells
+     - Area (um2)
+     - Source
+   * - 3.1 as placed
+     - 42,883
+     - 891,436
+     - record cells-3
+   * - output registers, 136 less 4 added address bits, and 3 select delay
+       bits
+     - -135
+     - -8,573
+     - counted in 3.1's RTL and closing-8
+   * - clock gates of those registers (20 in the compositor and 20 on the
+       panel side for four buffers)
+     - -20
+     - -617
+     - half of 3.1's, estimate
+   * - 4:1 panel select to 2:1 (3.1: 47 a22oi_1, 27 nand2_1) and the x[9]
+       decode
+     - about -30
+     - about -300
+     - estimate
+   * - tie cells of the removed capture registers' resets (16 for 96)
+     - about -8
+     - about -58
+     - estimate
+   * - hold buffers at the output macros' inputs (3.1: 89, 97, 83 and 98,
+       5,652 um2), half
+     - -184
+     - -2,826
+     - counted in closing-8
+   * - hold buffers at the four added address pins, about two a pin
+     - about +8
+     - about +123
+     - 3.1's rate
+   * - SRAM tie cells, 35 for each output macro
+     - -70
+     - -508
+     - counted in closing-8
+   * - wrapper select gates, two nor2b_1 a wrapper
+     - -4
+     - -36
+     - counted in closing-8
+   * - SRAM clock buffers of even 1 and odd 1
+     - -5
+     - -107
+     - counted in closing-8
+   * - spare groups of two channels, 6 x 17 cells at 212.28 um2
+     - -102
+     - -1,274
+     - counted in closing-8
+   * - second spare row in the west band, about 8 groups
+     - about +136
+     - about +1,698
+     - spare rule, estimate
+   * - clock, reset and scan-enable tree buffers of the removed registers
+       at 3.1's mean per register
+     - about -86
+     - about -1,582
+     - estimate
+   * - expected in 4.0
+     - about 42,383
+     - about 877,376
+     -
+   * - bound
+     - 43,450
+     - 895,800
+     -
+
+The rows marked as counted come from the routed netlist and spare inventory
+of 3.1's release build (run closing-8) with the cell areas of the kit's
+abstract. The others are estimates, and the tree buffers are the least
+certain, since the trees are built again over a different floorplan. The
+count leaves about 1,070 cells and 18,400 um2. That is less room than it
+seems, since the narrower spine raises density and 3.0's builds swung by 434
+hold and repair cells. The count is measured after the clock tree stage's
+hold repair and at global routing, as in 3.1.
+
+Outline
+~~~~~~~
+
+The outline follows from 3.1's measured starting utilization. 3.1's
+floorplan stage (run closing-8) counts 752,281 um2 of cells with scan flops
+and 1,506,501 um2 of macros over a core of 2,068.32 x 1,648.08 um (66.3%).
+For 4.0:
+
+- cells: 752,281 - 8,573 = 743,708 um2, less only the removed scan flops
+- macros: 1,432,235 um2
+- core at 66.3%: (743,708 + 1,432,235) / 0.663 = 3,281,966 um2
+
+The chosen first outline is the smallest on the row and site grid at 1.25
+wide to tall that holds this core, with 3.1's core margins (10.08 um left
+and right, 11.34 um bottom and top):
+
+- core: 4,230 sites x 428 rows = 2,030.40 x 1,617.84 um (3,284,862 um2, 66.2%)
+- die: 2,050.56 x 1,640.52 um = 3,363,985 um2, 1.24995 wide to tall
+- one row fewer gives 4,220 sites and 66.6%, over 3.0's figure
+
+The die is 125,364 um2 (3.6%) under 3.1's 2,088.48 x 1,670.76 um =
+3,489,349 um2 and 36,015 um2 (1.1%) under the goal of 3,400,000 um2. In the
+sign-off configuration 3,400,000 um2 replaces 3.0's 3,500,000 um2 as the
+die-area goal, and it is fixed at 4.0's RTL freeze after the trials at
+placement and global route. The measured figure at the floorplan stage goes
+into the flow's settings at the same time. If three well-founded floorplans
+at or under 3,400,000 um2 all miss timing or route with overflow at global
+route, the miss is listed with the best figure and its cause, and 4.0 goes
+on in the smallest outline that closes.
+
+Floorplan
+~~~~~~~~~
+
+The columns stay flush with the west and east core edges, in R0 with their
+pins facing south. West, north to south: span buffer, output even, output
+odd. East: command FIFO, layer buffers 0 to 3.
+
+The floorplan rounds a macro's pitch up to whole rows. At 3.1's 12 channel
+rows and 10 um halos a 512-word macro takes ceil((219.77 + 20 + 12 x 3.78) /
+3.78) = 76 rows (287.28 um) and a 1,024-word macro ceil((385.37 + 20 + 45.36)
+/ 3.78) = 120 rows (453.60 um). The top macro of each column stands at the
+core's top edge with no channel above it, so the channels of both top
+macros start at row 354 of 428:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Column
+     - Pitches (rows)
+     - Band below (um)
+     - 3.1 (um)
+   * - east, five 512-word macros
+     - 5 x 76
+     - 189.0 (50 rows)
+     - 219.2
+   * - west, one 512-word and two 1,024-word macros
+     - 76 + 2 x 120
+     - 430.9 (114 rows)
+     - 219.2
+
+The east band holds the ring node, the ring pins and their buffers. 3.1's
+ring pins lie at die y 234.78 to 264.18 um, beside layer buffer 3's channel
+and above the new band, so they move down into it. The west band holds the
+display timing generator, the panel output and the pix root beside the
+output buffers' read channels and the panel pins, which stay on the south
+edge under the west column.
+
+The spine between the columns is 2,030.40 - 2 x 685.49 = 659.42 um wide
+(3.1: 697.34 um), 5.4% narrower, so its density rises unless logic moves
+into the west band. The six core read ports (span buffer, command FIFO,
+layer buffers 0 to 3) keep 3.1's channels, DOUT wires and read-port leads,
+since they carry the tightest paths (3.1: 0.116 ns at layer buffer 1, whose
+macro takes 6.91 ns of the 7.52, run closing-8).
+
+The spare rule puts one row of groups at half a band's height in strips of
+at most 90 um. With a reach of 160 um such a row covers a band of at most
+2 x sqrt(160^2 - 45^2) = 307 um, so the 431 um west band takes two rows, at
+a quarter and three quarters of its height.
+
+The trials at placement and global route read placement density by zone,
+the router's overflow and the congestion map, and decide the channel rows,
+whether a macro changes column and where the display side sits (record
+outline-2).
+
+Clock trees
+~~~~~~~~~~~
+
+The trees drive sixteen macro clock pins instead of twenty: core 14 (both
+ports of the six 512-word macros and the write ports of the two output
+buffers) and pix 2 (their read ports). Insertion within 3.0 ns and skew
+within 0.6 ns in each domain include them. The clock tree check counts the
+macro clock pins from every macro instance, per domain, rather than through
+a master filter, and must fail on a list that leaves a macro out.
+
+Every file that names the macro master takes both masters: the flow's
+settings and scripts, the checks and their make include, the bench's make
+include, the synthesis and equivalence scripts, the sign-off configuration
+and the design description.
+
+Footprint and hand-off
+~~~~~~~~~~~~~~~~~~~~~~
+
+Pin names, edges, layers and the order along each edge are 3.1's, and the
+positions are spread over the new edges. The footprint check compares
+names, edges, layers and order with 3.1's abstract, and the chip takes a new
+abstract. The abelia_gdc design builds 4.0 from the repository's RTL, and
+3.1 is rebuilt from its commit 06ff9c7. The hand-off gives GDS, LEF, the six
+timing models read back at zero and 0.2 ns port slew, the netlist, SPEF,
+both modes' constraints and the spare inventory. 4.0's arcs are set beside
+3.1's, and each move over 100 ps is traced.
+
+Kept from 3.1
+~~~~~~~~~~~~~
+
+- scan chains within one flop of each other in each domain
+- reset trees within 1.5 ns on 3.1's rules
+- spares on 3.0's rule over the new channels and bands
+- decap of at least 5% of the standard-cell area
+- the clock net rule and twin wire of at most 200 um
+- six read-port leads of 0.2 to 0.3 ns, slew of at most 0.1 ns, earliest
+  capture flop at least 0.11 ns after its port
+- nothing on TopMetal2
+- a fill rate of at least 0.9 per lane and the RLE rate check
+- timing models within tolerance at zero and 0.2 ns port slew
+
+The budgets stay: at most 43,450 standard cells as placed and 895,800 um2,
+workload standard-cell power at typical of at most 28.06 mW with idle at
+most 12% of it, hold buffers within 8% of the cell area and IR drop within
+3%.
