@@ -53,6 +53,12 @@ stitcher and chain check took Q7, the arcs reference Q9 and the slew
 read-back Q5 afterwards, and the cell count of each build was taken on its
 routed layout (record cells-3) rather than at the tree stage (Q4).
 
+Rows D1 to D5 are faults found in the draft of release 4.0, eight macros in
+a smaller outline (the plan's section of that name), before the section was
+written.
+
+.. Rows of the review of the release 4.0 section are added after row D5.
+
 A serious fault breaks a function or a target. A minor one leaves a margin or
 a statement wrong. Bench runs are named test=NAME.
 
@@ -882,3 +888,56 @@ a statement wrong. Bench runs are named test=NAME.
      - The reference marks those 56 arcs, or takes 3.0's block figures for
        the two slow views.
      - the arcs table of 3.1's hand-off
+   * - D1
+     - The draft gave 4.0 eight macros and a starting utilization of 66.3%
+       without naming either as a departure from the specification, which
+       has ten two-port 512x32 macros (two for each output line buffer) and
+       53%. No check compared the block's memories with a list.
+     - serious
+     - The plan names both departures as the chip owner's choice for this
+       die, and releases 1.0 to 3.1 keep the ten macros. A project check in
+       make signoff compares every macro instance of the routed netlist,
+       name and master, with the plan's list of eight, and must fail on
+       3.1's ten.
+     - the macro list check
+   * - D2
+     - The pitch, band and core height figures ignored the floorplan's
+       rounding of each pitch to whole rows, and the ring pins (die y 234.78
+       to 264.18 um) stood above the new east band.
+     - minor
+     - The plan restates the figures: 76 rows (287.28 um) for a 512-word
+       macro, 120 rows (453.60 um) for a 1,024-word macro, an east column of
+       five pitches (1,436.40 um), bands of 189.0 um (east) and 430.9 um
+       (west) at 428 rows. The ring pins move down into the east band.
+     - the trials at placement and global route (record outline-2)
+   * - D3
+     - The master's name stood in files outside the flow and the checks (the
+       bench's make include, the synthesis and equivalence scripts, the
+       sign-off configuration, the design description), and a count of macro
+       clock pins through a master filter cannot find a macro whose master
+       the filter lacks.
+     - minor
+     - Every such file takes both masters. The clock tree check counts the
+       macro clock pins from every macro instance per domain (core 14, pix
+       2), and must fail on a list that leaves one out.
+     - the clock tree check
+   * - D4
+     - The die-area bound of 3,400,000 um2 was enforced nowhere, and the
+       first outline leaves only 36,015 um2 (1.1%) under it.
+     - minor
+     - 3,400,000 um2 is the die-area goal of the sign-off configuration. If
+       three well-founded floorplans at or under it all miss timing or route
+       with overflow at global route, the item is listed with the best figure
+       and its cause, and 4.0 goes on in the smallest outline that closes.
+     - the sign-off's die-area goal
+   * - D5
+     - The draft said the 1,024-word read takes more than the core period,
+       that the read multiplexer goes, and that BIST serves the chip's memory
+       test. 7.41 ns is under 7.52 ns and the read fails on core only with the
+       derate, setup and uncertainty, the even/odd selection keeps a
+       multiplexer, and the chip cannot test the memories through the block,
+       whose BIST stays tied off.
+     - minor
+     - The wording is corrected. The display read keeps its pipeline depth,
+       so every pixel leaves at the same pix cycle relative to DE.
+     - the locked testbench (all 12 runs pass on commit faa6b87)
