@@ -110,7 +110,8 @@ ci-early: $(FLOW_DIR)/detail_place.odb
 # runs in the real folder behind the build link, with its inputs one folder below.
 EQUIV_DIR = $(realpath $(FLOW_DIR))/equiv
 KIT_LIBS := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_1024x32_c2_bm_bist_slow_1p08V_125C.lib
 EQUIV_NETLIST ?= $(FLOW_DIR)/synth.v
 EQUIV_UNITS := u_pixel u_fetch u_compositor u_registers u_display
 # The cut checks and drops the spare cells by the prefix of the spares stage, when the settings give one.

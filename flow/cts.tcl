@@ -43,7 +43,7 @@ detailed_placement
 set sram_clocks {}
 set sram_clock_names {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne $macro_master} continue
+  if {![[$inst getMaster] isBlock]} continue
   foreach pin {A_CLK B_CLK} {
     set iterm [$inst findITerm $pin]
     lappend sram_clocks $iterm [$iterm getNet]

@@ -559,7 +559,7 @@ repair_design -case_ports -slew_margin $slew_margin -cap_margin $cap_margin
 # limit. The shared tie nets are marked dont_touch, so that later repairs do not part them.
 set shared 0
 set removed 0
-set macros [lmap inst [$block getInsts] {expr {[[$inst getMaster] getName] eq $macro_master ? $inst : [continue]}}]
+set macros [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? $inst : [continue]}}]
 foreach inst $macros {
   set tied [dict create sg13g2_tiehi {} sg13g2_tielo {}]
   foreach iterm [$inst getITerms] {

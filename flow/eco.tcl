@@ -178,7 +178,7 @@ if {$misses} {
 
 # The SRAM hold margin is for the repair only. It comes off again, so that the figures after the repair
 # compare with those before it.
-set macro_clocks [get_pins -of_objects [get_cells -filter "ref_name == $macro_master" *] -filter "is_clock"]
+set macro_clocks [sram_clock_pins]
 foreach mode {func shift} {
   set_mode $mode
   unset_clock_uncertainty -hold $macro_clocks

@@ -46,40 +46,49 @@ make_tracks TopMetal1
 make_tracks TopMetal2
 
 # MACROS
-# Each column stands flush with its core edge, every macro in R0 with its pins on the south edge. The pitch
-# is a whole number of rows, so every channel holds exactly channel_rows rows between the two halos, with
-# the spare height split evenly over both halos.
-set macro [$db findMaster $macro_master]
-set macro_width [ord::dbu_to_microns [$macro getWidth]]
-set macro_height [ord::dbu_to_microns [$macro getHeight]]
-set pitch_rows [expr {int(ceil(($macro_height + 2 * $macro_halo + $channel_rows * $row_height) / $row_height))}]
-set pitch [expr {$pitch_rows * $row_height}]
-set spare [expr {($pitch - $macro_height - $channel_rows * $row_height) / 2}]
+# Each column stands flush with its core edge, every macro in R0 with its pins on the south edge. A macro's
+# pitch is a whole number of rows, so every channel holds exactly channel_rows rows between the two halos,
+# with the spare height split evenly over both halos. The 1,024-word macros are taller than the others
+# and take a longer pitch.
 lassign $core_box core_x0 core_y0 core_x1 core_y1
-set first_row [expr {int(floor(($core_y1 - $core_y0 - $macro_height - $spare) / $row_height)) - $channel_rows}]
-set column_bottom [expr {$core_y0 + ($first_row - 4 * $pitch_rows) * $row_height}]
-if {$column_bottom < $core_y0 || 2 * $macro_width > $core_width} {
-  error "FLOORPLAN the core is too small for two columns of five macros"
+proc macro_pitch {master} {
+  global macro_halo channel_rows row_height
+  set height [ord::dbu_to_microns [$master getHeight]]
+  set rows [expr {int(ceil(($height + 2 * $macro_halo + $channel_rows * $row_height) / $row_height))}]
+  set spare [expr {($rows * $row_height - $height - $channel_rows * $row_height) / 2}]
+  return [list $rows $spare $height]
 }
 
 set placed 0
 foreach side {west east} wrappers [list $west_column $east_column] {
-  set x [expr {$side eq "west" ? $core_x0 : $core_x1 - $macro_width}]
-  set row $first_row
+  set row {}
   foreach wrapper $wrappers {
     set found [lsearch -all -inline -glob [lmap inst $macros {$inst getName}] "$wrapper.*"]
     if {[llength $found] != 1} {
       error "FLOORPLAN wrapper $wrapper holds [llength $found] macros, expected one"
     }
-    set name [lindex $found 0]
+    set inst [$block findInst [lindex $found 0]]
+    set master [$inst getMaster]
+    lassign [macro_pitch $master] pitch_rows spare macro_height
+    set macro_width [ord::dbu_to_microns [$master getWidth]]
+    if {$row eq {}} {
+      set row [expr {int(floor(($core_y1 - $core_y0 - $macro_height - $spare) / $row_height)) - $channel_rows}]
+    } else {
+      set row [expr {$row - $pitch_rows}]
+    }
+    if {$row < 0 || 2 * $macro_width > $core_x1 - $core_x0} {
+      error "FLOORPLAN the core is too small for the $side column"
+    }
+    set x [expr {$side eq "west" ? $core_x0 : $core_x1 - $macro_width}]
     set y [expr {$core_y0 + ($row + $channel_rows) * $row_height + $spare}]
-    set inst [$block findInst $name]
     $inst setOrient R0
     $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
     $inst setPlacementStatus FIRM
+    puts [format "FLOORPLAN %s at %.2f %.2f um, pitch %d rows, channel from row %d" [$inst getName] $x $y $pitch_rows $row]
     incr placed
-    incr row -$pitch_rows
   }
+  puts [format "FLOORPLAN %s column down to %.2f um, band %.2f um" $side \
+    [expr {$core_y0 + $row * $row_height}] [expr {$row * $row_height}]]
 }
 if {$placed != [llength $macros]} {
   error "FLOORPLAN [llength $macros] macros found, $placed placed"

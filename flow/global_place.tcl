@@ -29,7 +29,7 @@ proc through_buffers {net direction} {
 }
 
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne $macro_master} continue
+  if {![[$inst getMaster] isBlock]} continue
   set box [$inst getBBox]
   set top [expr {[$box yMin] - [ord::microns_to_dbu $macro_halo]}]
   set bottom [expr {$top - [ord::microns_to_dbu [expr {($channel_rows + 1) * $row_height}]]}]

@@ -57,9 +57,20 @@ proc report_scene_slack {} {
 
 # Hold at the SRAM pins is repaired with extra margin, as the fast SRAM view is at -55 C and its hold
 # figures are estimates. The margin sits on the macro clock pins, in this session only.
+proc sram_clock_pins {} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach pin {A_CLK B_CLK} {
+      lappend pins [get_pins [$inst getName]/$pin]
+    }
+  }
+  return $pins
+}
+
 proc add_sram_hold_margin {} {
-  global macro_master macro_hold_margin
-  set pins [get_pins -of_objects [get_cells -filter "ref_name == $macro_master" *] -filter "is_clock"]
+  global macro_hold_margin
+  set pins [sram_clock_pins]
   foreach mode {func shift} {
     set_mode $mode
     set_clock_uncertainty -hold [expr {0.05 + $macro_hold_margin}] $pins
@@ -147,12 +158,12 @@ proc read_port_lead {macro} {
 
 # Mean late arrival of each clock's registers, SRAM pins left out
 proc register_means {} {
-  global macro_master
+  global macro_masters
   set means [dict create]
   foreach clock [all_clocks] {
     set arrivals {}
     foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
-      if {[get_property [get_cells -of_objects $pin] ref_name] eq $macro_master} continue
+      if {[get_property [get_cells -of_objects $pin] ref_name] in $macro_masters} continue
       set arrival [clock_arrival $pin]
       if {$arrival ne {}} {
         lappend arrivals $arrival
@@ -198,14 +209,14 @@ proc twin_lead {macro pin means} {
 # while it hangs on a branch, and kept for its next branched estimate. Each twin keeps what its last direct
 # choice missed its expected lead by and adds it to the next such estimate.
 proc tune_twins {open_edits close_edits} {
-  global macro_master sram_twin_tolerance sram_twin_masters sram_clock_reach cts_cluster_size
+  global sram_twin_tolerance sram_twin_masters sram_clock_reach cts_cluster_size
   global sram_read_ports sram_read_reach sram_far_wire_delay sram_branch_delay
   global sram_read_slew sram_read_lead_band sram_read_lead_guard sram_clock_far_miss
   set block [ord::get_db_block]
   set db [ord::get_db]
   set twins [dict create]
   foreach macro [$block getInsts] {
-    if {[[$macro getMaster] getName] ne $macro_master} continue
+    if {![[$macro getMaster] isBlock]} continue
     foreach pin {A_CLK B_CLK} {
       set twin [clock_buffer_driver [[$macro findITerm $pin] getNet]]
       if {$twin eq {}} {
@@ -488,11 +499,10 @@ proc check_read_leads {stage} {
 }
 
 proc report_twin_leads {stage} {
-  global macro_master
   set block [ord::get_db_block]
   set means [register_means]
   foreach macro [$block getInsts] {
-    if {[[$macro getMaster] getName] ne $macro_master} continue
+    if {![[$macro getMaster] isBlock]} continue
     foreach pin {A_CLK B_CLK} {
       lassign [twin_lead $macro $pin $means] lead mean clock aim
       set twin [clock_buffer_driver [[$macro findITerm $pin] getNet]]

@@ -53,8 +53,8 @@ for instance in top.each_inst():
     if instance.cell.name.startswith("RM_IHPSG13"):
         box = instance.dbbox()
         places["macro"].append((box.left, box.bottom, box.right, box.top))
-if len(places["macro"]) != 10:
-    raise SystemExit(f"picture: {len(places['macro'])} macros found in the GDS, 10 expected")
+if len(places["macro"]) != 8:
+    raise SystemExit(f"picture: {len(places['macro'])} macros found in the GDS, 8 expected")
 
 for kind, ((number, datatype), colour, size) in MARKS.items():
     index = layout.layer(number, datatype)

@@ -32,7 +32,7 @@ add_pdn_connect -grid straps -layers [list $strap_layer $stripe_layer]
 # SRAMS
 # The SRAM supply pins (VDD!, VDDARRAY! and VSS!) run north-south on Metal4 across the whole macro, so
 # every strap above a macro lands on them.
-define_pdn_grid -name sram -macro -cells $macro_master
+define_pdn_grid -name sram -macro -cells $macro_masters
 add_pdn_connect -grid sram -layers [list Metal4 $strap_layer]
 
 pdngen

@@ -3,14 +3,18 @@
 # the kit itself.
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
-set macro_master RM_IHPSG13_2P_512x32_c2_bm_bist
+# The output buffers are 1,024-word macros, read only on pix. Every other macro is 512 words.
+set macro_masters {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_1024x32_c2_bm_bist}
 set tech_lef $platform/lef/sg13g2_tech.lef
-set lefs [list $platform/lef/sg13g2_stdcell.lef $kit/sg13g2_sram/lef/$macro_master.lef]
-set liberty(slow) [list $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-                        $kit/sg13g2_sram/lib/${macro_master}_slow_1p08V_125C.lib]
-# The kit's fast SRAM view is at -55 C, paired here with the cells' -40 C view.
-set liberty(fast) [list $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
-                        $kit/sg13g2_sram/lib/${macro_master}_fast_1p32V_m55C.lib]
+set lefs [list $platform/lef/sg13g2_stdcell.lef]
+set liberty(slow) [list $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
+# The kit's fast SRAM views are at -55 C, paired here with the cells' -40 C view.
+set liberty(fast) [list $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
+foreach master $macro_masters {
+  lappend lefs $kit/sg13g2_sram/lef/$master.lef
+  lappend liberty(slow) $kit/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib
+  lappend liberty(fast) $kit/sg13g2_sram/lib/${master}_fast_1p32V_m55C.lib
+}
 set wire_rc $platform/setRC.tcl
 set extraction_rules $platform/IHP_rcx_patterns.rules
 set constraints(func) constraints/abelia_gdc.func.sdc
@@ -18,16 +22,17 @@ set constraints(shift) constraints/abelia_gdc.shift.sdc
 set dont_use {sg13g2_sighold sg13g2_lgcp_1 sg13g2_dfrbp_2 sg13g2_sdfbbp_1}
 
 # FLOORPLAN
-# The chip owner set release 3.0's outline: 20% less die than 2.1 at the same aspect ratio. The utilization
-# is the starting figure that the floorplan stage measured on the netlist of the RTL freeze.
+# Release 4.0's outline is sized from release 3.0's starting utilization with the eight macros, at the
+# same aspect ratio of the die. The utilization is the starting figure that the floorplan stage measured
+# on the netlist of the RTL freeze.
 set utilization 0.663                  ;# cells with scan flops, and macros, over the core
 set aspect_ratio 1.25                  ;# core width over height
-set core_size {2068.32 1648.08}        ;# 4309 sites by 436 rows
+set core_size {2030.40 1617.84}        ;# 4230 sites by 428 rows
 set core_margin {11.34 11.34 10.08 10.08}   ;# bottom top left right, on the row and site grid
 set macro_halo 10.0
 set channel_rows 12                    ;# rows between the halos below each macro
 # Wrapper instances of each column, north to south, in data-flow order.
-set west_column {u_span_buffer u_output_even0 u_output_even1 u_output_odd0 u_output_odd1}
+set west_column {u_span_buffer u_output_even u_output_odd}
 set east_column {u_command_fifo u_layer_buffer0 u_layer_buffer1 u_layer_buffer2 u_layer_buffer3}
 set track_pitch {0.48 0.42}            ;# x and y on Metal1 to Metal5, the cells' own grid
 
@@ -41,8 +46,9 @@ set pins(south) {lcd_* pix_clk pix_rst_n}
 set pins(east) {ring_*}
 set pins(west) {scan_*}
 # Span of each edge in um from the die's south-west corner. The north pins fill the spine between the top
-# macros. The others keep 2.1's spans, which lie in the band below the columns.
-set pin_spans {north spine south {123.36 695.52} east {234.78 264.18} west {12.18 264.18}}
+# macros. The ring pins lie at the top of the band below the east column, and the panel and scan pins keep
+# 2.1's spans in the band below the west column.
+set pin_spans {north spine south {123.36 695.52} east {160.02 189.42} west {12.18 264.18}}
 set pin_spacing 2                      ;# tracks at least between two pins
 
 # SCAN

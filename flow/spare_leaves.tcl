@@ -37,7 +37,7 @@ proc input_count {net} {
 
 set read_captures [dict create]
 foreach macro [$block getInsts] {
-  if {[[$macro getMaster] getName] ne $macro_master} continue
+  if {![[$macro getMaster] isBlock]} continue
   foreach iterm [$macro getITerms] {
     if {![string match B_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
     foreach load [[$iterm getNet] getITerms] {

@@ -66,7 +66,7 @@ proc reset_source {net} {
 set captures [dict create]
 set capture_spots {}
 foreach macro [$block getInsts] {
-  if {[[$macro getMaster] getName] ne $macro_master} continue
+  if {![[$macro getMaster] isBlock]} continue
   foreach iterm [$macro getITerms] {
     if {![string match B_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
     foreach load [[$iterm getNet] getITerms] {
@@ -109,9 +109,10 @@ foreach domain $domains {
 # Every region gets groups of its own, so that a group's likely connections lie on its own side of a
 # macro: a grid of equal strips no wider than spare_pitch each way over the spine between the columns, and
 # one row along the middle of the channel below each macro in equal strips no longer than
-# spare_channel_pitch. The band under each column gets one row at half its height in strips of at most
-# 0.6 spare_pitch, which reaches both the band's bottom and its top, since the channel's groups above it
-# stand up to half a channel strip apart. Points with no register within spare_pitch are dropped.
+# spare_channel_pitch. The band under each column gets rows in strips of at most 0.6 spare_pitch, one row
+# for each 1.5 spare_pitch of its height, so that a group reaches the band's bottom and the rows' edges
+# midway, and the channel's groups above it stand up to half a channel strip apart. Points with no
+# register within spare_pitch are dropped.
 proc strips {low high pitch} {
   set count [expr {max(1, int(ceil(($high - $low) / double($pitch))))}]
   set width [expr {($high - $low) / $count}]
@@ -153,8 +154,10 @@ foreach column {west east} names [list $west_column $east_column] {
   } else {
     set x1 $core_x1
   }
-  foreach x [strips $x0 $x1 [expr {0.6 * $spare_pitch}]] {
-    lappend points [list $x [expr {$core_y0 + ($bottom - $core_y0) / 2}] "band $column"]
+  foreach y [strips $core_y0 $bottom [expr {1.5 * $spare_pitch}]] {
+    foreach x [strips $x0 $x1 [expr {0.6 * $spare_pitch}]] {
+      lappend points [list $x $y "band $column"]
+    }
   }
 }
 foreach x [strips $west_edge $east_edge $spare_pitch] {
@@ -237,7 +240,7 @@ proc capture_near {clock x y} {
 # sinks on a leaf of its own. Then come the same out to spare_flop_group_reach less the length of the
 # group's row, which only a group at the core's edge needs. A domain takes a group's flop only from a host
 # within spare_pitch. A group in a read port's channel with no host at all, where only that port's capture
-# registers lie, has no flop.
+# registers lie, has no flop, and so has a band group with no host, as in a band's corner under such a channel.
 set bins [dict create]
 foreach register $registers {
   lassign $register x y domain clock
@@ -299,7 +302,7 @@ foreach point $points {
   }
   if {$nearest_domain($group) eq {}} {
     lassign [lindex $point 2] kind name
-    if {$kind ne "channel" || $name ni $sram_read_ports} {
+    if {!($kind eq "channel" && $name in $sram_read_ports) && $kind ne "band"} {
       error [format "SPARE no host within %.0f um of the point at (%.0f, %.0f) in %s" $host_reach $px $py [lindex $point 2]]
     }
     puts [format "SPARE group at (%.0f, %.0f) in %s without a flop: no host within %.0f um" $px $py \
@@ -502,7 +505,8 @@ foreach point $points owner $owners {
   lassign $point px py region
   set tag [format "g%03d" $group]
   set row [row_at $py]
-  set x [expr {$px - $row_width / 2}]
+  # The row starts on a site, so that rounding never lets two neighbours overlap.
+  set x [expr {[lindex $core_box 0] + round(($px - $row_width / 2 - [lindex $core_box 0]) / $site_width) * $site_width}]
   set made [dict create]
 
   # Logic and ties

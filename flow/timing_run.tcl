@@ -12,15 +12,15 @@ foreach name {RUN_DEF RUN_SPEF RUN_SDC RUN_MODE RUN_CORNER RUN_OUT} {
 }
 set corner $::env(RUN_CORNER)
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set macro_master RM_IHPSG13_2P_512x32_c2_bm_bist
+set macro_masters {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_1024x32_c2_bm_bist}
 switch $corner {
   slow {
     set cell_lib sg13g2_stdcell_slow_1p08V_125C.lib
-    set macro_lib ${macro_master}_slow_1p08V_125C.lib
+    set macro_view slow_1p08V_125C.lib
   }
   fast {
     set cell_lib sg13g2_stdcell_fast_1p32V_m40C.lib
-    set macro_lib ${macro_master}_fast_1p32V_m55C.lib
+    set macro_view fast_1p32V_m55C.lib
   }
   default {
     fail "unknown corner $corner"
@@ -29,9 +29,13 @@ switch $corner {
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 read_lef $platform/lef/sg13g2_tech.lef
 read_lef $platform/lef/sg13g2_stdcell.lef
-read_lef $kit/sg13g2_sram/lef/$macro_master.lef
+foreach master $macro_masters {
+  read_lef $kit/sg13g2_sram/lef/$master.lef
+}
 read_liberty $kit/sg13g2_stdcell/lib/$cell_lib
-read_liberty $kit/sg13g2_sram/lib/$macro_lib
+foreach master $macro_masters {
+  read_liberty $kit/sg13g2_sram/lib/${master}_$macro_view
+}
 if {[catch {read_def $::env(RUN_DEF)} message]} {
   fail "$::env(RUN_DEF) not read: $message"
 }

@@ -25,6 +25,9 @@ sdc = ["constraints/abelia_gdc.shift.sdc"]
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
+[[macro]]
+name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
+
 # Release 1.1 holds the synthesized netlist near the planned size.
 [[goal]]
 figure = "synth_cells"
