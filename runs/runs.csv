@@ -77,3 +77,4 @@ record-8,2026-12-27,6759475,whole sign-off --record on the release layout (SIGNO
 closing-8,2026-12-27,06ff9c7,GDS and whole sign-off of release 3.1 (make signoff from a clean clone; SIGNOFF PASS; every project check passed),0.116,0.000,0.049,0,0,891436,66.3
 release-8,2026-12-27,06ff9c7,release run and hand-off of release 3.1 (clean clone; --release SIGNOFF PASS; six models read back at both slews),0.116,0.000,0.049,0,0,891436,66.3
 ci-8,2026-12-27,963e02b,landing checks (make ci from a clean clone),,,,,,,
+outline-2 t1,2026-12-27,d1ea009,global route (release 4.0 with eight macros; 4230 x 428-row core; 12 channel rows; density 0.70),0.098,0.000,0.063,0,,881294,66.2
