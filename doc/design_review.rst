@@ -59,6 +59,14 @@ written.
 
 .. Rows of the review of the release 4.0 section are added after row D5.
 
+Rows K1 to K4 come from a review of that section (plan commit 878a4fb) by
+working six cases through it, the changed RTL, the kit's views of both
+macros, release 3.1's routed layout and the 4.0 trial layout through its
+clock tree stage (record review-7). No case showed a timing or function
+fault: the pix read of the 1,024-word macro keeps about 11 ns of slack, its
+hold needs match the 512-word macro's within 4 ps, and a buffer's last read
+and the first write of its next line stay at least 18 core cycles apart.
+
 A serious fault breaks a function or a target. A minor one leaves a margin or
 a statement wrong. Bench runs are named test=NAME.
 
@@ -941,3 +949,44 @@ a statement wrong. Bench runs are named test=NAME.
      - The wording is corrected. The display read keeps its pipeline depth,
        so every pixel leaves at the same pix cycle relative to DE.
      - the locked testbench (all 12 runs pass on commit faa6b87)
+   * - K1
+     - The plan put the ring node in the east band, but the trial placed it
+       at the south end of the spine (x = 482 to 1,104 um, as in 3.1), and
+       the band held no register east of about x = 1,750 um. The band's
+       spare group at (1998, 106) had no host within 162 um, and the trial
+       stopped at the spares stage.
+     - minor
+     - The plan describes the east band as placed. A band group with no
+       host within reach keeps no flop, as a group in a core read port's
+       channel does.
+     - the spares stage and the spare check on each trial (record
+       review-7)
+   * - K2
+     - A row of band groups was said to cover 307 um, a Euclidean figure,
+       while the spare rule and check measure Manhattan distance, so a row
+       in 90 um strips covers 230 um. The second west row also changes the
+       spares script, which places one row per band.
+     - minor
+     - The plan gives 2 x (160 - 45) = 230 um a row, a band of height h in
+       ceil(h / 230) rows at equal spacing, and names the change of the
+       spares script.
+     - the spare check
+   * - K3
+     - The Makefile's equivalence libraries held only the 512-word view,
+       and the list of files that take both masters left the Makefile out.
+       The cut stopped on the trial's netlist at u_output_even.u_macro.
+     - minor
+     - The Makefile's equivalence libraries take the 1,024-word slow view,
+       and the plan's list names the Makefile.
+     - make equiv in CI
+   * - K4
+     - The hand-off named the views only, while the integration notes still
+       give ten 512-word macros and 20 macro pins under scan, and the README
+       ten macros.
+     - minor
+     - The integration notes get a Release 4.0 section with the eight
+       macros by instance and master, the 1,024-word macro's BIST pins
+       tied as the others, about 1.1 mW more macro power on active lines
+       with leakage unchanged, the new die and the ring pins' new span. The
+       README follows.
+     - the hand-off record of 4.0
