@@ -109,24 +109,33 @@ proc removal_gain {cell} {
 # A hold cell goes when the worst hold slack through it, over both modes and corners, stays at least
 # hold_recovery_margin without it. Slack is read again after each removal, so a chain of cells on one
 # path gives up only what the path can spare. The merged net keeps the wires of its driver's side until
-# it is routed again.
+# it is routed again. Each removed cell is listed with the pins it drove, so that sign-off's hold on those
+# paths can be read afterwards.
 proc recover_hold {} {
-  global block hold_recovery_cells hold_recovery_margin
+  global block hold_recovery_cells hold_recovery_margin results
   set removed 0
   set instances [llength [$block getInsts]]
+  set listing [open $results/eco_hold_recovery.txt w]
   foreach cell [get_cells -quiet hold*] {
     set inst [sta::sta_to_db_inst $cell]
     if {[$inst isDoNotTouch] || [[$inst getMaster] getName] ni $hold_recovery_cells} continue
+    # A cell right behind an input port stays, since its removal would join the port's net to another.
+    set input [get_pins -of_objects $cell -filter "direction == input"]
+    if {[llength [get_ports -quiet -of_objects [get_nets -of_objects $input]]]} continue
     set slack [get_property [get_pins -of_objects $cell -filter "direction == output"] slack_min]
     set gain [removal_gain $cell]
     if {![string is double -strict $slack] || $gain eq {} || $slack - $gain < $hold_recovery_margin} continue
     set name [get_full_name $cell]
+    set output [get_pins -of_objects $cell -filter "direction == output"]
+    set loads [lmap pin [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"] {get_full_name $pin}]
+    puts $listing [format "%s %s %.3f %.3f %s" $name [[$inst getMaster] getName] $slack $gain $loads]
     remove_buffers [list $name]
     if {[$block findInst $name] ne "NULL"} {
       error "ECO hold cell $name was not removed"
     }
     incr removed
   }
+  close $listing
   if {[llength [$block getInsts]] != $instances - $removed} {
     error "ECO hold recovery removed other cells than its $removed hold cells"
   }

@@ -7,7 +7,9 @@ set row_height [ord::dbu_to_microns [[[lindex [$block getRows] 0] getSite] getHe
 # CHANNEL REGISTERS
 # The registers that drive an SRAM input or take its read data, and the ties on its pins, are held to the
 # channel below it while the cells are spread, so that no logic or long wire sits between them and the
-# macro. The regions go again afterwards, as they would keep clock and repair cells out of the channels.
+# macro. So is a gate that drives only pins of the macro, the wrapper's enable gate, whose weak rising
+# output would otherwise pull a long wire to the pins. The regions go again afterwards, as they would keep
+# clock and repair cells out of the channels.
 set flops [concat {*}$scan_swap]
 
 # The pins that a net reaches in the given direction, through buffers.
@@ -45,7 +47,13 @@ foreach inst [$block getInsts] {
       set member [$other getInst]
       set master [[$member getMaster] getName]
       set pin [[$other getMTerm] getName]
-      if {($master in $flops && $pin in {Q D}) || $master in {sg13g2_tiehi sg13g2_tielo}} {
+      set macro_only [expr {[$other isOutputSignal] && $master ni $flops}]
+      foreach load [[$other getNet] getITerms] {
+        if {[$load isInputSignal] && [$load getInst] ne $inst} {
+          set macro_only 0
+        }
+      }
+      if {($master in $flops && $pin in {Q D}) || $master in {sg13g2_tiehi sg13g2_tielo} || $macro_only} {
         if {[$member getRegion] eq "NULL"} {
           $region addInst $member
           incr count
@@ -53,7 +61,7 @@ foreach inst [$block getInsts] {
       }
     }
   }
-  puts "FLOORPLAN [$inst getName]: $count registers and ties held to its channel"
+  puts "FLOORPLAN [$inst getName]: $count registers, gates and ties held to its channel"
 }
 
 # GLOBAL PLACEMENT

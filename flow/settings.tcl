@@ -25,7 +25,7 @@ set dont_use {sg13g2_sighold sg13g2_lgcp_1 sg13g2_dfrbp_2 sg13g2_sdfbbp_1}
 # Release 4.0's outline is sized from release 3.0's starting utilization with the eight macros, at the
 # same aspect ratio of the die. The utilization is the starting figure that the floorplan stage measured
 # on the netlist of the RTL freeze.
-set utilization 0.663                  ;# cells with scan flops, and macros, over the core
+set utilization 0.662                  ;# cells with scan flops, and macros, over the core
 set aspect_ratio 1.25                  ;# core width over height
 set core_size {2030.40 1617.84}        ;# 4230 sites by 428 rows
 set core_margin {11.34 11.34 10.08 10.08}   ;# bottom top left right, on the row and site grid
