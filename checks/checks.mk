@@ -19,9 +19,10 @@ CHECK_TIMEOUT ?= 3600
 TIMER = openroad -no_splash -threads 3 -exit
 KIT_REF = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 KIT_CELL_LIB = $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
-KIT_MACRO_LIB = $(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_typ_1p20V_25C.lib
+MACRO_MASTERS = RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_1024x32_c2_bm_bist
+KIT_MACRO_LIBS = $(foreach master,$(MACRO_MASTERS),$(KIT_REF)/sg13g2_sram/lib/$(master)_typ_1p20V_25C.lib)
 KIT_CELL_MODELS = $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v
-MACRO_MODELS = $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
+MACRO_MODELS = $(foreach master,$(MACRO_MASTERS),$(KIT_REF)/sg13g2_sram/verilog/$(master).v) \
   $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 LIBERTY_MODELS = $(CHECK_DIR)/models/cells.v checks/models/sg13g2_slgcp_1.v
 
@@ -140,7 +141,7 @@ $(CHECK_DIR)/models/cells.v: $(KIT_CELL_LIB)
 
 # SCAN NETLIST
 # The final netlist as Yosys JSON for the chain tracer. Arguments: check name, folder.
-scan_netlist = mkdir -p $(2) && yosys -q -p "read_liberty -lib $(KIT_CELL_LIB); read_liberty -lib $(KIT_MACRO_LIB); \
+scan_netlist = mkdir -p $(2) && yosys -q -p "read_liberty -lib $(KIT_CELL_LIB); $(foreach lib,$(KIT_MACRO_LIBS),read_liberty -lib $(lib);) \
   read_verilog $(FINAL_NETLIST); hierarchy -top abelia_gdc; write_json $(2)/netlist.json" \
   > $(2)/netlist.log 2>&1 || { tail -20 $(2)/netlist.log; echo "$(1) FAIL netlist not read"; exit 1; }
 
