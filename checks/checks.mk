@@ -27,7 +27,7 @@ MACRO_MODELS = $(foreach master,$(MACRO_MASTERS),$(KIT_REF)/sg13g2_sram/verilog/
 LIBERTY_MODELS = $(CHECK_DIR)/models/cells.v checks/models/sg13g2_slgcp_1.v
 
 .PHONY: signoff checks check-clock-tree check-hold-buffers check-idle-power check-topmetal2 check-scan-shift \
-  check-scan-chains check-reset-x check-reset-tree
+  check-scan-chains check-reset-x check-reset-tree check-macros
 
 # Runs a command into a log under a time limit, prints the lines of its check, and passes only on exit 0
 # with a PASS line, so that a crash, a time-out or a missing report never passes.
@@ -53,8 +53,8 @@ signoff: gds
 	$(MAKE) --no-print-directory -k checks || touch $(SIGNOFF_MISSED)
 	@test ! -e $(SIGNOFF_MISSED)
 
-checks: check-clock-tree check-hold-buffers check-idle-power check-topmetal2 check-scan-shift check-scan-chains \
-  check-reset-x check-reset-tree check-footprint check-cell-count check-spares check-rle-rate
+checks: check-macros check-clock-tree check-hold-buffers check-idle-power check-topmetal2 check-scan-shift \
+  check-scan-chains check-reset-x check-reset-tree check-footprint check-cell-count check-spares check-rle-rate
 
 # FOOTPRINT
 # 3.1 keeps release 3.0's die, so the layout's abstract, written as make handoff writes it, must keep 3.0's
@@ -88,6 +88,19 @@ check-footprint:
 	  > $(FOOTPRINT_DIR)/abstract_lef.log 2>&1 || { echo "FOOTPRINT FAIL see $(FOOTPRINT_DIR)/abstract_lef.log"; exit 1; }
 	@$(call run_check,FOOTPRINT,$(FOOTPRINT_DIR)/compare.log,python3 checks/handoff/compare_lef.py --pins --check FOOTPRINT \
 	  $(FOOTPRINT_REFERENCE) $(FOOTPRINT_DIR)/abelia_gdc.lef)
+
+# MACROS
+# Every macro instance of the final netlist, by name and master, against the plan's list. A macro is a
+# cell of class BLOCK in the standard-cell LEF or any of the kit's SRAM LEF files, so an SRAM of another
+# size is found too.
+MACRO_LIST ?= checks/macros.txt
+MACRO_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef $(wildcard $(KIT_REF)/sg13g2_sram/lef/*.lef)
+
+.PHONY: check-macros
+check-macros:
+	@$(call require,MACROS,$(FINAL_NETLIST) $(MACRO_LIST))
+	@$(call run_check,MACROS,$(CHECK_DIR)/macros.log,python3 checks/macro_list.py --list $(MACRO_LIST) \
+	  $(addprefix --lef ,$(MACRO_LEFS)) $(FINAL_NETLIST))
 
 # CLOCK TREES
 # One session for each mode and corner.
