@@ -103,13 +103,14 @@ check-macros:
 	  $(addprefix --lef ,$(MACRO_LEFS)) $(FINAL_NETLIST))
 
 # CLOCK TREES
-# One session for each mode and corner.
+# One session for each mode and corner. The macro clock pins of each clock are counted against the list
+# of check-macros.
 define clock_tree_check
 check-clock-tree: check-clock-tree-$(1)-$(2)
 .PHONY: check-clock-tree-$(1)-$(2)
 check-clock-tree-$(1)-$(2):
 	@$$(call run_check,CLOCK_TREE,$$(CHECK_DIR)/clock_tree_$(1)_$(2).log,env CHECK_DEF=$$(FINAL_DEF) \
-	  CHECK_SPEF=$$($(3)) CHECK_SDC=$$($(4)) CHECK_MODE=$(1) CHECK_CORNER=$(2) \
+	  CHECK_SPEF=$$($(3)) CHECK_SDC=$$($(4)) CHECK_MODE=$(1) CHECK_CORNER=$(2) MACRO_LIST=$$(MACRO_LIST) \
 	  $$(TIMER) checks/clock_tree.tcl)
 endef
 $(eval $(call clock_tree_check,func,slow,FINAL_SPEF_SLOW,SDC_FUNC))

@@ -4,14 +4,14 @@ proc fail {message} {
 }
 
 # INPUTS
-foreach name {CHECK_DEF CHECK_SPEF CHECK_SDC CHECK_MODE CHECK_CORNER} {
+foreach name {CHECK_DEF CHECK_SPEF CHECK_SDC CHECK_MODE CHECK_CORNER MACRO_LIST} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     fail "$name is not set"
   }
 }
 set mode $::env(CHECK_MODE)
 set corner $::env(CHECK_CORNER)
-foreach name {CHECK_DEF CHECK_SPEF CHECK_SDC} {
+foreach name {CHECK_DEF CHECK_SPEF CHECK_SDC MACRO_LIST} {
   if {![file readable $::env($name)]} {
     fail "$mode $corner: cannot read $::env($name) ($name)"
   }
@@ -40,19 +40,44 @@ if {![info exists domains($mode)]} {
   fail "unknown mode $mode"
 }
 
+# PLANNED MACROS
+# Instance, master and the func clocks of A_CLK and B_CLK, one macro a line. In shift every macro clock
+# pin is on the scan clock.
+set planned {}
+set file [open $::env(MACRO_LIST)]
+foreach line [split [read $file] "\n"] {
+  set words [regexp -all -inline {\S+} [lindex [split $line #] 0]]
+  if {[llength $words] == 0} continue
+  if {[llength $words] != 4} {
+    fail "line of $::env(MACRO_LIST) not understood: $line"
+  }
+  lappend planned $words
+}
+close $file
+if {[llength $planned] == 0} {
+  fail "$::env(MACRO_LIST) lists no macro"
+}
+set macro_clock_pins {A_CLK B_CLK}
+set expected_clocks [dict create]
+foreach item $planned {
+  lassign $item name master a_clock b_clock
+  foreach pin $macro_clock_pins clock [list $a_clock $b_clock] {
+    dict set expected_clocks $name/$pin [expr {$mode eq "shift" ? "scan" : $clock}]
+  }
+}
+set macro_masters [lsort -unique [lmap item $planned {lindex $item 1}]]
+
 # LIBRARIES
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set macro_master RM_IHPSG13_2P_512x32_c2_bm_bist
-set macro_clock_pins {A_CLK B_CLK}
 switch $corner {
   slow {
     set cell_lib sg13g2_stdcell_slow_1p08V_125C.lib
-    set macro_lib ${macro_master}_slow_1p08V_125C.lib
+    set macro_view slow_1p08V_125C
   }
   fast {
     set cell_lib sg13g2_stdcell_fast_1p32V_m40C.lib
-    # The kit has no -40 C view of the macro, so its -55 C view stands in.
-    set macro_lib ${macro_master}_fast_1p32V_m55C.lib
+    # The kit has no -40 C view of the macros, so their -55 C view stands in.
+    set macro_view fast_1p32V_m55C
   }
   default {
     fail "unknown corner $corner"
@@ -64,9 +89,13 @@ switch $corner {
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 read_lef $platform/lef/sg13g2_tech.lef
 read_lef $platform/lef/sg13g2_stdcell.lef
-read_lef $kit/sg13g2_sram/lef/$macro_master.lef
+foreach master $macro_masters {
+  read_lef $kit/sg13g2_sram/lef/$master.lef
+}
 read_liberty $kit/sg13g2_stdcell/lib/$cell_lib
-read_liberty $kit/sg13g2_sram/lib/$macro_lib
+foreach master $macro_masters {
+  read_liberty $kit/sg13g2_sram/lib/${master}_$macro_view.lib
+}
 if {[catch {read_def $::env(CHECK_DEF)} message]} {
   fail "$mode $corner: $::env(CHECK_DEF) not read: $message"
 }
@@ -154,29 +183,72 @@ if {$unannotated_clock ne {}} {
 }
 puts "CLOCK_TREE $mode $corner: $unannotated drivers without parasitics, none of them in a clock tree"
 
+proc clock_names {pin} {
+  lmap clock [get_property $pin clocks] {get_name $clock}
+}
+
+set failures 0
+proc miss {message} {
+  puts "CLOCK_TREE MISS $message"
+  incr ::failures
+}
+
+# MACRO CLOCK PINS
+# Every macro of the layout, whatever its master, gives its A_CLK and B_CLK and any other pin that a clock
+# reaches. Each must be a planned pin on exactly its planned clock of this mode, and each planned pin must
+# be found so.
+set macro_pins {}
+set macros 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  incr macros
+  set cell [get_cells -quiet [$inst getName]]
+  if {$cell eq ""} {
+    fail "$mode $corner: macro [$inst getName] not found by the timer"
+  }
+  foreach pin [get_pins -of_objects $cell] {
+    if {[get_property $pin lib_pin_name] in $macro_clock_pins || [clock_names $pin] ne {}} {
+      lappend macro_pins $pin
+    }
+  }
+}
+set macro_pin_names [lmap pin $macro_pins {get_full_name $pin}]
+set found_clocks [dict create]
+foreach pin $macro_pins name $macro_pin_names {
+  set on [lmap clock [clock_names $pin] {expr {$clock in $domains($mode) ? $clock : [continue]}}]
+  if {![dict exists $expected_clocks $name]} {
+    miss "$mode $corner: macro clock pin $name is not planned (clocks: [join $on {, }])"
+  } elseif {$on ne [list [dict get $expected_clocks $name]]} {
+    miss "$mode $corner: $name is on [expr {$on eq {} ? {no clock} : [join $on {, }]}], planned on\
+          [dict get $expected_clocks $name]"
+  } else {
+    dict lappend found_clocks [dict get $expected_clocks $name] $name
+  }
+}
+dict for {name clock} $expected_clocks {
+  if {$name ni $macro_pin_names} {
+    miss "$mode $corner: planned macro clock pin $name ($clock) not found"
+  }
+}
+foreach clock $domains($mode) {
+  set planned_pins [llength [lmap {name on} $expected_clocks {expr {$on eq $clock ? $name : [continue]}}]]
+  set on_tree [llength [lmap pin $macro_pins {expr {$clock in [clock_names $pin] ? $pin : [continue]}}]]
+  set as_planned [expr {[dict exists $found_clocks $clock] ? [llength [dict get $found_clocks $clock]] : 0}]
+  puts "CLOCK_TREE $mode $corner $clock: $on_tree macro clock pins on the tree, $planned_pins planned, $as_planned\
+        of them as planned"
+}
+puts "CLOCK_TREE $mode $corner: $macros macros with [llength $macro_pins] clock pins, [dict size $expected_clocks]\
+      planned in $::env(MACRO_LIST)"
+
 # SINKS
 # A sink is the clock pin of an edge-triggered register or of a macro. Clock gates and root muxes are
 # part of the tree. A register's clock pins come with it whichever clock found it, so each pin is kept
 # only under the clocks that reach that pin.
-set macro_pins {}
-foreach inst [get_cells -quiet -filter "ref_name == $macro_master"] {
-  foreach name $macro_clock_pins {
-    lappend macro_pins [get_pins -of_objects $inst -filter "name == $name"]
-  }
-}
-if {[llength $macro_pins] != 20} {
-  fail "$mode $corner: [llength $macro_pins] macro clock pins found, 20 expected"
-}
-set macro_pin_names [lmap pin $macro_pins {get_full_name $pin}]
 set sinks $macro_pins
 foreach pin [all_registers -edge_triggered -clock_pins] {
   if {[get_full_name $pin] ni $macro_pin_names} {
     lappend sinks $pin
   }
-}
-
-proc clock_names {pin} {
-  lmap clock [get_property $pin clocks] {get_name $clock}
 }
 
 # Insertion is the latest late arrival of the rising edge. Skew is the spread of the mean of early and
@@ -190,12 +262,6 @@ proc arrivals {pin} {
     }
   }
   list [expr {($early + $late) / 2}] $late
-}
-
-set failures 0
-proc miss {message} {
-  puts "CLOCK_TREE MISS $message"
-  incr ::failures
 }
 
 # INSERTION AND SKEW
