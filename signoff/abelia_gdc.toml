@@ -25,6 +25,9 @@ sdc = ["constraints/abelia_gdc.shift.sdc"]
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
+[[macro]]
+name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
+
 # Release 1.1 holds the synthesized netlist near the planned size.
 [[goal]]
 figure = "synth_cells"
@@ -36,11 +39,12 @@ max = 35000
 figure = "cell_area_um2"
 max = 895800
 
-# Release 3.0 takes the chip owner's outline, 20% under release 2.1's die (4,371,920 um2): die 2,088.48 x
-# 1,670.76 um = 3,489,343 um2. This bound stands beside the specification's own die-area limit.
+# Release 4.0 is the chip owner's cost-down die: eight macros in a die of at most 3,400,000 um2 at width
+# over height 1.25, where releases 3.0 and 3.1 kept 2,088.48 x 1,670.76 um = 3,489,349 um2. This bound
+# stands beside the specification's own die-area limit.
 [[goal]]
 figure = "die_area_um2"
-max = 3500000
+max = 3400000
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
