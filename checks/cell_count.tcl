@@ -4,8 +4,10 @@ proc fail {message} {
 }
 
 # INPUTS
-if {![info exists ::env(CHECK_DEF)] || $::env(CHECK_DEF) eq ""} {
-  fail "CHECK_DEF is not set"
+foreach name {CHECK_DEF MACRO_MASTERS} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    fail "$name is not set"
+  }
 }
 if {![file readable $::env(CHECK_DEF)]} {
   fail "cannot read $::env(CHECK_DEF)"
@@ -22,7 +24,9 @@ set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 read_lef $platform/lef/sg13g2_tech.lef
 read_lef $platform/lef/sg13g2_stdcell.lef
-read_lef $kit/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
+foreach master $::env(MACRO_MASTERS) {
+  read_lef $kit/sg13g2_sram/lef/$master.lef
+}
 if {[catch {read_def $::env(CHECK_DEF)} message]} {
   fail "$::env(CHECK_DEF) not read: $message"
 }

@@ -121,13 +121,14 @@ $(eval $(call clock_tree_check,shift,fast,FINAL_SPEF_FAST,SDC_SHIFT))
 # HOLD BUFFERS
 check-hold-buffers:
 	@$(call run_check,HOLD_BUFFERS,$(CHECK_DIR)/hold_buffers.log,env CHECK_DEF=$(FINAL_DEF) \
-	  HOLD_LOGS="$(HOLD_LOGS)" $(TIMER) checks/hold_buffers.tcl)
+	  HOLD_LOGS="$(HOLD_LOGS)" MACRO_MASTERS="$(MACRO_MASTERS)" $(TIMER) checks/hold_buffers.tcl)
 
 # CELL COUNT
 # Standard cells as placed and their area against the speed grade's bounds.
 .PHONY: check-cell-count
 check-cell-count:
-	@$(call run_check,CELL_COUNT,$(CHECK_DIR)/cell_count.log,env CHECK_DEF=$(FINAL_DEF) $(TIMER) checks/cell_count.tcl)
+	@$(call run_check,CELL_COUNT,$(CHECK_DIR)/cell_count.log,env CHECK_DEF=$(FINAL_DEF) MACRO_MASTERS="$(MACRO_MASTERS)" \
+	  $(TIMER) checks/cell_count.tcl)
 
 # SPARES
 # The spare groups in the routed database, which alone holds their placement status and dont_touch, and
@@ -240,7 +241,8 @@ check-idle-power: $(CHECK_DIR)/models/cells.v
 	$(call power_run,workload,$(WORKLOAD_RUN),$(WORKLOAD_WINDOW))
 	@$(call run_check,IDLE_POWER,$(POWER_OUT)/idle_power.log,env CHECK_DEF=$(FINAL_DEF) \
 	  CHECK_SPEF=$(FINAL_SPEF_TYPICAL) CHECK_SDC=$(SDC_FUNC) IDLE_VCD=$(POWER_OUT)/idle_window.vcd \
-	  WORKLOAD_VCD=$(POWER_OUT)/workload_window.vcd VCD_SCOPE=$(BENCH_TOP)/dut $(TIMER) checks/idle_power.tcl)
+	  WORKLOAD_VCD=$(POWER_OUT)/workload_window.vcd VCD_SCOPE=$(BENCH_TOP)/dut MACRO_MASTERS="$(MACRO_MASTERS)" \
+	  $(TIMER) checks/idle_power.tcl)
 
 # RLE RATE
 # The bench on the RTL runs rle_rate at the core period of the design description, and each run length's

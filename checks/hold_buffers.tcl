@@ -4,7 +4,7 @@ proc fail {message} {
 }
 
 # INPUTS
-foreach name {CHECK_DEF HOLD_LOGS} {
+foreach name {CHECK_DEF HOLD_LOGS MACRO_MASTERS} {
   if {![info exists ::env($name)] || [string trim $::env($name)] eq ""} {
     fail "$name is not set"
   }
@@ -31,7 +31,9 @@ set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 read_lef $platform/lef/sg13g2_tech.lef
 read_lef $platform/lef/sg13g2_stdcell.lef
-read_lef $kit/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
+foreach master $::env(MACRO_MASTERS) {
+  read_lef $kit/sg13g2_sram/lef/$master.lef
+}
 read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 if {[catch {read_def $::env(CHECK_DEF)} message]} {
   fail "$::env(CHECK_DEF) not read: $message"

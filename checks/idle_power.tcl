@@ -4,7 +4,7 @@ proc fail {message} {
 }
 
 # INPUTS
-foreach name {CHECK_DEF CHECK_SPEF CHECK_SDC IDLE_VCD WORKLOAD_VCD VCD_SCOPE} {
+foreach name {CHECK_DEF CHECK_SPEF CHECK_SDC IDLE_VCD WORKLOAD_VCD VCD_SCOPE MACRO_MASTERS} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     fail "$name is not set"
   }
@@ -23,17 +23,24 @@ set annotated_min_pct 95.0             ;# pins whose activity comes from the tra
 # TYPICAL CORNER
 package require json
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set macro_master RM_IHPSG13_2P_512x32_c2_bm_bist
 # The layout was made with the flow platform's copy of the technology and cell LEF, whose generated via
 # rules the DEF names.
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 read_lef $platform/lef/sg13g2_tech.lef
 read_lef $platform/lef/sg13g2_stdcell.lef
-read_lef $kit/sg13g2_sram/lef/$macro_master.lef
+foreach master $::env(MACRO_MASTERS) {
+  read_lef $kit/sg13g2_sram/lef/$master.lef
+}
 read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
-read_liberty $kit/sg13g2_sram/lib/${macro_master}_typ_1p20V_25C.lib
+foreach master $::env(MACRO_MASTERS) {
+  read_liberty $kit/sg13g2_sram/lib/${master}_typ_1p20V_25C.lib
+}
 if {[catch {read_def $::env(CHECK_DEF)} message]} {
   fail "$::env(CHECK_DEF) not read: $message"
+}
+set macros [lmap inst [[ord::get_db_block] getInsts] {expr {[[$inst getMaster] isBlock] ? [$inst getName] : [continue]}}]
+if {[llength $macros] == 0} {
+  fail "no macro in $::env(CHECK_DEF)"
 }
 if {[catch {read_sdc $::env(CHECK_SDC)} message]} {
   fail "$::env(CHECK_SDC) not read: $message"
@@ -101,10 +108,10 @@ proc cell_power {run trace} {
 # Standard-cell power of the run last read, by the unit that names each cell. Cells that layout adds carry
 # no unit's name and have a line of their own.
 proc unit_power {run} {
-  global macro_master
+  global macros
   set units [dict create]
   foreach inst [get_cells *] {
-    if {[get_property $inst ref_name] eq $macro_master} continue
+    if {[get_full_name $inst] in $macros} continue
     if {![regexp {^(u_\w+?)[.]} [get_full_name $inst] -> unit]} {
       set unit "added by layout"
     }
