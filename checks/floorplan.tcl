@@ -63,13 +63,26 @@ foreach inst [$block getInsts] {
   set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
 }
 # The core is held to the size the chip owner set for the release, and the utilization only to the repair
-# room above its starting figure.
+# room above its starting figure. That figure is the utilization of flow/settings.tcl, which must be the one
+# that the floorplan stage measured on this netlist and outline.
 lassign $core_size frozen_width frozen_height
 check [expr {abs([microns [$core dx]] - $frozen_width) < 0.01 && abs([microns [$core dy]] - $frozen_height) < 0.01}] \
   [format "core %.2f x %.2f um, frozen at %.2f x %.2f um" [microns [$core dx]] [microns [$core dy]] $frozen_width $frozen_height]
+set utilization_repair 0.07
+set measured ""
+set floorplan_log $::env(FLOW_DIR)/floorplan.log
+if {[file readable $floorplan_log]} {
+  set file [open $floorplan_log]
+  regexp -line {^FLOORPLAN cells .* utilization ([0-9.]+) %} [read $file] -> measured
+  close $file
+}
+check [expr {$measured ne "" && abs($measured - 100 * $utilization) < 0.051}] \
+  [format "starting utilization %.1f %% in flow/settings.tcl, %s %% measured by the floorplan stage (%s)" \
+    [expr {100 * $utilization}] [expr {$measured eq "" ? "none" : $measured}] $floorplan_log]
 set used [expr {$area / $core_area}]
-check [expr {$used <= $utilization + 0.07}] [format "utilization %.1f %% (started at %.1f %%, at most 7 points of repair on top)" \
-  [expr {100 * $used}] [expr {100 * $utilization}]]
+check [expr {$used <= $utilization + $utilization_repair}] \
+  [format "utilization %.1f %% (started at %.1f %%, at most %.0f points of repair on top)" \
+    [expr {100 * $used}] [expr {100 * $utilization}] [expr {100 * $utilization_repair}]]
 
 # MACROS AND CHANNELS
 set row_height [microns [[[lindex [$block getRows] 0] getSite] getHeight]]
@@ -137,6 +150,18 @@ foreach inst $macros {
   check [expr {[llength $registers] > 0 && [llength $outside] == 0}] \
     [format "%s: %d port registers, %d outside its channel (%.0f to %.0f um) %s" $name [llength [lsort -unique $registers]] \
       [llength $outside] [microns [expr {max($low, $rows_low)}]] [microns $high] [lrange $outside 0 2]]
+}
+
+# Each column north to south as flow/settings.tcl lists its wrappers
+foreach side {west east} listed [list $west_column $east_column] {
+  set placed {}
+  foreach inst $macros {
+    set box [$inst getBBox]
+    if {($side eq "west" && [$box xMin] == [$core xMin]) || ($side eq "east" && [$box xMax] == [$core xMax])} {
+      lappend placed [regsub {\.u_macro$} [$inst getName] {}]
+    }
+  }
+  check [expr {$placed eq $listed}] "$side column north to south: $placed (settings: $listed)"
 }
 
 # PINS
