@@ -24,7 +24,7 @@ if {[catch {source flow/settings.tcl} message]} {
 }
 foreach name {spare_prefix spare_logic spare_flop spare_tie spare_tie_high spare_ties spare_tie_fanout spare_flop_minimum
               spare_reach spare_flop_reach spare_flop_clock_reach spare_flop_reset_reach spare_flop_group_reach
-              scan_chains macro_master macro_halo channel_rows west_column east_column sram_read_ports} {
+              scan_chains macro_halo channel_rows west_column east_column sram_read_ports} {
   if {![info exists $name]} {
     fail "flow/settings.tcl sets no $name"
   }
@@ -355,7 +355,7 @@ dict for {number cells} $crossings {
 # cells, so that no flop has been moved away from the registers it serves.
 set captures [dict create]
 foreach macro [$block getInsts] {
-  if {[[$macro getMaster] getName] ne $macro_master} continue
+  if {![[$macro getMaster] isBlock]} continue
   foreach iterm [$macro getITerms] {
     if {![string match B_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
     foreach load [[$iterm getNet] getITerms] {
@@ -728,6 +728,11 @@ foreach column {west east} names [list $west_column $east_column] {
     lappend boxes [list $name {*}[lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {ord::dbu_to_microns $value}]]
   }
   dict set column_boxes $column [lsort -real -decreasing -index 2 $boxes]
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [regsub {\.u_macro$} [$inst getName] {}] ni [concat $west_column $east_column]} {
+    fail "macro [$inst getName] is in neither column of flow/settings.tcl"
+  }
 }
 
 proc region_of {x y} {
