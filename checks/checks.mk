@@ -19,14 +19,15 @@ CHECK_TIMEOUT ?= 3600
 TIMER = openroad -no_splash -threads 3 -exit
 KIT_REF = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 KIT_CELL_LIB = $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
-KIT_MACRO_LIB = $(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_typ_1p20V_25C.lib
+MACRO_MASTERS = RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_1024x32_c2_bm_bist
+KIT_MACRO_LIBS = $(foreach master,$(MACRO_MASTERS),$(KIT_REF)/sg13g2_sram/lib/$(master)_typ_1p20V_25C.lib)
 KIT_CELL_MODELS = $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v
-MACRO_MODELS = $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
+MACRO_MODELS = $(foreach master,$(MACRO_MASTERS),$(KIT_REF)/sg13g2_sram/verilog/$(master).v) \
   $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 LIBERTY_MODELS = $(CHECK_DIR)/models/cells.v checks/models/sg13g2_slgcp_1.v
 
 .PHONY: signoff checks check-clock-tree check-hold-buffers check-idle-power check-topmetal2 check-scan-shift \
-  check-scan-chains check-reset-x check-reset-tree
+  check-scan-chains check-reset-x check-reset-tree check-macros
 
 # Runs a command into a log under a time limit, prints the lines of its check, and passes only on exit 0
 # with a PASS line, so that a crash, a time-out or a missing report never passes.
@@ -52,8 +53,8 @@ signoff: gds
 	$(MAKE) --no-print-directory -k checks || touch $(SIGNOFF_MISSED)
 	@test ! -e $(SIGNOFF_MISSED)
 
-checks: check-clock-tree check-hold-buffers check-idle-power check-topmetal2 check-scan-shift check-scan-chains \
-  check-reset-x check-reset-tree check-footprint check-cell-count check-spares check-rle-rate
+checks: check-macros check-clock-tree check-hold-buffers check-idle-power check-topmetal2 check-scan-shift \
+  check-scan-chains check-reset-x check-reset-tree check-footprint check-cell-count check-spares check-rle-rate
 
 # FOOTPRINT
 # 3.1 keeps release 3.0's die, so the layout's abstract, written as make handoff writes it, must keep 3.0's
@@ -88,14 +89,28 @@ check-footprint:
 	@$(call run_check,FOOTPRINT,$(FOOTPRINT_DIR)/compare.log,python3 checks/handoff/compare_lef.py --pins --check FOOTPRINT \
 	  $(FOOTPRINT_REFERENCE) $(FOOTPRINT_DIR)/abelia_gdc.lef)
 
+# MACROS
+# Every macro instance of the final netlist, by name and master, against the plan's list. A macro is a
+# cell of class BLOCK in the standard-cell LEF or any of the kit's SRAM LEF files, so an SRAM of another
+# size is found too.
+MACRO_LIST ?= checks/macros.txt
+MACRO_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef $(wildcard $(KIT_REF)/sg13g2_sram/lef/*.lef)
+
+.PHONY: check-macros
+check-macros:
+	@$(call require,MACROS,$(FINAL_NETLIST) $(MACRO_LIST))
+	@$(call run_check,MACROS,$(CHECK_DIR)/macros.log,python3 checks/macro_list.py --list $(MACRO_LIST) \
+	  $(addprefix --lef ,$(MACRO_LEFS)) $(FINAL_NETLIST))
+
 # CLOCK TREES
-# One session for each mode and corner.
+# One session for each mode and corner. The macro clock pins of each clock are counted against the list
+# of check-macros.
 define clock_tree_check
 check-clock-tree: check-clock-tree-$(1)-$(2)
 .PHONY: check-clock-tree-$(1)-$(2)
 check-clock-tree-$(1)-$(2):
 	@$$(call run_check,CLOCK_TREE,$$(CHECK_DIR)/clock_tree_$(1)_$(2).log,env CHECK_DEF=$$(FINAL_DEF) \
-	  CHECK_SPEF=$$($(3)) CHECK_SDC=$$($(4)) CHECK_MODE=$(1) CHECK_CORNER=$(2) \
+	  CHECK_SPEF=$$($(3)) CHECK_SDC=$$($(4)) CHECK_MODE=$(1) CHECK_CORNER=$(2) MACRO_LIST=$$(MACRO_LIST) \
 	  $$(TIMER) checks/clock_tree.tcl)
 endef
 $(eval $(call clock_tree_check,func,slow,FINAL_SPEF_SLOW,SDC_FUNC))
@@ -106,13 +121,14 @@ $(eval $(call clock_tree_check,shift,fast,FINAL_SPEF_FAST,SDC_SHIFT))
 # HOLD BUFFERS
 check-hold-buffers:
 	@$(call run_check,HOLD_BUFFERS,$(CHECK_DIR)/hold_buffers.log,env CHECK_DEF=$(FINAL_DEF) \
-	  HOLD_LOGS="$(HOLD_LOGS)" $(TIMER) checks/hold_buffers.tcl)
+	  HOLD_LOGS="$(HOLD_LOGS)" MACRO_MASTERS="$(MACRO_MASTERS)" $(TIMER) checks/hold_buffers.tcl)
 
 # CELL COUNT
 # Standard cells as placed and their area against the speed grade's bounds.
 .PHONY: check-cell-count
 check-cell-count:
-	@$(call run_check,CELL_COUNT,$(CHECK_DIR)/cell_count.log,env CHECK_DEF=$(FINAL_DEF) $(TIMER) checks/cell_count.tcl)
+	@$(call run_check,CELL_COUNT,$(CHECK_DIR)/cell_count.log,env CHECK_DEF=$(FINAL_DEF) MACRO_MASTERS="$(MACRO_MASTERS)" \
+	  $(TIMER) checks/cell_count.tcl)
 
 # SPARES
 # The spare groups in the routed database, which alone holds their placement status and dont_touch, and
@@ -140,7 +156,7 @@ $(CHECK_DIR)/models/cells.v: $(KIT_CELL_LIB)
 
 # SCAN NETLIST
 # The final netlist as Yosys JSON for the chain tracer. Arguments: check name, folder.
-scan_netlist = mkdir -p $(2) && yosys -q -p "read_liberty -lib $(KIT_CELL_LIB); read_liberty -lib $(KIT_MACRO_LIB); \
+scan_netlist = mkdir -p $(2) && yosys -q -p "read_liberty -lib $(KIT_CELL_LIB); $(foreach lib,$(KIT_MACRO_LIBS),read_liberty -lib $(lib);) \
   read_verilog $(FINAL_NETLIST); hierarchy -top abelia_gdc; write_json $(2)/netlist.json" \
   > $(2)/netlist.log 2>&1 || { tail -20 $(2)/netlist.log; echo "$(1) FAIL netlist not read"; exit 1; }
 
@@ -225,7 +241,8 @@ check-idle-power: $(CHECK_DIR)/models/cells.v
 	$(call power_run,workload,$(WORKLOAD_RUN),$(WORKLOAD_WINDOW))
 	@$(call run_check,IDLE_POWER,$(POWER_OUT)/idle_power.log,env CHECK_DEF=$(FINAL_DEF) \
 	  CHECK_SPEF=$(FINAL_SPEF_TYPICAL) CHECK_SDC=$(SDC_FUNC) IDLE_VCD=$(POWER_OUT)/idle_window.vcd \
-	  WORKLOAD_VCD=$(POWER_OUT)/workload_window.vcd VCD_SCOPE=$(BENCH_TOP)/dut $(TIMER) checks/idle_power.tcl)
+	  WORKLOAD_VCD=$(POWER_OUT)/workload_window.vcd VCD_SCOPE=$(BENCH_TOP)/dut MACRO_MASTERS="$(MACRO_MASTERS)" \
+	  $(TIMER) checks/idle_power.tcl)
 
 # RLE RATE
 # The bench on the RTL runs rle_rate at the core period of the design description, and each run length's
