@@ -30,6 +30,7 @@ proc through_buffers {net direction} {
   return $found
 }
 
+set enable_gates {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set box [$inst getBBox]
@@ -53,6 +54,9 @@ foreach inst [$block getInsts] {
           set macro_only 0
         }
       }
+      if {$macro_only && $master ni {sg13g2_tiehi sg13g2_tielo}} {
+        lappend enable_gates $member $iterm
+      }
       if {($master in $flops && $pin in {Q D}) || $master in {sg13g2_tiehi sg13g2_tielo} || $macro_only} {
         if {[$member getRegion] eq "NULL"} {
           $region addInst $member
@@ -70,6 +74,19 @@ foreach {layer adjustment} $layer_adjustment {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 global_placement -timing_driven -routability_driven -density $place_density
+
+# The placer leaves an enable gate anywhere in its channel, and the flow's repair does not see the macro
+# pins' own slew limit, so each gate goes to the channel's top row under the first pin it drives.
+set moved {}
+foreach {gate iterm} $enable_gates {
+  if {$gate in $moved} continue
+  lassign [$iterm getAvgXY] found x y
+  set macro_box [[$iterm getInst] getBBox]
+  set row_y [expr {[$macro_box yMin] - [ord::microns_to_dbu [expr {$macro_halo + $row_height}]]}]
+  $gate setLocation [expr {$x - [[$gate getMaster] getWidth] / 2}] $row_y
+  lappend moved $gate
+}
+puts "FLOORPLAN [llength $moved] enable gates moved under their macro pins"
 
 # Timing-driven placement leaves its trial buffers in the netlist. They come out again, and repair after
 # placement puts back those that setup or the fanout and slew limits need; its inverter pairs can't be

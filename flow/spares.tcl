@@ -112,7 +112,8 @@ foreach domain $domains {
 # spare_channel_pitch. The band under each column gets rows in strips of at most 0.6 spare_pitch, one row
 # for each 1.5 spare_pitch of its height, so that a group reaches the band's bottom and the rows' edges
 # midway, and the channel's groups above it stand up to half a channel strip apart. Points with no
-# register within spare_pitch are dropped.
+# register within spare_pitch are dropped, and band points with no register there that could host a
+# spare flop, such as a band's corner under a read port's capture registers.
 proc strips {low high pitch} {
   set count [expr {max(1, int(ceil(($high - $low) / double($pitch))))}]
   set width [expr {($high - $low) / $count}]
@@ -167,9 +168,10 @@ foreach x [strips $west_edge $east_edge $spare_pitch] {
 }
 set candidates [llength $points]
 set points [lmap point $points {
-  lassign $point px py
+  lassign $point px py region
   set near 0
   foreach register $registers {
+    if {[string match band* $region] && ![lindex $register 6]} continue
     if {[distance $px $py {*}[lrange $register 0 1]] <= $spare_pitch} {
       set near 1
       break
