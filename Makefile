@@ -199,12 +199,11 @@ HANDOFF_TIMER = sta -no_splash -threads $(THREADS) -exit
 
 check-handoff: check-handoff-views check-handoff-footprint
 
-# The abstract must keep the pins of the footprint reference of check-footprint: names, directions,
-# layers, edges, order, shapes and the outline.
+# The abstract must keep the pins of the footprint reference of check-footprint, compared as there.
 .PHONY: check-handoff-footprint
 check-handoff-footprint:
-	@$(call run_check,HANDOFF,$(HANDOFF_CHECK_DIR)/footprint.log,python3 checks/handoff/compare_lef.py --pins \
-	  $(FOOTPRINT_REFERENCE) $(HANDOFF_DIR)/abelia_gdc.lef)
+	@$(call run_check,HANDOFF,$(HANDOFF_CHECK_DIR)/footprint.log,python3 checks/handoff/compare_lef.py \
+	  $(FOOTPRINT_COMPARE) $(FOOTPRINT_REFERENCE) $(HANDOFF_DIR)/abelia_gdc.lef)
 
 check-handoff-views:
 	@$(call run_check,HANDOFF,$(HANDOFF_CHECK_DIR)/gds.log,$(PYTHON_EXE) checks/handoff/gds_view.py \

@@ -56,23 +56,26 @@ checks: check-clock-tree check-hold-buffers check-idle-power check-topmetal2 che
   check-reset-x check-reset-tree check-footprint check-cell-count check-spares check-rle-rate
 
 # FOOTPRINT
-# 3.1 keeps release 3.0's die, so the layout's abstract, written as make handoff writes it, must keep 3.0's
-# pins as they are: names, directions, layers, edges, order along each edge, every pin shape and the
-# outline. Obstructions and antenna figures follow the wiring and are only reported. The reference is a
-# generated file, named with its run in its first lines (make footprint-reference).
+# 4.0 shrinks release 3.1's die, so the layout's abstract, written as make handoff writes it, must keep
+# 3.1's pins by name, direction, layers, edge and order along each edge. Positions and the outline are
+# reported but not compared, since the pins spread over the new edges. Obstructions and antenna figures
+# follow the wiring and are only reported. The reference is a generated file, named with its run in its
+# first lines (make footprint-reference). FOOTPRINT_COMPARE is --pins for a release on the same die.
 FINAL_ODB ?= $(FLOW_DIR)/fill.odb
-FOOTPRINT_REFERENCE := checks/handoff/release_3.0.lef
+FOOTPRINT_REFERENCE := checks/handoff/release_3.1.lef
+FOOTPRINT_COMPARE := --order
 FOOTPRINT_DIR = $(CHECK_DIR)/footprint
 
 # A release's hand-off abstract (FOOTPRINT_RELEASE_LEF) as the reference, from run FOOTPRINT_RELEASE_RUN on
 # release commit FOOTPRINT_RELEASE_COMMIT.
-FOOTPRINT_RELEASE_NAME := 3.0
+FOOTPRINT_RELEASE_NAME := 3.1
 .PHONY: footprint-reference
 footprint-reference:
 	@$(foreach name,FOOTPRINT_RELEASE_LEF FOOTPRINT_RELEASE_RUN FOOTPRINT_RELEASE_COMMIT, \
 	  test -n "$($(name))" || { echo "FOOTPRINT FAIL $(name) is not set"; exit 1; };)
 	python3 checks/handoff/footprint_reference.py --release $(FOOTPRINT_RELEASE_NAME) --run $(FOOTPRINT_RELEASE_RUN) \
-	  --commit $(FOOTPRINT_RELEASE_COMMIT) $(FOOTPRINT_RELEASE_LEF) checks/handoff/release_$(FOOTPRINT_RELEASE_NAME).lef
+	  --commit $(FOOTPRINT_RELEASE_COMMIT) --compare $(FOOTPRINT_COMPARE:--%=%) $(FOOTPRINT_RELEASE_LEF) \
+	  checks/handoff/release_$(FOOTPRINT_RELEASE_NAME).lef
 	python3 checks/handoff/compare_lef.py --pins --check FOOTPRINT checks/handoff/release_$(FOOTPRINT_RELEASE_NAME).lef \
 	  $(FOOTPRINT_RELEASE_LEF)
 
@@ -85,8 +88,8 @@ check-footprint:
 	  || { echo "FOOTPRINT FAIL abstract not written, see $(FOOTPRINT_DIR)/abstract.log"; exit 1; }
 	@$(PYTHON_EXE) flow/abstract_lef.py $(FLOW_TECH_LEF) $(FOOTPRINT_DIR)/abelia_gdc.raw.lef $(FOOTPRINT_DIR)/abelia_gdc.lef \
 	  > $(FOOTPRINT_DIR)/abstract_lef.log 2>&1 || { echo "FOOTPRINT FAIL see $(FOOTPRINT_DIR)/abstract_lef.log"; exit 1; }
-	@$(call run_check,FOOTPRINT,$(FOOTPRINT_DIR)/compare.log,python3 checks/handoff/compare_lef.py --pins --check FOOTPRINT \
-	  $(FOOTPRINT_REFERENCE) $(FOOTPRINT_DIR)/abelia_gdc.lef)
+	@$(call run_check,FOOTPRINT,$(FOOTPRINT_DIR)/compare.log,python3 checks/handoff/compare_lef.py $(FOOTPRINT_COMPARE) \
+	  --check FOOTPRINT $(FOOTPRINT_REFERENCE) $(FOOTPRINT_DIR)/abelia_gdc.lef)
 
 # CLOCK TREES
 # One session for each mode and corner.

@@ -8,6 +8,8 @@ def main():
     parser.add_argument("--release", required=True, help="release name, such as 3.0")
     parser.add_argument("--run", required=True, help="run that wrote the abstract")
     parser.add_argument("--commit", required=True, help="release commit")
+    parser.add_argument("--compare", choices=("order", "pins"), default="pins",
+                        help="mode of checks/handoff/compare_lef.py that the next release is held to")
     parser.add_argument("abstract", help="the release's hand-off abstract")
     parser.add_argument("reference", help="footprint reference to write")
     options = parser.parse_args()
@@ -24,12 +26,16 @@ def main():
         print(f"FOOTPRINT FAIL {options.abstract} holds no whole abstract of abelia_gdc")
         sys.exit(1)
 
+    held = {
+        "pins": "layers, edges, order, shapes and outline",
+        "order": "layers, edges and order along each edge, on an outline of its own",
+    }[options.compare]
     header = [
         f"# GENERATED FILE: release {options.release}'s abstract, copied by make footprint-reference",
         f"# (checks/handoff/footprint_reference.py) from the hand-off views of run {options.run} on release",
         f"# commit {options.commit}, with the writer's own comment lines left out. The footprint reference of the",
-        "# next release: checks/handoff/compare_lef.py --pins holds a new abstract to its pin names, directions,",
-        "# layers, edges, order, shapes and outline. Not to be edited by hand.",
+        f"# next release: checks/handoff/compare_lef.py --{options.compare} holds a new abstract to its pin names, directions,",
+        f"# {held}. Not to be edited by hand.",
     ]
     with open(options.reference, "w") as out:
         out.write("\n".join(header + body) + "\n")
