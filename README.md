@@ -155,8 +155,8 @@ The test command is `make ci`.
 | `make bench` | every testbench run in Verilator (`make bench-ratio` runs it at another core period, 7.5 ns by default) |
 | `make gds` | synthesis, floorplan with the pins in 2.1's order, scan, grid, placement, spare cells, scan chains balanced under clock gates, reset trees from their load centres, clock tree with the read-port leads, global routing with the clock net rule, decap, detailed routing, the ECO stage's repair and hold recovery, fill and the GDS, one stage a script in `flow/`, each redone when the content of its inputs changes |
 | `make signoff` | the layout, the whole sign-off command and the project's own checks in `checks/`: clock trees in four mode and corner sessions with the clock net rule and twin wire, hold buffers, idle and workload power with the spares' share, TopMetal2, scan shift through every chain, the chains' balance, reset X, reset trees, footprint against 3.0's abstract, cell count, spare cells and the RLE rate |
-| `make handoff` | GDS, LEF, a timing model for each mode and corner, netlist, SPEF, both modes' constraints and the spare inventory in `build/handoff/`, then `make check-handoff`, which reads every view back, each model at zero and 0.2 ns input slew, and compares the abstract's pins, shapes and outline with 3.0's |
-| `make handoff-arcs` | after `make handoff`, every model arc beside release 3.0's (`ARCS_OLD_NAME=2.2`, `2.1`, `2.0` or `1.2` for older ones), with each move over 100 ps traced to its path |
+| `make handoff` | GDS, LEF, a timing model for each mode and corner, netlist, SPEF, both modes' constraints and the spare inventory in `build/handoff/`, then `make check-handoff`, which reads every view back, each model at zero and 0.2 ns input slew, and compares the abstract's pin names, layers, edges and order along each edge with 3.1's |
+| `make handoff-arcs` | after `make handoff`, every model arc beside release 3.1's (`ARCS_OLD_NAME=3.0`, `2.2`, `2.1`, `2.0` or `1.2` for older ones), with each move over 100 ps traced to its path |
 | `make footprint-reference`, `make handoff-arcs-reference` | the previous release's abstract and model arcs as generated references, from that release's hand-off and its read-back |
 | `make equiv` | the equivalence of a netlist with the RTL, unit by unit |
 | `make assertion-proof` | the k-induction proofs of the pixel processor's assertions, the stream buffer's among them |
