@@ -5,8 +5,10 @@ set mode $::env(VIEW_MODE)
 set corner $::env(VIEW_CORNER)
 
 # One corner a session, since with several loaded a fast model takes the slow corner's clock-to-output.
-set liberty(typical) [list $platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
-                           $kit/sg13g2_sram/lib/${macro_master}_typ_1p20V_25C.lib]
+set liberty(typical) [list $platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib]
+foreach master $macro_masters {
+  lappend liberty(typical) $kit/sg13g2_sram/lib/${master}_typ_1p20V_25C.lib
+}
 
 read_lef $tech_lef
 foreach lef $lefs {

@@ -1,8 +1,10 @@
 source flow/settings.tcl
 set mode $::env(VIEW_MODE)
 set corner $::env(VIEW_CORNER)
-set liberty(typical) [list $platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
-                           $kit/sg13g2_sram/lib/${macro_master}_typ_1p20V_25C.lib]
+set liberty(typical) [list $platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib]
+foreach master $macro_masters {
+  lappend liberty(typical) $kit/sg13g2_sram/lib/${master}_typ_1p20V_25C.lib
+}
 
 foreach lib $liberty($corner) {
   read_liberty $lib

@@ -18,8 +18,10 @@ set corner $::env(ARC_CORNER)
 
 # LIBRARIES AND DESIGN
 source flow/settings.tcl
-set liberty(typical) [list $platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
-                           $kit/sg13g2_sram/lib/${macro_master}_typ_1p20V_25C.lib]
+set liberty(typical) [list $platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib]
+foreach master $macro_masters {
+  lappend liberty(typical) $kit/sg13g2_sram/lib/${master}_typ_1p20V_25C.lib
+}
 if {![info exists liberty($corner)]} {
   fail "unknown corner $corner"
 }

@@ -102,7 +102,7 @@ foreach scene {func_slow shift_slow} {
     set start_name [get_full_name $start]
     set group other
     if {[llength [get_pins -quiet $start_name]]
-        && [get_property [get_cells -of_objects $start] ref_name] eq $macro_master
+        && [get_property [get_cells -of_objects $start] ref_name] in $macro_masters
         && [string match {*DOUT*} [get_property $start lib_pin_name]]} {
       set group sram
     }
