@@ -77,3 +77,4 @@ record-8,2026-12-27,6759475,whole sign-off --record on the release layout (SIGNO
 closing-8,2026-12-27,06ff9c7,GDS and whole sign-off of release 3.1 (make signoff from a clean clone; SIGNOFF PASS; every project check passed),0.116,0.000,0.049,0,0,891436,66.3
 release-8,2026-12-27,06ff9c7,release run and hand-off of release 3.1 (clean clone; --release SIGNOFF PASS; six models read back at both slews),0.116,0.000,0.049,0,0,891436,66.3
 ci-8,2026-12-27,963e02b,landing checks (make ci from a clean clone),,,,,,,
+models-2,2026-12-27,0e4b794,hand-off with both SRAM masters' views on 3.1's layout (six models as 3.1's; written without the assigned slews the slow models read 11 ps optimistic),,,,,,,
