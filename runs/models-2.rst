@@ -3,8 +3,8 @@ models-2: hand-off scripts of release 4.0 on release 3.1's layout
 
 Release 4.0 keeps 3.1's ports, constraints and model read-back, but adds the 1,024-word SRAM master and
 shrinks the die. We set up the hand-off for it and ran it on 3.1's routed layout (the flow folder of
-the clean-clone build of commit 06ff9c7, runs closing-8 and release-8), since 4.0's layout was not
-built yet. Every figure below comes from that layout.
+the clean-clone build of commit 06ff9c7, runs closing-8 and release-8). Every figure below comes from
+that layout, except in the last section, which tries a first 4.0 layout.
 
 References and scripts
 ----------------------
@@ -103,10 +103,33 @@ With the assigned slews the same arc reads 1.1062 ns. Writing each corner alone 
 writer's held-input slew, so the tool item stays open with its reason, and the hand-off keeps
 ``flow/handoff_slews.tcl``.
 
+First 4.0 layout
+----------------
+
+A routed 4.0 layout appeared in the main build folder during the run (two 1,024-word and six 512-word
+macros, die 2,050.56 x 1,640.52 um, final func slow setup slack 0.084 ns). Its commit is not recorded
+there. We copied its files into our build and ran ``make handoff THREADS=4`` on the copy with the same
+working-copy settings. The six models were written, each session with both masters' views of its own
+corner, and three root muxes got assigned slews in every mode and corner. The recipe then stopped at
+the spare check, which reads the macro columns of the floorplan settings, here still 3.1's::
+
+    SPARES FAIL macro u_output_even0.u_macro not found
+
+With the SPEFs copied by hand, ``make check-handoff`` passed every view in 605 s: the GDS and abstract
+agree on the new outline, the abstract keeps 3.1's pin names, edges and order, the netlist gives the
+flow's slack, and all twelve read-backs pass. The most optimistic figure was 0.0022 ns (shift slow at
+0.2 ns slew) and the most pessimistic 0.0331 ns (``axi_rvalid`` hold, func slow). ``make
+handoff-arcs`` gave::
+
+    ARCS PASS 3873 arcs compared, 912 moved by more than 100 ps
+
+The moved arcs were traced by the target but not yet sorted by cause. At func slow the worst ring setup
+fell from 3.452 to 2.304 ns and the worst ring hold from 1.198 to 1.009 ns.
+
 Open
 ----
 
-- 4.0's own layout has not been through the hand-off. The two-master scripts ran only with a working
-  copy of the settings, on a layout with 512-word macros alone.
-- On 4.0's layout the footprint, the read-back and the arcs against 3.1 must be run again
-  (``make handoff``, then ``make handoff-arcs``).
+- The two-master scripts ran only with a working copy of the settings, whose floorplan section was
+  3.1's, so ``make handoff`` has not yet run to its end on a 4.0 layout.
+- On 4.0's final layout the footprint, the read-back and the arcs against 3.1 must be run again
+  (``make handoff``, then ``make handoff-arcs``), and the moved arcs traced by cause.
