@@ -128,13 +128,14 @@ proc recover_hold {} {
     set name [get_full_name $cell]
     set output [get_pins -of_objects $cell -filter "direction == output"]
     set loads [lmap pin [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"] {get_full_name $pin}]
+    set master [[$inst getMaster] getName]
     remove_buffers [list $name]
     # The repair keeps some buffers, such as one that feeds an input port's own buffer, and they stay.
     if {[$block findInst $name] ne "NULL"} {
       puts "ECO hold cell $name kept by the repair"
       continue
     }
-    puts $listing [format "%s %s %.3f %.3f %s" $name [[$inst getMaster] getName] $slack $gain $loads]
+    puts $listing [format "%s %s %.3f %.3f %s" $name $master $slack $gain $loads]
     incr removed
   }
   close $listing
