@@ -2628,9 +2628,14 @@ macros start at row 354 of 428:
      - 430.9 (114 rows)
      - 219.2
 
-The east band holds the ring node, the ring pins and their buffers. 3.1's
-ring pins lie at die y 234.78 to 264.18 um, beside layer buffer 3's channel
-and above the new band, so they move down into it. The west band holds the
+The east band holds the ring pins and their buffers. 3.1's ring pins lie
+at die y 234.78 to 264.18 um, beside layer buffer 3's channel and above the
+new band, so they move down into it, to 160.02 to 189.42 um. The ring node
+follows the register block, as in 3.1, where most of it sat in the spine:
+the placer puts it at the spine's south end and in the west band, 1,000 um
+and more from the ring pins, which costs nothing on the 40 ns ring period
+with 18 ns in and 20 ns out. The east band's corner east of about 1,750 um
+then holds only layer buffer 3's capture registers. The west band holds the
 display timing generator, the panel output and the pix root beside the
 output buffers' read channels and the panel pins, which stay on the south
 edge under the west column.
@@ -2642,10 +2647,16 @@ layer buffers 0 to 3) keep 3.1's channels, DOUT wires and read-port leads,
 since they carry the tightest paths (3.1: 0.116 ns at layer buffer 1, whose
 macro takes 6.91 ns of the 7.52, run closing-8).
 
-The spare rule puts one row of groups at half a band's height in strips of
-at most 90 um. With a reach of 160 um such a row covers a band of at most
-2 x sqrt(160^2 - 45^2) = 307 um, so the 431 um west band takes two rows, at
-a quarter and three quarters of its height.
+3.1's spare rule puts one row of groups at half a band's height in strips
+of at most 90 um. The reach of 160 um is counted in x plus y, so a row
+covers a band of at most 2 x (160 - 45) = 230 um, and the 431 um west band
+needs two rows. The spares stage therefore takes one row for each 225 um of
+a band's height (1.5 spare pitches), a change to the spares script that
+gives the 189 um east band one row and the west band two, at a quarter and
+three quarters of its height. A band point with no register within reach
+that could host a spare flop, such as the east band's corner, gets no
+group, since a group there would have no flop and only read capture
+registers to serve.
 
 The trials at placement and global route read placement density by zone,
 the router's overflow and the congestion map, and decide the channel rows,
@@ -2664,8 +2675,12 @@ a master filter, and must fail on a list that leaves a macro out.
 
 Every file that names the macro master takes both masters: the flow's
 settings and scripts, the checks and their make include, the bench's make
-include, the synthesis and equivalence scripts, the sign-off configuration
-and the design description.
+include, the synthesis and equivalence scripts with the Makefile's list of
+libraries for the equivalence cut, the sign-off configuration and the design
+description. The integration notes (section Release 4.0) give the chip the
+eight macros by instance and master, the 1,024-word macros' BIST pins tied
+off like the others, the macro power change, the new die and the ring pins'
+new span.
 
 Footprint and hand-off
 ~~~~~~~~~~~~~~~~~~~~~~
