@@ -79,3 +79,4 @@ release-8,2026-12-27,06ff9c7,release run and hand-off of release 3.1 (clean clon
 ci-8,2026-12-27,963e02b,landing checks (make ci from a clean clone),,,,,,,
 outline-2 t1,2026-12-27,d1ea009,global route (release 4.0 with eight macros; 4230 x 428-row core; 12 channel rows; density 0.70),0.098,0.000,0.063,0,,881294,66.2
 models-2,2026-12-27,0e4b794,hand-off with both SRAM masters' views on 3.1's layout (six models as 3.1's; written without the assigned slews the slow models read 11 ps optimistic),,,,,,,
+cells-4,2026-12-27,71abc16,fill (release 4.0 main build; 42398 cells and 876615 um2 against 3.1 42883 and 891436; 921 hold buffers 1.51%; sign-off timing of the same layout),0.141,0.000,0.042,,,876615,66.2
