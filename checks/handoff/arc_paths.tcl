@@ -123,9 +123,41 @@ proc input_line {clock port kind path_end} {
     [register [get_property $path_end endpoint]] $latency $data $check
 }
 
+# The path's points start at the register's output. The clock latency is the arrival at the clock pin
+# that precedes that output on the path, on the arc's own side (late or early), at the later of the two
+# edges that come before the output's arrival.
+proc launch_latency {clock port kind path_end} {
+  set path_pins [[$path_end path] pins]
+  set names [lmap pin $path_pins {get_full_name $pin}]
+  set first [lindex [get_property $path_end points] 0]
+  set output [get_full_name [get_property $first pin]]
+  set index [lsearch -exact $names $output]
+  set clock_pin [lindex $names [expr {$index + 1}]]
+  set cell [string range $output 0 [string last / $output]]
+  if {$index < 0 || $cell eq "" || [string range $clock_pin 0 [string last / $clock_pin]] ne $cell} {
+    fail "[get_name $clock] $port $kind: no clock pin of the register before $output on the path"
+  }
+  set vertex [lindex [[lindex $path_pins [expr {$index + 1}]] vertices] 0]
+  set side [expr {$kind eq "clock_to_output_late" ? "max" : "min"}]
+  set latency ""
+  foreach edge {rise fall} {
+    set launch [sta::vertex_worst_arrival_path_rf $vertex $edge $side]
+    if {$launch eq "NULL"} continue
+    set arrival [sta::time_sta_ui [$launch arrival]]
+    if {$arrival < [get_property $first arrival] && ($latency eq "" || $arrival > $latency)} {
+      set latency $arrival
+    }
+  }
+  if {$latency eq ""} {
+    fail [format "%s %s %s: no arrival at %s before the register's output at %.4f" [get_name $clock] $port $kind \
+      $clock_pin [get_property $first arrival]]
+  }
+  return $latency
+}
+
 proc output_line {clock port kind path_end} {
   set points [get_property $path_end points]
-  set latency [get_property [lindex $points 0] arrival]
+  set latency [launch_latency $clock $port $kind $path_end]
   set figure [get_property [lindex $points end] arrival]
   format "%s %s %s %.4f %s %.4f %.4f %.4f" [get_name $clock] $port $kind $figure \
     [register [get_property $path_end startpoint]] $latency [expr {$figure - $latency}] 0
