@@ -79,3 +79,4 @@ release-8,2026-12-27,06ff9c7,release run and hand-off of release 3.1 (clean clon
 ci-8,2026-12-27,963e02b,landing checks (make ci from a clean clone),,,,,,,
 outline-2 t1,2026-12-27,d1ea009,global route (release 4.0 with eight macros; 4230 x 428-row core; 12 channel rows; density 0.70),0.098,0.000,0.063,0,,881294,66.2
 models-2,2026-12-27,0e4b794,hand-off with both SRAM masters' views on 3.1's layout (six models as 3.1's; written without the assigned slews the slow models read 11 ps optimistic),,,,,,,
+arcs-3,2026-12-27,588f091,hand-off of the final 4.0 layout (main build of 71abc16; six models read back at both slews; footprint kept) and its model arcs against 3.1 (1355 of 3873 moved by more than 100 ps; each traced),0.152,,0.058,,,,
