@@ -152,9 +152,10 @@ are over all six models, and examples are at func slow, as 3.1 / 4.0 in ns.
   arcs reach the other stage of a synchronizer or another register, and 7 by data path or both
   (``ring_rst_n`` setup into ``u_ring_reset_in_core`` -0.320 / -1.010).
 
-We found no move that the core tree's insertion explains alone: the core clock at the AXI output and read
-data registers moved by 0.094 ns at most, and the clock tree stage gives the core tree 2.00 to 2.13 ns
-against 2.09 to 2.23 ns.
+We found no move that the core tree's insertion explains alone. Over all 2,724 arcs of the AXI outputs
+and read data inputs that keep their register, the clock latency there moved by -0.095 to +0.024 ns, and
+the clock tree stage gives the core tree 2.00 to 2.13 ns against 2.09 to 2.23 ns. The largest latency
+move at an AXI register is 0.17 ns, at ``draw_error`` in shift slow.
 
 Checks of the comparison
 ------------------------
