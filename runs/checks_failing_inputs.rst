@@ -430,3 +430,39 @@ abstract has release 1.2's sections in another order, and the ECO level compares
 copy with the first rectangle of ``axi_araddr[0]`` moved by 0.48 um failed::
 
    FOOTPRINT FAIL lef: pin axi_araddr[0], line 6: 'RECT 1373.18 1874.16 1373.38 1874.88 ;' became 'RECT 1373.66 1874.16 1373.38 1874.88 ;'
+
+Macro list (``checks/macro_list.py``, ``make check-macros``), release 4.0
+-------------------------------------------------------------------------
+
+The check compares every macro instance of the routed netlist, name and master, with the eight of
+``checks/macros.txt``. On release 3.1's routed netlist (run closing-8) it failed with six misses: both
+1,024-word macros missing and the four 512-word output macros not listed. It also failed on a netlist
+cut off inside a module, on a list that gives ``u_span_buffer`` the wrong master, without the SRAM
+abstracts, and on 4.0's netlist with ``u_output_odd`` left out of the list.
+
+Macro clock pins (``checks/clock_tree.tcl``), release 4.0
+---------------------------------------------------------
+
+The clock tree check counts the clock pins of every macro instance per domain against
+``checks/macros.txt``. On release 3.1's layout with 4.0's list it failed in func slow and shift slow
+(core 16 found against 14, pix 4 against 2, scan 20 against 16). On 4.0's layout with a list that
+leaves ``u_output_odd`` out it failed with two pins not planned (core 13 planned against 14 found,
+pix 1 against 2).
+
+Footprint order (``compare_lef.py --order``), release 4.0
+---------------------------------------------------------
+
+4.0's abstract keeps 3.1's pin names, directions, layers, edges and order, with new positions and
+outline. On a copy of 3.1's abstract with ``ring_in_data[0]`` and ``ring_in_data[1]`` swapped on the
+east edge the check failed::
+
+   HANDOFF FAIL lef: east edge: pin 28 of 36 is ring_in_data[0], ring_in_data[1]
+
+Arc traces (``checks/handoff/arc_paths.tcl``), release 4.0
+----------------------------------------------------------
+
+An output arc's clock latency is now the arrival at the launching register's clock pin. On a copy of
+4.0's hand-off netlist with the output buffer of ``axi_arvalid`` fed from the ``axi_arready`` input the
+trace failed::
+
+   ARCS FAIL core axi_arvalid clock_to_output_late: no clock pin of the register before axi_arready on the path
