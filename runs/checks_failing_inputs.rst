@@ -466,3 +466,15 @@ An output arc's clock latency is now the arrival at the launching register's clo
 trace failed::
 
    ARCS FAIL core axi_arvalid clock_to_output_late: no clock pin of the register before axi_arready on the path
+
+Chain ends (``checks/scan_shift/chain_balance.py``), release 4.0
+----------------------------------------------------------------
+
+The trace runs from scan_out back, so a chain's last flop is the first one traced. Since 3.1 the check
+had read the other end, the flop at scan_in, and on 4.0's layout it failed on ring chain 7, which
+starts at ``u_registers.u_core_events.u_request_sync.first_stage[2]`` and ends on
+``u_registers.u_commit.layer_hold[2][11]``. With the end read from the right side it passes, and with
+``--first-stage u_commit.layer_hold`` in place of the synchronizer's name on the same netlist it
+failed::
+
+   SCAN_CHAINS FAIL chain 7 ends on u_registers.u_commit.layer_hold[2][11]$_DFFE_PN0P_, a synchronizer's first stage

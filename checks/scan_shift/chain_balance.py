@@ -52,8 +52,9 @@ def main():
             print(f"SCAN_CHAINS chain {chain}: not traced")
             continue
         lengths[chain] = len(flops)
-        if flops and arguments.first_stage in flops[-1]:
-            failures.append(f"chain {chain} ends on {flops[-1]}, a synchronizer's first stage")
+        # The trace runs from scan_out back, so the chain's last flop comes first.
+        if flops and arguments.first_stage in flops[0]:
+            failures.append(f"chain {chain} ends on {flops[0]}, a synchronizer's first stage")
         for name in flops:
             if name in owner:
                 failures.append(f"flop {name} is on chain {owner[name]} and chain {chain}")
