@@ -2712,3 +2712,36 @@ The budgets stay: at most 43,450 standard cells as placed and 895,800 um2,
 workload standard-cell power at typical of at most 28.06 mW with idle at
 most 12% of it, hold buffers within 8% of the cell area and IR drop within
 3%.
+
+As built
+~~~~~~~~
+
+The RTL was frozen at faa6b87 with the outline. The floorplan stage
+measured 742,841 um2 of cells with scan flops and 1,432,235 um2 of macros
+over the core of 2,030.40 x 1,617.84 um, a starting utilization of 66.2%,
+and the die is 2,050.56 x 1,640.52 um (3,363,985 um2). The first floorplan
+met setup (+0.098 ns) and hold at global routing without overflow, so no
+second floorplan was tried (record outline-2). The placer put the register
+block and half the command fetcher into the taller west band, and the
+spine's density fell to 0.61 instead of rising.
+
+The first routed layout failed sign-off's slew limit of 0.595 ns on eight
+SRAM enable pins (0.65 to 0.72 ns), although the flow's own reports showed
+no slew miss. The wrappers' enable gates (nor2b cells, some behind a
+repair buffer) stood up to 351 um from the pins they drive. The gates are
+now held to their macro's channel and placed under the first pin they
+drive, within 32 um of their pins, and sign-off's electrical check
+passes. The east band's corner under layer buffer 3 held
+only that port's capture registers, so the spares stage now drops a band
+point without a register that could host a flop. The ECO stage's hold
+recovery keeps a hold cell that feeds an input port's buffer, which the
+repair does not remove.
+
+The release layout places 42,398 standard cells and 876,615 um2, 15 cells
+over and 761 um2 under the plan's count, with 921 hold buffers (1.51%)
+(record cells-4). The clock trees reach 14 core and 2 pix macro clock
+pins, with insertion and skew of 2.30 and 0.35 ns in core and 1.69 and
+0.18 ns in pix, and the six core read ports lead by 0.227 to 0.244 ns. The
+chains are core 1,071 to 1,072 flops, pix 411 and ring 915. The reset
+trees arrive within 1.175 ns, and the slowest net above a spare flop is
+0.161 ns (record resets-5).
