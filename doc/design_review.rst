@@ -956,9 +956,10 @@ a statement wrong. Bench runs are named test=NAME.
        spare group at (1998, 106) had no host within 162 um, and the trial
        stopped at the spares stage.
      - minor
-     - The plan describes the east band as placed. A band group with no
-       host within reach keeps no flop, as a group in a core read port's
-       channel does.
+     - The plan describes the east band as placed. The spares stage drops
+       a band point with no register within reach that could host a spare
+       flop, so the corner gets no group, and every group outside a core
+       read port's channel keeps its flop.
      - the spares stage and the spare check on each trial (record
        review-7)
    * - K2
@@ -967,9 +968,10 @@ a statement wrong. Bench runs are named test=NAME.
        in 90 um strips covers 230 um. The second west row also changes the
        spares script, which places one row per band.
      - minor
-     - The plan gives 2 x (160 - 45) = 230 um a row, a band of height h in
-       ceil(h / 230) rows at equal spacing, and names the change of the
-       spares script.
+     - The plan gives 2 x (160 - 45) = 230 um a row, and the spares
+       script takes one row for each 225 um of a band's height at equal
+       spacing (the east band one, the west band two). The plan names that
+       change.
      - the spare check
    * - K3
      - The Makefile's equivalence libraries held only the 512-word view,
