@@ -81,3 +81,8 @@ outline-2 t1,2026-12-27,d1ea009,global route (release 4.0 with eight macros; 423
 models-2,2026-12-27,0e4b794,hand-off with both SRAM masters' views on 3.1's layout (six models as 3.1's; written without the assigned slews the slow models read 11 ps optimistic),,,,,,,
 cells-4,2026-12-27,71abc16,fill (release 4.0 main build; 42398 cells and 876615 um2 against 3.1 42883 and 891436; 921 hold buffers 1.51%; sign-off timing of the same layout),0.141,0.000,0.042,,,876615,66.2
 arcs-3,2026-12-27,588f091,hand-off of the final 4.0 layout (main build of 71abc16; six models read back at both slews; footprint kept) and its model arcs against 3.1 (1355 of 3873 moved by more than 100 ps; each traced),0.152,,0.058,,,,
+review-7,2026-12-27,878a4fb,review of the 4.0 plan on 3.1's layout and 4.0's first trial (faults K1 to K4),,,,,,,
+resets-5,2026-12-27,71abc16,fill (release 4.0 main build; reset trees on the new floorplan),0.141,0.000,0.042,,,876615,66.2
+record-9,2026-12-27,1f4c13c,whole sign-off --record on the release 4.0 layout of 71abc16 (SIGNOFF PASS),0.141,0.000,0.042,0,0,876615,66.2
+closing-9,2026-12-27,3507e5a,GDS and whole sign-off of release 4.0 (make signoff from a clean clone; SIGNOFF PASS; every project check passed),0.141,0.000,0.042,0,0,876615,66.2
+ci-9,2026-12-27,01bdb6b,landing checks (make ci from a clean clone),,,,,,,
