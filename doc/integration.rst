@@ -10,27 +10,178 @@ the chip must provide around the block and what it needs to place, connect
 and time it.
 
 Every figure below names the run that gave it. The released layout is that
-of release 3.1: release 3.0's RTL, outline and pins laid out again with
-balanced scan chains, faster reset trees, fewer hold cells and timing
-models that read back within tolerance. Its changes and figures are in
-section Release 3.1, from closing-8, which is ``make signoff`` on a clean
-clone of the release commit, and from release-8, the hand-off of the same
-build. Section Release 3.0 keeps that release's changes against 2.2, which
-3.1 shares, and its figures. Sections Release 2.2 and Release 2.1 keep
-those releases' figures, and the sections after them give release 2.0's
-figures where later releases did not measure them again; they come from
-int-1, which is the flow on commit 09b077f with the project's own checks,
-``make handoff`` and ``make handoff-arcs`` on the same layout, and a whole
-sign-off run of it. Where a figure of an older release is given below,
-release 3.1 differs from it unless section Release 3.1 or Release 3.0 says
-otherwise.
+of release 4.0: release 3.1's function with each output line buffer in one
+1,024-word macro, eight macros in all, in a smaller die. Its changes and
+figures are in section Release 4.0, from closing-9, which is ``make signoff``
+on a clean clone of the release commit, and from release-9, the hand-off of
+the same build. Release 3.1 is the release with the specification's ten
+macros, and sections Release 3.1 and Release 3.0 keep its changes and
+figures. Sections Release 2.2 and Release 2.1 keep those releases'
+figures, and the sections after them give release 2.0's figures where
+later releases did not measure them again; they come from int-1, which is
+the flow on commit 09b077f with the project's own checks, ``make handoff``
+and ``make handoff-arcs`` on the same layout, and a whole sign-off run of
+it. Where a figure of an older release is given below, release 4.0 differs
+from it unless section Release 4.0 says otherwise.
 
 Figures of releases 1.1 and 1.2 are kept only where a table compares them
 with release 2.0. Those of release 1.2 are from closing-3, which built it
 from a clean clone and ran the project's checks on it, and from handoff-5,
 its hand-off views. Release 1.1 put many pins at other places along their
 edges than release 1.0. Releases 1.2 to 2.2 move no pin, release 3.0
-moves every pin along its edge, and release 3.1 keeps 3.0's pins.
+moves every pin along its edge, release 3.1 keeps 3.0's pins, and release 4.0 moves the north and east pins along their edges.
+
+Release 4.0
+-----------
+
+Release 4.0 is the block for the chip owner's cost-down die: release 3.1's
+function with each output line buffer in one two-port 1,024x32 macro, so
+eight macros instead of ten, in a die made smaller by what the memories
+free (plan, section Release 4.0). Releases 1.0 to 3.1 keep the
+specification's ten 512x32 macros. The block's ID stays 0x47440003, and
+the chip tells the derivative by its own ID. For the chip this means:
+
+- Every mask is new, as are the GDS, netlist, SPEF and every timing model.
+- The abstract is new. The die is 2,050.56 x 1,640.52 um (3,363,985 um2,
+  3.1: 2,088.48 x 1,670.76 um). Pin names, directions, layers, edges and
+  the order along each edge are 3.1's, and the positions are spread over
+  the new edges: the north pins over the narrower spine, and the ring pins
+  down into the band under the east column, at 160.02 to 189.42 um from the
+  die's south edge (3.1: 234.78 to 264.18 um). The south and west pins keep
+  their places (section Outline and pins).
+- The chip's floorplan and power plan take eight macro instances, listed
+  below. Their supply pins are reached by the block's own grid as in 3.1,
+  and the block's supply pins stay its TopMetal1 stripes.
+- The scan chains are stitched again: core chains 0 to 5 hold 1,071 or
+  1,072 flops, pix chain 6 holds 411 and ring chain 7 915, so a scan load
+  or unload takes 1,072 shift cycles (3.1: 1,083). The test program is
+  generated again.
+- Footprint order, port budgets, function, registers and commands, the ID,
+  the clocks and the period stay 3.1's.
+
+=========================  ================================  =======  ======
+Instance                   Master                            Port A   Port B
+=========================  ================================  =======  ======
+u_command_fifo.u_macro     RM_IHPSG13_2P_512x32_c2_bm_bist   core     core
+u_span_buffer.u_macro      RM_IHPSG13_2P_512x32_c2_bm_bist   core     core
+u_layer_buffer0.u_macro    RM_IHPSG13_2P_512x32_c2_bm_bist   core     core
+u_layer_buffer1.u_macro    RM_IHPSG13_2P_512x32_c2_bm_bist   core     core
+u_layer_buffer2.u_macro    RM_IHPSG13_2P_512x32_c2_bm_bist   core     core
+u_layer_buffer3.u_macro    RM_IHPSG13_2P_512x32_c2_bm_bist   core     core
+u_output_even.u_macro      RM_IHPSG13_2P_1024x32_c2_bm_bist  core     pix
+u_output_odd.u_macro       RM_IHPSG13_2P_1024x32_c2_bm_bist  core     pix
+=========================  ================================  =======  ======
+
+The two 1,024-word macros are tied like the others (section SRAM macros):
+BIST inputs off, A_DLY and B_DLY at 1, enables low in scan mode. Their BIST
+stays unreachable from the ports. A 1,024-word access costs about 30% more
+energy than a 512-word one (the kit's datasheet, 34 to 39% by its typical
+Liberty), so the output buffers
+add about 1.1 mW of macro power during the active lines by the plan's
+count. Leakage is unchanged. Sign-off's power of the workload, macros
+included, is 19.99 mW against 3.1's 19.62 mW, and the project's power
+check gives 2.287 mW of macro power on the same run against 3.1's
+1.693 mW.
+
+Figures of release 4.0
+~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off slack of closing-9 on the sign-off's own parasitics, in ns:
+
+=====  =======  ======  =====
+Mode   Corner   Setup   Hold
+=====  =======  ======  =====
+func   slow     0.141   0.277
+func   fast     2.556   0.042
+shift  slow     24.193  0.272
+shift  fast     27.230  0.042
+=====  =======  ======  =====
+
+Clocks at func slow (scan at shift slow), SRAM clock pins included: the
+core tree reaches 6,428 registers and 14 macro clock pins, pix 411
+registers and the two output buffers' read clocks, ring 915 registers, and
+scan every register and all 16 macro clock pins. Insertion core 2.30, pix
+1.69, ring 1.69 and scan 2.43 ns, skew 0.35, 0.18, 0.10 and 0.37 ns. The
+six core read ports lead their capture registers by 0.227 to 0.244 ns, the
+earliest capture flop by 0.144 ns or more, at 0.040 to 0.051 ns of clock
+slew. 1,394 clock nets above the leaf level carry the double-spacing rule
+(66.2% of the clock wire), and the longest twin wire on a tree net is 175
+um. Reset trees at func slow: latest arrival core 1.175, pix 0.968 and
+ring 0.851 ns, no spare flop the latest or under a net of more than 0.2
+ns. Standard cells 42,398 (876,615 um2, 1,748 of them spare), hold buffers
+1.51% of that area. Workload power in standard cells at typical 27.07 mW,
+idle 7.93% of it. These figures are from the project's checks on the
+release layout (closing-9).
+
+Spare cells of release 4.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The spare groups keep 3.0's rule over the new channels and bands: 101
+groups and 16 crossing spares (1,748 cells). The band under the west column
+is 431 um tall and takes two rows of groups, the east band one. The east
+band's corner under layer buffer 3 holds only that port's capture
+registers, so it has no group. The inventory of the hand-off gives each
+cell's place in this layout.
+
+Timing models of release 4.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The models are written and read back as in 3.1, each mode and corner in a
+session of its own with sign-off's slews at the clock-tree outputs behind
+held inputs (release-9):
+
+=====  =======  =========================  =========================
+Mode   Corner   Most optimistic            Most pessimistic
+=====  =======  =========================  =========================
+func   slow     0.002, scan_in[3] hold     0.033, axi_rvalid hold
+func   fast     0.001, scan_in[3] setup    0.014, axi_rvalid hold
+func   typical  0.001, scan_in[4] hold     0.020, axi_rvalid hold
+shift  slow     0.003, scan_in[3] hold     0.033, axi_rvalid hold
+shift  fast     0.001, scan_in[4] hold     0.014, axi_rvalid hold
+shift  typical  0.002, scan_in[4] hold     0.020, axi_rvalid hold
+=====  =======  =========================  =========================
+
+``make handoff-arcs`` sets the six models beside 3.1's (reference generated
+from the views of run release-8, release commit 06ff9c7). 1,355 of the 3,873
+arcs moved by more than 100 ps, every one traced (record arcs-3), for these
+causes:
+
+- AXI write channel. The write address registers now stand beside their
+  pins (median 59 um, 3.1: 622 um), so 296 write-channel output arcs come
+  earlier, by up to 0.73 ns, by the registers' clock-to-output and wire.
+  The 12 arcs of axi_wdata[23] come up to 0.48 ns later, because that flop
+  now also ends core scan chain 5.
+- AXI read address. 212 read-address output arcs and 6 of axi_arready move
+  both ways, by -0.54 to +0.81 ns, mostly by data path. As in 3.1, most of
+  these registers stand over 1 mm from their pins. The axi_arvalid register
+  is now 1,191 um from its pin (3.1: 34 um), and its clock-to-output late
+  at func slow is 3.561 ns against 2.747 ns.
+- AXI read data. 255 arcs of axi_rdata and axi_rresp move by data path
+  (setup up by at most 0.20 ns, hold down by at most 0.18 ns). Each of the
+  64 read-data registers now has a hold buffer before it.
+- Other AXI inputs. 61 arcs of axi_bid, axi_bvalid and axi_bresp move by a
+  more heavily loaded net to the error logic (setup up 0.31 to 0.33 ns at
+  func slow), 7 arcs of axi_rlast by data path, and 15 of axi_rid and
+  axi_wready reach another register.
+- Panel outputs. 153 of 154 moved lcd arcs come earlier, by up to 0.38 ns,
+  mainly because the pix clock reaches the panel registers 0.20 to 0.35 ns
+  earlier. None was traced to the output buffers' new macros.
+- Ring node. 199 ring arcs move: 121 mainly by clock latency (the ring
+  clock arrives 0.17 to 0.30 ns earlier), 70 by data path, since the node's
+  port registers stand farther west, and 8 reach other registers
+  (ring_in_valid hold at func slow 0.212 ns against 0.859 ns).
+- Scan ports. 114 arcs of scan_in and scan_out reach other flops, since the
+  chains were stitched again.
+- Reset inputs. 24 arcs of the three reset inputs move, since the
+  synchronizers were placed again.
+
+Over the AXI arcs that keep their register, the core clock at that register
+moved by -0.095 to +0.024 ns, so no move comes from the core tree's
+insertion alone. The trace now takes an output arc's clock latency at the
+launching register's clock pin. The class counts of section Release 3.1
+were made before that fix and put some clock-to-output moves under clock
+latency. The budgets of the constraints are met at every port (sign-off,
+closing-9). The chip must take the new models.
 
 Release 3.1
 -----------
@@ -876,8 +1027,9 @@ inside. In int-1 every check passed:
 Outline and pins
 ----------------
 
-The die of release 3.0 is 2,088.48 x 1,670.76 um (closing-7). Releases 1.0
-to 2.2 had 2,331.84 x 1,874.88 um. The abstract is CLASS BLOCK and closes
+The die of release 4.0 is 2,050.56 x 1,640.52 um (release-9). Releases 3.0
+and 3.1 had 2,088.48 x 1,670.76 um, releases 1.0 to 2.2 2,331.84 x 1,874.88
+um. The abstract is CLASS BLOCK and closes
 Metal1 to Metal5 and TopMetal1 over the whole die, except for a gap of the
 layer's least spacing around each pin (0.21 um on Metal2 and Metal3, 1.64
 um on TopMetal1). The macros block Metal1 to Metal4 over their area, so
@@ -888,50 +1040,50 @@ on Metal2 (north and south) and Metal3 (east and west). The table below gives ea
 layer and span along its edge, counted from the west end (north and south
 edges) or the south end (east and west edges), and the least pitch between
 its bits. It is generated by ``flow/pin_table.py`` from
-build/handoff/abelia_gdc.lef of release-7 (``make handoff-pins``). The
+build/handoff/abelia_gdc.lef of release-9 (``make handoff-pins``). The
 pins keep the order of release 2.1's abstract along each edge, so a bus is
 not in bit order, and the exact place of every bit is in the LEF.
 
 ==============  ======  ====  =====  ======  =========  =======  ================
 Port            Dir     Bits  Side   Layer   From (um)  To (um)  Least pitch (um)
 ==============  ======  ====  =====  ======  =========  =======  ================
-axi_rresp       input   2     north  Metal2  696.00     1223.04  527.04
-axi_arburst     output  2     north  Metal2  698.88     854.88   156.00
-axi_awid        output  4     north  Metal2  701.28     889.44   5.28
-axi_arsize      output  3     north  Metal2  704.16     803.52   37.44
-axi_wdata       output  64    north  Metal2  709.44     927.36   2.40
-axi_awsize      output  3     north  Metal2  739.20     841.44   21.12
-axi_awburst     output  2     north  Metal2  773.76     830.40   56.64
-axi_wstrb       output  8     north  Metal2  895.20     937.92   2.40
-core_clk        input   1     north  Metal2  908.64
-axi_wlast       output  1     north  Metal2  919.20
-axi_wready      input   1     north  Metal2  924.48
-core_rst_n      input   1     north  Metal2  932.64
-axi_wvalid      output  1     north  Metal2  940.80
-axi_awlen       output  8     north  Metal2  943.20     962.40   2.40
-axi_awaddr      output  32    north  Metal2  964.80     1196.16  2.40
-axi_arlen       output  8     north  Metal2  986.40     1078.08  2.40
-axi_bresp       input   2     north  Metal2  989.28     1392.48  403.20
-axi_araddr      output  32    north  Metal2  991.68     1150.56  2.40
-axi_awready     input   1     north  Metal2  1023.84
-axi_awvalid     output  1     north  Metal2  1026.72
-axi_arid        output  4     north  Metal2  1029.60    1152.96  34.56
-axi_bid         input   4     north  Metal2  1083.36    1093.92  2.40
-axi_bvalid      input   1     north  Metal2  1091.52
-axi_bready      output  1     north  Metal2  1096.80
-axi_arvalid     output  1     north  Metal2  1139.52
-axi_arready     input   1     north  Metal2  1142.40
-axi_rlast       input   1     north  Metal2  1199.04
-axi_rid         input   4     north  Metal2  1201.44    1209.60  2.40
-axi_rdata       input   64    north  Metal2  1212.48    1389.60  2.40
-axi_rready      output  1     north  Metal2  1282.08
-axi_rvalid      input   1     north  Metal2  1320.00
-ring_rst_n      input   1     east   Metal3  234.78
-ring_out_valid  output  1     east   Metal3  235.62
-ring_out_data   output  16    east   Metal3  236.46     249.06   0.84
-ring_in_valid   input   1     east   Metal3  249.90
-ring_in_data    input   16    east   Metal3  250.74     263.34   0.84
-ring_clk        input   1     east   Metal3  264.18
+axi_rresp       input   2     north  Metal2  696.00     1194.24  498.24
+axi_arburst     output  2     north  Metal2  698.40     846.24   147.84
+axi_awid        output  4     north  Metal2  701.28     878.88   4.80
+axi_arsize      output  3     north  Metal2  703.68     797.76   35.52
+axi_wdata       output  64    north  Metal2  708.48     914.88   2.40
+axi_awsize      output  3     north  Metal2  736.80     833.28   20.16
+axi_awburst     output  2     north  Metal2  769.92     823.20   53.28
+axi_wstrb       output  8     north  Metal2  884.16     924.96   2.88
+core_clk        input   1     north  Metal2  896.64
+axi_wlast       output  1     north  Metal2  907.20
+axi_wready      input   1     north  Metal2  912.00
+core_rst_n      input   1     north  Metal2  919.68
+axi_wvalid      output  1     north  Metal2  927.36
+axi_awlen       output  8     north  Metal2  929.76     947.52   2.40
+axi_awaddr      output  32    north  Metal2  950.40     1168.80  2.40
+axi_arlen       output  8     north  Metal2  970.56     1056.96  2.40
+axi_bresp       input   2     north  Metal2  972.96     1354.56  381.60
+axi_araddr      output  32    north  Metal2  975.84     1125.60  2.40
+axi_awready     input   1     north  Metal2  1006.08
+axi_awvalid     output  1     north  Metal2  1008.96
+axi_arid        output  4     north  Metal2  1011.36    1128.48  33.12
+axi_bid         input   4     north  Metal2  1062.24    1072.32  2.40
+axi_bvalid      input   1     north  Metal2  1069.92
+axi_bready      output  1     north  Metal2  1074.72
+axi_arvalid     output  1     north  Metal2  1115.52
+axi_arready     input   1     north  Metal2  1117.92
+axi_rlast       input   1     north  Metal2  1171.68
+axi_rid         input   4     north  Metal2  1174.08    1181.76  2.40
+axi_rdata       input   64    north  Metal2  1184.16    1352.16  2.40
+axi_rready      output  1     north  Metal2  1250.40
+axi_rvalid      input   1     north  Metal2  1285.92
+ring_rst_n      input   1     east   Metal3  160.02
+ring_out_valid  output  1     east   Metal3  160.86
+ring_out_data   output  16    east   Metal3  161.70     174.30   0.84
+ring_in_valid   input   1     east   Metal3  175.14
+ring_in_data    input   16    east   Metal3  175.98     188.58   0.84
+ring_clk        input   1     east   Metal3  189.42
 lcd_data        output  24    south  Metal2  123.36     593.28   20.16
 pix_rst_n       input   1     south  Metal2  613.92
 pix_clk         input   1     south  Metal2  634.08
@@ -1254,8 +1406,10 @@ Chain  Domain  Flops (1.2)    Flops (2.0)
 SRAM macros
 -----------
 
-The block holds ten RM_IHPSG13_2P_512x32_c2_bm_bist macros, each used as one
-write port (A) and one read port (B). Their test pins are tied inside the
+Release 4.0 holds six RM_IHPSG13_2P_512x32_c2_bm_bist and two
+RM_IHPSG13_2P_1024x32_c2_bm_bist macros (releases 1.0 to 3.1: ten of the
+512-word master), each used as one write port (A) and one read port (B).
+Section Release 4.0 lists them by instance. Their test pins are tied inside the
 block: every A_BIST_* and B_BIST_* input to 0, A_DLY and B_DLY to 1 (as the
 datasheet asks), A_REN, B_WEN, B_DIN and B_BM to 0. Their enables are held
 low in scan mode. The macros are on no scan chain and their BIST is not
