@@ -87,3 +87,4 @@ record-9,2026-12-27,1f4c13c,whole sign-off --record on the release 4.0 layout of
 closing-9,2026-12-27,3507e5a,GDS and whole sign-off of release 4.0 (make signoff from a clean clone; SIGNOFF PASS; every project check passed),0.141,0.000,0.042,0,0,876615,66.2
 ci-9,2026-12-27,01bdb6b,landing checks (make ci from a clean clone),,,,,,,
 release-9,2026-12-27,3507e5a,release run and hand-off of release 4.0 (clean clone; --release SIGNOFF PASS; six models read back at both slews; 1355 arcs moved against 3.1),0.141,0.000,0.042,0,0,876615,66.2
+ci-9 idle,2026-12-27,35a466e,landing checks (make ci from a clean clone; machine otherwise idle),,,,,,,

@@ -73,7 +73,7 @@ Figures of 3.1 are from closing-8 and release-8 (commit 06ff9c7).
 | Mutants | 28 of 30, 15 of 20 | 28 of 30, 15 of 20 | 28 of 30, 15 of 20 |
 | Assertion proofs of the pixel processor | proved | 34 and 42 assertions | 34 and 42 assertions |
 | Equivalence | proved | sign-off's equiv and rtl; the placed netlist unit by unit in CI | the same |
-| Landing checks | about 20 minutes | 245 s on 963e02b, 389 s on e1f5906 (ci-8) | 400 s on 01bdb6b and 425 s on 4bd0e42, both beside other runs (ci-9) |
+| Landing checks | about 20 minutes | 245 s on 963e02b, 389 s on e1f5906 (ci-8) | 236 s on 35a466e (idle), 400 s on 01bdb6b and 425 s on 4bd0e42 beside other runs (ci-9) |
 | Timing-model arcs moved by more than 100 ps | traced | 2,451 of 3,873 against 3.0, each traced | 1,355 of 3,873 against 3.1, each traced (record arcs-3; integration notes) |
 
 ## Status
