@@ -147,11 +147,18 @@ The three functional clocks are asynchronous to each other. Every crossing
 between them is a handshake or a synchronized level, so the crossings hold
 at any ratio of their frequencies, with each clock at or below its
 frequency above and each reset held for at least five cycles of the
-slowest clock. What changes with the ratio is the number of cycles that a
-crossing takes and the work that core can do in a panel line, so a slow
-core gives underflow lines (section Display timing) where the frequencies above
-give none. Timing closure, and so the port budgets of the integration
+slowest clock. The line request is the exception. Pix asks for the next
+line one panel line after the last, without an acknowledge, and core takes
+the line number three core edges after the request, so a panel line must
+last at least five core clock periods. Every legal line meets this at
+117.5 and 133 MHz. What changes with the ratio is the number of cycles that
+a crossing takes and the work that core can do in a panel line, so a slow
+core gives underflow lines (section Display timing) where the frequencies
+above give none. Timing closure, and so the port budgets of the integration
 notes, is specified at the frequencies above alone.
+
+Outside a reset the ring clock may stop between ring frames and the pix
+clock in standby. The other clocks run.
 
 Resets
 ------
@@ -201,8 +208,9 @@ sent, and no reset makes the ring take a torn list head or line counter.
        list head to 0, command FIFO and landing FIFOs empty, every AXI
        transaction dropped (the AXI slave shares this reset)
      - A commit in flight is dropped. The ring clears its pending bit and
-       sets flag 6 (core reset), so STATUS.busy falls and the host must
-       commit again. The pix side keeps the frame running and shows lines
+       sets flag 6 (core reset) when the core reset begins while the ring
+       is out of reset, so STATUS.busy falls and the host must commit
+       again. The pix side keeps the frame running and shows lines
        that are not ready as underflow lines. Line requests restart at the
        next frame start.
    * - pix_rst_n
@@ -213,7 +221,8 @@ sent, and no reset makes the ring take a torn list head or line counter.
        sends the current shadow timing again at the next commit.
    * - ring_rst_n
      - Shadow registers, flags and pending bit return to reset values. The
-       node ignores ring words until it has seen one idle cycle.
+       node drops and then forwards ring words as section Register ring
+       gives.
      - None. Core and pix keep their committed settings and go on.
 
 After a core reset, pix starts asking for lines again at a frame start that
@@ -258,8 +267,8 @@ change can each be one higher.
 A core reset doesn't change what the host reads as line, vblank and
 standby, and a pix reset doesn't change busy and the list head, beyond the
 normal progress of the other domain. A COMMIT that the ring applies up to edge 2' of a core
-reset is dropped and does not set the pending bit. STATUS bit 2 (panel in
-standby) reads 1 from the fall of pix_rst_n, and from edge 4' it shows
+reset is dropped and does not set the pending bit. STATUS bit 2 (the
+standby level) reads 1 from the fall of pix_rst_n, and from edge 4' it shows
 CONTROL.standby again, as after a write to CONTROL.
 
 Register ring
@@ -290,15 +299,20 @@ Every word leaves ``ring_out`` exactly two ring cycles after it arrived on
 or not it was valid. In a ring reset ``ring_out_data`` is 0. A frame for
 this node is answered in place:
 
-- a write is applied to the register when its third word arrives, and the
-  frame is forwarded unchanged;
+- a write is applied at the ring clock edge after the one that takes in its
+  third word, and the frame is forwarded unchanged;
 - a read has both data words replaced by the register's value (high half
   first), and its header is forwarded unchanged.
 
 A frame of fewer than three words is forwarded as received and not acted
 on. Words after the third, up to the next idle cycle, are forwarded and
-ignored. Frames for other nodes are forwarded unchanged. After its reset
-the node acts on nothing until it has seen one idle cycle.
+ignored. Frames for other nodes are forwarded unchanged.
+
+After ``ring_rst_n`` rises, words taken in up to edge 2' are dropped (that
+of edge 2' may leave as idle data, with ``ring_out_valid`` low), later
+words are forwarded, and a frame whose header comes at edge 4' or later
+after an idle cycle is acted on. Edge n' is the nth ring clock edge after
+the rise.
 
 Registers
 ---------
@@ -329,14 +343,15 @@ hold what the host wrote and take effect only through a commit.
      - STATUS
      - RO
      - 0x00000000
-     - bit 0 busy, bit 1 vertical blank, bit 2 panel in standby,
-       bits 25:16 panel line counter
+     - bit 0 busy, bit 1 vertical blank, bit 2 standby level sent to pix
+       (section Standby), bits 25:16 panel line counter, modulo 1,024
    * - 0x03
      - FLAGS
      - RW1C
      - 0x00000000
      - bit 0 command fetch error, 1 drawing error, 2 layer fetch error,
-       3 underflow, 4 frame start, 5 list done, 6 core reset
+       3 underflow, 4 frame start, 5 list done (core has become idle after
+       work, as STATUS.busy defines it), 6 core reset
    * - 0x04
      - COMMIT
      - WO
@@ -394,8 +409,10 @@ hold what the host wrote and take effect only through a commit.
      - release 1.2: bit 0 ``lcd_hsync`` active high, bit 1 ``lcd_vsync``
        active high, bit 2 ``lcd_de`` active low
 
-H_ACTIVE must be at most 1,024 and V_ACTIVE at most 1,023, and every other
-timing field at least 1. Layer formats are 0 RGB565, 1 ARGB4444 and 2 YUV
+Addresses without a register read 0 and ignore writes.
+
+Every timing field must be at least 1, H_ACTIVE at most 1,024 and V_ACTIVE
+at most 1,023. Layer formats are 0 RGB565, 1 ARGB4444 and 2 YUV
 4:2:2. YUV is decoded on layer 0 alone, and formats 2 and 3 on layers 1 to
 3 (and 3 on layer 0) are read as RGB565.
 
@@ -415,8 +432,9 @@ the first is acknowledged, with the shadow values of that moment.
 STATUS.busy is 1 from the cycle after a COMMIT write until core has
 acknowledged that commit and reports itself idle, and while core is busy:
 list head differs from tail, the command FIFO holds words, the pixel
-processor runs a command, or a drawing transaction is outstanding. A read
-of STATUS in the first frame after a COMMIT returns busy 1.
+processor runs a command, or a drawing transaction is outstanding. A
+STATUS read in the ring frame right behind the COMMIT's frame returns busy
+1. A COMMIT that brings no work sets no list done flag.
 
 A flag is set by its event and cleared by writing 1 to it. An event and a
 clear in the same ring cycle leave the flag set. Events from core or pix
@@ -605,7 +623,8 @@ base and stride to target pixel (dx + i, dy + j). BLEND reads the source
 as ARGB4444 and blends its color into each target pixel with alpha
 div255(a8 * global alpha). The source and target regions of one COPY or
 BLEND must not overlap. Where they do, each target pixel may hold a source
-pixel from before or after the command's own writes.
+pixel from before or after the command's own writes. The source base and
+stride of COPY and BLEND are even.
 
 Commands take effect in list order. Each pixel of one command is written
 at most once, so the order of writes within a command is free. A later
@@ -694,12 +713,17 @@ line is shown normally if it is ready.
 Standby
 ~~~~~~~
 
-CONTROL.standby is 1 after a ring reset. In standby the panel outputs are
-idle (``lcd_de`` low and syncs high at PANEL_CTRL 0, ``lcd_data`` zero) and no layer is
+In standby the panel outputs are idle (``lcd_de`` low and syncs high at PANEL_CTRL 0, ``lcd_data`` zero) and no layer is
 fetched. When standby is cleared, the first frame starts at line 0 as soon
 as any timing transfer in flight has been applied, so it uses the committed
 timing. When standby is set, the frame in progress is completed and the
-outputs then go idle. STATUS bit 2 shows whether the panel is in standby.
+outputs then go idle.
+
+STATUS bit 2 shows the standby level sent to pix: it follows a write to
+CONTROL once the timing transfers before it have been applied, while a
+frame in progress completes. A ring reset sets CONTROL.standby to 1 but
+leaves the panel and STATUS bit 2 as they were until the next write to
+CONTROL.
 
 AXI4 master
 -----------
@@ -717,17 +741,21 @@ fetchers 0 to 3, 5 drawing reads, 6 drawing writes.
 - A drawing read is not issued while an earlier drawing write that
   overlaps the same 64-byte blocks has no write response.
 - A response of SLVERR or DECERR stops the unit that caused it and sets its
-  flag. The command fetcher and the pixel processor stay stopped until a
-  core reset, and accept the responses still due. A layer fetcher that
-  gets one shows that layer as disabled from that point until the next
-  frame start, so the line in which the error came may show part of it.
+  flag. A unit that gets one issues at most one more request, one that it
+  had queued before the response. The command fetcher and the pixel
+  processor stay stopped until a core reset, and accept the responses
+  still due. A layer fetcher that gets one shows that layer as disabled
+  from that point until the next frame start, so the line being shown
+  when the error came and the next one may show part of it.
 - The master accepts ``axi_rvalid`` and ``axi_bvalid`` in any cycle with
   ``axi_rready`` and ``axi_bready`` high. It may hold ``axi_rready`` low
   while its landing buffers are full.
 
 Outside its valid cycles each channel holds the ID, address, length, data
-and strobes of its last transfer, so these outputs change only in a cycle in
-which the channel's valid is high. ``axi_wlast`` is 0 after a core reset.
+and strobes of its last transfer, so outside a core reset these outputs
+change only in a cycle in which the channel's valid is high. A core reset
+may change them while it is asserted, and each channel then holds them
+until its next transfer. ``axi_wlast`` is 0 after a core reset.
 Before a channel's first transfer after power-up its outputs are not
 defined.
 
@@ -736,8 +764,10 @@ they still carry defined pixels. The 16-bit lane k holds bytes 2k and
 2k + 1 of a beat, and the pixels are packed as follows:
 
 - Each row is cut into chunks that end at the 64-byte blocks of the target.
-  A chunk is packed in groups, one pixel at a time for RECT, and for COPY
-  the pixels of the chunk that share one 32-bit source word.
+  A chunk is packed in groups. RECT takes LANES pixels at a time, counted
+  from the start of the chunk (fewer at its end), where LANES is the pixel
+  processor's lane count, 1 in this block. COPY takes the pixels of the
+  chunk that share one 32-bit source word.
 - Lanes 0 to 2 each hold the last pixel placed in them by a group that
   ended below lane 3 of its beat, or carried into lane 0 of the next beat
   by a group that ran past lane 3.
@@ -747,8 +777,9 @@ they still carry defined pixels. The 16-bit lane k holds bytes 2k and
   out in a beat of its own, whose lane 3 is not defined.
 
 The pixels that LINE, POLY, RLE and BLEND leave in the lanes are not
-defined, so after them, after a drawing error and after power-up a lane is
-defined again once RECT or COPY has placed a pixel in it. Lanes with strobe
+defined, so after them, after a drawing error, after a core reset and
+after power-up a lane is defined again once RECT or COPY has placed a
+pixel in it. Lanes with strobe
 0 in beats of those four commands and after a drawing error are not
 defined.
 
@@ -785,8 +816,8 @@ Where requests meet
      - The frame in progress ends with the old timing and levels. Both take
        effect together at the next frame start.
    * - STATUS read against a snapshot in flight
-     - A read in the first frame after a commit returns busy 1. A read
-       returns the last snapshot that arrived, which is never older than
+     - A STATUS read in the ring frame right behind the COMMIT's frame
+       returns busy 1. A read returns the last snapshot that arrived, which is never older than
        the previous read's.
    * - Flag clear against a flag event
      - Same ring cycle: the flag stays set. An event merged before the
