@@ -158,8 +158,8 @@ a statement wrong. Bench runs are named test=NAME.
      - A ring-side pending bit is set on commit and cleared only by the
        snapshot that carries its acknowledge. Flag events cross as set-only
        toggles, and flags are cleared in the ring domain.
-     - test=commit: STATUS read in the first frame after a commit, and a
-       flag cleared while a snapshot is in flight
+     - test=commit: STATUS read in the ring frame right behind the COMMIT's
+       frame, and a flag cleared while a snapshot is in flight
    * - R9
      - An 80 um gap with a 40 um halo on each macro left no placement row,
        so the macro registers, hold cells and ties went to the spine, and
