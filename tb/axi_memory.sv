@@ -372,7 +372,10 @@ module axi_memory
         beat.data = wdata;
         beat.strobe = wstrb;
         beat.last = wlast;
+        if (axi.window_first_write < 0)
+          axi.window_first_write = cycle;
         axi.window_last_write = cycle;
+        axi.window_beats++;
         if (trace)
           $display("%0.1f AXI W %016h strobe %02h last %0d", $realtime, wdata, wstrb, wlast);
         if (axi.lanes_follow) begin

@@ -127,7 +127,9 @@ package abelia_bench;
 
     // counts
     int window_first = -1;         // first drawing request after open_window
+    int window_first_write = -1;   // first W beat
     int window_last_write = -1;    // last W beat
+    int window_beats = 0;          // W beats
     int beats_read[16];
     int requests_seen = 0;
     int raw_checks = 0;
@@ -299,7 +301,9 @@ package abelia_bench;
 
     function void open_window();
       window_first = -1;
+      window_first_write = -1;
       window_last_write = -1;
+      window_beats = 0;
     endfunction
 
     function int layer_beats();

@@ -401,6 +401,7 @@ package abelia_host;
         "reset_lines": run_reset_lines();
         "reset_status": run_reset_status();
         "rle_rate": run_rle_rate();
+        "copy_rate": run_copy_rate();
         default: fail($sformatf("no run named %s", test));
       endcase
       finish_run();

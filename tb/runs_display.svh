@@ -157,6 +157,61 @@
                   fill_rate >= 0.9);
     endtask
 
+    // From the first to the last W beat of the window
+    function real write_rate(int pixels);
+      int cycles = axi.window_last_write - axi.window_first_write + 1;
+      if (axi.window_first_write < 0 || axi.window_last_write < axi.window_first_write)
+        return 0.0;
+      return real'(pixels) / real'(cycles);
+    endfunction
+
+    // PLAIN COPY RATE
+    // A 1024 x 96 COPY between aligned 2,048-byte rows with the panel in standby, so the read channel
+    // carries only the command fetch and the copy's own reads. Reads answer in 8 to 16 cycles and
+    // writes in 1 to 8, with every ready high. The rate is taken from the first to the last W beat and
+    // is held to the fill rate's bound.
+    task run_copy_rate();
+      bit [31:0] source = 32'h0400_0000;
+      int width = 1024;
+      int height = 96;
+      int pixels = width * height;
+      int layer_beats_before;
+      real rate;
+      bit busy;
+      bit vblank;
+      bit standby;
+      int line;
+      bit [31:0] flags;
+      words_t w;
+
+      axi.configure(100, 8, 16, 0, 0);
+      axi.write_latency_min = 1;
+      axi.write_latency_max = 8;
+      memory_fill_random(source, height * STRIDE);
+      memory_fill_random(TARGET_AREA, height * STRIDE);
+      list_setup(LIST_AREA, 4096);
+      read_status(busy, vblank, standby, line);
+      expect_equal("STATUS standby bit before the copy", standby, 1);
+
+      layer_beats_before = axi.layer_beats();
+      axi.open_window();
+      append(w, command_target(TARGET_AREA, STRIDE));
+      append(w, command_copy(source, STRIDE, 0, 0, 0, 0, width, height));
+      draw(w, "plain copy");
+      rate = write_rate(pixels);
+      $display("plain copy: %0d W beats in cycles %0d to %0d, %0.3f pixels a core cycle with %0d lanes",
+               axi.window_beats, axi.window_first_write, axi.window_last_write, rate, LANES);
+      $display("FIGURE copy_rate_plain_per_lane %0.3f", rate / LANES);
+
+      expect_equal("layer beats read during the copy", axi.layer_beats() - layer_beats_before, 0);
+      expect_equal("W beats of the copy", axi.window_beats, pixels / 4);
+      void'(board.check_surface("plain copy", TARGET_AREA, STRIDE, width, height));
+      read_register(REG_FLAGS, flags);
+      expect_equal("FLAGS error bits after the copy", flags & 32'h7, 0);
+      expect_true($sformatf("plain copy rate %0.3f pixels per lane per cycle is below 0.9", rate / LANES),
+                  rate / LANES >= 0.9);
+    endtask
+
     // IDLE
     // Panel in standby and no commands: the window must show no AXI request and idle outputs.
     task run_idle();
