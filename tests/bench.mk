@@ -49,3 +49,29 @@ bench-four-state: $(TB_DIR)/runs.txt $(TB_DIR)/files.f
 	  $(call bench_four_state,$(TB_TOP),$(TB_DIR)/files.f,$(TB_DIR)/cache) $(TB_INC)
 	sh tests/run_bench.sh $(TB_DIR)/random_start $(TB_PERIOD) tests/cases/random_start_runs.txt \
 	  $(call bench_random_start,$(TB_TOP),$(TB_DIR)/files.f,$(TB_DIR)/cache,7) $(TB_INC)
+
+# LANE COUNTS
+# The bench built once for each lane count in LANES_LIST, each from a copy of the package with its LANES
+# line set to that count, and run on the lane run list. The copy is generated into the build folder.
+LANES_LIST ?= 1 2 3 4
+LANES_RUNS := tests/cases/lane_runs.txt
+
+.PHONY: bench-lanes
+.PRECIOUS: build/bench_lanes%/abelia_pkg.sv build/bench_lanes%/obj/Vbench
+
+build/bench_lanes%/abelia_pkg.sv: rtl/abelia_pkg.sv
+	mkdir -p $(@D)
+	python3 -c 'import re, sys; text, count = re.subn(r"^(\s*localparam int LANES = )\d+;", r"\g<1>$*;", \
+	  open(sys.argv[1]).read(), flags=re.M); count == 1 or sys.exit(f"LANES line set {count} times in {sys.argv[1]}"); \
+	  open(sys.argv[2], "w").write(text)' $< $@
+
+build/bench_lanes%/obj/Vbench: build/bench_lanes%/abelia_pkg.sv $(RTL_FILES) $(TB_FILES) $(wildcard tb/*.svh) design.json
+	$(call bench_build,build/bench_lanes$*,$(TB_TOP),$(TB_INC),$(patsubst rtl/abelia_pkg.sv,$<,$(RTL_FILES)) \
+	  $(TB_MODELS) $(TB_FILES))
+
+bench-lanes-%: build/bench_lanes%/obj/Vbench $(LANES_RUNS)
+	rm -rf build/bench_lanes$*/logs
+	sh tests/run_bench.sh build/bench_lanes$*/logs $(TB_PERIOD) $(LANES_RUNS) $<; status=$$?; \
+	  grep -h '^FIGURE' build/bench_lanes$*/logs/*.log | sed 's/^/lanes $* /'; exit $$status
+
+bench-lanes: $(addprefix bench-lanes-,$(LANES_LIST))
