@@ -364,17 +364,18 @@ picture-trial: $(FLOW_DIR)/global_route.odb flow/picture_trial.tcl
 	convert $(FLOW_DIR)/outline_trial.png -colors 16 PNG8:doc/outline_trial.png
 
 # LANDING CHECKS
-# Three independent parts run side by side, each step timed into $(CI_TIMES): lock, design, bench, mutants
-# and coverage by the sign-off command; the assertion proof of the pixel processor; and the flow through
-# placement with its checks, equivalence of the placed netlist and the early sign-off.
+# Four independent parts run side by side, each step timed into $(CI_TIMES): lock, design, bench, mutants
+# and coverage by the sign-off command; the assertion proof of the pixel processor; the flow through
+# placement with its checks, equivalence of the placed netlist and the early sign-off; and the bench at
+# every lane count of LANES_LIST.
 CI_DIR := build/signoff/ci
 CI_TIMES := build/ci_times.txt
 timed = start=$$(date +%s); $(2); status=$$?; echo "$(1) $$(( $$(date +%s) - start )) s exit $$status" >> $(CI_TIMES); exit $$status
 
-.PHONY: ci-function ci-proof ci-layout
+.PHONY: ci-function ci-proof ci-layout ci-lanes
 ci:
 	mkdir -p build && rm -f $(CI_TIMES)
-	$(MAKE) --no-print-directory -j3 ci-function ci-proof ci-layout; status=$$?; cat $(CI_TIMES); exit $$status
+	$(MAKE) --no-print-directory -j4 ci-function ci-proof ci-layout ci-lanes; status=$$?; cat $(CI_TIMES); exit $$status
 
 ci-function:
 	@$(call timed,function,signoff run signoff/abelia_gdc.toml --only lock$(comma)design$(comma)bench$(comma)mutants$(comma)coverage --out $(CI_DIR))
@@ -386,6 +387,10 @@ ci-layout:
 	@$(call timed,flow,$(MAKE) --no-print-directory ci-flow)
 	@$(call timed,equivalence,$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(FLOW_DIR)/detail_place.v)
 	@$(call timed,early,$(MAKE) --no-print-directory ci-early)
+
+# Every lane count is built and run even when one misses, so that the log shows them all.
+ci-lanes:
+	@$(call timed,lanes,$(MAKE) --no-print-directory -k bench-lanes)
 
 # ASSERTION PROOF
 # The assertions of the pixel processor, proved by k-induction from reset with Yosys and SBY on the RTL
