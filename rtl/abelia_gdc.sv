@@ -240,7 +240,7 @@ module abelia_gdc
   logic             draw_read_source;        // lands on the source stream
   logic [1:0]       draw_data_valid;         // destination and source streams
   logic [1:0]       draw_data_ready;
-  logic [63:0]      draw_data;               // source word in the upper half
+  logic [31+SOURCE_BITS:0] draw_data;        // source word or beat above the destination word
   logic             draw_write_valid;
   logic             draw_write_ready;
   logic [31:0]      draw_write_address;

@@ -3,6 +3,7 @@ package abelia_pkg;
 
   // SIZING
   localparam int LANES = 1;              // pixel lanes of the pixel processor, 1 to 4
+  localparam int SOURCE_BITS = (LANES > 2) ? 64 : 32; // drawing source stream, a word or a whole beat
   localparam logic [5:0] NODE_ID = 6'h01; // ring node address of this block
   localparam logic [31:0] BLOCK_ID = 32'h4744_0003;
 

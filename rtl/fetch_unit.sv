@@ -66,7 +66,7 @@ module fetch_unit
   input  logic            draw_read_source,
   output logic [1:0]      draw_data_valid,
   input  logic [1:0]      draw_data_ready,
-  output logic [63:0]     draw_data,
+  output logic [31+SOURCE_BITS:0] draw_data,
   input  logic            draw_write_valid,
   output logic            draw_write_ready,
   input  logic [31:0]     draw_write_address,

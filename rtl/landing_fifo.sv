@@ -1,5 +1,7 @@
 // Landing FIFO of four 64-bit read beats, drained one 32-bit word a cycle.
-module landing_fifo (
+module landing_fifo #(
+  parameter int HEAD_BITS = 32        // 64: a drawing beat leaves whole, high word on top
+) (
   input  logic        clock,
   input  logic        reset_n,
 
@@ -17,7 +19,7 @@ module landing_fifo (
   // DRAIN
   input  logic        pop,
   output logic        head_valid,
-  output logic [31:0] head_data,
+  output logic [HEAD_BITS-1:0] head_data,
   output logic        head_layer,
   output logic        head_select,
   output logic        head_last,      // last word of a burst
@@ -51,8 +53,19 @@ module landing_fifo (
   end
 
   // POINTERS
-  assign words_next = words + {2'b00, push, 1'b0} - {3'b000, pop};
-  assign read_word_next = read_word + {2'b00, pop};
+  // With whole drawing beats a copy's source leaves at four pixels a cycle.
+  if (HEAD_BITS > 32) begin : g_whole
+    logic whole;
+
+    assign whole = empty ? (~push_layer & push_select) : (~layer[read_slot] & select[read_slot]);
+    assign words_next = words + {2'b00, push, 1'b0} - {2'b00, pop & whole, pop & ~whole};
+    assign read_word_next = read_word + {1'b0, pop & whole, pop & ~whole};
+    assign head_last = empty ? (push_last & whole) : (last[read_slot] & (read_word[0] | whole));
+  end else begin : g_word
+    assign words_next = words + {2'b00, push, 1'b0} - {3'b000, pop};
+    assign read_word_next = read_word + {2'b00, pop};
+    assign head_last = last[read_slot] & read_word[0];
+  end
   assign read_slot = read_word[2:1];
   assign read_slot_next = read_word_next[2:1];
 
@@ -86,10 +99,12 @@ module landing_fifo (
   // and the read channel loses a cycle at every burst.
   assign empty = (words == 4'd0);
   assign head_valid = ~empty | offer;
-  assign head_data = empty ? push_data[31:0] : (read_word[0] ? data[read_slot][63:32] : data[read_slot][31:0]);
+  assign head_data[31:0] = empty ? push_data[31:0] : (read_word[0] ? data[read_slot][63:32] : data[read_slot][31:0]);
+  if (HEAD_BITS > 32) begin : g_high
+    assign head_data[HEAD_BITS-1:32] = empty ? push_data[63:32] : data[read_slot][63:32];
+  end
   assign head_layer = empty ? push_layer : layer[read_slot];
   assign head_select = empty ? push_select : select[read_slot];
-  assign head_last = last[read_slot] & read_word[0];
   assign head_error = empty ? push_error : error[read_slot];
 
 endmodule

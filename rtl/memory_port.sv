@@ -62,7 +62,7 @@ module memory_port
   input  logic        draw_read_source,     // lands on the source stream
   output logic [1:0]  draw_data_valid,      // destination and source streams
   input  logic [1:0]  draw_data_ready,
-  output logic [63:0] draw_data,            // source word in the upper half
+  output logic [31+SOURCE_BITS:0] draw_data, // source word or beat above the destination word
   input  logic        draw_write_valid,
   output logic        draw_write_ready,
   input  logic [31:0] draw_write_address,
@@ -369,6 +369,7 @@ module memory_port
   logic [1:0]  pop;
   logic [1:0]  head_valid;
   logic [31:0] head_data [2];
+  logic [31:0] head_high;                   // high word of a whole source beat
   logic [1:0]  head_layer;
   logic [1:0]  head_select;
   logic [1:0]  head_last;
@@ -379,7 +380,13 @@ module memory_port
   logic [1:0]  draw_leaves;
 
   for (genvar f = 0; f < 2; f++) begin : g_fifo
-    landing_fifo u_fifo (
+    localparam int HEAD_BITS = (f == 1) ? SOURCE_BITS : 32;
+
+    logic [HEAD_BITS-1:0] head;
+
+    landing_fifo #(
+      .HEAD_BITS (HEAD_BITS)
+    ) u_fifo (
       .clock,
       .reset_n,
       .offer (offer[f]),
@@ -393,12 +400,17 @@ module memory_port
       .draw_leaves (draw_leaves[f]),
       .pop (pop[f]),
       .head_valid (head_valid[f]),
-      .head_data (head_data[f]),
+      .head_data (head),
       .head_layer (head_layer[f]),
       .head_select (head_select[f]),
       .head_last (head_last[f]),
       .head_error (head_error[f])
     );
+
+    assign head_data[f] = head[31:0];
+    if (HEAD_BITS > 32) begin : g_high
+      assign head_high = head[HEAD_BITS-1:32];
+    end
   end
 
   assign head_draw = ~head_layer & head_select;
@@ -453,6 +465,24 @@ module memory_port
       end else begin
         draw_data_valid[f] <= ~offer_free[f] | spare_valid[f] | draw_load[f];
         spare_valid[f] <= spare_valid_next[f];
+      end
+    end
+  end
+
+  // The source stream's high word, when its beats leave whole
+  if (SOURCE_BITS == 32) begin : g_source_word
+    assign head_high = '0;
+  end else begin : g_source_high
+    logic [31:0] spare_high;
+
+    always_ff @(posedge clock) begin
+      if (offer_free[1] && spare_valid[1]) begin
+        draw_data[SOURCE_BITS+31 -: 32] <= spare_high;
+      end else if (offer_free[1] && draw_load[1]) begin
+        draw_data[SOURCE_BITS+31 -: 32] <= head_high;
+      end
+      if (!offer_free[1] && draw_load[1]) begin
+        spare_high <= head_high;
       end
     end
   end

@@ -21,7 +21,7 @@ module pixel_datapath
   // READ DATA
   input  logic [1:0]  draw_data_valid,    // destination and source streams
   output logic [1:0]  draw_data_ready,
-  input  logic [63:0] draw_data,
+  input  logic [31+SOURCE_BITS:0] draw_data,
   input  logic        dest_tag_valid,
   input  logic [2:0]  dest_tag_beats,     // beats minus one
   output logic        dest_tag_pop,
@@ -93,6 +93,9 @@ module pixel_datapath
   logic [3:0]  slots_used;
   logic        slot_ready;
 
+  // Source beats leave the memory port whole when the packer takes more than two pixels a cycle.
+  localparam bit WHOLE = (SOURCE_BITS > 32);
+
   assign slots_used_count = slots_used;
   assign slot_ready = (slots_filled != slots_used);
 
@@ -109,6 +112,7 @@ module pixel_datapath
   logic        word_take;
   logic        source_ready;
   logic        stream_ready;
+  logic [3:0]  tag_last_word;
 
   assign dest_data = draw_data[31:0];
   assign source_data = draw_data[63:32];
@@ -124,7 +128,8 @@ module pixel_datapath
   assign dest_take = draw_data_valid[0] & draw_data_ready[0];
   assign word_take = draw_data_valid[1] & draw_data_ready[1];
   assign dest_tag_pop = dest_take & dest_tag_valid & (dest_word == {dest_tag_beats, 1'b1});
-  assign tag_pop = word_take & tag_valid & (word == {tag.beats, 1'b1});
+  assign tag_last_word = WHOLE ? {1'b0, tag.beats} : {tag.beats, 1'b1};
+  assign tag_pop = word_take & tag_valid & (word == tag_last_word);
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
@@ -160,16 +165,38 @@ module pixel_datapath
   logic        decoder_ready;
   logic [27:0] stream_word;
 
+  logic [27:0] stream_offer;
+
   assign stream_clear = stream_begin | stream_discard | abort;
-  assign stream_ready = stream_discard | stream_space;
   assign decoder_ready = ~stream_discard & (run == 13'd0);
+
+  // A whole stream beat goes to the queue as two words, low word first.
+  if (WHOLE) begin : g_stream_beat
+    logic stream_high;
+
+    always_ff @(posedge clock or negedge reset_n) begin
+      if (!reset_n) begin
+        stream_high <= 1'b0;
+      end else if (stream_clear) begin
+        stream_high <= 1'b0;
+      end else if (draw_data_valid[1] && route_stream && stream_space) begin
+        stream_high <= ~stream_high;
+      end
+    end
+
+    assign stream_offer = stream_high ? draw_data[SOURCE_BITS+27 -: 28] : source_data[27:0];
+    assign stream_ready = stream_discard | (stream_space & stream_high);
+  end else begin : g_stream_word
+    assign stream_offer = source_data[27:0];
+    assign stream_ready = stream_discard | stream_space;
+  end
 
   stream_buffer u_stream (
     .clock,
     .reset_n,
     .clear (stream_clear),
     .word_valid (draw_data_valid[1] & route_stream),
-    .word_data (source_data[27:0]),
+    .word_data (stream_offer),
     .word_ready (stream_space),
     .decoder_ready,
     .decoder_load (stream_loaded),
@@ -194,14 +221,109 @@ module pixel_datapath
   end
 
   // SOURCE WORDS
-  logic       source_word;
-  logic [1:0] source_offer;               // pixels of the word after the skip
-  logic [1:0] source_group;
+  logic        source_word;
+  logic        copy_valid;                // a group of source pixels for the packer
+  logic [2:0]  copy_group;
+  logic [15:0] copy_pixels [WIDTH];
+  logic        copy_step;                 // the copy advances
+  logic        copy_take;                 // and takes the offered source word
+  logic [1:0]  copy_skip;
+  logic        copy_end;
 
   assign source_word = (state == COPY) & draw_data_valid[1] & route_source;
-  assign source_offer = (skip >= 2'd2) ? 2'd0 : ((skip == 2'd1) ? 2'd1 : 2'd2);
-  assign source_group = (remaining < {4'd0, source_offer}) ? remaining[1:0] : source_offer;
-  assign source_ready = (state == COPY) & ((source_group == 2'd0) | pack_ready);
+
+  if (WHOLE) begin : g_source_beat
+    // Source pixels go to the packer in groups of WIDTH counted from the
+    // start of the chunk, fewer at its end, as a fill's do. Pixels of a beat
+    // that do not make a whole group yet wait in held.
+    logic [15:0] held [3];
+    logic [1:0]  held_count;
+    logic [15:0] beat_pixels [4];
+    logic [15:0] queue [7];               // held pixels, then the beat's after the skip
+    logic [2:0]  offer;
+    logic [2:0]  reach;
+    logic [2:0]  usable;
+    logic [2:0]  beat_group;
+    logic [2:0]  held_group;
+    logic [2:0]  left;
+    logic        fits;
+    logic        more;                    // source beats of the chunk still to come
+    logic        step;
+
+    for (genvar i = 0; i < 4; i++) begin : g_pixel
+      assign beat_pixels[i] = draw_data[32+16*i +: 16];
+    end
+
+    assign offer = 3'd4 - {1'b0, skip};
+    assign reach = {1'b0, held_count} + offer;
+    assign usable = ({3'd0, reach} > remaining) ? remaining[2:0] : reach;
+    assign beat_group = (usable >= 3'(WIDTH)) ? 3'(WIDTH) : (({3'd0, usable} == remaining) ? usable : 3'd0);
+    assign held_group = ({1'b0, held_count} >= 3'(WIDTH)) ? 3'(WIDTH)
+                      : (({4'd0, held_count} == remaining) ? {1'b0, held_count} : 3'd0);
+    assign fits = (usable - beat_group) <= 3'd3;
+    assign more = (words != 5'd0);
+    assign copy_take = source_word & fits & more;
+    assign copy_group = copy_take ? beat_group : held_group;
+    assign step = (copy_group == 3'd0) | pack_ready;
+    assign source_ready = (state == COPY) & fits & more & ((beat_group == 3'd0) | pack_ready);
+    assign copy_valid = (state == COPY) & (copy_group != 3'd0);
+    assign copy_step = (state == COPY) & step & (copy_take | (copy_group != 3'd0));
+    assign left = (copy_take ? usable : {1'b0, held_count}) - copy_group;
+    assign copy_end = (words == {4'd0, copy_take}) & (left == 3'd0);
+    assign copy_skip = copy_take ? 2'd0 : skip;
+
+    always_comb begin
+      for (int k = 0; k < 7; k++) begin
+        queue[k] = beat_pixels[3];
+        if (k < 3 && 2'(k) < held_count) begin
+          queue[k] = held[k];
+        end else begin
+          for (int j = 0; j < 4; j++) begin
+            if (2'(j) >= skip && 4'(k) == {2'b00, held_count} + 4'(j) - {2'b00, skip}) begin
+              queue[k] = beat_pixels[j];
+            end
+          end
+        end
+      end
+    end
+
+    for (genvar i = 0; i < WIDTH; i++) begin : g_copy_pixel
+      assign copy_pixels[i] = queue[i];
+    end
+
+    always_ff @(posedge clock) begin
+      if (copy_step) begin
+        for (int k = 0; k < 3; k++) begin
+          held[k] <= queue[3'(k) + copy_group];
+        end
+      end
+    end
+
+    always_ff @(posedge clock or negedge reset_n) begin
+      if (!reset_n) begin
+        held_count <= '0;
+      end else if (abort || chunk_pop) begin
+        held_count <= '0;
+      end else if (copy_step) begin
+        held_count <= left[1:0];
+      end
+    end
+  end else begin : g_source_word
+    logic [1:0] source_offer;             // pixels of the word after the skip
+    logic [1:0] source_group;
+
+    assign source_offer = (skip >= 2'd2) ? 2'd0 : ((skip == 2'd1) ? 2'd1 : 2'd2);
+    assign source_group = (remaining < {4'd0, source_offer}) ? remaining[1:0] : source_offer;
+    assign source_ready = (state == COPY) & ((source_group == 2'd0) | pack_ready);
+    assign copy_valid = source_word & (source_group != 2'd0);
+    assign copy_group = {1'b0, source_group};
+    assign copy_step = source_word & draw_data_ready[1];
+    assign copy_take = 1'b1;
+    assign copy_skip = (skip >= 2'd2) ? skip - 2'd2 : 2'd0;
+    assign copy_end = (words == 5'd1);
+    assign copy_pixels[0] = (skip == 2'd1) ? source_data[31:16] : source_data[15:0];
+    assign copy_pixels[1] = source_data[31:16];
+  end
 
   // PACKER GROUPS
   always_comb begin
@@ -216,11 +338,12 @@ module pixel_datapath
       pack_count = fill_group;
       pack_last = ({3'd0, fill_group} == remaining);
     end else if (state == COPY) begin
-      pack_valid = source_word & (source_group != 2'd0);
-      pack_count = {1'b0, source_group};
-      pack_last = ({4'd0, source_group} == remaining);
-      pack_pixels[0] = (skip == 2'd1) ? source_data[31:16] : source_data[15:0];
-      pack_pixels[1] = source_data[31:16];
+      pack_valid = copy_valid;
+      pack_count = copy_group;
+      pack_last = ({3'd0, copy_group} == remaining);
+      for (int i = 0; i < WIDTH; i++) begin
+        pack_pixels[i] = copy_pixels[i];
+      end
     end
   end
 
@@ -296,7 +419,7 @@ module pixel_datapath
   assign pack_take = pack_valid & pack_ready;
   assign ending = (state == IDLE)
                 | ((state == FILL) & pack_take & pack_last)
-                | ((state == COPY) & source_word & draw_data_ready[1] & (words == 5'd1));
+                | ((state == COPY) & copy_step & copy_end);
   assign chunk_pop = ending & chunk_valid & path_ready & ~abort;
 
   always_ff @(posedge clock or negedge reset_n) begin
@@ -354,14 +477,14 @@ module pixel_datapath
         end
 
         COPY: begin
-          if (source_word && draw_data_ready[1]) begin
-            skip <= (skip >= 2'd2) ? skip - 2'd2 : 2'd0;
-            remaining <= remaining - {4'd0, source_group};
-            if (source_group != 2'd0) begin
+          if (copy_step) begin
+            skip <= copy_skip;
+            remaining <= remaining - {3'd0, copy_group};
+            if (copy_group != 3'd0) begin
               started <= 1'b1;
             end
-            words <= words - 1'b1;
-            if (words == 5'd1) begin
+            words <= words - {4'd0, copy_take};
+            if (copy_end) begin
               state <= IDLE;
             end
           end
@@ -398,7 +521,7 @@ module pixel_datapath
       if (chunk_pop) begin
         current <= chunk;
         remaining <= chunk.count;
-        words <= {chunk.source_beats, 1'b0};
+        words <= WHOLE ? {1'b0, chunk.source_beats} : {chunk.source_beats, 1'b0};
         skip <= chunk.skip;
         started <= 1'b0;
         operation <= 1'b0;

@@ -31,7 +31,7 @@ module pixel_processor
   output logic        draw_read_source,   // the burst lands on the source stream
   input  logic [1:0]  draw_data_valid,    // destination and source streams
   output logic [1:0]  draw_data_ready,
-  input  logic [63:0] draw_data,          // source word in the upper half
+  input  logic [31+SOURCE_BITS:0] draw_data, // source word or beat above the destination word
 
   // DRAWING WRITES
   output logic        draw_write_valid,
@@ -48,6 +48,11 @@ module pixel_processor
 );
 
   localparam int WIDTH = (LANES > 2) ? LANES : 2;
+  // A source burst lasts eight cycles when whole beats feed four lanes, so
+  // more chunks and source bursts are planned ahead to cover the read latency.
+  localparam int CHUNKS = (LANES > 2) ? 4 : 2;
+  localparam int SOURCE_TAGS = (LANES > 2) ? 8 : 4;
+  localparam int TAG_BITS = $clog2(SOURCE_TAGS) + 1;
 
   // COMMAND DECODE
   logic        vertex_request;
@@ -263,7 +268,7 @@ module pixel_processor
   logic        tag_push;
   read_tag_t   tag_in;
   logic [2:0]  dest_tag_level;
-  logic [2:0]  tag_level;
+  logic [TAG_BITS-1:0] tag_level;
   logic        burst_room;
   logic        chunk_push;
   chunk_t      chunk_in;
@@ -332,7 +337,7 @@ module pixel_processor
     .draw_read_length,
     .tag_push,
     .tag (tag_in),
-    .tag_room ((dest_tag_level <= 3'd3) & (tag_level <= 3'd2)),
+    .tag_room ((dest_tag_level <= 3'd3) & (tag_level <= TAG_BITS'(SOURCE_TAGS - 2))),
     .draw_write_valid,
     .draw_write_ready,
     .draw_write_address,
@@ -361,7 +366,7 @@ module pixel_processor
 
   pixel_fifo #(
     .WIDTH ($bits(chunk_t)),
-    .DEPTH (2)
+    .DEPTH (CHUNKS)
   ) u_chunks (
     .clock,
     .reset_n,
@@ -393,7 +398,7 @@ module pixel_processor
 
   pixel_fifo #(
     .WIDTH ($bits(read_tag_t)),
-    .DEPTH (4)
+    .DEPTH (SOURCE_TAGS)
   ) u_tags (
     .clock,
     .reset_n,
