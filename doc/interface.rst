@@ -767,7 +767,9 @@ they still carry defined pixels. The 16-bit lane k holds bytes 2k and
   A chunk is packed in groups. RECT takes LANES pixels at a time, counted
   from the start of the chunk (fewer at its end), where LANES is the pixel
   processor's lane count, 1 in this block. COPY takes the pixels of the
-  chunk that share one 32-bit source word.
+  chunk that share one 32-bit source word with one or two lanes, and
+  LANES pixels at a time, counted from the start of the chunk, with three
+  or four.
 - Lanes 0 to 2 each hold the last pixel placed in them by a group that
   ended below lane 3 of its beat, or carried into lane 0 of the next beat
   by a group that ran past lane 3.
