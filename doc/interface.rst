@@ -771,12 +771,13 @@ they still carry defined pixels. The 16-bit lane k holds bytes 2k and
   LANES pixels at a time, counted from the start of the chunk, with three
   or four.
 - Lanes 0 to 2 each hold the last pixel placed in them by a group that
-  ended below lane 3 of its beat, or carried into lane 0 of the next beat
-  by a group that ran past lane 3.
+  ended below lane 3 of its beat, or carried into them in the next beat by
+  a group that ran past lane 3 (with one or two lanes a group carries at
+  most one pixel, into lane 0).
 - A lane below 3 with strobe 0 shows its held pixel. Lane 3 with strobe 0
   shows the first pixel of the beat's last group.
-- When the last group of a chunk runs past lane 3, the carried pixel goes
-  out in a beat of its own, whose lane 3 is not defined.
+- When the last group of a chunk runs past lane 3, the carried pixels go
+  out in a beat of their own, whose lane 3 is not defined.
 
 The pixels that LINE, POLY, RLE and BLEND leave in the lanes are not
 defined, so after them, after a drawing error, after a core reset and
