@@ -546,6 +546,18 @@ foreach name $sram_read_ports {
 }
 puts "CAPTURE $captures DOUT registers moved under their pins"
 
+# ENABLE GATES
+# The wrappers' enable gates that global placement marked are kept from every later repair. They are
+# marked dont_touch only here, since the scan trees above reconnect their scan_mode inputs.
+set enable_gates 0
+foreach inst [$block getInsts] {
+  if {[odb::dbBoolProperty_find $inst enable_gate] ne "NULL"} {
+    $inst setDoNotTouch 1
+    incr enable_gates
+  }
+}
+puts "PLACEMENT $enable_gates enable gates kept from repair"
+
 # DESIGN REPAIR
 # Slew, capacitance and the fanout limit of 8. The margins cover the extracted wires at maximum RC. The
 # layout tool's own repair settings come from tools/, and stay with the database.

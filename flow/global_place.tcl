@@ -76,10 +76,21 @@ foreach {layer adjustment} $layer_adjustment {
 global_placement -timing_driven -routability_driven -density $place_density
 
 # The placer leaves an enable gate anywhere in its channel, and the flow's repair does not see the macro
-# pins' own slew limit, so each gate goes to the channel's top row under the first pin it drives.
+# pins' own slew limit, so each gate goes to the channel's top row under the first pin it drives. It also
+# takes the next drive strength, and a mark by which detailed placement keeps later repairs from sizing it
+# down again, as the clock tree stage's did. Behind an enable input of 0.67 ns slew, sign-off read
+# 0.600 ns at the command FIFO's write pins from the single-strength gate, against their limit of
+# 0.595 ns.
 set moved {}
 foreach {gate iterm} $enable_gates {
   if {$gate in $moved} continue
+  if {[regsub {_1$} [[$gate getMaster] getName] _2 stronger]} {
+    set stronger_master [[ord::get_db] findMaster $stronger]
+    if {$stronger_master ne "NULL"} {
+      $gate swapMaster $stronger_master
+    }
+  }
+  odb::dbBoolProperty_create $gate enable_gate 1
   lassign [$iterm getAvgXY] found x y
   set macro_box [[$iterm getInst] getBBox]
   set row_y [expr {[$macro_box yMin] - [ord::microns_to_dbu [expr {$macro_halo + $row_height}]]}]
