@@ -196,6 +196,8 @@ package abelia_bench;
     // W BEATS OF RECT AND COPY
     // The pixel groups of each chunk are packed here as the packer does it, so that every lane of
     // every beat is known except lane 3 of a beat that only closes a chunk, and lanes not yet placed.
+    // The pixels still waiting for their beat are kept apart from the held ones, because a group that
+    // runs past lane 3 leaves only its lane-0 pixel held.
     typedef struct {
       bit [63:0] data;
       bit [3:0]  known;
@@ -205,30 +207,43 @@ package abelia_bench;
     lane_beat_t lane_beats[$];
     bit [15:0] held[3];
     bit [2:0]  held_known = 0;
-    bit [3:0]  held_strobe = 0;
+    bit [15:0] placed[4];          // pixels of the beat being packed
+    bit [3:0]  placed_strobe = 0;
     int        position = 0;
-    bit        closing = 0;        // a carried pixel still closes its chunk
+    bit        closing = 0;        // carried pixels still close their chunk
     int        closing_beats = 0;
+    int        carried_groups[4];  // groups that ran past lane 3, by pixels carried
 
     function void lanes_begin();
       lane_beats.delete();
       held_known = 0;
-      held_strobe = 0;
+      placed_strobe = 0;
       position = 0;
       closing = 0;
+      foreach (carried_groups[c])
+        carried_groups[c] = 0;
       lanes_follow = 1;
     endfunction
 
-    function void lanes_close();
+    // Strobed lanes carry their pixels, lanes 0 to 2 otherwise show the held ones.
+    function lane_beat_t lanes_beat(bit [15:0] top, bit top_known);
       lane_beat_t beat;
+      for (int lane = 0; lane < 3; lane++) begin
+        beat.data[16*lane +: 16] = placed_strobe[lane] ? placed[lane] : held[lane];
+        beat.known[lane] = placed_strobe[lane] || held_known[lane];
+      end
+      beat.data[63:48] = placed_strobe[3] ? placed[3] : top;
+      beat.known[3] = placed_strobe[3] || top_known;
+      beat.strobe = placed_strobe;
+      return beat;
+    endfunction
+
+    function void lanes_close();
       if (!closing)
         return;
-      beat.data = {16'd0, held[2], held[1], held[0]};
-      beat.known = {1'b0, held_known};
-      beat.strobe = held_strobe;
-      lane_beats.push_back(beat);
+      lane_beats.push_back(lanes_beat(16'd0, 0));
       closing_beats++;
-      held_strobe = 0;
+      placed_strobe = 0;
       position = 0;
       closing = 0;
     endfunction
@@ -236,57 +251,51 @@ package abelia_bench;
     function void lanes_take(bit first, int start, bit last, bit [15:0] pixels[$]);
       int base;
       int reach;
-      bit [15:0] slot[4];
-      bit [3:0]  slot_known;
-      bit [3:0]  slot_strobe;
       bit [15:0] carried[3];
-      bit [2:0]  carried_known;
       bit [3:0]  carried_strobe = 0;
 
       lanes_close();
+      if (first)
+        placed_strobe = 0;
       base = first ? start : position;
       reach = base + pixels.size();
-      for (int s = 0; s < 3; s++) begin
-        slot[s] = held[s];
-        slot_known[s] = held_known[s];
-      end
-      slot[3] = pixels[0];
-      slot_known[3] = 1;
-      slot_strobe = first ? 4'b0000 : held_strobe;
-      carried = held;
-      carried_known = held_known;
       foreach (pixels[i])
         if (base + i < 4) begin
-          slot[base + i] = pixels[i];
-          slot_known[base + i] = 1;
-          slot_strobe[base + i] = 1;
+          placed[base + i] = pixels[i];
+          placed_strobe[base + i] = 1;
         end
         else begin
           carried[base + i - 4] = pixels[i];
-          carried_known[base + i - 4] = 1;
           carried_strobe[base + i - 4] = 1;
         end
 
-      if (reach >= 4 || last) begin
-        lane_beat_t beat;
-        beat.data = {slot[3], slot[2], slot[1], slot[0]};
-        beat.known = slot_known;
-        beat.strobe = slot_strobe;
-        lane_beats.push_back(beat);
+      // beat that the group closes
+      if (reach >= 4 || last)
+        lane_beats.push_back(lanes_beat(pixels[0], 1));
+
+      // held lanes
+      if (reach < 4)
+        foreach (pixels[i]) begin
+          held[base + i] = pixels[i];
+          held_known[base + i] = 1;
+        end
+      else if (reach > 4) begin
+        held[0] = carried[0];
+        held_known[0] = 1;
+        carried_groups[reach - 4]++;
       end
+
+      // next beat
       if (reach >= 4) begin
-        held = carried;
-        held_known = carried_known;
-        held_strobe = carried_strobe;
+        for (int lane = 0; lane < 3; lane++)
+          placed[lane] = carried[lane];
+        placed_strobe = carried_strobe;
         position = reach - 4;
         closing = last && reach > 4;
       end
       else begin
-        for (int s = 0; s < 3; s++) begin
-          held[s] = slot[s];
-          held_known[s] = slot_known[s];
-        end
-        held_strobe = last ? 4'b0000 : slot_strobe;
+        if (last)
+          placed_strobe = 0;
         position = last ? 0 : reach;
       end
     endfunction

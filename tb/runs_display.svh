@@ -438,8 +438,9 @@
     endtask
 
     // W LANES
-    // Rows are cut into chunks at 64-byte blocks. A fill takes one pixel at a time, a copy the
-    // pixels of one 32-bit source word.
+    // Rows are cut into chunks at 64-byte blocks. A fill takes LANES pixels at a time from the start of
+    // the chunk. A copy takes the pixels of one 32-bit source word with one or two lanes, and LANES
+    // pixels at a time from the start of the chunk with three or four.
     function void plan_rect_lanes(bit [31:0] base, int stride, int x, int y, int width, int height,
                                   bit [15:0] color);
       for (int j = 0; j < height; j++)
@@ -448,8 +449,13 @@
           int size = 32 - int'(address[5:1]);
           if (size > width - i)
             size = width - i;
-          for (int k = 0; k < size; k++)
-            axi.lanes_take(k == 0, address[2:1], k == size - 1, '{color});
+          for (int k = 0; k < size; ) begin
+            bit [15:0] pixels[$];
+            while (pixels.size() < LANES && k + pixels.size() < size)
+              pixels.push_back(color);
+            axi.lanes_take(k == 0, address[2:1], k + pixels.size() == size, pixels);
+            k += pixels.size();
+          end
           i += size;
         end
     endfunction
@@ -466,7 +472,12 @@
             bit [31:0] from = source + (sy + j) * source_stride + 2 * (sx + i + k);
             bit [15:0] pixels[$];
             pixels.push_back(pixel_of(sdram_read(from), from));
-            if (!from[1] && k + 1 < size)
+            if (LANES > 2)
+              while (pixels.size() < LANES && k + pixels.size() < size) begin
+                from += 2;
+                pixels.push_back(pixel_of(sdram_read(from), from));
+              end
+            else if (!from[1] && k + 1 < size)
               pixels.push_back(pixel_of(sdram_read(from + 2), from + 2));
             axi.lanes_take(k == 0, address[2:1], k + pixels.size() == size, pixels);
             k += pixels.size();
@@ -651,6 +662,8 @@
                                   widths[s], heights[s]));
       end
       axi.lanes_follow = 0;
+      $display("W lanes with %0d lanes: groups past lane 3 carrying 1, 2 and 3 pixels: %0d, %0d, %0d", LANES,
+               axi.carried_groups[1], axi.carried_groups[2], axi.carried_groups[3]);
       expect_true($sformatf("every predicted W beat of the fills and copies came (%0d checked, %0d closing, %0d left)",
                             axi.lane_checks, axi.closing_beats, axi.lane_beats.size()),
                   axi.closing_beats > 0 && axi.lane_beats.size() == 0);
