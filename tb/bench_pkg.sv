@@ -197,7 +197,7 @@ package abelia_bench;
     // The pixel groups of each chunk are packed here as the packer does it, so that every lane of
     // every beat is known except lane 3 of a beat that only closes a chunk, and lanes not yet placed.
     // The pixels still waiting for their beat are kept apart from the held ones, because a group that
-    // runs past lane 3 leaves only its lane-0 pixel held.
+    // runs past lane 3 leaves only the pixels it carries into the next beat held.
     typedef struct {
       bit [63:0] data;
       bit [3:0]  known;
@@ -280,8 +280,10 @@ package abelia_bench;
           held_known[base + i] = 1;
         end
       else if (reach > 4) begin
-        held[0] = carried[0];
-        held_known[0] = 1;
+        for (int lane = 0; lane < reach - 4; lane++) begin
+          held[lane] = carried[lane];
+          held_known[lane] = 1;
+        end
         carried_groups[reach - 4]++;
       end
 
