@@ -163,11 +163,44 @@ release 1.1.
   that sign-off and the equivalence check can pair registers by name.
 
 LANES (1 to 4) is set once in the package. We set it to 1 after the first
-synthesis, as the value nearest 33,000 cells. The four counts lay within 0.3%
-of each other (38,333 to 38,443 cells), because the lanes only widen the
-packer that assembles write beats (record in runs/). Fills and plain copies
-run at one pixel per lane per core cycle, within what the AXI channels leave
-them.
+synthesis, as the value nearest 33,000 cells (record lanes). With one or two
+lanes the lane count widens only the packer that assembles write beats, and
+a plain copy takes one 32-bit source word, two pixels, a cycle. With three or
+four, landing FIFO 1 hands out a drawing beat whole, the copy takes four
+source pixels a cycle and keeps up to three that do not yet make a group of
+LANES, and the chunk and source tag queues are twice as deep, because a
+source burst then lasts only eight cycles (record lanes-2). Synthesis of the
+same RTL with only LANES changed gives 33,033, 32,989, 34,398 and 34,706
+cells for one to four lanes (7,638, 7,638, 7,877 and 7,877 registers).
+
+Fills run at one pixel per lane per core cycle. A plain copy runs at two
+pixels a cycle with one or two lanes and at one pixel per lane with three or
+four, within what the AXI channels leave it. The bench measures both at
+every lane count (``make bench-lanes``, run lanes-2 on commit bf41738).
+
+.. list-table:: Pixels per lane and core cycle, core at 7.52 ns
+   :header-rows: 1
+
+   * - LANES
+     - Fill, four layers shown
+     - Plain copy, panel in standby
+     - Plain copy, four layers shown
+   * - 1
+     - 1.000
+     - 2.000
+     - 1.452
+   * - 2
+     - 1.000
+     - 1.000
+     - 0.726
+   * - 3
+     - 0.969
+     - 0.970
+     - 0.709
+   * - 4
+     - 1.000
+     - 0.986
+     - 0.648
 
 A blended copy reads the destination into the span buffer once and blends the
 source into it as the source arrives, on its way to AXI W. Every word then
@@ -702,8 +735,12 @@ alone.
 - A fill writes LANES x 16 bits a cycle, 235 MB/s at one lane, a quarter of
   the write channel. The specification's throughput goal is at least 0.9 pixels
   per lane per core cycle on a large solid fill with the display running.
-- A plain copy also reads LANES x 16 bits a cycle. At one lane that is
-  235 + 312 = 547 MB/s of reads, within the channel.
+- A plain copy reads as many pixels as it writes, two a cycle (32 bits)
+  with one or two lanes and LANES x 16 bits with three or four. At one lane
+  that is 470 + 312 = 782 MB/s of reads, within the channel. With four
+  layers shown the layer fetch takes its share first, so the copy measured
+  1.45 pixels a cycle at one and two lanes, 2.13 at three and 2.59 at four
+  (section Size as built).
 - A blended copy reads 4 bytes a pixel. At two pixels a cycle that is the
   whole read channel, so with the display running it is bound by the 628 MB/s
   left, about 1.3 pixels a cycle. Copy and blend rates are recorded without a

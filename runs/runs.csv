@@ -88,3 +88,4 @@ closing-9,2026-12-27,3507e5a,GDS and whole sign-off of release 4.0 (make signoff
 ci-9,2026-12-27,01bdb6b,landing checks (make ci from a clean clone),,,,,,,
 release-9,2026-12-27,3507e5a,release run and hand-off of release 4.0 (clean clone; --release SIGNOFF PASS; six models read back at both slews; 1355 arcs moved against 3.1),0.141,0.000,0.042,0,0,876615,66.2
 ci-9 idle,2026-12-27,35a466e,landing checks (make ci from a clean clone; machine otherwise idle),,,,,,,
+lanes-2,2026-12-27,bf41738,bench at LANES 1 to 4 (make bench-lanes; plain copy 2.000/1.000/0.970/0.986 pixels per lane and cycle; 4.0's RTL 2.000/1.000/0.667/0.500),,,,,,,
