@@ -86,53 +86,53 @@ proc pin_location {iterm} {
   list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]
 }
 
-# Takes the sinks of a net off it, through the buffers that placement put on the net, which go. Returns
-# the sinks as (x y pin) and the number of buffers removed. An inverter stays as a sink, with its own net
-# beyond it.
-proc take_sinks {root} {
+# Takes the sinks of a net off it, through the buffers on the net, which go, and with through_inverters
+# through its inverters as well. Synthesis and placement leave inverter pairs on the scan nets, and the
+# nets between them would otherwise be left to repair, which sees no timing on them. Returns the sinks of
+# the net's own polarity and those behind an odd number of inverters, each as (x y pin), and the number of
+# cells removed. Without through_inverters an inverter stays as a sink, with its own net beyond it.
+proc take_sinks {root {through_inverters 0}} {
   set sinks {}
-  set queue [list $root]
+  set inverted {}
+  set queue [list $root 0]
   set repeaters {}
   while {[llength $queue]} {
-    set queue [lassign $queue net]
+    set queue [lassign $queue net flipped]
     foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
       set inst [$iterm getInst]
-      if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
-        if {[$iterm isInputSignal]} {
-          lappend repeaters $inst
-          lappend queue [[$inst findITerm X] getNet]
-        }
-        continue
-      }
-      if {[$iterm isInputSignal]} {
+      set master [[$inst getMaster] getName]
+      if {[string match sg13g2_buf_* $master]} {
+        set output [$inst findITerm X]
+        lappend repeaters $inst $output
+        lappend queue [$output getNet] $flipped
+      } elseif {$through_inverters && [string match sg13g2_inv_* $master]} {
+        set output [$inst findITerm Y]
+        lappend repeaters $inst $output
+        lappend queue [$output getNet] [expr {!$flipped}]
+      } elseif {$flipped} {
+        lappend inverted [concat [pin_location $iterm] [list $iterm]]
+      } else {
         lappend sinks [concat [pin_location $iterm] [list $iterm]]
       }
     }
   }
-  foreach inst $repeaters {
-    set net [[$inst findITerm X] getNet]
+  foreach {inst output} $repeaters {
+    set net [$output getNet]
     odb::dbInst_destroy $inst
     odb::dbNet_destroy $net
   }
-  foreach item $sinks {
+  foreach item [concat $sinks $inverted] {
     [lindex $item 2] disconnect
   }
-  list $sinks [llength $repeaters]
+  list $sinks $inverted [expr {[llength $repeaters] / 2}]
 }
 
-foreach port {scan_en scan_mode} {
-  set bterm [$block findBTerm $port]
-  set root [$bterm getNet]
-  lassign [take_sinks $root] sinks removed
+# Builds the levels of a scan tree over the sinks, named after the given prefix, until the top level has at
+# most scan_tree_fanout pins. Returns the top level's items, the nets and cells made, and the level count.
+proc tree_levels {prefix sinks} {
+  global block db scan_masters scan_tree_fanout scan_tree_buffers
 
-  # Port buffer, beside the pin
-  foreach pin [$bterm getBPins] {
-    set box [$pin getBBox]
-    set px [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
-    set py [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
-  }
-
-  # Levels
   # The clock tree moves the clock gates and root muxes, so every sink that is no scan flop is grouped
   # apart from the flops and gets the strongest buffer, whatever its span now.
   set flops {}
@@ -146,8 +146,7 @@ foreach port {scan_en scan_mode} {
   }
   set items $sinks
   set level 0
-  set buffers 0
-  set nets [list $root]
+  set nets {}
   set instances {}
   while {[llength $items] > $scan_tree_fanout} {
     if {$level == 0} {
@@ -168,8 +167,8 @@ foreach port {scan_en scan_mode} {
         set master [$db findMaster [lindex $scan_tree_buffers end]]
       }
       # A net never takes the name of a cell, which Verilog readers refuse.
-      set inst [odb::dbInst_create $block $master ${port}_tree_${level}_$index]
-      set net [odb::dbNet_create $block ${port}_net_${level}_$index]
+      set inst [odb::dbInst_create $block $master ${prefix}_tree_${level}_$index]
+      set net [odb::dbNet_create $block ${prefix}_net_${level}_$index]
       [$inst findITerm X] connect $net
       foreach item $group {
         [lindex $item 2] connect $net
@@ -182,30 +181,71 @@ foreach port {scan_en scan_mode} {
       lappend nets $net
       lappend instances $inst
     }
-    incr buffers [llength $groups]
     incr level
   }
-  set span [span [concat $items [list [list $px $py]]]]
-  set master [$db findMaster [tree_buffer $span $scan_tree_buffers]]
-  set inst [odb::dbInst_create $block $master ${port}_buffer]
-  set net [odb::dbNet_create $block ${port}_buffered]
-  [$inst findITerm A] connect $root
-  [$inst findITerm X] connect $net
+  list $items $nets $instances $level
+}
+
+# Drives the items from a cell beside the port pin: a buffer, or for the inverted sinks an inverter of the
+# same strength.
+proc port_driver {port root items px py inverting} {
+  global block db scan_tree_buffers
+  set cell [tree_buffer [span [concat $items [list [list $px $py]]]] $scan_tree_buffers]
+  set input A
+  set output X
+  set name ${port}_buffer
+  if {$inverting} {
+    regsub {_buf_} $cell _inv_ cell
+    set output Y
+    set name ${port}_inverter
+  }
+  set master [$db findMaster $cell]
+  set inst [odb::dbInst_create $block $master $name]
+  set net [odb::dbNet_create $block [expr {$inverting ? "${port}_inverted" : "${port}_buffered"}]]
+  [$inst findITerm $input] connect $root
+  [$inst findITerm $output] connect $net
   foreach item $items {
     [lindex $item 2] connect $net
   }
   $inst setLocation [ord::microns_to_dbu $px] [expr {[ord::microns_to_dbu $py] - [$master getHeight] / 2}]
   $inst setPlacementStatus PLACED
-  lappend nets $net
-  lappend instances $inst
+  list $net $inst
+}
+
+foreach port {scan_en scan_mode} {
+  set bterm [$block findBTerm $port]
+  set root [$bterm getNet]
+  lassign [take_sinks $root 1] sinks inverted removed
+
+  # Port buffer, beside the pin
+  foreach pin [$bterm getBPins] {
+    set box [$pin getBBox]
+    set px [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set py [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+
+  # Levels, then the cell at the port for each polarity
+  set nets [list $root]
+  set instances {}
+  set buffers 0
+  set levels {}
+  foreach {prefix group inverting} [list $port $sinks 0 ${port}_inverted $inverted 1] {
+    if {![llength $group]} continue
+    lassign [tree_levels $prefix $group] items level_nets level_instances level
+    lassign [port_driver $port $root $items $px $py $inverting] net inst
+    lappend nets {*}$level_nets $net
+    lappend instances {*}$level_instances $inst
+    incr buffers [llength $level_instances]
+    lappend levels $level
+  }
   foreach net $nets {
     $net setDoNotTouch 1
   }
   foreach inst $instances {
     $inst setDoNotTouch 1
   }
-  puts [format "SCAN %s tree: %d sinks, %d buffers in %d levels below the port buffer, %d repeaters removed" \
-        $port [llength $sinks] $buffers $level $removed]
+  puts [format "SCAN %s tree: %d sinks and %d inverted, %d buffers in %s levels below the port cells, %d buffers and inverters removed" \
+        $port [llength $sinks] [llength $inverted] $buffers [join $levels " and "] $removed]
 }
 
 # RESET TREES
@@ -394,7 +434,7 @@ foreach name $bypasses {
   regexp {^u_clock_reset\.u_(\w+)\.scan_bypass$} $name -> tag
   set short [regsub {_reset} $tag {}]
   set root [[$bypass findITerm X] getNet]
-  lassign [take_sinks $root] sinks removed
+  lassign [take_sinks $root] sinks inverted removed
   if {[llength $sinks] <= $reset_tree_fanout} {
     foreach item $sinks {
       [lindex $item 2] connect $root

@@ -30,7 +30,7 @@ puts [format "SCAN scan_en in shift, slow: arrival %.3f ns at %s, slack %.3f ns"
 foreach port {scan_en scan_mode} {
   set worst_slew 0.0
   set worst_pin {}
-  set nets [get_nets "$port ${port}_buffered ${port}_net_*"]
+  set nets [get_nets -quiet "$port ${port}_buffered ${port}_net_* ${port}_inverted ${port}_inverted_net_*"]
   foreach load [get_pins -of_objects $nets -filter "direction == input"] {
     if {[get_property $load slew_max] > $worst_slew} {
       set worst_slew [get_property $load slew_max]
