@@ -84,8 +84,8 @@ set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_max_skew 0.3                   ;# half the specification's skew, the rest for routing and corners
 set cts_max_sink_slew 0.2              ;# also the limit at the SRAM clock pins
 set sram_clock_lead 0.0                ;# ns by which write and pix read clock pins lead their register mean
-set sram_read_lead 0.24               ;# ns by which a core read port's B_CLK leads its capture registers, aimed
-                                       ;# at global routing, where the estimate read 0.01 to 0.025 ns under the routed wires
+set sram_read_lead 0.25               ;# ns by which a core read port's B_CLK leads its capture registers, aimed
+                                       ;# at global routing; the routed layout read up to 0.023 ns less after the ECO stage
 set sram_twin_tolerance 0.02           ;# ns of miss that leaves a twin where it is
 set sram_twin_masters {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set scan_balance_buffer sg13g2_buf_4
@@ -98,7 +98,7 @@ set sram_branch_master sg13g2_buf_16   ;# beside a far feed, driving the long wi
 set sram_branch_delay 0.10             ;# ns of a branch buffer, first guess
 set sram_far_wire_delay 0.00012        ;# ns per um of branch wire, first guess
 set sram_read_lead_band {0.2 0.3}      ;# ns, the stage stops when a read port's lead is outside
-set sram_read_lead_guard 0.025         ;# ns off that aim within which a read port's twin is left alone
+set sram_read_lead_guard 0.015         ;# ns off that aim within which a read port's twin is left alone
 set sram_read_slew 0.1                 ;# ns at a read port's B_CLK
 
 # TIMING REPAIR
