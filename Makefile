@@ -262,13 +262,13 @@ $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call libe
 # than ARCS_THRESHOLD traced to its worst path in both releases and split into clock latency at the
 # register and data path. Every mode and corner is traced in a session of its own from the hand-off
 # netlist, SPEF and constraints in ARCS_SOURCE, the sessions side by side. The previous release's arcs and
-# paths are generated files, written by make handoff-arcs-reference. Release 4.0 is compared with
-# release 3.1, under the same constraints on a smaller die. The pairs of releases 1.2 to 3.0 stay for the
-# records of the releases after them, and ARCS_OLD_NAME selects one.
+# paths are generated files, written by make handoff-arcs-reference. Release 4.1 is compared with
+# release 4.0, laid out again on the same die. The pairs of releases 1.2 to 3.1 stay for the records of
+# the releases after them, and ARCS_OLD_NAME selects one.
 ARCS_DIR := $(HANDOFF_WORK)/arcs
 ARCS_THRESHOLD := 0.100
-ARCS_OLD_NAME := 3.1
-ARCS_NEW_NAME := 4.0
+ARCS_OLD_NAME := 4.0
+ARCS_NEW_NAME := 4.1
 ARCS_REFERENCE = checks/handoff/release_$(ARCS_OLD_NAME)_arcs.txt
 ARCS_REFERENCE_PATHS = checks/handoff/release_$(ARCS_OLD_NAME)_paths.txt
 ARCS_SOURCE ?= $(HANDOFF_DIR)
