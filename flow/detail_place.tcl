@@ -452,11 +452,16 @@ foreach name $bypasses {
   set instances {}
   set counts {}
   set loads_of [dict create]
-  while {[llength $items] > $reset_tree_fanout} {
+  # A top level longer than reset_tree_span on either side, with a level name left, gets one level more.
+  # The root of pix drove five twigs 790 um apart in a column, and its net reached 0.205 ns of slew.
+  while {[llength $items] > $reset_tree_fanout || ($level > 0 && $level < [llength $level_names]
+                                                   && [llength [short_groups [list $items]]] > 1)} {
     if {$level == 0} {
       set placed [leaf_groups $items]
     } elseif {$level == 1} {
       set placed [lmap group [short_groups [channel_groups $items $reset_tree_fanout]] {list [centroid $group] $group}]
+    } elseif {[llength $items] <= $reset_tree_fanout} {
+      set placed [lmap group [short_groups [list $items]] {list [centroid $group] $group}]
     } else {
       set placed [lmap group [fanout_groups $items $reset_tree_fanout] {list [centroid $group] $group}]
     }
