@@ -1,7 +1,8 @@
 # SPARE FLOP LEAVES
 # Each spare flop sits beside a register whose clock net it took before the tree was built. The tree
 # builder still sometimes puts a spare flop in a cluster of its own, or of spare flops alone, or beside a
-# read capture register. Such a flop keeps its place and takes another leaf below the same clock net with
+# read capture register, or on a leaf whose driver lies farther than spare_flop_clock_reach (154 um on the
+# layout of 4be343f). Such a flop keeps its place and takes another leaf below the same clock net with
 # room under the fanout limit, registers and no spare flop or read capture register on it, and a driver
 # within spare_flop_clock_reach, the one with the register nearest to the flop. Clock buffers left without
 # a load go. A flop that finds no such leaf keeps its own. Alone there it is balanced with the other
@@ -79,7 +80,9 @@ foreach flop $spare_flops {
   set clock [$flop findITerm CLK]
   set leaf [$clock getNet]
   lassign [leaf_sinks $leaf] registers captured
-  if {[llength $registers] && !$captured} continue
+  set own_driver [net_driver $leaf]
+  if {[llength $registers] && !$captured && $own_driver ne {} &&
+      [pin_gap $clock $own_driver] <= $spare_flop_clock_reach} continue
   set root $leaf
   while {[set driver [net_driver $root]] ne {} && [tree_buffer [$driver getInst]]} {
     set root [[[$driver getInst] findITerm A] getNet]
