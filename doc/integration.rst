@@ -10,26 +10,124 @@ the chip must provide around the block and what it needs to place, connect
 and time it.
 
 Every figure below names the run that gave it. The released layout is that
-of release 4.0: release 3.1's function with each output line buffer in one
-1,024-word macro, eight macros in all, in a smaller die. Its changes and
-figures are in section Release 4.0, from closing-9, which is ``make signoff``
-on a clean clone of the release commit, and from release-9, the hand-off of
-the same build. Release 3.1 is the release with the specification's ten
-macros, and sections Release 3.1 and Release 3.0 keep its changes and
-figures. Sections Release 2.2 and Release 2.1 keep those releases'
-figures, and the sections after them give release 2.0's figures where
-later releases did not measure them again; they come from int-1, which is
-the flow on commit 09b077f with the project's own checks, ``make handoff``
-and ``make handoff-arcs`` on the same layout, and a whole sign-off run of
-it. Where a figure of an older release is given below, release 4.0 differs
-from it unless section Release 4.0 says otherwise.
+of release 4.1: release 4.0's block laid out again after an RTL change that
+only builds of three or four pixel lanes use. Its changes and figures are in
+section Release 4.1, from closing-10, which is the sign-off with the release
+bars and the project's checks on a clean clone of the release commit, with
+the hand-off of the same build. Release 4.0 (section Release 4.0, from
+closing-9 and release-9) has 4.1's function and outline on another layout.
+Release 3.1 is the release with the specification's ten macros, and
+sections Release 3.1 and Release 3.0 keep its changes and figures. Sections
+Release 2.2 and Release 2.1 keep those releases' figures, and the sections
+after them give release 2.0's figures where later releases did not measure
+them again; they come from int-1, which is the flow on commit 09b077f with
+the project's own checks, ``make handoff`` and ``make handoff-arcs`` on the
+same layout, and a whole sign-off run of it. Where a figure of an older
+release is given below, release 4.1 differs from it unless sections Release
+4.1 and Release 4.0 say otherwise.
 
 Figures of releases 1.1 and 1.2 are kept only where a table compares them
 with release 2.0. Those of release 1.2 are from closing-3, which built it
 from a clean clone and ran the project's checks on it, and from handoff-5,
 its hand-off views. Release 1.1 put many pins at other places along their
 edges than release 1.0. Releases 1.2 to 2.2 move no pin, release 3.0
-moves every pin along its edge, release 3.1 keeps 3.0's pins, and release 4.0 moves the north and east pins along their edges.
+moves every pin along its edge, release 3.1 keeps 3.0's pins, release 4.0
+moves the north and east pins along their edges, and release 4.1 keeps
+4.0's pins.
+
+Release 4.1
+-----------
+
+Release 4.1 is release 4.0's block laid out again. The RTL was changed so
+that builds with three or four pixel lanes copy at one pixel per lane and
+core cycle (plan, section Size as built). The delivered block has one lane,
+and at one lane the added logic is left out, so the block draws, composes
+and shows as 4.0 does. Its registers, commands, ID (0x47440003), ports,
+clocks, period, outline and floorplan are 4.0's. The RTL text changed,
+synthesis gave another netlist, and the layout is new. Five misses that
+sign-off and the project's checks found on the way were mended in the
+layout scripts (record relayout-1): the SRAM enable gates are one drive
+strength up, the scan trees reach through inverter pairs on scan_mode, the
+read-port clock leads aim 0.01 ns higher, the pix reset tree has a branch
+level, and spare flops take a clock leaf within their reach. For the chip
+this means:
+
+- Every mask is new, as are the GDS, netlist, SPEF and every timing model.
+- The abstract keeps 4.0's outline and pins: every pin shape of the two
+  hand-off abstracts is the same.
+- The scan chains keep 4.0's lengths: core chains 0 to 5 hold 1,071 or
+  1,072 flops, pix chain 6 holds 411 and ring chain 7 915, so a load takes
+  1,072 shift cycles. The chains are stitched again, so the test program is
+  generated again.
+- The eight macro instances and their ties are 4.0's.
+- The interface note was corrected where it was false or silent about what
+  the block does at its ports (ring write timing, behaviour after a ring
+  reset, AXI payloads during a core reset, W lanes, timing field limits,
+  the shortest panel line, stopped clocks, STATUS and FLAGS bits, errors).
+  None of these is a change of the block.
+
+Figures of release 4.1
+~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off slack of closing-10 on the sign-off's own parasitics, in ns:
+
+=====  =======  ======  =====
+Mode   Corner   Setup   Hold
+=====  =======  ======  =====
+func   slow     0.167   0.303
+func   fast     2.524   0.086
+shift  slow     24.177  0.303
+shift  fast     27.206  0.086
+=====  =======  ======  =====
+
+The worst setup paths end at the span unit's read data registers, from
+``u_span_buffer``'s read port, as in 4.0. The worst hold paths are scan
+hops into landing FIFO 0 of the memory port.
+
+Clocks at func slow (scan at shift slow), SRAM clock pins included:
+insertion core 2.34, pix 1.75, ring 1.94 and scan 2.55 ns, skew 0.32,
+0.10, 0.12 and 0.32 ns. The six core read ports lead their capture
+registers by 0.225 to 0.245 ns, the earliest capture flop by 0.172 ns or
+more, at 0.037 to 0.065 ns of clock slew. 1,422 clock nets above the leaf
+level carry the double-spacing rule (65.4% of the clock wire), and the
+longest twin wire on a tree net is 132 um. Reset trees at func slow: latest arrival core 1.176, pix 1.025 and
+ring 0.812 ns, no spare flop the latest or under a net of more than 0.2
+ns (slowest such net 0.160 ns). Standard cells 43,386 (885,505 um2, 1,748
+of them spare; limit 43,450). Hold buffers are 1,932 cells, 2.34% of the standard-cell area
+(4.0: 921, 1.51%): after its hold recovery the ECO stage found shift fast
+at 0.038 ns, under its 0.04 ns repair margin, and its repair added 1,062
+buffers. Workload power in standard cells at typical 27.56 mW, idle
+7.81% of it. These figures are from the project's checks on the
+release layout (closing-10).
+
+Timing models of release 4.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The models are written and read back as in 4.0 (closing-10). Most
+optimistic and most pessimistic figure of each model against the block,
+in ns, the larger of zero and 0.2 ns input slew:
+
+=====  =======  =========================  =========================
+Mode   Corner   Most optimistic            Most pessimistic
+=====  =======  =========================  =========================
+func   slow     0.002, scan_in[3] hold     0.026, axi_rvalid hold
+func   fast     0.001, scan_in[5] hold     0.013, axi_rvalid hold
+func   typical  0.001, scan_in[5] hold     0.016, axi_rvalid hold
+shift  slow     0.002, scan_in[3] hold     0.026, axi_rvalid hold
+shift  fast     0.001, scan_in[5] hold     0.013, axi_rvalid hold
+shift  typical  0.002, scan_in[5] hold     0.016, axi_rvalid hold
+=====  =======  =========================  =========================
+
+``make handoff-arcs`` sets the six models beside 4.0's (reference
+generated from 4.0's hand-off rebuilt at its release commit, run arcs-4).
+2,086 of the 3,873 arcs moved by more than 100 ps, every one traced (record
+arcs-4): 920 of the AXI write channel, mostly later by data path, 337 of
+the read address and 227 of the read data channel, both ways by data path,
+275 of the ring, mostly by the ring clock's latency, 207 of the panel, 0.10
+to 0.37 ns later by the pix clock's latency, 74 of the scan ports, which
+reach other flops, and 46 of the write response and the resets. The
+budgets of the constraints are met at every port (closing-10). The chip
+must take the new models.
 
 Release 4.0
 -----------

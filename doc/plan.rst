@@ -1415,8 +1415,11 @@ ports keep their band (lead 0.2 to 0.3 ns over their capture flops, slew at
 most 0.1 ns, earliest capture flop at least 0.11 ns). The global-route
 estimate does not see the spacing rule, and the full routes of the repairs
 move the long branch nets, so the twins are tuned once more on the final
-global routes and aimed at 0.24 ns there, where the estimate reads 0.01 to
-0.025 ns under the routed wires (X5). The leads are measured again at func
+global routes and aimed at 0.25 ns there, to within 0.015 ns, since on the
+layout of release 4.1 the leads read up to 0.023 ns less on the routed
+wires after the ECO stage than on the final global routes (X5 gave 0.24 ns
+within 0.025 ns from an estimate that read 0.01 to 0.025 ns under the
+routed wires). The leads are measured again at func
 slow on the routed parasitics, where the eco stage and the clock check
 bound them. The shift balance of section Scan skew stays as it is.
 
@@ -2782,3 +2785,38 @@ pins, with insertion and skew of 2.30 and 0.35 ns in core and 1.69 and
 chains are core 1,071 to 1,072 flops, pix 411 and ring 915. The reset
 trees arrive within 1.175 ns, and the slowest net above a spare flop is
 0.161 ns (record resets-5).
+
+Release 4.1: 4.0 laid out again
+-------------------------------
+
+Release 4.1 changes the RTL only where LANES is 3 or 4 (section Size as
+built), and keeps 4.0's function, ports, registers, outline, floorplan,
+macros and pins. The RTL text of the one-lane block changed all the same,
+so synthesis gave another netlist (33,033 cells, 4.0: 33,108, the same
+7,638 registers) and the block was laid out again from 4.0's scripts. The
+RTL was frozen at 30ce635 on 4.0's outline. No part of the architecture
+changed, so the plan had no new review.
+
+Five nets that the flow's repair does not time missed on the new layout,
+one after another (record relayout-1). Each fix is in the scripts:
+
+- the wrappers' enable gates take the next drive strength and are kept
+  from later repairs, since the command FIFO's write enable pins reached
+  0.600 ns against 0.595 ns;
+- the scan trees take their sinks through the inverter pairs that
+  synthesis and placement leave on scan_mode, whose nets behind the first
+  inverter had reached 2.56 ns against the library's 2.51 ns;
+- the read-port leads are aimed at 0.25 ns (above);
+- a reset tree whose top level is longer than reset_tree_span gets one
+  more level, since the pix root drove five twigs 790 um apart at 0.205
+  ns of slew against 0.2 ns above a spare flop;
+- a spare flop whose clock leaf's driver lies beyond
+  spare_flop_clock_reach takes another leaf of its clock net.
+
+The release layout places 43,386 standard cells and 885,505 um2 (bounds
+43,450 and 895,800), with 1,932 hold buffers (2.34%), since the ECO stage's
+hold repair padded 1,062 buffers after its recovery had left shift fast at
+0.038 ns, under its 0.04 ns margin. Sign-off's worst setup and hold are
+0.167 and 0.086 ns, the read ports lead by 0.225 to 0.245 ns, the reset
+trees arrive within 1.176 ns, and the slowest net above a spare flop is
+0.160 ns (record closing-10).
