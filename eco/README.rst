@@ -23,7 +23,7 @@ every later release is laid out from the RTL.
      - 2.2 (metal-only fix on 2.1)
      - 314307c
      - the metal-only ECO on 2.1's routed database with spare cells
-       (``flow/eco2*.tcl`` and their helpers), its RTL and testbench
+       (``flow/eco2*.tcl`` and the scripts they call), its RTL and testbench
        patches, mask and path checks, and the ECO level's sign-off
        configuration
 
