@@ -89,3 +89,8 @@ ci-9,2026-12-27,01bdb6b,landing checks (make ci from a clean clone),,,,,,,
 release-9,2026-12-27,3507e5a,release run and hand-off of release 4.0 (clean clone; --release SIGNOFF PASS; six models read back at both slews; 1355 arcs moved against 3.1),0.141,0.000,0.042,0,0,876615,66.2
 ci-9 idle,2026-12-27,35a466e,landing checks (make ci from a clean clone; machine otherwise idle),,,,,,,
 lanes-2,2026-12-27,bf41738,bench at LANES 1 to 4 (make bench-lanes; plain copy 2.000/1.000/0.970/0.986 pixels per lane and cycle; 4.0's RTL 2.000/1.000/0.667/0.500),,,,,,,
+relayout-1,2026-12-27,8121f01,layouts of the mended RTL and their five fixes (trials with sign-off's electrical and slack groups and single project checks),0.167,0.000,0.086,0,,885505,66.2
+record-10,2026-12-28,8121f01,whole sign-off --record on the release 4.1 layout (SIGNOFF PASS; the kit's extra DRC rules run),0.167,0.000,0.086,0,0,885505,66.2
+closing-10,2026-12-28,0e2c0bb,GDS and whole sign-off with the release bars of release 4.1 on a clean clone (SIGNOFF PASS; every project check passed; hand-off read back),0.167,0.000,0.086,0,0,885505,66.2
+arcs-4,2026-12-28,0e2c0bb,timing-model arcs of 4.1 against 4.0 (2086 of 3873 moved; 4.0 reference rebuilt at 3507e5a),,,,,,,
+ci-10,2026-12-28,6ca80fa,landing checks (make ci from a clean clone with the lane bench as a fourth part; 503 s beside other runs),,,,,,,
