@@ -94,3 +94,4 @@ record-10,2026-12-28,8121f01,whole sign-off --record on the release 4.1 layout (
 closing-10,2026-12-28,0e2c0bb,GDS and whole sign-off with the release bars of release 4.1 on a clean clone (SIGNOFF PASS; every project check passed; hand-off read back),0.167,0.000,0.086,0,0,885505,66.2
 arcs-4,2026-12-28,0e2c0bb,timing-model arcs of 4.1 against 4.0 (2086 of 3873 moved; 4.0 reference rebuilt at 3507e5a),,,,,,,
 ci-10,2026-12-28,6ca80fa,landing checks (make ci from a clean clone with the lane bench as a fourth part; 503 s beside other runs),,,,,,,
+ci-10 idle,2026-12-28,24d4159,landing checks (make ci from a clean clone; machine otherwise idle; 292 s),,,,,,,

@@ -81,7 +81,7 @@ are in their records.
 | Mutants | 28 of 30, 15 of 20 | 28 of 30, 15 of 20 | 28 of 30, 15 of 20 |
 | Assertion proofs of the pixel processor | proved | 34 and 42 assertions | 34 and 42 assertions |
 | Equivalence | proved | the same | the same |
-| Landing checks | about 20 minutes | 236 s on 35a466e (idle), 400 s on 01bdb6b and 425 s on 4bd0e42 beside other runs (ci-9) | 488 s on 60806d5 and 503 s on 6ca80fa beside other runs, with the lane bench as a fourth part (ci-10) |
+| Landing checks | about 20 minutes | 236 s on 35a466e (idle), 400 s on 01bdb6b and 425 s on 4bd0e42 beside other runs (ci-9) | 292 s on 24d4159 (idle), 488 s on 60806d5 and 503 s on 6ca80fa beside other runs, with the lane bench as a fourth part (ci-10) |
 | Timing-model arcs moved by more than 100 ps | traced | 1,355 of 3,873 against 3.1, each traced (record arcs-3; integration notes) | 2,086 of 3,873 against 4.0, each traced (record arcs-4; integration notes) |
 
 ## Status
