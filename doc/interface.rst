@@ -422,10 +422,10 @@ Commit and status
 A write to COMMIT copies the shadow registers to core and pix. The list
 tail takes effect in core as soon as the copy lands. Layer settings take
 effect when core starts line 0 of a frame, before line 0 is fetched. Core
-starts it when pix requests line 0, one panel line before the first active
-line, so a commit that lands in the vertical sync or back porch before that
-request applies to the coming frame, and one frame never mixes old and new
-layer settings. Display timing takes effect in pix at the next frame start
+starts it when pix requests line 0, at the end of the horizontal sync of the
+line before the first active line, so a commit that lands in the vertical
+sync or back porch before that request applies to the coming frame, and one
+frame never mixes old and new layer settings. Display timing takes effect in pix at the next frame start
 (the first line of the vertical sync). A commit while another is pending is sent after
 the first is acknowledged, with the shadow values of that moment.
 
