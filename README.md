@@ -132,7 +132,11 @@ What stays open or unchecked:
   in `signoff/pending` with a reason that starts with 'tool:'. Written with
   each mode and corner in a session of its own and without the assigned
   slews, 3.1's slow models still read about 11 ps optimistic (record
-  models-2), so the row stays.
+  models-2). On 4.1's layout the root muxes' selects switch in 0.15 ns
+  against 0.94 ns before, and models written without the assigned slews
+  read back within tolerance too; given the old select edge by hand, the
+  writer's timer still leaves it out of the mux's output slew (record
+  models-3). The row and the assigned slews stay.
 - The flow's repair does not see the SRAM enable pins' own slew limit: on
   the first full 4.0 layout its reports showed no slew miss where sign-off
   found eight enable pins at 0.60 to 0.72 ns against 0.595 ns. The flow
