@@ -96,3 +96,5 @@ arcs-4,2026-12-28,0e2c0bb,timing-model arcs of 4.1 against 4.0 (2086 of 3873 mov
 ci-10,2026-12-28,6ca80fa,landing checks (make ci from a clean clone with the lane bench as a fourth part; 503 s beside other runs),,,,,,,
 ci-10 idle,2026-12-28,24d4159,landing checks (make ci from a clean clone; machine otherwise idle; 292 s),,,,,,,
 models-3,2026-12-28,1874e61,hand-off on 4.1's layout (six models as closing-10's; written without the assigned slews all twelve read-backs pass; the writer still leaves a slow held select out of the mux's output slew),,,,,,,
+closing-11,2026-12-28,1874e61,whole sign-off on the main build after the interface-note sentence (SIGNOFF PASS 30 passed; record 25/25; make checks and make handoff passed; figures as closing-10),0.167,0.000,0.086,0,0,885505,66.2
+ci-11,2026-12-28,7cd196d,landing checks (make ci from a clean clone; machine otherwise idle; 320 s),,,,,,,

@@ -96,7 +96,9 @@ hand-off with its read-back and the arcs against 4.0 ran on the same clone
 (record `runs/closing-10.rst`). The copy rate at every lane count, the
 layout's five fixes and the arcs are in records lanes-2, relayout-1 and
 arcs-4. One item stays in `signoff/pending` as a tool item (below). Commits
-after the release commit change only documents and run records.
+after the release commit change only documents and run records; run
+closing-11 repeated the whole sign-off (SIGNOFF PASS), the project checks
+and the hand-off on the main build at 1874e61, with closing-10's figures.
 
 | Release | Commit | Record | How to rebuild |
 |---|---|---|---|
